@@ -1,0 +1,891 @@
+Receiver interfaces
+===================
+
+The receiver sits between two gigabit PHYs, which carry the same UDP stream
+from the detector head, and the image processor, which takes a 12-bit parallel
+video stream at 3.3 V. A board controller reads and writes registers over SPI.
+Two pipelined synchronous SRAMs hold the codestream ring, the tile buffers and
+the frame buffers. This note gives what is seen at every port. The internal
+unit interfaces are in the specification.
+
+Ports and banks
+---------------
+
+Every port has an LVCMOS standard at the voltage of its bank. Banks 1, 2, 3, 6
+and 7 run at 2.5 V and banks 0 and 8 at 3.3 V, so no bank mixes the two. The
+ball of each port is fixed in the constraint file, and the pin check of the
+build compares it with the device database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Bank
+     - Standard
+     - Use
+   * - ``ref_clk``
+     - 1
+     - in
+     - 0
+     - LVCMOS33
+     - 25 MHz board oscillator
+   * - ``reset_n``
+     - 1
+     - in
+     - 0
+     - LVCMOS33
+     - board reset, active low, asynchronous
+   * - ``vid_clk``
+     - 1
+     - out
+     - 0
+     - LVCMOS33
+     - forwarded pixel clock
+   * - ``vid_data``
+     - 12
+     - out
+     - 0
+     - LVCMOS33
+     - pixel or trailer word
+   * - ``vid_de``, ``vid_hsync``, ``vid_vsync``
+     - 3
+     - out
+     - 0
+     - LVCMOS33
+     - data enable and syncs, active high
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - 3
+     - in
+     - 0
+     - LVCMOS33
+     - register bus
+   * - ``spi_miso``
+     - 1
+     - out
+     - 0
+     - LVCMOS33
+     - register bus, driven only while ``spi_cs_n`` is low
+   * - ``irq_n``
+     - 1
+     - out
+     - 0
+     - LVCMOS33
+     - interrupt, active low
+   * - ``sram_b_dq``
+     - 36
+     - inout
+     - 1, 2
+     - LVCMOS25
+     - SRAM B data
+   * - ``sram_b_addr``
+     - 21
+     - out
+     - 1, 2
+     - LVCMOS25
+     - SRAM B word address
+   * - ``sram_b_clk``, ``sram_b_ce_n``, ``sram_b_we_n``, ``sram_b_adv_ld``
+     - 4
+     - out
+     - 1, 2
+     - LVCMOS25
+     - SRAM B clock and control
+   * - ``sram_b_bw_n``
+     - 4
+     - out
+     - 1, 2
+     - LVCMOS25
+     - SRAM B byte-lane write enables
+   * - ``rgmii_a_rxc``, ``rgmii_a_rx_ctl``, ``rgmii_a_rxd``
+     - 6
+     - in
+     - 3
+     - LVCMOS25
+     - PHY A receive, ``rxc`` on a PCLK ball
+   * - ``rgmii_a_txc``, ``rgmii_a_tx_ctl``, ``rgmii_a_txd``
+     - 6
+     - out
+     - 3
+     - LVCMOS25
+     - PHY A transmit
+   * - ``phy_a_mdc``, ``phy_a_mdio``, ``phy_a_reset_n``, ``phy_a_int_n``
+     - 4
+     - out, inout, out, in
+     - 3
+     - LVCMOS25
+     - PHY A management
+   * - ``rgmii_b_*``, ``phy_b_*``
+     - 16
+     - as PHY A
+     - 3
+     - LVCMOS25
+     - PHY B
+   * - ``sram_a_dq``
+     - 36
+     - inout
+     - 6, 7
+     - LVCMOS25
+     - SRAM A data
+   * - ``sram_a_addr``
+     - 19
+     - out
+     - 6, 7
+     - LVCMOS25
+     - SRAM A word address
+   * - ``sram_a_clk``, ``sram_a_ce_n``, ``sram_a_we_n``, ``sram_a_adv_ld``
+     - 4
+     - out
+     - 6, 7
+     - LVCMOS25
+     - SRAM A clock and control
+   * - ``sram_a_bw_n``
+     - 4
+     - out
+     - 6, 7
+     - LVCMOS25
+     - SRAM A byte-lane write enables
+   * - ``flash_cs_n``, ``flash_mosi``
+     - 2
+     - out
+     - 8
+     - LVCMOS33
+     - configuration flash in user mode (clock through ``USRMCLK``)
+   * - ``flash_miso``
+     - 1
+     - in
+     - 8
+     - LVCMOS33
+     - configuration flash
+   * - ``led``
+     - 4
+     - out
+     - 8
+     - LVCMOS33
+     - status LEDs, active high
+
+That is 190 of the 205 I/O of the CABGA381 package: 23 in bank 0, 65 in
+banks 1 and 2, 32 in bank 3, 63 in banks 6 and 7 and 7 in bank 8.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``ref_clk``
+     - 25 MHz
+     - board oscillator
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - 125 MHz
+     - ``rgmii_a_rxc`` and ``rgmii_b_rxc``
+   * - ``mem_clk``
+     - 150 MHz
+     - PLL0 CLKOP, VCO 750 MHz / 5
+   * - ``sram_rd_clk``
+     - 150 MHz, phase from the SRAM budget
+     - PLL0 CLKOS, / 5
+   * - ``dec_clk``
+     - 93.75 MHz
+     - PLL0 CLKOS2, / 8
+   * - ``tx_clk``
+     - 125 MHz
+     - PLL0 CLKOS3, / 6
+   * - ``pix_clk``
+     - 78.125 MHz
+     - PLL1, VCO 625 MHz / 8
+
+Link format
+-----------
+
+The head sends every datagram on both links, as IPv4 UDP over 1000BASE-T full
+duplex with Energy-Efficient Ethernet off. A link runs at 1 Gb/s only, and a
+PHY that links at a lower speed is treated as link down.
+
+Addressing
+~~~~~~~~~~
+
+Each port matches its own MAC address, its own IPv4 address and the UDP
+destination port. Frames to other addresses are dropped and counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Port A reset value
+     - Port B reset value
+     - Register
+   * - Destination MAC
+     - 02:4A:32:00:00:0A
+     - 02:4A:32:00:00:0B
+     - ``RX_MAC_HI``, ``RX_MAC_LO``
+   * - Destination IPv4
+     - 169.254.74.10
+     - 169.254.75.10
+     - ``RX_IP``
+   * - UDP destination port
+     - 18994 (0x4A32)
+     - 18994 (0x4A32)
+     - ``RX_UDP_PORT``
+
+The receiver accepts a frame only with EtherType 0x0800, IPv4 version 4 with
+IHL 5, a valid header checksum, no fragmentation (MF clear, offset zero),
+protocol 17, lengths that agree with each other and with the frame, and a
+correct FCS. The UDP checksum is not checked, because the payload CRC covers the
+payload from the point where the codestream is made. The head may send it as
+zero.
+
+Transport header
+~~~~~~~~~~~~~~~~
+
+Each UDP payload begins with a 24-byte transport header. Multi-byte fields are
+big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 1
+     - magic
+     - 0x4A32
+   * - 2
+     - version
+     - 1
+   * - 3
+     - flags
+     - bit 0 ``FIRST`` (first datagram of a frame), bit 1 ``LAST`` (last
+       datagram of a frame), bit 2 ``EOFM`` (end-of-frame message), others 0
+   * - 4 to 7
+     - sequence
+     - datagram sequence number, running across frames and wrapping at 2^32.
+       In an end-of-frame message it is the next sequence number to be sent.
+   * - 8
+     - stream
+     - stream number, changed by the head at every start of its stream
+   * - 9
+     - tile
+     - index of the tile that holds payload byte 0, in raster order
+   * - 10 to 11
+     - frame
+     - frame number, wrapping at 2^16
+   * - 12 to 15
+     - offset
+     - offset of payload byte 0 in the frame's codestream (SOC is byte 0)
+   * - 16 to 17
+     - marker
+     - offset in the payload of the first SOT or SOP marker, 0xFFFF for none
+   * - 18 to 19
+     - length
+     - payload length in bytes, 1,448 in every data datagram of a frame but
+       the last, 1 to 1,448 in the last, 0 in an end-of-frame message
+   * - 20 to 23
+     - CRC
+     - CRC-32 of the payload, 0 in an end-of-frame message
+
+The CRC is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, reflected, initial
+value and final XOR 0xFFFFFFFF, check value 0xCBF43926 over the ASCII string
+"123456789"). It covers the payload bytes only, and is sent with its most
+significant byte first. A frame whose lengths, magic, version or CRC disagree is
+dropped whole and counted.
+
+Pacing and messages
+~~~~~~~~~~~~~~~~~~~
+
+The head spreads each frame's datagrams evenly over the frame period. The
+receiver still accepts line-rate bursts and idle gaps of any length on either
+link. The skew between the links is at most 100 us. After the last datagram of
+each frame the head sends an end-of-frame message, and it repeats the message
+every 1 ms for as long as it has no frame to send. The message carries the
+number of the frame just ended and the next sequence number, so a lost last
+datagram is declared lost and its frame completes without waiting for the next
+frame. A live link is therefore never silent for more than about 1 ms.
+
+A datagram takes 1,538 bytes of wire time (1,448 payload, 24 transport, 8 UDP,
+20 IPv4, 14 Ethernet, 4 FCS, 8 preamble and 12 idle), so a link carries at most
+81,274 datagrams per second. A 2:1 frame is about 1,222 datagrams, or 45% of
+the link at 30 frame/s.
+
+RGMII
+~~~~~
+
+Both ports follow RGMII at 1000 Mb/s. ``rxc`` is the PHY's 125 MHz receive clock
+with the data centred on both edges (the PHY adds the clock delay). ``rx_ctl``
+carries RX_DV at the rising edge and RX_DV xor RX_ER at the falling edge. The
+transmit side forwards ``tx_clk`` on ``txc`` with the data centred on its edges.
+
+Status replies
+~~~~~~~~~~~~~~
+
+After each frame leaves the video port, the receiver sends one status datagram
+on each live link to the head's address (registers ``HEAD_MAC_HI``,
+``HEAD_MAC_LO``, ``HEAD_IP``, ``HEAD_UDP_PORT``), from the port's own address.
+The payload is 32 bytes, big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - magic 0x4A33
+   * - 2
+     - version 1
+   * - 3
+     - flags: bit 0 frame degraded, bit 1 frames skipped since the last reply,
+       bit 2 other link down
+   * - 4 to 5
+     - frame number
+   * - 6 to 7
+     - reserved, 0
+   * - 8 to 12
+     - damage map, tile 0 in bit 0 of byte 12
+   * - 13 to 15
+     - reserved, 0
+   * - 16 to 19
+     - lost datagrams since the last reply
+   * - 20 to 23
+     - rolled-back code-blocks in the frame
+   * - 24 to 27
+     - lost code-blocks in the frame
+   * - 28 to 31
+     - latency from the frame's last datagram to its first line, in 10 us units
+
+External SRAMs
+--------------
+
+Both SRAMs are pipelined synchronous parts with no bus turnaround cycles
+(ADV/LD type), 2.5 V I/O and 36-bit words in four 9-bit byte lanes (lane k is
+bits 9k+8 to 9k). The controller drives ``sram_x_clk`` from ``mem_clk`` through
+an output DDR cell, holds ``sram_x_adv_ld`` low (no bursts) and registers every
+address, control and data signal in the I/O cells. Read data appears at the
+pins two clocks after its address, and write data is driven two clocks after
+its address. Read data is captured on ``sram_rd_clk`` and moved to ``mem_clk``
+at a fixed phase. The interface budget is in the specification.
+
+SRAM A layout
+~~~~~~~~~~~~~
+
+SRAM A (512K words) holds eight tile buffers and the code-block records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word address
+     - Contents
+   * - 0x00000 to 0x3FFFF
+     - tile buffer k at k * 0x8000, k = 0 to 7
+   * - 0x40000 to 0x5FFFF
+     - record table, entry e (0 to 127) at 0x40000 + e * 0x400
+   * - 0x60000 to 0x7FFFF
+     - unused
+
+A tile buffer holds the subbands of one tile one after another, each row-major
+with two horizontally adjacent coefficients per word (the even column in bits 35
+to 18, the odd column in bits 17 to 0). A coefficient is 18 bits in sign and
+magnitude form, with the sign in bit 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subband
+     - Size
+     - Offset
+     - Words per row
+   * - 1HL, 1LH, 1HH
+     - 128 x 128
+     - 0x0000, 0x2000, 0x4000
+     - 64
+   * - 2HL, 2LH, 2HH
+     - 64 x 64
+     - 0x6000, 0x6800, 0x7000
+     - 32
+   * - 3HL, 3LH, 3HH
+     - 32 x 32
+     - 0x7800, 0x7A00, 0x7C00
+     - 16
+   * - 3LL
+     - 32 x 32
+     - 0x7E00
+     - 16
+
+A record table entry holds the records of one tile's 19 code-blocks, block c
+at offset c * 32, with c in codestream order: 0 is 3LL, 1 to 3 are 3HL, 3LH and
+3HH, 4 to 6 are 2HL, 2LH and 2HH, 7 to 10 are the four 1HL blocks in raster
+order, 11 to 14 the 1LH blocks and 15 to 18 the 1HH blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 35
+     - valid
+   * - 0
+     - 34
+     - lost (the packet that holds the block was not parsed)
+   * - 0
+     - 33 to 28
+     - pass count, 0 to 40
+   * - 0
+     - 27 to 23
+     - zero bit-planes
+   * - 0
+     - 20 to 0
+     - ring byte address of the first byte, slot in bits 20 to 11 and byte
+       offset in the slot in bits 10 to 0
+   * - 1 to 20
+     - 35 to 18, 17 to 0
+     - pass 2i and pass 2i + 1 of word i + 1: bit 17 of a field is the
+       erasure flag, bits 15 to 0 the pass length in bytes
+
+SRAM B layout
+~~~~~~~~~~~~~
+
+SRAM B (2M words) holds the codestream ring and two frame buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word address
+     - Contents
+   * - 0x000000 to 0x05FFFF
+     - ring slot s (0 to 1,023) at s * 384
+   * - 0x060000 to 0x1217FF
+     - frame buffer 0
+   * - 0x121800 to 0x1E2FFF
+     - frame buffer 1
+   * - 0x1E3000 to 0x1FFFFF
+     - unused
+
+A slot holds only the payload of one datagram, in words 0 to 361. Payload byte
+i is in word i / 4, in lane 3 - (i mod 4), with the byte in the lane's low eight
+bits and odd parity in the lane's bit 8. A lane that fails parity is an erasure
+of its byte. Bytes past the payload length are written as zero with their
+parity.
+
+A frame buffer word holds three pixels of one tile row. Pixel (x, y) is in word
+base + y * 516 + (x / 256) * 86 + (x mod 256) / 3, at bits 35 to 24, 23 to 12
+or 11 to 0 for (x mod 256) mod 3 = 0, 1 or 2. Word 85 of a tile row holds pixel
+255 in bits 35 to 24 and zeros below. The layout keeps a row stride of 516
+words for every image size.
+
+Video port
+----------
+
+The video port sends one frame as active lines, one trailer line and vertical
+blanking, on ``pix_clk`` at 78.125 MHz. Outputs change on the rising edge of
+``pix_clk``, and ``vid_clk`` is ``pix_clk`` inverted, so the image processor
+samples on the rising edge of ``vid_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Line length
+     - 1,600 clocks (register ``VID_HTOTAL``)
+   * - Active pixels
+     - clocks 0 to W - 1 of a line, with ``vid_de`` high
+   * - HSYNC
+     - clocks 1,552 to 1,583 of every line, high
+   * - Active lines
+     - lines 0 to H - 1
+   * - Trailer line
+     - line H, ``vid_de`` high for clocks 0 to W - 1
+   * - Vertical blanking
+     - at least 23 lines (register ``VID_VBLANK``), VSYNC high on blanking
+       lines 4 to 7
+   * - Frame period
+     - at least 1,560 lines or 31.95 ms at 1536 x 1536
+
+W and H are the width and height of the frame from its SIZ marker. The raster
+is locked to frames. It stays in vertical blanking, with HSYNC running, until
+the next frame is complete and its buffer has been swapped in, then begins
+line 0 at the next line start. The time from the last datagram of a frame (or
+its first end-of-frame message) to its line 0 is at most 45 ms. A frame that
+cannot start within that limit is skipped whole and reported in the next
+trailer.
+
+Trailer line
+~~~~~~~~~~~~
+
+The trailer is a sequence of 24-bit fields, each sent as two 12-bit words with
+the low half first. The words after the last field are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Words
+     - Contents
+   * - 0
+     - 0 to 1
+     - marker 0xA5F00F
+   * - 1
+     - 2 to 3
+     - frame number (bits 15 to 0)
+   * - 2
+     - 4 to 5
+     - damage map, tiles 0 to 23 (tile t in bit t)
+   * - 3
+     - 6 to 7
+     - damage map, tiles 24 to 35 in bits 11 to 0
+   * - 4
+     - 8 to 9
+     - flags: bit 0 degraded (a tile is damaged), bit 1 completed by a loss
+       declaration, bit 2 frames skipped since the previous trailer
+   * - 5
+     - 10 to 11
+     - lost datagrams since the previous trailer, saturating
+   * - 6
+     - 12 to 13
+     - rolled-back code-blocks in the frame
+   * - 7
+     - 14 to 15
+     - lost code-blocks in the frame
+   * - 8
+     - 16 to 17
+     - frames skipped since the previous trailer, saturating
+   * - 9 to 12
+     - 18 to 25
+     - numbers of the last four skipped frames, oldest first, 0xFFFFFF where
+       unused
+   * - 13
+     - 26 to 27
+     - latency from the frame's last datagram to its line 0, in 10 us units
+   * - 14
+     - 28 to 29
+     - bits 23 to 0 of a CRC-32 over words 0 to 27
+   * - 15
+     - 30 to 31
+     - bits 31 to 24 of the CRC in bits 7 to 0
+
+The CRC uses the link's CRC-32 over the words taken as two bytes each, most
+significant byte first, with bits 15 to 12 zero. A tile is flagged damaged when
+any of its code-blocks was lost or rolled back, when a header in it failed, or
+when it was never received, in which case it is zero-filled.
+
+Register bus
+------------
+
+The board controller drives SPI mode 0 (CPOL 0, CPHA 0) at up to 10 MHz, most
+significant bit first. A transfer begins when ``spi_cs_n`` falls. The first
+byte is the command, 0x03 for read or 0x02 for write, and the second the
+register address. A read continues with one dummy byte and then four data bytes
+of the register, and a write with four data bytes. While ``spi_cs_n`` stays
+low, the address increments after every four data bytes. A write takes effect
+after its fourth data byte, and a write cut short is discarded. Any other
+command is ignored until ``spi_cs_n`` rises. After its own reset the slave
+ignores a transfer until it has seen ``spi_cs_n`` high.
+
+Registers are 32 bits wide. Registers of other clock domains are mirrored into
+``dec_clk``, so a read never waits on another clock. Bit 31 of a mirrored
+register is ``STALE``. It is set, with the value bits read as zero, while the
+source domain is in reset or its clock has stopped. Counters are therefore 31
+bits wide, count up from zero after the reset of their domain and saturate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4A320001
+     - design identifier and register map version
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x00010007
+     - bit 0 port A enable, bit 1 port B enable, bit 2 video enable, bit 16
+       status replies enable
+   * - 0x02
+     - ``SOFT_RESET``
+     - WO
+     - 0
+     - write 1 to reset a domain: bit 0 ``rx_a_clk``, bit 1 ``rx_b_clk``,
+       bit 2 ``mem_clk``, bit 3 ``pix_clk``, bit 4 ``tx_clk``
+   * - 0x03
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 and 1 link A and B up, bit 2 and 3 receive clock A and B
+       running, bit 4 and 5 port A and B in reset, bit 6 ``mem_clk`` domain in
+       reset, bit 7 ``pix_clk`` domain in reset, bit 8 ``tx_clk`` domain in
+       reset, bit 9 PLL0 locked, bit 10 PLL1 locked, bit 11 stream locked,
+       bit 12 raster in active lines, bits 16 and 17 PHY A and B interrupt
+   * - 0x04
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit 0 frame out, bit 1 degraded frame, bit 2 frame skipped, bit 3 link
+       change, bit 4 error log not empty, bit 5 head restart
+   * - 0x05
+     - ``IRQ_MASK``
+     - RW
+     - 0
+     - a set bit enables the ``IRQ_STATUS`` bit onto ``irq_n``
+   * - 0x06
+     - ``PHY_CONTROL``
+     - RW
+     - 0
+     - bit 0 and 1 hold PHY A and B in reset
+   * - 0x07
+     - ``MDIO``
+     - RW
+     - 0
+     - bit 31 busy (RO) and start on write, bit 30 read, bit 29 port B,
+       bits 25 to 21 PHY address, bits 20 to 16 register, bits 15 to 0 data
+   * - 0x08
+     - ``LED``
+     - RW
+     - 0
+     - bits 3 to 0 override values, bit 8 override enable (LEDs otherwise
+       show link A, link B, frame activity and degraded)
+   * - 0x09
+     - ``FLASH``
+     - RW
+     - 0x1
+     - bit 0 ``flash_cs_n``, bit 1 ``flash_mosi``, bit 2 flash clock, bit 8
+       ``flash_miso`` (RO)
+   * - 0x10 + 0x10 p
+     - ``RX_FRAMES``
+     - RO
+     - 0
+     - frames accepted by port p (p = 0 for A, 1 for B)
+   * - 0x11 + 0x10 p
+     - ``RX_FCS_ERRORS``
+     - RO
+     - 0
+     - frames with a bad FCS or an RGMII error
+   * - 0x12 + 0x10 p
+     - ``RX_FILTERED``
+     - RO
+     - 0
+     - frames for another address, port or protocol, or with a bad IPv4 header
+   * - 0x13 + 0x10 p
+     - ``RX_CRC_ERRORS``
+     - RO
+     - 0
+     - datagrams with a bad payload CRC, magic, version or length
+   * - 0x14 + 0x10 p
+     - ``RX_TRUNCATED``
+     - RO
+     - 0
+     - frames cut off by a link fault or a port reset
+   * - 0x15 + 0x10 p
+     - ``RX_OVERFLOW``
+     - RO
+     - 0
+     - datagrams dropped because the receive FIFO was full
+   * - 0x16 + 0x10 p
+     - ``RX_LINK_DROPS``
+     - RO
+     - 0
+     - receive-clock stops and link-down events
+   * - 0x18 + 0x10 p
+     - ``RX_MAC_HI``
+     - RW
+     - see addressing
+     - MAC bits 47 to 32 in bits 15 to 0
+   * - 0x19 + 0x10 p
+     - ``RX_MAC_LO``
+     - RW
+     - see addressing
+     - MAC bits 31 to 0
+   * - 0x1A + 0x10 p
+     - ``RX_IP``
+     - RW
+     - see addressing
+     - IPv4 address
+   * - 0x1B + 0x10 p
+     - ``RX_UDP_PORT``
+     - RW
+     - 0x4A32
+     - UDP destination port in bits 15 to 0
+   * - 0x30
+     - ``MERGE_ACCEPTED``
+     - RO
+     - 0
+     - datagrams written to the ring
+   * - 0x31
+     - ``MERGE_DUPLICATES``
+     - RO
+     - 0
+     - copies dropped as duplicates
+   * - 0x32
+     - ``MERGE_LATE``
+     - RO
+     - 0
+     - copies dropped as older than the reader
+   * - 0x33
+     - ``MERGE_LOST``
+     - RO
+     - 0
+     - slots declared lost
+   * - 0x34
+     - ``MERGE_PARITY``
+     - RO
+     - 0
+     - ring words read with a parity error
+   * - 0x35
+     - ``MERGE_RESTARTS``
+     - RO
+     - 0
+     - head restarts (stream number changes)
+   * - 0x36
+     - ``MERGE_READ_SEQ``
+     - RO
+     -
+     - bits 30 to 0 of the reader sequence R
+   * - 0x37
+     - ``MERGE_STREAM``
+     - RO
+     -
+     - bits 7 to 0 current stream number, bit 8 stream locked
+   * - 0x40
+     - ``FRAMES_OUT``
+     - RO
+     - 0
+     - frames sent on the video port
+   * - 0x41
+     - ``FRAMES_DEGRADED``
+     - RO
+     - 0
+     - frames sent with a damaged tile
+   * - 0x42
+     - ``FRAMES_SKIPPED``
+     - RO
+     - 0
+     - frames skipped at the latency limit
+   * - 0x43
+     - ``TILES_DAMAGED``
+     - RO
+     - 0
+     - tiles flagged damaged
+   * - 0x44
+     - ``BLOCKS_ROLLED_BACK``
+     - RO
+     - 0
+     - code-blocks rolled back to an earlier pass
+   * - 0x45
+     - ``BLOCKS_LOST``
+     - RO
+     - 0
+     - code-blocks zero-filled
+   * - 0x46
+     - ``PARSER_RESYNCS``
+     - RO
+     - 0
+     - scans for the next marker after an error
+   * - 0x47
+     - ``PARSER_HEADER_ERRORS``
+     - RO
+     - 0
+     - main or packet headers that failed a check
+   * - 0x48
+     - ``LATENCY_LAST``
+     - RO
+     - 0
+     - latency of the last frame sent, 10 us units
+   * - 0x49
+     - ``LATENCY_MAX``
+     - RO
+     - 0
+     - largest latency since the ``mem_clk`` reset, 10 us units
+   * - 0x50
+     - ``VID_HTOTAL``
+     - RW
+     - 1600
+     - clocks per line, at least W + 64
+   * - 0x51
+     - ``VID_VBLANK``
+     - RW
+     - 23
+     - least number of blanking lines, at least 12
+   * - 0x60
+     - ``ERROR_LOG``
+     - RO
+     - 0
+     - oldest entry, removed by the read: bit 31 valid, bits 27 to 24 unit,
+       bits 23 to 16 code, bits 15 to 0 frame number
+   * - 0x61
+     - ``ERROR_LOG_COUNT``
+     - RO
+     - 0
+     - entries held, at most 64, and bit 16 set after an overflow
+   * - 0x70
+     - ``HEAD_MAC_HI``
+     - RW
+     - 0x024A
+     - head MAC bits 47 to 32
+   * - 0x71
+     - ``HEAD_MAC_LO``
+     - RW
+     - 0x32000001
+     - head MAC bits 31 to 0
+   * - 0x72
+     - ``HEAD_IP``
+     - RW
+     - 169.254.74.1
+     - head IPv4 address
+   * - 0x73
+     - ``HEAD_UDP_PORT``
+     - RW
+     - 0x4A33
+     - UDP port of the status replies
+
+A read of an unused address returns zero. The counters of a port count from
+its own reset, and the merge and frame counters from the ``mem_clk`` reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset by
+     - Effect
+   * - all
+     - ``reset_n`` low, PLL0 not locked
+     - every domain resets together, SRAM contents are not trusted
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - receive clock stopped for 2 us, PHY link down, ``SOFT_RESET``
+     - that port drops the datagram it is receiving and holds. The merge
+       finishes and drains the committed datagrams of the port, then
+       acknowledges. The port leaves reset after the acknowledgement and
+       100 us of steady clock. The other port and the merge go on
+   * - ``mem_clk``
+     - ``SOFT_RESET``
+     - the merge, both SRAM controllers, the wavelet and the frame sequencer
+       restart. The ring and frame buffers are emptied, the ``dec_clk`` units
+       flush their work, and the raster finishes its line and stays in
+       blanking. The stream is found again from the next first-of-frame
+       datagram or end-of-frame message
+   * - ``dec_clk``
+     - ``reset_n`` only, because the register bus runs on it
+     - as the reset of all domains
+   * - ``pix_clk``
+     - ``SOFT_RESET``, PLL1 not locked
+     - the raster restarts in vertical blanking, the frame on screen is
+       released, and the frame sequencer counts it as sent
+   * - ``tx_clk``
+     - ``SOFT_RESET``
+     - status replies stop until the reset ends, a reply being sent is cut
+       short
+
+No port accepts a transfer while the logic behind it is in reset. A port in
+reset drops all received frames, and the register bus ignores a transfer that
+began during the reset.

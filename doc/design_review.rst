@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below comes with the concrete case
+that broke the plan, the fix that went into the plan or the specification,
+and the test or run that covers it. Rows DR-14 to DR-17 come from a second
+reading of the plan and the requirements. Rows from DR-18 on record later
+changes to the architecture. The status of each test and run is in the README
+and in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Link A stops in mid-datagram with its FIFO empty at pointer 5,888.
+       The receive side clears its write pointer, the merge reads 10,496
+       stale bytes as a datagram and fills the slot before link B's good copy,
+       which is then dropped as a duplicate.
+     - high
+     - Only whole, checked datagrams are committed. A port reset returns the
+       uncommitted write position to the last commit point, the merge drains
+       the committed datagrams and acknowledges, and the port leaves reset
+       after the acknowledgement and 100 us of steady clock.
+     - ``dr01_drop_fifo_empty``, ``dr01_drop_fifo_busy``, async FIFO unit
+       bench
+   * - DR-02
+     - Datagram k-1 is lost in tile t's resolution-3 body and datagram k
+       holds the SOT of tile t+1. A scan for SOP alone takes t+1's packets as
+       tile t's.
+     - high
+     - The scan matches SOP, SOT and SOC. Tiles are placed by Isot or by the
+       transport frame and tile fields, and an SOP is taken only with an Nsop
+       above the last one in its tile.
+     - ``dr02_loss_tile_edge``, ``dr02_loss_frame_edge``, model parser
+       tests
+   * - DR-03
+     - Frame F finishes while the raster is at line 1,094 of F-1. A swap on
+       completion shows the top of F-1 and the rest of F under F-1's damage
+       map, with stale tiles unflagged.
+     - high
+     - Buffers swap only in vertical blanking, ``idwt53`` stalls while both
+       buffers are busy, and every tile not written for the frame is flagged.
+     - ``dr03_slow_then_fast``, ``dr03_tiles_missing``
+   * - DR-04
+     - A flipped bit in a raw refinement pass keeps its length and padding,
+       so no termination check sees it and the tile goes out unflagged.
+     - high
+     - A CRC-32 over each payload, made where the codestream is made and
+       checked by ``rx_port``, odd parity per byte in the ring, and recovery
+       figures scored against the clean source image.
+     - ``dr04_corrupt_one_link``, ``dr04_corrupt_both_links``,
+       ``dr04_ring_parity``, model escape-rate run
+   * - DR-05
+     - A head restart drops the sequence from 7,340,032 to 0, no rule fires,
+       and the loss timer moves the reader at 5,000 slots/s against 36,480
+       datagrams/s, so video never returns.
+     - medium
+     - Per-slot sequence tags, an accept window [R, R+1,024) in serial
+       arithmetic, R from the next first-of-frame datagram after a reset, and
+       a stream number in the transport header (DR-18).
+     - ``dr05_head_restart``, ``dr05_mem_reset``, ``dr05_sequence_wrap``,
+       Murphi message model
+   * - DR-06
+     - The resolution-3 header is parsed while the last code-block's bytes
+       are 23 datagrams behind, so that decoder reads 28 ms old data and a
+       clean tile is flagged on every tile.
+     - high
+     - A packet's records are published only after the ring reader has
+       passed the end of its body, with an erasure flag per pass.
+     - ``clean_paced``
+   * - DR-07
+     - Frame N's dense last tile finishes 0.9 ms after its last datagram and
+       frame N+1's flat first tile after 0.1 ms. A swap on the next frame's
+       first tile shows N without its last tile.
+     - high
+     - Tiles are released strictly in frame and tile order after their
+       SRAM A writes are acknowledged, and a frame completes only after all
+       its tiles.
+     - ``dr07_dense_last_tile``
+   * - DR-08
+     - The head pauses between frames. 200 us after the last datagram before
+       the pause the next slot is declared lost, erasing the main header of
+       every frame in a clean stream.
+     - medium
+     - A slot is declared lost only after a later sequence number is known
+       to have been sent. A silent link is idle. The link format states
+       pacing, the 100 us skew and EEE off.
+     - ``dr08_gaps_and_bursts``
+   * - DR-09
+     - Link B's copy arrives 12.3 us after A's, after the reader has passed
+       and cleared the slot. It is written again and parsed 1,024 datagrams
+       later as the next sequence number.
+     - medium
+     - Copies older than R are dropped, each slot keeps its sequence tag,
+       and a slot is freed only when its decoders are done.
+     - ``dr09_skew_0``, ``dr09_skew_12us``, ``dr09_skew_100us``, Murphi
+       message model
+   * - DR-10
+     - At 4:1 the ring holds 56 ms of stream, so a stall gives 51.8 ms
+       latency, and a 33.28 ms raster drains a backlog by only 0.053 ms a
+       frame.
+     - high
+     - ``pix_clk`` at 78.125 MHz gives a 31.95 ms raster that drains
+       1.38 ms a frame, and a frame that cannot start within 45 ms of its last
+       datagram is skipped, counted and reported.
+     - ``dr10_collimated_stall``, full-length latency run
+   * - DR-11
+     - Context selection, a 19-way state mux, the Qe table, two carry chains
+       and renormalization in one cycle take 10.1 to 12.5 ns against 8.0 ns at
+       125 MHz.
+     - medium
+     - The next state and Qe are computed for both decision values and
+       selected after the decision. Two cycles per symbol is the fallback if
+       the cycle model shows it fits.
+     - out-of-context run of ``t1_decoder`` at 125 MHz, cycle model on the
+       reference scenes
+   * - DR-12
+     - At 12.5 MHz the synchronizer, edge detect, pad and setup leave no
+       time in the 40 ns half period, and a read of a ``mem_clk`` or stopped
+       receive-domain register cannot finish.
+     - medium
+     - SPI at most 10 MHz, a dummy byte before read data, and registers of
+       other domains mirrored into ``dec_clk`` with a STALE bit.
+     - ``dr12_spi_stopped_port``, ``dr12_spi_domain_reset``
+   * - DR-13
+     - An unregistered DP16KD read takes about 4.1 ns, leaving 0.7 ns at
+       200 MHz.
+     - medium
+     - Every block RAM on ``mem_clk`` uses its output register.
+     - out-of-context runs of ``idwt53``, ``path_merge`` and ``sram_ctrl``
+       at 200 MHz
+   * - DR-14
+     - Frame N is written whole but skipped at the 45 ms limit, so no swap
+       happens. Frame N+1 reuses the buffer, loses tiles 10 to 35 after a
+       head restart, and is called complete. Those tiles were written since
+       the last swap, by N, so they go out unflagged as part of N+1.
+     - high
+     - The written map is cleared whenever a frame starts filling a buffer,
+       a skip included. Every lost tile goes through ``idwt53`` with all its
+       code-blocks lost, and a frame completes only after all its tile
+       writes.
+     - ``skipped_frame_reuse``
+   * - DR-15
+     - One cable is out and the last datagram of frame N is lost before a
+       10 s pause. No later sequence number arrives, so the slot is never
+       declared lost, and frame N comes out 10 s late as the first image of
+       the next run.
+     - high
+     - The head sends an end-of-frame message after each frame and every
+       1 ms while idle, with the frame number and the next sequence number.
+       It starts the loss timer and, where the last datagram is missing, the
+       45 ms limit.
+     - ``last_datagram_lost_pause``, Murphi message model
+   * - DR-16
+     - The merge reads a committed datagram that wraps FIFO A past address
+       0 when clock A stops. The asynchronous reset clears the write pointer,
+       the FIFO looks empty in mid-datagram, and the merge never reaches the
+       boundary at which it would acknowledge, which stops link B too.
+     - high
+     - The committed write pointer is never cleared by the receive-domain
+       reset. The merge finishes and drains what was committed, then
+       acknowledges.
+     - ``clock_stop_fifo_wrap``, async FIFO unit bench
+   * - DR-17
+     - Three frames arrive as one line-rate burst after a gap. The ring
+       fills in about 29 ms, both links then deliver numbers past R+1,023, and
+       after 1 ms the merge takes it for a head restart and drops about 1,000
+       good datagrams. The new window also covers slots still being read.
+     - high
+     - Head restarts are told by the stream number, not by the window. A
+       copy beyond the window or onto a slot not yet released stalls its FIFO,
+       and data is lost only where an rx FIFO overflows.
+     - ``burst_ring_full``, Murphi message and pipeline models
+   * - DR-18
+     - Architecture change: the transport header carries a stream number and
+       the head sends end-of-frame messages (fixes of DR-05, DR-15 and
+       DR-17).
+     - change
+     - Fields and rules in the interface note, Link format.
+     - Murphi message model, model transport tests

@@ -1,0 +1,241 @@
+// Register file behind the SPI slave, with the error log, MDIO and interrupt.
+module reg_bus #(
+    parameter logic [31:0] DESIGN_ID = 32'h4A32_0001
+) (
+    input  logic               clk,
+    input  logic               rst,
+
+    // SPI
+    input  logic               spi_sck,
+    input  logic               spi_cs_n,
+    input  logic               spi_mosi,
+    output logic               spi_miso,
+    output logic               spi_miso_enable,
+    output logic               irq_n,
+
+    // CONFIGURATION
+    output logic [1:0]         port_enable,
+    output logic               video_enable,
+    output logic               status_enable,
+    output logic [4:0]         soft_reset,       // one-clock pulses: rx_a, rx_b, mem, pix, tx
+    output logic [1:0]         phy_reset,
+    output logic [1:0][47:0]   rx_mac,
+    output logic [1:0][31:0]   rx_ip,
+    output logic [1:0][15:0]   rx_udp_port,
+    output logic [47:0]        head_mac,
+    output logic [31:0]        head_ip,
+    output logic [15:0]        head_udp_port,
+    output logic [15:0]        vid_htotal,
+    output logic [11:0]        vid_vblank,
+
+    // STATUS
+    input  logic [17:0]        status,           // bits of the STATUS register
+    input  logic [63:0][31:0]  mirror,           // registers 0x10 to 0x4F, bit 31 STALE
+    input  logic [5:0]         irq_event,        // one-clock pulses, IRQ_STATUS bits
+    input  logic [3:0]         led_default,
+
+    // ERROR LOG
+    input  logic               log_valid,
+    input  logic [27:0]        log_entry,        // unit, code, frame
+
+    // BOARD
+    output logic [3:0]         led,
+    output logic               flash_cs_n,
+    output logic               flash_mosi,
+    output logic               flash_clk,
+    input  logic               flash_miso,
+    output logic [1:0]         mdc,
+    output logic [1:0]         mdio_out,
+    output logic [1:0]         mdio_oe,
+    input  logic [1:0]         mdio_in
+);
+
+    // SPI SLAVE
+    logic [7:0]  address;
+    logic [31:0] read_data;
+    logic        read_strobe;
+    logic        write_strobe;
+    logic [7:0]  write_address;
+    logic [31:0] write_data;
+
+    spi_slave spi (
+        .clk, .rst,
+        .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_enable,
+        .reg_address(address), .reg_read_data(read_data), .reg_read_strobe(read_strobe),
+        .reg_write_strobe(write_strobe), .reg_write_address(write_address),
+        .reg_write_data(write_data)
+    );
+
+    // ERROR LOG
+    localparam int LOG_DEPTH = 64;
+    logic [27:0] log_memory [LOG_DEPTH];
+    logic [5:0]  log_write, log_read;
+    logic [6:0]  log_count;
+    logic        log_overflow;
+    wire         log_pop = read_strobe && address == 8'h60 && log_count != 0;
+
+    always_ff @(posedge clk) begin
+        if (log_valid && log_count != 7'(LOG_DEPTH))
+            log_memory[log_write] <= log_entry;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            log_write <= '0;
+            log_read <= '0;
+            log_count <= '0;
+            log_overflow <= 1'b0;
+        end else begin
+            if (log_valid && log_count == 7'(LOG_DEPTH))
+                log_overflow <= 1'b1;
+            if (log_valid && log_count != 7'(LOG_DEPTH))
+                log_write <= log_write + 6'd1;
+            if (log_pop)
+                log_read <= log_read + 6'd1;
+            log_count <= log_count + 7'(log_valid && log_count != 7'(LOG_DEPTH)) - 7'(log_pop);
+        end
+    end
+
+    // MDIO
+    logic        mdio_start;
+    logic [30:0] mdio_command;
+    logic        mdio_busy;
+    logic [15:0] mdio_read_data;
+
+    mdio_master mdio (
+        .clk, .rst,
+        .start(mdio_start), .read(mdio_command[30]), .port(mdio_command[29]),
+        .phy_address(mdio_command[25:21]), .register_address(mdio_command[20:16]),
+        .write_data(mdio_command[15:0]), .busy(mdio_busy), .read_data(mdio_read_data),
+        .mdc, .mdio_out, .mdio_oe, .mdio_in
+    );
+
+    // WRITABLE REGISTERS
+    logic [31:0] control;
+    logic [5:0]  irq_status, irq_mask;
+    logic [1:0]  phy_control;
+    logic [8:0]  led_control;
+    logic [2:0]  flash_control;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            control       <= 32'h0001_0007;
+            soft_reset    <= '0;
+            irq_status    <= '0;
+            irq_mask      <= '0;
+            phy_control   <= '0;
+            mdio_start    <= 1'b0;
+            mdio_command  <= '0;
+            led_control   <= '0;
+            flash_control <= 3'b001;
+            rx_mac        <= {48'h024A_3200_000B, 48'h024A_3200_000A};
+            rx_ip         <= {32'hA9FE_4B0A, 32'hA9FE_4A0A};
+            rx_udp_port   <= {16'h4A32, 16'h4A32};
+            head_mac      <= 48'h024A_3200_0001;
+            head_ip       <= 32'hA9FE_4A01;
+            head_udp_port <= 16'h4A33;
+            vid_htotal    <= 16'd1600;
+            vid_vblank    <= 12'd23;
+        end else begin
+            soft_reset <= '0;
+            mdio_start <= 1'b0;
+            irq_status <= irq_status | irq_event;
+            if (log_count != 0)
+                irq_status[4] <= 1'b1;
+
+            if (write_strobe) begin
+                case (write_address)
+                    8'h01: control <= write_data & 32'h0001_0007;
+                    8'h02: soft_reset <= write_data[4:0];
+                    8'h04: irq_status <= (irq_status | irq_event) & ~write_data[5:0];
+                    8'h05: irq_mask <= write_data[5:0];
+                    8'h06: phy_control <= write_data[1:0];
+                    8'h07: if (!mdio_busy) begin
+                        mdio_command <= write_data[30:0];
+                        mdio_start <= write_data[31];
+                    end
+                    8'h08: led_control <= write_data[8:0];
+                    8'h09: flash_control <= write_data[2:0];
+                    8'h18: rx_mac[0][47:32] <= write_data[15:0];
+                    8'h19: rx_mac[0][31:0] <= write_data;
+                    8'h1A: rx_ip[0] <= write_data;
+                    8'h1B: rx_udp_port[0] <= write_data[15:0];
+                    8'h28: rx_mac[1][47:32] <= write_data[15:0];
+                    8'h29: rx_mac[1][31:0] <= write_data;
+                    8'h2A: rx_ip[1] <= write_data;
+                    8'h2B: rx_udp_port[1] <= write_data[15:0];
+                    8'h50: vid_htotal <= write_data[15:0];
+                    8'h51: vid_vblank <= write_data[11:0];
+                    8'h70: head_mac[47:32] <= write_data[15:0];
+                    8'h71: head_mac[31:0] <= write_data;
+                    8'h72: head_ip <= write_data;
+                    8'h73: head_udp_port <= write_data[15:0];
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    assign port_enable   = control[1:0];
+    assign video_enable  = control[2];
+    assign status_enable = control[16];
+    assign phy_reset     = phy_control;
+    assign flash_cs_n    = flash_control[0];
+    assign flash_mosi    = flash_control[1];
+    assign flash_clk     = flash_control[2];
+    assign led           = led_control[8] ? led_control[3:0] : led_default;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            irq_n <= 1'b1;
+        else
+            irq_n <= !(|(irq_status & irq_mask));
+    end
+
+    // READ MUX
+    // Registered, so the SPI slave sees the word two clocks after the address
+    // moves, far inside the half SCK period it allows.
+    logic [31:0] read_word;
+
+    always_comb begin
+        read_word = '0;
+        if (address >= 8'h10 && address < 8'h50)
+            read_word = mirror[6'(address - 8'h10)];
+        case (address)
+            8'h00: read_word = DESIGN_ID;
+            8'h01: read_word = control;
+            8'h03: read_word = {14'd0, status};
+            8'h04: read_word = {26'd0, irq_status};
+            8'h05: read_word = {26'd0, irq_mask};
+            8'h06: read_word = {30'd0, phy_control};
+            8'h07: read_word = {mdio_busy, mdio_command[30:16], mdio_busy ? mdio_command[15:0] : mdio_read_data};
+            8'h08: read_word = {23'd0, led_control};
+            8'h09: read_word = {23'd0, flash_miso, 5'd0, flash_control};
+            8'h18: read_word = {16'd0, rx_mac[0][47:32]};
+            8'h19: read_word = rx_mac[0][31:0];
+            8'h1A: read_word = rx_ip[0];
+            8'h1B: read_word = {16'd0, rx_udp_port[0]};
+            8'h28: read_word = {16'd0, rx_mac[1][47:32]};
+            8'h29: read_word = rx_mac[1][31:0];
+            8'h2A: read_word = rx_ip[1];
+            8'h2B: read_word = {16'd0, rx_udp_port[1]};
+            8'h50: read_word = {16'd0, vid_htotal};
+            8'h51: read_word = {20'd0, vid_vblank};
+            8'h60: read_word = log_count != 0 ? {1'b1, 3'd0, log_memory[log_read]} : 32'd0;
+            8'h61: read_word = {15'd0, log_overflow, 9'd0, log_count};
+            8'h70: read_word = {16'd0, head_mac[47:32]};
+            8'h71: read_word = head_mac[31:0];
+            8'h72: read_word = head_ip;
+            8'h73: read_word = {16'd0, head_udp_port};
+            default: ;
+        endcase
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            read_data <= '0;
+        else
+            read_data <= read_word;
+    end
+
+endmodule

@@ -1,7 +1,9 @@
 // Codec core of the bit-exact model: profile encoder and the receiver's stream decoder.
 #pragma once
 
+#include <array>
 #include <cstdint>
+#include <string>
 #include <vector>
 
 namespace j2k {
@@ -32,12 +34,16 @@ struct EncodeStats {
 };
 
 // One frame as a Part 1 codestream in the detector profile, SOC to EOC.
+// Throws std::invalid_argument for a size outside the profile and
+// std::overflow_error when a coefficient needs more bit-planes than the one
+// guard bit allows.
 std::vector<uint8_t> encode_frame(const Image& image, const Profile& profile,
                                   uint16_t frame_number, EncodeStats* stats = nullptr);
 
 // RING SLOTS
 // A slot as the merge hands it to the parser, in sequence order. A lost slot
-// has no bytes. A ring word with a parity error erases its four bytes.
+// has no bytes and stands for 1,448 erased bytes of the open frame. A ring
+// word with a parity error erases its four bytes, which keep the values read.
 struct Slot {
     uint32_t sequence = 0;
     bool lost = false;
@@ -65,6 +71,11 @@ struct TileResult {
     uint32_t rolled_back_blocks = 0;
     std::vector<uint16_t> pixels;  // 256 x 256, 12-bit
     uint64_t t1_cycles = 0;        // cycle model, summed over the tile's code-blocks
+    std::array<uint32_t, 19> block_cycles{};  // per code-block, 0 when lost
+    std::array<uint32_t, 4> packet_end{};     // frame byte offset after each packet body, 0 if skipped
+    bool header_error = false;
+    bool last_of_frame = false;
+    bool closed_by_loss = false;   // last tile only: it was never opened
 };
 
 struct DecoderCounters {
@@ -91,5 +102,39 @@ private:
     struct State;
     State* state_;
 };
+
+// TIER-1 CYCLE MODEL
+// Cost of one code-block in decoder cycles. A stripe column with no sample in
+// the pass costs empty_column, any other column its MQ symbols and raw bits.
+struct CycleModel {
+    uint32_t setup = 40;
+    uint32_t per_pass = 6;
+    uint32_t per_pass_per_stripe = 0;
+    uint32_t empty_column = 1;
+    uint32_t mq_symbol = 1;
+    uint32_t raw_bit = 1;
+    uint32_t segmentation = 4;
+    uint32_t readout_per_pair = 1;   // per two samples of the block
+};
+
+CycleModel baseline_cycle_model();
+CycleModel two_cycle_symbol_model();   // loop at two cycles per MQ symbol (draft)
+void set_cycle_model(const CycleModel& model);
+const CycleModel& cycle_model();
+
+// DIRECT DECODE
+// A whole codestream through the same parser and tier-1 decoder, as one
+// frame. With profile_only false the main header may also carry other
+// markers and guard bits, as other encoders write them.
+struct DecodeReport {
+    int tiles = 0;
+    int damaged_tiles = 0;
+    uint32_t max_block_cycles = 0;
+    DecoderCounters counters;
+    std::string error;             // main header problem, empty when decodable
+};
+
+bool decode_codestream(const std::vector<uint8_t>& codestream, bool profile_only, Image* image,
+                       DecodeReport* report);
 
 }  // namespace j2k

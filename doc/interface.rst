@@ -266,7 +266,8 @@ big-endian.
        In an end-of-frame message it is the next sequence number to be sent.
    * - 8
      - stream
-     - stream number, changed by the head at every start of its stream
+     - stream number, incremented by one (modulo 256) at every start of the
+       head's stream and kept across its power cycles
    * - 9
      - tile
      - index of the tile that holds payload byte 0, in raster order

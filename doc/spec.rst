@@ -7,6 +7,58 @@ port at 30 frame/s. The ports, link format, memory layouts and registers are in
 the interface note. This document gives the units, the rules they follow and
 the interfaces between them.
 
+Rates and budgets
+-----------------
+
+The figures below set the sizes of the buffers and the clocks. They use the
+nominal 2:1 stream unless a line says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Sample rate
+     - 1,536 x 1,536 x 30
+     - 70.78 M samples/s
+   * - Codestream per frame
+     - 1,536 x 1,536 x 12 bits / 8 / 2
+     - 1.77 MB
+   * - Datagrams per frame
+     - 1,769,472 / 1,448
+     - 1,222
+   * - Link load
+     - 1,222 x 1,538 bytes x 8 x 30
+     - 451 Mb/s, 45% of a link
+   * - Line-rate datagram rate
+     - 10^9 / (1,538 x 8)
+     - 81,274 per second
+   * - Tiles and code-blocks
+     - 36 tiles x 30, 19 code-blocks per tile
+     - 1,080 tiles/s, 20,520 code-blocks/s
+   * - Tier-1 cycles
+     - 16 decoders x 93.75 MHz, 80% usable
+     - 1.2 G cycles/s, 40 M cycles per frame
+   * - SRAM A load
+     - 35.4 M coefficient-pair writes and 35.4 M reads, 0.4 M record words
+     - 71.2 M of 105 M words/s
+   * - SRAM B load
+     - 23.6 M pixel-word writes and 23.6 M video reads, 13.3 M ring writes
+       and 13.3 M ring reads
+     - 73.8 M of 105 M words/s
+   * - Ring
+     - 1,024 slots x 1,448 bytes
+     - 1.48 MB, 28 ms at 2:1, 56 ms at 4:1
+   * - Raster
+     - 1,600 clocks x 1,560 lines / 78.125 MHz
+     - 31.95 ms, 1.38 ms a frame faster than the detector
+
+Every SRAM figure stays under the 105 M words/s that one SRAM gives at 150 MHz
+and 70% efficiency. A line-rate burst adds at most 31.25 M ring writes per
+second to SRAM B (one copy only, because duplicates are dropped before the
+write), which still fits next to the pixel and video traffic (92 M words/s).
+
 Unit interfaces
 ---------------
 
@@ -112,7 +164,8 @@ A token moves on ``valid`` and ``ready``.
      - Meaning
    * - ``kind``
      - 2
-     - 0 data slot, 1 lost slot, 2 frame end, 3 stream end
+     - 0 data slot, 1 lost slot, 2 frame end (closes every open frame up to
+       and including ``frame``, compared modulo 2^16), 3 stream end
    * - ``sequence``
      - 32
      - sequence number (data and lost slots)

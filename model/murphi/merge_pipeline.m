@@ -1,0 +1,461 @@
+-- SIZES
+
+const
+  SLOTS         : 2;   -- ring slots, also the accept window
+  SEQ_MOD       : 8;
+  HALF          : 4;
+  QUEUE_DEPTH   : 2;
+  HEAD_LEAD     : 2;   -- sequence sent never more than this ahead of R
+  LINK_LAG      : 1;   -- head never more than this past the oldest queued sequence
+  RING_CYCLES   : 1;   -- shortest ring write, so the ring interlock hides no tag hazard
+  FORWARD_DEPTH : 2;   -- tag writes forwarded to the decide stage
+
+type
+  seq_t   : 0..SEQ_MOD-1;
+  dist_t  : 0..SEQ_MOD-1;
+  slot_t  : 0..SLOTS-1;
+  port_t  : 0..1;
+  lap_t   : 0..1;
+  count_t : 0..QUEUE_DEPTH;
+  index_t : 0..QUEUE_DEPTH-1;
+  stage_t : 1..3;
+
+  header_t : record
+    seq : seq_t;
+    lap : lap_t;   -- ghost
+  end;
+
+  queue_t : record
+    count : count_t;
+    entry : array [index_t] of header_t;
+  end;
+
+  tag_t : record
+    valid : boolean;
+    seq   : seq_t;
+  end;
+
+  -- stage 1 issues the tag read, stage 2 is the RAM output register, stage 3 decides and writes
+  stage_entry_t : record
+    valid : boolean;
+    port  : port_t;
+    seq   : seq_t;
+    lap   : lap_t;
+    tag   : tag_t;   -- RAM read data, from stage 2 on
+  end;
+
+  write_t : record
+    valid : boolean;
+    slot  : slot_t;
+    seq   : seq_t;
+  end;
+
+  lossless_t : enum { NO_LOSSLESS, LOSSLESS_A };
+
+var
+  -- HEAD AND FIFOS
+  head_seq : seq_t;
+  head_lap : lap_t;
+  queue    : array [port_t] of queue_t;
+  lossless : lossless_t;
+
+  -- FRONT END
+  stage     : array [stage_t] of stage_entry_t;
+  last_port : port_t;
+  tag_ram   : array [slot_t] of tag_t;
+  write_1   : write_t;   -- tag write one edge ago
+  write_2   : write_t;   -- tag write two edges ago
+
+  -- RING WRITER
+  busy       : boolean;
+  busy_seq   : seq_t;
+  busy_lap   : lap_t;
+  busy_count : 0..RING_CYCLES;
+
+  -- READER
+  ready     : array [slot_t] of boolean;   -- flops, set by the ring writer
+  ring_seq  : array [slot_t] of seq_t;     -- ghost payload
+  ring_lap  : array [slot_t] of lap_t;     -- ghost payload
+  R         : seq_t;
+  R_lap     : lap_t;
+  F         : seq_t;
+  K         : seq_t;
+  link_next : array [port_t] of seq_t;
+
+-- SERIAL ARITHMETIC
+
+function dist(a : seq_t; b : seq_t) : dist_t;
+begin
+  return (a + SEQ_MOD - b) % SEQ_MOD;
+end;
+
+function ahead(a : seq_t; b : seq_t) : boolean;
+begin
+  return dist(a, b) != 0 & dist(a, b) < HALF;
+end;
+
+function serial_max(a : seq_t; b : seq_t) : seq_t;
+begin
+  if ahead(b, a) then return b; else return a; endif;
+end;
+
+function next_seq(a : seq_t) : seq_t;
+begin
+  return (a + 1) % SEQ_MOD;
+end;
+
+-- HELPERS
+
+procedure pop(p : port_t);
+begin
+  for i : index_t do
+    if i + 1 < queue[p].count then
+      queue[p].entry[i] := queue[p].entry[i + 1];
+    endif;
+  endfor;
+  queue[p].count := queue[p].count - 1;
+  undefine queue[p].entry[queue[p].count];
+end;
+
+function in_flight(p : port_t) : boolean;
+begin
+  for s : stage_t do
+    if stage[s].valid then
+      if stage[s].port = p then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function in_pipe(q : seq_t) : boolean;
+begin
+  for s : stage_t do
+    if stage[s].valid then
+      if stage[s].seq = q then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function queued(q : seq_t) : boolean;
+begin
+  for p : port_t do
+    for i : index_t do
+      if i < queue[p].count then
+        if queue[p].entry[i].seq = q then return true; endif;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+function link_past_reader(p : port_t) : boolean;
+begin
+  if queue[p].count > 0 then
+    if ahead(queue[p].entry[0].seq, R) then return true; endif;
+  endif;
+  return ahead(link_next[p], R);
+end;
+
+procedure note_horizon(p : port_t; known : seq_t; h : seq_t);
+begin
+  K := serial_max(K, known);
+  link_next[p] := serial_max(link_next[p], h);
+end;
+
+-- Tag RAM output with the writes it could not see: the one at its own read edge and the one after.
+function effective_tag(e : stage_entry_t) : tag_t;
+var t : tag_t;
+begin
+  t := e.tag;
+  if FORWARD_DEPTH >= 2 & write_2.valid then
+    if write_2.slot = e.seq % SLOTS then
+      t.valid := true;
+      t.seq := write_2.seq;
+    endif;
+  endif;
+  if FORWARD_DEPTH >= 1 & write_1.valid then
+    if write_1.slot = e.seq % SLOTS then
+      t.valid := true;
+      t.seq := write_1.seq;
+    endif;
+  endif;
+  return t;
+end;
+
+function loss_allowed(timer : boolean) : boolean;
+begin
+  if !ahead(K, R) | ready[R % SLOTS] | in_pipe(R) then return false; endif;
+  if busy then
+    if busy_seq = R then return false; endif;
+  endif;
+  if forall p : port_t do link_past_reader(p) endforall then return true; endif;
+  return timer & !queued(R);
+end;
+
+-- HEAD
+
+ruleset drop_a : boolean; drop_b : boolean do
+  rule "head sends datagram"
+    dist(head_seq, R) <= HEAD_LEAD &
+    !(lossless = LOSSLESS_A & (drop_a | queue[0].count = QUEUE_DEPTH))
+  ==>
+  var h : header_t;
+  var ok : boolean;
+  begin
+    ok := true;
+    for p : port_t do
+      for i : index_t do
+        if i < queue[p].count then
+          if dist(head_seq, next_seq(queue[p].entry[i].seq)) > LINK_LAG then ok := false; endif;
+        endif;
+      endfor;
+    endfor;
+
+    if ok then
+      h.seq := head_seq;
+      h.lap := head_lap;
+      if !drop_a & queue[0].count < QUEUE_DEPTH then
+        queue[0].entry[queue[0].count] := h;
+        queue[0].count := queue[0].count + 1;
+      endif;
+      if !drop_b & queue[1].count < QUEUE_DEPTH then
+        queue[1].entry[queue[1].count] := h;
+        queue[1].count := queue[1].count + 1;
+      endif;
+      if head_seq = SEQ_MOD - 1 then head_lap := 1 - head_lap; endif;
+      head_seq := next_seq(head_seq);
+    endif;
+  endrule;
+endruleset;
+
+-- CLOCK EDGE
+
+-- Every register moves at once. Release and timer stand for what the decoders and the 200 us timer do this cycle.
+ruleset release : boolean; timer : boolean do
+  rule "mem_clk edge"
+    true
+  ==>
+  var x : stage_entry_t;
+  var t : tag_t;
+  var d : dist_t;
+  var s : slot_t;
+  var write_0 : write_t;
+  var clear_valid : boolean;
+  var clear_slot : slot_t;
+  var read_data : tag_t;
+  var next_R : seq_t;
+  var next_R_lap : lap_t;
+  var ring_done : boolean;
+  var grant_valid : boolean;
+  var grant : port_t;
+  begin
+    undefine write_0;
+    write_0.valid := false;
+    clear_valid := false;
+    undefine clear_slot;
+    next_R := R;
+    next_R_lap := R_lap;
+
+    -- decide
+    x := stage[3];
+    if x.valid then
+      t := effective_tag(x);
+      d := dist(x.seq, R);
+      s := x.seq % SLOTS;
+      if d >= HALF then
+        -- late
+        pop(x.port);
+      elsif d >= SLOTS | dist(x.seq, F) >= SLOTS then
+        -- beyond the window or slot not released, retry
+        note_horizon(x.port, next_seq(x.seq), x.seq);
+      elsif t.valid & t.seq = x.seq then
+        -- duplicate
+        note_horizon(x.port, next_seq(x.seq), next_seq(x.seq));
+        pop(x.port);
+      elsif busy then
+        -- ring writer busy, retry
+        note_horizon(x.port, next_seq(x.seq), x.seq);
+      else
+        assert !ready[s] "write into a slot the reader has not passed";
+        for u : slot_t do
+          if ready[u] then
+            assert ring_seq[u] != x.seq "second copy written";
+          endif;
+        endfor;
+        note_horizon(x.port, next_seq(x.seq), next_seq(x.seq));
+        pop(x.port);
+        write_0.valid := true;
+        write_0.slot := s;
+        write_0.seq := x.seq;
+        busy := true;
+        busy_seq := x.seq;
+        busy_lap := x.lap;
+        busy_count := RING_CYCLES;
+      endif;
+    endif;
+
+    -- reader
+    if ready[R % SLOTS] then
+      assert ring_seq[R % SLOTS] = R & ring_lap[R % SLOTS] = R_lap "stale or foreign data handed";
+      ready[R % SLOTS] := false;
+      undefine ring_seq[R % SLOTS];
+      undefine ring_lap[R % SLOTS];
+      clear_valid := true;
+      clear_slot := R % SLOTS;
+      if R = SEQ_MOD - 1 then next_R_lap := 1 - R_lap; endif;
+      next_R := next_seq(R);
+    elsif loss_allowed(timer) then
+      assert lossless = NO_LOSSLESS "datagram lost with a lossless link";
+      if R = SEQ_MOD - 1 then next_R_lap := 1 - R_lap; endif;
+      next_R := next_seq(R);
+    endif;
+
+    -- ring writer
+    ring_done := false;
+    if busy & write_0.valid = false then
+      if busy_count > 0 then busy_count := busy_count - 1; endif;
+      if busy_count = 0 then ring_done := true; endif;
+    endif;
+    if ring_done then
+      s := busy_seq % SLOTS;
+      assert !ready[s] "ring write over data not yet handed";
+      ready[s] := true;
+      ring_seq[s] := busy_seq;
+      ring_lap[s] := busy_lap;
+      busy := false;
+      undefine busy_seq;
+      undefine busy_lap;
+      undefine busy_count;
+    endif;
+
+    -- tag RAM, read before write on the same edge
+    if stage[1].valid then
+      read_data := tag_ram[stage[1].seq % SLOTS];
+    endif;
+    if write_0.valid & clear_valid then
+      assert write_0.slot != clear_slot "tag write collision";
+    endif;
+    if write_0.valid then
+      tag_ram[write_0.slot].valid := true;
+      tag_ram[write_0.slot].seq := write_0.seq;
+    endif;
+    if clear_valid then
+      tag_ram[clear_slot].valid := false;
+      undefine tag_ram[clear_slot].seq;
+    endif;
+    write_2 := write_1;
+    write_1 := write_0;
+
+    -- pipeline advance
+    stage[3] := stage[2];
+    stage[2] := stage[1];
+    if stage[2].valid then
+      stage[2].tag := read_data;
+    endif;
+
+    -- arbitrate, alternating when both ports have a head
+    grant_valid := false;
+    undefine grant;
+    for p : port_t do
+      if queue[p].count > 0 & !in_flight(p) then
+        if !grant_valid | p != last_port then
+          grant_valid := true;
+          grant := p;
+        endif;
+      endif;
+    endfor;
+    undefine stage[1];
+    stage[1].valid := false;
+    if grant_valid then
+      stage[1].valid := true;
+      stage[1].port := grant;
+      stage[1].seq := queue[grant].entry[0].seq;
+      stage[1].lap := queue[grant].entry[0].lap;
+      last_port := grant;
+    endif;
+
+    -- reader registers
+    for p : port_t do
+      if link_next[p] = R & next_R != R then link_next[p] := next_R; endif;
+    endfor;
+    R := next_R;
+    R_lap := next_R_lap;
+    -- erased sequences hold no decoder, so F is not left more than a window behind
+    if (release | dist(R, F) > SLOTS) & F != R then F := next_seq(F); endif;
+  endrule;
+endruleset;
+
+-- START
+
+ruleset l : lossless_t do
+  startstate "mem_clk reset"
+  begin
+    head_seq := 0;
+    head_lap := 0;
+    for p : port_t do
+      queue[p].count := 0;
+      undefine queue[p].entry;
+      link_next[p] := 0;
+    endfor;
+    lossless := l;
+
+    for s : stage_t do
+      undefine stage[s];
+      stage[s].valid := false;
+    endfor;
+    last_port := 1;
+    for s : slot_t do
+      undefine tag_ram[s];
+      tag_ram[s].valid := false;
+      ready[s] := false;
+      undefine ring_seq[s];
+      undefine ring_lap[s];
+    endfor;
+    undefine write_1;
+    write_1.valid := false;
+    undefine write_2;
+    write_2.valid := false;
+
+    busy := false;
+    undefine busy_seq;
+    undefine busy_lap;
+    undefine busy_count;
+
+    R := 0;
+    R_lap := 0;
+    F := 0;
+    K := 0;
+  end;
+endruleset;
+
+-- PROPERTIES
+
+function one_copy() : boolean;
+begin
+  for s : slot_t do
+    if ready[s] & busy then
+      if ring_seq[s] = busy_seq then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+invariant "one copy of a sequence in the ring"
+  one_copy();
+
+function ready_in_window(s : slot_t) : boolean;
+begin
+  if !ready[s] then return true; endif;
+  return dist(ring_seq[s], R) < SLOTS & dist(ring_seq[s], F) < SLOTS;
+end;
+
+invariant "ring data lies in the window and in released slots"
+  forall s : slot_t do ready_in_window(s) endforall;
+
+invariant "released sequence never passes the reader"
+  dist(R, F) < HALF;
+
+liveness "merge drains and catches up"
+  queue[0].count = 0 & queue[1].count = 0 & !busy &
+  !stage[1].valid & !stage[2].valid & !stage[3].valid & R = K;

@@ -1,0 +1,71 @@
+MURPHI_SRC   := model/murphi
+MURPHI_OUT   := build/murphi
+MURPHI_LIMIT := 300
+
+# Each case is a model, its edits and the verdict expected from the verifier.
+MURPHI_PASS := messages_restart messages_reset messages_reset_deep pipeline
+MURPHI_FAIL := messages_stalled_past pipeline_forward_one
+
+messages_restart_model := merge_messages
+messages_restart_edit  := s/^  PORT_RESET   : true;/  PORT_RESET   : false;/;s/^  PROGRESS     : true;/  PROGRESS     : false;/
+messages_restart_check := PORT_RESET   : false;
+
+messages_reset_model := merge_messages
+messages_reset_edit  := s/^  HEAD_RESTART : true;/  HEAD_RESTART : false;/
+messages_reset_check := HEAD_RESTART : false;
+
+# Two datagrams per FIFO, with the liveness proof off because it runs past the limit at this size.
+messages_reset_deep_model := merge_messages
+messages_reset_deep_edit  := s/^  HEAD_RESTART : true;/  HEAD_RESTART : false;/;s/^  QUEUE_DEPTH : 1;/  QUEUE_DEPTH : 2;/;s/^  PROGRESS     : true;/  PROGRESS     : false;/
+messages_reset_deep_check := QUEUE_DEPTH : 2;
+
+pipeline_model := merge_pipeline
+pipeline_edit  :=
+pipeline_check := FORWARD_DEPTH : 2;
+
+# The stalled head counts its own link as past it, which erases a datagram the lossless link holds.
+messages_stalled_past_model  := merge_messages
+messages_stalled_past_edit   := s/^  HEAD_RESTART : true;/  HEAD_RESTART : false;/;s/note_horizon(l, next_seq(m.seq), m.seq);/note_horizon(l, next_seq(m.seq), next_seq(m.seq));/
+messages_stalled_past_check  := note_horizon(l, next_seq(m.seq), next_seq(m.seq));
+messages_stalled_past_expect := datagram lost with a lossless link
+
+# Without the second forwarding register a copy whose tag read met the first copy's write is written again.
+pipeline_forward_one_model  := merge_pipeline
+pipeline_forward_one_edit   := s/^  FORWARD_DEPTH : 2;/  FORWARD_DEPTH : 1;/
+pipeline_forward_one_check  := FORWARD_DEPTH : 1;
+pipeline_forward_one_expect := write into a slot the reader has not passed
+
+.PHONY: murphi murphi-force
+.SECONDARY: $(foreach c,$(MURPHI_PASS) $(MURPHI_FAIL),$(MURPHI_OUT)/$(c).m $(MURPHI_OUT)/$(c).bin)
+
+murphi: $(MURPHI_PASS:%=$(MURPHI_OUT)/%.pass) $(MURPHI_FAIL:%=$(MURPHI_OUT)/%.caught)
+	@echo "murphi: $(words $(MURPHI_PASS)) models passed, $(words $(MURPHI_FAIL)) broken copies caught"
+
+# Cases are regenerated and rerun on every call, so a verdict never comes from an old build.
+murphi-force:
+
+$(MURPHI_OUT)/%.m: murphi-force
+	@mkdir -p $(MURPHI_OUT)
+	sed -e '$($*_edit)' $(MURPHI_SRC)/$($*_model).m > $@
+	grep -qF '$($*_check)' $@
+
+$(MURPHI_OUT)/%.bin: $(MURPHI_OUT)/%.m
+	rumur --deadlock-detection stuck --threads 3 --output $(MURPHI_OUT)/$*.c $<
+	gcc -O2 -mcx16 -o $@ $(MURPHI_OUT)/$*.c -lpthread
+
+# A run that times out or crashes fails, and so does one without the verifier's summary.
+$(MURPHI_OUT)/%.pass: $(MURPHI_OUT)/%.bin
+	rm -f $@
+	status=0; timeout $(MURPHI_LIMIT) $< > $(MURPHI_OUT)/$*.log 2>&1 || status=$$?; \
+	tail -n 3 $(MURPHI_OUT)/$*.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MURPHI_OUT)/$*.log; then \
+	  echo "murphi: $* failed (exit $$status), see $(MURPHI_OUT)/$*.log"; exit 1; fi
+	touch $@
+
+$(MURPHI_OUT)/%.caught: $(MURPHI_OUT)/%.bin
+	rm -f $@
+	status=0; timeout $(MURPHI_LIMIT) $< > $(MURPHI_OUT)/$*.log 2>&1 || status=$$?; \
+	grep -m 1 -F '$($*_expect)' $(MURPHI_OUT)/$*.log || true; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -qF '$($*_expect)' $(MURPHI_OUT)/$*.log; then \
+	  echo "murphi: broken copy $* not caught (exit $$status), see $(MURPHI_OUT)/$*.log"; exit 1; fi
+	touch $@

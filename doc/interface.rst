@@ -694,7 +694,8 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``RX_LINK_DROPS``
      - RO
      - 0
-     - receive-clock stops and link-down events
+     - receive-clock stops and link-down events, counted in ``dec_clk`` from
+       the board reset, because the port's own reset would clear it
    * - 0x18 + 0x10 p
      - ``RX_MAC_HI``
      - RW
@@ -739,7 +740,8 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``MERGE_PARITY``
      - RO
      - 0
-     - ring words read with a parity error
+     - ring words with a parity error seen by the parser or a decoder, counted
+       in ``dec_clk``
    * - 0x35
      - ``MERGE_RESTARTS``
      - RO
@@ -848,7 +850,8 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - UDP port of the status replies
 
 A read of an unused address returns zero. The counters of a port count from
-its own reset, and the merge and frame counters from the ``mem_clk`` reset.
+its own reset, except ``RX_LINK_DROPS``, and the merge and frame counters from
+the ``mem_clk`` reset.
 
 Resets
 ------

@@ -1,0 +1,97 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := test
+
+BUILD    := build/platform
+IODB     := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+SEED     ?= 1
+SEEDS    := 1 2 3 4
+PNR_JOBS ?= 2
+
+# STAGES
+# Fragments append their CI stages to TEST_STAGES, their full-size runs to
+# FULL_STAGES and their model checks to MODEL_STAGES. A unit fragment in
+# rtl/NAME/unit.mk must also define the target NAME-test, which make test runs.
+TEST_STAGES  := lint lib-test platform-test codec-test system-test
+FULL_STAGES  := codec-full
+MODEL_STAGES := murphi
+
+include model/codec.mk
+include model/system.mk
+include model/murphi/murphi.mk
+
+UNIT_FRAGMENTS := $(wildcard rtl/*/unit.mk)
+include $(UNIT_FRAGMENTS)
+TEST_STAGES += $(foreach fragment,$(UNIT_FRAGMENTS),$(notdir $(patsubst %/,%,$(dir $(fragment))))-test)
+
+# The top-level bench fragment is checked by its own stage, so that its
+# absence fails that stage and not every make target.
+-include tb/top/bench.mk
+TOP_BENCH_TARGET ?= bench-test
+TOP_BENCH_FULL   ?= bench-full
+TEST_STAGES += top-bench pins pack
+FULL_STAGES += top-bench-full
+
+.PHONY: test full model lint lib-test platform-test top-bench top-bench-full synth pins pnr pack \
+        pnr-seeds ooc
+
+test:
+	flow/run_stages.sh $(TEST_STAGES)
+
+full:
+	flow/run_stages.sh $(FULL_STAGES) synth pins pnr-seeds
+
+model:
+	flow/run_stages.sh $(MODEL_STAGES)
+
+# SOURCES
+RTL_FILES      := $(shell find rtl -name '*.sv' | sort)
+PLATFORM_FILES := $(filter-out rtl/lib/ecp5_cells.sv,$(wildcard rtl/lib/*.sv rtl/platform/*.sv))
+
+lint:
+	flow/stamp.sh lint flow/lint.sh flow/lint.sh flow/rtl_files.sh $(RTL_FILES) tb/models/ecp5_models.sv
+
+# UNIT BENCHES
+lib-test:
+	flow/stamp.sh lib-test "tb/lib/run.sh $(BUILD)/lib-test" tb/lib/run.sh tb/lib/*.sv rtl/lib/*.sv \
+	  tb/models/ecp5_models.sv
+
+platform-test:
+	flow/stamp.sh platform-test "tb/platform/run.sh $(BUILD)/platform-test" tb/platform/run.sh \
+	  tb/platform/*.sv tb/models/*.sv $(PLATFORM_FILES)
+
+top-bench:
+	@test -f tb/top/bench.mk || { echo "top-bench: tb/top/bench.mk is missing"; exit 1; }
+	$(MAKE) --no-print-directory $(TOP_BENCH_TARGET)
+
+top-bench-full:
+	@test -f tb/top/bench.mk || { echo "top-bench-full: tb/top/bench.mk is missing"; exit 1; }
+	$(MAKE) --no-print-directory $(TOP_BENCH_FULL)
+
+# SYNTHESIS, PINS, PLACE AND ROUTE
+synth:
+	flow/stamp.sh synth "flow/synth.sh $(BUILD)/synth" flow/synth.sh flow/rtl_files.sh $(RTL_FILES)
+
+pins: synth
+	python3 tools/check_pins.py --lpf constraints/receiver.lpf --json $(BUILD)/synth/receiver_top.json \
+	  --iodb $(IODB) --interface doc/interface.rst
+
+pnr: synth
+	flow/stamp.sh pnr-$(SEED) "flow/pnr.sh $(SEED) $(BUILD)/synth $(BUILD)/pnr-$(SEED)" \
+	  flow/pnr.sh flow/timing_report.py constraints/receiver.lpf $(BUILD)/synth/receiver_top.json
+
+pack: pnr
+	test -s $(BUILD)/pnr-$(SEED)/receiver_top.bit
+	ls -l $(BUILD)/pnr-$(SEED)/receiver_top.bit
+
+# Four seeds side by side. Each seed is its own make run, so a failing seed
+# is reported and the others still finish.
+pnr-seeds: synth
+	printf '%s\n' $(SEEDS) | xargs -P $(PNR_JOBS) -I{} $(MAKE) --no-print-directory pnr SEED={} \
+	  > $(BUILD)/pnr-seeds.log 2>&1 || status=$$?; \
+	python3 flow/seed_table.py $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(seed)/report.json); \
+	exit $${status:-0}
+
+ooc:
+	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "usage: make ooc UNIT=name FREQ=MHz"; exit 1; }
+	flow/ooc.sh $(UNIT) $(FREQ) $(BUILD)/ooc/$(UNIT)-$(FREQ)

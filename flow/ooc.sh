@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+unit=${1:?usage: flow/ooc.sh UNIT FREQ_MHZ [OUT_DIR]}
+freq=${2:?usage: flow/ooc.sh UNIT FREQ_MHZ [OUT_DIR]}
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${3:-$root/build/ooc/$unit-$freq}
+mkdir -p "$out"
+
+for tool in yosys nextpnr-ecp5 python3; do
+  command -v "$tool" >/dev/null || { echo "ooc: $tool not found" >&2; exit 1; }
+done
+
+cd "$root"
+sources=$(flow/rtl_files.sh "$unit")
+
+# Without pins there are no I/O cells, so I/O register requests are dropped.
+yosys -q -l "$out/synth.log" -p "read_slang --empty-blackboxes --top $unit $sources; \
+  attrmap -remove syn_useioff; synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; \
+  tee -q -o $out/utilisation.txt stat"
+
+# The miss is judged by timing_report.py, so nextpnr may finish on a failing
+# design and still write its report.
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq "$freq" \
+  --placer static --json "$out/$unit.json" --report "$out/report.json" \
+  --detailed-timing-report --timing-allow-fail -l "$out/pnr.log" >/dev/null 2>&1 \
+  || { echo "ooc: nextpnr failed, see $out/pnr.log" >&2; tail -5 "$out/pnr.log" >&2; exit 1; }
+
+python3 flow/timing_report.py "$out/report.json" | tee "$out/summary.txt"

@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+seed=${1:?usage: flow/pnr.sh SEED SYNTH_DIR OUT_DIR}
+synth=${2:?usage: flow/pnr.sh SEED SYNTH_DIR OUT_DIR}
+out=${3:?usage: flow/pnr.sh SEED SYNTH_DIR OUT_DIR}
+root=$(cd "$(dirname "$0")/.." && pwd)
+mkdir -p "$out"
+
+for tool in nextpnr-ecp5 ecppack python3; do
+  command -v "$tool" >/dev/null || { echo "pnr: $tool not found" >&2; exit 1; }
+done
+[ -s "$synth/receiver_top.json" ] || { echo "pnr: $synth/receiver_top.json missing" >&2; exit 1; }
+
+cd "$root"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json "$synth/receiver_top.json" --lpf constraints/receiver.lpf \
+  --placer static --seed "$seed" \
+  --report "$out/report.json" --detailed-timing-report \
+  --textcfg "$out/receiver_top.config" -l "$out/pnr.log" >/dev/null 2>&1 \
+  || { echo "pnr: nextpnr failed on seed $seed, see $out/pnr.log" >&2; tail -5 "$out/pnr.log" >&2; exit 1; }
+
+ecppack --compress "$out/receiver_top.config" "$out/receiver_top.bit"
+
+python3 flow/timing_report.py "$out/report.json" \
+  --targets mem_clk=150,dec_clk=93.75,tx_clk=125,pix_clk=78.125,rgmii_a_rxc=125,rgmii_b_rxc=125 \
+  --crossing-limits 'sram_rd_clk>mem_clk=5.5' \
+  | tee "$out/summary.txt"

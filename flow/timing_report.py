@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import sys
+
+
+def fail(message):
+    print(f"timing_report: FAIL: {message}")
+    sys.exit(1)
+
+
+def path_lines(path, limit):
+    lines = []
+    total = 0.0
+    for step in path["path"]:
+        total += step["delay"]
+        if step["type"] == "routing" and step["delay"] == 0.0:
+            continue
+        target = step["to"]
+        lines.append(f"    {step['type']:9s} {step['delay']:6.3f} {total:7.3f}  "
+                     f"{target['cell']}.{target['port']}")
+    if len(lines) > limit:
+        lines = lines[:limit // 2] + ["    ..."] + lines[-limit // 2:]
+    return lines, total
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Summarise a nextpnr-ecp5 JSON report: Fmax per clock, worst paths, crossings and resources.")
+    parser.add_argument("report")
+    parser.add_argument("--targets", default="",
+                        help="clock=MHz pairs that the achieved Fmax must meet, comma separated")
+    parser.add_argument("--crossing-limits", default="",
+                        help="source>target=ns pairs, comma separated: the worst routed path "
+                             "of that clock pair must exist and stay within the limit")
+    parser.add_argument("--steps", type=int, default=16, help="path steps to print")
+    args = parser.parse_args()
+
+    try:
+        report = json.load(open(args.report))
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {args.report}: {error}")
+    for section in ("fmax", "critical_paths", "utilization"):
+        if section not in report:
+            fail(f"section '{section}' missing from {args.report}")
+    if not report["fmax"]:
+        fail("no clock in the fmax section")
+
+    targets = {}
+    for item in filter(None, args.targets.split(",")):
+        name, value = item.split("=")
+        targets[name] = float(value)
+
+    def plain(clock):
+        return clock.replace("posedge ", "").replace("negedge ", "").replace("$glbnet$", "").split("$")[0]
+
+    misses = 0
+    print("CLOCKS")
+    print(f"  {'clock':28s} {'achieved':>9s} {'target':>9s}  result")
+    for clock, entry in sorted(report["fmax"].items()):
+        try:
+            achieved = float(entry["achieved"])
+            target = float(targets.get(plain(clock), entry["constraint"]))
+        except (KeyError, TypeError, ValueError):
+            fail(f"fmax entry for {clock} not understood: {entry}")
+        verdict = "met" if achieved >= target else "MISSED"
+        misses += achieved < target
+        print(f"  {clock:28s} {achieved:9.2f} {target:9.2f}  {verdict}")
+    for name in targets:
+        if not any(plain(clock) == name for clock in report["fmax"]):
+            fail(f"target clock {name} not in the report")
+
+    print("\nWORST PATHS")
+    crossings = []
+    for path in report["critical_paths"]:
+        if "from" not in path or "to" not in path or "path" not in path:
+            fail("critical path entry not understood")
+        lines, total = path_lines(path, args.steps)
+        if path["from"] != path["to"]:
+            crossings.append((path["from"], path["to"], total))
+            continue
+        print(f"  {path['from']} -> {path['to']}: {total:.3f} ns")
+        print("\n".join(lines))
+
+    print("\nCROSSINGS (routed delay of the worst path per clock pair)")
+    if not crossings:
+        print("  none reported")
+    for source, target, total in sorted(crossings):
+        print(f"  {source:32s} -> {target:32s} {total:7.3f} ns")
+
+    for item in filter(None, args.crossing_limits.split(",")):
+        pair, limit = item.split("=")
+        source, target = pair.split(">")
+        found = [total for s, t, total in crossings if plain(s) == source and plain(t) == target]
+        if not found:
+            fail(f"crossing {source} -> {target} not in the report")
+        verdict = "within" if max(found) <= float(limit) else "OVER"
+        misses += max(found) > float(limit)
+        print(f"  limit {source} -> {target}: {max(found):.3f} ns against {float(limit):.3f} ns, {verdict}")
+
+    print("\nRESOURCES")
+    for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
+                 "EHXPLLL", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA"):
+        entry = report["utilization"].get(cell)
+        if entry is None:
+            fail(f"utilisation entry {cell} missing")
+        share = 100.0 * entry["used"] / entry["available"] if entry["available"] else 0.0
+        print(f"  {cell:14s} {entry['used']:6d} of {entry['available']:6d}  {share:5.1f}%")
+
+    print(f"\n{misses} clock(s) or crossing(s) missing their target")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,211 @@
+`timescale 1ns / 1ps
+
+module mem_bridge_tb #(
+  parameter int CLIENTS   = 3,
+  parameter int ADDR_BITS = 12,
+  parameter real BOARD_NS = 5.9,
+  parameter int CYCLES    = 30000
+);
+
+  localparam int SPAN = 64;
+
+  logic dec_clk = 0, mem_clk = 0, sram_rd_clk = 0;
+  logic dec_rst_n = 1, mem_rst_n = 1;
+  logic flush;
+  real  dec_half = 5.333;
+
+  always #(dec_half) dec_clk = ~dec_clk;
+  always #(6.667 / 2) mem_clk = ~mem_clk;
+  always @(mem_clk) sram_rd_clk <= #(0.5) mem_clk;
+
+  initial begin
+    #1 dec_rst_n = 0;
+    mem_rst_n = 0;
+    forever begin
+      #(1009);
+      dec_half = 5.0 + 0.7 * ($urandom % 1000) / 1000.0;
+    end
+  end
+
+  // The flush follows the mem_clk reset into dec_clk, as clock_reset reports it.
+  logic [1:0] flush_sync = 2'b11;
+  always @(posedge dec_clk) flush_sync <= {flush_sync[0], !mem_rst_n};
+  assign flush = flush_sync[1];
+
+  logic [CLIENTS-1:0]                req_valid = '0;
+  logic [CLIENTS-1:0]                req_ready;
+  logic [CLIENTS-1:0]                req_write = '0;
+  logic [CLIENTS-1:0][ADDR_BITS-1:0] req_addr = '0;
+  logic [CLIENTS-1:0][35:0]          req_wdata = '0;
+  logic [CLIENTS-1:0][3:0]           req_byte_en = '0;
+  logic [CLIENTS-1:0]                rsp_valid;
+  logic [35:0]                       rsp_rdata;
+
+  logic                 mem_req_valid, mem_req_ready, mem_req_write, mem_rsp_valid;
+  logic [ADDR_BITS-1:0] mem_req_addr;
+  logic [35:0]          mem_req_wdata, mem_rsp_rdata;
+  logic [3:0]           mem_req_byte_en;
+
+  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(ADDR_BITS)) dut (
+    .dec_clk, .dec_rst_n, .flush, .req_valid, .req_ready, .req_write, .req_addr, .req_wdata,
+    .req_byte_en, .rsp_valid, .rsp_rdata,
+    .mem_clk, .mem_rst_n, .mem_req_valid, .mem_req_ready, .mem_req_write, .mem_req_addr,
+    .mem_req_wdata, .mem_req_byte_en, .mem_rsp_valid, .mem_rsp_rdata
+  );
+
+  wire                 sram_clk, sram_ce_n, sram_we_n, sram_adv_ld;
+  wire [ADDR_BITS-1:0] sram_addr;
+  wire [3:0]           sram_bw_n;
+  wire [35:0]          sram_dq;
+
+  sram_ctrl #(.PORTS(1), .ADDR_BITS(ADDR_BITS)) controller (
+    .mem_clk, .sram_rd_clk, .rst_n(mem_rst_n), .req_valid(mem_req_valid),
+    .req_ready(mem_req_ready), .req_write(mem_req_write), .req_addr(mem_req_addr),
+    .req_wdata(mem_req_wdata), .req_byte_en(mem_req_byte_en), .rsp_valid(mem_rsp_valid),
+    .rsp_rdata(mem_rsp_rdata), .sram_clk, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld,
+    .sram_bw_n, .sram_dq
+  );
+
+  // Outputs reach the SRAM BOARD_NS late. The data pins get the same delay
+  // from the pad model, set by ECP5_OUTPUT_DELAY at compile time.
+  logic                 board_clk, board_ce_n, board_we_n, board_adv_ld;
+  logic [ADDR_BITS-1:0] board_addr;
+  logic [3:0]           board_bw_n;
+
+  always @* {board_clk, board_ce_n, board_we_n, board_adv_ld, board_addr, board_bw_n} <= #(BOARD_NS)
+            {sram_clk, sram_ce_n, sram_we_n, sram_adv_ld, sram_addr, sram_bw_n};
+
+  sram_model #(.ADDR_BITS(ADDR_BITS)) memory (
+    .clk(board_clk), .ce_n(board_ce_n), .we_n(board_we_n), .adv_ld(board_adv_ld),
+    .bw_n(board_bw_n), .addr(board_addr), .dq(sram_dq)
+  );
+
+  // SCOREBOARD
+  // One controller port executes requests in the order the bridge accepts
+  // them, so the shadow is updated at acceptance.
+  logic [35:0] shadow [SPAN];
+  logic [3:0]  known  [SPAN];
+  logic        expect_write [CLIENTS][32];
+  logic [35:0] expect_data  [CLIENTS][32];
+  logic [3:0]  expect_known [CLIENTS][32];
+  int          head [CLIENTS];
+  int          tail [CLIENTS];
+  int          errors = 0;
+  int          responses = 0;
+  int          checked_reads = 0;
+  logic [35:0] mask;
+  int          a;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10) $display("%0t ERROR %s", $realtime, message);
+  endtask
+
+  function automatic logic [35:0] lane_mask(input logic [3:0] lanes);
+    logic [35:0] result;
+    result = '0;
+    for (int lane = 0; lane < 4; lane++) if (lanes[lane]) result[lane*9 +: 9] = '1;
+    return result;
+  endfunction
+
+  always @(posedge mem_clk) begin
+    if (mem_rsp_valid && !dut.unused_response_ready) fail("response FIFO full");
+  end
+
+  always @(posedge dec_clk) begin
+    if (!dec_rst_n || flush) begin
+      if (req_ready != 0) fail("request taken while the bridge is flushed or in reset");
+      if (rsp_valid != 0) fail("response while the bridge is flushed or in reset");
+      for (int c = 0; c < CLIENTS; c++) head[c] = tail[c];
+      for (int s = 0; s < SPAN; s++) known[s] = '0;
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (rsp_valid[c]) begin
+          responses++;
+          if (head[c] == tail[c]) begin
+            fail($sformatf("client %0d: response without request", c));
+          end else begin
+            if (!expect_write[c][head[c] % 32]) begin
+              mask = lane_mask(expect_known[c][head[c] % 32]);
+              checked_reads++;
+              if ((rsp_rdata & mask) !== (expect_data[c][head[c] % 32] & mask))
+                fail($sformatf("client %0d: read %h, expected %h under %h", c, rsp_rdata,
+                               expect_data[c][head[c] % 32], mask));
+            end
+            head[c]++;
+          end
+        end
+        if (req_valid[c] && req_ready[c]) begin
+          a = int'(req_addr[c]) % SPAN;
+          expect_write[c][tail[c] % 32] = req_write[c];
+          expect_data[c][tail[c] % 32]  = shadow[a];
+          expect_known[c][tail[c] % 32] = known[a];
+          tail[c]++;
+          if (req_write[c]) begin
+            shadow[a] = (shadow[a] & ~lane_mask(req_byte_en[c])) |
+                        (req_wdata[c] & lane_mask(req_byte_en[c]));
+            known[a] = known[a] | req_byte_en[c];
+          end
+        end
+      end
+    end
+  end
+
+  // CLIENTS
+  int load = 50;
+  bit traffic = 1;
+
+  always @(posedge dec_clk) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (!req_valid[c] || req_ready[c]) begin
+        if (traffic && tail[c] - head[c] < 15 && $urandom % 100 < load) begin
+          req_valid[c]   <= 1;
+          req_write[c]   <= $urandom % 2;
+          req_addr[c]    <= ADDR_BITS'($urandom % SPAN);
+          req_wdata[c]   <= {$urandom, 4'($urandom)};
+          req_byte_en[c] <= 4'($urandom % 15 + 1);
+        end else begin
+          req_valid[c] <= 0;
+        end
+      end
+    end
+  end
+
+  initial begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      head[c] = 0;
+      tail[c] = 0;
+    end
+    for (int s = 0; s < SPAN; s++) known[s] = '0;
+    #100;
+    @(posedge mem_clk) #0.1 mem_rst_n = 1;
+    @(posedge dec_clk) #0.1 dec_rst_n = 1;
+    for (int round = 0; round < 6; round++) begin
+      load = $urandom % 101;
+      repeat (CYCLES / 6) @(posedge dec_clk);
+      // mem_clk reset alone in mid-traffic, then both domains together
+      @(posedge mem_clk) #0.1 mem_rst_n = 0;
+      repeat (40) @(posedge mem_clk);
+      #0.1 mem_rst_n = 1;
+      if (round == 3) begin
+        #3.1 dec_rst_n = 0;
+        mem_rst_n = 0;
+        repeat (10) @(posedge dec_clk);
+        @(posedge mem_clk) #0.1 mem_rst_n = 1;
+        @(posedge dec_clk) #0.1 dec_rst_n = 1;
+      end
+    end
+    traffic = 0;
+    repeat (200) @(posedge dec_clk);
+    for (int c = 0; c < CLIENTS; c++)
+      if (head[c] != tail[c]) fail($sformatf("client %0d: %0d responses missing", c, tail[c] - head[c]));
+    if (checked_reads < 1000) fail("too few reads checked");
+    errors += memory.errors;
+    $display("mem_bridge_tb: %0d responses, %0d reads checked, SRAM %0d reads %0d writes, %0d protocol errors, %0d errors",
+             responses, checked_reads, memory.reads, memory.writes, memory.errors, errors);
+    if (errors != 0) $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,183 @@
+`timescale 1ns / 1ps
+
+module sram_ctrl_tb #(
+  parameter int  PORTS     = 4,
+  parameter int  ADDR_BITS = 12,
+  parameter real PHASE_NS  = 0.5,    // sram_rd_clk after mem_clk
+  parameter real BOARD_NS  = 5.9,    // FPGA output delay and flight to the SRAM
+  parameter int  CYCLES    = 40000
+);
+
+  localparam int PW = $clog2(PORTS);
+  localparam int SPAN = 64;  // addresses in use, so that requests collide
+
+  logic mem_clk = 0, sram_rd_clk = 0;
+  logic rst_n = 1;
+
+  initial #1 rst_n = 0;
+
+  always #(6.667 / 2) mem_clk = ~mem_clk;
+  always @(mem_clk) sram_rd_clk <= #(PHASE_NS) mem_clk;
+
+  logic [PORTS-1:0]                req_valid = '0;
+  logic [PORTS-1:0]                req_ready;
+  logic [PORTS-1:0]                req_write = '0;
+  logic [PORTS-1:0][ADDR_BITS-1:0] req_addr = '0;
+  logic [PORTS-1:0][35:0]          req_wdata = '0;
+  logic [PORTS-1:0][3:0]           req_byte_en = '0;
+  logic [PORTS-1:0]                rsp_valid;
+  logic [35:0]                     rsp_rdata;
+
+  wire                  sram_clk, sram_ce_n, sram_we_n, sram_adv_ld;
+  wire [ADDR_BITS-1:0]  sram_addr;
+  wire [3:0]            sram_bw_n;
+  wire [35:0]           sram_dq;
+
+  sram_ctrl #(.PORTS(PORTS), .ADDR_BITS(ADDR_BITS)) dut (
+    .mem_clk, .sram_rd_clk, .rst_n, .req_valid, .req_ready, .req_write, .req_addr,
+    .req_wdata, .req_byte_en, .rsp_valid, .rsp_rdata,
+    .sram_clk, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_bw_n, .sram_dq
+  );
+
+  // Outputs reach the SRAM BOARD_NS late. The data pins get the same delay
+  // from the pad model, set by ECP5_OUTPUT_DELAY at compile time.
+  logic                 board_clk, board_ce_n, board_we_n, board_adv_ld;
+  logic [ADDR_BITS-1:0] board_addr;
+  logic [3:0]           board_bw_n;
+
+  always @* {board_clk, board_ce_n, board_we_n, board_adv_ld, board_addr, board_bw_n} <= #(BOARD_NS)
+            {sram_clk, sram_ce_n, sram_we_n, sram_adv_ld, sram_addr, sram_bw_n};
+
+  sram_model #(.ADDR_BITS(ADDR_BITS)) memory (
+    .clk(board_clk), .ce_n(board_ce_n), .we_n(board_we_n), .adv_ld(board_adv_ld),
+    .bw_n(board_bw_n), .addr(board_addr), .dq(sram_dq)
+  );
+
+  // SCOREBOARD
+  // The shadow is updated when a request is accepted, which is the order in
+  // which the SRAM executes it. A lane is known once written after a reset.
+  logic [35:0] shadow [SPAN];
+  logic [3:0]  known  [SPAN];
+  logic        expect_write [PORTS][32];
+  logic [35:0] expect_data  [PORTS][32];
+  logic [3:0]  expect_known [PORTS][32];
+  int          head [PORTS];
+  int          tail [PORTS];
+  int          errors = 0;
+  int          responses = 0;
+  int          checked_reads = 0;
+  int          wait_cycles [PORTS];
+  int          worst_wait = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10) $display("%0t ERROR %s", $realtime, message);
+  endtask
+
+  function automatic logic [35:0] lane_mask(input logic [3:0] lanes);
+    logic [35:0] mask = '0;
+    for (int lane = 0; lane < 4; lane++) if (lanes[lane]) mask[lane*9 +: 9] = '1;
+    return mask;
+  endfunction
+
+  logic [35:0] mask;
+  int          a;
+
+  always @(posedge mem_clk) begin
+    if (!rst_n) begin
+      if (req_ready != 0) fail("request taken in reset");
+      if (rsp_valid != 0 && $realtime > 100) fail("response in reset");
+      for (int p = 0; p < PORTS; p++) wait_cycles[p] = 0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (rsp_valid[p]) begin
+          responses++;
+          if (head[p] == tail[p]) begin
+            fail($sformatf("port %0d: response without request", p));
+          end else begin
+            if (!expect_write[p][head[p] % 32]) begin
+              mask = lane_mask(expect_known[p][head[p] % 32]);
+              checked_reads++;
+              if ((rsp_rdata & mask) !== (expect_data[p][head[p] % 32] & mask))
+                fail($sformatf("port %0d: read %h, expected %h under %h", p, rsp_rdata,
+                               expect_data[p][head[p] % 32], mask));
+            end
+            head[p]++;
+          end
+        end
+        if (req_valid[p] && req_ready[p]) begin
+          a = int'(req_addr[p]) % SPAN;
+          expect_write[p][tail[p] % 32] = req_write[p];
+          expect_data[p][tail[p] % 32]  = shadow[a];
+          expect_known[p][tail[p] % 32] = known[a];
+          tail[p]++;
+          if (req_write[p]) begin
+            shadow[a] = (shadow[a] & ~lane_mask(req_byte_en[p])) |
+                        (req_wdata[p] & lane_mask(req_byte_en[p]));
+            known[a] = known[a] | req_byte_en[p];
+          end
+          wait_cycles[p] = 0;
+        end else if (req_valid[p]) begin
+          wait_cycles[p]++;
+          if (wait_cycles[p] > worst_wait) worst_wait = wait_cycles[p];
+          if (wait_cycles[p] > PORTS - 1) fail($sformatf("port %0d waited %0d cycles", p, wait_cycles[p]));
+        end
+      end
+    end
+  end
+
+  // CLIENTS
+  // Each port issues with its own load and keeps at most 16 requests open.
+  int load [PORTS];
+  bit traffic = 1;
+
+  always @(posedge mem_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!req_valid[p] || req_ready[p]) begin
+        if (traffic && tail[p] - head[p] < 15 && $urandom % 100 < load[p]) begin
+          req_valid[p]   <= 1;
+          req_write[p]   <= $urandom % 2;
+          req_addr[p]    <= ADDR_BITS'($urandom % SPAN);
+          req_wdata[p]   <= {$urandom, 4'($urandom)};
+          req_byte_en[p] <= 4'($urandom % 15 + 1);
+        end else begin
+          req_valid[p] <= 0;
+        end
+      end
+    end
+  end
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      head[p] = 0;
+      tail[p] = 0;
+      wait_cycles[p] = 0;
+      load[p] = 40;
+    end
+    for (int a = 0; a < SPAN; a++) known[a] = '0;
+    #100;
+    @(posedge mem_clk) #0.1 rst_n = 1;
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < PORTS; p++) load[p] = $urandom % 101;
+      repeat (CYCLES / 8) @(posedge mem_clk);
+      // Reset in mid-traffic: open requests are lost and written data is not trusted.
+      #1.3 rst_n = 0;
+      for (int p = 0; p < PORTS; p++) head[p] = tail[p];
+      for (int a = 0; a < SPAN; a++) known[a] = '0;
+      repeat (5) @(posedge mem_clk);
+      #0.1 rst_n = 1;
+    end
+    traffic = 0;
+    repeat (100) @(posedge mem_clk);
+    for (int p = 0; p < PORTS; p++)
+      if (head[p] != tail[p]) fail($sformatf("port %0d: %0d responses missing", p, tail[p] - head[p]));
+    if (checked_reads < 1000) fail("too few reads checked");
+    errors += memory.errors;
+    $display("sram_ctrl_tb: %0d responses, %0d reads checked, SRAM %0d reads %0d writes, worst wait %0d, %0d protocol errors, %0d errors",
+             responses, checked_reads, memory.reads, memory.writes, worst_wait, memory.errors, errors);
+    if (errors != 0) $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+endmodule

@@ -7,7 +7,7 @@ CODEC_LIBRARY := $(CODEC_BUILD)/libj2kcodec.a
 CODEC_HEADERS := model/j2k_codec.h $(wildcard model/codec/*.h) $(wildcard model/tests/codec_*.h)
 
 CODEC_TESTS := codec_mq_test codec_t1_test codec_t2_test codec_stream_test codec_vectors_test
-CODEC_TOOLS := codec_encode codec_decode codec_t1_vectors codec_scene_pgm
+CODEC_TOOLS := codec_encode codec_decode codec_t1_vectors codec_scene_pgm codec_guard_margin codec_records
 CODEC_TEST_BINARIES := $(addprefix $(CODEC_BUILD)/,$(CODEC_TESTS))
 CODEC_TOOL_BINARIES := $(addprefix $(CODEC_BUILD)/,$(CODEC_TOOLS))
 
@@ -52,3 +52,4 @@ codec-vectors: codec
 codec-full: codec
 	$(CODEC_BUILD)/codec_mq_test 2000000
 	$(CODEC_BUILD)/codec_t1_test 400
+	$(CODEC_BUILD)/codec_stream_test 300

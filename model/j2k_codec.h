@@ -104,21 +104,27 @@ private:
 };
 
 // TIER-1 CYCLE MODEL
-// Cost of one code-block in decoder cycles. A stripe column with no sample in
-// the pass costs empty_column, any other column its MQ symbols and raw bits.
+// Cost of one code-block in decoder cycles. In an MQ pass a stripe column
+// with no sample in the pass costs empty_column, any other column its MQ
+// symbols. In a raw pass every column costs raw_column plus its raw bits, and
+// at least empty_column.
 struct CycleModel {
     uint32_t setup = 40;
     uint32_t per_pass = 6;
     uint32_t per_pass_per_stripe = 0;
     uint32_t empty_column = 1;
     uint32_t mq_symbol = 1;
+    uint32_t raw_column = 0;
     uint32_t raw_bit = 1;
     uint32_t segmentation = 4;
+    uint32_t end_cycle = 0;          // block ends on its pass count or an erased pass
     uint32_t readout_per_pair = 1;   // per two samples of the block
+    uint32_t readout_extra = 0;      // the last write's response latency comes on top
 };
 
-CycleModel baseline_cycle_model();
-CycleModel two_cycle_symbol_model();   // loop at two cycles per MQ symbol (draft)
+CycleModel baseline_cycle_model();   // the planning rule
+CycleModel rtl_cycle_model();        // t1_decoder as built, the default
+CycleModel two_cycle_symbol_model(); // same as rtl_cycle_model(), kept for existing callers
 void set_cycle_model(const CycleModel& model);
 const CycleModel& cycle_model();
 
@@ -130,6 +136,7 @@ struct DecodeReport {
     int tiles = 0;
     int damaged_tiles = 0;
     uint32_t max_block_cycles = 0;
+    uint64_t max_tile_cycles = 0;
     DecoderCounters counters;
     std::string error;             // main header problem, empty when decodable
 };

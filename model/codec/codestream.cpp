@@ -183,19 +183,16 @@ private:
     bool clean(size_t at, size_t count) const {
         return at + count <= size() && erased_before_[at + count] == erased_before_[at];
     }
-    // Readiness of count bytes at at: present and clean, erased, or past the end
-    Outcome have(size_t at, size_t count) const {
-        if (at + count > size()) {
-            if (at < size() && erased_before_[size()] != erased_before_[at]) return Outcome::kErased;
-            return Outcome::kEnd;
-        }
-        return clean(at, count) ? Outcome::kOk : Outcome::kErased;
-    }
     bool lost_in(size_t at, size_t count) const {
         if (at + count > size()) return true;
         for (size_t i = at; i < at + count; i++)
             if (f_.lost[i]) return true;
         return false;
+    }
+    // One byte of a header or marker, read in stream order
+    Outcome byte(size_t at) const {
+        if (at >= size()) return Outcome::kEnd;
+        return f_.erased[at] ? Outcome::kErased : Outcome::kOk;
     }
     uint32_t get16(size_t at) const { return (f_.data[at] << 8) | f_.data[at + 1]; }
     uint32_t get32(size_t at) const { return (get16(at) << 16) | get16(at + 2); }
@@ -285,12 +282,22 @@ MainHeader Parser::main_header(size_t at0, size_t* end) {
         return MainHeader::kValid;
     }
 
-    if (!clean(at0, kMainHeaderBytes)) return MainHeader::kLost;
-    uint32_t w = get32(at0 + 8), h = get32(at0 + 12);
-    if (w == 0 || h == 0 || w > 1536 || h > 1536 || w % kTileSize || h % kTileSize)
-        return MainHeader::kMismatch;
-    std::vector<uint8_t> expect = profile_main_header(static_cast<int>(w), static_cast<int>(h));
-    if (!std::equal(expect.begin(), expect.end(), f_.data.begin() + at0)) return MainHeader::kMismatch;
+    // Byte by byte, so the first wrong, erased or missing byte decides.
+    static const std::vector<uint8_t> fixed = profile_main_header(kTileSize, kTileSize);
+    uint32_t w = 0, h = 0;
+    for (size_t i = 0; i < kMainHeaderBytes; i++) {
+        if (byte(at0 + i) != Outcome::kOk) return MainHeader::kLost;
+        uint8_t v = f_.data[at0 + i];
+        if (i >= 8 && i < 12) {
+            w = (w << 8) | v;
+            if (i == 11 && (w == 0 || w > 1536 || w % kTileSize)) return MainHeader::kMismatch;
+        } else if (i >= 12 && i < 16) {
+            h = (h << 8) | v;
+            if (i == 15 && (h == 0 || h > 1536 || h % kTileSize)) return MainHeader::kMismatch;
+        } else if (v != fixed[i]) {
+            return MainHeader::kMismatch;
+        }
+    }
     grid_->tiles_wide = static_cast<int>(w / kTileSize);
     grid_->tiles_high = static_cast<int>(h / kTileSize);
     grid_->mb = {12, 13, 13, 14};
@@ -299,13 +306,23 @@ MainHeader Parser::main_header(size_t at0, size_t* end) {
 }
 
 Outcome Parser::read_sot(size_t at, int* tile) {
-    Outcome ready = have(at, 14);
-    if (ready != Outcome::kOk) return ready;
-    if (get32(at) != 0xFF90000A || get16(at + 12) != 0xFF93) return Outcome::kBad;
-    int isot = static_cast<int>(get16(at + 4));
-    int tpsot = f_.data[at + 10], tnsot = f_.data[at + 11];
-    if (isot >= grid_->tiles() || isot <= tile_ || tpsot != 0) return Outcome::kBad;
-    if (tnsot != 1 && !(tnsot == 0 && !profile_only_)) return Outcome::kBad;
+    static const uint8_t fixed[14] = {0xFF, 0x90, 0x00, 0x0A, 0, 0, 0, 0, 0, 0, 0, 1, 0xFF, 0x93};
+    int isot = 0;
+    for (size_t i = 0; i < 14; i++) {
+        Outcome b = byte(at + i);
+        if (b != Outcome::kOk) return b;
+        uint8_t v = f_.data[at + i];
+        if (i == 4 || i == 5) {
+            isot = (isot << 8) | v;
+            if (i == 5 && (isot >= grid_->tiles() || isot <= tile_)) return Outcome::kBad;
+        } else if (i >= 6 && i < 10) {
+            continue;   // Psot
+        } else if (i == 11) {
+            if (v != 1 && !(v == 0 && !profile_only_)) return Outcome::kBad;
+        } else if (v != fixed[i]) {
+            return Outcome::kBad;
+        }
+    }
     *tile = isot;
     return Outcome::kOk;
 }
@@ -323,17 +340,19 @@ Outcome Parser::read_packet(size_t at, int tile, int resolution, size_t* end) {
         default:
             return Outcome::kBad;
     }
-    Outcome ready = have(p, 2);
-    if (ready != Outcome::kOk) return ready;
-    if (get16(p) != 0xFF92) return Outcome::kBad;
-    p += 2;
+    for (uint8_t v : {0xFF, 0x92}) {
+        Outcome b = byte(p);
+        if (b != Outcome::kOk) return b;
+        if (f_.data[p] != v) return Outcome::kBad;
+        p++;
+    }
 
     // body
-    TileRecord& rec = out_.tiles[tile];
+    TileRecord& tile_record = out_.tiles[tile];
     int b = resolution_first_block(resolution);
     for (const BandHeaders& band : bands)
         for (const BlockHeader& h : band.blocks) {
-            BlockRecord& r = rec.blocks[b++];
+            BlockRecord& r = tile_record.blocks[b++];
             r = BlockRecord{};
             r.present = true;
             r.included = h.included;
@@ -347,7 +366,7 @@ Outcome Parser::read_packet(size_t at, int tile, int resolution, size_t* end) {
                 p += length;
             }
         }
-    rec.packet_end[resolution] = static_cast<uint32_t>(p);
+    tile_record.packet_end[resolution] = static_cast<uint32_t>(p);
     *end = p;
     return Outcome::kOk;
 }
@@ -385,17 +404,24 @@ FrameParse Parser::run() {
         out_.grid = *grid_;
         return out_;
     } else {
+        // The scan passes over this frame's own SOC, as for one found by a scan.
         out_.resyncs++;
+        if (f_.header_slot) start = 1;
     }
     pos_ = start;
 
     while (state_ != State::kDone) {
         if (state_ == State::kTilePart) {
-            Outcome ready = have(pos_, 2);
-            if (ready == Outcome::kEnd) break;
-            if (ready == Outcome::kOk && get16(pos_) == 0xFFD9) break;
+            // EOC or SOT, told apart by the second byte
+            Outcome first = byte(pos_);
+            Outcome second = first == Outcome::kOk && f_.data[pos_] == 0xFF ? byte(pos_ + 1) : first;
+            if (first == Outcome::kEnd || second == Outcome::kEnd) break;
+            if (first == Outcome::kOk && second == Outcome::kOk && get16(pos_) == 0xFFD9) {
+                out_.complete = tile_ == grid_->tiles() - 1;
+                break;
+            }
             int tile = -1;
-            Outcome sot = ready == Outcome::kOk ? read_sot(pos_, &tile) : ready;
+            Outcome sot = read_sot(pos_, &tile);
             if (sot == Outcome::kEnd) break;
             if (sot != Outcome::kOk) {
                 bool marker = clean(pos_, 2) && get16(pos_) == 0xFF90;
@@ -413,17 +439,28 @@ FrameParse Parser::run() {
                 state_ = State::kTilePart;
                 continue;
             }
-            Outcome ready = have(pos_, 6);
-            if (ready == Outcome::kEnd) break;
-            if (ready == Outcome::kErased) {
+
+            // SOP, byte by byte
+            static const uint8_t sop[4] = {0xFF, 0x91, 0x00, 0x04};
+            Outcome marker = Outcome::kOk;
+            int nsop = 0;
+            for (size_t i = 0; i < 6 && marker == Outcome::kOk; i++) {
+                marker = byte(pos_ + i);
+                if (marker != Outcome::kOk) break;
+                uint8_t v = f_.data[pos_ + i];
+                if (i < 4 && v != sop[i]) marker = Outcome::kBad;
+                if (i >= 4) nsop = (nsop << 8) | v;
+            }
+            if (marker == Outcome::kEnd) break;
+            if (marker == Outcome::kErased) {
                 fail(false, pos_);
                 continue;
             }
-            if (get32(pos_) != 0xFF910004) {
+            if (marker == Outcome::kBad) {
                 fail(true, pos_);
                 continue;
             }
-            if (static_cast<int>(get16(pos_ + 4)) != next_nsop_) {
+            if (nsop != next_nsop_) {
                 fail(true, pos_ + 1);
                 continue;
             }
@@ -475,7 +512,9 @@ FrameParse Parser::run() {
                         pos_ = end;
                         state_ = State::kTilePart;
                         found = true;
-                    } else if (h == MainHeader::kMismatch) {
+                    } else if (h == MainHeader::kLost) {
+                        out_.resyncs++;
+                    } else {
                         out_.header = h;
                         out_.header_errors++;
                         out_.tiles.assign(grid_->tiles(), TileRecord{});
@@ -488,7 +527,6 @@ FrameParse Parser::run() {
         }
     }
     out_.grid = *grid_;
-    out_.complete = tile_ == grid_->tiles() - 1;
     return out_;
 }
 
@@ -525,12 +563,12 @@ void decode_tile(const FrameStream& frame, const Grid& grid, const TileRecord& r
         job.mb = grid.mb[static_cast<int>(p.band)];
         job.zero_planes = r.zero_planes;
         for (const PassRef& ref : r.passes) {
-            PassSegment seg;
-            seg.data = frame.data.data() + std::min<size_t>(ref.offset, frame.data.size());
-            seg.length = ref.length;
-            seg.erased = ref.erased;
-            if (!ref.erased && ref.length > 0) seg.parity = frame.erased.data() + ref.offset;
-            job.passes.push_back(seg);
+            PassSegment segment;
+            segment.data = frame.data.data() + std::min<size_t>(ref.offset, frame.data.size());
+            segment.length = ref.length;
+            segment.erased = ref.erased;
+            if (!ref.erased && ref.length > 0) segment.parity = frame.erased.data() + ref.offset;
+            job.passes.push_back(segment);
         }
         BlockResult result;
         t1_decode(job, &result);

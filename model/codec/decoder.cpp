@@ -152,6 +152,7 @@ bool decode_codestream(const std::vector<uint8_t>& codestream, bool profile_only
         local.tiles++;
         if (tile.damaged) local.damaged_tiles++;
         for (uint32_t c : tile.block_cycles) local.max_block_cycles = std::max(local.max_block_cycles, c);
+        local.max_tile_cycles = std::max(local.max_tile_cycles, tile.t1_cycles);
         int tx = (t % parse.grid.tiles_wide) * 256, ty = (t / parse.grid.tiles_wide) * 256;
         for (int y = 0; y < 256; y++)
             for (int x = 0; x < 256; x++)

@@ -11,17 +11,22 @@ namespace j2k {
 // CYCLE MODELS
 CycleModel baseline_cycle_model() { return CycleModel{}; }
 
-CycleModel two_cycle_symbol_model() {
+CycleModel rtl_cycle_model() {
     CycleModel m;
-    m.per_pass = 1;
+    m.per_pass = 19;
     m.per_pass_per_stripe = 1;
     m.mq_symbol = 2;
+    m.raw_column = 1;
     m.segmentation = 8;
+    m.end_cycle = 1;
+    m.readout_extra = 5;
     return m;
 }
 
+CycleModel two_cycle_symbol_model() { return rtl_cycle_model(); }
+
 namespace {
-CycleModel active_model;
+CycleModel active_model = rtl_cycle_model();
 }
 
 void set_cycle_model(const CycleModel& model) { active_model = model; }
@@ -173,12 +178,14 @@ void become_significant(BlockState& s, int i, int plane, bool raw, Coder& coder)
 }
 
 template <class Coder>
-uint64_t column_cost(const Coder& coder, uint64_t symbols_before, uint64_t raw_before) {
+uint64_t column_cost(const Coder& coder, bool raw_pass, uint64_t symbols_before,
+                     uint64_t raw_before) {
     const CycleModel& m = cycle_model();
     uint64_t raw = coder.raw_bits - raw_before;
     uint64_t mq = coder.symbols - symbols_before - raw;
-    if (mq + raw == 0) return m.empty_column;
-    return mq * m.mq_symbol + raw * m.raw_bit;
+    if (raw_pass) return std::max<uint64_t>(m.empty_column, m.raw_column + raw * m.raw_bit);
+    if (mq == 0) return m.empty_column;
+    return mq * m.mq_symbol;
 }
 
 template <class Coder>
@@ -206,7 +213,7 @@ uint64_t code_pass(BlockState& s, Band band, PassType type, int plane, bool raw,
                         for (int r = 0; r < 4 && hit < 0; r++)
                             if (coder.bit_of(first + r * stride, plane)) hit = r;
                     if (!coder.coded(kCtxRun, hit >= 0)) {
-                        cycles += column_cost(coder, before, raw_before);
+                        cycles += column_cost(coder, raw, before, raw_before);
                         continue;
                     }
                     int high = coder.coded(kCtxUniform, (hit >> 1) & 1);
@@ -241,7 +248,7 @@ uint64_t code_pass(BlockState& s, Band band, PassType type, int plane, bool raw,
                     if (bit) become_significant(s, i, plane, false, coder);
                 }
             }
-            cycles += column_cost(coder, before, raw_before);
+            cycles += column_cost(coder, raw, before, raw_before);
         }
     }
     return cycles;
@@ -314,9 +321,11 @@ void t1_decode(const BlockJob& job, BlockResult* result, int pass_limit,
     reset_contexts(contexts);
     DecodeCoder coder;
 
-    const int passes = static_cast<int>(job.passes.size());
     const int first_plane = job.mb - 1 - job.zero_planes;
-    result->pass_status.assign(passes, kPassNotDecoded);
+    // Passes beyond the last plane are ignored; the parser refuses such a header.
+    const int passes = std::min(static_cast<int>(job.passes.size()),
+                                first_plane >= 0 ? 1 + 3 * first_plane : 0);
+    result->pass_status.assign(job.passes.size(), kPassNotDecoded);
     result->passes_kept = 0;
     result->rolled_back = false;
     const CycleModel& model = cycle_model();
@@ -328,9 +337,9 @@ void t1_decode(const BlockJob& job, BlockResult* result, int pass_limit,
         PassType type = pass_type(pass);
         int plane = pass_plane(first_plane, pass);
         bool raw = pass_is_raw(pass);
-        const PassSegment& seg = job.passes[pass];
+        const PassSegment& segment = job.passes[pass];
         if (type == kSignificance) start_plane(s);
-        if (seg.erased) {
+        if (segment.erased) {
             result->pass_status[pass] = kPassErased;
             failed = pass;
             break;
@@ -339,11 +348,11 @@ void t1_decode(const BlockJob& job, BlockResult* result, int pass_limit,
         result->cycles += model.per_pass + model.per_pass_per_stripe * ((job.height + 3) / 4);
         int status = kPassOk;
         if (raw) {
-            coder.raw.start(seg.data, seg.length);
+            coder.raw.start(segment.data, segment.length);
             result->cycles += code_pass(s, job.band, type, plane, true, coder);
             if (!coder.raw.termination_ok()) status = kPassRawPadding;
         } else {
-            coder.mq.start(seg.data, seg.length, contexts);
+            coder.mq.start(segment.data, segment.length, contexts);
             result->cycles += code_pass(s, job.band, type, plane, false, coder);
             if (type == kCleanup) {
                 int symbol = 0;
@@ -357,9 +366,9 @@ void t1_decode(const BlockJob& job, BlockResult* result, int pass_limit,
                 status = kPassMqTermination;
             }
         }
-        if (seg.parity)
-            for (uint32_t i = 0; i < seg.length; i++)
-                if (seg.parity[i]) status = kPassParity;
+        if (segment.parity)
+            for (uint32_t i = 0; i < segment.length; i++)
+                if (segment.parity[i]) status = kPassParity;
         result->pass_status[pass] = static_cast<uint8_t>(status);
         if (pass_limit < 0 && status != kPassOk) {
             failed = pass;
@@ -367,7 +376,10 @@ void t1_decode(const BlockJob& job, BlockResult* result, int pass_limit,
         }
         result->passes_kept = pass + 1;
     }
-    result->cycles += static_cast<uint64_t>(job.width) * job.height / 2 * model.readout_per_pair;
+    bool stopped_by_check = failed >= 0 && result->pass_status[failed] != kPassErased;
+    if (!stopped_by_check) result->cycles += model.end_cycle;
+    result->cycles += static_cast<uint64_t>(job.width) * job.height / 2 * model.readout_per_pair +
+                      model.readout_extra;
 
     // ROLLBACK
     // Undo the failed pass with the plane flags, then find each sample's

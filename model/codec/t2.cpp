@@ -230,8 +230,11 @@ void write_packet_header(std::vector<uint8_t>* out, const std::vector<BandHeader
 
 HeaderError read_packet_header(const uint8_t* data, const uint8_t* erased, size_t length,
                                size_t* position, std::vector<BandHeaders>* bands) {
+    // Every check fires at the bit that breaks it, so the first problem in
+    // stream order decides between a bad, an erased and a cut-off header.
     HeaderReader r(data, erased, length, *position);
     bool any = r.get();
+    if (r.failed()) return r.why();
     for (BandHeaders& b : *bands) {
         TagTree inclusion(b.blocks_wide, b.blocks_high);
         TagTree zero(b.blocks_wide, b.blocks_high);
@@ -247,12 +250,14 @@ HeaderError read_packet_header(const uint8_t* data, const uint8_t* erased, size_
             if (!known) return HeaderError::kBadValue;
             h.zero_planes = zero.value(static_cast<int>(i));
             h.passes = get_pass_count(r);
-            int lblock = 3;
-            while (r.get() && !r.failed() && lblock < 32) lblock++;
             if (r.failed()) return r.why();
-            if (h.zero_planes > b.mb - 1 || h.passes > 1 + 3 * (b.mb - 1 - h.zero_planes) ||
-                lblock > 16)
-                return HeaderError::kBadValue;
+            if (h.passes > 1 + 3 * (b.mb - 1 - h.zero_planes)) return HeaderError::kBadValue;
+            int lblock = 3;
+            while (r.get()) {
+                if (r.failed()) return r.why();
+                if (++lblock > 16) return HeaderError::kBadValue;
+            }
+            if (r.failed()) return r.why();
             for (int k = 0; k < h.passes; k++) h.lengths.push_back(r.get_bits(lblock));
             if (r.failed()) return r.why();
         }

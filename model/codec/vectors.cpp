@@ -16,12 +16,12 @@ BlockJob T1Case::job() const {
         if (i < parity_flags.size()) parity_flags[i] = 1;
     size_t offset = 0;
     for (size_t p = 0; p < lengths.size(); p++) {
-        PassSegment seg;
-        seg.data = bytes.data() + offset;
-        if (!parity.empty()) seg.parity = parity_flags.data() + offset;
-        seg.length = lengths[p];
-        seg.erased = erased[p] != 0;
-        j.passes.push_back(seg);
+        PassSegment segment;
+        segment.data = bytes.data() + offset;
+        if (!parity.empty()) segment.parity = parity_flags.data() + offset;
+        segment.length = lengths[p];
+        segment.erased = erased[p] != 0;
+        j.passes.push_back(segment);
         offset += lengths[p];
     }
     return j;
@@ -34,12 +34,12 @@ T1Case make_case(int id, const BlockJob& job) {
     c.size = job.width;
     c.mb = job.mb;
     c.zero_planes = job.zero_planes;
-    for (const PassSegment& seg : job.passes) {
-        c.lengths.push_back(seg.length);
-        c.erased.push_back(seg.erased ? 1 : 0);
-        for (uint32_t i = 0; seg.parity && i < seg.length; i++)
-            if (seg.parity[i]) c.parity.push_back(static_cast<uint32_t>(c.bytes.size() + i));
-        c.bytes.insert(c.bytes.end(), seg.data, seg.data + seg.length);
+    for (const PassSegment& segment : job.passes) {
+        c.lengths.push_back(segment.length);
+        c.erased.push_back(segment.erased ? 1 : 0);
+        for (uint32_t i = 0; segment.parity && i < segment.length; i++)
+            if (segment.parity[i]) c.parity.push_back(static_cast<uint32_t>(c.bytes.size() + i));
+        c.bytes.insert(c.bytes.end(), segment.data, segment.data + segment.length);
     }
     BlockResult r;
     t1_decode(c.job(), &r);

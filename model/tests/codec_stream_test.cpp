@@ -276,6 +276,16 @@ int main(int argc, char** argv) {
         expect("corrupt SOT", run(s), 1, {2, 3}, 1, 2);
     }
 
+    // WRONG BYTES WHERE EOC IS DUE
+    // The frame ends two bytes later, but a marker fails at its first wrong
+    // byte, so this is a header error of the open tile.
+    {
+        std::vector<Slot> s = slots_of(c, 1, 0);
+        s.back().bytes[s.back().bytes.size() - 2] = 0x12;
+        s.back().bytes[s.back().bytes.size() - 1] = 0x34;
+        expect("wrong bytes where EOC is due", run(s), 1, {5}, 1, 1);
+    }
+
     // PARITY ERASURE IN A BODY
     {
         std::vector<Slot> s = slots_of(c, 1, 0);
@@ -301,6 +311,18 @@ int main(int argc, char** argv) {
         for (int t = 0; t < tiles; t++)
             if (c.sot[t] < kPayload) want.push_back(t);
         expect("main header lost", run(s), 2, want, 1, 0);
+    }
+
+    // PARITY ERROR IN A MAIN HEADER
+    // The header counts as lost and the scan starts after this frame's SOC.
+    {
+        std::vector<Slot> a = slots_of(c, 1, 0);
+        std::vector<Slot> b = slots_of(c, 2, static_cast<uint32_t>(a.size()));
+        b[0].erased.assign(b[0].bytes.size(), 0);
+        b[0].erased[30] = 1;
+        std::vector<Slot> s = a;
+        s.insert(s.end(), b.begin(), b.end());
+        expect("parity error in a main header", run(s), 2, {}, 1, 0);
     }
 
     // MAIN HEADER OUTSIDE THE PROFILE
@@ -370,7 +392,7 @@ int main(int argc, char** argv) {
         std::mt19937 rng(99);
         std::vector<Coded> frames = {c, next, make_frame(768, 512, 13, 2.0, 0.0),
                                      make_frame(768, 512, 14, 0.5, 0.6)};
-        long trials = 0, bad_order = 0, unflagged_wrong = 0, damaged_tiles = 0, clean_tiles = 0;
+        long streams = 0, bad_order = 0, unflagged_wrong = 0, damaged_tiles = 0, clean_tiles = 0;
         for (int trial = 0; trial < trials; trial++) {
             std::vector<Slot> stream;
             std::vector<int> which;
@@ -404,7 +426,7 @@ int main(int argc, char** argv) {
                 stream.insert(stream.end(), s.begin(), s.end());
             }
             Outcome o = run(stream);
-            trials++;
+            streams++;
             size_t at = 0;
             int grid = 36;   // before any valid main header
             for (int f = 0; f < 4; f++) {
@@ -429,10 +451,47 @@ int main(int argc, char** argv) {
         }
         std::printf("random erasures: %ld streams of 4 frames, %ld tiles damaged, %ld clean, %ld clean "
                     "but wrong, %ld order errors\n",
-                    trials, damaged_tiles, clean_tiles, unflagged_wrong, bad_order);
+                    streams, damaged_tiles, clean_tiles, unflagged_wrong, bad_order);
         tally.check(bad_order == 0, "every frame yields its tiles in order");
         tally.check(unflagged_wrong == 0, "no unflagged tile differs under erasures");
         tally.check(damaged_tiles > 0 && clean_tiles > 0, "erasure trials exercise both outcomes");
+    }
+    // SILENT CORRUPTION
+    // Flipped bits with no erasure flag, as source-side errors arrive. Only
+    // the tile count and order are checked; unflagged differences are
+    // counted as escapes.
+    {
+        std::mt19937 rng(7);
+        long streams = 0, flips = 0, bad_order = 0, escapes = 0, damaged_tiles = 0;
+        for (int trial = 0; trial < std::max(1, trials / 4); trial++) {
+            std::vector<Slot> s = slots_of(c, 1, 0);
+            int count = 1 + static_cast<int>(rng() % 6);
+            bool header_hit = false;
+            for (int k = 0; k < count; k++) {
+                size_t n = rng() % s.size();
+                size_t i = rng() % s[n].bytes.size();
+                s[n].bytes[i] ^= static_cast<uint8_t>(1u << (rng() % 8));
+                header_hit |= n == 0 && i < 74;
+                flips++;
+            }
+            Outcome o = run(s);
+            streams++;
+            // a main header hit leaves the grid of the profile default
+            size_t want = header_hit ? 36 : static_cast<size_t>(tiles);
+            if (o.tiles.size() != want && o.tiles.size() != static_cast<size_t>(tiles)) bad_order++;
+            for (size_t t = 0; t < o.tiles.size(); t++) {
+                if (o.tiles[t].tile_index != static_cast<int>(t)) bad_order++;
+                if (o.tiles[t].tile_index >= tiles) continue;
+                if (o.tiles[t].damaged)
+                    damaged_tiles++;
+                else if (!tile_matches(c, o.tiles[t]))
+                    escapes++;
+            }
+        }
+        std::printf("silent corruption: %ld streams, %ld flipped bits, %ld tiles damaged, %ld unflagged "
+                    "tiles differ from the source, %ld order errors\n",
+                    streams, flips, damaged_tiles, escapes, bad_order);
+        tally.check(bad_order == 0, "tiles in order under silent corruption");
     }
     return tally.finish();
 }

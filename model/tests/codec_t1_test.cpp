@@ -30,10 +30,10 @@ BlockJob job_of(const Block& b, const EncodedBlock& e) {
     job.zero_planes = e.zero_planes;
     size_t offset = 0;
     for (uint32_t length : e.pass_lengths) {
-        PassSegment seg;
-        seg.data = e.bytes.data() + offset;
-        seg.length = length;
-        job.passes.push_back(seg);
+        PassSegment segment;
+        segment.data = e.bytes.data() + offset;
+        segment.length = length;
+        job.passes.push_back(segment);
         offset += length;
     }
     return job;

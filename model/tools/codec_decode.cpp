@@ -12,13 +12,13 @@ int main(int argc, char** argv) {
     for (; arg < argc && argv[arg][0] == '-'; arg++) {
         if (std::strcmp(argv[arg], "--any-encoder") == 0)
             any = true;
-        else if (std::strcmp(argv[arg], "--two-cycle-symbols") == 0)
-            j2k::set_cycle_model(j2k::two_cycle_symbol_model());
+        else if (std::strcmp(argv[arg], "--baseline-cycles") == 0)
+            j2k::set_cycle_model(j2k::baseline_cycle_model());
         else
             break;
     }
     if (argc - arg != 2) {
-        std::fprintf(stderr, "usage: codec_decode [--any-encoder] [--two-cycle-symbols] input.j2k output.pgm\n");
+        std::fprintf(stderr, "usage: codec_decode [--any-encoder] [--baseline-cycles] input.j2k output.pgm\n");
         return 2;
     }
     std::ifstream in(argv[arg], std::ios::binary);
@@ -26,10 +26,10 @@ int main(int argc, char** argv) {
         std::fprintf(stderr, "codec_decode: cannot open %s\n", argv[arg]);
         return 1;
     }
-    std::vector<uint8_t> cs((std::istreambuf_iterator<char>(in)), std::istreambuf_iterator<char>());
+    std::vector<uint8_t> codestream((std::istreambuf_iterator<char>(in)), std::istreambuf_iterator<char>());
     j2k::Image image;
     j2k::DecodeReport report;
-    if (!j2k::decode_codestream(cs, !any, &image, &report)) {
+    if (!j2k::decode_codestream(codestream, !any, &image, &report)) {
         std::fprintf(stderr, "codec_decode: %s: %s\n", argv[arg], report.error.c_str());
         return 1;
     }
@@ -39,7 +39,7 @@ int main(int argc, char** argv) {
     }
     const j2k::DecoderCounters& c = report.counters;
     std::printf("%s: %dx%d, %d tiles, %d damaged, %llu code-blocks, %llu rolled back, %llu lost, "
-                "%llu resyncs, %llu header errors, %llu tier-1 cycles (block mean %.0f, max %u)\n",
+                "%llu resyncs, %llu header errors, %llu tier-1 cycles (block mean %.0f, max %u; tile max %llu)\n",
                 argv[arg], image.width, image.height, report.tiles, report.damaged_tiles,
                 static_cast<unsigned long long>(c.code_blocks),
                 static_cast<unsigned long long>(c.rolled_back),
@@ -48,7 +48,7 @@ int main(int argc, char** argv) {
                 static_cast<unsigned long long>(c.header_errors),
                 static_cast<unsigned long long>(c.t1_cycles),
                 c.code_blocks ? static_cast<double>(c.t1_cycles) / c.code_blocks : 0.0,
-                report.max_block_cycles);
+                report.max_block_cycles, static_cast<unsigned long long>(report.max_tile_cycles));
     bool clean = report.damaged_tiles == 0 && c.header_errors == 0 && c.resyncs == 0;
     return clean ? 0 : 3;
 }

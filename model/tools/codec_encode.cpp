@@ -23,9 +23,9 @@ int main(int argc, char** argv) {
     }
     try {
         j2k::EncodeStats stats;
-        std::vector<uint8_t> cs = j2k::encode_frame(image, j2k::Profile{}, 0, &stats);
+        std::vector<uint8_t> codestream = j2k::encode_frame(image, j2k::Profile{}, 0, &stats);
         std::ofstream out(argv[2], std::ios::binary);
-        out.write(reinterpret_cast<const char*>(cs.data()), static_cast<std::streamsize>(cs.size()));
+        out.write(reinterpret_cast<const char*>(codestream.data()), static_cast<std::streamsize>(codestream.size()));
         if (!out) {
             std::fprintf(stderr, "codec_encode: cannot write %s\n", argv[2]);
             return 1;

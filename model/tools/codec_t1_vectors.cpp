@@ -23,10 +23,10 @@ int main(int argc, char** argv) {
         else if (a == "--count" && i + 1 < argc) count = std::atoi(argv[++i]);
         else if (a == "--seed" && i + 1 < argc) seed = static_cast<uint32_t>(std::atoi(argv[++i]));
         else if (a == "--clean") errors = false;
-        else if (a == "--two-cycle-symbols") set_cycle_model(two_cycle_symbol_model());
+        else if (a == "--baseline-cycles") set_cycle_model(baseline_cycle_model());
         else {
             std::fprintf(stderr, "usage: codec_t1_vectors --out file [--count N] [--seed S] [--clean] "
-                         "[--two-cycle-symbols]\n");
+                         "[--baseline-cycles]\n");
             return 2;
         }
     }
@@ -77,27 +77,27 @@ int main(int argc, char** argv) {
             if (errors && written % 2 == 1 && e.passes > 0) {
                 int pass = static_cast<int>(rng() % e.passes);
                 int kind = static_cast<int>(rng() % 6);
-                PassSegment& seg = job.passes[pass];
-                size_t at = seg.data - e.bytes.data();
-                if (kind == 0 || seg.length == 0) {
-                    seg.erased = true;
+                PassSegment& segment = job.passes[pass];
+                size_t at = segment.data - e.bytes.data();
+                if (kind == 0 || segment.length == 0) {
+                    segment.erased = true;
                 } else if (kind == 1) {
-                    bytes[at + rng() % seg.length] ^= static_cast<uint8_t>(1u << (rng() % 8));
+                    bytes[at + rng() % segment.length] ^= static_cast<uint8_t>(1u << (rng() % 8));
                 } else if (kind == 2) {
-                    bytes[at + rng() % seg.length] = static_cast<uint8_t>(rng());
+                    bytes[at + rng() % segment.length] = static_cast<uint8_t>(rng());
                 } else if (kind == 3) {
-                    bytes[at + seg.length - 1] ^= static_cast<uint8_t>(1u << (rng() % 8));
+                    bytes[at + segment.length - 1] ^= static_cast<uint8_t>(1u << (rng() % 8));
                 } else if (kind == 4) {
                     job.passes.resize(pass + 1);   // a record cut short is still valid
                 } else {
-                    size_t i = at + rng() % seg.length;   // ring bit flip caught by parity
+                    size_t i = at + rng() % segment.length;   // ring bit flip caught by parity
                     bytes[i] ^= static_cast<uint8_t>(1u << (rng() % 8));
                     parity[i] = 1;
                 }
                 for (PassSegment& s : job.passes) {
-                    size_t offset = s.data - e.bytes.data();
-                    s.data = bytes.data() + offset;
-                    s.parity = parity.data() + offset;
+                    size_t start = s.data - e.bytes.data();
+                    s.data = bytes.data() + start;
+                    s.parity = parity.data() + start;
                 }
             }
             T1Case c = make_case(written, job);

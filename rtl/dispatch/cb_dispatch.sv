@@ -1,0 +1,527 @@
+// Code-block dispatcher that feeds the tier-1 decoders and releases tiles in order.
+module cb_dispatch #(
+  parameter int DECODERS = 16
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // published blocks and released tiles from j2k_parser
+  input  logic                    ev_valid,
+  output logic                    ev_ready,
+  input  logic                    ev_tile_close,
+  input  logic [6:0]              ev_entry,
+  input  logic [4:0]              ev_block,
+  input  logic [31:0]             ev_sequence,
+  input  logic [15:0]             ev_frame,
+  input  logic [5:0]              ev_tile,
+  input  logic [2:0]              ev_tiles_wide,
+  input  logic [2:0]              ev_tiles_high,
+  input  logic                    ev_header_error,
+  input  logic                    ev_last_of_frame,
+  input  logic                    ev_closed_by_loss,
+  input  logic                    hold_valid,
+  input  logic [31:0]             hold_sequence,
+
+  // decoder jobs, one field bus shared by all decoders
+  output logic [DECODERS-1:0]     job_valid,
+  input  logic [DECODERS-1:0]     job_ready,
+  output logic [18:0]             job_record,
+  output logic [1:0]              job_band,
+  output logic [2:0]              job_size_log2,
+  output logic [4:0]              job_planes,
+  output logic [18:0]             job_out_addr,
+  output logic [6:0]              job_out_stride,
+
+  input  logic [DECODERS-1:0]     done_valid,
+  output logic [DECODERS-1:0]     done_ready,
+  input  logic [DECODERS-1:0]     done_rolled_back,
+  input  logic [DECODERS*6-1:0]   done_passes,
+  input  logic [DECODERS*20-1:0]  done_cycles,
+
+  // tile jobs to idwt53 and buffers coming back
+  output logic                    tj_valid,
+  input  logic                    tj_ready,
+  output logic [2:0]              tj_buffer,
+  output logic [15:0]             tj_frame,
+  output logic [5:0]              tj_tile,
+  output logic [2:0]              tj_tiles_wide,
+  output logic [2:0]              tj_tiles_high,
+  output logic [18:0]             tj_lost_mask,
+  output logic                    tj_damaged,
+  output logic [4:0]              tj_rolled_back,
+  output logic [4:0]              tj_lost,
+  output logic                    tj_last_of_frame,
+  output logic                    tj_closed_by_loss,
+
+  input  logic                    ret_valid,
+  output logic                    ret_ready,
+  input  logic [2:0]              ret_buffer,
+  input  logic                    buffers_reclaim,  // idwt53 was reset, its buffers come back
+
+  // ring release to path_merge
+  output logic                    release_valid,
+  output logic [31:0]             release_sequence,
+
+  output logic [30:0]             blocks_rolled_back,
+  output logic [30:0]             blocks_lost,
+  output logic [30:0]             tiles_damaged,
+  output logic                    error_valid,
+  output logic [7:0]              error_code,
+  output logic [15:0]             error_frame
+);
+
+  // Pass counts and cycle counts are for the register bus and the model, not for dispatch.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_done;
+  assign unused_done = ^{done_passes, done_cycles};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam int BUFFERS = 8;
+  localparam int QUEUE = 64;
+  localparam logic [7:0] ERR_TILE_DAMAGED = 8'h20;
+
+  // BLOCK GEOMETRY
+  // Offsets are the subband bases of the tile buffer plus the block's corner.
+  function automatic logic [14:0] block_offset(input logic [4:0] c);
+    logic [14:0] corner;
+    case (c >= 5'd7 ? 2'(3'(c - 5'd7) & 3'd3) : 2'd0)
+      2'd0: corner = 15'h0000;
+      2'd1: corner = 15'h0020;
+      2'd2: corner = 15'h1000;
+      default: corner = 15'h1020;
+    endcase
+    case (c)
+      5'd0: block_offset = 15'h7E00;
+      5'd1: block_offset = 15'h7800;
+      5'd2: block_offset = 15'h7A00;
+      5'd3: block_offset = 15'h7C00;
+      5'd4: block_offset = 15'h6000;
+      5'd5: block_offset = 15'h6800;
+      5'd6: block_offset = 15'h7000;
+      5'd7, 5'd8, 5'd9, 5'd10: block_offset = 15'h0000 + corner;
+      5'd11, 5'd12, 5'd13, 5'd14: block_offset = 15'h2000 + corner;
+      default: block_offset = 15'h4000 + corner;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] block_band(input logic [4:0] c);
+    if (c == 5'd0)
+      block_band = 2'd0;
+    else if (c == 5'd1 || c == 5'd4)
+      block_band = 2'd1;
+    else if (c == 5'd2 || c == 5'd5)
+      block_band = 2'd2;
+    else if (c <= 5'd6)
+      block_band = 2'd3;
+    else if (c <= 5'd10)
+      block_band = 2'd1;
+    else if (c <= 5'd14)
+      block_band = 2'd2;
+    else
+      block_band = 2'd3;
+  endfunction
+
+
+  // TILE CONTEXTS
+  // Counts per buffer, and the tile fields in allocation order, which is
+  // also the order of release.
+  logic [BUFFERS-1:0] buffer_free;
+  logic [4:0]         done_count [BUFFERS];
+  logic [4:0]         rolled_count [BUFFERS];
+
+  logic [2:0]         order_buffer [BUFFERS];
+  logic [BUFFERS-1:0] order_closed;
+  logic [18:0]        order_published [BUFFERS];
+  logic [4:0]         order_count [BUFFERS];
+  logic [4:0]         order_lost [BUFFERS];
+  logic [15:0]        order_frame [BUFFERS];
+  logic [5:0]         order_tile [BUFFERS];
+  logic [2:0]         order_wide [BUFFERS];
+  logic [2:0]         order_high [BUFFERS];
+  logic [BUFFERS-1:0] order_header;
+  logic [BUFFERS-1:0] order_last;
+  logic [BUFFERS-1:0] order_loss;
+  logic [3:0]         order_head;
+  logic [3:0]         order_tail;
+  logic [2:0]         order_newest;
+
+  logic               alloc_open;
+  logic [2:0]         alloc_buffer;
+  logic [18:0]        open_published;
+  logic [4:0]         open_count;
+  logic [4:0]         open_lost;
+  assign open_lost = 5'd19 - open_count;
+  logic [2:0]         first_free;
+  logic               any_free;
+
+  logic [2:0]         close_slot;
+  assign order_newest = 3'(order_tail - 4'd1);
+  assign close_slot = alloc_open ? order_newest : order_tail[2:0];
+
+  always_comb begin
+    first_free = '0;
+    any_free = 1'b0;
+    for (int i = BUFFERS - 1; i >= 0; i--)
+      if (buffer_free[i]) begin
+        first_free = 3'(i);
+        any_free = 1'b1;
+      end
+  end
+
+  // OUTSTANDING BLOCKS IN PUBLISH ORDER
+  logic [31:0]      queue_seq [QUEUE];
+  logic [QUEUE-1:0] queue_done;
+  logic [6:0]       queue_head;
+  logic [6:0]       queue_tail;
+  logic             queue_empty;
+  logic             queue_full;
+  logic [31:0]      head_seq;
+  logic             head_seq_ok;
+
+  assign queue_empty = queue_head == queue_tail;
+  assign queue_full = queue_tail[5:0] == queue_head[5:0] && queue_tail[6] != queue_head[6];
+
+  logic        enqueue;
+  logic [31:0] enqueue_seq;
+
+  always_ff @(posedge clk) begin
+    if (enqueue)
+      queue_seq[queue_tail[5:0]] <= enqueue_seq;
+    head_seq <= queue_seq[queue_head[5:0]];
+  end
+
+  // DECODERS
+  logic [DECODERS-1:0] busy;
+  logic [5:0]          decoder_queue [DECODERS];
+  logic [2:0]          decoder_buffer [DECODERS];
+  logic [3:0]          idle_decoder;
+  logic                any_idle;
+  logic                job_pending;
+  logic [3:0]          job_decoder;
+
+  always_comb begin
+    idle_decoder = '0;
+    any_idle = 1'b0;
+    for (int i = DECODERS - 1; i >= 0; i--)
+      if (!busy[i]) begin
+        idle_decoder = 4'(i);
+        any_idle = 1'b1;
+      end
+  end
+
+  logic [3:0] done_decoder;
+  logic       any_done;
+  logic       done_taken;
+  logic [5:0] done_queue;
+  logic [2:0] done_buffer;
+  logic       done_rolled;
+  always_comb begin
+    done_decoder = '0;
+    any_done = 1'b0;
+    for (int i = DECODERS - 1; i >= 0; i--)
+      if (done_valid[i]) begin
+        done_decoder = 4'(i);
+        any_done = 1'b1;
+      end
+  end
+
+  always_comb begin
+    done_ready = '0;
+    if (any_done)
+      done_ready[done_decoder] = 1'b1;
+  end
+
+  always_comb begin
+    job_valid = '0;
+    if (job_pending)
+      job_valid[job_decoder] = 1'b1;
+  end
+
+  // EVENT ACCEPT
+  logic can_place;
+  logic [2:0] event_buffer;
+  assign can_place = alloc_open || any_free;
+  assign event_buffer = alloc_open ? alloc_buffer : first_free;
+  // Ready is registered from the state of the previous cycle and dropped after
+  // each accept, so at most one event is taken every two cycles. Anything that
+  // changed in between (a decoder done, a buffer back) only frees resources.
+  // A tile close waits for a free decoder too, because the kind of the next
+  // event is not known a cycle ahead.
+  logic ready_q;
+  assign ev_ready = ready_q;
+  assign enqueue = ev_valid && ev_ready && !ev_tile_close;
+  assign enqueue_seq = ev_sequence;
+
+  // TILE RELEASE
+  logic [2:0]  head_slot;
+  logic [2:0]  release_buffer;
+  logic        release_ok;
+  logic [18:0] release_lost;
+  logic [4:0]  release_rolled;
+  logic        release_damaged;
+  assign head_slot = order_head[2:0];
+  assign release_buffer = order_buffer[head_slot];
+  assign release_lost = ~order_published[head_slot];
+  assign release_rolled = rolled_count[release_buffer];
+  assign release_damaged = order_header[head_slot] || order_lost[head_slot] != 5'd0
+                           || release_rolled != 5'd0;
+  // The head check is registered and dropped for a cycle after each release,
+  // so it never sees the entry that was just popped.
+  logic        head_ready;
+  logic [2:0]  head_buffer;
+  logic [4:0]  head_rolled;
+  logic        head_damaged;
+  logic [18:0] head_lost_mask;
+  logic [4:0]  head_lost;
+  logic [15:0] head_frame;
+  logic [5:0]  head_tile;
+  logic [2:0]  head_wide;
+  logic [2:0]  head_high;
+  logic        head_last;
+  logic        head_loss;
+  logic        count_damaged;
+  logic [4:0]  count_lost;
+  assign release_ok = head_ready && !tj_valid;
+
+  assign ret_ready = 1'b1;
+
+  // Buffers still in the release order or in the tile job register are kept
+  // by a reclaim.
+  logic [BUFFERS-1:0] buffer_held;
+  always_comb begin
+    buffer_held = '0;
+    for (int i = 0; i < BUFFERS; i++)
+      if ({1'b0, 3'(3'(i) - order_head[2:0])} < order_tail - order_head)
+        buffer_held[order_buffer[i]] = 1'b1;
+    if (tj_valid)
+      buffer_held[tj_buffer] = 1'b1;
+  end
+
+  logic [1:0]  hold_delay_valid;
+  logic [31:0] hold_delay [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_free <= '1;
+      for (int i = 0; i < BUFFERS; i++) begin
+        done_count[i] <= '0;
+        rolled_count[i] <= '0;
+        order_buffer[i] <= '0;
+        order_published[i] <= '0;
+        order_count[i] <= '0;
+        order_lost[i] <= '0;
+        order_frame[i] <= '0;
+        order_tile[i] <= '0;
+        order_wide[i] <= '0;
+        order_high[i] <= '0;
+      end
+      order_closed <= '0;
+      order_header <= '0;
+      order_last <= '0;
+      order_loss <= '0;
+      order_head <= '0;
+      order_tail <= '0;
+      alloc_open <= 1'b0;
+      alloc_buffer <= '0;
+      open_published <= '0;
+      open_count <= '0;
+      queue_done <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      head_seq_ok <= 1'b0;
+      head_ready <= 1'b0;
+      head_buffer <= '0;
+      head_rolled <= '0;
+      head_damaged <= 1'b0;
+      head_lost_mask <= '0;
+      head_lost <= '0;
+      head_frame <= '0;
+      head_tile <= '0;
+      head_wide <= '0;
+      head_high <= '0;
+      head_last <= 1'b0;
+      head_loss <= 1'b0;
+      ready_q <= 1'b0;
+      count_damaged <= 1'b0;
+      count_lost <= '0;
+      busy <= '0;
+      for (int i = 0; i < DECODERS; i++) begin
+        decoder_queue[i] <= '0;
+        decoder_buffer[i] <= '0;
+      end
+      job_pending <= 1'b0;
+      job_decoder <= '0;
+      done_taken <= 1'b0;
+      done_queue <= '0;
+      done_buffer <= '0;
+      done_rolled <= 1'b0;
+      job_record <= '0;
+      job_band <= '0;
+      job_size_log2 <= '0;
+      job_planes <= '0;
+      job_out_addr <= '0;
+      job_out_stride <= '0;
+      tj_valid <= 1'b0;
+      tj_buffer <= '0;
+      tj_frame <= '0;
+      tj_tile <= '0;
+      tj_tiles_wide <= '0;
+      tj_tiles_high <= '0;
+      tj_lost_mask <= '0;
+      tj_damaged <= 1'b0;
+      tj_rolled_back <= '0;
+      tj_lost <= '0;
+      tj_last_of_frame <= 1'b0;
+      tj_closed_by_loss <= 1'b0;
+      hold_delay_valid <= '0;
+      hold_delay[0] <= '0;
+      hold_delay[1] <= '0;
+      release_valid <= 1'b0;
+      release_sequence <= '0;
+      blocks_rolled_back <= '0;
+      blocks_lost <= '0;
+      tiles_damaged <= '0;
+      error_valid <= 1'b0;
+      error_code <= '0;
+      error_frame <= '0;
+    end else begin
+      error_valid <= 1'b0;
+
+      ready_q <= can_place && !(ev_valid && ev_ready) && !job_pending && any_idle && !queue_full;
+
+      // event from the parser
+      if (ev_valid && ev_ready) begin
+        if (!alloc_open) begin
+          alloc_open <= 1'b1;
+          alloc_buffer <= first_free;
+          buffer_free[first_free] <= 1'b0;
+          order_buffer[order_tail[2:0]] <= first_free;
+          order_closed[order_tail[2:0]] <= 1'b0;
+          order_tail <= order_tail + 4'd1;
+          done_count[first_free] <= '0;
+          rolled_count[first_free] <= '0;
+        end
+        if (ev_tile_close) begin
+          alloc_open <= 1'b0;
+          open_published <= '0;
+          open_count <= '0;
+          order_closed[close_slot] <= 1'b1;
+          order_published[close_slot] <= alloc_open ? open_published : '0;
+          order_count[close_slot] <= alloc_open ? open_count : 5'd0;
+          order_lost[close_slot] <= alloc_open ? open_lost : 5'd19;
+          order_frame[close_slot] <= ev_frame;
+          order_tile[close_slot] <= ev_tile;
+          order_wide[close_slot] <= ev_tiles_wide;
+          order_high[close_slot] <= ev_tiles_high;
+          order_header[close_slot] <= ev_header_error;
+          order_last[close_slot] <= ev_last_of_frame;
+          order_loss[close_slot] <= ev_closed_by_loss;
+        end else begin
+          open_published <= (alloc_open ? open_published : 19'd0) | (19'd1 << ev_block);
+          open_count <= (alloc_open ? open_count : 5'd0) + 5'd1;
+          queue_done[queue_tail[5:0]] <= 1'b0;
+          queue_tail <= queue_tail + 7'd1;
+          busy[idle_decoder] <= 1'b1;
+          decoder_queue[idle_decoder] <= queue_tail[5:0];
+          decoder_buffer[idle_decoder] <= event_buffer;
+          job_pending <= 1'b1;
+          job_decoder <= idle_decoder;
+          job_record <= {2'b10, ev_entry, ev_block, 5'd0};
+          job_band <= block_band(ev_block);
+          job_size_log2 <= ev_block <= 5'd3 ? 3'd5 : 3'd6;
+          job_planes <= block_band(ev_block) == 2'd0 ? 5'd12
+                        : block_band(ev_block) == 2'd3 ? 5'd14 : 5'd13;
+          job_out_addr <= {1'b0, event_buffer, block_offset(ev_block)};
+          job_out_stride <= ev_block <= 5'd3 ? 7'd16 : ev_block <= 5'd6 ? 7'd32 : 7'd64;
+        end
+      end
+
+      if (job_pending && job_ready[job_decoder])
+        job_pending <= 1'b0;
+
+      // decoder results, applied a cycle after they are taken
+      done_taken <= any_done;
+      done_queue <= decoder_queue[done_decoder];
+      done_buffer <= decoder_buffer[done_decoder];
+      done_rolled <= done_rolled_back[done_decoder];
+      if (any_done)
+        busy[done_decoder] <= 1'b0;
+      if (done_taken) begin
+        queue_done[done_queue] <= 1'b1;
+        done_count[done_buffer] <= done_count[done_buffer] + 5'd1;
+        if (done_rolled) begin
+          rolled_count[done_buffer] <= rolled_count[done_buffer] + 5'd1;
+          if (blocks_rolled_back != '1)
+            blocks_rolled_back <= blocks_rolled_back + 31'd1;
+        end
+      end
+
+      // oldest block retires once done
+      if (!queue_empty && queue_done[queue_head[5:0]])
+        queue_head <= queue_head + 7'd1;
+
+      // The queue read is one cycle late, so its value is used only after the
+      // queue has been non-empty for a cycle. A stale head is an older block,
+      // which only holds the ring back a little longer.
+      head_seq_ok <= !queue_empty;
+      hold_delay_valid <= {hold_delay_valid[0], hold_valid};
+      hold_delay[0] <= hold_sequence;
+      hold_delay[1] <= hold_delay[0];
+      release_valid <= head_seq_ok || hold_delay_valid[1];
+      release_sequence <= head_seq_ok ? head_seq : hold_delay[1];
+
+      // tile job
+      if (tj_valid && tj_ready)
+        tj_valid <= 1'b0;
+      head_ready <= order_head != order_tail && order_closed[head_slot]
+                    && done_count[release_buffer] == order_count[head_slot] && !release_ok;
+      head_buffer <= release_buffer;
+      head_rolled <= release_rolled;
+      head_damaged <= release_damaged;
+      head_lost_mask <= release_lost;
+      head_lost <= order_lost[head_slot];
+      head_frame <= order_frame[head_slot];
+      head_tile <= order_tile[head_slot];
+      head_wide <= order_wide[head_slot];
+      head_high <= order_high[head_slot];
+      head_last <= order_last[head_slot];
+      head_loss <= order_loss[head_slot];
+      count_damaged <= 1'b0;
+      count_lost <= '0;
+      if (count_damaged && tiles_damaged != '1)
+        tiles_damaged <= tiles_damaged + 31'd1;
+      if (blocks_lost > 31'h7FFF_FFFF - 31'd19)
+        blocks_lost <= '1;
+      else
+        blocks_lost <= blocks_lost + 31'(count_lost);
+
+      if (release_ok) begin
+        tj_valid <= 1'b1;
+        tj_buffer <= head_buffer;
+        tj_frame <= head_frame;
+        tj_tile <= head_tile;
+        tj_tiles_wide <= head_wide;
+        tj_tiles_high <= head_high;
+        tj_lost_mask <= head_lost_mask;
+        tj_damaged <= head_damaged;
+        tj_rolled_back <= head_rolled;
+        tj_lost <= head_lost;
+        tj_last_of_frame <= head_last;
+        tj_closed_by_loss <= head_loss;
+        order_closed[head_slot] <= 1'b0;
+        order_head <= order_head + 4'd1;
+        count_lost <= head_lost;
+        count_damaged <= head_damaged;
+        error_valid <= head_damaged;
+        error_code <= ERR_TILE_DAMAGED;
+        error_frame <= head_frame;
+      end
+
+      if (ret_valid)
+        buffer_free[ret_buffer] <= 1'b1;
+      if (buffers_reclaim)
+        buffer_free <= ~buffer_held;
+    end
+  end
+
+endmodule

@@ -1,0 +1,4 @@
+.PHONY: idwt-test
+
+idwt-test:
+	sh tb/idwt/run.sh build/pixel/idwt

@@ -1,0 +1,4 @@
+.PHONY: video-test
+
+video-test:
+	sh tb/video/run.sh

@@ -1,0 +1,1179 @@
+// Tier-1 decoder of one code-block at a time, with pass checks, rollback and readout to SRAM A.
+module t1_decoder
+  import t1_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // JOB AND RESULT
+  input  logic        job_valid,
+  output logic        job_ready,
+  input  logic [18:0] job_record,
+  input  logic [1:0]  job_band,
+  input  logic [2:0]  job_size_log2,
+  input  logic [4:0]  job_planes,
+  input  logic [18:0] job_out_addr,
+  input  logic [6:0]  job_out_stride,
+
+  output logic        done_valid,
+  input  logic        done_ready,
+  output logic        done_rolled_back,
+  output logic [5:0]  done_passes,
+  output logic [19:0] done_cycles,
+
+  // SRAM A, RECORD AND COEFFICIENTS
+  output logic        a_req_valid,
+  input  logic        a_req_ready,
+  output logic        a_req_write,
+  output logic [18:0] a_req_addr,
+  output logic [35:0] a_req_wdata,
+  output logic [3:0]  a_req_byte_en,
+  input  logic        a_rsp_valid,
+  input  logic [35:0] a_rsp_rdata,
+
+  // SRAM B, RING
+  output logic        b_req_valid,
+  input  logic        b_req_ready,
+  output logic        b_req_write,
+  output logic [20:0] b_req_addr,
+  output logic [35:0] b_req_wdata,
+  output logic [3:0]  b_req_byte_en,
+  input  logic        b_rsp_valid,
+  input  logic [35:0] b_rsp_rdata
+);
+
+  localparam int SETUP_CYCLES = 40;
+  localparam int FIFO_DEPTH   = 8;
+
+  typedef enum logic [3:0] {
+    S_CLEAR, S_IDLE, S_SETUP, S_PASS, S_SKIP, S_LOAD, S_LOOP, S_DRAIN, S_SEG, S_CHECK,
+    S_READ, S_FLUSH, S_DONE
+  } state_t;
+
+  state_t state_q;
+
+  // JOB
+  logic [18:0] record_q;
+  logic [1:0]  band_q;
+  logic        small_q;          // 32 x 32 block
+  logic [6:0]  stride_q;
+  logic [19:0] cycles_q;
+  logic [5:0]  setup_count_q;
+
+  // RECORD
+  logic [4:0]  rsp_words_q;      // record words received
+  logic [4:0]  req_words_q;      // record words requested
+  logic [4:0]  zero_q;
+  logic [20:0] ring_start_q;
+  logic [35:0] pass_word [20];
+  logic [21:0] total_bytes_q;
+  logic        total_valid_q;
+  logic [4:0]  planes_q;
+
+  // PASS
+  logic [5:0]  pass_q;
+  logic [1:0]  ptype_q;
+  logic [3:0]  plane_q;
+  logic        raw_q;
+  logic [13:0] plane_bit_q;
+  logic [13:0] mask_hi_q;        // planes above the next one, for first refinement
+  logic [15:0] seg_length_q;
+  logic [15:0] skip_q;
+  logic [5:0]  kept_q;
+  logic        failed_q;
+  logic        failed_decoded_q;
+  logic [1:0]  failed_type_q;
+  logic [3:0]  failed_plane_q;
+  logic [1:0]  last_type_q;
+  logic [3:0]  last_plane_q;
+  logic [3:0]  seg_bits_q;
+  logic [2:0]  seg_count_q;
+  logic [2:0]  wait_q;
+  logic [1:0]  load_count_q;
+
+  // Pass entry from the table, even passes in the high half
+  logic [35:0] entry_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] entry_field;      // bit 16 is reserved in the record
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        entry_ready;
+
+  assign entry_word  = pass_word[5'(pass_q >> 1)];
+  assign entry_field = pass_q[0] ? entry_word[17:0] : entry_word[35:18];
+  assign entry_ready = {1'b0, rsp_words_q} > 6'(pass_q >> 1) + 6'd1;
+
+  // CORE SIGNALS
+  logic        stream_seg_start;
+  logic        stream_pop;
+  logic        stream_consume_raw;
+  logic [3:0]  stream_consume_mq;
+  logic [15:0] stream_bits;
+  logic [15:0] stream_carry;
+  logic        stream_fill_decode;
+  logic        stream_fill_any;
+  logic [15:0] stream_pulled;
+  logic        stream_check_ready;
+  logic        stream_mq_ok;
+  logic        stream_raw_ok;
+  logic        stream_erased;
+
+  logic        fetch_valid;
+  logic [7:0]  fetch_byte;
+  logic        fetch_erased;
+  logic        fetch_marker;
+  logic        fetch_pop;
+  logic        fetch_idle;
+  logic        fetch_start;
+  logic        fetch_stop;
+
+  logic        mq_block_start;
+  logic        mq_init;
+  logic        mq_lookup;
+  logic [4:0]  mq_lookup_ctx;
+  logic        mq_decode;
+  logic        mq_bit;
+  logic [3:0]  mq_consumed;
+  logic [15:0] mq_c_high;
+
+  // READOUT
+  logic [4:0]  rd_stripe_q;
+  logic [5:0]  rd_col_q;         // even column of the next pair
+  logic [18:0] rd_base_q;        // word of the stripe's first row
+  logic        rd_odd_q;         // the odd column is read this cycle
+  logic        tag_even_q;
+  logic        tag_odd_q;
+  logic [9:0]  tag_addr_q;
+  logic [18:0] tag_word_q;
+  sample_t     even_q [4];
+  sample_t     odd_q [4];
+  logic        pair_valid_q;
+  logic [18:0] pair_word_q;
+  sample_t     stage_even_q [4];
+  sample_t     stage_odd_q [4];
+  logic [2:0]  stage_count_q;
+  logic [18:0] stage_addr_q;
+  logic [4:0]  outstanding_a_q;
+  logic        a_issue;
+  logic        stage_load;
+  logic        rd_even;
+
+  // SAMPLE STATE MEMORIES
+  logic        ram_we;
+  logic [9:0]  ram_waddr;
+  sample_t     ram_wdata [4];
+  logic [9:0]  ram_raddr;
+  sample_t     ram_rdata [4];
+  logic [1:0]  dup_wdata;
+  logic [9:0]  dup_raddr;
+  logic [1:0]  dup_rdata;
+
+  for (genvar row = 0; row < 4; row++) begin : g_rows
+    t1_ram #(.WIDTH(18), .DEPTH(1024)) u_row (
+      .clk     (clk),
+      .wr_en   (ram_we),
+      .wr_addr (ram_waddr),
+      .wr_data (ram_wdata[row]),
+      .rd_addr (ram_raddr),
+      .rd_data (ram_rdata[row])
+    );
+  end
+
+  // Row 0 of every stripe column again, read as the stripe below.
+  t1_ram #(.WIDTH(2), .DEPTH(1024)) u_below (
+    .clk     (clk),
+    .wr_en   (ram_we),
+    .wr_addr (ram_waddr),
+    .wr_data (dup_wdata),
+    .rd_addr (dup_raddr),
+    .rd_data (dup_rdata)
+  );
+
+  // Row 3 of the stripe above, per column
+  logic [1:0]  above_line [64];
+  logic        above_we;
+  logic [5:0]  above_waddr;
+  logic [1:0]  above_wdata;
+
+  always_ff @(posedge clk) begin
+    if (above_we) above_line[above_waddr] <= above_wdata;
+  end
+
+  // COLUMN FETCH
+  // Each stripe is fetched as a separator followed by its columns, and the
+  // pass ends with a separator and an end marker.
+  logic        gen_active_q;
+  logic [4:0]  gen_stripe_q;
+  logic [6:0]  gen_col_q;        // 0 is the separator, column c is c + 1
+  logic        gen_last_q;
+  logic        pend_q;
+  logic        pend_real_q;
+  logic        pend_last_q;
+  logic [9:0]  pend_addr_q;
+  logic        pend_has_above_q;
+  logic        pend_has_below_q;
+  logic        gen_step;
+  logic [4:0]  stripes;
+  logic [6:0]  width;
+
+  // COLUMN FIFO
+  // The head of the queue sits in its own register, because the window and
+  // the scan two columns ahead read it early in the cycle.
+  column_t     col_fifo [FIFO_DEPTH];
+  logic [2:0]  fifo_wr_q;
+  logic [2:0]  fifo_rd_q;
+  logic [3:0]  fifo_count_q;     // entries behind the head
+  logic        fifo_push;
+  column_t     fifo_in;
+  logic        fifo_pop;
+  column_t     head_q;
+  logic        head_valid_q;
+  column_t     col_h;
+  logic        h_valid;
+  logic        head_load;
+  logic        head_from_push;
+
+  // Past the end marker the window fills with further end markers.
+  always_comb begin
+    col_h = head_q;
+    if (!head_valid_q) begin
+      col_h = '0;
+      col_h.outside = 1'b1;
+      col_h.last = 1'b1;
+    end
+    head_load = !head_valid_q || fifo_pop;
+    head_from_push = head_load && fifo_count_q == 0 && fifo_push;
+  end
+
+  assign h_valid = head_valid_q || (!gen_active_q && !pend_q && fifo_count_q == 0);
+
+  always_ff @(posedge clk) begin
+    if (fifo_push && !head_from_push) col_fifo[fifo_wr_q] <= fifo_in;
+  end
+
+  assign stripes = small_q ? 5'd8 : 5'd16;
+  assign width   = small_q ? 7'd32 : 7'd64;
+  assign gen_step = gen_active_q &&
+                    (fifo_count_q + 4'(pend_q) + 4'(head_valid_q) < 4'(FIFO_DEPTH - 1));
+
+  always_comb begin
+    if (state_q == S_READ) ram_raddr = {rd_stripe_q[3:0], rd_col_q + 6'(rd_odd_q)};
+    else ram_raddr = {gen_stripe_q[3:0], 6'(gen_col_q - 7'd1)};
+    dup_raddr = {4'(gen_stripe_q + 5'd1), 6'(gen_col_q - 7'd1)};
+  end
+
+  always_comb begin
+    fifo_in = '0;
+    fifo_in.addr = pend_addr_q;
+    fifo_in.outside = ~pend_real_q;
+    fifo_in.last = pend_last_q;
+    if (pend_real_q) begin
+      for (int row = 0; row < 4; row++) begin
+        fifo_in.sig[row]   = ram_rdata[row].sig;
+        fifo_in.neg[row]   = ram_rdata[row].neg;
+        fifo_in.mag[row]   = ram_rdata[row].mag;
+        fifo_in.visit[row] = ptype_q != PASS_SIG && ram_rdata[row].visit;
+        fifo_in.fresh[row] = ptype_q != PASS_SIG && ram_rdata[row].fresh;
+      end
+      {fifo_in.up_sig, fifo_in.up_neg} = pend_has_above_q ? above_line[pend_addr_q[5:0]] : 2'b00;
+      {fifo_in.down_sig, fifo_in.down_neg} = pend_has_below_q ? dup_rdata : 2'b00;
+    end
+  end
+
+  // LOOP STATE
+  column_t     col_l;
+  column_t     col_c;
+  column_t     col_r;
+  column_t     col_r2;
+  /* verilator lint_off UNUSEDSIGNAL */
+  pick_t       pick_q;           // found is implied once a pick is taken
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        adv_q;            // advance before decoding pick_q
+  logic        scan_q;
+  logic        far_q;            // scan two columns ahead
+  logic        phase_d_q;        // MQ arithmetic cycle
+  logic        uni_hi_q;
+  logic        window_load;
+
+  // Candidates
+  pick_t       after_c;
+  pick_t       enter_pick;
+  pick_t       sign_pick [4];
+  pick_t       enter_near;
+  pick_t       enter_far;
+  logic        scan_far_now;
+  logic        far_now_q;        // this cycle is a scan two columns ahead
+  logic [3:0]  after_rows_q;     // rows below the current pick
+
+  function automatic logic [3:0] rows_after(logic [1:0] row);
+    return 4'(4'b1110 << row);
+  endfunction
+
+  function automatic pick_t first_pick(column_t l, column_t x, column_t r, logic [3:0] allowed,
+                                       logic entry, logic [1:0] ptype, logic [1:0] band,
+                                       logic [13:0] mask_hi);
+    pick_t p;
+    logic [3:0] nbr;
+    logic [3:0] coded;
+    logic run;
+    p = '0;
+    for (int q = 0; q < 4; q++) begin
+      nbr[q] = any_neighbour(l, x, r, q);
+      case (ptype)
+        PASS_SIG:    coded[q] = ~x.sig[q] & nbr[q];
+        PASS_REFINE: coded[q] = x.sig[q] & ~x.visit[q];
+        default:     coded[q] = ~x.sig[q] & ~x.visit[q];
+      endcase
+    end
+    run = entry && ptype == PASS_CLEAN && (~x.sig & ~x.visit & ~nbr) == 4'hF;
+    if (x.outside) begin
+      p.found = 1'b0;
+    end else if (run) begin
+      p.found = 1'b1;
+      p.row = 2'd0;
+      p.kind = SYM_RUN;
+      p.ctx = CTX_RUN;
+    end else begin
+      for (int q = 3; q >= 0; q--) begin
+        if (allowed[q] && coded[q]) begin
+          p.found = 1'b1;
+          p.row = 2'(q);
+          if (ptype == PASS_REFINE) begin
+            p.kind = SYM_REFINE;
+            p.ctx = (x.mag[q] & mask_hi) != 0 ? CTX_REFINE + 5'd2 : CTX_REFINE + 5'(nbr[q]);
+          end else begin
+            p.kind = SYM_ZERO;
+            p.ctx = 5'(zero_context(band, l, x, r, q));
+          end
+        end
+      end
+    end
+    return p;
+  endfunction
+
+  assign scan_far_now = far_now_q;
+
+  always_comb begin
+    logic [3:0] sc;
+    after_c    = first_pick(col_l, col_c, col_r, after_rows_q, 1'b0, ptype_q, band_q, mask_hi_q);
+    // Two copies, so that the far scan needs no mux in front of the logic.
+    enter_near = first_pick(col_c, col_r, col_r2, 4'hF, 1'b1, ptype_q, band_q, mask_hi_q);
+    enter_far  = first_pick(col_r, col_r2, col_h, 4'hF, 1'b1, ptype_q, band_q, mask_hi_q);
+    enter_pick = scan_far_now ? enter_far : enter_near;
+    for (int q = 0; q < 4; q++) begin
+      sc = sign_context(col_l, col_c, col_r, q);
+      sign_pick[q] = '{found: 1'b1, row: 2'(q), kind: SYM_SIGN, ctx: CTX_SIGN + 5'(sc[2:0]),
+                       flip: sc[3] & ~raw_q};
+    end
+  end
+
+  // DECISION OF THIS CYCLE
+  logic        in_loop;
+  logic        cycle_scan;
+  logic        cycle_p;
+  logic        cycle_d;
+  logic        cycle_raw;
+  logic        stall;
+  logic        decision;
+  logic        advance;
+  logic        symbol_update;
+
+  assign in_loop    = state_q == S_LOOP;
+  assign cycle_scan = in_loop && scan_q;
+  assign cycle_p    = in_loop && !scan_q && !raw_q && !phase_d_q;
+  assign cycle_d    = in_loop && !scan_q && !raw_q && phase_d_q;
+  assign cycle_raw  = in_loop && !scan_q && raw_q;
+  assign decision   = raw_q ? stream_bits[15] : mq_bit;
+
+  // Next symbol after the current one, for either decision
+  typedef struct packed {
+    pick_t pick;
+    logic  adv;
+    logic  scan;
+    logic  ahead;                // scan two columns ahead
+  } next_t;
+
+  // A raw pass always leaves a column through a scan cycle, which keeps the
+  // window move off the raw decision path.
+  function automatic next_t after_symbol(pick_t after, pick_t enter, logic raw);
+    next_t n;
+    n = '0;
+    if (after.found) begin
+      n.pick = after;
+    end else if (enter.found && !raw) begin
+      n.pick = enter;
+      n.adv = 1'b1;
+    end else begin
+      n.scan = 1'b1;
+      n.ahead = ~raw;
+    end
+    return n;
+  endfunction
+
+  function automatic next_t leave_column(pick_t enter, logic raw);
+    return after_symbol('0, enter, raw);
+  endfunction
+
+  next_t next_if0;
+  next_t next_if1;
+  next_t next_sel;
+
+  always_comb begin
+    next_t common;
+    common = after_symbol(after_c, enter_pick, raw_q);
+    next_if0 = common;
+    next_if1 = common;
+    case (pick_q.kind)
+      SYM_ZERO: begin
+        next_if1 = '0;
+        next_if1.pick = sign_pick[pick_q.row];
+      end
+      SYM_RUN: begin
+        next_if0 = leave_column(enter_pick, raw_q);
+        next_if1 = '0;
+        next_if1.pick = '{found: 1'b1, row: 2'd0, kind: SYM_UNI_HI, ctx: CTX_UNIFORM, flip: 1'b0};
+      end
+      SYM_UNI_HI: begin
+        next_if0 = '0;
+        next_if0.pick = '{found: 1'b1, row: 2'd0, kind: SYM_UNI_LO, ctx: CTX_UNIFORM, flip: 1'b0};
+        next_if1 = next_if0;
+      end
+      SYM_UNI_LO: begin
+        next_if0 = '0;
+        next_if0.pick = sign_pick[{uni_hi_q, 1'b0}];
+        next_if1 = '0;
+        next_if1.pick = sign_pick[{uni_hi_q, 1'b1}];
+      end
+      default: ;
+    endcase
+    next_sel = decision ? next_if1 : next_if0;
+  end
+
+  // Sample update of the current column
+  // Both outcomes are formed ahead, and the decision only picks one of them.
+  column_t col_c_new;
+  column_t col_c_if0;
+  column_t col_c_if1;
+
+  function automatic column_t sample_update(column_t col, logic [2:0] kind, logic [1:0] pick_row,
+                                            logic flip, logic bit_value, logic uni_hi,
+                                            logic [1:0] ptype, logic [13:0] plane_bit);
+    column_t n;
+    logic [1:0] row;
+    n = col;
+    row = kind == SYM_UNI_LO ? {uni_hi, bit_value} : pick_row;
+    case (kind)
+      SYM_ZERO: begin
+        if (ptype == PASS_SIG) n.visit[row] = 1'b1;
+        if (bit_value) begin
+          n.sig[row]   = 1'b1;
+          n.fresh[row] = 1'b1;
+          n.mag[row]   = col.mag[row] | plane_bit;
+        end
+      end
+      SYM_SIGN: n.neg[row] = bit_value ^ flip;
+      SYM_REFINE:
+        if (bit_value) n.mag[row] = col.mag[row] | plane_bit;
+      SYM_UNI_LO: begin
+        n.sig[row]   = 1'b1;
+        n.fresh[row] = 1'b1;
+        n.mag[row]   = col.mag[row] | plane_bit;
+      end
+      default: ;
+    endcase
+    return n;
+  endfunction
+
+  assign symbol_update = cycle_d || (cycle_raw && stream_fill_any);
+  assign col_c_if0 = sample_update(col_c, pick_q.kind, pick_q.row, pick_q.flip, 1'b0, uni_hi_q,
+                                   ptype_q, plane_bit_q);
+  assign col_c_if1 = sample_update(col_c, pick_q.kind, pick_q.row, pick_q.flip, 1'b1, uni_hi_q,
+                                   ptype_q, plane_bit_q);
+  assign col_c_new = !symbol_update ? col_c : decision ? col_c_if1 : col_c_if0;
+
+  // Window moves
+  logic scan_done;
+  logic symbol_ok;
+
+  always_comb begin
+    scan_done = far_q ? col_r2.last : col_r.last;
+    stall = 1'b0;
+    advance = 1'b0;
+    symbol_ok = 1'b0;
+    if (cycle_scan) begin
+      if (!scan_done) begin
+        stall = !h_valid;
+        advance = h_valid;
+      end
+    end else if (cycle_p) begin
+      stall = adv_q && !h_valid;
+      advance = adv_q && h_valid;
+    end else if (cycle_d) begin
+      stall = !stream_fill_decode;
+      symbol_ok = !stall;
+    end else if (cycle_raw) begin
+      stall = !stream_fill_any;
+      symbol_ok = !stall;
+    end
+  end
+
+  assign fifo_pop = (advance || (window_load && h_valid)) && head_valid_q;
+
+  function automatic logic [17:0] coefficient(sample_t s, logic [5:0] kept, logic failed_decoded,
+                                              logic [1:0] failed_type, logic [3:0] failed_plane,
+                                              logic [1:0] last_type, logic [3:0] last_plane);
+    logic sig;
+    logic [13:0] mag;
+    logic [4:0] known;
+    logic [16:0] value;
+    sig = s.sig;
+    mag = s.mag;
+    if (failed_decoded) begin
+      case (failed_type)
+        PASS_SIG:    if (s.fresh) sig = 1'b0;
+        PASS_CLEAN:  if (s.fresh && !s.visit) sig = 1'b0;
+        default:     if (s.sig && !s.fresh) mag = mag & ~(14'd1 << failed_plane);
+      endcase
+    end
+    if (kept == 0 || !sig) return 18'd0;
+    known = 5'(last_plane) + 5'(last_type == PASS_SIG && !s.fresh);
+    value = 17'(mag) + (known != 0 ? 17'(17'd1 << (known - 5'd1)) : 17'd0);
+    return {s.neg, value};
+  endfunction
+
+  // WRITE BACK
+  // A column leaving the current place goes back to the block RAMs, and its
+  // first and last rows to the neighbour stores. It is final by then, and the
+  // left place keeps only what context formation reads. Readout and the clear
+  // after reset write zeros through the same ports.
+  logic        retire;
+  /* verilator lint_off UNUSEDSIGNAL */
+  column_t     retire_col;       // neighbour rows and the end flag stay behind
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]  clear_addr_q;
+  logic [2:0]  drain_count_q;
+
+  always_comb begin
+    retire_col = col_c;
+    retire = advance && !col_c.outside;
+    if (state_q == S_DRAIN) begin
+      case (drain_count_q)
+        3'd0: retire_col = col_c;
+        3'd1: retire_col = col_r;
+        default: retire_col = col_r2;
+      endcase
+      retire = !retire_col.outside && drain_count_q < 3'd3;
+    end
+
+    ram_we = retire;
+    ram_waddr = retire_col.addr;
+    for (int row = 0; row < 4; row++)
+      ram_wdata[row] = '{mag: retire_col.mag[row], neg: retire_col.neg[row],
+                         sig: retire_col.sig[row], visit: retire_col.visit[row],
+                         fresh: retire_col.fresh[row]};
+    dup_wdata = {retire_col.sig[0], retire_col.neg[0]};
+    above_we = retire;
+    above_waddr = retire_col.addr[5:0];
+    above_wdata = {retire_col.sig[3], retire_col.neg[3]};
+
+    if (state_q == S_CLEAR) begin
+      ram_we = 1'b1;
+      ram_waddr = clear_addr_q;
+      for (int row = 0; row < 4; row++) ram_wdata[row] = '0;
+      dup_wdata = '0;
+    end else if (state_q == S_READ && (tag_even_q || tag_odd_q)) begin
+      ram_we = 1'b1;
+      ram_waddr = tag_addr_q;
+      for (int row = 0; row < 4; row++) ram_wdata[row] = '0;
+      dup_wdata = '0;
+    end
+  end
+
+  // STREAM, FETCH AND MQ
+  logic skipping;                // the state is S_SKIP, kept in its own flop
+  logic skipping_q;
+  assign skipping = skipping_q;
+
+  always_comb begin
+    mq_lookup = cycle_p && !stall || (state_q == S_SEG && !phase_d_q);
+    mq_lookup_ctx = pick_q.ctx;
+    mq_decode = (cycle_d && symbol_ok) || (state_q == S_SEG && phase_d_q && stream_fill_decode);
+    stream_consume_mq = mq_consumed;
+    stream_consume_raw = cycle_raw && symbol_ok;
+    fetch_pop = skipping ? skip_q != 0 && fetch_valid : stream_pop;
+  end
+
+  t1_stream u_stream (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .seg_start   (stream_seg_start),
+    .seg_raw     (raw_q),
+    .seg_length  (seg_length_q),
+    .in_valid    (fetch_valid && !skipping),
+    .in_byte     (fetch_byte),
+    .in_erased   (fetch_erased),
+    .in_marker   (fetch_marker),
+    .in_pop      (stream_pop),
+    .consume_raw (stream_consume_raw),
+    .consume_mq  (stream_consume_mq),
+    .bits_top    (stream_bits),
+    .carry_top   (stream_carry),
+    .fill_decode (stream_fill_decode),
+    .fill_any    (stream_fill_any),
+    .pulled      (stream_pulled),
+    .c_high      (mq_c_high),
+    .check_ready (stream_check_ready),
+    .mq_ok       (stream_mq_ok),
+    .raw_ok      (stream_raw_ok),
+    .erased_seen (stream_erased)
+  );
+
+  t1_fetch u_fetch (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (fetch_start),
+    .start_slot   (ring_start_q[20:11]),
+    .start_offset (ring_start_q[10:0]),
+    .limit_valid  (total_valid_q),
+    .limit_bytes  (total_bytes_q),
+    .stop         (fetch_stop),
+    .b_req_valid  (b_req_valid),
+    .b_req_ready  (b_req_ready),
+    .b_req_addr   (b_req_addr),
+    .b_rsp_valid  (b_rsp_valid),
+    .b_rsp_rdata  (b_rsp_rdata),
+    .out_valid    (fetch_valid),
+    .out_byte     (fetch_byte),
+    .out_erased   (fetch_erased),
+    .out_marker   (fetch_marker),
+    .out_pop      (fetch_pop),
+    .idle         (fetch_idle)
+  );
+
+  assign b_req_write   = 1'b0;
+  assign b_req_wdata   = '0;
+  assign b_req_byte_en = 4'h0;
+
+  t1_mq u_mq (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .block_start  (mq_block_start),
+    .init         (mq_init),
+    .lookup       (mq_lookup),
+    .lookup_ctx   (mq_lookup_ctx),
+    .decode       (mq_decode),
+    .stream_bits  (stream_bits),
+    .stream_carry (stream_carry),
+    .bit_out      (mq_bit),
+    .consumed     (mq_consumed),
+    .c_high       (mq_c_high)
+  );
+
+  // CONTROL
+  logic        job_take;
+  logic        fetch_busy_q;
+  logic        fetch_stopped_q;
+  logic        pass_limit_hit;
+  logic [5:0]  pass_limit;
+  logic [4:0]  first_plane;
+
+  assign job_ready = state_q == S_IDLE;
+  assign job_take  = job_valid && job_ready;
+  assign done_valid = state_q == S_DONE;
+  assign done_rolled_back = failed_q;
+  assign done_passes = kept_q;
+  assign done_cycles = cycles_q;
+
+  // Passes the block can hold, from the first record word as it arrives
+  logic [4:0] word_zero;
+  logic [5:0] word_count;
+  logic [4:0] word_plane;
+  logic [5:0] word_most;
+  logic [5:0] pass_limit_q;
+
+  always_comb begin
+    word_zero  = a_rsp_rdata[27:23];
+    word_count = a_rsp_rdata[35] && !a_rsp_rdata[34] ? a_rsp_rdata[33:28] : 6'd0;
+    word_plane = planes_q - 5'd1 - word_zero;
+    word_most  = 6'd1 + 6'(word_plane) + 6'({word_plane, 1'b0});
+  end
+
+  assign first_plane = planes_q - 5'd1 - zero_q;
+  assign pass_limit = pass_limit_q;
+  assign pass_limit_hit = pass_q >= pass_limit_q;
+
+  assign stream_seg_start = state_q == S_LOAD && load_count_q == 2'd0 && wait_q == 3'd0;
+  assign mq_init = state_q == S_LOAD && !raw_q && wait_q == 3'd1 && stream_fill_decode;
+  assign mq_block_start = job_take;
+  assign window_load = state_q == S_LOAD && wait_q != 3'd0 && load_count_q != 2'd3;
+  assign fetch_start = state_q == S_SETUP && rsp_words_q == 5'd1 && !fetch_busy_q;
+  assign fetch_stop = state_q == S_READ && !fetch_stopped_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q          <= S_CLEAR;
+      skipping_q       <= 1'b0;
+      clear_addr_q     <= '0;
+      record_q         <= '0;
+      band_q           <= '0;
+      small_q          <= 1'b0;
+      stride_q         <= '0;
+      planes_q         <= '0;
+      cycles_q         <= '0;
+      setup_count_q    <= '0;
+      req_words_q      <= '0;
+      rsp_words_q      <= '0;
+      pass_limit_q     <= '0;
+      zero_q           <= '0;
+      ring_start_q     <= '0;
+      total_bytes_q    <= '0;
+      total_valid_q    <= 1'b0;
+      fetch_busy_q     <= 1'b0;
+      fetch_stopped_q  <= 1'b0;
+      pass_q           <= '0;
+      ptype_q          <= PASS_CLEAN;
+      plane_q          <= '0;
+      raw_q            <= 1'b0;
+      plane_bit_q      <= '0;
+      mask_hi_q        <= '0;
+      seg_length_q     <= '0;
+      skip_q           <= '0;
+      kept_q           <= '0;
+      failed_q         <= 1'b0;
+      failed_decoded_q <= 1'b0;
+      failed_type_q    <= '0;
+      failed_plane_q   <= '0;
+      last_type_q      <= '0;
+      last_plane_q     <= '0;
+      seg_bits_q       <= '0;
+      seg_count_q      <= '0;
+      wait_q           <= '0;
+      load_count_q     <= '0;
+      drain_count_q    <= '0;
+      gen_active_q     <= 1'b0;
+      gen_stripe_q     <= '0;
+      gen_col_q        <= '0;
+      gen_last_q       <= 1'b0;
+      pend_q           <= 1'b0;
+      pend_real_q      <= 1'b0;
+      pend_last_q      <= 1'b0;
+      pend_addr_q      <= '0;
+      pend_has_above_q <= 1'b0;
+      pend_has_below_q <= 1'b0;
+      fifo_wr_q        <= '0;
+      fifo_rd_q        <= '0;
+      fifo_count_q     <= '0;
+      head_q           <= '0;
+      head_valid_q     <= 1'b0;
+      col_l            <= '0;
+      col_c            <= '0;
+      col_r            <= '0;
+      col_r2           <= '0;
+      pick_q           <= '0;
+      adv_q            <= 1'b0;
+      scan_q           <= 1'b0;
+      far_q            <= 1'b0;
+      far_now_q        <= 1'b0;
+      after_rows_q     <= '0;
+      phase_d_q        <= 1'b0;
+      uni_hi_q         <= 1'b0;
+    end else begin
+      if (state_q != S_IDLE && state_q != S_CLEAR && state_q != S_DONE && cycles_q != 20'hFFFFF)
+        cycles_q <= cycles_q + 20'd1;
+
+      // RECORD WORDS
+      if (a_rsp_valid && rsp_words_q < 5'd21) begin
+        rsp_words_q <= rsp_words_q + 5'd1;
+        if (rsp_words_q == 5'd0) begin
+          pass_limit_q <= planes_q <= word_zero ? 6'd0 :
+                          word_count > word_most ? word_most : word_count;
+          zero_q       <= a_rsp_rdata[27:23];
+          ring_start_q <= a_rsp_rdata[20:0];
+        end else begin
+          pass_word[rsp_words_q - 5'd1] <= a_rsp_rdata;
+          if (6'({rsp_words_q - 5'd1, 1'b0}) < pass_limit)
+            total_bytes_q <= total_bytes_q + 22'(a_rsp_rdata[33:18]) +
+                             (6'({rsp_words_q - 5'd1, 1'b1}) < pass_limit ?
+                              22'(a_rsp_rdata[15:0]) : 22'd0);
+          if (6'({rsp_words_q, 1'b0}) >= pass_limit) total_valid_q <= 1'b1;
+        end
+      end
+      if (fetch_start) fetch_busy_q <= 1'b1;
+      if (fetch_stop) fetch_stopped_q <= 1'b1;
+
+      // COLUMN FIFO
+      if (state_q == S_SKIP) begin
+        fifo_count_q <= '0;
+        fifo_wr_q <= '0;
+        fifo_rd_q <= '0;
+        head_valid_q <= 1'b0;
+      end else begin
+        if (head_load) begin
+          if (fifo_count_q != 0) begin
+            head_q <= col_fifo[fifo_rd_q];
+            head_valid_q <= 1'b1;
+          end else if (fifo_push) begin
+            head_q <= fifo_in;
+            head_valid_q <= 1'b1;
+          end else begin
+            head_valid_q <= 1'b0;
+          end
+        end
+        fifo_count_q <= fifo_count_q + 4'(fifo_push && !head_from_push) -
+                        4'(head_load && fifo_count_q != 0);
+        if (fifo_push && !head_from_push) fifo_wr_q <= fifo_wr_q + 3'd1;
+        if (head_load && fifo_count_q != 0) fifo_rd_q <= fifo_rd_q + 3'd1;
+      end
+
+      // COLUMN FETCH
+      pend_q <= gen_step;
+      if (gen_step) begin
+        pend_real_q      <= gen_col_q != 0 && !gen_last_q;
+        pend_last_q      <= gen_last_q;
+        pend_addr_q      <= {gen_stripe_q[3:0], 6'(gen_col_q - 7'd1)};
+        pend_has_above_q <= gen_stripe_q != 0;
+        pend_has_below_q <= gen_stripe_q + 5'd1 < stripes;
+        if (gen_last_q) begin
+          gen_active_q <= 1'b0;
+        end else if (gen_col_q == width) begin
+          gen_col_q <= '0;
+          gen_stripe_q <= gen_stripe_q + 5'd1;
+        end else if (gen_stripe_q == stripes) begin
+          gen_last_q <= 1'b1;
+        end else begin
+          gen_col_q <= gen_col_q + 7'd1;
+        end
+      end
+
+      // WINDOW
+      if (window_load && h_valid) begin
+        col_l  <= col_c;
+        col_c  <= col_r;
+        col_r  <= col_r2;
+        col_r2 <= col_h;
+        load_count_q <= load_count_q + 2'd1;
+      end else if (advance) begin
+        col_l  <= col_c_new;
+        col_c  <= col_r;
+        col_r  <= col_r2;
+        col_r2 <= col_h;
+      end else if (symbol_update && symbol_ok) begin
+        col_c <= col_c_new;
+      end
+
+      case (state_q)
+        S_CLEAR: begin
+          clear_addr_q <= clear_addr_q + 10'd1;
+          if (clear_addr_q == 10'h3FF) state_q <= S_IDLE;
+        end
+
+        S_IDLE: begin
+          if (job_take) begin
+            record_q      <= job_record;
+            band_q        <= job_band;
+            small_q       <= job_size_log2 == 3'd5;
+            stride_q      <= job_out_stride;
+            planes_q      <= job_planes;
+            cycles_q      <= '0;
+            setup_count_q <= '0;
+            req_words_q   <= '0;
+            rsp_words_q   <= '0;
+            total_bytes_q <= '0;
+            total_valid_q <= 1'b0;
+            fetch_busy_q  <= 1'b0;
+            fetch_stopped_q <= 1'b0;
+            pass_q        <= '0;
+            ptype_q       <= PASS_CLEAN;
+            kept_q        <= '0;
+            failed_q      <= 1'b0;
+            failed_decoded_q <= 1'b0;
+            state_q       <= S_SETUP;
+          end
+        end
+
+        S_SETUP: begin
+          if (a_issue) req_words_q <= req_words_q + 5'd1;
+          if (setup_count_q != 6'(SETUP_CYCLES)) setup_count_q <= setup_count_q + 6'd1;
+          if (setup_count_q >= 6'(SETUP_CYCLES - 1) && rsp_words_q != 0 && req_words_q == 5'd21 &&
+              (pass_limit_hit || entry_ready)) begin
+            plane_q <= 4'(first_plane);
+            plane_bit_q <= 14'd1 << first_plane;
+            mask_hi_q <= 14'h3FFF << (first_plane + 5'd2);
+            seg_length_q <= '0;
+            state_q <= S_PASS;
+          end
+        end
+
+        S_PASS: begin
+          // Pass entry: rule out the end, an erased pass, then skip what the
+          // last pass left of its segment.
+          if (pass_limit_hit) begin
+            state_q <= S_READ;
+          end else if (entry_ready) begin
+            if (entry_field[17]) begin
+              failed_q <= 1'b1;
+              failed_decoded_q <= 1'b0;
+              failed_type_q <= ptype_q;
+              failed_plane_q <= plane_q;
+              state_q <= S_READ;
+            end else begin
+              skip_q <= pass_q == 0 ? 16'd0 : seg_length_q - stream_pulled;
+              seg_length_q <= entry_field[15:0];
+              raw_q <= pass_q >= 6'd10 && ptype_q != PASS_CLEAN;
+              state_q <= S_SKIP;
+              skipping_q <= 1'b1;
+            end
+          end
+        end
+
+        S_SKIP: begin
+          skip_q <= skip_q - 16'(fetch_pop);
+          if (skip_q == 0 || (skip_q == 16'd1 && fetch_valid)) begin
+            state_q <= S_LOAD;
+            skipping_q <= 1'b0;
+            wait_q <= '0;
+            load_count_q <= '0;
+            col_l <= '0;
+            col_c <= '0;
+            col_r <= '0;
+            col_r2 <= '0;
+            col_l.outside <= 1'b1;
+            col_c.outside <= 1'b1;
+            col_r.outside <= 1'b1;
+            col_r2.outside <= 1'b1;
+            gen_active_q <= 1'b1;
+            gen_stripe_q <= '0;
+            gen_col_q <= '0;
+            gen_last_q <= 1'b0;
+          end
+        end
+
+        S_LOAD: begin
+          // Segment start, then the MQ start on 15 bits while the window takes
+          // the separator and the first two columns.
+          if (wait_q != 3'd7) wait_q <= wait_q + 3'd1;
+          if (wait_q == 3'd1 && !raw_q && !stream_fill_decode) wait_q <= wait_q;
+          if (wait_q >= 3'd2 && load_count_q == 2'd3) begin
+            state_q <= S_LOOP;
+            scan_q <= 1'b1;
+            far_q <= 1'b0;
+            far_now_q <= 1'b0;
+            adv_q <= 1'b0;
+            phase_d_q <= 1'b0;
+            pick_q <= '0;
+            after_rows_q <= rows_after(2'd0);
+          end
+        end
+
+        S_LOOP: begin
+          if (cycle_scan && !stall) begin
+            if (scan_done) begin
+              state_q <= S_DRAIN;
+              drain_count_q <= '0;
+            end else if (enter_pick.found) begin
+              pick_q <= enter_pick;
+              after_rows_q <= rows_after(enter_pick.row);
+              scan_q <= 1'b0;
+              far_now_q <= 1'b0;
+              adv_q <= far_q;
+              phase_d_q <= 1'b0;
+            end
+          end else if (cycle_p && !stall) begin
+            adv_q <= 1'b0;
+            phase_d_q <= 1'b1;
+          end else if ((cycle_d || cycle_raw) && symbol_ok) begin
+            pick_q <= next_sel.pick;
+            after_rows_q <= rows_after(next_sel.pick.row);
+            adv_q <= next_sel.adv;
+            scan_q <= next_sel.scan;
+            far_q <= next_sel.ahead;
+            far_now_q <= next_sel.scan && next_sel.ahead;
+            phase_d_q <= 1'b0;
+            if (pick_q.kind == SYM_UNI_HI) uni_hi_q <= decision;
+          end
+        end
+
+        S_DRAIN: begin
+          drain_count_q <= drain_count_q + 3'd1;
+          if (drain_count_q == 3'd2) begin
+            state_q <= ptype_q == PASS_CLEAN ? S_SEG : S_CHECK;
+            pick_q.ctx <= CTX_UNIFORM;
+            seg_count_q <= '0;
+            seg_bits_q <= '0;
+            phase_d_q <= 1'b0;
+            wait_q <= '0;
+          end
+        end
+
+        S_SEG: begin
+          if (!phase_d_q) begin
+            phase_d_q <= 1'b1;
+          end else if (mq_decode) begin
+            phase_d_q <= 1'b0;
+            seg_bits_q <= {seg_bits_q[2:0], mq_bit};
+            seg_count_q <= seg_count_q + 3'd1;
+            if (seg_count_q == 3'd3) begin
+              state_q <= S_CHECK;
+              wait_q <= '0;
+            end
+          end
+        end
+
+        S_CHECK: begin
+          if (wait_q != 3'd7) wait_q <= wait_q + 3'd1;
+          if (wait_q >= 3'd6 && stream_check_ready) begin
+            if ((raw_q ? stream_raw_ok : stream_mq_ok) && !stream_erased &&
+                (ptype_q != PASS_CLEAN || seg_bits_q == 4'b1010)) begin
+              kept_q <= pass_q + 6'd1;
+              last_type_q <= ptype_q;
+              last_plane_q <= plane_q;
+              pass_q <= pass_q + 6'd1;
+              case (ptype_q)
+                PASS_CLEAN: begin
+                  ptype_q <= PASS_SIG;
+                  plane_q <= plane_q - 4'd1;
+                  plane_bit_q <= plane_bit_q >> 1;
+                  mask_hi_q <= 14'h3FFF << (plane_q + 4'd1);
+                end
+                PASS_SIG: ptype_q <= PASS_REFINE;
+                default: ptype_q <= PASS_CLEAN;
+              endcase
+              state_q <= S_PASS;
+            end else begin
+              failed_q <= 1'b1;
+              failed_decoded_q <= 1'b1;
+              failed_type_q <= ptype_q;
+              failed_plane_q <= plane_q;
+              state_q <= S_READ;
+            end
+          end
+        end
+
+        S_READ: begin
+          if (rd_stripe_q == stripes && !rd_odd_q && !tag_odd_q && !pair_valid_q &&
+              stage_count_q == 0)
+            state_q <= S_FLUSH;
+        end
+
+        S_FLUSH: begin
+          if (outstanding_a_q == 0 && fetch_idle) state_q <= S_DONE;
+        end
+
+        S_DONE: begin
+          if (done_ready) state_q <= S_IDLE;
+        end
+
+        default: state_q <= S_IDLE;
+      endcase
+    end
+  end
+
+  assign fifo_push = pend_q;
+
+  // SRAM A PORT
+  // Record reads during setup, coefficient writes during readout.
+  always_comb begin
+    a_req_valid   = 1'b0;
+    a_req_write   = 1'b0;
+    a_req_addr    = record_q + 19'(req_words_q);
+    a_req_wdata   = {coefficient(stage_even_q[0], kept_q, failed_decoded_q, failed_type_q,
+                                 failed_plane_q, last_type_q, last_plane_q),
+                     coefficient(stage_odd_q[0], kept_q, failed_decoded_q, failed_type_q,
+                                 failed_plane_q, last_type_q, last_plane_q)};
+    a_req_byte_en = 4'hF;
+    if (state_q == S_SETUP && req_words_q < 5'd21 && outstanding_a_q < 5'd16) begin
+      a_req_valid = 1'b1;
+    end else if (stage_count_q != 0 && outstanding_a_q < 5'd16) begin
+      a_req_valid = 1'b1;
+      a_req_write = 1'b1;
+      a_req_addr  = stage_addr_q;
+    end
+  end
+
+  assign a_issue = a_req_valid && a_req_ready;
+
+  // READOUT PIPELINE
+  // The even and odd stripe columns of a pair are read in turn, and the four
+  // row pairs leave as four words while the next pair is read. Every word read
+  // is cleared one cycle later for the next block.
+  assign stage_load = pair_valid_q && (stage_count_q == 0 || (stage_count_q == 1 && a_issue));
+  assign rd_even = state_q == S_READ && !rd_odd_q && !tag_odd_q && rd_stripe_q != stripes &&
+                   (!pair_valid_q || stage_load);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_stripe_q     <= '0;
+      rd_col_q        <= '0;
+      rd_base_q       <= '0;
+      rd_odd_q        <= 1'b0;
+      tag_even_q      <= 1'b0;
+      tag_odd_q       <= 1'b0;
+      tag_addr_q      <= '0;
+      tag_word_q      <= '0;
+      pair_valid_q    <= 1'b0;
+      pair_word_q     <= '0;
+      for (int i = 0; i < 4; i++) begin
+        stage_even_q[i] <= '0;
+        stage_odd_q[i]  <= '0;
+      end
+      stage_count_q   <= '0;
+      stage_addr_q    <= '0;
+      outstanding_a_q <= '0;
+      for (int i = 0; i < 4; i++) begin
+        even_q[i] <= '0;
+        odd_q[i]  <= '0;
+      end
+    end else begin
+      outstanding_a_q <= outstanding_a_q + 5'(a_issue) - 5'(a_rsp_valid);
+
+      if (state_q == S_IDLE) begin
+        rd_stripe_q <= '0;
+        rd_col_q <= '0;
+        rd_base_q <= job_out_addr;
+      end
+
+      // Read issue
+      tag_even_q <= rd_even;
+      tag_odd_q <= rd_odd_q;
+      tag_addr_q <= ram_raddr;
+      tag_word_q <= rd_base_q + 19'(rd_col_q >> 1);
+      rd_odd_q <= rd_even;
+      if (rd_odd_q) begin
+        if (rd_col_q + 6'd2 == 6'(width)) begin
+          rd_col_q <= '0;
+          rd_stripe_q <= rd_stripe_q + 5'd1;
+          rd_base_q <= rd_base_q + 19'({stride_q, 2'b00});
+        end else begin
+          rd_col_q <= rd_col_q + 6'd2;
+        end
+      end
+
+      // Capture
+      if (tag_even_q) for (int i = 0; i < 4; i++) even_q[i] <= ram_rdata[i];
+      if (tag_odd_q) begin
+        for (int i = 0; i < 4; i++) odd_q[i] <= ram_rdata[i];
+        pair_valid_q <= 1'b1;
+        pair_word_q <= tag_word_q;
+      end else if (stage_load) begin
+        pair_valid_q <= 1'b0;
+      end
+
+      // Words out
+      if (stage_load) begin
+        for (int i = 0; i < 4; i++) begin
+          stage_even_q[i] <= even_q[i];
+          stage_odd_q[i]  <= odd_q[i];
+        end
+        stage_count_q <= 3'd4;
+        stage_addr_q  <= pair_word_q;
+      end else if (a_issue && a_req_write) begin
+        for (int i = 0; i < 3; i++) begin
+          stage_even_q[i] <= stage_even_q[i+1];
+          stage_odd_q[i]  <= stage_odd_q[i+1];
+        end
+        stage_count_q <= stage_count_q - 3'd1;
+        stage_addr_q <= stage_addr_q + 19'(stride_q);
+      end
+    end
+  end
+
+endmodule

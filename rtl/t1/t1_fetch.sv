@@ -1,0 +1,151 @@
+// Ring reader of one code-block, turning SRAM B words into a byte queue with parity checked.
+module t1_fetch (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [9:0]  start_slot,
+  input  logic [10:0] start_offset,
+  input  logic        limit_valid,   // limit_bytes holds the block's byte count
+  input  logic [21:0] limit_bytes,
+  input  logic        stop,          // no new reads, drop what is queued
+
+  output logic        b_req_valid,
+  input  logic        b_req_ready,
+  output logic [20:0] b_req_addr,
+  input  logic        b_rsp_valid,
+  input  logic [35:0] b_rsp_rdata,
+
+  output logic        out_valid,
+  output logic [7:0]  out_byte,
+  output logic        out_erased,
+  output logic        out_marker,    // byte above 0x8F
+  input  logic        out_pop,
+
+  output logic        idle           // no read outstanding
+);
+
+  localparam int DEPTH = 16;
+
+  // READ ISSUE
+  logic        active_q;
+  logic [9:0]  slot_q;
+  logic [8:0]  word_q;
+  logic [21:0] issued_q;       // bytes covered by the reads issued
+  logic        issue_first_q;  // next word issued is the first
+  logic [4:0]  outstanding_q;
+  logic [4:0]  words_q;        // words in the FIFO
+  logic        issue;
+  logic        more;
+
+  assign more = !limit_valid || issued_q < limit_bytes;
+  assign b_req_valid = active_q && more && (6'(outstanding_q) + 6'(words_q) < 6'(DEPTH));
+  assign b_req_addr = 21'({slot_q, 8'h00}) + 21'({slot_q, 7'h00}) + 21'(word_q);
+  assign issue = b_req_valid && b_req_ready;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      slot_q   <= '0;
+      word_q   <= '0;
+      issued_q <= '0;
+      issue_first_q <= 1'b0;
+    end else if (start) begin
+      active_q <= 1'b1;
+      slot_q   <= start_slot;
+      word_q   <= 9'(start_offset >> 2);
+      issued_q <= '0;
+      issue_first_q <= 1'b1;
+    end else if (stop) begin
+      active_q <= 1'b0;
+    end else if (issue) begin
+      issued_q <= issued_q + (issue_first_q ? 22'(3'd4 - 3'(start_offset[1:0])) : 22'd4);
+      issue_first_q <= 1'b0;
+      if (word_q == 9'd361) begin
+        word_q <= '0;
+        slot_q <= slot_q + 10'd1;
+      end else begin
+        word_q <= word_q + 9'd1;
+      end
+    end
+  end
+
+  // WORD FIFO
+  logic [35:0] fifo [DEPTH];
+  logic [3:0]  wr_ptr_q;
+  logic [3:0]  rd_ptr_q;
+  logic        discard_q;      // responses of a stopped block are dropped
+  logic        accept;
+
+  assign accept = b_rsp_valid && !discard_q && !stop;
+
+  always_ff @(posedge clk) begin
+    if (accept) fifo[wr_ptr_q] <= b_rsp_rdata;
+  end
+
+  // BYTE SELECT
+  // The head word sits in a register and a lane pointer walks its bytes. Byte
+  // i of a word is in lane 3 - i, with odd parity in the lane's bit 8.
+  logic [35:0] head_q;
+  logic [3:0]  head_marker_q;   // per lane, byte above 0x8F
+  logic        head_valid_q;
+  logic [1:0]  lane_q;          // next byte of the head word
+  logic        head_done;
+  logic        head_load;
+  logic [8:0]  lane_bits;
+
+  always_comb begin
+    case (lane_q)
+      2'd0: lane_bits = head_q[35:27];
+      2'd1: lane_bits = head_q[26:18];
+      2'd2: lane_bits = head_q[17:9];
+      default: lane_bits = head_q[8:0];
+    endcase
+    head_done  = out_pop && lane_q == 2'd3;
+    head_load  = (!head_valid_q || head_done) && words_q != 0;
+  end
+
+  assign out_valid  = head_valid_q;
+  assign out_byte   = lane_bits[7:0];
+  assign out_erased = ~^lane_bits;
+  assign out_marker = head_marker_q[lane_q];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding_q <= '0;
+      words_q       <= '0;
+      wr_ptr_q      <= '0;
+      rd_ptr_q      <= '0;
+      discard_q     <= 1'b0;
+      head_q        <= '0;
+      head_marker_q <= '0;
+      head_valid_q  <= 1'b0;
+      lane_q        <= '0;
+    end else begin
+      outstanding_q <= outstanding_q + 5'(issue) - 5'(b_rsp_valid);
+      if (start) discard_q <= 1'b0;
+      else if (stop) discard_q <= 1'b1;
+      if (start || stop) begin
+        words_q      <= '0;
+        wr_ptr_q     <= '0;
+        rd_ptr_q     <= '0;
+        head_valid_q <= 1'b0;
+        lane_q       <= start_offset[1:0];
+      end else begin
+        words_q <= words_q + 5'(accept) - 5'(head_load);
+        if (accept) wr_ptr_q <= wr_ptr_q + 4'd1;
+        if (head_load) begin
+          head_q   <= fifo[rd_ptr_q];
+          for (int i = 0; i < 4; i++)
+            head_marker_q[i] <= fifo[rd_ptr_q][9 * (3 - i) +: 8] > 8'h8F;
+          rd_ptr_q <= rd_ptr_q + 4'd1;
+        end
+        if (head_load) head_valid_q <= 1'b1;
+        else if (head_done) head_valid_q <= 1'b0;
+        if (out_pop) lane_q <= lane_q + 2'd1;
+      end
+    end
+  end
+
+  assign idle = outstanding_q == 0;
+
+endmodule

@@ -1,0 +1,188 @@
+// MQ arithmetic decoder with the 19 context states, one symbol per lookup and decode cycle pair.
+module t1_mq
+  import t1_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        block_start,   // reset the context states
+  input  logic        init,          // INITDEC on the stream bits
+  input  logic        lookup,        // register the state of lookup_ctx
+  input  logic [4:0]  lookup_ctx,
+  input  logic        decode,        // decode with the looked-up state
+
+  input  logic [15:0] stream_bits,   // next stream bits, next one in bit 15
+  input  logic [15:0] stream_carry,  // carry flags of the same positions
+
+  output logic        bit_out,       // decision, valid while decode is high
+  output logic [3:0]  consumed,      // stream bits used by decode or init
+  output logic [15:0] c_high         // Chigh with any pending carry applied
+);
+
+  // CONTEXT STATES
+  logic [5:0] state_index [19];
+  logic       state_mps   [19];
+
+  // LOOKED-UP STATE
+  logic [4:0]  ctx_q;
+  logic        mps_q;
+  logic [15:0] qe_q;
+  logic [16:0] qe2_q;
+  logic [3:0]  lps_shift_q;
+  logic [15:0] qe_norm_q;      // Qe renormalized, the interval after an LPS
+  logic [5:0]  next_mps_q;
+  logic [5:0]  next_lps_q;
+  logic        swap_q;
+
+  // CODER REGISTERS
+  logic [15:0] a_q;
+  logic [15:0] c_q;
+  logic [15:0] pending_q;  // carry of a stuffed byte, added on the next non-decode cycle
+
+  qe_entry_t   entry;
+  logic [5:0]  entry_index;
+
+  assign entry_index = state_index[lookup_ctx];
+  assign entry       = qe_table(entry_index);
+
+  // DECISION
+  logic [15:0] a_sub;
+  logic [15:0] c_sub;
+  logic        lower;
+  logic        lps_cond;
+  logic        update;
+  logic        to_mps;
+
+  always_comb begin
+    a_sub    = a_q - qe_q;
+    c_sub    = c_q - qe_q;
+    lower    = c_q < qe_q;
+    lps_cond = {1'b0, a_q} < qe2_q;
+    if (lower) begin
+      bit_out = lps_cond ? mps_q : ~mps_q;
+      update  = 1'b1;
+      to_mps  = lps_cond;
+    end else if (a_sub[15]) begin
+      bit_out = mps_q;
+      update  = 1'b0;
+      to_mps  = 1'b1;
+    end else begin
+      bit_out = lps_cond ? ~mps_q : mps_q;
+      update  = 1'b1;
+      to_mps  = ~lps_cond;
+    end
+  end
+
+  // RENORMALIZATION
+  // Every shift the decision can pick is formed from registers, so the late
+  // compare results only select among them.
+  logic [15:0] c_lps;
+  logic [15:0] c_init;
+  logic [15:0] c_mps [3];
+  logic [15:0] carry_lps;
+  logic [15:0] carry_init;
+  logic [15:0] a_next;
+  logic [15:0] c_next;
+  logic [15:0] carry_next;
+  logic [3:0]  used;
+
+  function automatic logic [15:0] carry_weight(logic [15:0] carry, logic [3:0] shift);
+    return 16'((17'(carry) >> (5'd16 - 5'(shift))) << 1);
+  endfunction
+
+  always_comb begin
+    c_lps      = 16'((32'({c_q, stream_bits}) << lps_shift_q) >> 16);
+    c_init     = 16'(stream_bits >> 1);
+    carry_lps  = carry_weight(stream_carry, lps_shift_q);
+    carry_init = carry_weight(stream_carry, 4'd15);
+    for (int k = 0; k < 3; k++) c_mps[k] = 16'((32'({c_sub, stream_bits}) << k) >> 16);
+
+    if (init) begin
+      used = 4'd15;
+      a_next = 16'h8000;
+      c_next = c_init;
+      carry_next = carry_init;
+    end else if (lower) begin
+      used = lps_shift_q;
+      a_next = qe_norm_q;
+      c_next = c_lps;
+      carry_next = carry_lps;
+    end else if (a_sub[15]) begin
+      used = 4'd0;
+      a_next = a_sub;
+      c_next = c_mps[0];
+      carry_next = '0;
+    end else if (a_sub[14]) begin
+      used = 4'd1;
+      a_next = {a_sub[14:0], 1'b0};
+      c_next = c_mps[1];
+      carry_next = carry_weight(stream_carry, 4'd1);
+    end else begin
+      used = 4'd2;
+      a_next = {a_sub[13:0], 2'b00};
+      c_next = c_mps[2];
+      carry_next = carry_weight(stream_carry, 4'd2);
+    end
+  end
+
+  assign consumed = (decode || init) ? used : 4'd0;
+  assign c_high   = c_q + pending_q;
+
+  // STATE UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 19; i++) begin
+        state_index[i] <= '0;
+        state_mps[i]   <= 1'b0;
+      end
+    end else if (block_start) begin
+      for (int i = 0; i < 19; i++) begin
+        state_index[i] <= i == 0 ? 6'd4 : i == 17 ? 6'd3 : i == 18 ? 6'd46 : 6'd0;
+        state_mps[i]   <= 1'b0;
+      end
+    end else if (decode && update) begin
+      state_index[ctx_q] <= to_mps ? next_mps_q : next_lps_q;
+      if (!to_mps && swap_q) state_mps[ctx_q] <= ~mps_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_q       <= '0;
+      mps_q       <= 1'b0;
+      qe_q        <= 16'h5601;
+      qe2_q       <= 17'h0AC02;
+      lps_shift_q <= 4'd1;
+      qe_norm_q   <= 16'hAC02;
+      next_mps_q  <= '0;
+      next_lps_q  <= '0;
+      swap_q      <= 1'b0;
+    end else if (lookup) begin
+      ctx_q       <= lookup_ctx;
+      mps_q       <= state_mps[lookup_ctx];
+      qe_q        <= entry.qe;
+      qe2_q       <= {entry.qe, 1'b0};
+      lps_shift_q <= entry.shift;
+      qe_norm_q   <= entry.qe_norm;
+      next_mps_q  <= entry.next_mps;
+      next_lps_q  <= entry.next_lps;
+      swap_q      <= entry.swap;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_q       <= 16'h8000;
+      c_q       <= '0;
+      pending_q <= '0;
+    end else if (init || decode) begin
+      a_q       <= a_next;
+      c_q       <= c_next;
+      pending_q <= carry_next;
+    end else begin
+      c_q       <= c_high;
+      pending_q <= '0;
+    end
+  end
+
+endmodule

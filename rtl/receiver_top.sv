@@ -59,6 +59,8 @@ module receiver_top (
   output logic [3:0]  led
 );
 
+  localparam int DECODERS = 16;
+
   // CLOCKS AND RESETS
   logic       mem_clk, sram_rd_clk, dec_clk, tx_clk, pix_clk;
   logic       rx_a_clk, rx_b_clk;
@@ -81,13 +83,43 @@ module receiver_top (
     .mem_in_reset, .pix_in_reset, .tx_in_reset
   );
 
+  logic [1:0] rx_clk, rx_rst_n;
+
+  assign rx_clk   = {rx_b_clk, rx_a_clk};
+  assign rx_rst_n = {rx_b_rst_n, rx_a_rst_n};
+
+  // REGISTER BUS OUTPUTS (dec_clk)
+  logic [1:0]        port_enable;
+  logic              status_enable;
+  // CONTROL bit 2 reaches no unit, because video_out has no enable input.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic              video_enable;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]        phy_reset;
+  logic [1:0][47:0]  rx_mac;
+  logic [1:0][31:0]  rx_ip;
+  logic [1:0][15:0]  rx_udp_port;
+  logic [47:0]       head_mac;
+  logic [31:0]       head_ip;
+  logic [15:0]       head_udp_port;
+  // video_out takes 13 and 8 bits of these, so larger settings wrap.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]       vid_htotal;
+  logic [11:0]       vid_vblank;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0][31:0] mirror;
+
   // RECEIVE PORTS (rx_a_clk, rx_b_clk)
-  logic [1:0][7:0]  rx_data;
-  logic [1:0]       rx_dv, rx_er;
-  logic [1:0]       rx_fifo_valid, rx_fifo_ready, rx_fifo_commit, rx_fifo_abort;
-  logic [1:0][35:0] rx_fifo_data;
-  logic [1:0]       merge_valid, merge_ready, merge_drained;
-  logic [1:0][35:0] merge_data;
+  logic [1:0][7:0]      rx_data;
+  logic [1:0]           rx_dv, rx_er;
+  logic [1:0][95:0]     rx_config;
+  logic [1:0]           rx_fifo_valid, rx_fifo_ready, rx_fifo_commit, rx_fifo_abort;
+  logic [1:0][35:0]     rx_fifo_data;
+  logic [1:0]           link_up;
+  logic [1:0][5:0][30:0] rx_counters;
+  logic [1:0][5:0][31:0] rx_mirror;
+  logic [1:0]           merge_valid, merge_ready;
+  logic [1:0][35:0]     merge_data;
 
   rgmii_rx_io u_rx_a_io (.rxc(rgmii_a_rxc), .rx_ctl(rgmii_a_rx_ctl), .rxd(rgmii_a_rxd),
                          .rx_clk(rx_a_clk), .rx_data(rx_data[0]), .rx_dv(rx_dv[0]),
@@ -96,28 +128,53 @@ module receiver_top (
                          .rx_clk(rx_b_clk), .rx_data(rx_data[1]), .rx_dv(rx_dv[1]),
                          .rx_er(rx_er[1]));
 
-  stub_rx_port u_rx_a (.clk(rx_a_clk), .rst_n(rx_a_rst_n), .rx_data(rx_data[0]),
-                       .rx_dv(rx_dv[0]), .rx_er(rx_er[0]), .fifo_valid(rx_fifo_valid[0]),
-                       .fifo_ready(rx_fifo_ready[0]), .fifo_data(rx_fifo_data[0]),
-                       .fifo_commit(rx_fifo_commit[0]), .fifo_abort(rx_fifo_abort[0]));
-  stub_rx_port u_rx_b (.clk(rx_b_clk), .rst_n(rx_b_rst_n), .rx_data(rx_data[1]),
-                       .rx_dv(rx_dv[1]), .rx_er(rx_er[1]), .fifo_valid(rx_fifo_valid[1]),
-                       .fifo_ready(rx_fifo_ready[1]), .fifo_data(rx_fifo_data[1]),
-                       .fifo_commit(rx_fifo_commit[1]), .fifo_abort(rx_fifo_abort[1]));
+  localparam logic [1:0][95:0] RX_CONFIG_RESET = {
+    {48'h024A_3200_000B, 32'hA9FE_4B0A, 16'h4A32},
+    {48'h024A_3200_000A, 32'hA9FE_4A0A, 16'h4A32}
+  };
 
-  // RECEIVE FIFOS (rx_x_clk to mem_clk)
-  for (genvar p = 0; p < 2; p++) begin : g_rx_fifo
+  for (genvar p = 0; p < 2; p++) begin : g_rx
+    config_sync #(.WIDTH(96), .RESET_VALUE(RX_CONFIG_RESET[p])) u_config (
+      .src_clk(dec_clk), .src_rst_n(dec_rst_n), .src_value({rx_mac[p], rx_ip[p], rx_udp_port[p]}),
+      .dst_clk(rx_clk[p]), .dst_rst_n(rx_rst_n[p]), .dst_value(rx_config[p])
+    );
+
+    // The wrapper gives RX_DV and RX_DV xor RX_ER, the port wants both raw samples.
+    rx_port u_port (
+      .clk(rx_clk[p]), .rst_n(rx_rst_n[p]),
+      .rxd_rise(rx_data[p][3:0]), .rxd_fall(rx_data[p][7:4]),
+      .rx_ctl_rise(rx_dv[p]), .rx_ctl_fall(rx_dv[p] ^ rx_er[p]),
+      .mac_address(rx_config[p][95:48]), .ip_address(rx_config[p][47:16]),
+      .udp_port(rx_config[p][15:0]),
+      .fifo_valid(rx_fifo_valid[p]), .fifo_data(rx_fifo_data[p]), .fifo_commit(rx_fifo_commit[p]),
+      .fifo_abort(rx_fifo_abort[p]), .fifo_ready(rx_fifo_ready[p]),
+      .link_up(link_up[p]),
+      .rx_frames(rx_counters[p][0]), .rx_fcs_errors(rx_counters[p][1]),
+      .rx_filtered(rx_counters[p][2]), .rx_crc_errors(rx_counters[p][3]),
+      .rx_truncated(rx_counters[p][4]), .rx_overflow(rx_counters[p][5]),
+      .rx_link_drops()
+    );
+
     async_fifo #(.WIDTH(36), .DEPTH(1024), .COMMIT(1'b1)) u_fifo (
-      .wr_clk(p == 0 ? rx_a_clk : rx_b_clk), .wr_rst_n(p == 0 ? rx_a_rst_n : rx_b_rst_n),
+      .wr_clk(rx_clk[p]), .wr_rst_n(rx_rst_n[p]),
       .wr_valid(rx_fifo_valid[p]), .wr_ready(rx_fifo_ready[p]), .wr_data(rx_fifo_data[p]),
       .wr_commit(rx_fifo_commit[p]), .wr_abort(rx_fifo_abort[p]), .wr_full(), .wr_free(),
       .rd_clk(mem_clk), .rd_rst_n(mem_rst_n), .rd_valid(merge_valid[p]),
-      .rd_ready(merge_ready[p]), .rd_data(merge_data[p]), .rd_empty(),
-      .rd_drained(merge_drained[p])
+      .rd_ready(merge_ready[p]), .rd_data(merge_data[p]), .rd_empty(), .rd_drained()
+    );
+
+    stat_mirror #(.COUNT(6)) u_mirror (
+      .source_clk(rx_clk[p]), .source_rst(!rx_rst_n[p]), .source_values(rx_counters[p]),
+      .clk(dec_clk), .rst(!dec_rst_n), .source_in_reset(rx_port_in_reset[p]),
+      .mirror(rx_mirror[p])
     );
   end
 
-  // MEMORY CLIENTS
+  // PATH MERGE (mem_clk)
+  logic        tick;
+  logic [23:0] tick_count;
+  logic [35:0] merge_words [2];
+
   logic [1:0]       a_req_valid, a_req_ready, a_req_write, a_rsp_valid;
   logic [1:0][18:0] a_req_addr;
   logic [1:0][35:0] a_req_wdata;
@@ -129,60 +186,243 @@ module receiver_top (
   logic [3:0][3:0]  b_req_byte_en;
   logic [35:0]      b_rsp_rdata;
 
-  stub_path_merge u_merge (
-    .clk(mem_clk), .rst_n(mem_rst_n), .fifo_valid(merge_valid), .fifo_ready(merge_ready),
-    .fifo_data(merge_data), .fifo_drained(merge_drained), .rx_in_reset(rx_in_reset),
-    .rx_flush_ack(rx_flush_ack),
-    .mem_req_valid(b_req_valid[1]), .mem_req_ready(b_req_ready[1]),
-    .mem_req_write(b_req_write[1]), .mem_req_addr(b_req_addr[1]),
-    .mem_req_wdata(b_req_wdata[1]), .mem_req_byte_en(b_req_byte_en[1]),
-    .mem_rsp_valid(b_rsp_valid[1]), .mem_rsp_rdata(b_rsp_rdata)
+  logic         token_valid, token_ready;
+  logic [126:0] token_word;
+  logic         release_mem_valid;
+  logic [31:0]  release_mem_sequence;
+  logic         frame_time_valid;
+  logic [15:0]  frame_time_frame;
+  logic [23:0]  frame_time_tick;
+  logic [30:0]  merge_accepted, merge_duplicates, merge_late, merge_lost, merge_restarts;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]  read_sequence;             // MERGE_READ_SEQ shows bits 30 to 0
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]   stream;
+  logic         stream_locked;
+  logic         merge_event_valid;
+  logic [7:0]   merge_event_code;
+  logic [15:0]  merge_event_frame;
+
+  tick_gen #(.CLOCK_HZ(150_000_000), .TICK_HZ(100_000), .COUNT_WIDTH(24)) u_tick (
+    .clk(mem_clk), .rst_n(mem_rst_n), .tick, .tick_count
   );
 
-  // Slots of idwt53 (SRAM A port 0, SRAM B port 3) and frame_seq (SRAM B port 0)
-  stub_memory_client #(.ADDR_BITS(19)) u_idwt_reads (
-    .clk(mem_clk), .rst_n(mem_rst_n), .req_valid(a_req_valid[0]), .req_ready(a_req_ready[0]),
-    .req_write(a_req_write[0]), .req_addr(a_req_addr[0]), .req_wdata(a_req_wdata[0]),
-    .req_byte_en(a_req_byte_en[0]), .rsp_valid(a_rsp_valid[0]), .rsp_rdata(a_rsp_rdata)
-  );
-  stub_memory_client #(.ADDR_BITS(21)) u_video_reads (
-    .clk(mem_clk), .rst_n(mem_rst_n), .req_valid(b_req_valid[0]), .req_ready(b_req_ready[0]),
-    .req_write(b_req_write[0]), .req_addr(b_req_addr[0]), .req_wdata(b_req_wdata[0]),
-    .req_byte_en(b_req_byte_en[0]), .rsp_valid(b_rsp_valid[0]), .rsp_rdata(b_rsp_rdata)
-  );
-  stub_memory_client #(.ADDR_BITS(21)) u_idwt_writes (
-    .clk(mem_clk), .rst_n(mem_rst_n), .req_valid(b_req_valid[3]), .req_ready(b_req_ready[3]),
-    .req_write(b_req_write[3]), .req_addr(b_req_addr[3]), .req_wdata(b_req_wdata[3]),
-    .req_byte_en(b_req_byte_en[3]), .rsp_valid(b_rsp_valid[3]), .rsp_rdata(b_rsp_rdata)
+  assign merge_words[0] = merge_data[0];
+  assign merge_words[1] = merge_data[1];
+
+  path_merge u_merge (
+    .clk(mem_clk), .rst_n(mem_rst_n),
+    .fifo_valid(merge_valid), .fifo_ready(merge_ready), .fifo_data(merge_words),
+    .port_reset(rx_in_reset), .port_reset_ack(rx_flush_ack),
+    .tick, .tick_count,
+    .req_valid(b_req_valid[1]), .req_ready(b_req_ready[1]), .req_write(b_req_write[1]),
+    .req_addr(b_req_addr[1]), .req_wdata(b_req_wdata[1]), .req_byte_en(b_req_byte_en[1]),
+    .rsp_valid(b_rsp_valid[1]), .rsp_rdata(b_rsp_rdata),
+    .token_valid, .token_ready,
+    .token_kind(token_word[126:125]), .token_sequence(token_word[124:93]),
+    .token_slot(token_word[92:83]), .token_length(token_word[82:72]),
+    .token_first(token_word[71]), .token_last(token_word[70]),
+    .token_frame(token_word[69:54]), .token_tile(token_word[53:48]),
+    .token_offset(token_word[47:16]), .token_marker(token_word[15:0]),
+    .release_valid(release_mem_valid), .release_sequence(release_mem_sequence),
+    .frame_time_valid, .frame_time_frame, .frame_time_tick,
+    .merge_accepted, .merge_duplicates, .merge_late, .merge_lost, .merge_restarts,
+    .read_sequence, .stream, .stream_locked,
+    .event_valid(merge_event_valid), .event_code(merge_event_code),
+    .event_frame(merge_event_frame)
   );
 
-  // DECODE CLIENTS AND BRIDGES (dec_clk to mem_clk)
-  // Slots of the parser, dispatcher and decoders, two bridge ports each here.
-  logic [1:0]       da_req_valid, da_req_ready, da_req_write, da_rsp_valid;
-  logic [1:0][18:0] da_req_addr;
-  logic [1:0][35:0] da_req_wdata;
-  logic [1:0][3:0]  da_req_byte_en;
-  logic [35:0]      da_rsp_rdata;
-  logic [1:0]       db_req_valid, db_req_ready, db_req_write, db_rsp_valid;
-  logic [1:0][20:0] db_req_addr;
-  logic [1:0][35:0] db_req_wdata;
-  logic [1:0][3:0]  db_req_byte_en;
-  logic [35:0]      db_rsp_rdata;
+  // SLOT TOKENS AND RING RELEASE (mem_clk and dec_clk)
+  logic         token_dec_valid, token_dec_ready;
+  logic [126:0] token_dec_word;
+  logic         release_valid;
+  logic [31:0]  release_sequence;
+  logic         release_ready_unused;
 
-  for (genvar c = 0; c < 2; c++) begin : g_decode_clients
-    stub_memory_client #(.ADDR_BITS(19)) u_client_a (
-      .clk(dec_clk), .rst_n(dec_rst_n), .req_valid(da_req_valid[c]), .req_ready(da_req_ready[c]),
-      .req_write(da_req_write[c]), .req_addr(da_req_addr[c]), .req_wdata(da_req_wdata[c]),
-      .req_byte_en(da_req_byte_en[c]), .rsp_valid(da_rsp_valid[c]), .rsp_rdata(da_rsp_rdata)
-    );
-    stub_memory_client #(.ADDR_BITS(21)) u_client_b (
-      .clk(dec_clk), .rst_n(dec_rst_n), .req_valid(db_req_valid[c]), .req_ready(db_req_ready[c]),
-      .req_write(db_req_write[c]), .req_addr(db_req_addr[c]), .req_wdata(db_req_wdata[c]),
-      .req_byte_en(db_req_byte_en[c]), .rsp_valid(db_rsp_valid[c]), .rsp_rdata(db_rsp_rdata)
+  async_fifo #(.WIDTH(127), .DEPTH(16)) u_token_fifo (
+    .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(token_valid), .wr_ready(token_ready),
+    .wr_data(token_word), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(), .wr_free(),
+    .rd_clk(dec_clk), .rd_rst_n(dec_rst_n), .rd_valid(token_dec_valid),
+    .rd_ready(token_dec_ready), .rd_data(token_dec_word), .rd_empty(), .rd_drained()
+  );
+
+  // The dispatcher presents its release value every cycle, so the handshake
+  // simply carries the newest one each round and a skipped value is never missed.
+  handshake_sync #(.WIDTH(32)) u_release_sync (
+    .src_clk(dec_clk), .src_rst_n(dec_rst_n), .src_valid(release_valid),
+    .src_ready(release_ready_unused), .src_data(release_sequence),
+    .dst_clk(mem_clk), .dst_rst_n(mem_rst_n), .dst_valid(release_mem_valid),
+    .dst_data(release_mem_sequence)
+  );
+
+  // PARSER, DISPATCHER AND DECODERS (dec_clk)
+  localparam int CLIENTS = DECODERS + 1;   // client 0 is the parser
+
+  logic [CLIENTS-1:0]       da_req_valid, da_req_ready, da_req_write, da_rsp_valid;
+  logic [CLIENTS-1:0][18:0] da_req_addr;
+  logic [CLIENTS-1:0][35:0] da_req_wdata;
+  logic [CLIENTS-1:0][3:0]  da_req_byte_en;
+  logic [35:0]              da_rsp_rdata;
+  logic [CLIENTS-1:0]       db_req_valid, db_req_ready, db_req_write, db_rsp_valid;
+  logic [CLIENTS-1:0][20:0] db_req_addr;
+  logic [CLIENTS-1:0][35:0] db_req_wdata;
+  logic [CLIENTS-1:0][3:0]  db_req_byte_en;
+  logic [35:0]              db_rsp_rdata;
+
+  logic        ev_valid, ev_ready, ev_tile_close;
+  logic [6:0]  ev_entry;
+  logic [4:0]  ev_block;
+  logic [31:0] ev_sequence;
+  logic [15:0] ev_frame;
+  logic [5:0]  ev_tile;
+  logic [2:0]  ev_tiles_wide, ev_tiles_high;
+  logic        ev_header_error, ev_last_of_frame, ev_closed_by_loss;
+  logic        hold_valid;
+  logic [31:0] hold_sequence;
+  logic [30:0] parser_resyncs, parser_header_errors;
+  logic        parser_event_valid;
+  logic [7:0]  parser_event_code;
+  logic [15:0] parser_event_frame;
+
+  j2k_parser u_parser (
+    .clk(dec_clk), .rst_n(dec_rst_n),
+    .tok_valid(token_dec_valid), .tok_ready(token_dec_ready),
+    .tok_kind(token_dec_word[126:125]), .tok_sequence(token_dec_word[124:93]),
+    .tok_slot(token_dec_word[92:83]), .tok_length(token_dec_word[82:72]),
+    .tok_first(token_dec_word[71]), .tok_last(token_dec_word[70]),
+    .tok_frame(token_dec_word[69:54]), .tok_tile(token_dec_word[53:48]),
+    .tok_offset(token_dec_word[47:16]), .tok_marker(token_dec_word[15:0]),
+    .rb_req_valid(db_req_valid[0]), .rb_req_ready(db_req_ready[0]),
+    .rb_req_write(db_req_write[0]), .rb_req_addr(db_req_addr[0]),
+    .rb_req_wdata(db_req_wdata[0]), .rb_req_byte_en(db_req_byte_en[0]),
+    .rb_rsp_valid(db_rsp_valid[0]), .rb_rsp_rdata(db_rsp_rdata),
+    .ra_req_valid(da_req_valid[0]), .ra_req_ready(da_req_ready[0]),
+    .ra_req_write(da_req_write[0]), .ra_req_addr(da_req_addr[0]),
+    .ra_req_wdata(da_req_wdata[0]), .ra_req_byte_en(da_req_byte_en[0]),
+    .ra_rsp_valid(da_rsp_valid[0]), .ra_rsp_rdata(da_rsp_rdata),
+    .ev_valid, .ev_ready, .ev_tile_close, .ev_entry, .ev_block, .ev_sequence, .ev_frame,
+    .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,
+    .ev_closed_by_loss, .hold_valid, .hold_sequence,
+    .resyncs(parser_resyncs), .header_errors(parser_header_errors),
+    .error_valid(parser_event_valid), .error_code(parser_event_code),
+    .error_frame(parser_event_frame)
+  );
+
+  logic [DECODERS-1:0]    job_valid, job_ready;
+  logic [18:0]            job_record;
+  logic [1:0]             job_band;
+  logic [2:0]             job_size_log2;
+  logic [4:0]             job_planes;
+  logic [18:0]            job_out_addr;
+  logic [6:0]             job_out_stride;
+  logic [DECODERS-1:0]    done_valid, done_ready, done_rolled_back;
+  logic [DECODERS*6-1:0]  done_passes;
+  logic [DECODERS*20-1:0] done_cycles;
+
+  logic        tj_valid, tj_ready;
+  logic [62:0] tj_word;
+  logic        ret_valid, ret_ready;
+  logic [2:0]  ret_buffer;
+  logic        buffers_reclaim;
+  logic [30:0] blocks_rolled_back, blocks_lost;
+  logic        dispatch_event_valid;
+  logic [7:0]  dispatch_event_code;
+  logic [15:0] dispatch_event_frame;
+  logic        tile_jobs_held;
+  logic        tj_fifo_ready;
+
+  cb_dispatch #(.DECODERS(DECODERS)) u_dispatch (
+    .clk(dec_clk), .rst_n(dec_rst_n),
+    .ev_valid, .ev_ready, .ev_tile_close, .ev_entry, .ev_block, .ev_sequence, .ev_frame,
+    .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,
+    .ev_closed_by_loss, .hold_valid, .hold_sequence,
+    .job_valid, .job_ready, .job_record, .job_band, .job_size_log2, .job_planes,
+    .job_out_addr, .job_out_stride,
+    .done_valid, .done_ready, .done_rolled_back, .done_passes, .done_cycles,
+    .tj_valid, .tj_ready,
+    .tj_buffer(tj_word[62:60]), .tj_frame(tj_word[59:44]), .tj_tile(tj_word[43:38]),
+    .tj_tiles_wide(tj_word[37:35]), .tj_tiles_high(tj_word[34:32]),
+    .tj_lost_mask(tj_word[31:13]), .tj_damaged(tj_word[12]), .tj_rolled_back(tj_word[11:7]),
+    .tj_lost(tj_word[6:2]), .tj_last_of_frame(tj_word[1]), .tj_closed_by_loss(tj_word[0]),
+    .ret_valid, .ret_ready, .ret_buffer, .buffers_reclaim,
+    .release_valid, .release_sequence,
+    .blocks_rolled_back, .blocks_lost, .tiles_damaged(),
+    .error_valid(dispatch_event_valid), .error_code(dispatch_event_code),
+    .error_frame(dispatch_event_frame)
+  );
+
+  for (genvar d = 0; d < DECODERS; d++) begin : g_decoder
+    t1_decoder u_decoder (
+      .clk(dec_clk), .rst_n(dec_rst_n),
+      .job_valid(job_valid[d]), .job_ready(job_ready[d]), .job_record, .job_band,
+      .job_size_log2, .job_planes, .job_out_addr, .job_out_stride,
+      .done_valid(done_valid[d]), .done_ready(done_ready[d]),
+      .done_rolled_back(done_rolled_back[d]), .done_passes(done_passes[d*6 +: 6]),
+      .done_cycles(done_cycles[d*20 +: 20]),
+      .a_req_valid(da_req_valid[d+1]), .a_req_ready(da_req_ready[d+1]),
+      .a_req_write(da_req_write[d+1]), .a_req_addr(da_req_addr[d+1]),
+      .a_req_wdata(da_req_wdata[d+1]), .a_req_byte_en(da_req_byte_en[d+1]),
+      .a_rsp_valid(da_rsp_valid[d+1]), .a_rsp_rdata(da_rsp_rdata),
+      .b_req_valid(db_req_valid[d+1]), .b_req_ready(db_req_ready[d+1]),
+      .b_req_write(db_req_write[d+1]), .b_req_addr(db_req_addr[d+1]),
+      .b_req_wdata(db_req_wdata[d+1]), .b_req_byte_en(db_req_byte_en[d+1]),
+      .b_rsp_valid(db_rsp_valid[d+1]), .b_rsp_rdata(db_rsp_rdata)
     );
   end
 
-  mem_bridge #(.CLIENTS(2), .ADDR_BITS(19)) u_bridge_a (
+  // TILE JOBS AND BUFFER RETURNS (dec_clk and mem_clk)
+  // Tile jobs stop while the mem_clk domain is in reset and for 64 cycles
+  // after, until the read side has flushed the old jobs. The dispatcher is
+  // then told to reclaim the buffers idwt53 held, and no job that could reuse
+  // one of them is in the FIFO.
+  logic [6:0] reclaim_wait;
+
+  always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    if (!dec_rst_n) begin
+      reclaim_wait    <= '0;
+      tile_jobs_held  <= 1'b1;
+      buffers_reclaim <= 1'b0;
+    end else begin
+      buffers_reclaim <= 1'b0;
+      if (mem_in_reset) begin
+        reclaim_wait   <= '0;
+        tile_jobs_held <= 1'b1;
+      end else if (tile_jobs_held) begin
+        reclaim_wait <= reclaim_wait + 1'b1;
+        if (reclaim_wait == 7'd63) begin
+          buffers_reclaim <= 1'b1;
+          tile_jobs_held  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic        tile_job_valid, tile_job_ready;
+  logic [62:0] tile_job_word;
+
+  assign tj_ready = tj_fifo_ready && !tile_jobs_held;
+
+  async_fifo #(.WIDTH(63), .DEPTH(16)) u_tile_job_fifo (
+    .wr_clk(dec_clk), .wr_rst_n(dec_rst_n), .wr_valid(tj_valid && !tile_jobs_held),
+    .wr_ready(tj_fifo_ready), .wr_data(tj_word), .wr_commit(1'b0), .wr_abort(1'b0),
+    .wr_full(), .wr_free(),
+    .rd_clk(mem_clk), .rd_rst_n(mem_rst_n), .rd_valid(tile_job_valid),
+    .rd_ready(tile_job_ready), .rd_data(tile_job_word), .rd_empty(), .rd_drained()
+  );
+
+  logic       idwt_ret_valid, idwt_ret_ready;
+  logic [2:0] idwt_ret_buffer;
+
+  async_fifo #(.WIDTH(3), .DEPTH(16)) u_return_fifo (
+    .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(idwt_ret_valid),
+    .wr_ready(idwt_ret_ready), .wr_data(idwt_ret_buffer), .wr_commit(1'b0), .wr_abort(1'b0),
+    .wr_full(), .wr_free(),
+    .rd_clk(dec_clk), .rd_rst_n(dec_rst_n), .rd_valid(ret_valid), .rd_ready(ret_ready),
+    .rd_data(ret_buffer), .rd_empty(), .rd_drained()
+  );
+
+  // BRIDGES (dec_clk to mem_clk)
+  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(19)) u_bridge_a (
     .dec_clk, .dec_rst_n, .flush(mem_in_reset),
     .req_valid(da_req_valid), .req_ready(da_req_ready), .req_write(da_req_write),
     .req_addr(da_req_addr), .req_wdata(da_req_wdata), .req_byte_en(da_req_byte_en),
@@ -193,7 +433,7 @@ module receiver_top (
     .mem_rsp_valid(a_rsp_valid[1]), .mem_rsp_rdata(a_rsp_rdata)
   );
 
-  mem_bridge #(.CLIENTS(2), .ADDR_BITS(21)) u_bridge_b (
+  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(21)) u_bridge_b (
     .dec_clk, .dec_rst_n, .flush(mem_in_reset),
     .req_valid(db_req_valid), .req_ready(db_req_ready), .req_write(db_req_write),
     .req_addr(db_req_addr), .req_wdata(db_req_wdata), .req_byte_en(db_req_byte_en),
@@ -202,6 +442,76 @@ module receiver_top (
     .mem_req_write(b_req_write[2]), .mem_req_addr(b_req_addr[2]),
     .mem_req_wdata(b_req_wdata[2]), .mem_req_byte_en(b_req_byte_en[2]),
     .mem_rsp_valid(b_rsp_valid[2]), .mem_rsp_rdata(b_rsp_rdata)
+  );
+
+  // WAVELET AND FRAME SEQUENCER (mem_clk)
+  logic        tile_req_valid, tile_req_damaged, tile_req_last, tile_req_closed_by_loss;
+  logic [15:0] tile_req_frame;
+  logic [5:0]  tile_req_tile;
+  logic [2:0]  tile_req_tiles_wide, tile_req_tiles_high;
+  logic [4:0]  tile_req_rolled_back, tile_req_lost;
+  logic        tile_grant, tile_grant_buffer, tile_grant_discard, tile_written;
+
+  idwt53 u_idwt (
+    .clk(mem_clk), .rst_n(mem_rst_n),
+    .job_valid(tile_job_valid), .job_ready(tile_job_ready),
+    .job_buffer(tile_job_word[62:60]), .job_frame(tile_job_word[59:44]),
+    .job_tile(tile_job_word[43:38]), .job_tiles_wide(tile_job_word[37:35]),
+    .job_tiles_high(tile_job_word[34:32]), .job_lost_mask(tile_job_word[31:13]),
+    .job_damaged(tile_job_word[12]), .job_rolled_back(tile_job_word[11:7]),
+    .job_lost(tile_job_word[6:2]), .job_last_of_frame(tile_job_word[1]),
+    .job_closed_by_loss(tile_job_word[0]),
+    .ret_valid(idwt_ret_valid), .ret_ready(idwt_ret_ready), .ret_buffer(idwt_ret_buffer),
+    .a_req_valid(a_req_valid[0]), .a_req_ready(a_req_ready[0]), .a_req_write(a_req_write[0]),
+    .a_req_addr(a_req_addr[0]), .a_req_wdata(a_req_wdata[0]),
+    .a_req_byte_en(a_req_byte_en[0]), .a_rsp_valid(a_rsp_valid[0]), .a_rsp_rdata(a_rsp_rdata),
+    .b_req_valid(b_req_valid[3]), .b_req_ready(b_req_ready[3]), .b_req_write(b_req_write[3]),
+    .b_req_addr(b_req_addr[3]), .b_req_wdata(b_req_wdata[3]),
+    .b_req_byte_en(b_req_byte_en[3]), .b_rsp_valid(b_rsp_valid[3]),
+    .tile_req_valid, .tile_req_frame, .tile_req_tile, .tile_req_tiles_wide,
+    .tile_req_tiles_high, .tile_req_damaged, .tile_req_rolled_back, .tile_req_lost,
+    .tile_req_last, .tile_req_closed_by_loss, .tile_grant, .tile_grant_buffer,
+    .tile_grant_discard, .tile_written,
+    .tile_cycles()
+  );
+
+  logic        line_valid, line_ready;
+  logic [12:0] line_data;
+  logic        raster_ready_mem, frame_started_mem, frame_sent_mem, pix_in_reset_mem;
+  logic [30:0] frames_out, frames_degraded, frames_skipped, tiles_damaged;
+  logic [30:0] latency_last, latency_max;
+  logic        irq_frame_out, irq_degraded, irq_skipped;
+  logic        frame_event_valid;
+  logic [7:0]  frame_event_code;
+  logic [15:0] frame_event_frame;
+  logic        sent_valid;
+  logic [15:0] sent_frame;
+  logic [35:0] sent_damage;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]  sent_flags;                 // bit 1 has no field in the status reply
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0] sent_lost_datagrams, sent_rolled_back, sent_lost_blocks, sent_latency;
+
+  frame_seq u_frame_seq (
+    .clk(mem_clk), .rst_n(mem_rst_n),
+    .tile_req_valid, .tile_req_frame, .tile_req_tile, .tile_req_tiles_wide,
+    .tile_req_tiles_high, .tile_req_damaged, .tile_req_rolled_back, .tile_req_lost,
+    .tile_req_last, .tile_req_closed_by_loss, .tile_grant, .tile_grant_buffer,
+    .tile_grant_discard, .tile_written,
+    .time_valid(frame_time_valid), .time_frame(frame_time_frame),
+    .time_stamp(frame_time_tick), .time_now(tick_count), .lost_datagrams(merge_lost),
+    .r_req_valid(b_req_valid[0]), .r_req_ready(b_req_ready[0]), .r_req_write(b_req_write[0]),
+    .r_req_addr(b_req_addr[0]), .r_req_wdata(b_req_wdata[0]),
+    .r_req_byte_en(b_req_byte_en[0]), .r_rsp_valid(b_rsp_valid[0]), .r_rsp_rdata(b_rsp_rdata),
+    .line_valid, .line_ready, .line_data,
+    .raster_ready(raster_ready_mem), .frame_started(frame_started_mem),
+    .frame_sent(frame_sent_mem), .pix_in_reset(pix_in_reset_mem),
+    .frames_out, .frames_degraded, .frames_skipped, .tiles_damaged, .latency_last, .latency_max,
+    .irq_frame_out, .irq_degraded, .irq_skipped,
+    .event_valid(frame_event_valid), .event_code(frame_event_code),
+    .event_frame(frame_event_frame),
+    .sent_valid, .sent_frame, .sent_damage, .sent_flags, .sent_lost_datagrams,
+    .sent_rolled_back, .sent_lost_blocks, .sent_latency
   );
 
   // SRAM CONTROLLERS (mem_clk)
@@ -226,42 +536,329 @@ module receiver_top (
   );
 
   // VIDEO (pix_clk)
+  logic        pix_line_valid, pix_line_ready;
+  logic [12:0] pix_line_data;
+  logic [20:0] video_config;
+  logic        mem_in_reset_pix;
+  logic        raster_ready, frame_started, frame_sent, in_active;
   logic [11:0] video_data;
   logic        video_de, video_hsync, video_vsync;
+  logic        video_event_valid;
+  logic [7:0]  video_event_code;
+  logic [15:0] video_event_frame;
 
-  stub_video_out u_video (.clk(pix_clk), .rst_n(pix_rst_n), .data(video_data), .de(video_de),
-                          .hsync(video_hsync), .vsync(video_vsync));
+  async_fifo #(.WIDTH(13), .DEPTH(1024)) u_line_fifo (
+    .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(line_valid), .wr_ready(line_ready),
+    .wr_data(line_data), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(), .wr_free(),
+    .rd_clk(pix_clk), .rd_rst_n(pix_rst_n), .rd_valid(pix_line_valid),
+    .rd_ready(pix_line_ready), .rd_data(pix_line_data), .rd_empty(), .rd_drained()
+  );
+
+  config_sync #(.WIDTH(21), .RESET_VALUE({13'd1600, 8'd23})) u_video_config (
+    .src_clk(dec_clk), .src_rst_n(dec_rst_n), .src_value({vid_htotal[12:0], vid_vblank[7:0]}),
+    .dst_clk(pix_clk), .dst_rst_n(pix_rst_n), .dst_value(video_config)
+  );
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_mem_reset_to_pix (
+    .clk(pix_clk), .rst_n(pix_rst_n), .d(!mem_rst_n), .q(mem_in_reset_pix)
+  );
+
+  video_out u_video (
+    .clk(pix_clk), .rst_n(pix_rst_n),
+    .cfg_htotal(video_config[20:8]), .cfg_vblank(video_config[7:0]),
+    .mem_in_reset(mem_in_reset_pix),
+    .line_valid(pix_line_valid), .line_ready(pix_line_ready), .line_data(pix_line_data),
+    .vid_data(video_data), .vid_de(video_de), .vid_hsync(video_hsync), .vid_vsync(video_vsync),
+    .raster_ready, .frame_started, .frame_sent, .in_active,
+    .event_valid(video_event_valid), .event_code(video_event_code),
+    .event_frame(video_event_frame)
+  );
 
   video_io u_video_io (.pix_clk, .data(video_data), .de(video_de), .hsync(video_hsync),
                        .vsync(video_vsync), .vid_clk, .vid_data, .vid_de, .vid_hsync,
                        .vid_vsync);
 
+  // Raster state into mem_clk
+  sync_bit u_raster_ready (.clk(mem_clk), .rst_n(mem_rst_n), .d(raster_ready),
+                           .q(raster_ready_mem));
+  sync_bit #(.RESET_VALUE(1'b1)) u_pix_reset_to_mem (
+    .clk(mem_clk), .rst_n(mem_rst_n), .d(!pix_rst_n), .q(pix_in_reset_mem)
+  );
+  pulse_sync u_frame_started (.src_clk(pix_clk), .src_rst_n(pix_rst_n), .src_pulse(frame_started),
+                              .src_busy(), .dst_clk(mem_clk), .dst_rst_n(mem_rst_n),
+                              .dst_pulse(frame_started_mem));
+  pulse_sync u_frame_sent (.src_clk(pix_clk), .src_rst_n(pix_rst_n), .src_pulse(frame_sent),
+                           .src_busy(), .dst_clk(mem_clk), .dst_rst_n(mem_rst_n),
+                           .dst_pulse(frame_sent_mem));
+
   // STATUS REPLIES (tx_clk)
-  logic [1:0][7:0] tx_data;
-  logic [1:0]      tx_en, tx_er;
+  logic [1:0]   link_up_dec, link_live, link_live_tx;
+  logic [288:0] tx_config;
+  logic         report_valid, report_ready, report_arrived;
+  logic [149:0] report_word, report_tx_word;
+  logic         report_src_ready_unused;
+  logic [7:0]   tx_data [2];
+  logic [1:0]   tx_enable;
+  logic [47:0]  tx_port_mac [2];
+  logic [31:0]  tx_port_ip [2];
+  logic [15:0]  tx_port_udp_port [2];
 
-  stub_tx_status u_tx_a (.clk(tx_clk), .rst_n(tx_rst_n), .tx_data(tx_data[0]), .tx_en(tx_en[0]),
-                         .tx_er(tx_er[0]));
-  stub_tx_status u_tx_b (.clk(tx_clk), .rst_n(tx_rst_n), .tx_data(tx_data[1]), .tx_en(tx_en[1]),
-                         .tx_er(tx_er[1]));
+  localparam logic [288:0] TX_CONFIG_RESET = {
+    1'b1, 48'h024A_3200_0001, 32'hA9FE_4A01, 16'h4A33, RX_CONFIG_RESET[1], RX_CONFIG_RESET[0]
+  };
 
-  rgmii_tx_io u_tx_a_io (.tx_clk, .tx_data(tx_data[0]), .tx_en(tx_en[0]), .tx_er(tx_er[0]),
+  config_sync #(.WIDTH(289), .RESET_VALUE(TX_CONFIG_RESET)) u_tx_config (
+    .src_clk(dec_clk), .src_rst_n(dec_rst_n),
+    .src_value({status_enable, head_mac, head_ip, head_udp_port,
+                rx_mac[1], rx_ip[1], rx_udp_port[1], rx_mac[0], rx_ip[0], rx_udp_port[0]}),
+    .dst_clk(tx_clk), .dst_rst_n(tx_rst_n), .dst_value(tx_config)
+  );
+
+  for (genvar p = 0; p < 2; p++) begin : g_tx_port
+    assign tx_port_mac[p]      = tx_config[p*96 + 48 +: 48];
+    assign tx_port_ip[p]       = tx_config[p*96 + 16 +: 32];
+    assign tx_port_udp_port[p] = tx_config[p*96 +: 16];
+
+    sync_bit u_link_live (.clk(tx_clk), .rst_n(tx_rst_n), .d(link_live[p]), .q(link_live_tx[p]));
+  end
+
+  // One report per frame, so the handshake is always free when the next one comes.
+  assign report_word = {sent_frame, sent_flags[0], sent_flags[2], sent_damage, sent_lost_datagrams,
+                        sent_rolled_back, sent_lost_blocks, sent_latency};
+
+  handshake_sync #(.WIDTH(150)) u_report_sync (
+    .src_clk(mem_clk), .src_rst_n(mem_rst_n), .src_valid(sent_valid),
+    .src_ready(report_src_ready_unused), .src_data(report_word),
+    .dst_clk(tx_clk), .dst_rst_n(tx_rst_n), .dst_valid(report_arrived), .dst_data(report_tx_word)
+  );
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n)           report_valid <= 1'b0;
+    else if (report_arrived) report_valid <= 1'b1;
+    else if (report_ready)   report_valid <= 1'b0;
+  end
+
+  tx_status u_tx_status (
+    .clk(tx_clk), .rst_n(tx_rst_n),
+    .enable(tx_config[288]), .link_live(link_live_tx),
+    .head_mac(tx_config[287:240]), .head_ip(tx_config[239:208]),
+    .head_udp_port(tx_config[207:192]),
+    .port_mac(tx_port_mac), .port_ip(tx_port_ip), .port_udp_port(tx_port_udp_port),
+    .report_valid, .report_ready,
+    .report_frame(report_tx_word[149:134]), .report_degraded(report_tx_word[133]),
+    .report_skipped(report_tx_word[132]), .report_damage(report_tx_word[131:96]),
+    .report_lost_datagrams({8'd0, report_tx_word[95:72]}),
+    .report_rolled_back({8'd0, report_tx_word[71:48]}),
+    .report_lost_blocks({8'd0, report_tx_word[47:24]}),
+    .report_latency({8'd0, report_tx_word[23:0]}),
+    .tx_data, .tx_enable
+  );
+
+  rgmii_tx_io u_tx_a_io (.tx_clk, .tx_data(tx_data[0]), .tx_en(tx_enable[0]), .tx_er(1'b0),
                          .txc(rgmii_a_txc), .tx_ctl(rgmii_a_tx_ctl), .txd(rgmii_a_txd));
-  rgmii_tx_io u_tx_b_io (.tx_clk, .tx_data(tx_data[1]), .tx_en(tx_en[1]), .tx_er(tx_er[1]),
+  rgmii_tx_io u_tx_b_io (.tx_clk, .tx_data(tx_data[1]), .tx_en(tx_enable[1]), .tx_er(1'b0),
                          .txc(rgmii_b_txc), .tx_ctl(rgmii_b_tx_ctl), .txd(rgmii_b_txd));
+
+  // LINK STATE AND PORT RESETS (dec_clk)
+  // An in-band link loss resets the port through link_down. The port reset
+  // itself clears link_up, so a fall is taken only after the port has been out
+  // of reset for 16 cycles, and the request is held 4 cycles for mem_clk to see it.
+  logic [1:0]       link_up_last;
+  logic [1:0][3:0]  port_settled;
+  logic [1:0][1:0]  link_lost_hold;
+  logic [1:0]       reset_seen;
+  logic [1:0][30:0] link_drops;
+  logic [1:0]       phy_int, phy_int_n;
+
+  assign phy_int_n = {phy_b_int_n, phy_a_int_n};
+
+  for (genvar p = 0; p < 2; p++) begin : g_link
+    sync_bit u_link_up (.clk(dec_clk), .rst_n(dec_rst_n), .d(link_up[p]), .q(link_up_dec[p]));
+    sync_bit #(.RESET_VALUE(1'b1)) u_phy_int (
+      .clk(dec_clk), .rst_n(dec_rst_n), .d(phy_int_n[p]), .q(phy_int[p])
+    );
+
+    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+      if (!dec_rst_n) begin
+        link_up_last[p]   <= 1'b0;
+        port_settled[p]   <= '0;
+        link_lost_hold[p] <= '0;
+        reset_seen[p]     <= 1'b1;
+        link_drops[p]     <= '0;
+      end else begin
+        link_up_last[p] <= link_up_dec[p];
+        if (rx_port_in_reset[p])
+          port_settled[p] <= '0;
+        else if (port_settled[p] != 4'hF)
+          port_settled[p] <= port_settled[p] + 1'b1;
+
+        if (link_up_last[p] && !link_up_dec[p] && port_settled[p] == 4'hF)
+          link_lost_hold[p] <= 2'd3;
+        else if (link_lost_hold[p] != 0)
+          link_lost_hold[p] <= link_lost_hold[p] - 1'b1;
+
+        // RX_LINK_DROPS
+        reset_seen[p] <= rx_port_in_reset[p];
+        if (rx_port_in_reset[p] && !reset_seen[p] && link_drops[p] != '1)
+          link_drops[p] <= link_drops[p] + 1'b1;
+      end
+    end
+
+    assign link_down[p] = !port_enable[p] || phy_reset[p] || link_lost_hold[p] != 0;
+    assign link_live[p] = link_up_dec[p] && !rx_port_in_reset[p];
+  end
+
+  // COUNTER MIRRORS (into dec_clk)
+  logic [12:0][30:0] mem_counters;
+  logic [12:0][31:0] mem_mirror;
+
+  assign mem_counters = {latency_max, latency_last, tiles_damaged, frames_skipped,
+                         frames_degraded, frames_out, {22'd0, stream_locked, stream},
+                         read_sequence[30:0], merge_restarts, merge_lost, merge_late,
+                         merge_duplicates, merge_accepted};
+
+  stat_mirror #(.COUNT(13)) u_mem_mirror (
+    .source_clk(mem_clk), .source_rst(!mem_rst_n), .source_values(mem_counters),
+    .clk(dec_clk), .rst(!dec_rst_n), .source_in_reset(mem_in_reset), .mirror(mem_mirror)
+  );
+
+  always_comb begin
+    mirror = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 6; i++)
+        mirror[16*p + i] = rx_mirror[p][i];
+      mirror[16*p + 6] = {1'b0, link_drops[p]};
+    end
+    for (int i = 0; i < 4; i++)
+      mirror[32 + i] = mem_mirror[i];                  // 0x30 to 0x33
+    mirror[8'h25] = mem_mirror[4];                      // 0x35
+    mirror[8'h26] = mem_mirror[5];                      // 0x36
+    mirror[8'h27] = mem_mirror[6];                      // 0x37
+    for (int i = 0; i < 4; i++)
+      mirror[48 + i] = mem_mirror[7 + i];              // 0x40 to 0x43
+    mirror[8'h34] = {1'b0, blocks_rolled_back};
+    mirror[8'h35] = {1'b0, blocks_lost};
+    mirror[8'h36] = {1'b0, parser_resyncs};
+    mirror[8'h37] = {1'b0, parser_header_errors};
+    mirror[8'h38] = mem_mirror[11];                     // 0x48
+    mirror[8'h39] = mem_mirror[12];                     // 0x49
+  end
+
+  // INTERRUPT EVENTS (into dec_clk)
+  logic [5:0] irq_event;
+  logic       frame_out_dec, degraded_dec, skipped_dec, restart_dec;
+  logic       restart_last;
+  logic       stream_locked_dec, in_active_dec;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n) begin
+    if (!mem_rst_n) restart_last <= 1'b0;
+    else            restart_last <= merge_restarts[0];
+  end
+
+  pulse_sync u_irq_frame_out (.src_clk(mem_clk), .src_rst_n(mem_rst_n), .src_pulse(irq_frame_out),
+                              .src_busy(), .dst_clk(dec_clk), .dst_rst_n(dec_rst_n),
+                              .dst_pulse(frame_out_dec));
+  pulse_sync u_irq_degraded (.src_clk(mem_clk), .src_rst_n(mem_rst_n), .src_pulse(irq_degraded),
+                             .src_busy(), .dst_clk(dec_clk), .dst_rst_n(dec_rst_n),
+                             .dst_pulse(degraded_dec));
+  pulse_sync u_irq_skipped (.src_clk(mem_clk), .src_rst_n(mem_rst_n), .src_pulse(irq_skipped),
+                            .src_busy(), .dst_clk(dec_clk), .dst_rst_n(dec_rst_n),
+                            .dst_pulse(skipped_dec));
+  pulse_sync u_irq_restart (.src_clk(mem_clk), .src_rst_n(mem_rst_n),
+                            .src_pulse(merge_restarts[0] != restart_last), .src_busy(),
+                            .dst_clk(dec_clk), .dst_rst_n(dec_rst_n), .dst_pulse(restart_dec));
+
+  sync_bit u_stream_locked (.clk(dec_clk), .rst_n(dec_rst_n), .d(stream_locked),
+                            .q(stream_locked_dec));
+  sync_bit u_in_active (.clk(dec_clk), .rst_n(dec_rst_n), .d(in_active), .q(in_active_dec));
+
+  assign irq_event = {restart_dec, 1'b0, link_up_dec != link_up_last, skipped_dec, degraded_dec,
+                      frame_out_dec};
+
+  // ERROR LOG SOURCES (into dec_clk)
+  localparam logic [3:0] UNIT_MERGE    = 4'd1;
+  localparam logic [3:0] UNIT_PARSER   = 4'd2;
+  localparam logic [3:0] UNIT_DISPATCH = 4'd3;
+  localparam logic [3:0] UNIT_FRAMES   = 4'd4;
+  localparam logic [3:0] UNIT_VIDEO    = 4'd5;
+
+  logic [3:0]       log_source_valid, log_source_lost;
+  logic [3:0][27:0] log_source_entry;
+  logic             log_valid;
+  logic [27:0]      log_entry;
+
+  event_sync #(.SOURCES(2)) u_mem_events (
+    .src_clk(mem_clk), .src_rst_n(mem_rst_n),
+    .src_valid({frame_event_valid, merge_event_valid}),
+    .src_entry({{UNIT_FRAMES, frame_event_code, frame_event_frame},
+                {UNIT_MERGE, merge_event_code, merge_event_frame}}),
+    .dst_clk(dec_clk), .dst_rst_n(dec_rst_n), .dst_valid(log_source_valid[0]),
+    .dst_entry(log_source_entry[0]), .dst_lost(log_source_lost[0])
+  );
+
+  event_sync #(.SOURCES(1)) u_pix_events (
+    .src_clk(pix_clk), .src_rst_n(pix_rst_n), .src_valid(video_event_valid),
+    .src_entry({UNIT_VIDEO, video_event_code, video_event_frame}),
+    .dst_clk(dec_clk), .dst_rst_n(dec_rst_n), .dst_valid(log_source_valid[1]),
+    .dst_entry(log_source_entry[1]), .dst_lost(log_source_lost[1])
+  );
+
+  assign log_source_valid[2] = parser_event_valid;
+  assign log_source_entry[2] = {UNIT_PARSER, parser_event_code, parser_event_frame};
+  assign log_source_lost[2]  = 1'b0;
+  assign log_source_valid[3] = dispatch_event_valid;
+  assign log_source_entry[3] = {UNIT_DISPATCH, dispatch_event_code, dispatch_event_frame};
+  assign log_source_lost[3]  = 1'b0;
+
+  event_log_merge #(.SOURCES(4)) u_log_merge (
+    .clk(dec_clk), .rst_n(dec_rst_n),
+    .event_valid(log_source_valid), .event_entry(log_source_entry), .event_lost(log_source_lost),
+    .log_valid, .log_entry
+  );
 
   // REGISTER BUS, PHY MANAGEMENT, FLASH AND LEDS (dec_clk)
   logic       spi_miso_out, spi_miso_enable;
   logic       flash_clk;
-  logic [1:0] phy_reset_n, mdc, mdio_out, mdio_enable, mdio_in;
+  logic [1:0] mdc, mdio_out, mdio_enable, mdio_in;
+  logic [3:0] led_default;
+  logic       activity, degraded_led, degraded_seen;
+  logic [3:0] frame_out_delay;
 
-  stub_reg_bus u_reg_bus (
-    .clk(dec_clk), .rst_n(dec_rst_n), .spi_sck, .spi_cs_n, .spi_mosi,
-    .spi_miso(spi_miso_out), .spi_miso_enable, .irq_n, .soft_reset, .link_down, .led,
-    .flash_cs_n, .flash_mosi, .flash_clk, .flash_miso, .phy_reset_n, .mdc, .mdio_out,
-    .mdio_enable, .mdio_in, .phy_int_n({phy_b_int_n, phy_a_int_n}),
-    .status({pll1_locked, pll0_locked, tx_in_reset, pix_in_reset, mem_in_reset,
-             rx_port_in_reset, rx_clock_running, 12'b0})
+  // The degraded pulse can reach dec_clk a cycle after the frame pulse, so the
+  // LED takes its value four cycles later.
+  always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    if (!dec_rst_n) begin
+      activity        <= 1'b0;
+      degraded_led    <= 1'b0;
+      degraded_seen   <= 1'b0;
+      frame_out_delay <= '0;
+    end else begin
+      frame_out_delay <= {frame_out_delay[2:0], frame_out_dec};
+      if (frame_out_dec)
+        activity <= !activity;
+      if (frame_out_delay[3]) begin
+        degraded_led  <= degraded_seen || degraded_dec;
+        degraded_seen <= 1'b0;
+      end else if (degraded_dec) begin
+        degraded_seen <= 1'b1;
+      end
+    end
+  end
+
+  assign led_default = {degraded_led, activity, link_up_dec};
+
+  reg_bus u_reg_bus (
+    .clk(dec_clk), .rst(!dec_rst_n),
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(spi_miso_out), .spi_miso_enable, .irq_n,
+    .port_enable, .video_enable, .status_enable, .soft_reset, .phy_reset,
+    .rx_mac, .rx_ip, .rx_udp_port, .head_mac, .head_ip, .head_udp_port, .vid_htotal, .vid_vblank,
+    .status({~phy_int, 3'd0, in_active_dec, stream_locked_dec, pll1_locked, pll0_locked,
+             tx_in_reset, pix_in_reset, mem_in_reset, rx_port_in_reset, rx_clock_running,
+             link_up_dec}),
+    .mirror, .irq_event, .led_default,
+    .log_valid, .log_entry,
+    .led, .flash_cs_n, .flash_mosi, .flash_clk, .flash_miso,
+    .mdc, .mdio_out, .mdio_oe(mdio_enable), .mdio_in
   );
 
   assign spi_miso      = spi_miso_enable ? spi_miso_out : 1'bz;
@@ -270,8 +867,8 @@ module receiver_top (
   assign phy_a_mdio    = mdio_enable[0] ? mdio_out[0] : 1'bz;
   assign phy_b_mdio    = mdio_enable[1] ? mdio_out[1] : 1'bz;
   assign mdio_in       = {phy_b_mdio, phy_a_mdio};
-  assign phy_a_reset_n = phy_reset_n[0];
-  assign phy_b_reset_n = phy_reset_n[1];
+  assign phy_a_reset_n = !phy_reset[0];
+  assign phy_b_reset_n = !phy_reset[1];
 
   // The configuration clock pin is reached only through USRMCLK.
   USRMCLK u_flash_clock (.USRMCLKI(flash_clk), .USRMCLKTS(1'b0));

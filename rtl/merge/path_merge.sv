@@ -1,0 +1,1052 @@
+// Merge of both receive FIFOs into the codestream ring, with the slot token reader.
+module path_merge #(
+  parameter int DEAD_TICKS = 100_000     // 1 s without a live port drops the sync
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // RECEIVE FIFOS
+  input  logic [1:0]  fifo_valid,
+  output logic [1:0]  fifo_ready,
+  input  logic [35:0] fifo_data [2],
+
+  input  logic [1:0]  port_reset,           // receive domain in reset, synchronized
+  output logic [1:0]  port_reset_ack,
+
+  input  logic        tick,                 // 10 us
+  input  logic [23:0] tick_count,
+
+  // SRAM B PORT
+  output logic        req_valid,
+  input  logic        req_ready,
+  output logic        req_write,
+  output logic [20:0] req_addr,
+  output logic [35:0] req_wdata,
+  output logic [3:0]  req_byte_en,
+  input  logic        rsp_valid,
+  input  logic [35:0] rsp_rdata,
+
+  // SLOT TOKENS
+  output logic        token_valid,
+  input  logic        token_ready,
+  output logic [1:0]  token_kind,
+  output logic [31:0] token_sequence,
+  output logic [9:0]  token_slot,
+  output logic [10:0] token_length,
+  output logic        token_first,
+  output logic        token_last,
+  output logic [15:0] token_frame,
+  output logic [5:0]  token_tile,
+  output logic [31:0] token_offset,
+  output logic [15:0] token_marker,
+
+  input  logic        release_valid,
+  input  logic [31:0] release_sequence,
+
+  output logic        frame_time_valid,
+  output logic [15:0] frame_time_frame,
+  output logic [23:0] frame_time_tick,
+
+  // STATUS
+  output logic [30:0] merge_accepted,
+  output logic [30:0] merge_duplicates,
+  output logic [30:0] merge_late,
+  output logic [30:0] merge_lost,
+  output logic [30:0] merge_restarts,
+  output logic [31:0] read_sequence,
+  output logic [7:0]  stream,
+  output logic        stream_locked,
+  output logic        event_valid,
+  output logic [7:0]  event_code,
+  output logic [15:0] event_frame
+);
+
+  localparam logic [1:0] KIND_DATA       = 2'd0;
+  localparam logic [1:0] KIND_LOST       = 2'd1;
+  localparam logic [1:0] KIND_FRAME_END  = 2'd2;
+  localparam logic [1:0] KIND_STREAM_END = 2'd3;
+
+  localparam logic [7:0] EVENT_LOST      = 8'h01;
+  localparam logic [7:0] EVENT_RESTART   = 8'h02;
+
+  localparam int LOSS_TICKS    = 21;     // at least 200 us
+  localparam int SWITCH_TICKS  = 101;    // at least 1 ms
+  localparam int DRAIN_CYCLES  = 63;     // FIFO seen empty before a port reset is acknowledged
+
+  // SERIAL ARITHMETIC
+  // The inequality runs beside the subtraction rather than after it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic ahead(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] d;
+    d = a - b;
+    return a != b && !d[31];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Equal values need no test here, so only the sign of the difference is used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] serial_max(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] d;
+    d = b - a;
+    return d[31] ? a : b;
+  endfunction
+
+  function automatic logic not_after(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] d;
+    d = b - a;
+    return !d[31];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic frame_newer(input logic [15:0] f, input logic [15:0] e);
+    logic [15:0] d;
+    d = f - e;
+    return d != 16'd0 && !d[15];
+  endfunction
+
+  function automatic logic stream_newer(input logic [7:0] s, input logic [7:0] t);
+    logic [7:0] d;
+    d = s - t;
+    return d != 8'd0 && !d[7];
+  endfunction
+
+  // MERGE STATE
+  logic        synced;
+  logic [7:0]  current_stream;        // S
+  logic [31:0] reader;                // R
+  logic [31:0] released;              // F
+  logic [31:0] known;                 // K
+  logic [31:0] link_next [2];
+  logic [1:0]  link_next_valid;
+  logic [15:0] ended;                 // E
+  logic [15:0] ended_plus;            // E + 1, a cycle after E moves
+  logic        eofm_valid;
+  logic [15:0] eofm_frame;
+  logic [31:0] eofm_next;
+  logic        pending;
+  logic [7:0]  pending_stream;
+  logic        committing;
+  logic        old_pending;           // old-stream slots not yet released after a switch
+  logic [31:0] old_end;               // R when the old stream ended
+  logic        tables_ready;
+
+  // PORT READERS
+  logic [1:0]  head_valid;
+  logic [31:0] head_sequence [2];
+  logic [7:0]  head_stream [2];
+  logic [1:0]  head_first, head_last, head_eofm;
+  logic [15:0] head_frame [2];
+  logic [5:0]  head_tile [2];
+  logic [31:0] head_offset [2];
+  logic [15:0] head_marker [2];
+  logic [10:0] head_length [2];
+  logic [1:0]  command_valid;
+  logic        command_keep;
+  logic [1:0]  payload_valid, payload_ready;
+  logic [35:0] payload_data [2];
+  logic [1:0]  reader_idle;
+
+  for (genvar p = 0; p < 2; p++) begin : port
+    merge_port_reader reader (
+      .clk, .rst_n, .enable(tables_ready),
+      .fifo_valid(fifo_valid[p]), .fifo_ready(fifo_ready[p]), .fifo_data(fifo_data[p]),
+      .head_valid(head_valid[p]), .head_sequence(head_sequence[p]), .head_stream(head_stream[p]),
+      .head_first(head_first[p]), .head_last(head_last[p]), .head_eofm(head_eofm[p]),
+      .head_frame(head_frame[p]), .head_tile(head_tile[p]), .head_offset(head_offset[p]),
+      .head_marker(head_marker[p]), .head_length(head_length[p]),
+      .command_valid(command_valid[p]), .command_keep,
+      .payload_valid(payload_valid[p]), .payload_ready(payload_ready[p]),
+      .payload_data(payload_data[p]),
+      .idle(reader_idle[p])
+    );
+  end
+
+  // PORT LIVENESS
+  // A port is live while out of reset, and waited for while live or while
+  // its FIFO still holds committed datagrams.
+  logic [1:0] live, holds_data, waited_for;
+
+  assign live       = ~port_reset;
+  assign holds_data = fifo_valid | ~reader_idle;
+  assign waited_for = live | holds_data;
+
+  // TABLES
+  logic         tag_write, tag_read;
+  logic [9:0]   tag_write_slot, tag_read_slot;
+  logic [35:0]  tag_write_data, tag_read_data;
+  logic         field_write, field_read;
+  logic [9:0]   field_write_slot, field_read_slot;
+  logic [107:0] field_write_data, field_read_data;
+
+  merge_tables tables (
+    .clk, .rst_n, .ready(tables_ready),
+    .tag_write, .tag_write_slot, .tag_write_data,
+    .tag_read, .tag_read_slot, .tag_read_data,
+    .field_write, .field_write_slot, .field_write_data,
+    .field_read, .field_read_slot, .field_read_data
+  );
+
+  // HEADER SNAPSHOT
+  typedef struct packed {
+    logic        port;
+    logic [31:0] sequence_number;
+    logic [7:0]  stream;
+    logic        first;
+    logic        last;
+    logic        eofm;
+    logic [15:0] frame;
+    logic [5:0]  tile;
+    logic [31:0] offset;
+    logic [15:0] marker;
+    logic [10:0] length;
+  } header_t;
+
+  function automatic header_t header_of(input logic p);
+    header_t h;
+    h.port            = p;
+    h.sequence_number = head_sequence[p];
+    h.stream          = head_stream[p];
+    h.first           = head_first[p];
+    h.last            = head_last[p];
+    h.eofm            = head_eofm[p];
+    h.frame           = head_frame[p];
+    h.tile            = head_tile[p];
+    h.offset          = head_offset[p];
+    h.marker          = head_marker[p];
+    h.length          = head_length[p];
+    return h;
+  endfunction
+
+  // Tests of stage 1 against the merge state, registered for stage 3.
+  typedef struct packed {
+    logic synced;
+    logic same_stream;
+    logic newer_stream;
+    logic pending;
+    logic late;             // q - R at or above 2^31
+    logic beyond;           // q - R in [1,024, 2^31)
+    logic at_window_edge;   // q - R exactly 1,024
+    logic at_reader;        // q = R
+    logic unreleased;       // q - F at or above 1,024, or old stream still held
+    logic forward_older;    // the tag write before last had this sequence
+    logic forward_newer;    // the header deciding in stage 3 has this sequence
+  } tests_t;
+
+  // PIPELINE REGISTERS
+  logic       stage1_valid, stage2_valid, stage4_valid;
+  header_t    stage1, stage2;
+  /* verilator lint_off UNUSEDSIGNAL */
+  header_t    stage4;                 // only the horizon fields are used
+  /* verilator lint_on UNUSEDSIGNAL */
+  tests_t     tests;
+  logic [31:0] stage2_next;           // q + 1
+  logic [15:0] stage2_frame_before;   // frame - 1
+  logic       last_port;
+  logic [1:0] eligible;
+  logic       select_valid;
+  logic       select_port;
+  logic       freeze;                 // the reader is testing the pipeline for R
+  logic       jump;                   // R, S or the pending stream changed other than by one
+  logic       jumped;
+  logic       advanced;               // R moved on by one on the last edge
+  logic       accepted;               // stage 3 accepted on the last edge
+
+  // STAGE 0, ARBITRATION
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      eligible[p] = tables_ready && !freeze && head_valid[p] && !command_valid[p] &&
+                    !(stage1_valid && stage1.port == 1'(p)) &&
+                    !(stage2_valid && stage2.port == 1'(p));
+    select_valid = eligible != 2'b00;
+    select_port  = eligible == 2'b11 ? !last_port : eligible[1];
+  end
+
+  assign tag_read      = select_valid;
+  assign tag_read_slot = head_sequence[select_port][9:0];
+
+  // STAGE 1, TESTS
+  logic [32:0] forward_last;          // {valid, sequence} of the tag write on the last edge
+  tests_t      tests_next;
+  logic [31:0] distance;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] release_distance;      // the slot bits do not matter
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    distance         = stage1.sequence_number - reader;
+    release_distance = stage1.sequence_number - released;
+    tests_next.synced         = synced;
+    tests_next.same_stream    = stage1.stream == current_stream;
+    tests_next.newer_stream   = stream_newer(stage1.stream, current_stream);
+    tests_next.pending        = pending;
+    tests_next.late           = distance[31];
+    tests_next.beyond         = !distance[31] && distance[30:10] != '0;
+    tests_next.at_window_edge = distance == 32'd1024;
+    tests_next.at_reader      = stage1.sequence_number == reader;
+    tests_next.unreleased     = release_distance[31:10] != '0 || old_pending;
+    tests_next.forward_older  = forward_last[32] && forward_last[31:0] == stage1.sequence_number;
+    tests_next.forward_newer  = stage2_valid && stage2.sequence_number == stage1.sequence_number;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid        <= 1'b0;
+      stage2_valid        <= 1'b0;
+      stage1              <= '0;
+      stage2              <= '0;
+      tests               <= '0;
+      stage2_next         <= '0;
+      stage2_frame_before <= '0;
+      last_port           <= 1'b1;
+    end else begin
+      stage1_valid <= select_valid;
+      stage2_valid <= stage1_valid;
+      if (select_valid) begin
+        stage1    <= header_of(select_port);
+        last_port <= select_port;
+      end
+      stage2              <= stage1;
+      tests               <= tests_next;
+      stage2_next         <= stage1.sequence_number + 1'b1;
+      stage2_frame_before <= stage1.frame - 1'b1;
+    end
+  end
+
+  // STAGE 3, DECISION
+  // The tag RAM misses writes on the two edges around its read, so the two
+  // previous decisions are checked through the forward flags instead. A
+  // jump of R or S on the last edge voids the tests, and the header is
+  // selected again.
+  logic [31:0] q;
+  logic        duplicate;
+  logic        late, beyond;
+  logic        writer_idle;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] tag_spare;             // tag bits the duplicate test leaves out
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign q         = stage2.sequence_number;
+  assign tag_spare = {tag_read_data[35:33], tag_read_data[31:13], tag_read_data[9:0]};
+  // Only three lap bits of the tag are compared, to keep the tag RAM output
+  // two gates from its own write enable. A valid tag in the slot of an
+  // in-window q is either q itself or R - 1 with its clear still pending
+  // (R + 1,023 = q), and those differ in bit 10. The testbench checks the
+  // full compare on every duplicate.
+  assign duplicate = (tag_read_data[32] && tag_read_data[12:10] == q[12:10]) ||
+                     tests.forward_older || (tests.forward_newer && accepted);
+  assign late      = tests.late || (advanced && tests.at_reader);
+  assign beyond    = tests.beyond && !(advanced && tests.at_window_edge);
+
+  typedef enum logic [3:0] {
+    NONE, SYNC_EOFM, SYNC_FIRST, DROP_OTHER, DROP_OLD_STREAM, STALL, SET_PENDING,
+    DROP_LATE, TAKE_EOFM, STALL_SEEN, DROP_DUPLICATE, ACCEPT
+  } outcome_t;
+
+  outcome_t outcome;
+
+  always_comb begin
+    outcome = NONE;
+    if (stage2_valid && !jumped) begin
+      if (!tests.synced) begin
+        if (stage2.eofm)
+          outcome = SYNC_EOFM;
+        else if (stage2.first)
+          outcome = SYNC_FIRST;
+        else
+          outcome = DROP_OTHER;
+      end else if (!tests.same_stream) begin
+        if (!tests.newer_stream)
+          outcome = DROP_OLD_STREAM;
+        else if (tests.pending)
+          outcome = STALL;
+        else if (!live[stage2.port])
+          outcome = DROP_OLD_STREAM;
+        else
+          outcome = SET_PENDING;
+      end else if (stage2.eofm) begin
+        outcome = late ? DROP_LATE : TAKE_EOFM;
+      end else if (late) begin
+        outcome = DROP_LATE;
+      end else if (beyond || tests.unreleased) begin
+        outcome = STALL_SEEN;
+      end else if (duplicate) begin
+        outcome = DROP_DUPLICATE;
+      end else if (!writer_idle) begin
+        outcome = STALL_SEEN;
+      end else begin
+        outcome = ACCEPT;
+      end
+    end
+  end
+
+  // The accept is also written out flat, so that the tag write enable is
+  // only the duplicate test and one gate away from the tag RAM output.
+  logic accept_tests;
+  logic accept;
+  assign accept_tests = stage2_valid && !jumped && tests.synced && tests.same_stream &&
+                        !stage2.eofm && !late && !beyond && !tests.unreleased && writer_idle;
+  assign accept       = accept_tests && !duplicate;
+
+  logic pop;
+  assign pop = outcome inside {SYNC_EOFM, DROP_OTHER, DROP_OLD_STREAM, DROP_LATE, TAKE_EOFM,
+                               DROP_DUPLICATE, ACCEPT};
+
+  // The pop reaches the port reader one cycle after the decision, and the
+  // port is not selected again until then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_valid <= 2'b00;
+      command_keep  <= 1'b0;
+    end else begin
+      command_valid <= 2'b00;
+      if (pop)
+        command_valid[stage2.port] <= 1'b1;
+      command_keep <= outcome == ACCEPT;
+    end
+  end
+
+  // RING WRITER
+  logic        writer_busy;
+  logic        writer_port;
+  header_t     writing;
+  logic        write_done;
+  logic        start_ready;
+  logic        writer_payload_ready;
+
+  merge_ring_writer writer (
+    .clk, .rst_n,
+    .start_valid(accept), .start_ready,
+    .start_slot(q[9:0]), .start_words(9'((12'(stage2.length) + 12'd3) >> 2)),
+    .payload_valid(payload_valid[writer_port]),
+    .payload_ready(writer_payload_ready),
+    .payload_data(payload_data[writer_port]),
+    .done(write_done),
+    .req_valid, .req_ready, .req_write, .req_addr, .req_wdata, .req_byte_en, .rsp_valid
+  );
+
+  always_comb begin
+    payload_ready              = 2'b00;
+    payload_ready[writer_port] = writer_payload_ready;
+  end
+
+  // writer_busy covers the cycle of the done pulse, before the field write
+  // lands, so the reader never sees the slot as neither written nor busy.
+  assign writer_idle = start_ready && !writer_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writer_busy <= 1'b0;
+      writer_port <= 1'b0;
+      writing     <= '0;
+    end else begin
+      if (outcome == ACCEPT) begin
+        writer_busy <= 1'b1;
+        writer_port <= stage2.port;
+        writing     <= stage2;
+      end else if (write_done)
+        writer_busy <= 1'b0;
+    end
+  end
+
+  // READER STATE
+  typedef enum logic [2:0] {READ, WAIT_ONE, WAIT_TWO, EVALUATE, ACT, EMIT_BEFORE, EMIT_DATA,
+                            EMIT_AFTER} reader_state_t;
+
+  reader_state_t reader_state;
+  logic          read_stale;          // a write or a jump of R since the read was issued
+  logic          clear_tag_pending, clear_field_pending;
+  logic [9:0]    clear_slot;
+  logic          loss_expired;
+  logic          switch_expired;
+  logic [1:0]    switched;
+  logic          eofm_touched;
+
+  // Field word layout
+  logic          field_valid;
+  logic [21:0]   field_sequence_high;
+  logic          field_first, field_last;
+  logic [5:0]    field_tile;
+  logic [15:0]   field_frame;
+  logic [31:0]   field_offset;
+  logic [15:0]   field_marker;
+  logic [10:0]   field_length;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]    field_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign {field_spare, field_length, field_marker, field_offset, field_frame, field_tile,
+          field_last, field_first, field_sequence_high, field_valid} = field_read_data;
+
+  assign freeze = reader_state == WAIT_TWO || reader_state == EVALUATE;
+
+  // EVALUATION
+  // The rules are tested in WAIT_TWO, combined in EVALUATE and acted on in
+  // ACT. Stage 0 selects nothing in the first two, so every header that can
+  // carry R until ACT is in stage 1, stage 2 or the ring writer at the test.
+  // Horizons only grow meanwhile, which keeps a stale test on the safe side.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic carries(input logic valid, input header_t h);
+    return valid && !h.eofm && h.stream == current_stream && h.sequence_number == reader;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic       field_ready_now, frame_end_now, holds_now, switch_now_due, behind_known_now;
+  logic [1:0] past_link, past_head;
+  logic       field_ready_test, frame_end_test, holds_test, switch_test, behind_known_test;
+  logic [1:0] past_link_test, past_head_test;
+  logic [1:0] past_test;
+  assign past_test = past_link_test | past_head_test;
+  logic       new_found_test, new_port_test;
+  logic [31:0] new_sequence;          // R of the pending stream
+  logic [15:0] new_ended;             // E of the pending stream
+  logic       skip_test;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      past_link[p] = link_next_valid[p] && ahead(link_next[p], reader);
+      past_head[p] = head_valid[p] && (head_stream[p] != current_stream ?
+                                       stream_newer(head_stream[p], current_stream) :
+                                       ahead(head_sequence[p], reader));
+    end
+    field_ready_now = field_valid && field_sequence_high == reader[31:10];
+    frame_end_now   = eofm_valid && eofm_next == reader && frame_newer(eofm_frame, ended);
+    holds_now        = carries(stage1_valid, stage1) || carries(stage2_valid, stage2) ||
+                       carries(writer_busy, writing);
+    behind_known_now = ahead(known, reader);
+    switch_now_due   = committing && reader == known;
+  end
+
+  logic        rule_frame_end, rule_ready, rule_declare, rule_switch;
+  logic        skip_before;           // frames between E and the slot's frame were lost whole
+  logic [15:0] hand_ended;
+
+  // ACTION
+  logic token_free;
+  logic act_valid;
+  logic end_at_eofm, hand, declare, switch_now, advance;
+
+  assign token_free  = !token_valid || token_ready;
+  assign act_valid   = reader_state == ACT && synced && !read_stale && !eofm_touched && token_free;
+  assign end_at_eofm = act_valid && rule_frame_end;
+  assign hand        = act_valid && !rule_frame_end && rule_ready;
+  assign declare     = act_valid && !rule_frame_end && !rule_ready && rule_declare;
+  assign switch_now  = act_valid && !rule_frame_end && !rule_ready && !rule_declare && rule_switch;
+  assign advance     = hand || declare;
+
+  assign field_read      = reader_state == READ;
+  assign field_read_slot = reader[9:0];
+
+  // Lowest pending-stream sequence at a FIFO head, with an EOFM counting by its N.
+  logic new_found;
+  logic new_port;
+  always_comb begin
+    logic [1:0] candidate;
+    for (int p = 0; p < 2; p++)
+      candidate[p] = head_valid[p] && head_stream[p] == pending_stream;
+    new_found = candidate != 2'b00;
+    if (candidate == 2'b11)
+      new_port = ahead(head_sequence[0], head_sequence[1]);
+    else
+      new_port = candidate[1];
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      switched[p] = !live[p] || (head_valid[p] && head_stream[p] == pending_stream) ||
+                    (!holds_data[p] && switch_expired);
+  end
+
+  logic [16:0] dead_ticks;            // ticks without a live port
+  logic        dead_drop;
+  assign dead_drop = tick && live == 2'b00 && dead_ticks == 17'(DEAD_TICKS - 1);
+  assign jump      = outcome inside {SYNC_EOFM, SYNC_FIRST, SET_PENDING} || switch_now || dead_drop;
+
+  // TAG AND FIELD WRITES
+  // The accept owns the tag port and the done pulse owns the field port. A
+  // reader clear waits for a free cycle and is dropped when a new write
+  // takes the same slot first. The tag address never waits for the
+  // decision, only the write enable does, so a tag clear goes out only in
+  // a cycle without a header in stage 3.
+  always_comb begin
+    tag_write_slot = stage2_valid ? q[9:0] : clear_slot;
+    tag_write_data = stage2_valid ? {3'd0, 1'b1, q} : '0;
+    tag_write      = stage2_valid ? accept : clear_tag_pending;
+  end
+
+  always_comb begin
+    field_write      = 1'b0;
+    field_write_slot = clear_slot;
+    field_write_data = '0;
+    if (write_done) begin
+      field_write      = 1'b1;
+      field_write_slot = writing.sequence_number[9:0];
+      field_write_data = {2'b00, writing.length, writing.marker, writing.offset, writing.frame,
+                          writing.tile, writing.last, writing.first,
+                          writing.sequence_number[31:10], 1'b1};
+    end else if (clear_field_pending) begin
+      field_write = 1'b1;
+    end
+  end
+
+  // MAIN STATE UPDATE
+  outcome_t    stage4_outcome;
+  logic        release_seen, release_is_end, release_in_range;
+  logic [31:0] release_value;
+  logic [4:0]  loss_ticks;
+  logic        timer_hold;
+  logic [6:0]  switch_ticks;
+  logic [5:0]  drain_count [2];
+  logic [31:0] reader_next;
+  logic        timed_valid;
+  logic [15:0] timed_frame;
+  logic [15:0] before_frame;
+  logic        after_end;
+  logic [15:0] after_frame;
+  logic [31:0] horizon;               // new K candidate of the stage 4 header
+  logic [31:0] link_horizon;          // new link_next candidate of the stage 4 header
+
+  assign reader_next = reader + 1'b1;
+
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced              <= 1'b0;
+      current_stream      <= '0;
+      reader              <= '0;
+      released            <= '0;
+      known               <= '0;
+      link_next           <= '{default: '0};
+      link_next_valid     <= '0;
+      ended               <= '0;
+      ended_plus          <= 16'd1;
+      eofm_valid          <= 1'b0;
+      eofm_frame          <= '0;
+      eofm_next           <= '0;
+      eofm_touched        <= 1'b0;
+      pending             <= 1'b0;
+      pending_stream      <= '0;
+      committing          <= 1'b0;
+      old_pending         <= 1'b0;
+      old_end             <= '0;
+      forward_last        <= '0;
+      jumped              <= 1'b0;
+      advanced            <= 1'b0;
+      accepted            <= 1'b0;
+      stage4_valid        <= 1'b0;
+      stage4              <= '0;
+      stage4_outcome      <= NONE;
+      horizon             <= '0;
+      link_horizon        <= '0;
+      reader_state        <= READ;
+      read_stale          <= 1'b0;
+      rule_frame_end      <= 1'b0;
+      rule_ready          <= 1'b0;
+      rule_declare        <= 1'b0;
+      rule_switch         <= 1'b0;
+      field_ready_test    <= 1'b0;
+      frame_end_test      <= 1'b0;
+      holds_test          <= 1'b0;
+      behind_known_test   <= 1'b0;
+      switch_test         <= 1'b0;
+      past_link_test      <= '0;
+      past_head_test      <= '0;
+      new_found_test      <= 1'b0;
+      new_port_test       <= 1'b0;
+      new_sequence        <= '0;
+      new_ended           <= '0;
+      skip_test           <= 1'b0;
+      skip_before         <= 1'b0;
+      hand_ended          <= '0;
+      clear_tag_pending   <= 1'b0;
+      clear_field_pending <= 1'b0;
+      clear_slot          <= '0;
+      before_frame        <= '0;
+      after_end           <= 1'b0;
+      after_frame         <= '0;
+      token_valid         <= 1'b0;
+      token_kind          <= '0;
+      token_sequence      <= '0;
+      token_slot          <= '0;
+      token_length        <= '0;
+      token_first         <= 1'b0;
+      token_last          <= 1'b0;
+      token_frame         <= '0;
+      token_tile          <= '0;
+      token_offset        <= '0;
+      token_marker        <= '0;
+      release_seen        <= 1'b0;
+      release_is_end      <= 1'b0;
+      release_in_range    <= 1'b0;
+      release_value       <= '0;
+      dead_ticks          <= '0;
+      loss_ticks          <= '0;
+      timer_hold          <= 1'b1;
+      loss_expired        <= 1'b0;
+      switch_ticks        <= '0;
+      switch_expired      <= 1'b0;
+      drain_count         <= '{default: '0};
+      port_reset_ack      <= '0;
+      timed_valid         <= 1'b0;
+      timed_frame         <= '0;
+      frame_time_valid    <= 1'b0;
+      frame_time_frame    <= '0;
+      frame_time_tick     <= '0;
+      event_valid         <= 1'b0;
+      event_code          <= '0;
+      event_frame         <= '0;
+    end else begin
+      frame_time_valid <= 1'b0;
+      event_valid      <= 1'b0;
+      eofm_touched     <= 1'b0;
+      ended_plus       <= ended + 1'b1;
+      jumped           <= jump;
+      advanced         <= advance;
+      accepted         <= outcome == ACCEPT;
+      forward_last     <= {outcome == ACCEPT, q};
+
+      // Pending clears are written in the first cycle the port is free
+      if (!stage2_valid || (outcome == ACCEPT && q[9:0] == clear_slot))
+        clear_tag_pending <= 1'b0;
+      if (!write_done || writing.sequence_number[9:0] == clear_slot)
+        clear_field_pending <= 1'b0;
+
+      // Release from the decoders, tested one cycle and taken the next.
+      // After a stream switch nothing of the new stream is released until
+      // the old stream's end comes back, because the two streams number the
+      // same slots differently.
+      release_seen     <= release_valid;
+      release_value    <= release_sequence;
+      release_is_end   <= release_sequence == old_end;
+      release_in_range <= not_after(release_sequence, reader) && not_after(released, release_sequence);
+      if (release_seen) begin
+        if (old_pending) begin
+          if (release_is_end) begin
+            old_pending <= 1'b0;
+            released    <= reader;
+          end
+        end else if (release_in_range) begin
+          released <= release_value;
+        end
+      end
+
+      // FRONT END, IMMEDIATE EFFECTS
+      unique case (outcome)
+        SYNC_EOFM: begin
+          synced         <= 1'b1;
+          old_pending    <= 1'b0;
+          current_stream <= stage2.stream;
+          reader         <= q;
+          known          <= q;
+          released       <= q;
+          ended          <= stage2.frame;
+        end
+
+        SYNC_FIRST: begin
+          synced         <= 1'b1;
+          old_pending    <= 1'b0;
+          current_stream <= stage2.stream;
+          reader         <= q;
+          known          <= q;
+          released       <= q;
+          ended          <= stage2_frame_before;
+        end
+
+        SET_PENDING: begin
+          pending        <= 1'b1;
+          pending_stream <= stage2.stream;
+        end
+
+        default: ;
+      endcase
+
+      // STAGE 4, HORIZONS AND RECORDS
+      stage4_valid   <= outcome inside {TAKE_EOFM, STALL_SEEN, DROP_DUPLICATE, ACCEPT};
+      stage4_outcome <= outcome;
+      stage4         <= stage2;
+      horizon        <= outcome == TAKE_EOFM ? q : stage2_next;
+      link_horizon   <= outcome == STALL_SEEN || outcome == TAKE_EOFM ? q : stage2_next;
+
+      if (stage4_valid && !jumped) begin
+        known <= serial_max(known, horizon);
+        for (int p = 0; p < 2; p++) begin
+          if (live[p] && stage4.port == 1'(p)) begin
+            link_next[p]       <= link_next_valid[p] ? serial_max(link_next[p], link_horizon) :
+                                                       link_horizon;
+            link_next_valid[p] <= 1'b1;
+          end
+        end
+        if (stage4_outcome == TAKE_EOFM && frame_newer(stage4.frame, ended) &&
+            (!eofm_valid || not_after(eofm_next, stage4.sequence_number))) begin
+          eofm_valid   <= 1'b1;
+          eofm_frame   <= stage4.frame;
+          eofm_next    <= stage4.sequence_number;
+          eofm_touched <= 1'b1;
+        end
+      end
+
+      // Frame times, from the first last datagram or EOFM of a frame
+      if (stage4_valid && ((stage4_outcome == ACCEPT && stage4.last) ||
+                           stage4_outcome == TAKE_EOFM)) begin
+        if (!timed_valid || frame_newer(stage4.frame, timed_frame)) begin
+          timed_valid      <= 1'b1;
+          timed_frame      <= stage4.frame;
+          frame_time_valid <= 1'b1;
+          frame_time_frame <= stage4.frame;
+          frame_time_tick  <= tick_count;
+        end
+      end
+
+      // Horizons of ports in reset are dropped
+      for (int p = 0; p < 2; p++)
+        if (!live[p])
+          link_next_valid[p] <= 1'b0;
+
+      // Stream switch commit
+      if (pending && !committing && switched == 2'b11)
+        committing <= 1'b1;
+
+      // READER
+      if (token_valid && token_ready)
+        token_valid <= 1'b0;
+
+      unique case (reader_state)
+        READ: begin
+          read_stale <= write_done || jump;
+          if (!clear_tag_pending && !clear_field_pending)
+            reader_state <= WAIT_ONE;
+        end
+
+        WAIT_ONE: begin
+          read_stale   <= read_stale || write_done || jump;
+          reader_state <= WAIT_TWO;
+        end
+
+        WAIT_TWO: begin
+          read_stale        <= read_stale || write_done || jump || eofm_touched;
+          field_ready_test  <= field_ready_now;
+          frame_end_test    <= frame_end_now;
+          holds_test        <= holds_now;
+          behind_known_test <= behind_known_now;
+          switch_test       <= switch_now_due;
+          past_link_test    <= past_link;
+          past_head_test    <= past_head;
+          new_found_test    <= new_found;
+          new_port_test     <= new_port;
+          skip_test         <= frame_newer(field_frame, ended_plus);
+          reader_state      <= EVALUATE;
+        end
+
+        EVALUATE: begin
+          read_stale     <= read_stale || write_done || jump || eofm_touched;
+          rule_frame_end <= frame_end_test;
+          rule_ready     <= field_ready_test;
+          rule_declare   <= behind_known_test && !holds_test &&
+                            ((past_test[0] || !waited_for[0]) && (past_test[1] || !waited_for[1]) ||
+                             loss_expired || committing);
+          rule_switch    <= switch_test && !frame_end_test;
+          skip_before    <= skip_test;
+          new_sequence   <= head_sequence[new_port_test];
+          new_ended      <= head_eofm[new_port_test] ? head_frame[new_port_test] :
+                                                       head_frame[new_port_test] - 1'b1;
+          hand_ended     <= field_last ? field_frame : skip_test ? field_frame - 1'b1 : ended;
+          before_frame   <= field_frame - 1'b1;
+          after_end      <= field_last;
+          after_frame    <= field_frame;
+          reader_state   <= ACT;
+        end
+
+        ACT: begin
+          reader_state <= READ;
+
+          if (end_at_eofm) begin
+            token_valid <= 1'b1;
+            token_kind  <= KIND_FRAME_END;
+            token_frame <= eofm_frame;
+            ended       <= eofm_frame;
+          end
+
+          if (hand) begin
+            ended               <= hand_ended;
+            clear_tag_pending   <= 1'b1;
+            clear_field_pending <= 1'b1;
+            clear_slot          <= reader[9:0];
+            reader_state        <= skip_before ? EMIT_BEFORE : EMIT_DATA;
+          end
+
+          if (declare) begin
+            token_valid    <= 1'b1;
+            token_kind     <= KIND_LOST;
+            token_sequence <= reader;
+            token_slot     <= reader[9:0];
+            event_valid    <= 1'b1;
+            event_code     <= EVENT_LOST;
+            event_frame    <= ended_plus;
+          end
+
+          if (switch_now) begin
+            token_valid     <= 1'b1;
+            token_kind      <= KIND_STREAM_END;
+            token_sequence  <= reader;
+            event_valid     <= 1'b1;
+            event_code      <= EVENT_RESTART;
+            event_frame     <= ended;
+            old_pending     <= 1'b1;
+            old_end         <= reader;
+            pending         <= 1'b0;
+            committing      <= 1'b0;
+            eofm_valid      <= 1'b0;
+            timed_valid     <= 1'b0;
+            link_next_valid <= '0;
+            if (new_found_test) begin
+              current_stream <= pending_stream;
+              reader         <= new_sequence;
+              known          <= new_sequence;
+              ended          <= new_ended;
+            end else begin
+              synced <= 1'b0;
+            end
+          end
+        end
+
+        EMIT_BEFORE: begin
+          if (token_free) begin
+            token_valid  <= 1'b1;
+            token_kind   <= KIND_FRAME_END;
+            token_frame  <= before_frame;
+            reader_state <= EMIT_DATA;
+          end
+        end
+
+        EMIT_DATA: begin
+          if (token_free) begin
+            token_valid    <= 1'b1;
+            token_kind     <= KIND_DATA;
+            token_sequence <= {field_sequence_high, clear_slot};
+            token_slot     <= clear_slot;
+            token_length   <= field_length;
+            token_first    <= field_first;
+            token_last     <= field_last;
+            token_frame    <= field_frame;
+            token_tile     <= field_tile;
+            token_offset   <= field_offset;
+            token_marker   <= field_marker;
+            reader_state   <= after_end ? EMIT_AFTER : READ;
+          end
+        end
+
+        EMIT_AFTER: begin
+          if (token_free) begin
+            token_valid  <= 1'b1;
+            token_kind   <= KIND_FRAME_END;
+            token_frame  <= after_frame;
+            reader_state <= READ;
+          end
+        end
+
+        default: reader_state <= READ;
+      endcase
+
+      // R moves on, dragging horizons that sat at the old R
+      if (advance) begin
+        reader <= reader_next;
+        for (int p = 0; p < 2; p++)
+          if (link_next_valid[p] && link_next[p] == reader)
+            link_next[p] <= reader_next;
+      end
+
+      // The recorded EOFM is dropped once its frame has ended
+      if (eofm_valid && !frame_newer(eofm_frame, ended))
+        eofm_valid <= 1'b0;
+
+      // Loss timer, counted only while K > R and slot(R) is released. The
+      // hold condition is registered, and the timer restarts one cycle after
+      // R moves, well before the reader evaluates the next R.
+      timer_hold <= !ahead(known, reader) || (reader - released) >= 32'd1024 || old_pending;
+      if (advanced || timer_hold) begin
+        loss_ticks   <= '0;
+        loss_expired <= 1'b0;
+      end else if (tick && !loss_expired) begin
+        loss_ticks <= loss_ticks + 1'b1;
+        if (loss_ticks == 5'(LOSS_TICKS - 1))
+          loss_expired <= 1'b1;
+      end
+
+      // With no live port for 1 s, E could wrap onto the frames that follow,
+      // so the stream is found again from scratch.
+      if (live != 2'b00) begin
+        dead_ticks <= '0;
+      end else if (tick) begin
+        dead_ticks <= dead_ticks + 1'b1;
+        if (dead_drop) begin
+          dead_ticks <= '0;
+          synced     <= 1'b0;
+          pending    <= 1'b0;
+          committing <= 1'b0;
+          eofm_valid <= 1'b0;
+        end
+      end
+
+      // Switch timer, from the moment a switch became pending
+      if (!pending) begin
+        switch_ticks   <= '0;
+        switch_expired <= 1'b0;
+      end else if (tick && !switch_expired) begin
+        switch_ticks <= switch_ticks + 1'b1;
+        if (switch_ticks == 7'(SWITCH_TICKS - 1))
+          switch_expired <= 1'b1;
+      end
+
+      // Port reset acknowledge, after the FIFO has stayed empty for a while
+      for (int p = 0; p < 2; p++) begin
+        if (!port_reset[p]) begin
+          drain_count[p]    <= '0;
+          port_reset_ack[p] <= 1'b0;
+        end else if (holds_data[p] || (writer_busy && writer_port == 1'(p)) ||
+                     (stage1_valid && stage1.port == 1'(p)) ||
+                     (stage2_valid && stage2.port == 1'(p))) begin
+          drain_count[p] <= '0;
+        end else if (!port_reset_ack[p]) begin
+          drain_count[p] <= drain_count[p] + 1'b1;
+          if (drain_count[p] == 6'(DRAIN_CYCLES))
+            port_reset_ack[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // COUNTERS
+  // Increments are registered first, to keep the decision off the counters.
+  logic [4:0]  increment;
+  logic [30:0] count [5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      increment <= '0;
+    else
+      increment <= {switch_now, declare, outcome == DROP_LATE && !stage2.eofm,
+                    outcome == DROP_DUPLICATE, outcome == ACCEPT};
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : counter
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        count[i] <= '0;
+      else if (increment[i] && count[i] != '1)
+        count[i] <= count[i] + 1'b1;
+    end
+  end
+
+  assign merge_accepted   = count[0];
+  assign merge_duplicates = count[1];
+  assign merge_late       = count[2];
+  assign merge_lost       = count[3];
+  assign merge_restarts   = count[4];
+  assign read_sequence    = reader;
+  assign stream           = current_stream;
+  assign stream_locked    = synced;
+
+  // The ring is only written here, so read data never comes back.
+  logic unused_read;
+  assign unused_read = ^rsp_rdata;
+
+endmodule

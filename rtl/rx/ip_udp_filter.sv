@@ -1,0 +1,175 @@
+// Ethernet, IPv4 and UDP header checks against the port's own address.
+module ip_udp_filter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [47:0] mac_address,
+  input  logic [31:0] ip_address,
+  input  logic [15:0] udp_port,
+
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
+  input  logic [11:0] byte_index,
+  input  logic        frame_end,
+  input  logic        frame_fcs_good,
+  input  logic        frame_error,
+  input  logic [11:0] frame_length,
+
+  output logic        payload_valid,
+  output logic [7:0]  payload_data,
+  output logic [11:0] payload_index,   // from UDP payload byte 0
+  output logic        payload_header,  // payload_index below 24, the transport header
+  output logic [15:0] payload_length,  // UDP length less its header, valid from payload byte 0
+  output logic        end_valid,
+  output logic        end_fcs_good,
+  output logic        end_error,
+  output logic        end_truncated,   // frame shorter than its IPv4 total length
+  output logic        end_filtered     // address, protocol, header or length mismatch
+);
+
+  localparam int PAYLOAD_START = 42;
+
+  logic        mismatch;        // any header field failed so far
+  logic        ipv4_known;      // EtherType and total length seen
+  logic [15:0] total_length;
+  logic [15:0] udp_length;
+  logic [19:0] checksum;
+  logic [7:0]  high_byte;
+  logic        header_good;
+  logic [15:0] udp_expected;    // total length less the IPv4 header
+  logic [16:0] expected_length; // frame bytes including the FCS
+  logic [15:0] payload_left;    // UDP payload bytes still to pass on
+  logic [16:0] checksum_folded;
+
+  // HEADER FIELD CHECKS
+  logic field_bad;
+  always_comb begin
+    field_bad = 1'b0;
+    unique case (byte_index)
+      12'd0:  field_bad = byte_data != mac_address[47:40];
+      12'd1:  field_bad = byte_data != mac_address[39:32];
+      12'd2:  field_bad = byte_data != mac_address[31:24];
+      12'd3:  field_bad = byte_data != mac_address[23:16];
+      12'd4:  field_bad = byte_data != mac_address[15:8];
+      12'd5:  field_bad = byte_data != mac_address[7:0];
+      12'd12: field_bad = byte_data != 8'h08;
+      12'd13: field_bad = byte_data != 8'h00;
+      12'd14: field_bad = byte_data != 8'h45;
+      12'd20: field_bad = byte_data[5:0] != 6'd0;          // MF and offset high bits
+      12'd21: field_bad = byte_data != 8'h00;
+      12'd23: field_bad = byte_data != 8'd17;
+      12'd30: field_bad = byte_data != ip_address[31:24];
+      12'd31: field_bad = byte_data != ip_address[23:16];
+      12'd32: field_bad = byte_data != ip_address[15:8];
+      12'd33: field_bad = byte_data != ip_address[7:0];
+      12'd36: field_bad = byte_data != udp_port[15:8];
+      12'd37: field_bad = byte_data != udp_port[7:0];
+      12'd39: field_bad = {high_byte, byte_data} != udp_expected;
+      default: field_bad = 1'b0;
+    endcase
+  end
+
+  // Header checksum is summed plainly over ten words, then folded over two
+  // cycles once the last word is in.
+  logic [15:0] checksum_final;
+  assign checksum_final = checksum_folded[15:0] + {15'd0, checksum_folded[16]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch       <= 1'b0;
+      ipv4_known     <= 1'b0;
+      total_length   <= '0;
+      udp_length     <= '0;
+      checksum       <= '0;
+      high_byte      <= '0;
+      header_good    <= 1'b0;
+      udp_expected   <= '0;
+      expected_length <= '0;
+      payload_left   <= '0;
+      checksum_folded <= '0;
+      payload_valid  <= 1'b0;
+      payload_data   <= '0;
+      payload_index  <= '0;
+      payload_header <= 1'b0;
+      payload_length <= '0;
+      end_valid      <= 1'b0;
+      end_fcs_good   <= 1'b0;
+      end_error      <= 1'b0;
+      end_truncated  <= 1'b0;
+      end_filtered   <= 1'b0;
+    end else begin
+      payload_valid <= 1'b0;
+      end_valid     <= 1'b0;
+
+      if (byte_valid) begin
+        high_byte <= byte_data;
+
+        if (byte_index == 12'd0) begin
+          mismatch    <= field_bad;
+          ipv4_known  <= 1'b0;
+          checksum    <= '0;
+          header_good <= 1'b0;
+        end else if (field_bad)
+          mismatch <= 1'b1;
+
+        if (byte_index == 12'd17) begin
+          total_length <= {high_byte, byte_data};
+          ipv4_known   <= !mismatch;
+          if ({high_byte, byte_data} < 16'd28)
+            mismatch <= 1'b1;
+        end
+
+        if (byte_index >= 12'd15 && byte_index <= 12'd33 && byte_index[0])
+          checksum <= checksum + {4'd0, high_byte, byte_data};
+
+        if (byte_index == 12'd18) begin
+          udp_expected    <= total_length - 16'd20;
+          expected_length <= (total_length < 16'd46 ? 17'd46 : {1'b0, total_length}) + 17'd18;
+        end
+
+        if (byte_index == 12'd34)
+          checksum_folded <= {1'b0, checksum[15:0]} + {13'd0, checksum[19:16]};
+
+        if (byte_index == 12'd35 && checksum_final != 16'hFFFF)
+          mismatch <= 1'b1;
+
+        if (byte_index == 12'd39)
+          udp_length <= {high_byte, byte_data};
+
+
+        if (byte_index == 12'd40)
+          payload_length <= udp_length - 16'd8;
+
+        if (byte_index == 12'd41) begin
+          header_good    <= !mismatch;
+          payload_left   <= mismatch ? 16'd0 : payload_length;
+          payload_index  <= '1;
+          payload_header <= 1'b1;
+        end
+
+
+        if (byte_index >= 12'(PAYLOAD_START) && payload_left != 16'd0) begin
+          payload_valid <= 1'b1;
+          payload_data  <= byte_data;
+          payload_index <= payload_index + 1'b1;
+          if (payload_index == 12'd23)
+            payload_header <= 1'b0;
+          payload_left  <= payload_left - 1'b1;
+        end
+      end
+
+      if (frame_end) begin
+        end_valid     <= 1'b1;
+        end_fcs_good  <= frame_fcs_good;
+        end_error     <= frame_error;
+        end_truncated <= ipv4_known && ({5'd0, frame_length} < expected_length);
+        end_filtered  <= mismatch || !header_good ||
+                         ({5'd0, frame_length} != expected_length);
+        header_good   <= 1'b0;
+        payload_left  <= '0;
+        mismatch      <= 1'b0;
+        ipv4_known    <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,312 @@
+// Status reply datagrams, one per frame report, on each live link.
+module tx_status (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        enable,              // CONTROL bit 16
+  input  logic [1:0]  link_live,           // per port, synchronized to clk
+
+  input  logic [47:0] head_mac,
+  input  logic [31:0] head_ip,
+  input  logic [15:0] head_udp_port,
+  input  logic [47:0] port_mac [2],
+  input  logic [31:0] port_ip [2],
+  input  logic [15:0] port_udp_port [2],
+
+  input  logic        report_valid,
+  output logic        report_ready,
+  input  logic [15:0] report_frame,
+  input  logic        report_degraded,
+  input  logic        report_skipped,
+  input  logic [35:0] report_damage,
+  input  logic [31:0] report_lost_datagrams,
+  input  logic [31:0] report_rolled_back,
+  input  logic [31:0] report_lost_blocks,
+  input  logic [31:0] report_latency,
+
+  output logic [7:0]  tx_data [2],
+  output logic [1:0]  tx_enable
+);
+
+  import rx_crc_pkg::*;
+
+  localparam int          PREAMBLE   = 8;
+  localparam int          FRAME      = 74;            // header and payload, no FCS
+  localparam int          LAST       = PREAMBLE + FRAME + 4 - 1;
+  localparam int          GAP        = 12;
+  localparam logic [15:0] IP_LENGTH  = 16'd60;
+  localparam logic [15:0] UDP_LENGTH = 16'd40;
+
+  typedef enum logic [1:0] {IDLE, CHECKSUM, SEND, SPACE} state_t;
+
+  state_t      state;
+  logic [6:0]  position;       // byte on the line, from the first preamble byte
+  logic [6:0]  index;          // frame byte, from the destination MAC
+  logic        in_preamble;
+  logic        in_frame;
+  logic        in_fcs;
+  logic [3:0]  step;
+  logic [1:0]  sending;
+  logic [15:0] identification;
+
+  // REPORT HOLD
+  logic [15:0] frame;
+  logic [7:0]  flags [2];
+  logic [35:0] damage;
+  logic [31:0] lost_datagrams, rolled_back, lost_blocks, latency;
+
+  assign report_ready = state == IDLE;
+
+  // HEADER CHECKSUM
+  // Nine words are summed one per cycle, then folded twice.
+  logic [19:0] sum [2];
+  logic [15:0] checksum [2];
+
+  function automatic logic [15:0] header_word(input logic [3:0] word, input logic [31:0] source,
+                                              input logic [31:0] destination,
+                                              input logic [15:0] ident);
+    unique case (word)
+      4'd0:    return 16'h4500;
+      4'd1:    return IP_LENGTH;
+      4'd2:    return ident;
+      4'd3:    return 16'h4000;
+      4'd4:    return 16'h4011;
+      4'd5:    return source[31:16];
+      4'd6:    return source[15:0];
+      4'd7:    return destination[31:16];
+      4'd8:    return destination[15:0];
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // FRAME BYTES
+  // Bytes common to both ports come from one selector. The few that differ
+  // per port (source MAC, checksum, source IP, flags) come from a second.
+  function automatic logic [7:0] common_byte(input logic [6:0] offset);
+    logic [7:0]  value;
+    logic [39:0] map;
+    map = {4'd0, damage};
+    unique case (offset)
+      7'd0:  value = head_mac[47:40];
+      7'd1:  value = head_mac[39:32];
+      7'd2:  value = head_mac[31:24];
+      7'd3:  value = head_mac[23:16];
+      7'd4:  value = head_mac[15:8];
+      7'd5:  value = head_mac[7:0];
+      7'd12: value = 8'h08;
+      7'd14: value = 8'h45;
+      7'd16: value = IP_LENGTH[15:8];
+      7'd17: value = IP_LENGTH[7:0];
+      7'd18: value = identification[15:8];
+      7'd19: value = identification[7:0];
+      7'd20: value = 8'h40;
+      7'd22: value = 8'd64;
+      7'd23: value = 8'd17;
+      7'd30: value = head_ip[31:24];
+      7'd31: value = head_ip[23:16];
+      7'd32: value = head_ip[15:8];
+      7'd33: value = head_ip[7:0];
+      7'd36: value = head_udp_port[15:8];
+      7'd37: value = head_udp_port[7:0];
+      7'd38: value = UDP_LENGTH[15:8];
+      7'd39: value = UDP_LENGTH[7:0];
+      7'd42: value = 8'h4A;
+      7'd43: value = 8'h33;
+      7'd44: value = 8'd1;
+      7'd46: value = frame[15:8];
+      7'd47: value = frame[7:0];
+      7'd50: value = map[39:32];
+      7'd51: value = map[31:24];
+      7'd52: value = map[23:16];
+      7'd53: value = map[15:8];
+      7'd54: value = map[7:0];
+      7'd58: value = lost_datagrams[31:24];
+      7'd59: value = lost_datagrams[23:16];
+      7'd60: value = lost_datagrams[15:8];
+      7'd61: value = lost_datagrams[7:0];
+      7'd62: value = rolled_back[31:24];
+      7'd63: value = rolled_back[23:16];
+      7'd64: value = rolled_back[15:8];
+      7'd65: value = rolled_back[7:0];
+      7'd66: value = lost_blocks[31:24];
+      7'd67: value = lost_blocks[23:16];
+      7'd68: value = lost_blocks[15:8];
+      7'd69: value = lost_blocks[7:0];
+      7'd70: value = latency[31:24];
+      7'd71: value = latency[23:16];
+      7'd72: value = latency[15:8];
+      7'd73: value = latency[7:0];
+      default: value = 8'h00;       // zero fields and the UDP checksum
+    endcase
+    return value;
+  endfunction
+
+  function automatic logic [7:0] port_byte(input logic [6:0] offset, input logic port);
+    logic [7:0] value;
+    unique case (offset)
+      7'd6:  value = port_mac[port][47:40];
+      7'd7:  value = port_mac[port][39:32];
+      7'd8:  value = port_mac[port][31:24];
+      7'd9:  value = port_mac[port][23:16];
+      7'd10: value = port_mac[port][15:8];
+      7'd11: value = port_mac[port][7:0];
+      7'd24: value = checksum[port][15:8];
+      7'd25: value = checksum[port][7:0];
+      7'd26: value = port_ip[port][31:24];
+      7'd27: value = port_ip[port][23:16];
+      7'd28: value = port_ip[port][15:8];
+      7'd29: value = port_ip[port][7:0];
+      7'd34: value = port_udp_port[port][15:8];
+      7'd35: value = port_udp_port[port][7:0];
+      default: value = flags[port];
+    endcase
+    return value;
+  endfunction
+
+  function automatic logic per_port(input logic [6:0] offset);
+    return (offset >= 7'd6 && offset <= 7'd11) || (offset >= 7'd24 && offset <= 7'd29) ||
+           offset == 7'd34 || offset == 7'd35 || offset == 7'd45;
+  endfunction
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      position       <= '0;
+      index          <= '0;
+      in_preamble    <= 1'b0;
+      in_frame       <= 1'b0;
+      in_fcs         <= 1'b0;
+      step           <= '0;
+      sending        <= '0;
+      identification <= '0;
+      frame          <= '0;
+      flags          <= '{default: '0};
+      damage         <= '0;
+      lost_datagrams <= '0;
+      rolled_back    <= '0;
+      lost_blocks    <= '0;
+      latency        <= '0;
+      sum            <= '{default: '0};
+      checksum       <= '{default: '0};
+    end else begin
+      unique case (state)
+        IDLE: begin
+          if (report_valid) begin
+            sending        <= enable ? link_live : 2'b00;
+            frame          <= report_frame;
+            damage         <= report_damage;
+            lost_datagrams <= report_lost_datagrams;
+            rolled_back    <= report_rolled_back;
+            lost_blocks    <= report_lost_blocks;
+            latency        <= report_latency;
+            for (int p = 0; p < 2; p++)
+              flags[p] <= {5'd0, !link_live[1 - p], report_skipped, report_degraded};
+            sum   <= '{default: '0};
+            step  <= '0;
+            state <= enable && link_live != 2'b00 ? CHECKSUM : IDLE;
+          end
+        end
+
+        CHECKSUM: begin
+          step <= step + 1'b1;
+          for (int p = 0; p < 2; p++) begin
+            if (step < 4'd9)
+              sum[p] <= sum[p] + {4'd0, header_word(step, port_ip[p], head_ip, identification)};
+            else
+              sum[p] <= {3'd0, {1'b0, sum[p][15:0]} + {13'd0, sum[p][19:16]}};
+          end
+          if (step == 4'd10) begin
+            for (int p = 0; p < 2; p++)
+              checksum[p] <= ~(sum[p][15:0] + {15'd0, sum[p][16]});
+            position    <= '0;
+            in_preamble <= 1'b1;
+            state       <= SEND;
+          end
+        end
+
+        SEND: begin
+          position <= position + 1'b1;
+          if (in_frame)
+            index <= index + 1'b1;
+          if (position == 7'(PREAMBLE - 1)) begin
+            in_preamble <= 1'b0;
+            in_frame    <= 1'b1;
+            index       <= '0;
+          end
+          if (position == 7'(PREAMBLE + FRAME - 1)) begin
+            in_frame <= 1'b0;
+            in_fcs   <= 1'b1;
+          end
+          if (position == 7'(LAST)) begin
+            in_fcs   <= 1'b0;
+            position <= '0;
+            state    <= SPACE;
+          end
+        end
+
+        SPACE: begin
+          position <= position + 1'b1;
+          if (position == 7'(GAP + 2)) begin
+            identification <= identification + 1'b1;
+            state          <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // BYTE PIPELINE
+  // Stage one picks the byte, stage two runs the CRC and drives the pins.
+  logic       stage_active;
+  logic       stage_data;      // byte counts in the FCS
+  logic       stage_fcs;
+  logic [1:0] stage_fcs_index;
+  logic [7:0] stage_byte [2];
+  logic [31:0] crc [2];
+  logic [7:0]  common;
+
+  assign common = common_byte(index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_active    <= 1'b0;
+      stage_data      <= 1'b0;
+      stage_fcs       <= 1'b0;
+      stage_fcs_index <= '0;
+      stage_byte      <= '{default: '0};
+      crc             <= '{default: CRC_INIT};
+      tx_data         <= '{default: '0};
+      tx_enable       <= '0;
+    end else begin
+      stage_active    <= state == SEND;
+      stage_data      <= in_frame;
+      stage_fcs       <= in_fcs;
+      stage_fcs_index <= stage_fcs ? stage_fcs_index + 1'b1 : 2'd0;
+      for (int p = 0; p < 2; p++) begin
+        if (in_preamble)
+          stage_byte[p] <= position == 7'(PREAMBLE - 1) ? 8'hD5 : 8'h55;
+        else if (per_port(index))
+          stage_byte[p] <= port_byte(index, 1'(p));
+        else
+          stage_byte[p] <= common;
+      end
+
+      for (int p = 0; p < 2; p++) begin
+        tx_enable[p] <= stage_active && sending[p];
+        if (!stage_active)
+          crc[p] <= CRC_INIT;
+        else if (stage_data)
+          crc[p] <= crc32_byte(crc[p], stage_byte[p]);
+
+        if (stage_fcs)
+          tx_data[p] <= ~crc[p][8 * stage_fcs_index +: 8];
+        else
+          tx_data[p] <= stage_byte[p];
+      end
+    end
+  end
+
+endmodule

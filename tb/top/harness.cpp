@@ -1,0 +1,587 @@
+#include <algorithm>
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vreceiver_top.h"
+#include "Vreceiver_top___024root.h"
+#include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+#include "bench_files.h"
+#include "bench_link.h"
+#include "bench_sram.h"
+#include "bench_video.h"
+
+using namespace bench;
+
+// The synthesized netlist keeps the hierarchical instance names as escaped
+// identifiers, which Verilator spells with __02e for the dot.
+#ifdef BENCH_GATE
+#define PLL_FIELD(pll, field) receiver_top__DOT__u_clock_reset__02e##pll##__DOT__##field
+#else
+#define PLL_FIELD(pll, field) receiver_top__DOT__u_clock_reset__DOT__##pll##__DOT__##field
+#endif
+
+namespace {
+
+constexpr Time kRefHalf = 20000;        // 25 MHz
+constexpr Time kResetAssert = 100000;
+constexpr Time kResetRelease = 2000000;
+constexpr Time kLockTime = 1000000;
+constexpr Time kTraceStart = 150000000;  // trace time 0, after the ports' 100 us of steady clock
+constexpr Time kSpiHalf = 50000;         // 10 MHz
+constexpr Time kBoardResetLength = 2000000;
+constexpr unsigned kStatusRegister = 0x03;
+constexpr unsigned kSoftResetRegister = 0x02;
+
+struct Options {
+  std::string folder;
+  std::string name;
+  uint64_t seed = 1;
+  double ppm_a = 100.0;
+  double ppm_b = -100.0;
+  Time jitter = 30;
+  Time board = 4600;
+  double drain_ms = 50.0;
+  double timeout_s = 1800.0;
+  double board_reset_ms = -1.0;  // trace time of a board reset in mid-traffic
+  bool progress = false;
+  std::string coverage;
+};
+
+// Harness-driven outputs of one EHXPLLL.
+struct PllDriver {
+  CData* clocks = nullptr;
+  CData* locked = nullptr;
+  double half[4] = {};
+  Time start[4] = {};
+  uint64_t edge[4] = {};
+  Time next[4] = {};
+  bool enabled[4] = {};
+
+  void setup(CData* clocks_var, CData* locked_var, uint32_t multiplier, uint32_t input_div,
+             const VlUnpacked<IData, 4>& div, const VlUnpacked<IData, 4>& phase, CData enable) {
+    clocks = clocks_var;
+    locked = locked_var;
+    double vco = 2.0 * kRefHalf * input_div / multiplier;
+    for (int i = 0; i < 4; i++) {
+      enabled[i] = enable >> i & 1;
+      half[i] = vco * div[i] / 2.0;
+      int steps = static_cast<int>(phase[i]);
+      start[i] = kLockTime + static_cast<Time>(std::llround(std::max(steps, 0) * vco / 8.0));
+      next[i] = enabled[i] ? start[i] : kNever;
+    }
+    *clocks = 0;
+    *locked = 0;
+  }
+
+  Time earliest() const {
+    Time t = std::min(std::min(next[0], next[1]), std::min(next[2], next[3]));
+    return *locked ? t : std::min(t, kLockTime);
+  }
+
+  void fire(Time now) {
+    if (now >= kLockTime) *locked = 1;
+    for (int i = 0; i < 4; i++) {
+      if (next[i] > now) continue;
+      *clocks = static_cast<CData>(*clocks ^ (1u << i));
+      edge[i]++;
+      next[i] = start[i] + static_cast<Time>(std::llround(edge[i] * half[i]));
+    }
+  }
+};
+
+class Bench {
+ public:
+  Bench(const Options& options, VerilatedContext* context)
+      : options_(options), context_(context), top_(new Vreceiver_top(context)) {
+    note_ = read_scenario_note(options.folder + "/scenario.txt");
+    name_ = options.name.empty() ? note_.name : options.name;
+    expected_ = read_expected_video(options.folder + "/expected.video");
+    counters_ = read_expected_counters(options.folder + "/expected.counters");
+    Trace a = read_trace(options.folder + "/link_a.trace", 0);
+    Trace b = read_trace(options.folder + "/link_b.trace", 1);
+    control_ = read_trace(options.folder + "/control.trace", 2);
+    end_ = kTraceStart + std::max({a.end, b.end, control_.end, note_.end});
+    link_a_.reset(new LinkDriver(a, kTraceStart, options.ppm_a, options.jitter, options.seed * 3 + 1));
+    link_b_.reset(new LinkDriver(b, kTraceStart, options.ppm_b, options.jitter, options.seed * 3 + 2));
+    SramTiming timing;
+    timing.board = options.board;
+    sram_a_.reset(new SramModel("SRAM A", 19, options.seed * 5 + 1, timing));
+    sram_b_.reset(new SramModel("SRAM B", 21, options.seed * 5 + 2, timing));
+    capture_.reset(new VideoCapture(note_.width, note_.height, RasterTiming()));
+    if (options.board_reset_ms >= 0) {
+      board_reset_ = kTraceStart + static_cast<Time>(options.board_reset_ms * 1e9);
+      counters_.clear();
+    }
+    checker_.reset(new VideoChecker(expected_, note_.by_number || board_reset_ != kNever, board_reset_ != kNever));
+    spi_.reset(new SpiMaster(kSpiHalf));
+    dr12_ = name_.rfind("dr12_", 0) == 0;
+    for (const TraceEvent& event : control_.events)
+      if (event.kind == kDecoderHold) fail("decoder hold event: the bench has no hook on cb_dispatch");
+  }
+
+  ~Bench() { top_->final(); }
+
+  int run() {
+    auto wall_start = std::chrono::steady_clock::now();
+    auto root = top_->rootp;
+
+    // PINS AT TIME ZERO
+    top_->ref_clk = 0;
+    top_->reset_n = 1;
+    top_->spi_cs_n = 1;
+    top_->spi_sck = 0;
+    top_->spi_mosi = 0;
+    top_->flash_miso = 1;
+    top_->phy_a_int_n = 1;
+    top_->phy_b_int_n = 1;
+    top_->phy_a_mdio = 1;
+    top_->phy_b_mdio = 1;
+    apply_links();
+    top_->eval();
+
+    pll0_.setup(&root->PLL_FIELD(u_pll0, bench_clocks),
+                &root->PLL_FIELD(u_pll0, bench_locked),
+                root->PLL_FIELD(u_pll0, bench_multiplier),
+                root->PLL_FIELD(u_pll0, bench_input_div),
+                root->PLL_FIELD(u_pll0, bench_div),
+                root->PLL_FIELD(u_pll0, bench_phase),
+                root->PLL_FIELD(u_pll0, bench_enable));
+    pll1_.setup(&root->PLL_FIELD(u_pll1, bench_clocks),
+                &root->PLL_FIELD(u_pll1, bench_locked),
+                root->PLL_FIELD(u_pll1, bench_multiplier),
+                root->PLL_FIELD(u_pll1, bench_input_div),
+                root->PLL_FIELD(u_pll1, bench_div),
+                root->PLL_FIELD(u_pll1, bench_phase),
+                root->PLL_FIELD(u_pll1, bench_enable));
+    top_->eval();
+    remember_resets();
+
+    Time ref_next = kRefHalf;
+    size_t next_control = 0;
+    Time next_poll = kTraceStart;
+    bool counters_queued = false, started = false;
+    Time drain_until = end_ + static_cast<Time>(options_.drain_ms * 1e9);
+    Time all_out_at = kNever;
+    uint64_t steps = 0;
+
+    while (true) {
+      // NEXT TIME SLOT
+      Time t = std::min({ref_next, pll0_.earliest(), pll1_.earliest(), link_a_->next(), link_b_->next(),
+                         spi_->next(), sram_a_->next_drive(), sram_b_->next_drive()});
+      if (next_control < control_.events.size()) t = std::min(t, control_.events[next_control].time + kTraceStart);
+      if (!started) t = std::min(t, now_ < kResetAssert ? kResetAssert : now_ < kResetRelease ? kResetRelease : kTraceStart);
+      if (dr12_ && next_poll < end_) t = std::min(t, next_poll);
+      if (board_reset_ != kNever && now_ < board_reset_ + kBoardResetLength)
+        t = std::min(t, now_ < board_reset_ ? board_reset_ : board_reset_ + kBoardResetLength);
+      t = std::max(t, now_);
+      now_ = t;
+      context_->time(now_);
+
+      // INPUTS DUE NOW
+      // The board reset falls after time zero, because Verilator sees no
+      // edge on a signal that starts low and the asynchronous resets need one.
+      top_->reset_n = (now_ < kResetAssert || now_ >= kResetRelease) &&
+                      !(now_ >= board_reset_ && now_ < board_reset_ + kBoardResetLength);
+      if (ref_next <= now_) {
+        top_->ref_clk = !top_->ref_clk;
+        ref_next += kRefHalf;
+      }
+      pll0_.fire(now_);
+      pll1_.fire(now_);
+      link_a_->fire(now_);
+      link_b_->fire(now_);
+      apply_links();
+      while (sram_a_->next_drive() <= now_) top_->sram_a_dq = sram_a_->take_drive();
+      while (sram_b_->next_drive() <= now_) top_->sram_b_dq = sram_b_->take_drive();
+      while (next_control < control_.events.size() && control_.events[next_control].time + kTraceStart <= now_)
+        apply_control(control_.events[next_control++]);
+      if (dr12_ && next_poll <= now_ && next_poll < end_) {
+        spi_->read(0x10, kPollA);
+        spi_->read(0x20, kPollB);
+        next_poll += 20000000;
+      }
+      if (spi_->fire(now_, top_->spi_miso, miso_enable())) handle_transfers();
+      top_->spi_cs_n = spi_->cs_n;
+      top_->spi_sck = spi_->sck;
+      top_->spi_mosi = spi_->mosi;
+
+      top_->eval();
+      observe();
+      steps++;
+
+      // SCENARIO PHASES
+      if (!started && now_ >= kTraceStart) {
+        started = true;
+        if (!root->receiver_top__DOT__rx_a_rst_n || !root->receiver_top__DOT__rx_b_rst_n ||
+            !root->receiver_top__DOT__mem_rst_n)
+          fail("a receive port or the mem_clk domain is still in reset at the first datagram (150 us)");
+      }
+      if ((steps & 0xFFFF) == 0) {
+        collect_frames();
+        if (checker_->frames_out() >= expected_.size() && all_out_at == kNever) all_out_at = now_;
+        double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+        if (options_.progress && (steps & 0xFFFFFF) == 0)
+          fprintf(stderr, "%s: %.3f ms of %.3f ms in %.0f s, frames out %llu, lines %llu\n", name_.c_str(),
+                  now_ / 1e9, end_ / 1e9, wall, static_cast<unsigned long long>(checker_->frames_out()),
+                  static_cast<unsigned long long>(capture_->lines_seen()));
+        if (wall > options_.timeout_s) {
+          fail("time-out after " + std::to_string(static_cast<int>(wall)) + " s at " + format_time(now_));
+          break;
+        }
+      }
+      // A raster that never ran cannot bring frames in the drain.
+      bool drained = now_ >= end_ && (now_ >= drain_until || capture_->lines_seen() == 0 ||
+                                      (all_out_at != kNever && now_ >= all_out_at + 2000000000));
+      if (drained && !counters_queued) {
+        counters_queued = true;
+        queue_counter_reads();
+      }
+      if (counters_queued && !spi_->busy()) break;
+      if (now_ > drain_until + 10000000000ull) {
+        fail("register reads at the end did not finish");
+        break;
+      }
+    }
+
+    // RESULTS
+    capture_->finish(now_);
+    collect_frames();
+    checker_->finish();
+    double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    for (const std::string& error : capture_->errors()) fail(error);
+    for (const std::string& error : checker_->errors()) fail(error);
+    for (const std::string& error : sram_a_->errors()) fail(error);
+    for (const std::string& error : sram_b_->errors()) fail(error);
+    if (spi_->idle_drive_errors()) fail("MISO driven while SPI_CS_N high");
+    if (undriven_reads_) fail(std::to_string(undriven_reads_) + " register reads at the end with MISO not driven");
+    if (capture_->lines_seen() == 0) fail("no HSYNC seen on the video port");
+    if (board_reset_ != kNever && now_ > board_reset_ && id_checks_ == 0)
+      fail("no ID read after the board reset finished");
+    check_end_counters();
+
+#if VM_COVERAGE
+    if (!options_.coverage.empty()) context_->coveragep()->write(options_.coverage.c_str());
+#endif
+    bool pass = failures_.empty();
+    if (pass) printf("PASS %s\n", name_.c_str());
+    else printf("FAIL %s: %s\n", name_.c_str(), failures_.front().c_str());
+    for (size_t i = 1; i < failures_.size() && i < 25; i++) printf("  %s\n", failures_[i].c_str());
+    if (failure_count_ > failures_.size()) printf("  (%zu more)\n", failure_count_ - failures_.size());
+    printf("  simulated %.3f ms in %.1f s, %llu time slots, frames out %llu of %zu expected, pixel mismatches %llu\n",
+           now_ / 1e9, wall, static_cast<unsigned long long>(steps),
+           static_cast<unsigned long long>(checker_->frames_out()), expected_.size(),
+           static_cast<unsigned long long>(checker_->pixel_mismatches()));
+    printf("  SRAM A %llu reads %llu writes, SRAM B %llu reads %llu writes, link A %llu frames (%llu dropped), "
+           "link B %llu frames (%llu dropped), seed %llu\n",
+           static_cast<unsigned long long>(sram_a_->reads()), static_cast<unsigned long long>(sram_a_->writes()),
+           static_cast<unsigned long long>(sram_b_->reads()), static_cast<unsigned long long>(sram_b_->writes()),
+           static_cast<unsigned long long>(link_a_->frames_sent()),
+           static_cast<unsigned long long>(link_a_->frames_dropped()),
+           static_cast<unsigned long long>(link_b_->frames_sent()),
+           static_cast<unsigned long long>(link_b_->frames_dropped()),
+           static_cast<unsigned long long>(options_.seed));
+    return pass ? 0 : 1;
+  }
+
+ private:
+  static constexpr uint64_t kPollA = 1, kPollB = 2, kCounter = 3, kResetAccess = 4, kOther = 5, kBoardAccess = 6,
+                            kIdCheck = 7;
+
+  static std::string format_time(Time t) {
+    char text[32];
+    snprintf(text, sizeof text, "%.3f us", t / 1e6);
+    return text;
+  }
+
+  void fail(const std::string& what) {
+    failure_count_++;
+    if (failures_.size() < 40) failures_.push_back(what);
+  }
+
+  bool miso_enable() const { return top_->rootp->receiver_top__DOT__spi_miso_enable; }
+
+  void apply_links() {
+    top_->rgmii_a_rxc = link_a_->pins.rxc;
+    top_->rgmii_a_rx_ctl = link_a_->pins.rx_ctl;
+    top_->rgmii_a_rxd = link_a_->pins.rxd;
+    top_->phy_a_int_n = link_a_->pins.int_n;
+    top_->rgmii_b_rxc = link_b_->pins.rxc;
+    top_->rgmii_b_rx_ctl = link_b_->pins.rx_ctl;
+    top_->rgmii_b_rxd = link_b_->pins.rxd;
+    top_->phy_b_int_n = link_b_->pins.int_n;
+  }
+
+  void apply_control(const TraceEvent& event) {
+    if (event.kind == kSoftReset) {
+      spi_->write(kSoftResetRegister, 1u << event.domain, kOther);
+      soft_resets_++;
+    } else if (event.kind == kRingFlip) {
+      if (event.bytes.size() != 5) {
+        fail("ring flip event with " + std::to_string(event.bytes.size()) + " bytes");
+        return;
+      }
+      uint32_t slot = static_cast<uint32_t>(little_endian(&event.bytes[0], 2));
+      uint32_t word = static_cast<uint32_t>(little_endian(&event.bytes[2], 2));
+      int lane = event.bytes[4];
+      sram_b_->flip_bit(slot * 384 + word, lane * 9);
+    } else if (event.kind != kDecoderHold) {
+      fail("control event of kind " + std::to_string(event.kind) + " is not a control event");
+    }
+  }
+
+  void remember_resets() {
+    auto root = top_->rootp;
+    resets_[0] = root->receiver_top__DOT__rx_a_rst_n;
+    resets_[1] = root->receiver_top__DOT__rx_b_rst_n;
+    resets_[2] = root->receiver_top__DOT__mem_rst_n;
+    resets_[3] = root->receiver_top__DOT__pix_rst_n;
+    resets_[4] = root->receiver_top__DOT__tx_rst_n;
+    resets_[5] = root->receiver_top__DOT__dec_rst_n;
+  }
+
+  void observe() {
+    auto root = top_->rootp;
+
+    // SRAM CLOCKS AND PINS
+    observe_sram(*sram_a_, top_->sram_a_clk, last_clock_a_, signature_a_, top_->sram_a_ce_n, top_->sram_a_we_n,
+                 top_->sram_a_adv_ld, top_->sram_a_bw_n, top_->sram_a_addr, top_->sram_a_dq__out,
+                 top_->sram_a_dq__en);
+    observe_sram(*sram_b_, top_->sram_b_clk, last_clock_b_, signature_b_, top_->sram_b_ce_n, top_->sram_b_we_n,
+                 top_->sram_b_adv_ld, top_->sram_b_bw_n, top_->sram_b_addr, top_->sram_b_dq__out,
+                 top_->sram_b_dq__en);
+
+    // VIDEO
+    if (top_->vid_clk && !last_vid_clk_ && video_armed_)
+      capture_->sample(now_, top_->vid_de, top_->vid_hsync, top_->vid_vsync, top_->vid_data);
+    last_vid_clk_ = top_->vid_clk;
+
+    // DOMAIN RESETS
+    bool now_resets[6] = {static_cast<bool>(root->receiver_top__DOT__rx_a_rst_n),
+                          static_cast<bool>(root->receiver_top__DOT__rx_b_rst_n),
+                          static_cast<bool>(root->receiver_top__DOT__mem_rst_n),
+                          static_cast<bool>(root->receiver_top__DOT__pix_rst_n),
+                          static_cast<bool>(root->receiver_top__DOT__tx_rst_n),
+                          static_cast<bool>(root->receiver_top__DOT__dec_rst_n)};
+    for (int d = 0; d < 6; d++) {
+      if (now_resets[d] == resets_[d]) continue;
+      resets_[d] = now_resets[d];
+      reset_change_[d] = now_;
+      if (d == 3 && !now_resets[d] && now_ > kTraceStart) capture_->restart(now_);
+      // Video pins are judged from the first end of the pix_clk reset, because
+      // the I/O registers have no reset and start at random values.
+      if (d == 3 && now_resets[d]) video_armed_ = true;
+      if (now_resets[d] && now_ > kTraceStart && d == 5) {
+        // The register bus itself: the first transfer may be ignored, because
+        // CS_N was never high since the reset, and the next must be answered.
+        spi_->read(0x00, kBoardAccess);
+        spi_->start_now(now_);
+        spi_->read(0x00, kIdCheck);
+        reset_ends_++;
+      } else if (now_resets[d] && now_ > kTraceStart) {
+        // Access in the first cycle after the reset ends.
+        spi_->read(kStatusRegister, kResetAccess);
+        spi_->start_now(now_);
+        reset_ends_++;
+      }
+    }
+  }
+
+  template <typename Word>
+  void observe_sram(SramModel& sram, CData clock, bool& last_clock, uint64_t& signature, CData ce_n, CData we_n,
+                    CData adv_ld, CData bw_n, Word addr, QData dq_out, QData dq_enable) {
+    uint64_t now_signature = (static_cast<uint64_t>(addr) * 31 + ce_n * 7 + we_n * 3 + adv_ld) ^
+                             (static_cast<uint64_t>(bw_n) << 40) ^ (dq_out & dq_enable) * 0x9E3779B97F4A7C15ull ^
+                             dq_enable * 0xC2B2AE3D27D4EB4Full;
+    if (now_signature != signature) {
+      signature = now_signature;
+      sram.pins_changed(now_);
+    }
+    if (clock && !last_clock) {
+      SramPins pins;
+      pins.ce_n = ce_n;
+      pins.we_n = we_n;
+      pins.adv_ld = adv_ld;
+      pins.bw_n = bw_n;
+      pins.addr = static_cast<uint32_t>(addr);
+      pins.dq_out = dq_out;
+      pins.dq_enable = dq_enable;
+      pins.in_reset = !top_->rootp->receiver_top__DOT__mem_rst_n;
+      sram.edge(now_, pins);
+    }
+    last_clock = clock;
+  }
+
+  void collect_frames() {
+    for (const CapturedFrame& frame : capture_->take_frames()) checker_->check(frame);
+  }
+
+  // DR-12: a port whose clock has stopped or whose domain is in reset reads
+  // STALE with zero value bits. Reads close to a change are not judged.
+  void judge_poll(const SpiMaster::Transfer& transfer, int port) {
+    uint32_t value = read_value(transfer);
+    const LinkDriver& link = port == 0 ? *link_a_ : *link_b_;
+    Time margin = 20000000;
+    bool reset_low = !resets_[port];
+    Time reset_since = reset_change_[port];
+    Time clock_since = link.last_clock_change();
+    bool quiet = transfer.started > reset_since + margin && transfer.started > clock_since + margin;
+    if (!quiet) return;
+    bool stale_expected = reset_low || !link.running();
+    bool stale = value >> 31;
+    polls_judged_++;
+    if (!transfer.driven) fail("DR-12 read of port " + std::string(port ? "B" : "A") + " with MISO not driven");
+    if (stale != stale_expected) {
+      char text[160];
+      snprintf(text, sizeof text, "DR-12 read of RX_FRAMES port %c at %s: 0x%08X, STALE %s expected", port ? 'B' : 'A',
+               format_time(transfer.started).c_str(), value, stale_expected ? "" : "not");
+      fail(text);
+    } else if (stale && (value & 0x7FFFFFFF)) {
+      fail("DR-12 STALE read with value bits set: " + std::to_string(value & 0x7FFFFFFF));
+    }
+  }
+
+  void handle_transfers() {
+    for (const SpiMaster::Transfer& transfer : spi_->take_finished()) {
+      if (transfer.tag == kPollA) judge_poll(transfer, 0);
+      else if (transfer.tag == kPollB) judge_poll(transfer, 1);
+      else if (transfer.tag == kCounter) {
+        unsigned address = transfer.out[1];
+        register_values_[address] = read_value(transfer);
+        if (!transfer.driven) undriven_reads_++;
+      } else if (transfer.tag == kResetAccess) {
+        uint32_t value = read_value(transfer);
+        if (!transfer.driven) fail("STATUS read right after a reset end was not answered");
+        else if (value & 0xFFFC0000u)
+          fail("STATUS read right after a reset end has reserved bits set: " + std::to_string(value));
+        else if (!(value >> 9 & 1)) fail("STATUS read right after a reset end shows PLL0 not locked");
+      } else if (transfer.tag == kBoardAccess) {
+        uint32_t value = read_value(transfer);
+        if (transfer.driven && value != 0x4A320001u)
+          fail("ID read in the first cycle after the board reset returned " + std::to_string(value));
+      } else if (transfer.tag == kIdCheck) {
+        uint32_t value = read_value(transfer);
+        id_checks_++;
+        if (!transfer.driven || value != 0x4A320001u)
+          fail("ID read after the board reset returned " + std::to_string(value) +
+               (transfer.driven ? "" : " with MISO not driven"));
+      }
+    }
+  }
+
+  void queue_counter_reads() {
+    std::vector<unsigned> addresses;
+    for (const CounterRule& rule : counters_) {
+      addresses.push_back(rule.address);
+      if (rule.mode == "sum") addresses.push_back(rule.other);
+    }
+    std::sort(addresses.begin(), addresses.end());
+    addresses.erase(std::unique(addresses.begin(), addresses.end()), addresses.end());
+    for (unsigned address : addresses) spi_->read(address, kCounter);
+  }
+
+  void check_end_counters() {
+    if (counters_.empty()) return;
+    for (const std::string& error : check_counters(counters_, register_values_)) fail(error);
+  }
+
+  Options options_;
+  VerilatedContext* context_;
+  std::unique_ptr<Vreceiver_top> top_;
+  ScenarioNote note_;
+  std::string name_;
+  std::vector<ExpectedFrame> expected_;
+  std::vector<CounterRule> counters_;
+  Trace control_;
+  Time end_ = 0;
+  Time now_ = 0;
+  std::unique_ptr<LinkDriver> link_a_, link_b_;
+  std::unique_ptr<SramModel> sram_a_, sram_b_;
+  std::unique_ptr<VideoCapture> capture_;
+  std::unique_ptr<VideoChecker> checker_;
+  std::unique_ptr<SpiMaster> spi_;
+  PllDriver pll0_, pll1_;
+  bool last_clock_a_ = false, last_clock_b_ = false, last_vid_clk_ = false;
+  uint64_t signature_a_ = 0, signature_b_ = 0;
+  bool resets_[6] = {};
+  Time reset_change_[6] = {};
+  bool dr12_ = false;
+  Time board_reset_ = kNever;
+  uint64_t id_checks_ = 0;
+  uint64_t polls_judged_ = 0, soft_resets_ = 0, reset_ends_ = 0, undriven_reads_ = 0;
+  bool video_armed_ = false;
+  std::map<unsigned, uint32_t> register_values_;
+  std::vector<std::string> failures_;
+  size_t failure_count_ = 0;
+};
+
+void usage() {
+  fprintf(stderr,
+          "usage: bench --scenario DIR [--name NAME] [--seed N] [--ppm-a PPM] [--ppm-b PPM] [--jitter PS]\n"
+          "             [--board PS] [--drain-ms MS] [--timeout S] [--coverage FILE]\n");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Options options;
+  for (int i = 1; i < argc; i++) {
+    std::string arg = argv[i];
+    auto value = [&]() -> std::string {
+      if (i + 1 >= argc) {
+        usage();
+        exit(2);
+      }
+      return argv[++i];
+    };
+    if (arg == "--scenario") options.folder = value();
+    else if (arg == "--name") options.name = value();
+    else if (arg == "--seed") options.seed = std::stoull(value());
+    else if (arg == "--ppm-a") options.ppm_a = std::stod(value());
+    else if (arg == "--ppm-b") options.ppm_b = std::stod(value());
+    else if (arg == "--jitter") options.jitter = std::stoull(value());
+    else if (arg == "--board") options.board = std::stoull(value());
+    else if (arg == "--drain-ms") options.drain_ms = std::stod(value());
+    else if (arg == "--timeout") options.timeout_s = std::stod(value());
+    else if (arg == "--coverage") options.coverage = value();
+    else if (arg == "--board-reset-ms") options.board_reset_ms = std::stod(value());
+    else if (arg == "--progress") options.progress = true;
+    else if (arg.rfind("+verilator", 0) == 0) continue;
+    else {
+      usage();
+      return 2;
+    }
+  }
+  if (options.folder.empty()) {
+    usage();
+    return 2;
+  }
+
+  auto context = std::make_unique<VerilatedContext>();
+  context->commandArgs(argc, argv);
+  context->randReset(2);
+  context->randSeed(static_cast<int>(options.seed));
+
+  try {
+    Bench bench(options, context.get());
+    return bench.run();
+  } catch (const std::exception& error) {
+    std::string shown = options.name;
+    if (shown.empty()) {
+      size_t slash = options.folder.find_last_of('/');
+      shown = slash == std::string::npos ? options.folder : options.folder.substr(slash + 1);
+    }
+    printf("FAIL %s: %s\n", shown.c_str(), error.what());
+    return 1;
+  }
+}

@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Runs the top-level bench over the scenario list and sums up the results."""
+
+import argparse
+import concurrent.futures
+import os
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def read_names(path):
+    """Lines are NAME [VECTOR_FOLDER [BENCH_ARGUMENTS...]]."""
+    entries = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if words:
+                entries[words[0]] = (words[1] if len(words) > 1 else words[0], words[2:])
+    return entries
+
+
+def read_misses(path):
+    misses = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            parts = line.split(None, 1)
+            if len(parts) != 2:
+                sys.exit(f"{path}:{number}: a known miss needs a name and a reason")
+            misses[parts[0]] = parts[1]
+    return misses
+
+
+def run_one(args, name, index, source, extra):
+    folder = os.path.join(args.vectors, source)
+    log = os.path.join(args.log, name + ".log")
+    if not os.path.isfile(os.path.join(folder, "scenario.txt")):
+        return name, False, f"FAIL {name}: no vectors in {folder}", 0.0
+    command = [args.bench, "--scenario", folder, "--name", name, "--seed", str(args.seed + index),
+               "--timeout", str(args.timeout)] + extra
+    if args.coverage:
+        command += ["--coverage", os.path.join(args.coverage, name + ".dat")]
+    start = time.time()
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=args.timeout + 120)
+        output = result.stdout
+        code = result.returncode
+    except subprocess.TimeoutExpired as error:
+        output = (error.stdout or b"").decode(errors="replace") if isinstance(error.stdout, bytes) else (error.stdout or "")
+        output += f"\nFAIL {name}: killed after {args.timeout + 120} s\n"
+        code = -1
+    seconds = time.time() - start
+    with open(log, "w") as handle:
+        handle.write(" ".join(command) + "\n" + output)
+    verdicts = [line for line in output.splitlines() if line.startswith(("PASS ", "FAIL "))]
+    if len(verdicts) != 1:
+        return name, False, f"FAIL {name}: bench printed {len(verdicts)} verdict lines (exit {code})", seconds
+    verdict = verdicts[0]
+    passed = verdict == f"PASS {name}" and code == 0
+    if not passed and not verdict.startswith("FAIL "):
+        verdict = f"FAIL {name}: exit {code} after '{verdict}'"
+    return name, passed, verdict, seconds
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--vectors", required=True)
+    parser.add_argument("--names", default=os.path.join(HERE, "scenarios.txt"))
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--accept", help="known-miss list: exit 0 only when the failures are exactly these")
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--coverage")
+    args = parser.parse_args()
+
+    if not os.access(args.bench, os.X_OK):
+        sys.exit(f"run_bench: {args.bench} is not an executable")
+    os.makedirs(args.log, exist_ok=True)
+    if args.coverage:
+        os.makedirs(args.coverage, exist_ok=True)
+    entries = read_names(args.names)
+    names = args.only if args.only else list(entries)
+    misses = read_misses(args.accept if args.accept else os.path.join(HERE, "known_misses.txt"))
+    print(f"run_bench: {len(names)} scenarios, seed {args.seed}, {args.jobs} jobs", flush=True)
+
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_one, args, name, index, *entries.get(name, (name, [])))
+                   for index, name in enumerate(names)]
+        for future in concurrent.futures.as_completed(futures):
+            name, passed, verdict, seconds = future.result()
+            results[name] = passed
+            if not passed and name in misses:
+                verdict += f" [known miss: {misses[name]}]"
+            print(f"{verdict} ({seconds:.0f} s)", flush=True)
+
+    passed = [name for name in names if results[name]]
+    failed = [name for name in names if not results[name]]
+    unlisted = [name for name in failed if name not in misses]
+    now_passing = [name for name in passed if name in misses]
+    stale = [name for name in misses if name not in names]
+    print(f"listed misses that failed: {sum(1 for name in failed if name in misses)}, "
+          f"unlisted failures: {len(unlisted)}, listed misses that now pass: {len(now_passing)}")
+    for name in unlisted:
+        print(f"  unlisted failure: {name}")
+    for name in now_passing:
+        print(f"  listed miss now passes, take it off the list: {name}")
+    if args.accept:
+        for name in stale:
+            print(f"  listed miss is not a scenario of this run: {name}")
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    if args.accept:
+        sys.exit(0 if not unlisted and not now_passing and not (stale and not args.only) else 1)
+    sys.exit(0 if not failed else 1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+out=${1:?usage: tb/unit/merge/run.sh OUT}
+mkdir -p "$out"
+rtl="rtl/lib/block_ram.sv tb/models/ecp5_models.sv rtl/merge/merge_port_reader.sv rtl/merge/merge_ring_writer.sv
+     rtl/merge/merge_tables.sv rtl/merge/path_merge.sv"
+cases="clean_skew duplicates duplicates_held late_copies stall_unreleased loss_after_later frame_end_from_eofm stream_switch
+       sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
+       c5_tag_forwarding port_reset_mid_stream"
+status=0
+
+verilate() {
+  local dir=$1
+  shift
+  mkdir -p "$dir"
+  verilator --cc --exe --build -O2 -j 3 --no-timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module path_merge -Mdir "$dir" -CFLAGS "-O2 -std=c++17" -o merge_unit "$@" \
+    "$PWD/tb/unit/merge/merge_unit.cpp" > "$dir.log" 2>&1 || { tail -20 "$dir.log"; return 1; }
+}
+
+# BUILD AND CASES
+verilate "$out/obj" $rtl || { echo "FAIL merge bench build"; exit 1; }
+"$out/obj/merge_unit" $cases > "$out/cases.log" 2>&1 || status=1
+cat "$out/cases.log"
+[ "$(grep -c '^PASS' "$out/cases.log")" -eq "$(echo $cases | wc -w)" ] || status=1
+
+# PLANTED FAULTS
+# The checker itself, then two RTL mutations in scratch copies.
+if "$out/obj/merge_unit" planted_fields > "$out/planted_fields.log" 2>&1; then
+  echo "FAIL planted_fields was not caught"
+  status=1
+else
+  echo "CAUGHT planted_fields: $(sed -n 2p "$out/planted_fields.log" | sed 's/^ *//')"
+fi
+
+mutant() {
+  local name=$1 from=$2 to=$3 run_cases=$4
+  mkdir -p "$out/$name"
+  python3 -c 'import sys; text = open(sys.argv[1]).read(); assert text.count(sys.argv[2]) == 1, "line not found once"
+open(sys.argv[4], "w").write(text.replace(sys.argv[2], sys.argv[3]))' \
+    rtl/merge/path_merge.sv "$from" "$to" "$out/$name/path_merge.sv" || { echo "FAIL $name: not applied"; status=1; return; }
+  verilate "$out/$name/obj" $(echo $rtl | sed "s|rtl/merge/path_merge.sv|$out/$name/path_merge.sv|") || {
+    echo "FAIL $name: build"; status=1; return; }
+  if "$out/$name/obj/merge_unit" $run_cases > "$out/$name.log" 2>&1; then
+    echo "FAIL $name was not caught"
+    status=1
+  else
+    echo "CAUGHT $name: $(grep -m 1 '^FAIL' "$out/$name.log")"
+  fi
+}
+
+mutant mutant_duplicate 'assign accept       = accept_tests && !duplicate;' 'assign accept       = accept_tests;' \
+  "duplicates duplicates_held c5_tag_forwarding"
+mutant mutant_waited 'assign waited_for = live | holds_data;' 'assign waited_for = live;' "c4_both_ports_reset c4_draining_fifo"
+
+[ "$status" -eq 0 ] && echo "merge unit bench: every case passed, every planted fault caught"
+exit "$status"

@@ -1,0 +1,4 @@
+.PHONY: mutation-test
+
+mutation-test:
+	python3 tools/mutate.py run

@@ -34,13 +34,23 @@ module sram_io #(
   (* syn_useioff = 1 *) logic [35:0]          float_q = '1;  // one tristate register per pin
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge mem_clk) begin
-    addr_q  <= addr;
-    ce_n_q  <= ce_n;
-    we_n_q  <= we_n;
-    bw_n_q  <= bw_n;
-    wdata_q <= wdata;
-    float_q <= {36{!drive}};
+  // Every I/O register is its own always block with keep, because yosys
+  // otherwise merges registers with equal inputs (the 36 tristate enables
+  // above all) and nextpnr cannot pack one register into 36 I/O cells.
+  (* keep *) always_ff @(posedge mem_clk) ce_n_q <= ce_n;
+  (* keep *) always_ff @(posedge mem_clk) we_n_q <= we_n;
+
+  for (genvar i = 0; i < ADDR_BITS; i++) begin : g_addr
+    (* keep *) always_ff @(posedge mem_clk) addr_q[i] <= addr[i];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    (* keep *) always_ff @(posedge mem_clk) bw_n_q[i] <= bw_n[i];
+  end
+
+  for (genvar i = 0; i < 36; i++) begin : g_out
+    (* keep *) always_ff @(posedge mem_clk) wdata_q[i] <= wdata[i];
+    (* keep *) always_ff @(posedge mem_clk) float_q[i] <= !drive;
   end
 
   assign sram_addr   = addr_q;

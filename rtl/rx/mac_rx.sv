@@ -59,11 +59,11 @@ module mac_rx (
 
         PREAMBLE: begin
           if (!data_valid) begin
-            state        <= IDLE;
-            frame_end    <= 1'b1;
-            frame_error  <= 1'b1;
+            state          <= IDLE;
+            frame_end      <= 1'b1;
             frame_fcs_good <= 1'b0;
-            frame_length <= '0;
+            frame_error    <= 1'b1;
+            frame_length   <= '0;
           end else if (data_error || (data != 8'h55 && data != 8'hD5))
             state <= DISCARD;
           else if (data == 8'hD5)

@@ -252,13 +252,23 @@ module tb_path_merge;
   end
 
   // The merge compares only the lap bits of a tag. Every duplicate it finds
-  // through the tag RAM must also match in full.
-  always @(posedge clk)
-    if (rst_n && dut.outcome == dut.DROP_DUPLICATE && !dut.tests.forward_older &&
+  // through the tag RAM must also match in full. Sampled on the falling
+  // edge, away from the DUT's own updates.
+  always @(negedge clk)
+    if (rst_n && dut.outcome == 4'd10 && !dut.tests.forward_older &&   // DROP_DUPLICATE
         !(dut.tests.forward_newer && dut.accepted) &&
         dut.tag_read_data[31:0] != dut.stage2.sequence_number)
-      fail($sformatf("short tag compare matched tag %0d for %0d", dut.tag_read_data[31:0],
+      fail($sformatf("short tag compare matched tag %h for %0d", dut.tag_read_data,
                      dut.stage2.sequence_number));
+
+  // A valid link horizon never falls behind R (case C3).
+  always @(negedge clk)
+    for (int p = 0; p < 2; p++)
+      if (rst_n && dut.link_next_valid[p] && dut.synced) begin
+        logic [31:0] d;
+        d = dut.link_next[p] - dut.reader;
+        if (d[31]) fail($sformatf("link_next[%0d] = %0d behind R = %0d", p, dut.link_next[p], dut.reader));
+      end
 
   // HEAD MODEL
   logic [7:0]  head_stream = 8'd5;
@@ -376,6 +386,19 @@ module tb_path_merge;
     check_counter("MERGE_LOST", merge_lost, 2);
     if (data_tokens != base_data + 1200)
       fail($sformatf("%0d data tokens after a held release, expected %0d", data_tokens, base_data + 1200));
+
+    // A runs 12 us behind B, and B loses a datagram whose slot is still
+    // held (case C3). A's copy must be handed as data.
+    $display("scenario always-second link");
+    hold_release = 1'b1;
+    base_data = data_tokens;
+    send_frame(1030, 600, 1800, 0, '{}, '{1026});
+    wait_idle(5000);
+    hold_release = 1'b0;
+    wait_idle(600000);
+    check_counter("MERGE_LOST", merge_lost, 2);
+    if (data_tokens != base_data + 1030)
+      fail($sformatf("%0d data tokens with an always-second link, expected 1030", data_tokens - base_data));
 
     // Port reset of B in mid-stream
     $display("scenario port reset");

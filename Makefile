@@ -27,12 +27,17 @@ TEST_STAGES += $(foreach fragment,$(UNIT_FRAGMENTS),$(notdir $(patsubst %/,%,$(d
 # The top-level bench fragment is checked by its own stage, so that its
 # absence fails that stage and not every make target.
 -include tb/top/bench.mk
+include tb/unit/unit.mk
 TOP_BENCH_TARGET ?= bench-test
 TOP_BENCH_FULL   ?= bench-full
 TEST_STAGES += top-bench pins pack
 FULL_STAGES += top-bench-full
 
-.PHONY: test full model lint lib-test platform-test top-bench top-bench-full synth pins pnr pack \
+# Planted faults run last, because their pin and pack checks reuse the synthesis.
+include tools/mutation.mk
+TEST_STAGES += mutation-test
+
+.PHONY: test full model lint lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
         pnr-seeds ooc
 
 test:
@@ -72,7 +77,10 @@ top-bench-full:
 synth:
 	flow/stamp.sh synth "flow/synth.sh $(BUILD)/synth" flow/synth.sh flow/rtl_files.sh $(RTL_FILES)
 
-pins: synth
+flow-check:
+	python3 tools/check_flow.py
+
+pins: synth flow-check
 	python3 tools/check_pins.py --lpf constraints/receiver.lpf --json $(BUILD)/synth/receiver_top.json \
 	  --iodb $(IODB) --interface doc/interface.rst
 

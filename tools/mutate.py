@@ -42,7 +42,7 @@ CHECKS = {
                  "\"read_slang --empty-blackboxes --top receiver_top $(flow/rtl_files.sh receiver_top); "
                  "hierarchy -top receiver_top; write_json build/platform/synth/receiver_top.json\" "
                  "&& make --no-print-directory -o synth pins",
-    "make pack": "make --no-print-directory pack",
+    "make flow-check": "make --no-print-directory flow-check",
     "rx bench": "mkdir -p build/check && " + VERILATOR_BENCH.format(
         top="tb_rx_port",
         sources="rtl/rx/rx_crc_pkg.sv rtl/rx/rgmii_rx.sv rtl/rx/mac_rx.sv rtl/rx/ip_udp_filter.sv "
@@ -60,9 +60,9 @@ CHECKS = {
 }
 
 # Run times on the clean copy, seconds, used only to start the slow ones first
-EXPECTED_SECONDS = {"make pack": 240, "make platform-test": 75, "merge bench": 65, "make t1-test": 80,
+EXPECTED_SECONDS = {"make platform-test": 75, "merge bench": 65, "make t1-test": 80,
                     "rx bench": 60, "tx bench": 40, "video bench": 35, "make pins": 35, "make lib-test": 20,
-                    "idwt bench": 15}
+                    "idwt bench": 15, "make flow-check": 1}
 
 # The check that is expected to catch a fault in each file, first match wins
 CHECK_OF_FILE = [
@@ -76,16 +76,15 @@ CHECK_OF_FILE = [
     (r"rtl/idwt/[a-z_0-9]+\.sv", "idwt bench"),
     (r"rtl/video/[a-z_]+\.sv", "video bench"),
     (r"constraints/receiver\.lpf", "make pins"),
-    (r"flow/pnr\.sh", "make pack"),
+    (r"flow/(pnr|ooc)\.sh", "make flow-check"),
 ]
 
-# Outputs of an earlier stage that a check may reuse. The stamp next to them
-# holds the hash of their inputs, so a mutant that changes one of those inputs
-# runs the stage again.
+# Stamps of stages that already passed in this tree. A stamp holds the hash of
+# its stage's inputs, so the unchanged copy passes at once, and a mutant that
+# changes one of those inputs runs the stage again.
 SEEDED_BUILD = {
     "make lib-test": ["build/stamps/lib-test"],
     "make platform-test": ["build/stamps/platform-test"],
-    "make pack": ["build/stamps/synth", "build/platform/synth", "build/stamps/pnr-1", "build/platform/pnr-1"],
 }
 
 
@@ -534,7 +533,7 @@ def build_probe(copy, path):
 
 def first_complaint(log):
     for line in open(log, errors="replace"):
-        if re.search(r"\b(FAIL|FAULT|ERROR|Error|error|Assertion|mismatch)", line) and not line.startswith("$ "):
+        if re.search(r"\b(FAIL|FAULT|ERROR|Error|error|Assertion|mismatch)\b", line) and not line.startswith("$ "):
             return ": " + line.strip()[:110]
     return ""
 

@@ -456,6 +456,15 @@ int main(int argc, char** argv) {
         (ok ? passed : failed)++;
     };
 
+    // Level 1 needs 66,050 beats per tile, and the whole unit 66,793 to 66,796
+    // cycles with ready memories, so a slower tile there is a throughput fault.
+    const int ideal_tile_cycles = 67000;
+    auto bound = [&](const std::vector<int>& cycles) {
+        for (int c : cycles)
+            if (c > ideal_tile_cycles) check_fail(b, "tile slower than 67,000 cycles with ready memories");
+        return cycles;
+    };
+
     // Scene tiles, lossless round trip, ideal memories
     {
         int before = b.failures;
@@ -471,7 +480,7 @@ int main(int argc, char** argv) {
             jobs.push_back(j);
             bands.push_back(bd);
         }
-        report("scene ideal", before, run_jobs(b, jobs, bands));
+        report("scene ideal", before, bound(run_jobs(b, jobs, bands)));
     }
 
     // Random coefficients within the profile's Mb, random stalls
@@ -516,7 +525,7 @@ int main(int argc, char** argv) {
             jobs.push_back(j);
             bands.push_back(bd);
         }
-        report("full range", before, run_jobs(b, jobs, bands));
+        report("full range", before, bound(run_jobs(b, jobs, bands)));
     }
 
     // Lost code-blocks, a tile never received and a discarded tile

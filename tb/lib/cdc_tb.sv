@@ -44,12 +44,12 @@ module cdc_tb;
 
   always @(posedge src_clk) if ($urandom % 16 == 0) level <= ~level;
 
-  // The output must equal one of the last three sampled inputs.
+  // The bench samples the input on the same edges as the chain, so the output
+  // must be exactly the input of two edges before, never a later one.
   always @(posedge dst_clk) begin
     level_history <= {level_history[1:0], level};
-    if (level_sync !== level_history[0] && level_sync !== level_history[1] &&
-        level_sync !== level_history[2] && $realtime > 100)
-      fail("sync_bit output is not a recent input");
+    if (level_sync !== level_history[1] && $realtime > 100)
+      fail("sync_bit output is not the input of two edges before");
   end
 
   // PULSE SYNC

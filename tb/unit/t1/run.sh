@@ -75,6 +75,8 @@ awk '/^coefficients/ && !done {print; getline; $1 = $1 + 1; done = 1} {print}' "
 cmp -s "$out/clean.txt" "$out/planted.txt" && { echo "FAIL planted coefficient not applied"; status=1; }
 awk '/^result/ && !done {$4 = $4 + 1; done = 1} {print}' "$out/clean.txt" > "$out/planted_cycles.txt"
 cmp -s "$out/clean.txt" "$out/planted_cycles.txt" && { echo "FAIL planted cycle count not applied"; status=1; }
+awk '/^result/ && !done {$4 = $4 + 100000; done = 1} {print}' "$out/clean.txt" > "$out/planted_range.txt"
+cmp -s "$out/clean.txt" "$out/planted_range.txt" && { echo "FAIL planted cycle range not applied"; status=1; }
 
 mutant() {
   local name=$1 file=$2 from=$3 to=$4
@@ -108,6 +110,7 @@ planted() {
 
 planted coefficient --limit 3 "$out/planted.txt"
 planted cycle_count --limit 3 --exact-cycles --latency 15 "$out/planted_cycles.txt"
+planted cycle_range --limit 3 --ready 70 --latency 16 "$out/planted_range.txt"
 
 if mutant mutant_sign rtl/t1/t1_decoder.sv \
      'dup_wdata = {retire_col.sig[0], retire_col.neg[0]};' 'dup_wdata = {retire_col.sig[0], 1'"'"'b0};'; then

@@ -34,7 +34,7 @@ check() {
   local result
   result=$(grep -m 1 -E "^(PASS|FAIL) xcheck $unit" "$out/$name.run.log")
   [ -n "$result" ] || { echo "FAIL xcheck $name: no result line"; return 1; }
-  echo "$result; $(grep -m 1 "unknown values on data" "$out/$name.run.log" | sed 's/^xcheck [a-z0-9_]*: //')"
+  echo "${plant:+planted: }$result; $(grep -m 1 "unknown values on data" "$out/$name.run.log" | sed 's/^xcheck [a-z0-9_]*: //')"
   [[ $result == PASS* ]] && return 0
   [[ $result == FAIL* ]] && return 3
   return 1

@@ -48,6 +48,13 @@ fits the budget on every scene, with the noisy case closest at 89% of the
 budget (71% of the array's cycles). We therefore keep the fallback and do not
 need one symbol per cycle to close.
 
+A later run with the RTL's exact cycle rules (a scan cycle per raw-pass
+column and the measured per-pass and readout constants, now the model's
+default) gives 34.6 to 35.0 M cycles per frame for the nominal scene (86 to
+88% of the budget) and 39.5 to 39.8 M for the noisy scene (99%), seeds 1 to
+3, with ``envelope_run --cycles-only``. The fallback still fits, with almost
+no margin on the noisy scene.
+
 Not covered here: the spread of load over the sixteen decoders and the wait
 for in-order tile release, which the system model's throughput envelope adds.
 The per-pass and setup constants of the RTL were still being matched to the

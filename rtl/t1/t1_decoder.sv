@@ -65,7 +65,6 @@ module t1_decoder
   logic [4:0]  req_words_q;      // record words requested
   logic [4:0]  zero_q;
   logic [20:0] ring_start_q;
-  logic [35:0] pass_word [20];
   logic [21:0] total_bytes_q;
   logic        total_valid_q;
   logic [4:0]  planes_q;
@@ -76,7 +75,6 @@ module t1_decoder
   logic [3:0]  plane_q;
   logic        raw_q;
   logic [13:0] plane_bit_q;
-  logic [13:0] mask_hi_q;        // planes above the next one, for first refinement
   logic [15:0] seg_length_q;
   logic [15:0] skip_q;
   logic [5:0]  kept_q;
@@ -98,9 +96,29 @@ module t1_decoder
   /* verilator lint_on UNUSEDSIGNAL */
   logic        entry_ready;
 
-  assign entry_word  = pass_word[5'(pass_q >> 1)];
+  // Pass table, record words 1 to 20
+  // The read is registered, so during the check the table is already
+  // addressed by the next pass, and an entry is ready one cycle after its
+  // word has been written.
+  logic       table_we;
+  logic [4:0] table_raddr;
+  logic [4:0] table_raddr_q;
+  logic       table_ok_q;
+
+  assign table_we    = a_rsp_valid && rsp_words_q != 0 && rsp_words_q < 5'd21;
+  assign table_raddr = state_q == S_CHECK ? 5'((pass_q + 6'd1) >> 1) : 5'(pass_q >> 1);
+
+  t1_ram #(.WIDTH(36), .DEPTH(32)) u_passes (
+    .clk     (clk),
+    .wr_en   (table_we),
+    .wr_addr (rsp_words_q - 5'd1),
+    .wr_data (a_rsp_rdata),
+    .rd_addr (table_raddr),
+    .rd_data (entry_word)
+  );
+
   assign entry_field = pass_q[0] ? entry_word[17:0] : entry_word[35:18];
-  assign entry_ready = {1'b0, rsp_words_q} > 6'(pass_q >> 1) + 6'd1;
+  assign entry_ready = table_ok_q && table_raddr_q == 5'(pass_q >> 1);
 
   // CORE SIGNALS
   logic        stream_seg_start;
@@ -108,10 +126,11 @@ module t1_decoder
   logic        stream_consume_raw;
   logic [3:0]  stream_consume_mq;
   logic [15:0] stream_bits;
-  logic [15:0] stream_carry;
+  logic        stream_carry;
+  logic [3:0]  stream_carry_at;
   logic        stream_fill_decode;
   logic        stream_fill_any;
-  logic [15:0] stream_pulled;
+  logic [15:0] stream_left;
   logic        stream_check_ready;
   logic        stream_mq_ok;
   logic        stream_raw_ok;
@@ -198,6 +217,23 @@ module t1_decoder
     if (above_we) above_line[above_waddr] <= above_wdata;
   end
 
+  // MAGNITUDES IN FLIGHT
+  // The window carries only flags, and each column's magnitudes wait here
+  // from its read to its write-back, where the plane bit is added.
+  logic [3:0][13:0] mag_fifo [16];
+  logic [3:0]  mag_wr_q;
+  logic [3:0]  mag_rd_q;
+  logic [3:0][13:0] retire_mag;
+  logic        mag_push;
+
+  assign retire_mag = mag_fifo[mag_rd_q];
+
+  always_ff @(posedge clk) begin
+    if (mag_push)
+      mag_fifo[mag_wr_q] <= {ram_rdata[3].mag, ram_rdata[2].mag, ram_rdata[1].mag,
+                             ram_rdata[0].mag};
+  end
+
   // COLUMN FETCH
   // Each stripe is fetched as a separator followed by its columns, and the
   // pass ends with a separator and an end marker.
@@ -261,6 +297,15 @@ module t1_decoder
     dup_raddr = {4'(gen_stripe_q + 5'd1), 6'(gen_col_q - 7'd1)};
   end
 
+  // A significant sample that is not fresh is never visited, so its visit bit
+  // in memory holds the refinement state instead.
+  logic [3:0] known_hi;
+
+  always_comb begin
+    for (int row = 0; row < 4; row++)
+      known_hi[row] = ram_rdata[row].sig && !ram_rdata[row].fresh && ram_rdata[row].visit;
+  end
+
   always_comb begin
     fifo_in = '0;
     fifo_in.addr = pend_addr_q;
@@ -270,8 +315,8 @@ module t1_decoder
       for (int row = 0; row < 4; row++) begin
         fifo_in.sig[row]   = ram_rdata[row].sig;
         fifo_in.neg[row]   = ram_rdata[row].neg;
-        fifo_in.mag[row]   = ram_rdata[row].mag;
-        fifo_in.visit[row] = ptype_q != PASS_SIG && ram_rdata[row].visit;
+        fifo_in.refined[row] = known_hi[row];
+        fifo_in.visit[row] = ptype_q != PASS_SIG && ram_rdata[row].visit && !known_hi[row];
         fifo_in.fresh[row] = ptype_q != PASS_SIG && ram_rdata[row].fresh;
       end
       {fifo_in.up_sig, fifo_in.up_neg} = pend_has_above_q ? above_line[pend_addr_q[5:0]] : 2'b00;
@@ -297,9 +342,11 @@ module t1_decoder
   // Candidates
   pick_t       after_c;
   pick_t       enter_pick;
-  pick_t       sign_pick [4];
-  pick_t       enter_near;
-  pick_t       enter_far;
+  pick_t       sign_first;       // row of the pick, or the lower UNIFORM row
+  pick_t       sign_second;      // upper UNIFORM row
+  column_t     enter_l;          // columns of the entry scan, near or far
+  column_t     enter_x;
+  column_t     enter_r;
   logic        scan_far_now;
   logic        far_now_q;        // this cycle is a scan two columns ahead
   logic [3:0]  after_rows_q;     // rows below the current pick
@@ -309,8 +356,7 @@ module t1_decoder
   endfunction
 
   function automatic pick_t first_pick(column_t l, column_t x, column_t r, logic [3:0] allowed,
-                                       logic entry, logic [1:0] ptype, logic [1:0] band,
-                                       logic [13:0] mask_hi);
+                                       logic entry, logic [1:0] ptype, logic [1:0] band);
     pick_t p;
     logic [3:0] nbr;
     logic [3:0] coded;
@@ -339,7 +385,7 @@ module t1_decoder
           p.row = 2'(q);
           if (ptype == PASS_REFINE) begin
             p.kind = SYM_REFINE;
-            p.ctx = (x.mag[q] & mask_hi) != 0 ? CTX_REFINE + 5'd2 : CTX_REFINE + 5'(nbr[q]);
+            p.ctx = x.refined[q] ? CTX_REFINE + 5'd2 : CTX_REFINE + 5'(nbr[q]);
           end else begin
             p.kind = SYM_ZERO;
             p.ctx = 5'(zero_context(band, l, x, r, q));
@@ -352,18 +398,25 @@ module t1_decoder
 
   assign scan_far_now = far_now_q;
 
+  logic [1:0]  sign_row;
+
+  always_comb begin
+    enter_l = scan_far_now ? col_r : col_c;
+    enter_x = scan_far_now ? col_r2 : col_r;
+    enter_r = scan_far_now ? col_h : col_r2;
+  end
+
   always_comb begin
     logic [3:0] sc;
-    after_c    = first_pick(col_l, col_c, col_r, after_rows_q, 1'b0, ptype_q, band_q, mask_hi_q);
-    // Two copies, so that the far scan needs no mux in front of the logic.
-    enter_near = first_pick(col_c, col_r, col_r2, 4'hF, 1'b1, ptype_q, band_q, mask_hi_q);
-    enter_far  = first_pick(col_r, col_r2, col_h, 4'hF, 1'b1, ptype_q, band_q, mask_hi_q);
-    enter_pick = scan_far_now ? enter_far : enter_near;
-    for (int q = 0; q < 4; q++) begin
-      sc = sign_context(col_l, col_c, col_r, q);
-      sign_pick[q] = '{found: 1'b1, row: 2'(q), kind: SYM_SIGN, ctx: CTX_SIGN + 5'(sc[2:0]),
-                       flip: sc[3] & ~raw_q};
-    end
+    after_c    = first_pick(col_l, col_c, col_r, after_rows_q, 1'b0, ptype_q, band_q);
+    enter_pick = first_pick(enter_l, enter_x, enter_r, 4'hF, 1'b1, ptype_q, band_q);
+    sign_row = pick_q.kind == SYM_UNI_LO ? {uni_hi_q, 1'b0} : pick_q.row;
+    sc = sign_context(col_l, col_c, col_r, int'(sign_row));
+    sign_first = '{found: 1'b1, row: sign_row, kind: SYM_SIGN, ctx: CTX_SIGN + 5'(sc[2:0]),
+                   flip: sc[3] & ~raw_q};
+    sc = sign_context(col_l, col_c, col_r, int'({uni_hi_q, 1'b1}));
+    sign_second = '{found: 1'b1, row: {uni_hi_q, 1'b1}, kind: SYM_SIGN,
+                    ctx: CTX_SIGN + 5'(sc[2:0]), flip: sc[3] & ~raw_q};
   end
 
   // DECISION OF THIS CYCLE
@@ -425,7 +478,7 @@ module t1_decoder
     case (pick_q.kind)
       SYM_ZERO: begin
         next_if1 = '0;
-        next_if1.pick = sign_pick[pick_q.row];
+        next_if1.pick = sign_first;
       end
       SYM_RUN: begin
         next_if0 = leave_column(enter_pick, raw_q);
@@ -439,9 +492,9 @@ module t1_decoder
       end
       SYM_UNI_LO: begin
         next_if0 = '0;
-        next_if0.pick = sign_pick[{uni_hi_q, 1'b0}];
+        next_if0.pick = sign_first;
         next_if1 = '0;
-        next_if1.pick = sign_pick[{uni_hi_q, 1'b1}];
+        next_if1.pick = sign_second;
       end
       default: ;
     endcase
@@ -456,7 +509,7 @@ module t1_decoder
 
   function automatic column_t sample_update(column_t col, logic [2:0] kind, logic [1:0] pick_row,
                                             logic flip, logic bit_value, logic uni_hi,
-                                            logic [1:0] ptype, logic [13:0] plane_bit);
+                                            logic [1:0] ptype);
     column_t n;
     logic [1:0] row;
     n = col;
@@ -467,16 +520,16 @@ module t1_decoder
         if (bit_value) begin
           n.sig[row]   = 1'b1;
           n.fresh[row] = 1'b1;
-          n.mag[row]   = col.mag[row] | plane_bit;
         end
       end
       SYM_SIGN: n.neg[row] = bit_value ^ flip;
-      SYM_REFINE:
-        if (bit_value) n.mag[row] = col.mag[row] | plane_bit;
+      SYM_REFINE: begin
+        n.refined[row] = 1'b1;
+        if (bit_value) n.raise[row] = 1'b1;
+      end
       SYM_UNI_LO: begin
         n.sig[row]   = 1'b1;
         n.fresh[row] = 1'b1;
-        n.mag[row]   = col.mag[row] | plane_bit;
       end
       default: ;
     endcase
@@ -485,9 +538,9 @@ module t1_decoder
 
   assign symbol_update = cycle_d || (cycle_raw && stream_fill_any);
   assign col_c_if0 = sample_update(col_c, pick_q.kind, pick_q.row, pick_q.flip, 1'b0, uni_hi_q,
-                                   ptype_q, plane_bit_q);
+                                   ptype_q);
   assign col_c_if1 = sample_update(col_c, pick_q.kind, pick_q.row, pick_q.flip, 1'b1, uni_hi_q,
-                                   ptype_q, plane_bit_q);
+                                   ptype_q);
   assign col_c_new = !symbol_update ? col_c : decision ? col_c_if1 : col_c_if0;
 
   // Window moves
@@ -536,7 +589,9 @@ module t1_decoder
     end
     if (kept == 0 || !sig) return 18'd0;
     known = 5'(last_plane) + 5'(last_type == PASS_SIG && !s.fresh);
-    value = 17'(mag) + (known != 0 ? 17'(17'd1 << (known - 5'd1)) : 17'd0);
+    // Every decoded bit lies at or above the known planes, so the midpoint
+    // is ORed in rather than added.
+    value = 17'(mag) | (known != 0 ? 17'(17'd1 << (known - 5'd1)) : 17'd0);
     return {s.neg, value};
   endfunction
 
@@ -554,21 +609,17 @@ module t1_decoder
 
   always_comb begin
     retire_col = col_c;
-    retire = advance && !col_c.outside;
-    if (state_q == S_DRAIN) begin
-      case (drain_count_q)
-        3'd0: retire_col = col_c;
-        3'd1: retire_col = col_r;
-        default: retire_col = col_r2;
-      endcase
-      retire = !retire_col.outside && drain_count_q < 3'd3;
-    end
+    retire = (advance || state_q == S_DRAIN) && !col_c.outside;
 
     ram_we = retire;
     ram_waddr = retire_col.addr;
     for (int row = 0; row < 4; row++)
-      ram_wdata[row] = '{mag: retire_col.mag[row], neg: retire_col.neg[row],
-                         sig: retire_col.sig[row], visit: retire_col.visit[row],
+      ram_wdata[row] = '{mag: retire_mag[row] |
+                              (retire_col.fresh[row] | retire_col.raise[row] ? plane_bit_q : '0),
+                         neg: retire_col.neg[row],
+                         sig: retire_col.sig[row],
+                         visit: retire_col.sig[row] && !retire_col.fresh[row] ?
+                                retire_col.refined[row] : retire_col.visit[row],
                          fresh: retire_col.fresh[row]};
     dup_wdata = {retire_col.sig[0], retire_col.neg[0]};
     above_we = retire;
@@ -616,10 +667,11 @@ module t1_decoder
     .consume_raw (stream_consume_raw),
     .consume_mq  (stream_consume_mq),
     .bits_top    (stream_bits),
-    .carry_top   (stream_carry),
+    .carry_valid (stream_carry),
+    .carry_at    (stream_carry_at),
     .fill_decode (stream_fill_decode),
     .fill_any    (stream_fill_any),
-    .pulled      (stream_pulled),
+    .left        (stream_left),
     .c_high      (mq_c_high),
     .check_ready (stream_check_ready),
     .mq_ok       (stream_mq_ok),
@@ -662,7 +714,8 @@ module t1_decoder
     .lookup_ctx   (mq_lookup_ctx),
     .decode       (mq_decode),
     .stream_bits  (stream_bits),
-    .stream_carry (stream_carry),
+    .carry_valid  (stream_carry),
+    .carry_at     (stream_carry_at),
     .bit_out      (mq_bit),
     .consumed     (mq_consumed),
     .c_high       (mq_c_high)
@@ -722,6 +775,8 @@ module t1_decoder
       setup_count_q    <= '0;
       req_words_q      <= '0;
       rsp_words_q      <= '0;
+      table_raddr_q    <= '0;
+      table_ok_q       <= 1'b0;
       pass_limit_q     <= '0;
       zero_q           <= '0;
       ring_start_q     <= '0;
@@ -734,7 +789,6 @@ module t1_decoder
       plane_q          <= '0;
       raw_q            <= 1'b0;
       plane_bit_q      <= '0;
-      mask_hi_q        <= '0;
       seg_length_q     <= '0;
       skip_q           <= '0;
       kept_q           <= '0;
@@ -761,6 +815,8 @@ module t1_decoder
       pend_has_below_q <= 1'b0;
       fifo_wr_q        <= '0;
       fifo_rd_q        <= '0;
+      mag_wr_q         <= '0;
+      mag_rd_q         <= '0;
       fifo_count_q     <= '0;
       head_q           <= '0;
       head_valid_q     <= 1'b0;
@@ -789,7 +845,6 @@ module t1_decoder
           zero_q       <= a_rsp_rdata[27:23];
           ring_start_q <= a_rsp_rdata[20:0];
         end else begin
-          pass_word[rsp_words_q - 5'd1] <= a_rsp_rdata;
           if (6'({rsp_words_q - 5'd1, 1'b0}) < pass_limit)
             total_bytes_q <= total_bytes_q + 22'(a_rsp_rdata[33:18]) +
                              (6'({rsp_words_q - 5'd1, 1'b1}) < pass_limit ?
@@ -797,11 +852,15 @@ module t1_decoder
           if (6'({rsp_words_q, 1'b0}) >= pass_limit) total_valid_q <= 1'b1;
         end
       end
+      table_raddr_q <= table_raddr;
+      table_ok_q <= state_q != S_IDLE && {1'b0, rsp_words_q} > 6'(table_raddr) + 6'd1;
       if (fetch_start) fetch_busy_q <= 1'b1;
       if (fetch_stop) fetch_stopped_q <= 1'b1;
 
       // COLUMN FIFO
       if (state_q == S_SKIP) begin
+        mag_wr_q <= '0;
+        mag_rd_q <= '0;
         fifo_count_q <= '0;
         fifo_wr_q <= '0;
         fifo_rd_q <= '0;
@@ -818,6 +877,8 @@ module t1_decoder
             head_valid_q <= 1'b0;
           end
         end
+        if (mag_push) mag_wr_q <= mag_wr_q + 4'd1;
+        if (retire) mag_rd_q <= mag_rd_q + 4'd1;
         fifo_count_q <= fifo_count_q + 4'(fifo_push && !head_from_push) -
                         4'(head_load && fifo_count_q != 0);
         if (fifo_push && !head_from_push) fifo_wr_q <= fifo_wr_q + 3'd1;
@@ -851,7 +912,7 @@ module t1_decoder
         col_r  <= col_r2;
         col_r2 <= col_h;
         load_count_q <= load_count_q + 2'd1;
-      end else if (advance) begin
+      end else if (advance || state_q == S_DRAIN) begin
         col_l  <= col_c_new;
         col_c  <= col_r;
         col_r  <= col_r2;
@@ -897,7 +958,6 @@ module t1_decoder
               (pass_limit_hit || entry_ready)) begin
             plane_q <= 4'(first_plane);
             plane_bit_q <= 14'd1 << first_plane;
-            mask_hi_q <= 14'h3FFF << (first_plane + 5'd2);
             seg_length_q <= '0;
             state_q <= S_PASS;
           end
@@ -916,7 +976,7 @@ module t1_decoder
               failed_plane_q <= plane_q;
               state_q <= S_READ;
             end else begin
-              skip_q <= pass_q == 0 ? 16'd0 : seg_length_q - stream_pulled;
+              skip_q <= pass_q == 0 ? 16'd0 : stream_left;
               seg_length_q <= entry_field[15:0];
               raw_q <= pass_q >= 6'd10 && ptype_q != PASS_CLEAN;
               state_q <= S_SKIP;
@@ -932,14 +992,6 @@ module t1_decoder
             skipping_q <= 1'b0;
             wait_q <= '0;
             load_count_q <= '0;
-            col_l <= '0;
-            col_c <= '0;
-            col_r <= '0;
-            col_r2 <= '0;
-            col_l.outside <= 1'b1;
-            col_c.outside <= 1'b1;
-            col_r.outside <= 1'b1;
-            col_r2.outside <= 1'b1;
             gen_active_q <= 1'b1;
             gen_stripe_q <= '0;
             gen_col_q <= '0;
@@ -1032,7 +1084,6 @@ module t1_decoder
                   ptype_q <= PASS_SIG;
                   plane_q <= plane_q - 4'd1;
                   plane_bit_q <= plane_bit_q >> 1;
-                  mask_hi_q <= 14'h3FFF << (plane_q + 4'd1);
                 end
                 PASS_SIG: ptype_q <= PASS_REFINE;
                 default: ptype_q <= PASS_CLEAN;
@@ -1068,6 +1119,7 @@ module t1_decoder
   end
 
   assign fifo_push = pend_q;
+  assign mag_push  = pend_q && pend_real_q;
 
   // SRAM A PORT
   // Record reads during setup, coefficient writes during readout.

@@ -12,7 +12,8 @@ module t1_mq
   input  logic        decode,        // decode with the looked-up state
 
   input  logic [15:0] stream_bits,   // next stream bits, next one in bit 15
-  input  logic [15:0] stream_carry,  // carry flags of the same positions
+  input  logic        carry_valid,   // a carry among the stream bits
+  input  logic [3:0]  carry_at,      // its bit, counted from bit 15 down
 
   output logic        bit_out,       // decision, valid while decode is high
   output logic [3:0]  consumed,      // stream bits used by decode or init
@@ -20,8 +21,13 @@ module t1_mq
 );
 
   // CONTEXT STATES
-  logic [5:0] state_index [19];
-  logic       state_mps   [19];
+  // The states sit in LUT RAM, which cannot be cleared at once, so a context
+  // not written since the block start reads as its initial state.
+  logic [6:0]  state_ram [32];   // MPS and state index
+  logic [18:0] written_q;
+  logic [6:0]  stored;
+  logic [5:0]  lookup_index;
+  logic        lookup_mps;
 
   // LOOKED-UP STATE
   logic [4:0]  ctx_q;
@@ -42,7 +48,23 @@ module t1_mq
   qe_entry_t   entry;
   logic [5:0]  entry_index;
 
-  assign entry_index = state_index[lookup_ctx];
+  always_comb begin
+    stored = state_ram[lookup_ctx];
+    if (written_q[lookup_ctx]) begin
+      lookup_mps   = stored[6];
+      lookup_index = stored[5:0];
+    end else begin
+      lookup_mps   = 1'b0;
+      case (lookup_ctx)
+        5'd0:    lookup_index = 6'd4;
+        5'd17:   lookup_index = 6'd3;
+        5'd18:   lookup_index = 6'd46;
+        default: lookup_index = 6'd0;
+      endcase
+    end
+  end
+
+  assign entry_index = lookup_index;
   assign entry       = qe_table(entry_index);
 
   // DECISION
@@ -86,15 +108,16 @@ module t1_mq
   logic [15:0] carry_next;
   logic [3:0]  used;
 
-  function automatic logic [15:0] carry_weight(logic [15:0] carry, logic [3:0] shift);
-    return 16'((17'(carry) >> (5'd16 - 5'(shift))) << 1);
+  // A carry on a bit the decode takes lands one place above it in Chigh.
+  function automatic logic [15:0] carry_weight(logic valid, logic [3:0] at, logic [3:0] shift);
+    return valid && at < shift ? 16'(16'd1 << (shift - at)) : 16'd0;
   endfunction
 
   always_comb begin
     c_lps      = 16'((32'({c_q, stream_bits}) << lps_shift_q) >> 16);
     c_init     = 16'(stream_bits >> 1);
-    carry_lps  = carry_weight(stream_carry, lps_shift_q);
-    carry_init = carry_weight(stream_carry, 4'd15);
+    carry_lps  = carry_weight(carry_valid, carry_at, lps_shift_q);
+    carry_init = carry_weight(carry_valid, carry_at, 4'd15);
     for (int k = 0; k < 3; k++) c_mps[k] = 16'((32'({c_sub, stream_bits}) << k) >> 16);
 
     if (init) begin
@@ -116,12 +139,12 @@ module t1_mq
       used = 4'd1;
       a_next = {a_sub[14:0], 1'b0};
       c_next = c_mps[1];
-      carry_next = carry_weight(stream_carry, 4'd1);
+      carry_next = carry_weight(carry_valid, carry_at, 4'd1);
     end else begin
       used = 4'd2;
       a_next = {a_sub[13:0], 2'b00};
       c_next = c_mps[2];
-      carry_next = carry_weight(stream_carry, 4'd2);
+      carry_next = carry_weight(carry_valid, carry_at, 4'd2);
     end
   end
 
@@ -129,21 +152,18 @@ module t1_mq
   assign c_high   = c_q + pending_q;
 
   // STATE UPDATE
+  logic state_write;
+  assign state_write = decode && update && !block_start;
+
+  always_ff @(posedge clk) begin
+    if (state_write)
+      state_ram[ctx_q] <= {mps_q ^ (!to_mps && swap_q), to_mps ? next_mps_q : next_lps_q};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 19; i++) begin
-        state_index[i] <= '0;
-        state_mps[i]   <= 1'b0;
-      end
-    end else if (block_start) begin
-      for (int i = 0; i < 19; i++) begin
-        state_index[i] <= i == 0 ? 6'd4 : i == 17 ? 6'd3 : i == 18 ? 6'd46 : 6'd0;
-        state_mps[i]   <= 1'b0;
-      end
-    end else if (decode && update) begin
-      state_index[ctx_q] <= to_mps ? next_mps_q : next_lps_q;
-      if (!to_mps && swap_q) state_mps[ctx_q] <= ~mps_q;
-    end
+    if (!rst_n) written_q <= '0;
+    else if (block_start) written_q <= '0;
+    else if (state_write) written_q[ctx_q] <= 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -159,7 +179,7 @@ module t1_mq
       swap_q      <= 1'b0;
     end else if (lookup) begin
       ctx_q       <= lookup_ctx;
-      mps_q       <= state_mps[lookup_ctx];
+      mps_q       <= lookup_mps;
       qe_q        <= entry.qe;
       qe2_q       <= {entry.qe, 1'b0};
       lps_shift_q <= entry.shift;

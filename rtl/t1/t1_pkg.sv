@@ -24,7 +24,8 @@ package t1_pkg;
     logic [3:0]       neg;
     logic [3:0]       visit;     // coded in this plane's significance pass
     logic [3:0]       fresh;     // became significant in the current plane
-    logic [3:0][13:0] mag;
+    logic [3:0]       refined;   // refined in an earlier pass
+    logic [3:0]       raise;     // refinement bit of this plane is one
     logic             up_sig;    // row 3 of the stripe above
     logic             up_neg;
     logic             down_sig;  // row 0 of the stripe below

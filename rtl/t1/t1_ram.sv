@@ -12,7 +12,9 @@ module t1_ram #(
   output logic [WIDTH-1:0]     rd_data
 );
 
-  (* ram_style = "block" *) logic [WIDTH-1:0] mem [DEPTH];
+  // The decoder never reads and writes one address in the same cycle, so
+  // synthesis is told to leave out its collision bypass.
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
   always_ff @(posedge clk) begin
     if (wr_en) mem[wr_addr] <= wr_data;

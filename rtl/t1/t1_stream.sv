@@ -17,10 +17,11 @@ module t1_stream (
   input  logic [3:0]  consume_mq,    // bits of an MQ decode, taken next cycle
 
   output logic [15:0] bits_top,
-  output logic [15:0] carry_top,
+  output logic        carry_valid,   // a carry among the top 16 bits
+  output logic [3:0]  carry_at,      // its distance from the top
   output logic        fill_decode,   // at least 15 bits, enough for any MQ decode
   output logic        fill_any,
-  output logic [15:0] pulled,        // segment bytes taken from the queue
+  output logic [15:0] left,          // segment bytes not yet taken from the queue
 
   input  logic [15:0] c_high,
   output logic        check_ready,
@@ -47,7 +48,7 @@ module t1_stream (
   // FORMATION
   logic        raw_q;
   logic [15:0] length_q;
-  logic [16:0] remaining_q;     // segment bytes not yet taken
+  logic [15:0] remaining_q;     // segment bytes not yet taken
   logic        beyond_q;        // no segment byte left
   logic        first_q;
   logic        prev_ff_q;
@@ -113,17 +114,18 @@ module t1_stream (
   // moves by that count one cycle later, before the next decode can look.
   // A raw bit moves it at once.
   logic [31:0] data_q;
-  logic [31:0] carry_q;
   logic [5:0]  fill_q;
   logic [3:0]  pending_q;
   logic [3:0]  shift;
   logic [5:0]  place;
+  logic [5:0]  base;             // place before a raw bit is taken
 
   always_comb begin
     // The room test leaves out a raw bit taken this cycle, so it needs no
     // input of this cycle.
     shift = pending_q | 4'(consume_raw);
     place = fill_q - 6'(shift);
+    base  = fill_q - 6'(pending_q);
     take  = queued_q != 0 && fill_q <= 6'(6'd32 - 6'(queue_q[0].size)) + 6'(pending_q);
   end
 
@@ -132,7 +134,44 @@ module t1_stream (
   endfunction
 
   assign bits_top  = data_q[31:16];
-  assign carry_top = carry_q[31:16];
+
+  // CARRIES
+  // A carry sits on the first bit of a group after 0xFF, so carries are at
+  // least 15 bits apart and the buffer holds at most three. Each is kept as
+  // its distance from the top of the buffer, and only the oldest can leave in
+  // one cycle.
+  logic [2:0]      carry_valid_q;
+  logic [2:0][5:0] carry_pos_q;
+  logic [2:0]      carry_valid_next;
+  logic [2:0][5:0] carry_pos_next;
+
+  always_comb begin
+    logic [2:0][5:0] moved;
+    for (int i = 0; i < 3; i++) moved[i] = carry_pos_q[i] - 6'(pending_q);
+    if (carry_valid_q[0] && carry_pos_q[0] < 6'(pending_q)) begin
+      carry_valid_next = {1'b0, carry_valid_q[2:1]};
+      carry_pos_next   = {6'd0, moved[2], moved[1]};
+    end else begin
+      carry_valid_next = carry_valid_q;
+      carry_pos_next   = moved;
+    end
+    if (take && queue_q[0].carry) begin
+      if (!carry_valid_next[0]) begin
+        carry_valid_next[0] = 1'b1;
+        carry_pos_next[0]   = base;
+      end else if (!carry_valid_next[1]) begin
+        carry_valid_next[1] = 1'b1;
+        carry_pos_next[1]   = base;
+      end else begin
+        carry_valid_next[2] = 1'b1;
+        carry_pos_next[2]   = base;
+      end
+    end
+
+    // A decode takes at most 15 bits, so only the oldest carry can count.
+    carry_valid = carry_valid_q[0] && carry_pos_q[0] < 6'd16;
+    carry_at    = 4'(carry_pos_q[0]);
+  end
 
   logic [5:0] fill_next;
   logic       fill_decode_q;
@@ -148,7 +187,7 @@ module t1_stream (
   assign flag_any    = take || place != 0;
   assign fill_decode = fill_decode_q;
   assign fill_any    = fill_any_q;
-  assign pulled    = length_q - 16'(remaining_q);
+  assign left      = remaining_q;
   assign erased_seen = erased_q;
 
   // COUNTS FOR THE CHECKS
@@ -189,7 +228,8 @@ module t1_stream (
       erased_q       <= 1'b0;
       queued_q       <= '0;
       data_q         <= '0;
-      carry_q        <= '0;
+      carry_valid_q  <= '0;
+      carry_pos_q    <= '0;
       fill_q         <= '0;
       fill_decode_q  <= 1'b0;
       fill_any_q     <= 1'b0;
@@ -203,7 +243,7 @@ module t1_stream (
     end else if (seg_start) begin
       raw_q          <= seg_raw;
       length_q       <= seg_length;
-      remaining_q    <= {1'b0, seg_length};
+      remaining_q    <= seg_length;
       beyond_q       <= seg_length == 0;
       first_q        <= 1'b1;
       prev_ff_q      <= 1'b0;
@@ -211,7 +251,8 @@ module t1_stream (
       erased_q       <= 1'b0;
       queued_q       <= '0;
       data_q         <= '0;
-      carry_q        <= '0;
+      carry_valid_q  <= '0;
+      carry_pos_q    <= '0;
       fill_q         <= '0;
       fill_decode_q  <= 1'b0;
       fill_any_q     <= 1'b0;
@@ -227,8 +268,8 @@ module t1_stream (
         first_q <= 1'b0;
         marker_q <= form_marker;
         if (form_pop) begin
-          remaining_q <= remaining_q - 17'd1;
-          beyond_q <= remaining_q == 17'd1;
+          remaining_q <= remaining_q - 16'd1;
+          beyond_q <= remaining_q == 16'd1;
           prev_ff_q <= value == 8'hFF;
           if (in_erased) erased_q <= 1'b1;
         end else if (!form_marker) begin
@@ -243,8 +284,13 @@ module t1_stream (
 
       // Buffer
       pending_q <= consume_mq;
-      data_q    <= (data_q << shift) | (take ? at_place(queue_q[0].bits, place) : 32'h0);
-      carry_q   <= (carry_q << shift) | (take && queue_q[0].carry ? at_place(8'h80, place) : 32'h0);
+      // An MQ pass never takes raw bits, and a raw pass has no pending shift
+      // and inserts no group past the buffer end, so the raw bit can shift
+      // last and stays off the insertion path.
+      data_q    <= ((data_q << pending_q) | (take ? at_place(queue_q[0].bits, base) : 32'h0))
+                   << consume_raw;
+      carry_valid_q <= carry_valid_next;
+      carry_pos_q   <= carry_pos_next;
       fill_q    <= fill_next;
       fill_decode_q <= flag_decode;
       fill_any_q    <= flag_any;

@@ -65,7 +65,9 @@ module sram_io #(
 
   // DATA PINS AND READ CAPTURE
   logic [35:0] pin_in;
-  (* syn_useioff = 1, keep *) logic [35:0] capture;
+  // The capture registers sit in the fabric next to the pads, because an I/O
+  // cell has one clock and the output registers already hold it on mem_clk.
+  (* keep *) logic [35:0] capture;
 
   for (genvar i = 0; i < 36; i++) begin : g_dq
     (* keep *) BB u_pad (.I(wdata_q[i]), .T(float_q[i]), .O(pin_in[i]), .B(sram_dq[i]));

@@ -38,9 +38,17 @@ module mem_bridge #(
   localparam int DEPTH   = 2 * CREDITS;
 
   // ARBITRATION (dec_clk)
-  logic [CW-1:0] last_grant;
-  logic [CW-1:0] choice;
-  logic          found;
+  // The lowest request above the last grant wins, else the lowest request.
+  // Each client tests the clients below it on its own, so the grant is a few
+  // LUTs deep rather than a ripple through all of them.
+  logic [CLIENTS-1:0] after_last;   // clients above the last grant
+  logic [CLIENTS-1:0] masked;
+  logic [CLIENTS-1:0] grant_masked;
+  logic [CLIENTS-1:0] grant_plain;
+  logic [CLIENTS-1:0] grant;
+  logic [CLIENTS-1:0] after_grant;
+  logic [CW-1:0]      choice;
+  logic               found;
   logic [$clog2(CREDITS+1)-1:0] in_flight;
   logic          request_ready;
   logic          issue;
@@ -50,26 +58,28 @@ module mem_bridge #(
   assign live = dec_rst_n && !flush;
 
   always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    int index;  // only the low bits select a port
-    /* verilator lint_on UNUSEDSIGNAL */
-    choice = last_grant;
-    found  = 1'b0;
-    for (int step = CLIENTS; step >= 1; step--) begin
-      index = (int'(last_grant) + step) % CLIENTS;
-      if (req_valid[index]) begin
-        choice = CW'(index);
-        found  = 1'b1;
-      end
+    logic [CLIENTS-1:0] lower;
+
+    masked = req_valid & after_last;
+    for (int i = 0; i < CLIENTS; i++) begin
+      lower           = CLIENTS'((64'd1 << i) - 64'd1);
+      grant_masked[i] = masked[i] && (masked & lower) == '0;
+      grant_plain[i]  = req_valid[i] && (req_valid & lower) == '0;
     end
+    grant = masked != '0 ? grant_masked : grant_plain;
+
+    for (int i = 0; i < CLIENTS; i++) begin
+      lower          = CLIENTS'((64'd1 << i) - 64'd1);
+      after_grant[i] = (grant & lower) != '0;
+    end
+
+    choice = '0;
+    for (int i = 0; i < CLIENTS; i++) choice = choice | ({CW{grant[i]}} & CW'(i));
   end
 
+  assign found = |req_valid;
   assign issue = live && found && request_ready && int'(in_flight) < CREDITS;
-
-  always_comb begin
-    req_ready = '0;
-    if (issue) req_ready[choice] = 1'b1;
-  end
+  assign req_ready = issue ? grant : '0;
 
   // ORDER OF RESPONSES
   // Responses come back in request order, so a queue of client numbers
@@ -84,7 +94,7 @@ module mem_bridge #(
 
   always_ff @(posedge dec_clk or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
-      last_grant <= CW'(CLIENTS - 1);
+      after_last <= '0;
       in_flight  <= '0;
       order_head <= '0;
       order_tail <= '0;
@@ -94,7 +104,7 @@ module mem_bridge #(
       order_tail <= '0;
     end else begin
       if (issue) begin
-        last_grant <= choice;
+        after_last <= after_grant;
         order_tail <= order_tail + 1'b1;
       end
       if (deliver) order_head <= order_head + 1'b1;
@@ -113,14 +123,30 @@ module mem_bridge #(
 
   assign rsp_rdata = response_data;
 
-  // CROSSINGS
+  // REQUEST MUX
+  // The words are gated by the one-hot grant and ORed. The pair terms are
+  // kept because abc otherwise folds the grant logic into every data bit,
+  // which costs about 150 LUTs at 17 clients.
+  localparam int PAIRS = (CLIENTS + 1) / 2;
   logic [REQUEST-1:0] request_in;
+  (* keep *) logic [PAIRS-1:0][REQUEST-1:0] pair_word;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_word[p] = {REQUEST{grant[2*p]}} & {req_write[2*p], req_addr[2*p], req_wdata[2*p], req_byte_en[2*p]};
+      if (2 * p + 1 < CLIENTS)
+        pair_word[p] = pair_word[p] | ({REQUEST{grant[2*p+1]}} &
+                       {req_write[2*p+1], req_addr[2*p+1], req_wdata[2*p+1], req_byte_en[2*p+1]});
+    end
+    request_in = '0;
+    for (int p = 0; p < PAIRS; p++) request_in = request_in | pair_word[p];
+  end
+
+  // CROSSINGS
   logic [REQUEST-1:0] request_out;
   logic               unused_full_a, unused_full_b, unused_empty_a, unused_empty_b;
   logic               unused_drained_a, unused_drained_b, unused_response_ready;
   logic [$clog2(DEPTH):0] unused_free_a, unused_free_b;
-
-  assign request_in = {req_write[choice], req_addr[choice], req_wdata[choice], req_byte_en[choice]};
 
   async_fifo #(.WIDTH(REQUEST), .DEPTH(DEPTH)) u_requests (
     .wr_clk(dec_clk), .wr_rst_n(dec_rst_n), .wr_valid(issue), .wr_ready(request_ready),

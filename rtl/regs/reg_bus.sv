@@ -72,7 +72,8 @@ module reg_bus #(
     logic [5:0]  log_write, log_read;
     logic [6:0]  log_count;
     logic        log_overflow;
-    wire         log_pop = read_strobe && address == 8'h60 && log_count != 0;
+    logic        shown_entry;   // the word the SPI slave took held a log entry
+    wire         log_pop = read_strobe && address == 8'h60 && shown_entry;
 
     always_ff @(posedge clk) begin
         if (log_valid && log_count != 7'(LOG_DEPTH))
@@ -193,49 +194,68 @@ module reg_bus #(
     end
 
     // READ MUX
-    // Registered, so the SPI slave sees the word two clocks after the address
-    // moves, far inside the half SCK period it allows.
-    logic [31:0] read_word;
+    // The read takes two registered stages, the SPI slave allows exactly
+    // two. The address is decoded into local words and a one-hot mirror
+    // select first, and the mirror words are then ORed under the select.
+    logic [31:0] local_word;
+    logic [31:0] local_q;
+    logic        local_hit;
+    logic [63:0] mirror_select;
+    logic [31:0] mirror_word;
 
     always_comb begin
-        read_word = '0;
-        if (address >= 8'h10 && address < 8'h50)
-            read_word = mirror[6'(address - 8'h10)];
+        local_word = '0;
+        local_hit  = 1'b1;
         case (address)
-            8'h00: read_word = DESIGN_ID;
-            8'h01: read_word = control;
-            8'h03: read_word = {14'd0, status};
-            8'h04: read_word = {26'd0, irq_status};
-            8'h05: read_word = {26'd0, irq_mask};
-            8'h06: read_word = {30'd0, phy_control};
-            8'h07: read_word = {mdio_busy, mdio_command[30:16], mdio_busy ? mdio_command[15:0] : mdio_read_data};
-            8'h08: read_word = {23'd0, led_control};
-            8'h09: read_word = {23'd0, flash_miso, 5'd0, flash_control};
-            8'h18: read_word = {16'd0, rx_mac[0][47:32]};
-            8'h19: read_word = rx_mac[0][31:0];
-            8'h1A: read_word = rx_ip[0];
-            8'h1B: read_word = {16'd0, rx_udp_port[0]};
-            8'h28: read_word = {16'd0, rx_mac[1][47:32]};
-            8'h29: read_word = rx_mac[1][31:0];
-            8'h2A: read_word = rx_ip[1];
-            8'h2B: read_word = {16'd0, rx_udp_port[1]};
-            8'h50: read_word = {16'd0, vid_htotal};
-            8'h51: read_word = {20'd0, vid_vblank};
-            8'h60: read_word = log_count != 0 ? {1'b1, 3'd0, log_memory[log_read]} : 32'd0;
-            8'h61: read_word = {15'd0, log_overflow, 9'd0, log_count};
-            8'h70: read_word = {16'd0, head_mac[47:32]};
-            8'h71: read_word = head_mac[31:0];
-            8'h72: read_word = head_ip;
-            8'h73: read_word = {16'd0, head_udp_port};
-            default: ;
+            8'h00: local_word = DESIGN_ID;
+            8'h01: local_word = control;
+            8'h03: local_word = {14'd0, status};
+            8'h04: local_word = {26'd0, irq_status};
+            8'h05: local_word = {26'd0, irq_mask};
+            8'h06: local_word = {30'd0, phy_control};
+            8'h07: local_word = {mdio_busy, mdio_command[30:16], mdio_busy ? mdio_command[15:0] : mdio_read_data};
+            8'h08: local_word = {23'd0, led_control};
+            8'h09: local_word = {23'd0, flash_miso, 5'd0, flash_control};
+            8'h18: local_word = {16'd0, rx_mac[0][47:32]};
+            8'h19: local_word = rx_mac[0][31:0];
+            8'h1A: local_word = rx_ip[0];
+            8'h1B: local_word = {16'd0, rx_udp_port[0]};
+            8'h28: local_word = {16'd0, rx_mac[1][47:32]};
+            8'h29: local_word = rx_mac[1][31:0];
+            8'h2A: local_word = rx_ip[1];
+            8'h2B: local_word = {16'd0, rx_udp_port[1]};
+            8'h50: local_word = {16'd0, vid_htotal};
+            8'h51: local_word = {20'd0, vid_vblank};
+            8'h60: local_word = log_count != 0 ? {1'b1, 3'd0, log_memory[log_read]} : 32'd0;
+            8'h61: local_word = {15'd0, log_overflow, 9'd0, log_count};
+            8'h70: local_word = {16'd0, head_mac[47:32]};
+            8'h71: local_word = head_mac[31:0];
+            8'h72: local_word = head_ip;
+            8'h73: local_word = {16'd0, head_udp_port};
+            default: local_hit = 1'b0;
         endcase
     end
 
+    always_comb begin
+        mirror_word = '0;
+        for (int i = 0; i < 64; i++)
+            mirror_word = mirror_word | ({32{mirror_select[i]}} & mirror[i]);
+    end
+
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            read_data <= '0;
-        else
-            read_data <= read_word;
+        if (rst) begin
+            local_q       <= '0;
+            mirror_select <= '0;
+            read_data     <= '0;
+            shown_entry   <= 1'b0;
+        end else begin
+            local_q       <= local_word;
+            mirror_select <= '0;
+            if (!local_hit && address >= 8'h10 && address < 8'h50)
+                mirror_select[6'(address - 8'h10)] <= 1'b1;
+            read_data     <= local_q | mirror_word;
+            shown_entry   <= read_data[31];
+        end
     end
 
 endmodule

@@ -45,21 +45,21 @@ module stat_mirror #(
     // held_index and held_value are steady from the request toggle until the
     // acknowledge returns, so they are sampled here without synchronizers.
     (* async_reg = "true" *) logic [1:0] request_meta;
-    logic [COUNT-1:0][30:0] values;
     logic [$clog2(STALE_CLOCKS+1)-1:0] quiet;
     logic stale;
+    logic update;
+
+    assign update = request_meta[1] != acknowledge;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             request_meta <= '0;
             acknowledge  <= 1'b0;
-            values       <= '0;
             quiet        <= '0;
             stale        <= 1'b1;
         end else begin
             request_meta <= {request_meta[0], request};
-            if (request_meta[1] != acknowledge) begin
-                values[held_index] <= held_value;
+            if (update) begin
                 acknowledge <= request_meta[1];
                 quiet <= '0;
                 stale <= 1'b0;
@@ -73,8 +73,19 @@ module stat_mirror #(
         end
     end
 
-    always_comb
-        for (int i = 0; i < COUNT; i++)
-            mirror[i] = (stale || source_in_reset) ? 32'h8000_0000 : {1'b0, values[i]};
+    // MIRROR WORDS
+    // The words have no asynchronous reset, so the STALE load maps onto the
+    // flip-flops' own synchronous set and clear instead of a LUT per bit. The
+    // stale flag is held during reset, so every word reads STALE one clock
+    // after reset asserts. A word stays STALE after a quiet spell or a source
+    // reset until its own next update arrives.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < COUNT; i++) begin
+            if (update && !source_in_reset && held_index == INDEX_BITS'(i))
+                mirror[i] <= {1'b0, held_value};
+            else if (stale || source_in_reset)
+                mirror[i] <= 32'h8000_0000;
+        end
+    end
 
 endmodule

@@ -93,6 +93,8 @@ module mem_bridge_tb #(
   int          errors = 0;
   int          responses = 0;
   int          checked_reads = 0;
+  int          passed [CLIENTS];   // grants to others while a client waits
+  int          most_passed = 0;
   logic [35:0] mask;
   int          a;
 
@@ -117,8 +119,20 @@ module mem_bridge_tb #(
       if (req_ready != 0) fail("request taken while the bridge is flushed or in reset");
       if (rsp_valid != 0) fail("response while the bridge is flushed or in reset");
       for (int c = 0; c < CLIENTS; c++) head[c] = tail[c];
+      for (int c = 0; c < CLIENTS; c++) passed[c] = 0;
       for (int s = 0; s < SPAN; s++) known[s] = '0;
     end else begin
+      // Round robin lets at most CLIENTS - 1 others go ahead of a waiting client.
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (req_valid[c] && !req_ready[c]) begin
+          if (req_ready != 0) passed[c]++;
+          if (passed[c] > most_passed) most_passed = passed[c];
+          if (passed[c] == CLIENTS) fail($sformatf("client %0d: passed over %0d times", c, CLIENTS));
+        end else begin
+          passed[c] = 0;
+        end
+      end
+
       for (int c = 0; c < CLIENTS; c++) begin
         if (rsp_valid[c]) begin
           responses++;
@@ -175,6 +189,7 @@ module mem_bridge_tb #(
     for (int c = 0; c < CLIENTS; c++) begin
       head[c] = 0;
       tail[c] = 0;
+      passed[c] = 0;
     end
     for (int s = 0; s < SPAN; s++) known[s] = '0;
     #100;
@@ -201,8 +216,9 @@ module mem_bridge_tb #(
       if (head[c] != tail[c]) fail($sformatf("client %0d: %0d responses missing", c, tail[c] - head[c]));
     if (checked_reads < 1000) fail("too few reads checked");
     errors += memory.errors;
-    $display("mem_bridge_tb: %0d responses, %0d reads checked, SRAM %0d reads %0d writes, %0d protocol errors, %0d errors",
-             responses, checked_reads, memory.reads, memory.writes, memory.errors, errors);
+    if (most_passed != CLIENTS - 1) fail($sformatf("longest wait passed %0d others, expected %0d", most_passed, CLIENTS - 1));
+    $display("mem_bridge_tb: %0d clients, %0d responses, %0d reads checked, longest wait %0d grants, SRAM %0d reads %0d writes, %0d protocol errors, %0d errors",
+             CLIENTS, responses, checked_reads, most_passed, memory.reads, memory.writes, memory.errors, errors);
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");
     $finish;

@@ -24,6 +24,15 @@ for board in 3.3 5.9; do
   grep -q '^PASS$' "$out/mem_bridge_$board.log"
 done
 
+# The bridge again with the 17 clients of the receiver
+iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -o "$out/mem_bridge_17" -s mem_bridge_tb \
+  -P mem_bridge_tb.BOARD_NS=5.9 -P mem_bridge_tb.CLIENTS=17 -P mem_bridge_tb.ADDR_BITS=19 \
+  tb/platform/mem_bridge_tb.sv "${models[@]}" \
+  rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
+vvp -n "$out/mem_bridge_17" > "$out/mem_bridge_17.log"
+tail -n 3 "$out/mem_bridge_17.log"
+grep -q '^PASS$' "$out/mem_bridge_17.log"
+
 iverilog -g2012 -o "$out/clock_reset" -s clock_reset_tb tb/platform/clock_reset_tb.sv \
   tb/models/ecp5_models.sv rtl/platform/clock_reset.sv rtl/platform/soft_stretch.sv \
   rtl/lib/sync_bit.sv rtl/lib/sync_reset.sv rtl/lib/pulse_sync.sv

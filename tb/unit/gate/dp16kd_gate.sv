@@ -1,4 +1,10 @@
 // Block RAM model for gate-level runs, simple dual-port: write on A, read on B.
+
+// The model keeps every pin and parameter of the cell so that netlists bind
+// to it, including those it does not use, and it must carry the cell's name.
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
 module DP16KD #(
   parameter int    DATA_WIDTH_A        = 18,
   parameter int    DATA_WIDTH_B        = 18,
@@ -50,9 +56,11 @@ module DP16KD #(
                          DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
                          DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   wire [35:0] mask = WIDTH == 36 ? '1 : (36'h1 << WIDTH) - 1'b1;
+  wire [13-LOW:0] word_a = addr_a[13:LOW];
+  wire [13-LOW:0] word_b = addr_b[13:LOW];
 
   initial begin
-    for (int i = 0; i < (1 << (14 - LOW)); i++) cells[i] = {$urandom, $urandom} & mask;
+    for (int i = 0; i < (1 << (14 - LOW)); i++) cells[i] = 36'({$urandom, $urandom}) & mask;
   end
 
   // WRITE
@@ -60,19 +68,19 @@ module DP16KD #(
     if (CEA && WEA) begin
       if (WIDTH == 36) begin
         for (int lane = 0; lane < 4; lane++)
-          if (addr_a[lane]) cells[addr_a >> LOW][9 * lane +: 9] <= data_in[9 * lane +: 9];
+          if (addr_a[lane]) cells[word_a][9 * lane +: 9] <= data_in[9 * lane +: 9];
       end else if (WIDTH == 18) begin
-        if (ADA0) cells[addr_a >> LOW][8:0]  <= data_in[8:0];
-        if (ADA1) cells[addr_a >> LOW][17:9] <= data_in[17:9];
+        if (ADA0) cells[word_a][8:0]  <= data_in[8:0];
+        if (ADA1) cells[word_a][17:9] <= data_in[17:9];
       end else begin
-        cells[addr_a >> LOW] <= data_in & mask;
+        cells[word_a] <= data_in & mask;
       end
     end
   end
 
   // READ
   always @(posedge CLKB) begin
-    if (CEB) latch_b <= cells[addr_b >> LOW];
+    if (CEB) latch_b <= cells[word_b];
     if (OCEB) out_b <= latch_b;
   end
 

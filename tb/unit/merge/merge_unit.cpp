@@ -305,6 +305,10 @@ struct Bench {
         error("token sequence " + std::to_string(t.sequence) + ", expected " + std::to_string(expect_next));
       expect_valid = true;
       expect_next = t.sequence + 1;
+      if (!released_valid && in_use.empty()) {
+        released = t.sequence;
+        released_valid = true;
+      }
       if (t.slot != t.sequence % 1024) error("token slot is not sequence mod 1,024");
       in_use.push_back({t.sequence, t.kind == DATA ? cycle + random() % (hold_random + 1) : cycle, false});
     }
@@ -377,11 +381,12 @@ struct Bench {
     const Use& front = in_use.front();
     if (front.done > cycle) return;
     uint32_t value = front.end ? front.sequence : front.sequence + 1;
+    bool end = front.end;
     in_use.pop_front();
     top->release_valid = 1;
     top->release_sequence = value;
     released = value;
-    released_valid = true;
+    released_valid = !end;
     release_pulses++;
   }
 
@@ -668,6 +673,29 @@ void stream_switch(Bench& b) {
   b.expect(b.stream_ends == 1, "switch: expected one stream_end, got " + std::to_string(b.stream_ends));
 }
 
+void switch_timer(Bench& b) {
+  // After a restart only A carries the new stream. B stays live with an
+  // empty FIFO, so the switch waits for the 1 ms timer.
+  Head head;
+  head.sequence = 300;
+  uint64_t at = send_frames(b, head, 2, 100, 0, 15 * kMicrosecond);
+  Head next;
+  next.stream = 2;
+  next.sequence = 50;
+  next.frame = 7;
+  uint64_t start = at + 500 * kMicrosecond;
+  uint64_t end = send_frames(b, next, 2, start, 0, 0, [](int port, const Datagram&) { return port == 1; });
+  b.run_for(end - b.cycle);
+  b.settle(6000 * kMicrosecond);
+  b.expect(all_data(b, 1, 300, 8) && all_data(b, 2, 50, 8), "switch timer: a stream not handed whole");
+  uint64_t switched = 0;
+  for (const Token& t : b.tokens)
+    if (t.kind == STREAM_END) switched = t.cycle;
+  b.expect(switched >= start + 1000 * kMicrosecond && switched <= start + 1100 * kMicrosecond,
+           "switch timer: stream_end " + std::to_string((switched - start) / kMicrosecond) +
+               " us after the first new datagram, expected 1,000 to 1,100 us");
+}
+
 void sequence_wrap(Bench& b) {
   Head head;
   head.sequence = 0xFFFFFFFAu;
@@ -834,6 +862,39 @@ void port_reset_mid_stream(Bench& b) {
   b.expect(b.count(LOST) == 0, "port reset: loss declared");
 }
 
+void random_links(Bench& b) {
+  // 40 frames with random pacing, a fixed skew on B of up to 100 us, 5% of
+  // copies dropped on each link and random decoder holds. Only the checks on
+  // every token and write apply, and every datagram that reached a port must
+  // be handed as data.
+  Head head;
+  head.sequence = static_cast<uint32_t>(b.random());
+  head.frame = static_cast<uint16_t>(b.random());
+  head.per_frame = 6;
+  b.hold_random = 3000;
+  uint64_t skew = b.random() % (100 * kMicrosecond);
+  uint64_t at = 100;
+  for (int f = 0; f < 40; f++) {
+    for (const Datagram& d : head.frame_datagrams()) {
+      if (b.random() % 100 >= 5) b.send(0, at, d);
+      if (b.random() % 100 >= 5) b.send(1, at + skew, d);
+      at += kSpacing / 2 + b.random() % (3 * kSpacing);
+    }
+    Datagram e = head.eofm();
+    b.send(0, at, e);
+    b.send(1, at + skew, e);
+    at += kSpacing + b.random() % (200 * kMicrosecond);
+  }
+  b.run_for(at);
+  b.settle(8000 * kMicrosecond);
+  int missing = 0;
+  for (const auto& [key, d] : b.sent)
+    if (!b.delivered.count(key)) missing++;
+  b.expect(missing == 0, "random: " + std::to_string(missing) + " delivered datagrams not handed as data");
+  b.expect(b.delivered.size() + b.lost.size() == 240, "random: " + std::to_string(b.delivered.size()) + " data and " +
+                                                          std::to_string(b.lost.size()) + " lost of 240 sequences");
+}
+
 void planted_fields(Bench& b) {
   // Check of the checker: a data token is compared with a header that
   // differs, which must be reported.
@@ -862,6 +923,7 @@ int main(int argc, char** argv) {
       {"frame_end_from_eofm", frame_end_from_eofm},
       {"stream_switch", stream_switch},
       {"sequence_wrap", sequence_wrap},
+      {"switch_timer", switch_timer},
       {"c1_old_stream_after_sync", c1_old_stream_after_sync},
       {"c2_stalled_head", c2_stalled_head},
       {"c3_second_link", c3_second_link},
@@ -869,6 +931,7 @@ int main(int argc, char** argv) {
       {"c4_draining_fifo", c4_draining_fifo},
       {"c5_tag_forwarding", c5_tag_forwarding},
       {"port_reset_mid_stream", port_reset_mid_stream},
+      {"random_links", random_links},
       {"planted_fields", planted_fields},
   };
   std::vector<std::string> names;

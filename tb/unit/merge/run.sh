@@ -6,7 +6,7 @@ mkdir -p "$out"
 rtl="rtl/lib/block_ram.sv tb/models/ecp5_models.sv rtl/merge/merge_port_reader.sv rtl/merge/merge_ring_writer.sv
      rtl/merge/merge_tables.sv rtl/merge/path_merge.sv"
 cases="clean_skew duplicates duplicates_held late_copies stall_unreleased loss_after_later frame_end_from_eofm stream_switch
-       sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
+       switch_timer sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
        c5_tag_forwarding port_reset_mid_stream"
 status=0
 
@@ -24,6 +24,11 @@ verilate "$out/obj" $rtl || { echo "FAIL merge bench build"; exit 1; }
 "$out/obj/merge_unit" $cases > "$out/cases.log" 2>&1 || status=1
 cat "$out/cases.log"
 [ "$(grep -c '^PASS' "$out/cases.log")" -eq "$(echo $cases | wc -w)" ] || status=1
+for seed in 1 2 3 4 5 6; do
+  "$out/obj/merge_unit" random_links --seed "$seed" > "$out/random_$seed.log" 2>&1 || status=1
+  echo "$(head -n 1 "$out/random_$seed.log") (seed $seed)"
+  grep -q '^PASS random_links' "$out/random_$seed.log" || { sed -n '2,6p' "$out/random_$seed.log"; status=1; }
+done
 
 # PLANTED FAULTS
 # The checker itself, then two RTL mutations in scratch copies.
@@ -53,6 +58,8 @@ open(sys.argv[4], "w").write(text.replace(sys.argv[2], sys.argv[3]))' \
 mutant mutant_duplicate 'assign accept       = accept_tests && !duplicate;' 'assign accept       = accept_tests;' \
   "duplicates duplicates_held c5_tag_forwarding"
 mutant mutant_waited 'assign waited_for = live | holds_data;' 'assign waited_for = live;' "c4_both_ports_reset c4_draining_fifo"
+mutant mutant_release "tests_next.unreleased     = release_distance[31:10] != '0 || old_pending;" \
+  "tests_next.unreleased     = old_pending;" "stall_unreleased"
 
 [ "$status" -eq 0 ] && echo "merge unit bench: every case passed, every planted fault caught"
 exit "$status"

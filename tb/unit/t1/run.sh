@@ -58,6 +58,16 @@ for name in clean mixed_exact mixed_stall; do
   fi
 done
 
+# Records without a pass come from the cycle rules, not from the model.
+python3 tb/unit/t1/zero_pass.py "$out/zero_pass.txt" || exit 1
+if run zero_pass --expect 4 --exact-cycles --latency 15 "$out/zero_pass.txt"; then
+  echo "PASS zero_pass: $(tail -n 1 "$out/zero_pass.log")"
+else
+  echo "FAIL zero_pass:"
+  tail -n 6 "$out/zero_pass.log" | sed 's/^/    /'
+  status=1
+fi
+
 # KNOWN MISS
 # An answer exactly 16 cycles after its request costs the decoder extra
 # cycles, although the cycle rules claim exactness up to 16.

@@ -457,7 +457,7 @@ int main(int argc, char** argv) {
         top->job_out_addr = p.out_addr;
         top->job_out_stride = static_cast<uint8_t>(p.stride);
         top->done_ready = 0;
-        uint64_t limit = cycle + 4000000, taken_at = 0, rise_at = 0;
+        uint64_t limit = cycle + 4000000, taken_at = 0;
         bool taken = false, risen = false, done = false, was_reset = false;
         int held_rolled = 0, held_passes = 0, held_cycles = 0;
         while (!done && cycle < limit) {
@@ -475,7 +475,6 @@ int main(int argc, char** argv) {
           bool job_taken = top->job_valid && top->job_ready;
           if (top->done_valid && !risen) {
             risen = true;
-            rise_at = cycle;
             held_rolled = top->done_rolled_back;
             held_passes = top->done_passes;
             held_cycles = top->done_cycles;
@@ -513,7 +512,6 @@ int main(int argc, char** argv) {
           break;
         }
         result_ok = true;
-        (void)rise_at;
       }
 
       // RESULT FIELDS

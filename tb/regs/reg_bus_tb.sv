@@ -1,0 +1,265 @@
+`timescale 1ns / 1ps
+
+module reg_bus_tb;
+
+  logic clk = 0, rst = 1;
+  always #5.333 clk = ~clk;
+
+  // SOURCE DOMAIN
+  logic source_clk = 0, source_rst = 1, source_run = 1;
+  always #4 if (source_run) source_clk = ~source_clk;
+
+  logic [30:0] source_count;
+  logic [3:0][30:0] source_values;
+
+  always_ff @(posedge source_clk or posedge source_rst)
+    if (source_rst) source_count <= '0;
+    else            source_count <= source_count + 1'b1;
+
+  always_comb
+    for (int k = 0; k < 4; k++) source_values[k] = source_count + 31'(1000 * k);
+
+  logic [1:0] in_reset_sync = 2'b11;
+  always @(posedge clk) in_reset_sync <= {in_reset_sync[0], source_rst};
+
+  logic [3:0][31:0]  counters;
+  logic [63:0][31:0] mirror;
+
+  stat_mirror #(.COUNT(4)) u_mirror (
+    .source_clk, .source_rst, .source_values,
+    .clk, .rst, .source_in_reset(in_reset_sync[1]), .mirror(counters)
+  );
+
+  function automatic logic [31:0] pattern(int index);
+    return {1'b0, 7'(index), 24'hA5_5A00 + 24'(index * 3)};
+  endfunction
+
+  always_comb
+    for (int i = 0; i < 64; i++) mirror[i] = i < 4 ? counters[i] : pattern(i);
+
+  // DEVICE
+  logic spi_sck = 0, spi_cs_n = 1, spi_mosi = 0;
+  logic spi_miso, spi_miso_enable, irq_n;
+  logic log_valid = 0;
+  logic [27:0] log_entry = '0;
+  logic [1:0] mdc, mdio_out, mdio_oe;
+  logic [1:0] mdio_in = 2'b11;
+  logic [5:0] irq_event = '0;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  reg_bus dut (
+    .clk, .rst, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_enable, .irq_n,
+    .port_enable(), .video_enable(), .status_enable(), .soft_reset(), .phy_reset(),
+    .rx_mac(), .rx_ip(), .rx_udp_port(), .head_mac(), .head_ip(), .head_udp_port(),
+    .vid_htotal(), .vid_vblank(),
+    .status(18'h2_5A5A), .mirror, .irq_event, .led_default(4'h5),
+    .log_valid, .log_entry,
+    .led(), .flash_cs_n(), .flash_mosi(), .flash_clk(), .flash_miso(1'b0),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  int errors = 0;
+  int checks = 0;
+
+  task automatic check(input string what, input logic [31:0] got, input logic [31:0] expected);
+    checks++;
+    if (got !== expected) begin
+      errors++;
+      if (errors <= 20) $display("%0t ERROR %s: read %h, expected %h", $realtime, what, got, expected);
+    end
+  endtask
+
+  // SPI MASTER, MODE 0 AT 10 MHZ
+  task automatic spi_byte(input logic [7:0] out, output logic [7:0] in);
+    for (int b = 7; b >= 0; b--) begin
+      spi_mosi = out[b];
+      #50 spi_sck = 1;
+      if (!spi_miso_enable && spi_cs_n == 0) in[b] = 1'bx;
+      else in[b] = spi_miso;
+      #50 spi_sck = 0;
+    end
+  endtask
+
+  task automatic spi_read_burst(input logic [7:0] address, input int words, output logic [31:0] data [64]);
+    logic [7:0] unused;
+    logic [7:0] value;
+    spi_cs_n = 0;
+    #100;
+    spi_byte(8'h03, unused);
+    spi_byte(address, unused);
+    spi_byte(8'h00, unused);
+    for (int w = 0; w < words; w++)
+      for (int k = 3; k >= 0; k--) begin
+        spi_byte(8'h00, value);
+        data[w][k*8 +: 8] = value;
+      end
+    #100 spi_cs_n = 1;
+    #200;
+  endtask
+
+  task automatic spi_read(input logic [7:0] address, output logic [31:0] value);
+    logic [31:0] data [64];
+    spi_read_burst(address, 1, data);
+    value = data[0];
+  endtask
+
+  task automatic spi_write(input logic [7:0] address, input logic [31:0] value);
+    logic [7:0] unused;
+    spi_cs_n = 0;
+    #100;
+    spi_byte(8'h02, unused);
+    spi_byte(address, unused);
+    for (int k = 3; k >= 0; k--) spi_byte(value[k*8 +: 8], unused);
+    #100 spi_cs_n = 1;
+    #200;
+  endtask
+
+  // PHY ON PORT A
+  // The PHY counts the master's bits on falling MDC and drives the read data
+  // for bits 48 to 63. It keeps the 32 bits after the preamble of a frame.
+  logic [15:0] phy_data = 16'hBEEF;
+  int          phy_bit = 0;
+  logic [31:0] phy_frame = '0;
+
+  always @(posedge mdc[0]) if (phy_bit >= 32 && phy_bit < 64 && mdio_oe[0])
+    phy_frame <= {phy_frame[30:0], mdio_out[0]};
+
+  always @(negedge mdc[0]) begin
+    phy_bit = phy_bit + 1;
+    mdio_in[0] = phy_bit >= 48 && phy_bit < 64 ? phy_data[63 - phy_bit] : 1'b1;
+  end
+
+  logic [31:0] value;
+  logic [31:0] burst [64];
+  logic [31:0] expected;
+
+  initial begin
+    #100 rst = 0;
+    #50 source_rst = 0;
+    #2000;
+
+    // IDENTITY AND WRITABLE REGISTERS
+    spi_read(8'h00, value);
+    check("ID", value, 32'h4A32_0001);
+    spi_read(8'h01, value);
+    check("CONTROL reset", value, 32'h0001_0007);
+    spi_write(8'h01, 32'hFFFF_FFFF);
+    spi_read(8'h01, value);
+    check("CONTROL written", value, 32'h0001_0007);
+    spi_write(8'h01, 32'h0000_0002);
+    spi_read(8'h01, value);
+    check("CONTROL written", value, 32'h0000_0002);
+    spi_write(8'h1A, 32'hC0A8_0102);
+    spi_write(8'h71, 32'h1234_5678);
+    spi_read(8'h1A, value);
+    check("RX_A_IP", value, 32'hC0A8_0102);
+    spi_read(8'h71, value);
+    check("HEAD_MAC low", value, 32'h1234_5678);
+    spi_read(8'h03, value);
+    check("STATUS", value, 32'h0002_5A5A);
+
+    // MIRROR WORDS, one burst over the whole window
+    spi_read_burst(8'h14, 60, burst);
+    for (int i = 4; i < 64; i++) begin
+      case (8'(i + 16))
+        8'h18: expected = 32'h0000_024A;
+        8'h19: expected = 32'h3200_000A;
+        8'h1A: expected = 32'hC0A8_0102;
+        8'h1B: expected = 32'h0000_4A32;
+        8'h28: expected = 32'h0000_024A;
+        8'h29: expected = 32'h3200_000B;
+        8'h2A: expected = 32'hA9FE_4B0A;
+        8'h2B: expected = 32'h0000_4A32;
+        default: expected = pattern(i);
+      endcase
+      check($sformatf("burst word 0x%h", 8'(i + 16)), burst[i - 4], expected);
+    end
+
+    // STALE
+    spi_read(8'h10, value);
+    if (value[31] || value == 0 || value[30:0] > source_count) begin
+      errors++;
+      $display("%0t ERROR counter 0x10 while running: %h, source at %0d", $realtime, value, source_count);
+    end
+    checks++;
+    source_rst = 1;
+    #2000;
+    for (int k = 0; k < 4; k++) begin
+      spi_read(8'(8'h10 + k), value);
+      check($sformatf("0x%h in source reset", 8'(8'h10 + k)), value, 32'h8000_0000);
+    end
+    source_rst = 0;
+    #5000;
+    spi_read(8'h11, value);
+    checks++;
+    if (value[31] || value[30:0] < 31'd1000 || value[30:0] > 31'd1000 + source_count) begin
+      errors++;
+      $display("%0t ERROR counter 0x11 after source reset: %h, source at %0d", $realtime, value, source_count);
+    end
+    source_run = 0;
+    #60000;
+    spi_read(8'h12, value);
+    check("0x12 with the source clock stopped", value, 32'h8000_0000);
+    source_run = 1;
+    #5000;
+    spi_read(8'h12, value);
+    checks++;
+    if (value[31] || value[30:0] < 31'd2000) begin
+      errors++;
+      $display("%0t ERROR counter 0x12 after the clock returned: %h", $realtime, value);
+    end
+
+    // ERROR LOG
+    spi_read(8'h61, value);
+    check("LOG_STATUS empty", value, 32'h0);
+    for (int e = 0; e < 3; e++) begin
+      @(posedge clk) #1 log_valid = 1;
+      log_entry = 28'h0AB_C000 + 28'(e);
+      @(posedge clk) #1 log_valid = 0;
+    end
+    spi_read(8'h61, value);
+    check("LOG_STATUS three", value, 32'd3);
+    spi_read(8'h04, value);
+    check("IRQ_STATUS log bit", value & 32'h10, 32'h10);
+    for (int e = 0; e < 3; e++) begin
+      spi_read(8'h60, value);
+      check($sformatf("LOG entry %0d", e), value, {1'b1, 3'd0, 28'h0AB_C000 + 28'(e)});
+    end
+    spi_read(8'h60, value);
+    check("LOG empty", value, 32'h0);
+    for (int e = 0; e < 65; e++) begin
+      @(posedge clk) #1 log_valid = 1;
+      log_entry = 28'(e);
+      @(posedge clk) #1 log_valid = 0;
+    end
+    spi_read(8'h61, value);
+    check("LOG_STATUS overflow", value, 32'h0001_0040);
+    spi_read(8'h60, value);
+    check("LOG first after overflow", value, {1'b1, 31'd0});
+
+    // MDIO, a read of PHY 1 register 2 on port A, then a write
+    phy_bit = 0;
+    spi_write(8'h07, {1'b1, 1'b1, 1'b0, 3'd0, 5'd1, 5'd2, 16'h0});
+    #80000;
+    spi_read(8'h07, value);
+    check("MDIO read", value, {1'b0, 1'b1, 1'b0, 3'd0, 5'd1, 5'd2, 16'hBEEF});
+    phy_bit = 0;
+    spi_write(8'h07, {1'b1, 1'b0, 1'b0, 3'd0, 5'd3, 5'd4, 16'h1234});
+    #80000;
+    spi_read(8'h07, value);
+    check("MDIO write done", value[31:16], {1'b0, 1'b0, 1'b0, 3'd0, 5'd3, 5'd4});
+    check("MDIO write frame", phy_frame, {2'b01, 2'b01, 5'd3, 5'd4, 2'b10, 16'h1234});
+
+    $display("reg_bus_tb: %0d checks, %0d errors", checks, errors);
+    if (errors != 0) $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    #2_000_000;
+    $fatal(1, "FAIL: time-out");
+  end
+
+endmodule

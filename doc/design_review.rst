@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below comes with the concrete case
 that broke the plan, the fix that went into the plan or the specification,
 and the test or run that covers it. Rows DR-14 to DR-17 come from a second
-reading of the plan and the requirements. Rows from DR-18 on record later
-changes to the architecture. The status of each test and run is in the README
+reading of the plan and the requirements. Rows DR-18 and DR-24 to DR-26 record
+later changes to the architecture, and rows DR-19 to DR-23 come from the review
+of those changes, which worked cases through the changed rules and the RTL. The status of each test and run is in the README
 and in the run records.
 
 .. list-table::
@@ -185,3 +186,77 @@ and in the run records.
      - change
      - Fields and rules in the interface note, Link format.
      - Murphi message model, model transport tests
+   * - DR-19
+     - A head restart before any frame (the merge synced on an idle head's
+       end-of-frame message), or in about 2% of mid-frame restart points (the
+       parser still holds a segment or a marker match), leaves the parser's
+       release one below the old stream's end sequence or never sent. The
+       merge waits for exactly that value, so every new-stream datagram
+       stalls until a ``mem_clk`` reset. Shown on the parser bench: 7 of 336
+       restart points stuck.
+     - high
+     - Proposed: at every stream end the parser drops its packet, segment and
+       marker state and holds exactly the stream-end sequence, and raises its
+       release on that token. Not yet built. The top level has a token gate
+       that holds new-stream tokens until the release arrives.
+     - open: parser bench case with a restart before the first slot, and
+       ``dr05_head_restart``
+   * - DR-20
+     - With one guard bit a full-contrast 11 x 11 square (a marker bead in the
+       open field) on a flat tile drives level-3 HL/LH and LL3 coefficients
+       past Mb at 3 of 8 alignments (worst-case bounds 5,832 against 4,095 for
+       LL3, 9,504 against 8,191 for HL3 and LH3), so the head cannot code the
+       frame.
+     - high
+     - Proposed: two guard bits (Mb 13, 14, 14, 15), which keeps the 18-bit
+       coefficient word and costs no tier-1 cycle. Not yet built, because the
+       model, parser profile check, dispatcher and decoder must change
+       together.
+     - open: ``codec_guard_margin`` and a model test on the bead tile
+   * - DR-21
+     - A head that comes back with a lower stream number (a spare head with
+       60 while the receiver is on 100) is dropped as older for good, with no
+       count and STATUS still showing the stream locked.
+     - medium
+     - Proposed: take the other stream after about 10 ms without the current
+       one on every live port, count the drops and raise the head-restart
+       interrupt. Not yet built.
+     - open
+   * - DR-22
+     - New-stream datagrams stall while the old stream drains, and a receive
+       FIFO holds 2.8 datagrams (76 us at nominal pacing), so a 5 ms drain
+       loses about 180 datagrams of the first frame after a restart.
+     - low
+     - Accepted, because a head restart outlasts the drain. The specification
+       says that the first frame after a restart may be damaged.
+     - ``dr05_head_restart``
+   * - DR-23
+     - A commit in the last 70 ns before a receive clock stops is seen by the
+       merge only when the clock returns, so the FIFO does not start empty
+       after the port reset. The datagram is then dropped as late.
+     - low
+     - Accepted and documented. It costs one MERGE_LATE count and no data.
+     - not tested
+   * - DR-24
+     - Architecture change: the receive FIFO is 1,024 words of 36 bits (two
+       block RAMs) per port instead of three block RAMs, because the
+       asynchronous FIFO needs a power-of-two depth.
+     - change
+     - SRAM B peaks at 91.3 M of 105 M words/s in a line-rate burst, and the
+       block RAMs total 142 of the 153 allowed.
+     - ``burst_ring_full``, async FIFO unit bench
+   * - DR-25
+     - Architecture change: the tier-1 loop takes two cycles per MQ symbol
+       (the planned fallback), with six block RAMs per decoder.
+     - change
+     - The cycle model puts the nominal scene at 87% and the noisy scene at
+       99% of the 80% budget.
+     - tier-1 cycle-model run, unit bench cycle checks
+   * - DR-26
+     - Architecture change: after a head restart the merge releases no
+       new-stream slot until the ``dec_clk`` side returns the old stream's end
+       sequence, and a token gate holds new-stream tokens from the parser until
+       then.
+     - change
+     - See DR-19 for the case where the release never comes.
+     - path-merge unit bench, ``dr05_head_restart``

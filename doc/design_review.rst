@@ -197,8 +197,8 @@ and in the run records.
      - high
      - Proposed: at every stream end the parser drops its packet, segment and
        marker state and holds exactly the stream-end sequence, and raises its
-       release on that token. Not yet built. The top level has a token gate
-       that holds new-stream tokens until the release arrives.
+       release on that token, and a gate in the top level holds new-stream
+       tokens from the parser until the release arrives. Neither is built yet.
      - open: parser bench case with a restart before the first slot, and
        ``dr05_head_restart``
    * - DR-20
@@ -255,8 +255,7 @@ and in the run records.
    * - DR-26
      - Architecture change: after a head restart the merge releases no
        new-stream slot until the ``dec_clk`` side returns the old stream's end
-       sequence, and a token gate holds new-stream tokens from the parser until
-       then.
+       sequence.
      - change
-     - See DR-19 for the case where the release never comes.
+     - See DR-19 for the cases where the release never comes.
      - path-merge unit bench, ``dr05_head_restart``

@@ -1,5 +1,7 @@
-// Top level of the receiver: pins, clocks, crossings and unit slots.
-module receiver_top (
+// Top level of the receiver: pins, clocks, units and the crossings between them.
+module receiver_top #(
+  parameter int DECODER_COUNT = 16   // decoders built; the others' slots stay idle
+) (
   input  logic        ref_clk,
   input  logic        reset_n,
 
@@ -352,6 +354,25 @@ module receiver_top (
   );
 
   for (genvar d = 0; d < DECODERS; d++) begin : g_decoder
+    // A slot without a decoder never takes a job, so the dispatcher skips it.
+    // Only the diagnostic place and route builds fewer than sixteen.
+    if (d >= DECODER_COUNT) begin : g_idle
+      assign job_ready[d]                = 1'b0;
+      assign done_valid[d]               = 1'b0;
+      assign done_rolled_back[d]         = 1'b0;
+      assign done_passes[d*6 +: 6]       = '0;
+      assign done_cycles[d*20 +: 20]     = '0;
+      assign da_req_valid[d+1]           = 1'b0;
+      assign da_req_write[d+1]           = 1'b0;
+      assign da_req_addr[d+1]            = '0;
+      assign da_req_wdata[d+1]           = '0;
+      assign da_req_byte_en[d+1]         = '0;
+      assign db_req_valid[d+1]           = 1'b0;
+      assign db_req_write[d+1]           = 1'b0;
+      assign db_req_addr[d+1]            = '0;
+      assign db_req_wdata[d+1]           = '0;
+      assign db_req_byte_en[d+1]         = '0;
+    end else begin : g_built
     t1_decoder u_decoder (
       .clk(dec_clk), .rst_n(dec_rst_n),
       .job_valid(job_valid[d]), .job_ready(job_ready[d]), .job_record, .job_band,
@@ -368,6 +389,7 @@ module receiver_top (
       .b_req_wdata(db_req_wdata[d+1]), .b_req_byte_en(db_req_byte_en[d+1]),
       .b_rsp_valid(db_rsp_valid[d+1]), .b_rsp_rdata(db_rsp_rdata)
     );
+    end
   end
 
   // TILE JOBS AND BUFFER RETURNS (dec_clk and mem_clk)

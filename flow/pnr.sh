@@ -13,6 +13,17 @@ done
 [ -s "$synth/receiver_top.json" ] || { echo "pnr: $synth/receiver_top.json missing" >&2; exit 1; }
 
 cd "$root"
+
+# FIT CHECK
+# nextpnr goes on placing a design larger than the device and never
+# legalises it, so packing runs alone first and an over-full resource stops
+# the run here with the packer's own figures.
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json "$synth/receiver_top.json" --lpf constraints/receiver.lpf \
+  --pack-only -l "$out/pack.log" >/dev/null 2>&1 \
+  || { echo "pnr: packing failed, see $out/pack.log" >&2; tail -5 "$out/pack.log" >&2; exit 1; }
+python3 flow/fit_check.py "$out/pack.log" || exit 1
+
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$synth/receiver_top.json" --lpf constraints/receiver.lpf \
   --placer static --seed "$seed" \

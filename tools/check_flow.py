@@ -83,8 +83,9 @@ def main():
     # PLACE AND ROUTE
     pnr = commands(args.pnr, "nextpnr-ecp5")
     summaries = [c for c in commands(args.pnr, "python3") if "timing_report.py" in c]
-    if len(pnr) != 1:
-        faults.append(f"{args.pnr}: {len(pnr)} nextpnr-ecp5 commands, 1 expected")
+    placed = [c for c in pnr if "--pack-only" not in c]
+    if len(placed) != 1:
+        faults.append(f"{args.pnr}: {len(placed)} nextpnr-ecp5 place-and-route commands, 1 expected")
     if len(summaries) != 1:
         faults.append(f"{args.pnr}: {len(summaries)} timing_report.py commands, 1 expected")
     for command in pnr:

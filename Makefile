@@ -6,7 +6,7 @@ BUILD    := build/platform
 IODB     := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 SEED     ?= 1
 SEEDS    := 1 2 3 4
-PNR_JOBS ?= 2
+PNR_JOBS ?= 4
 
 # STAGES
 # Fragments append their CI stages to TEST_STAGES, their full-size runs to
@@ -38,13 +38,14 @@ include tools/mutation.mk
 TEST_STAGES += mutation-test
 
 .PHONY: test full model lint lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
+        synth-diag pnr-diag \
         pnr-seeds ooc
 
 test:
 	flow/run_stages.sh $(TEST_STAGES)
 
 full:
-	flow/run_stages.sh $(FULL_STAGES) synth pins pnr-seeds
+	flow/run_stages.sh $(FULL_STAGES) synth pins pnr-seeds pnr-diag
 
 model:
 	flow/run_stages.sh $(MODEL_STAGES)
@@ -86,7 +87,8 @@ pins: synth flow-check
 
 pnr: synth
 	flow/stamp.sh pnr-$(SEED) "flow/pnr.sh $(SEED) $(BUILD)/synth $(BUILD)/pnr-$(SEED)" \
-	  flow/pnr.sh flow/timing_report.py constraints/receiver.lpf $(BUILD)/synth/receiver_top.json
+	  flow/pnr.sh flow/fit_check.py flow/timing_report.py constraints/receiver.lpf \
+	  $(BUILD)/synth/receiver_top.json
 
 pack: pnr
 	test -s $(BUILD)/pnr-$(SEED)/receiver_top.bit
@@ -99,6 +101,15 @@ pnr-seeds: synth
 	  > $(BUILD)/pnr-seeds.log 2>&1 || status=$$?; \
 	python3 flow/seed_table.py $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(seed)/report.json); \
 	exit $${status:-0}
+
+# Four-decoder build for real-I/O timing of every clock and crossing while
+# the full design does not fit. Its figures are never the release's.
+synth-diag:
+	SYNTH_PARAMETERS="-G DECODER_COUNT=4" flow/stamp.sh synth-diag \
+	  "flow/synth.sh $(BUILD)/synth-diag" flow/synth.sh flow/rtl_files.sh $(RTL_FILES)
+
+pnr-diag: synth-diag
+	printf '%s\n' 1 2 | xargs -P 2 -I{} flow/pnr.sh {} $(BUILD)/synth-diag $(BUILD)/pnr-diag-{}
 
 ooc:
 	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "usage: make ooc UNIT=name FREQ=MHz"; exit 1; }

@@ -9,8 +9,17 @@ command -v yosys >/dev/null || { echo "synth: yosys not found" >&2; exit 1; }
 cd "$root"
 sources=$(flow/rtl_files.sh receiver_top)
 
-yosys -q -l "$out/synth.log" -p "read_slang --empty-blackboxes --top receiver_top $sources; \
-  synth_ecp5 -nowidelut -top receiver_top -json $out/receiver_top.json; \
+# The large units are synthesized as modules of their own and flattened at
+# the end, which takes 15 minutes instead of 37 for sixteen decoders at a
+# cost of about 2% more logic cells.
+parameters=${SYNTH_PARAMETERS:-}
+yosys -q -l "$out/synth.log" -p "read_slang $parameters --best-effort-hierarchy --empty-blackboxes \
+    --top receiver_top $sources; \
+  hierarchy -top receiver_top; \
+  setattr -mod -set keep_hierarchy 1 t1_decoder* idwt53* j2k_parser* path_merge* cb_dispatch* mem_bridge*; \
+  synth_ecp5 -nowidelut -top receiver_top; \
+  flatten; opt_clean -purge; \
+  write_json $out/receiver_top.json; \
   tee -q -o $out/utilisation.txt stat"
 
 grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4|EHXPLLL)$' \

@@ -58,7 +58,6 @@ class LinkDriver {
   Time last_clock_change() const { return clock_change_; }
   uint64_t frames_sent() const { return frames_sent_; }
   uint64_t frames_dropped() const { return frames_dropped_; }
-  bool done(Time now) const { return next_frame_ >= frames_.size() && !active_ && next_control_ >= control_.size() && now > 0; }
 
   Pins pins;
 

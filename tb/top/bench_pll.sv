@@ -1,6 +1,9 @@
 // Bench-only EHXPLLL whose outputs are driven by the Verilator harness.
 `timescale 1ns / 1ps
 
+// The module stands in for the primitive, so it keeps the primitive's name,
+// ports and parameters, most of which it does not use.
+/* verilator lint_off DECLFILENAME */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 module EHXPLLL #(
@@ -82,3 +85,4 @@ module EHXPLLL #(
 endmodule
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on DECLFILENAME */

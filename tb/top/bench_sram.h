@@ -119,7 +119,6 @@ class SramModel {
   }
 
   void flip_bit(uint32_t address, int bit) { words_.at(address) ^= uint64_t(1) << bit; }
-  uint64_t word(uint32_t address) const { return words_.at(address); }
 
   const std::vector<std::string>& errors() const { return errors_; }
   uint64_t violations() const { return violation_count_; }

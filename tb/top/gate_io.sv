@@ -1,6 +1,10 @@
 // Bench-only TRELLIS_IO for Verilator, which cannot take a tristate driver on a top-level input.
+// The module stands in for the library cell, so it keeps the cell's name and
+// ports, and each direction uses only some of them.
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDSIGNAL */
 module TRELLIS_IO #(
-  parameter DIR = "INPUT"
+  parameter string DIR = "INPUT"
 ) (
   inout  wire B,
   input  wire I,
@@ -19,3 +23,5 @@ module TRELLIS_IO #(
   end
 
 endmodule
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on DECLFILENAME */

@@ -40,6 +40,7 @@ constexpr Time kLockTime = 1000000;
 constexpr Time kTraceStart = 150000000;  // trace time 0, after the ports' 100 us of steady clock
 constexpr Time kSpiHalf = 50000;         // 10 MHz
 constexpr Time kBoardResetLength = 2000000;
+constexpr Time kMemHalfPeriod = 3400;
 constexpr unsigned kStatusRegister = 0x03;
 constexpr unsigned kSoftResetRegister = 0x02;
 
@@ -266,6 +267,7 @@ class Bench {
     if (spi_->idle_drive_errors()) fail("MISO driven while SPI_CS_N high");
     if (undriven_reads_) fail(std::to_string(undriven_reads_) + " register reads at the end with MISO not driven");
     if (capture_->lines_seen() == 0) fail("no HSYNC seen on the video port");
+    if (dr12_ && polls_judged_ == 0) fail("no DR-12 read could be judged");
     if (board_reset_ != kNever && now_ > board_reset_ && id_checks_ == 0)
       fail("no ID read after the board reset finished");
     check_end_counters();
@@ -291,6 +293,9 @@ class Bench {
            static_cast<unsigned long long>(link_b_->frames_sent()),
            static_cast<unsigned long long>(link_b_->frames_dropped()),
            static_cast<unsigned long long>(options_.seed));
+    printf("  SOFT_RESET writes %llu, reset ends with an access %llu, DR-12 reads judged %llu, ring flips %llu\n",
+           static_cast<unsigned long long>(soft_resets_), static_cast<unsigned long long>(reset_ends_),
+           static_cast<unsigned long long>(polls_judged_), static_cast<unsigned long long>(ring_flips_));
     return pass ? 0 : 1;
   }
 
@@ -335,6 +340,7 @@ class Bench {
       uint32_t word = static_cast<uint32_t>(little_endian(&event.bytes[2], 2));
       int lane = event.bytes[4];
       sram_b_->flip_bit(slot * 384 + word, lane * 9);
+      ring_flips_++;
     } else if (event.kind != kDecoderHold) {
       fail("control event of kind " + std::to_string(event.kind) + " is not a control event");
     }
@@ -416,7 +422,9 @@ class Bench {
       pins.addr = static_cast<uint32_t>(addr);
       pins.dq_out = dq_out;
       pins.dq_enable = dq_enable;
-      pins.in_reset = !top_->rootp->receiver_top__DOT__mem_rst_n;
+      // An access launched by the mem_clk edge that asserted the reset still
+      // completes, so only one launched half a period or more into the reset counts.
+      pins.in_reset = !top_->rootp->receiver_top__DOT__mem_rst_n && now_ > reset_change_[2] + kMemHalfPeriod;
       sram.edge(now_, pins);
     }
     last_clock = clock;
@@ -518,7 +526,7 @@ class Bench {
   bool dr12_ = false;
   Time board_reset_ = kNever;
   uint64_t id_checks_ = 0;
-  uint64_t polls_judged_ = 0, soft_resets_ = 0, reset_ends_ = 0, undriven_reads_ = 0;
+  uint64_t polls_judged_ = 0, soft_resets_ = 0, reset_ends_ = 0, undriven_reads_ = 0, ring_flips_ = 0;
   bool video_armed_ = false;
   std::map<unsigned, uint32_t> register_values_;
   std::vector<std::string> failures_;

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Merges Verilator line coverage and reports it for the files under rtl/."""
 
 import argparse
 import collections

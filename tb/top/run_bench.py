@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Runs the top-level bench over the scenario list and sums up the results."""
 
 import argparse
 import concurrent.futures
@@ -107,7 +106,8 @@ def main():
     failed = [name for name in names if not results[name]]
     unlisted = [name for name in failed if name not in misses]
     now_passing = [name for name in passed if name in misses]
-    stale = [name for name in misses if name not in names]
+    known_names = read_names(os.path.join(HERE, "scenarios.txt"))
+    stale = [name for name in misses if name not in known_names]
     print(f"listed misses that failed: {sum(1 for name in failed if name in misses)}, "
           f"unlisted failures: {len(unlisted)}, listed misses that now pass: {len(now_passing)}")
     for name in unlisted:
@@ -116,10 +116,10 @@ def main():
         print(f"  listed miss now passes, take it off the list: {name}")
     if args.accept:
         for name in stale:
-            print(f"  listed miss is not a scenario of this run: {name}")
+            print(f"  listed miss is not a scenario of tb/top/scenarios.txt: {name}")
     print(f"{len(passed)} passed, {len(failed)} failed")
     if args.accept:
-        sys.exit(0 if not unlisted and not now_passing and not (stale and not args.only) else 1)
+        sys.exit(0 if not unlisted and not now_passing and not stale else 1)
     sys.exit(0 if not failed else 1)
 
 

@@ -59,11 +59,37 @@ module xcheck_tb;
   );
 
   // CONTROL OUTPUTS
-  wire [31:0] control = {vid_clk, vid_de, vid_hsync, vid_vsync,
-                         sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld, sram_a_bw_n,
-                         sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld, sram_b_bw_n,
-                         txc_a, tx_ctl_a, txc_b, tx_ctl_b, irq_n, dut.spi_miso_enable,
-                         phy_reset_a_n, phy_reset_b_n, mdc_a, mdc_b, flash_cs_n, led[0]};
+  // Sampled 50 ps after both edges of the clocks, after the outputs have
+  // settled. Icarus does not pass a forced value on to a continuous
+  // assignment or an @* process, so a change of a vector is not watched.
+  function automatic logic any_unknown();
+    return $isunknown(vid_clk) ||
+           $isunknown(vid_de) ||
+           $isunknown(vid_hsync) ||
+           $isunknown(vid_vsync) ||
+           $isunknown(sram_a_clk) ||
+           $isunknown(sram_a_ce_n) ||
+           $isunknown(sram_a_we_n) ||
+           $isunknown(sram_a_adv_ld) ||
+           $isunknown(sram_a_bw_n) ||
+           $isunknown(sram_b_clk) ||
+           $isunknown(sram_b_ce_n) ||
+           $isunknown(sram_b_we_n) ||
+           $isunknown(sram_b_adv_ld) ||
+           $isunknown(sram_b_bw_n) ||
+           $isunknown(txc_a) ||
+           $isunknown(tx_ctl_a) ||
+           $isunknown(txc_b) ||
+           $isunknown(tx_ctl_b) ||
+           $isunknown(irq_n) ||
+           $isunknown(dut.spi_miso_enable) ||
+           $isunknown(phy_reset_a_n) ||
+           $isunknown(phy_reset_b_n) ||
+           $isunknown(mdc_a) ||
+           $isunknown(mdc_b) ||
+           $isunknown(flash_cs_n) ||
+           $isunknown(led[0]);
+  endfunction
 
   wire all_out_of_reset = dut.dec_rst_n === 1'b1 && dut.mem_rst_n === 1'b1 && dut.pix_rst_n === 1'b1 &&
                           dut.tx_rst_n === 1'b1;
@@ -84,11 +110,12 @@ module xcheck_tb;
     end
   end
 
-  always @(control) begin
+  always @(dut.mem_clk or dut.pix_clk or dut.dec_clk) begin
+    #0.05;
     changes++;
-    if (armed && $isunknown(control)) begin
+    if (armed && any_unknown()) begin
       unknown++;
-      if (unknown <= 10) $display("xcheck: %0.3f us unknown control output %b", $realtime / 1000.0, control);
+      if (unknown <= 10) $display("xcheck: %0.3f us unknown control output", $realtime / 1000.0);
     end
   end
 
@@ -96,8 +123,8 @@ module xcheck_tb;
     #2000 reset_n = 1'b1;
     if (PLANT) begin
       wait (armed);
-      #5000 force dut.vid_de = 1'bx;
-      #20 release dut.vid_de;
+      #5000 force dut.u_video_io.de_q = 1'bx;
+      #20 release dut.u_video_io.de_q;
     end
   end
 
@@ -105,7 +132,7 @@ module xcheck_tb;
     #(RUN_US * 1000.0);
     if (!armed) $display("FAIL xcheck: the domains never all left reset in %0.0f us", RUN_US);
     else if (unknown) $display("FAIL xcheck: %0d unknown control values after reset", unknown);
-    else $display("PASS xcheck: no unknown control value in %0.1f us after reset, %0d changes",
+    else $display("PASS xcheck: no unknown control value in %0.1f us after reset, %0d samples",
                   ($realtime - armed_at) / 1000.0, changes);
     $finish;
   end

@@ -4,8 +4,11 @@ Receiver specification
 The receiver decodes one JPEG2000 Part 1 codestream per frame, received twice
 over two gigabit links, and sends the 1536 x 1536, 12-bit image on its video
 port at 30 frame/s. The ports, link format, memory layouts and registers are in
-the interface note. This document gives the units, the rules they follow and
-the interfaces between them.
+the interface note (Receiver interfaces). This document gives the units in the
+order the data flows through them, the rules they follow, the interfaces
+between them, the clocks and resets, the bit-exact model with its figures and
+the verification.
+
 
 Rates and budgets
 -----------------
@@ -58,6 +61,7 @@ Every SRAM figure stays under the 105 M words/s that one SRAM gives at 150 MHz
 and 70% efficiency. A line-rate burst adds at most 31.25 M ring writes per
 second to SRAM B (one copy only, because duplicates are dropped before the
 write), which still fits next to the pixel and video traffic (92 M words/s).
+
 
 Unit interfaces
 ---------------
@@ -299,3 +303,5745 @@ bus mirrors the counters into ``dec_clk`` and queues the events in the error
 log. Configuration leaves the register bus in ``dec_clk`` and is held steady
 while the domain that uses it is in reset, so it crosses through two-flop
 synchronizers with a handshake for multi-bit fields.
+
+
+Top level
+---------
+
+The top level ``receiver_top`` holds the units, the clock and reset block, the
+I/O wrappers and every clock crossing between the units. Every unit has ports
+in one clock domain, so each signal that leaves a domain passes through one of
+the crossings of section Crossings. The glue of the top level is kept in
+``rtl/top`` (``config_sync``, ``event_sync``, ``event_log_merge``).
+
+Units and domains
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Units
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - ``rgmii_rx_io``, ``rx_port``, write side of the receive FIFO, source side of
+       the port counter mirror
+   * - ``mem_clk``
+     - ``path_merge``, ``idwt53``, ``frame_seq``, both ``sram_ctrl``, the
+       ``mem_clk`` sides of both ``mem_bridge``, ``tick_gen`` (10 us ticks)
+   * - ``dec_clk``
+     - ``j2k_parser``, ``cb_dispatch``, sixteen ``t1_decoder``, ``reg_bus``, the
+       error log merge, link state and ``RX_LINK_DROPS``
+   * - ``pix_clk``
+     - ``video_out``, ``video_io``
+   * - ``tx_clk``
+     - ``tx_status``, ``rgmii_tx_io``
+
+Each bridge has 17 clients, which it serves round robin. Client 0 is the
+parser (record writes on bridge A, ring reads on bridge B) and client d + 1 is
+decoder d. The dispatcher has no memory port. The ports of the two SRAM
+controllers follow the memory port table of Unit interfaces.
+
+The receive port takes the two raw samples of ``rx_ctl``, while ``rgmii_rx_io``
+gives RX_DV and RX_DV xor RX_ER, so the top level passes ``rx_dv ^ rx_er`` as
+the falling-edge sample.
+
+Receive ports
+-------------
+
+Each ``rx_port`` turns the RGMII byte stream of one PHY into whole, checked
+datagrams in its receive FIFO. It runs entirely on its own receive clock
+(``rx_a_clk`` or ``rx_b_clk``) and has one reset, ``rst_n``, asserted
+asynchronously and released synchronously by the clock and reset block.
+
+The port is a chain of four stages, each registered:
+
+- ``rgmii_rx`` joins the two nibbles of a receive clock period into a byte and
+  decodes RX_DV, RX_ER and the in-band link status.
+- ``mac_rx`` removes the preamble, numbers the frame bytes from the first
+  destination MAC byte and checks the FCS by its residue.
+- ``ip_udp_filter`` checks the Ethernet, IPv4 and UDP headers against the
+  port's own addresses and passes the UDP payload on.
+- ``transport_check`` checks the transport header and the payload CRC, packs the
+  UDP payload into ring-format words and commits or aborts the datagram.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - in
+     - receive clock and its reset
+   * - ``rxd_rise``, ``rxd_fall``
+     - 4, 4
+     - in
+     - ``rxd`` sampled at the rising edge and at the falling edge that follows it
+   * - ``rx_ctl_rise``, ``rx_ctl_fall``
+     - 1, 1
+     - in
+     - ``rx_ctl`` sampled at the same two edges
+   * - ``mac_address``, ``ip_address``, ``udp_port``
+     - 48, 32, 16
+     - in
+     - ``RX_MAC_HI/LO``, ``RX_IP``, ``RX_UDP_PORT``, held steady during traffic
+   * - ``fifo_valid``, ``fifo_data``
+     - 1, 36
+     - out
+     - one word to the receive FIFO
+   * - ``fifo_ready``
+     - 1
+     - in
+     - the FIFO can take a word
+   * - ``fifo_commit``, ``fifo_abort``
+     - 1, 1
+     - out
+     - make the datagram's words visible, or drop them
+   * - ``link_up``
+     - 1
+     - out
+     - in-band status shows a full-duplex 1000 Mb/s link
+   * - ``rx_frames`` to ``rx_link_drops``
+     - 31 each
+     - out
+     - the seven port counters of the register map
+
+The byte is ``{rxd_fall, rxd_rise}``, because RGMII sends the low nibble on
+the rising edge. RX_DV is ``rx_ctl_rise`` and RX_ER is
+``rx_ctl_rise xor rx_ctl_fall``. The I/O wrapper must present the two samples
+of one clock period in the same cycle.
+
+Frame rules
+~~~~~~~~~~~
+
+A frame starts at the first byte with RX_DV. Any number of 0x55 bytes may come
+before the SFD (0xD5), and any other byte there makes the whole frame a
+framing error. The frame ends with the first cycle without RX_DV. The FCS is
+good when the CRC register, run over every frame byte including the FCS,
+ends at the residue 0xDEBB20E3.
+
+The filter accepts a frame only when all of these hold:
+
+- destination MAC equal to ``mac_address``, EtherType 0x0800
+- first IPv4 byte 0x45, MF clear and fragment offset zero (DF is ignored),
+  protocol 17, destination address equal to ``ip_address``
+- the IPv4 header checksum sums to 0xFFFF over the ten header words
+- IPv4 total length at least 28, and UDP length equal to total length less 20
+- UDP destination port equal to ``udp_port``
+- frame length (bytes after the SFD, FCS included) equal to
+  max(total length, 46) + 18
+
+The source addresses, the UDP source port and the UDP checksum are ignored.
+
+The transport check then requires magic 0x4A32, version 1, flag bits 7 to 3
+zero, UDP length equal to 8 + 24 + ``length`` and a payload CRC equal to the
+header's CRC field. The flags limit ``length`` as follows:
+
+- ``EOFM`` set: ``FIRST`` and ``LAST`` clear and ``length`` 0
+- ``EOFM`` clear and ``LAST`` set: ``length`` 1 to 1,448
+- ``EOFM`` and ``LAST`` clear: ``length`` exactly 1,448
+
+An end-of-frame message with a CRC field of zero passes, because the CRC of
+no bytes is zero.
+
+Classification and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame that ends is counted once, by the first rule that matches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Condition
+     - Counter
+     - FIFO
+   * - 1
+     - RX_ER during the frame, or a broken preamble
+     - ``RX_FCS_ERRORS``
+     - abort
+   * - 2
+     - EtherType 0x0800 and total length seen, and the frame is shorter than
+       the total length implies
+     - ``RX_TRUNCATED``
+     - abort
+   * - 3
+     - FCS bad
+     - ``RX_FCS_ERRORS``
+     - abort
+   * - 4
+     - a filter rule fails
+     - ``RX_FILTERED``
+     - abort
+   * - 5
+     - a transport rule or the payload CRC fails
+     - ``RX_CRC_ERRORS``
+     - abort
+   * - 6
+     - the FIFO was not ready for a word
+     - ``RX_OVERFLOW``
+     - abort
+   * - 7
+     - none of the above
+     - ``RX_FRAMES``
+     - commit
+
+Abort is only sent when a word of the frame was written. The port's
+``rx_link_drops`` output counts falls of the in-band ``link_up``. Counters start at zero after the
+port reset and saturate at 2^31 - 1.
+
+The port cannot count its own receive-clock stops or link-down resets,
+because the counter is cleared by that very reset. The register
+``RX_LINK_DROPS`` is therefore counted at the top level in ``dec_clk``
+(section Link state and port resets).
+
+Receive FIFO words
+~~~~~~~~~~~~~~~~~~
+
+Words carry the UDP payload in ring format. Byte i of the UDP payload goes to
+word i / 4, lane 3 - (i mod 4), with odd parity in bit 8 of the lane. The
+transport header fills words 0 to 5, and payload byte j is in word 6 + j / 4.
+Lanes after the last byte are zero with parity set (0x100). A datagram
+therefore takes 6 + ceil(length / 4) words, 368 at most and 6 for an
+end-of-frame message.
+
+The words are written as they arrive, and the commit or abort follows the
+frame end by two cycles, after the FCS has been checked. The merge therefore
+sees only whole good datagrams. A port reset drops the uncommitted words
+in the FIFO itself, so a datagram cut off by a reset, a clock stop or link
+loss is never seen.
+
+The FIFO is ``async_fifo`` with ``WIDTH`` 36, ``DEPTH`` 1,024 and ``COMMIT``
+set. It holds 2.8 datagrams of the largest size in two DP16KD. A depth of
+three block RAMs is not possible with the power-of-two depth of the FIFO,
+and 2,048 words would take four. At line rate a datagram arrives every
+12.3 us (1,538 bytes of wire time), while the merge takes about 2.5 us
+(368 words at 150 MHz plus SRAM waits) to take one out, so the FIFO only
+fills while the merge stalls on the window or on an unreleased slot.
+
+Path merge and ring
+-------------------
+
+``path_merge`` follows the ordering and replay rules below. They were
+model-checked in Murphi before the RTL was written (section Merge models).
+The sizes here are those of the design, and the model sizes are listed with
+the models.
+
+Transport and streams
+~~~~~~~~~~~~~~~~~~~~~
+
+Every datagram carries a stream number (8 bits), a 32-bit sequence number that
+runs across frames, the frame number, first-of-frame and last-of-frame flags and
+a payload with its CRC-32. After the last datagram of a frame the head sends an
+end-of-frame message (EOFM). It has no payload and takes no ring slot. It carries
+the frame number f and the next sequence number N, and every number below N has
+been sent. The head repeats the EOFM every 1 ms while idle, so a live link is
+never silent for more than 1 ms.
+
+The head increments the stream number by one at each start and keeps it
+across power cycles. The merge compares stream numbers in serial arithmetic
+modulo 256:
+
+* s is newer than S when (s - S) mod 256 is in [1, 128),
+* any other s != S is an older stream, and its datagrams and EOFMs are dropped.
+
+This is needed because a link can still hold the previous stream after the merge
+has moved on (case C1 below). A head that reuses an old stream number is not
+followed until a ``mem_clk`` or soft reset of the merge.
+
+All sequence comparisons are serial modulo 2^32. We write d(q) = (q - R) mod 2^32.
+
+Receive ports and the reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_port`` commits only whole datagrams with a good CRC. A port reset (receive
+clock stopped for 2 us, link down or soft reset) returns the uncommitted write
+position to the last commit point and never clears the committed write pointer
+asynchronously. The handshake then runs as follows.
+
+#. The port enters reset and accepts nothing more from its link.
+#. The merge finishes the datagram it is reading from that FIFO and keeps taking
+   the committed datagrams behind it, under the normal rules below.
+#. When the FIFO is empty and no ring write from that port is in flight, the
+   merge asserts the acknowledge.
+#. The port leaves reset after the acknowledge and 100 us of steady clock. It
+   then starts with an empty FIFO.
+
+A port with a stopped clock simply stays in step 4. It is dead, and the merge
+does not wait for it.
+
+A port is *live* while it is out of reset. A port is *waited for* while it is
+live or while its FIFO still holds committed datagrams. The loss rules below wait
+only for ports that are waited for. The second notion is needed for case C4.
+
+Ring, tags and registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring has 1,024 slots, and slot(q) = q mod 1,024.
+
+=============== =========== ====================================================
+Register        Width       Meaning
+=============== =========== ====================================================
+``S``           8           current stream, invalid after a ``mem_clk`` reset
+``R``           32          next sequence to hand to the parser
+``F``           32          every sequence below F is released by the decoders
+``K``           32          known-sent horizon, every sequence below K was sent
+``link_next``   2 x 32      per link, every sequence below it was delivered or
+                            lost on that link, or invalid
+``E``           frame       last frame ended to the parser
+``eofm``        1+frame+32  valid, frame and N of the newest EOFM of an open frame
+``pending``     1+8         a newer stream has been seen, and its number
+``committing``  1           the switch to the pending stream is committed
+=============== =========== ====================================================
+
+The tag RAM holds a valid bit and the 32-bit sequence number per slot. The front
+end writes it when it accepts a datagram, and the reader clears the valid bit
+when it hands the slot on. A 1,024-bit ready vector in flip-flops is set when a
+datagram's ring write completes and cleared when the reader hands the slot. The
+frame number and last flag of each accepted datagram are kept in a small slot
+RAM that the reader reads only after the ready bit is set.
+
+A slot is released for sequence q when q - F < 1,024, that is when its previous
+occupant q - 1,024 is below F. A slot is never written before it is released.
+
+Classifying a FIFO head
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge looks at the header at the head of each FIFO and applies these tests in
+order. Only a drop or an accept pops the datagram. A stall leaves it at the FIFO
+head to be looked at again, so data is lost only at the write side of a full FIFO.
+
+======================================================= ==========================
+Condition                                               Action
+======================================================= ==========================
+no ``S`` yet, EOFM                                      sync: S, R := N, K := N, E := f
+no ``S`` yet, first-of-frame datagram q                 sync: S, R := q, K := q, E := f - 1, then classify again
+no ``S`` yet, anything else                             drop
+older stream                                            drop
+newer stream, a switch to it is pending                 stall
+newer stream, another switch is pending                 not settled, the model stops here
+newer stream, port not live                             drop
+newer stream, port live                                 set ``pending``, stall
+EOFM, d(N) >= 2^31                                      drop (late)
+EOFM otherwise                                          update horizons, record if f is newer than E, drop
+datagram, d(q) >= 2^31                                  drop (late)
+datagram, d(q) >= 1,024                                 stall
+datagram, q - F >= 1,024                                stall (slot not released)
+datagram, tag valid and tag = q (with forwarding)       drop (duplicate)
+datagram, ring writer busy                              stall
+datagram otherwise                                      accept: write tag, start ring write
+======================================================= ==========================
+
+An EOFM is recorded when its frame f is newer than E and its N is not below a
+recorded N. Frame numbers are compared in serial arithmetic as well.
+
+Horizons
+~~~~~~~~
+
+The horizons decide when the reader may give up on a sequence.
+
+============================= ===================== =========================
+Event                         K                     ``link_next[l]``
+============================= ===================== =========================
+EOFM with N, not late         max(K, N)             max(link_next, N)
+datagram q stalled            max(K, q + 1)         max(link_next, q)
+datagram q accepted or dup    max(K, q + 1)         max(link_next, q + 1)
+datagram q late               unchanged             unchanged
+port enters reset             unchanged             invalid
+R advances from r to r + 1    unchanged             r + 1 where it was r
+stream switch                 R                     invalid
+============================= ===================== =========================
+
+``link_next`` is updated only for a live port. Two of these rows answer counterexamples. A stalled datagram proves that q was sent, but its link is not
+past q (case C2). ``link_next`` is dragged along with R, because a link that
+always delivers second, or that loses everything, would otherwise keep an old
+value until it wraps in serial arithmetic and looks ahead of R (case C3).
+
+Link l is *past* R when its FIFO head is of a newer stream, or is a datagram or
+EOFM of the current stream with q (or N) serially above R, or when
+``link_next[l]`` is above R.
+
+Reader
+~~~~~~
+
+The reader takes the first of these actions that applies, one per cycle.
+
+#. **Frame end at EOFM.** If the recorded EOFM has N = R and its frame f is newer
+   than E, send ``frame_end(f)`` and set E := f.
+#. **Data.** If the ready bit of slot(R) is set, read the slot's frame g.
+   If g is newer than E + 1, send ``frame_end(g - 1)`` and set E := g - 1 first.
+   Then hand the slot as data, clear its ready bit and tag valid bit, and send
+   ``frame_end(g)`` after it if its last flag is set. R := R + 1.
+#. **Loss.** Slot(R) is not ready, no ring write or pipeline stage holds R, and
+   K > R. The slot is declared lost (an erasure goes to the parser, R := R + 1)
+   when one of these holds:
+
+   * every port that is waited for is past R,
+   * the 200 us loss timer has run out,
+   * a stream switch is committed.
+
+The 200 us timer runs only while K > R and slot(R) is released, and it restarts
+whenever R changes. It must not run while slot(R) is still held by the decoders,
+because a live link may be holding R at its FIFO head behind that stall. A
+``frame_end`` token ends every frame up to its number, so one token covers a run
+of frames that were lost whole (case C4).
+
+The recorded EOFM is cleared as soon as E reaches its frame. R never passes a
+recorded N while its frame is open, because rule 1 comes first.
+
+Head restart
+~~~~~~~~~~~~
+
+A newer stream on a live port sets ``pending`` and stalls. Datagrams of the
+current stream are still merged under the normal rules. The switch is committed
+when every live port has a pending-stream message at its FIFO head, or has an
+empty FIFO and 1 ms has passed since ``pending`` was set. A live port whose head
+is still of the current stream is waited for, because it drains by itself.
+
+Once committed, the reader hands every ready slot and erases every empty one
+below K without waiting. When R = K it sends ``stream_end`` and switches:
+
+* S := the pending stream,
+* R := K := the lowest pending-stream sequence at any FIFO head (an EOFM counts
+  with its N),
+* E := f for an EOFM at that head, or g - 1 for a datagram of frame g,
+* ``link_next`` and the recorded EOFM are invalid, and ``pending`` is cleared.
+
+Old-stream slots still held by the decoders are protected by the release rule,
+because the new stream's slots are not released until F passes them.
+
+After a ``mem_clk`` reset there is no S. The first EOFM or first-of-frame
+datagram of any stream at a FIFO head syncs the merge, as in the table above.
+
+Front-end pipeline
+~~~~~~~~~~~~~~~~~~
+
+The front end is pipelined on ``mem_clk`` with the tag RAM in block RAM and its
+output register enabled.
+
+===== ====================================================================
+Stage Work
+===== ====================================================================
+0     arbitrate between the two FIFO heads, alternating when both are ready
+1     tag RAM read address registered
+2     tag RAM output register
+3     decide with the current R, F and ring writer, write the tag, pop the FIFO
+===== ====================================================================
+
+A port has at most one header in the pipeline, and it is not selected again in
+the cycle its header decides. A stall in stage 3 squashes the entry, and the
+header is selected again later. The pipeline itself never freezes.
+
+A read that meets a write on the same edge returns the old data, and the write
+of the following edge is missed as well. Stage 3 therefore forwards the tag
+writes of the previous two edges, the newer taking priority, when their slot
+matches. The reader's clears of the valid bit are not forwarded. A missed clear
+is harmless, because the stale tag holds a sequence one lap lower than any q the
+window admits.
+
+An accept needs the ring writer idle. We model the ring write as one cycle, not
+362, so that the writer interlock does not hide a tag hazard. The forwarding must
+stay even though the real ring write is longer.
+
+The reader's loss rule compares R with the sequence in each of stages 1 to 3 and
+with the ring writer's sequence. The reader's clear and an accept never hit the
+same slot on one edge. The model asserts this.
+
+Release sequence
+~~~~~~~~~~~~~~~~
+
+The release sequence of the slot-token interface is F. The pipeline model
+assumes that it passes an erased sequence as soon as every earlier one is
+released, because an erased slot holds no decoder.
+
+Design choices
+~~~~~~~~~~~~~~
+
+* Stream numbers are serial and incremented by the head at each start.
+* A port in reset cannot start a stream switch, and its newer-stream datagrams
+  are dropped unless that switch is already pending.
+* A live port with an empty FIFO counts as switched once the 1 ms timer has run
+  out. A live port with a current-stream head is waited for.
+* The 200 us timer counts only while slot(R) is released.
+* A ``frame_end`` token can close several frames at once. ``frame_seq`` must
+  treat the frames between as lost.
+* The reader uses ready flops for slot state, so only the front end reads the tag
+  RAM, and read latency touches only the duplicate test.
+* An accept waits for the ring writer, a duplicate does not.
+
+Merge unit
+~~~~~~~~~~
+
+``path_merge`` runs on ``mem_clk`` and follows the ordering and replay rules
+above (window, duplicates, late copies, stalls,
+horizons, loss declaration, frame end, head restart and the port reset
+handshake). This section gives how the block is built and the few rules it
+adds.
+
+The block contains two port readers, the front-end pipeline, the ring writer,
+the tag and slot field tables, and the reader that sends the slot tokens.
+
+Merge ports
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``fifo_valid``, ``fifo_ready``, ``fifo_data``
+     - 2, 2, 2 x 36
+     - in, out, in
+     - read side of both receive FIFOs (first word falls through)
+   * - ``port_reset``
+     - 2
+     - in
+     - receive domain in reset, synchronized to ``mem_clk``
+   * - ``port_reset_ack``
+     - 2
+     - out
+     - the port's FIFO is drained, held until ``port_reset`` falls
+   * - ``tick``, ``tick_count``
+     - 1, 24
+     - in
+     - 10 us tick and its free-running count from ``tick_gen``
+   * - ``req_*``, ``rsp_valid``, ``rsp_rdata``
+     - memory port
+     - out, in
+     - SRAM B port 1, writes only
+   * - ``token_*``
+     - as in Unit interfaces
+     - out
+     - slot tokens, moved on ``token_valid`` and ``token_ready``
+   * - ``release_valid``, ``release_sequence``
+     - 1, 32
+     - in
+     - release sequence from the ``dec_clk`` side, one cycle per new value
+   * - ``frame_time_valid``, ``frame_time_frame``, ``frame_time_tick``
+     - 1, 16, 24
+     - out
+     - one report per frame
+   * - ``merge_accepted`` to ``merge_restarts``
+     - 31 each
+     - out
+     - ``MERGE_ACCEPTED``, ``MERGE_DUPLICATES``, ``MERGE_LATE``,
+       ``MERGE_LOST``, ``MERGE_RESTARTS``
+   * - ``read_sequence``, ``stream``, ``stream_locked``
+     - 32, 8, 1
+     - out
+     - R, S and whether S is valid
+   * - ``event_valid``, ``event_code``, ``event_frame``
+     - 1, 8, 16
+     - out
+     - error log events: 0x01 slot declared lost, 0x02 head restart
+
+``MERGE_PARITY`` is not counted here, because the merge never reads the ring.
+The parser and the decoders read it, so the count belongs with them.
+
+Port readers
+^^^^^^^^^^^^
+
+Each port reader takes the six header words of the datagram at the head of
+its FIFO and holds the fields until the front end pops the datagram. A pop
+either keeps the payload, which then streams into the ring writer, or drops it
+at one word per cycle. An end-of-frame message has no payload words. The
+reader takes FIFO words only while the tables are cleared and the merge is out
+of reset.
+
+Front-end pipeline as built
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pipeline is the one of the merge rules, with the tag RAM in two DP16KD
+with the output register on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - arbitrate between the two heads, alternating when both are ready, and
+       present the tag read address
+   * - 1
+     - the tag RAM registers the address, and the header is tested against R,
+       F, S, the pending stream and the last tag write
+   * - 2
+     - the tag RAM output register loads
+   * - 3
+     - decide, write the tag on an accept, start the ring writer and update
+       S, R, K, F and E on a sync
+   * - 4
+     - update K, ``link_next``, the recorded EOFM, the frame time and the
+       counters
+
+Two timing measures change when a result becomes visible, and both are on the
+safe side of the rules:
+
+- The tests against R and F are made in stage 1, one cycle before the
+  decision. F only grows, so an old F can only stall. R can have moved on by
+  one, so the decision also counts q = R as late when R moved on the last
+  edge, and no longer counts q - R = 1,024 as beyond the window. Any other
+  change of R or S on the last edge (sync, stream switch, a new pending stream)
+  voids the tests, and the header is selected again.
+- Horizons, the recorded EOFM and the frame times are updated in stage 4.
+  They only ever let the reader give up on a sequence, so a late update can
+  only delay a loss. The pop reaches the port reader one cycle after the
+  decision, and the port is not selected again before it.
+
+The duplicate test compares the valid bit and tag bits 12 to 10 with q, not
+the whole sequence. A valid tag in the slot of an in-window q is either q or
+R - 1 with its clear still pending, and R - 1 + 1,024 = q differs in bit 10.
+The development testbench checks the full compare on every duplicate. The
+two forwarding flags of the modelled pipeline are kept. Note that here the
+ring writer stays busy for at least 362 cycles after an accept, so a second
+accept within two cycles cannot occur and the forwarding never changes a
+decision. A copy without it passes the testbench for that reason.
+
+Ring writer
+^^^^^^^^^^^
+
+An accept needs the ring writer idle. The writer writes words 0 to 361 of the
+slot at slot x 384, the payload words first and then zero words with parity
+set (0x804020100), with at most 16 writes outstanding. The slot counts as
+written when all 362 responses are back. The slot fields are then written to
+the field table, which makes the slot ready for the reader.
+
+Tables
+^^^^^^
+
+Both tables are cleared by a sweep of 1,024 cycles after reset, and the port
+readers take nothing before the sweep ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Block RAMs
+     - Bits
+     - Written
+     - Cleared
+   * - tag
+     - 2
+     - 32 valid, 31 to 0 sequence
+     - by an accept in stage 3
+     - valid bit, by the reader after it hands the slot
+   * - slot fields
+     - 6
+     - 0 valid, 22 to 1 sequence bits 31 to 10, 23 first, 24 last,
+       30 to 25 tile, 46 to 31 frame, 78 to 47 offset, 94 to 79 marker,
+       105 to 95 length
+     - when the ring write completes
+     - valid bit, by the reader after it hands the slot
+
+A slot is ready for R when its field entry is valid and holds R. This replaces
+the 1,024 ready flip-flops of the merge rules, whose set and clear decode we
+estimated at about two LUTs per bit (not built). The reader's clears wait for a
+cycle in which the table's write port is free.
+
+Reader as built
+^^^^^^^^^^^^^^^
+
+The reader takes five cycles per decision:
+
+- cycle 1 reads the field entry of slot(R)
+- cycle 2 waits for the block RAM
+- cycle 3 tests every rule and registers the results
+- cycle 4 combines the tests
+- cycle 5 acts, and up to three tokens follow (``frame_end`` before, data,
+  ``frame_end`` after)
+
+Stage 0 selects nothing in cycles 3 and 4, so every header that can carry R
+until the action is in stage 1, stage 2 or the ring writer when the tests are
+made. A field write, a new recorded EOFM or a change of R or S between the read
+and the action voids the decision, and the reader reads again. The rules and
+their order are those of the reader rules above: frame end at the recorded EOFM,
+then data, then loss, then the stream switch.
+
+The 200 us loss timer counts 10 us ticks and runs out after 21 of them, so it
+waits between 200 and 210 us. The 1 ms switch timer runs out after 101 ticks.
+
+Release and the stream switch
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A release value is taken when it lies between F and R. The merge rules do not
+say how F moves into the numbering of a new stream, and with a sequence
+number for F the new stream would never be released, so the merge adds
+this rule:
+
+- The ``stream_end`` token carries in its ``sequence`` field the old stream's
+  R at the switch, one past the last data or lost token of that stream.
+- After the switch nothing is released until the ``dec_clk`` side returns that
+  value as its release sequence. F then becomes the new R.
+
+The parser must therefore return the ``stream_end`` sequence once every slot of
+the old stream is done, and only then move on to the new stream's numbers.
+
+Dead links
+^^^^^^^^^^
+
+When no port has been live for ``DEAD_TICKS`` ticks (a parameter, 100,000 or
+1 s by default), the merge drops S and the pending switch and syncs again on
+the next first-of-frame datagram or end-of-frame message. This is the rule
+proposed with the merge rules against a wrap of E during a long outage. It
+is not in the models. By then every accepted slot has been handed, because no
+port is waited for and the reader declares everything below K lost.
+
+Port reset as built
+^^^^^^^^^^^^^^^^^^^
+
+The merge keeps taking the FIFO of a port in reset under the normal rules. It
+acknowledges once the FIFO has been empty, with no header of the port in the
+pipeline and no ring write from it, for 64 consecutive cycles. The wait covers
+a commit that is still crossing into ``mem_clk``. The acknowledge stays high
+until ``port_reset`` falls. A port in reset is not live, and it is waited for
+by the loss rule only while its FIFO holds data.
+
+Merge reset
+^^^^^^^^^^^
+
+A ``mem_clk`` reset clears every register, drops the pending tokens, sweeps
+both tables and leaves the merge without S. The next first-of-frame datagram or
+end-of-frame message at either FIFO head syncs it (R, K and F from its
+sequence, E from its frame). During reset and the sweep ``fifo_ready``,
+``token_valid`` and ``req_valid`` are low.
+
+Receive and merge resources and timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+All figures below come from the development benches in ``tb/rx``,
+``tb/merge`` and ``tb/tx`` run with Verilator 5.046 (``--binary --timing``),
+and from out-of-context runs of ``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --placer static`` on the ``synth_ecp5 -nowidelut``
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - LUT4 (CCU2C)
+     - FF
+     - DP16KD
+   * - ``rx_port``
+     - 167 MHz
+     - 175.3
+     - 165.2
+     - 163.5
+     - 702 (236)
+     - 694
+     - 0
+   * - ``path_merge``, both ports
+     - 200 MHz
+     - 159.0
+     - 164.6
+     - 166.4
+     - 2,187 (526)
+     - 1,947
+     - 8
+   * - ``tx_status``
+     - 167 MHz
+     - 157.2
+     - 154.5
+     - 148.3
+     - 975 (71)
+     - 402
+     - 0
+
+The shared out-of-context script gives the same picture on its own seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Achieved
+     - Result
+   * - ``flow/ooc.sh rx_port 167``
+     - 179.82 MHz
+     - met
+   * - ``flow/ooc.sh path_merge 200``
+     - 156.23 MHz
+     - missed, worst path 6.401 ns from the registered jump flag
+   * - ``flow/ooc.sh tx_status 167``
+     - 155.52 MHz
+     - missed
+
+Every target is missed on at least one seed. The merge misses its 200 MHz
+target on all three seeds and clears the 150 MHz of ``mem_clk`` by 6 to 11%.
+Its remaining critical paths run from the stage 3 decision into the registers
+that a sync loads (R, K, F, E), and through single-cycle 32-bit serial compares
+(R against K, F and ``link_next``). Each further step would move a compare into
+a cycle of its own, as was done for the reader's tests. ``tx_status`` is limited
+by its 74-way byte selector and the CRC behind it.
+
+The block RAM budget is missed as well. The two receive FIFOs take two DP16KD
+each and the merge eight, which is 12 against the 8 of the resource table.
+
+Parser and dispatcher
+---------------------
+
+Parsing rules
+~~~~~~~~~~~~~
+
+The parser turns the slot stream into code-block records, one frame at a time.
+Its outcome is fixed by the rules below. When the records are published is a
+matter for the parser unit (after the ring reader has passed a packet's body),
+and it does not change any record.
+
+Frames and slots
+^^^^^^^^^^^^^^^^
+
+The parser sees each frame as one byte stream made of its slots in token
+order.
+
+- A data slot gives its payload bytes. A byte whose ring lane fails parity is
+  erased. A lost slot gives 1,448 erased bytes to the open frame, and nothing
+  when no frame is open.
+- A data slot starts a new frame (closing the open one) when its ``first``
+  flag is set, when its frame number is later than the open frame, or when no
+  frame is open. "Later" is serial arithmetic on 16 bits, ``(f - open) mod
+  65536`` in 1 to 32,767.
+- A data slot of an earlier frame is dropped, and so is a data slot without
+  ``first`` that carries the number of the last closed frame while no frame
+  is open.
+- A frame closes at a frame break, at a frame end token with its number, and
+  at a stream end token. After a stream end any frame number starts a new
+  frame.
+- A frame end token for a later frame closes the open frame, then opens and
+  closes the new frame, so all its tiles leave lost on the last valid grid. A
+  token for an earlier or already closed frame is ignored. Frames with no data
+  slot and no frame end token yield no tiles.
+- When a frame closes, its tiles leave in tile order, all
+  ``tiles_wide * tiles_high`` of them, lost tiles included.
+
+Main header
+^^^^^^^^^^^
+
+The main header is read at byte 0 of a frame that began with a ``first``
+slot. Its 74 bytes (SOC, SIZ, COD, QCD) must equal the profile header for the
+width and height in SIZ, and both must be multiples of 256 from 256 to 1536
+(checked at bytes 11 and 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Fixed content
+   * - SIZ
+     - Lsiz 41, Rsiz 0, offsets 0, tile 256 x 256 at the origin, one
+       component, Ssiz 0x0B, subsampling 1 x 1
+   * - COD
+     - Lcod 12, Scod 0x06, LRCP, 1 layer, no MCT, 3 levels, code-block
+       exponents 4 and 4, style 0x35, 5/3 reversible, default precincts
+   * - QCD
+     - Lqcd 13, Sqcd 0x20, exponents 12 (LL) and 13, 13, 14 (HL, LH, HH) at
+       every level, each shifted left by 3
+
+The outcomes are:
+
+- Valid: the frame and every later frame use its tile grid until the next
+  valid main header. Parsing continues at byte 74 with a tile-part.
+- Mismatch (every byte present, but not the profile): one header error. The
+  rest of the frame is not parsed, and every tile of it is lost on the last
+  valid grid.
+- Lost (the frame began without ``first``, or an erased or missing byte comes
+  before any wrong one): the frame uses the last valid grid, and parsing
+  starts with a scan. This counts one resync and no header error. The scan
+  starts at byte 1 when the frame began with ``first`` (past its own SOC) and
+  at byte 0 otherwise. A frame known only from its frame end token has no
+  bytes and also counts one resync.
+
+The grid before the first valid main header is 1536 x 1536 (6 x 6 tiles).
+
+Failures and the scan
+^^^^^^^^^^^^^^^^^^^^^
+
+Markers, marker segments, the main header and packet headers are read one
+byte (or bit) at a time in stream order, and the first problem decides. A
+wrong byte, or a field that is complete and out of range, is a failure at
+that byte. An erased byte is a failure at that byte. Reaching the end of the
+frame's bytes before either ends the parse of the frame without a failure.
+
+Every failure starts a scan and flags the open tile (if any) with a header
+error, which makes it damaged. A failure on a wrong byte also adds one to
+``PARSER_HEADER_ERRORS``. A failure at an erased byte does not, but it still
+starts a scan. Every scan started adds one to ``PARSER_RESYNCS``.
+
+Tile-parts
+^^^^^^^^^^
+
+Where a tile-part is due, an EOC (FF D9) ends the parse of the frame.
+Otherwise the parser reads 14 bytes: FF 90 00 0A, Isot, Psot, TPsot 0, TNsot
+1, then SOD (FF 93). Isot must be below the tile count and above every tile
+already opened in the frame, which is checked at its second byte. Psot is
+not checked, but an erased Psot byte still fails. A tile-part that fails
+starts the scan one byte on when its bytes began with FF 90, and at the same
+byte otherwise. An accepted SOT opens tile Isot. The tiles between the last
+open tile and Isot stay lost.
+
+Packets
+^^^^^^^
+
+Each tile has four packets, resolution 0 to 3. A packet is SOP (FF 91 00 04
+and a 16-bit Nsop), the header bits, EPH (FF 92) and the body.
+
+- Nsop must equal the expected value, 0 after an SOT or the value accepted by
+  the scan. A missing SOP fails with the scan at the same byte. An SOP with any
+  other Nsop fails with the scan one byte on, so that packet is skipped.
+- Header bits are read most significant first. After a byte of 0xFF the next
+  byte has seven bits, and its top bit must be 0. Each subband of the
+  resolution (LL at resolution 0, else HL, LH, HH) lists its code-blocks in
+  raster order. Tag trees are fresh in every packet, and in a 2 x 2 band the
+  root is shared by the four blocks. A code-block is coded as inclusion
+  (threshold 1), then zero bit-planes, the number of passes (standard
+  codewords), the Lblock increment (a run of ones ended by a zero, Lblock
+  starting at 3) and one length of Lblock bits per pass.
+- The header fails when a stuffing bit is 1, when a zero bit-plane value (of
+  any node on the block's path) reaches ``Mb``, when the pass count exceeds
+  ``1 + 3 * (Mb - 1 - zero)``, when Lblock exceeds 16, or when it needs an
+  erased byte.
+- After the last header bit the header ends at the byte boundary. If its last
+  byte is 0xFF, the next byte also belongs to the header and must have a top
+  bit of 0. EPH must follow at once.
+- A header or EPH failure starts the scan one byte after the SOP, and the
+  packet's code-blocks stay lost.
+- The body is skipped by the summed pass lengths. A pass of nonzero length is
+  flagged erased in its record when any of its bytes lies in a lost slot or
+  past the end of the frame's bytes. Parity errors in a body are not seen by
+  the parser. The decoder finds them (rule below).
+
+Scan
+^^^^
+
+The scan moves one byte at a time from its start and looks for SOT (FF 90 00
+0A) or SOP (FF 91 00 04 followed by two Nsop bytes), every byte of the match
+present and not erased. It looks at bytes the parser has already read again,
+so the parser must seek back in the ring to the scan start.
+
+- An SOT is read as a tile-part. If it fails, that is a new failure and a new
+  scan.
+- An SOP with Nsop ``n`` is placed in tile ``t``: the Isot of the last SOT
+  that the parser accepted with its first byte in the same slot as the SOP's first byte, or
+  otherwise the slot's transport tile index. It is accepted when
+  ``t < tiles``, ``t >= open``, ``n <= 3`` and either ``t > open`` or ``n`` is
+  above the last Nsop accepted in ``t``. An accepted SOP opens ``t`` if it is
+  not open and is parsed as a packet with ``n`` expected. A refused SOP adds
+  one header error, and the scan continues with the next byte.
+- While the frame has no valid main header and no tile has been opened, an
+  SOC (FF 4F FF 51) found by the scan is read as a main header at that
+  position, with the outcomes above. A lost one counts one more resync, and
+  the scan continues one byte after the SOC. Any
+  other SOC is passed over. The next frame's SOC is reached through the frame
+  rules, because a ``first`` slot always starts a new frame.
+- When the frame's bytes run out, the parse of the frame ends.
+
+Tiles
+^^^^^
+
+A code-block is lost when no packet of its resolution was accepted in its
+tile, so a tile never opened has all 19 lost. An accepted packet gives every
+code-block of its resolution a record. A block not included in it has a
+record with no pass, goes through a decoder like any other (so it costs the
+setup and readout cycles) and reads as zero without being lost. A tile is
+damaged when a code-block is lost or rolled back or when it has a header
+error. Lost code-blocks read as zero, so a tile never received leaves the
+inverse wavelet as 2048 in every pixel. ``closed_by_loss`` is set on the last
+tile of a frame when that tile was never opened.
+
+Parser unit
+~~~~~~~~~~~
+
+``j2k_parser`` reads the codestream ring in slot-token order, checks the main
+header, tile-part headers and packet headers, and writes one record per
+code-block into the record table in SRAM A. ``cb_dispatch`` starts decoders on
+the published code-blocks and releases tiles to ``idwt53`` in frame and tile
+order. Both run on ``dec_clk``.
+
+The parser never reads a packet body. It skips a body by the sum of its pass
+lengths, and it publishes the packet's code-blocks only after the token of the
+slot that holds the last body byte has arrived, so a decoder never reads a
+slot before its datagram is in the ring. The parsing rules themselves (frames, main header, tile-parts, packets, scan,
+placement, counters) are those of the parsing rules above, which the model's
+stream parser follows as well. This section gives what the RTL adds to them
+and the few points where it decides something the model leaves open.
+
+Parser operation
+^^^^^^^^^^^^^^^^
+
+The parser works one slot at a time. It holds the current slot token and the
+one before it, and reads ring words of the current slot through its SRAM B
+port with up to 16 reads outstanding. Bytes then pass a byte register and a
+decode register, so the parser takes one byte every two cycles in the scan and
+at marker positions. Packet headers are read one bit per cycle.
+
+- A lost slot gives 1,448 erased bytes. Byte offset 1,448 of a full slot is
+  written in a record as byte 0 of the next slot.
+- The marker matcher sees every byte the parser fetches. It is cleared at each
+  place where a marker is expected, after a completed marker, on an erased
+  byte and when a body is skipped. A strict marker position is checked one
+  byte at a time, so a wrong byte fails at once and the scan goes on from that
+  byte with the matcher state it has.
+- A failed SOP segment (wrong Nsop at an expected position, header, EPH)
+  seeks back to the byte after the SOP's 0xFF, a failed SOT segment to the
+  byte after the SOT's 0xFF, and an erased main header to the byte after the
+  SOC's first 0xFF. The segment began in the current slot or the one
+  before, because a packet header that passes its checks is at most about
+  1,200 bytes.
+- A scan that refuses an SOP counts a header error, does not count a resync,
+  does not flag the tile and goes on from the byte after the SOP's 0xFF.
+- An SOP found by the scan with an erased Nsop byte is not a match and counts
+  nothing.
+
+Records
+^^^^^^^
+
+Records follow the SRAM A layout of the interface note. For every code-block
+of a parsed packet the parser writes word 0 and words 1 to ceil(passes / 2).
+A block not included has valid 1, lost 0, pass count 0, zero bit-planes 0 and
+the address where its bytes would have begun. When a tile is released the
+parser writes word 0 of every block whose packet was not parsed with valid 1,
+lost 1 and every other field 0. The unused half of the last pass word is 0.
+
+A pass of nonzero length is flagged erased when one of its bytes lies in a
+lost slot. When a body is cut off by a frame break, a frame end or a stream
+end, every pass of nonzero length from the cut on is flagged erased, and the
+later blocks of the packet get the address of the cut.
+
+A packet is published only after every record write of it has had its
+response. The record table entry of a tile is the count of released tiles
+since reset, mod 128.
+
+Parser interfaces
+^^^^^^^^^^^^^^^^^
+
+Besides the slot tokens and the two memory ports of Unit interfaces, the
+parser has an event port to the dispatcher and a hold output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ev_valid``, ``ev_ready``
+     - 1, 1
+     - event handshake, events in codestream order
+   * - ``ev_tile_close``
+     - 1
+     - 0 a published code-block, 1 a released tile
+   * - ``ev_entry``
+     - 7
+     - record table entry of the tile
+   * - ``ev_block``
+     - 5
+     - code-block index (block events)
+   * - ``ev_sequence``
+     - 32
+     - sequence of the slot of the block's first byte (block events)
+   * - ``ev_frame``, ``ev_tile``
+     - 16, 6
+     - frame number and tile index (tile events)
+   * - ``ev_tiles_wide``, ``ev_tiles_high``
+     - 3, 3
+     - tile grid (tile events)
+   * - ``ev_header_error``
+     - 1
+     - a failure happened while the tile was open (tile events)
+   * - ``ev_last_of_frame``, ``ev_closed_by_loss``
+     - 1, 1
+     - as in the tile job (tile events)
+   * - ``hold_valid``, ``hold_sequence``
+     - 1, 32
+     - oldest slot the parser may still read. It is the slot of the packet's
+       SOP while a packet is in progress, the slot of an SOT or SOP segment
+       being read (EPH included), the slot of the last 0xFF while the matcher
+       holds a partial marker, the current slot, or the next slot once the
+       current one has been read to its end. ``hold_valid`` is low until the
+       first token after reset
+
+Dispatcher
+~~~~~~~~~~
+
+Besides the event and hold inputs from the parser, the dispatcher has the
+ports below. The decoder job and result fields and the tile job fields are
+those of Unit interfaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``job_valid``, ``job_ready``
+     - 16, 16
+     - one handshake per decoder, at most one valid at a time
+   * - ``job_record`` to ``job_out_stride``
+     - as specified
+     - one field bus shared by all decoders
+   * - ``done_valid``, ``done_ready``
+     - 16, 16
+     - one handshake per decoder, lowest index taken first
+   * - ``done_rolled_back``, ``done_passes``, ``done_cycles``
+     - 16, 96, 320
+     - result fields, six and twenty bits per decoder
+   * - ``tj_valid``, ``tj_ready`` and the ``tj_`` fields
+     - as specified
+     - tile jobs to ``idwt53``
+   * - ``ret_valid``, ``ret_ready``, ``ret_buffer``
+     - 1, 1, 3
+     - a tile buffer coming back from ``idwt53``, always ready
+   * - ``buffers_reclaim``
+     - 1
+     - pulse that frees every buffer not held, after a ``mem_clk`` reset
+   * - ``release_valid``, ``release_sequence``
+     - 1, 32
+     - release sequence to ``path_merge``, valid from the first token after
+       reset
+
+The dispatcher takes each published code-block from the parser's event port
+and never reads record word 0. It starts the block on the free decoder with
+the lowest index, in publish order, with the job fields below. A block with
+pass count 0 is started too, so its decoder writes zeros over the old contents
+of the tile buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - ``job_band``
+     - ``job_size_log2``
+     - ``job_planes``
+     - ``job_out_stride``
+     - Tile buffer offset
+   * - 0 (3LL)
+     - 0
+     - 5
+     - 12
+     - 16
+     - 0x7E00
+   * - 1, 2, 3 (3HL, 3LH, 3HH)
+     - 1, 2, 3
+     - 5
+     - 13, 13, 14
+     - 16
+     - 0x7800, 0x7A00, 0x7C00
+   * - 4, 5, 6 (2HL, 2LH, 2HH)
+     - 1, 2, 3
+     - 6
+     - 13, 13, 14
+     - 32
+     - 0x6000, 0x6800, 0x7000
+   * - 7 to 18 (1HL, 1LH, 1HH, four each)
+     - 1, 2, 3
+     - 6
+     - 13, 13, 14
+     - 64
+     - 0x0000, 0x2000, 0x4000 plus 0, 0x20, 0x1000, 0x1020 in raster order
+
+``job_record`` is 0x40000 + entry * 0x400 + block * 32 and ``job_out_addr``
+is buffer * 0x8000 plus the offset. A tile buffer is taken from the free set
+at the first event of a tile and comes back from ``idwt53``. The oldest tile
+is released when its close event has arrived and every published block of it
+has reported done. Its ``lost_mask`` is the set of blocks never published,
+and it is damaged when it has a header error, a lost block or a rolled-back
+block.
+
+The release sequence is the first slot of the oldest published block that has
+not reported done, or else the parser's hold. A queue of 64 blocks in publish
+order holds the first slots. When it is full the dispatcher waits, which
+costs throughput but cannot deadlock, because the oldest block always
+finishes.
+
+The dispatcher takes at most one event every two cycles, and a tile close
+also waits for a free decoder, because its ready is registered.
+
+A pulse on ``buffers_reclaim`` frees every tile buffer that is neither in the
+release order nor in the tile job register. The top level pulses it after a
+``mem_clk`` reset, once the tile job FIFO has been emptied, because
+``idwt53`` then never returns the buffers it held. Without it the dispatcher
+runs out of buffers after eight such losses.
+
+Parser and dispatcher counters and events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Unit
+     - Counts
+   * - ``PARSER_RESYNCS``
+     - parser
+     - every failure (each starts a scan), and a frame that begins without
+       ``first``
+   * - ``PARSER_HEADER_ERRORS``
+     - parser
+     - failures on bytes that were present, main header mismatches and SOPs
+       refused by the scan
+   * - ``BLOCKS_LOST``
+     - dispatcher
+     - set bits of the lost masks of released tiles
+   * - ``BLOCKS_ROLLED_BACK``
+     - dispatcher
+     - decoder results with ``done_rolled_back``
+   * - ``TILES_DAMAGED``
+     - dispatcher
+     - released tiles with ``damaged``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Unit
+     - Event
+   * - 0x01
+     - parser
+     - main header mismatch
+   * - 0x02
+     - parser
+     - erased byte where a marker or header was due
+   * - 0x03
+     - parser
+     - tile-part header failure
+   * - 0x04
+     - parser
+     - packet header failure
+   * - 0x05
+     - parser
+     - expected marker missing (SOP, SOT, EOC or EPH)
+   * - 0x06
+     - parser
+     - Nsop out of order, or an SOP refused by the scan
+   * - 0x20
+     - dispatcher
+     - tile released damaged
+
+Agreement with the model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides take every marker, segment byte, main header byte and header bit in
+stream order, and the first problem decides. A wrong byte or an out-of-range
+field is a header error, an erased byte is a failure without a header error,
+and the end of the frame's bytes before either ends the frame without a
+failure. The SOT fields are checked at their own last bytes (Isot with its
+placement at its second byte, TPsot and TNsot at theirs). An SOC found by the
+scan whose main header has an erased byte counts a resync, and the scan goes
+on from the byte after the SOC's first 0xFF. A frame known only from its
+frame end token counts one resync.
+
+Tier-1 decoding
+---------------
+
+Passes
+~~~~~~
+
+Every code-block is decoded pass by pass. Pass ``i`` of a block with ``zero``
+missing bit-planes works on plane ``Mb - 1 - zero - floor((i + 2) / 3)``. Its
+type is cleanup when ``i mod 3 = 0``, significance when ``i mod 3 = 1`` and
+refinement when ``i mod 3 = 2``, so pass 0 is the cleanup pass of the first
+coded plane. Significance and refinement passes with ``i >= 10`` are raw, and
+every other pass is MQ coded. ``Mb`` is 12 for LL, 13 for HL and LH and 14 for
+HH. A block carries at most ``1 + 3 * (Mb - 1 - zero)`` passes.
+
+Every pass is its own segment. An MQ pass starts the MQ decoder afresh
+(INITDEC) on its own bytes, while the 19 context states carry over from pass
+to pass and are reset only at the start of the block. A raw pass starts the
+raw bit reader on its own bytes. At the end of each pass the decoder runs the
+check of that pass type. The first pass that fails stops the block.
+
+MQ decoder
+~~~~~~~~~~
+
+We use the decoder of the standard (Annex C: INITDEC, BYTEIN, DECODE,
+RENORMD) with registers ``C`` (32 bits, ``Chigh`` = bits 31..16), ``A``,
+``CT`` and byte index ``BP`` into the segment of ``len`` bytes. Two details
+are fixed here because the check depends on them:
+
+- A byte at index ``len`` or above reads as 0xFF. The decoder never looks
+  outside its own segment.
+- ``fills`` counts the byte loads that bring in 0xFF00 without a real byte.
+  It starts at 1 when ``len = 0`` (INITDEC then loads a fill as its first
+  byte) and 0 otherwise. It is incremented when BYTEIN takes the marker path
+  (current byte 0xFF and the next byte above 0x8F, ``C += 0xFF00``, ``BP``
+  unchanged), and when BYTEIN advances ``BP`` to an index ``>= len``.
+
+MQ termination check
+~~~~~~~~~~~~~~~~~~~~
+
+The check runs after the last symbol of the pass has been decoded and
+renormalized, or straight after INITDEC for a pass with no symbol. For a
+cleanup pass the last symbol is the fourth symbol of the segmentation symbol. Let ``k = CT`` if ``CT > 0`` and ``k = 8`` if
+``CT = 0``. The pass passes when all of the following hold:
+
+- ``BP = len``.
+- ``fills`` is 1 or 2 when ``CT = 0``, and 2 or 3 when ``CT > 0``.
+- The top ``k`` bits of ``Chigh`` (bits 31 down to ``32 - k`` of ``C``) are
+  all zero.
+
+The rule follows from the predictable termination of the encoder. The
+encoder flushes the bits of its ``C`` register up to at least one bit past
+the last renormalization point and ends on a byte boundary, so the real
+segment ends 1 to 8 bits into the decoder's ``Chigh``. Those bits equal the
+interval base, so the decoder's offset ``Chigh`` is zero there, and every bit
+after them comes from fills. The encoder drops a final 0xFF byte, which the
+first fill then replaces, and this is why ``fills`` may be one higher. A valid
+segment can never end in 0xFF, and the ``BP = len`` condition rejects one
+that does (the marker path stops ``BP`` at ``len - 1``).
+
+In hardware the check is a compare of ``CT`` (3 bits), a fill counter that
+saturates at 4 (so that 4 or more fails), a zero test of up to 8 bits of
+``Chigh`` and the byte index against the pass length.
+
+Raw decoder and padding check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The raw reader takes bits most significant first. A byte that follows a byte
+of 0xFF in the same segment has only seven data bits, and its most
+significant bit is a stuffing bit. Bytes at index ``len`` or above read as
+0xFF. After the last raw bit of the pass let ``loaded`` be the number of bytes
+the reader has started and ``r`` the number of unread data bits of the last
+byte started. The pass passes when all of the following hold:
+
+- Every stuffing bit read was 0.
+- ``loaded <= len``.
+- If ``r > 0``, then ``loaded = len`` and the ``r`` unread bits, most
+  significant first, are the pattern 0, 1, 0, 1, ... starting with 0 (the low
+  ``r`` bits of the byte equal ``0x2A >> (7 - r)``).
+- If ``r = 0`` and the last byte started is 0xFF, then ``len = loaded + 1``
+  and the byte at index ``loaded`` is 0x2A.
+- If ``r = 0`` otherwise, then ``loaded = len``. A pass with no raw bit
+  therefore needs ``len = 0``.
+
+This matches the encoder. It pads the last partial byte with 0101... and
+sends a byte after a final 0xFF even when no data bit is left for it, as
+0x2A (a zero stuffing bit and 0101010). A bit error that leaves the length and
+padding intact cannot be seen by this check.
+
+Segmentation symbol and erasures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last sample of a cleanup pass the decoder reads four symbols in the
+UNIFORM context. They must be 1, 0, 1, 0 in that order. The MQ termination
+check is applied after the fourth of them, and either failure fails the pass.
+
+A pass whose record carries the erasure flag fails without being decoded. The
+parser sets the flag when any byte of the pass lies in a lost slot. A byte of
+the pass that fails ring parity is found by the decoder itself: the pass is
+decoded to its end with the byte as read, and then fails whatever its check
+gave.
+
+.. list-table:: Pass status codes
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - pass decoded and checked
+   * - 1
+     - MQ termination check failed
+   * - 2
+     - raw padding check failed
+   * - 3
+     - segmentation symbol was not 1010 (MQ termination check passed)
+   * - 4
+     - erasure flag set, pass not decoded
+   * - 5
+     - not decoded, because an earlier pass failed
+   * - 6
+     - decoded, then failed because a byte had a ring parity error
+
+Rollback
+~~~~~~~~
+
+When pass ``k`` fails, passes ``0 .. k-1`` are kept and the result must equal
+decoding only those passes. The samples are not copied. Each sample keeps,
+besides its significance and sign, a visited bit (coded in the significance
+pass of the current plane) and a new bit (became significant in the current
+plane). Both are cleared for every sample at the start of each significance
+pass, including one that is erased. On readout after a failure in pass ``k``
+of plane ``p``:
+
+- Significance pass failed: every sample with the new bit reads as zero.
+- Refinement pass failed: bit ``p`` of every significant sample without the
+  new bit is cleared.
+- Cleanup pass failed: every sample with the new bit and without the visited
+  bit reads as zero.
+
+Note that the visited bits must survive to the end of the cleanup pass, so
+they cannot be cleared during the cleanup scan.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+Let the last kept pass have plane ``q``. A significant sample's lowest known
+plane ``p`` is ``q``, except after a significance pass, where a sample
+without the new bit has ``p = q + 1``. With ``M`` the magnitude from its
+decoded bits, the output magnitude is ``M + 2^(p - 1)`` for ``p > 0`` and
+``M`` for ``p = 0``. Insignificant samples, blocks with no kept pass and lost
+blocks read as zero. Coefficients leave as 18-bit sign and magnitude.
+
+Decoder unit
+~~~~~~~~~~~~
+
+``t1_decoder`` decodes one code-block at a time. It reads the code-block record
+from SRAM A, fetches the block's bytes from the ring in SRAM B, runs the passes
+with their checks, and writes the reconstructed coefficients back to the tile
+buffer in SRAM A. The passes, checks, rollback and reconstruction follow the
+rules above exactly.
+
+Structure
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - File
+     - Contents
+   * - control, scan and readout
+     - ``rtl/t1/t1_decoder.sv``
+     - record and pass table, pass sequencing, column window, context
+       formation, sample update, rollback and readout
+   * - MQ decoder
+     - ``rtl/t1/t1_mq.sv``
+     - 19 context states, Qe table, decision and renormalization
+   * - segment stream
+     - ``rtl/t1/t1_stream.sv``
+     - byte groups, 32-bit bit buffer, MQ termination and raw padding checks
+   * - ring reader
+     - ``rtl/t1/t1_fetch.sv``
+     - SRAM B reads, word queue, lane parity
+   * - shared definitions
+     - ``rtl/t1/t1_pkg.sv``, ``rtl/t1/t1_ram.sv``
+     - column type, context tables, state table, inferred block RAM
+
+Ports
+^^^^^
+
+All ports are in ``dec_clk`` (``clk``) with one asynchronous reset, released
+synchronously by the clock domain's reset synchronizer. The memory ports are
+the memory port of Unit interfaces, and the
+job and result fields are those of its Decoder jobs table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``job_valid``, ``job_ready``
+     - in, out
+     - job handshake, with ``job_record``, ``job_band``, ``job_size_log2``,
+       ``job_planes``, ``job_out_addr``, ``job_out_stride``
+   * - ``done_valid``, ``done_ready``
+     - out, in
+     - result handshake, with ``done_rolled_back``, ``done_passes``,
+       ``done_cycles``
+   * - ``a_req_*``, ``a_rsp_*``
+     - 
+     - SRAM A port: 21 record reads per block, then the coefficient writes
+   * - ``b_req_*``, ``b_rsp_*``
+     - 
+     - SRAM B port: ring reads only (``b_req_write`` is always low)
+
+``job_ready`` stays low for 1,024 cycles after reset while the sample memories
+are cleared. A record without its valid bit, or with its lost bit, is decoded
+as a block of no passes, so its coefficients are written as zeros.
+``done_valid`` rises only after the response to the last coefficient write and
+after every ring read has been answered. ``done_cycles`` counts the cycles from
+the one after the job is taken up to the cycle before ``done_valid`` rises,
+saturating at 2^20 - 1.
+
+Memories
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Mapping
+     - Use
+   * - sample rows 0 to 3
+     - 4 x 1,024 x 18
+     - 4 DP16KD
+     - magnitude (14), sign, significance, visited, new, per sample, at
+       stripe * 64 + column
+   * - row below
+     - 1,024 x 2
+     - 1 DP16KD
+     - significance and sign of row 0 of every stripe column again, read as
+       the stripe below
+   * - row above
+     - 64 x 2
+     - LUT RAM
+     - significance and sign of row 3 of the stripe above
+   * - column queue
+     - 8 columns
+     - LUT RAM and a head register
+     - stripe columns read ahead of the window
+   * - pass table
+     - 20 x 36
+     - LUT RAM
+     - record words 1 to 20
+   * - ring words
+     - 16 x 36
+     - LUT RAM
+     - SRAM B read data ahead of the stream
+
+That is 5 DP16KD per decoder, one under the six of the resource budget. Every sample memory
+is written back when its column leaves the window and cleared when the
+readout has read it, so a new block always finds it zero.
+
+Loop
+^^^^
+
+We decode an MQ symbol in two cycles. The lookup cycle reads the state of the
+chosen context and its Qe, renormalization shift and renormalized Qe from the
+table. The decode cycle does the interval arithmetic, forms every
+renormalization result from registers and lets the comparisons select one, and
+updates the context state. In the same decode cycle the scan computes the
+next symbol for both values of the decision: the sign of the same sample when
+a significance decision is 1, and otherwise the next coded sample of the
+column, or the first coded sample of the next column (with the run-length test
+in a cleanup pass). The decision then selects the pick. The next column's
+contexts only depend on state that the current decision does not change,
+because a decision of 1 is always followed by a sign symbol in the same
+column.
+
+A raw bit takes one cycle. The bit is at the top of the stream buffer, so it
+is known at the start of the cycle, and the next pick is selected by it. A
+raw pass always leaves a column through a scan cycle, which moves the window
+without the raw decision in the path. The sample update is formed for both
+values of the decision and the decision picks one, in the MQ and the raw
+case alike.
+
+A scan cycle moves the window by one column and examines the column that is
+then next. Columns with no coded sample, the stripe separators and the end of
+the pass each take one scan cycle. The window holds four columns (left,
+current, right, right of right) and the head of the column queue.
+
+The MQ decoder follows the standard's flowcharts with ``C`` split into
+``Chigh`` and a bit stream. Each byte load is a group of 8 bits (7 after an
+0xFF byte, 8 ones for a fill), and a group carries the counts that the checks
+need (byte index moves, fills, stuffing errors). The carry of a byte after
+0xFF is added to ``Chigh``, already shifted to its place, in the cycle after
+the decode that shifted in its first bit. That cycle never decodes, so no
+decision sees the carry early or late. The stream buffer moves by the
+decode's shift one cycle later for the same reason.
+
+Cycle rules
+~~~~~~~~~~~
+
+The rules below give ``done_cycles`` exactly when SRAM A and SRAM B take every
+request at once and answer within 15 cycles. The bit-exact model implements
+them as its cycle model of the decoder. Slower answers or a low ``req_ready``
+only add cycles. An answer 16 cycles after its request already adds 31 to 127
+cycles to a block (``tb/unit/t1/run.sh``, run ``miss_latency16``), because the
+first pass then starts after the fixed setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - block setup
+     - 40
+   * - every decoded pass, also one that fails its check
+     - 19 + stripes (stripes = height / 4)
+   * - MQ pass, stripe column with no coded sample
+     - 1
+   * - MQ pass, stripe column with coded samples
+     - 2 per MQ symbol (significance, sign, refinement, run-length, UNIFORM)
+   * - raw pass, every stripe column
+     - 1 + its raw bits
+   * - segmentation symbol of a cleanup pass
+     - 8
+   * - block ends on its pass count or on an erased pass
+     - 1
+   * - readout
+     - width * height / 2 + 5 + the SRAM A latency of the last write
+
+An erased pass costs nothing besides the end cycle. A ring byte with a parity
+error is found by the decoder, and its pass is decoded to its end and then
+fails, with the cycles of a decoded pass.
+
+MQ symbols are significance, sign, refinement, run-length and the two UNIFORM
+run-position symbols. The model leaves out the SRAM A latency of the last
+write (L), and a testbench adds it. A block
+stopped by a failed check gets no end cycle. A block whose record has no pass
+costs 40 + 1 + readout. Columns run in the standard scan order, four rows per
+stripe.
+
+The planning rule (1 cycle per symbol or raw bit, 6 per pass, 4 for the
+segmentation symbol, no end cycle or readout extra) is kept in the model as
+``baseline_cycle_model()`` and selected in the tools with
+``--baseline-cycles``.
+
+Checks and rollback in the decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks run on counts the stream keeps. The stream records every group it
+puts into the bit buffer with its size and tags. After the last symbol it
+takes a snapshot, finds the groups whose first bit is still unread from the
+running sum of group sizes against the fill level, and subtracts their tags
+from the running counts. That gives ``BP``, ``fills``, ``CT`` (the unread bits
+of the last started group), the raw reader's ``loaded`` count, the last byte
+started and the next one, and the stuffing bits read. The checks compare these
+with the segment length as the pass check rules state. The snapshot takes four
+register stages and the check state waits seven cycles, so the check is off
+every timing path of the loop. A pass whose bytes include a ring parity error
+fails even when its check passes.
+
+Rollback needs no copy of the samples. Each sample keeps its visited and new
+bits, which are cleared when the column is read into the first pass of each
+plane (the significance pass), so a significance pass that is erased leaves
+the previous plane's bits in the memory. The readout applies the rule of the
+failed pass only when that pass was decoded, which gives the same result as
+the rollback rule above. The readout then adds the midpoint of the lowest
+known plane.
+
+Decoder timing
+~~~~~~~~~~~~~~
+
+Out-of-context runs of the whole decoder, with ``yosys`` (``read_slang``,
+``synth_ecp5 -nowidelut``) and ``nextpnr-ecp5 --85k --package CABGA381 --speed
+8 --out-of-context --freq 125 --placer static``. Each row is one run after the
+change named in it. Run-to-run placement differences are several MHz, so two
+neighbouring rows can differ in either direction for the same logic depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Fmax (MHz)
+     - LUT4
+   * - first version
+     - 42.8
+     - 6,659
+   * - stream groups queued, one formed per cycle
+     - 73.2
+     - 5,536
+   * - pass limit registered, raw cycles never move the window, LPS shift from the state index
+     - 72.9
+     - 5,521
+   * - byte queue takes a word at the count before the pops
+     - 83.7
+     - 5,448
+   * - renormalization candidates in parallel, stream shift one cycle late, one group inserted per cycle, group sizes instead of start flags
+     - 76.0
+     - 4,636
+   * - raw and MQ consume split, Qe table with shift and normalized Qe
+     - 65.8
+     - 4,646
+   * - column queue head in a register, registered fill flags
+     - 72.0
+     - 
+   * - stream room test and former independent of this cycle's take
+     - 90.5
+     - 
+   * - lookup context always from the pick register
+     - 89.4
+     - 4,981
+   * - end of segment in a flop
+     - 79.3
+     - 
+   * - ring reader as head word and lane pointer (lane select written as a product, which mapped to a multiplier)
+     - 55.2
+     - 4,475
+   * - lane select as a case
+     - 83.9
+     - 4,433
+   * - marker test of each lane precomputed in the ring reader
+     - 96.5
+     - 4,222
+   * - fill flags without an adder in front of the compare
+     - 92.5
+     - 4,226
+   * - rows after the pick and the far scan flag registered
+     - 93.0
+     - 4,275
+   * - sample update formed for both decisions
+     - 90.2
+     - 
+   * - skip state in its own flop
+     - 92.0
+     - 4,240
+   * - skip exit without the pop
+     - 95.6
+     - 4,254
+   * - entry of the next column formed twice (near and far scan) instead of
+       through an input mux
+     - 98.1
+     - 4,547
+
+The platform flow on the final version (``flow/ooc.sh t1_decoder 125``, which
+adds ``--timing-allow-fail`` so that it always writes its report) gives 100.6
+MHz, worst path 9.94 ns, with 4,437 LUT4, 401 CCU2C, 2,001 flip-flops, 53
+``TRELLIS_DPR16X4`` and 5 DP16KD (5,911 ``TRELLIS_COMB`` after packing). The
+MQ decoder alone (``t1_mq`` as top) closes at 150.9 MHz, the stream alone
+(``t1_stream``) at 119.3 MHz, and the candidate logic of the scan with
+registered inputs and outputs at 141.0 MHz.
+
+The 125 MHz target is not met. The worst path is now the scan: from the
+window registers through context formation for four rows, the choice of the
+first coded row and the next-symbol select into the pick register, about
+10.3 ns. Closing it needs the scan split into two stages, with the
+per-column neighbour sums of the next column formed one cycle ahead, which
+we have not done. Synthesis reports an ``abc`` assertion in its ``&mfs``
+step on this design (``Abc_LitIsCompl``), after which the mapping of that
+step continues unoptimized.
+
+Inverse wavelet
+---------------
+
+The pixel end takes decoded tiles from SRAM A, computes the inverse reversible
+5/3 wavelet, writes pixels into the back frame buffer in SRAM B, swaps the
+buffers in vertical blanking and sends the front buffer on the video port.
+Three units make it up: ``idwt53`` and ``frame_seq`` in ``mem_clk`` and
+``video_out`` in ``pix_clk``. The top level joins ``frame_seq`` and
+``video_out`` through one asynchronous FIFO, one level synchronizer each way
+and two pulse synchronizers.
+
+Arithmetic
+~~~~~~~~~~
+
+The decoded coefficients of a tile sit in the Mallat layout: at level ``l``
+(``n = 512 >> l``, so 256, 128 and 64) the HL band occupies columns ``n/2``
+to ``n-1`` of rows 0 to ``n/2-1``, LH the mirror position and HH the corner,
+with LL3 in the top-left 32 x 32. Synthesis runs level 3, then 2, then 1. At
+each level every row of the top-left ``n x n`` region is interleaved
+(``x[2i]`` from the low half, ``x[2i+1]`` from the high half) and lifted,
+then every column likewise. The lifting on a line of even length ``n`` is
+
+- ``x[2i] -= floor((x[2i-1] + x[2i+1] + 2) / 4)`` for every even index,
+- ``x[2i+1] += floor((x[2i] + x[2i+2]) / 2)`` for every odd index,
+
+with ``x[-1] = x[1]`` and ``x[n] = x[n-2]``. A pixel is the result plus 2048,
+clipped to 0 to 4095. The clip changes nothing in a lossless tile, but it can
+act in a damaged one. The encoder runs the forward steps in the reverse
+order (columns, then rows, at levels 1, 2, 3).
+
+Engines
+~~~~~~~
+
+We compute the three levels with three engines in cascade, one per level,
+each working row by row with three line buffers on chip. Level 3 takes 3LL
+and the level-3 bands from SRAM A and produces 2LL rows. Level 2 takes those
+rows through a 32-entry FIFO together with its own bands and produces 1LL
+rows, which level 1 takes the same way. Level 1 produces the 256 pixel rows
+of the tile. No intermediate level goes back to SRAM.
+
+Each engine runs the standard's order: the row (horizontal) step on each
+interleaved row first, then the column (vertical) step. The row step takes a
+low and a high sample per step and emits two output samples. The column step
+needs L(n) and H(n) of the same column, so it keeps three line buffers of
+the level's output width: the last L row, the last H row and the last even
+output row. Per output row pair it runs two passes over the columns.
+
+- Pass L(n) writes L(n) into its buffer and emits row 2n - 2 from the even
+  buffer (nothing for n = 0).
+- Pass H(n) computes X(2n) = L(n) - ((H(n-1) + H(n) + 2) >> 2), emits
+  X(2n - 1) = H(n-1) + ((X(2n-2) + X(2n)) >> 1) (nothing for n = 0) and
+  stores H(n) and X(2n).
+- Two tail passes emit X(2M-2) and X(2M-1) = H(M-1) + X(2M-2).
+
+Symmetric extension at the tile edges gives H(-1) = H(0) and X(2M) = X(2M-2)
+in both directions. The shifts are arithmetic, so they are floor divisions.
+This is the same arithmetic and order as the model's inverse transform
+(rows, then columns, 32-bit integers).
+
+Every value is carried as 23-bit two's complement. An interval bound of the
+three levels with every input at the largest magnitude an 18-bit sign and
+magnitude field can hold (131,071) gives at most 2,195,461 in magnitude, which
+needs 23 bits with sign, so the result equals the model's 32-bit arithmetic for
+any content of the tile buffer. With the profile's bands (magnitudes below
+2^12, 2^13 and 2^14 for LL, HL or LH, and HH) the bound is 188,421. A
+coefficient with sign bit set and zero magnitude reads as zero.
+
+The output gets the DC offset and is clipped: a value below -2048 gives 0,
+above 2047 gives 4095, otherwise value + 2048.
+
+Wavelet ports
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Notes
+   * - Tile jobs
+     - ``job_valid``, ``job_ready``, ``job_buffer``, ``job_frame``, ``job_tile``,
+       ``job_tiles_wide``, ``job_tiles_high``, ``job_lost_mask``, ``job_damaged``,
+       ``job_rolled_back``, ``job_lost``, ``job_last_of_frame``, ``job_closed_by_loss``
+     - fields of the tile job (Unit interfaces), read side of the tile job FIFO
+   * - Buffer return
+     - ``ret_valid``, ``ret_ready``, ``ret_buffer``
+     - write side of the return FIFO
+   * - SRAM A port 0
+     - ``a_req_*``, ``a_rsp_*``
+     - reads only, ``a_req_write`` low
+   * - SRAM B port 3
+     - ``b_req_*``, ``b_rsp_valid``
+     - writes only, all four byte lanes
+   * - Frame sequencer
+     - ``tile_req_*`` (copies of the job fields), ``tile_grant``,
+       ``tile_grant_buffer``, ``tile_grant_discard``, ``tile_written``
+     - see below
+   * - Status
+     - ``tile_cycles``
+     - cycles of the last transformed tile, from the launch to ``tile_written``
+
+Tile sequence
+~~~~~~~~~~~~~
+
+1. ``job_ready`` is high while the unit is idle. The job is taken and its tile
+   column and row are found from ``job_tile`` and ``job_tiles_wide`` by
+   repeated subtraction (at most seven cycles).
+2. ``tile_req_valid`` is raised with the job fields and held until
+   ``tile_grant``. ``frame_seq`` answers one cycle after it decides, with the
+   frame buffer (``tile_grant_buffer``) or with ``tile_grant_discard``.
+3. On a discard the tile buffer is returned at once without a read, and
+   ``tile_written`` pulses when the return is taken.
+4. Otherwise the engines start one cycle later. The tile buffer is
+   returned as soon as every coefficient has been delivered to the engines,
+   which is before the last rows are written. ``tile_written`` pulses after
+   the return and after the response to the last pixel write.
+
+Only one tile is in the unit at a time.
+
+SRAM A reads
+~~~~~~~~~~~~
+
+Each level reads its words in the order its unpacker uses them. For each row
+n of the level's bands:
+
+- level 3, pass L(n): for w = 0 to 15, word w of 3LL row n, then word w of
+  3HL row n;
+- levels 2 and 1, pass L(n): every word of HL row n;
+- every level, pass H(n): for each w, word w of LH row n, then word w of HH
+  row n.
+
+A round-robin arbiter over the three levels chooses at most one word per
+cycle. The choice is registered and acts in the next cycle, and a level chosen
+in one cycle cannot be chosen in the next, so one level alone gets at most a
+word every second cycle. A level is chosen only while its 16-word queue has
+room, so a response is always taken. At most 16 words are between the arbiter
+and delivery, which bounds the outstanding reads at 16. A word whose
+code-block is set in ``lost_mask`` is not read. Its place in the order queue
+delivers a zero word.
+
+The block of a word is found from codestream order (0 is 3LL, 1 to 3 the
+level-3 bands, 4 to 6 the level-2 bands, then four blocks per level-1 band,
+block = base + 2 * (row / 64) + (word / 32)). Each coefficient word is read
+exactly once, 32,768 words per tile when nothing is lost.
+
+SRAM B writes
+~~~~~~~~~~~~~
+
+Pixels leave in raster order of the tile. Each tile row gives 86 words at
+base + (256 ty + y) * 516 + 86 tx + w, where base is 0x060000 for buffer 0 and
+0x121800 for buffer 1. Word w holds pixels 3w, 3w + 1 and 3w + 2 in bits 35 to
+24, 23 to 12 and 11 to 0. Word 85 holds pixel 255 in bits 35 to 24 and zeros
+below. Every word is written once with all byte lanes enabled, 22,016 words per
+tile. At most 16 writes are counted from the write queue to their response.
+The multiplications are written as shifts, so no multiplier is used.
+
+Throughput
+~~~~~~~~~~
+
+Level 1 is the slowest engine. It runs 2 + (2M + 2) * 2M beats per tile with
+M = 128, which is 66,050 beats at one beat per cycle. The other two levels
+run in parallel with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``tb/idwt/run.sh``)
+     - Cycles per tile
+     - Time at 150 MHz
+   * - memories always ready, latency 2 to 6 cycles
+     - 66,793 to 66,796
+     - 0.445 ms
+   * - read port ready 60%, write port ready 50%, latency 2 to 14 cycles
+     - 71,967 to 72,301
+     - 0.482 ms
+
+A frame of 36 tiles takes 2.40 M cycles in the first case, 16.0 ms, against
+the 33.3 ms frame period. The unit sustains 147 M samples/s with ideal
+memories, 2.1 times the 70.8 M samples/s needed.
+
+Frame sequencing and video
+--------------------------
+
+Frame sequencer
+~~~~~~~~~~~~~~~
+
+Buffers
+^^^^^^^
+
+Two frame buffers alternate as front and back. The back buffer is empty,
+filling or ready. The front buffer is busy from its swap until the raster
+reports the end of its trailer line, or until a ``pix_clk`` reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile request, in the order tested
+     - Answer
+   * - frame equal to the frame being skipped
+     - discard; the skip ends with that frame's last tile
+   * - back filling with the same frame
+     - grant into the back buffer
+   * - back filling with another frame
+     - no grant; the filling frame is closed (ready, flagged completed by a
+       loss, event 0x02), and the tile waits
+   * - back empty
+     - grant; a new frame starts and its written and damage maps are cleared
+   * - back ready
+     - no grant, so ``idwt53`` stalls until the swap
+
+The decision is registered and acts in the next cycle, while ``idwt53`` still
+holds the tile fields. No decision is taken while one is pending, while a tile
+is in flight or in a cycle that skips the back frame. A frame is complete when
+its tile with ``last_of_frame`` has been written. Its damage map is (damaged |
+not written) over the tiles of its grid (``tiles_wide`` * ``tiles_high``,
+taken from the first tile). Rolled-back and lost code-block counts are summed
+over the written tiles, and the completed-by-loss flag is the OR of
+``closed_by_loss`` of its tiles.
+
+Frame times and the 45 ms limit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Reports from ``path_merge`` go into an 8-entry queue. While the back frame has
+no time, reports older than it (serial 16-bit comparison) are dropped and a
+report with its number gives its time. A full queue drops its oldest report
+(event 0x03). A frame that completes without a report is timed from its
+completion (event 0x01), so its latency reads low.
+
+The age of the back frame is ``time_now`` minus its time in 10 us ticks. It
+is computed and compared in registers, so the test sees the age of up to four
+cycles before. The frame is skipped when its age reaches 4,495 ticks (``LIMIT_TICKS`` 4,500 less
+``GUARD_TICKS`` 5), while it fills or waits. The guard covers the wait from
+the swap to line 0, at most two lines (41 us at 1,600 clocks per line). A
+skipped frame frees the back buffer at once. Its remaining tiles are
+discarded, counted in ``FRAMES_SKIPPED`` and listed for the next trailer.
+
+The swap is decided when the back frame is ready and not being skipped, the
+front buffer is free, the raster reports ``raster_ready`` and ``pix_clk`` is
+out of reset, and it acts one cycle later. A frame chosen for the swap is not
+skipped in that cycle. The latency is taken when ``frame_started`` arrives,
+as ``time_now`` minus the frame's time, into the trailer, and a cycle later
+into ``LATENCY_LAST`` and ``LATENCY_MAX``.
+
+Trailer
+^^^^^^^
+
+The trailer goes through the line FIFO as line H. Words 0 to 31 take three
+cycles each, because the field selection, the half selection and the CRC
+update sit in separate cycles, and the zero words after them one cycle each. Counts "since the previous trailer" are taken one cycle after the last
+pixel of the frame enters the line FIFO: lost datagrams (``lost_datagrams``
+input minus its value at the previous trailer, saturating at 0xFFFFFF), frames
+skipped and the last four skipped frame numbers. A skip that happens after
+that point goes to the next trailer, so a trailer can list a frame with a
+higher number than its own. The CRC is the link's CRC-32 over words 0 to 27,
+each as two bytes, most significant first.
+
+Counters and events
+^^^^^^^^^^^^^^^^^^^
+
+All counters are 31 bits wide and stop at all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Counts
+   * - ``frames_out``
+     - fronts released by the end of the trailer line or a ``pix_clk`` reset
+   * - ``frames_degraded``
+     - released fronts with a nonzero damage map
+   * - ``frames_skipped``
+     - skips at the limit
+   * - ``tiles_damaged``
+     - damaged tiles of released fronts, one per cycle in the 36 cycles
+       after the release
+   * - ``latency_last``, ``latency_max``
+     - latency at line 0, 10 us units
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Unit
+     - Event
+   * - 0x01
+     - ``frame_seq``
+     - frame complete without a time report
+   * - 0x02
+     - ``frame_seq``
+     - frame closed by a tile of another frame
+   * - 0x03
+     - ``frame_seq``
+     - frame time report dropped, queue full
+   * - 0x04
+     - ``frame_seq``
+     - tile index beyond 35, not written
+   * - 0x10
+     - ``video_out``
+     - line FIFO underrun (first in the frame)
+   * - 0x11
+     - ``video_out``
+     - first header word without its second
+
+``sent_valid`` pulses with the released frame's number, damage map, flags,
+counts and latency for the status replies.
+
+Video output
+~~~~~~~~~~~~
+
+Raster
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Line length
+     - ``VID_HTOTAL``, raised to W + 64 if smaller, taken at each line start
+   * - HSYNC
+     - clocks HTOTAL - 48 to HTOTAL - 17 (1,552 to 1,583 at 1,600)
+   * - DE
+     - clocks 0 to W - 1 of lines 0 to H
+   * - VSYNC
+     - blanking lines 4 to 7, counted from the end of the trailer line or from
+       the reset
+   * - Blanking
+     - at least ``VID_VBLANK`` lines, raised to 12 if smaller
+
+The raster stays in blanking until it holds a frame header. The header is
+two FIFO words, marked by bit 12: {``tiles_wide``, ``tiles_high``, frame
+15:10} and {frame 9:0, 00}. Pixel and trailer words have bit 12 clear. In
+blanking, words without the mark are dropped. Once a header is held, line 0
+begins at the first line start that is at least one full line after the
+header was taken and after at least ``VID_VBLANK`` blanking lines.
+``raster_ready`` is high in blanking with no header held from blanking line
+``VID_VBLANK`` - 2 on, so a swap at that point gives exactly ``VID_VBLANK``
+blanking lines.
+
+The interface note has line 0 begin at the next line start after the swap.
+We read the swap as complete when the header and the start of line 0 are in
+the line FIFO, which is why line 0 waits one full line after the header. The
+system model follows the same rule.
+
+During DE the raster takes one word per clock. A missing word is sent as
+zero, the first per frame raises event 0x10, and the frame goes on. The words
+that arrive late shift the rest of the frame, so its trailer fails the CRC
+check at the receiver and the frame can never pass for a good one.
+
+Line FIFO depth
+^^^^^^^^^^^^^^^
+
+The FIFO is 13 bits by 1,024 words, one DP16KD. The raster takes 78.125 M
+words/s during active clocks, 0.521 words per ``mem_clk`` cycle. The reader
+puts in one word per cycle through a two-entry queue while the FIFO has room,
+from at most 16 SRAM reads in flight. The SRAM B controller serves a waiting
+port within three cycles (round robin over four ports) and answers five edges
+after it accepts a request (section External SRAMs).
+
+- Supply. With every port busy, port 0 gets one read in four cycles, which is
+  0.75 pixels per cycle against the 0.521 taken, so the reader never falls
+  behind in steady state. The delay from a read's issue to its pixels in the
+  FIFO is at most 3 + 5 + 2 (queues) + 3 (unpacking) = 13 cycles, which at
+  0.521 is 7 words. Any depth above about 16 words holds a running line.
+- Start of a frame. Line 0 begins at least one line after the header is
+  taken, 3,072 ``mem_clk`` cycles at 1,600 clocks per line, in which the
+  reader brings at least 0.75 * 3,072 = 2,304 pixels, so the FIFO is full when
+  line 0 starts. At the smallest legal line (W = 256, 320 clocks, 614 cycles)
+  it brings at least 460, more than the 256 of line 0.
+- The trailer line. Words 0 to 31 go in over 96 cycles, during which the
+  raster takes at most 50 words, and the rest go in one per cycle, faster than
+  the raster takes them.
+- The depth therefore sets only the margin against service gaps beyond the
+  controller's bound. A full FIFO covers 1,024 / 0.521 = 1,966 cycles with no
+  read served. One DP16KD holds 1,024 words of up to 18 bits, so a smaller
+  depth saves nothing.
+
+Pixel end wiring
+~~~~~~~~~~~~~~~~
+
+The units have ports in one domain each. The top level places these
+crossings between ``frame_seq`` and ``video_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - line words, 13 bits
+     - ``frame_seq`` to ``video_out``
+     - ``async_fifo`` with WIDTH 13 and DEPTH 1,024 (one DP16KD)
+   * - ``raster_ready``
+     - ``video_out`` to ``frame_seq``
+     - ``sync_bit``
+   * - ``frame_started``, ``frame_sent``
+     - ``video_out`` to ``frame_seq``
+     - ``pulse_sync`` each, at least a line apart
+   * - ``pix_in_reset``
+     - ``pix_clk`` reset to ``frame_seq``
+     - ``sync_bit`` of the inverted ``pix_clk`` reset, reset value 1
+   * - ``mem_in_reset``
+     - ``mem_clk`` reset to ``video_out``
+     - ``sync_bit`` of the inverted ``mem_clk`` reset, reset value 1
+   * - ``cfg_htotal``, ``cfg_vblank``
+     - register bus to ``video_out``
+     - ``handshake_sync``, held while ``pix_clk`` is in reset
+
+``idwt53`` connects to ``frame_seq`` directly (both ``mem_clk``), to the tile
+job and buffer return FIFOs, to SRAM A port 0 and to SRAM B port 3.
+``frame_seq`` uses SRAM B port 0.
+
+Pixel end resources and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit was timed alone in two ways. The platform's ``flow/ooc.sh``
+(``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --placer static``) is the reference. Our own runs
+used ``synth_ecp5`` without ``-nowidelut`` and the same nextpnr command with
+seeds 1 to 3. All figures below are for the final RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Target
+     - ``flow/ooc.sh``
+     - Own runs (seed 1, 2, 3)
+     - Logic cells
+     - Flip-flops
+     - DP16KD
+   * - ``idwt53``
+     - 200 MHz
+     - 161.4 MHz, missed
+     - 206.5, 210.0, 197.5 MHz
+     - 4,448
+     - 4,042
+     - 9
+   * - ``frame_seq``
+     - 200 MHz
+     - 186.9 MHz, missed
+     - 196.7, 212.1, 207.3 MHz
+     - 2,222
+     - 1,316
+     - 0
+   * - ``video_out``
+     - 104 MHz
+     - 137.9 MHz, met
+     - 154.2 MHz (seed 1)
+     - 367
+     - 140
+     - 0
+
+Logic cells and flip-flops are from ``flow/ooc.sh``. The line FIFO adds one
+DP16KD. No unit uses a multiplier. All nine DP16KD of ``idwt53`` are in the
+36-bit mode with both output registers on.
+
+The two 200 MHz units are not closed under the reference flow. The static
+placer spreads widely on the same netlist: over the last versions of
+``idwt53``, which differ only in a few control flags, our runs gave 161 to
+215 MHz, and ``flow/ooc.sh`` gave 161 to 194 MHz. The worst paths left are
+control paths of four to six LUT levels in which routing takes two thirds of
+the delay: the issue decision of a level engine into its counters and pair
+queue, the unpacker's pair and pop decision, and in ``frame_seq`` the reader's
+push decision into its counters. The datapath adders are one per stage and do
+not appear among the worst paths.
+
+Against the budgets, ``idwt53`` uses 9 of its 12 block RAMs and 4,448 logic
+cells against about 3,600, 24% over. The 23-bit datapath, which keeps the
+result exact for any content of an 18-bit field, and the registers added for
+timing (rounding offsets prepared a stage ahead, registered queue flags, a
+registered arbiter choice) account for most of it. ``frame_seq`` and
+``video_out`` use 1 of 6 block RAMs and 2,589 logic cells against about
+1,500, 73% over. The trailer contents are the largest part: with the trailer
+field selection removed in a scratch copy, ``frame_seq`` drops by about 550
+LUT4, because the snapshots and sums behind it go too. The CRC-32 alone is
+about 140 LUT4 and the tile grid mask about 110 cells. Both overruns are open.
+
+The timing history, one change per run, went from 108 MHz (``idwt53``) and
+119 MHz (``frame_seq``) to the figures above. The changes that mattered were:
+the arbiter choice made from registers only and acting a cycle later, credits
+and queue flags kept as registers and released a cycle late, the sign
+conversion started from registers, the clip moved ahead of the pixel queue,
+wrap tests kept as flags, and the frame sequencer's admission, swap, age test
+and trailer selection registered, with a two-entry queue in front of the line
+FIFO.
+
+Status replies
+--------------
+
+``tx_status`` runs on ``tx_clk`` and sends one status datagram per frame report
+on each live link, both links in step. The report comes through a
+valid and ready port, which the top level feeds from the frame sequencer
+through an asynchronous FIFO. A report is taken in any case, and replies go out
+only when ``enable`` (``CONTROL`` bit 16) is set and the link is live at that
+moment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``enable``, ``link_live``
+     - 1, 2
+     - in
+     - replies enabled, and per port the link is up, synchronized to ``tx_clk``
+   * - ``head_mac``, ``head_ip``, ``head_udp_port``
+     - 48, 32, 16
+     - in
+     - ``HEAD_MAC_HI/LO``, ``HEAD_IP``, ``HEAD_UDP_PORT``
+   * - ``port_mac``, ``port_ip``, ``port_udp_port``
+     - 2 x 48, 2 x 32, 2 x 16
+     - in
+     - each port's own address, also the source port of the reply
+   * - ``report_valid``, ``report_ready``
+     - 1, 1
+     - in, out
+     - one report per frame
+   * - ``report_frame``, ``report_degraded``, ``report_skipped``
+     - 16, 1, 1
+     - in
+     - reply bytes 4 to 5, flag bits 0 and 1
+   * - ``report_damage``
+     - 36
+     - in
+     - damage map, tile 0 in bit 0
+   * - ``report_lost_datagrams``, ``report_rolled_back``,
+       ``report_lost_blocks``, ``report_latency``
+     - 32 each
+     - in
+     - reply bytes 16 to 31
+   * - ``tx_data``, ``tx_enable``
+     - 2 x 8, 2
+     - out
+     - per port one byte per clock, low nibble to the rising edge, TX_ER never set
+
+The frame is the preamble, the SFD and 74 bytes (Ethernet, IPv4 with DF set,
+TTL 64 and an identification that counts replies, UDP with a zero checksum,
+and the 32-byte payload) and the FCS, 86 bytes on the wire. At least 15 idle
+cycles follow before the next report is taken. Flag bit 2 of a port's reply is
+set when the other port's link is not live.
+
+External SRAMs
+--------------
+
+The controller issues at most one request per ``mem_clk`` cycle. The request is registered in the fabric,
+then in the I/O cells, together with the byte enables and chip enable. Write data and its output enable
+leave their I/O registers two cycles after the address, and every DQ pin has its own tristate register.
+``sram_x_clk`` is ``mem_clk`` inverted through an ODDRX1F, so the SRAM samples half a period after the I/O
+registers launch. A response comes five ``mem_clk`` edges after the request was accepted, for reads and
+writes alike, so a port sees its responses in request order.
+
+Arbitration is round robin over the ports of a controller. A waiting port is served within PORTS - 1
+cycles whatever the others do, which the testbench checks on every request. This covers the loads of the
+architecture: SRAM B carries 74.2 M words/s over four ports and SRAM A 71.6 M words/s over two, against
+150 M request slots per second. Round robin guarantees each port of SRAM B 37.5 M slots/s, above the
+23.8 M/s of the video reads and of every other port, and each port of SRAM A 75 M slots/s, above the
+35.4 M/s coefficient streams. The video port therefore never starves, and no port waits more than three
+cycles.
+
+Budget figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Min
+     - Max
+     - Source
+   * - ``mem_clk`` period T
+     - 6.667 ns
+     -
+     - PLL0
+   * - FPGA output register to pad, LVCMOS25, fast slew
+     - 3.0 ns
+     - 5.4 ns
+     - assumed
+   * - pin-to-pin output skew of the FPGA, including trace mismatch
+     -
+     - 0.6 ns
+     - assumed
+   * - board flight time, each way
+     - 0.3 ns
+     - 0.5 ns
+     - assumed
+   * - SRAM clock to output valid (tCO)
+     -
+     - 3.4 ns
+     - assumed part
+   * - SRAM output hold (tDOH)
+     - 1.3 ns
+     -
+     - assumed part
+   * - SRAM setup and hold of address, control and data
+     - 1.5 ns, 0.5 ns
+     -
+     - assumed part
+   * - SRAM clock to high impedance (tCHZ)
+     -
+     - 3.4 ns
+     - assumed part
+   * - FPGA input register setup and hold at the pad
+     - 0.3 ns, 0.9 ns
+     -
+     - assumed
+
+Writes, address and control. Clock and signals leave identical I/O cells on the same clock, so their delays
+cancel except for the skew. Setup slack is T/2 - 1.5 - 0.6 = 1.23 ns and hold slack T/2 - 0.5 - 0.6 =
+2.23 ns.
+
+Reads. Let E0 be the ``mem_clk`` edge that launches the address. The SRAM clock edge of that request then
+lies at E0 + T/2 + d, with d the FPGA output delay plus flight (3.3 to 5.9 ns). Read data is at the FPGA
+pins from the SRAM edge one cycle later plus tCO and flight, until the edge two cycles later plus tDOH and
+flight:
+
+- window opens at the latest at E0 + 1.5 T + 5.9 + 3.4 + 0.5 = E0 + 19.80 ns = E3 - 0.20 ns
+- window closes at the earliest at E0 + 2.5 T + 3.3 + 1.3 + 0.3 = E0 + 21.57 ns = E3 + 1.57 ns
+
+The capture edge must lie in [E3 - 0.20 + 0.3, E3 + 1.57 - 0.9] = [E3 + 0.10, E3 + 0.67]. We place
+``sram_rd_clk`` 3 steps (0.50 ns) after ``mem_clk`` (``SRAM_READ_PHASE`` = 3), which leaves 0.40 ns of setup
+and 0.17 ns of hold margin. Almost all of the spread is the FPGA output delay, which counts twice, so the
+phase must be refined once the data sheet figures replace the assumed ones. The captured word moves into
+``mem_clk`` at E4, which leaves T - 0.50 ns, less an assumed 0.3 ns skew between the two PLL outputs and
+the setup time. The flow limits that routed path to 5.5 ns.
+
+Read followed by write. The SRAM releases the bus tCHZ after the edge that ends the read slot, at the
+edge of the write slot minus T plus 3.4 ns, while the FPGA starts to drive the write data T/2 before that
+edge. With the assumed figures the two overlap by 0.07 ns before skew. The interface allows no
+turnaround cycle, so a short overlap of up to the skew (0.6 ns) has to be accepted or the data output
+enable delayed by half a cycle, which would take it out of the I/O cell. This is open.
+
+The testbenches run the controller against ``tb/models/sram_model.sv`` at the two ends of the assumed
+output delay (``BOARD_NS`` 3.3 and 5.9 ns) with the capture 0.5 ns after ``mem_clk``. The model drives X
+between the hold of one word and tCO of the next, so a capture outside the window fails. A capture at
+2.5 ns fails the 3.3 ns case with 18,787 errors. The two ends are simulated separately, so mixed cases,
+for example slow clock and fast data pins, are covered by the arithmetic only.
+
+Register bus
+------------
+
+The register map, the SPI frame and the ``STALE`` rule are given in the
+interface note. This section gives where each register comes from and how
+the error log is filled.
+
+
+Register sources
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addresses
+     - Source
+     - Path
+   * - 0x10 to 0x15, 0x20 to 0x25
+     - ``rx_port`` counters
+     - ``stat_mirror`` of each receive domain, ``STALE`` while
+       ``rx_port_in_reset``
+   * - 0x16, 0x26
+     - ``RX_LINK_DROPS``
+     - counted in ``dec_clk``, bit 31 always clear
+   * - 0x30 to 0x33, 0x35 to 0x37, 0x40 to 0x43, 0x48, 0x49
+     - ``path_merge`` and ``frame_seq``
+     - one ``stat_mirror`` of 13 values, ``STALE`` while ``mem_in_reset``
+   * - 0x44, 0x45
+     - ``cb_dispatch``
+     - direct, bit 31 always clear
+   * - 0x46, 0x47
+     - ``j2k_parser``
+     - direct, bit 31 always clear
+   * - 0x34
+     - none
+     - reads 0, because neither the parser nor the decoders report parity
+       errors
+
+``TILES_DAMAGED`` is the count of ``frame_seq``, which also flags tiles never
+received. The dispatcher's own count is left unconnected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bit
+     - Source
+   * - 0, 1
+     - ``link_up`` of each port, ``sync_bit`` into ``dec_clk``
+   * - 2 to 10
+     - ``clock_reset`` status outputs
+   * - 11
+     - ``stream_locked`` of ``path_merge``, ``sync_bit``
+   * - 12
+     - ``in_active`` of ``video_out``, ``sync_bit``
+   * - 16, 17
+     - ``phy_a_int_n`` and ``phy_b_int_n`` inverted, ``sync_bit``
+
+``IRQ_STATUS`` bits 0 to 2 come from the frame sequencer's interrupt pulses
+and bit 5 from a change of bit 0 of ``MERGE_RESTARTS``, each through a
+``pulse_sync``. Bit 3 is set on any change of the synchronized ``link_up``
+bits. The register bus sets bit 4 itself.
+
+Link state and port resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``link_down`` of port p is high while ``CONTROL`` bit p is clear, while
+``PHY_CONTROL`` bit p is set, and for three ``dec_clk`` cycles after the
+in-band ``link_up`` of the port falls. A fall is taken only after the port has
+been out of reset for 16 cycles, because the port reset itself clears
+``link_up``. ``RX_LINK_DROPS`` counts the rising edges of
+``rx_port_in_reset`` in ``dec_clk`` from the board reset, so it counts clock
+stops, link losses, disabled ports and soft resets of the port alike.
+
+Error log
+~~~~~~~~~
+
+Each log entry carries a unit number in bits 27 to 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Source
+   * - 1
+     - ``path_merge``
+   * - 2
+     - ``j2k_parser``
+   * - 3
+     - ``cb_dispatch``
+   * - 4
+     - ``frame_seq``
+   * - 5
+     - ``video_out``
+   * - 15
+     - events were dropped ahead of the next entry of source k, with k in the
+       code field (0 ``mem_clk``, 1 ``pix_clk``, 2 parser, 3 dispatcher)
+
+An event that meets a busy handshake, or a second event of the same domain in
+the same cycle, is dropped. The next event of that domain carries a flag, and
+the log merge writes a unit 15 entry ahead of it. In ``dec_clk`` each source
+holds one waiting event, and a new event that replaces a waiting one is noted
+the same way.
+
+Clocks, resets and crossings
+----------------------------
+
+The platform gives the units their clocks, resets, pins and memories. Every unit has ports in one clock
+domain, and the top level joins domains only through the crossings listed here. The figures in this
+section come from the runs named with them. A figure marked *assumed* is not from a data sheet or a measurement
+and must be confirmed before the board is released.
+
+Clocks
+~~~~~~
+
+Both PLLs take the 25 MHz board oscillator on ball B11 (PCLKT0_0), so the reference reaches them through
+the primary clock network.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - PLL output
+     - Setting
+     - Frequency
+   * - ``mem_clk``
+     - PLL0 CLKOP
+     - VCO 750 MHz / 5
+     - 150 MHz
+   * - ``sram_rd_clk``
+     - PLL0 CLKOS
+     - VCO / 5, delayed by ``SRAM_READ_PHASE`` eighths of a VCO cycle
+     - 150 MHz
+   * - ``dec_clk``
+     - PLL0 CLKOS2
+     - VCO / 8
+     - 93.75 MHz
+   * - ``tx_clk``
+     - PLL0 CLKOS3
+     - VCO / 6
+     - 125 MHz
+   * - ``pix_clk``
+     - PLL1 CLKOP
+     - VCO 625 MHz / 8
+     - 78.125 MHz
+
+PLL0 runs with CLKI_DIV 1, CLKFB_DIV 6 and internal feedback from CLKOP, so its phase detector sees
+25 MHz. PLL1 could reach 625 MHz with CLKOP feedback only by dividing the input by 8, which leaves the
+phase detector at 3.125 MHz, the lowest frequency the device accepts. We therefore feed PLL1 back
+internally through its CLKOS divider (/5, 125 MHz, otherwise unused) with CLKFB_DIV 5, which keeps the
+phase detector at 25 MHz. Both VCOs lie inside the 400 to 800 MHz range of the device. nextpnr derives
+150, 150, 93.75, 125 and 78.125 MHz from these settings (``make pnr SEED=1``), and ``ecppll -i 25 -o 78.125``
+proposes the same VCO with CLKOP feedback. A zero phase offset is CPHASE = DIV - 1. One FPHASE step is
+1/8 of a VCO cycle, 167 ps in PLL0.
+
+Resets
+~~~~~~
+
+Every domain has one reset, asserted asynchronously and released after three edges of its own clock
+(``sync_reset``). A reset that is requested while its clock runs is first brought into that domain, so its
+assertion also falls just after a clock edge. Only a stopped receive clock, the board reset and a loss of
+PLL lock assert a reset with no relation to the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Asserted by
+     - Released
+   * - all
+     - ``reset_n`` low or PLL0 out of lock
+     - per domain, three edges after both are good
+   * - ``dec_clk``
+     - the reset of all domains only
+     - three ``dec_clk`` edges
+   * - ``mem_clk``, ``tx_clk``
+     - ``SOFT_RESET`` bit 2 or 4, held 32 cycles of the domain
+     - three edges after the hold
+   * - ``pix_clk``
+     - ``SOFT_RESET`` bit 3, PLL1 out of lock
+     - three edges after the hold and lock
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - no clock edge for 2 us (300 ``mem_clk`` cycles of a quarter-rate copy of the receive clock),
+       ``link_down``, ``SOFT_RESET`` bit 0 or 1
+     - after the merge acknowledges and the clock has run for 100 us (15,000 ``mem_clk`` cycles)
+
+The port reset handshake runs in ``mem_clk``. ``rx_in_reset[p]`` rises with the request and stays high until
+the receive domain is out of reset again. The merge stops port p at a datagram boundary, drains what the
+port had committed, and then holds ``rx_flush_ack[p]`` high until ``rx_in_reset[p]`` falls. The hold itself
+reaches the receive domain through a three-stage synchronizer, which a dead clock forces high
+asynchronously, so the domain can never leave reset on a stale sample when its clock comes back.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain alone restarts the logic of that domain and leaves the
+others running. The crossings decide what the other side sees, and every
+port whose logic is in reset refuses transfers, as listed at the end of this
+section.
+
+Receive domain (``rx_a_clk`` or ``rx_b_clk``)
+  The port drops the frame it is receiving and holds. The uncommitted words
+  of its receive FIFO are dropped, and the committed ones stay. The merge
+  finishes the datagram it is reading from that FIFO, takes the committed
+  datagrams behind it under the normal rules and acknowledges once the FIFO
+  has stayed empty for 64 cycles. The port is not live during the reset, and
+  the loss rule waits for it only while its FIFO still holds committed
+  datagrams. The port leaves reset after the
+  acknowledgement and 100 us of steady clock, with an empty FIFO and its
+  counters at zero. Its counters read ``STALE`` meanwhile, and
+  ``RX_LINK_DROPS`` goes on counting in ``dec_clk``. The other port, the
+  merge, the decoders and the video go on without a gap.
+
+``mem_clk``
+  The merge, both SRAM controllers, the wavelet, the frame sequencer and the
+  10 us tick restart. The merge has no stream after the reset and syncs again
+  on the next end-of-frame message or first-of-frame datagram, so the ring
+  and both frame buffers count as empty. The read sides of both receive FIFOs
+  discard what they held, while the ports themselves keep receiving. The
+  SRAM controllers make no access during the reset. In ``dec_clk`` both
+  bridges hold ``req_ready`` low and drop their count of requests in flight
+  while the domain is in reset, and the tile jobs are held as described
+  under tile buffers below. ``video_out`` ends its current line, goes to
+  blanking without a ``frame_sent`` and drops every line FIFO word until the
+  reset is over and the FIFO has been empty for 16 clocks. The merge and
+  frame counters read ``STALE`` and count from zero after the reset.
+
+``dec_clk``
+  It is reset only with every other domain, because the register bus runs on
+  it.
+
+``pix_clk``
+  The raster restarts in blanking with its line counters at zero.
+  ``frame_seq`` sees ``pix_in_reset``, releases the front buffer and counts
+  it as sent, stops its reader, drains the reads in flight and drops their
+  words. The read side of the line FIFO flushes what it held, and
+  ``VID_HTOTAL`` and ``VID_VBLANK`` hold their reset values in the domain
+  until the reset ends.
+
+``tx_clk``
+  Status replies stop until the reset ends, and a reply being sent is cut
+  short.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- A receive port in reset takes no frame from its link.
+- An ``async_fifo`` side in reset holds ``wr_ready`` or ``rd_valid`` low at
+  once, with the flush behaviour of the asynchronous FIFO table.
+- ``handshake_sync`` offers no ready on a source side in reset and raises no
+  valid on a destination side in reset, and ``pulse_sync`` drops requests in
+  reset.
+- A bridge serves no client while its ``dec_clk`` side or the ``mem_clk``
+  domain is in reset.
+- A ``t1_decoder`` holds ``job_ready`` low for 1,024 cycles after its reset
+  while it clears its sample memories.
+- The SPI slave ignores a transfer that began during its reset, until it has
+  seen ``spi_cs_n`` high.
+- The top-level testbench starts an SPI read of ``STATUS`` in the time slot
+  in which any domain leaves reset, which is the access in the first cycle
+  after that reset ends, and checks it is answered.
+
+Tile buffers after a ``mem_clk`` reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+While ``mem_in_reset`` is high, and for 64 ``dec_clk`` cycles after it falls,
+the top level holds the dispatcher's ``tj_ready`` low. The read side of the
+tile job FIFO discards the old jobs in at most 16 ``mem_clk`` cycles after its
+reset ends, well inside that wait. The top level then pulses
+``buffers_reclaim`` once and lets tile jobs through again. Because no job can
+enter the FIFO between the flush and the pulse, the dispatcher never reclaims a
+buffer that ``idwt53`` is about to use. The same sequence runs once after the
+board reset, when every buffer is already free.
+
+Asynchronous FIFO
+~~~~~~~~~~~~~~~~~
+
+``async_fifo`` is used for every multi-word crossing. Both sides use valid and ready, ``rd_data`` comes
+straight from a register, and depths are powers of two. Up to 64 entries live in LUT RAM. Deeper FIFOs use
+DP16KD blocks with the output register on, choosing the aspect ratio with the fewest blocks and at most two
+rows. With ``COMMIT`` set, written words become visible only with ``wr_commit`` (in the cycle of the last
+word or later), and ``wr_abort`` drops every word since the last commit. A writer that cannot wait, such as
+a receive port, must abort the datagram when ``wr_ready`` falls in its middle, because a datagram longer
+than the free space can never commit.
+
+The pointers and the crossing registers have no reset, start at zero from configuration and never move
+backwards. This gives the behaviour below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Write side
+     - Read side
+   * - write-side reset alone
+     - ``wr_ready`` low at once. Uncommitted words are dropped, committed words stay. ``wr_ready``
+       returns four ``wr_clk`` cycles after the release
+     - unchanged, reads what was committed
+   * - read-side reset alone
+     - unchanged, sees the space freed by the flush
+     - ``rd_valid`` low at once. Every entry that is visible when the reset ends is discarded, one per
+       cycle, and reading restarts at a commit boundary
+   * - both together
+     - as above
+     - as above, so the FIFO is empty and consistent afterwards
+
+A write side may be reset while its clock is stopped. Its committed pointer then stays where it was, so the
+read side can never see a torn datagram or a pointer jump backwards. With ``COMMIT`` set the committed
+pointer crosses as one value through a four-phase handshake (about 8 cycles), because a commit moves it by
+a whole datagram at once. ``wr_free`` and ``wr_full`` lag the read side and err towards full, and
+``wr_free`` can read one low. ``rd_drained`` is high when nothing committed is left to read.
+
+Timing at 200 MHz out of context, both sides (yosys ``read_slang -GDEPTH=.. -GWIDTH=.. -GCOMMIT=1``, then
+nextpnr with the options of ``flow/ooc.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Blocks
+     - ``wr_clk``
+     - ``rd_clk``
+   * - 4096 x 36, commit
+     - 8
+     - 265 MHz
+     - 230 MHz
+   * - 4096 x 25, commit
+     - 6
+     - 251 MHz
+     - 230 MHz
+   * - 8192 x 9, commit
+     - 5
+     - 252 MHz
+     - 236 MHz
+   * - 2048 x 9, commit
+     - 1
+     - 264 MHz
+     - 243 MHz
+
+Crossings
+~~~~~~~~~
+
+nextpnr times every path between two clocks against the tighter relation of
+the two, and ``set_false_path`` has no effect in it. The bound column gives
+what the design needs from the routed delay of the unsynchronized data.
+Pointers and single bits need no bound beyond the tool's own check, because a
+Gray pointer moves one bit at a time and a single bit has no skew partner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Kind
+     - Synchronizer
+     - Bound on the data path
+   * - ``rx_x_clk``
+     - ``mem_clk``
+     - received datagram words
+     - ``async_fifo`` 1,024 x 36, commit mode, two DP16KD
+     - committed pointer through a four-phase handshake, two flops each way
+     - the RAM word is written at least two ``mem_clk`` edges before the
+       pointer that covers it is seen
+   * - ``mem_clk``
+     - ``rx_x_clk``
+     - read pointer of the receive FIFO
+     - Gray pointer
+     - two flops
+     - none
+   * - ``dec_clk``
+     - ``rx_x_clk``
+     - MAC, IPv4 address and UDP port of the port (96 bits)
+     - ``config_sync``
+     - ``handshake_sync``, two flops each way
+     - held from the request until the acknowledge, at least two ``rx_x_clk``
+       edges before capture (16 ns)
+   * - ``rx_x_clk``
+     - ``dec_clk``
+     - six port counters
+     - ``stat_mirror``
+     - toggle request and acknowledge, two flops each way
+     - index and value held from the toggle until the acknowledge, at least
+       two ``dec_clk`` edges before capture (21.3 ns)
+   * - ``rx_x_clk``
+     - ``dec_clk``
+     - ``link_up``
+     - level
+     - ``sync_bit``
+     - none
+   * - ``mem_clk``
+     - ``dec_clk``
+     - slot tokens (127 bits)
+     - ``async_fifo`` 16 deep, LUT RAM
+     - Gray pointers, two flops
+     - entry written at least two ``dec_clk`` edges before its pointer is seen
+   * - ``dec_clk``
+     - ``mem_clk``
+     - release sequence (32 bits)
+     - ``handshake_sync``, offered again after every acknowledge
+     - two flops each way
+     - held at least two ``mem_clk`` edges before capture (13.3 ns)
+   * - ``dec_clk``
+     - ``mem_clk``
+     - tile jobs (63 bits)
+     - ``async_fifo`` 16 deep, LUT RAM
+     - Gray pointers, two flops
+     - entry written at least two ``mem_clk`` edges before its pointer is seen
+   * - ``mem_clk``
+     - ``dec_clk``
+     - returned tile buffers (3 bits)
+     - ``async_fifo`` 16 deep, LUT RAM
+     - Gray pointers, two flops
+     - as above, in ``dec_clk``
+   * - ``dec_clk``
+     - ``mem_clk``
+     - bridge requests A and B
+     - ``mem_bridge`` request FIFO, 32 deep, LUT RAM
+     - Gray pointers, two flops
+     - as above, in ``mem_clk``
+   * - ``mem_clk``
+     - ``dec_clk``
+     - bridge responses A and B
+     - ``mem_bridge`` response FIFO
+     - Gray pointers, two flops
+     - as above, in ``dec_clk``
+   * - ``mem_clk``
+     - ``dec_clk``
+     - 13 merge and frame counters
+     - ``stat_mirror``
+     - toggle request and acknowledge
+     - held at least two ``dec_clk`` edges before capture (21.3 ns)
+   * - ``mem_clk``
+     - ``dec_clk``
+     - frame out, degraded, skipped, head restart
+     - pulses
+     - ``pulse_sync`` each
+     - none
+   * - ``mem_clk``
+     - ``dec_clk``
+     - ``stream_locked``
+     - level
+     - ``sync_bit``
+     - none
+   * - ``mem_clk``
+     - ``dec_clk``
+     - merge and frame sequencer error events (29 bits)
+     - ``event_sync``
+     - ``handshake_sync``
+     - held at least two ``dec_clk`` edges before capture (21.3 ns)
+   * - ``mem_clk``
+     - ``pix_clk``
+     - line words (13 bits)
+     - ``async_fifo`` 1,024 deep, one DP16KD
+     - Gray pointers, two flops
+     - RAM word written at least two ``pix_clk`` edges before its pointer is
+       seen
+   * - ``mem_clk``
+     - ``pix_clk``
+     - ``mem_clk`` domain in reset
+     - level
+     - ``sync_bit``, reset value 1
+     - none
+   * - ``pix_clk``
+     - ``mem_clk``
+     - ``raster_ready``, ``pix_clk`` domain in reset
+     - levels
+     - ``sync_bit`` each
+     - none
+   * - ``pix_clk``
+     - ``mem_clk``
+     - ``frame_started``, ``frame_sent``
+     - pulses, at least a line apart
+     - ``pulse_sync`` each
+     - none
+   * - ``dec_clk``
+     - ``pix_clk``
+     - ``VID_HTOTAL`` and ``VID_VBLANK`` (21 bits)
+     - ``config_sync``
+     - ``handshake_sync``
+     - held at least two ``pix_clk`` edges before capture (25.6 ns)
+   * - ``pix_clk``
+     - ``dec_clk``
+     - ``in_active``
+     - level
+     - ``sync_bit``
+     - none
+   * - ``pix_clk``
+     - ``dec_clk``
+     - ``video_out`` error events (29 bits)
+     - ``event_sync``
+     - ``handshake_sync``
+     - held at least two ``dec_clk`` edges before capture (21.3 ns)
+   * - ``mem_clk``
+     - ``tx_clk``
+     - frame report for the status replies (150 bits)
+     - ``handshake_sync``, one report per frame
+     - two flops each way
+     - held at least two ``tx_clk`` edges before capture (16 ns)
+   * - ``dec_clk``
+     - ``tx_clk``
+     - replies enable, head and port addresses (289 bits)
+     - ``config_sync``
+     - ``handshake_sync``
+     - held at least two ``tx_clk`` edges before capture (16 ns)
+   * - ``dec_clk``
+     - ``tx_clk``
+     - link live per port
+     - level
+     - ``sync_bit``
+     - none
+   * - ``dec_clk``
+     - ``mem_clk``
+     - ``link_down``, soft resets of the receive ports and of ``mem_clk``,
+       ``pix_clk`` and ``tx_clk``
+     - level, pulses
+     - ``sync_bit``, ``pulse_sync``, ``soft_stretch`` in ``clock_reset``
+     - none
+   * - ``mem_clk``, ``pix_clk``, ``tx_clk``, receive domains
+     - ``dec_clk``
+     - domain in reset, clock running, PLL lock
+     - levels
+     - ``sync_bit`` in ``clock_reset``
+     - none
+   * - ``rx_x_clk``
+     - ``mem_clk``
+     - receive clock watch (clock / 4) and port reset state
+     - levels
+     - ``sync_bit`` in ``clock_reset``
+     - none
+   * - ``mem_clk``
+     - ``rx_x_clk``
+     - port hold
+     - level
+     - three-flop ``sync_bit``, forced high while the clock is dead
+     - none
+   * - pins
+     - ``dec_clk``
+     - ``phy_a_int_n``, ``phy_b_int_n``, SPI pins
+     - levels
+     - ``sync_bit``, synchronizers of ``spi_slave``
+     - none
+   * - ``sram_rd_clk``
+     - ``mem_clk``
+     - SRAM read data
+     - fixed phase
+     - none, proved from the SRAM budget
+     - 5.5 ns
+
+Routed delays are from ``make pnr SEED=1`` on a first top level whose unit slots held stubs, so they must be
+taken again on the full design. nextpnr does
+not time a path between two clocks, so each crossing is bounded by its synchronizer and listed here with the
+worst routed path of its clock pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Crossing
+     - Worst routed path
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - ``mem_clk``
+     - receive FIFO (commit mode), clock watch
+     - 0.94 ns, 0.92 ns
+   * - ``mem_clk``
+     - ``rx_a_clk``, ``rx_b_clk``
+     - port hold synchronizer, FIFO read pointer
+     - 2.62 ns, 2.19 ns
+   * - ``dec_clk``
+     - ``mem_clk``
+     - bridge request FIFOs, soft resets
+     - 0.92 ns
+   * - ``mem_clk``
+     - ``dec_clk``
+     - bridge response FIFOs, status synchronizers
+     - 1.94 ns
+   * - ``pix_clk``, ``tx_clk``
+     - ``dec_clk``
+     - status synchronizers
+     - 1.07 ns, 1.23 ns
+   * - ``sram_rd_clk``
+     - ``mem_clk``
+     - fixed-phase move of read data, limit 5.5 ns
+     - 1.38 ns
+
+Other interfaces
+~~~~~~~~~~~~~~~~
+
+- RGMII receive. The PHY centres data on both edges of ``rxc``. The IDDRX1F cells sample on the clock after
+  the primary clock network, whose insertion delay is not compensated. On assumed figures (insertion 1.5 to
+  2.5 ns, data input path 0.8 ns) the sampling point moves 0.7 to 1.7 ns from the centre of a 2 ns half
+  window, which is not met. A DELAYG on each data and control pin, about 1.2 ns, would restore it. This is
+  open.
+- RGMII transmit. Data and control leave ODDRX1F cells on ``tx_clk``. ``txc`` leaves an identical cell and
+  passes a DELAYG of 80 steps (2.0 ns at an assumed 25 ps per step), a quarter period, so its edges sit in
+  the middle of the data. The PHY must not add its own transmit delay.
+- Video. All outputs leave I/O registers on the rising edge of ``pix_clk``, and ``vid_clk`` is ``pix_clk``
+  inverted through an ODDRX1F, so the image processor sees 6.4 ns of setup and of hold, less the output skew.
+
+Pins
+~~~~
+
+``constraints/receiver.lpf`` places all 190 ports, and ``make pins`` checks
+them against the Trellis database of the device and the port table of the
+interface note. The pin and bank plan gives every ball with its bank, I/O
+standard and settings, the bank voltages and the free balls.
+
+
+Flow
+~~~~
+
+``flow/rtl_files.sh TOP`` reads the primitive declarations, every package, the folder of TOP and the shared
+library as files, and every other RTL folder as a library path, so a unit that is being edited cannot break
+the synthesis of another. One module per file, named after the module, is therefore required.
+
+- ``flow/synth.sh`` runs ``read_slang`` and ``synth_ecp5 -nowidelut``.
+- ``flow/pnr.sh SEED`` runs nextpnr-ecp5 with the constraint file, the static placer and no allow-fail
+  options, then ecppack, then ``flow/timing_report.py``, which fails on a clock below its target, on the
+  ``sram_rd_clk`` crossing above 5.5 ns and on a missing report section.
+- ``flow/ooc.sh UNIT FREQ`` times one unit out of context. It passes ``--timing-allow-fail`` so that nextpnr
+  writes its report on a miss, and the report script then fails the run. I/O register requests are
+  dropped there, so units with I/O cells (``sram_ctrl``, the I/O wrappers) cannot be timed this way.
+  ``sram_ctrl_core`` holds everything of the controller except its pin cells.
+
+Out-of-context results at 200 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Achieved
+   * - ``sram_ctrl_core`` (4 ports, 21 address bits)
+     - ``mem_clk``
+     - 240.0 MHz
+   * - ``mem_bridge`` (2 clients, 19 address bits)
+     - ``mem_clk``, ``dec_clk``
+     - 247.0 MHz, 235.3 MHz
+
+Resources
+---------
+
+The whole design was synthesized with ``flow/synth.sh`` (``read_slang``, then
+``synth_ecp5 -nowidelut``) twice, on the sources of 16:35 and 17:16 UTC, and
+the netlists were given to ``flow/pnr.sh``. Both netlists stop in packing on
+the SRAM data pins (see below), so the cell counts of nextpnr come from a
+scratch copy of each netlist with that fault stepped around. Each unit was also
+synthesized alone with the same options to share out the total. A CCU2C and a
+16 x 4 LUT RAM each fill two logic cells, so the logic cells of a unit are its
+LUT4 count plus twice those two counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - DP16KD
+     - Logic cells (nextpnr)
+   * - 16:35
+     - 84,744
+     - 9,193
+     - 1,161
+     - 50,738
+     - 102
+     - 117,375 (140%)
+   * - 17:16
+     - 64,600
+     - 9,086
+     - 953
+     - 43,243
+     - 118
+     - 95,773 (114%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - DP16KD
+     - Logic cells, all copies
+   * - ``t1_decoder`` (17:16)
+     - 16
+     - 2,997
+     - 384
+     - 40
+     - 1,515
+     - 6
+     - 61,520
+   * - ``idwt53``
+     - 1
+     - 1,924
+     - 697
+     - 118
+     - 4,042
+     - 9
+     - 3,554
+   * - ``path_merge`` (17:16)
+     - 1
+     - 2,187
+     - 526
+     - 0
+     - 1,947
+     - 8
+     - 3,239
+   * - ``j2k_parser``
+     - 1
+     - 2,558
+     - 234
+     - 9
+     - 1,693
+     - 1
+     - 3,044
+   * - ``mem_bridge`` A and B, 17 clients
+     - 2
+     - 1,839, 2,014
+     - 290 each
+     - 50, 52
+     - 564, 572
+     - 0
+     - 5,217
+   * - ``reg_bus`` alone
+     - 1
+     - 2,307
+     - 24
+     - 28
+     - 668
+     - 0
+     - 2,411
+   * - ``rx_port``
+     - 2
+     - 702
+     - 236
+     - 0
+     - 694
+     - 0
+     - 2,348
+   * - ``frame_seq``
+     - 1
+     - 1,324
+     - 299
+     - 19
+     - 1,316
+     - 0
+     - 1,960
+   * - ``cb_dispatch``
+     - 1
+     - 1,555
+     - 80
+     - 0
+     - 1,321
+     - 1
+     - 1,715
+   * - ``tx_status``
+     - 1
+     - 975
+     - 71
+     - 0
+     - 402
+     - 0
+     - 1,117
+
+The block RAM count of 118 is inside the limit of 153. The logic does not fit.
+On the sources of 17:16 nextpnr counts 95,773 logic cells against the 83,640
+of the device, 12,133 too many, and the sixteen decoders make up about 61,500
+of them. The rest of the design takes about 34,000 cells as nextpnr counts
+them, so a decoder must come down to about 3,100 logic cells to fit at all and
+to about 2,300 for 85% of the device. The placer aims at 70%.
+
+No placement, routing or timing of the whole design exists yet, so the
+routed delays of the crossings are open.
+
+Packing faults
+~~~~~~~~~~~~~~
+
+- Sources of 16:35: yosys merged the 36 tristate registers of each SRAM into
+  one, which nextpnr cannot place in 36 I/O cells ("Failed to pack flipflop
+  'u_sram_b.u_io.float_q_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC").
+  The sources of 17:16 keep them apart.
+- Both: the I/O cell of each data pin gets the output and tristate registers
+  on ``mem_clk`` and the capture register on ``sram_rd_clk``, and nextpnr
+  refuses two clocks in one I/O cell ("IOLOGIC 'u_sram_b.u_io.g_dq[24].u_pad$IOL'
+  has conflicting clocks 'mem_clk' and 'sram_rd_clk'").
+
+Bit-exact model
+---------------
+
+The system half of the bit-exact model makes the detector's frames, sends
+them over two modelled links, and runs them through a model of the receiver
+from the ports to the video raster. It writes the traces that the top-level
+testbench plays into the RGMII pins and the video frames and trailers that it
+must see. The codec core (encoder, stream decoder, tier-1 cycle model) sits
+behind ``model/j2k_codec.h`` and follows the tier-1, wavelet and parsing
+rules above.
+
+The pieces are:
+
+- the scene generator (``model/scenes``), which makes synthetic fluoroscopy
+  frames
+- the head and link model (``model/system/transport``, ``channel``,
+  ``stream``), which packetizes a codestream, paces it and puts it on each link
+  with impairments
+- the receive port model, which checks each frame as ``rx_port`` does
+- the receiver model (``model/system/receiver``), which merges the ports,
+  feeds the stream decoder, times the decoders, the wavelet and the raster,
+  and applies the 45 ms rule
+- the vector writer and the scenario catalogue (``model/system/vectors``,
+  ``scenarios``, ``model/tools/make_vectors``).
+
+Scene generator
+~~~~~~~~~~~~~~~
+
+A frame is made in normalized coordinates (the longer side runs from -1 to
+1), so every size shows the same anatomy. The signal is an attenuation model:
+the open-field level (3,400 DN) is multiplied by a vignette of
+1 - 0.3 (r / 1.06)^2 inside a round field of radius 1.06 and by
+exp(-path), where the path adds soft tissue (an elliptical body, lungs, heart,
+smaller organs and low-frequency texture), bone (a spine of vertebrae with a
+cortical rim and pedicle rings, and ribs) and devices (a guidewire and a
+hollow catheter). A dark offset of 64 DN is added. Noise is Gaussian with a
+variance of g times the signal plus the read noise squared, so it grows with
+the signal as quantum noise does. Frames of a sequence move slowly: breathing
+(period 90 frames), heartbeat (25 frames), a table pan of 0.0008 per frame and
+a guidewire tip that advances 0.003 per frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - g (DN per quantum)
+     - Read noise (DN rms)
+     - Collimator
+   * - nominal
+     - 0.12
+     - 0.6
+     - none
+   * - collimated
+     - 0.12
+     - 0.45
+     - rectangle of about half the width and half the height of the frame,
+       everything outside at the dark level
+   * - noisy
+     - 1.35
+     - 2.0
+     - none
+
+The anatomy depends only on the seed, and the noise on the seed and the frame
+number, so any frame of a sequence can be made alone. The random numbers are
+xoshiro256** seeded through splitmix64. Frames are written as binary PGM with
+maxval 4095 and big-endian samples, with the command that made them in a
+comment.
+
+The compression ratios below are 1.5 bytes per sample against the encoder's
+codestream size, as the mean of frames 0 and 1 at seed 1
+(``envelope_run --size WxH --frames 2 --cycles-only``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1536 x 1536
+     - 768 x 512
+     - 512 x 256
+   * - nominal
+     - 2.04:1
+     - 1.80:1
+     - 1.71:1
+   * - collimated
+     - 4.08:1
+     - 3.85:1
+     - 3.60:1
+   * - noisy
+     - 1.63:1
+     - 1.49:1
+     - 1.45:1
+
+Short frames compress less because the same anatomy is drawn with fewer
+pixels. At seeds 2 and 3 the 1536 x 1536 frames give 2.04:1 to 2.05:1
+(nominal), 4.02:1 to 4.15:1 (collimated) and 1.63:1 (noisy).
+
+Head and links
+~~~~~~~~~~~~~~
+
+The head cuts a frame's codestream into payloads of 1,448 bytes, the last one
+shorter, and numbers them with a 32-bit sequence that runs across frames. The
+transport header fields follow the interface note. The tile field is the Isot
+of the last SOT at or before payload byte 0 (0 in the main header), and the
+marker field the offset of the first SOT or SOP that starts in the payload.
+Markers and tiles are taken from the clean codestream, while the payload and
+its CRC come from the bytes as sent, so a source-side error passes every
+transport check.
+
+Each datagram becomes a full Ethernet frame: 7 bytes of 0x55, the SFD 0xD5,
+the MAC header with EtherType 0x0800, an IPv4 header (IHL 5, DF set,
+identification equal to the low 16 bits of the sequence, TTL 64, protocol 17,
+correct checksum), a UDP header with checksum 0, the transport header, the
+payload and the FCS (least significant byte first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Link A
+     - Link B
+   * - Source MAC
+     - 02:4A:32:00:00:01
+     - 02:4A:32:00:00:02
+   * - Source IPv4
+     - 169.254.74.1
+     - 169.254.75.1
+   * - Source UDP port
+     - 18995
+     - 18995
+   * - Destination
+     - port A reset values of the interface note
+     - port B reset values
+
+A paced frame of n datagrams starting at t puts datagram i at
+t + i (P - 24.6 us) / n, with P = 33,333,333 ns. A burst puts datagram i at
+t + 12,304 i ns (line rate). The end-of-frame message follows the last
+datagram by 12,304 ns and repeats every 1 ms until the next frame starts.
+A head restart in mid-frame sends no end-of-frame message for the cut frame.
+
+Each link serializes the frames at 8 ns per byte. A frame starts at the later
+of its send time plus the link's skew and the end of the previous frame plus
+12 bytes. The channel can drop a datagram (its wire time stays idle), flip one
+payload bit and recompute the FCS (caught by the CRC), flip one bit anywhere
+after the SFD (caught by the FCS), take the link down or stop its receive
+clock for an interval (a frame on the wire at the start is cut there, and
+frames that would start inside are not sent), and issue a soft reset of the
+port (the wire carries on). Random impairments draw from a hash of the seed,
+the link and the sequence number, so they do not depend on the order of the
+run.
+
+Receive port model
+~~~~~~~~~~~~~~~~~~
+
+The port model checks a frame in this order and counts the first failure:
+
+#. cut by an outage or hit by a soft reset while on the wire: ``RX_TRUNCATED``
+#. preamble, SFD or FCS wrong: ``RX_FCS_ERRORS``
+#. destination MAC, EtherType, IPv4 version and IHL, fragment bits, protocol,
+   header checksum, IPv4 and UDP lengths, destination IPv4 or UDP port:
+   ``RX_FILTERED``
+#. transport magic, version, reserved flags, length (0 with a CRC of 0 in an
+   end-of-frame message, 1,448 unless ``LAST``, at most 1,448) or payload CRC:
+   ``RX_CRC_ERRORS``.
+
+A good datagram is committed 200 ns after its last byte. A link down or a
+clock stop (detected after 2 us) resets the port, which clears its counters.
+The port accepts frames again 100 us after the link or clock comes back, and
+100 us after a soft reset. The merge treats the port as dead from the
+detection until then.
+
+Merge model
+~~~~~~~~~~~
+
+The merge model follows the path merge rules above, at the granularity of
+whole datagrams. What it adds or leaves out is listed here.
+
+- Each port has a receive FIFO of 1,024 words, the size of the receive port
+  as built. A datagram takes 6 header words and its payload in whole words, and
+  one that does not fit when it is committed is dropped and counted as
+  overflow.
+- The merge takes the FIFO head that was committed first among the heads it
+  can take. Accepting a datagram occupies the merge for 2.5 us (368 words at
+  150 MHz plus SRAM waits), and a dropped copy or a message for 100 ns. The
+  front-end pipeline, its forwarding and the arbitration by cycles are not
+  modelled.
+- Sync, the classification of a FIFO head, the horizons, the reader's three
+  actions (frame end at an end-of-frame message, data with the frame ends
+  around it, loss) and the head restart follow the Murphi rules, including
+  the serial comparison of stream numbers, the ports that are waited for while
+  their FIFO holds data, and the 200 us timer that runs only while slot(R) is
+  released.
+- ``link_next`` is kept as the highest sequence a link has shown and is not
+  dragged along with R, because no modelled run comes near the wrap that the
+  drag protects against.
+- Late copies and duplicates are counted as the register map names them. An
+  end-of-frame message below R is dropped without a count.
+- A frame's time is when the merge handles its last datagram or its first
+  end-of-frame message, whichever comes first. A frame with neither takes the
+  time at which it is closed.
+
+Decoder and wavelet timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream decoder gives the content. The timing is computed from the head's
+layout of each frame (tile starts and packet ends in the codestream) and the
+times at which the reader hands each slot on.
+
+- The parser is past a tile when the slot holding the next tile's SOT is
+  handed on, and past the last tile when the frame's last slot is (it holds
+  the EOC). A frame end or stream end token closes the frame at once.
+- A packet is published when the slot holding its last body byte is handed
+  on. A code-block can start once its packet is published, the code-block
+  before it has started (tile order), a decoder is free (the lowest-numbered
+  free decoder takes it) and its tile has a tile buffer.
+- A decoder takes the cycle model's count for the block at 93.75 MHz. A
+  decoder hold stretches every job that overlaps it.
+- There are 8 tile buffers, and a tile's buffer is free again when the wavelet
+  has finished the tile that used it 8 tiles earlier.
+- A tile is released to the wavelet when its blocks are done, and never before
+  the tile ahead of it. A tile with a lost block, or never received, is done
+  when the parser has passed it.
+- The wavelet takes 70,000 ``mem_clk`` cycles per tile, one tile at a time.
+  The wavelet's own bench gives 66,768 cycles with ideal memories and about
+  70,100 with stalled ones. A tile waits for a free back buffer, except a tile
+  of a skipped frame, which is discarded at once.
+- Ring slots of a tile are released at the later of its decode and the parser
+  passing it, up to the slot that holds the next tile's SOT.
+
+Because the stream decoder only gives a tile's cycles and lost blocks after
+the tile is decoded, the model runs the whole stream more than once. The
+first pass takes every block as lost for timing. Each later pass uses the
+cycles and losses of the pass before, until two passes decode the same
+content (at most five passes). Every scenario converged, 34 of the 36 in two
+passes. Overloaded envelope runs, where the datagrams that overflow differ
+from pass to pass, are marked where they did not.
+
+Frame sequencer and raster model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line takes 20,480 ns (1,600 clocks at 78.125 MHz), and lines start on a
+fixed grid from time 0, or from the last ``pix_clk`` reset. The rules follow
+section Frame sequencer.
+
+- A frame is complete when the wavelet has finished its last tile.
+- It is swapped in once it is complete, the previous frame's trailer line has
+  ended, and the raster has reached blanking line 21 (``VID_VBLANK`` - 2).
+- Line 0 starts at the first line start at least one line after the swap and
+  at least 23 lines after the previous trailer line.
+- A frame is skipped when it has not been swapped in 44.95 ms (4,495 ticks)
+  after its time. The back buffer is free at once, and its remaining tiles are
+  discarded.
+- The latency is line 0 minus the frame time.
+- The counts "since the previous trailer" (lost datagrams, skipped frames and
+  their numbers) are taken when the last pixel enters the line FIFO, which the
+  model places at the start of line H - 1. A skip after that point goes to the
+  next trailer.
+
+The trailer follows the interface note. The rolled-back and lost code-block
+fields count the blocks of the frame, and bit 1 of the flags is the stream
+decoder's ``closed_by_loss`` of the last tile.
+
+Resets of the ``mem_clk`` and ``pix_clk`` domains are modelled as section
+Resets of one domain gives them. A ``pix_clk`` reset cuts the frame on
+the raster, which is still counted as sent, and restarts the raster in
+blanking with a new line grid. A ``mem_clk`` reset empties both receive
+FIFOs' read sides, the ring, the decoders' work and both frame buffers, cuts
+the frame on the raster without counting it, and clears the merge and frame
+counters. The stream is then found again from the next first-of-frame
+datagram or end-of-frame message. A frame that ended before that message has
+nothing in the ring, so it gets no frame end token.
+
+Profile encoder
+~~~~~~~~~~~~~~~
+
+The model's encoder writes the main header above, one tile-part per tile in
+raster order (Psot filled, TPsot 0, TNsot 1), four packets per tile with SOP
+(Nsop 0 to 3) and EPH, and EOC. A code-block with no nonzero coefficient is
+not included, and its leaf in the zero bit-plane tree is set to ``Mb`` so that
+it never lowers a parent. Every code-block is coded with all its passes, so
+the frame is lossless. The encoder refuses an image when a coefficient needs
+more than ``Mb`` bit-planes.
+
+For images in the profile, ``opj_compress -n 4 -b 64,64 -t 256,256 -M 53 -SOP
+-EPH -GuardBits 1`` (OpenJPEG 2.5.3) writes the same codestream byte for byte,
+apart from a COM segment after QCD. The profile parser counts that segment as
+a header error where the first tile-part is due, then finds the SOT by the
+scan, so no tile is damaged.
+
+Vector files
+~~~~~~~~~~~~
+
+``make_vectors --scenario NAME --out DIR`` writes a folder ``DIR/NAME`` with
+the files below. Every integer in the binary files is little-endian.
+
+Trace files
+^^^^^^^^^^^
+
+``link_a.trace`` and ``link_b.trace`` hold the events of each link in time
+order, and ``control.trace`` the events that are not on a link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 7
+     - ASCII ``J2KTRACE``
+   * - 8 to 11
+     - version, 1
+   * - 12 to 15
+     - 0 for link A, 1 for link B, 2 for control
+   * - 16 to 23
+     - number of events
+   * - 24 to 31
+     - end of the scenario in ns, after which the bench only drains
+
+Each event is a 16-byte record followed by its bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0
+     - kind
+   * - 1
+     - domain
+   * - 2 to 3
+     - flags, bit 0 set when the frame was cut by the event after it
+   * - 4 to 7
+     - number of bytes that follow
+   * - 8 to 15
+     - time in ns (for a frame, when the first preamble byte starts)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Event
+     - Bytes
+   * - 0
+     - frame on the wire, driven one byte per 8 ns
+     - every byte driven, preamble to FCS (fewer when cut)
+   * - 1, 2
+     - PHY link down, link up
+     - none
+   * - 3, 4
+     - receive clock stops, starts again
+     - none
+   * - 5
+     - write of ``SOFT_RESET`` with the bit given by the domain (0 port A,
+       1 port B, 2 ``mem_clk``, 3 ``pix_clk``, 4 ``tx_clk``)
+     - none
+   * - 6
+     - flip bit 0 of one byte lane of a ring word in SRAM B
+     - slot (2 bytes), word in the slot (2 bytes), lane (1 byte)
+   * - 7
+     - hold every decoder (domain 1) or let them go (domain 0)
+     - none
+
+Kinds 5 to 7 appear only in ``control.trace``. Kind 7 is not a pin event.
+
+Expected video
+^^^^^^^^^^^^^^
+
+``expected.video`` starts with ASCII ``J2KVIDEO``, the version (4 bytes, 1)
+and the number of frames (4 bytes). Each frame is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Size
+   * - frame number
+     - 2
+   * - W, H
+     - 2 each
+   * - flags, bit 0 set when the lost-datagrams words are exact, bit 1 set
+       when a reset cuts the frame short (no trailer line, compare only the
+       lines that came out)
+     - 2
+   * - model latency, 10 us units
+     - 4
+   * - latency tolerance, 10 us units (50)
+     - 4
+   * - pixels, row-major
+     - 2 W H
+   * - trailer words
+     - 2 W
+   * - compare mask per trailer word
+     - 2 W
+
+A trailer word with mask 0xFFF must equal the model's. Words 26 and 27 (the
+latency) are checked against the model latency within the tolerance, and
+words 28 to 30 by recomputing the CRC over the words received. Words 10 and
+11 have mask 0 when a loss declaration lies within 1 ms of either latch time.
+A cut frame has every mask word 0.
+
+Counters and scenario note
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``expected.counters`` has one line per register: address, name, mode and
+values. The modes are ``exact V``, ``minimum V``, ``sum ADDR V`` (this register
+plus the one at ADDR equals V) and ``near V T`` (within T of V). A port whose
+reset cleared its counters has no lines. After a ``mem_clk`` reset the merge
+and frame counters count from the reset, and ``FRAMES_SKIPPED`` and
+``LATENCY_MAX`` have no lines. Where a FIFO overflows, ``RX_FRAMES``,
+``RX_OVERFLOW``, ``MERGE_ACCEPTED`` and ``MERGE_LOST`` are given as near, and
+the duplicate and late sum is left out, because which datagram still fits
+depends on cycle timing. In a scenario matched by number the frame counters
+are near and the code-block and parser counters are left out.
+
+``scenario.txt`` has lines ``name``, ``size``, ``frames_sent``, ``match``,
+``end_ns``, ``summary``, optionally ``pins``, and the command that made the
+folder. With ``match exact`` the frames out must be exactly the expected
+frames in order. With ``match by_number`` each frame out must equal the
+expected frame with its number, because timing decides which frames are
+skipped.
+
+Tier-1 vector file
+^^^^^^^^^^^^^^^^^^
+
+``codec_t1_vectors`` writes one text file of cases, each as the lines below.
+Numbers are decimal and separated by spaces or line ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Content
+   * - ``case id``
+     - case number
+   * - ``block band size mb zero passes``
+     - band 0 LL, 1 HL, 2 LH, 3 HH, size 32 or 64, ``Mb``, zero bit-planes,
+       pass count
+   * - ``lengths l0 l1 ...``
+     - one byte count per pass
+   * - ``erased e0 e1 ...``
+     - one erasure flag (0 or 1) per pass
+   * - ``bytes n`` and hex lines
+     - the passes back to back, ``n`` bytes as hex, 32 per line
+   * - ``parity k i1 i2 ...``
+     - ``k`` byte indices (into the bytes above) that must read with a ring
+       parity error
+   * - ``status s0 s1 ...``
+     - expected pass status codes
+   * - ``result kept rolled_back cycles``
+     - passes kept, 1 when rolled back, cycle model count without ``L``
+   * - ``coefficients`` and ``size`` lines
+     - expected coefficients after rollback and reconstruction, row-major,
+       signed decimal
+   * - ``end``
+     - end of the case
+
+Scenarios
+~~~~~~~~~
+
+``make_vectors --list`` prints the catalogue. The CI sizes are 512 x 256,
+or 768 x 512 where a frame needs more than two tiles. Every scenario can be
+made at 1536 x 1536 with ``--size``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - What happens
+     - Not at the pins, or matched by number
+   * - ``clean_paced``
+     - three 768 x 512 frames, paced, every tile clean (DR-06)
+     -
+   * - ``dr01_drop_fifo_empty``
+     - link A down 300 us from mid-datagram, FIFO empty
+     -
+   * - ``dr01_drop_fifo_busy``
+     - 30 short frames at line rate fill the ring, link A drops while its FIFO
+       holds at least three datagrams
+     - frames matched by number
+   * - ``dr02_loss_tile_edge``, ``dr02_loss_frame_edge``
+     - both links lose the datagram before tile 1's SOT, or the last datagram
+       of frame 1
+     -
+   * - ``dr03_slow_then_fast``
+     - frame 1 over 20 ms, frame 2 at line rate behind it
+     -
+   * - ``dr03_tiles_missing``
+     - both links lose every datagram inside tile 2 of a 768 x 512 frame
+     -
+   * - ``dr04_corrupt_one_link``, ``dr04_corrupt_both_links``
+     - payload errors on 20% of link A, or on the same two datagrams on both
+     -
+   * - ``dr04_ring_parity``
+     - one ring byte of a packet body fails parity
+     - the bench flips the bit in its SRAM B model
+   * - ``dr05_head_restart``, ``dr05_sequence_wrap``
+     - restart halfway through frame 2, sequence starting 60 below 2^32 with
+       10% loss on link A
+     -
+   * - ``dr07_dense_last_tile``
+     - dense last tile, then a flat first tile, at line rate
+     -
+   * - ``dr08_gaps_and_bursts``
+     - frames at line rate with gaps of 18, 3 and 9 ms
+     -
+   * - ``dr09_skew_0``, ``dr09_skew_12us``, ``dr09_skew_100us``
+     - link B skewed, 10% loss on link A
+     -
+   * - ``dr10_collimated_stall``
+     - collimated stream, every decoder held 70 ms, one frame skipped
+     - the hold needs a bench hook on ``cb_dispatch``
+   * - ``dr12_spi_stopped_port``, ``dr12_spi_domain_reset``
+     - port B clock stops for good, or port A soft reset, during register reads
+     - the reads are the bench's own
+   * - ``one_link_loss``
+     - 5% loss and 3% FCS errors on link A
+     -
+   * - ``last_datagram_lost_pause``
+     - link B down, link A loses the last datagram of frame 1, 60 ms pause
+     -
+   * - ``burst_ring_full``
+     - three frames at line rate after a gap
+     - frames matched by number, and three short frames fit in the ring
+   * - ``skipped_frame_reuse``
+     - twelve 768 x 512 frames at line rate, a skip, then a restart in the
+       middle of the next frame
+     - frames matched by number
+   * - ``clock_stop_fifo_wrap``
+     - port A clock stops while the merge reads a datagram that wraps FIFO A
+     - the wrap point assumes the FIFO format above
+   * - ``dr05_mem_reset``
+     - ``mem_clk`` reset during frame 2, link B 100 us behind, 10% loss on A
+     -
+   * - ``reset_rx_a``, ``reset_rx_b``, ``reset_mem``, ``reset_pix``,
+       ``reset_tx``
+     - soft reset of one domain in mid-traffic
+     - status replies are not in the expected output
+
+   * - ``murphi_c1_old_stream_after_sync``
+     - ``mem_clk`` reset at a head restart, link B 100 us behind with the
+       old stream
+     -
+   * - ``murphi_c2_held_slot_restart``
+     - restart at sequence 0 while slot 0 is held, port A down
+     - decoder hold
+   * - ``murphi_c3_always_second_link``
+     - link A 12 us behind, B loses a datagram whose slot is held
+     - decoder hold, frames matched by number
+   * - ``murphi_c4_both_ports_reset_draining``
+     - full ring, both links down 40 ms with data in both FIFOs
+     - decoder hold, frames matched by number
+   * - ``murphi_c5_same_datagram_both_ports``
+     - both copies of every datagram within cycles of each other
+     - the bench checks one SRAM B write burst per datagram and sweeps the
+       phase with its clock drift
+
+``make system-vectors-full`` makes four of them at 1536 x 1536. The model
+gives the following for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Frames sent, out, skipped
+     - Degraded
+     - Lost datagrams
+     - Largest latency
+   * - ``clean_paced``
+     - 3, 3, 0
+     - 0
+     - 0
+     - 1.33 ms
+   * - ``one_link_loss``
+     - 4, 4, 0
+     - 0
+     - 0
+     - 1.33 ms
+   * - ``burst_ring_full``
+     - 3, 3, 0
+     - 1
+     - 143
+     - 43.81 ms
+   * - ``dr10_collimated_stall``
+     - 6, 5, 1
+     - 2
+     - 269
+     - 40.25 ms
+
+Figures
+~~~~~~~
+
+Recovery
+^^^^^^^^
+
+``recovery_run --size 1536x1536 --frames 8`` (seed 1, nominal scene, paced,
+flushed at the end). Every tile of every frame out is compared with the clean
+source image. An escaped tile differs from the source but is not flagged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames out
+     - Degraded
+     - Tiles differing
+     - Flagged
+     - Escaped
+     - Injected errors
+     - Escapes per error
+   * - loss 1%, 5% or 20% on link A only
+     - 8 of 8
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 lost slots
+     - 0
+   * - loss 20% and FCS errors 5% on A, payload errors 5% on B
+     - 8 of 8
+     - 8
+     - 96
+     - 96
+     - 0
+     - 121 lost slots
+     - 0
+   * - loss 1% on each link
+     - 8 of 8
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2 lost slots
+     - 0
+   * - loss 5% on each link
+     - 8 of 8
+     - 8
+     - 23
+     - 23
+     - 0
+     - 24 lost slots
+     - 0
+   * - loss 2% and payload errors 2% on each link
+     - 8 of 8
+     - 7
+     - 18
+     - 18
+     - 0
+     - 20 lost slots
+     - 0
+   * - source corruption, one bit per tile
+     - 8 of 8
+     - 8
+     - 288
+     - 134
+     - 154
+     - 288 bit flips
+     - 0.53
+
+No tile was flagged while it matched the source.
+
+Loss on one link leaves every frame exact. Loss and corruption on both links
+lose datagrams, and every damaged tile is flagged, with no escape. Source-side
+corruption is another matter. One flipped bit per tile, made before the CRC,
+passes every transport check, and 154 of the 288 damaged tiles (0.53 per
+injected error) came out unflagged. A flipped bit in a raw-coded pass changes
+neither the bit count nor the padding, so no pass check can see it, and an
+MQ pass check misses some errors as well. The payload CRC covers the link and
+the ring parity covers SRAM B, but nothing in the receiver can catch an error
+made before the CRC. The run does not split the escapes by pass type.
+
+Cycles per code-block and per frame
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``envelope_run --size 1536x1536 --frames 2 --seed S --cycle-model M
+--cycles-only`` for seeds 1 to 3, frames 0 and 1 of each scene. The model
+``rtl`` is the tier-1 cycle model of the decoder as built (two cycles per MQ
+symbol), and ``baseline`` the planning rule of one symbol per cycle. The budget
+is 80% of 16 decoders at 93.75 MHz, 40 M cycles per frame at 30 frame/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - ``rtl``, M cycles per frame, seeds 1 / 2 / 3
+     - Of the budget
+     - Largest tile, M cycles
+     - ``baseline``, M cycles per frame
+     - Of the budget
+   * - nominal
+     - 34.79 / 34.57 / 35.04
+     - 87% / 86% / 88%
+     - 1.06 / 1.07 / 1.08
+     - 24.39 / 24.19 / 24.63
+     - 61% / 60% / 62%
+   * - collimated
+     - 20.17 / 19.10 / 20.18
+     - 50% / 48% / 50%
+     - 1.03 / 1.06 / 1.06
+     - 13.39 / 12.56 / 13.39
+     - 33% / 31% / 33%
+   * - noisy
+     - 39.63 / 39.53 / 39.78
+     - 99% / 99% / 99%
+     - 1.18 / 1.19 / 1.20
+     - 27.64 / 27.57 / 27.87
+     - 69% / 69% / 70%
+
+With the decoder as built every scene fits the budget, the noisy scene
+(1.63:1) by less than 1%. A code-block takes 50,841 cycles on average in the
+nominal scene (seed 1), the largest 64 x 64 block 75,452 and the largest
+32 x 32 block 26,136.
+
+Latency and envelope
+^^^^^^^^^^^^^^^^^^^^
+
+``envelope_run --size 1536x1536 --frames 8`` with the ``rtl`` cycle model.
+With the nominal scene paced at 30 frame/s, every frame completed 1.28 to
+1.30 ms after its last datagram and started 1.31 to 1.33 ms after it.
+
+The envelope runs vary one statistic at a time from that stream. Noisier
+scenes raise the bytes and the cycles. Slower decoders stand for code-blocks
+that need more cycles (the cycles are given as the equivalent at full speed,
+over 16 frames). Bursts send groups of frames back to back at line rate, each
+group starting on its own frame period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Bytes per frame
+     - Coding passes per frame
+     - M cycles per frame, largest
+     - Burst
+     - Latency, largest
+     - Skipped
+     - Lost datagrams
+   * - paced, nominal
+     - 1,732,488 (1,196 datagrams)
+     - 16,214
+     - 34.81
+     -
+     - 1.33 ms
+     - 0
+     - 0
+   * - paced, noise variance x16
+     - 2,172,165 (1,500 datagrams)
+     - 17,068
+     - 39.72
+     -
+     - 1.59 ms
+     - 0
+     - 0
+   * - paced, noise variance x64
+     - 2,407,047 (1,662 datagrams)
+     - 17,979
+     - 42.80
+     -
+     - 1.71 ms
+     - 0
+     - 0
+   * - paced, cycles x1.5
+     - 1,732,423
+     - 16,211
+     - 52.22
+     -
+     - 24.67 ms
+     - 0
+     - 0
+   * - paced, cycles x2.0 (not converged)
+     - 1,732,423
+     - 16,211
+     - 69.62
+     -
+     - 43.28 ms
+     - 0
+     - 348
+   * - bursts of 2 frames
+     - 1,732,488
+     - 16,214
+     - 34.81
+     - 29.5 ms
+     - 26.62 ms
+     - 0
+     - 0
+   * - bursts of 3 frames
+     - 1,732,488
+     - 16,214
+     - 34.81
+     - 44.2 ms
+     - 43.82 ms
+     - 0
+     - 282
+   * - bursts of 4 frames
+     - 1,732,488
+     - 16,214
+     - 34.80
+     - 59.0 ms
+     - 43.82 ms
+     - 2
+     - 2,094
+
+A row marked not converged still changed its decoded content in the fifth
+timing pass, because the datagrams that overflow differ from pass to pass.
+Its figures show the overload, not exact counts.
+
+Within these runs no frame is lost or late while the stream stays within:
+
+- 2.4 MB per frame when paced (1,662 datagrams, 61% of the link)
+- 42.8 M decoder cycles per frame, with the array's hard limit at 50 M cycles
+  per frame (1.5 G cycles/s at 30 frame/s). At 52.2 M the 16 frames stayed
+  inside, but the latency had grown to 24.7 ms. Above 50 M the backlog grows
+  with every frame, so a longer run would pass 45 ms (not run).
+- two frames back to back at line rate (29.5 ms). A third frame overflows the
+  ring and the receive FIFOs.
+
+``make_vectors --scenario burst_ring_full --size 1536x1536`` shows the same
+at the ring. Of the three frames, 143 datagrams of the last one do not fit
+and are lost, that frame comes out degraded, and the first two come out
+whole, with a largest latency of 43.81 ms.
+
+Cycles of single frames
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Cycles per frame on the reference scenes (1536 x 1536, 684 code-blocks)
+   :header-rows: 1
+
+   * - Scene
+     - Ratio
+     - RTL rule
+     - Mean per block
+     - Largest block
+     - Share of 40 M
+     - Planning rule
+   * - nominal
+     - 2.04
+     - 34.76 M
+     - 50,818
+     - 75,296
+     - 87%
+     - 24.36 M
+   * - collimated
+     - 4.45
+     - 18.59 M
+     - 27,179
+     - 72,436
+     - 46%
+     - 12.20 M
+   * - noisy
+     - 1.63
+     - 39.63 M
+     - 57,941
+     - 79,756
+     - 99%
+     - 27.64 M
+
+The scenes are ``make_scene --kind K --size 1536x1536 --seed 1`` frame 0, and
+the figures come from ``codec_decode [--baseline-cycles]`` on the
+``codec_encode`` output. The budget is 80% of 1.5 G cycles/s, or 40 M cycles
+per frame at 30 frame/s, so the noisy scene uses almost all of it under the
+RTL rule.
+
+Limits of the profile
+~~~~~~~~~~~~~~~~~~~~~
+
+- One guard bit does not cover every 12-bit image. Driving the pixels with the
+  sign pattern of one coefficient's analysis response (``codec_guard_margin``)
+  gives magnitudes of 5,831 in LL3 (limit 4,095), 9,503 in level-3 HL and LH
+  (limit 8,191) and 8,319 in level-2 HL and LH (limit 8,191). Such a frame
+  cannot be coded in the profile at all, and the model's encoder refuses it.
+  Two guard bits would cover all of these. The reference scenes stay below
+  the limits.
+- The MQ termination check lets about 5% of corrupted random segments through
+  (2,000,000 valid and 483,586 corrupted segments, ``codec_mq_test 2000000``).
+  On tier-1 passes of scene blocks (``codec_t1_test 400``), one corrupted byte
+  escaped every check in 1.05% of MQ significance and refinement passes,
+  0.01% of cleanup passes and 64.7% of raw passes. A raw bit error that keeps
+  the length and padding is invisible, which is why the payload CRC and ring
+  parity exist.
+- A scan-found SOP is placed by the slot's tile index when the SOT before it
+  in the same slot was lost. The placement is never later than the true tile,
+  and a packet placed too early can only enter a tile that already has an
+  error, so no tile is wrongly left clean by it.
+
+Limits of the model
+~~~~~~~~~~~~~~~~~~~
+
+- Time is modelled per datagram, not per cycle, so latencies are compared
+  within a tolerance and timing-bound scenarios match frames by number.
+- The wavelet time and the merge write time are taken from the unit
+  sections above, not from their RTL in a common run.
+- Slot release is per tile, which holds slots a little longer than the
+  hardware, which releases per code-block.
+- There is no model of status replies or of register reads.
+- A tile of a frame whose time is not yet known when the tile is timed is
+  never discarded, which matters only with a wavelet backlog above 45 ms.
+- Port counters after a port reset are not predicted, because the reset
+  clears them. ``MERGE_PARITY`` is predicted only as 0 where no parity error
+  is injected, because the reader that counts a parity error is not settled.
+- Cycles per code-block are the codec's cycle model, and the dispatch rule
+  (tile order, lowest free decoder) is the model's own reading of the
+  architecture.
+- The latch of the trailer counts is placed at the start of line H - 1, where
+  the line FIFO takes the last pixel, so the lost-datagrams words are masked
+  when a loss lies within 1 ms of a latch.
+- Scenes use the host's ``exp``, ``log``, ``pow`` and trigonometric functions,
+  so another C library could round a few samples differently. The committed
+  cases in ``tests/cases`` fix the frames that other tests read.
+
+Verification
+------------
+
+Merge models
+~~~~~~~~~~~~
+
+``make model`` runs both models through ``model/murphi/murphi.mk``. Each case is
+generated from the model source with ``sed`` into ``build/murphi``, compiled with
+``rumur --deadlock-detection stuck --threads 3`` and ``gcc -O2 -mcx16``, and run
+under a 300 s limit. A case passes only if the verifier exits with 0 and prints
+``No error found``. A broken copy passes only if the verifier exits with an error
+that contains its expected message. A time-out fails either way.
+
+The message model (``merge_messages.m``) contains the head, two lossy links with
+skew between them, the two FIFOs with the reset handshake, the merge front end,
+the ring tags, the reader and the decoders. Its slot tag has four states (free,
+being written, full, held by the decoders), which the pipeline model refines
+into the tag RAM, the ready flops and F. Ring writes take two steps, so a copy
+can meet another one being written. It checks:
+
+* ownership: a write starts only on a free slot in the window, and no other slot
+  holds the same sequence,
+* data: handed data has the sequence, stream and lap of R (lap is a ghost count
+  of sequence wraps),
+* order: R only advances by one, a data token never belongs to an ended frame,
+  and ``frame_end`` tokens are in frame order,
+* unexpected messages: a FIFO entry behind an acknowledged port, an unknown
+  stream on a live port, a second newer stream while one is pending, a slot of
+  the window holding another sequence, a switch with a write in flight or with a
+  slot not handed,
+* with link A lossless and never reset, no sequence is ever erased,
+* the invariants that K and a recorded EOFM are less than half the range above
+  R, and that every valid ``link_next`` lies between R and K,
+* no stuck state, and, where the liveness check is on, that from every state the
+  merge can drain both FIFOs and catch R up with K.
+
+The pipeline model (``merge_pipeline.m``) contains the head, two lossy FIFOs, the
+arbiter, stages 1 to 3, the tag RAM with the read timing above, the forwarding
+registers, a ring writer, the ready flops, the reader with the loss rule, and F.
+It checks the same ownership, data, lossless and progress properties, plus one
+copy of a sequence in the ring and no tag write collision.
+
+Model sizes
+^^^^^^^^^^^
+
+================================ ============== ==============
+Constant                         Messages       Pipeline
+================================ ============== ==============
+ring slots and window            2              2
+sequence modulus                 8              8
+FIFO depth                       1 (2 in one)   2
+head lead over R                 2              2
+head lead over oldest queued     1 past horizon 1 past horizon
+stream modulus                   4              none
+frame modulus                    8              none
+datagrams per frame              1              none
+ring write                       2 steps        1 cycle
+================================ ============== ==============
+
+The head bounds are environment limits. They keep every number in flight within
+half the serial range, which the real 32-bit numbers also satisfy by a wide
+margin.
+
+What the models leave out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The message model runs in three configurations: one head restart without
+  port resets, port resets without a head restart, and port resets with two
+  datagrams per FIFO. The combination of restart and resets was cut. At the
+  final sizes and with the liveness check off it had explored 21.2 million
+  states, with about 0.3 million still queued, when it was stopped at 290 s. The restart configuration has
+  the liveness check turned off, because rumur's liveness proof had 5.2 million
+  of its 7.4 million states left to prove when a 280 s run was stopped. The
+  two-datagram configuration has it off as well, because with it the run took
+  288 s, too close to the limit. Both still check for stuck states.
+* Frames are one datagram long, so every datagram is first and last of its
+  frame. Dropping non-first datagrams before sync and a frame whose last
+  datagram is lost while its first arrived are not exercised. With two
+  datagrams per frame the port-reset configuration ran past 200 s with 14.4
+  million states unfinished.
+* FIFOs hold one committed datagram in the message model, except in the
+  two-datagram configuration, which has no head restart.
+* Only one head restart, so a second newer stream while a switch is pending is
+  an error and not handled. A ``mem_clk`` reset is only the initial state, with
+  the head at a frame boundary.
+* Only link A is ever the lossless one. The links are symmetric in the model.
+* EOFM repeats are sent only while no copy of the last one is queued, which is
+  all that 1 ms of idle adds.
+* The 200 us and 1 ms timers are not counted. Each may run out at any step at
+  which every port that is waited for has delivered whatever was sent before
+  the trigger, which is what 200 us > 100 us skew guarantees.
+* Decoders release slots in any order in the message model. In the pipeline
+  model F advances at will, but is forced on when it falls more than a window
+  behind R, because erased sequences hold no decoder.
+* The pipeline model has no streams, EOFMs, frames or port resets, and the
+  merge starts synced at R = 0.
+* A tag that has not been written for 2^32 sequences (every datagram of one slot
+  lost for about 33 hours) could equal a new sequence. The reader's clear of the
+  valid bit removes this for every slot that is handed, so only a slot that is
+  never handed is exposed, and its old tag is invalid after the first hand-off.
+
+Results
+^^^^^^^
+
+The figures below come from ``make -f model/murphi/murphi.mk murphi`` run from
+the repository root, with the logs in ``build/murphi``. A later ``make model``
+through the top Makefile passed the same cases with the same state counts in
+282 s.
+
+============================ ========== ============ ======== ====================================
+Case                         States     Rules fired  Time     Verdict
+============================ ========== ============ ======== ====================================
+messages_restart             7,452,164  64,393,610   107 s    no error
+messages_reset               1,622,428  15,447,571   55 s     no error, liveness proved
+messages_reset_deep          5,795,782  52,731,047   84 s     no error
+pipeline                     124,592    609,984      5 s      no error, liveness proved
+messages_stalled_past        6,125      27,841       0 s      caught: datagram lost with a lossless link
+pipeline_forward_one         3,205      11,116       0 s      caught: write into a slot the reader has not passed
+============================ ========== ============ ======== ====================================
+
+The whole target took 4 min 59 s including generation and compilation. The
+state counts of the broken copies change from run to run, because the threads
+reach the error in a different order.
+
+The checks were also seen to fail on bad input. Running the ``pipeline`` case
+with the forwarding depth edited to 1 fails with "pipeline failed (exit 1)".
+Running ``messages_restart`` with ``MURPHI_LIMIT=5`` fails with exit 124. Running
+``pipeline_forward_one`` with an empty edit fails with "broken copy
+pipeline_forward_one not caught (exit 0)". Running with ``PATH`` set to a
+directory without the tools fails at the first missing one.
+
+Counterexamples and testbench cases
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each counterexample is listed with its fix and the testbench case that must
+cover it. Sequence numbers below are relative
+to the start of the case.
+
+C1. Old stream on the other link after sync
+  The head restarted just after a ``mem_clk`` reset. The merge synced on link A's
+  new-stream datagram 0 while link B still held old-stream datagram 0. The old
+  stream was then taken for a newer one and a switch back to it was started.
+  Fix: stream numbers are compared in serial arithmetic and an older stream is
+  dropped.
+  Testbench: reset ``mem_clk`` while the head restarts. Link A carries the new
+  stream from sequence 0 at once. Link B is delayed 100 us and carries the last
+  three old-stream datagrams first. The parser must see only new-stream data and
+  no ``stream_end``.
+
+C2. Stalled head counted as past
+  After a head restart both links carried new-stream datagram 0, but slot 0 was
+  still held by the decoders for old-stream datagram 0. Link B's head stalled and
+  its horizon was set to 1, so "every live link is past 0" erased datagram 0 while
+  link B, lossless, was holding it.
+  Fix: a stalled datagram q sets ``link_next`` to q only.
+  Testbench: hold the decoders' release of slot 0 for 1 ms across a head
+  restart, with link A in reset and link B clean. Datagram 0 of the new stream
+  must reach the parser as data once the slot is released. The broken copy
+  ``messages_stalled_past`` reproduces this rule and must stay caught.
+
+C3. Horizon of an always-second link wraps
+  Link A, lossless, delivered every datagram after link B, so each copy was late
+  or a duplicate and ``link_next[A]`` stayed at its first value. After half the
+  sequence range it looked ahead of R, and a datagram that B had lost was erased
+  although A's copy was at its FIFO head behind a held slot. In the design this
+  takes 2^31 datagrams, about 16 hours at the nominal rate.
+  Fix: ``link_next`` is dragged along with R.
+  Testbench: skew link A 12 us behind link B for the whole run and drop one
+  datagram on B while its slot is still held. A's copy must be handed as data.
+  The bench also asserts that ``link_next`` is never below R, since the wrap
+  itself is too long to simulate.
+
+C4. Both ports in reset erase a draining FIFO
+  Each frame was one datagram. Link A held datagrams 0 and 1, and link B held
+  datagram 2, which stalled beyond the window. Both ports then reset. With no
+  live link, "every live link is past R" held at once, so 0, 1 and 2 were erased
+  while they still sat in the FIFOs of the ports in reset. Three whole frames
+  went without ``frame_end`` tokens, and the frame number of the next datagram
+  wrapped onto an ended frame. The wrap comes from frame numbers modulo 4,
+  which is why the model counts frames modulo 8.
+  Fix: a port is waited for while its FIFO holds data. A ``frame_end`` token
+  also ends every frame up to its number, so a long outage gives one token and
+  not one per frame.
+  Testbench: fill the ring so that datagram q + 1,024 stalls at link B's FIFO
+  head, then drop both links together and release the decoders. Every committed
+  datagram must reach the parser, then a single ``frame_end`` must close the
+  frames lost while both links were down.
+
+C5. Tag read meets the other copy's write
+  Both ports received datagram 2. Link B's copy decided and wrote the tag on the
+  same edge that link A's copy registered its tag read, so A's copy read the old
+  tag, and with only one forwarding register it was accepted a second time.
+  Fix: two forwarding registers.
+  Testbench: deliver the same datagram to both ports so that B's header wins
+  arbitration one cycle ahead of A's, with the ring writer idle, and repeat with
+  a gap of two and three cycles. The SRAM B write burst for the datagram must
+  occur exactly once. The broken copy ``pipeline_forward_one`` must stay caught.
+
+Top-level testbench
+~~~~~~~~~~~~~~~~~~~
+
+The top-level testbench drives ``receiver_top`` at its pins from the model's
+vector files and compares what comes out of the video port, the register bus
+and the SRAM pins with the model. It is a Verilator C++ bench in ``tb/top``.
+It builds against whatever top exists, with stub units or with the
+integrated design, and every scenario that fails is reported by name.
+
+Structure
+^^^^^^^^^
+
+One bench process runs one scenario folder written by ``make_vectors``
+(``link_a.trace``, ``link_b.trace``, ``control.trace``, ``expected.video``,
+``expected.counters``, ``scenario.txt``). The harness keeps its own event
+queue in picoseconds and evaluates the model once per time slot in which some
+input changes or some harness clock has an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - File
+     - What it does
+   * - Clocks
+     - ``harness.cpp``, ``bench_pll.sv``
+     - ``ref_clk`` at 25 MHz, the PLL outputs, the board reset
+   * - RGMII drivers
+     - ``bench_link.h``
+     - one per link, plays the link trace into ``rxc``, ``rx_ctl`` and ``rxd``
+   * - SRAM models
+     - ``bench_sram.h``
+     - both SRAMs at the pins, with protocol checks and the ring flip hook
+   * - Video capture and checker
+     - ``bench_video.h``
+     - raster checks, frames and trailers against ``expected.video``
+   * - SPI master
+     - ``bench_link.h``
+     - mode 0 at 10 MHz, register reads and writes
+   * - File readers, counter checker
+     - ``bench_files.h``
+     - vector formats and the four counter modes
+   * - Runner
+     - ``run_bench.py``
+     - runs the scenario list, applies ``known_misses.txt``
+   * - Self-test
+     - ``selftest.cpp``, ``runner_selftest.py``
+     - every checker and the runner on good and bad inputs, without the
+       design
+
+Clocks
+""""""
+
+``ref_clk`` runs at 25 MHz. The PLL outputs (``mem_clk``, ``sram_rd_clk``,
+``dec_clk``, ``tx_clk``, ``pix_clk``) are driven by the harness. The bench
+build leaves the ``EHXPLLL`` of ``tb/models/ecp5_models.sv`` out and reads
+``tb/top/bench_pll.sv`` in its place. That module keeps the primitive's ports
+and parameters, publishes the multiplier, the dividers and the phase steps of
+each instance, and takes its output clocks and ``LOCK`` from the harness. The
+harness derives every output from the 40 ns reference period exactly as the
+primitive does (VCO = CLKI x CLKFB_DIV x feedback divider / CLKI_DIV, a phase
+step of 1/8 VCO period), so ``sram_rd_clk`` lies 0.50 ns after ``mem_clk``
+and ``pix_clk`` runs at 78.125 MHz. Lock is asserted at 1 us.
+
+We drive the outputs from the harness for two reasons. The behavioural model
+aborts under Verilator's timing mode at the moment of lock, because outputs
+left at their default phase get a negative start delay. And a model with
+delays needs Verilator's timing mode, which the rest of the design does not
+need. The other primitives (``DP16KD``, ``IDDRX1F``, ``ODDRX1F``, ``BB``,
+``DELAYG``) come from ``tb/models/ecp5_models.sv`` unchanged. ``DELAYG`` has no
+delay in a build without timing.
+
+Each RGMII receive clock runs at 125 MHz with its own frequency offset,
++100 ppm on link A and -100 ppm on link B by default (``--ppm-a``,
+``--ppm-b``), and every edge moves by a uniform random jitter of up to 30 ps
+(``--jitter``). A clock stops and restarts where the trace says so.
+
+Resets
+""""""
+
+The board reset falls at 100 ns and rises at 2 us. It starts high because a
+signal that starts low gives Verilator no edge, and the asynchronous resets
+need one. Trace time zero is placed at 150 us, after the ports' 100 us of
+steady clock, and the bench fails the scenario if a receive port or the
+``mem_clk`` domain is still in reset at that moment. Domain resets in a
+scenario are ``SOFT_RESET`` writes over SPI at the times of the control trace.
+
+The bench reads the reset of every domain inside ``receiver_top`` through
+``tb/top/bench.vlt`` (``mem_rst_n``, ``dec_rst_n``, ``pix_rst_n``, ``tx_rst_n``,
+``rx_a_rst_n``, ``rx_b_rst_n``) and ``spi_miso_enable``. When a domain other
+than ``dec_clk`` leaves reset during a scenario, an SPI read of ``STATUS``
+starts in the same time slot, which is the access in the first cycle after
+the reset ends. The read must be answered, with bits 31 to 18 zero and PLL0
+locked. The end of the board reset gets an ID read instead (see
+``reset_board``).
+
+RGMII drivers
+"""""""""""""
+
+A frame event starts at the first rising edge of the drifting clock at or
+after its time, and never less than 12 idle periods after the previous frame,
+so a slow clock delays a burst by about one period per frame. Each byte is
+sent low nibble first. Data and ``rx_ctl`` change a quarter period before each
+edge, which centres them on both edges. ``rx_ctl`` carries RX_DV at the rising
+edge and RX_DV xor RX_ER at the falling edge. Between frames ``rxd`` carries
+the in-band status of a full-duplex 1000 Mb/s link (0xD), or 0 while the link
+is down. A link-down event also pulls ``phy_x_int_n`` low until link up. A
+link-down or clock-stop event ends the frame on the wire, and frames timed
+inside a clock stop are not sent. The MDIO pins see only a pull-up.
+
+SRAM models
+"""""""""""
+
+Each SRAM model holds the whole part (512K or 2M words of 36 bits) with random
+start contents. It samples address and control at every rising edge of
+``sram_x_clk``, takes write data two edges after the address, and drives read
+data at the FPGA pin from tCO after the next edge until tDOH after the edge
+after that, with random bits outside that window. The delays are those of the
+SRAM budget: the FPGA output delay plus flight (4.6 ns by default,
+``--board``), 0.4 ns back, tCO 3.4 ns and tDOH 1.3 ns. With these figures the
+capture on ``sram_rd_clk`` at 0.5 ns after ``mem_clk`` falls inside the
+window, and a capture a cycle off reads random bits.
+
+The model counts a protocol violation when:
+
+- a read and a write to the same word are in flight together (either order)
+- the FPGA drives DQ at the edge that ends a read data slot (contention)
+- a byte lane enabled for a write is not driven at the write data edge
+- address, control or data change less than 1.5 ns before or 0.5 ns after an
+  SRAM clock edge
+- an access is launched while the ``mem_clk`` domain is in reset (an access
+  launched by the edge that asserts the reset still completes, so only one
+  launched half a ``mem_clk`` period or more into the reset counts)
+- ADV/LD is high on an access, the address is out of range, or a write has
+  every lane disabled.
+
+The first four SRAM clock edges are skipped, because with random initial
+values the controller's request register is unknown until the first
+``mem_clk`` edge applies the reset. A control event of kind 6 flips bit 0 of
+the given lane of ring word ``slot * 384 + word`` in the SRAM B model
+(``dr04_ring_parity``).
+
+Video capture and checker
+"""""""""""""""""""""""""
+
+Video pins are sampled on every rising edge of ``vid_clk`` once ``pix_clk``
+has left its first reset. The capture checks the raster on every line: a
+line period of 1,600 clocks, HSYNC high for 32 clocks, DE rising 48 clocks
+after HSYNC (clock 0 of the line), exactly W pixels per DE run, VSYNC rising
+at a line start and high for four lines, no DE during VSYNC, and at least 23
+blanking lines between a trailer line and the next line 0. A frame is the
+H + 1 DE runs between two VSYNC pulses. A ``pix_clk`` reset closes the frame
+on screen as cut.
+
+Frames are matched to the expected file in order (``match exact``) or by the
+frame number in trailer words 2 and 3 (``match by_number``). Pixels are
+compared one by one, and the first twelve differences are reported with
+frame, line, pixel, received and expected value. Trailer words are compared
+under their mask. Words 26 and 27 must be within the file's tolerance of the
+model latency, and words 28 to 30 must hold the CRC-32 of words 0 to 27 as
+received. A cut frame is compared on the lines that came out. Every expected
+frame must come out, except that in ``by_number`` mode a frame listed as
+skipped in a received trailer may be missing.
+
+Registers
+"""""""""
+
+The SPI master runs mode 0 at 10 MHz with the frame of the interface note
+(command, address, a dummy byte, four data bytes). A read counts as answered
+only if ``spi_miso_enable`` is high at every sample of the data bytes, and
+MISO must not be enabled while ``spi_cs_n`` is high.
+
+At the end of a scenario, after the drain, the bench reads every register of
+``expected.counters`` (and the partner of each ``sum`` line) and applies the
+rule of its line. A read with STALE set fails every rule.
+
+In ``dr12_*`` scenarios the bench reads ``RX_FRAMES`` of both ports every
+20 us. A read that starts at least 20 us after the last change of the port's
+clock or reset must show STALE with zero value bits exactly when the port's
+receive clock is stopped or its domain is in reset.
+
+Drain
+"""""
+
+After the end time of the traces the bench drains until every expected frame
+has come out and 2 ms more have passed, or for at most 50 ms
+(``--drain-ms``). If no HSYNC was seen during the whole run, it stops at the
+end time, because a raster that never ran cannot deliver frames.
+
+Scenarios
+^^^^^^^^^
+
+The scenario list is ``tb/top/scenarios.txt``, the 36 names of the scenario
+table of the system model and one scenario of the bench's own,
+``reset_board``. The vectors are the short ones (512 x 256, or 768 x 512 where
+a frame needs more tiles). ``make bench-all`` runs the whole list. The CI
+stage (``make bench-test``) runs only ``tb/top/scenarios_ci.txt``, the three
+scenarios that are shortest in simulated time, because the whole list takes
+hours on the integrated design (see Run time). ``make bench-full`` runs
+``clean_paced`` at 1536 x 1536 from ``build/vectors-full``.
+
+``reset_board`` plays the ``dr09_skew_0`` traces and pulls ``reset_n`` low for
+2 us at 60 ms of trace time, inside frame 1. The model has no output for it,
+so the rules are looser. Frames are matched by number, a missing frame is
+allowed, one frame may be cut, a frame whose trailer says degraded is checked
+only for its trailer CRC, every other frame must be exact, and at least one
+frame must come out whole and exact. The counters are not checked. When
+``dec_rst_n`` rises, an ID read starts in the same time slot. It may be
+ignored, because ``spi_cs_n`` was never high since the reset, but if it is
+answered it must read 0x4A320001, and the read after it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Video
+     - Counters
+     - Bench-side action or check
+   * - ``clean_paced``, ``dr01_drop_fifo_empty``, ``dr02_*``, ``dr03_*``,
+       ``dr04_corrupt_*``, ``dr05_head_restart``, ``dr05_sequence_wrap``,
+       ``dr07_dense_last_tile``, ``dr08_gaps_and_bursts``, ``dr09_*``,
+       ``one_link_loss``, ``last_datagram_lost_pause``,
+       ``clock_stop_fifo_wrap``, ``murphi_c5_*``
+     - exact
+     - per file
+     - link events from the traces
+   * - ``dr01_drop_fifo_busy``, ``burst_ring_full``,
+       ``skipped_frame_reuse``, ``murphi_c3_*``, ``murphi_c4_*``
+     - by number
+     - per file
+     - link events from the traces
+   * - ``dr04_ring_parity``
+     - exact
+     - per file
+     - flips one ring bit in the SRAM B model
+   * - ``dr05_mem_reset``, ``reset_rx_a``, ``reset_rx_b``, ``reset_mem``,
+       ``reset_pix``, ``reset_tx``, ``murphi_c1_*``
+     - exact
+     - per file
+     - ``SOFT_RESET`` write, ``STATUS`` read at the end of each reset
+   * - ``dr12_spi_stopped_port``, ``dr12_spi_domain_reset``
+     - exact
+     - per file
+     - ``RX_FRAMES`` polled every 20 us, STALE judged
+   * - ``dr10_collimated_stall``, ``murphi_c2_*``, ``murphi_c3_*``,
+       ``murphi_c4_*``
+     - as above
+     - per file
+     - decoder hold: no hook, the scenario fails
+
+Every scenario also carries the SRAM protocol checks, the raster checks and
+the reset accesses.
+
+Known misses
+""""""""""""
+
+``tb/top/known_misses.txt`` lists each scenario that is known to fail, with
+its reason. The runner reports a listed failure with its reason and still
+counts it as failed. With ``--accept`` (``make bench-test``) it exits with 0
+only when the failures are exactly the listed ones, so an unlisted failure
+fails the stage, and so does a listed scenario that now passes, until it is
+taken off the list.
+
+Self-test
+^^^^^^^^^
+
+``selftest`` runs each checker without the design, once on a good input and
+once on each bad input below, and fails if a bad input passes or a good one
+fails. ``runner_selftest.py`` runs the runner against a stand-in bench. Both
+run first in ``make bench-test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checker
+     - Bad inputs
+   * - video
+     - one flipped pixel, a trailer CRC word changed, a damage map word
+       changed with its CRC recomputed, latency one unit outside the
+       tolerance, the last frame missing, two frames swapped (exact mode), a
+       short HSYNC, a DE gap inside a line
+   * - SRAM
+     - write then read of one word in flight, read then write, an enabled
+       write lane not driven, FPGA drive in a read slot, an access in reset,
+       a setup and a hold violation, ADV/LD high
+   * - counters
+     - exact value off by one, wrong sum, outside ``near``, below
+       ``minimum``, STALE, register not read
+   * - RGMII driver
+     - frames decoded back at +100 and -100 ppm with 50 ps jitter against the
+       trace, and against a trace with one byte changed, a clock stop in
+       mid-frame
+   * - SPI master
+     - read of 0x4A320001 from a slave model at 10 MHz, a read with MISO not
+       enabled
+   * - files
+     - truncated trace, trace of the wrong link, unknown counter mode
+   * - runner
+     - an unlisted failure, a listed miss that passes, a listed name that is
+       no scenario, a bench without a verdict line, with two verdict lines,
+       and with a PASS line but a failing exit code
+
+Other runs
+^^^^^^^^^^
+
+- ``make bench-coverage`` builds the bench a second time with
+  ``--coverage-line``, runs every scenario and reports the line coverage of
+  the files under ``rtl/`` per folder, against a target of 90%.
+- ``tb/top/xcheck.sh OUT`` (``make bench-xcheck``) runs two four-state
+  benches in Icarus. ``xcheck_tb.sv`` holds ``receiver_top`` with the
+  platform's SRAM models and idle links, and from 1 us after the last domain
+  reset ends it fails on any unknown value of the video clock, DE and syncs,
+  SRAM clock and control, RGMII ``txc`` and ``tx_ctl``, ``irq_n``,
+  ``spi_miso_enable``, the PHY resets, MDC, ``flash_cs_n`` and one LED.
+  Icarus 13 cannot compile the top, so this part fails.
+  ``xcheck_units_tb.sv`` holds both SRAM controllers with the SRAM models and
+  ``video_out`` with ``video_io`` in blanking, and checks the video clock,
+  DE, syncs and every SRAM clock and control pin the same way. The register
+  bus and the status replies are left out, because Icarus rejects
+  ``spi_slave.sv`` (an enum assigned from a conditional) and ``tx_status.sv``
+  (``'{default: ...}`` patterns). Outputs are sampled 50 ps after every edge
+  of the clocks, because Icarus does not pass a forced value on through a
+  continuous assignment. ``tb/top/xcheck.sh OUT plant`` forces the register
+  behind ``vid_de`` unknown for 20 ns and must fail.
+- ``make bench-gate`` synthesizes ``receiver_top`` with ``synth_ecp5`` into a
+  Verilog netlist and runs the shortest clean scenario
+  (``dr08_gaps_and_bursts``) on it. The cells come from ``cells_sim.v`` and
+  ``simcells.v`` of the installed yosys, read in place. ``TRELLIS_IO`` is
+  replaced by ``tb/top/gate_io.sv``, read first, because the library model
+  drives an input pad with Z, which Verilator rejects on a top-level input.
+  ``IDDRX1F``, ``ODDRX1F``, ``DELAYG`` and ``USRMCLK`` come from the platform's
+  models and ``EHXPLLL`` from ``bench_pll.sv``. The internal resets and
+  ``spi_miso_enable`` keep their names in the netlist, so the same harness
+  runs, built with ``BENCH_GATE``.
+- ``make bench-unit-t1`` builds ``tb/unit/t1/t1_unit.cpp``, the unit bench
+  of ``t1_decoder`` from the interface note and the tier-1 vector format
+  (records and ring bytes at random places, memory ports with random ready
+  and latency, every coefficient word, ``done_passes``, ``done_rolled_back``
+  and, with ideal memories, a constant offset of ``done_cycles`` from the
+  model), and runs 150 cases with ideal memories, the same cases with 60%
+  ready and latency up to 15, and a copy with one coefficient changed, which
+  must fail. The unit benches in ``tb/unit`` have their own fragment and CI
+  stage, so this target is not a CI stage.
+
+Run time
+^^^^^^^^
+
+Every figure below is the bench's own summary line or the runner's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Run
+     - Simulated
+     - Wall time
+     - Rate
+   * - skeleton with stub units
+     - all 37 scenarios, seed 200, 3 jobs
+     - 5,321 ms
+     - 6,281 CPU s, 35 min
+     - 0.85 ms/s
+   * - integrated top
+     - ``dr08_gaps_and_bursts``, seed 3
+     - 43.2 ms
+     - 239 s
+     - 0.18 ms/s
+   * - integrated top
+     - ``reset_pix``, seed 305
+     - 141.8 ms
+     - 780 s
+     - 0.18 ms/s
+
+The short scenarios add up to 5.3 s of simulated time, which is about eight
+CPU hours on the integrated design, so the whole list cannot run in a CI stage
+of ten minutes. The CI stage runs the three shortest scenarios. ``make
+bench-test BENCH_SEED=500`` on the integrated top of 18:10 took 9 min 13 s
+with three jobs, of which about 4 minutes were the rebuild after an RTL
+change, and passed all three (``dr08_gaps_and_bursts`` 219 s,
+``burst_ring_full`` 359 s, ``dr07_dense_last_tile`` 364 s). Shorter traces
+from the vector tool would be needed to run every scenario in CI.
+
+Results
+^^^^^^^
+
+Run of ``run_bench.py --jobs 3 --seed 300`` against the integrated top of
+16:31 (before the later RTL changes), stopped after 13 of 36 scenarios to free
+the machine for the coverage run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Result
+     - Time
+     - Note
+   * - ``dr08_gaps_and_bursts``
+     - pass
+     - 239 s
+     - separate run, seed 3
+   * - ``burst_ring_full``
+     - pass
+     - 376 s
+     -
+   * - ``dr07_dense_last_tile``
+     - pass
+     - 403 s
+     -
+   * - ``dr01_drop_fifo_busy``
+     - fail
+     - 608 s
+     - the design decodes faster than the model's timing, see below
+   * - ``murphi_c5_same_datagram_both_ports``
+     - pass
+     - 639 s
+     -
+   * - ``clean_paced``
+     - pass
+     - 678 s
+     -
+   * - ``reset_pix``
+     - pass
+     - 780 s
+     -
+   * - ``reset_rx_a``
+     - pass
+     - 759 s
+     -
+   * - ``dr12_spi_stopped_port``
+     - pass
+     - 730 s
+     -
+   * - ``reset_mem``
+     - fail
+     - 1,130 s
+     - no frame after the ``mem_clk`` reset, see below
+   * - ``dr04_ring_parity``
+     - pass
+     - 856 s
+     -
+   * - ``dr12_spi_domain_reset``
+     - pass
+     - 781 s
+     -
+   * - ``reset_tx``
+     - pass
+     - 769 s
+     -
+
+In ``dr01_drop_fifo_busy`` every frame that came out was exact in its pixels,
+but the trailer latency of frames 3 to 8 was 4.88 ms against the model's
+15.68 to 39.31 ms, the design skipped no frame where the model skipped
+several (``FRAMES_SKIPPED`` 0 against 17), and the overflow and loss counters
+differ (``RX_OVERFLOW`` of port B 725 against 409, ``MERGE_LOST`` 23 against
+407). The scenario is bound by timing, and the model's decode and wavelet
+times are well above the design's here.
+
+In ``reset_mem`` frame 0 was exact. After the ``SOFT_RESET`` of ``mem_clk`` at
+50.15 ms no frame came out, so frames 2 and 3 are missing, ``FRAMES_OUT`` reads
+0 against 2 and ``PARSER_RESYNCS`` and ``PARSER_HEADER_ERRORS`` read 1 against
+0. The same run also flagged an SRAM access at 50154.817 us, which was the
+access launched by the edge that asserted the reset. That is allowed, and the
+rule above was narrowed after this run.
+
+Both failures, and the four scenarios that need a decoder hold, are in
+``tb/top/known_misses.txt``. A later run on the RTL of 18:20 (seed 600) passed
+``reset_rx_b`` (604 s) and ``dr02_loss_tile_edge`` (590 s) and failed
+``reset_mem`` again with the same counts, without the SRAM access. The other
+21 scenarios, ``reset_board`` among them, have not run against the integrated
+top.
+
+Line coverage of ``rtl/`` from ``make bench-coverage
+BENCH_COVERAGE_LIST=tb/top/scenarios_ci.txt BENCH_SEED=400``, that is the
+three CI scenarios on the integrated top of 17:50, all three passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Lines hit
+     - Lines
+     - Coverage
+   * - ``rtl`` (``receiver_top.sv``)
+     - 78
+     - 80
+     - 97.5%
+   * - ``rtl/dispatch``
+     - 265
+     - 270
+     - 98.1%
+   * - ``rtl/idwt``
+     - 515
+     - 522
+     - 98.7%
+   * - ``rtl/lib``
+     - 110
+     - 125
+     - 88.0%
+   * - ``rtl/merge``
+     - 524
+     - 602
+     - 87.0%
+   * - ``rtl/parser``
+     - 842
+     - 1,068
+     - 78.8%
+   * - ``rtl/platform``
+     - 131
+     - 132
+     - 99.2%
+   * - ``rtl/regs``
+     - 200
+     - 277
+     - 72.2%
+   * - ``rtl/rx``
+     - 258
+     - 283
+     - 91.2%
+   * - ``rtl/t1``
+     - 975
+     - 986
+     - 98.9%
+   * - ``rtl/top``
+     - 43
+     - 47
+     - 91.5%
+   * - ``rtl/tx``
+     - 178
+     - 189
+     - 94.2%
+   * - ``rtl/video``
+     - 488
+     - 525
+     - 93.0%
+   * - total
+     - 4,607
+     - 5,106
+     - 90.2%
+
+The lines are Verilator's line coverage points, merged with
+``verilator_coverage --write-info``. The parser's resync paths and the
+register bus's less used registers account for most of the misses, and the
+error scenarios outside CI should raise them. ``make bench-gate`` and
+``make bench-full`` have not run on the integrated design. On the skeleton,
+``make bench-gate`` built the netlist bench and failed ``dr08_gaps_and_bursts``
+for the same reason as the RTL (no video from the stubs).
+
+Not checked
+^^^^^^^^^^^
+
+- Decoder holds (control events of kind 7) have no hook at the pins or in
+  ``cb_dispatch``, so ``dr10_collimated_stall`` and ``murphi_c2`` to
+  ``murphi_c4`` cannot reproduce the model's timing and fail.
+- Status replies on the RGMII transmit pins are not decoded, because the
+  model does not predict them.
+- ``murphi_c5_same_datagram_both_ports`` is checked on its video and
+  counters only. The count of ring write bursts per datagram is not checked.
+- A datagram in the first cycle after a port reset ends is not sent. The
+  traces fix the datagram times and the bench does not add frames.
+- The board reset in mid-traffic has no scenario, because the model has no
+  expected output for it.
+- The MDIO master, the flash pins and the LEDs are not exercised.
+- RGMII input timing is zero-delay apart from the quarter-period data offset,
+  so the input cell timing is covered only by the platform's budget.
+
+Unit benches
+~~~~~~~~~~~~
+
+The unit benches check single units against this specification and the bit-exact
+model, without the rest of the receiver around them. They live in ``tb/unit``
+and run from ``tb/unit/unit.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Contents
+     - Time
+   * - ``unitbench-test``
+     - CI
+     - tier-1 decoder bench, path merge bench, four-state runs
+     - 107 s (``flow/run_stages.sh unitbench-test``, with the benches
+       already built), 139 s after an RTL change
+   * - ``unitbench-full``
+     - ``make full``
+     - tier-1 decoder bench with 4,000 cases per run, gate-level smoke test
+     - 8 min 30 s (``make unitbench-full``)
+
+Each runner fails when a check cannot run (missing tool, vector file or
+result line, a build error or a crash). Failures that are known and explained
+are listed in ``tb/unit/known_misses.txt``. A runner passes only when exactly
+those fail, so a listed miss that starts to pass must be taken off the list.
+
+Tier-1 decoder bench
+^^^^^^^^^^^^^^^^^^^^
+
+``tb/unit/t1/t1_unit.cpp`` is a Verilator C++ bench of ``t1_decoder``. It reads
+the tier-1 vector files of ``codec_t1_vectors`` and runs every case as one job.
+
+For each case we place the code-block record at a random entry and block of
+the record table in SRAM A, and the block's bytes in the ring of SRAM B at a
+random slot and byte offset, so that blocks cross slot boundaries and the ring
+wraps from slot 1,023 to 0. Each ring byte carries odd parity in its lane, and
+the bytes that the vector lists get even parity. Lanes in the same words that
+do not belong to the block hold random bytes, half of them with bad parity,
+because they belong to other blocks in the system. The output address and
+stride follow the tile buffer layout (level 1, level 2 or level 3 subband).
+
+Both memory ports follow the memory port rules. Every request gets one
+response, in order, at most one per cycle. The latency of each request is
+drawn from a range, and due times are kept increasing, so a latency drawn up
+to 16 never answers later than 16 cycles after the request. ``req_ready`` can
+be dropped at random. The decoder takes every response in the cycle it is
+presented.
+
+Checks
+""""""
+
+- Every coefficient pair of the block is written exactly once, with all four
+  byte enables, and equals the model's pair in sign and magnitude.
+- No SRAM A word outside the block is written.
+- Exactly 21 distinct record words are read, all inside the record.
+- Ring reads walk the ring in order from the block's first word, skipping
+  words 362 to 383 of each slot. Reads past the block's last byte are counted
+  and printed but do not fail, because the reader issues them before it knows
+  the byte count and the memory port allows them.
+- ``done_passes`` and ``done_rolled_back`` equal the model's kept passes and
+  rollback flag.
+- ``done_valid`` rises only after the response to the last coefficient write,
+  with no ring read unanswered, and the result fields hold while
+  ``done_ready`` is low.
+- ``job_ready`` stays low while a block is in progress and for at least 1,024
+  cycles after a reset, and no handshake output is high during reset.
+- No more than 16 requests are outstanding on either port, and the ring port
+  never writes.
+
+``done_cycles`` is compared in one of two ways:
+
+- With ``req_ready`` always high and every latency in 1 to 15 cycles,
+  ``done_cycles`` must equal the model's count plus L, where L is the response
+  cycle minus the request cycle of the last coefficient write.
+- With random stalls, ``done_cycles`` must lie between model + L and model + L
+  plus the number of cycles in which either port held a request that was not
+  taken.
+
+Runs
+""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Vectors
+     - Ports
+     - Other
+   * - ``clean``
+     - 600 error-free cases, seed 41
+     - ready always, latency 1 to 15
+     - exact cycles
+   * - ``mixed_exact``
+     - 600 cases with errors, seed 42
+     - ready always, latency 1 to 15
+     - exact cycles, ``done_ready`` low 30% of cycles, a reset in the middle
+       of 5% of the jobs
+   * - ``mixed_stall``
+     - 600 cases with errors, seed 43
+     - ready 70%, latency 1 to 16
+     - cycle range, ``done_ready`` low 50%, resets in 5% of the jobs
+
+A fourth run, ``zero_pass``, takes four records without a pass (32 x 32 and
+64 x 64), which the model's vector files never contain. Their coefficients
+must all be zero and ``done_cycles`` must be 40 + 1 + size * size / 2 + 5 + L,
+from the cycle rules.
+
+A job that is reset part-way is offered again from the first cycle after the
+reset, and its second run is checked in full. The full run uses 4,000 cases
+per file (seeds 61, 62 and 63).
+
+Planted faults, each of which must make the bench fail:
+
+- the first coefficient of the first case changed by one in the vector file
+- the first case's cycle count raised by one (exact comparison)
+- the first case's cycle count raised by 100,000 (range comparison)
+- ``t1_decoder`` with the sign bit of the row-below memory tied to zero
+- ``t1_fetch`` wrapping to the next slot after word 362 instead of 361
+
+The RTL faults are made in scratch copies under the build folder.
+
+Not checked: ``done_cycles`` saturation at 2^20 - 1, a job offered while a
+block is in progress, and records with a lost or invalid flag (the dispatcher
+never sends those).
+
+Path merge bench
+^^^^^^^^^^^^^^^^
+
+``tb/unit/merge/merge_unit.cpp`` is a Verilator C++ bench of ``path_merge``. It
+drives both FIFO read sides with whole datagrams in ring format, the
+``port_reset`` inputs, the 10 us tick (every 1,500 cycles) and the release
+sequence, and it models the SRAM B port with random stalls and latencies. The
+payload bytes are a function of stream, sequence and position, so every ring
+burst tells which datagram it holds.
+
+A small head model sends frames of a few datagrams with an end-of-frame
+message after each frame, on both ports with a delay and a drop filter per
+port. The release side frees every data token after a random hold (or holds
+everything until a given time), in order, and returns a ``stream_end``
+sequence once every earlier slot is done.
+
+Checks on every token and ring write
+""""""""""""""""""""""""""""""""""""
+
+- Data and lost tokens carry consecutive sequence numbers within a stream,
+  and ``slot`` is the sequence modulo 1,024.
+- A data token names a datagram that a port delivered, its fields equal that
+  datagram's header, and its ring slot holds exactly the payload followed by
+  zero words with parity.
+- No sequence is handed twice or written to the ring twice, and no ring write
+  of a sequence follows its token (a late copy).
+- No ring write of sequence q happens while q - F is 1,024 or more, with F the
+  last release value sent.
+- A lost token for q comes only after a datagram above q, or an end-of-frame
+  message with N above q, has been delivered. It must not come within 210 us
+  of R reaching q when a copy of q was delivered to a FIFO.
+- A data token of frame g follows ``frame_end(g - 1)`` or data of frame g, and
+  the token after a last datagram is ``frame_end`` of its frame.
+- ``token_valid`` holds with unchanged fields until ``token_ready``.
+- ``port_reset_ack`` is only high while the port's FIFO is empty, and never
+  more than two cycles after ``port_reset`` falls.
+- Only writes with all byte enables, at most 16 outstanding, inside words 0
+  to 361 of a slot.
+- ``fifo_ready``, ``token_valid`` and ``req_valid`` are low in reset.
+
+Cases
+"""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - ``clean_skew``
+     - 4 frames, link B 12 us behind
+     - all data, 4 frame ends, no loss
+   * - ``duplicates``
+     - copies 0 to 3 cycles apart in both orders, tokens mostly stalled
+     - each sequence written once
+   * - ``duplicates_held``
+     - copies on B after every ring write of A's copies has finished, token
+       side stopped, then another frame
+     - each sequence written once, all data
+   * - ``late_copies``
+     - link B 300 us behind
+     - each sequence written once, late copies counted
+   * - ``stall_unreleased``
+     - 1,100 datagrams while every slot is held
+     - sequence 1,024 not written before the release, then all data
+   * - ``loss_after_later``
+     - sequence 5 lost on both links, 1 ms pause without end-of-frame message
+     - no loss during the pause, then 5 lost
+   * - ``frame_end_from_eofm``
+     - last datagram of frame 0 lost on both links
+     - lost token, then ``frame_end(0)``
+   * - ``stream_switch``
+     - head restart from stream 1 (sequence 40,000) to stream 2 (sequence 7)
+     - both streams whole, one ``stream_end``
+   * - ``switch_timer``
+     - restart with the new stream on A only, B live and silent
+     - both streams whole, ``stream_end`` 1,000 to 1,100 us after the first
+       new datagram
+   * - ``sequence_wrap``
+     - sequences 2^32 - 6 to 9, one copy lost on B
+     - all data, no loss
+   * - ``c1_old_stream_after_sync``
+     - ``mem_clk`` reset, A carries stream 6 from 0, B first the last three
+       stream-5 datagrams, 100 us late
+     - only stream 6 data, no ``stream_end``
+   * - ``c2_stalled_head``
+     - slots held 1 ms across a restart, A in reset, B clean
+     - new sequence 0 handed as data
+   * - ``c3_second_link``
+     - A 12 us behind B, B loses sequence 9 while slots are held
+     - A's copy of 9 handed
+   * - ``c4_both_ports_reset``
+     - one datagram per frame, 1,025 frames with every slot held, both ports
+       reset, release, 20 frames never sent
+     - every delivered datagram handed, 20 lost, one ``frame_end(1044)``
+   * - ``c4_draining_fifo``
+     - A holds sequence 10 behind a late copy of 9, B has delivered 11, both
+       ports reset
+     - 10 handed, no loss
+   * - ``c5_tag_forwarding``
+     - the same datagram on B, then on A 1 to 3 cycles later, writer idle
+     - each sequence written once
+   * - ``port_reset_mid_stream``
+     - port B reset for 300 us in mid-stream
+     - acknowledge seen, no loss
+   * - ``random_links`` (seeds 1 to 6)
+     - 40 frames of 6 datagrams with random pacing and idle gaps, B skewed by
+       up to 100 us, 5% of copies dropped on each link, random decoder holds
+     - every datagram that reached a port handed as data, the rest lost
+
+Planted faults, each of which must make the bench fail:
+
+- ``planted_fields``, a case that compares a data token with a changed header
+- ``path_merge`` accepting a duplicate (``accept`` without the duplicate
+  test), caught by ``duplicates_held``
+- ``path_merge`` waiting only for live ports, caught by ``c4_draining_fifo``
+- ``path_merge`` ignoring the release distance, caught by ``stall_unreleased``
+  (ring writes of sequences 1,024 and up with F at 0)
+
+The RTL mutations are applied to scratch copies by exact text, so a runner
+fails with "not applied" when the owner rewrites one of those lines, and the
+line must then be chosen again.
+
+Not checked: a second restart while one is pending, the dead-link timeout, the counters other than a lower
+bound on duplicates and late copies, the frame time reports, the event
+outputs, and the wrap of ``link_next`` itself (it takes 2^31 datagrams). The
+C2 rule (a stalled head sets ``link_next`` to q only) is exercised but not
+shown to be caught, because a stalled head is selected again every few cycles
+and stays in the pipeline when the reader tests R.
+
+Four-state runs
+^^^^^^^^^^^^^^^
+
+``tb/unit/xcheck/run.sh`` runs each unit alone in Icarus (``-g2012``) with
+``tb/models/ecp5_models.sv``. ``make_harness.py`` writes a harness from the
+unit's port list, which yosys reads with ``read_slang``. Every clock input gets
+its own period between 6 and 13 ns, every reset input is asserted for 300 ns and
+released on a falling edge of the first clock, and every other input is idle
+(names ending in ``_n`` high, the rest low). An inout reads low when the unit
+does not drive it.
+
+From 1 us after the reset ends, every control output is checked for X or Z at
+every change, first for 2 us with idle inputs and then for 2 us with random
+known values on every input. Control outputs are the 1-bit outputs and the
+outputs with enable, strobe or active-low names, except fields of a bundle
+that has its own ``_valid``. X on data outputs is counted and printed only.
+
+``receiver_top`` is tried first. Units that Icarus 13 cannot compile are
+listed misses. A run with ``vid_de`` of ``video_io`` forced to X for 20 ns
+must fail.
+
+Gate-level smoke test
+^^^^^^^^^^^^^^^^^^^^^
+
+``tb/unit/gate/run.sh`` synthesizes ``t1_decoder`` with ``synth_ecp5
+-nowidelut``, writes the netlist and runs it in the tier-1 bench with the ECP5
+cell models of the installed yosys, read in place. The DP16KD of that library
+declares parameters only and drives no output, so the DP16KD model of
+``tb/models/ecp5_models.sv`` is read first and the netlist's DP16KD parameters
+that the model does not declare are removed. 20 error-free and 20 mixed
+cases must match the model exactly, cycles included, and a flipped expected
+coefficient must fail.
+
+Results
+^^^^^^^
+
+Runs on the RTL as of 17:20 to 18:01 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Result
+   * - t1 ``clean`` (CI)
+     - 600
+     - 600 passed, ``done_cycles`` = model + L on every case
+   * - t1 ``mixed_exact`` (CI)
+     - 600 (211 rolled back, 51 with erasures, 43 with parity errors)
+     - 600 passed, exact cycles, 22 jobs reset part-way
+   * - t1 ``mixed_stall`` (CI)
+     - 600 (222 rolled back, 50 with erasures, 48 with parity errors)
+     - 600 passed, ``done_cycles`` - (model + L) from 174 to 967, 30 resets
+   * - t1 ``clean`` (full)
+     - 4,000
+     - 4,000 passed, exact cycles
+   * - t1 ``mixed_exact`` (full)
+     - 4,000 (1,375 rolled back, 316 with erasures, 303 with parity errors)
+     - 4,000 passed, exact cycles, 205 resets
+   * - t1 ``mixed_stall`` (full)
+     - 4,000 (1,449 rolled back, 338 with erasures, 312 with parity errors)
+     - 4,000 passed, 169 to 997 cycles over model + L, 200 resets
+   * - t1 latency 16 (listed miss)
+     - 20 clean
+     - 0 passed, ``done_cycles`` exceeds model + L by 31 to 127
+   * - t1 ``zero_pass`` (CI)
+     - 4 records without a pass
+     - 4 passed, exact cycles
+   * - merge, directed cases
+     - 17
+     - 17 passed
+   * - merge, ``random_links``
+     - 6 seeds, 240 sequences each
+     - 6 passed (0 to 2 sequences lost on both links per seed, each declared
+       lost)
+   * - four-state runs
+     - 24 units
+     - 18 passed, 6 not compiled by Icarus 13 (listed)
+   * - gate-level ``t1_decoder``
+     - 20 clean, 20 mixed
+     - 40 passed, exact cycles
+
+The netlist of the gate-level run had 3,046 LUT4, 375 CCU2C, 1,565
+TRELLIS_FF, 40 TRELLIS_DPR16X4 and 6 DP16KD. With the DP16KD of
+``cells_sim.v`` as shipped, every case failed (0 passes kept), which is how the
+missing block RAM behaviour was found.
+
+Known misses
+""""""""""""
+
+- With every SRAM answer exactly 16 cycles after its request, the decoder
+  needs 31 to 127 cycles more than the cycle rules give, although the rules
+  claim exactness for answers within 16 cycles. Latency 15 is exact.
+- Icarus 13 cannot compile ``receiver_top`` (packed array parameter),
+  ``path_merge`` (``inside``), ``tx_status`` (assignment pattern to a struct),
+  ``spi_slave`` and ``reg_bus`` (enum from a conditional without a cast) or
+  ``t1_decoder`` (struct assignment patterns). The four-state run of the top
+  level therefore does not run, and these units have no four-state run.
+
+Weaknesses
+""""""""""
+
+- The stalled tier-1 run checks ``done_cycles`` against a range. The upper
+  bound (one cycle per stalled request cycle) is the bench's own assumption
+  and not a rule of the specification.
+- The four-state harness drives units with idle or random inputs, not with
+  their protocols, so it shows that reset leaves no unknown control output
+  but exercises little else. Random inputs can break a unit's protocol.
+- The gate-level run uses the bench's DP16KD model, zero delays and only
+  ``t1_decoder``.
+- The merge bench has directed cases and one short random case. Its FIFOs
+  have no depth limit,
+  and the loss-timer check allows 210 us from the last change of R.
+
+Development benches
+~~~~~~~~~~~~~~~~~~~
+
+Receive, merge and status reply benches
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These development benches served bring-up. The unit benches of the
+verification are written from this specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Cases
+     - Result
+   * - ``tb_rx_port``
+     - 6 good datagrams (1,448, 5 and 1 bytes, EOFM, sequence 2^32 - 1),
+       bad FCS, RX_ER twice, 2 truncations, a 10-byte runt, 10 filter and 9
+       transport faults, one overflow, two frames back to back, in-band link
+       status
+     - every counter exact, 1,649 committed words compared
+   * - ``tb_merge_datapath``
+     - ``rx_port``, ``async_fifo`` with commit, port reader and ring writer,
+       12 datagrams with 4 repeated copies and an EOFM, random SRAM stalls
+     - 12 slots of 362 words compared
+   * - ``tb_path_merge``
+     - clean stream with 12 us skew, loss on one link, loss on both, a lost
+       last datagram closed by its EOFM, copies 200 us late, copies 0 to 3
+       cycles apart, 1,200 datagrams behind a held release, A always 12 us
+       behind B with B losing a datagram whose slot is held (case C3), port
+       reset of B,
+       head restart across 2^32, both ports reset with a stalled datagram
+       (case C4), a burst into a port reset while A lost a datagram, a
+       ``mem_clk`` reset in mid-frame, no live port for longer than the dead
+       time
+     - token order, token fields and ring contents checked for every data
+       token, no delivered datagram declared lost, ``link_next`` never behind
+       R, the full tag on every duplicate, counters (3,355 data tokens)
+   * - ``tb_tx_status``
+     - 5 reports with both links, one link and replies disabled
+     - 7 replies decoded, FCS, header checksum and every field
+
+Each bench was seen to fail on a planted bug, shown in the table below. The
+``mem_clk`` reset case found a real fault: a port reader stepped through
+header words during the table sweep without taking them from the FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Planted bug
+     - Result
+   * - ``tb_rx_port``
+     - even instead of odd lane parity
+     - 1,649 errors
+   * - ``tb_rx_port``
+     - the 1,448-byte rule for datagrams without ``LAST`` removed
+     - 4 errors
+   * - ``tb_rx_port``
+     - MF bit not checked
+     - 4 errors
+   * - ``tb_merge_datapath``
+     - padding words without parity
+     - 342 errors
+   * - ``tb_merge_datapath``
+     - payload word count rounded down
+     - 347 errors
+   * - ``tb_path_merge``
+     - ports in reset not waited for while their FIFO holds data
+     - 2 errors
+   * - ``tb_path_merge``
+     - ``link_next`` not dragged along with R
+     - 4 errors and more (``link_next`` behind R)
+   * - ``tb_path_merge``
+     - forwarding of the newer tag write removed
+     - passes, equivalent here (see the pipeline)
+   * - ``tb_path_merge``
+     - a stalled datagram moves ``link_next`` past q (case C2)
+     - passes, see below
+   * - ``tb_tx_status``
+     - other-link flag taken from the own link
+     - 1 error
+   * - ``tb_tx_status``
+     - header checksum not folded
+     - 7 errors
+
+The case C2 copy passes because a stalled head is selected again every three
+cycles and the reader's freeze lines the two up, so the stalled datagram is
+always in stage 1 or 2 when the reader tests R. We found no stimulus that
+breaks that alignment, so the bench does not cover the rule.
+
+The dead-link case runs with ``DEAD_TICKS`` set to 40.
+
+Case C3 is covered in its short form, the wrap itself takes 2^31 datagrams.
+Not covered by the benches: case C1, a second head restart while one
+is pending (the merge stalls it, the merge rules leave it open), the 1 ms
+switch timer with an empty live FIFO, and receive FIFO overflow at the merge
+side.
+
+Tier-1 decoder bench
+^^^^^^^^^^^^^^^^^^^^
+
+``tb/t1/t1_bench.cpp`` is a development Verilator bench (not the unit bench of
+the model comparison). It reads the tier-1 vector file, puts each record into
+SRAM A and each code-block's bytes into ring slots at a varying slot and
+offset (so blocks cross slot boundaries), writes odd parity with the listed
+parity errors, and compares every coefficient word, ``done_passes`` and
+``done_rolled_back`` with the file. With ``--check-cycles`` it also requires
+``done_cycles`` to equal the file's count plus the bench latency. The SRAM
+models answer after a fixed latency, and ``--stall`` drops ``req_ready`` at
+random.
+
+``make t1-test`` lints the unit, runs 60 clean and 120 mixed cases with the
+cycle check, runs the mixed cases again with 20% stalls, and again with a
+reset in the middle of every fourth block, and then runs two planted files
+that must fail: one coefficient changed, and one cycle count changed. For the
+reset the SRAM models drop the responses they owe, and the bench holds the
+job valid through the reset, so the decoder takes it in the first cycle it
+accepts a job and must then decode the block as if nothing had happened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Result
+   * - ``t1_bench`` on ``codec_t1_vectors --count 300 --seed 31 --clean``,
+       ``--check-cycles``
+     - 300
+     - 300 passed, cycles equal to the model plus 12 on every case
+   * - ``t1_bench`` on ``codec_t1_vectors --count 600 --seed 32`` (213
+       rolled back, parity and erasure cases), ``--check-cycles``
+     - 600
+     - 600 passed, cycles equal to the model plus 12 on every case
+   * - ``t1_bench`` on the 2,000-case mixed set of ``make codec-vectors``,
+       ``--stall 30 --latency 14``
+     - 2,000
+     - 2,000 passed
+   * - ``t1_bench`` on the 600 mixed cases above, ``--reset-every 3 --limit
+       150``
+     - 150, 50 reset in mid-block
+     - 150 passed, cycles equal to the model plus 12
+   * - ``make t1-test``
+     - 60 + 120 + 120 + 120
+     - passed in 118 s, both planted files failed as they must
+
+The unit bench of the model comparison (``tb/unit/t1/run.sh build/t1rtl/unit_ci
+ci``) passes on this RTL: 600 clean cases with exact cycles at latencies 1 to
+15, 600 mixed cases with exact cycles, 30% stalls of ``done_ready`` and 22
+resets, and 600 mixed cases with 70% ``req_ready``, latencies up to 16 and 30
+resets. Its planted faults are all caught. It also counts ring reads past the
+end of the block: 21 reads in 3 cases and 19 reads in 4 cases, because the
+ring reader starts before the pass lengths are in and reads at most 16 words
+ahead.
+
+Not covered by these runs: records with more passes than their planes allow
+(the decoder stops at ``1 + 3 (Mb - 1 - zero)`` passes), and pass lengths that
+run past the ring contents of the block.
+
+Wavelet and video benches
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two development benches exist, each a Verilator C++ bench with its own
+reference.
+
+- ``tb/idwt/run.sh`` checks ``idwt53`` against a whole-tile 5/3 synthesis
+  written from the standard (interleave, 1D synthesis of every row, then of
+  every column, with periodic symmetric extension), on scene-like tiles made
+  by the bench's own forward transform (which also checks the round trip is
+  lossless), random coefficients within the profile's bit-planes, random and
+  alternating full 17-bit magnitudes, lost-block masks (one block, all 19, and
+  mixed) and a discarded tile. It checks every pixel word and that each is
+  written once, the read addresses, at most 16 reads and 16 writes
+  outstanding, the buffer return and its order against ``tile_written``. The
+  bench also runs the model's own inverse transform on every tile and checks
+  that it equals the bench's reference before the offset and clip, so the
+  RTL matches the model on every tile of the bench.
+- ``tb/video/run.sh`` runs ``frame_seq``, the platform's ``async_fifo``,
+  ``sync_bit``, ``pulse_sync`` and ``video_out`` with unrelated clocks of
+  150 MHz and 78.125 MHz, an SRAM B port model with random stalls and
+  latency, and a tile source. Fifteen frames of 512 x 256 and one of
+  256 x 512 cover a damaged tile with block counts, a slow frame followed by
+  a fast one, two skips at the limit, a frame cut short by the next frame's
+  tile, a completed-by-loss flag and a frame whose time is never reported.
+  It checks HSYNC period and width, the DE position, VSYNC lines, the
+  blanking count, every pixel, every trailer field including the CRC, the
+  latency against the port within two ticks, the skip reports, the counters
+  and the error events (exactly one 0x01 and one 0x02, no underrun). A
+  second run adds a ``pix_clk`` reset and a ``mem_clk`` reset in mid-frame,
+  and a third runs five 1536 x 256 frames at 1,600 clocks per line, the
+  full line width, with no underrun and no event.
+
+Both benches build with ``--x-assign unique --x-initial unique`` and run with
+random initial values (``+verilator+rand+reset+2``, seeds 7 and 9, and 123 for
+the wavelet bench once by hand).
+
+Each check was seen to fail on a planted bug in a copy of the RTL or bench:
+
+- the rounding offset of the column step dropped in ``idwt_level``: tile
+  pixels differ;
+- the model run with two levels instead of three: reference differs from
+  the model;
+- the damage map formed without the tiles not written: damage map and flags
+  of the cut frame;
+- the CRC polynomial changed in its lowest bit: trailer CRC of every frame;
+- HSYNC one clock longer: HSYNC width;
+- event code 0x01 changed: frame_seq events.
+
+Not covered by these benches: the model's frame sequencing and trailers (the
+video bench uses its own expectations), tile grids other than 2 x 1, 1 x 2 and
+6 x 1 in the video bench, a full time queue (event 0x03), ``VID_HTOTAL`` or
+``VID_VBLANK`` changed while running, an underrun on purpose, and the DP16KD
+in its 36-bit mode, which runs only as the behavioural model in ``line_ram``.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+We check the checks by planting faults in copies of the design and its flow.
+A script draws the lines and picks each fault from a fixed list of operators,
+and the result goes into a table that is committed before it is run. The CI
+stage ``mutation-test`` then runs every row in its own copy of the repository
+and requires the row's check to fail.
+
+Drawing
+^^^^^^^
+
+``tools/mutate.py draw --seed N --count K --files GLOB...`` reads the named
+files and keeps every line (comments and blank lines excepted) to which at
+least one operator applies. For each new row it picks a file at random, then a
+line of that file, then one of the operators that apply to the line. The draw
+is reproducible from the seed and the file contents. Rows are appended to
+``tests/mutations.tsv`` with the next free identifier, and a line that already
+has a row is not drawn again.
+
+The operators are fixed. Each applies only to the files of its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operator
+     - Kind
+     - Change
+   * - ``invert-condition``
+     - RTL
+     - the condition of an ``if`` is negated
+   * - ``swap-equality``
+     - RTL
+     - one ``==`` becomes ``!=`` or the reverse
+   * - ``swap-logic``
+     - RTL
+     - one ``&&`` becomes ``||`` or the reverse
+   * - ``step-constant``
+     - RTL
+     - one literal in a statement goes up by one (down by one where a sized
+       literal would overflow), declarations excepted
+   * - ``step-index``
+     - RTL
+     - one number inside a bit or part select moves by one, declarations
+       excepted
+   * - ``drop-reset-assignment``
+     - RTL
+     - an assignment in a reset branch becomes an empty statement
+   * - ``swap-ports``
+     - RTL
+     - the signals of two port connections on one line are exchanged
+   * - ``move-ball``
+     - constraints
+     - a ``LOCATE`` moves to a free ball of another bank of the CABGA381
+       package, taken from the Trellis device database
+   * - ``swap-io-type``
+     - constraints
+     - ``LVCMOS25`` and ``LVCMOS33`` are exchanged
+   * - ``change-frequency``
+     - constraints, flow
+     - a ``FREQUENCY`` value, a ``--freq`` value or a clock target of the
+       timing summary is multiplied by 0.8
+   * - ``drop-lpf``
+     - flow
+     - the ``--lpf`` option is removed from the nextpnr command
+   * - ``change-device``
+     - flow
+     - the package, the speed grade or the device size given to nextpnr
+       changes to another value the database knows
+   * - ``allow-timing-fail``
+     - flow
+     - ``--timing-allow-fail`` is added to the nextpnr command
+
+Table
+^^^^^
+
+Every row holds the identifier, the file, the exact text of the original line
+(stripped of indentation), its occurrence among identical lines of the file,
+the operator, the mutated text, the check expected to catch it, a status and a
+note. The line is found by its text, not its number, so a row survives edits
+elsewhere in the file. The rules are:
+
+- The table is committed before it is run, and later draws only add rows.
+- A row leaves the table only when its line is gone or its mutant does not
+  build, and only in a commit that also holds a new draw.
+- A row whose mutant is not caught, and whose behaviour can be shown to be
+  unchanged, stays in the table with the status ``equivalent`` and the
+  argument in its note. Another row is then drawn for the same files.
+- Every other row has the status ``live`` and must be caught.
+
+Checks
+^^^^^^
+
+A check must be fast, because the whole stage should stay near five minutes
+with three rows at a time. The checks in use are below. The benches that have
+no make target of their own print ``PASS`` and exit with zero either way, so
+their check looks for the ``PASS`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Files
+     - What runs
+   * - ``make lib-test``
+     - ``rtl/lib`` except the cell declarations
+     - the Icarus FIFO and synchronizer benches
+   * - ``make platform-test``
+     - SRAM controller, bridge, clock and reset files of ``rtl/platform``
+     - the Icarus SRAM controller, bridge and clock-reset benches
+   * - ``rx bench``, ``tx bench``, ``merge bench``
+     - ``rtl/rx``, ``rtl/tx``, ``rtl/merge``
+     - the Verilator benches ``tb_rx_port``, ``tb_tx_status``,
+       ``tb_path_merge``
+   * - ``make t1-test``
+     - ``rtl/t1``
+     - lint and the vector benches of the tier-1 decoder
+   * - ``idwt bench``, ``video bench``
+     - ``rtl/idwt``, ``rtl/video``
+     - the Verilator benches of ``idwt53`` and of ``frame_seq`` with
+       ``video_out``
+   * - ``make pins``
+     - ``constraints/receiver.lpf``
+     - the flow settings check and the pin check, the latter on the ports of
+       an elaboration of ``receiver_top`` (``make -o synth pins``), because a
+       synthesis would take minutes
+   * - ``make flow-check``
+     - ``flow/pnr.sh``, ``flow/ooc.sh``
+     - ``tools/check_flow.py``, described below
+
+The flow settings check compares every ``FREQUENCY`` of the constraint file
+and every clock target of the timing summary in ``flow/pnr.sh`` with the clock
+table of the interface note. Every constrained clock needs a target, except
+``ref_clk``, which only feeds the PLLs, and ``sram_rd_clk``, whose transfer is
+judged by its crossing limit. The nextpnr command of ``flow/pnr.sh`` must read
+``constraints/receiver.lpf`` and must not allow a timing failure, and every
+nextpnr command of the flow must name the 85k device, the CABGA381 package
+and speed grade 8. ``make pins`` runs it first.
+
+Running
+^^^^^^^
+
+``tools/mutate.py run`` copies the tracked files of the repository, and the
+untracked ones in the design folders, into ``build/mutation/ID/``, replaces
+the row's line and runs the row's check there. Each check also runs once on an
+unchanged copy, because a check that fails without a fault proves nothing. A
+stage stamp that still matches its inputs counts as that run. Before the
+check, an RTL mutant is linted by Verilator without style warnings and a
+flow script is parsed by bash. A mutant that fails there, or a bench that does
+not compile, is reported as not building.
+
+Each row ends in exactly one of the verdicts below. The stage prints one line
+per row and then ``N passed, N failed``, and it exits non-zero when anything
+failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Counts as
+   * - caught (the check exits non-zero)
+     - passed
+   * - line gone, does not build
+     - passed, and the row may be removed
+   * - equivalent row not caught
+     - passed
+   * - live row not caught
+     - failed
+   * - equivalent row caught
+     - failed, the argument in its note is wrong
+   * - check fails on the unchanged copy
+     - failed for every row of that check
+   * - time-out (240 s), or exit 126 or 127
+     - failed
+
+The stage also fails when fewer than three live rows are caught, or when none
+of the caught rows is in the constraints or the flow settings.
+
+Result of the first runs
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first draw gave rows M001 to M008: one row each for ``rtl/lib``,
+``rtl/platform``, ``rtl/rx`` with ``rtl/tx``, ``rtl/merge`` with ``rtl/t1``
+and ``rtl/idwt`` with ``rtl/video``, two rows in the constraint file and one
+in ``flow/pnr.sh``, all with seed 1. The first run caught three of them and
+missed four. M003 was then shown equivalent, and rows M009 and M010 were drawn
+(seed 2) for the receive and platform files. The three other misses were gaps
+in the checks, and the checks were made stronger. No row was changed except
+the status of M003 and the check of M008.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Check
+     - First run
+     - Latest run
+   * - M001
+     - ``sync_bit`` output taken one stage early
+     - ``make lib-test``
+     - missed
+     - caught
+   * - M002
+     - ``sram_io`` pad ports ``I`` and ``B`` exchanged
+     - ``make platform-test``
+     - does not build
+     - does not build
+   * - M003
+     - ``mac_rx`` reset of ``error_seen`` dropped
+     - ``rx bench``
+     - missed
+     - equivalent
+   * - M004
+     - ``merge_tables`` read clock and read address exchanged
+     - ``merge bench``
+     - caught
+     - caught
+   * - M005
+     - ``idwt_fifo`` stays empty after a push into an empty FIFO
+     - ``idwt bench``
+     - missed
+     - caught
+   * - M006
+     - ``sram_b_addr[0]`` at LVCMOS33
+     - ``make pins``
+     - caught
+     - caught
+   * - M007
+     - ``rgmii_b_txd[0]`` moved to ball U2 (bank 8)
+     - ``make pins``
+     - caught
+     - caught
+   * - M008
+     - ``tx_clk`` target of the timing summary at 100 MHz
+     - ``make pack``, then ``make flow-check``
+     - missed
+     - caught
+   * - M009
+     - ``tx_status`` byte 2 of the head MAC on byte 3
+     - ``tx bench``
+     -
+     - caught
+   * - M010
+     - ``sram_ctrl_core`` request taken when not valid
+     - ``make platform-test``
+     -
+     - caught
+
+The first run was ``tools/mutate.py run`` on M001 to M008. It took 3 min 38 s
+and ended with ``4 passed, 4 failed``. The latest run of the same command, on
+M001 to M010, took 3 min 47 s and ended with ``10 passed, 0 failed``. Some of
+its lines, cut to fit:
+
+.. code-block:: text
+
+   caught  M001 rtl/lib/sync_bit.sv step-index by make lib-test (exit 2: make: *** [Makefile:61:
+           lib-test] Error 1, 19 s)
+   equivalent M003 rtl/rx/mac_rx.sv drop-reset-assignment by rx bench: not caught, as recorded (72 s)
+   caught  M005 rtl/idwt/idwt_fifo.sv step-constant by idwt bench (exit 1: FAIL cycle 266388:
+           tile slower than 67,000 cycles with ready memories, 14 s)
+   caught  M008 flow/pnr.sh change-frequency by make flow-check (exit 2: FAULT: flow/pnr.sh:
+           target tx_clk=100, the clock runs at 125 MHz, 0 s)
+   10 passed, 0 failed
+
+M003 is equivalent. ``error_seen`` is read only in state ``FRAME``, every path
+into ``FRAME`` after a reset passes through ``IDLE``, and ``IDLE`` clears
+``error_seen`` in every cycle. Its reset value is therefore never seen.
+
+The misses of the first run were closed as follows:
+
+- M001 takes the synchronizer output after one flop instead of two. The
+  library bench only checked that the output was a recent input. It now
+  requires the input of exactly two destination edges before, and reports
+  1,110 errors on the mutant.
+- M005 delays the empty flag of the line FIFO. Pixels stay exact, but a tile
+  took 88,819 cycles instead of 66,796 with ready memories. The wavelet bench
+  now fails a tile above 67,000 cycles in its two cases with ready memories.
+- M008 lowers a target of the timing summary. Place and route still passed,
+  because nothing compared the targets with the clock frequencies, and a place
+  and route of the whole design takes longer than the stage allows. The row
+  now names the flow settings check, which reports the target.
+
+Weaknesses
+^^^^^^^^^^
+
+- The stage copies the working tree. A copy taken while a file is being
+  edited can fail its build. CI runs on a clean checkout, where this cannot
+  happen.
+- An RTL mutant that builds under Verilator but not under the tool of its
+  bench (Icarus for the library and platform benches) counts as caught.
+- The copies of ``make pins`` elaborate the whole design, so an unrelated unit
+  that does not elaborate fails every constraint row.
+- A moved ball that stays in the same bank group (banks 1 and 2, or 6 and 7)
+  with the same standard would not be caught by the pin check, because the
+  interface note gives banks only per group. No such row has been drawn.
+- The wavelet and video benches build with three Verilator jobs of their own,
+  so the stage can briefly run more than three processes.
+
+Known weaknesses of the platform
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- nextpnr-ecp5 does not analyse hold time, so no hold figure exists for any path.
+- The static placer of nextpnr did not converge on a FIFO whose DP16KD blocks were four rows deep
+  (4096 x 36 and 4096 x 18 in the 18-bit shape, stopped after 600 s and 150 s, and 8192 x 9 in the 9-bit
+  shape, stopped after 150 s). The heap placer finished the first of them. Shapes with more than two
+  rows are therefore avoided.
+- The FIFO pointers rely on their configuration value. The testbenches start them from zero by declaration.
+- A reset asserted with no relation to a running clock (board reset, PLL lock loss) can catch a pointer in
+  mid-update. Both sides then flush, which restores a consistent state, but the flush has only been
+  simulated for resets aligned to a clock.
+
+Open points
+-----------
+
+The statements below disagree with each other. Both are kept until one is
+corrected.
+
+- Clock crossings in nextpnr. Section Crossings of the platform says that
+  nextpnr does not time a path between two clocks. The crossing table of the
+  top level says that nextpnr times every path between two clocks against the
+  tighter relation of the two, and that ``set_false_path`` has no effect in
+  it.
+- SRAM loads. Rates and budgets gives 71.2 M words/s for SRAM A and 73.8 M
+  words/s for SRAM B, with 23.6 M pixel-word writes and video reads. Section
+  SRAM interface gives 71.6 M and 74.2 M words/s, with 23.8 M video reads.
+  The 86-word tile row of the frame buffer gives 23.8 M words/s.
+- Wavelet time per tile. The wavelet bench gives 66,793 to 66,796 cycles
+  with ideal memories and 71,967 to 72,301 with stalled ones. The system
+  model uses 70,000 cycles and quotes 66,768 and about 70,100 for the same
+  bench.
+- Tier-1 cycles per frame. The single-frame table gives 34.76 M (nominal),
+  18.59 M (collimated, 4.45:1) and 39.63 M (noisy) cycles at seed 1, with a
+  mean of 50,818 and a largest block of 75,296 cycles. The envelope runs give
+  34.79 M, 20.17 M (4.08:1) and 39.63 M at seed 1, with a mean of 50,841 and a
+  largest 64 x 64 block of 75,452 cycles.
+- Receive port classification. The port counts RX_ER or a broken preamble
+  first, then a truncated frame, then a bad FCS. The port model counts a
+  frame cut by an outage or a soft reset first, then the preamble, SFD and
+  FCS. The port commits two cycles after the frame end, and the model 200 ns
+  after the last byte.
+- ``MERGE_PARITY``. The interface note counts ring words with a parity error
+  seen by the parser or a decoder. The top level reads it as 0, because
+  neither the parser nor the decoders report parity errors, and the model
+  predicts it only where no parity error is injected.
+- ``RX_LINK_DROPS``. The interface note counts receive-clock stops and
+  link-down events. The top level counts every entry of the port into reset,
+  so disabled ports and soft resets of the port count as well.
+- ``TILES_DAMAGED``. The parser and dispatcher counters list it as the count
+  of the dispatcher. The top level connects the count of ``frame_seq``, which
+  also flags tiles never received.
+- Start of line 0. The interface note begins line 0 at the next line start
+  after the swap. The raster begins it at least one full line after the
+  frame header was taken.
+- Work in flight at a ``mem_clk`` reset. The interface note has the
+  ``dec_clk`` units flush their work. The bridges drop their requests in
+  flight during the reset, and no unit section says how the parser and the
+  decoders finish work whose responses are dropped.
+- Frame reports to ``tx_status``. Section Status replies has the top level
+  feed them through an asynchronous FIFO. The crossing table of the top level
+  carries them through a ``handshake_sync``, one report per frame.

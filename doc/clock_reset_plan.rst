@@ -1,0 +1,248 @@
+Clock and reset plan
+====================
+
+The receiver has seven clock domains. Two PLLs make five of them from the
+25 MHz board oscillator, and the two PHYs supply the receive clocks. Every
+unit has ports in one domain only, and the top level joins domains only
+through the crossings listed below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Setting
+     - Frequency
+     - Out-of-context target
+   * - ``ref_clk``
+     - board oscillator on B11 (PCLKT0_0)
+     -
+     - 25 MHz
+     -
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - ``rgmii_a_rxc`` on L19, ``rgmii_b_rxc`` on L20 (PCLK balls)
+     -
+     - 125 MHz
+     - 167 MHz
+   * - ``mem_clk``
+     - PLL0 CLKOP
+     - VCO 750 MHz / 5
+     - 150 MHz
+     - 200 MHz
+   * - ``sram_rd_clk``
+     - PLL0 CLKOS
+     - VCO / 5, 3 FPHASE steps (0.50 ns) after ``mem_clk``
+     - 150 MHz
+     - I/O registers only
+   * - ``dec_clk``
+     - PLL0 CLKOS2
+     - VCO / 8
+     - 93.75 MHz
+     - 125 MHz
+   * - ``tx_clk``
+     - PLL0 CLKOS3
+     - VCO / 6
+     - 125 MHz
+     - 167 MHz
+   * - ``pix_clk``
+     - PLL1 CLKOP
+     - VCO 625 MHz / 8
+     - 78.125 MHz
+     - 104 MHz
+
+Every out-of-context target is 4/3 of the system frequency, so that a unit
+that closes alone keeps a quarter of its period for the routing of the full
+device.
+
+PLL settings
+~~~~~~~~~~~~
+
+PLL0 runs with CLKI_DIV 1, CLKFB_DIV 6 and internal feedback from CLKOP, so
+its phase detector sees 25 MHz and its VCO runs at 750 MHz. One FPHASE step
+is 1/8 of a VCO cycle, 167 ps. A zero phase offset is CPHASE = DIV - 1.
+
+PLL1 could reach 625 MHz with CLKOP feedback only by dividing the input by 8,
+which leaves its phase detector at 3.125 MHz, the lowest the device accepts.
+We therefore feed it back internally through its otherwise unused CLKOS
+divider (/5, 125 MHz) with CLKFB_DIV 5, which keeps the phase detector at
+25 MHz. Both VCOs lie inside the 400 to 800 MHz range of the device.
+
+The ``sram_rd_clk`` phase comes from the SRAM read budget of the
+specification. The capture edge must lie between 0.10 ns and 0.67 ns after
+the ``mem_clk`` edge, and 0.50 ns leaves 0.40 ns of setup and 0.17 ns of hold
+margin on assumed figures. The phase is the ``SRAM_READ_PHASE`` parameter of
+``clock_reset`` and must be set again once data sheet figures replace the
+assumed ones.
+
+The RGMII transmit clock ``txc`` is ``tx_clk`` through an ODDRX1F and a
+DELAYG of 80 steps (2.0 ns at an assumed 25 ps per step, a quarter period), so its edges sit in the
+middle of the data. The video clock ``vid_clk`` and both SRAM clocks are their
+domain clocks inverted through an ODDRX1F.
+
+Clock crossings
+---------------
+
+Each crossing is made safe by its synchronizer, and the specification
+(section Crossings) gives the bound that each needs on the routed delay of
+its unsynchronized data. The table below groups the crossings by clock pair.
+The worst routed paths are from ``make pnr SEED=1`` on a first top level whose
+unit slots held stubs, and must be taken again on the full design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Crossing
+     - Worst routed path
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - ``mem_clk``
+     - receive FIFO (``async_fifo``, 1,024 x 36, commit mode), clock watch
+     - 0.94 ns, 0.92 ns
+   * - ``mem_clk``
+     - ``rx_a_clk``, ``rx_b_clk``
+     - port hold synchronizer (three stages), FIFO read pointer
+     - 2.62 ns, 2.19 ns
+   * - ``dec_clk``
+     - ``rx_a_clk``, ``rx_b_clk``
+     - port addresses (``config_sync``)
+     -
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - ``dec_clk``
+     - port counters (``stat_mirror``), ``link_up`` (``sync_bit``)
+     -
+   * - ``dec_clk``
+     - ``mem_clk``
+     - bridge request FIFOs (32 deep), tile job FIFO (63 x 16), release
+       sequence (``handshake_sync``), ``link_down`` and soft resets
+     - 0.92 ns
+   * - ``mem_clk``
+     - ``dec_clk``
+     - bridge response FIFOs, slot token FIFO (127 x 16), tile buffer
+       return FIFO (3 x 16), counters (``stat_mirror``), error events
+       (``event_sync``), interrupt pulses (``pulse_sync``), stream lock
+     - 1.94 ns
+   * - ``mem_clk``
+     - ``pix_clk``
+     - line FIFO (13 x 1,024, one DP16KD), ``mem_in_reset`` (``sync_bit``)
+     -
+   * - ``pix_clk``
+     - ``mem_clk``
+     - ``raster_ready`` and ``pix_in_reset`` (``sync_bit``),
+       ``frame_started`` and ``frame_sent`` (``pulse_sync``)
+     -
+   * - ``dec_clk``
+     - ``pix_clk``
+     - ``VID_HTOTAL`` and ``VID_VBLANK`` (``config_sync``)
+     -
+   * - ``pix_clk``, ``tx_clk``
+     - ``dec_clk``
+     - status synchronizers, video error events
+     - 1.07 ns, 1.23 ns
+   * - ``dec_clk``
+     - ``tx_clk``
+     - head and port addresses (``config_sync``)
+     -
+   * - ``mem_clk``
+     - ``tx_clk``
+     - frame report for the status replies (``handshake_sync``), live links
+     -
+   * - pins
+     - ``dec_clk``
+     - ``phy_a_int_n``, ``phy_b_int_n`` (``sync_bit``), SPI pins (synchronizers
+       of ``spi_slave``)
+     -
+   * - ``sram_rd_clk``
+     - ``mem_clk``
+     - fixed-phase move of SRAM read data, limit 5.5 ns
+     - 1.38 ns
+
+A blank path means that the skeleton run had no such path yet. The
+``sram_rd_clk`` to ``mem_clk`` transfer is the only one that is not
+synchronized. It is a fixed-phase move of 6.17 ns (one period less the
+0.50 ns phase), less an assumed 0.3 ns skew between the two PLL outputs and
+the setup time, and ``flow/timing_report.py`` fails the run when its routed
+path exceeds 5.5 ns.
+
+Configuration crosses into a domain through ``config_sync``, which repeats
+a handshake of the whole value and holds the register's reset value while the
+target domain is in reset. Multi-word data always crosses through ``async_fifo``, whose pointers
+cross in Gray code, or in commit mode as one value through a four-phase
+handshake.
+
+Resets
+------
+
+Every domain has one reset, asserted asynchronously and released after three
+edges of its own clock (``sync_reset``). A reset requested while its clock
+runs is first brought into that domain, so its assertion also falls just
+after a clock edge. Only a stopped receive clock, the board reset and a loss
+of PLL lock assert a reset with no relation to the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Asserted by
+     - Released
+   * - all
+     - ``reset_n`` low or PLL0 out of lock
+     - per domain, three edges after both are good
+   * - ``dec_clk``
+     - the reset of all domains only, because the register bus runs on it
+     - three ``dec_clk`` edges
+   * - ``mem_clk``, ``tx_clk``
+     - ``SOFT_RESET`` bit 2 or 4, held 32 cycles of the domain
+     - three edges after the hold
+   * - ``pix_clk``
+     - ``SOFT_RESET`` bit 3, PLL1 out of lock
+     - three edges after the hold and lock
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - no clock edge for 2 us (300 ``mem_clk`` cycles of a quarter-rate copy
+       of the receive clock), ``link_down``, ``SOFT_RESET`` bit 0 or 1
+     - after the merge acknowledges and the clock has run for 100 us
+       (15,000 ``mem_clk`` cycles)
+
+Release order
+~~~~~~~~~~~~~
+
+After the board reset and PLL0 lock, the domains leave reset in this order:
+
+#. ``dec_clk``, ``mem_clk`` and ``tx_clk``, each three edges of its own clock
+   after both conditions hold.
+#. ``pix_clk``, three edges after PLL1 has locked as well.
+#. ``rx_a_clk`` and ``rx_b_clk``, each once the merge in ``mem_clk`` has
+   acknowledged the empty receive FIFO and its receive clock has run for
+   100 us.
+
+No order among the first group is needed, because every crossing holds its
+port closed while either side is in reset. The receive ports come last so
+that the merge is running before the first datagram is committed.
+
+Port reset handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The handshake runs in ``mem_clk``. ``rx_in_reset[p]`` rises with the request
+and stays high until the receive domain is out of reset again. The merge
+stops port p at a datagram boundary, drains what the port had committed, and
+then holds ``rx_flush_ack[p]`` high until ``rx_in_reset[p]`` falls. The hold
+reaches the receive domain through a three-stage synchronizer, which a dead
+clock forces high asynchronously, so the domain never leaves reset on a
+stale sample when its clock comes back. A port reset drops the uncommitted
+words of the receive FIFO and never moves its committed write pointer, so the
+merge can never see a torn datagram.
+
+Effects and open ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+What each domain reset does at the ports and registers is given in the
+interface note, section Resets, and at unit level in the specification,
+section Resets of one domain. In every case a port whose logic is in reset
+takes no transfer: an ``async_fifo`` side in reset holds ``wr_ready`` or
+``rd_valid`` low, a handshake or pulse synchronizer drops requests in reset,
+the SRAM controllers make no access while ``mem_clk`` is in reset, and the
+SPI slave ignores a transfer until it has seen ``spi_cs_n`` high after its
+own reset.

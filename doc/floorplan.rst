@@ -1,0 +1,114 @@
+Floorplan
+=========
+
+We do not constrain the placement. The pin plan fixes where each interface
+enters the device, and the placer is left to pull every unit towards its
+pins and its block RAMs. This note gives where the units are expected to
+land and why, so that a routed result can be judged against it.
+
+Device grid
+-----------
+
+The LFE5U-85F has a grid of 127 columns by 96 rows of tiles. In the Trellis
+database the I/O banks of the CABGA381 package lie on the edges as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Edge
+     - Tiles
+     - Use
+   * - 0
+     - top, left half
+     - row 0, columns 4 to 65
+     - video, SPI, reference clock
+   * - 1
+     - top, right half
+     - row 0, columns 69 to 121
+     - SRAM B lane 3, address, ADV/LD
+   * - 2
+     - right, upper
+     - column 126, rows 11 to 44
+     - SRAM B lanes 0 to 2
+   * - 3
+     - right, lower
+     - column 126, rows 47 to 92
+     - both RGMII PHYs
+   * - 6
+     - left, lower
+     - column 0, rows 47 to 92
+     - SRAM A lane 3, address, control
+   * - 7
+     - left, upper
+     - column 0, rows 11 to 44
+     - SRAM A lanes 0 to 2, clock, byte writes
+   * - 8
+     - bottom, left
+     - row 95, columns 4 to 18
+     - flash, LEDs
+
+Bank 4 (bottom right) has no balls in this package. The 208 DP16KD sit in
+four rows of block RAM tiles (rows 22, 46, 70 and 82). The
+multiplier rows are not used.
+
+Expected placement
+------------------
+
+- The decoder array holds 80 of the 208 DP16KD (five per decoder) and most
+  of the logic, so it takes the middle of the device across the block RAM
+  rows at 46 and 70. The dispatcher and the parser sit next to it, because
+  their job and event buses run to all sixteen decoders.
+- SRAM A serves the decoders (through ``u_bridge_a``) and the wavelet. Its
+  controller and bridge land near banks 6 and 7 on the left edge, with the
+  I/O registers in the pins' own cells.
+- SRAM B serves the merge, the parser and decoder ring reads, the wavelet
+  and the frame sequencer. Its controller lands near the corner of banks 1
+  and 2, top right.
+- The receive ports sit near bank 3 on the right edge, because their input
+  registers are in the I/O cells and their receive FIFOs are block RAMs. The
+  merge lies between them and SRAM B, on the right side.
+- The wavelet (nine DP16KD) reads SRAM A on the left and writes SRAM B at the
+  top right, so it is expected in the upper middle. The frame sequencer and
+  the line FIFO lie between SRAM B and the video pins, and ``video_out`` sits
+  near bank 0 at the top left.
+- The register bus and the clock and reset block have no strong pull. In the
+  run with stub units nextpnr put the two PLLs in the top corners (``EHXPLL_UL`` and
+  ``EHXPLL_UR``).
+
+The longest unit-to-unit wires are then those between the decoder array and
+the two SRAM controllers. Each bridge crosses through asynchronous FIFOs, so
+we expect it to land near its controller and leave the long wires on the
+``dec_clk`` side, which runs at 93.75 MHz.
+
+Placement runs
+--------------
+
+``tools/placement_png.py`` draws a routed netlist (written by nextpnr-ecp5
+with ``--write``) as a PNG of the tile grid, with every placed cell coloured
+by its top-level instance and the banks in grey on the edge.
+
+Only a top level with stub units has been placed so far. On it (nextpnr-ecp5
+seed 1, static placer, 1,347 placed cells) the I/O cells sit in the banks of
+the pin plan, SRAM A on the left edge, SRAM B on the top right and right upper
+edge and the PHYs on the right lower edge, and the remaining logic (bridges,
+receive FIFOs, clock and reset block) forms one cluster near the centre of the
+device.
+
+The first synthesis of the full design maps to 84,744 LUT4, 9,193 CCU2C, 1,161
+``TRELLIS_DPR16X4``, 50,738 flip-flops and 102 DP16KD. That is more LUT4 than
+the 83,640 of the device before the carry chains and LUT RAM are counted, so
+the design cannot place until the units shrink (the specification, section
+Resources, shares the total out by unit). On that netlist nextpnr-ecp5 (seed 1,
+static placer) stops earlier, in packing, because it cannot put the tristate
+register ``float_q`` of the SRAM B pin wrapper, marked ``syn_useioff``, into
+the I/O logic. The packing faults of later sources are listed in the
+specification, section Packing faults.
+
+The unit placement above is therefore not confirmed. It must be checked on the
+first full place and route, with the routed netlist that nextpnr-ecp5 writes
+under ``--write``:
+
+.. code-block:: sh
+
+   tools/placement_png.py routed.json placement.png

@@ -39,7 +39,7 @@ escape at 0.53 per injected error, mostly in raw passes, where no pass check
 can see a flipped bit. Nothing in the receiver can catch those.
 
 Tier-1 cycles (``envelope_run --size 1536x1536 --frames 2 --cycles-only``)
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 With the decoder as built (two cycles per MQ symbol) the nominal scene needs
 34.6 to 35.0 M cycles per frame (86 to 88% of the 40 M budget), the collimated

@@ -75,5 +75,5 @@ Open (known issues):
 - The four-state run of the whole top level cannot run, because Icarus 13 rejects constructs in five
   units. 18 units pass it one by one, and the gate-level run covers `t1_decoder` only.
 - The SRAM and RGMII timing budgets rest on assumed part and board figures, marked as assumed in the
-  specification. No hardware has been run. A local CI run takes about an hour, over the 20-minute aim,
-  mostly for synthesis and the top-level bench.
+  specification. No hardware has been run. The local clean-clone CI run took 36 minutes (14 stages passed
+  and `pack` missed as listed), over the 20-minute aim, mostly for synthesis and the top-level bench.

@@ -155,7 +155,7 @@ begin
   return port_state[l] = UP | queue[l].count > 0;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure pop(l : link_t);
 begin

@@ -104,7 +104,7 @@ begin
   return (a + 1) % SEQ_MOD;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure pop(p : port_t);
 begin

@@ -12,7 +12,7 @@ PNR_JOBS ?= 4
 # Fragments append their CI stages to TEST_STAGES, their full-size runs to
 # FULL_STAGES and their model checks to MODEL_STAGES. A unit fragment in
 # rtl/NAME/unit.mk must also define the target NAME-test, which make test runs.
-TEST_STAGES  := lint lib-test platform-test codec-test system-test
+TEST_STAGES  := lint flow-test lib-test platform-test codec-test system-test
 FULL_STAGES  := codec-full
 MODEL_STAGES := murphi
 
@@ -37,7 +37,7 @@ FULL_STAGES += top-bench-full
 include tools/mutation.mk
 TEST_STAGES += mutation-test
 
-.PHONY: test full model lint lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
+.PHONY: test full model lint flow-test lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
         synth-diag pnr-diag \
         pnr-seeds ooc
 
@@ -80,6 +80,9 @@ synth:
 
 flow-check:
 	python3 tools/check_flow.py
+
+flow-test:
+	python3 flow/timing_report_test.py
 
 pins: synth flow-check
 	python3 tools/check_pins.py --lpf constraints/receiver.lpf --json $(BUILD)/synth/receiver_top.json \

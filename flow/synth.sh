@@ -9,6 +9,8 @@ command -v yosys >/dev/null || { echo "synth: yosys not found" >&2; exit 1; }
 cd "$root"
 sources=$(flow/rtl_files.sh receiver_top)
 
+# Public net names are kept after flattening, so the timing summary can
+# match a clock net that nextpnr names after one of its aliases.
 # The large units are synthesized as modules of their own and flattened at
 # the end, which takes 15 minutes instead of 37 for sixteen decoders at a
 # cost of about 2% more logic cells.
@@ -18,7 +20,7 @@ yosys -q -l "$out/synth.log" -p "read_slang $parameters --best-effort-hierarchy 
   hierarchy -top receiver_top; \
   setattr -mod -set keep_hierarchy 1 t1_decoder* idwt53* j2k_parser* path_merge* cb_dispatch* mem_bridge*; \
   synth_ecp5 -nowidelut -top receiver_top; \
-  flatten; opt_clean -purge; \
+  flatten; opt_clean; \
   write_json $out/receiver_top.json; \
   tee -q -o $out/utilisation.txt stat"
 

@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 
@@ -25,6 +26,48 @@ def path_lines(path, limit):
     return lines, total
 
 
+def net_aliases(path):
+    """Every public name of each net bit group, so a renamed clock net still
+    matches its target name."""
+    try:
+        netlist = json.load(open(path))
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    groups = {}
+    for module in netlist.get("modules", {}).values():
+        for name, net in module.get("netnames", {}).items():
+            groups.setdefault(tuple(net["bits"]), []).append(name)
+    if not groups:
+        fail(f"no nets in {path}")
+    aliases = {}
+    for names in groups.values():
+        for name in names:
+            aliases[name] = names
+    return aliases
+
+
+def hold_check(path):
+    """nextpnr prints hold violations only when there are some, so the check
+    needs the routed timing section to be present before it can pass."""
+    try:
+        log = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    routed = log.rfind("Routing complete")
+    if routed < 0:
+        fail(f"no 'Routing complete' in {path}")
+    after = log[routed:]
+    if not re.search(r"Max frequency for clock", after):
+        fail(f"no timing analysis after routing in {path}")
+    counted = re.search(r"(\d+) Hold/min time violations", after)
+    violations = int(counted.group(1)) if counted else 0
+    listed = len(re.findall(r"Hold/min time violation for", after))
+    if listed and not counted:
+        fail(f"hold violations listed without a count in {path}")
+    print(f"\nHOLD\n  {violations} hold violation(s) after routing")
+    return 1 if violations else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Summarise a nextpnr-ecp5 JSON report: Fmax per clock, worst paths, crossings and resources.")
     parser.add_argument("report")
@@ -34,6 +77,10 @@ def main():
                         help="source>target=ns pairs, comma separated: the worst routed path "
                              "of that clock pair must exist and stay within the limit")
     parser.add_argument("--steps", type=int, default=16, help="path steps to print")
+    parser.add_argument("--netlist", help="synthesized JSON, to match clock nets that synthesis renamed")
+    parser.add_argument("--log", help="nextpnr log, for the hold check after routing")
+    parser.add_argument("--limits", default="",
+                        help="cell=count pairs that utilisation must stay within, comma separated")
     args = parser.parse_args()
 
     try:
@@ -51,8 +98,27 @@ def main():
         name, value = item.split("=")
         targets[name] = float(value)
 
+    aliases = net_aliases(args.netlist) if args.netlist else {}
+
+    def names_of(clock):
+        net = clock.replace("posedge ", "").replace("negedge ", "").replace("$glbnet$", "")
+        net = net.replace("$TRELLIS_IO_IN", "")
+        found = {net.split("$")[0]}
+        for alias in aliases.get(net, ()):
+            found.add(alias)
+            found.add(alias.split(".")[-1])
+        return found
+
     def plain(clock):
-        return clock.replace("posedge ", "").replace("negedge ", "").replace("$glbnet$", "").split("$")[0]
+        found = names_of(clock)
+        for name in targets:
+            if name in found:
+                return name
+        for item in filter(None, args.crossing_limits.split(",")):
+            for name in item.split("=")[0].split(">"):
+                if name in found:
+                    return name
+        return sorted(found, key=len)[0]
 
     misses = 0
     print("CLOCKS")
@@ -107,7 +173,19 @@ def main():
         share = 100.0 * entry["used"] / entry["available"] if entry["available"] else 0.0
         print(f"  {cell:14s} {entry['used']:6d} of {entry['available']:6d}  {share:5.1f}%")
 
-    print(f"\n{misses} clock(s) or crossing(s) missing their target")
+    for item in filter(None, args.limits.split(",")):
+        cell, limit = item.split("=")
+        entry = report["utilization"].get(cell)
+        if entry is None:
+            fail(f"utilisation entry {cell} missing")
+        verdict = "within" if entry["used"] <= int(limit) else "OVER"
+        misses += entry["used"] > int(limit)
+        print(f"  limit {cell}: {entry['used']} against {int(limit)}, {verdict}")
+
+    if args.log:
+        misses += hold_check(args.log)
+
+    print(f"\n{misses} clock(s), crossing(s), limit(s) or hold check(s) missing their target")
     return 1 if misses else 0
 
 

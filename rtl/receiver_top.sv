@@ -130,13 +130,13 @@ module receiver_top #(
                          .rx_clk(rx_b_clk), .rx_data(rx_data[1]), .rx_dv(rx_dv[1]),
                          .rx_er(rx_er[1]));
 
-  localparam logic [1:0][95:0] RX_CONFIG_RESET = {
+  localparam logic [191:0] RX_CONFIG_RESET = {
     {48'h024A_3200_000B, 32'hA9FE_4B0A, 16'h4A32},
     {48'h024A_3200_000A, 32'hA9FE_4A0A, 16'h4A32}
   };
 
   for (genvar p = 0; p < 2; p++) begin : g_rx
-    config_sync #(.WIDTH(96), .RESET_VALUE(RX_CONFIG_RESET[p])) u_config (
+    config_sync #(.WIDTH(96), .RESET_VALUE(RX_CONFIG_RESET[p*96 +: 96])) u_config (
       .src_clk(dec_clk), .src_rst_n(dec_rst_n), .src_value({rx_mac[p], rx_ip[p], rx_udp_port[p]}),
       .dst_clk(rx_clk[p]), .dst_rst_n(rx_rst_n[p]), .dst_value(rx_config[p])
     );
@@ -626,7 +626,7 @@ module receiver_top #(
   logic [15:0]  tx_port_udp_port [2];
 
   localparam logic [288:0] TX_CONFIG_RESET = {
-    1'b1, 48'h024A_3200_0001, 32'hA9FE_4A01, 16'h4A33, RX_CONFIG_RESET[1], RX_CONFIG_RESET[0]
+    1'b1, 48'h024A_3200_0001, 32'hA9FE_4A01, 16'h4A33, RX_CONFIG_RESET
   };
 
   config_sync #(.WIDTH(289), .RESET_VALUE(TX_CONFIG_RESET)) u_tx_config (

@@ -23,7 +23,9 @@ module t1_stream (
   output logic        fill_any,
   output logic [15:0] left,          // segment bytes not yet taken from the queue
 
-  input  logic [15:0] c_high,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] c_high,        // only the top eight bits take part in the check
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        check_ready,
   output logic        mq_ok,
   output logic        raw_ok,
@@ -35,19 +37,14 @@ module t1_stream (
   // or seven after an 0xFF byte, or eight ones for an MQ fill.
   typedef struct packed {
     logic [7:0] bits;
-    logic [3:0] size;
+    logic       size7;
     logic       carry;
-    logic       is_fill;
-    logic       moves_bp;
-    logic       stuff_error;
-    logic       is_ff;
-    logic       is_2a;
+    logic       counted;         // moves BP in an MQ segment, any group in a raw one
+    logic       flagged;         // an MQ fill, or a raw stuffing bit of one
   } group_t;
-
 
   // FORMATION
   logic        raw_q;
-  logic [15:0] length_q;
   logic [15:0] remaining_q;     // segment bytes not yet taken
   logic        beyond_q;        // no segment byte left
   logic        first_q;
@@ -59,55 +56,55 @@ module t1_stream (
   logic        form_ok;
   logic        form_pop;
   logic        form_marker;
-  logic        beyond;
   logic [7:0]  value;
 
   always_comb begin
-    beyond = beyond_q;
-    value = beyond ? 8'hFF : in_byte;
+    value = beyond_q ? 8'hFF : in_byte;
     formed = '0;
-    formed.is_ff = value == 8'hFF;
-    formed.is_2a = ~beyond & (in_byte == 8'h2A);
-    form_ok = beyond | in_valid;
-    form_pop = ~beyond;
+    form_ok = beyond_q | in_valid;
+    form_pop = ~beyond_q;
     form_marker = marker_q;
     formed.bits = value;
-    formed.size = 4'd8;
     if (raw_q) begin
+      formed.counted = 1'b1;
       if (!first_q && prev_ff_q) begin
         formed.bits = {value[6:0], 1'b0};
-        formed.size = 4'd7;
-        formed.stuff_error = value[7];
+        formed.size7 = 1'b1;
+        formed.flagged = value[7];
       end
     end else if (first_q) begin
-      formed.is_fill = beyond;
+      formed.flagged = beyond_q;
     end else if (marker_q || prev_ff_q) begin
-      if (marker_q || beyond || (in_valid && in_marker)) begin
+      if (marker_q || beyond_q || (in_valid && in_marker)) begin
         form_ok = 1'b1;
         form_pop = 1'b0;
         form_marker = 1'b1;
         formed.bits = 8'hFF;
-        formed.is_fill = 1'b1;
+        formed.flagged = 1'b1;
       end else begin
         formed.bits = {value[6:0], 1'b0};
-        formed.size = 4'd7;
+        formed.size7 = 1'b1;
         formed.carry = value[7];
-        formed.moves_bp = 1'b1;
+        formed.counted = 1'b1;
       end
     end else begin
-      formed.is_fill = beyond;
-      formed.moves_bp = 1'b1;
+      formed.flagged = beyond_q;
+      formed.counted = 1'b1;
     end
   end
 
   // GROUP QUEUE
   group_t      queue_q [2];
   logic [1:0]  queued_q;
+  logic        queue_read_q;
+  logic        queue_write_q;
+  group_t      head;
   logic        take;
   logic        form_go;
 
   assign form_go = form_ok && queued_q != 2'd2 && !seg_start;
   assign in_pop  = form_go && form_pop;
+  assign head    = queue_q[queue_read_q];
 
   // BUFFER
   // An MQ decode takes its bits from the top of the buffer, and the buffer
@@ -118,15 +115,17 @@ module t1_stream (
   logic [3:0]  pending_q;
   logic [3:0]  shift;
   logic [5:0]  place;
-  logic [5:0]  base;             // place before a raw bit is taken
+  logic [5:0]  take_size;
+  logic [5:0]  room;             // bits after the MQ shift, never below zero
 
   always_comb begin
     // The room test leaves out a raw bit taken this cycle, so it needs no
     // input of this cycle.
     shift = pending_q | 4'(consume_raw);
     place = fill_q - 6'(shift);
-    base  = fill_q - 6'(pending_q);
-    take  = queued_q != 0 && fill_q <= 6'(6'd32 - 6'(queue_q[0].size)) + 6'(pending_q);
+    take_size = head.size7 ? 6'd7 : 6'd8;
+    room  = fill_q - 6'(pending_q);
+    take  = queued_q != 0 && (head.size7 ? room <= 6'd25 : room <= 6'd24);
   end
 
   function automatic logic [31:0] at_place(logic [7:0] bits, logic [5:0] at);
@@ -135,91 +134,100 @@ module t1_stream (
 
   assign bits_top  = data_q[31:16];
 
-  // CARRIES
-  // A carry sits on the first bit of a group after 0xFF, so carries are at
-  // least 15 bits apart and the buffer holds at most three. Each is kept as
-  // its distance from the top of the buffer, and only the oldest can leave in
-  // one cycle.
-  logic [2:0]      carry_valid_q;
-  logic [2:0][5:0] carry_pos_q;
-  logic [2:0]      carry_valid_next;
-  logic [2:0][5:0] carry_pos_next;
-
-  always_comb begin
-    logic [2:0][5:0] moved;
-    for (int i = 0; i < 3; i++) moved[i] = carry_pos_q[i] - 6'(pending_q);
-    if (carry_valid_q[0] && carry_pos_q[0] < 6'(pending_q)) begin
-      carry_valid_next = {1'b0, carry_valid_q[2:1]};
-      carry_pos_next   = {6'd0, moved[2], moved[1]};
-    end else begin
-      carry_valid_next = carry_valid_q;
-      carry_pos_next   = moved;
-    end
-    if (take && queue_q[0].carry) begin
-      if (!carry_valid_next[0]) begin
-        carry_valid_next[0] = 1'b1;
-        carry_pos_next[0]   = base;
-      end else if (!carry_valid_next[1]) begin
-        carry_valid_next[1] = 1'b1;
-        carry_pos_next[1]   = base;
-      end else begin
-        carry_valid_next[2] = 1'b1;
-        carry_pos_next[2]   = base;
-      end
-    end
-
-    // A decode takes at most 15 bits, so only the oldest carry can count.
-    carry_valid = carry_valid_q[0] && carry_pos_q[0] < 6'd16;
-    carry_at    = 4'(carry_pos_q[0]);
-  end
-
   logic [5:0] fill_next;
   logic       fill_decode_q;
   logic       fill_any_q;
   // The fill flags compare the place before the group is added, so no adder
   // sits in front of the compare.
-  logic size7;
   logic flag_decode;
   logic flag_any;
-  assign size7       = queue_q[0].size == 4'd7;
-  assign fill_next   = place + (take ? 6'(queue_q[0].size) : 6'd0);
-  assign flag_decode = take ? (size7 ? place >= 6'd8 : place >= 6'd7) : place >= 6'd15;
+  assign fill_next   = place + (take ? take_size : 6'd0);
+  assign flag_decode = take ? (head.size7 ? place >= 6'd8 : place >= 6'd7) : place >= 6'd15;
   assign flag_any    = take || place != 0;
   assign fill_decode = fill_decode_q;
   assign fill_any    = fill_any_q;
-  assign left      = remaining_q;
+  assign left        = remaining_q;
   assign erased_seen = erased_q;
 
-  // COUNTS FOR THE CHECKS
-  // Groups in the buffer whose first bit is still unread are the latest ones
-  // inserted, so the checks subtract their tags from the running counts.
+  // STARTED GROUPS
+  // A group counts for the checks once its first bit has been read. Tags of
+  // the groups still unread wait oldest first, and 32 bits hold no more than
+  // four groups of seven or eight bits. An MQ shift of up to 15 bits can start
+  // two of them, a raw bit one.
   typedef struct packed {
-    logic [3:0] size;
-    logic       is_fill;
-    logic       moves_bp;
-    logic       stuff_error;
-    logic       is_ff;
-    logic       is_2a;
+    logic size7;
+    logic carry;
+    logic counted;
+    logic flagged;
   } tag_t;
 
-  tag_t        history_q [6];
-  logic [16:0] moves_count_q;
-  logic [16:0] groups_count_q;
-  logic [7:0]  fills_count_q;
-  logic [2:0]  stuff_count_q;
+  tag_t        unread_q [4];
+  logic [2:0]  unread_count_q;
+  logic [2:0]  rest_q;           // unread bits of the last group started
+  logic [4:0]  ahead_q;          // counted groups not started less bytes not taken
+  logic [2:0]  fills_q;          // fills started, held at 4
+  logic        stuffed_q;
 
-  // The tag keeps only what the checks count.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic tag_t tag_of(group_t g);
-    return '{size: g.size, is_fill: g.is_fill, moves_bp: g.moves_bp, stuff_error: g.stuff_error,
-             is_ff: g.is_ff, is_2a: g.is_2a};
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+  tag_t        unread_next [4];
+  tag_t        arriving;
+  logic [2:0]  kept;             // unread tags left after this cycle's starts
+  logic        start_first;
+  logic        start_second;
+  logic [4:0]  after_first;
+  logic [4:0]  after_second;
+  logic [4:0]  after_both;
+  logic [2:0]  rest_next;
+  logic [1:0]  fills_now;
+  logic [1:0]  counted_now;
 
+  // The MQ shift comes from a register. The raw bit arrives late in the
+  // cycle, so its one-step update is formed apart and selected last.
+  always_comb begin
+    after_first  = 5'(rest_q) - 5'(pending_q);
+    after_second = after_first + (unread_q[0].size7 ? 5'd7 : 5'd8);
+    after_both   = after_second + (unread_q[1].size7 ? 5'd7 : 5'd8);
+    start_first  = consume_raw ? rest_q == 0 : after_first[4];
+    start_second = !consume_raw && after_first[4] && after_second[4];
+    if (consume_raw)
+      rest_next  = rest_q != 0 ? rest_q - 3'd1 : unread_q[0].size7 ? 3'd6 : 3'd7;
+    else
+      rest_next  = 3'(!after_first[4] ? after_first : !after_second[4] ? after_second : after_both);
+    fills_now    = 2'(start_first && unread_q[0].flagged) + 2'(start_second && unread_q[1].flagged);
+    counted_now  = 2'(start_first && unread_q[0].counted) + 2'(start_second && unread_q[1].counted);
+
+    arriving.size7   = head.size7;
+    arriving.carry   = head.carry;
+    arriving.counted = head.counted;
+    arriving.flagged = head.flagged;
+    kept = unread_count_q - 3'(start_first) - 3'(start_second);
+    for (int i = 0; i < 4; i++) begin
+      if (start_second)
+        unread_next[i] = i < 2 ? unread_q[i + 2] : '0;
+      else if (start_first)
+        unread_next[i] = i < 3 ? unread_q[i + 1] : '0;
+      else
+        unread_next[i] = unread_q[i];
+    end
+    for (int i = 0; i < 4; i++)
+      if (take && kept == 3'(i)) unread_next[i] = arriving;
+  end
+
+  // CARRIES
+  // A carry sits on the first bit of a group after 0xFF and leaves when that
+  // bit is read. A carry of the second unread group lies 7 to 15 bits down,
+  // and one of the third group can only be at 15, after a seven-bit group
+  // and 0xFF.
+  always_comb begin
+    carry_valid = unread_q[0].carry || unread_q[1].carry ||
+                  (unread_q[2].carry && rest_q == 0 && unread_q[0].size7);
+    carry_at    = unread_q[0].carry ? 4'(rest_q) :
+                  unread_q[1].carry ? 4'(rest_q) + (unread_q[0].size7 ? 4'd7 : 4'd8) : 4'd15;
+  end
+
+  // REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_q          <= 1'b0;
-      length_q       <= '0;
       remaining_q    <= '0;
       beyond_q       <= 1'b1;
       first_q        <= 1'b1;
@@ -227,22 +235,22 @@ module t1_stream (
       marker_q       <= 1'b0;
       erased_q       <= 1'b0;
       queued_q       <= '0;
+      queue_read_q   <= 1'b0;
+      queue_write_q  <= 1'b0;
       data_q         <= '0;
-      carry_valid_q  <= '0;
-      carry_pos_q    <= '0;
       fill_q         <= '0;
       fill_decode_q  <= 1'b0;
       fill_any_q     <= 1'b0;
       pending_q      <= '0;
-      moves_count_q  <= '0;
-      groups_count_q <= '0;
-      fills_count_q  <= '0;
-      stuff_count_q  <= '0;
+      rest_q         <= '0;
+      ahead_q        <= '0;
+      fills_q        <= '0;
+      stuffed_q      <= 1'b0;
       for (int i = 0; i < 2; i++) queue_q[i] <= '0;
-      for (int i = 0; i < 6; i++) history_q[i] <= '0;
+      for (int i = 0; i < 4; i++) unread_q[i] <= '0;
+      unread_count_q <= '0;
     end else if (seg_start) begin
       raw_q          <= seg_raw;
-      length_q       <= seg_length;
       remaining_q    <= seg_length;
       beyond_q       <= seg_length == 0;
       first_q        <= 1'b1;
@@ -250,18 +258,19 @@ module t1_stream (
       marker_q       <= 1'b0;
       erased_q       <= 1'b0;
       queued_q       <= '0;
+      queue_read_q   <= 1'b0;
+      queue_write_q  <= 1'b0;
       data_q         <= '0;
-      carry_valid_q  <= '0;
-      carry_pos_q    <= '0;
       fill_q         <= '0;
       fill_decode_q  <= 1'b0;
       fill_any_q     <= 1'b0;
       pending_q      <= '0;
-      moves_count_q  <= '0;
-      groups_count_q <= '0;
-      fills_count_q  <= '0;
-      stuff_count_q  <= '0;
-      for (int i = 0; i < 6; i++) history_q[i] <= '0;
+      rest_q         <= '0;
+      ahead_q        <= '0;
+      fills_q        <= '0;
+      stuffed_q      <= 1'b0;
+      for (int i = 0; i < 4; i++) unread_q[i] <= '0;
+      unread_count_q <= '0;
     end else begin
       // Formation
       if (form_go) begin
@@ -278,184 +287,84 @@ module t1_stream (
       end
 
       // Queue
-      if (take) queue_q[0] <= queue_q[1];
-      if (form_go) queue_q[take ? 1'(queued_q - 2'd1) : 1'(queued_q)] <= formed;
+      if (form_go) begin
+        queue_q[queue_write_q] <= formed;
+        queue_write_q <= !queue_write_q;
+      end
+      if (take) queue_read_q <= !queue_read_q;
       queued_q <= queued_q - 2'(take) + 2'(form_go);
 
       // Buffer
       pending_q <= consume_mq;
-      // An MQ pass never takes raw bits, and a raw pass has no pending shift
-      // and inserts no group past the buffer end, so the raw bit can shift
-      // last and stays off the insertion path.
-      data_q    <= ((data_q << pending_q) | (take ? at_place(queue_q[0].bits, base) : 32'h0))
-                   << consume_raw;
-      carry_valid_q <= carry_valid_next;
-      carry_pos_q   <= carry_pos_next;
+      data_q    <= (data_q << shift) | (take ? at_place(head.bits, place) : 32'h0);
       fill_q    <= fill_next;
       fill_decode_q <= flag_decode;
       fill_any_q    <= flag_any;
 
-      // Counts
-      if (take) begin
-        for (int i = 5; i >= 1; i--) history_q[i] <= history_q[i-1];
-        history_q[0] <= tag_of(queue_q[0]);
-        moves_count_q <= moves_count_q + 17'(queue_q[0].moves_bp);
-        if (groups_count_q < 17'h1FFF0) groups_count_q <= groups_count_q + 17'd1;
-        if (fills_count_q < 8'd250) fills_count_q <= fills_count_q + 8'(queue_q[0].is_fill);
-        if (stuff_count_q < 3'd6) stuff_count_q <= stuff_count_q + 3'(queue_q[0].stuff_error);
-      end
+      // Started groups
+      for (int i = 0; i < 4; i++) unread_q[i] <= unread_next[i];
+      unread_count_q <= kept + 3'(take);
+      rest_q      <= rest_next;
+      if (!ahead_q[4]) ahead_q <= ahead_q + 5'(in_pop) - 5'(counted_now);
+      fills_q     <= fills_q + 3'(fills_now) > 3'd4 ? 3'd4 : fills_q + 3'(fills_now);
+      if (start_first && unread_q[0].flagged) stuffed_q <= 1'b1;
     end
   end
 
   // CHECKS
-  // Four register stages, because the counts over the buffer are slow. The
-  // buffer only gains groups while the check waits, which leaves every count
-  // unchanged.
-  tag_t        snap_q [6];
-  logic [5:0]  snap_fill_q;
-  logic [7:0]  snap_top_q;
-  logic [16:0] moves_snap_q;
-  logic [16:0] groups_snap_q;
-  logic [7:0]  fills_snap_q;
-  logic [2:0]  stuff_snap_q;
-  logic        ready1_q;
+  // The check compares the counted groups started with the segment length.
+  // Their difference is the bytes not yet taken plus ahead_q, and none of
+  // these moves while the check waits. Before the last byte is taken the
+  // difference is at least one, and in a raw segment with 16 bits in the
+  // buffer at least three, so the exact value is only needed after that. Once
+  // ahead_q is negative no byte is left to take, and it is held there.
+  logic       none_left;
+  logic       one_left;
+  logic       overrun;
 
-  logic [5:0]  prefix_q [7];      // bits of the newest i groups
-  logic        ready2_q;
+  assign none_left = beyond_q && ahead_q == 0;
+  assign one_left  = beyond_q && ahead_q == 5'd1;
+  assign overrun   = ahead_q[4];
 
-  logic [2:0]  unread_q;
-  logic [5:0]  remain_q;         // CT of the MQ decoder, unread bits of the raw byte
-  logic        ready3_q;
-
-  logic [16:0] bp_q;
-  logic [7:0]  fills_q;
-  logic [16:0] loaded_q;
-  logic        stuffed_q;
-  logic        last_ff_q;
-  logic        next_2a_q;
-  logic [5:0]  remain4_q;
-  logic [7:0]  top4_q;
-  logic        ready4_q;
-
-  // Later stages read the snapshot, which stays valid while they run.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 6; i++) snap_q[i] <= '0;
-      for (int i = 0; i < 7; i++) prefix_q[i] <= '0;
-      snap_fill_q   <= '0;
-      snap_top_q    <= '0;
-      moves_snap_q  <= '0;
-      groups_snap_q <= '0;
-      fills_snap_q  <= '0;
-      stuff_snap_q  <= '0;
-      ready1_q      <= 1'b0;
-      ready2_q      <= 1'b0;
-      unread_q      <= '0;
-      remain_q      <= '0;
-      ready3_q      <= 1'b0;
-      bp_q          <= '0;
-      fills_q       <= '0;
-      loaded_q      <= '0;
-      stuffed_q     <= 1'b0;
-      last_ff_q     <= 1'b0;
-      next_2a_q     <= 1'b0;
-      remain4_q     <= '0;
-      top4_q        <= '0;
-      ready4_q      <= 1'b0;
-    end else begin
-      // Snapshot, once the last shift has been applied
-      for (int i = 0; i < 6; i++) snap_q[i] <= history_q[i];
-      snap_fill_q   <= fill_q;
-      snap_top_q    <= data_q[31:24];
-      moves_snap_q  <= moves_count_q;
-      groups_snap_q <= groups_count_q;
-      fills_snap_q  <= fills_count_q;
-      stuff_snap_q  <= stuff_count_q;
-      ready1_q      <= fill_q >= 6'd16 && pending_q == 0 && !seg_start;
-
-      // Prefix sums of group sizes
-      prefix_q[0] <= '0;
-      for (int i = 1; i < 7; i++) begin
-        logic [5:0] sum;
-        sum = '0;
-        for (int j = 0; j < i; j++) sum += 6'(snap_q[j].size);
-        prefix_q[i] <= sum;
-      end
-      ready2_q <= ready1_q && !seg_start;
-
-      // Unread groups and the rest of the current one
-      begin
-        logic [2:0] count;
-        count = '0;
-        for (int i = 1; i < 6; i++)
-          if (prefix_q[i] <= snap_fill_q && snap_q[i-1].size != 0) count = 3'(i);
-        unread_q <= count;
-        remain_q <= snap_fill_q - prefix_q[count];
-      end
-      ready3_q <= ready2_q && !seg_start;
-
-      // Started groups
-      begin
-        logic [2:0] moves_unread;
-        logic [2:0] fills_unread;
-        logic [2:0] stuff_unread;
-        moves_unread = '0;
-        fills_unread = '0;
-        stuff_unread = '0;
-        for (int i = 0; i < 5; i++)
-          if (i < 32'(unread_q)) begin
-            moves_unread += 3'(snap_q[i].moves_bp);
-            fills_unread += 3'(snap_q[i].is_fill);
-            stuff_unread += 3'(snap_q[i].stuff_error);
-          end
-        bp_q      <= moves_snap_q - 17'(moves_unread);
-        fills_q   <= fills_snap_q - 8'(fills_unread);
-        loaded_q  <= groups_snap_q - 17'(unread_q);
-        stuffed_q <= stuff_snap_q != 3'(stuff_unread);
-        last_ff_q <= snap_q[unread_q].is_ff;
-        next_2a_q <= unread_q != 0 && remain_q == 0 && snap_q[unread_q - 3'd1].is_2a;
-        remain4_q <= remain_q;
-        top4_q    <= snap_top_q;
-        ready4_q  <= ready3_q && !seg_start;
-      end
-    end
-  end
-
-  logic [3:0] known;
-  logic [1:0] fills_low;
-  logic [7:0] pattern;
-  logic [7:0] next_bits;
+  logic [3:0] ready_q;
+  logic [7:0] window;            // the top CT bits, or all eight when CT is 0
+  logic       high_zero;
+  logic       pad_match;         // unread bits follow 0101...
   logic       mq_pass;
   logic       raw_pass;
 
   always_comb begin
-    known = remain4_q == 0 ? 4'd8 : 4'(remain4_q);
-    fills_low = remain4_q == 0 ? 2'd1 : 2'd2;
-    mq_pass = bp_q == {1'b0, length_q} &&
-              (fills_q == 8'(fills_low) || fills_q == 8'(fills_low) + 8'd1) &&
-              (c_high >> (5'd16 - 5'(known))) == 16'h0;
+    for (int i = 0; i < 8; i++) window[7 - i] = rest_q == 0 || 3'(i) < rest_q;
+    high_zero = (c_high[15:8] & window) == 0;
+    pad_match = ((data_q[31:25] ^ 7'b0101010) & window[7:1]) == 0;
+    mq_pass = none_left && high_zero &&
+              (rest_q == 0 ? fills_q == 3'd1 || fills_q == 3'd2 : fills_q == 3'd2 || fills_q == 3'd3);
 
-    pattern = 8'(8'h2A >> (4'd7 - 4'(remain4_q)));
-    next_bits = 8'(top4_q >> (4'd8 - 4'(remain4_q)));
-    if (stuffed_q || loaded_q > {1'b0, length_q})
+    if (stuffed_q || overrun)
       raw_pass = 1'b0;
-    else if (remain4_q != 0)
-      raw_pass = loaded_q == {1'b0, length_q} && remain4_q <= 6'd7 && next_bits == pattern;
-    else if (loaded_q != 0 && last_ff_q)
-      raw_pass = {1'b0, length_q} == loaded_q + 17'd1 && next_2a_q;
+    else if (rest_q != 0)
+      raw_pass = none_left && pad_match;
+    // A raw group has seven bits exactly when the group before it is 0xFF,
+    // and it is 0x2A when they read 0101010 with a clear stuffing bit.
+    else if (unread_q[0].size7)
+      raw_pass = one_left && pad_match && !unread_q[0].flagged;
     else
-      raw_pass = loaded_q == {1'b0, length_q};
+      raw_pass = none_left;
   end
 
+  // The check is ready five cycles after the buffer holds 16 bits with no
+  // shift pending, unless a new segment starts in between.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ready_q     <= '0;
       mq_ok       <= 1'b0;
       raw_ok      <= 1'b0;
       check_ready <= 1'b0;
     end else begin
+      ready_q     <= {ready_q[2:0], fill_q >= 6'd16 && pending_q == 0} & {4{!seg_start}};
       mq_ok       <= mq_pass;
       raw_ok      <= raw_pass;
-      check_ready <= ready4_q && !seg_start;
+      check_ready <= ready_q[3] && !seg_start;
     end
   end
 

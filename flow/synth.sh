@@ -9,8 +9,11 @@ command -v yosys >/dev/null || { echo "synth: yosys not found" >&2; exit 1; }
 cd "$root"
 sources=$(flow/rtl_files.sh receiver_top)
 
-# Public net names are kept after flattening, so the timing summary can
-# match a clock net that nextpnr names after one of its aliases.
+# Adders and compares up to 10 bits go to plain LUTs. nextpnr adds about
+# six logic cells to every carry chain, so a short chain costs more than the
+# LUTs it replaces (t1_decoder alone: 3,448 cells instead of 3,770, and no
+# slower). Public net names are kept after flattening, so the timing summary
+# can match a clock net that nextpnr names after one of its aliases.
 # The large units are synthesized as modules of their own and flattened at
 # the end, which takes 15 minutes instead of 37 for sixteen decoders at a
 # cost of about 2% more logic cells.
@@ -19,7 +22,9 @@ yosys -q -l "$out/synth.log" -p "read_slang $parameters --best-effort-hierarchy 
     --top receiver_top $sources; \
   hierarchy -top receiver_top; \
   setattr -mod -set keep_hierarchy 1 t1_decoder* idwt53* j2k_parser* path_merge* cb_dispatch* mem_bridge*; \
-  synth_ecp5 -nowidelut -top receiver_top; \
+  synth_ecp5 -nowidelut -cmp2softlogic -top receiver_top -run :map_gates; \
+  techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=10 %i; opt -fast; \
+  synth_ecp5 -nowidelut -cmp2softlogic -top receiver_top -run map_gates:; \
   flatten; opt_clean; \
   write_json $out/receiver_top.json; \
   tee -q -o $out/utilisation.txt stat"

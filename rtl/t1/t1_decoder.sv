@@ -54,7 +54,8 @@ module t1_decoder
 
   // JOB
   logic [18:0] record_q;
-  logic [1:0]  band_q;
+  logic        band_hl_q;
+  logic        band_hh_q;
   logic        small_q;          // 32 x 32 block
   logic [6:0]  stride_q;
   logic [19:0] cycles_q;
@@ -63,8 +64,7 @@ module t1_decoder
   // RECORD
   logic [4:0]  rsp_words_q;      // record words received
   logic [4:0]  req_words_q;      // record words requested
-  logic [4:0]  zero_q;
-  logic [20:0] ring_start_q;
+  logic [4:0]  first_plane_q;
   logic [21:0] total_bytes_q;
   logic        total_valid_q;
   logic [4:0]  planes_q;
@@ -72,22 +72,26 @@ module t1_decoder
   // PASS
   logic [5:0]  pass_q;
   logic [1:0]  ptype_q;
-  logic [3:0]  plane_q;
   logic        raw_q;
-  logic [13:0] plane_bit_q;
+  logic [15:0] plane_bit_q;      // the current plane, one-hot
   logic [15:0] seg_length_q;
   logic [15:0] skip_q;
   logic [5:0]  kept_q;
   logic        failed_q;
   logic        failed_decoded_q;
   logic [1:0]  failed_type_q;
-  logic [3:0]  failed_plane_q;
   logic [1:0]  last_type_q;
-  logic [3:0]  last_plane_q;
+  logic [15:0] last_bit_q;       // plane of the last kept pass, one-hot
   logic [3:0]  seg_bits_q;
   logic [2:0]  seg_count_q;
   logic [2:0]  wait_q;
   logic [1:0]  load_count_q;
+
+  // Readout terms, settled before the first word
+  logic        coef_none_q;
+  logic        coef_kill_fresh_q;
+  logic        coef_kill_unvisited_q;
+  logic        coef_after_sig_q;  // the last kept pass is a significance pass
 
   // Pass entry from the table, even passes in the high half
   logic [35:0] entry_word;
@@ -98,22 +102,29 @@ module t1_decoder
 
   // Pass table, record words 1 to 20
   // The read is registered, so during the check the table is already
-  // addressed by the next pass, and an entry is ready one cycle after its
-  // word has been written.
+  // addressed by the next pass. The setup waits for every record word, so an
+  // entry is ready once its address has been read.
   logic       table_we;
   logic [4:0] table_raddr;
   logic [4:0] table_raddr_q;
-  logic       table_ok_q;
+  logic       table_ok_q;        // the last read was of the table
 
   assign table_we    = a_rsp_valid && rsp_words_q != 0 && rsp_words_q < 5'd21;
   assign table_raddr = state_q == S_CHECK ? 5'((pass_q + 6'd1) >> 1) : 5'(pass_q >> 1);
 
-  t1_ram #(.WIDTH(36), .DEPTH(32)) u_passes (
+  // The upper half of this memory holds the low magnitude bits in flight
+  // while a pass is decoded, since the table is neither written nor read then.
+  logic        shared_we;
+  logic [5:0]  shared_waddr;
+  logic [35:0] shared_wdata;
+  logic [5:0]  shared_raddr;
+
+  t1_ram #(.WIDTH(36), .DEPTH(64)) u_passes (
     .clk     (clk),
-    .wr_en   (table_we),
-    .wr_addr (rsp_words_q - 5'd1),
-    .wr_data (a_rsp_rdata),
-    .rd_addr (table_raddr),
+    .wr_en   (shared_we),
+    .wr_addr (shared_waddr),
+    .wr_data (shared_wdata),
+    .rd_addr (shared_raddr),
     .rd_data (entry_word)
   );
 
@@ -207,11 +218,14 @@ module t1_decoder
     .rd_data (dup_rdata)
   );
 
-  // Row 3 of the stripe above, per column
-  logic [1:0]  above_line [64];
+  // Row 3 of the stripe above, per column pair
+  // A pair is written when its odd column leaves, with the even column still
+  // in the left place, so each entry is written whole.
+  logic [3:0]  above_line [32];
   logic        above_we;
-  logic [5:0]  above_waddr;
-  logic [1:0]  above_wdata;
+  logic [4:0]  above_waddr;
+  logic [3:0]  above_wdata;
+  logic [3:0]  above_pair;
 
   always_ff @(posedge clk) begin
     if (above_we) above_line[above_waddr] <= above_wdata;
@@ -219,19 +233,22 @@ module t1_decoder
 
   // MAGNITUDES IN FLIGHT
   // The window carries only flags, and each column's magnitudes wait here
-  // from its read to its write-back, where the plane bit is added.
-  logic [3:0][13:0] mag_fifo [16];
+  // from its read to its write-back, where the plane bit is added. The low
+  // 36 bits go to the pass table memory, whose registered read is addressed
+  // one cycle ahead, and the rest to LUT RAM.
+  logic [19:0] mag_fifo [16];
   logic [3:0]  mag_wr_q;
   logic [3:0]  mag_rd_q;
   logic [3:0][13:0] retire_mag;
+  logic [55:0] fetched_mag;
   logic        mag_push;
+  logic        mag_phase;
 
-  assign retire_mag = mag_fifo[mag_rd_q];
+  assign fetched_mag = {ram_rdata[3].mag, ram_rdata[2].mag, ram_rdata[1].mag, ram_rdata[0].mag};
+  assign retire_mag = {mag_fifo[mag_rd_q], entry_word};
 
   always_ff @(posedge clk) begin
-    if (mag_push)
-      mag_fifo[mag_wr_q] <= {ram_rdata[3].mag, ram_rdata[2].mag, ram_rdata[1].mag,
-                             ram_rdata[0].mag};
+    if (mag_push) mag_fifo[mag_wr_q] <= fetched_mag[55:36];
   end
 
   // COLUMN FETCH
@@ -244,7 +261,7 @@ module t1_decoder
   logic        pend_q;
   logic        pend_real_q;
   logic        pend_last_q;
-  logic [9:0]  pend_addr_q;
+  logic [5:0]  pend_col_q;
   logic        pend_has_above_q;
   logic        pend_has_below_q;
   logic        gen_step;
@@ -253,8 +270,23 @@ module t1_decoder
 
   // COLUMN FIFO
   // The head of the queue sits in its own register, because the window and
-  // the scan two columns ahead read it early in the cycle.
-  column_t     col_fifo [FIFO_DEPTH];
+  // the scan two columns ahead read it early in the cycle. A queued separator
+  // is coded as a negative neighbour without significance, which a real
+  // column never has, so six LUT RAMs hold an entry.
+  typedef struct packed {
+    logic [3:0] sig;
+    logic [3:0] neg;
+    logic [3:0] visit;
+    logic [3:0] fresh;
+    logic [3:0] refined;
+    logic       up_sig;
+    logic       up_neg;              // or a separator
+    logic       down_sig;
+    logic       down_neg;            // or the end marker, on a separator
+  } queued_t;
+
+  queued_t     col_fifo [FIFO_DEPTH];
+  queued_t     fifo_word;
   logic [2:0]  fifo_wr_q;
   logic [2:0]  fifo_rd_q;
   logic [3:0]  fifo_count_q;     // entries behind the head
@@ -283,8 +315,15 @@ module t1_decoder
   assign h_valid = head_valid_q || (!gen_active_q && !pend_q && fifo_count_q == 0);
 
   always_ff @(posedge clk) begin
-    if (fifo_push && !head_from_push) col_fifo[fifo_wr_q] <= fifo_in;
+    if (fifo_push && !head_from_push)
+      col_fifo[fifo_wr_q] <= '{sig: fifo_in.sig, neg: fifo_in.neg, visit: fifo_in.visit,
+                               fresh: fifo_in.fresh, refined: fifo_in.refined,
+                               up_sig: fifo_in.up_sig, up_neg: fifo_in.up_neg | fifo_in.outside,
+                               down_sig: fifo_in.down_sig,
+                               down_neg: fifo_in.down_neg | fifo_in.last};
   end
+
+  assign fifo_word = col_fifo[fifo_rd_q];
 
   assign stripes = small_q ? 5'd8 : 5'd16;
   assign width   = small_q ? 7'd32 : 7'd64;
@@ -292,7 +331,7 @@ module t1_decoder
                     (fifo_count_q + 4'(pend_q) + 4'(head_valid_q) < 4'(FIFO_DEPTH - 1));
 
   always_comb begin
-    if (state_q == S_READ) ram_raddr = {rd_stripe_q[3:0], rd_col_q + 6'(rd_odd_q)};
+    if (state_q == S_READ) ram_raddr = {rd_stripe_q[3:0], rd_col_q[5:1], rd_odd_q};
     else ram_raddr = {gen_stripe_q[3:0], 6'(gen_col_q - 7'd1)};
     dup_raddr = {4'(gen_stripe_q + 5'd1), 6'(gen_col_q - 7'd1)};
   end
@@ -306,9 +345,10 @@ module t1_decoder
       known_hi[row] = ram_rdata[row].sig && !ram_rdata[row].fresh && ram_rdata[row].visit;
   end
 
+  assign above_pair = above_line[pend_col_q[5:1]];
+
   always_comb begin
     fifo_in = '0;
-    fifo_in.addr = pend_addr_q;
     fifo_in.outside = ~pend_real_q;
     fifo_in.last = pend_last_q;
     if (pend_real_q) begin
@@ -319,7 +359,8 @@ module t1_decoder
         fifo_in.visit[row] = ptype_q != PASS_SIG && ram_rdata[row].visit && !known_hi[row];
         fifo_in.fresh[row] = ptype_q != PASS_SIG && ram_rdata[row].fresh;
       end
-      {fifo_in.up_sig, fifo_in.up_neg} = pend_has_above_q ? above_line[pend_addr_q[5:0]] : 2'b00;
+      {fifo_in.up_sig, fifo_in.up_neg} = !pend_has_above_q ? 2'b00 :
+                                         pend_col_q[0] ? above_pair[1:0] : above_pair[3:2];
       {fifo_in.down_sig, fifo_in.down_neg} = pend_has_below_q ? dup_rdata : 2'b00;
     end
   end
@@ -356,7 +397,7 @@ module t1_decoder
   endfunction
 
   function automatic pick_t first_pick(column_t l, column_t x, column_t r, logic [3:0] allowed,
-                                       logic entry, logic [1:0] ptype, logic [1:0] band);
+                                       logic entry, logic [1:0] ptype);
     pick_t p;
     logic [3:0] nbr;
     logic [3:0] coded;
@@ -385,10 +426,10 @@ module t1_decoder
           p.row = 2'(q);
           if (ptype == PASS_REFINE) begin
             p.kind = SYM_REFINE;
-            p.ctx = x.refined[q] ? CTX_REFINE + 5'd2 : CTX_REFINE + 5'(nbr[q]);
+            p.ctx = {CTX_REFINE[4:2], x.refined[q], nbr[q] & ~x.refined[q]};
           end else begin
             p.kind = SYM_ZERO;
-            p.ctx = 5'(zero_context(band, l, x, r, q));
+            p.ctx = 5'(zero_context(band_hl_q, band_hh_q, l, x, r, q));
           end
         end
       end
@@ -406,17 +447,19 @@ module t1_decoder
     enter_r = scan_far_now ? col_h : col_r2;
   end
 
+  // A run is only coded where the column and both neighbours are insignificant
+  // around all four rows, and the run position leaves the rows above it so.
+  // The sign after a run position therefore always has the context of no
+  // significant neighbour, and the upper UNIFORM row needs no former.
   always_comb begin
     logic [3:0] sc;
-    after_c    = first_pick(col_l, col_c, col_r, after_rows_q, 1'b0, ptype_q, band_q);
-    enter_pick = first_pick(enter_l, enter_x, enter_r, 4'hF, 1'b1, ptype_q, band_q);
+    after_c    = first_pick(col_l, col_c, col_r, after_rows_q, 1'b0, ptype_q);
+    enter_pick = first_pick(enter_l, enter_x, enter_r, 4'hF, 1'b1, ptype_q);
     sign_row = pick_q.kind == SYM_UNI_LO ? {uni_hi_q, 1'b0} : pick_q.row;
     sc = sign_context(col_l, col_c, col_r, int'(sign_row));
-    sign_first = '{found: 1'b1, row: sign_row, kind: SYM_SIGN, ctx: CTX_SIGN + 5'(sc[2:0]),
+    sign_first = '{found: 1'b1, row: sign_row, kind: SYM_SIGN, ctx: {CTX_SIGN[4:3], sc[2:0]},
                    flip: sc[3] & ~raw_q};
-    sc = sign_context(col_l, col_c, col_r, int'({uni_hi_q, 1'b1}));
-    sign_second = '{found: 1'b1, row: {uni_hi_q, 1'b1}, kind: SYM_SIGN,
-                    ctx: CTX_SIGN + 5'(sc[2:0]), flip: sc[3] & ~raw_q};
+    sign_second = '{found: 1'b1, row: {uni_hi_q, 1'b1}, kind: SYM_SIGN, ctx: CTX_SIGN, flip: 1'b0};
   end
 
   // DECISION OF THIS CYCLE
@@ -571,28 +614,17 @@ module t1_decoder
 
   assign fifo_pop = (advance || (window_load && h_valid)) && head_valid_q;
 
-  function automatic logic [17:0] coefficient(sample_t s, logic [5:0] kept, logic failed_decoded,
-                                              logic [1:0] failed_type, logic [3:0] failed_plane,
-                                              logic [1:0] last_type, logic [3:0] last_plane);
+  // A refinement pass can only fail after the significance pass of its own
+  // plane was kept, so the midpoint sets the very bit that the rollback would
+  // clear, and that case needs no mask.
+  function automatic logic [17:0] coefficient(sample_t s, logic none, logic kill_fresh,
+                                              logic kill_unvisited, logic after_sig,
+                                              logic [15:0] mid);
     logic sig;
-    logic [13:0] mag;
-    logic [4:0] known;
-    logic [16:0] value;
-    sig = s.sig;
-    mag = s.mag;
-    if (failed_decoded) begin
-      case (failed_type)
-        PASS_SIG:    if (s.fresh) sig = 1'b0;
-        PASS_CLEAN:  if (s.fresh && !s.visit) sig = 1'b0;
-        default:     if (s.sig && !s.fresh) mag = mag & ~(14'd1 << failed_plane);
-      endcase
-    end
-    if (kept == 0 || !sig) return 18'd0;
-    known = 5'(last_plane) + 5'(last_type == PASS_SIG && !s.fresh);
-    // Every decoded bit lies at or above the known planes, so the midpoint
-    // is ORed in rather than added.
-    value = 17'(mag) | (known != 0 ? 17'(17'd1 << (known - 5'd1)) : 17'd0);
-    return {s.neg, value};
+    logic [16:0] point;
+    sig = s.sig && !none && !(s.fresh && (kill_fresh || (kill_unvisited && !s.visit)));
+    point = after_sig && !s.fresh ? {1'b0, mid} : {2'b00, mid[15:1]};
+    return sig ? {s.neg, 17'(s.mag) | point} : 18'd0;
   endfunction
 
   // WRITE BACK
@@ -606,25 +638,27 @@ module t1_decoder
   /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0]  clear_addr_q;
   logic [2:0]  drain_count_q;
+  logic [3:0]  retire_stripe_q;  // place of the next real column to leave
+  logic [5:0]  retire_col_q;
 
   always_comb begin
     retire_col = col_c;
     retire = (advance || state_q == S_DRAIN) && !col_c.outside;
 
     ram_we = retire;
-    ram_waddr = retire_col.addr;
+    ram_waddr = {retire_stripe_q, retire_col_q};
     for (int row = 0; row < 4; row++)
-      ram_wdata[row] = '{mag: retire_mag[row] |
-                              (retire_col.fresh[row] | retire_col.raise[row] ? plane_bit_q : '0),
+      ram_wdata[row] = '{mag: retire_mag[row] | (retire_col.fresh[row] | retire_col.raise[row] ?
+                                                 plane_bit_q[13:0] : '0),
                          neg: retire_col.neg[row],
                          sig: retire_col.sig[row],
                          visit: retire_col.sig[row] && !retire_col.fresh[row] ?
                                 retire_col.refined[row] : retire_col.visit[row],
                          fresh: retire_col.fresh[row]};
     dup_wdata = {retire_col.sig[0], retire_col.neg[0]};
-    above_we = retire;
-    above_waddr = retire_col.addr[5:0];
-    above_wdata = {retire_col.sig[3], retire_col.neg[3]};
+    above_we = retire && retire_col_q[0];
+    above_waddr = retire_col_q[5:1];
+    above_wdata = {col_l.sig[3], col_l.neg[3], retire_col.sig[3], retire_col.neg[3]};
 
     if (state_q == S_CLEAR) begin
       ram_we = 1'b1;
@@ -637,6 +671,15 @@ module t1_decoder
       for (int row = 0; row < 4; row++) ram_wdata[row] = '0;
       dup_wdata = '0;
     end
+  end
+
+  assign mag_phase = state_q == S_LOAD || state_q == S_LOOP || state_q == S_DRAIN;
+
+  always_comb begin
+    shared_we = table_we || mag_push;
+    shared_waddr = table_we ? {1'b0, rsp_words_q - 5'd1} : {2'b10, mag_wr_q};
+    shared_wdata = table_we ? a_rsp_rdata : fetched_mag[35:0];
+    shared_raddr = mag_phase ? {2'b10, mag_rd_q + 4'(retire)} : {1'b0, table_raddr};
   end
 
   // STREAM, FETCH AND MQ
@@ -683,8 +726,8 @@ module t1_decoder
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (fetch_start),
-    .start_slot   (ring_start_q[20:11]),
-    .start_offset (ring_start_q[10:0]),
+    .start_slot   (a_rsp_rdata[20:11]),
+    .start_offset (a_rsp_rdata[10:0]),
     .limit_valid  (total_valid_q),
     .limit_bytes  (total_bytes_q),
     .stop         (fetch_stop),
@@ -723,11 +766,9 @@ module t1_decoder
 
   // CONTROL
   logic        job_take;
-  logic        fetch_busy_q;
   logic        fetch_stopped_q;
   logic        pass_limit_hit;
   logic [5:0]  pass_limit;
-  logic [4:0]  first_plane;
 
   assign job_ready = state_q == S_IDLE;
   assign job_take  = job_valid && job_ready;
@@ -750,15 +791,17 @@ module t1_decoder
     word_most  = 6'd1 + 6'(word_plane) + 6'({word_plane, 1'b0});
   end
 
-  assign first_plane = planes_q - 5'd1 - zero_q;
   assign pass_limit = pass_limit_q;
-  assign pass_limit_hit = pass_q >= pass_limit_q;
+  assign pass_limit_hit = pass_q == pass_limit_q;
 
   assign stream_seg_start = state_q == S_LOAD && load_count_q == 2'd0 && wait_q == 3'd0;
   assign mq_init = state_q == S_LOAD && !raw_q && wait_q == 3'd1 && stream_fill_decode;
   assign mq_block_start = job_take;
   assign window_load = state_q == S_LOAD && wait_q != 3'd0 && load_count_q != 2'd3;
-  assign fetch_start = state_q == S_SETUP && rsp_words_q == 5'd1 && !fetch_busy_q;
+
+  // The ring read starts on the first record word as it arrives, which
+  // makes up for the cycle the fetch queue's block RAM adds to the first word.
+  assign fetch_start = state_q == S_SETUP && a_rsp_valid && rsp_words_q == 5'd0;
   assign fetch_stop = state_q == S_READ && !fetch_stopped_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -767,7 +810,8 @@ module t1_decoder
       skipping_q       <= 1'b0;
       clear_addr_q     <= '0;
       record_q         <= '0;
-      band_q           <= '0;
+      band_hl_q        <= 1'b0;
+      band_hh_q        <= 1'b0;
       small_q          <= 1'b0;
       stride_q         <= '0;
       planes_q         <= '0;
@@ -778,15 +822,12 @@ module t1_decoder
       table_raddr_q    <= '0;
       table_ok_q       <= 1'b0;
       pass_limit_q     <= '0;
-      zero_q           <= '0;
-      ring_start_q     <= '0;
+      first_plane_q    <= '0;
       total_bytes_q    <= '0;
       total_valid_q    <= 1'b0;
-      fetch_busy_q     <= 1'b0;
       fetch_stopped_q  <= 1'b0;
       pass_q           <= '0;
       ptype_q          <= PASS_CLEAN;
-      plane_q          <= '0;
       raw_q            <= 1'b0;
       plane_bit_q      <= '0;
       seg_length_q     <= '0;
@@ -795,9 +836,12 @@ module t1_decoder
       failed_q         <= 1'b0;
       failed_decoded_q <= 1'b0;
       failed_type_q    <= '0;
-      failed_plane_q   <= '0;
+      coef_none_q      <= 1'b1;
+      coef_kill_fresh_q <= 1'b0;
+      coef_kill_unvisited_q <= 1'b0;
+      coef_after_sig_q <= 1'b0;
       last_type_q      <= '0;
-      last_plane_q     <= '0;
+      last_bit_q       <= '0;
       seg_bits_q       <= '0;
       seg_count_q      <= '0;
       wait_q           <= '0;
@@ -810,7 +854,9 @@ module t1_decoder
       pend_q           <= 1'b0;
       pend_real_q      <= 1'b0;
       pend_last_q      <= 1'b0;
-      pend_addr_q      <= '0;
+      pend_col_q       <= '0;
+      retire_stripe_q  <= '0;
+      retire_col_q     <= '0;
       pend_has_above_q <= 1'b0;
       pend_has_below_q <= 1'b0;
       fifo_wr_q        <= '0;
@@ -842,8 +888,7 @@ module t1_decoder
         if (rsp_words_q == 5'd0) begin
           pass_limit_q <= planes_q <= word_zero ? 6'd0 :
                           word_count > word_most ? word_most : word_count;
-          zero_q       <= a_rsp_rdata[27:23];
-          ring_start_q <= a_rsp_rdata[20:0];
+          first_plane_q <= word_plane;
         end else begin
           if (6'({rsp_words_q - 5'd1, 1'b0}) < pass_limit)
             total_bytes_q <= total_bytes_q + 22'(a_rsp_rdata[33:18]) +
@@ -853,14 +898,19 @@ module t1_decoder
         end
       end
       table_raddr_q <= table_raddr;
-      table_ok_q <= state_q != S_IDLE && {1'b0, rsp_words_q} > 6'(table_raddr) + 6'd1;
-      if (fetch_start) fetch_busy_q <= 1'b1;
+      coef_none_q <= kept_q == 0;
+      coef_kill_fresh_q <= failed_decoded_q && failed_type_q == PASS_SIG;
+      coef_kill_unvisited_q <= failed_decoded_q && failed_type_q == PASS_CLEAN;
+      coef_after_sig_q <= last_type_q == PASS_SIG;
+      table_ok_q <= !mag_phase;
       if (fetch_stop) fetch_stopped_q <= 1'b1;
 
       // COLUMN FIFO
       if (state_q == S_SKIP) begin
         mag_wr_q <= '0;
         mag_rd_q <= '0;
+        retire_stripe_q <= '0;
+        retire_col_q <= '0;
         fifo_count_q <= '0;
         fifo_wr_q <= '0;
         fifo_rd_q <= '0;
@@ -868,7 +918,13 @@ module t1_decoder
       end else begin
         if (head_load) begin
           if (fifo_count_q != 0) begin
-            head_q <= col_fifo[fifo_rd_q];
+            head_q <= '{sig: fifo_word.sig, neg: fifo_word.neg, visit: fifo_word.visit,
+                        fresh: fifo_word.fresh, refined: fifo_word.refined, raise: 4'h0,
+                        up_sig: fifo_word.up_sig, up_neg: fifo_word.up_neg & fifo_word.up_sig,
+                        down_sig: fifo_word.down_sig,
+                        down_neg: fifo_word.down_neg & fifo_word.down_sig,
+                        outside: fifo_word.up_neg & ~fifo_word.up_sig,
+                        last: fifo_word.up_neg & ~fifo_word.up_sig & fifo_word.down_neg};
             head_valid_q <= 1'b1;
           end else if (fifo_push) begin
             head_q <= fifo_in;
@@ -879,6 +935,14 @@ module t1_decoder
         end
         if (mag_push) mag_wr_q <= mag_wr_q + 4'd1;
         if (retire) mag_rd_q <= mag_rd_q + 4'd1;
+        if (retire) begin
+          if (retire_col_q == 6'(width - 7'd1)) begin
+            retire_col_q <= '0;
+            retire_stripe_q <= retire_stripe_q + 4'd1;
+          end else begin
+            retire_col_q <= retire_col_q + 6'd1;
+          end
+        end
         fifo_count_q <= fifo_count_q + 4'(fifo_push && !head_from_push) -
                         4'(head_load && fifo_count_q != 0);
         if (fifo_push && !head_from_push) fifo_wr_q <= fifo_wr_q + 3'd1;
@@ -890,7 +954,7 @@ module t1_decoder
       if (gen_step) begin
         pend_real_q      <= gen_col_q != 0 && !gen_last_q;
         pend_last_q      <= gen_last_q;
-        pend_addr_q      <= {gen_stripe_q[3:0], 6'(gen_col_q - 7'd1)};
+        pend_col_q       <= 6'(gen_col_q - 7'd1);
         pend_has_above_q <= gen_stripe_q != 0;
         pend_has_below_q <= gen_stripe_q + 5'd1 < stripes;
         if (gen_last_q) begin
@@ -930,7 +994,8 @@ module t1_decoder
         S_IDLE: begin
           if (job_take) begin
             record_q      <= job_record;
-            band_q        <= job_band;
+            band_hl_q     <= job_band == 2'd1;
+            band_hh_q     <= job_band == 2'd3;
             small_q       <= job_size_log2 == 3'd5;
             stride_q      <= job_out_stride;
             planes_q      <= job_planes;
@@ -940,7 +1005,6 @@ module t1_decoder
             rsp_words_q   <= '0;
             total_bytes_q <= '0;
             total_valid_q <= 1'b0;
-            fetch_busy_q  <= 1'b0;
             fetch_stopped_q <= 1'b0;
             pass_q        <= '0;
             ptype_q       <= PASS_CLEAN;
@@ -954,10 +1018,9 @@ module t1_decoder
         S_SETUP: begin
           if (a_issue) req_words_q <= req_words_q + 5'd1;
           if (setup_count_q != 6'(SETUP_CYCLES)) setup_count_q <= setup_count_q + 6'd1;
-          if (setup_count_q >= 6'(SETUP_CYCLES - 1) && rsp_words_q != 0 && req_words_q == 5'd21 &&
+          if (setup_count_q >= 6'(SETUP_CYCLES - 1) && rsp_words_q == 5'd21 &&
               (pass_limit_hit || entry_ready)) begin
-            plane_q <= 4'(first_plane);
-            plane_bit_q <= 14'd1 << first_plane;
+            plane_bit_q <= 16'd1 << first_plane_q;
             seg_length_q <= '0;
             state_q <= S_PASS;
           end
@@ -973,7 +1036,6 @@ module t1_decoder
               failed_q <= 1'b1;
               failed_decoded_q <= 1'b0;
               failed_type_q <= ptype_q;
-              failed_plane_q <= plane_q;
               state_q <= S_READ;
             end else begin
               skip_q <= pass_q == 0 ? 16'd0 : stream_left;
@@ -1077,12 +1139,11 @@ module t1_decoder
                 (ptype_q != PASS_CLEAN || seg_bits_q == 4'b1010)) begin
               kept_q <= pass_q + 6'd1;
               last_type_q <= ptype_q;
-              last_plane_q <= plane_q;
+              last_bit_q <= plane_bit_q;
               pass_q <= pass_q + 6'd1;
               case (ptype_q)
                 PASS_CLEAN: begin
                   ptype_q <= PASS_SIG;
-                  plane_q <= plane_q - 4'd1;
                   plane_bit_q <= plane_bit_q >> 1;
                 end
                 PASS_SIG: ptype_q <= PASS_REFINE;
@@ -1093,7 +1154,6 @@ module t1_decoder
               failed_q <= 1'b1;
               failed_decoded_q <= 1'b1;
               failed_type_q <= ptype_q;
-              failed_plane_q <= plane_q;
               state_q <= S_READ;
             end
           end
@@ -1127,10 +1187,10 @@ module t1_decoder
     a_req_valid   = 1'b0;
     a_req_write   = 1'b0;
     a_req_addr    = record_q + 19'(req_words_q);
-    a_req_wdata   = {coefficient(stage_even_q[0], kept_q, failed_decoded_q, failed_type_q,
-                                 failed_plane_q, last_type_q, last_plane_q),
-                     coefficient(stage_odd_q[0], kept_q, failed_decoded_q, failed_type_q,
-                                 failed_plane_q, last_type_q, last_plane_q)};
+    a_req_wdata   = {coefficient(stage_even_q[0], coef_none_q, coef_kill_fresh_q,
+                                 coef_kill_unvisited_q, coef_after_sig_q, last_bit_q),
+                     coefficient(stage_odd_q[0], coef_none_q, coef_kill_fresh_q,
+                                 coef_kill_unvisited_q, coef_after_sig_q, last_bit_q)};
     a_req_byte_en = 4'hF;
     if (state_q == S_SETUP && req_words_q < 5'd21 && outstanding_a_q < 5'd16) begin
       a_req_valid = 1'b1;

@@ -33,6 +33,7 @@ module t1_fetch (
   logic [8:0]  word_q;
   logic [21:0] issued_q;       // bytes covered by the reads issued
   logic        issue_first_q;  // next word issued is the first
+  logic [1:0]  first_skip_q;   // bytes of the first word ahead of the block
   logic [4:0]  outstanding_q;
   logic [4:0]  words_q;        // words in the FIFO
   logic        issue;
@@ -40,7 +41,8 @@ module t1_fetch (
 
   assign more = !limit_valid || issued_q < limit_bytes;
   assign b_req_valid = active_q && more && (6'(outstanding_q) + 6'(words_q) < 6'(DEPTH));
-  assign b_req_addr = 21'({slot_q, 8'h00}) + 21'({slot_q, 7'h00}) + 21'(word_q);
+  // A slot is 384 words, three blocks of 128, so only the upper part needs an adder.
+  assign b_req_addr = {14'({slot_q, 1'b0}) + 14'(slot_q) + 14'(word_q[8:7]), word_q[6:0]};
   assign issue = b_req_valid && b_req_ready;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,16 +51,18 @@ module t1_fetch (
       word_q   <= '0;
       issued_q <= '0;
       issue_first_q <= 1'b0;
+      first_skip_q <= '0;
     end else if (start) begin
       active_q <= 1'b1;
       slot_q   <= start_slot;
       word_q   <= 9'(start_offset >> 2);
       issued_q <= '0;
       issue_first_q <= 1'b1;
+      first_skip_q <= start_offset[1:0];
     end else if (stop) begin
       active_q <= 1'b0;
     end else if (issue) begin
-      issued_q <= issued_q + (issue_first_q ? 22'(3'd4 - 3'(start_offset[1:0])) : 22'd4);
+      issued_q <= issued_q + (issue_first_q ? 22'(3'd4 - 3'(first_skip_q)) : 22'd4);
       issue_first_q <= 1'b0;
       if (word_q == 9'd361) begin
         word_q <= '0;
@@ -70,17 +74,19 @@ module t1_fetch (
   end
 
   // WORD FIFO
-  logic [35:0] fifo [DEPTH];
+  // The block RAM reads one cycle ahead at the pointer the head load leaves,
+  // so a word written in the last cycle is not readable yet and waits one
+  // cycle when the queue holds nothing else.
+  (* ram_style = "block", no_rw_check *) logic [35:0] fifo [DEPTH];
+  logic [35:0] next_word_q;
+  logic [3:0]  rd_next_q;      // rd_ptr_q + 1
+  logic        fresh_q;        // a word was written in the last cycle
   logic [3:0]  wr_ptr_q;
   logic [3:0]  rd_ptr_q;
   logic        discard_q;      // responses of a stopped block are dropped
   logic        accept;
 
   assign accept = b_rsp_valid && !discard_q && !stop;
-
-  always_ff @(posedge clk) begin
-    if (accept) fifo[wr_ptr_q] <= b_rsp_rdata;
-  end
 
   // BYTE SELECT
   // The head word sits in a register and a lane pointer walks its bytes. Byte
@@ -101,7 +107,12 @@ module t1_fetch (
       default: lane_bits = head_q[8:0];
     endcase
     head_done  = out_pop && lane_q == 2'd3;
-    head_load  = (!head_valid_q || head_done) && words_q != 0;
+    head_load  = (!head_valid_q || head_done) && words_q != 0 && !(words_q == 5'd1 && fresh_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) fifo[wr_ptr_q] <= b_rsp_rdata;
+    next_word_q <= fifo[head_load ? rd_next_q : rd_ptr_q];
   end
 
   assign out_valid  = head_valid_q;
@@ -115,6 +126,8 @@ module t1_fetch (
       words_q       <= '0;
       wr_ptr_q      <= '0;
       rd_ptr_q      <= '0;
+      rd_next_q     <= 4'd1;
+      fresh_q       <= 1'b0;
       discard_q     <= 1'b0;
       head_q        <= '0;
       head_marker_q <= '0;
@@ -122,22 +135,25 @@ module t1_fetch (
       lane_q        <= '0;
     end else begin
       outstanding_q <= outstanding_q + 5'(issue) - 5'(b_rsp_valid);
+      fresh_q <= accept;
       if (start) discard_q <= 1'b0;
       else if (stop) discard_q <= 1'b1;
       if (start || stop) begin
         words_q      <= '0;
         wr_ptr_q     <= '0;
         rd_ptr_q     <= '0;
+        rd_next_q    <= 4'd1;
         head_valid_q <= 1'b0;
         lane_q       <= start_offset[1:0];
       end else begin
         words_q <= words_q + 5'(accept) - 5'(head_load);
         if (accept) wr_ptr_q <= wr_ptr_q + 4'd1;
         if (head_load) begin
-          head_q   <= fifo[rd_ptr_q];
+          head_q <= next_word_q;
           for (int i = 0; i < 4; i++)
-            head_marker_q[i] <= fifo[rd_ptr_q][9 * (3 - i) +: 8] > 8'h8F;
-          rd_ptr_q <= rd_ptr_q + 4'd1;
+            head_marker_q[i] <= next_word_q[9 * (3 - i) +: 8] > 8'h8F;
+          rd_ptr_q <= rd_next_q;
+          rd_next_q <= rd_next_q + 4'd1;
         end
         if (head_load) head_valid_q <= 1'b1;
         else if (head_done) head_valid_q <= 1'b0;

@@ -21,13 +21,16 @@ module t1_mq
 );
 
   // CONTEXT STATES
-  // The states sit in LUT RAM, which cannot be cleared at once, so a context
-  // not written since the block start reads as its initial state.
+  // The states sit in LUT RAM, which cannot be cleared at once, so a block
+  // start writes the initial states one address a cycle. The decoder's setup
+  // is longer than the 32 writes.
   logic [6:0]  state_ram [32];   // MPS and state index
-  logic [18:0] written_q;
   logic [6:0]  stored;
   logic [5:0]  lookup_index;
   logic        lookup_mps;
+  logic        clear_q;
+  logic [4:0]  clear_ctx_q;
+  logic [5:0]  clear_index;
 
   // LOOKED-UP STATE
   logic [4:0]  ctx_q;
@@ -50,19 +53,26 @@ module t1_mq
 
   always_comb begin
     stored = state_ram[lookup_ctx];
-    if (written_q[lookup_ctx]) begin
-      lookup_mps   = stored[6];
-      lookup_index = stored[5:0];
-    end else begin
-      lookup_mps   = 1'b0;
-      case (lookup_ctx)
-        5'd0:    lookup_index = 6'd4;
-        5'd17:   lookup_index = 6'd3;
-        5'd18:   lookup_index = 6'd46;
-        default: lookup_index = 6'd0;
-      endcase
-    end
+    lookup_mps   = stored[6];
+    lookup_index = stored[5:0];
+    case (clear_ctx_q)
+      5'd0:        clear_index = 6'd4;
+      CTX_RUN:     clear_index = 6'd3;
+      CTX_UNIFORM: clear_index = 6'd46;
+      default:     clear_index = 6'd0;
+    endcase
   end
+
+  // The MPS transition is the next state but for four states, which is
+  // cheaper than its column of the table.
+  function automatic logic [5:0] mps_step(logic [5:0] index);
+    case (index)
+      6'd5:         return 6'd38;
+      6'd13:        return 6'd29;
+      6'd45, 6'd46: return index;
+      default:      return index + 6'd1;
+    endcase
+  endfunction
 
   assign entry_index = lookup_index;
   assign entry       = qe_table(entry_index);
@@ -156,14 +166,23 @@ module t1_mq
   assign state_write = decode && update && !block_start;
 
   always_ff @(posedge clk) begin
-    if (state_write)
+    if (clear_q)
+      state_ram[clear_ctx_q] <= {1'b0, clear_index};
+    else if (state_write)
       state_ram[ctx_q] <= {mps_q ^ (!to_mps && swap_q), to_mps ? next_mps_q : next_lps_q};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) written_q <= '0;
-    else if (block_start) written_q <= '0;
-    else if (state_write) written_q[ctx_q] <= 1'b1;
+    if (!rst_n) begin
+      clear_q     <= 1'b0;
+      clear_ctx_q <= '0;
+    end else if (block_start) begin
+      clear_q     <= 1'b1;
+      clear_ctx_q <= '0;
+    end else if (clear_q) begin
+      clear_q     <= clear_ctx_q != 5'd31;
+      clear_ctx_q <= clear_ctx_q + 5'd1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,7 +203,7 @@ module t1_mq
       qe2_q       <= {entry.qe, 1'b0};
       lps_shift_q <= entry.shift;
       qe_norm_q   <= entry.qe_norm;
-      next_mps_q  <= entry.next_mps;
+      next_mps_q  <= mps_step(entry_index);
       next_lps_q  <= entry.next_lps;
       swap_q      <= entry.swap;
     end

@@ -13,10 +13,12 @@ package t1_pkg;
   localparam logic [2:0] SYM_UNI_HI  = 3'd4;  // run position, high bit
   localparam logic [2:0] SYM_UNI_LO  = 3'd5;  // run position, low bit
 
-  localparam logic [4:0] CTX_SIGN    = 5'd9;
-  localparam logic [4:0] CTX_REFINE  = 5'd14;
-  localparam logic [4:0] CTX_RUN     = 5'd17;
-  localparam logic [4:0] CTX_UNIFORM = 5'd18;
+  // Context numbers are the MQ state addresses. Sign and refinement contexts
+  // start on aligned places, so their offsets are wired in rather than added.
+  localparam logic [4:0] CTX_SIGN    = 5'd16;  // 16 to 20
+  localparam logic [4:0] CTX_REFINE  = 5'd24;  // 24 to 26
+  localparam logic [4:0] CTX_RUN     = 5'd30;
+  localparam logic [4:0] CTX_UNIFORM = 5'd31;
 
   // STATE OF ONE STRIPE COLUMN
   typedef struct packed {
@@ -32,7 +34,6 @@ package t1_pkg;
     logic             down_neg;
     logic             outside;   // stripe separator, never coded
     logic             last;      // end of the pass
-    logic [9:0]       addr;      // stripe * 64 + column
   } column_t;
 
   typedef struct packed {
@@ -76,58 +77,68 @@ package t1_pkg;
   endfunction
 
   // SIGNIFICANCE CONTEXT
-  function automatic logic [3:0] zero_lh(logic [1:0] h, logic [1:0] v, logic [2:0] d);
-    if (h == 2'd2) return 4'd8;
-    if (h == 2'd1) return v != 0 ? 4'd7 : (d != 0 ? 4'd6 : 4'd5);
-    if (v == 2'd2) return 4'd4;
-    if (v == 2'd1) return 4'd3;
-    return d >= 3'd2 ? 4'd2 : {1'b0, d};
-  endfunction
-
-  function automatic logic [3:0] zero_context(logic [1:0] band, column_t l, column_t x, column_t r,
-                                              int q);
+  // The nine contexts of a band are coded so that each address bit is a small
+  // function of the neighbour counts, which are kept as flags rather than sums.
+  // HH blocks use another code than the other bands. That is allowed because a
+  // block starts from fresh states and never changes band, and both codes give
+  // 0 to a neighbourhood with nothing significant.
+  function automatic logic [3:0] zero_context(logic hl, logic hh, column_t l, column_t x,
+                                              column_t r, int q);
     logic [1:0] h;
     logic [1:0] v;
-    logic [2:0] d;
-    logic [2:0] hv;
-    h = 2'(l.sig[q]) + 2'(r.sig[q]);
-    v = 2'(up_of(x, q)) + 2'(down_of(x, q));
-    d = 3'(up_of(l, q)) + 3'(down_of(l, q)) + 3'(up_of(r, q)) + 3'(down_of(r, q));
-    hv = 3'(h) + 3'(v);
-    case (band)
-      2'd1: return zero_lh(v, h, d);
-      2'd3: begin
-        if (d >= 3'd3) return 4'd8;
-        if (d == 3'd2) return hv != 0 ? 4'd7 : 4'd6;
-        if (d == 3'd1) return hv >= 3'd2 ? 4'd5 : (hv == 3'd1 ? 4'd4 : 4'd3);
-        return hv >= 3'd2 ? 4'd2 : {1'b0, hv};
-      end
-      default: return zero_lh(h, v, d);
-    endcase
+    logic [3:0] d;
+    logic [1:0] a;               // the pair that ranks first: horizontal, vertical for HL
+    logic [1:0] b;
+    logic d_any, d_two, d_three;
+    logic hv_any, hv_two;
+    logic [3:0] code;
+    h = {l.sig[q], r.sig[q]};
+    v = {up_of(x, q), down_of(x, q)};
+    d = {up_of(l, q), down_of(l, q), up_of(r, q), down_of(r, q)};
+    a = hl ? v : h;
+    b = hl ? h : v;
+    d_any = |d;
+    d_two = (d[0] & d[1]) | (d[0] & d[2]) | (d[0] & d[3]) | (d[1] & d[2]) | (d[1] & d[3]) |
+            (d[2] & d[3]);
+    d_three = (d[0] & d[1] & d[2]) | (d[0] & d[1] & d[3]) | (d[0] & d[2] & d[3]) |
+              (d[1] & d[2] & d[3]);
+    hv_any = |{h, v};
+    hv_two = (h[0] & h[1]) | (v[0] & v[1]) | ((h[0] | h[1]) & (v[0] | v[1]));
+    if (hh) begin
+      code[3] = d_two;
+      code[2] = d_three | (d_any & ~d_two);
+      code[1] = ~d_two & hv_two;
+      code[0] = ~d_three & hv_any & (d_two | ~hv_two);
+    end else begin
+      code[3] = |a;
+      code[2] = (&a) | (~|a & |b);
+      code[1] = (~|a & ((&b) | (~|b & d_two))) | ((^a) & ~|b & d_any);
+      code[0] = ((^a) & |b) | (~|a & ((^b) | (~|b & d_any & ~d_two)));
+    end
+    return code;
   endfunction
 
   // SIGN CONTEXT
-  // Returns {flip, context offset 0..4}.
+  // Returns {flip, context offset 0..4}. Two opposite contributions cancel,
+  // as in the clamped sum.
   function automatic logic [3:0] sign_context(column_t l, column_t x, column_t r, int q);
     logic hp, hn, vp, vn;
-    logic signed [2:0] h;
-    logic signed [2:0] v;
+    logic h_pos, h_neg, v_pos, v_neg;
     logic flip;
     hp = (l.sig[q] & ~l.neg[q]) | (r.sig[q] & ~r.neg[q]);
     hn = (l.sig[q] & l.neg[q]) | (r.sig[q] & r.neg[q]);
     vp = (up_of(x, q) & ~up_neg_of(x, q)) | (down_of(x, q) & ~down_neg_of(x, q));
     vn = (up_of(x, q) & up_neg_of(x, q)) | (down_of(x, q) & down_neg_of(x, q));
-
-    // Two opposite contributions cancel, as in the clamped sum.
-    h = {2'b00, hp & ~hn} - {2'b00, hn & ~hp};
-    v = {2'b00, vp & ~vn} - {2'b00, vn & ~vp};
-    flip = (h < 0) || (h == 0 && v < 0);
-    if (flip) begin
-      h = -h;
-      v = -v;
-    end
-    if (h == 0) return {flip, v == 0 ? 3'd0 : 3'd1};
-    return {flip, 3'(3 + v)};
+    h_pos = hp & ~hn;
+    h_neg = hn & ~hp;
+    v_pos = vp & ~vn;
+    v_neg = vn & ~vp;
+    flip = h_neg | (~h_pos & v_neg);
+    if (!h_pos && !h_neg) return {flip, 2'b00, v_pos | v_neg};
+    // With the sign folded, the vertical term gives 2, 3 or 4.
+    if (h_neg ? v_neg : v_pos) return {flip, 3'd4};
+    if (h_neg ? v_pos : v_neg) return {flip, 3'd2};
+    return {flip, 3'd3};
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
@@ -135,7 +146,6 @@ package t1_pkg;
   // MQ STATE TABLE
   typedef struct packed {
     logic [15:0] qe;
-    logic [5:0]  next_mps;
     logic [5:0]  next_lps;
     logic        swap;
     logic [3:0]  shift;          // leading zeros of Qe, the LPS renormalization
@@ -144,53 +154,53 @@ package t1_pkg;
 
   function automatic qe_entry_t qe_table(logic [5:0] index);
     case (index)
-      6'd0:   return '{16'h5601, 6'd1, 6'd1, 1'b1, 4'd1, 16'hAC02};
-      6'd1:   return '{16'h3401, 6'd2, 6'd6, 1'b0, 4'd2, 16'hD004};
-      6'd2:   return '{16'h1801, 6'd3, 6'd9, 1'b0, 4'd3, 16'hC008};
-      6'd3:   return '{16'h0AC1, 6'd4, 6'd12, 1'b0, 4'd4, 16'hAC10};
-      6'd4:   return '{16'h0521, 6'd5, 6'd29, 1'b0, 4'd5, 16'hA420};
-      6'd5:   return '{16'h0221, 6'd38, 6'd33, 1'b0, 4'd6, 16'h8840};
-      6'd6:   return '{16'h5601, 6'd7, 6'd6, 1'b1, 4'd1, 16'hAC02};
-      6'd7:   return '{16'h5401, 6'd8, 6'd14, 1'b0, 4'd1, 16'hA802};
-      6'd8:   return '{16'h4801, 6'd9, 6'd14, 1'b0, 4'd1, 16'h9002};
-      6'd9:   return '{16'h3801, 6'd10, 6'd14, 1'b0, 4'd2, 16'hE004};
-      6'd10:  return '{16'h3001, 6'd11, 6'd17, 1'b0, 4'd2, 16'hC004};
-      6'd11:  return '{16'h2401, 6'd12, 6'd18, 1'b0, 4'd2, 16'h9004};
-      6'd12:  return '{16'h1C01, 6'd13, 6'd20, 1'b0, 4'd3, 16'hE008};
-      6'd13:  return '{16'h1601, 6'd29, 6'd21, 1'b0, 4'd3, 16'hB008};
-      6'd14:  return '{16'h5601, 6'd15, 6'd14, 1'b1, 4'd1, 16'hAC02};
-      6'd15:  return '{16'h5401, 6'd16, 6'd14, 1'b0, 4'd1, 16'hA802};
-      6'd16:  return '{16'h5101, 6'd17, 6'd15, 1'b0, 4'd1, 16'hA202};
-      6'd17:  return '{16'h4801, 6'd18, 6'd16, 1'b0, 4'd1, 16'h9002};
-      6'd18:  return '{16'h3801, 6'd19, 6'd17, 1'b0, 4'd2, 16'hE004};
-      6'd19:  return '{16'h3401, 6'd20, 6'd18, 1'b0, 4'd2, 16'hD004};
-      6'd20:  return '{16'h3001, 6'd21, 6'd19, 1'b0, 4'd2, 16'hC004};
-      6'd21:  return '{16'h2801, 6'd22, 6'd19, 1'b0, 4'd2, 16'hA004};
-      6'd22:  return '{16'h2401, 6'd23, 6'd20, 1'b0, 4'd2, 16'h9004};
-      6'd23:  return '{16'h2201, 6'd24, 6'd21, 1'b0, 4'd2, 16'h8804};
-      6'd24:  return '{16'h1C01, 6'd25, 6'd22, 1'b0, 4'd3, 16'hE008};
-      6'd25:  return '{16'h1801, 6'd26, 6'd23, 1'b0, 4'd3, 16'hC008};
-      6'd26:  return '{16'h1601, 6'd27, 6'd24, 1'b0, 4'd3, 16'hB008};
-      6'd27:  return '{16'h1401, 6'd28, 6'd25, 1'b0, 4'd3, 16'hA008};
-      6'd28:  return '{16'h1201, 6'd29, 6'd26, 1'b0, 4'd3, 16'h9008};
-      6'd29:  return '{16'h1101, 6'd30, 6'd27, 1'b0, 4'd3, 16'h8808};
-      6'd30:  return '{16'h0AC1, 6'd31, 6'd28, 1'b0, 4'd4, 16'hAC10};
-      6'd31:  return '{16'h09C1, 6'd32, 6'd29, 1'b0, 4'd4, 16'h9C10};
-      6'd32:  return '{16'h08A1, 6'd33, 6'd30, 1'b0, 4'd4, 16'h8A10};
-      6'd33:  return '{16'h0521, 6'd34, 6'd31, 1'b0, 4'd5, 16'hA420};
-      6'd34:  return '{16'h0441, 6'd35, 6'd32, 1'b0, 4'd5, 16'h8820};
-      6'd35:  return '{16'h02A1, 6'd36, 6'd33, 1'b0, 4'd6, 16'hA840};
-      6'd36:  return '{16'h0221, 6'd37, 6'd34, 1'b0, 4'd6, 16'h8840};
-      6'd37:  return '{16'h0141, 6'd38, 6'd35, 1'b0, 4'd7, 16'hA080};
-      6'd38:  return '{16'h0111, 6'd39, 6'd36, 1'b0, 4'd7, 16'h8880};
-      6'd39:  return '{16'h0085, 6'd40, 6'd37, 1'b0, 4'd8, 16'h8500};
-      6'd40:  return '{16'h0049, 6'd41, 6'd38, 1'b0, 4'd9, 16'h9200};
-      6'd41:  return '{16'h0025, 6'd42, 6'd39, 1'b0, 4'd10, 16'h9400};
-      6'd42:  return '{16'h0015, 6'd43, 6'd40, 1'b0, 4'd11, 16'hA800};
-      6'd43:  return '{16'h0009, 6'd44, 6'd41, 1'b0, 4'd12, 16'h9000};
-      6'd44:  return '{16'h0005, 6'd45, 6'd42, 1'b0, 4'd13, 16'hA000};
-      6'd45:  return '{16'h0001, 6'd45, 6'd43, 1'b0, 4'd15, 16'h8000};
-      default: return '{16'h5601, 6'd46, 6'd46, 1'b0, 4'd1, 16'hAC02};
+      6'd0:   return '{16'h5601, 6'd1, 1'b1, 4'd1, 16'hAC02};
+      6'd1:   return '{16'h3401, 6'd6, 1'b0, 4'd2, 16'hD004};
+      6'd2:   return '{16'h1801, 6'd9, 1'b0, 4'd3, 16'hC008};
+      6'd3:   return '{16'h0AC1, 6'd12, 1'b0, 4'd4, 16'hAC10};
+      6'd4:   return '{16'h0521, 6'd29, 1'b0, 4'd5, 16'hA420};
+      6'd5:   return '{16'h0221, 6'd33, 1'b0, 4'd6, 16'h8840};
+      6'd6:   return '{16'h5601, 6'd6, 1'b1, 4'd1, 16'hAC02};
+      6'd7:   return '{16'h5401, 6'd14, 1'b0, 4'd1, 16'hA802};
+      6'd8:   return '{16'h4801, 6'd14, 1'b0, 4'd1, 16'h9002};
+      6'd9:   return '{16'h3801, 6'd14, 1'b0, 4'd2, 16'hE004};
+      6'd10:  return '{16'h3001, 6'd17, 1'b0, 4'd2, 16'hC004};
+      6'd11:  return '{16'h2401, 6'd18, 1'b0, 4'd2, 16'h9004};
+      6'd12:  return '{16'h1C01, 6'd20, 1'b0, 4'd3, 16'hE008};
+      6'd13:  return '{16'h1601, 6'd21, 1'b0, 4'd3, 16'hB008};
+      6'd14:  return '{16'h5601, 6'd14, 1'b1, 4'd1, 16'hAC02};
+      6'd15:  return '{16'h5401, 6'd14, 1'b0, 4'd1, 16'hA802};
+      6'd16:  return '{16'h5101, 6'd15, 1'b0, 4'd1, 16'hA202};
+      6'd17:  return '{16'h4801, 6'd16, 1'b0, 4'd1, 16'h9002};
+      6'd18:  return '{16'h3801, 6'd17, 1'b0, 4'd2, 16'hE004};
+      6'd19:  return '{16'h3401, 6'd18, 1'b0, 4'd2, 16'hD004};
+      6'd20:  return '{16'h3001, 6'd19, 1'b0, 4'd2, 16'hC004};
+      6'd21:  return '{16'h2801, 6'd19, 1'b0, 4'd2, 16'hA004};
+      6'd22:  return '{16'h2401, 6'd20, 1'b0, 4'd2, 16'h9004};
+      6'd23:  return '{16'h2201, 6'd21, 1'b0, 4'd2, 16'h8804};
+      6'd24:  return '{16'h1C01, 6'd22, 1'b0, 4'd3, 16'hE008};
+      6'd25:  return '{16'h1801, 6'd23, 1'b0, 4'd3, 16'hC008};
+      6'd26:  return '{16'h1601, 6'd24, 1'b0, 4'd3, 16'hB008};
+      6'd27:  return '{16'h1401, 6'd25, 1'b0, 4'd3, 16'hA008};
+      6'd28:  return '{16'h1201, 6'd26, 1'b0, 4'd3, 16'h9008};
+      6'd29:  return '{16'h1101, 6'd27, 1'b0, 4'd3, 16'h8808};
+      6'd30:  return '{16'h0AC1, 6'd28, 1'b0, 4'd4, 16'hAC10};
+      6'd31:  return '{16'h09C1, 6'd29, 1'b0, 4'd4, 16'h9C10};
+      6'd32:  return '{16'h08A1, 6'd30, 1'b0, 4'd4, 16'h8A10};
+      6'd33:  return '{16'h0521, 6'd31, 1'b0, 4'd5, 16'hA420};
+      6'd34:  return '{16'h0441, 6'd32, 1'b0, 4'd5, 16'h8820};
+      6'd35:  return '{16'h02A1, 6'd33, 1'b0, 4'd6, 16'hA840};
+      6'd36:  return '{16'h0221, 6'd34, 1'b0, 4'd6, 16'h8840};
+      6'd37:  return '{16'h0141, 6'd35, 1'b0, 4'd7, 16'hA080};
+      6'd38:  return '{16'h0111, 6'd36, 1'b0, 4'd7, 16'h8880};
+      6'd39:  return '{16'h0085, 6'd37, 1'b0, 4'd8, 16'h8500};
+      6'd40:  return '{16'h0049, 6'd38, 1'b0, 4'd9, 16'h9200};
+      6'd41:  return '{16'h0025, 6'd39, 1'b0, 4'd10, 16'h9400};
+      6'd42:  return '{16'h0015, 6'd40, 1'b0, 4'd11, 16'hA800};
+      6'd43:  return '{16'h0009, 6'd41, 1'b0, 4'd12, 16'h9000};
+      6'd44:  return '{16'h0005, 6'd42, 1'b0, 4'd13, 16'hA000};
+      6'd45:  return '{16'h0001, 6'd43, 1'b0, 4'd15, 16'h8000};
+      default: return '{16'h5601, 6'd46, 1'b0, 4'd1, 16'hAC02};
     endcase
   endfunction
 

@@ -23,6 +23,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --pack-only -l "$out/pack.log" >/dev/null 2>&1 \
   || { echo "pnr: packing failed, see $out/pack.log" >&2; tail -5 "$out/pack.log" >&2; exit 1; }
 python3 flow/fit_check.py "$out/pack.log" || exit 1
+[ "${PACK_ONLY:-0}" = 0 ] || exit 0
 
 # A timing miss makes nextpnr stop with an error after its report is
 # written, so the summary still runs and the seed fails afterwards.

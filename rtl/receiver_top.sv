@@ -109,7 +109,6 @@ module receiver_top #(
   logic [15:0]       vid_htotal;
   logic [11:0]       vid_vblank;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [63:0][31:0] mirror;
 
   // RECEIVE PORTS (rx_a_clk, rx_b_clk)
   logic [1:0][7:0]      rx_data;
@@ -118,8 +117,12 @@ module receiver_top #(
   logic [1:0]           rx_fifo_valid, rx_fifo_ready, rx_fifo_commit, rx_fifo_abort;
   logic [1:0][35:0]     rx_fifo_data;
   logic [1:0]           link_up;
-  logic [1:0][5:0][30:0] rx_counters;
-  logic [1:0][5:0][31:0] rx_mirror;
+  logic [1:0][2:0]      rx_counter_index;
+  logic [1:0][30:0]     rx_counter_value;
+  logic [1:0]           rx_counter_busy;
+  logic [1:0]           rx_word_valid, rx_word_ready, rx_stale;
+  logic [1:0][2:0]      rx_word_index;
+  logic [1:0][30:0]     rx_word_value;
   logic [1:0]           merge_valid, merge_ready;
   logic [1:0][35:0]     merge_data;
 
@@ -151,10 +154,8 @@ module receiver_top #(
       .fifo_valid(rx_fifo_valid[p]), .fifo_data(rx_fifo_data[p]), .fifo_commit(rx_fifo_commit[p]),
       .fifo_abort(rx_fifo_abort[p]), .fifo_ready(rx_fifo_ready[p]),
       .link_up(link_up[p]),
-      .rx_frames(rx_counters[p][0]), .rx_fcs_errors(rx_counters[p][1]),
-      .rx_filtered(rx_counters[p][2]), .rx_crc_errors(rx_counters[p][3]),
-      .rx_truncated(rx_counters[p][4]), .rx_overflow(rx_counters[p][5]),
-      .rx_link_drops()
+      .counter_index(rx_counter_index[p]), .counter_value(rx_counter_value[p]),
+      .counter_busy(rx_counter_busy[p])
     );
 
     async_fifo #(.WIDTH(36), .DEPTH(1024), .COMMIT(1'b1)) u_fifo (
@@ -166,9 +167,11 @@ module receiver_top #(
     );
 
     stat_mirror #(.COUNT(6)) u_mirror (
-      .source_clk(rx_clk[p]), .source_rst(!rx_rst_n[p]), .source_values(rx_counters[p]),
+      .source_clk(rx_clk[p]), .source_rst(!rx_rst_n[p]), .source_index(rx_counter_index[p]),
+      .source_select(), .source_value(rx_counter_value[p]), .source_busy(rx_counter_busy[p]),
       .clk(dec_clk), .rst(!dec_rst_n), .source_in_reset(rx_port_in_reset[p]),
-      .mirror(rx_mirror[p])
+      .word_valid(rx_word_valid[p]), .word_ready(rx_word_ready[p]),
+      .word_index(rx_word_index[p]), .word_value(rx_word_value[p]), .stale(rx_stale[p])
     );
   end
 
@@ -732,38 +735,82 @@ module receiver_top #(
 
   // COUNTER MIRRORS (into dec_clk)
   logic [12:0][30:0] mem_counters;
-  logic [12:0][31:0] mem_mirror;
+  logic [12:0] mem_counter_select;
+  logic [30:0] mem_counter_value;
+  logic        mem_word_valid, mem_word_ready, mem_stale;
+  logic [3:0]  mem_word_index;
+  logic [30:0] mem_word_value;
 
   assign mem_counters = {latency_max, latency_last, tiles_damaged, frames_skipped,
                          frames_degraded, frames_out, {22'd0, stream_locked, stream},
                          read_sequence[30:0], merge_restarts, merge_lost, merge_late,
                          merge_duplicates, merge_accepted};
 
+  // A one-hot AND-OR takes fewer LUTs here than a binary 13-way mux
+  always_comb begin
+    mem_counter_value = '0;
+    for (int i = 0; i < 13; i++)
+      mem_counter_value = mem_counter_value | ({31{mem_counter_select[i]}} & mem_counters[i]);
+  end
+
   stat_mirror #(.COUNT(13)) u_mem_mirror (
-    .source_clk(mem_clk), .source_rst(!mem_rst_n), .source_values(mem_counters),
-    .clk(dec_clk), .rst(!dec_rst_n), .source_in_reset(mem_in_reset), .mirror(mem_mirror)
+    .source_clk(mem_clk), .source_rst(!mem_rst_n), .source_index(),
+    .source_select(mem_counter_select), .source_value(mem_counter_value), .source_busy(1'b0),
+    .clk(dec_clk), .rst(!dec_rst_n), .source_in_reset(mem_in_reset),
+    .word_valid(mem_word_valid), .word_ready(mem_word_ready), .word_index(mem_word_index),
+    .word_value(mem_word_value), .stale(mem_stale)
   );
 
+  // Mirror words into the register RAM, port A first. A mirror offers a word
+  // at most every few cycles and waits while it is not taken.
+  logic        mirror_write, mirror_ready;
+  logic [5:0]  mirror_address;
+  logic [30:0] mirror_value;
+  logic [63:0] mirror_stale;
+  logic [5:0]  mem_word_address;
+
   always_comb begin
-    mirror = '0;
-    for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < 6; i++)
-        mirror[16*p + i] = rx_mirror[p][i];
-      mirror[16*p + 6] = {1'b0, link_drops[p]};
+    case (mem_word_index)
+      4'd0:    mem_word_address = 6'h30;
+      4'd1:    mem_word_address = 6'h31;
+      4'd2:    mem_word_address = 6'h32;
+      4'd3:    mem_word_address = 6'h33;
+      4'd4:    mem_word_address = 6'h35;
+      4'd5:    mem_word_address = 6'h36;
+      4'd6:    mem_word_address = 6'h37;
+      4'd7:    mem_word_address = 6'h00;       // 0x40
+      4'd8:    mem_word_address = 6'h01;
+      4'd9:    mem_word_address = 6'h02;
+      4'd10:   mem_word_address = 6'h03;
+      4'd11:   mem_word_address = 6'h08;       // 0x48
+      default: mem_word_address = 6'h09;
+    endcase
+  end
+
+  assign rx_word_ready[0] = mirror_ready;
+  assign rx_word_ready[1] = mirror_ready && !rx_word_valid[0];
+  assign mem_word_ready   = mirror_ready && rx_word_valid == 2'b00;
+  assign mirror_write     = rx_word_valid != 2'b00 || mem_word_valid;
+
+  always_comb begin
+    if (rx_word_valid[0]) begin
+      mirror_address = {2'b01, 1'b0, rx_word_index[0]};
+      mirror_value   = rx_word_value[0];
+    end else if (rx_word_valid[1]) begin
+      mirror_address = {2'b10, 1'b0, rx_word_index[1]};
+      mirror_value   = rx_word_value[1];
+    end else begin
+      mirror_address = mem_word_address;
+      mirror_value   = mem_word_value;
     end
-    for (int i = 0; i < 4; i++)
-      mirror[32 + i] = mem_mirror[i];                  // 0x30 to 0x33
-    mirror[8'h25] = mem_mirror[4];                      // 0x35
-    mirror[8'h26] = mem_mirror[5];                      // 0x36
-    mirror[8'h27] = mem_mirror[6];                      // 0x37
-    for (int i = 0; i < 4; i++)
-      mirror[48 + i] = mem_mirror[7 + i];              // 0x40 to 0x43
-    mirror[8'h34] = {1'b0, blocks_rolled_back};
-    mirror[8'h35] = {1'b0, blocks_lost};
-    mirror[8'h36] = {1'b0, parser_resyncs};
-    mirror[8'h37] = {1'b0, parser_header_errors};
-    mirror[8'h38] = mem_mirror[11];                     // 0x48
-    mirror[8'h39] = mem_mirror[12];                     // 0x49
+  end
+
+  always_comb begin
+    mirror_stale        = '0;
+    mirror_stale[21:16] = {6{rx_stale[0]}};   // 0x10 to 0x15
+    mirror_stale[37:32] = {6{rx_stale[1]}};   // 0x20 to 0x25
+    mirror_stale[55:48] = {8{mem_stale}};     // 0x30 to 0x37
+    mirror_stale[9:0]   = {10{mem_stale}};    // 0x40 to 0x49
   end
 
   // INTERRUPT EVENTS (into dec_clk)
@@ -877,7 +924,10 @@ module receiver_top #(
     .status({~phy_int, 3'd0, in_active_dec, stream_locked_dec, pll1_locked, pll0_locked,
              tx_in_reset, pix_in_reset, mem_in_reset, rx_port_in_reset, rx_clock_running,
              link_up_dec}),
-    .mirror, .irq_event, .led_default,
+    .link_drops,
+    .decoder_counts({parser_header_errors, parser_resyncs, blocks_lost, blocks_rolled_back}),
+    .mirror_write, .mirror_ready, .mirror_address, .mirror_value, .mirror_stale,
+    .irq_event, .led_default,
     .log_valid, .log_entry,
     .led, .flash_cs_n, .flash_mosi, .flash_clk, .flash_miso,
     .mdc, .mdio_out, .mdio_oe(mdio_enable), .mdio_in

@@ -129,18 +129,9 @@ module cb_dispatch #(
   logic [4:0]         done_count [BUFFERS];
   logic [4:0]         rolled_count [BUFFERS];
 
-  logic [2:0]         order_buffer [BUFFERS];
+  logic [2:0]         order_buffer [BUFFERS];   // LUT RAM, no reset
   logic [BUFFERS-1:0] order_closed;
-  logic [18:0]        order_published [BUFFERS];
-  logic [4:0]         order_count [BUFFERS];
-  logic [4:0]         order_lost [BUFFERS];
-  logic [15:0]        order_frame [BUFFERS];
-  logic [5:0]         order_tile [BUFFERS];
-  logic [2:0]         order_wide [BUFFERS];
-  logic [2:0]         order_high [BUFFERS];
-  logic [BUFFERS-1:0] order_header;
-  logic [BUFFERS-1:0] order_last;
-  logic [BUFFERS-1:0] order_loss;
+  logic [BUFFERS-1:0] buffer_in_order;          // allocated and not yet released
   logic [3:0]         order_head;
   logic [3:0]         order_tail;
   logic [2:0]         order_newest;
@@ -149,14 +140,36 @@ module cb_dispatch #(
   logic [2:0]         alloc_buffer;
   logic [18:0]        open_published;
   logic [4:0]         open_count;
-  logic [4:0]         open_lost;
-  assign open_lost = 5'd19 - open_count;
   logic [2:0]         first_free;
   logic               any_free;
 
   logic [2:0]         close_slot;
   assign order_newest = 3'(order_tail - 4'd1);
   assign close_slot = alloc_open ? order_newest : order_tail[2:0];
+
+  // The fields of a closed tile are written once at its close and read only
+  // at the head of the order, so they live in LUT RAM without a reset. The
+  // lost count is 19 less the published count.
+  typedef struct packed {
+    logic [18:0] published;
+    logic [4:0]  count;
+    logic [15:0] frame;
+    logic [5:0]  tile;
+    logic [2:0]  wide;
+    logic [2:0]  high;
+    logic        header;
+    logic        last;
+    logic        loss;
+  } tile_fields_t;
+
+  tile_fields_t order_fields [BUFFERS];
+  tile_fields_t close_fields;
+  tile_fields_t head_fields;
+  logic         close_write;
+
+  always_ff @(posedge clk)
+    if (close_write)
+      order_fields[close_slot] <= close_fields;
 
   always_comb begin
     first_free = '0;
@@ -169,8 +182,16 @@ module cb_dispatch #(
   end
 
   // OUTSTANDING BLOCKS IN PUBLISH ORDER
+  // A finished block writes the lap bit of its queue index (bit 6) into
+  // queue_lap, and the head is done when the bit there equals its own lap
+  // bit. A slot therefore needs no clearing when it is reused. The LUT RAM
+  // has no reset, so every entry is set to 1 (done in the lap before lap 0)
+  // in the first 64 cycles after the reset, and no event is taken until then.
   logic [31:0]      queue_seq [QUEUE];
-  logic [QUEUE-1:0] queue_done;
+  logic             queue_lap [QUEUE];
+  logic [6:0]       clear_step;
+  logic             clearing;
+  logic             head_done;
   logic [6:0]       queue_head;
   logic [6:0]       queue_tail;
   logic             queue_empty;
@@ -178,6 +199,8 @@ module cb_dispatch #(
   logic [31:0]      head_seq;
   logic             head_seq_ok;
 
+  assign clearing    = !clear_step[6];
+  assign head_done   = queue_lap[queue_head[5:0]] == queue_head[6];
   assign queue_empty = queue_head == queue_tail;
   assign queue_full = queue_tail[5:0] == queue_head[5:0] && queue_tail[6] != queue_head[6];
 
@@ -192,8 +215,9 @@ module cb_dispatch #(
 
   // DECODERS
   logic [DECODERS-1:0] busy;
-  logic [5:0]          decoder_queue [DECODERS];
-  logic [2:0]          decoder_buffer [DECODERS];
+  logic [6:0]          decoder_queue [DECODERS];   // LUT RAM, no reset
+  logic [2:0]          decoder_buffer [DECODERS];  // LUT RAM, no reset
+  logic                job_write;
   logic [3:0]          idle_decoder;
   logic                any_idle;
   logic                job_pending;
@@ -212,7 +236,7 @@ module cb_dispatch #(
   logic [3:0] done_decoder;
   logic       any_done;
   logic       done_taken;
-  logic [5:0] done_queue;
+  logic [6:0] done_queue;
   logic [2:0] done_buffer;
   logic       done_rolled;
   always_comb begin
@@ -260,11 +284,11 @@ module cb_dispatch #(
   logic [4:0]  release_rolled;
   logic        release_damaged;
   assign head_slot = order_head[2:0];
+  assign head_fields = order_fields[head_slot];
   assign release_buffer = order_buffer[head_slot];
-  assign release_lost = ~order_published[head_slot];
+  assign release_lost = ~head_fields.published;
   assign release_rolled = rolled_count[release_buffer];
-  assign release_damaged = order_header[head_slot] || order_lost[head_slot] != 5'd0
-                           || release_rolled != 5'd0;
+  assign release_damaged = head_fields.header || head_fields.count != 5'd19 || release_rolled != 5'd0;
   // The head check is registered and dropped for a cycle after each release,
   // so it never sees the entry that was just popped.
   logic        head_ready;
@@ -289,16 +313,42 @@ module cb_dispatch #(
   // by a reclaim.
   logic [BUFFERS-1:0] buffer_held;
   always_comb begin
-    buffer_held = '0;
-    for (int i = 0; i < BUFFERS; i++)
-      if ({1'b0, 3'(3'(i) - order_head[2:0])} < order_tail - order_head)
-        buffer_held[order_buffer[i]] = 1'b1;
+    buffer_held = buffer_in_order;
     if (tj_valid)
       buffer_held[tj_buffer] = 1'b1;
   end
 
+  always_ff @(posedge clk)
+    if (ev_valid && ev_ready && !alloc_open)
+      order_buffer[order_tail[2:0]] <= first_free;
+
   logic [1:0]  hold_delay_valid;
   logic [31:0] hold_delay [2];
+
+  // Counters stop at their maximum on the carry out of the increment
+  logic [31:0] rolled_back_next;
+  logic [31:0] damaged_next;
+  assign rolled_back_next = {1'b0, blocks_rolled_back} + 32'd1;
+  assign damaged_next     = {1'b0, tiles_damaged} + 32'd1;
+
+  assign close_write  = ev_valid && ev_ready && ev_tile_close;
+  assign close_fields = {alloc_open ? open_published : 19'd0, alloc_open ? open_count : 5'd0,
+                         ev_frame, ev_tile, ev_tiles_wide, ev_tiles_high, ev_header_error,
+                         ev_last_of_frame, ev_closed_by_loss};
+
+  assign job_write = ev_valid && ev_ready && !ev_tile_close;
+
+  always_ff @(posedge clk)
+    if (done_taken)
+      queue_lap[done_queue[5:0]] <= done_queue[6];
+    else if (clearing)
+      queue_lap[clear_step[5:0]] <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (job_write) begin
+      decoder_queue[idle_decoder]  <= queue_tail;
+      decoder_buffer[idle_decoder] <= event_buffer;
+    end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -306,26 +356,16 @@ module cb_dispatch #(
       for (int i = 0; i < BUFFERS; i++) begin
         done_count[i] <= '0;
         rolled_count[i] <= '0;
-        order_buffer[i] <= '0;
-        order_published[i] <= '0;
-        order_count[i] <= '0;
-        order_lost[i] <= '0;
-        order_frame[i] <= '0;
-        order_tile[i] <= '0;
-        order_wide[i] <= '0;
-        order_high[i] <= '0;
       end
       order_closed <= '0;
-      order_header <= '0;
-      order_last <= '0;
-      order_loss <= '0;
+      buffer_in_order <= '0;
       order_head <= '0;
       order_tail <= '0;
       alloc_open <= 1'b0;
       alloc_buffer <= '0;
       open_published <= '0;
       open_count <= '0;
-      queue_done <= '0;
+      clear_step <= '0;
       queue_head <= '0;
       queue_tail <= '0;
       head_seq_ok <= 1'b0;
@@ -345,10 +385,6 @@ module cb_dispatch #(
       count_damaged <= 1'b0;
       count_lost <= '0;
       busy <= '0;
-      for (int i = 0; i < DECODERS; i++) begin
-        decoder_queue[i] <= '0;
-        decoder_buffer[i] <= '0;
-      end
       job_pending <= 1'b0;
       job_decoder <= '0;
       done_taken <= 1'b0;
@@ -387,7 +423,8 @@ module cb_dispatch #(
     end else begin
       error_valid <= 1'b0;
 
-      ready_q <= can_place && !(ev_valid && ev_ready) && !job_pending && any_idle && !queue_full;
+      ready_q <= can_place && !(ev_valid && ev_ready) && !job_pending && any_idle && !queue_full
+                 && !clearing;
 
       // event from the parser
       if (ev_valid && ev_ready) begin
@@ -395,7 +432,7 @@ module cb_dispatch #(
           alloc_open <= 1'b1;
           alloc_buffer <= first_free;
           buffer_free[first_free] <= 1'b0;
-          order_buffer[order_tail[2:0]] <= first_free;
+          buffer_in_order[first_free] <= 1'b1;
           order_closed[order_tail[2:0]] <= 1'b0;
           order_tail <= order_tail + 4'd1;
           done_count[first_free] <= '0;
@@ -406,24 +443,11 @@ module cb_dispatch #(
           open_published <= '0;
           open_count <= '0;
           order_closed[close_slot] <= 1'b1;
-          order_published[close_slot] <= alloc_open ? open_published : '0;
-          order_count[close_slot] <= alloc_open ? open_count : 5'd0;
-          order_lost[close_slot] <= alloc_open ? open_lost : 5'd19;
-          order_frame[close_slot] <= ev_frame;
-          order_tile[close_slot] <= ev_tile;
-          order_wide[close_slot] <= ev_tiles_wide;
-          order_high[close_slot] <= ev_tiles_high;
-          order_header[close_slot] <= ev_header_error;
-          order_last[close_slot] <= ev_last_of_frame;
-          order_loss[close_slot] <= ev_closed_by_loss;
         end else begin
           open_published <= (alloc_open ? open_published : 19'd0) | (19'd1 << ev_block);
           open_count <= (alloc_open ? open_count : 5'd0) + 5'd1;
-          queue_done[queue_tail[5:0]] <= 1'b0;
           queue_tail <= queue_tail + 7'd1;
           busy[idle_decoder] <= 1'b1;
-          decoder_queue[idle_decoder] <= queue_tail[5:0];
-          decoder_buffer[idle_decoder] <= event_buffer;
           job_pending <= 1'b1;
           job_decoder <= idle_decoder;
           job_record <= {2'b10, ev_entry, ev_block, 5'd0};
@@ -447,17 +471,19 @@ module cb_dispatch #(
       if (any_done)
         busy[done_decoder] <= 1'b0;
       if (done_taken) begin
-        queue_done[done_queue] <= 1'b1;
         done_count[done_buffer] <= done_count[done_buffer] + 5'd1;
         if (done_rolled) begin
           rolled_count[done_buffer] <= rolled_count[done_buffer] + 5'd1;
-          if (blocks_rolled_back != '1)
-            blocks_rolled_back <= blocks_rolled_back + 31'd1;
+          if (!rolled_back_next[31])
+            blocks_rolled_back <= rolled_back_next[30:0];
         end
       end
 
       // oldest block retires once done
-      if (!queue_empty && queue_done[queue_head[5:0]])
+      if (clearing && !done_taken)
+        clear_step <= clear_step + 7'd1;
+
+      if (!queue_empty && head_done)
         queue_head <= queue_head + 7'd1;
 
       // The queue read is one cycle late, so its value is used only after the
@@ -474,22 +500,22 @@ module cb_dispatch #(
       if (tj_valid && tj_ready)
         tj_valid <= 1'b0;
       head_ready <= order_head != order_tail && order_closed[head_slot]
-                    && done_count[release_buffer] == order_count[head_slot] && !release_ok;
+                    && done_count[release_buffer] == head_fields.count && !release_ok;
       head_buffer <= release_buffer;
       head_rolled <= release_rolled;
       head_damaged <= release_damaged;
       head_lost_mask <= release_lost;
-      head_lost <= order_lost[head_slot];
-      head_frame <= order_frame[head_slot];
-      head_tile <= order_tile[head_slot];
-      head_wide <= order_wide[head_slot];
-      head_high <= order_high[head_slot];
-      head_last <= order_last[head_slot];
-      head_loss <= order_loss[head_slot];
+      head_lost <= 5'd19 - head_fields.count;
+      head_frame <= head_fields.frame;
+      head_tile <= head_fields.tile;
+      head_wide <= head_fields.wide;
+      head_high <= head_fields.high;
+      head_last <= head_fields.last;
+      head_loss <= head_fields.loss;
       count_damaged <= 1'b0;
       count_lost <= '0;
-      if (count_damaged && tiles_damaged != '1)
-        tiles_damaged <= tiles_damaged + 31'd1;
+      if (count_damaged && !damaged_next[31])
+        tiles_damaged <= damaged_next[30:0];
       if (blocks_lost > 31'h7FFF_FFFF - 31'd19)
         blocks_lost <= '1;
       else
@@ -509,6 +535,7 @@ module cb_dispatch #(
         tj_last_of_frame <= head_last;
         tj_closed_by_loss <= head_loss;
         order_closed[head_slot] <= 1'b0;
+        buffer_in_order[head_buffer] <= 1'b0;
         order_head <= order_head + 4'd1;
         count_lost <= head_lost;
         count_damaged <= head_damaged;

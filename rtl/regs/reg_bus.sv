@@ -30,7 +30,13 @@ module reg_bus #(
 
     // STATUS
     input  logic [17:0]        status,           // bits of the STATUS register
-    input  logic [63:0][31:0]  mirror,           // registers 0x10 to 0x4F, bit 31 STALE
+    input  logic [1:0][30:0]   link_drops,       // 0x16, 0x26
+    input  logic [3:0][30:0]   decoder_counts,   // 0x44 to 0x47
+    input  logic               mirror_write,
+    output logic               mirror_ready,
+    input  logic [5:0]         mirror_address,   // register address bits 5:0
+    input  logic [30:0]        mirror_value,
+    input  logic [63:0]        mirror_stale,     // by register address bits 5:0
     input  logic [5:0]         irq_event,        // one-clock pulses, IRQ_STATUS bits
     input  logic [3:0]         led_default,
 
@@ -68,17 +74,11 @@ module reg_bus #(
 
     // ERROR LOG
     localparam int LOG_DEPTH = 64;
-    logic [27:0] log_memory [LOG_DEPTH];
     logic [5:0]  log_write, log_read;
     logic [6:0]  log_count;
     logic        log_overflow;
     logic        shown_entry;   // the word the SPI slave took held a log entry
     wire         log_pop = read_strobe && address == 8'h60 && shown_entry;
-
-    always_ff @(posedge clk) begin
-        if (log_valid && log_count != 7'(LOG_DEPTH))
-            log_memory[log_write] <= log_entry;
-    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -193,19 +193,69 @@ module reg_bus #(
             irq_n <= !(|(irq_status & irq_mask));
     end
 
+    // WORD RAM
+    // Block RAM holds the mirror words at 0 to 63, addressed by the low six
+    // bits of the register address, and the error log at 64 to 127. The log
+    // has the write port first, because its source cannot wait. The word is
+    // kept in two RAMs of 16 and 15 bits, so that each maps to one DP16KD in
+    // its 18-bit mode.
+    localparam logic [63:0] MIRROR_WORDS = 64'h00EF_003F_003F_030F;
+
+    (* ram_style = "block" *) logic [15:0] ram_low  [128];
+    (* ram_style = "block" *) logic [14:0] ram_high [128];
+    logic        log_store;
+    logic        mirror_take;
+    logic [6:0]  ram_write_address;
+    logic [30:0] ram_write_data;
+    logic [6:0]  ram_read_address;
+    logic [30:0] ram_q;
+
+    assign log_store         = log_valid && log_count != 7'(LOG_DEPTH);
+    assign mirror_ready      = !log_valid;
+    assign mirror_take       = mirror_write && mirror_ready;
+    assign ram_write_address = log_store ? {1'b1, log_write} : {1'b0, mirror_address};
+    assign ram_write_data    = log_store ? {3'd0, log_entry} : mirror_value;
+    assign ram_read_address  = address == 8'h60 ? {1'b1, log_read} : {1'b0, address[5:0]};
+
+    always_ff @(posedge clk) begin
+        if (log_store || mirror_take) begin
+            ram_low[ram_write_address]  <= ram_write_data[15:0];
+            ram_high[ram_write_address] <= ram_write_data[30:16];
+        end
+        ram_q <= {ram_high[ram_read_address], ram_low[ram_read_address]};
+    end
+
+    // A mirror word reads STALE until it is written, and again whenever its
+    // source reports STALE.
+    logic [63:0] mirror_fresh;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            mirror_fresh <= '0;
+        end else begin
+            for (int i = 0; i < 64; i++) begin
+                if (!MIRROR_WORDS[i])
+                    mirror_fresh[i] <= 1'b0;
+                else if (mirror_take && mirror_address == 6'(i))
+                    mirror_fresh[i] <= 1'b1;
+                else if (mirror_stale[i])
+                    mirror_fresh[i] <= 1'b0;
+            end
+        end
+    end
+
     // READ MUX
     // The read takes two registered stages, the SPI slave allows exactly
-    // two. The address is decoded into local words and a one-hot mirror
-    // select first, and the mirror words are then ORed under the select.
+    // two. Local words and the RAM are read in the first, and the RAM word
+    // is formatted in the second.
     logic [31:0] local_word;
     logic [31:0] local_q;
-    logic        local_hit;
-    logic [63:0] mirror_select;
-    logic [31:0] mirror_word;
+    logic        mirror_hit_q;
+    logic        mirror_fresh_q;
+    logic        log_hit_q;
 
     always_comb begin
         local_word = '0;
-        local_hit  = 1'b1;
         case (address)
             8'h00: local_word = DESIGN_ID;
             8'h01: local_word = control;
@@ -216,45 +266,51 @@ module reg_bus #(
             8'h07: local_word = {mdio_busy, mdio_command[30:16], mdio_busy ? mdio_command[15:0] : mdio_read_data};
             8'h08: local_word = {23'd0, led_control};
             8'h09: local_word = {23'd0, flash_miso, 5'd0, flash_control};
+            8'h16: local_word = {1'b0, link_drops[0]};
             8'h18: local_word = {16'd0, rx_mac[0][47:32]};
             8'h19: local_word = rx_mac[0][31:0];
             8'h1A: local_word = rx_ip[0];
             8'h1B: local_word = {16'd0, rx_udp_port[0]};
+            8'h26: local_word = {1'b0, link_drops[1]};
             8'h28: local_word = {16'd0, rx_mac[1][47:32]};
             8'h29: local_word = rx_mac[1][31:0];
             8'h2A: local_word = rx_ip[1];
             8'h2B: local_word = {16'd0, rx_udp_port[1]};
+            8'h44: local_word = {1'b0, decoder_counts[0]};
+            8'h45: local_word = {1'b0, decoder_counts[1]};
+            8'h46: local_word = {1'b0, decoder_counts[2]};
+            8'h47: local_word = {1'b0, decoder_counts[3]};
             8'h50: local_word = {16'd0, vid_htotal};
             8'h51: local_word = {20'd0, vid_vblank};
-            8'h60: local_word = log_count != 0 ? {1'b1, 3'd0, log_memory[log_read]} : 32'd0;
             8'h61: local_word = {15'd0, log_overflow, 9'd0, log_count};
             8'h70: local_word = {16'd0, head_mac[47:32]};
             8'h71: local_word = head_mac[31:0];
             8'h72: local_word = head_ip;
             8'h73: local_word = {16'd0, head_udp_port};
-            default: local_hit = 1'b0;
+            default: ;
         endcase
-    end
-
-    always_comb begin
-        mirror_word = '0;
-        for (int i = 0; i < 64; i++)
-            mirror_word = mirror_word | ({32{mirror_select[i]}} & mirror[i]);
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            local_q       <= '0;
-            mirror_select <= '0;
-            read_data     <= '0;
-            shown_entry   <= 1'b0;
+            local_q        <= '0;
+            mirror_hit_q   <= 1'b0;
+            mirror_fresh_q <= 1'b0;
+            log_hit_q      <= 1'b0;
+            read_data      <= '0;
+            shown_entry    <= 1'b0;
         end else begin
-            local_q       <= local_word;
-            mirror_select <= '0;
-            if (!local_hit && address >= 8'h10 && address < 8'h50)
-                mirror_select[6'(address - 8'h10)] <= 1'b1;
-            read_data     <= local_q | mirror_word;
-            shown_entry   <= read_data[31];
+            local_q        <= local_word;
+            mirror_hit_q   <= address >= 8'h10 && address < 8'h50 && MIRROR_WORDS[address[5:0]];
+            mirror_fresh_q <= mirror_fresh[address[5:0]];
+            log_hit_q      <= address == 8'h60 && log_count != 0;
+            if (mirror_hit_q)
+                read_data <= mirror_fresh_q ? {1'b0, ram_q} : 32'h8000_0000;
+            else if (log_hit_q)
+                read_data <= {1'b1, 3'd0, ram_q[27:0]};
+            else
+                read_data <= local_q;
+            shown_entry    <= read_data[31];
         end
     end
 

@@ -38,7 +38,8 @@ module ip_udp_filter (
   logic [15:0] udp_expected;    // total length less the IPv4 header
   logic [16:0] expected_length; // frame bytes including the FCS
   logic [15:0] payload_left;    // UDP payload bytes still to pass on
-  logic [16:0] checksum_folded;
+  logic        in_ip_header;    // bytes 15 to 33, where the header words are summed
+  logic        past_udp_header; // bytes 42 on
 
   // HEADER FIELD CHECKS
   logic field_bad;
@@ -68,10 +69,12 @@ module ip_udp_filter (
     endcase
   end
 
-  // Header checksum is summed plainly over ten words, then folded over two
-  // cycles once the last word is in.
-  logic [15:0] checksum_final;
-  assign checksum_final = checksum_folded[15:0] + {15'd0, checksum_folded[16]};
+  // The header checksum is summed plainly over ten words. The sum is at most
+  // 20 bits, so its one's complement fold is 0xFFFF exactly when the low 16
+  // bits equal 0xFFFF less the carries in bits 19 to 16. No fold adder is
+  // needed.
+  logic checksum_good;
+  assign checksum_good = checksum[15:4] == 12'hFFF && checksum[3:0] == ~checksum[19:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,7 +88,8 @@ module ip_udp_filter (
       udp_expected   <= '0;
       expected_length <= '0;
       payload_left   <= '0;
-      checksum_folded <= '0;
+      in_ip_header   <= 1'b0;
+      past_udp_header <= 1'b0;
       payload_valid  <= 1'b0;
       payload_data   <= '0;
       payload_index  <= '0;
@@ -103,6 +107,16 @@ module ip_udp_filter (
       if (byte_valid) begin
         high_byte <= byte_data;
 
+        // Byte ranges as flags, to avoid two carry-chain compares per byte
+        if (byte_index == 12'd14)
+          in_ip_header <= 1'b1;
+        else if (byte_index == 12'd0 || byte_index == 12'd33)
+          in_ip_header <= 1'b0;
+        if (byte_index == 12'd0)
+          past_udp_header <= 1'b0;
+        else if (byte_index == 12'(PAYLOAD_START - 1))
+          past_udp_header <= 1'b1;
+
         if (byte_index == 12'd0) begin
           mismatch    <= field_bad;
           ipv4_known  <= 1'b0;
@@ -118,7 +132,7 @@ module ip_udp_filter (
             mismatch <= 1'b1;
         end
 
-        if (byte_index >= 12'd15 && byte_index <= 12'd33 && byte_index[0])
+        if (in_ip_header && byte_index[0])
           checksum <= checksum + {4'd0, high_byte, byte_data};
 
         if (byte_index == 12'd18) begin
@@ -126,10 +140,7 @@ module ip_udp_filter (
           expected_length <= (total_length < 16'd46 ? 17'd46 : {1'b0, total_length}) + 17'd18;
         end
 
-        if (byte_index == 12'd34)
-          checksum_folded <= {1'b0, checksum[15:0]} + {13'd0, checksum[19:16]};
-
-        if (byte_index == 12'd35 && checksum_final != 16'hFFFF)
+        if (byte_index == 12'd35 && !checksum_good)
           mismatch <= 1'b1;
 
         if (byte_index == 12'd39)
@@ -147,7 +158,7 @@ module ip_udp_filter (
         end
 
 
-        if (byte_index >= 12'(PAYLOAD_START) && payload_left != 16'd0) begin
+        if (past_udp_header && payload_left != 16'd0) begin
           payload_valid <= 1'b1;
           payload_data  <= byte_data;
           payload_index <= payload_index + 1'b1;

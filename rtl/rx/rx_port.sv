@@ -19,13 +19,9 @@ module rx_port (
   input  logic        fifo_ready,
 
   output logic        link_up,
-  output logic [30:0] rx_frames,
-  output logic [30:0] rx_fcs_errors,
-  output logic [30:0] rx_filtered,
-  output logic [30:0] rx_crc_errors,
-  output logic [30:0] rx_truncated,
-  output logic [30:0] rx_overflow,
-  output logic [30:0] rx_link_drops
+  input  logic [2:0]  counter_index,   // RX_FRAMES to RX_OVERFLOW
+  output logic [30:0] counter_value,
+  output logic        counter_busy     // counter_value is not the indexed counter
 );
 
   // BYTE FRAMING
@@ -83,39 +79,43 @@ module rx_port (
   );
 
   // COUNTERS
-  logic link_was_up;
-  logic link_drop;
+  // The six counters share one LUT RAM and one incrementer, because a frame
+  // end moves exactly one of them. An increment takes the read port for its
+  // cycle. A counter reads zero until its first increment after the reset,
+  // so the RAM needs no clearing. Link drops are counted at the top level in
+  // dec_clk, because this domain's own reset would clear them.
+  logic [5:0]  increment;
+  logic [30:0] count [6];
+  logic [5:0]  count_used;
+  logic [2:0]  increment_index;
+  logic [2:0]  read_index;
+  logic [31:0] next;
+
+  assign increment = {count_overflow, count_truncated, count_crc_error,
+                      count_filtered, count_fcs_error, count_frame};
+
+  always_comb begin
+    increment_index = '0;
+    for (int i = 0; i < 6; i++)
+      if (increment[i])
+        increment_index = 3'(i);
+  end
+
+  assign counter_busy  = increment != '0;
+  assign read_index    = counter_busy ? increment_index : counter_index;
+  assign counter_value = read_index < 3'd6 && count_used[read_index] ? count[read_index] : '0;
+  assign next          = {1'b0, counter_value} + 32'd1;
+
+  // The carry out of the increment stops a counter at its maximum.
+  always_ff @(posedge clk)
+    if (counter_busy && !next[31])
+      count[increment_index] <= next[30:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      link_was_up <= 1'b0;
-    else
-      link_was_up <= link_up;
+      count_used <= '0;
+    else if (counter_busy)
+      count_used[increment_index] <= 1'b1;
   end
-
-  assign link_drop = link_was_up && !link_up;
-
-  logic [6:0]  increment;
-  logic [30:0] count [7];
-
-  assign increment = {link_drop, count_overflow, count_truncated, count_crc_error,
-                      count_filtered, count_fcs_error, count_frame};
-
-  for (genvar i = 0; i < 7; i++) begin : counter
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        count[i] <= '0;
-      else if (increment[i] && count[i] != '1)
-        count[i] <= count[i] + 1'b1;
-    end
-  end
-
-  assign rx_frames     = count[0];
-  assign rx_fcs_errors = count[1];
-  assign rx_filtered   = count[2];
-  assign rx_crc_errors = count[3];
-  assign rx_truncated  = count[4];
-  assign rx_overflow   = count[5];
-  assign rx_link_drops = count[6];
 
 endmodule

@@ -46,7 +46,8 @@ module tx_status (
   logic        in_frame;
   logic        in_fcs;
   logic [3:0]  step;
-  logic [1:0]  sending;
+  logic        send_both;
+  logic        active_port;    // port whose reply is on the line
   logic [15:0] identification;
 
   // REPORT HOLD
@@ -59,8 +60,8 @@ module tx_status (
 
   // HEADER CHECKSUM
   // Nine words are summed one per cycle, then folded twice.
-  logic [19:0] sum [2];
-  logic [15:0] checksum [2];
+  logic [19:0] sum;
+  logic [15:0] checksum;
 
   function automatic logic [15:0] header_word(input logic [3:0] word, input logic [31:0] source,
                                               input logic [31:0] destination,
@@ -150,8 +151,8 @@ module tx_status (
       7'd9:  value = port_mac[port][23:16];
       7'd10: value = port_mac[port][15:8];
       7'd11: value = port_mac[port][7:0];
-      7'd24: value = checksum[port][15:8];
-      7'd25: value = checksum[port][7:0];
+      7'd24: value = checksum[15:8];
+      7'd25: value = checksum[7:0];
       7'd26: value = port_ip[port][31:24];
       7'd27: value = port_ip[port][23:16];
       7'd28: value = port_ip[port][15:8];
@@ -178,7 +179,8 @@ module tx_status (
       in_frame       <= 1'b0;
       in_fcs         <= 1'b0;
       step           <= '0;
-      sending        <= '0;
+      send_both      <= 1'b0;
+      active_port    <= 1'b0;
       identification <= '0;
       frame          <= '0;
       flags          <= '{default: '0};
@@ -187,13 +189,13 @@ module tx_status (
       rolled_back    <= '0;
       lost_blocks    <= '0;
       latency        <= '0;
-      sum            <= '{default: '0};
-      checksum       <= '{default: '0};
+      sum            <= '0;
+      checksum       <= '0;
     end else begin
       unique case (state)
         IDLE: begin
           if (report_valid) begin
-            sending        <= enable ? link_live : 2'b00;
+            send_both      <= link_live == 2'b11;
             frame          <= report_frame;
             damage         <= report_damage;
             lost_datagrams <= report_lost_datagrams;
@@ -202,7 +204,8 @@ module tx_status (
             latency        <= report_latency;
             for (int p = 0; p < 2; p++)
               flags[p] <= {5'd0, !link_live[1 - p], report_skipped, report_degraded};
-            sum   <= '{default: '0};
+            active_port <= !link_live[0];
+            sum   <= '0;
             step  <= '0;
             state <= enable && link_live != 2'b00 ? CHECKSUM : IDLE;
           end
@@ -210,15 +213,12 @@ module tx_status (
 
         CHECKSUM: begin
           step <= step + 1'b1;
-          for (int p = 0; p < 2; p++) begin
-            if (step < 4'd9)
-              sum[p] <= sum[p] + {4'd0, header_word(step, port_ip[p], head_ip, identification)};
-            else
-              sum[p] <= {3'd0, {1'b0, sum[p][15:0]} + {13'd0, sum[p][19:16]}};
-          end
+          if (step < 4'd9)
+            sum <= sum + {4'd0, header_word(step, port_ip[active_port], head_ip, identification)};
+          else
+            sum <= {3'd0, {1'b0, sum[15:0]} + {13'd0, sum[19:16]}};
           if (step == 4'd10) begin
-            for (int p = 0; p < 2; p++)
-              checksum[p] <= ~(sum[p][15:0] + {15'd0, sum[p][16]});
+            checksum    <= ~(sum[15:0] + {15'd0, sum[16]});
             position    <= '0;
             in_preamble <= 1'b1;
             state       <= SEND;
@@ -247,9 +247,17 @@ module tx_status (
 
         SPACE: begin
           position <= position + 1'b1;
+          // Port B's reply follows port A's, with the same identification
           if (position == 7'(GAP + 2)) begin
-            identification <= identification + 1'b1;
-            state          <= IDLE;
+            if (!active_port && send_both) begin
+              active_port <= 1'b1;
+              sum         <= '0;
+              step        <= '0;
+              state       <= CHECKSUM;
+            end else begin
+              identification <= identification + 1'b1;
+              state          <= IDLE;
+            end
           end
         end
 
@@ -260,13 +268,18 @@ module tx_status (
 
   // BYTE PIPELINE
   // Stage one picks the byte, stage two runs the CRC and drives the pins.
-  logic       stage_active;
-  logic       stage_data;      // byte counts in the FCS
-  logic       stage_fcs;
-  logic [1:0] stage_fcs_index;
-  logic [7:0] stage_byte [2];
-  logic [31:0] crc [2];
+  // Both ports get the same bytes, and only the port being served is enabled.
+  logic        stage_active;
+  logic        stage_data;      // byte counts in the FCS
+  logic        stage_fcs;
+  logic [1:0]  stage_fcs_index;
+  logic [7:0]  stage_byte;
+  logic [31:0] crc;
+  logic [7:0]  line_data;
   logic [7:0]  common;
+
+  assign tx_data[0] = line_data;
+  assign tx_data[1] = line_data;
 
   assign common = common_byte(index);
 
@@ -276,36 +289,32 @@ module tx_status (
       stage_data      <= 1'b0;
       stage_fcs       <= 1'b0;
       stage_fcs_index <= '0;
-      stage_byte      <= '{default: '0};
-      crc             <= '{default: CRC_INIT};
-      tx_data         <= '{default: '0};
+      stage_byte      <= '0;
+      crc             <= CRC_INIT;
+      line_data       <= '0;
       tx_enable       <= '0;
     end else begin
       stage_active    <= state == SEND;
       stage_data      <= in_frame;
       stage_fcs       <= in_fcs;
       stage_fcs_index <= stage_fcs ? stage_fcs_index + 1'b1 : 2'd0;
-      for (int p = 0; p < 2; p++) begin
-        if (in_preamble)
-          stage_byte[p] <= position == 7'(PREAMBLE - 1) ? 8'hD5 : 8'h55;
-        else if (per_port(index))
-          stage_byte[p] <= port_byte(index, 1'(p));
-        else
-          stage_byte[p] <= common;
-      end
+      if (in_preamble)
+        stage_byte <= position == 7'(PREAMBLE - 1) ? 8'hD5 : 8'h55;
+      else if (per_port(index))
+        stage_byte <= port_byte(index, active_port);
+      else
+        stage_byte <= common;
 
-      for (int p = 0; p < 2; p++) begin
-        tx_enable[p] <= stage_active && sending[p];
-        if (!stage_active)
-          crc[p] <= CRC_INIT;
-        else if (stage_data)
-          crc[p] <= crc32_byte(crc[p], stage_byte[p]);
+      tx_enable <= {stage_active && active_port, stage_active && !active_port};
+      if (!stage_active)
+        crc <= CRC_INIT;
+      else if (stage_data)
+        crc <= crc32_byte(crc, stage_byte);
 
-        if (stage_fcs)
-          tx_data[p] <= ~crc[p][8 * stage_fcs_index +: 8];
-        else
-          tx_data[p] <= stage_byte[p];
-      end
+      if (stage_fcs)
+        line_data <= ~crc[8 * stage_fcs_index +: 8];
+      else
+        line_data <= stage_byte;
     end
   end
 

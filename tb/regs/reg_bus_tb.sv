@@ -10,32 +10,93 @@ module reg_bus_tb;
   always #4 if (source_run) source_clk = ~source_clk;
 
   logic [30:0] source_count;
-  logic [3:0][30:0] source_values;
+  logic [5:0][30:0] source_values;
 
   always_ff @(posedge source_clk or posedge source_rst)
     if (source_rst) source_count <= '0;
     else            source_count <= source_count + 1'b1;
 
   always_comb
-    for (int k = 0; k < 4; k++) source_values[k] = source_count + 31'(1000 * k);
+    for (int k = 0; k < 6; k++) source_values[k] = source_count + 31'(1000 * k);
 
   logic [1:0] in_reset_sync = 2'b11;
   always @(posedge clk) in_reset_sync <= {in_reset_sync[0], source_rst};
 
-  logic [3:0][31:0]  counters;
-  logic [63:0][31:0] mirror;
+  // COUNTERS AT 0x10 TO 0x15
+  // The source is busy one cycle in eight and then shows a value that no
+  // counter can have, so a word taken while busy fails the range checks.
+  logic        counter_valid, counter_ready, counter_stale;
+  logic [2:0]  counter_index;
+  logic [30:0] counter_value;
+  logic [2:0]  source_index;
+  logic        source_busy;
+  logic [30:0] source_value;
 
-  stat_mirror #(.COUNT(4)) u_mirror (
-    .source_clk, .source_rst, .source_values,
-    .clk, .rst, .source_in_reset(in_reset_sync[1]), .mirror(counters)
+  assign source_busy  = source_count[2:0] == 3'd5;
+  assign source_value = source_busy ? 31'h7FFF_FFFF : source_values[source_index];
+
+  stat_mirror #(.COUNT(6)) u_mirror (
+    .source_clk, .source_rst, .source_index, .source_select(), .source_value, .source_busy,
+    .clk, .rst, .source_in_reset(in_reset_sync[1]),
+    .word_valid(counter_valid), .word_ready(counter_ready), .word_index(counter_index),
+    .word_value(counter_value), .stale(counter_stale)
   );
+
+  // PATTERN WORDS
+  // The other mirror words are written over and over with a fixed pattern,
+  // after the counters. Address 0x49 alternates between two patterns while
+  // toggle_49 is set.
+  localparam logic [63:0] MIRROR_WORDS = 64'h00EF_003F_003F_030F;
 
   function automatic logic [31:0] pattern(int index);
     return {1'b0, 7'(index), 24'hA5_5A00 + 24'(index * 3)};
   endfunction
 
-  always_comb
-    for (int i = 0; i < 64; i++) mirror[i] = i < 4 ? counters[i] : pattern(i);
+  function automatic bit is_pattern_word(int address);
+    return address >= 8'h10 && address < 8'h50 && MIRROR_WORDS[address % 64] &&
+           !(address >= 8'h10 && address < 8'h16);
+  endfunction
+
+  logic        mirror_write, mirror_ready;
+  logic [5:0]  mirror_address;
+  logic [30:0] mirror_value;
+  logic [63:0] mirror_stale;
+  logic [7:0]  pattern_address = 8'h20;
+  logic        pattern_stale = 0;
+  logic        toggle_49 = 0;
+  logic        phase_49 = 0;
+
+  assign counter_ready  = mirror_ready;
+  assign mirror_write   = counter_valid || (!pattern_stale && is_pattern_word(int'(pattern_address)));
+  assign mirror_address = counter_valid ? {3'b010, counter_index} : pattern_address[5:0];
+  assign mirror_value   = counter_valid ? counter_value
+                        : toggle_49 && pattern_address == 8'h49 && phase_49 ? 31'h1234_5678
+                        : pattern(int'(pattern_address))[30:0];
+
+  always @(posedge clk) begin
+    if (!counter_valid && mirror_ready) begin
+      if (pattern_address == 8'h49)
+        phase_49 <= !phase_49;
+      if (toggle_49)
+        pattern_address <= 8'h49;
+      else
+        pattern_address <= pattern_address == 8'h4F ? 8'h10 : pattern_address + 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) mirror_stale[i] = pattern_stale;
+    mirror_stale[21:16] = {6{counter_stale}};
+  end
+
+  logic [1:0][30:0] link_drops;
+  logic [3:0][30:0] decoder_counts;
+
+  always_comb begin
+    link_drops[0] = pattern(8'h16)[30:0];
+    link_drops[1] = pattern(8'h26)[30:0];
+    for (int k = 0; k < 4; k++) decoder_counts[k] = pattern(8'h44 + k)[30:0];
+  end
 
   // DEVICE
   logic spi_sck = 0, spi_cs_n = 1, spi_mosi = 0;
@@ -52,7 +113,9 @@ module reg_bus_tb;
     .port_enable(), .video_enable(), .status_enable(), .soft_reset(), .phy_reset(),
     .rx_mac(), .rx_ip(), .rx_udp_port(), .head_mac(), .head_ip(), .head_udp_port(),
     .vid_htotal(), .vid_vblank(),
-    .status(18'h2_5A5A), .mirror, .irq_event, .led_default(4'h5),
+    .status(18'h2_5A5A), .link_drops, .decoder_counts,
+    .mirror_write, .mirror_ready, .mirror_address, .mirror_value, .mirror_stale,
+    .irq_event, .led_default(4'h5),
     .log_valid, .log_entry,
     .led(), .flash_cs_n(), .flash_mosi(), .flash_clk(), .flash_miso(1'b0),
     .mdc, .mdio_out, .mdio_oe, .mdio_in
@@ -159,9 +222,10 @@ module reg_bus_tb;
     spi_read(8'h03, value);
     check("STATUS", value, 32'h0002_5A5A);
 
-    // MIRROR WORDS, one burst over the whole window
-    spi_read_burst(8'h14, 60, burst);
-    for (int i = 4; i < 64; i++) begin
+    // MIRROR WORDS, one burst over the window after the counters. Words that
+    // are neither mirrored, direct nor writable read zero.
+    spi_read_burst(8'h16, 58, burst);
+    for (int i = 6; i < 64; i++) begin
       case (8'(i + 16))
         8'h18: expected = 32'h0000_024A;
         8'h19: expected = 32'h3200_000A;
@@ -171,9 +235,47 @@ module reg_bus_tb;
         8'h29: expected = 32'h3200_000B;
         8'h2A: expected = 32'hA9FE_4B0A;
         8'h2B: expected = 32'h0000_4A32;
-        default: expected = pattern(i);
+        8'h16, 8'h26, 8'h44, 8'h45, 8'h46, 8'h47: expected = pattern(i + 16);
+        default: expected = is_pattern_word(i + 16) ? pattern(i + 16) : 32'h0;
       endcase
-      check($sformatf("burst word 0x%h", 8'(i + 16)), burst[i - 4], expected);
+      check($sformatf("burst word 0x%h", 8'(i + 16)), burst[i - 6], expected);
+    end
+
+    // A word written on every other cycle reads one of its two values
+    toggle_49 = 1;
+    for (int k = 0; k < 8; k++) begin
+      spi_read(8'h49, value);
+      checks++;
+      if (value != pattern(8'h49) && value != 32'h1234_5678) begin
+        errors++;
+        $display("%0t ERROR 0x49 while rewritten: %h", $realtime, value);
+      end
+    end
+    toggle_49 = 0;
+
+    // Pattern words STALE while their source says so, and back after it
+    pattern_stale = 1;
+    #1000;
+    spi_read_burst(8'h30, 2, burst);
+    check("0x30 STALE", burst[0], 32'h8000_0000);
+    check("0x31 STALE", burst[1], 32'h8000_0000);
+    spi_read(8'h34, value);
+    check("0x34 unused while STALE", value, 32'h0);
+    pattern_stale = 0;
+    #5000;
+    spi_read(8'h30, value);
+    check("0x30 after STALE", value, pattern(8'h30));
+
+    // COUNTERS IN RANGE, read twenty times over
+    for (int r = 0; r < 20; r++) begin
+      spi_read_burst(8'h10, 6, burst);
+      for (int k = 0; k < 6; k++) begin
+        checks++;
+        if (burst[k][31] || burst[k][30:0] > source_count + 31'(1000 * k)) begin
+          errors++;
+          $display("%0t ERROR counter 0x%h: %h, source at %0d", $realtime, 8'(8'h10 + k), burst[k], source_count);
+        end
+      end
     end
 
     // STALE
@@ -185,7 +287,7 @@ module reg_bus_tb;
     checks++;
     source_rst = 1;
     #2000;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 6; k++) begin
       spi_read(8'(8'h10 + k), value);
       check($sformatf("0x%h in source reset", 8'(8'h10 + k)), value, 32'h8000_0000);
     end

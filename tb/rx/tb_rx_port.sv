@@ -13,10 +13,49 @@ module tb_rx_port;
   logic [35:0] fifo_data;
   logic        fifo_ready = 1'b1;
   logic        link_up;
-  logic [30:0] rx_frames, rx_fcs_errors, rx_filtered, rx_crc_errors;
-  logic [30:0] rx_truncated, rx_overflow, rx_link_drops;
+  logic [2:0]  counter_index = 3'd0;
+  logic [30:0] counter_value;
+  logic        counter_busy;
 
   rx_port dut (.*);
+
+  // COUNTER READER
+  // The index walks over the six counters, one per clock, as the mirror
+  // does. Every value read must be at least the last one of its counter.
+  logic [30:0] counter_seen [6] = '{default: '0};
+  logic        reader_on = 1'b1;
+  int          counter_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !counter_busy) begin
+      if (counter_value < counter_seen[counter_index]) begin
+        if (counter_errors < 5)
+          $display("ERROR counter %0d went from %0d to %0d", counter_index, counter_seen[counter_index],
+                   counter_value);
+        counter_errors++;
+      end
+      counter_seen[counter_index] <= counter_value;
+    end
+    if (reader_on)
+      counter_index <= counter_index == 3'd5 ? 3'd0 : counter_index + 3'd1;
+  end
+
+  task automatic read_counter(input logic [2:0] index, output logic [30:0] value);
+    reader_on = 1'b0;
+    @(negedge clk);
+    counter_index = index;
+    do @(negedge clk); while (counter_busy);
+    value = counter_value;
+    reader_on = 1'b1;
+  endtask
+
+  // Falls of the in-band link status
+  int   link_falls = 0;
+  logic link_up_last = 1'b0;
+  always @(posedge clk) begin
+    if (link_up_last && !link_up) link_falls++;
+    link_up_last <= link_up;
+  end
 
   always #4 clk = ~clk;
 
@@ -85,6 +124,7 @@ module tb_rx_port;
 
   initial begin
     frame_t f;
+    logic [30:0] count;
     byte unsigned check_string[$];
 
     for (int i = 0; i < 9; i++) check_string.push_back(byte'(8'h31 + i));
@@ -182,13 +222,17 @@ module tb_rx_port;
     idle(10);
 
     idle(50);
-    check("RX_FRAMES", rx_frames, want_frames);
-    check("RX_FCS_ERRORS", rx_fcs_errors, want_fcs);
-    check("RX_FILTERED", rx_filtered, want_filtered);
-    check("RX_CRC_ERRORS", rx_crc_errors, want_crc);
-    check("RX_TRUNCATED", rx_truncated, want_truncated);
-    check("RX_OVERFLOW", rx_overflow, want_overflow);
-    check("RX_LINK_DROPS", rx_link_drops, 2);
+    read_counter(3'd0, count); check("RX_FRAMES", count, want_frames);
+    read_counter(3'd1, count); check("RX_FCS_ERRORS", count, want_fcs);
+    read_counter(3'd2, count); check("RX_FILTERED", count, want_filtered);
+    read_counter(3'd3, count); check("RX_CRC_ERRORS", count, want_crc);
+    read_counter(3'd4, count); check("RX_TRUNCATED", count, want_truncated);
+    read_counter(3'd5, count); check("RX_OVERFLOW", count, want_overflow);
+    if (counter_errors != 0) begin
+      $display("ERROR %0d counter reads went backwards", counter_errors);
+      errors++;
+    end
+    check("link_up falls", 31'(link_falls), 2);
     if (!link_up) begin
       $display("ERROR link_up low at the end");
       errors++;

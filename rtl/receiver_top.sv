@@ -237,6 +237,21 @@ module receiver_top #(
     .event_frame(merge_event_frame)
   );
 
+  // DECODE WORK RESET (dec_clk)
+  // The parser, the dispatcher, the decoders and the dec_clk read sides of
+  // the token and buffer return FIFOs restart with the mem_clk domain. They
+  // stay in reset while tile jobs are held, 64 cycles past the mem_clk reset,
+  // because the bridges answer the requests they accepted before the reset
+  // during that time and no answer may reach a restarted client. The reset is
+  // taken from a register so that it never glitches.
+  logic tile_jobs_held;
+  logic work_rst_n;
+
+  always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    if (!dec_rst_n) work_rst_n <= 1'b0;
+    else            work_rst_n <= !tile_jobs_held;
+  end
+
   // SLOT TOKENS AND RING RELEASE (mem_clk and dec_clk)
   logic         token_dec_valid, token_dec_ready;
   logic [126:0] token_dec_word;
@@ -247,7 +262,7 @@ module receiver_top #(
   async_fifo #(.WIDTH(127), .DEPTH(16)) u_token_fifo (
     .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(token_valid), .wr_ready(token_ready),
     .wr_data(token_word), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(), .wr_free(),
-    .rd_clk(dec_clk), .rd_rst_n(dec_rst_n), .rd_valid(token_dec_valid),
+    .rd_clk(dec_clk), .rd_rst_n(work_rst_n), .rd_valid(token_dec_valid),
     .rd_ready(token_dec_ready), .rd_data(token_dec_word), .rd_empty(), .rd_drained()
   );
 
@@ -290,7 +305,7 @@ module receiver_top #(
   logic [15:0] parser_event_frame;
 
   j2k_parser u_parser (
-    .clk(dec_clk), .rst_n(dec_rst_n),
+    .clk(dec_clk), .rst_n(work_rst_n),
     .tok_valid(token_dec_valid), .tok_ready(token_dec_ready),
     .tok_kind(token_dec_word[126:125]), .tok_sequence(token_dec_word[124:93]),
     .tok_slot(token_dec_word[92:83]), .tok_length(token_dec_word[82:72]),
@@ -333,11 +348,10 @@ module receiver_top #(
   logic        dispatch_event_valid;
   logic [7:0]  dispatch_event_code;
   logic [15:0] dispatch_event_frame;
-  logic        tile_jobs_held;
   logic        tj_fifo_ready;
 
   cb_dispatch #(.DECODERS(DECODERS)) u_dispatch (
-    .clk(dec_clk), .rst_n(dec_rst_n),
+    .clk(dec_clk), .rst_n(work_rst_n),
     .ev_valid, .ev_ready, .ev_tile_close, .ev_entry, .ev_block, .ev_sequence, .ev_frame,
     .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,
     .ev_closed_by_loss, .hold_valid, .hold_sequence,
@@ -377,7 +391,7 @@ module receiver_top #(
       assign db_req_byte_en[d+1]         = '0;
     end else begin : g_built
     t1_decoder u_decoder (
-      .clk(dec_clk), .rst_n(dec_rst_n),
+      .clk(dec_clk), .rst_n(work_rst_n),
       .job_valid(job_valid[d]), .job_ready(job_ready[d]), .job_record, .job_band,
       .job_size_log2, .job_planes, .job_out_addr, .job_out_stride,
       .done_valid(done_valid[d]), .done_ready(done_ready[d]),
@@ -442,7 +456,7 @@ module receiver_top #(
     .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(idwt_ret_valid),
     .wr_ready(idwt_ret_ready), .wr_data(idwt_ret_buffer), .wr_commit(1'b0), .wr_abort(1'b0),
     .wr_full(), .wr_free(),
-    .rd_clk(dec_clk), .rd_rst_n(dec_rst_n), .rd_valid(ret_valid), .rd_ready(ret_ready),
+    .rd_clk(dec_clk), .rd_rst_n(work_rst_n), .rd_valid(ret_valid), .rd_ready(ret_ready),
     .rd_data(ret_buffer), .rd_empty(), .rd_drained()
   );
 

@@ -6,7 +6,7 @@ module mem_bridge #(
 ) (
   input  logic                             dec_clk,
   /* verilator lint_off SYNCASYNCNET */
-  input  logic                             dec_rst_n,   // also gates the ports
+  input  logic                             dec_rst_n,   // also sampled by the FIFO settle logic
   /* verilator lint_on SYNCASYNCNET */
   input  logic                             flush,       // dec_clk, mem_clk domain in reset
 
@@ -37,34 +37,60 @@ module mem_bridge #(
   // sees the read pointer a few cycles late and must never look full.
   localparam int DEPTH   = 2 * CREDITS;
 
-  // ARBITRATION (dec_clk)
-  // The lowest request above the last grant wins, else the lowest request.
-  // Each client tests the clients below it on its own, so the grant is a few
-  // LUTs deep rather than a ripple through all of them.
+  // PORT REGISTERS
+  // Every client hands its request to a holding register and sees req_ready
+  // from a flip-flop. The grant is picked from the holding registers and
+  // registered before the request is sent, so no path runs from a client
+  // through the arbiter back to a client, and the request mux is driven by
+  // flip-flops. A port takes at most one request every third cycle.
+  logic [CLIENTS-1:0]              hold_valid;
+  logic [CLIENTS-1:0][REQUEST-1:0] hold_word;
+  logic [CLIENTS-1:0]              ready_q;
+  logic [CLIENTS-1:0]              accept;
+  logic [CLIENTS-1:0]              taken;
+  logic [CLIENTS-1:0]              hold_next;
+
+  // flush closes the ports in its own first cycle, one before ready_q follows.
+  assign req_ready = ready_q & {CLIENTS{!flush}};
+  assign accept    = req_valid & req_ready;
+
+  always_ff @(posedge dec_clk) begin
+    for (int c = 0; c < CLIENTS; c++)
+      if (accept[c]) hold_word[c] <= {req_write[c], req_addr[c], req_wdata[c], req_byte_en[c]};
+  end
+
+  // ARBITRATION
+  // The lowest waiting client above the last grant wins, else the lowest
+  // one. Each client tests the clients below it on its own, so the grant is
+  // a few LUTs deep rather than a ripple through all of them. The client
+  // already granted is left out, because its request leaves in this cycle.
   logic [CLIENTS-1:0] after_last;   // clients above the last grant
+  logic [CLIENTS-1:0] waiting;
   logic [CLIENTS-1:0] masked;
   logic [CLIENTS-1:0] grant_masked;
   logic [CLIENTS-1:0] grant_plain;
   logic [CLIENTS-1:0] grant;
   logic [CLIENTS-1:0] after_grant;
   logic [CW-1:0]      choice;
-  logic               found;
+  logic [CLIENTS-1:0] granted;
+  logic [CW-1:0]      granted_client;
+  logic               selected;     // a granted request waits to be sent
   logic [$clog2(CREDITS+1)-1:0] in_flight;
   logic          request_ready;
   logic          issue;
-  logic          deliver;
-  logic          live;
-
-  assign live = dec_rst_n && !flush;
+  logic          advance;
+  logic          voiding;           // mem_clk reset seen, accepted requests still unanswered
+  logic          draining;
 
   always_comb begin
     logic [CLIENTS-1:0] lower;
 
-    masked = req_valid & after_last;
+    waiting = hold_valid & ~granted;
+    masked  = waiting & after_last;
     for (int i = 0; i < CLIENTS; i++) begin
       lower           = CLIENTS'((64'd1 << i) - 64'd1);
       grant_masked[i] = masked[i] && (masked & lower) == '0;
-      grant_plain[i]  = req_valid[i] && (req_valid & lower) == '0;
+      grant_plain[i]  = waiting[i] && (waiting & lower) == '0;
     end
     grant = masked != '0 ? grant_masked : grant_plain;
 
@@ -77,9 +103,35 @@ module mem_bridge #(
     for (int i = 0; i < CLIENTS; i++) choice = choice | ({CW{grant[i]}} & CW'(i));
   end
 
-  assign found = |req_valid;
-  assign issue = live && found && request_ready && int'(in_flight) < CREDITS;
-  assign req_ready = issue ? grant : '0;
+  // From the first cycle of a mem_clk reset until every request accepted
+  // before it has been answered, requests are not sent to memory but answered
+  // with zero data. A client outside the mem_clk domain would otherwise wait
+  // for ever on a response lost in the reset.
+  assign voiding   = flush || draining;
+  assign issue     = selected && (voiding || request_ready) && int'(in_flight) < CREDITS;
+  assign advance   = !selected || issue;
+  assign taken     = issue ? granted : '0;
+  assign hold_next = accept | (hold_valid & ~taken);
+
+  always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    if (!dec_rst_n) begin
+      hold_valid     <= '0;
+      ready_q        <= '0;
+      granted        <= '0;
+      granted_client <= '0;
+      selected       <= 1'b0;
+      after_last     <= '0;
+    end else begin
+      hold_valid <= hold_next;
+      ready_q    <= voiding ? '0 : ~hold_next;
+      if (advance) begin
+        granted        <= grant;
+        granted_client <= choice;
+        selected       <= waiting != '0;
+        if (waiting != '0) after_last <= after_grant;
+      end
+    end
+  end
 
   // ORDER OF RESPONSES
   // Responses come back in request order, so a queue of client numbers
@@ -89,31 +141,27 @@ module mem_bridge #(
   logic [$clog2(CREDITS)-1:0] order_tail;
   logic          response_valid;
   logic [35:0]   response_data;
+  logic          deliver;
 
-  assign deliver = response_valid && live;
+  assign deliver = voiding ? in_flight != '0 : response_valid;
 
   always_ff @(posedge dec_clk or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
-      after_last <= '0;
       in_flight  <= '0;
       order_head <= '0;
       order_tail <= '0;
-    end else if (flush) begin
-      in_flight  <= '0;
-      order_head <= '0;
-      order_tail <= '0;
+      draining   <= 1'b0;
     end else begin
-      if (issue) begin
-        after_last <= after_grant;
-        order_tail <= order_tail + 1'b1;
-      end
+      if (issue) order_tail <= order_tail + 1'b1;
       if (deliver) order_head <= order_head + 1'b1;
       in_flight <= in_flight + $bits(in_flight)'(issue) - $bits(in_flight)'(deliver);
+      if (flush) draining <= 1'b1;
+      else if (hold_valid == '0 && in_flight == '0) draining <= 1'b0;
     end
   end
 
   always_ff @(posedge dec_clk) begin
-    if (issue) order[order_tail] <= choice;
+    if (issue) order[order_tail] <= granted_client;
   end
 
   always_comb begin
@@ -121,7 +169,7 @@ module mem_bridge #(
     if (deliver) rsp_valid[order[order_head]] = 1'b1;
   end
 
-  assign rsp_rdata = response_data;
+  assign rsp_rdata = voiding ? '0 : response_data;
 
   // REQUEST MUX
   // The words are gated by the one-hot grant and ORed. The pair terms are
@@ -133,10 +181,8 @@ module mem_bridge #(
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      pair_word[p] = {REQUEST{grant[2*p]}} & {req_write[2*p], req_addr[2*p], req_wdata[2*p], req_byte_en[2*p]};
-      if (2 * p + 1 < CLIENTS)
-        pair_word[p] = pair_word[p] | ({REQUEST{grant[2*p+1]}} &
-                       {req_write[2*p+1], req_addr[2*p+1], req_wdata[2*p+1], req_byte_en[2*p+1]});
+      pair_word[p] = {REQUEST{granted[2*p]}} & hold_word[2*p];
+      if (2 * p + 1 < CLIENTS) pair_word[p] = pair_word[p] | ({REQUEST{granted[2*p+1]}} & hold_word[2*p+1]);
     end
     request_in = '0;
     for (int p = 0; p < PAIRS; p++) request_in = request_in | pair_word[p];
@@ -149,7 +195,7 @@ module mem_bridge #(
   logic [$clog2(DEPTH):0] unused_free_a, unused_free_b;
 
   async_fifo #(.WIDTH(REQUEST), .DEPTH(DEPTH)) u_requests (
-    .wr_clk(dec_clk), .wr_rst_n(dec_rst_n), .wr_valid(issue), .wr_ready(request_ready),
+    .wr_clk(dec_clk), .wr_rst_n(dec_rst_n), .wr_valid(issue && !voiding), .wr_ready(request_ready),
     .wr_data(request_in), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(unused_full_a),
     .wr_free(unused_free_a),
     .rd_clk(mem_clk), .rd_rst_n(mem_rst_n), .rd_valid(mem_req_valid), .rd_ready(mem_req_ready),

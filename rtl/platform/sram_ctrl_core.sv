@@ -26,39 +26,79 @@ module sram_ctrl_core #(
 );
 
   localparam int PW = PORTS > 1 ? $clog2(PORTS) : 1;
+  localparam int REQUEST = 1 + ADDR_BITS + 36 + 4;
 
-  // Edges from the acceptance of a request to its response. The request is
-  // registered here and in the I/O cells. Read data is captured on
-  // sram_rd_clk just after the third mem_clk edge from the I/O launch, since
-  // the FPGA output delay counts twice, and moves into mem_clk on the fourth.
+  // Edges from the issue of a request to its response. The request is
+  // registered in the I/O cells. Read data is captured on sram_rd_clk just
+  // after the third mem_clk edge from the I/O launch, since the FPGA output
+  // delay counts twice, and moves into mem_clk on the fourth.
   localparam int LATENCY = 5;
 
+  // PORT REGISTERS
+  // Every port takes its request into a holding register, and req_ready comes
+  // straight from a flip-flop, so no path runs from one client through the
+  // arbiter back into a client. Ready stays high while the port is empty or
+  // its request leaves in the next cycle, which keeps one request per cycle.
+  logic [PORTS-1:0]              hold_valid;
+  logic [PORTS-1:0][REQUEST-1:0] hold_word;
+  logic [PORTS-1:0]              accept;
+  logic [PORTS-1:0]              taken;
+  logic [PORTS-1:0]              hold_next;
+
+  assign accept = req_valid & req_ready;
+
+  always_ff @(posedge mem_clk) begin
+    for (int p = 0; p < PORTS; p++)
+      if (accept[p]) hold_word[p] <= {req_write[p], req_addr[p], req_wdata[p], req_byte_en[p]};
+  end
+
   // ARBITRATION
-  // Round robin over the ports, one request per cycle. A waiting port is
-  // served within PORTS - 1 cycles whatever the others do.
-  logic [PW-1:0] last_grant;
-  logic [PW-1:0] choice;
-  logic          found;
+  // Round robin over the holding registers, decided a cycle ahead from their
+  // next state. A waiting port is served within PORTS - 1 cycles.
+  logic [PW-1:0]    last_grant;   // as of the request leaving in this cycle
+  logic [PW-1:0]    choice;
+  logic             found;
+  logic [PORTS-1:0] granted;
+  logic [PW-1:0]    choice_next;
+  logic             found_next;
+
+  assign taken     = granted;
+  assign hold_next = accept | (hold_valid & ~taken);
 
   // Scanning down from the farthest port leaves the nearest one chosen.
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
     int index;  // only the low bits select a port
     /* verilator lint_on UNUSEDSIGNAL */
-    choice = last_grant;
-    found  = 1'b0;
+    choice_next = last_grant;
+    found_next  = 1'b0;
     for (int step = PORTS; step >= 1; step--) begin
       index = (int'(last_grant) + step) % PORTS;
-      if (req_valid[index]) begin
-        choice = PW'(index);
-        found  = 1'b1;
+      if (hold_next[index]) begin
+        choice_next = PW'(index);
+        found_next  = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    req_ready = '0;
-    if (rst_n && found) req_ready[choice] = 1'b1;
+  always_ff @(posedge mem_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+      req_ready  <= '0;
+      found      <= 1'b0;
+      choice     <= '0;
+      granted    <= '0;
+      last_grant <= PW'(PORTS - 1);
+    end else begin
+      hold_valid <= hold_next;
+      found      <= found_next;
+      choice     <= choice_next;
+      if (found_next) last_grant <= choice_next;
+      for (int p = 0; p < PORTS; p++) begin
+        granted[p]   <= found_next && choice_next == PW'(p);
+        req_ready[p] <= !hold_next[p] || (found_next && choice_next == PW'(p));
+      end
+    end
   end
 
   // REQUEST STAGE
@@ -70,21 +110,13 @@ module sram_ctrl_core #(
   logic [PW-1:0]        issue_port;
 
   always_ff @(posedge mem_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_grant  <= PW'(PORTS - 1);
-      issue_valid <= 1'b0;
-    end else begin
-      issue_valid <= found;
-      if (found) last_grant <= choice;
-    end
+    if (!rst_n) issue_valid <= 1'b0;
+    else        issue_valid <= found;
   end
 
   always_ff @(posedge mem_clk) begin
-    issue_write   <= req_write[choice];
-    issue_addr    <= req_addr[choice];
-    issue_wdata   <= req_wdata[choice];
-    issue_byte_en <= req_byte_en[choice];
-    issue_port    <= choice;
+    {issue_write, issue_addr, issue_wdata, issue_byte_en} <= hold_word[choice];
+    issue_port <= choice;
   end
 
   // WRITE DATA DELAY

@@ -183,7 +183,8 @@ module tx_status (
       active_port    <= 1'b0;
       identification <= '0;
       frame          <= '0;
-      flags          <= '{default: '0};
+      flags[0]       <= '0;
+      flags[1]       <= '0;
       damage         <= '0;
       lost_datagrams <= '0;
       rolled_back    <= '0;

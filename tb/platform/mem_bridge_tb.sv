@@ -81,8 +81,8 @@ module mem_bridge_tb #(
   );
 
   // SCOREBOARD
-  // One controller port executes requests in the order the bridge accepts
-  // them, so the shadow is updated at acceptance.
+  // One controller port executes requests in the order the bridge sends
+  // them, so the shadow is updated when a request leaves its port register.
   logic [35:0] shadow [SPAN];
   logic [3:0]  known  [SPAN];
   logic        expect_write [CLIENTS][32];
@@ -90,11 +90,19 @@ module mem_bridge_tb #(
   logic [3:0]  expect_known [CLIENTS][32];
   int          head [CLIENTS];
   int          tail [CLIENTS];
+  int          issued [CLIENTS];
+  logic [ADDR_BITS+40:0] word;
+  int          client;
   int          errors = 0;
   int          responses = 0;
   int          checked_reads = 0;
   int          passed [CLIENTS];   // grants to others while a client waits
   int          most_passed = 0;
+  int          voided = 0;        // answers given during a mem_clk reset
+  int          flushes = 0;
+  int          answer_cycles = 0;   // from the start of a mem_clk reset to the last answer
+  int          longest_answer = 0;
+  int          flush_cycles = 0;
   logic [35:0] mask;
   int          a;
 
@@ -114,18 +122,41 @@ module mem_bridge_tb #(
     if (mem_rsp_valid && !dut.unused_response_ready) fail("response FIFO full");
   end
 
+  // A request accepted before a mem_clk reset is still answered, with zero
+  // data once the reset has been seen, and nothing is taken until all of
+  // them are.
+  logic voiding;
+  logic voiding_last = 0;
+  assign voiding = flush || dut.draining;
+
   always @(posedge dec_clk) begin
-    if (!dec_rst_n || flush) begin
-      if (req_ready != 0) fail("request taken while the bridge is flushed or in reset");
-      if (rsp_valid != 0) fail("response while the bridge is flushed or in reset");
+    if (!dec_rst_n) begin
       for (int c = 0; c < CLIENTS; c++) head[c] = tail[c];
+      for (int c = 0; c < CLIENTS; c++) issued[c] = tail[c];
       for (int c = 0; c < CLIENTS; c++) passed[c] = 0;
       for (int s = 0; s < SPAN; s++) known[s] = '0;
+      if (req_ready != 0) fail("request taken in reset");
+      if (rsp_valid != 0) fail("response in reset");
     end else begin
-      // Round robin lets at most CLIENTS - 1 others go ahead of a waiting client.
+      if (voiding) begin
+        for (int s = 0; s < SPAN; s++) known[s] = '0;
+        if (req_ready != 0) fail("request taken while the mem_clk reset is answered");
+      end
+      if (voiding) answer_cycles++;
+      if (voiding_last && !voiding) begin
+        flushes++;
+        if (answer_cycles > longest_answer) longest_answer = answer_cycles;
+        if (answer_cycles > CLIENTS + 16 + 2 && answer_cycles > flush_cycles + 1)
+          fail($sformatf("answers took %0d cycles after the mem_clk reset", answer_cycles));
+        for (int c = 0; c < CLIENTS; c++)
+          if (head[c] != tail[c])
+            fail($sformatf("client %0d: %0d requests unanswered after the mem_clk reset", c, tail[c] - head[c]));
+      end
+
+      // Round robin lets at most CLIENTS - 1 others go ahead of a waiting request.
       for (int c = 0; c < CLIENTS; c++) begin
-        if (req_valid[c] && !req_ready[c]) begin
-          if (req_ready != 0) passed[c]++;
+        if (dut.hold_valid[c] && !dut.taken[c]) begin
+          if (dut.taken != 0) passed[c]++;
           if (passed[c] > most_passed) most_passed = passed[c];
           if (passed[c] == CLIENTS) fail($sformatf("client %0d: passed over %0d times", c, CLIENTS));
         end else begin
@@ -133,13 +164,30 @@ module mem_bridge_tb #(
         end
       end
 
+      if (dut.issue) begin
+        client = int'(dut.granted_client);
+        word = dut.hold_word[client];
+        a = int'(word[ADDR_BITS+39:40]) % SPAN;
+        expect_write[client][issued[client] % 32] = word[ADDR_BITS+40];
+        expect_data[client][issued[client] % 32]  = shadow[a];
+        expect_known[client][issued[client] % 32] = known[a];
+        issued[client]++;
+        if (word[ADDR_BITS+40] && !voiding) begin
+          shadow[a] = (shadow[a] & ~lane_mask(word[3:0])) | (word[39:4] & lane_mask(word[3:0]));
+          known[a] = known[a] | word[3:0];
+        end
+      end
+
       for (int c = 0; c < CLIENTS; c++) begin
         if (rsp_valid[c]) begin
           responses++;
+          if (voiding) voided++;
           if (head[c] == tail[c]) begin
             fail($sformatf("client %0d: response without request", c));
           end else begin
-            if (!expect_write[c][head[c] % 32]) begin
+            if (voiding) begin
+              if (rsp_rdata !== '0) fail($sformatf("client %0d: answer %h during the mem_clk reset", c, rsp_rdata));
+            end else if (!expect_write[c][head[c] % 32]) begin
               mask = lane_mask(expect_known[c][head[c] % 32]);
               checked_reads++;
               if ((rsp_rdata & mask) !== (expect_data[c][head[c] % 32] & mask))
@@ -149,20 +197,12 @@ module mem_bridge_tb #(
             head[c]++;
           end
         end
-        if (req_valid[c] && req_ready[c]) begin
-          a = int'(req_addr[c]) % SPAN;
-          expect_write[c][tail[c] % 32] = req_write[c];
-          expect_data[c][tail[c] % 32]  = shadow[a];
-          expect_known[c][tail[c] % 32] = known[a];
-          tail[c]++;
-          if (req_write[c]) begin
-            shadow[a] = (shadow[a] & ~lane_mask(req_byte_en[c])) |
-                        (req_wdata[c] & lane_mask(req_byte_en[c]));
-            known[a] = known[a] | req_byte_en[c];
-          end
-        end
+        if (req_valid[c] && req_ready[c]) tail[c]++;
       end
     end
+    voiding_last <= voiding && dec_rst_n;
+    if (!voiding) answer_cycles = 0;
+    flush_cycles = flush ? flush_cycles + 1 : (voiding ? flush_cycles : 0);
   end
 
   // CLIENTS
@@ -189,6 +229,7 @@ module mem_bridge_tb #(
     for (int c = 0; c < CLIENTS; c++) begin
       head[c] = 0;
       tail[c] = 0;
+      issued[c] = 0;
       passed[c] = 0;
     end
     for (int s = 0; s < SPAN; s++) known[s] = '0;
@@ -216,9 +257,11 @@ module mem_bridge_tb #(
       if (head[c] != tail[c]) fail($sformatf("client %0d: %0d responses missing", c, tail[c] - head[c]));
     if (checked_reads < 1000) fail("too few reads checked");
     errors += memory.errors;
+    if (flushes < 6) fail($sformatf("only %0d mem_clk resets answered", flushes));
+    if (voided == 0) fail("no request answered during a mem_clk reset");
     if (most_passed != CLIENTS - 1) fail($sformatf("longest wait passed %0d others, expected %0d", most_passed, CLIENTS - 1));
-    $display("mem_bridge_tb: %0d clients, %0d responses, %0d reads checked, longest wait %0d grants, SRAM %0d reads %0d writes, %0d protocol errors, %0d errors",
-             CLIENTS, responses, checked_reads, most_passed, memory.reads, memory.writes, memory.errors, errors);
+    $display("mem_bridge_tb: %0d clients, %0d responses, %0d answered in mem_clk resets (at most %0d cycles), %0d reads checked, longest wait %0d grants, SRAM %0d reads %0d writes, %0d protocol errors, %0d errors",
+             CLIENTS, responses, voided, longest_answer, checked_reads, most_passed, memory.reads, memory.writes, memory.errors, errors);
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");
     $finish;

@@ -54,8 +54,8 @@ module sram_ctrl_tb #(
   );
 
   // SCOREBOARD
-  // The shadow is updated when a request is accepted, which is the order in
-  // which the SRAM executes it. A lane is known once written after a reset.
+  // The shadow is updated when a request leaves its port register for the
+  // SRAM, which is the order of execution. A lane is known once written after a reset.
   logic [35:0] shadow [SPAN];
   logic [3:0]  known  [SPAN];
   logic        expect_write [PORTS][32];
@@ -63,6 +63,9 @@ module sram_ctrl_tb #(
   logic [3:0]  expect_known [PORTS][32];
   int          head [PORTS];
   int          tail [PORTS];
+  int          issued [PORTS];
+  logic [ADDR_BITS+40:0] word;
+  int          port;
   int          errors = 0;
   int          responses = 0;
   int          checked_reads = 0;
@@ -89,6 +92,20 @@ module sram_ctrl_tb #(
       if (rsp_valid != 0 && $realtime > 100) fail("response in reset");
       for (int p = 0; p < PORTS; p++) wait_cycles[p] = 0;
     end else begin
+      if (dut.u_core.found) begin
+        port = int'(dut.u_core.choice);
+        word = dut.u_core.hold_word[port];
+        a = int'(word[ADDR_BITS+39:40]) % SPAN;
+        expect_write[port][issued[port] % 32] = word[ADDR_BITS+40];
+        expect_data[port][issued[port] % 32]  = shadow[a];
+        expect_known[port][issued[port] % 32] = known[a];
+        issued[port]++;
+        if (word[ADDR_BITS+40]) begin
+          shadow[a] = (shadow[a] & ~lane_mask(word[3:0])) | (word[39:4] & lane_mask(word[3:0]));
+          known[a] = known[a] | word[3:0];
+        end
+      end
+
       for (int p = 0; p < PORTS; p++) begin
         if (rsp_valid[p]) begin
           responses++;
@@ -106,16 +123,7 @@ module sram_ctrl_tb #(
           end
         end
         if (req_valid[p] && req_ready[p]) begin
-          a = int'(req_addr[p]) % SPAN;
-          expect_write[p][tail[p] % 32] = req_write[p];
-          expect_data[p][tail[p] % 32]  = shadow[a];
-          expect_known[p][tail[p] % 32] = known[a];
           tail[p]++;
-          if (req_write[p]) begin
-            shadow[a] = (shadow[a] & ~lane_mask(req_byte_en[p])) |
-                        (req_wdata[p] & lane_mask(req_byte_en[p]));
-            known[a] = known[a] | req_byte_en[p];
-          end
           wait_cycles[p] = 0;
         end else if (req_valid[p]) begin
           wait_cycles[p]++;
@@ -151,6 +159,7 @@ module sram_ctrl_tb #(
     for (int p = 0; p < PORTS; p++) begin
       head[p] = 0;
       tail[p] = 0;
+      issued[p] = 0;
       wait_cycles[p] = 0;
       load[p] = 40;
     end
@@ -160,9 +169,11 @@ module sram_ctrl_tb #(
     for (int round = 0; round < 8; round++) begin
       for (int p = 0; p < PORTS; p++) load[p] = $urandom % 101;
       repeat (CYCLES / 8) @(posedge mem_clk);
+      if (round == 7) break;
       // Reset in mid-traffic: open requests are lost and written data is not trusted.
       #1.3 rst_n = 0;
       for (int p = 0; p < PORTS; p++) head[p] = tail[p];
+      for (int p = 0; p < PORTS; p++) issued[p] = tail[p];
       for (int a = 0; a < SPAN; a++) known[a] = '0;
       repeat (5) @(posedge mem_clk);
       #0.1 rst_n = 1;

@@ -257,7 +257,7 @@ module receiver_top #(
   logic [126:0] token_dec_word;
   logic         release_valid;
   logic [31:0]  release_sequence;
-  logic         release_ready_unused;
+  logic         release_ready;
 
   async_fifo #(.WIDTH(127), .DEPTH(16)) u_token_fifo (
     .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(token_valid), .wr_ready(token_ready),
@@ -270,7 +270,7 @@ module receiver_top #(
   // simply carries the newest one each round and a skipped value is never missed.
   handshake_sync #(.WIDTH(32)) u_release_sync (
     .src_clk(dec_clk), .src_rst_n(dec_rst_n), .src_valid(release_valid),
-    .src_ready(release_ready_unused), .src_data(release_sequence),
+    .src_ready(release_ready), .src_data(release_sequence),
     .dst_clk(mem_clk), .dst_rst_n(mem_rst_n), .dst_valid(release_mem_valid),
     .dst_data(release_mem_sequence)
   );
@@ -304,9 +304,34 @@ module receiver_top #(
   logic [7:0]  parser_event_code;
   logic [15:0] parser_event_frame;
 
+  // STREAM END GATE
+  // After a stream end the merge counts releases in the old stream's numbers
+  // until the handshake carries exactly the end sequence, and the parser's
+  // hold leaves that value as soon as it takes a new-stream token. Tokens
+  // are therefore held here until the handshake has taken the end sequence.
+  logic        end_gate;
+  logic [31:0] end_gate_sequence;
+  logic        parser_tok_valid, parser_tok_ready;
+
+  assign parser_tok_valid = token_dec_valid && !end_gate;
+  assign token_dec_ready  = parser_tok_ready && !end_gate;
+
+  always_ff @(posedge dec_clk or negedge work_rst_n) begin
+    if (!work_rst_n) begin
+      end_gate          <= 1'b0;
+      end_gate_sequence <= '0;
+    end else if (end_gate) begin
+      if (release_valid && release_ready && release_sequence == end_gate_sequence)
+        end_gate <= 1'b0;
+    end else if (token_dec_valid && token_dec_ready && token_dec_word[126:125] == 2'd3) begin
+      end_gate          <= 1'b1;
+      end_gate_sequence <= token_dec_word[124:93];
+    end
+  end
+
   j2k_parser u_parser (
     .clk(dec_clk), .rst_n(work_rst_n),
-    .tok_valid(token_dec_valid), .tok_ready(token_dec_ready),
+    .tok_valid(parser_tok_valid), .tok_ready(parser_tok_ready),
     .tok_kind(token_dec_word[126:125]), .tok_sequence(token_dec_word[124:93]),
     .tok_slot(token_dec_word[92:83]), .tok_length(token_dec_word[82:72]),
     .tok_first(token_dec_word[71]), .tok_last(token_dec_word[70]),

@@ -271,6 +271,19 @@ module path_merge #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] release_distance;      // the slot bits do not matter
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        old_full;              // every slot still held by the old stream
+  logic [9:0]  old_span;              // old_end - F, a cycle late
+  logic [9:0]  old_slot_gap;
+  logic        old_held;
+
+  // While the old stream drains, R stays on the new stream's first sequence
+  // and a new-stream slot is free once its old-stream occupant is below F.
+  // The span is registered, so after a release it is a cycle too large,
+  // which can only stall.
+  always_comb begin
+    old_slot_gap = stage1.sequence_number[9:0] - released[9:0];
+    old_held     = old_full || old_slot_gap < old_span;
+  end
 
   always_comb begin
     distance         = stage1.sequence_number - reader;
@@ -283,7 +296,7 @@ module path_merge #(
     tests_next.beyond         = !distance[31] && distance[30:10] != '0;
     tests_next.at_window_edge = distance == 32'd1024;
     tests_next.at_reader      = stage1.sequence_number == reader;
-    tests_next.unreleased     = release_distance[31:10] != '0 || old_pending;
+    tests_next.unreleased     = old_pending ? old_held : release_distance[31:10] != '0;
     tests_next.forward_older  = forward_last[32] && forward_last[31:0] == stage1.sequence_number;
     tests_next.forward_newer  = stage2_valid && stage2.sequence_number == stage1.sequence_number;
   end
@@ -590,8 +603,14 @@ module path_merge #(
 
   // MAIN STATE UPDATE
   outcome_t    stage4_outcome;
-  logic        release_seen, release_is_end, release_in_range;
+  logic        release_seen, release_is_end, release_in_range, release_tested_old;
   logic [31:0] release_value;
+  logic [31:0] release_limit;
+  logic [31:0] old_distance;
+  logic [31:0] switch_distance;
+  logic        open_data;             // data of frame E + 1 has been handed
+  logic        cut_report;            // time report due for a frame cut by a restart
+  logic [15:0] cut_frame;
   logic [4:0]  loss_ticks;
   logic        timer_hold;
   logic [6:0]  switch_ticks;
@@ -606,6 +625,9 @@ module path_merge #(
   logic [31:0] link_horizon;          // new link_next candidate of the stage 4 header
 
   assign reader_next = reader + 1'b1;
+  assign release_limit = old_pending ? old_end : reader;
+  assign old_distance = old_end - released;
+  assign switch_distance = reader - released;
 
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -628,6 +650,11 @@ module path_merge #(
       committing          <= 1'b0;
       old_pending         <= 1'b0;
       old_end             <= '0;
+      old_full            <= 1'b0;
+      old_span            <= '0;
+      open_data           <= 1'b0;
+      cut_report          <= 1'b0;
+      cut_frame           <= '0;
       forward_last        <= '0;
       jumped              <= 1'b0;
       advanced            <= 1'b0;
@@ -677,6 +704,7 @@ module path_merge #(
       release_seen        <= 1'b0;
       release_is_end      <= 1'b0;
       release_in_range    <= 1'b0;
+      release_tested_old  <= 1'b0;
       release_value       <= '0;
       dead_ticks          <= '0;
       loss_ticks          <= '0;
@@ -711,20 +739,22 @@ module path_merge #(
         clear_field_pending <= 1'b0;
 
       // Release from the decoders, tested one cycle and taken the next.
-      // After a stream switch nothing of the new stream is released until
-      // the old stream's end comes back, because the two streams number the
-      // same slots differently.
-      release_seen     <= release_valid;
-      release_value    <= release_sequence;
-      release_is_end   <= release_sequence == old_end;
-      release_in_range <= not_after(release_sequence, reader) && not_after(released, release_sequence);
+      // After a stream switch F keeps counting in the old stream's numbers
+      // up to its end, because the two streams number the same slots
+      // differently. The end itself moves F to R, and a value tested against
+      // the old numbers is never taken after that.
+      release_seen       <= release_valid;
+      release_value      <= release_sequence;
+      release_is_end     <= release_sequence == old_end;
+      release_in_range   <= not_after(release_sequence, release_limit) && not_after(released, release_sequence);
+      release_tested_old <= old_pending;
+      old_full           <= old_distance[31:10] != '0;
+      old_span           <= old_distance[9:0];
       if (release_seen) begin
-        if (old_pending) begin
-          if (release_is_end) begin
-            old_pending <= 1'b0;
-            released    <= reader;
-          end
-        end else if (release_in_range) begin
+        if (old_pending && release_is_end) begin
+          old_pending <= 1'b0;
+          released    <= reader;
+        end else if (release_in_range && !(release_tested_old && !old_pending)) begin
           released <= release_value;
         end
       end
@@ -734,6 +764,7 @@ module path_merge #(
         SYNC_EOFM: begin
           synced         <= 1'b1;
           old_pending    <= 1'b0;
+          open_data      <= 1'b0;
           current_stream <= stage2.stream;
           reader         <= q;
           known          <= q;
@@ -744,6 +775,7 @@ module path_merge #(
         SYNC_FIRST: begin
           synced         <= 1'b1;
           old_pending    <= 1'b0;
+          open_data      <= 1'b0;
           current_stream <= stage2.stream;
           reader         <= q;
           known          <= q;
@@ -794,6 +826,11 @@ module path_merge #(
           frame_time_frame <= stage4.frame;
           frame_time_tick  <= tick_count;
         end
+      end else if (cut_report) begin
+        cut_report       <= 1'b0;
+        frame_time_valid <= 1'b1;
+        frame_time_frame <= cut_frame;
+        frame_time_tick  <= tick_count;
       end
 
       // Horizons of ports in reset are dropped
@@ -812,7 +849,7 @@ module path_merge #(
       unique case (reader_state)
         READ: begin
           read_stale <= write_done || jump;
-          if (!clear_tag_pending && !clear_field_pending)
+          if (!clear_tag_pending && !clear_field_pending && !old_pending)
             reader_state <= WAIT_ONE;
         end
 
@@ -863,10 +900,12 @@ module path_merge #(
             token_kind  <= KIND_FRAME_END;
             token_frame <= eofm_frame;
             ended       <= eofm_frame;
+            open_data   <= 1'b0;
           end
 
           if (hand) begin
             ended               <= hand_ended;
+            open_data           <= !after_end;
             clear_tag_pending   <= 1'b1;
             clear_field_pending <= 1'b1;
             clear_slot          <= reader[9:0];
@@ -892,6 +931,15 @@ module path_merge #(
             event_frame     <= ended;
             old_pending     <= 1'b1;
             old_end         <= reader;
+            old_full        <= switch_distance[31:10] != '0;
+            old_span        <= switch_distance[9:0];
+            open_data       <= 1'b0;
+            // A frame cut by the restart has neither a last datagram nor an
+            // EOFM, so it is timed from the switch.
+            if (open_data && (!timed_valid || frame_newer(ended_plus, timed_frame))) begin
+              cut_report <= 1'b1;
+              cut_frame  <= ended_plus;
+            end
             pending         <= 1'b0;
             committing      <= 1'b0;
             eofm_valid      <= 1'b0;

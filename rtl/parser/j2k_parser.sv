@@ -240,6 +240,8 @@ module j2k_parser (
   logic [10:0] cur_off;
   logic [5:0]  cur_tile;
   logic        seen_token;
+  logic        stream_ended;     // old stream dropped, hold parked on its end
+  logic [31:0] end_sequence;
 
   // previous slot, and a slot pushed back by a seek into the previous one
   logic        prev_valid;
@@ -559,8 +561,10 @@ module j2k_parser (
 
   assign hold_valid = seen_token;
   // A slot read to its end is no longer needed, unless a segment or a
-  // partial marker in it may still be read again.
-  assign hold_sequence = in_packet ? packet_seq : seg_active ? seg_seq
+  // partial marker in it may still be read again. After a stream end the
+  // merge waits for exactly the end sequence, so the hold is parked there.
+  assign hold_sequence = stream_ended ? end_sequence
+                         : in_packet ? packet_seq : seg_active ? seg_seq
                          : match != M_IDLE ? mark_seq
                          : exhausted && !dec_valid ? cur_seq + 32'd1 : cur_seq;
 
@@ -666,6 +670,7 @@ module j2k_parser (
     cur_tile <= tok_kind == KIND_LOST ? cur_tile : tok_tile;
     pf_restart <= 1'b1;
     seen_token <= 1'b1;
+    stream_ended <= 1'b0;
   endtask
 
   task automatic skip_token();
@@ -676,6 +681,30 @@ module j2k_parser (
     cur_len <= '0;
     cur_off <= '0;
     seen_token <= 1'b1;
+    stream_ended <= 1'b0;
+  endtask
+
+  // Nothing of the old stream is read again, so every slot, segment and
+  // partial marker that could still hold it is dropped.
+  task automatic end_stream();
+    stream_ended <= 1'b1;
+    end_sequence <= tok_sequence;
+    seen_token <= 1'b1;
+    cur_valid <= 1'b0;
+    cur_len <= '0;
+    cur_off <= '0;
+    prev_valid <= 1'b0;
+    back_valid <= 1'b0;
+    in_packet <= 1'b0;
+    truncated <= 1'b0;
+    seg_active <= 1'b0;
+    match <= M_IDLE;
+    strict <= 1'b0;
+    frame_open <= 1'b0;
+    frame_known <= 1'b0;
+    tok_ready <= 1'b1;
+    resume <= S_MARK;
+    state <= S_NEXT;
   endtask
 
   task automatic open_frame(input logic [15:0] number);
@@ -735,6 +764,8 @@ module j2k_parser (
       cur_off <= '0;
       cur_tile <= '0;
       seen_token <= 1'b0;
+      stream_ended <= 1'b0;
+      end_sequence <= '0;
       prev_valid <= 1'b0;
       prev_lost <= 1'b0;
       prev_seq <= '0;
@@ -1021,10 +1052,7 @@ module j2k_parser (
               in_packet <= 1'b0;
               start_release(tile_count, ACT_STREAM_END);
             end
-            DO_STREAM_END_EMPTY: begin
-              frame_known <= 1'b0;
-              tok_ready <= 1'b1;
-            end
+            DO_STREAM_END_EMPTY: end_stream();
             default: tok_ready <= 1'b1;
           endcase
         end
@@ -1631,13 +1659,7 @@ module j2k_parser (
               resume <= S_MARK;
               state <= S_NEXT;
             end
-            default: begin
-              frame_open <= 1'b0;
-              frame_known <= 1'b0;
-              tok_ready <= 1'b1;
-              resume <= S_MARK;
-              state <= S_NEXT;
-            end
+            default: end_stream();
           endcase
         end
 

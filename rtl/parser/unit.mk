@@ -1,7 +1,7 @@
 PARSER_RTL := rtl/parser/ring_prefetch.sv rtl/parser/j2k_parser.sv
 DISPATCH_RTL := rtl/dispatch/cb_dispatch.sv
 
-.PHONY: parser-lint parser-synth parser-test
+.PHONY: parser-lint parser-synth parser-test parser-restart-sweep
 
 parser-lint:
 	verilator --lint-only -Wall --top-module j2k_parser $(PARSER_RTL)
@@ -16,3 +16,7 @@ parser-synth:
 
 parser-test: parser-lint
 	tb/parser/regress.sh
+
+# Outside CI
+parser-restart-sweep:
+	tb/parser/restart_sweep.sh 3

@@ -305,7 +305,7 @@ def main():
         cut = False
         for k in range(nslots):
             if first_index + k == args.restart_at:
-                tokens.append((3, 0, 0, 0, 0, 0, 0, 0, [], -1))
+                tokens.append((3, seq, 0, 0, 0, 0, 0, 0, [], -1))
                 offsets.append(0)
                 cut = True
                 break
@@ -462,7 +462,7 @@ def main():
             for o in bad + [0] * (4 - len(bad)):
                 f.write(f" {o}")
             f.write("\n")
-        f.write(f"3 0 0 0 0 0 0 0 0 0 0 0 0 0\n")
+        f.write(f"3 {seq} 0 0 0 0 0 0 0 0 0 0 0 0\n")
         f.write("9 0 0 0 0 0 0 0 0 0 0 0 0 0\n")
     with open(args.out + ".offsets", "w") as f:
         for offset in offsets + [0, 0]:

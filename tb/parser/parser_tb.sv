@@ -127,6 +127,8 @@ module parser_tb;
   int t_bad [4];
   bit tokens_done = 0;
   int gap;
+  int end_wait_cycles = 400_000;
+  int stream_ends = 0;
 
   task automatic fill_slot();
     for (int w = 0; w < 384; w++) begin
@@ -199,6 +201,24 @@ module parser_tb;
       if (t_kind <= 1) begin
         issued_next = t_seq + 1;
         issued_any = 1'b1;
+      end
+
+      // The top level holds new-stream tokens until the release has carried
+      // exactly the stream end sequence, and the bench does the same.
+      if (t_kind == 3) begin : wait_stream_end
+        int waited;
+        waited = 0;
+        while (!(release_valid && release_sequence == 32'(t_seq)) && waited < end_wait_cycles) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= end_wait_cycles) begin
+          $display("ERROR %0t release %0d (valid %0d) never reached stream end %0d (seg %0d match %0d in_packet %0d)",
+                   $time, release_sequence, release_valid, t_seq, u_parser.seg_active,
+                   u_parser.match, u_parser.in_packet);
+          errors++;
+        end
+        stream_ends++;
       end
     end
   end
@@ -548,8 +568,8 @@ module parser_tb;
                rolled_total);
       errors++;
     end
-    $display("parser_tb: %0d tiles, %0d jobs, resyncs %0d, header errors %0d, %0d bench errors",
-             tiles_out, jobs_started, resyncs, header_errors, errors);
+    $display("parser_tb: %0d tiles, %0d jobs, %0d stream ends, resyncs %0d, header errors %0d, %0d bench errors",
+             tiles_out, jobs_started, stream_ends, resyncs, header_errors, errors);
     $finish;
   end
 

@@ -44,6 +44,13 @@ for at in 20 60 100; do
   case_run restart$at NOCHECK=1 "$run" restart$at --seed 601 --frames 3 --frame-end --max-length 80 \
     --restart-at $at
 done
+# a restart before the first slot, and restart points with an SOP segment
+# (seed 604, slot 27) or a partial marker (seed 604, slot 107) open at the stream end
+case_run restart0 NOCHECK=1 "$run" restart0 --seed 601 --frames 3 --frame-end --max-length 80 --restart-at 0
+case_run restart_segment NOCHECK=1 SEED=604 "$run" restart_segment --seed 604 --frames 3 --frame-end \
+  --max-length 80 --restart-at 27
+case_run restart_match NOCHECK=1 SEED=604 "$run" restart_match --seed 604 --frames 3 --frame-end \
+  --max-length 300 --restart-at 107
 case_run rollback NOCHECK=1 PLUSARGS=+rollback "$run" rollback --seed 3 --frames 3 \
   --lose-before-tile 1:1
 

@@ -136,6 +136,7 @@ struct Bench {
     uint32_t sequence;
     uint64_t done;
     bool end;
+    bool data;
   };
   std::deque<Use> in_use;
   uint64_t hold_until = 0;
@@ -143,6 +144,8 @@ struct Bench {
   bool released_valid = false;
   uint32_t released = 0;
   uint64_t release_pulses = 0;
+  uint64_t end_release_cycle = 0;
+  std::map<std::pair<int, uint32_t>, uint64_t> write_cycle;   // first ring write of (stream, sequence)
 
   // Checker state
   bool expect_valid = false;
@@ -277,9 +280,19 @@ struct Bench {
         if (ring_image(d)[0] != data) continue;
         auto key = std::make_pair(static_cast<int>(d.stream), d.sequence);
         if (++bursts[key] > 1) error("second ring write of sequence " + std::to_string(d.sequence));
+        if (!write_cycle.count(key)) write_cycle[key] = cycle;
         if (delivered.count(key) || lost.count(key))
           error("ring write of sequence " + std::to_string(d.sequence) + " after its token");
-        if (released_valid && d.sequence - released >= 1024 && !serial_less(d.sequence, released))
+        // F is in the old stream's numbers until the stream end comes back,
+        // so only the slot test below applies then.
+        bool end_waiting = false;
+        for (const Use& use : in_use) {
+          end_waiting = end_waiting || use.end;
+          if (use.data && !use.end && use.sequence % 1024 == slot)
+            error("ring write of sequence " + std::to_string(d.sequence) + " into slot " + std::to_string(slot) +
+                  " while sequence " + std::to_string(use.sequence) + " still holds it");
+        }
+        if (!end_waiting && released_valid && d.sequence - released >= 1024 && !serial_less(d.sequence, released))
           error("ring write of sequence " + std::to_string(d.sequence) + " before release of its slot (F " +
                 std::to_string(released) + ")");
         break;
@@ -310,7 +323,8 @@ struct Bench {
         released_valid = true;
       }
       if (t.slot != t.sequence % 1024) error("token slot is not sequence mod 1,024");
-      in_use.push_back({t.sequence, t.kind == DATA ? cycle + random() % (hold_random + 1) : cycle, false});
+      in_use.push_back({t.sequence, t.kind == DATA ? cycle + random() % (hold_random + 1) : cycle, false,
+                        t.kind == DATA});
     }
 
     if (t.kind == DATA) {
@@ -365,7 +379,7 @@ struct Bench {
       frame_ended = static_cast<uint16_t>(t.frame);
     } else {
       stream_ends++;
-      in_use.push_back({t.sequence, cycle, true});
+      in_use.push_back({t.sequence, cycle, true, false});
       expect_valid = false;
       frame_known = false;
       current_stream = -1;
@@ -387,6 +401,7 @@ struct Bench {
     top->release_sequence = value;
     released = value;
     released_valid = !end;
+    if (end) end_release_cycle = cycle;
     release_pulses++;
   }
 
@@ -673,6 +688,60 @@ void stream_switch(Bench& b) {
   b.expect(b.stream_ends == 1, "switch: expected one stream_end, got " + std::to_string(b.stream_ends));
 }
 
+void switch_before_frame(Bench& b) {
+  // The merge syncs on an idle head's EOFMs, and the head restarts before
+  // it sends any frame. stream_end must carry the synced N, and the new
+  // stream is released only once that value comes back.
+  Head idle;
+  idle.sequence = 5000;
+  uint64_t at = 100;
+  for (int i = 0; i < 3; i++) {
+    idle.frame = 9;
+    Datagram e = idle.eofm();
+    b.send(0, at, e);
+    b.send(1, at + 10 * kMicrosecond, e);
+    at += 1000 * kMicrosecond;
+  }
+  Head next;
+  next.stream = 2;
+  next.sequence = 0;
+  next.frame = 0;
+  uint64_t end = send_frames(b, next, 2, at, 0, 15 * kMicrosecond);
+  b.run_for(end);
+  b.settle(6000 * kMicrosecond);
+  b.expect(all_data(b, 2, 0, 8), "switch before frame: new stream not handed whole");
+  b.expect(b.stream_ends == 1, "switch before frame: expected one stream_end, got " + std::to_string(b.stream_ends));
+  for (const Token& t : b.tokens)
+    if (t.kind == STREAM_END)
+      b.expect(t.sequence == 5000, "switch before frame: stream_end carries " + std::to_string(t.sequence) +
+                                       ", expected 5000");
+}
+
+void restart_backlog(Bench& b) {
+  // The decoders still hold every slot of the old stream when the head
+  // restarts onto those slots. Each new datagram must wait for its own
+  // slot only, so the first is written before the stream end comes back.
+  Head head;
+  head.sequence = 40000;
+  head.per_frame = 100;
+  uint64_t at = send_frames(b, head, 2, 100, 0, 15 * kMicrosecond);
+  Head next;
+  next.stream = 2;
+  next.sequence = 2148;
+  next.frame = 30;
+  uint64_t start = at + 100 * kMicrosecond;
+  b.hold_until = start + 300 * kMicrosecond;
+  uint64_t end = send_frames(b, next, 2, start, 0, 15 * kMicrosecond);
+  b.run_for(end);
+  b.settle(6000 * kMicrosecond);
+  b.expect(all_data(b, 1, 40000, 200), "restart backlog: old stream not handed whole");
+  b.expect(all_data(b, 2, 2148, 8), "restart backlog: new stream not handed whole");
+  b.expect(b.stream_ends == 1, "restart backlog: expected one stream_end, got " + std::to_string(b.stream_ends));
+  auto first = b.write_cycle.find({2, 2148});
+  b.expect(first != b.write_cycle.end() && b.end_release_cycle != 0 && first->second < b.end_release_cycle,
+           "restart backlog: the first new datagram waited for the stream end release");
+}
+
 void switch_timer(Bench& b) {
   // After a restart only A carries the new stream. B stays live with an
   // empty FIFO, so the switch waits for the 1 ms timer.
@@ -922,6 +991,8 @@ int main(int argc, char** argv) {
       {"loss_after_later", loss_after_later},
       {"frame_end_from_eofm", frame_end_from_eofm},
       {"stream_switch", stream_switch},
+      {"switch_before_frame", switch_before_frame},
+      {"restart_backlog", restart_backlog},
       {"sequence_wrap", sequence_wrap},
       {"switch_timer", switch_timer},
       {"c1_old_stream_after_sync", c1_old_stream_after_sync},

@@ -6,7 +6,7 @@ mkdir -p "$out"
 rtl="rtl/lib/block_ram.sv tb/models/ecp5_models.sv rtl/merge/merge_port_reader.sv rtl/merge/merge_ring_writer.sv
      rtl/merge/merge_tables.sv rtl/merge/path_merge.sv"
 cases="clean_skew duplicates duplicates_held late_copies stall_unreleased loss_after_later frame_end_from_eofm stream_switch
-       switch_timer sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
+       switch_before_frame restart_backlog switch_timer sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
        c5_tag_forwarding port_reset_mid_stream"
 status=0
 
@@ -58,8 +58,10 @@ open(sys.argv[4], "w").write(text.replace(sys.argv[2], sys.argv[3]))' \
 mutant mutant_duplicate 'assign accept       = accept_tests && !duplicate;' 'assign accept       = accept_tests;' \
   "duplicates duplicates_held c5_tag_forwarding"
 mutant mutant_waited 'assign waited_for = live | holds_data;' 'assign waited_for = live;' "c4_both_ports_reset c4_draining_fifo"
-mutant mutant_release "tests_next.unreleased     = release_distance[31:10] != '0 || old_pending;" \
-  "tests_next.unreleased     = old_pending;" "stall_unreleased"
+mutant mutant_release "tests_next.unreleased     = old_pending ? old_held : release_distance[31:10] != '0;" \
+  "tests_next.unreleased     = old_pending ? old_held : 1'b0;" "stall_unreleased"
+mutant mutant_old_held "old_held     = old_full || old_slot_gap < old_span;" "old_held     = old_full;" \
+  "restart_backlog"
 
 [ "$status" -eq 0 ] && echo "merge unit bench: every case passed, every planted fault caught"
 exit "$status"

@@ -34,10 +34,11 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own XOR reduction, which maps to a LUT tree. The chained
+  // form was mapped as a chain of AW LUTs on the crossing's full path.
   function automatic ptr_t from_gray(ptr_t value);
     ptr_t result;
-    result[AW] = value[AW];
-    for (int i = AW - 1; i >= 0; i--) result[i] = result[i + 1] ^ value[i];
+    for (int i = 0; i <= AW; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 

@@ -80,16 +80,21 @@ module rx_port (
 
   // COUNTERS
   // The six counters share one LUT RAM and one incrementer, because a frame
-  // end moves exactly one of them. An increment takes the read port for its
-  // cycle. A counter reads zero until its first increment after the reset,
-  // so the RAM needs no clearing. Link drops are counted at the top level in
-  // dec_clk, because this domain's own reset would clear them.
+  // end moves exactly one of them. An increment reads its counter one cycle
+  // after the event and writes it back in the next, which keeps the RAM read
+  // off the adder path. Frame ends are far more than two cycles apart, so two
+  // updates never overlap. A counter reads zero until its first increment
+  // after the reset, so the RAM needs no clearing. Link drops are counted at
+  // the top level in dec_clk, because this domain's own reset would clear them.
   logic [5:0]  increment;
   logic [30:0] count [6];
   logic [5:0]  count_used;
   logic [2:0]  increment_index;
+  logic [2:0]  update_index;
+  logic        update_read;      // the counter is read for its update
+  logic        update_write;
+  logic [30:0] update_value;
   logic [2:0]  read_index;
-  logic [31:0] next;
 
   assign increment = {count_overflow, count_truncated, count_crc_error,
                       count_filtered, count_fcs_error, count_frame};
@@ -101,21 +106,29 @@ module rx_port (
         increment_index = 3'(i);
   end
 
-  assign counter_busy  = increment != '0;
-  assign read_index    = counter_busy ? increment_index : counter_index;
+  assign counter_busy  = update_read || update_write;
+  assign read_index    = update_read ? update_index : counter_index;
   assign counter_value = read_index < 3'd6 && count_used[read_index] ? count[read_index] : '0;
-  assign next          = {1'b0, counter_value} + 32'd1;
-
-  // The carry out of the increment stops a counter at its maximum.
-  always_ff @(posedge clk)
-    if (counter_busy && !next[31])
-      count[increment_index] <= next[30:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      count_used <= '0;
-    else if (counter_busy)
-      count_used[increment_index] <= 1'b1;
+    if (!rst_n) begin
+      update_read  <= 1'b0;
+      update_write <= 1'b0;
+      update_index <= '0;
+      update_value <= '0;
+      count_used   <= '0;
+    end else begin
+      update_read  <= increment != '0;
+      update_write <= update_read;
+      if (increment != '0) update_index <= increment_index;
+      if (update_read) update_value <= counter_value;
+      if (update_write) count_used[update_index] <= 1'b1;
+    end
   end
+
+  // A counter stops at its maximum.
+  always_ff @(posedge clk)
+    if (update_write && !(&update_value))
+      count[update_index] <= update_value + 31'd1;
 
 endmodule

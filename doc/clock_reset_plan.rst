@@ -177,7 +177,8 @@ Resets
 ------
 
 Every domain has one reset, asserted asynchronously and released after three
-edges of its own clock (``sync_reset``). A reset requested while its clock
+edges of its own clock (``sync_reset``). The decode side of ``dec_clk`` has a
+second reset, derived from the first (see Decode work reset below). A reset requested while its clock
 runs is first brought into that domain, so its assertion also falls just
 after a clock edge. Only a stopped receive clock, the board reset and a loss
 of PLL lock assert a reset with no relation to the clock.
@@ -214,6 +215,8 @@ After the board reset and PLL0 lock, the domains leave reset in this order:
 #. ``dec_clk``, ``mem_clk`` and ``tx_clk``, each three edges of its own clock
    after both conditions hold.
 #. ``pix_clk``, three edges after PLL1 has locked as well.
+#. The decode work of ``dec_clk``, 64 ``dec_clk`` cycles after ``mem_clk``
+   has left reset.
 #. ``rx_a_clk`` and ``rx_b_clk``, each once the merge in ``mem_clk`` has
    acknowledged the empty receive FIFO and its receive clock has run for
    100 us.
@@ -221,6 +224,26 @@ After the board reset and PLL0 lock, the domains leave reset in this order:
 No order among the first group is needed, because every crossing holds its
 port closed while either side is in reset. The receive ports come last so
 that the merge is running before the first datagram is committed.
+
+Decode work reset
+~~~~~~~~~~~~~~~~~
+
+The parser, the dispatcher, the sixteen decoders and the ``dec_clk`` read
+sides of the slot token FIFO and the tile buffer return FIFO are reset by
+``work_rst_n`` instead of ``dec_rst_n``. It is a ``dec_clk`` register,
+cleared asynchronously by ``dec_rst_n`` and otherwise loaded with the inverse
+of ``tile_jobs_held``, which is high while ``mem_in_reset`` is seen in
+``dec_clk`` and for 64 cycles after it falls. A ``mem_clk`` soft reset
+therefore restarts the decode side too, and the parser and dispatcher
+counters (0x44 to 0x47) start again from zero.
+
+The decode side must stay in reset for the 64 cycles because both bridges
+use that time to answer the requests they accepted before the ``mem_clk``
+reset, with zero data, at most 35 ``dec_clk`` cycles after the reset is seen.
+No answer can then reach a client that has already restarted. The reset comes
+from a register so that it cannot glitch, and it is released synchronously
+like every other reset. The register bus, the link state and
+``RX_LINK_DROPS`` stay on ``dec_rst_n`` and are not disturbed.
 
 Port reset handshake
 ~~~~~~~~~~~~~~~~~~~~
@@ -243,6 +266,8 @@ interface note, section Resets, and at unit level in the specification,
 section Resets of one domain. In every case a port whose logic is in reset
 takes no transfer: an ``async_fifo`` side in reset holds ``wr_ready`` or
 ``rd_valid`` low, a handshake or pulse synchronizer drops requests in reset,
-the SRAM controllers make no access while ``mem_clk`` is in reset, and the
+the SRAM controllers make no access while ``mem_clk`` is in reset, a bridge
+takes no request from the first ``dec_clk`` cycle of a ``mem_clk`` reset until
+it has answered every request accepted before it, and the
 SPI slave ignores a transfer until it has seen ``spi_cs_n`` high after its
 own reset.

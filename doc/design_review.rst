@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below comes with the concrete case
 that broke the plan, the fix that went into the plan or the specification,
 and the test or run that covers it. Rows DR-14 to DR-17 come from a second
-reading of the plan and the requirements. Rows DR-18 and DR-24 to DR-26 record
+reading of the plan and the requirements. Rows DR-18 and DR-24 to DR-28 record
 later changes to the architecture, and rows DR-19 to DR-23 come from the review
 of those changes, which worked cases through the changed rules and the RTL. The status of each test and run is in the README
 and in the run records.
@@ -121,7 +121,8 @@ and in the run records.
        selected after the decision. Two cycles per symbol is the fallback if
        the cycle model shows it fits.
      - out-of-context run of ``t1_decoder`` at 125 MHz, cycle model on the
-       reference scenes
+       reference scenes. Still missed: ``flow/ooc.sh t1_decoder 125`` gives
+       115.4 MHz (3,158 logic cells)
    * - DR-12
      - At 12.5 MHz the synchronizer, edge detect, pad and setup leave no
        time in the 40 ns half period, and a read of a ``mem_clk`` or stopped
@@ -134,9 +135,12 @@ and in the run records.
      - An unregistered DP16KD read takes about 4.1 ns, leaving 0.7 ns at
        200 MHz.
      - medium
-     - Every block RAM on ``mem_clk`` uses its output register.
+     - Every block RAM on ``mem_clk`` uses its output register. The two
+       DP16KD of ``reg_bus`` run on ``dec_clk`` without one, with 1.9 ns left
+       at 125 MHz out of context.
      - out-of-context runs of ``idwt53``, ``path_merge`` and ``sram_ctrl``
-       at 200 MHz
+       at 200 MHz. ``sram_ctrl_core`` meets it (235.1 MHz), ``idwt53``
+       (161.4 MHz) and ``path_merge`` (153.7 MHz) still miss it
    * - DR-14
      - Frame N is written whole but skipped at the 45 ms limit, so no swap
        happens. Frame N+1 reuses the buffer, loses tiles 10 to 35 after a
@@ -192,15 +196,17 @@ and in the run records.
        parser still holds a segment or a marker match), leaves the parser's
        release one below the old stream's end sequence or never sent. The
        merge waits for exactly that value, so every new-stream datagram
-       stalls until a ``mem_clk`` reset. Shown on the parser bench: 7 of 336
-       restart points stuck.
+       stalls until a ``mem_clk`` reset. Shown on the parser bench: 55 of 336
+       restart points stuck (7 in mid-frame, 48 with a second stream end
+       right after the first).
      - high
-     - Proposed: at every stream end the parser drops its packet, segment and
-       marker state and holds exactly the stream-end sequence, and raises its
-       release on that token, and a gate in the top level holds new-stream
-       tokens from the parser until the release arrives. Neither is built yet.
-     - open: parser bench case with a restart before the first slot, and
-       ``dr05_head_restart``
+     - At every stream end the parser drops its slot, packet, segment and
+       marker state, holds exactly the stream-end sequence and raises its
+       hold on that token. A gate in the top level holds further tokens from
+       the parser until the release handshake has taken that value.
+     - parser restart sweep (336 of 336 points pass, 55 stuck before), parser
+       cases ``restart0``, ``restart_segment`` and ``restart_match``,
+       ``dr05_head_restart`` (seeds 11 and 23)
    * - DR-20
      - With one guard bit a full-contrast 11 x 11 square (a marker bead in the
        open field) on a flat tile drives level-3 HL/LH and LL3 coefficients
@@ -227,9 +233,10 @@ and in the run records.
        FIFO holds 2.8 datagrams (76 us at nominal pacing), so a 5 ms drain
        loses about 180 datagrams of the first frame after a restart.
      - low
-     - Accepted, because a head restart outlasts the drain. The specification
-       says that the first frame after a restart may be damaged.
-     - ``dr05_head_restart``
+     - A new-stream datagram now stalls only while its own slot is still held
+       by the old stream (DR-26), so data is lost only where those slots stay
+       held longer than the receive FIFO lasts.
+     - ``dr05_head_restart``, merge unit case ``restart_backlog``
    * - DR-23
      - A commit in the last 70 ns before a receive clock stops is seen by the
        merge only when the clock returns, so the FIFO does not start empty
@@ -255,7 +262,33 @@ and in the run records.
    * - DR-26
      - Architecture change: after a head restart the merge releases no
        new-stream slot until the ``dec_clk`` side returns the old stream's end
-       sequence.
+       sequence. Changed since: F follows the old stream's releases during the
+       drain, and a new-stream datagram waits only while the old occupant of
+       its slot is not yet released.
      - change
-     - See DR-19 for the cases where the release never comes.
-     - path-merge unit bench, ``dr05_head_restart``
+     - See DR-19 for the return of the end sequence. The Murphi models keep
+       the earlier rule, so the per-slot release is not model-checked.
+     - path-merge unit bench (``switch_before_frame``, ``restart_backlog``),
+       ``dr05_head_restart``
+   * - DR-27
+     - Architecture change: after a ``mem_clk`` reset the bridges had dropped
+       the requests in flight and their responses, so the parser, the
+       dispatcher and the decoders in ``dec_clk`` waited for ever and no frame
+       came out (``reset_mem``).
+     - change
+     - The parser, the dispatcher, the decoders and the ``dec_clk`` read sides
+       of the token and buffer return FIFOs restart with the ``mem_clk``
+       domain and stay in reset while the tile jobs are held, 64 ``dec_clk``
+       cycles past its end. Each bridge answers every request it accepted
+       within 35 cycles, with zero data from the first cycle of the reset. Counters 0x44 to 0x47 therefore
+       restart from zero, which the model does not do.
+     - ``reset_mem``, ``dr05_mem_reset``, bridge unit bench
+   * - DR-28
+     - Architecture change: each decoder keeps its fetch word queue and the
+       low magnitudes of the columns in flight in block RAM (seven DP16KD
+       instead of six), and ``reg_bus`` keeps the register mirrors and the
+       error log in two DP16KD.
+     - change
+     - The whole design uses 138 DP16KD (16 x 7 in the decoders and 26
+       elsewhere), inside the 153 allowed.
+     - synthesis of the whole design (``make pack``)

@@ -55,7 +55,7 @@ multiplier rows are not used.
 Expected placement
 ------------------
 
-- The decoder array holds 80 of the 208 DP16KD (five per decoder) and most
+- The decoder array holds 112 of the 208 DP16KD (seven per decoder) and most
   of the logic, so it takes the middle of the device across the block RAM
   rows at 46 and 70. The dispatcher and the parser sit next to it, because
   their job and event buses run to all sixteen decoders.
@@ -88,7 +88,7 @@ Placement runs
 with ``--write``) as a PNG of the tile grid, with every placed cell coloured
 by its top-level instance and the banks in grey on the edge.
 
-Only a top level with stub units has been placed so far. On it (nextpnr-ecp5
+A top level with stub units was placed first. On it (nextpnr-ecp5
 seed 1, static placer, 1,347 placed cells) the I/O cells sit in the banks of
 the pin plan, SRAM A on the left edge, SRAM B on the top right and right upper
 edge and the PHYs on the right lower edge, and the remaining logic (bridges,
@@ -105,9 +105,19 @@ register ``float_q`` of the SRAM B pin wrapper, marked ``syn_useioff``, into
 the I/O logic. The packing faults of later sources are listed in the
 specification, section Packing faults.
 
-The unit placement above is therefore not confirmed. It must be checked on the
-first full place and route, with the routed netlist that nextpnr-ecp5 writes
-under ``--write``:
+A build with four of the sixteen decoders (``make pnr-diag``) has since been
+placed and routed as a diagnostic. There the SRAM A controller sits by banks
+6 and 7 and SRAM B by banks 1 and 2, as expected above, while the four
+decoders split into a top-left and a bottom-left region with the bridges at
+the top centre. The worst ``dec_clk`` path of that run crossed the device
+through the bridge arbiter, from a decoder's request valid to another's
+ready. The bridge now registers each client's request and its ready, so no
+path runs from one client through the arbiter to another, but the
+diagnostic has not been placed again.
+
+The unit placement above is therefore not confirmed for the full design. It
+must be checked on the first full place and route, with the routed netlist
+that nextpnr-ecp5 writes under ``--write``:
 
 .. code-block:: sh
 

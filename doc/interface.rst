@@ -850,8 +850,8 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - UDP port of the status replies
 
 A read of an unused address returns zero. The counters of a port count from
-its own reset, except ``RX_LINK_DROPS``, and the merge and frame counters from
-the ``mem_clk`` reset.
+its own reset, except ``RX_LINK_DROPS``, and the merge, frame, decoder and
+parser counters from the ``mem_clk`` reset.
 
 Resets
 ------
@@ -874,10 +874,11 @@ Resets
    * - ``mem_clk``
      - ``SOFT_RESET``
      - the merge, both SRAM controllers, the wavelet and the frame sequencer
-       restart. The ring and frame buffers are emptied, the ``dec_clk`` units
-       flush their work, and the raster finishes its line and stays in
-       blanking. The stream is found again from the next first-of-frame
-       datagram or end-of-frame message
+       restart. The ring and frame buffers are emptied, the parser, the
+       dispatcher and the decoders restart with it (their counters 0x44 to
+       0x47 count from zero again), and the raster finishes its line and
+       stays in blanking. The stream is found again from the next
+       first-of-frame datagram or end-of-frame message
    * - ``dec_clk``
      - ``reset_n`` only, because the register bus runs on it
      - as the reset of all domains

@@ -126,6 +126,13 @@ Each SRAM controller has the ports below, in ``mem_clk``. A bridge (``mem_bridge
 takes any number of ``dec_clk`` client ports, arbitrates them round-robin,
 and carries the requests and responses through asynchronous FIFOs to one
 controller port.
+Each client port of a bridge has a holding register and a registered ready,
+and the round robin runs on the holding registers with a registered grant, so
+no path runs from one client through the arbiter to another. A client can
+therefore hand over one request every third ``dec_clk`` cycle (31.25 M/s at
+93.75 MHz), while the bridge as a whole still takes one per cycle. The
+holding register and the registered grant add two ``dec_clk`` cycles of
+latency. A waiting request is passed by at most CLIENTS - 1 others.
 
 .. list-table::
    :header-rows: 1
@@ -291,13 +298,15 @@ Frame times
 
 ``path_merge`` reports once per frame, in ``mem_clk``, the frame number and the
 time of its last datagram, or of its first end-of-frame message where that came
-first. Time is a free-running 24-bit count of 10 us ticks shared by the
+first. A frame cut by a head restart has neither, so it is reported with the
+time of the stream switch. Time is a free-running 24-bit count of 10 us ticks shared by the
 ``mem_clk`` units. ``frame_seq`` uses it for the 45 ms limit.
 
 Status and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each unit presents its counters as 31-bit outputs in its own domain, and its
+Each unit presents its counters in its own domain, as 31-bit outputs or, in
+``rx_port``, through a read port with an index. Its
 error events as a pulse with an 8-bit code and a frame number. The register
 bus mirrors the counters into ``dec_clk`` and queues the events in the error
 log. Configuration leaves the register bus in ``dec_clk`` and is held steady
@@ -344,6 +353,14 @@ controllers follow the memory port table of Unit interfaces.
 The receive port takes the two raw samples of ``rx_ctl``, while ``rgmii_rx_io``
 gives RX_DV and RX_DV xor RX_ER, so the top level passes ``rx_dv ^ rx_er`` as
 the falling-edge sample.
+
+The top level gates the slot tokens into the parser at a stream end. When
+the parser takes a stream end token, further tokens are held until the
+release handshake to ``path_merge`` has taken exactly that token's sequence.
+The parser's hold leaves the end sequence as soon as it takes a new-stream
+token, and the handshake carries one value per round trip, so without the
+gate the merge could miss the one value it waits for. The gate is reset with
+the decode work (``work_rst_n``).
 
 Receive ports
 -------------
@@ -406,10 +423,19 @@ Ports
      - 1
      - out
      - in-band status shows a full-duplex 1000 Mb/s link
-   * - ``rx_frames`` to ``rx_link_drops``
-     - 31 each
+   * - ``counter_index``
+     - 3
+     - in
+     - counter to read, 0 ``RX_FRAMES`` to 5 ``RX_OVERFLOW`` in register order
+   * - ``counter_value``
+     - 31
      - out
-     - the seven port counters of the register map
+     - the counter at ``counter_index``, combinational
+   * - ``counter_busy``
+     - 1
+     - out
+     - a counter is being incremented and ``counter_value`` is not the indexed
+       one
 
 The byte is ``{rxd_fall, rxd_rise}``, because RGMII sends the low nibble on
 the rising edge. RX_DV is ``rx_ctl_rise`` and RX_ER is
@@ -491,9 +517,11 @@ Every frame that ends is counted once, by the first rule that matches:
      - ``RX_FRAMES``
      - commit
 
-Abort is only sent when a word of the frame was written. The port's
-``rx_link_drops`` output counts falls of the in-band ``link_up``. Counters start at zero after the
-port reset and saturate at 2^31 - 1.
+Abort is only sent when a word of the frame was written. The six counters share
+one LUT RAM and one incrementer, because a frame end moves exactly one of them.
+The increment takes the read port for its cycle and raises ``counter_busy``. A
+counter reads zero until its first increment after the port reset and
+saturates at 2^31 - 1.
 
 The port cannot count its own receive-clock stops or link-down resets,
 because the counter is cleared by that very reset. The register
@@ -712,8 +740,9 @@ below K without waiting. When R = K it sends ``stream_end`` and switches:
 * E := f for an EOFM at that head, or g - 1 for a datagram of frame g,
 * ``link_next`` and the recorded EOFM are invalid, and ``pending`` is cleared.
 
-Old-stream slots still held by the decoders are protected by the release rule,
-because the new stream's slots are not released until F passes them.
+Old-stream slots still held by the decoders are protected by the release rule.
+A new-stream datagram waits only while the old-stream occupant of its own slot
+is not yet released (section Release and the stream switch).
 
 After a ``mem_clk`` reset there is no S. The first EOFM or first-of-frame
 datagram of any stream at a FIFO head syncs the merge, as in the table above.
@@ -971,17 +1000,30 @@ Release and the stream switch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A release value is taken when it lies between F and R. The merge rules do not
-say how F moves into the numbering of a new stream, and with a sequence
-number for F the new stream would never be released, so the merge adds
-this rule:
+say how F moves into the numbering of a new stream, so the merge adds these
+rules:
 
 - The ``stream_end`` token carries in its ``sequence`` field the old stream's
-  R at the switch, one past the last data or lost token of that stream.
-- After the switch nothing is released until the ``dec_clk`` side returns that
-  value as its release sequence. F then becomes the new R.
+  R at the switch (``old_end``), one past the last data or lost token of that
+  stream.
+- While the old stream drains, F keeps following the releases in the old
+  stream's numbers, between F and ``old_end``. A release equal to ``old_end``
+  ends the drain and moves F to the new R. A value that was tested against
+  the old numbers is never taken after that.
+- During the drain a new-stream datagram of sequence q stalls only while the
+  old occupant of its slot is not yet released, that is while
+  (q - F) mod 1,024 is below ``old_end`` - F, or while ``old_end`` - F is
+  1,024 or more. The span is registered and so a cycle late, which can only
+  stall.
+- The reader stays in its read state during the drain, so R stays on the new
+  stream's first sequence and the window test covers the new stream from
+  there.
 
-The parser must therefore return the ``stream_end`` sequence once every slot of
-the old stream is done, and only then move on to the new stream's numbers.
+The ``dec_clk`` side must therefore return exactly the ``stream_end``
+sequence once every slot of the old stream is done, and only then move on to
+the new stream's numbers. The parser parks its hold on that value (section
+Parser interfaces), and the top level holds further tokens from the parser
+until the release handshake has carried it (section Top level).
 
 Dead links
 ^^^^^^^^^^
@@ -1074,6 +1116,44 @@ The shared out-of-context script gives the same picture on its own seed.
    * - ``flow/ooc.sh tx_status 167``
      - 155.52 MHz
      - missed
+
+The receive port and the status replies were run again after the port's
+counters moved into one LUT RAM and the replies were sent in turn, with the
+current ``flow/ooc.sh`` (short adders mapped to LUTs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Achieved
+     - ``TRELLIS_COMB``
+     - Result
+   * - ``flow/ooc.sh rx_port 167``, one-cycle counter update
+     - 119.96 MHz (seeds 2, 3: 113.16, 117.94)
+     - 961
+     - missed, below the 125 MHz receive clock
+   * - ``flow/ooc.sh rx_port 167``, counter update over two cycles
+     - 170.65 MHz
+     - 955
+     - met
+   * - ``flow/ooc.sh tx_status 167``
+     - 158.86 MHz
+     - 910
+     - missed
+
+With the counter read, incremented and written back in one cycle, the worst
+path of the receive port (8.34 ns) ran from the frame error flag of
+``mac_rx`` through the increment index and the counter RAM into the 31-bit
+incrementer and its saturation test on the RAM's write enable. The port now
+reads the counter one cycle after the event and writes it back in the next.
+Frame ends are far more than two cycles apart, so two updates never overlap,
+and ``counter_busy`` covers both cycles.
+
+``path_merge`` with the per-slot release at a head restart gives 153.7, 148.8
+and 154.9 MHz on seeds 1 to 3 (``flow/ooc.sh path_merge 200``, then
+nextpnr with ``--seed 2`` and ``--seed 3`` on its netlist), with 3,598 LUT4.
+Seed 2 is below the 150 MHz of ``mem_clk``, on the existing path from the tag
+RAM to the stage 3 decision.
 
 Every target is missed on at least one seed. The merge misses its 200 MHz
 target on all three seeds and clears the 150 MHz of ``mem_clk`` by 6 to 11%.
@@ -1298,6 +1378,10 @@ at marker positions. Packet headers are read one bit per cycle.
   1,200 bytes.
 - A scan that refuses an SOP counts a header error, does not count a resync,
   does not flag the tile and goes on from the byte after the SOP's 0xFF.
+- At every stream end token, with a frame open or not, the parser closes the
+  frame and drops its current, previous and pushed-back slot, the packet, the
+  segment, the partial marker and the strict marker state, because nothing of
+  the old stream is read again.
 - An SOP found by the scan with an erased Nsop byte is not a match and counts
   nothing.
 
@@ -1361,12 +1445,14 @@ parser has an event port to the dispatcher and a hold output.
      - as in the tile job (tile events)
    * - ``hold_valid``, ``hold_sequence``
      - 1, 32
-     - oldest slot the parser may still read. It is the slot of the packet's
-       SOP while a packet is in progress, the slot of an SOT or SOP segment
-       being read (EPH included), the slot of the last 0xFF while the matcher
-       holds a partial marker, the current slot, or the next slot once the
-       current one has been read to its end. ``hold_valid`` is low until the
-       first token after reset
+     - oldest slot the parser may still read. After a stream end it is
+       exactly the stream end's sequence until the next data or lost token.
+       Otherwise it is the slot of the packet's SOP while a packet is in
+       progress, the slot of an SOT or SOP segment being read (EPH included),
+       the slot of the last 0xFF while the matcher holds a partial marker, the
+       current slot, or the next slot once the current one has been read to
+       its end. ``hold_valid`` is low until the first token after reset, a
+       stream end included
 
 Dispatcher
 ~~~~~~~~~~
@@ -1464,6 +1550,11 @@ finishes.
 The dispatcher takes at most one event every two cycles, and a tile close
 also waits for a free decoder, because its ready is registered.
 
+A finished block writes the lap bit of its queue index into a LUT RAM, and the
+oldest block is done when that bit equals its own lap bit, so a reused slot
+needs no clearing. The RAM has no reset, so the dispatcher sets every entry in
+the first 64 cycles after its reset and takes no event until then.
+
 A pulse on ``buffers_reclaim`` frees every tile buffer that is neither in the
 release order nor in the tile job register. The top level pulses it after a
 ``mem_clk`` reset, once the tile job FIFO has been emptied, because
@@ -1496,6 +1587,10 @@ Parser and dispatcher counters and events
    * - ``TILES_DAMAGED``
      - dispatcher
      - released tiles with ``damaged``
+
+These counters start from zero when the parser and the dispatcher leave
+reset, which a ``mem_clk`` reset alone also causes (section Resets of one
+domain).
 
 .. list-table::
    :header-rows: 1
@@ -1713,7 +1808,8 @@ Structure
        formation, sample update, rollback and readout
    * - MQ decoder
      - ``rtl/t1/t1_mq.sv``
-     - 19 context states, Qe table, decision and renormalization
+     - 19 context states at 32 addresses, Qe table, decision and
+       renormalization
    * - segment stream
      - ``rtl/t1/t1_stream.sv``
      - byte groups, 32-bit bit buffer, MQ termination and raw padding checks
@@ -1754,7 +1850,12 @@ job and result fields are those of its Decoder jobs table.
      - SRAM B port: ring reads only (``b_req_write`` is always low)
 
 ``job_ready`` stays low for 1,024 cycles after reset while the sample memories
-are cleared. A record without its valid bit, or with its lost bit, is decoded
+are cleared. The MQ states are in LUT RAM, so they are set by 32 writes, one a
+cycle, after the job is taken, which the 40-cycle setup covers. The setup ends
+only when all 21 record words have arrived, and the ring reader starts in the
+cycle in which the first one arrives. With answers within 15 cycles and no
+stall every record word is in before the 40 cycles end, so the cycle rules
+hold, and a slow or stalled SRAM A can add cycles. A record without its valid bit, or with its lost bit, is decoded
 as a block of no passes, so its coefficients are written as zeros.
 ``done_valid`` rises only after the response to the last coefficient write and
 after every ring read has been answered. ``done_cycles`` counts the cycles from
@@ -1781,24 +1882,36 @@ Memories
      - 1 DP16KD
      - significance and sign of row 0 of every stripe column again, read as
        the stripe below
-   * - row above
-     - 64 x 2
-     - LUT RAM
-     - significance and sign of row 3 of the stripe above
-   * - column queue
-     - 8 columns
-     - LUT RAM and a head register
-     - stripe columns read ahead of the window
    * - pass table
-     - 20 x 36
-     - LUT RAM
-     - record words 1 to 20
+     - 64 x 36
+     - 1 DP16KD
+     - record words 1 to 20, and in words 32 to 47 the low 36 magnitude bits
+       of the columns in flight
    * - ring words
      - 16 x 36
+     - 1 DP16KD
+     - SRAM B read data ahead of the stream, read one word ahead into a head
+       register
+   * - row above
+     - 32 x 4
      - LUT RAM
-     - SRAM B read data ahead of the stream
+     - significance and sign of row 3 of the stripe above, two columns a word
+   * - column queue
+     - 8 x 24
+     - LUT RAM and a head register
+     - stripe columns read ahead of the window
+   * - magnitudes in flight
+     - 16 x 20
+     - LUT RAM
+     - high magnitude bits of the columns in flight
+   * - MQ states
+     - 32 x 7
+     - LUT RAM
+     - MPS and state index per context address
 
-That is 5 DP16KD per decoder, one under the six of the resource budget. Every sample memory
+That is 7 DP16KD per decoder, one above the six of the resource budget. The
+pass table can hold the magnitudes in flight because the decoder neither
+writes nor reads the record words while a pass is decoded. Every sample memory
 is written back when its column leaves the window and cleared when the
 readout has read it, so a new block always finds it zero.
 
@@ -1890,17 +2003,18 @@ segmentation symbol, no end cycle or readout extra) is kept in the model as
 Checks and rollback in the decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checks run on counts the stream keeps. The stream records every group it
-puts into the bit buffer with its size and tags. After the last symbol it
-takes a snapshot, finds the groups whose first bit is still unread from the
-running sum of group sizes against the fill level, and subtracts their tags
-from the running counts. That gives ``BP``, ``fills``, ``CT`` (the unread bits
-of the last started group), the raw reader's ``loaded`` count, the last byte
-started and the next one, and the stuffing bits read. The checks compare these
-with the segment length as the pass check rules state. The snapshot takes four
-register stages and the check state waits seven cycles, so the check is off
-every timing path of the loop. A pass whose bytes include a ring parity error
-fails even when its check passes.
+The checks run on counts the stream keeps as the bits are read. A group
+counts once its first bit has been read. The tags of the groups still unread
+wait oldest first in a short queue, because 32 buffer bits hold at most four
+groups and an MQ shift of up to 15 bits starts at most two of them. Each cycle
+the stream moves the tags of the groups it starts into small counts: the
+counted groups started less the bytes taken (which gives ``BP``), the fills
+started, and ``CT`` (the unread bits of the last started group). The check
+compares these with the segment length as the pass check rules state. None of
+them moves while the check waits, and the check is ready five cycles after the
+buffer holds 16 bits with no shift pending, so it is off every timing path of
+the loop. A pass whose bytes include a ring parity error fails even when its
+check passes.
 
 Rollback needs no copy of the samples. Each sample keeps its visited and new
 bits, which are cleared when the column is read into the first pass of each
@@ -1984,20 +2098,51 @@ neighbouring rows can differ in either direction for the same logic depth.
      - 98.1
      - 4,547
 
-The platform flow on the final version (``flow/ooc.sh t1_decoder 125``, which
-adds ``--timing-allow-fail`` so that it always writes its report) gives 100.6
-MHz, worst path 9.94 ns, with 4,437 LUT4, 401 CCU2C, 2,001 flip-flops, 53
-``TRELLIS_DPR16X4`` and 5 DP16KD (5,911 ``TRELLIS_COMB`` after packing). The
-MQ decoder alone (``t1_mq`` as top) closes at 150.9 MHz, the stream alone
-(``t1_stream``) at 119.3 MHz, and the candidate logic of the scan with
-registered inputs and outputs at 141.0 MHz.
+The table above ends with the first version run in the platform flow
+(100.6 MHz, 5,911 ``TRELLIS_COMB``). Since then the stream keeps a tracker of
+unread groups instead of its four-stage check pipeline, the fetch word queue
+and the low magnitudes in flight moved into block RAM, the column queue
+entries are 24 bits wide, and synthesis maps adders and compares of up to 10
+bits to LUTs (``-cmp2softlogic`` and the ``$alu`` techmap of
+``flow/synth.sh``). The current decoder gives the figures below with the
+platform flow (``flow/ooc.sh UNIT 125``, which adds ``--timing-allow-fail`` so
+that it always writes its report), one run each on the default seed.
 
-The 125 MHz target is not met. The worst path is now the scan: from the
-window registers through context formation for four rows, the choice of the
-first coded row and the next-symbol select into the pick register, about
-10.3 ns. Closing it needs the scan split into two stages, with the
-per-column neighbour sums of the next column formed one cycle ahead, which
-we have not done. Synthesis reports an ``abc`` assertion in its ``&mfs``
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fmax (MHz)
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - DP16KD
+     - ``TRELLIS_COMB``
+   * - ``t1_decoder``
+     - 115.4
+     - 2,672
+     - 151
+     - 1,156
+     - 17
+     - 7
+     - 3,158
+   * - ``t1_stream``
+     - 158.1
+     - 491
+     - 11
+     - 132
+     - 0
+     - 0
+     - 523
+
+The 125 MHz target is not met. The worst path of the decoder (8.67 ns) starts
+at the raw-pass register of the decoder and runs through the MQ interval
+logic into the stream. On the decoder before the flow change, placement seeds
+2 and 3 differed from the default seed by about 3 MHz. Earlier, with the
+five-DP16KD decoder, the MQ decoder alone (``t1_mq`` as top) closed at 150.9
+MHz and the candidate logic of the scan with registered inputs and outputs at
+141.0 MHz. Synthesis reports an ``abc`` assertion in its ``&mfs``
 step on this design (``Abc_LitIsCompl``), after which the mapping of that
 step continues unoptimized.
 
@@ -2357,14 +2502,14 @@ The FIFO is 13 bits by 1,024 words, one DP16KD. The raster takes 78.125 M
 words/s during active clocks, 0.521 words per ``mem_clk`` cycle. The reader
 puts in one word per cycle through a two-entry queue while the FIFO has room,
 from at most 16 SRAM reads in flight. The SRAM B controller serves a waiting
-port within three cycles (round robin over four ports) and answers five edges
+port within three cycles (round robin over four ports) and answers six edges
 after it accepts a request (section External SRAMs).
 
 - Supply. With every port busy, port 0 gets one read in four cycles, which is
   0.75 pixels per cycle against the 0.521 taken, so the reader never falls
   behind in steady state. The delay from a read's issue to its pixels in the
-  FIFO is at most 3 + 5 + 2 (queues) + 3 (unpacking) = 13 cycles, which at
-  0.521 is 7 words. Any depth above about 16 words holds a running line.
+  FIFO is at most 3 + 6 + 2 (queues) + 3 (unpacking) = 14 cycles, which at
+  0.521 is 8 words. Any depth above about 16 words holds a running line.
 - Start of a frame. Line 0 begins at least one line after the header is
   taken, 3,072 ``mem_clk`` cycles at 1,600 clocks per line, in which the
   reader brings at least 0.75 * 3,072 = 2,304 pixels, so the FIFO is full when
@@ -2492,7 +2637,8 @@ Status replies
 --------------
 
 ``tx_status`` runs on ``tx_clk`` and sends one status datagram per frame report
-on each live link, both links in step. The report comes through a
+on each live link, port A's first and port B's right after its 15 idle cycles,
+both with the same identification. The report comes through a
 valid and ready port, which the top level feeds from the frame sequencer
 through an asynchronous FIFO. A report is taken in any case, and replies go out
 only when ``enable`` (``CONTROL`` bit 16) is set and the link is live at that
@@ -2537,7 +2683,8 @@ moment.
    * - ``tx_data``, ``tx_enable``
      - 2 x 8, 2
      - out
-     - per port one byte per clock, low nibble to the rising edge, TX_ER never set
+     - one byte per clock, the same on both ports, with ``tx_enable`` set only on
+       the port being served, low nibble to the rising edge, TX_ER never set
 
 The frame is the preamble, the SFD and 74 bytes (Ethernet, IPv4 with DF set,
 TTL 64 and an identification that counts replies, UDP with a zero checksum,
@@ -2548,12 +2695,16 @@ set when the other port's link is not live.
 External SRAMs
 --------------
 
-The controller issues at most one request per ``mem_clk`` cycle. The request is registered in the fabric,
+The controller issues at most one request per ``mem_clk`` cycle. Each port has a holding register and a
+registered ready, and the round robin is decided a cycle ahead from the next state of the holding
+registers, so no path runs from a client's ``req_valid`` back into the client. Ready stays high when the
+held request leaves in the next cycle, so a port still takes one request per cycle. The request is registered in the fabric,
 then in the I/O cells, together with the byte enables and chip enable. Write data and its output enable
 leave their I/O registers two cycles after the address, and every DQ pin has its own tristate register.
 ``sram_x_clk`` is ``mem_clk`` inverted through an ODDRX1F, so the SRAM samples half a period after the I/O
-registers launch. A response comes five ``mem_clk`` edges after the request was accepted, for reads and
-writes alike, so a port sees its responses in request order.
+registers launch. A response comes six ``mem_clk`` edges after the request was accepted, for reads and
+writes alike, so a port sees its responses in request order. Across ports, requests reach the SRAM in
+the order in which they are issued from the holding registers, not in the order of acceptance.
 
 Arbitration is round robin over the ports of a controller. A waiting port is served within PORTS - 1
 cycles whatever the others do, which the testbench checks on every request. This covers the loads of the
@@ -2659,14 +2810,15 @@ Register sources
      - Path
    * - 0x10 to 0x15, 0x20 to 0x25
      - ``rx_port`` counters
-     - ``stat_mirror`` of each receive domain, ``STALE`` while
-       ``rx_port_in_reset``
+     - ``stat_mirror`` of each receive domain into the register RAM,
+       ``STALE`` while ``rx_port_in_reset``
    * - 0x16, 0x26
      - ``RX_LINK_DROPS``
      - counted in ``dec_clk``, bit 31 always clear
    * - 0x30 to 0x33, 0x35 to 0x37, 0x40 to 0x43, 0x48, 0x49
      - ``path_merge`` and ``frame_seq``
-     - one ``stat_mirror`` of 13 values, ``STALE`` while ``mem_in_reset``
+     - one ``stat_mirror`` of 13 values into the register RAM, ``STALE``
+       while ``mem_in_reset``
    * - 0x44, 0x45
      - ``cb_dispatch``
      - direct, bit 31 always clear
@@ -2677,6 +2829,18 @@ Register sources
      - none
      - reads 0, because neither the parser nor the decoders report parity
        errors
+
+The mirrored words are kept in a block RAM of ``reg_bus``, two DP16KD in
+18-bit mode on ``dec_clk`` without output register, addressed by bits 5 to 0
+of the register address. The error log takes addresses 64 to 127 of the same
+RAM and has the write port first. Each ``stat_mirror`` offers one word at a
+time with its index, value and a valid and ready pair, and the top level takes
+port A's words first, then port B's, then those of ``mem_clk``. A word reads
+``STALE`` from the ``dec_clk`` reset until it is written, and again from the
+cycle in which its mirror reports ``stale`` (source in reset, or no update for
+4,096 ``dec_clk`` cycles) until its own next update. The source side of a
+mirror asks for one counter at a time by index (and one-hot select) and waits
+while the source reports it busy.
 
 ``TILES_DAMAGED`` is the count of ``frame_seq``, which also flags tiles never
 received. The dispatcher's own count is left unconnected.
@@ -2858,13 +3022,20 @@ Receive domain (``rx_a_clk`` or ``rx_b_clk``)
   on the next end-of-frame message or first-of-frame datagram, so the ring
   and both frame buffers count as empty. The read sides of both receive FIFOs
   discard what they held, while the ports themselves keep receiving. The
-  SRAM controllers make no access during the reset. In ``dec_clk`` both
-  bridges hold ``req_ready`` low and drop their count of requests in flight
-  while the domain is in reset, and the tile jobs are held as described
-  under tile buffers below. ``video_out`` ends its current line, goes to
-  blanking without a ``frame_sent`` and drops every line FIFO word until the
-  reset is over and the FIFO has been empty for 16 clocks. The merge and
-  frame counters read ``STALE`` and count from zero after the reset.
+  SRAM controllers make no access during the reset. ``video_out`` ends its
+  current line, goes to blanking without a ``frame_sent`` and drops every
+  line FIFO word until the reset is over and the FIFO has been empty for 16
+  clocks. The merge and frame counters read ``STALE`` and count from zero
+  after the reset.
+
+  The decode side restarts with the domain. The parser, the dispatcher, the
+  decoders and the ``dec_clk`` read sides of the token FIFO and the buffer
+  return FIFO are reset by ``work_rst_n``, a ``dec_clk`` register that is
+  cleared by ``dec_rst_n`` and is low while the tile jobs are held (from
+  ``mem_in_reset`` until 64 ``dec_clk`` cycles after it falls, see tile
+  buffers below). Their counters (0x44 to 0x47) therefore restart from zero.
+  Meanwhile both bridges answer every request they accepted before the reset
+  (bridge flush rule below), so no answer reaches a restarted client.
 
 ``dec_clk``
   It is reset only with every other domain, because the register bus runs on
@@ -2891,7 +3062,16 @@ No port accepts a transfer while the logic behind it is in reset:
   valid on a destination side in reset, and ``pulse_sync`` drops requests in
   reset.
 - A bridge serves no client while its ``dec_clk`` side or the ``mem_clk``
-  domain is in reset.
+  domain is in reset. From the first ``dec_clk`` cycle in which it sees
+  ``mem_in_reset`` it takes no request until it has answered every request
+  it accepted before. Each of these still gets exactly one response, in
+  request order per client, one per cycle. A response given from that first
+  cycle on carries ``rsp_rdata`` zero, and such a write may or may not have
+  reached the SRAM. Controller responses that arrive meanwhile are dropped.
+  The answers end within CREDITS + CLIENTS + 2 cycles (35 at 17 clients)
+  after ``mem_in_reset`` rises, or one cycle after it falls if that is later,
+  and requests are taken again from the third cycle after the last answer.
+  The memory port has no error flag, so none is raised.
 - A ``t1_decoder`` holds ``job_ready`` low for 1,024 cycles after its reset
   while it clears its sample memories.
 - The SPI slave ignores a transfer that began during its reset, until it has
@@ -2910,7 +3090,11 @@ reset ends, well inside that wait. The top level then pulses
 ``buffers_reclaim`` once and lets tile jobs through again. Because no job can
 enter the FIFO between the flush and the pulse, the dispatcher never reclaims a
 buffer that ``idwt53`` is about to use. The same sequence runs once after the
-board reset, when every buffer is already free.
+board reset, when every buffer is already free. The decode work reset
+(``work_rst_n``) follows the same hold one cycle later, so the parser, the
+dispatcher and the decoders also leave reset 64 ``dec_clk`` cycles after the
+``mem_clk`` reset ends, and the dispatcher then needs its own 64 cycles to set
+its lap bits before it takes an event.
 
 Asynchronous FIFO
 ~~~~~~~~~~~~~~~~~
@@ -3254,10 +3438,17 @@ Flow
 library as files, and every other RTL folder as a library path, so a unit that is being edited cannot break
 the synthesis of another. One module per file, named after the module, is therefore required.
 
-- ``flow/synth.sh`` runs ``read_slang`` and ``synth_ecp5 -nowidelut``.
-- ``flow/pnr.sh SEED`` runs nextpnr-ecp5 with the constraint file, the static placer and no allow-fail
-  options, then ecppack, then ``flow/timing_report.py``, which fails on a clock below its target, on the
-  ``sram_rd_clk`` crossing above 5.5 ns and on a missing report section.
+- ``flow/synth.sh`` runs ``read_slang`` and ``synth_ecp5 -nowidelut -cmp2softlogic``, and maps adders and
+  compares of up to 10 bits to LUTs, because nextpnr adds about six logic cells to every carry chain. For CI
+  (``make synth``) the large units keep their hierarchy during synthesis and are flattened at the end,
+  which takes about 15 minutes instead of 33 and costs about 4% more logic cells. ``make synth-release``
+  (``SYNTH_FLAT=1``) gives the flat netlist that ``make pnr`` places and routes.
+- ``make pack`` only packs the CI netlist and checks the fit with ``flow/fit_check.py``.
+- ``flow/pnr.sh SEED`` packs alone first and stops on an over-full resource, then runs nextpnr-ecp5 with the
+  constraint file, the static placer and no allow-fail options, then ``flow/timing_report.py``, then
+  ecppack. The report script matches a clock target also by the other public names of its net, and it
+  fails on a clock below its target, on a hold violation after routing, on the ``sram_rd_clk`` crossing
+  above 5.5 ns, on more than 61,893 ``TRELLIS_COMB`` or 153 DP16KD, and on a missing report section.
 - ``flow/ooc.sh UNIT FREQ`` times one unit out of context. It passes ``--timing-allow-fail`` so that nextpnr
   writes its report on a miss, and the report script then fails the run. I/O register requests are
   dropped there, so units with I/O cells (``sram_ctrl``, the I/O wrappers) cannot be timed this way.
@@ -3273,15 +3464,29 @@ Out-of-context results at 200 MHz:
      - Achieved
    * - ``sram_ctrl_core`` (4 ports, 21 address bits)
      - ``mem_clk``
-     - 240.0 MHz
+     - 235.1 MHz
    * - ``mem_bridge`` (2 clients, 19 address bits)
      - ``mem_clk``, ``dec_clk``
-     - 247.0 MHz, 235.3 MHz
+     - 270.1 MHz, 219.4 MHz
+   * - ``mem_bridge`` (17 clients, 19 address bits)
+     - ``mem_clk``, ``dec_clk``
+     - 250.1 MHz, 130.9 MHz
+   * - ``mem_bridge`` (17 clients, 21 address bits)
+     - ``mem_clk``, ``dec_clk``
+     - 246.7 MHz, 124.9 MHz
+
+These are single runs on the default seed with the registered ready paths of
+the bridge and the controller. Equivalent rewrites of the bridge arbiter moved
+its ``dec_clk`` result by several MHz.
 
 Resources
 ---------
 
-The whole design was synthesized with ``flow/synth.sh`` (``read_slang``, then
+The current sources fit the device. ``make pack`` (``flow/synth.sh`` with the
+large units kept as modules, 10 minutes, then ``flow/pnr.sh`` packing only)
+gives the last row of the first table below.
+
+The whole design was first synthesized with ``flow/synth.sh`` (``read_slang``, then
 ``synth_ecp5 -nowidelut``) twice, on the sources of 16:35 and 17:16 UTC, and
 the netlists were given to ``flow/pnr.sh``. Both netlists stop in packing on
 the SRAM data pins (see below), so the cell counts of nextpnr come from a
@@ -3314,6 +3519,13 @@ LUT4 count plus twice those two counts.
      - 43,243
      - 118
      - 95,773 (114%)
+   * - current, ``make pack``
+     - 60,315
+     - 4,241
+     - 607
+     - 39,019
+     - 138
+     - 74,490 (89%)
 
 .. list-table::
    :header-rows: 1
@@ -3407,12 +3619,18 @@ LUT4 count plus twice those two counts.
      - 0
      - 1,117
 
-The block RAM count of 118 is inside the limit of 153. The logic does not fit.
-On the sources of 17:16 nextpnr counts 95,773 logic cells against the 83,640
-of the device, 12,133 too many, and the sixteen decoders make up about 61,500
-of them. The rest of the design takes about 34,000 cells as nextpnr counts
-them, so a decoder must come down to about 3,100 logic cells to fit at all and
-to about 2,300 for 85% of the device. The placer aims at 70%.
+The unit table above is of the sources of 17:16. Since then the decoder went
+to 3,158 logic cells and seven DP16KD out of context (section Decoder timing),
+``reg_bus`` gained two DP16KD for its mirrors and error log, and synthesis
+maps adders and compares of up to 10 bits to LUTs.
+
+The block RAM count is 138 of the 208 of the device (16 x 7 in the decoders
+and 26 elsewhere), inside the limit of 153. The packer counts 74,490 logic
+cells, 89% of the 83,640 of the device, so the design fits but is above the
+61,893 cells (74%) at which ``flow/pnr.sh`` fails a routed run. The flat
+release netlist of ``make synth-release`` is expected to be about 4% smaller,
+which is not enough. It has not been run on these sources, and neither has
+place and route.
 
 No placement, routing or timing of the whole design exists yet, so the
 routed delays of the crossings are open.
@@ -4420,6 +4638,10 @@ What the models leave out
 * Only one head restart, so a second newer stream while a switch is pending is
   an error and not handled. A ``mem_clk`` reset is only the initial state, with
   the head at a frame boundary.
+* Both models keep the earlier release rule at a head restart, in which no
+  new-stream slot is released until the ``dec_clk`` side returns the old
+  stream's end. The per-slot release of the design (section Release and the
+  stream switch) has not been model-checked.
 * Only link A is ever the lossless one. The links are symmetric in the model.
 * EOFM repeats are sent only while no copy of the last one is queued, which is
   all that 1 ms of idle adds.
@@ -5004,6 +5226,32 @@ Both failures, and the four scenarios that need a decoder hold, are in
 21 scenarios, ``reset_board`` among them, have not run against the integrated
 top.
 
+The cause was the bridges dropping the requests in flight at the ``mem_clk``
+reset, which left the parser, the dispatcher and the decoders waiting. With
+the decode work reset and the bridge flush rule (section Resets of one
+domain), ``reset_mem`` passed on seed 1 (3 of 3 frames, 0 pixel mismatches,
+702 s) and seed 7 (667 s), and ``dr05_mem_reset`` passed on seed 7 (783 s).
+On seeds 3, 5 and 9 the same build passed ``burst_ring_full``,
+``dr07_dense_last_tile``, ``reset_pix``, ``dr04_ring_parity``,
+``reset_rx_a``, ``last_datagram_lost_pause``, ``dr12_spi_stopped_port``,
+``clock_stop_fifo_wrap`` and ``reset_tx``. These runs were made on the
+sources that introduced the two changes and have not been repeated on the
+current top level.
+
+The head restart was fixed in the parser (hold parked on the stream end), in
+the top level (stream end gate) and in ``path_merge`` (per-slot release, frame
+time of a cut frame). On those sources, with ``run_bench.py --seed 11``,
+``dr05_head_restart`` passed (941 s, and 940 s on seed 23), as did
+``burst_ring_full``, ``last_datagram_lost_pause``,
+``murphi_c5_same_datagram_both_ports`` and ``clean_paced``.
+``skipped_frame_reuse`` failed with the same numbers as before the change,
+and its first mismatches lie in frames 0 to 4, before the restart in frame 12.
+``murphi_c1_old_stream_after_sync`` (bench seed 12) failed: after its
+``mem_clk`` soft reset no frame of the new stream came out (``FRAMES_OUT`` 0
+against 3, ``BLOCKS_ROLLED_BACK`` 4 against 0). That scenario has no stream
+switch, and its symptom is the one of ``reset_mem`` before the decode work
+reset. It has not been run on sources with both changes.
+
 Line coverage of ``rtl/`` from ``make bench-coverage
 BENCH_COVERAGE_LIST=tb/top/scenarios_ci.txt BENCH_SEED=400``, that is the
 three CI scenarios on the integrated top of 17:50, all three passing:
@@ -5253,7 +5501,8 @@ Checks on every token and ring write
 - No sequence is handed twice or written to the ring twice, and no ring write
   of a sequence follows its token (a late copy).
 - No ring write of sequence q happens while q - F is 1,024 or more, with F the
-  last release value sent.
+  last release value sent. While an old stream drains, no ring write goes
+  into a slot whose old-stream data token has not been released.
 - A lost token for q comes only after a datagram above q, or an end-of-frame
   message with N above q, has been delivered. It must not come within 210 us
   of R reaching q when a copy of q was delivered to a FIFO.
@@ -5300,6 +5549,15 @@ Cases
    * - ``stream_switch``
      - head restart from stream 1 (sequence 40,000) to stream 2 (sequence 7)
      - both streams whole, one ``stream_end``
+   * - ``switch_before_frame``
+     - the merge syncs on an idle head's end-of-frame messages, and the head
+       restarts before it sends a frame
+     - ``stream_end`` carries the synced N, and the new stream is released
+       only after that value comes back
+   * - ``restart_backlog``
+     - the decoders hold every old-stream slot when the head restarts onto
+       those slots
+     - the first new datagram is written before the stream end comes back
    * - ``switch_timer``
      - restart with the new stream on A only, B live and silent
      - both streams whole, ``stream_end`` 1,000 to 1,100 us after the first
@@ -5344,6 +5602,9 @@ Planted faults, each of which must make the bench fail:
 - ``path_merge`` waiting only for live ports, caught by ``c4_draining_fifo``
 - ``path_merge`` ignoring the release distance, caught by ``stall_unreleased``
   (ring writes of sequences 1,024 and up with F at 0)
+- ``path_merge`` stalling a new-stream datagram during the drain only when
+  every slot is held (``mutant_old_held``), caught by ``restart_backlog``
+  through a ring write into a slot that the old stream still holds
 
 The RTL mutations are applied to scratch copies by exact text, so a runner
 fails with "not applied" when the owner rewrites one of those lines, and the
@@ -5442,6 +5703,30 @@ The netlist of the gate-level run had 3,046 LUT4, 375 CCU2C, 1,565
 TRELLIS_FF, 40 TRELLIS_DPR16X4 and 6 DP16KD. With the DP16KD of
 ``cells_sim.v`` as shipped, every case failed (0 passes kept), which is how the
 missing block RAM behaviour was found.
+
+The tier-1 runs were repeated on the current decoder (seven DP16KD, the
+narrower column queue and the stream's tracker of unread groups):
+
+- ``make t1-test`` passed (60 clean and 120 mixed cases with
+  ``--check-cycles``, the stalled and the reset run, both planted files
+  rejected), in 70 s.
+- ``tb/unit/t1/run.sh build/unit ci`` passed every case set of the table
+  above with the same case counts. ``mixed_stall`` had 29 resets and 176 to 983
+  cycles over model + L. Latency 16 is still the listed miss (31 to 127
+  cycles over), and all five planted faults were caught.
+- ``tb/unit/gate/run.sh build/gate`` passed 20 clean and 20 mixed cases with
+  exact cycles on a netlist of 2,551 LUT4, 258 CCU2C, 1,156 TRELLIS_FF, 17
+  TRELLIS_DPR16X4 and 7 DP16KD, and caught its planted coefficient.
+- ``make t1-full`` passed 2,000 clean and 4,000 mixed cases (1,415 rolled
+  back) with ``--check-cycles``, and 1,000 mixed cases with ``--stall 30
+  --latency 14``, in 17 minutes.
+
+With the per-slot release and the parser's stream-end hold,
+``tb/unit/merge/run.sh`` passed 19 directed cases and 6 random seeds and
+caught its 5 planted faults. The parser restart sweep
+(``tb/parser/restart_sweep.sh``, ``make parser-restart-sweep``, outside CI)
+passed all 336 restart points, of which 55 were stuck before the change, and
+``tb/parser/regress.sh`` passed 42 cases.
 
 Known misses
 """"""""""""
@@ -5619,11 +5904,22 @@ accepts a job and must then decode the block as if nothing had happened.
 The unit bench of the model comparison (``tb/unit/t1/run.sh build/t1rtl/unit_ci
 ci``) passes on this RTL: 600 clean cases with exact cycles at latencies 1 to
 15, 600 mixed cases with exact cycles, 30% stalls of ``done_ready`` and 22
-resets, and 600 mixed cases with 70% ``req_ready``, latencies up to 16 and 30
+resets, and 600 mixed cases with 70% ``req_ready``, latencies up to 16 and 29
 resets. Its planted faults are all caught. It also counts ring reads past the
-end of the block: 21 reads in 3 cases and 19 reads in 4 cases, because the
-ring reader starts before the pass lengths are in and reads at most 16 words
-ahead.
+end of the block, because the ring reader starts with the first record word,
+before the pass lengths are in, and reads at most 16 words ahead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case set
+     - Reads past the block
+   * - ``mixed_exact``
+     - 25 in 4 cases
+   * - ``mixed_stall``
+     - 10 in 4 cases
+   * - ``zero_pass``
+     - 30 in 4 cases
 
 Not covered by these runs: records with more passes than their planes allow
 (the decoder stops at ``1 + 3 (Mb - 1 - zero)`` passes), and pass lengths that
@@ -5986,7 +6282,20 @@ Weaknesses
 Known weaknesses of the platform
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- nextpnr-ecp5 does not analyse hold time, so no hold figure exists for any path.
+- nextpnr-ecp5 lists hold violations in its log only when there are some, so
+  ``flow/timing_report.py`` takes a hold result from the log after routing
+  and fails when a listed violation has no count. No hold figure of the full
+  design exists yet. The four-decoder diagnostic reported none on two seeds.
+- A bridge client can hand over one request every third ``dec_clk`` cycle,
+  because each client has a holding register and a registered ready. The
+  cycle rules assume one coefficient write per cycle in the readout, so every
+  coefficient pair costs about two decoder cycles more in the system than the
+  rules give. Over a frame that is 2 x 1,536 x 1,536 / 2 = 2.36 M cycles,
+  which would take the noisy scene from 39.63 M to about 42.0 M cycles
+  against the 40 M of the budget (84% of the decoders' cycles instead of
+  80%). This is derived and not measured, because no full-length run has
+  been made with the registered bridge. The 21 record reads of each block
+  are spread out the same way, which can lengthen the setup as well.
 - The static placer of nextpnr did not converge on a FIFO whose DP16KD blocks were four rows deep
   (4096 x 36 and 4096 x 18 in the 18-bit shape, stopped after 600 s and 150 s, and 8192 x 9 in the 9-bit
   shape, stopped after 150 s). The heap placer finished the first of them. Shapes with more than two
@@ -6038,10 +6347,14 @@ corrected.
 - Start of line 0. The interface note begins line 0 at the next line start
   after the swap. The raster begins it at least one full line after the
   frame header was taken.
-- Work in flight at a ``mem_clk`` reset. The interface note has the
-  ``dec_clk`` units flush their work. The bridges drop their requests in
-  flight during the reset, and no unit section says how the parser and the
-  decoders finish work whose responses are dropped.
+- Parser and dispatcher counters at a ``mem_clk`` reset. The interface note
+  counts only the merge and frame counters from the ``mem_clk`` reset. The
+  parser and the dispatcher restart with that domain, so ``BLOCKS_ROLLED_BACK``,
+  ``BLOCKS_LOST``, ``PARSER_RESYNCS`` and ``PARSER_HEADER_ERRORS`` (0x44 to
+  0x47) start again from zero, while the model carries its ``dec_clk`` counts
+  over the reset. Both benches that reset ``mem_clk`` (``reset_mem`` and
+  ``dr05_mem_reset``) have these counters at zero before the reset, so they
+  do not see the difference.
 - Frame reports to ``tx_status``. Section Status replies has the top level
   feed them through an asynchronous FIFO. The crossing table of the top level
   carries them through a ``handshake_sync``, one report per frame.

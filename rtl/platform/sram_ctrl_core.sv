@@ -155,8 +155,10 @@ module sram_ctrl_core #(
   // I/O SIDE
   assign io_addr  = issue_addr;
   assign io_ce_n  = !issue_valid;
-  assign io_we_n  = !issue_write;
-  assign io_bw_n  = ~issue_byte_en;
+  // The strobes are gated with the request, because a holding register that
+  // has never been loaded has no reset value.
+  assign io_we_n  = !(issue_valid && issue_write);
+  assign io_bw_n  = issue_valid ? ~issue_byte_en : 4'hF;
   assign io_wdata = wdata_delay[1];
   assign io_drive = drive_delay[1];
   assign rdata    = io_rdata;

@@ -208,7 +208,8 @@ module tx_status (
             active_port <= !link_live[0];
             sum   <= '0;
             step  <= '0;
-            state <= enable && link_live != 2'b00 ? CHECKSUM : IDLE;
+            if (enable && link_live != 2'b00) state <= CHECKSUM;
+            else state <= IDLE;
           end
         end
 

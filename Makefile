@@ -38,14 +38,14 @@ include tools/mutation.mk
 TEST_STAGES += mutation-test
 
 .PHONY: test full model lint flow-test lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
-        synth-diag pnr-diag synth-release \
+        synth-diag pnr-diag \
         pnr-seeds ooc
 
 test:
 	flow/run_stages.sh $(TEST_STAGES)
 
 full:
-	flow/run_stages.sh $(FULL_STAGES) synth pins pack synth-release pnr-seeds pnr-diag
+	flow/run_stages.sh $(FULL_STAGES) synth pins pack pnr-seeds pnr-diag
 
 model:
 	flow/run_stages.sh $(MODEL_STAGES)
@@ -88,25 +88,21 @@ pins: synth flow-check
 	python3 tools/check_pins.py --lpf constraints/receiver.lpf --json $(BUILD)/synth/receiver_top.json \
 	  --iodb $(IODB) --interface doc/interface.rst
 
-# CI packs the CI netlist for the device and checks that it fits. Place and
-# route, timing and the bitstream use the flat release netlist.
+# CI packs the netlist for the device and checks that it fits. Place and
+# route, timing and the bitstream run outside CI.
 pack: synth
 	flow/stamp.sh pack "PACK_ONLY=1 flow/pnr.sh pack $(BUILD)/synth $(BUILD)/pack" \
 	  flow/pnr.sh flow/fit_check.py constraints/receiver.lpf $(BUILD)/synth/receiver_top.json
 
-synth-release:
-	flow/stamp.sh synth-release "SYNTH_FLAT=1 flow/synth.sh $(BUILD)/synth-release" flow/synth.sh \
-	  flow/rtl_files.sh $(RTL_FILES)
-
-pnr: synth-release
-	flow/stamp.sh pnr-$(SEED) "flow/pnr.sh $(SEED) $(BUILD)/synth-release $(BUILD)/pnr-$(SEED)" \
+pnr: synth
+	flow/stamp.sh pnr-$(SEED) "flow/pnr.sh $(SEED) $(BUILD)/synth $(BUILD)/pnr-$(SEED)" \
 	  flow/pnr.sh flow/fit_check.py flow/timing_report.py tools/placement_png.py constraints/receiver.lpf \
-	  $(BUILD)/synth-release/receiver_top.json
+	  $(BUILD)/synth/receiver_top.json
 	test -s $(BUILD)/pnr-$(SEED)/receiver_top.bit
 
 # Four seeds side by side. Each seed is its own make run, so a failing seed
 # is reported and the others still finish.
-pnr-seeds: synth-release
+pnr-seeds: synth
 	printf '%s\n' $(SEEDS) | xargs -P $(PNR_JOBS) -I{} $(MAKE) --no-print-directory pnr SEED={} \
 	  > $(BUILD)/pnr-seeds.log 2>&1 || status=$$?; \
 	python3 flow/seed_table.py $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(seed)/report.json); \

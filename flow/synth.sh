@@ -14,17 +14,15 @@ sources=$(flow/rtl_files.sh receiver_top)
 # LUTs it replaces (t1_decoder alone: 3,448 cells instead of 3,770, and no
 # slower). Public net names are kept after flattening, so the timing summary
 # can match a clock net that nextpnr names after one of its aliases.
-# For CI the large units are synthesized as modules of their own and
-# flattened at the end, which takes 15 minutes instead of 33 for sixteen
-# decoders at a cost of about 4% more logic cells. SYNTH_FLAT=1 gives the
-# release netlist.
+# The large units are synthesized as modules of their own and flattened at
+# the end. That takes 15 minutes instead of 21 to 33 and costs about 4% more
+# logic cells, but the flat netlist did not finish routing in the time the
+# modular one took.
 parameters=${SYNTH_PARAMETERS:-}
-keep="setattr -mod -set keep_hierarchy 1 t1_decoder* idwt53* j2k_parser* path_merge* cb_dispatch* mem_bridge*;"
-[ "${SYNTH_FLAT:-0}" = 0 ] || keep=
 yosys -q -l "$out/synth.log" -p "read_slang $parameters --best-effort-hierarchy --empty-blackboxes \
     --top receiver_top $sources; \
   hierarchy -top receiver_top; \
-  $keep \
+  setattr -mod -set keep_hierarchy 1 t1_decoder* idwt53* j2k_parser* path_merge* cb_dispatch* mem_bridge*; \
   synth_ecp5 -nowidelut -cmp2softlogic -top receiver_top -run :map_gates; \
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=10 %i; opt -fast; \
   synth_ecp5 -nowidelut -cmp2softlogic -top receiver_top -run map_gates:; \

@@ -129,12 +129,17 @@ Unit changes
   clock enable low, which no test of ours covers on the device.
 
 Synthesizing the large units as modules costs about 4% (81,873 against 78,556
-cells on the same sources), so place and route takes the flat netlist of
-``make synth-release`` (33 minutes) and CI keeps the 15-minute build.
+cells on the same sources). We placed and routed the flat netlist of commit
+e6c4daf (71,304 cells, 85%, 136 DP16KD, 21 minutes of synthesis) on four
+seeds side by side. After 50 minutes the router was still ripping up, with 69 k
+to 193 k arcs left and each thousand iterations taking 30 to 210 s instead of
+about one, so we stopped it. The modular netlist of the same design at 92%
+(commit a461f4e) had routed on two seeds in 48 and 58 minutes, so place and
+route stays on the modular netlist that CI also packs.
 
 Still open
 ----------
 
 The requirements limit logic to under 74% (61,893 cells). The design is at
-89% in the CI netlist. Sixteen decoders take about 50,500 cells of it, against
+89% in the netlist that is placed. Sixteen decoders take about 50,500 cells of it, against
 32,000 in the resource table of the requirements.

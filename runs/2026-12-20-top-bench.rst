@@ -57,3 +57,44 @@ both dr03 cases, both dr04 link-corruption cases, dr05_mem_reset,
 dr05_sequence_wrap, the three dr09 skews, murphi_c1, reset_board, the
 full-size 1536 x 1536 sequence, the gate-level run of the top and the
 four-state run of the top (Icarus 13 cannot compile five of its units).
+
+Whole list on the integrated design after the area and reset changes
+--------------------------------------------------------------------
+
+``make bench-all BENCH_JOBS=5 BENCH_SEED=41`` in a clean clone of commit
+4b5e943 ran all 37 scenarios of ``tb/top/scenarios.txt`` (each with its own
+seed drawn from 41). Of the 36 that had finished when this record was
+written, 30 passed and 6 failed, five of them as listed. The listed
+murphi_c2_held_slot_restart, which needs the decoder hold as well, was still
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Scenarios
+   * - pass
+     - clean_paced, one_link_loss, dr01_drop_fifo_empty, dr02_loss_tile_edge,
+       dr02_loss_frame_edge, dr03_slow_then_fast, dr03_tiles_missing,
+       dr04_corrupt_one_link, dr04_corrupt_both_links, dr04_ring_parity,
+       dr05_head_restart, dr05_mem_reset, dr05_sequence_wrap,
+       dr07_dense_last_tile, dr08_gaps_and_bursts, dr09_skew_0,
+       dr09_skew_12us, dr09_skew_100us, dr12_spi_stopped_port,
+       dr12_spi_domain_reset, last_datagram_lost_pause, clock_stop_fifo_wrap,
+       burst_ring_full, reset_rx_a, reset_rx_b, reset_mem, reset_pix,
+       reset_tx, reset_board, murphi_c5_same_datagram_both_ports
+   * - listed miss
+     - dr01_drop_fifo_busy (model timing), skipped_frame_reuse (model
+       timing in the line-rate burst), dr10_collimated_stall,
+       murphi_c3_always_second_link, murphi_c4_both_ports_reset_draining (no
+       decoder hold in the bench)
+   * - new miss, now listed
+     - murphi_c1_old_stream_after_sync: every frame exact, but
+       ``MERGE_DUPLICATES`` plus ``MERGE_LATE`` is 240 against 247
+
+Against the earlier runs, ``reset_mem`` and ``dr05_mem_reset`` now pass
+because the decode side restarts with a ``mem_clk`` reset, and
+``dr05_head_restart`` passes with the stream-end rule of the parser and the
+per-slot release of the merge. The commit differs from the one that landed
+in the receive counter update and the Gray conversion of ``async_fifo``,
+which the three CI scenarios (``make test``) ran on.

@@ -27,53 +27,53 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 
 ## State
 
-The code tested by the last local clean-clone CI run is commit `999c463`; the figures come from the
-runs in `runs/`, each of which names its sources and commands.
+The code tested by the last local clean-clone CI run is commit `4f88e73`. Later commits change
+documents and run records only. Each figure below names its run in `runs/`.
 
 Met:
 
+- The whole design fits the LFE5U-85F: 74,772 of 83,640 logic cells (89%) and 138 of 208 DP16KD in the
+  netlist that CI packs and place and route uses (`make pack`). A flat netlist packs to 71,304 cells
+  (85%) but did not finish routing (`runs/2026-12-20-area-cuts.rst`). Block RAM is under the limit
+  of 153.
+- PNR_MET
+- The full main path decodes full-size frames bit-exactly: three 1536 x 1536 frames of the clean paced
+  stream pass at the pins with all sixteen decoders (`runs/2026-12-20-full-size-bench.rst`).
 - Every port has its ball and I/O standard, no bank mixes 2.5 V and 3.3 V, and the receive clocks sit
   on PCLK balls (`make pins`: 190 port bits, 0 faults against the device database).
-- The integrated top level decodes end to end in the Verilator top-level bench, driven at the pins
-  with drifting RGMII clocks and SRAM models, bit-exact against the model: 16 scenarios pass, among
-  them clean_paced, one_link_loss, burst_ring_full, last_datagram_lost_pause, clock_stop_fifo_wrap,
-  dr04_ring_parity, each single-domain reset but `mem_clk` and both DR-12 cases
-  (`runs/2026-12-20-top-bench.rst`). The three CI scenarios cover 90.2% of the RTL's lines.
+- The top-level bench runs every design-review scenario on the integrated design: 30 of 37 pass
+  bit-exactly, among them every single-domain reset (with `mem_clk`), both head-restart cases of DR-05,
+  the DR-09 skews and both DR-12 cases; the rest are listed misses in `tb/top/known_misses.txt`
+  (`runs/2026-12-20-top-bench.rst`).
 - The model decodes and is decoded by OpenJPEG bit-exactly, loss on one link degrades no frame, and
-  every tile damaged on the links is flagged. The decoder array needs 87% of its cycle budget on the
-  nominal scene and 99% on the noisy one.
+  every tile damaged on the links is flagged.
 - `make model` passes: both Murphi models finish in under five minutes, and two broken copies are caught.
-- Out of context, every unit but `t1_decoder` is above its in-system clock, and `rx_port`,
-  `j2k_parser`, `cb_dispatch`, `video_out` and `sram_ctrl_core` meet their out-of-context targets.
 - CI plants the faults of `tests/mutations.tsv` in copies of the design, its constraints and its flow,
   and every live row is caught.
-- Block RAM use is 120 of 208, under the limit of 153.
 
 Open (known issues):
 
-- The full design does not fit the device: 97,833 logic cells after packing against 83,640, with the
-  sixteen decoders at about 4,355 cells each. `pack` is a listed miss of `make test`, and no full-size
-  place and route, Fmax, hold result or routed crossing delay exists
-  (`runs/2026-12-20-full-design-fit.rst`).
-- A four-decoder diagnostic build routes at 54% with no hold violation and crossings of at most
-  4.07 ns, but misses `dec_clk` (55 and 63 MHz against 93.75) through the combinational grant of the
-  17-client bridge, and `mem_clk` (105 MHz against 150) through the SRAM controller's ready
-  (`runs/2026-12-20-diagnostic-pnr.rst`). `tx_clk`, `pix_clk` and both receive clocks meet.
-- Out of context, `t1_decoder` reaches 101.0 MHz against 125 MHz (DR-11), `idwt53` 161 MHz and
-  `frame_seq` 187 MHz against 200 MHz (DR-13), `path_merge` 156 MHz against 200 MHz, `tx_status`
-  156 MHz against 167 MHz and the bridges' `dec_clk` side about 107 MHz against 125 MHz.
-- A `mem_clk` soft reset leaves the decode side waiting for responses that the bridge flush drops, so
-  no frame comes out afterwards (`reset_mem`).
-- A head restart can leave the merge waiting for the old stream's release (DR-19), and
-  `skipped_frame_reuse` and `dr05_head_restart` fail after their restart. One guard bit cannot code
-  some images, such as a full-contrast marker bead (DR-20), and a head that returns with a lower stream
+- Logic use misses the limit of under 74% (61,893 cells): 89% in the placed netlist. The sixteen
+  decoders take about 50,500 cells (3,158 each out of context) against 32,000 in the resource table
+  of the requirements. Two rounds of cuts took the decoder from 5,911 to 4,355 and then 3,158 cells;
+  a further cut needs a structural change such as a serial context former or a shared readout.
+- PNR_OPEN
+- Out of context, `t1_decoder` reaches 115.4 MHz against 125 MHz (DR-11), `idwt53` 176.8 MHz,
+  `path_merge` 135.7 MHz and `frame_seq` 190.0 MHz against 200 MHz (DR-13), `tx_status` 158.9 MHz
+  against 167 MHz. `path_merge` is below its 150 MHz in-system clock on its own.
+- A bridge client hands over one request every third `dec_clk` cycle since the ready path was
+  registered. By arithmetic, not by a run, the readout of a code-block then costs about 2.4 M more
+  decoder cycles a frame, which would put the noisy scene near 42 M cycles against the 40 M budget.
+- A `mem_clk` reset now restarts the parser, dispatcher and decoders, so `PARSER_RESYNCS`,
+  `PARSER_HEADER_ERRORS`, `BLOCKS_ROLLED_BACK` and `BLOCKS_LOST` count from it, which the model does
+  not do. The new per-slot release rule of a head restart is not in the Murphi models.
+- `dr01_drop_fifo_busy` and `skipped_frame_reuse` differ from the model's timing, four scenarios need a
+  decoder hold that the bench cannot apply, and `murphi_c1_old_stream_after_sync` miscounts seven late
+  datagrams. One guard bit cannot code some images (DR-20), and a head that returns with a lower stream
   number is never followed (DR-21).
-- In `dr01_drop_fifo_busy` the frames are exact but the model's timing is slower than the RTL's, so
-  the counters differ. These four scenarios and four that need a decoder hold the bench cannot apply
-  are listed in `tb/top/known_misses.txt`. 21 scenarios and the full-size sequence have not been run
-  on the integrated design, because each takes 5 to 14 minutes of simulation.
 - The four-state run of the whole top level cannot run, because Icarus 13 rejects constructs in five
-  units. 18 units pass it one by one, and the gate-level run covers `t1_decoder` only.
+  units (`tb/unit/known_misses.txt`). Line coverage was last measured at 90.2% before these changes,
+  and the gate-level run covers `t1_decoder` only.
 - The SRAM and RGMII timing budgets rest on assumed part and board figures, marked as assumed in the
-  specification. No hardware has been run. The local clean-clone CI run took 36 minutes (14 stages passed
-  and `pack` missed as listed), over the 20-minute aim, mostly for synthesis and the top-level bench.
+  specification. No hardware has been run. The local clean-clone CI run took CI_MIN minutes, over the
+  20-minute aim, mostly for synthesis and the top-level bench.

@@ -113,3 +113,102 @@ placer moves results by about 5% between seeds on the same netlist, so a
 single run near a target decides little.
 
 Not run: ``sram_ctrl`` with its I/O cells, which need pins, and ``reg_bus``.
+
+After the area and timing changes
+---------------------------------
+
+Every unit was run again with the current ``flow/ooc.sh`` (short adders in
+LUTs, ``-cmp2softlogic``) on the sources of commit 4b5e943, seed 1, except
+where the line says otherwise. The two bridges cannot take their 17-client
+parameter through ``flow/ooc.sh``; their figures come from the same commands
+with ``-G CLIENTS=17`` and the flow before the adder change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Target
+     - Achieved
+     - Logic cells
+     - DP16KD
+     - Result
+   * - ``t1_decoder``
+     - 125 MHz (DR-11)
+     - 115.4
+     - 3,158
+     - 7
+     - missed
+   * - ``j2k_parser``
+     - 125 MHz
+     - 130.8
+     - 3,162
+     - 1
+     - met
+   * - ``cb_dispatch``
+     - 125 MHz
+     - 159.1
+     - 1,051
+     - 1
+     - met
+   * - ``reg_bus``
+     - 125 MHz
+     - 164.7
+     - 1,075
+     - 2
+     - met
+   * - ``mem_bridge`` A / B, 17 clients
+     - 125 / 200 MHz
+     - 130.9 / 250.1 and 124.9 / 246.7
+     - 1,749 and 1,793
+     - 0
+     - B misses ``dec_clk`` by 0.01 ns
+   * - ``rx_port`` (commit e6c4daf)
+     - 167 MHz
+     - 170.7
+     - 955
+     - 0
+     - met
+   * - ``path_merge``
+     - 200 MHz (DR-13)
+     - 135.7
+     - 3,504
+     - 8
+     - missed, below the 150 MHz in-system clock
+   * - ``idwt53``
+     - 200 MHz (DR-13)
+     - 176.8
+     - 4,046
+     - 9
+     - missed
+   * - ``sram_ctrl_core``
+     - 200 MHz (DR-13)
+     - 230.2
+     - 227
+     - 0
+     - met
+   * - ``frame_seq``
+     - 200 MHz
+     - 190.0
+     - 1,977
+     - 0
+     - missed
+   * - ``tx_status``
+     - 167 MHz
+     - 158.9
+     - 910
+     - 0
+     - missed
+   * - ``video_out``
+     - 104 MHz
+     - 139.8
+     - 314
+     - 0
+     - met
+
+The decoder's worst path is now inside ``t1_stream`` and then the scan, at
+8.7 ns. ``path_merge`` fell from 156 MHz with the per-slot release of a head
+restart and the adder change; its worst path runs from the stage-1 register
+through the ``behind_known_now`` sequence compare into the advance decision,
+7.4 ns. The receive port first reached only 120.0 MHz after its counters moved
+into one LUT RAM, because the counter was read, incremented and written in one
+cycle, and met its target once the update was spread over two cycles.

@@ -63,10 +63,8 @@ Whole list on the integrated design after the area and reset changes
 
 ``make bench-all BENCH_JOBS=5 BENCH_SEED=41`` in a clean clone of commit
 4b5e943 ran all 37 scenarios of ``tb/top/scenarios.txt`` (each with its own
-seed drawn from 41). Of the 36 that had finished when this record was
-written, 30 passed and 6 failed, five of them as listed. The listed
-murphi_c2_held_slot_restart, which needs the decoder hold as well, was still
-running.
+seed drawn from 41), in 94 minutes. 30 passed and 7 failed, six of them as
+listed.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +84,20 @@ running.
    * - listed miss
      - dr01_drop_fifo_busy (model timing), skipped_frame_reuse (model
        timing in the line-rate burst), dr10_collimated_stall,
-       murphi_c3_always_second_link, murphi_c4_both_ports_reset_draining (no
-       decoder hold in the bench)
+       murphi_c2_held_slot_restart, murphi_c3_always_second_link,
+       murphi_c4_both_ports_reset_draining (no decoder hold in the bench)
    * - new miss, now listed
-     - murphi_c1_old_stream_after_sync: every frame exact, but
+     - murphi_c1_old_stream_after_sync (seed 72): every frame exact, but
        ``MERGE_DUPLICATES`` plus ``MERGE_LATE`` is 240 against 247
+
+Lines from the run::
+
+  FAIL murphi_c1_old_stream_after_sync: counter 0x31 MERGE_DUPLICATES is 0, expected a sum of 247 with 0x32 (240) (678 s)
+  PASS reset_mem (687 s)
+  PASS dr05_head_restart (824 s)
+  PASS dr05_mem_reset (798 s)
+  listed misses that failed: 6, unlisted failures: 1, listed misses that now pass: 0
+  30 passed, 7 failed
 
 Against the earlier runs, ``reset_mem`` and ``dr05_mem_reset`` now pass
 because the decode side restarts with a ``mem_clk`` reset, and

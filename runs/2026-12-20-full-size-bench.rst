@@ -24,12 +24,23 @@ bench-full`` runs the same scenario.
      - 0
      - 135.2 ms
      - 695 s
+   * - commit 4b5e943, ``make bench-full`` in a clean clone
+     - pass
+     - 3 of 3
+     - 0
+     - 135.3 ms
+     - 644 s
 
 Lines from the bench log::
 
   PASS clean_paced
     simulated 135.206 ms in 694.5 s, 291239307 time slots, frames out 3 of 3 expected, pixel mismatches 0
     SRAM A 3582036 reads 3565889 writes, SRAM B 3684301 reads 3677670 writes, link A 3596 frames (0 dropped), link B 3596 frames (0 dropped), seed 1
+
+The second run has the smaller decoders, the registered bridge ports (a
+client hands over one request every third ``dec_clk`` cycle) and the reset
+and restart changes. The nominal scene still decodes in time, with the same
+SRAM traffic. The noisy scene was not run at full size.
 
 A pass means every pixel and every trailer word of the three frames, the end
 counters of the register map (``FRAMES_OUT`` 3, no degraded or skipped frame,

@@ -41,10 +41,10 @@ Met:
   stream pass at the pins with all sixteen decoders (`runs/2026-12-20-full-size-bench.rst`).
 - Every port has its ball and I/O standard, no bank mixes 2.5 V and 3.3 V, and the receive clocks sit
   on PCLK balls (`make pins`: 190 port bits, 0 faults against the device database).
-- The top-level bench runs every design-review scenario on the integrated design: 30 of 37 pass
-  bit-exactly, among them every single-domain reset (with `mem_clk`), both head-restart cases of DR-05,
-  the DR-09 skews and both DR-12 cases; the rest are listed misses in `tb/top/known_misses.txt`
-  (`runs/2026-12-20-top-bench.rst`).
+- The top-level bench runs every design-review scenario on the integrated design. 30 of 37 pass
+  bit-exactly, among them every single-domain reset with `mem_clk` included, both head-restart cases
+  of DR-05, the DR-09 skews and both DR-12 cases. The other seven are listed misses in
+  `tb/top/known_misses.txt` (`runs/2026-12-20-top-bench.rst`).
 - The model decodes and is decoded by OpenJPEG bit-exactly, loss on one link degrades no frame, and
   every tile damaged on the links is flagged.
 - `make model` passes: both Murphi models finish in under five minutes, and two broken copies are caught.
@@ -55,8 +55,8 @@ Open (known issues):
 
 - Logic use misses the limit of under 74% (61,893 cells): 89% in the placed netlist. The sixteen
   decoders take about 50,500 cells (3,158 each out of context) against 32,000 in the resource table
-  of the requirements. Two rounds of cuts took the decoder from 5,911 to 4,355 and then 3,158 cells;
-  a further cut needs a structural change such as a serial context former or a shared readout.
+  of the requirements. Two rounds of cuts took the decoder from 5,911 to 4,355 and then 3,158 cells.
+  A further cut needs a structural change, such as a serial context former or a shared readout.
 - PNR_OPEN
 - Out of context, `t1_decoder` reaches 115.4 MHz against 125 MHz (DR-11), `idwt53` 176.8 MHz,
   `path_merge` 135.7 MHz and `frame_seq` 190.0 MHz against 200 MHz (DR-13), `tx_status` 158.9 MHz
@@ -71,9 +71,10 @@ Open (known issues):
   decoder hold that the bench cannot apply, and `murphi_c1_old_stream_after_sync` miscounts seven late
   datagrams. One guard bit cannot code some images (DR-20), and a head that returns with a lower stream
   number is never followed (DR-21).
-- The four-state run of the whole top level cannot run, because Icarus 13 rejects constructs in five
-  units (`tb/unit/known_misses.txt`). Line coverage was last measured at 90.2% before these changes,
+- The four-state run of the whole top level cannot run, because Icarus 13 rejects constructs in
+  `path_merge`, `spi_slave` and `t1_decoder`, and the unit harness cannot drive the array ports of
+  `tx_status` (`tb/unit/known_misses.txt`). Line coverage was last measured at 90.2% before these changes,
   and the gate-level run covers `t1_decoder` only.
 - The SRAM and RGMII timing budgets rest on assumed part and board figures, marked as assumed in the
-  specification. No hardware has been run. The local clean-clone CI run took CI_MIN minutes, over the
-  20-minute aim, mostly for synthesis and the top-level bench.
+  specification. No hardware has been run. The local clean-clone CI run took 37 minutes (16 stages
+  passed), over the 20-minute aim, mostly for synthesis and the top-level bench.

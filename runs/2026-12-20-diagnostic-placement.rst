@@ -1,8 +1,6 @@
 Placement of the four-decoder diagnostic
 ========================================
 
-.. image:: 2026-12-20-diagnostic-placement.png
-
 Placement-only run of the diagnostic netlist, seed 1
 (``nextpnr-ecp5 ... --placer static --seed 1 --no-route --write``), drawn with
 ``tools/placement_png.py``. Each placed cell is coloured by its top-level
@@ -12,3 +10,6 @@ which is why the worst ``dec_clk`` path runs from tile (54,63) to (52,19).
 The SRAM A controller sits by banks 6 and 7 on the left and SRAM B by banks 1
 and 2, as the floorplan note expects, while the wavelet and merge fill the
 upper right.
+
+The picture itself was replaced by the placement of the full design, to keep
+one picture in the records (``2026-12-20-full-pnr-placement.png``).

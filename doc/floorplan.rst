@@ -112,12 +112,17 @@ decoders split into a top-left and a bottom-left region with the bridges at
 the top centre. The worst ``dec_clk`` path of that run crossed the device
 through the bridge arbiter, from a decoder's request valid to another's
 ready. The bridge now registers each client's request and its ready, so no
-path runs from one client through the arbiter to another, but the
-diagnostic has not been placed again.
+path runs from one client through the arbiter to another.
 
-The unit placement above is therefore not confirmed for the full design. It
-must be checked on the first full place and route, with the routed netlist
-that nextpnr-ecp5 writes under ``--write``:
+The first full place and route (four seeds, 89% of the logic cells) placed
+the decoder array over the left two thirds of the die, with the wavelet,
+merge, parser, frame sequencer and video units between it and banks 1 to 3 on
+the right, the receive ports and register bus in the lower right near banks 3
+and 4, and the bridges in two strips inside the decoder array. The SRAM A controller stays by
+banks 6 and 7, and SRAM B by banks 1 and 2. The worst ``dec_clk`` path then
+ran through the dispatcher's done handshake across the decoder array, so
+that handshake is the next to be registered. The picture is in the run
+records, drawn from the routed netlist with:
 
 .. code-block:: sh
 

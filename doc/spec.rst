@@ -3439,10 +3439,10 @@ library as files, and every other RTL folder as a library path, so a unit that i
 the synthesis of another. One module per file, named after the module, is therefore required.
 
 - ``flow/synth.sh`` runs ``read_slang`` and ``synth_ecp5 -nowidelut -cmp2softlogic``, and maps adders and
-  compares of up to 10 bits to LUTs, because nextpnr adds about six logic cells to every carry chain. For CI
-  (``make synth``) the large units keep their hierarchy during synthesis and are flattened at the end,
-  which takes about 15 minutes instead of 33 and costs about 4% more logic cells. ``make synth-release``
-  (``SYNTH_FLAT=1``) gives the flat netlist that ``make pnr`` places and routes.
+  compares of up to 10 bits to LUTs, because nextpnr adds about six logic cells to every carry chain. The
+  large units keep their hierarchy during synthesis and are flattened at the end, which takes about 15
+  minutes instead of 21 to 33 and costs about 4% more logic cells. A flat netlist of the same design did
+  not finish routing in the time the modular one took, so ``make pnr`` places and routes the modular one.
 - ``make pack`` only packs the CI netlist and checks the fit with ``flow/fit_check.py``.
 - ``flow/pnr.sh SEED`` packs alone first and stops on an over-full resource, then runs nextpnr-ecp5 with the
   constraint file, the static placer and no allow-fail options, then ``flow/timing_report.py``, then
@@ -3625,15 +3625,14 @@ to 3,158 logic cells and seven DP16KD out of context (section Decoder timing),
 maps adders and compares of up to 10 bits to LUTs.
 
 The block RAM count is 138 of the 208 of the device (16 x 7 in the decoders
-and 26 elsewhere), inside the limit of 153. The packer counts 74,490 logic
+and 26 elsewhere), inside the limit of 153. The packer counts 74,789 logic
 cells, 89% of the 83,640 of the device, so the design fits but is above the
-61,893 cells (74%) at which ``flow/pnr.sh`` fails a routed run. The flat
-release netlist of ``make synth-release`` is expected to be about 4% smaller,
-which is not enough. It has not been run on these sources, and neither has
-place and route.
+limit of under 74% (61,893 cells), which ``flow/pnr.sh`` reports as a miss.
 
-No placement, routing or timing of the whole design exists yet, so the
-routed delays of the crossings are open.
+The whole design was placed and routed on four seeds (record of the first
+full place and route). ``dec_clk`` reached 68.8 to 73.2 MHz against 93.75 and
+``mem_clk`` 93.5 to 105.9 MHz against 150, with no hold violation and every
+crossing inside its destination period.
 
 Packing faults
 ~~~~~~~~~~~~~~

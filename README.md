@@ -27,7 +27,7 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 
 ## State
 
-The code tested by the last local clean-clone CI run is commit `4f88e73`. Later commits change
+The code tested by the last local clean-clone CI run is commit `ff7fa19`. Later commits change
 documents and run records only. Each figure below names its run in `runs/`.
 
 Met:
@@ -36,7 +36,10 @@ Met:
   netlist that CI packs and place and route uses (`make pack`). A flat netlist packs to 71,304 cells
   (85%) but did not finish routing (`runs/2026-12-20-area-cuts.rst`). Block RAM is under the limit
   of 153.
-- PNR_MET
+- The whole design is placed and routed on four seeds with no hold violation, every clock crossing
+  inside its destination period, `tx_clk` and `pix_clk` met on all seeds and both receive clocks on
+  seeds 3 and 4, and the configuration of seed 3 packs into a bitstream
+  (`runs/2026-12-20-full-pnr.rst`).
 - The full main path decodes full-size frames bit-exactly: three 1536 x 1536 frames of the clean paced
   stream pass at the pins with all sixteen decoders (`runs/2026-12-20-full-size-bench.rst`).
 - Every port has its ball and I/O standard, no bank mixes 2.5 V and 3.3 V, and the receive clocks sit
@@ -57,7 +60,10 @@ Open (known issues):
   decoders take about 50,500 cells (3,158 each out of context) against 32,000 in the resource table
   of the requirements. Two rounds of cuts took the decoder from 5,911 to 4,355 and then 3,158 cells.
   A further cut needs a structural change, such as a serial context former or a shared readout.
-- PNR_OPEN
+- `dec_clk` reaches 68.8 to 73.2 MHz against 93.75 MHz and `mem_clk` 93.5 to 105.9 MHz against
+  150 MHz on every seed, and one receive clock misses on seeds 1 and 2. The worst paths run through the
+  dispatcher's combinational done handshake across the decoder array and through the merge's 32-bit
+  sequence compares. No seed passes `make pnr`, so the bitstream was packed by hand.
 - Out of context, `t1_decoder` reaches 115.4 MHz against 125 MHz (DR-11), `idwt53` 176.8 MHz,
   `path_merge` 135.7 MHz and `frame_seq` 190.0 MHz against 200 MHz (DR-13), `tx_status` 158.9 MHz
   against 167 MHz. `path_merge` is below its 150 MHz in-system clock on its own.
@@ -76,5 +82,5 @@ Open (known issues):
   `tx_status` (`tb/unit/known_misses.txt`). Line coverage was last measured at 90.2% before these changes,
   and the gate-level run covers `t1_decoder` only.
 - The SRAM and RGMII timing budgets rest on assumed part and board figures, marked as assumed in the
-  specification. No hardware has been run. The local clean-clone CI run took 37 minutes (16 stages
+  specification. No hardware has been run. The local clean-clone CI run took 38 minutes (16 stages
   passed), over the 20-minute aim, mostly for synthesis and the top-level bench.

@@ -42,7 +42,6 @@ module sram_ctrl_core #(
   logic [PORTS-1:0]              hold_valid;
   logic [PORTS-1:0][REQUEST-1:0] hold_word;
   logic [PORTS-1:0]              accept;
-  logic [PORTS-1:0]              taken;
   logic [PORTS-1:0]              hold_next;
 
   assign accept = req_valid & req_ready;
@@ -62,8 +61,8 @@ module sram_ctrl_core #(
   logic [PW-1:0]    choice_next;
   logic             found_next;
 
-  assign taken     = granted;
-  assign hold_next = accept | (hold_valid & ~taken);
+  // The granted port's request leaves in this cycle.
+  assign hold_next = accept | (hold_valid & ~granted);
 
   // Scanning down from the farthest port leaves the nearest one chosen.
   always_comb begin

@@ -28,7 +28,8 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 ## State
 
 The code tested by the last local clean-clone CI run is commit `ff7fa19`. Later commits change
-documents and run records only. Each figure below names its run in `runs/`.
+documents and run records, and drop one alias wire from `sram_ctrl_core` (lint, `make platform-test`,
+its planted fault and its four-state check were run on that). Each figure below names its run in `runs/`.
 
 Met:
 

@@ -83,6 +83,7 @@ flow-check:
 
 flow-test:
 	python3 flow/timing_report_test.py
+	python3 flow/crossings_test.py
 
 pins: synth flow-check
 	python3 tools/check_pins.py --lpf constraints/receiver.lpf --json $(BUILD)/synth/receiver_top.json \

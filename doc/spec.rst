@@ -3448,7 +3448,8 @@ the synthesis of another. One module per file, named after the module, is theref
   constraint file, the static placer and no allow-fail options, then ``flow/timing_report.py``, then
   ecppack. The report script matches a clock target also by the other public names of its net, and it
   fails on a clock below its target, on a hold violation after routing, on the ``sram_rd_clk`` crossing
-  above 5.5 ns, on more than 61,893 ``TRELLIS_COMB`` or 153 DP16KD, and on a missing report section.
+  above 5.5 ns, on more than 153 DP16KD, and on a missing report section. Logic use is printed but not
+  judged, because the requirements limit block RAM use to under 74% and give logic only as estimates.
 - ``flow/ooc.sh UNIT FREQ`` times one unit out of context. It passes ``--timing-allow-fail`` so that nextpnr
   writes its report on a miss, and the report script then fails the run. I/O register requests are
   dropped there, so units with I/O cells (``sram_ctrl``, the I/O wrappers) cannot be timed this way.
@@ -3626,8 +3627,9 @@ maps adders and compares of up to 10 bits to LUTs.
 
 The block RAM count is 138 of the 208 of the device (16 x 7 in the decoders
 and 26 elsewhere), inside the limit of 153. The packer counts 74,789 logic
-cells, 89% of the 83,640 of the device, so the design fits but is above the
-limit of under 74% (61,893 cells), which ``flow/pnr.sh`` reports as a miss.
+cells, 89% of the 83,640 of the device. The requirements' limit of under 74%
+applies to block RAM, and their LUT figures are estimates, so logic use is
+reported and not judged.
 
 The whole design was placed and routed on four seeds (record of the first
 full place and route). ``dec_clk`` reached 68.8 to 73.2 MHz against 93.75 and

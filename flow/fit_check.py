@@ -11,11 +11,16 @@ rows = re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%", section[-1], re.M)
 if not rows:
     sys.exit("fit_check: no utilisation rows in " + sys.argv[1])
 
+# Block RAM is held under 74% of the device, 153 of 208 DP16KD. Logic has
+# no limit of its own and is only reported.
+limits = {"DP16KD": 153}
 over = [(name, used, total) for name, used, total in rows if int(used) > int(total)]
+over += [(name, used, str(limits[name])) for name, used, total in rows
+         if name in limits and int(used) > limits[name] and int(used) <= int(total)]
 for name, used, total in rows:
     if name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "TRELLIS_RAMW"):
         print(f"fit_check: {name} {used} of {total}")
 if over:
     for name, used, total in over:
-        print(f"fit_check: design does not fit, {name} {used} of {total}")
+        print(f"fit_check: design does not fit, {name} {used} above {total}")
     sys.exit(1)

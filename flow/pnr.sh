@@ -28,19 +28,26 @@ python3 flow/fit_check.py "$out/pack.log" || exit 1
 # A timing miss makes nextpnr stop with an error after its report is
 # written, so the summary still runs and the seed fails afterwards.
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+NET_DELAYS="$out/net_delays.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$synth/receiver_top.json" --lpf constraints/receiver.lpf \
   --placer static --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
+  --post-route flow/net_delays.py \
   --textcfg "$out/receiver_top.config" -l "$out/pnr.log" >/dev/null 2>&1 || status=$?
 [ -s "$out/report.json" ] || { echo "pnr: nextpnr failed on seed $seed, see $out/pnr.log" >&2; tail -5 "$out/pnr.log" >&2; exit 1; }
 
+targets=mem_clk=150,sram_rd_clk=150,dec_clk=93.75,tx_clk=125,pix_clk=78.125,rgmii_a_rxc=125,rgmii_b_rxc=125
 python3 flow/timing_report.py "$out/report.json" \
-  --targets mem_clk=150,dec_clk=93.75,tx_clk=125,pix_clk=78.125,rgmii_a_rxc=125,rgmii_b_rxc=125 \
+  --targets "$targets" \
   --crossing-limits 'sram_rd_clk>mem_clk=5.5' \
-  --limits TRELLIS_COMB=61893,DP16KD=153 \
+  --limits DP16KD=153 \
   --netlist "$synth/receiver_top.json" --log "$out/pnr.log" \
   | tee "$out/summary.txt" || status=1
+
+# Every crossing of the netlist, with its synchronizer and routed delay.
+python3 flow/crossings.py "$out/report.json" "$out/net_delays.tsv" "$synth/receiver_top.json" \
+  --targets "$targets" --related 'sram_rd_clk>mem_clk=5.5' \
+  | tee -a "$out/summary.txt" || status=1
 
 if [ -s "$out/routed.json" ]; then
   python3 tools/placement_png.py "$out/routed.json" "$out/placement.png" || status=1

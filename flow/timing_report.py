@@ -132,9 +132,15 @@ def main():
         verdict = "met" if achieved >= target else "MISSED"
         misses += achieved < target
         print(f"  {clock:28s} {achieved:9.2f} {target:9.2f}  {verdict}")
+    # A clock that only captures pins and hands on to another clock has no
+    # path of its own; its crossing limit judges it.
+    launching = {plain(path.get("from", "")) for path in report["critical_paths"]}
     for name in targets:
-        if not any(plain(clock) == name for clock in report["fmax"]):
+        if any(plain(clock) == name for clock in report["fmax"]):
+            continue
+        if name not in launching:
             fail(f"target clock {name} not in the report")
+        print(f"  {name:28s} {'-':>9s} {targets[name]:9.2f}  no path inside the clock, see its crossings")
 
     print("\nWORST PATHS")
     crossings = []

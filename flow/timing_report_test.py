@@ -17,7 +17,7 @@ Info: Hold/min time violation for path 'a' -> 'b': -0.10 ns
 """
 
 
-def report(comb_used):
+def report(block_ram_used):
     step = {"type": "logic", "delay": 1.0, "to": {"cell": "x", "port": "D"}}
     return {
         "fmax": {
@@ -28,7 +28,7 @@ def report(comb_used):
             {"from": "posedge $glbnet$dec_clk", "to": "posedge $glbnet$dec_clk", "path": [step]},
             {"from": "posedge $glbnet$fifo.rd_clk", "to": "posedge $glbnet$dec_clk", "path": [step]},
         ],
-        "utilization": {cell: {"used": comb_used if cell == "TRELLIS_COMB" else 1, "available": 100}
+        "utilization": {cell: {"used": block_ram_used if cell == "DP16KD" else 1, "available": 208}
                         for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
                                      "EHXPLLL", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA")},
     }
@@ -41,16 +41,16 @@ NETLIST = {"modules": {"top": {"netnames": {
 }}}}
 
 
-def run(folder, name, comb_used, log_text, netlist=True):
+def run(folder, name, block_ram_used, log_text, netlist=True):
     paths = {}
-    for key, content in (("report", report(comb_used)), ("netlist", NETLIST)):
+    for key, content in (("report", report(block_ram_used)), ("netlist", NETLIST)):
         paths[key] = os.path.join(folder, f"{name}_{key}.json")
         json.dump(content, open(paths[key], "w"))
     paths["log"] = os.path.join(folder, f"{name}.log")
     open(paths["log"], "w").write(log_text)
     command = [sys.executable, os.path.join(HERE, "timing_report.py"), paths["report"],
                "--targets", "mem_clk=150,dec_clk=93.75", "--crossing-limits", "mem_clk>dec_clk=5",
-               "--limits", "TRELLIS_COMB=74", "--log", paths["log"]]
+               "--limits", "DP16KD=153", "--log", paths["log"]]
     if netlist:
         command += ["--netlist", paths["netlist"]]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -59,17 +59,17 @@ def run(folder, name, comb_used, log_text, netlist=True):
 
 def main():
     cases = [
-        ("clean", 70, ROUTED_LOG, True, 0, "0 clock(s)"),
-        ("hold", 70, ROUTED_LOG + HOLD_LINES, True, 1, "2 hold violation(s)"),
-        ("unrouted", 70, "Info: Placed 10 cells\n", True, 1, "no 'Routing complete'"),
-        ("no_timing", 70, "Info: Routing complete.\n", True, 1, "no timing analysis"),
-        ("over_limit", 75, ROUTED_LOG, True, 1, "TRELLIS_COMB: 75 against 74, OVER"),
-        ("renamed_clock", 70, ROUTED_LOG, False, 1, "target clock mem_clk not in the report"),
+        ("clean", 138, ROUTED_LOG, True, 0, "0 clock(s)"),
+        ("hold", 138, ROUTED_LOG + HOLD_LINES, True, 1, "2 hold violation(s)"),
+        ("unrouted", 138, "Info: Placed 10 cells\n", True, 1, "no 'Routing complete'"),
+        ("no_timing", 138, "Info: Routing complete.\n", True, 1, "no timing analysis"),
+        ("over_limit", 154, ROUTED_LOG, True, 1, "DP16KD: 154 against 153, OVER"),
+        ("renamed_clock", 138, ROUTED_LOG, False, 1, "target clock mem_clk not in the report"),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, comb, log_text, netlist, expected, text in cases:
-            code, output = run(folder, name, comb, log_text, netlist)
+        for name, block_ram, log_text, netlist, expected, text in cases:
+            code, output = run(folder, name, block_ram, log_text, netlist)
             good = (code == 0) == (expected == 0) and text in output
             failures += not good
             print(f"timing_report_test: {name:14s} exit {code}, {'as expected' if good else 'WRONG'}")

@@ -749,8 +749,10 @@ module receiver_top #(
         link_lost_hold[p] <= '0;
         reset_seen[p]     <= 1'b1;
         link_drops[p]     <= '0;
+        link_live[p]      <= 1'b0;
       end else begin
         link_up_last[p] <= link_up_dec[p];
+        link_live[p]    <= link_up_dec[p] && !rx_port_in_reset[p];
         if (rx_port_in_reset[p])
           port_settled[p] <= '0;
         else if (port_settled[p] != 4'hF)
@@ -769,7 +771,6 @@ module receiver_top #(
     end
 
     assign link_down[p] = !port_enable[p] || phy_reset[p] || link_lost_hold[p] != 0;
-    assign link_live[p] = link_up_dec[p] && !rx_port_in_reset[p];
   end
 
   // COUNTER MIRRORS (into dec_clk)

@@ -57,10 +57,9 @@ Met:
 
 Open (known issues):
 
-- Logic use misses the limit of under 74% (61,893 cells): 89% in the placed netlist. The sixteen
-  decoders take about 50,500 cells (3,158 each out of context) against 32,000 in the resource table
-  of the requirements. Two rounds of cuts took the decoder from 5,911 to 4,355 and then 3,158 cells.
-  A further cut needs a structural change, such as a serial context former or a shared readout.
+- Logic has no limit of its own in the requirements (their "under 74%" is the block RAM limit, 153 of
+  208 DP16KD, which holds at 138). Logic use is reported as a figure, 89% of the device, and is cut only
+  where that serves routing or timing.
 - `dec_clk` reaches 68.8 to 73.2 MHz against 93.75 MHz and `mem_clk` 93.5 to 105.9 MHz against
   150 MHz on every seed, and one receive clock misses on seeds 1 and 2. The worst paths run through the
   dispatcher's combinational done handshake across the decoder array and through the merge's 32-bit

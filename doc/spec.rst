@@ -2706,13 +2706,21 @@ registers launch. A response comes six ``mem_clk`` edges after the request was a
 writes alike, so a port sees its responses in request order. Across ports, requests reach the SRAM in
 the order in which they are issued from the holding registers, not in the order of acceptance.
 
-Arbitration is round robin over the ports of a controller. A waiting port is served within PORTS - 1
-cycles whatever the others do, which the testbench checks on every request. This covers the loads of the
-architecture: SRAM B carries 74.2 M words/s over four ports and SRAM A 71.6 M words/s over two, against
-150 M request slots per second. Round robin guarantees each port of SRAM B 37.5 M slots/s, above the
-23.8 M/s of the video reads and of every other port, and each port of SRAM A 75 M slots/s, above the
-35.4 M/s coefficient streams. The video port therefore never starves, and no port waits more than three
-cycles.
+Arbitration is round robin over the ports of a controller. A write is never issued in the cycle after a
+read, because its data would meet the read data that the SRAM is still releasing (see the read-to-write
+budget below). The controller then leaves one cycle idle and serves the same write first in the next
+cycle. Between two grants of one port lie at most PORTS - 1 grants to the others and one idle cycle before
+at most every second grant, so a waiting port is served within PORTS - 1 + ceil(PORTS / 2) cycles
+whatever the others do (5 for SRAM B, 2 for SRAM A). The testbench checks that bound on every request,
+and a simulation check in the controller stops on a write right behind a read.
+
+This covers the loads of the architecture. SRAM B carries 74.2 M words/s over four ports and SRAM A
+71.6 M words/s over two, against 150 M request slots per second. An idle cycle needs a read followed by
+a write, so there are at most half as many as requests, 37.1 M/s for SRAM B and 35.8 M/s for SRAM A,
+which bounds the slots used at 111.3 M/s (74%) and 107.4 M/s (72%). Round robin with turnarounds
+guarantees each port of SRAM B one slot in six cycles, 25.0 M slots/s, above the 23.8 M/s of the video
+reads and of every other port, and each port of SRAM A one slot in three, 50 M slots/s, above the
+35.4 M/s coefficient streams. The video port therefore never starves.
 
 Budget figures:
 
@@ -2779,11 +2787,15 @@ phase must be refined once the data sheet figures replace the assumed ones. The 
 ``mem_clk`` at E4, which leaves T - 0.50 ns, less an assumed 0.3 ns skew between the two PLL outputs and
 the setup time. The flow limits that routed path to 5.5 ns.
 
-Read followed by write. The SRAM releases the bus tCHZ after the edge that ends the read slot, at the
-edge of the write slot minus T plus 3.4 ns, while the FPGA starts to drive the write data T/2 before that
-edge. With the assumed figures the two overlap by 0.07 ns before skew. The interface allows no
-turnaround cycle, so a short overlap of up to the skew (0.6 ns) has to be accepted or the data output
-enable delayed by half a cycle, which would take it out of the I/O cell. This is open.
+Read followed by write. The SRAM drives the data of a read issued at slot k until tCHZ after its clock
+edge of slot k + 2. The FPGA drives the data of a write issued at slot j from its I/O register launch,
+half a period before the SRAM edge of slot j + 2. A write at j = k + 1 would start to drive at the edge
+of slot k + 2 plus T/2 = 3.33 ns, while the SRAM releases at that edge plus 3.4 ns, an overlap of 0.07 ns
+before 0.6 ns of skew. The controller therefore leaves one idle cycle between a read and a write, so the
+earliest write (j = k + 2) starts to drive at the edge of slot k + 2 plus 1.5 T = 10.0 ns. That leaves
+10.0 - 3.4 - 0.6 = 6.0 ns with the bus released and no overlap. The bandwidth cost is derived with the
+arbitration above. A write followed by a read needs no gap, because the FPGA output enable ends with the
+write slot's I/O register edge and the SRAM drives read data only tCO after the next SRAM edge.
 
 The testbenches run the controller against ``tb/models/sram_model.sv`` at the two ends of the assumed
 output delay (``BOARD_NS`` 3.3 and 5.9 ns) with the capture 0.5 ns after ``mem_clk``. The model drives X

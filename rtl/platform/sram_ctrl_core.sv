@@ -43,12 +43,16 @@ module sram_ctrl_core #(
   logic [PORTS-1:0][REQUEST-1:0] hold_word;
   logic [PORTS-1:0]              accept;
   logic [PORTS-1:0]              hold_next;
+  logic [PORTS-1:0]              hold_write;   // copy of each holding register's write bit
 
   assign accept = req_valid & req_ready;
 
   always_ff @(posedge mem_clk) begin
     for (int p = 0; p < PORTS; p++)
-      if (accept[p]) hold_word[p] <= {req_write[p], req_addr[p], req_wdata[p], req_byte_en[p]};
+      if (accept[p]) begin
+        hold_word[p]  <= {req_write[p], req_addr[p], req_wdata[p], req_byte_en[p]};
+        hold_write[p] <= req_write[p];
+      end
   end
 
   // ARBITRATION
@@ -60,6 +64,9 @@ module sram_ctrl_core #(
   logic [PORTS-1:0] granted;
   logic [PW-1:0]    choice_next;
   logic             found_next;
+  logic             pick_write;     // the port chosen now holds a write
+  logic             picked_read;    // a read was chosen in the last cycle
+  logic             turnaround;
 
   // The granted port's request leaves in this cycle.
   assign hold_next = accept | (hold_valid & ~granted);
@@ -80,22 +87,39 @@ module sram_ctrl_core #(
     end
   end
 
+  // BUS TURNAROUND
+  // A write right behind a read would drive the data pins while the SRAM
+  // still releases them (tCHZ), so the write waits one cycle. last_grant is
+  // moved to just below the waiting port, so that port goes first next cycle.
+  always_comb begin
+    pick_write = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (choice_next == PW'(p)) pick_write = accept[p] ? req_write[p] : hold_write[p];
+  end
+
+  assign turnaround = found_next && pick_write && picked_read;
+
   always_ff @(posedge mem_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid <= '0;
-      req_ready  <= '0;
-      found      <= 1'b0;
-      choice     <= '0;
-      granted    <= '0;
-      last_grant <= PW'(PORTS - 1);
+      hold_valid  <= '0;
+      req_ready   <= '0;
+      found       <= 1'b0;
+      choice      <= '0;
+      granted     <= '0;
+      last_grant  <= PW'(PORTS - 1);
+      picked_read <= 1'b0;
     end else begin
-      hold_valid <= hold_next;
-      found      <= found_next;
-      choice     <= choice_next;
-      if (found_next) last_grant <= choice_next;
+      hold_valid  <= hold_next;
+      found       <= found_next && !turnaround;
+      choice      <= choice_next;
+      picked_read <= found_next && !turnaround && !pick_write;
+      if (turnaround)
+        last_grant <= choice_next == '0 ? PW'(PORTS - 1) : choice_next - 1'b1;
+      else if (found_next)
+        last_grant <= choice_next;
       for (int p = 0; p < PORTS; p++) begin
-        granted[p]   <= found_next && choice_next == PW'(p);
-        req_ready[p] <= !hold_next[p] || (found_next && choice_next == PW'(p));
+        granted[p]   <= found_next && !turnaround && choice_next == PW'(p);
+        req_ready[p] <= !hold_next[p] || (found_next && !turnaround && choice_next == PW'(p));
       end
     end
   end
@@ -150,6 +174,17 @@ module sram_ctrl_core #(
   end
 
   assign rsp_rdata = rdata;
+
+`ifndef SYNTHESIS
+  // A write must never be issued in the cycle after a read.
+  logic issued_read;
+
+  always @(posedge mem_clk) begin
+    issued_read <= issue_valid && !issue_write;
+    if (rst_n && issue_valid && issue_write && issued_read)
+      $fatal(1, "sram_ctrl_core: write issued right after a read, no bus turnaround");
+  end
+`endif
 
   // I/O SIDE
   assign io_addr  = issue_addr;

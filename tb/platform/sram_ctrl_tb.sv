@@ -128,7 +128,10 @@ module sram_ctrl_tb #(
         end else if (req_valid[p]) begin
           wait_cycles[p]++;
           if (wait_cycles[p] > worst_wait) worst_wait = wait_cycles[p];
-          if (wait_cycles[p] > PORTS - 1) fail($sformatf("port %0d waited %0d cycles", p, wait_cycles[p]));
+          // PORTS - 1 grants to the others, and a turnaround before at most
+          // every second grant of a round
+          if (wait_cycles[p] > PORTS - 1 + (PORTS + 1) / 2)
+            fail($sformatf("port %0d waited %0d cycles", p, wait_cycles[p]));
         end
       end
     end

@@ -2794,8 +2794,15 @@ of slot k + 2 plus T/2 = 3.33 ns, while the SRAM releases at that edge plus 3.4 
 before 0.6 ns of skew. The controller therefore leaves one idle cycle between a read and a write, so the
 earliest write (j = k + 2) starts to drive at the edge of slot k + 2 plus 1.5 T = 10.0 ns. That leaves
 10.0 - 3.4 - 0.6 = 6.0 ns with the bus released and no overlap. The bandwidth cost is derived with the
-arbitration above. A write followed by a read needs no gap, because the FPGA output enable ends with the
-write slot's I/O register edge and the SRAM drives read data only tCO after the next SRAM edge.
+arbitration above.
+
+Write followed by read. This direction is open. The FPGA drives the data of a write at slot j until its
+I/O register edge half a period after the SRAM edge of slot j + 2, up to 3.93 ns after that edge with
+the skew. The SRAM may start to drive the data of a read at slot j + 1 at its clock-to-low-impedance
+time (tCLZ) after that same edge. tCLZ is not in the budget table above, and a part with a tCLZ below
+3.93 ns overlaps. The half-period shift of ``sram_x_clk`` that centres address and write data is the
+cause. An idle cycle in this direction as well would cost up to one slot per request when reads and
+writes alternate, up to 148.4 M slots/s for SRAM B, so it is not taken without the part's figure.
 
 The testbenches run the controller against ``tb/models/sram_model.sv`` at the two ends of the assumed
 output delay (``BOARD_NS`` 3.3 and 5.9 ns) with the capture 0.5 ns after ``mem_clk``. The model drives X

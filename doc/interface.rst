@@ -314,10 +314,12 @@ the link at 30 frame/s.
 RGMII
 ~~~~~
 
-Both ports follow RGMII at 1000 Mb/s. ``rxc`` is the PHY's 125 MHz receive clock
-with the data centred on both edges (the PHY adds the clock delay). ``rx_ctl``
+Both ports follow RGMII at 1000 Mb/s. ``rxc`` is the PHY's 125 MHz receive clock,
+edge-aligned with the data within 0.5 ns, so the PHY must add no receive clock
+delay (and no transmit clock delay either, see below). ``rx_ctl``
 carries RX_DV at the rising edge and RX_DV xor RX_ER at the falling edge. The
-transmit side forwards ``tx_clk`` on ``txc`` with the data centred on its edges.
+transmit side forwards ``tx_clk`` on ``txc`` with the data centred on its edges,
+through a delay of its own.
 
 Status replies
 ~~~~~~~~~~~~~~

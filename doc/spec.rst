@@ -3430,11 +3430,22 @@ worst routed path of its clock pair.
 Other interfaces
 ~~~~~~~~~~~~~~~~
 
-- RGMII receive. The PHY centres data on both edges of ``rxc``. The IDDRX1F cells sample on the clock after
-  the primary clock network, whose insertion delay is not compensated. On assumed figures (insertion 1.5 to
-  2.5 ns, data input path 0.8 ns) the sampling point moves 0.7 to 1.7 ns from the centre of a 2 ns half
-  window, which is not met. A DELAYG on each data and control pin, about 1.2 ns, would restore it. This is
-  open.
+- RGMII receive. The PHYs are strapped for plain RGMII, so ``rxc`` leaves the PHY edge-aligned with the
+  data, within the transmitter skew of plus or minus 0.5 ns (assumed, RGMII). The IDDRX1F cells sample on
+  ``rxc`` after its input buffer, the routing to the global buffer and the global network, so the
+  sampling point lies later than the clock edge at the ball by the insertion delay S less the data
+  path. The routed figures of nextpnr give 0.25 ns from the PCLK ball to the global buffer and 0.05 ns
+  from a data ball to its IDDRX1F. nextpnr gives the global network itself no delay, so its delay is an
+  assumed 1.5 to 2.5 ns, and S = 0.25 + 1.5 to 2.5 - 0.05 = 1.7 to 2.7 ns. Data is valid from 0.5 ns
+  after one edge to 0.5 ns before the next, 4 ns later. With the assumed register setup of 0.3 ns and
+  hold of 0.9 ns at the pad, the setup margin is 4 - 0.5 - S - 0.3 = 0.5 to 1.5 ns and the hold margin
+  S - 0.5 - 0.9 = 0.3 to 1.3 ns. A data delay would move both by the same amount in opposite
+  directions, and the smaller margin is largest with none, so the data pins have no DELAYG. With the
+  PHY's own receive clock delay (data centred, 1.0 ns of setup and hold at the pins) the hold margin would
+  be 1.0 - S - 0.9, negative for every S, and a DELAYG of S on the data would still leave only
+  1.0 - 0.5 - 0.9 = -0.4 ns of hold at the ends of the range of S. Edge-aligned reception is therefore
+  chosen. The testbench drives the receive data centred on the clock, so this timing rests on the
+  arithmetic only.
 - RGMII transmit. Data and control leave ODDRX1F cells on ``tx_clk``. ``txc`` leaves an identical cell and
   passes a DELAYG of 80 steps (2.0 ns at an assumed 25 ps per step), a quarter period, so its edges sit in
   the middle of the data. The PHY must not add its own transmit delay.

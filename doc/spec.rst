@@ -4082,8 +4082,9 @@ Counters and scenario note
 ``expected.counters`` has one line per register: address, name, mode and
 values. The modes are ``exact V``, ``minimum V``, ``sum ADDR V`` (this register
 plus the one at ADDR equals V) and ``near V T`` (within T of V). A port whose
-reset cleared its counters has no lines. After a ``mem_clk`` reset the merge
-and frame counters count from the reset, and ``FRAMES_SKIPPED`` and
+reset cleared its counters has no lines. After a ``mem_clk`` reset the merge,
+frame, decoder and parser counters (0x30 to 0x49) count from the reset, in the
+model as in the receiver, and ``FRAMES_SKIPPED`` and
 ``LATENCY_MAX`` have no lines. Where a FIFO overflows, ``RX_FRAMES``,
 ``RX_OVERFLOW``, ``MERGE_ACCEPTED`` and ``MERGE_LOST`` are given as near, and
 the duplicate and late sum is left out, because which datagram still fits
@@ -6378,14 +6379,6 @@ corrected.
 - Start of line 0. The interface note begins line 0 at the next line start
   after the swap. The raster begins it at least one full line after the
   frame header was taken.
-- Parser and dispatcher counters at a ``mem_clk`` reset. The interface note
-  counts only the merge and frame counters from the ``mem_clk`` reset. The
-  parser and the dispatcher restart with that domain, so ``BLOCKS_ROLLED_BACK``,
-  ``BLOCKS_LOST``, ``PARSER_RESYNCS`` and ``PARSER_HEADER_ERRORS`` (0x44 to
-  0x47) start again from zero, while the model carries its ``dec_clk`` counts
-  over the reset. Both benches that reset ``mem_clk`` (``reset_mem`` and
-  ``dr05_mem_reset``) have these counters at zero before the reset, so they
-  do not see the difference.
 - Frame reports to ``tx_status``. Section Status replies has the top level
   feed them through an asynchronous FIFO. The crossing table of the top level
   carries them through a ``handshake_sync``, one report per frame.

@@ -60,7 +60,7 @@ system-vectors: $(SYSTEM_BUILD)/make_vectors
 # Full-size vectors, outside CI
 system-vectors-full: $(SYSTEM_BUILD)/make_vectors
 	@mkdir -p $(SYSTEM_VECTORS)-full
-	for name in clean_paced one_link_loss burst_ring_full dr10_collimated_stall; do \
+	for name in clean_paced noisy_paced collimated_paced one_link_loss burst_ring_full dr10_collimated_stall; do \
 		$(SYSTEM_BUILD)/make_vectors --scenario $$name --size 1536x1536 --out $(SYSTEM_VECTORS)-full || exit 1; \
 	done
 

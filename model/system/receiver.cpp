@@ -157,10 +157,6 @@ public:
         finalize();
         result_.decoder = decoder_->counters();
         result_.decoder.code_blocks += decoder_base_.code_blocks;
-        result_.decoder.rolled_back += decoder_base_.rolled_back;
-        result_.decoder.lost_blocks += decoder_base_.lost_blocks;
-        result_.decoder.resyncs += decoder_base_.resyncs;
-        result_.decoder.header_errors += decoder_base_.header_errors;
         result_.decoder.t1_cycles += decoder_base_.t1_cycles;
         return std::move(result_);
     }
@@ -535,13 +531,11 @@ private:
         while (!releases_.empty()) releases_.pop();
         ++epoch_;
 
-        // The dec_clk counters are not reset, so the old decoder's counts carry over
+        // The parser, dispatcher and decoders restart with the mem_clk domain,
+        // so their counters (0x44 to 0x47) count from zero again. Code-blocks
+        // and cycles are statistics of the model and carry over.
         const j2k::DecoderCounters& old = decoder_->counters();
         decoder_base_.code_blocks += old.code_blocks;
-        decoder_base_.rolled_back += old.rolled_back;
-        decoder_base_.lost_blocks += old.lost_blocks;
-        decoder_base_.resyncs += old.resyncs;
-        decoder_base_.header_errors += old.header_errors;
         decoder_base_.t1_cycles += old.t1_cycles;
         decoder_ = std::make_unique<j2k::StreamDecoder>(profile_);
         for (FrameTiming& timing : timings_) timing.done = true;

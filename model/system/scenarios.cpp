@@ -182,6 +182,28 @@ std::vector<Scenario> make_catalogue() {
                         c.finish();
                     }});
 
+    list.push_back({"noisy_paced",
+                    "Noisy scene, the reference scene with the least compression, at the nominal datagram "
+                    "spacing. Every frame must come out bit-exact and none may be skipped.",
+                    "", 768, 512, [](Context& c) {
+                        c.scene.kind = scene::Kind::noisy;
+                        c.frames = 3;
+                        c.begin();
+                        for (int f = 0; f < c.frames; ++f) c.paced(f, f * frame_period_ns);
+                        c.finish();
+                    }});
+
+    list.push_back({"collimated_paced",
+                    "Collimated scene (about 4:1) at the nominal datagram spacing. Every frame must come out "
+                    "bit-exact and none may be skipped.",
+                    "", 768, 512, [](Context& c) {
+                        c.scene.kind = scene::Kind::collimated;
+                        c.frames = 3;
+                        c.begin();
+                        for (int f = 0; f < c.frames; ++f) c.paced(f, f * frame_period_ns);
+                        c.finish();
+                    }});
+
     list.push_back({"dr07_dense_last_tile",
                     "Frame 0 ends in a dense tile and frame 1 begins with a flat one, sent back to back at line "
                     "rate. Frame 0 must not be shown before its last tile is written.",

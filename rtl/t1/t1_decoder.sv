@@ -381,15 +381,21 @@ module t1_decoder
   logic        window_load;
 
   // Candidates
+  // The lookup cycle forms the candidates of its decode cycle and registers
+  // them, so the decode cycle only selects by the decision. A raw cycle forms
+  // its next position at once, and the context it carries is never used.
   pick_t       after_c;
   pick_t       enter_pick;
   pick_t       sign_first;       // row of the pick, or the lower UNIFORM row
   pick_t       sign_second;      // upper UNIFORM row
-  column_t     enter_l;          // columns of the entry scan, near or far
-  column_t     enter_x;
-  column_t     enter_r;
-  logic        scan_far_now;
-  logic        far_now_q;        // this cycle is a scan two columns ahead
+  pick_t       after_q;
+  pick_t       enter_q;
+  pick_t       sign_q;
+  column_t     view_l;           // the window as the candidates see it
+  column_t     view_c;
+  column_t     view_r;
+  column_t     view_r2;
+  logic        far_now_q;        // view one column on: a far scan, or a lookup that advances
   logic [3:0]  after_rows_q;     // rows below the current pick
 
   function automatic logic [3:0] rows_after(logic [1:0] row);
@@ -437,14 +443,20 @@ module t1_decoder
     return p;
   endfunction
 
-  assign scan_far_now = far_now_q;
-
   logic [1:0]  sign_row;
 
   always_comb begin
-    enter_l = scan_far_now ? col_r : col_c;
-    enter_x = scan_far_now ? col_r2 : col_r;
-    enter_r = scan_far_now ? col_h : col_r2;
+    if (far_now_q) begin
+      view_l  = col_c;
+      view_c  = col_r;
+      view_r  = col_r2;
+      view_r2 = col_h;
+    end else begin
+      view_l  = col_l;
+      view_c  = col_c;
+      view_r  = col_r;
+      view_r2 = col_r2;
+    end
   end
 
   // A run is only coded where the column and both neighbours are insignificant
@@ -453,13 +465,21 @@ module t1_decoder
   // significant neighbour, and the upper UNIFORM row needs no former.
   always_comb begin
     logic [3:0] sc;
-    after_c    = first_pick(col_l, col_c, col_r, after_rows_q, 1'b0, ptype_q);
-    enter_pick = first_pick(enter_l, enter_x, enter_r, 4'hF, 1'b1, ptype_q);
+    after_c    = first_pick(view_l, view_c, view_r, after_rows_q, 1'b0, ptype_q);
+    enter_pick = first_pick(view_c, view_r, view_r2, 4'hF, 1'b1, ptype_q);
     sign_row = pick_q.kind == SYM_UNI_LO ? {uni_hi_q, 1'b0} : pick_q.row;
-    sc = sign_context(col_l, col_c, col_r, int'(sign_row));
-    sign_first = '{found: 1'b1, row: sign_row, kind: SYM_SIGN, ctx: {CTX_SIGN[4:3], sc[2:0]},
-                   flip: sc[3] & ~raw_q};
-    sign_second = '{found: 1'b1, row: {uni_hi_q, 1'b1}, kind: SYM_SIGN, ctx: CTX_SIGN, flip: 1'b0};
+    sc = sign_context(view_l, view_c, view_r, int'(sign_row));
+    sign_first       = '0;
+    sign_first.found = 1'b1;
+    sign_first.row   = sign_row;
+    sign_first.kind  = SYM_SIGN;
+    sign_first.ctx   = {CTX_SIGN[4:3], sc[2:0]};
+    sign_first.flip  = sc[3];
+    sign_second       = '0;
+    sign_second.found = 1'b1;
+    sign_second.row   = {uni_hi_q, 1'b1};
+    sign_second.kind  = SYM_SIGN;
+    sign_second.ctx   = CTX_SIGN;
   end
 
   // DECISION OF THIS CYCLE
@@ -512,30 +532,52 @@ module t1_decoder
   next_t next_if0;
   next_t next_if1;
   next_t next_sel;
+  pick_t after_use;
+  pick_t sign_use;
+  pick_t uniform_high;
+  pick_t uniform_low;
 
   always_comb begin
     next_t common;
-    common = after_symbol(after_c, enter_pick, raw_q);
+
+    // Candidates of this symbol
+    after_use = after_q;
+    sign_use = sign_q;
+    sign_use.row = sign_row;
+    if (raw_q) begin
+      after_use.found = after_c.found;
+      after_use.row   = after_c.row;
+      after_use.kind  = after_c.kind;
+      sign_use.flip   = 1'b0;
+    end
+    uniform_high      = '0;
+    uniform_high.found = 1'b1;
+    uniform_high.kind = SYM_UNI_HI;
+    uniform_high.ctx  = CTX_UNIFORM;
+    uniform_low       = uniform_high;
+    uniform_low.kind  = SYM_UNI_LO;
+
+    common = after_symbol(after_use, enter_q, raw_q);
     next_if0 = common;
     next_if1 = common;
     case (pick_q.kind)
       SYM_ZERO: begin
         next_if1 = '0;
-        next_if1.pick = sign_first;
+        next_if1.pick = sign_use;
       end
       SYM_RUN: begin
-        next_if0 = leave_column(enter_pick, raw_q);
+        next_if0 = leave_column(enter_q, raw_q);
         next_if1 = '0;
-        next_if1.pick = '{found: 1'b1, row: 2'd0, kind: SYM_UNI_HI, ctx: CTX_UNIFORM, flip: 1'b0};
+        next_if1.pick = uniform_high;
       end
       SYM_UNI_HI: begin
         next_if0 = '0;
-        next_if0.pick = '{found: 1'b1, row: 2'd0, kind: SYM_UNI_LO, ctx: CTX_UNIFORM, flip: 1'b0};
+        next_if0.pick = uniform_low;
         next_if1 = next_if0;
       end
       SYM_UNI_LO: begin
         next_if0 = '0;
-        next_if0.pick = sign_first;
+        next_if0.pick = sign_use;
         next_if1 = '0;
         next_if1.pick = sign_second;
       end
@@ -871,6 +913,9 @@ module t1_decoder
       col_r            <= '0;
       col_r2           <= '0;
       pick_q           <= '0;
+      after_q          <= '0;
+      enter_q          <= '0;
+      sign_q           <= '0;
       adv_q            <= 1'b0;
       scan_q           <= 1'b0;
       far_q            <= 1'b0;
@@ -967,6 +1012,13 @@ module t1_decoder
         end else begin
           gen_col_q <= gen_col_q + 7'd1;
         end
+      end
+
+      // CANDIDATES FOR THE DECODE CYCLE
+      if (cycle_p) begin
+        after_q <= after_c;
+        enter_q <= enter_pick;
+        sign_q  <= sign_first;
       end
 
       // WINDOW
@@ -1087,12 +1139,13 @@ module t1_decoder
               pick_q <= enter_pick;
               after_rows_q <= rows_after(enter_pick.row);
               scan_q <= 1'b0;
-              far_now_q <= 1'b0;
+              far_now_q <= far_q;
               adv_q <= far_q;
               phase_d_q <= 1'b0;
             end
           end else if (cycle_p && !stall) begin
             adv_q <= 1'b0;
+            far_now_q <= 1'b0;
             phase_d_q <= 1'b1;
           end else if ((cycle_d || cycle_raw) && symbol_ok) begin
             pick_q <= next_sel.pick;
@@ -1100,7 +1153,7 @@ module t1_decoder
             adv_q <= next_sel.adv;
             scan_q <= next_sel.scan;
             far_q <= next_sel.ahead;
-            far_now_q <= next_sel.scan && next_sel.ahead;
+            far_now_q <= next_sel.scan ? next_sel.ahead : next_sel.adv;
             phase_d_q <= 1'b0;
             if (pick_q.kind == SYM_UNI_HI) uni_hi_q <= decision;
           end

@@ -65,6 +65,8 @@ module t1_decoder
   logic [4:0]  rsp_words_q;      // record words received
   logic [4:0]  req_words_q;      // record words requested
   logic [4:0]  first_plane_q;
+  logic [15:0] first_bit_q;      // first_plane_q, one-hot
+  logic [5:0]  passes_left_q;    // passes of the limit not yet in total_bytes_q
   logic [21:0] total_bytes_q;
   logic        total_valid_q;
   logic [4:0]  planes_q;
@@ -810,7 +812,6 @@ module t1_decoder
   logic        job_take;
   logic        fetch_stopped_q;
   logic        pass_limit_hit;
-  logic [5:0]  pass_limit;
 
   assign job_ready = state_q == S_IDLE;
   assign job_take  = job_valid && job_ready;
@@ -833,10 +834,12 @@ module t1_decoder
     word_most  = 6'd1 + 6'(word_plane) + 6'({word_plane, 1'b0});
   end
 
-  assign pass_limit = pass_limit_q;
   assign pass_limit_hit = pass_q == pass_limit_q;
 
-  assign stream_seg_start = state_q == S_LOAD && load_count_q == 2'd0 && wait_q == 3'd0;
+  // The segment starts in the first S_LOAD cycle, flagged from S_SKIP because
+  // it resets the whole stream unit and must come straight from a flop.
+  logic seg_start_q;
+  assign stream_seg_start = seg_start_q;
   assign mq_init = state_q == S_LOAD && !raw_q && wait_q == 3'd1 && stream_fill_decode;
   assign mq_block_start = job_take;
   assign window_load = state_q == S_LOAD && wait_q != 3'd0 && load_count_q != 2'd3;
@@ -865,6 +868,9 @@ module t1_decoder
       table_ok_q       <= 1'b0;
       pass_limit_q     <= '0;
       first_plane_q    <= '0;
+      first_bit_q      <= '0;
+      passes_left_q    <= '0;
+      seg_start_q      <= 1'b0;
       total_bytes_q    <= '0;
       total_valid_q    <= 1'b0;
       fetch_stopped_q  <= 1'b0;
@@ -933,16 +939,20 @@ module t1_decoder
         if (rsp_words_q == 5'd0) begin
           pass_limit_q <= planes_q <= word_zero ? 6'd0 :
                           word_count > word_most ? word_most : word_count;
+          passes_left_q <= planes_q <= word_zero ? 6'd0 :
+                           word_count > word_most ? word_most : word_count;
           first_plane_q <= word_plane;
         end else begin
-          if (6'({rsp_words_q - 5'd1, 1'b0}) < pass_limit)
-            total_bytes_q <= total_bytes_q + 22'(a_rsp_rdata[33:18]) +
-                             (6'({rsp_words_q - 5'd1, 1'b1}) < pass_limit ?
-                              22'(a_rsp_rdata[15:0]) : 22'd0);
-          if (6'({rsp_words_q, 1'b0}) >= pass_limit) total_valid_q <= 1'b1;
+          // A table word holds the lengths of two passes, the even one high.
+          total_bytes_q <= total_bytes_q + (passes_left_q != 0 ? 22'(a_rsp_rdata[33:18]) : 22'd0) +
+                           (passes_left_q > 6'd1 ? 22'(a_rsp_rdata[15:0]) : 22'd0);
+          passes_left_q <= passes_left_q > 6'd1 ? passes_left_q - 6'd2 : 6'd0;
+          if (passes_left_q <= 6'd2) total_valid_q <= 1'b1;
         end
       end
       table_raddr_q <= table_raddr;
+      first_bit_q <= 16'd1 << first_plane_q;
+      seg_start_q <= 1'b0;
       coef_none_q <= kept_q == 0;
       coef_kill_fresh_q <= failed_decoded_q && failed_type_q == PASS_SIG;
       coef_kill_unvisited_q <= failed_decoded_q && failed_type_q == PASS_CLEAN;
@@ -1072,7 +1082,7 @@ module t1_decoder
           if (setup_count_q != 6'(SETUP_CYCLES)) setup_count_q <= setup_count_q + 6'd1;
           if (setup_count_q >= 6'(SETUP_CYCLES - 1) && rsp_words_q == 5'd21 &&
               (pass_limit_hit || entry_ready)) begin
-            plane_bit_q <= 16'd1 << first_plane_q;
+            plane_bit_q <= first_bit_q;
             seg_length_q <= '0;
             state_q <= S_PASS;
           end
@@ -1100,8 +1110,9 @@ module t1_decoder
         end
 
         S_SKIP: begin
-          skip_q <= skip_q - 16'(fetch_pop);
+          if (fetch_pop) skip_q <= skip_q - 16'd1;
           if (skip_q == 0 || (skip_q == 16'd1 && fetch_valid)) begin
+            seg_start_q <= 1'b1;
             state_q <= S_LOAD;
             skipping_q <= 1'b0;
             wait_q <= '0;

@@ -78,6 +78,7 @@ module t1_decoder
   logic [15:0] plane_bit_q;      // the current plane, one-hot
   logic [15:0] seg_length_q;
   logic [15:0] skip_q;
+  logic        skip_more_q;      // skip_q is not zero
   logic [5:0]  kept_q;
   logic        failed_q;
   logic        failed_decoded_q;
@@ -737,7 +738,7 @@ module t1_decoder
     mq_decode = (cycle_d && symbol_ok) || (state_q == S_SEG && phase_d_q && stream_fill_decode);
     stream_consume_mq = mq_consumed;
     stream_consume_raw = cycle_raw && symbol_ok;
-    fetch_pop = skipping ? skip_q != 0 && fetch_valid : stream_pop;
+    fetch_pop = skipping ? skip_more_q && fetch_valid : stream_pop;
   end
 
   t1_stream u_stream (
@@ -880,6 +881,7 @@ module t1_decoder
       plane_bit_q      <= '0;
       seg_length_q     <= '0;
       skip_q           <= '0;
+      skip_more_q      <= 1'b0;
       kept_q           <= '0;
       failed_q         <= 1'b0;
       failed_decoded_q <= 1'b0;
@@ -1101,6 +1103,7 @@ module t1_decoder
               state_q <= S_READ;
             end else begin
               skip_q <= pass_q == 0 ? 16'd0 : stream_left;
+              skip_more_q <= pass_q != 0 && stream_left != 0;
               seg_length_q <= entry_field[15:0];
               raw_q <= pass_q >= 6'd10 && ptype_q != PASS_CLEAN;
               state_q <= S_SKIP;
@@ -1110,7 +1113,10 @@ module t1_decoder
         end
 
         S_SKIP: begin
-          if (fetch_pop) skip_q <= skip_q - 16'd1;
+          if (fetch_pop) begin
+            skip_q <= skip_q - 16'd1;
+            skip_more_q <= skip_q != 16'd1;
+          end
           if (skip_q == 0 || (skip_q == 16'd1 && fetch_valid)) begin
             seg_start_q <= 1'b1;
             state_q <= S_LOAD;

@@ -109,20 +109,17 @@ module t1_stream (
   // BUFFER
   // An MQ decode takes its bits from the top of the buffer, and the buffer
   // moves by that count one cycle later, before the next decode can look.
-  // A raw bit moves it at once.
+  // A raw bit moves it at once. It arrives late in the cycle, so every result
+  // is formed for the MQ shift alone and then moved by the raw bit. A raw
+  // segment has no MQ shift, and a group is only taken into 24 or 25 bits, so
+  // the moved result is the one the raw bit would have given.
   logic [31:0] data_q;
   logic [5:0]  fill_q;
   logic [3:0]  pending_q;
-  logic [3:0]  shift;
-  logic [5:0]  place;
   logic [5:0]  take_size;
   logic [5:0]  room;             // bits after the MQ shift, never below zero
 
   always_comb begin
-    // The room test leaves out a raw bit taken this cycle, so it needs no
-    // input of this cycle.
-    shift = pending_q | 4'(consume_raw);
-    place = fill_q - 6'(shift);
     take_size = head.size7 ? 6'd7 : 6'd8;
     room  = fill_q - 6'(pending_q);
     take  = queued_q != 0 && (head.size7 ? room <= 6'd25 : room <= 6'd24);
@@ -134,16 +131,29 @@ module t1_stream (
 
   assign bits_top  = data_q[31:16];
 
-  logic [5:0] fill_next;
-  logic       fill_decode_q;
-  logic       fill_any_q;
-  // The fill flags compare the place before the group is added, so no adder
+  logic [31:0] data_mq;
+  logic [5:0]  fill_mq;
+  logic [31:0] data_next;
+  logic [5:0]  fill_next;
+  logic        fill_decode_q;
+  logic        fill_any_q;
+  // The fill flags compare the room before the group is added, so no adder
   // sits in front of the compare.
-  logic flag_decode;
-  logic flag_any;
-  assign fill_next   = place + (take ? take_size : 6'd0);
-  assign flag_decode = take ? (head.size7 ? place >= 6'd8 : place >= 6'd7) : place >= 6'd15;
-  assign flag_any    = take || place != 0;
+  logic        decode_if0;
+  logic        decode_if1;
+  logic        flag_decode;
+  logic        flag_any;
+
+  always_comb begin
+    data_mq     = (data_q << pending_q) | (take ? at_place(head.bits, room) : 32'h0);
+    fill_mq     = room + (take ? take_size : 6'd0);
+    decode_if0  = take ? (head.size7 ? room >= 6'd8 : room >= 6'd7) : room >= 6'd15;
+    decode_if1  = take ? (head.size7 ? room >= 6'd9 : room >= 6'd8) : room >= 6'd16;
+    data_next   = consume_raw ? {data_mq[30:0], 1'b0} : data_mq;
+    fill_next   = consume_raw ? fill_mq - 6'd1 : fill_mq;
+    flag_decode = consume_raw ? decode_if1 : decode_if0;
+    flag_any    = take || (consume_raw ? room > 6'd1 : room != 0);
+  end
   assign fill_decode = fill_decode_q;
   assign fill_any    = fill_any_q;
   assign left        = remaining_q;
@@ -296,7 +306,7 @@ module t1_stream (
 
       // Buffer
       pending_q <= consume_mq;
-      data_q    <= (data_q << shift) | (take ? at_place(head.bits, place) : 32'h0);
+      data_q    <= data_next;
       fill_q    <= fill_next;
       fill_decode_q <= flag_decode;
       fill_any_q    <= flag_any;

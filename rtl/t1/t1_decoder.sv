@@ -1026,6 +1026,20 @@ module t1_decoder
         end
       end
 
+      // NEXT SYMBOL
+      // A scan cycle always takes the entry candidate, found or not, to keep
+      // the scan result off the enable. A cycle that finds nothing scans again
+      // and a finished pass drains, so the value is never used.
+      if (cycle_scan) begin
+        pick_q <= enter_pick;
+        after_rows_q <= rows_after(enter_pick.row);
+      end else if ((cycle_d || cycle_raw) && symbol_ok) begin
+        pick_q <= next_sel.pick;
+        after_rows_q <= rows_after(next_sel.pick.row);
+      end else if (state_q == S_DRAIN) begin
+        pick_q.ctx <= CTX_UNIFORM;
+      end
+
       // CANDIDATES FOR THE DECODE CYCLE
       if (cycle_p) begin
         after_q <= after_c;
@@ -1142,8 +1156,6 @@ module t1_decoder
             far_now_q <= 1'b0;
             adv_q <= 1'b0;
             phase_d_q <= 1'b0;
-            pick_q <= '0;
-            after_rows_q <= rows_after(2'd0);
           end
         end
 
@@ -1153,8 +1165,6 @@ module t1_decoder
               state_q <= S_DRAIN;
               drain_count_q <= '0;
             end else if (enter_pick.found) begin
-              pick_q <= enter_pick;
-              after_rows_q <= rows_after(enter_pick.row);
               scan_q <= 1'b0;
               far_now_q <= far_q;
               adv_q <= far_q;
@@ -1165,8 +1175,6 @@ module t1_decoder
             far_now_q <= 1'b0;
             phase_d_q <= 1'b1;
           end else if ((cycle_d || cycle_raw) && symbol_ok) begin
-            pick_q <= next_sel.pick;
-            after_rows_q <= rows_after(next_sel.pick.row);
             adv_q <= next_sel.adv;
             scan_q <= next_sel.scan;
             far_q <= next_sel.ahead;
@@ -1180,7 +1188,6 @@ module t1_decoder
           drain_count_q <= drain_count_q + 3'd1;
           if (drain_count_q == 3'd2) begin
             state_q <= ptype_q == PASS_CLEAN ? S_SEG : S_CHECK;
-            pick_q.ctx <= CTX_UNIFORM;
             seg_count_q <= '0;
             seg_bits_q <= '0;
             phase_d_q <= 1'b0;

@@ -46,7 +46,13 @@ module t1_mq
   // CODER REGISTERS
   logic [15:0] a_q;
   logic [15:0] c_q;
-  logic [15:0] pending_q;  // carry of a stuffed byte, added on the next non-decode cycle
+  // A carry of a stuffed byte is added on the next non-decode cycle. Its
+  // weight is formed from the stored place after the register, to keep the
+  // compare and the shift off the decision path.
+  logic        pend_valid_q;
+  logic [3:0]  pend_at_q;
+  logic [3:0]  pend_shift_q;
+  logic [15:0] pending;
 
   qe_entry_t   entry;
   logic [5:0]  entry_index;
@@ -111,11 +117,8 @@ module t1_mq
   logic [15:0] c_lps;
   logic [15:0] c_init;
   logic [15:0] c_mps [3];
-  logic [15:0] carry_lps;
-  logic [15:0] carry_init;
   logic [15:0] a_next;
   logic [15:0] c_next;
-  logic [15:0] carry_next;
   logic [3:0]  used;
 
   // A carry on a bit the decode takes lands one place above it in Chigh.
@@ -126,40 +129,34 @@ module t1_mq
   always_comb begin
     c_lps      = 16'((32'({c_q, stream_bits}) << lps_shift_q) >> 16);
     c_init     = 16'(stream_bits >> 1);
-    carry_lps  = carry_weight(carry_valid, carry_at, lps_shift_q);
-    carry_init = carry_weight(carry_valid, carry_at, 4'd15);
     for (int k = 0; k < 3; k++) c_mps[k] = 16'((32'({c_sub, stream_bits}) << k) >> 16);
 
     if (init) begin
       used = 4'd15;
       a_next = 16'h8000;
       c_next = c_init;
-      carry_next = carry_init;
     end else if (lower) begin
       used = lps_shift_q;
       a_next = qe_norm_q;
       c_next = c_lps;
-      carry_next = carry_lps;
     end else if (a_sub[15]) begin
       used = 4'd0;
       a_next = a_sub;
       c_next = c_mps[0];
-      carry_next = '0;
     end else if (a_sub[14]) begin
       used = 4'd1;
       a_next = {a_sub[14:0], 1'b0};
       c_next = c_mps[1];
-      carry_next = carry_weight(carry_valid, carry_at, 4'd1);
     end else begin
       used = 4'd2;
       a_next = {a_sub[13:0], 2'b00};
       c_next = c_mps[2];
-      carry_next = carry_weight(carry_valid, carry_at, 4'd2);
     end
   end
 
   assign consumed = (decode || init) ? used : 4'd0;
-  assign c_high   = c_q + pending_q;
+  assign pending  = carry_weight(pend_valid_q, pend_at_q, pend_shift_q);
+  assign c_high   = c_q + pending;
 
   // STATE UPDATE
   logic state_write;
@@ -211,16 +208,20 @@ module t1_mq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_q       <= 16'h8000;
-      c_q       <= '0;
-      pending_q <= '0;
+      a_q          <= 16'h8000;
+      c_q          <= '0;
+      pend_valid_q <= 1'b0;
+      pend_at_q    <= '0;
+      pend_shift_q <= '0;
     end else if (init || decode) begin
-      a_q       <= a_next;
-      c_q       <= c_next;
-      pending_q <= carry_next;
+      a_q          <= a_next;
+      c_q          <= c_next;
+      pend_valid_q <= carry_valid;
+      pend_at_q    <= carry_at;
+      pend_shift_q <= used;
     end else begin
-      c_q       <= c_high;
-      pending_q <= '0;
+      c_q          <= c_high;
+      pend_valid_q <= 1'b0;
     end
   end
 

@@ -303,14 +303,15 @@ module t1_decoder
   logic        head_load;
   logic        head_from_push;
 
-  // Past the end marker the window fills with further end markers.
+  // Past the end marker the window fills with further end markers, which the
+  // head register holds whenever it is empty.
+  column_t     end_marker;
+
   always_comb begin
+    end_marker = '0;
+    end_marker.outside = 1'b1;
+    end_marker.last = 1'b1;
     col_h = head_q;
-    if (!head_valid_q) begin
-      col_h = '0;
-      col_h.outside = 1'b1;
-      col_h.last = 1'b1;
-    end
     head_load = !head_valid_q || fifo_pop;
     head_from_push = head_load && fifo_count_q == 0 && fifo_push;
   end
@@ -446,7 +447,25 @@ module t1_decoder
     return p;
   endfunction
 
+  // Next row of a raw pass, a position only, from the window as it stands
+  function automatic logic [2:0] raw_next(column_t l, column_t x, column_t r, logic [3:0] allowed,
+                                          logic [1:0] ptype);
+    logic [3:0] coded;
+    logic [2:0] found_row;
+    for (int q = 0; q < 4; q++)
+      coded[q] = allowed[q] && !x.outside &&
+                 (ptype == PASS_REFINE ? x.sig[q] && !x.visit[q] :
+                                         !x.sig[q] && any_neighbour(l, x, r, q));
+    found_row = '0;
+    for (int q = 3; q >= 0; q--)
+      if (coded[q]) found_row = {1'b1, 2'(q)};
+    return found_row;
+  endfunction
+
   logic [1:0]  sign_row;
+  logic [2:0]  raw_found_row;
+
+  assign raw_found_row = raw_next(col_l, col_c, col_r, after_rows_q, ptype_q);
 
   always_comb begin
     if (far_now_q) begin
@@ -487,6 +506,7 @@ module t1_decoder
 
   // DECISION OF THIS CYCLE
   logic        in_loop;
+  logic        loop_q;           // the state is S_LOOP, kept in its own flop
   logic        cycle_scan;
   logic        cycle_p;
   logic        cycle_d;
@@ -496,7 +516,7 @@ module t1_decoder
   logic        advance;
   logic        symbol_update;
 
-  assign in_loop    = state_q == S_LOOP;
+  assign in_loop    = loop_q;
   assign cycle_scan = in_loop && scan_q;
   assign cycle_p    = in_loop && !scan_q && !raw_q && !phase_d_q;
   assign cycle_d    = in_loop && !scan_q && !raw_q && phase_d_q;
@@ -548,10 +568,9 @@ module t1_decoder
     sign_use = sign_q;
     sign_use.row = sign_row;
     if (raw_q) begin
-      after_use.found = after_c.found;
-      after_use.row   = after_c.row;
-      after_use.kind  = after_c.kind;
-      sign_use.flip   = 1'b0;
+      {after_use.found, after_use.row} = raw_found_row;
+      after_use.kind = ptype_q == PASS_REFINE ? SYM_REFINE : SYM_ZERO;
+      sign_use.flip  = 1'b0;
     end
     uniform_high      = '0;
     uniform_high.found = 1'b1;
@@ -854,6 +873,7 @@ module t1_decoder
     if (!rst_n) begin
       state_q          <= S_CLEAR;
       skipping_q       <= 1'b0;
+      loop_q           <= 1'b0;
       clear_addr_q     <= '0;
       record_q         <= '0;
       band_hl_q        <= 1'b0;
@@ -914,7 +934,7 @@ module t1_decoder
       mag_wr_q         <= '0;
       mag_rd_q         <= '0;
       fifo_count_q     <= '0;
-      head_q           <= '0;
+      head_q           <= end_marker;
       head_valid_q     <= 1'b0;
       col_l            <= '0;
       col_c            <= '0;
@@ -971,6 +991,7 @@ module t1_decoder
         fifo_count_q <= '0;
         fifo_wr_q <= '0;
         fifo_rd_q <= '0;
+        head_q <= end_marker;
         head_valid_q <= 1'b0;
       end else begin
         if (head_load) begin
@@ -987,6 +1008,7 @@ module t1_decoder
             head_q <= fifo_in;
             head_valid_q <= 1'b1;
           end else begin
+            head_q <= end_marker;
             head_valid_q <= 1'b0;
           end
         end
@@ -1151,6 +1173,7 @@ module t1_decoder
           if (wait_q == 3'd1 && !raw_q && !stream_fill_decode) wait_q <= wait_q;
           if (wait_q >= 3'd2 && load_count_q == 2'd3) begin
             state_q <= S_LOOP;
+            loop_q <= 1'b1;
             scan_q <= 1'b1;
             far_q <= 1'b0;
             far_now_q <= 1'b0;
@@ -1163,6 +1186,7 @@ module t1_decoder
           if (cycle_scan && !stall) begin
             if (scan_done) begin
               state_q <= S_DRAIN;
+              loop_q <= 1'b0;
               drain_count_q <= '0;
             end else if (enter_pick.found) begin
               scan_q <= 1'b0;

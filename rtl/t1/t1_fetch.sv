@@ -38,8 +38,19 @@ module t1_fetch (
   logic [4:0]  words_q;        // words in the FIFO
   logic        issue;
   logic        more;
+  logic        more_q;         // issued_q below the limit of the last cycle
+  logic [21:0] issue_step;
 
-  assign more = !limit_valid || issued_q < limit_bytes;
+  // The compare is registered for both outcomes of this cycle's issue. While
+  // the limit still grows, the older limit can only hold an issue back.
+  assign issue_step = issue_first_q ? 22'(3'd4 - 3'(first_skip_q)) : 22'd4;
+  assign more = !limit_valid || more_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) more_q <= 1'b1;
+    else more_q <= issue ? issued_q + issue_step < limit_bytes : issued_q < limit_bytes;
+  end
+
   assign b_req_valid = active_q && more && (6'(outstanding_q) + 6'(words_q) < 6'(DEPTH));
   // A slot is 384 words, three blocks of 128, so only the upper part needs an adder.
   assign b_req_addr = {14'({slot_q, 1'b0}) + 14'(slot_q) + 14'(word_q[8:7]), word_q[6:0]};
@@ -62,7 +73,7 @@ module t1_fetch (
     end else if (stop) begin
       active_q <= 1'b0;
     end else if (issue) begin
-      issued_q <= issued_q + (issue_first_q ? 22'(3'd4 - 3'(first_skip_q)) : 22'd4);
+      issued_q <= issued_q + issue_step;
       issue_first_q <= 1'b0;
       if (word_q == 9'd361) begin
         word_q <= '0;

@@ -189,6 +189,7 @@ module t1_stream (
   logic [2:0]  rest_next;
   logic [1:0]  fills_now;
   logic [1:0]  counted_now;
+  logic [4:0]  ahead_next;
 
   // The MQ shift comes from a register. The raw bit arrives late in the
   // cycle, so its one-step update is formed apart and selected last.
@@ -204,6 +205,17 @@ module t1_stream (
       rest_next  = 3'(!after_first[4] ? after_first : !after_second[4] ? after_second : after_both);
     fills_now    = 2'(start_first && unread_q[0].flagged) + 2'(start_second && unread_q[1].flagged);
     counted_now  = 2'(start_first && unread_q[0].counted) + 2'(start_second && unread_q[1].counted);
+
+    // The byte taken and the groups started arrive late, so they only select.
+    case ({in_pop, counted_now})
+      3'b100:  ahead_next = ahead_q + 5'd1;
+      3'b001,
+      3'b110:  ahead_next = ahead_q - 5'd1;
+      3'b010,
+      3'b111:  ahead_next = ahead_q - 5'd2;
+      3'b011:  ahead_next = ahead_q - 5'd3;
+      default: ahead_next = ahead_q;
+    endcase
 
     arriving.size7   = head.size7;
     arriving.carry   = head.carry;
@@ -315,7 +327,7 @@ module t1_stream (
       for (int i = 0; i < 4; i++) unread_q[i] <= unread_next[i];
       unread_count_q <= kept + 3'(take);
       rest_q      <= rest_next;
-      if (!ahead_q[4]) ahead_q <= ahead_q + 5'(in_pop) - 5'(counted_now);
+      if (!ahead_q[4]) ahead_q <= ahead_next;
       fills_q     <= fills_q + 3'(fills_now) > 3'd4 ? 3'd4 : fills_q + 3'(fills_now);
       if (start_first && unread_q[0].flagged) stuffed_q <= 1'b1;
     end

@@ -552,60 +552,76 @@ module t1_decoder
     return after_symbol('0, enter, raw);
   endfunction
 
-  next_t next_if0;
-  next_t next_if1;
+  // The MQ and raw outcomes are formed apart, so that each decision only
+  // selects at the end of its own cone.
+  next_t next_mq_if0;
+  next_t next_mq_if1;
+  next_t next_raw_if0;
+  next_t next_raw_if1;
   next_t next_sel;
-  pick_t after_use;
-  pick_t sign_use;
   pick_t uniform_high;
   pick_t uniform_low;
+  pick_t after_raw;
+  pick_t sign_raw;
 
   always_comb begin
-    next_t common;
+    next_t common_mq;
+    next_t common_raw;
 
-    // Candidates of this symbol
-    after_use = after_q;
-    sign_use = sign_q;
-    sign_use.row = sign_row;
-    if (raw_q) begin
-      {after_use.found, after_use.row} = raw_found_row;
-      after_use.kind = ptype_q == PASS_REFINE ? SYM_REFINE : SYM_ZERO;
-      sign_use.flip  = 1'b0;
-    end
-    uniform_high      = '0;
+    uniform_high       = '0;
     uniform_high.found = 1'b1;
-    uniform_high.kind = SYM_UNI_HI;
-    uniform_high.ctx  = CTX_UNIFORM;
-    uniform_low       = uniform_high;
-    uniform_low.kind  = SYM_UNI_LO;
+    uniform_high.kind  = SYM_UNI_HI;
+    uniform_high.ctx   = CTX_UNIFORM;
+    uniform_low        = uniform_high;
+    uniform_low.kind   = SYM_UNI_LO;
 
-    common = after_symbol(after_use, enter_q, raw_q);
-    next_if0 = common;
-    next_if1 = common;
+    // MQ symbol, from the candidates of its lookup cycle
+    common_mq = after_symbol(after_q, enter_q, 1'b0);
+    next_mq_if0 = common_mq;
+    next_mq_if1 = common_mq;
     case (pick_q.kind)
       SYM_ZERO: begin
-        next_if1 = '0;
-        next_if1.pick = sign_use;
+        next_mq_if1 = '0;
+        next_mq_if1.pick = sign_q;
       end
       SYM_RUN: begin
-        next_if0 = leave_column(enter_q, raw_q);
-        next_if1 = '0;
-        next_if1.pick = uniform_high;
+        next_mq_if0 = leave_column(enter_q, 1'b0);
+        next_mq_if1 = '0;
+        next_mq_if1.pick = uniform_high;
       end
       SYM_UNI_HI: begin
-        next_if0 = '0;
-        next_if0.pick = uniform_low;
-        next_if1 = next_if0;
+        next_mq_if0 = '0;
+        next_mq_if0.pick = uniform_low;
+        next_mq_if1 = next_mq_if0;
       end
       SYM_UNI_LO: begin
-        next_if0 = '0;
-        next_if0.pick = sign_use;
-        next_if1 = '0;
-        next_if1.pick = sign_second;
+        next_mq_if0 = '0;
+        next_mq_if0.pick = sign_q;
+        next_mq_if1 = '0;
+        next_mq_if1.pick = sign_second;
       end
       default: ;
     endcase
-    next_sel = decision ? next_if1 : next_if0;
+
+    // Raw bit, with no context and no sign prediction
+    after_raw = '0;
+    {after_raw.found, after_raw.row} = raw_found_row;
+    after_raw.kind = ptype_q == PASS_REFINE ? SYM_REFINE : SYM_ZERO;
+    sign_raw = '0;
+    sign_raw.found = 1'b1;
+    sign_raw.row = sign_row;
+    sign_raw.kind = SYM_SIGN;
+    sign_raw.ctx = CTX_SIGN;
+    common_raw = after_symbol(after_raw, '0, 1'b1);
+    next_raw_if0 = common_raw;
+    next_raw_if1 = common_raw;
+    if (pick_q.kind == SYM_ZERO) begin
+      next_raw_if1 = '0;
+      next_raw_if1.pick = sign_raw;
+    end
+
+    if (raw_q) next_sel = stream_bits[15] ? next_raw_if1 : next_raw_if0;
+    else next_sel = mq_bit ? next_mq_if1 : next_mq_if0;
   end
 
   // Sample update of the current column
@@ -1129,6 +1145,15 @@ module t1_decoder
         S_PASS: begin
           // Pass entry: rule out the end, an erased pass, then skip what the
           // last pass left of its segment.
+          // The segment terms are loaded before the erased flag is known,
+          // because the table read comes late. A pass that ends the block
+          // never uses them.
+          if (entry_ready) begin
+            skip_q <= pass_q == 0 ? 16'd0 : stream_left;
+            skip_more_q <= pass_q != 0 && stream_left != 0;
+            seg_length_q <= entry_field[15:0];
+            raw_q <= pass_q >= 6'd10 && ptype_q != PASS_CLEAN;
+          end
           if (pass_limit_hit) begin
             state_q <= S_READ;
           end else if (entry_ready) begin
@@ -1138,10 +1163,6 @@ module t1_decoder
               failed_type_q <= ptype_q;
               state_q <= S_READ;
             end else begin
-              skip_q <= pass_q == 0 ? 16'd0 : stream_left;
-              skip_more_q <= pass_q != 0 && stream_left != 0;
-              seg_length_q <= entry_field[15:0];
-              raw_q <= pass_q >= 6'd10 && ptype_q != PASS_CLEAN;
               state_q <= S_SKIP;
               skipping_q <= 1'b1;
             end
@@ -1183,6 +1204,9 @@ module t1_decoder
         end
 
         S_LOOP: begin
+          // In a scan cycle far_now_q already equals far_q and phase_d_q is
+          // clear, so a scan that finds its column only sets the advance.
+          if (cycle_scan) adv_q <= far_q;
           if (cycle_scan && !stall) begin
             if (scan_done) begin
               state_q <= S_DRAIN;
@@ -1190,9 +1214,6 @@ module t1_decoder
               drain_count_q <= '0;
             end else if (enter_pick.found) begin
               scan_q <= 1'b0;
-              far_now_q <= far_q;
-              adv_q <= far_q;
-              phase_d_q <= 1'b0;
             end
           end else if (cycle_p && !stall) begin
             adv_q <= 1'b0;

@@ -17,7 +17,7 @@ module t1_mq
 
   output logic        bit_out,       // decision, valid while decode is high
   output logic [3:0]  consumed,      // stream bits used by decode or init
-  output logic [15:0] c_high         // Chigh with any pending carry applied
+  output logic [15:0] c_high         // Chigh, with a carry applied one cycle after its decode
 );
 
   // CONTEXT STATES
@@ -155,8 +155,12 @@ module t1_mq
   end
 
   assign consumed = (decode || init) ? used : 4'd0;
-  assign pending  = carry_weight(pend_valid_q, pend_at_q, pend_shift_q);
-  assign c_high   = c_q + pending;
+  // Only the termination check reads c_high, five cycles or more after the
+  // last decode of its pass, so it reads the register.
+  logic [15:0] c_carried;
+  assign pending   = carry_weight(pend_valid_q, pend_at_q, pend_shift_q);
+  assign c_carried = c_q + pending;
+  assign c_high    = c_q;
 
   // STATE UPDATE
   logic state_write;
@@ -220,7 +224,7 @@ module t1_mq
       pend_at_q    <= carry_at;
       pend_shift_q <= used;
     end else begin
-      c_q          <= c_high;
+      c_q          <= c_carried;
       pend_valid_q <= 1'b0;
     end
   end

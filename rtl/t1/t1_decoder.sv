@@ -196,6 +196,10 @@ module t1_decoder
   sample_t     ram_wdata [4];
   logic [9:0]  ram_raddr;
   sample_t     ram_rdata [4];
+  sample_t     read_0;           // ram_rdata by row, for field selects
+  sample_t     read_1;
+  sample_t     read_2;
+  sample_t     read_3;
   logic [1:0]  dup_wdata;
   logic [9:0]  dup_raddr;
   logic [1:0]  dup_rdata;
@@ -210,6 +214,11 @@ module t1_decoder
       .rd_data (ram_rdata[row])
     );
   end
+
+  assign read_0 = ram_rdata[0];
+  assign read_1 = ram_rdata[1];
+  assign read_2 = ram_rdata[2];
+  assign read_3 = ram_rdata[3];
 
   // Row 0 of every stripe column again, read as the stripe below.
   t1_ram #(.WIDTH(2), .DEPTH(1024)) u_below (
@@ -247,7 +256,7 @@ module t1_decoder
   logic        mag_push;
   logic        mag_phase;
 
-  assign fetched_mag = {ram_rdata[3].mag, ram_rdata[2].mag, ram_rdata[1].mag, ram_rdata[0].mag};
+  assign fetched_mag = {read_3.mag, read_2.mag, read_1.mag, read_0.mag};
   assign retire_mag = {mag_fifo[mag_rd_q], entry_word};
 
   always_ff @(posedge clk) begin
@@ -318,13 +327,41 @@ module t1_decoder
 
   assign h_valid = head_valid_q || (!gen_active_q && !pend_q && fifo_count_q == 0);
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic queued_t enqueue(column_t c);
+    queued_t w;
+    w.sig      = c.sig;
+    w.neg      = c.neg;
+    w.visit    = c.visit;
+    w.fresh    = c.fresh;
+    w.refined  = c.refined;
+    w.up_sig   = c.up_sig;
+    w.up_neg   = c.up_neg | c.outside;
+    w.down_sig = c.down_sig;
+    w.down_neg = c.down_neg | c.last;
+    return w;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic column_t dequeue(queued_t w);
+    column_t c;
+    c          = '0;
+    c.sig      = w.sig;
+    c.neg      = w.neg;
+    c.visit    = w.visit;
+    c.fresh    = w.fresh;
+    c.refined  = w.refined;
+    c.up_sig   = w.up_sig;
+    c.up_neg   = w.up_neg & w.up_sig;
+    c.down_sig = w.down_sig;
+    c.down_neg = w.down_neg & w.down_sig;
+    c.outside  = w.up_neg & ~w.up_sig;
+    c.last     = w.up_neg & ~w.up_sig & w.down_neg;
+    return c;
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (fifo_push && !head_from_push)
-      col_fifo[fifo_wr_q] <= '{sig: fifo_in.sig, neg: fifo_in.neg, visit: fifo_in.visit,
-                               fresh: fifo_in.fresh, refined: fifo_in.refined,
-                               up_sig: fifo_in.up_sig, up_neg: fifo_in.up_neg | fifo_in.outside,
-                               down_sig: fifo_in.down_sig,
-                               down_neg: fifo_in.down_neg | fifo_in.last};
+    if (fifo_push && !head_from_push) col_fifo[fifo_wr_q] <= enqueue(fifo_in);
   end
 
   assign fifo_word = col_fifo[fifo_rd_q];
@@ -344,10 +381,9 @@ module t1_decoder
   // in memory holds the refinement state instead.
   logic [3:0] known_hi;
 
-  always_comb begin
-    for (int row = 0; row < 4; row++)
-      known_hi[row] = ram_rdata[row].sig && !ram_rdata[row].fresh && ram_rdata[row].visit;
-  end
+  assign known_hi = {read_3.sig, read_2.sig, read_1.sig, read_0.sig} &
+                    ~{read_3.fresh, read_2.fresh, read_1.fresh, read_0.fresh} &
+                    {read_3.visit, read_2.visit, read_1.visit, read_0.visit};
 
   assign above_pair = above_line[pend_col_q[5:1]];
 
@@ -356,13 +392,13 @@ module t1_decoder
     fifo_in.outside = ~pend_real_q;
     fifo_in.last = pend_last_q;
     if (pend_real_q) begin
-      for (int row = 0; row < 4; row++) begin
-        fifo_in.sig[row]   = ram_rdata[row].sig;
-        fifo_in.neg[row]   = ram_rdata[row].neg;
-        fifo_in.refined[row] = known_hi[row];
-        fifo_in.visit[row] = ptype_q != PASS_SIG && ram_rdata[row].visit && !known_hi[row];
-        fifo_in.fresh[row] = ptype_q != PASS_SIG && ram_rdata[row].fresh;
-      end
+      fifo_in.sig = {read_3.sig, read_2.sig, read_1.sig, read_0.sig};
+      fifo_in.neg = {read_3.neg, read_2.neg, read_1.neg, read_0.neg};
+      fifo_in.refined = known_hi;
+      fifo_in.visit = {read_3.visit, read_2.visit, read_1.visit, read_0.visit} & ~known_hi &
+                      {4{ptype_q != PASS_SIG}};
+      fifo_in.fresh = {read_3.fresh, read_2.fresh, read_1.fresh, read_0.fresh} &
+                      {4{ptype_q != PASS_SIG}};
       {fifo_in.up_sig, fifo_in.up_neg} = !pend_has_above_q ? 2'b00 :
                                          pend_col_q[0] ? above_pair[1:0] : above_pair[3:2];
       {fifo_in.down_sig, fifo_in.down_neg} = pend_has_below_q ? dup_rdata : 2'b00;
@@ -416,9 +452,9 @@ module t1_decoder
     for (int q = 0; q < 4; q++) begin
       nbr[q] = any_neighbour(l, x, r, q);
       case (ptype)
-        PASS_SIG:    coded[q] = ~x.sig[q] & nbr[q];
-        PASS_REFINE: coded[q] = x.sig[q] & ~x.visit[q];
-        default:     coded[q] = ~x.sig[q] & ~x.visit[q];
+        PASS_SIG:    coded[q] = ~row_of(x.sig, q) & nbr[q];
+        PASS_REFINE: coded[q] = row_of(x.sig, q) & ~row_of(x.visit, q);
+        default:     coded[q] = ~row_of(x.sig, q) & ~row_of(x.visit, q);
       endcase
     end
     run = entry && ptype == PASS_CLEAN && (~x.sig & ~x.visit & ~nbr) == 4'hF;
@@ -436,7 +472,7 @@ module t1_decoder
           p.row = 2'(q);
           if (ptype == PASS_REFINE) begin
             p.kind = SYM_REFINE;
-            p.ctx = {CTX_REFINE[4:2], x.refined[q], nbr[q] & ~x.refined[q]};
+            p.ctx = {CTX_REFINE[4:2], row_of(x.refined, q), nbr[q] & ~row_of(x.refined, q)};
           end else begin
             p.kind = SYM_ZERO;
             p.ctx = 5'(zero_context(band_hl_q, band_hh_q, l, x, r, q));
@@ -454,8 +490,8 @@ module t1_decoder
     logic [2:0] found_row;
     for (int q = 0; q < 4; q++)
       coded[q] = allowed[q] && !x.outside &&
-                 (ptype == PASS_REFINE ? x.sig[q] && !x.visit[q] :
-                                         !x.sig[q] && any_neighbour(l, x, r, q));
+                 (ptype == PASS_REFINE ? row_of(x.sig, q) && !row_of(x.visit, q) :
+                                         !row_of(x.sig, q) && any_neighbour(l, x, r, q));
     found_row = '0;
     for (int q = 3; q >= 0; q--)
       if (coded[q]) found_row = {1'b1, 2'(q)};
@@ -635,24 +671,26 @@ module t1_decoder
                                             logic [1:0] ptype);
     column_t n;
     logic [1:0] row;
+    logic [3:0] one;             // the coded row
     n = col;
     row = kind == SYM_UNI_LO ? {uni_hi, bit_value} : pick_row;
+    one = 4'(4'b0001 << row);
     case (kind)
       SYM_ZERO: begin
-        if (ptype == PASS_SIG) n.visit[row] = 1'b1;
+        if (ptype == PASS_SIG) n.visit = n.visit | one;
         if (bit_value) begin
-          n.sig[row]   = 1'b1;
-          n.fresh[row] = 1'b1;
+          n.sig   = n.sig | one;
+          n.fresh = n.fresh | one;
         end
       end
-      SYM_SIGN: n.neg[row] = bit_value ^ flip;
+      SYM_SIGN: n.neg = bit_value ^ flip ? n.neg | one : n.neg & ~one;
       SYM_REFINE: begin
-        n.refined[row] = 1'b1;
-        if (bit_value) n.raise[row] = 1'b1;
+        n.refined = n.refined | one;
+        if (bit_value) n.raise = n.raise | one;
       end
       SYM_UNI_LO: begin
-        n.sig[row]   = 1'b1;
-        n.fresh[row] = 1'b1;
+        n.sig   = n.sig | one;
+        n.fresh = n.fresh | one;
       end
       default: ;
     endcase
@@ -727,14 +765,17 @@ module t1_decoder
 
     ram_we = retire;
     ram_waddr = {retire_stripe_q, retire_col_q};
-    for (int row = 0; row < 4; row++)
-      ram_wdata[row] = '{mag: retire_mag[row] | (retire_col.fresh[row] | retire_col.raise[row] ?
-                                                 plane_bit_q[13:0] : '0),
-                         neg: retire_col.neg[row],
-                         sig: retire_col.sig[row],
-                         visit: retire_col.sig[row] && !retire_col.fresh[row] ?
-                                retire_col.refined[row] : retire_col.visit[row],
-                         fresh: retire_col.fresh[row]};
+    for (int row = 0; row < 4; row++) begin
+      sample_t sample;
+      sample.mag   = retire_mag[row] | (row_of(retire_col.fresh | retire_col.raise, row) ?
+                                        plane_bit_q[13:0] : '0);
+      sample.neg   = row_of(retire_col.neg, row);
+      sample.sig   = row_of(retire_col.sig, row);
+      sample.visit = row_of(retire_col.sig & ~retire_col.fresh, row) ?
+                     row_of(retire_col.refined, row) : row_of(retire_col.visit, row);
+      sample.fresh = row_of(retire_col.fresh, row);
+      ram_wdata[row] = sample;
+    end
     dup_wdata = {retire_col.sig[0], retire_col.neg[0]};
     above_we = retire && retire_col_q[0];
     above_waddr = retire_col_q[5:1];
@@ -1012,13 +1053,7 @@ module t1_decoder
       end else begin
         if (head_load) begin
           if (fifo_count_q != 0) begin
-            head_q <= '{sig: fifo_word.sig, neg: fifo_word.neg, visit: fifo_word.visit,
-                        fresh: fifo_word.fresh, refined: fifo_word.refined, raise: 4'h0,
-                        up_sig: fifo_word.up_sig, up_neg: fifo_word.up_neg & fifo_word.up_sig,
-                        down_sig: fifo_word.down_sig,
-                        down_neg: fifo_word.down_neg & fifo_word.down_sig,
-                        outside: fifo_word.up_neg & ~fifo_word.up_sig,
-                        last: fifo_word.up_neg & ~fifo_word.up_sig & fifo_word.down_neg};
+            head_q <= dequeue(fifo_word);
             head_valid_q <= 1'b1;
           end else if (fifo_push) begin
             head_q <= fifo_in;
@@ -1232,7 +1267,8 @@ module t1_decoder
         S_DRAIN: begin
           drain_count_q <= drain_count_q + 3'd1;
           if (drain_count_q == 3'd2) begin
-            state_q <= ptype_q == PASS_CLEAN ? S_SEG : S_CHECK;
+            if (ptype_q == PASS_CLEAN) state_q <= S_SEG;
+            else state_q <= S_CHECK;
             seg_count_q <= '0;
             seg_bits_q <= '0;
             phase_d_q <= 1'b0;

@@ -179,6 +179,15 @@ module t1_stream (
   logic        stuffed_q;
 
   tag_t        unread_next [4];
+  tag_t        oldest;           // the unread tags by age, for field selects
+  tag_t        second;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t        third;            // only its carry is read
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign oldest = unread_q[0];
+  assign second = unread_q[1];
+  assign third  = unread_q[2];
   tag_t        arriving;
   logic [2:0]  kept;             // unread tags left after this cycle's starts
   logic        start_first;
@@ -195,16 +204,16 @@ module t1_stream (
   // cycle, so its one-step update is formed apart and selected last.
   always_comb begin
     after_first  = 5'(rest_q) - 5'(pending_q);
-    after_second = after_first + (unread_q[0].size7 ? 5'd7 : 5'd8);
-    after_both   = after_second + (unread_q[1].size7 ? 5'd7 : 5'd8);
+    after_second = after_first + (oldest.size7 ? 5'd7 : 5'd8);
+    after_both   = after_second + (second.size7 ? 5'd7 : 5'd8);
     start_first  = consume_raw ? rest_q == 0 : after_first[4];
     start_second = !consume_raw && after_first[4] && after_second[4];
     if (consume_raw)
-      rest_next  = rest_q != 0 ? rest_q - 3'd1 : unread_q[0].size7 ? 3'd6 : 3'd7;
+      rest_next  = rest_q != 0 ? rest_q - 3'd1 : oldest.size7 ? 3'd6 : 3'd7;
     else
       rest_next  = 3'(!after_first[4] ? after_first : !after_second[4] ? after_second : after_both);
-    fills_now    = 2'(start_first && unread_q[0].flagged) + 2'(start_second && unread_q[1].flagged);
-    counted_now  = 2'(start_first && unread_q[0].counted) + 2'(start_second && unread_q[1].counted);
+    fills_now    = 2'(start_first && oldest.flagged) + 2'(start_second && second.flagged);
+    counted_now  = 2'(start_first && oldest.counted) + 2'(start_second && second.counted);
 
     // The byte taken and the groups started arrive late, so they only select.
     case ({in_pop, counted_now})
@@ -240,10 +249,10 @@ module t1_stream (
   // and one of the third group can only be at 15, after a seven-bit group
   // and 0xFF.
   always_comb begin
-    carry_valid = unread_q[0].carry || unread_q[1].carry ||
-                  (unread_q[2].carry && rest_q == 0 && unread_q[0].size7);
-    carry_at    = unread_q[0].carry ? 4'(rest_q) :
-                  unread_q[1].carry ? 4'(rest_q) + (unread_q[0].size7 ? 4'd7 : 4'd8) : 4'd15;
+    carry_valid = oldest.carry || second.carry ||
+                  (third.carry && rest_q == 0 && oldest.size7);
+    carry_at    = oldest.carry ? 4'(rest_q) :
+                  second.carry ? 4'(rest_q) + (oldest.size7 ? 4'd7 : 4'd8) : 4'd15;
   end
 
   // REGISTERS
@@ -329,7 +338,7 @@ module t1_stream (
       rest_q      <= rest_next;
       if (!ahead_q[4]) ahead_q <= ahead_next;
       fills_q     <= fills_q + 3'(fills_now) > 3'd4 ? 3'd4 : fills_q + 3'(fills_now);
-      if (start_first && unread_q[0].flagged) stuffed_q <= 1'b1;
+      if (start_first && oldest.flagged) stuffed_q <= 1'b1;
     end
   end
 
@@ -368,8 +377,8 @@ module t1_stream (
       raw_pass = none_left && pad_match;
     // A raw group has seven bits exactly when the group before it is 0xFF,
     // and it is 0x2A when they read 0101010 with a clear stuffing bit.
-    else if (unread_q[0].size7)
-      raw_pass = one_left && pad_match && !unread_q[0].flagged;
+    else if (oldest.size7)
+      raw_pass = one_left && pad_match && !oldest.flagged;
     else
       raw_pass = none_left;
   end

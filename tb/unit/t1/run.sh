@@ -68,15 +68,16 @@ else
   status=1
 fi
 
-# KNOWN MISS
-# An answer exactly 16 cycles after its request costs the decoder extra
-# cycles, although the cycle rules claim exactness up to 16.
-grep -q '^t1 latency16 ' tb/unit/known_misses.txt || { echo "FAIL t1 latency16 is not listed"; status=1; }
-if run miss_latency16 --limit 20 --exact-cycles --min-latency 16 --latency 16 "$out/clean.txt"; then
-  echo "FAIL miss_latency16 passes now, take it off the known misses"
-  status=1
+# LATENCY 16
+# Every answer 16 cycles late. The bench adds the wait of the coefficient
+# writes that the registered outstanding count gives, one cycle per group of
+# 16 writes after the first.
+if run latency16 --expect "$count" --exact-cycles --min-latency 16 --latency 16 --seed 4 "$out/mixed_a.txt"; then
+  echo "PASS latency16: $(tail -n 1 "$out/latency16.log")"
 else
-  echo "KNOWN MISS latency16: $(tail -n 1 "$out/miss_latency16.log")"
+  echo "FAIL latency16:"
+  tail -n 6 "$out/latency16.log" | sed 's/^/    /'
+  status=1
 fi
 
 # PLANTED FAULTS
@@ -120,6 +121,7 @@ planted() {
 
 planted coefficient --limit 3 "$out/planted.txt"
 planted cycle_count --limit 3 --exact-cycles --latency 15 "$out/planted_cycles.txt"
+planted cycle_count_latency16 --limit 3 --exact-cycles --min-latency 16 --latency 16 "$out/planted_cycles.txt"
 planted cycle_range --limit 3 --ready 70 --latency 16 "$out/planted_range.txt"
 
 if mutant mutant_sign rtl/t1/t1_decoder.sv \

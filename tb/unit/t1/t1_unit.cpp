@@ -587,10 +587,19 @@ int main(int argc, char** argv) {
       total_cycles += cycles;
       model_cycles += c.cycles;
       uint64_t stalls = port_a.stall_cycles + port_b.stall_cycles;
+
+      // The decoder counts its outstanding requests in a register, so a write
+      // can follow the 16th write before it only one cycle after that write's
+      // answer. With every answer L > 15 cycles late, each group of 16
+      // coefficient writes after the first waits L - 15 cycles.
+      uint64_t write_wait = 0;
+      if (options.min_latency == options.max_latency && options.min_latency > 15)
+        write_wait = static_cast<uint64_t>(c.size * c.size / 2 / 16 - 1) * (options.min_latency - 15);
       if (options.exact_cycles && options.ready_percent == 100) {
-        if (cycles != std::min(c.cycles + port_a.last_write_latency, kCycleLimit))
+        if (cycles != std::min(c.cycles + port_a.last_write_latency + write_wait, kCycleLimit))
           errors.push_back("done_cycles " + std::to_string(cycles) + ", expected model " + std::to_string(c.cycles) +
-                           " + L " + std::to_string(port_a.last_write_latency));
+                           " + L " + std::to_string(port_a.last_write_latency) + " + write wait " +
+                           std::to_string(write_wait));
       } else if (extra < 0 || static_cast<uint64_t>(extra) > stalls) {
         errors.push_back("done_cycles " + std::to_string(cycles) + " outside model " + std::to_string(c.cycles) +
                          " + L " + std::to_string(port_a.last_write_latency) + " + 0.." + std::to_string(stalls) +

@@ -121,8 +121,9 @@ and in the run records.
        selected after the decision. Two cycles per symbol is the fallback if
        the cycle model shows it fits.
      - out-of-context run of ``t1_decoder`` at 125 MHz, cycle model on the
-       reference scenes. Still missed: ``flow/ooc.sh t1_decoder 125`` gives
-       115.4 MHz (3,158 logic cells)
+       reference scenes. Met: ``flow/ooc.sh t1_decoder 125`` gives 133.1 MHz,
+       and seeds 2 and 3 give 129.9 and 126.0 MHz (3,281 logic cells), with
+       the cycle count unchanged
    * - DR-12
      - At 12.5 MHz the synchronizer, edge detect, pad and setup leave no
        time in the 40 ns half period, and a read of a ``mem_clk`` or stopped

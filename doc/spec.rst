@@ -1958,9 +1958,11 @@ Cycle rules
 The rules below give ``done_cycles`` exactly when SRAM A and SRAM B take every
 request at once and answer within 15 cycles. The bit-exact model implements
 them as its cycle model of the decoder. Slower answers or a low ``req_ready``
-only add cycles. An answer 16 cycles after its request already adds 31 to 127
-cycles to a block (``tb/unit/t1/run.sh``, run ``miss_latency16``), because the
-first pass then starts after the fixed setup.
+only add cycles. The decoder counts its outstanding SRAM A requests in a
+register, so with every answer L > 15 cycles after its request, each group of
+16 coefficient writes after the first waits L - 15 cycles. This adds
+(width * height / 32 - 1) * (L - 15) cycles, 31 or 127 at L = 16
+(``tb/unit/t1/run.sh``, run ``latency16``).
 
 .. list-table::
    :header-rows: 1
@@ -2120,13 +2122,13 @@ that it always writes its report), one run each on the default seed.
      - DP16KD
      - ``TRELLIS_COMB``
    * - ``t1_decoder``
-     - 115.4
-     - 2,672
-     - 151
-     - 1,156
+     - 133.1
+     - 2,779
+     - 159
+     - 1,199
      - 17
      - 7
-     - 3,158
+     - 3,281
    * - ``t1_stream``
      - 158.1
      - 491
@@ -2136,10 +2138,12 @@ that it always writes its report), one run each on the default seed.
      - 0
      - 523
 
-The 125 MHz target is not met. The worst path of the decoder (8.67 ns) starts
-at the raw-pass register of the decoder and runs through the MQ interval
-logic into the stream. On the decoder before the flow change, placement seeds
-2 and 3 differed from the default seed by about 3 MHz. Earlier, with the
+The 125 MHz target is met on the default seed and on seeds 2 and 3 (129.9
+and 126.0 MHz). The lookup cycle forms the next-symbol candidates and registers
+them, so the decode cycle only selects by the decision, and the stream, the MQ
+carry, the pass entry and the ring reader had their late signals moved to the
+last select (``runs/2026-12-21-tier1-timing.rst``). The cycle count did not
+change. The ``t1_stream`` row is of an earlier version. Earlier, with the
 five-DP16KD decoder, the MQ decoder alone (``t1_mq`` as top) closed at 150.9
 MHz and the candidate logic of the scan with registered inputs and outputs at
 141.0 MHz. Synthesis reports an ``abc`` assertion in its ``&mfs``
@@ -5678,9 +5682,9 @@ Runs on the RTL as of 17:20 to 18:01 UTC.
    * - t1 ``mixed_stall`` (full)
      - 4,000 (1,449 rolled back, 338 with erasures, 312 with parity errors)
      - 4,000 passed, 169 to 997 cycles over model + L, 200 resets
-   * - t1 latency 16 (listed miss)
-     - 20 clean
-     - 0 passed, ``done_cycles`` exceeds model + L by 31 to 127
+   * - t1 ``latency16`` (CI)
+     - 600 (211 rolled back, 51 with erasures, 43 with parity errors)
+     - 600 passed, exact cycles with the write wait of the cycle rules
    * - t1 ``zero_pass`` (CI)
      - 4 records without a pass
      - 4 passed, exact cycles
@@ -5730,14 +5734,11 @@ passed all 336 restart points, of which 55 were stuck before the change, and
 Known misses
 """"""""""""
 
-- With every SRAM answer exactly 16 cycles after its request, the decoder
-  needs 31 to 127 cycles more than the cycle rules give, although the rules
-  claim exactness for answers within 16 cycles. Latency 15 is exact.
 - Icarus 13 cannot compile ``receiver_top`` (packed array parameter),
   ``path_merge`` (``inside``), ``tx_status`` (assignment pattern to a struct),
-  ``spi_slave`` and ``reg_bus`` (enum from a conditional without a cast) or
-  ``t1_decoder`` (struct assignment patterns). The four-state run of the top
-  level therefore does not run, and these units have no four-state run.
+  ``spi_slave`` and ``reg_bus`` (enum from a conditional without a cast). The
+  four-state run of the top level therefore does not run, and these units have
+  no four-state run.
 
 Weaknesses
 """"""""""

@@ -435,7 +435,7 @@ module t1_decoder
   column_t     view_c;
   column_t     view_r;
   column_t     view_r2;
-  logic        far_now_q;        // view one column on: a far scan, or a lookup that advances
+  logic        far_now_q;        // view one column on, for a far scan or a lookup that advances
   logic [3:0]  after_rows_q;     // rows below the current pick
 
   function automatic logic [3:0] rows_after(logic [1:0] row);

@@ -51,6 +51,9 @@ Met:
   `tb/top/known_misses.txt` (`runs/2026-12-20-top-bench.rst`).
 - The model decodes and is decoded by OpenJPEG bit-exactly, loss on one link degrades no frame, and
   every tile damaged on the links is flagged.
+- `t1_decoder` meets 125 MHz out of context (DR-11) on the default seed and seeds 2 and 3 (133.1,
+  129.9 and 126.0 MHz) with its cycle count unchanged, and its four-state run passes
+  (`runs/2026-12-21-tier1-timing.rst`).
 - `make model` passes: both Murphi models finish in under five minutes, and two broken copies are caught.
 - CI plants the faults of `tests/mutations.tsv` in copies of the design, its constraints and its flow,
   and every live row is caught.
@@ -61,13 +64,14 @@ Open (known issues):
   decoders take about 50,500 cells (3,158 each out of context) against 32,000 in the resource table
   of the requirements. Two rounds of cuts took the decoder from 5,911 to 4,355 and then 3,158 cells.
   A further cut needs a structural change, such as a serial context former or a shared readout.
+  The timing change of `runs/2026-12-21-tier1-timing.rst` adds 123 cells a decoder (1,970 in all),
+  which the placed figures above do not include yet.
 - `dec_clk` reaches 68.8 to 73.2 MHz against 93.75 MHz and `mem_clk` 93.5 to 105.9 MHz against
   150 MHz on every seed, and one receive clock misses on seeds 1 and 2. The worst paths run through the
   dispatcher's combinational done handshake across the decoder array and through the merge's 32-bit
   sequence compares. No seed passes `make pnr`, so the bitstream was packed by hand.
-- Out of context, `t1_decoder` reaches 115.4 MHz against 125 MHz (DR-11), `idwt53` 176.8 MHz,
-  `path_merge` 135.7 MHz and `frame_seq` 190.0 MHz against 200 MHz (DR-13), `tx_status` 158.9 MHz
-  against 167 MHz. `path_merge` is below its 150 MHz in-system clock on its own.
+- Out of context, `idwt53` reaches 176.8 MHz, `path_merge` 135.7 MHz and `frame_seq` 190.0 MHz
+  against 200 MHz (DR-13), `tx_status` 158.9 MHz against 167 MHz. `path_merge` is below its 150 MHz in-system clock on its own.
 - A bridge client hands over one request every third `dec_clk` cycle since the ready path was
   registered. By arithmetic, not by a run, the readout of a code-block then costs about 2.4 M more
   decoder cycles a frame, which would put the noisy scene near 42 M cycles against the 40 M budget.
@@ -79,7 +83,7 @@ Open (known issues):
   datagrams. One guard bit cannot code some images (DR-20), and a head that returns with a lower stream
   number is never followed (DR-21).
 - The four-state run of the whole top level cannot run, because Icarus 13 rejects constructs in
-  `path_merge`, `spi_slave` and `t1_decoder`, and the unit harness cannot drive the array ports of
+  `path_merge` and `spi_slave`, and the unit harness cannot drive the array ports of
   `tx_status` (`tb/unit/known_misses.txt`). Line coverage was last measured at 90.2% before these changes,
   and the gate-level run covers `t1_decoder` only.
 - The SRAM and RGMII timing budgets rest on assumed part and board figures, marked as assumed in the

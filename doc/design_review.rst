@@ -122,8 +122,8 @@ and in the run records.
        the cycle model shows it fits.
      - out-of-context run of ``t1_decoder`` at 125 MHz, cycle model on the
        reference scenes. Met: ``flow/ooc.sh t1_decoder 125`` gives 133.1 MHz,
-       and seeds 2 and 3 give 129.9 and 126.0 MHz (3,281 logic cells), with
-       the cycle count unchanged
+       and seeds 1 to 3 give 127.3, 129.9 and 126.0 MHz (3,281 logic cells),
+       with the cycle count unchanged
    * - DR-12
      - At 12.5 MHz the synchronizer, edge detect, pad and setup leave no
        time in the 40 ns half period, and a read of a ``mem_clk`` or stopped

@@ -2138,8 +2138,8 @@ that it always writes its report), one run each on the default seed.
      - 0
      - 523
 
-The 125 MHz target is met on the default seed and on seeds 2 and 3 (129.9
-and 126.0 MHz). The lookup cycle forms the next-symbol candidates and registers
+The 125 MHz target is met on the default seed and on seeds 1 to 3 (127.3,
+129.9 and 126.0 MHz). The lookup cycle forms the next-symbol candidates and registers
 them, so the decode cycle only selects by the decision, and the stream, the MQ
 carry, the pass entry and the ring reader had their late signals moved to the
 last select (``runs/2026-12-21-tier1-timing.rst``). The cycle count did not
@@ -5697,7 +5697,7 @@ Runs on the RTL as of 17:20 to 18:01 UTC.
        lost)
    * - four-state runs
      - 24 units
-     - 18 passed, 6 not compiled by Icarus 13 (listed)
+     - 19 passed, 5 not compiled by Icarus 13 (listed)
    * - gate-level ``t1_decoder``
      - 20 clean, 20 mixed
      - 40 passed, exact cycles

@@ -52,14 +52,16 @@ control of the passes. Most ran 10 to 12 LUT levels.
 Results
 -------
 
-``flow/ooc.sh t1_decoder 125`` writes the default seed, and seeds 2 and 3 were
-placed and routed again by hand from the same netlist with ``--seed``.
+``flow/ooc.sh t1_decoder 125`` places with nextpnr's default seed, and seeds 1
+to 3 were placed and routed again by hand from the same netlist with
+``--seed``.
 
 .. list-table::
    :header-rows: 1
 
    * - Netlist
      - Default seed
+     - Seed 1
      - Seed 2
      - Seed 3
      - Logic cells
@@ -67,6 +69,7 @@ placed and routed again by hand from the same netlist with ``--seed``.
      - DP16KD
    * - before (``b82a48f``)
      - 115.38 MHz
+     - 111.73 MHz
      - 105.23 MHz
      - 112.27 MHz
      - 3,158
@@ -74,13 +77,14 @@ placed and routed again by hand from the same netlist with ``--seed``.
      - 7
    * - after
      - 133.05 MHz
+     - 127.31 MHz
      - 129.92 MHz
      - 125.99 MHz
      - 3,281
      - 1,199
      - 7
 
-All three seeds meet 125 MHz with no hold violation. The decoder grew by 123
+Every seed meets 125 MHz with no hold violation. The decoder grew by 123
 logic cells (3.9%), so the sixteen copies take about 1,970 cells more. The
 worst path of the default seed now ends at the next-symbol register from a scan
 (7.52 ns), and that of seed 3 at the enables of the readout stage, from the
@@ -118,3 +122,25 @@ members of packed structs and on fields of array elements. They are rewritten
 as field assignments and plain vector copies, and the four-state run of
 ``t1_decoder`` passes (4 outputs, no unknown control output in 4 us after
 reset).
+
+Checks
+------
+
+- ``make lint`` is clean.
+- ``make t1-test`` passed 60 clean and 120 mixed cases with exact cycles, the
+  stalled and the reset run, and rejected both planted files.
+- ``tb/unit/t1/run.sh build/unit-t1 ci`` passed every run of its table and
+  ``latency16``, and caught all six planted faults, among them the planted
+  cycle count at latency 16. The decoder before the change gave the same totals
+  on ``mixed_exact`` and ``mixed_stall`` (26,630,339 and 26,737,546 cycles) and
+  the same 25 and 10 ring reads past the block.
+- ``tb/unit/gate/run.sh`` passed 20 clean and 20 mixed cases with exact cycles
+  on a netlist of 2,692 LUT4, 278 CCU2C, 1,199 TRELLIS_FF, 17 TRELLIS_DPR16X4
+  and 7 DP16KD, and caught its planted coefficient.
+- ``tb/unit/xcheck/run.sh`` passed 19 of 24 units, and the other five are
+  listed. The planted unknown was caught.
+- ``make bench-test`` passed its three scenarios, and no listed miss changed.
+
+Not run: the place and route of the whole design with this decoder, ``make
+t1-full``, the full unit runs and the scene cycle runs, which would repeat the
+unchanged cycle rules.

@@ -51,8 +51,8 @@ Met:
   `tb/top/known_misses.txt` (`runs/2026-12-20-top-bench.rst`).
 - The model decodes and is decoded by OpenJPEG bit-exactly, loss on one link degrades no frame, and
   every tile damaged on the links is flagged.
-- `t1_decoder` meets 125 MHz out of context (DR-11) on the default seed and seeds 2 and 3 (133.1,
-  129.9 and 126.0 MHz) with its cycle count unchanged, and its four-state run passes
+- `t1_decoder` meets 125 MHz out of context (DR-11) on the default seed (133.1 MHz) and on seeds
+  1 to 3 (127.3, 129.9 and 126.0 MHz) with its cycle count unchanged, and its four-state run passes
   (`runs/2026-12-21-tier1-timing.rst`).
 - `make model` passes: both Murphi models finish in under five minutes, and two broken copies are caught.
 - CI plants the faults of `tests/mutations.tsv` in copies of the design, its constraints and its flow,

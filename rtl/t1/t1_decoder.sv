@@ -65,6 +65,8 @@ module t1_decoder
   logic [4:0]  rsp_words_q;      // record words received
   logic [4:0]  req_words_q;      // record words requested
   logic [4:0]  first_plane_q;
+  logic [15:0] first_bit_q;      // first_plane_q, one-hot
+  logic [5:0]  passes_left_q;    // passes of the limit not yet in total_bytes_q
   logic [21:0] total_bytes_q;
   logic        total_valid_q;
   logic [4:0]  planes_q;
@@ -76,6 +78,7 @@ module t1_decoder
   logic [15:0] plane_bit_q;      // the current plane, one-hot
   logic [15:0] seg_length_q;
   logic [15:0] skip_q;
+  logic        skip_more_q;      // skip_q is not zero
   logic [5:0]  kept_q;
   logic        failed_q;
   logic        failed_decoded_q;
@@ -193,6 +196,10 @@ module t1_decoder
   sample_t     ram_wdata [4];
   logic [9:0]  ram_raddr;
   sample_t     ram_rdata [4];
+  sample_t     read_0;           // ram_rdata by row, for field selects
+  sample_t     read_1;
+  sample_t     read_2;
+  sample_t     read_3;
   logic [1:0]  dup_wdata;
   logic [9:0]  dup_raddr;
   logic [1:0]  dup_rdata;
@@ -207,6 +214,11 @@ module t1_decoder
       .rd_data (ram_rdata[row])
     );
   end
+
+  assign read_0 = ram_rdata[0];
+  assign read_1 = ram_rdata[1];
+  assign read_2 = ram_rdata[2];
+  assign read_3 = ram_rdata[3];
 
   // Row 0 of every stripe column again, read as the stripe below.
   t1_ram #(.WIDTH(2), .DEPTH(1024)) u_below (
@@ -244,7 +256,7 @@ module t1_decoder
   logic        mag_push;
   logic        mag_phase;
 
-  assign fetched_mag = {ram_rdata[3].mag, ram_rdata[2].mag, ram_rdata[1].mag, ram_rdata[0].mag};
+  assign fetched_mag = {read_3.mag, read_2.mag, read_1.mag, read_0.mag};
   assign retire_mag = {mag_fifo[mag_rd_q], entry_word};
 
   always_ff @(posedge clk) begin
@@ -300,27 +312,56 @@ module t1_decoder
   logic        head_load;
   logic        head_from_push;
 
-  // Past the end marker the window fills with further end markers.
+  // Past the end marker the window fills with further end markers, which the
+  // head register holds whenever it is empty.
+  column_t     end_marker;
+
   always_comb begin
+    end_marker = '0;
+    end_marker.outside = 1'b1;
+    end_marker.last = 1'b1;
     col_h = head_q;
-    if (!head_valid_q) begin
-      col_h = '0;
-      col_h.outside = 1'b1;
-      col_h.last = 1'b1;
-    end
     head_load = !head_valid_q || fifo_pop;
     head_from_push = head_load && fifo_count_q == 0 && fifo_push;
   end
 
   assign h_valid = head_valid_q || (!gen_active_q && !pend_q && fifo_count_q == 0);
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic queued_t enqueue(column_t c);
+    queued_t w;
+    w.sig      = c.sig;
+    w.neg      = c.neg;
+    w.visit    = c.visit;
+    w.fresh    = c.fresh;
+    w.refined  = c.refined;
+    w.up_sig   = c.up_sig;
+    w.up_neg   = c.up_neg | c.outside;
+    w.down_sig = c.down_sig;
+    w.down_neg = c.down_neg | c.last;
+    return w;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic column_t dequeue(queued_t w);
+    column_t c;
+    c          = '0;
+    c.sig      = w.sig;
+    c.neg      = w.neg;
+    c.visit    = w.visit;
+    c.fresh    = w.fresh;
+    c.refined  = w.refined;
+    c.up_sig   = w.up_sig;
+    c.up_neg   = w.up_neg & w.up_sig;
+    c.down_sig = w.down_sig;
+    c.down_neg = w.down_neg & w.down_sig;
+    c.outside  = w.up_neg & ~w.up_sig;
+    c.last     = w.up_neg & ~w.up_sig & w.down_neg;
+    return c;
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (fifo_push && !head_from_push)
-      col_fifo[fifo_wr_q] <= '{sig: fifo_in.sig, neg: fifo_in.neg, visit: fifo_in.visit,
-                               fresh: fifo_in.fresh, refined: fifo_in.refined,
-                               up_sig: fifo_in.up_sig, up_neg: fifo_in.up_neg | fifo_in.outside,
-                               down_sig: fifo_in.down_sig,
-                               down_neg: fifo_in.down_neg | fifo_in.last};
+    if (fifo_push && !head_from_push) col_fifo[fifo_wr_q] <= enqueue(fifo_in);
   end
 
   assign fifo_word = col_fifo[fifo_rd_q];
@@ -340,10 +381,9 @@ module t1_decoder
   // in memory holds the refinement state instead.
   logic [3:0] known_hi;
 
-  always_comb begin
-    for (int row = 0; row < 4; row++)
-      known_hi[row] = ram_rdata[row].sig && !ram_rdata[row].fresh && ram_rdata[row].visit;
-  end
+  assign known_hi = {read_3.sig, read_2.sig, read_1.sig, read_0.sig} &
+                    ~{read_3.fresh, read_2.fresh, read_1.fresh, read_0.fresh} &
+                    {read_3.visit, read_2.visit, read_1.visit, read_0.visit};
 
   assign above_pair = above_line[pend_col_q[5:1]];
 
@@ -352,13 +392,13 @@ module t1_decoder
     fifo_in.outside = ~pend_real_q;
     fifo_in.last = pend_last_q;
     if (pend_real_q) begin
-      for (int row = 0; row < 4; row++) begin
-        fifo_in.sig[row]   = ram_rdata[row].sig;
-        fifo_in.neg[row]   = ram_rdata[row].neg;
-        fifo_in.refined[row] = known_hi[row];
-        fifo_in.visit[row] = ptype_q != PASS_SIG && ram_rdata[row].visit && !known_hi[row];
-        fifo_in.fresh[row] = ptype_q != PASS_SIG && ram_rdata[row].fresh;
-      end
+      fifo_in.sig = {read_3.sig, read_2.sig, read_1.sig, read_0.sig};
+      fifo_in.neg = {read_3.neg, read_2.neg, read_1.neg, read_0.neg};
+      fifo_in.refined = known_hi;
+      fifo_in.visit = {read_3.visit, read_2.visit, read_1.visit, read_0.visit} & ~known_hi &
+                      {4{ptype_q != PASS_SIG}};
+      fifo_in.fresh = {read_3.fresh, read_2.fresh, read_1.fresh, read_0.fresh} &
+                      {4{ptype_q != PASS_SIG}};
       {fifo_in.up_sig, fifo_in.up_neg} = !pend_has_above_q ? 2'b00 :
                                          pend_col_q[0] ? above_pair[1:0] : above_pair[3:2];
       {fifo_in.down_sig, fifo_in.down_neg} = pend_has_below_q ? dup_rdata : 2'b00;
@@ -381,15 +421,21 @@ module t1_decoder
   logic        window_load;
 
   // Candidates
+  // The lookup cycle forms the candidates of its decode cycle and registers
+  // them, so the decode cycle only selects by the decision. A raw cycle forms
+  // its next position at once, and the context it carries is never used.
   pick_t       after_c;
   pick_t       enter_pick;
   pick_t       sign_first;       // row of the pick, or the lower UNIFORM row
   pick_t       sign_second;      // upper UNIFORM row
-  column_t     enter_l;          // columns of the entry scan, near or far
-  column_t     enter_x;
-  column_t     enter_r;
-  logic        scan_far_now;
-  logic        far_now_q;        // this cycle is a scan two columns ahead
+  pick_t       after_q;
+  pick_t       enter_q;
+  pick_t       sign_q;
+  column_t     view_l;           // the window as the candidates see it
+  column_t     view_c;
+  column_t     view_r;
+  column_t     view_r2;
+  logic        far_now_q;        // view one column on, for a far scan or a lookup that advances
   logic [3:0]  after_rows_q;     // rows below the current pick
 
   function automatic logic [3:0] rows_after(logic [1:0] row);
@@ -406,9 +452,9 @@ module t1_decoder
     for (int q = 0; q < 4; q++) begin
       nbr[q] = any_neighbour(l, x, r, q);
       case (ptype)
-        PASS_SIG:    coded[q] = ~x.sig[q] & nbr[q];
-        PASS_REFINE: coded[q] = x.sig[q] & ~x.visit[q];
-        default:     coded[q] = ~x.sig[q] & ~x.visit[q];
+        PASS_SIG:    coded[q] = ~row_of(x.sig, q) & nbr[q];
+        PASS_REFINE: coded[q] = row_of(x.sig, q) & ~row_of(x.visit, q);
+        default:     coded[q] = ~row_of(x.sig, q) & ~row_of(x.visit, q);
       endcase
     end
     run = entry && ptype == PASS_CLEAN && (~x.sig & ~x.visit & ~nbr) == 4'hF;
@@ -426,7 +472,7 @@ module t1_decoder
           p.row = 2'(q);
           if (ptype == PASS_REFINE) begin
             p.kind = SYM_REFINE;
-            p.ctx = {CTX_REFINE[4:2], x.refined[q], nbr[q] & ~x.refined[q]};
+            p.ctx = {CTX_REFINE[4:2], row_of(x.refined, q), nbr[q] & ~row_of(x.refined, q)};
           end else begin
             p.kind = SYM_ZERO;
             p.ctx = 5'(zero_context(band_hl_q, band_hh_q, l, x, r, q));
@@ -437,14 +483,38 @@ module t1_decoder
     return p;
   endfunction
 
-  assign scan_far_now = far_now_q;
+  // Next row of a raw pass, a position only, from the window as it stands
+  function automatic logic [2:0] raw_next(column_t l, column_t x, column_t r, logic [3:0] allowed,
+                                          logic [1:0] ptype);
+    logic [3:0] coded;
+    logic [2:0] found_row;
+    for (int q = 0; q < 4; q++)
+      coded[q] = allowed[q] && !x.outside &&
+                 (ptype == PASS_REFINE ? row_of(x.sig, q) && !row_of(x.visit, q) :
+                                         !row_of(x.sig, q) && any_neighbour(l, x, r, q));
+    found_row = '0;
+    for (int q = 3; q >= 0; q--)
+      if (coded[q]) found_row = {1'b1, 2'(q)};
+    return found_row;
+  endfunction
 
   logic [1:0]  sign_row;
+  logic [2:0]  raw_found_row;
+
+  assign raw_found_row = raw_next(col_l, col_c, col_r, after_rows_q, ptype_q);
 
   always_comb begin
-    enter_l = scan_far_now ? col_r : col_c;
-    enter_x = scan_far_now ? col_r2 : col_r;
-    enter_r = scan_far_now ? col_h : col_r2;
+    if (far_now_q) begin
+      view_l  = col_c;
+      view_c  = col_r;
+      view_r  = col_r2;
+      view_r2 = col_h;
+    end else begin
+      view_l  = col_l;
+      view_c  = col_c;
+      view_r  = col_r;
+      view_r2 = col_r2;
+    end
   end
 
   // A run is only coded where the column and both neighbours are insignificant
@@ -453,17 +523,26 @@ module t1_decoder
   // significant neighbour, and the upper UNIFORM row needs no former.
   always_comb begin
     logic [3:0] sc;
-    after_c    = first_pick(col_l, col_c, col_r, after_rows_q, 1'b0, ptype_q);
-    enter_pick = first_pick(enter_l, enter_x, enter_r, 4'hF, 1'b1, ptype_q);
+    after_c    = first_pick(view_l, view_c, view_r, after_rows_q, 1'b0, ptype_q);
+    enter_pick = first_pick(view_c, view_r, view_r2, 4'hF, 1'b1, ptype_q);
     sign_row = pick_q.kind == SYM_UNI_LO ? {uni_hi_q, 1'b0} : pick_q.row;
-    sc = sign_context(col_l, col_c, col_r, int'(sign_row));
-    sign_first = '{found: 1'b1, row: sign_row, kind: SYM_SIGN, ctx: {CTX_SIGN[4:3], sc[2:0]},
-                   flip: sc[3] & ~raw_q};
-    sign_second = '{found: 1'b1, row: {uni_hi_q, 1'b1}, kind: SYM_SIGN, ctx: CTX_SIGN, flip: 1'b0};
+    sc = sign_context(view_l, view_c, view_r, int'(sign_row));
+    sign_first       = '0;
+    sign_first.found = 1'b1;
+    sign_first.row   = sign_row;
+    sign_first.kind  = SYM_SIGN;
+    sign_first.ctx   = {CTX_SIGN[4:3], sc[2:0]};
+    sign_first.flip  = sc[3];
+    sign_second       = '0;
+    sign_second.found = 1'b1;
+    sign_second.row   = {uni_hi_q, 1'b1};
+    sign_second.kind  = SYM_SIGN;
+    sign_second.ctx   = CTX_SIGN;
   end
 
   // DECISION OF THIS CYCLE
   logic        in_loop;
+  logic        loop_q;           // the state is S_LOOP, kept in its own flop
   logic        cycle_scan;
   logic        cycle_p;
   logic        cycle_d;
@@ -473,7 +552,7 @@ module t1_decoder
   logic        advance;
   logic        symbol_update;
 
-  assign in_loop    = state_q == S_LOOP;
+  assign in_loop    = loop_q;
   assign cycle_scan = in_loop && scan_q;
   assign cycle_p    = in_loop && !scan_q && !raw_q && !phase_d_q;
   assign cycle_d    = in_loop && !scan_q && !raw_q && phase_d_q;
@@ -509,39 +588,76 @@ module t1_decoder
     return after_symbol('0, enter, raw);
   endfunction
 
-  next_t next_if0;
-  next_t next_if1;
+  // The MQ and raw outcomes are formed apart, so that each decision only
+  // selects at the end of its own cone.
+  next_t next_mq_if0;
+  next_t next_mq_if1;
+  next_t next_raw_if0;
+  next_t next_raw_if1;
   next_t next_sel;
+  pick_t uniform_high;
+  pick_t uniform_low;
+  pick_t after_raw;
+  pick_t sign_raw;
 
   always_comb begin
-    next_t common;
-    common = after_symbol(after_c, enter_pick, raw_q);
-    next_if0 = common;
-    next_if1 = common;
+    next_t common_mq;
+    next_t common_raw;
+
+    uniform_high       = '0;
+    uniform_high.found = 1'b1;
+    uniform_high.kind  = SYM_UNI_HI;
+    uniform_high.ctx   = CTX_UNIFORM;
+    uniform_low        = uniform_high;
+    uniform_low.kind   = SYM_UNI_LO;
+
+    // MQ symbol, from the candidates of its lookup cycle
+    common_mq = after_symbol(after_q, enter_q, 1'b0);
+    next_mq_if0 = common_mq;
+    next_mq_if1 = common_mq;
     case (pick_q.kind)
       SYM_ZERO: begin
-        next_if1 = '0;
-        next_if1.pick = sign_first;
+        next_mq_if1 = '0;
+        next_mq_if1.pick = sign_q;
       end
       SYM_RUN: begin
-        next_if0 = leave_column(enter_pick, raw_q);
-        next_if1 = '0;
-        next_if1.pick = '{found: 1'b1, row: 2'd0, kind: SYM_UNI_HI, ctx: CTX_UNIFORM, flip: 1'b0};
+        next_mq_if0 = leave_column(enter_q, 1'b0);
+        next_mq_if1 = '0;
+        next_mq_if1.pick = uniform_high;
       end
       SYM_UNI_HI: begin
-        next_if0 = '0;
-        next_if0.pick = '{found: 1'b1, row: 2'd0, kind: SYM_UNI_LO, ctx: CTX_UNIFORM, flip: 1'b0};
-        next_if1 = next_if0;
+        next_mq_if0 = '0;
+        next_mq_if0.pick = uniform_low;
+        next_mq_if1 = next_mq_if0;
       end
       SYM_UNI_LO: begin
-        next_if0 = '0;
-        next_if0.pick = sign_first;
-        next_if1 = '0;
-        next_if1.pick = sign_second;
+        next_mq_if0 = '0;
+        next_mq_if0.pick = sign_q;
+        next_mq_if1 = '0;
+        next_mq_if1.pick = sign_second;
       end
       default: ;
     endcase
-    next_sel = decision ? next_if1 : next_if0;
+
+    // Raw bit, with no context and no sign prediction
+    after_raw = '0;
+    {after_raw.found, after_raw.row} = raw_found_row;
+    after_raw.kind = ptype_q == PASS_REFINE ? SYM_REFINE : SYM_ZERO;
+    sign_raw = '0;
+    sign_raw.found = 1'b1;
+    sign_raw.row = sign_row;
+    sign_raw.kind = SYM_SIGN;
+    sign_raw.ctx = CTX_SIGN;
+    common_raw = after_symbol(after_raw, '0, 1'b1);
+    next_raw_if0 = common_raw;
+    next_raw_if1 = common_raw;
+    if (pick_q.kind == SYM_ZERO) begin
+      next_raw_if1 = '0;
+      next_raw_if1.pick = sign_raw;
+    end
+
+    if (raw_q) next_sel = stream_bits[15] ? next_raw_if1 : next_raw_if0;
+    else next_sel = mq_bit ? next_mq_if1 : next_mq_if0;
   end
 
   // Sample update of the current column
@@ -555,24 +671,26 @@ module t1_decoder
                                             logic [1:0] ptype);
     column_t n;
     logic [1:0] row;
+    logic [3:0] one;             // the coded row
     n = col;
     row = kind == SYM_UNI_LO ? {uni_hi, bit_value} : pick_row;
+    one = 4'(4'b0001 << row);
     case (kind)
       SYM_ZERO: begin
-        if (ptype == PASS_SIG) n.visit[row] = 1'b1;
+        if (ptype == PASS_SIG) n.visit = n.visit | one;
         if (bit_value) begin
-          n.sig[row]   = 1'b1;
-          n.fresh[row] = 1'b1;
+          n.sig   = n.sig | one;
+          n.fresh = n.fresh | one;
         end
       end
-      SYM_SIGN: n.neg[row] = bit_value ^ flip;
+      SYM_SIGN: n.neg = bit_value ^ flip ? n.neg | one : n.neg & ~one;
       SYM_REFINE: begin
-        n.refined[row] = 1'b1;
-        if (bit_value) n.raise[row] = 1'b1;
+        n.refined = n.refined | one;
+        if (bit_value) n.raise = n.raise | one;
       end
       SYM_UNI_LO: begin
-        n.sig[row]   = 1'b1;
-        n.fresh[row] = 1'b1;
+        n.sig   = n.sig | one;
+        n.fresh = n.fresh | one;
       end
       default: ;
     endcase
@@ -647,14 +765,17 @@ module t1_decoder
 
     ram_we = retire;
     ram_waddr = {retire_stripe_q, retire_col_q};
-    for (int row = 0; row < 4; row++)
-      ram_wdata[row] = '{mag: retire_mag[row] | (retire_col.fresh[row] | retire_col.raise[row] ?
-                                                 plane_bit_q[13:0] : '0),
-                         neg: retire_col.neg[row],
-                         sig: retire_col.sig[row],
-                         visit: retire_col.sig[row] && !retire_col.fresh[row] ?
-                                retire_col.refined[row] : retire_col.visit[row],
-                         fresh: retire_col.fresh[row]};
+    for (int row = 0; row < 4; row++) begin
+      sample_t sample;
+      sample.mag   = retire_mag[row] | (row_of(retire_col.fresh | retire_col.raise, row) ?
+                                        plane_bit_q[13:0] : '0);
+      sample.neg   = row_of(retire_col.neg, row);
+      sample.sig   = row_of(retire_col.sig, row);
+      sample.visit = row_of(retire_col.sig & ~retire_col.fresh, row) ?
+                     row_of(retire_col.refined, row) : row_of(retire_col.visit, row);
+      sample.fresh = row_of(retire_col.fresh, row);
+      ram_wdata[row] = sample;
+    end
     dup_wdata = {retire_col.sig[0], retire_col.neg[0]};
     above_we = retire && retire_col_q[0];
     above_waddr = retire_col_q[5:1];
@@ -693,7 +814,7 @@ module t1_decoder
     mq_decode = (cycle_d && symbol_ok) || (state_q == S_SEG && phase_d_q && stream_fill_decode);
     stream_consume_mq = mq_consumed;
     stream_consume_raw = cycle_raw && symbol_ok;
-    fetch_pop = skipping ? skip_q != 0 && fetch_valid : stream_pop;
+    fetch_pop = skipping ? skip_more_q && fetch_valid : stream_pop;
   end
 
   t1_stream u_stream (
@@ -768,7 +889,6 @@ module t1_decoder
   logic        job_take;
   logic        fetch_stopped_q;
   logic        pass_limit_hit;
-  logic [5:0]  pass_limit;
 
   assign job_ready = state_q == S_IDLE;
   assign job_take  = job_valid && job_ready;
@@ -791,10 +911,12 @@ module t1_decoder
     word_most  = 6'd1 + 6'(word_plane) + 6'({word_plane, 1'b0});
   end
 
-  assign pass_limit = pass_limit_q;
   assign pass_limit_hit = pass_q == pass_limit_q;
 
-  assign stream_seg_start = state_q == S_LOAD && load_count_q == 2'd0 && wait_q == 3'd0;
+  // The segment starts in the first S_LOAD cycle, flagged from S_SKIP because
+  // it resets the whole stream unit and must come straight from a flop.
+  logic seg_start_q;
+  assign stream_seg_start = seg_start_q;
   assign mq_init = state_q == S_LOAD && !raw_q && wait_q == 3'd1 && stream_fill_decode;
   assign mq_block_start = job_take;
   assign window_load = state_q == S_LOAD && wait_q != 3'd0 && load_count_q != 2'd3;
@@ -808,6 +930,7 @@ module t1_decoder
     if (!rst_n) begin
       state_q          <= S_CLEAR;
       skipping_q       <= 1'b0;
+      loop_q           <= 1'b0;
       clear_addr_q     <= '0;
       record_q         <= '0;
       band_hl_q        <= 1'b0;
@@ -823,6 +946,9 @@ module t1_decoder
       table_ok_q       <= 1'b0;
       pass_limit_q     <= '0;
       first_plane_q    <= '0;
+      first_bit_q      <= '0;
+      passes_left_q    <= '0;
+      seg_start_q      <= 1'b0;
       total_bytes_q    <= '0;
       total_valid_q    <= 1'b0;
       fetch_stopped_q  <= 1'b0;
@@ -832,6 +958,7 @@ module t1_decoder
       plane_bit_q      <= '0;
       seg_length_q     <= '0;
       skip_q           <= '0;
+      skip_more_q      <= 1'b0;
       kept_q           <= '0;
       failed_q         <= 1'b0;
       failed_decoded_q <= 1'b0;
@@ -864,13 +991,16 @@ module t1_decoder
       mag_wr_q         <= '0;
       mag_rd_q         <= '0;
       fifo_count_q     <= '0;
-      head_q           <= '0;
+      head_q           <= end_marker;
       head_valid_q     <= 1'b0;
       col_l            <= '0;
       col_c            <= '0;
       col_r            <= '0;
       col_r2           <= '0;
       pick_q           <= '0;
+      after_q          <= '0;
+      enter_q          <= '0;
+      sign_q           <= '0;
       adv_q            <= 1'b0;
       scan_q           <= 1'b0;
       far_q            <= 1'b0;
@@ -888,16 +1018,20 @@ module t1_decoder
         if (rsp_words_q == 5'd0) begin
           pass_limit_q <= planes_q <= word_zero ? 6'd0 :
                           word_count > word_most ? word_most : word_count;
+          passes_left_q <= planes_q <= word_zero ? 6'd0 :
+                           word_count > word_most ? word_most : word_count;
           first_plane_q <= word_plane;
         end else begin
-          if (6'({rsp_words_q - 5'd1, 1'b0}) < pass_limit)
-            total_bytes_q <= total_bytes_q + 22'(a_rsp_rdata[33:18]) +
-                             (6'({rsp_words_q - 5'd1, 1'b1}) < pass_limit ?
-                              22'(a_rsp_rdata[15:0]) : 22'd0);
-          if (6'({rsp_words_q, 1'b0}) >= pass_limit) total_valid_q <= 1'b1;
+          // A table word holds the lengths of two passes, the even one high.
+          total_bytes_q <= total_bytes_q + (passes_left_q != 0 ? 22'(a_rsp_rdata[33:18]) : 22'd0) +
+                           (passes_left_q > 6'd1 ? 22'(a_rsp_rdata[15:0]) : 22'd0);
+          passes_left_q <= passes_left_q > 6'd1 ? passes_left_q - 6'd2 : 6'd0;
+          if (passes_left_q <= 6'd2) total_valid_q <= 1'b1;
         end
       end
       table_raddr_q <= table_raddr;
+      first_bit_q <= 16'd1 << first_plane_q;
+      seg_start_q <= 1'b0;
       coef_none_q <= kept_q == 0;
       coef_kill_fresh_q <= failed_decoded_q && failed_type_q == PASS_SIG;
       coef_kill_unvisited_q <= failed_decoded_q && failed_type_q == PASS_CLEAN;
@@ -914,22 +1048,18 @@ module t1_decoder
         fifo_count_q <= '0;
         fifo_wr_q <= '0;
         fifo_rd_q <= '0;
+        head_q <= end_marker;
         head_valid_q <= 1'b0;
       end else begin
         if (head_load) begin
           if (fifo_count_q != 0) begin
-            head_q <= '{sig: fifo_word.sig, neg: fifo_word.neg, visit: fifo_word.visit,
-                        fresh: fifo_word.fresh, refined: fifo_word.refined, raise: 4'h0,
-                        up_sig: fifo_word.up_sig, up_neg: fifo_word.up_neg & fifo_word.up_sig,
-                        down_sig: fifo_word.down_sig,
-                        down_neg: fifo_word.down_neg & fifo_word.down_sig,
-                        outside: fifo_word.up_neg & ~fifo_word.up_sig,
-                        last: fifo_word.up_neg & ~fifo_word.up_sig & fifo_word.down_neg};
+            head_q <= dequeue(fifo_word);
             head_valid_q <= 1'b1;
           end else if (fifo_push) begin
             head_q <= fifo_in;
             head_valid_q <= 1'b1;
           end else begin
+            head_q <= end_marker;
             head_valid_q <= 1'b0;
           end
         end
@@ -967,6 +1097,27 @@ module t1_decoder
         end else begin
           gen_col_q <= gen_col_q + 7'd1;
         end
+      end
+
+      // NEXT SYMBOL
+      // A scan cycle always takes the entry candidate, found or not, to keep
+      // the scan result off the enable. A cycle that finds nothing scans again
+      // and a finished pass drains, so the value is never used.
+      if (cycle_scan) begin
+        pick_q <= enter_pick;
+        after_rows_q <= rows_after(enter_pick.row);
+      end else if ((cycle_d || cycle_raw) && symbol_ok) begin
+        pick_q <= next_sel.pick;
+        after_rows_q <= rows_after(next_sel.pick.row);
+      end else if (state_q == S_DRAIN) begin
+        pick_q.ctx <= CTX_UNIFORM;
+      end
+
+      // CANDIDATES FOR THE DECODE CYCLE
+      if (cycle_p) begin
+        after_q <= after_c;
+        enter_q <= enter_pick;
+        sign_q  <= sign_first;
       end
 
       // WINDOW
@@ -1020,7 +1171,7 @@ module t1_decoder
           if (setup_count_q != 6'(SETUP_CYCLES)) setup_count_q <= setup_count_q + 6'd1;
           if (setup_count_q >= 6'(SETUP_CYCLES - 1) && rsp_words_q == 5'd21 &&
               (pass_limit_hit || entry_ready)) begin
-            plane_bit_q <= 16'd1 << first_plane_q;
+            plane_bit_q <= first_bit_q;
             seg_length_q <= '0;
             state_q <= S_PASS;
           end
@@ -1029,6 +1180,15 @@ module t1_decoder
         S_PASS: begin
           // Pass entry: rule out the end, an erased pass, then skip what the
           // last pass left of its segment.
+          // The segment terms are loaded before the erased flag is known,
+          // because the table read comes late. A pass that ends the block
+          // never uses them.
+          if (entry_ready) begin
+            skip_q <= pass_q == 0 ? 16'd0 : stream_left;
+            skip_more_q <= pass_q != 0 && stream_left != 0;
+            seg_length_q <= entry_field[15:0];
+            raw_q <= pass_q >= 6'd10 && ptype_q != PASS_CLEAN;
+          end
           if (pass_limit_hit) begin
             state_q <= S_READ;
           end else if (entry_ready) begin
@@ -1038,9 +1198,6 @@ module t1_decoder
               failed_type_q <= ptype_q;
               state_q <= S_READ;
             end else begin
-              skip_q <= pass_q == 0 ? 16'd0 : stream_left;
-              seg_length_q <= entry_field[15:0];
-              raw_q <= pass_q >= 6'd10 && ptype_q != PASS_CLEAN;
               state_q <= S_SKIP;
               skipping_q <= 1'b1;
             end
@@ -1048,8 +1205,12 @@ module t1_decoder
         end
 
         S_SKIP: begin
-          skip_q <= skip_q - 16'(fetch_pop);
+          if (fetch_pop) begin
+            skip_q <= skip_q - 16'd1;
+            skip_more_q <= skip_q != 16'd1;
+          end
           if (skip_q == 0 || (skip_q == 16'd1 && fetch_valid)) begin
+            seg_start_q <= 1'b1;
             state_q <= S_LOAD;
             skipping_q <= 1'b0;
             wait_q <= '0;
@@ -1068,39 +1229,36 @@ module t1_decoder
           if (wait_q == 3'd1 && !raw_q && !stream_fill_decode) wait_q <= wait_q;
           if (wait_q >= 3'd2 && load_count_q == 2'd3) begin
             state_q <= S_LOOP;
+            loop_q <= 1'b1;
             scan_q <= 1'b1;
             far_q <= 1'b0;
             far_now_q <= 1'b0;
             adv_q <= 1'b0;
             phase_d_q <= 1'b0;
-            pick_q <= '0;
-            after_rows_q <= rows_after(2'd0);
           end
         end
 
         S_LOOP: begin
+          // In a scan cycle far_now_q already equals far_q and phase_d_q is
+          // clear, so a scan that finds its column only sets the advance.
+          if (cycle_scan) adv_q <= far_q;
           if (cycle_scan && !stall) begin
             if (scan_done) begin
               state_q <= S_DRAIN;
+              loop_q <= 1'b0;
               drain_count_q <= '0;
             end else if (enter_pick.found) begin
-              pick_q <= enter_pick;
-              after_rows_q <= rows_after(enter_pick.row);
               scan_q <= 1'b0;
-              far_now_q <= 1'b0;
-              adv_q <= far_q;
-              phase_d_q <= 1'b0;
             end
           end else if (cycle_p && !stall) begin
             adv_q <= 1'b0;
+            far_now_q <= 1'b0;
             phase_d_q <= 1'b1;
           end else if ((cycle_d || cycle_raw) && symbol_ok) begin
-            pick_q <= next_sel.pick;
-            after_rows_q <= rows_after(next_sel.pick.row);
             adv_q <= next_sel.adv;
             scan_q <= next_sel.scan;
             far_q <= next_sel.ahead;
-            far_now_q <= next_sel.scan && next_sel.ahead;
+            far_now_q <= next_sel.scan ? next_sel.ahead : next_sel.adv;
             phase_d_q <= 1'b0;
             if (pick_q.kind == SYM_UNI_HI) uni_hi_q <= decision;
           end
@@ -1109,8 +1267,8 @@ module t1_decoder
         S_DRAIN: begin
           drain_count_q <= drain_count_q + 3'd1;
           if (drain_count_q == 3'd2) begin
-            state_q <= ptype_q == PASS_CLEAN ? S_SEG : S_CHECK;
-            pick_q.ctx <= CTX_UNIFORM;
+            if (ptype_q == PASS_CLEAN) state_q <= S_SEG;
+            else state_q <= S_CHECK;
             seg_count_q <= '0;
             seg_bits_q <= '0;
             phase_d_q <= 1'b0;

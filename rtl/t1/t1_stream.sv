@@ -109,20 +109,17 @@ module t1_stream (
   // BUFFER
   // An MQ decode takes its bits from the top of the buffer, and the buffer
   // moves by that count one cycle later, before the next decode can look.
-  // A raw bit moves it at once.
+  // A raw bit moves it at once. It arrives late in the cycle, so every result
+  // is formed for the MQ shift alone and then moved by the raw bit. A raw
+  // segment has no MQ shift, and a group is only taken into 24 or 25 bits, so
+  // the moved result is the one the raw bit would have given.
   logic [31:0] data_q;
   logic [5:0]  fill_q;
   logic [3:0]  pending_q;
-  logic [3:0]  shift;
-  logic [5:0]  place;
   logic [5:0]  take_size;
   logic [5:0]  room;             // bits after the MQ shift, never below zero
 
   always_comb begin
-    // The room test leaves out a raw bit taken this cycle, so it needs no
-    // input of this cycle.
-    shift = pending_q | 4'(consume_raw);
-    place = fill_q - 6'(shift);
     take_size = head.size7 ? 6'd7 : 6'd8;
     room  = fill_q - 6'(pending_q);
     take  = queued_q != 0 && (head.size7 ? room <= 6'd25 : room <= 6'd24);
@@ -134,16 +131,29 @@ module t1_stream (
 
   assign bits_top  = data_q[31:16];
 
-  logic [5:0] fill_next;
-  logic       fill_decode_q;
-  logic       fill_any_q;
-  // The fill flags compare the place before the group is added, so no adder
+  logic [31:0] data_mq;
+  logic [5:0]  fill_mq;
+  logic [31:0] data_next;
+  logic [5:0]  fill_next;
+  logic        fill_decode_q;
+  logic        fill_any_q;
+  // The fill flags compare the room before the group is added, so no adder
   // sits in front of the compare.
-  logic flag_decode;
-  logic flag_any;
-  assign fill_next   = place + (take ? take_size : 6'd0);
-  assign flag_decode = take ? (head.size7 ? place >= 6'd8 : place >= 6'd7) : place >= 6'd15;
-  assign flag_any    = take || place != 0;
+  logic        decode_if0;
+  logic        decode_if1;
+  logic        flag_decode;
+  logic        flag_any;
+
+  always_comb begin
+    data_mq     = (data_q << pending_q) | (take ? at_place(head.bits, room) : 32'h0);
+    fill_mq     = room + (take ? take_size : 6'd0);
+    decode_if0  = take ? (head.size7 ? room >= 6'd8 : room >= 6'd7) : room >= 6'd15;
+    decode_if1  = take ? (head.size7 ? room >= 6'd9 : room >= 6'd8) : room >= 6'd16;
+    data_next   = consume_raw ? {data_mq[30:0], 1'b0} : data_mq;
+    fill_next   = consume_raw ? fill_mq - 6'd1 : fill_mq;
+    flag_decode = consume_raw ? decode_if1 : decode_if0;
+    flag_any    = take || (consume_raw ? room > 6'd1 : room != 0);
+  end
   assign fill_decode = fill_decode_q;
   assign fill_any    = fill_any_q;
   assign left        = remaining_q;
@@ -169,6 +179,15 @@ module t1_stream (
   logic        stuffed_q;
 
   tag_t        unread_next [4];
+  tag_t        oldest;           // the unread tags by age, for field selects
+  tag_t        second;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t        third;            // only its carry is read
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign oldest = unread_q[0];
+  assign second = unread_q[1];
+  assign third  = unread_q[2];
   tag_t        arriving;
   logic [2:0]  kept;             // unread tags left after this cycle's starts
   logic        start_first;
@@ -179,21 +198,33 @@ module t1_stream (
   logic [2:0]  rest_next;
   logic [1:0]  fills_now;
   logic [1:0]  counted_now;
+  logic [4:0]  ahead_next;
 
   // The MQ shift comes from a register. The raw bit arrives late in the
   // cycle, so its one-step update is formed apart and selected last.
   always_comb begin
     after_first  = 5'(rest_q) - 5'(pending_q);
-    after_second = after_first + (unread_q[0].size7 ? 5'd7 : 5'd8);
-    after_both   = after_second + (unread_q[1].size7 ? 5'd7 : 5'd8);
+    after_second = after_first + (oldest.size7 ? 5'd7 : 5'd8);
+    after_both   = after_second + (second.size7 ? 5'd7 : 5'd8);
     start_first  = consume_raw ? rest_q == 0 : after_first[4];
     start_second = !consume_raw && after_first[4] && after_second[4];
     if (consume_raw)
-      rest_next  = rest_q != 0 ? rest_q - 3'd1 : unread_q[0].size7 ? 3'd6 : 3'd7;
+      rest_next  = rest_q != 0 ? rest_q - 3'd1 : oldest.size7 ? 3'd6 : 3'd7;
     else
       rest_next  = 3'(!after_first[4] ? after_first : !after_second[4] ? after_second : after_both);
-    fills_now    = 2'(start_first && unread_q[0].flagged) + 2'(start_second && unread_q[1].flagged);
-    counted_now  = 2'(start_first && unread_q[0].counted) + 2'(start_second && unread_q[1].counted);
+    fills_now    = 2'(start_first && oldest.flagged) + 2'(start_second && second.flagged);
+    counted_now  = 2'(start_first && oldest.counted) + 2'(start_second && second.counted);
+
+    // The byte taken and the groups started arrive late, so they only select.
+    case ({in_pop, counted_now})
+      3'b100:  ahead_next = ahead_q + 5'd1;
+      3'b001,
+      3'b110:  ahead_next = ahead_q - 5'd1;
+      3'b010,
+      3'b111:  ahead_next = ahead_q - 5'd2;
+      3'b011:  ahead_next = ahead_q - 5'd3;
+      default: ahead_next = ahead_q;
+    endcase
 
     arriving.size7   = head.size7;
     arriving.carry   = head.carry;
@@ -218,10 +249,10 @@ module t1_stream (
   // and one of the third group can only be at 15, after a seven-bit group
   // and 0xFF.
   always_comb begin
-    carry_valid = unread_q[0].carry || unread_q[1].carry ||
-                  (unread_q[2].carry && rest_q == 0 && unread_q[0].size7);
-    carry_at    = unread_q[0].carry ? 4'(rest_q) :
-                  unread_q[1].carry ? 4'(rest_q) + (unread_q[0].size7 ? 4'd7 : 4'd8) : 4'd15;
+    carry_valid = oldest.carry || second.carry ||
+                  (third.carry && rest_q == 0 && oldest.size7);
+    carry_at    = oldest.carry ? 4'(rest_q) :
+                  second.carry ? 4'(rest_q) + (oldest.size7 ? 4'd7 : 4'd8) : 4'd15;
   end
 
   // REGISTERS
@@ -296,7 +327,7 @@ module t1_stream (
 
       // Buffer
       pending_q <= consume_mq;
-      data_q    <= (data_q << shift) | (take ? at_place(head.bits, place) : 32'h0);
+      data_q    <= data_next;
       fill_q    <= fill_next;
       fill_decode_q <= flag_decode;
       fill_any_q    <= flag_any;
@@ -305,9 +336,9 @@ module t1_stream (
       for (int i = 0; i < 4; i++) unread_q[i] <= unread_next[i];
       unread_count_q <= kept + 3'(take);
       rest_q      <= rest_next;
-      if (!ahead_q[4]) ahead_q <= ahead_q + 5'(in_pop) - 5'(counted_now);
+      if (!ahead_q[4]) ahead_q <= ahead_next;
       fills_q     <= fills_q + 3'(fills_now) > 3'd4 ? 3'd4 : fills_q + 3'(fills_now);
-      if (start_first && unread_q[0].flagged) stuffed_q <= 1'b1;
+      if (start_first && oldest.flagged) stuffed_q <= 1'b1;
     end
   end
 
@@ -346,8 +377,8 @@ module t1_stream (
       raw_pass = none_left && pad_match;
     // A raw group has seven bits exactly when the group before it is 0xFF,
     // and it is 0x2A when they read 0101010 with a clear stuffing bit.
-    else if (unread_q[0].size7)
-      raw_pass = one_left && pad_match && !unread_q[0].flagged;
+    else if (oldest.size7)
+      raw_pass = one_left && pad_match && !oldest.flagged;
     else
       raw_pass = none_left;
   end

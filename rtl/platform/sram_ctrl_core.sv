@@ -179,10 +179,14 @@ module sram_ctrl_core #(
   // A write must never be issued in the cycle after a read.
   logic issued_read;
 
-  always @(posedge mem_clk) begin
-    issued_read <= issue_valid && !issue_write;
-    if (rst_n && issue_valid && issue_write && issued_read)
-      $fatal(1, "sram_ctrl_core: write issued right after a read, no bus turnaround");
+  always @(posedge mem_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_read <= 1'b0;
+    end else begin
+      issued_read <= issue_valid && !issue_write;
+      if (issue_valid && issue_write && issued_read)
+        $fatal(1, "sram_ctrl_core: write issued right after a read, no bus turnaround");
+    end
   end
 `endif
 

@@ -2364,8 +2364,8 @@ No unit of the pixel end uses a multiplier. The logic of ``idwt53`` and of
 ``frame_seq`` with ``video_out`` is over the estimates of the resource table.
 Out of context ``idwt53`` reaches 176.8 MHz and ``frame_seq`` 190.0 MHz
 against their 200 MHz targets (record of the out-of-context runs, commit
-4b5e943). The earlier runs are in ``runs/2026-12-20-pixel-end-timing.rst``, and of the out-of-context runs.
-
+4b5e943). The earlier runs are in
+``runs/2026-12-20-pixel-end-timing.rst``.
 
 Status replies
 --------------

@@ -2887,38 +2887,16 @@ pointer crosses as one value through a four-phase handshake (about 8 cycles), be
 a whole datagram at once. ``wr_free`` and ``wr_full`` lag the read side and err towards full, and
 ``wr_free`` can read one low. ``rd_drained`` is high when nothing committed is left to read.
 
-Timing at 200 MHz out of context, both sides (yosys ``read_slang -GDEPTH=.. -GWIDTH=.. -GCOMMIT=1``, then
-nextpnr with the options of ``flow/ooc.sh``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Shape
-     - Blocks
-     - ``wr_clk``
-     - ``rd_clk``
-   * - 4096 x 36, commit
-     - 8
-     - 265 MHz
-     - 230 MHz
-   * - 4096 x 25, commit
-     - 6
-     - 251 MHz
-     - 230 MHz
-   * - 8192 x 9, commit
-     - 5
-     - 252 MHz
-     - 236 MHz
-   * - 2048 x 9, commit
-     - 1
-     - 264 MHz
-     - 243 MHz
+The timing of the FIFO shapes at 200 MHz out of context is in the record of
+the platform timing runs (``runs/2026-12-20-platform-timing.rst``).
 
 Crossings
 ~~~~~~~~~
 
-nextpnr times every path between two clocks against the tighter relation of
-the two, and ``set_false_path`` has no effect in it. The bound column gives
+nextpnr times a path against a period only when it starts and ends on the
+same clock. A path between two clocks gets no period and is only reported
+with its routed delay, and the constraint file has no false-path or
+multicycle command. The bound column gives
 what the design needs from the routed delay of the unsynchronized data.
 Pointers and single bits need no bound beyond the tool's own check, because a
 Gray pointer moves one bit at a time and a single bit has no skew partner.
@@ -3124,42 +3102,12 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
      - none, proved from the SRAM budget
      - 5.5 ns
 
-Routed delays are from ``make pnr SEED=1`` on a first top level whose unit slots held stubs, so they must be
-taken again on the full design. nextpnr does
-not time a path between two clocks, so each crossing is bounded by its synchronizer and listed here with the
-worst routed path of its clock pair.
-
-.. list-table::
-   :header-rows: 1
-
-   * - From
-     - To
-     - Crossing
-     - Worst routed path
-   * - ``rx_a_clk``, ``rx_b_clk``
-     - ``mem_clk``
-     - receive FIFO (commit mode), clock watch
-     - 0.94 ns, 0.92 ns
-   * - ``mem_clk``
-     - ``rx_a_clk``, ``rx_b_clk``
-     - port hold synchronizer, FIFO read pointer
-     - 2.62 ns, 2.19 ns
-   * - ``dec_clk``
-     - ``mem_clk``
-     - bridge request FIFOs, soft resets
-     - 0.92 ns
-   * - ``mem_clk``
-     - ``dec_clk``
-     - bridge response FIFOs, status synchronizers
-     - 1.94 ns
-   * - ``pix_clk``, ``tx_clk``
-     - ``dec_clk``
-     - status synchronizers
-     - 1.07 ns, 1.23 ns
-   * - ``sram_rd_clk``
-     - ``mem_clk``
-     - fixed-phase move of read data, limit 5.5 ns
-     - 1.38 ns
+The routed delay of each crossing's worst path is reported per clock pair
+by ``flow/timing_report.py``. On the first full place and route every pair
+stays inside the period of its destination clock, and ``sram_rd_clk`` to
+``mem_clk`` is 1.38 ns on seed 3 against its limit of 5.5 ns (record of the
+first full place and route, commit 4f88e73). The first routed delays, on a top level with
+stub units, are in ``runs/2026-12-20-platform-timing.rst``.
 
 Other interfaces
 ~~~~~~~~~~~~~~~~
@@ -3219,30 +3167,9 @@ the synthesis of another. One module per file, named after the module, is theref
   dropped there, so units with I/O cells (``sram_ctrl``, the I/O wrappers) cannot be timed this way.
   ``sram_ctrl_core`` holds everything of the controller except its pin cells.
 
-Out-of-context results at 200 MHz:
+The out-of-context figures of ``sram_ctrl_core`` and ``mem_bridge`` are in
+the records of the platform timing runs and of the out-of-context runs.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Clock
-     - Achieved
-   * - ``sram_ctrl_core`` (4 ports, 21 address bits)
-     - ``mem_clk``
-     - 235.1 MHz
-   * - ``mem_bridge`` (2 clients, 19 address bits)
-     - ``mem_clk``, ``dec_clk``
-     - 270.1 MHz, 219.4 MHz
-   * - ``mem_bridge`` (17 clients, 19 address bits)
-     - ``mem_clk``, ``dec_clk``
-     - 250.1 MHz, 130.9 MHz
-   * - ``mem_bridge`` (17 clients, 21 address bits)
-     - ``mem_clk``, ``dec_clk``
-     - 246.7 MHz, 124.9 MHz
-
-These are single runs on the default seed with the registered ready paths of
-the bridge and the controller. Equivalent rewrites of the bridge arbiter moved
-its ``dec_clk`` result by several MHz.
 
 Resources
 ---------

@@ -3797,8 +3797,9 @@ The model's recovery, cycle and envelope runs are in the record of those
 runs (``runs/2026-12-20-recovery-and-envelope.rst``, model of commit
 6a5ce19). The design rests on three of their results:
 
-- Under the decoder's cycle rules the reference scenes need at most 39.63 M
-  decoder cycles per frame (noisy scene, seed 1), 99% of the 40 M budget.
+- Under the decoder's cycle rules the noisy scene, the heaviest of the
+  reference scenes, needs 39.63 M decoder cycles per frame at seed 1 and
+  39.53 to 39.78 M on seeds 1 to 3, 99% of the 40 M budget.
 - A paced nominal stream starts every frame at most 1.33 ms after its last
   datagram, far inside the 45 ms limit.
 - Loss and corruption on the links left no damaged tile unflagged. One bit

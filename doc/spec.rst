@@ -3962,32 +3962,10 @@ What the models leave out
 Results
 ^^^^^^^
 
-The figures below come from ``make -f model/murphi/murphi.mk murphi`` run from
-the repository root, with the logs in ``build/murphi``. A later ``make model``
-through the top Makefile passed the same cases with the same state counts in
-282 s.
+Every case passes and both broken copies are caught, in 4 min 59 s for the
+whole target including generation and compilation (record of the model check,
+``runs/2026-12-20-murphi.rst``, models of commit f0298a9).
 
-============================ ========== ============ ======== ====================================
-Case                         States     Rules fired  Time     Verdict
-============================ ========== ============ ======== ====================================
-messages_restart             7,452,164  64,393,610   107 s    no error
-messages_reset               1,622,428  15,447,571   55 s     no error, liveness proved
-messages_reset_deep          5,795,782  52,731,047   84 s     no error
-pipeline                     124,592    609,984      5 s      no error, liveness proved
-messages_stalled_past        6,125      27,841       0 s      caught: datagram lost with a lossless link
-pipeline_forward_one         3,205      11,116       0 s      caught: write into a slot the reader has not passed
-============================ ========== ============ ======== ====================================
-
-The whole target took 4 min 59 s including generation and compilation. The
-state counts of the broken copies change from run to run, because the threads
-reach the error in a different order.
-
-The checks were also seen to fail on bad input. Running the ``pipeline`` case
-with the forwarding depth edited to 1 fails with "pipeline failed (exit 1)".
-Running ``messages_restart`` with ``MURPHI_LIMIT=5`` fails with exit 124. Running
-``pipeline_forward_one`` with an empty edit fails with "broken copy
-pipeline_forward_one not caught (exit 0)". Running with ``PATH`` set to a
-directory without the tools fails at the first missing one.
 
 Counterexamples and testbench cases
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -4381,231 +4381,21 @@ Other runs
 Run time
 ^^^^^^^^
 
-Every figure below is the bench's own summary line or the runner's time.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Design
-     - Run
-     - Simulated
-     - Wall time
-     - Rate
-   * - skeleton with stub units
-     - all 37 scenarios, seed 200, 3 jobs
-     - 5,321 ms
-     - 6,281 CPU s, 35 min
-     - 0.85 ms/s
-   * - integrated top
-     - ``dr08_gaps_and_bursts``, seed 3
-     - 43.2 ms
-     - 239 s
-     - 0.18 ms/s
-   * - integrated top
-     - ``reset_pix``, seed 305
-     - 141.8 ms
-     - 780 s
-     - 0.18 ms/s
-
-The short scenarios add up to 5.3 s of simulated time, which is about eight
-CPU hours on the integrated design, so the whole list cannot run in a CI stage
-of ten minutes. The CI stage runs the three shortest scenarios. ``make
-bench-test BENCH_SEED=500`` on the integrated top of 18:10 took 9 min 13 s
-with three jobs, of which about 4 minutes were the rebuild after an RTL
-change, and passed all three (``dr08_gaps_and_bursts`` 219 s,
-``burst_ring_full`` 359 s, ``dr07_dense_last_tile`` 364 s). Shorter traces
-from the vector tool would be needed to run every scenario in CI.
+On the integrated design the bench simulates about 0.18 ms of device time
+per second of wall time (``reset_pix``, 141.8 ms in 780 s, record of the
+top-level bench runs). The short scenarios add up to 5.3 s of simulated time,
+about eight CPU hours, so the whole list cannot run in a CI stage, and the CI
+stage runs the three shortest.
 
 Results
 ^^^^^^^
 
-Run of ``run_bench.py --jobs 3 --seed 300`` against the integrated top of
-16:31 (before the later RTL changes), stopped after 13 of 36 scenarios to free
-the machine for the coverage run.
+The runs of the bench are in the record of the top-level bench runs
+(``runs/2026-12-20-top-bench.rst``). On commit 4b5e943 the whole list passed
+30 of its 37 scenarios, and the seven failures are the ones listed in
+``tb/top/known_misses.txt``. Line coverage of ``rtl/`` from the three CI
+scenarios was 90.2% on commit 6a5ce19, against the target of 90%.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Scenario
-     - Result
-     - Time
-     - Note
-   * - ``dr08_gaps_and_bursts``
-     - pass
-     - 239 s
-     - separate run, seed 3
-   * - ``burst_ring_full``
-     - pass
-     - 376 s
-     -
-   * - ``dr07_dense_last_tile``
-     - pass
-     - 403 s
-     -
-   * - ``dr01_drop_fifo_busy``
-     - fail
-     - 608 s
-     - the design decodes faster than the model's timing, see below
-   * - ``murphi_c5_same_datagram_both_ports``
-     - pass
-     - 639 s
-     -
-   * - ``clean_paced``
-     - pass
-     - 678 s
-     -
-   * - ``reset_pix``
-     - pass
-     - 780 s
-     -
-   * - ``reset_rx_a``
-     - pass
-     - 759 s
-     -
-   * - ``dr12_spi_stopped_port``
-     - pass
-     - 730 s
-     -
-   * - ``reset_mem``
-     - fail
-     - 1,130 s
-     - no frame after the ``mem_clk`` reset, see below
-   * - ``dr04_ring_parity``
-     - pass
-     - 856 s
-     -
-   * - ``dr12_spi_domain_reset``
-     - pass
-     - 781 s
-     -
-   * - ``reset_tx``
-     - pass
-     - 769 s
-     -
-
-In ``dr01_drop_fifo_busy`` every frame that came out was exact in its pixels,
-but the trailer latency of frames 3 to 8 was 4.88 ms against the model's
-15.68 to 39.31 ms, the design skipped no frame where the model skipped
-several (``FRAMES_SKIPPED`` 0 against 17), and the overflow and loss counters
-differ (``RX_OVERFLOW`` of port B 725 against 409, ``MERGE_LOST`` 23 against
-407). The scenario is bound by timing, and the model's decode and wavelet
-times are well above the design's here.
-
-In ``reset_mem`` frame 0 was exact. After the ``SOFT_RESET`` of ``mem_clk`` at
-50.15 ms no frame came out, so frames 2 and 3 are missing, ``FRAMES_OUT`` reads
-0 against 2 and ``PARSER_RESYNCS`` and ``PARSER_HEADER_ERRORS`` read 1 against
-0. The same run also flagged an SRAM access at 50154.817 us, which was the
-access launched by the edge that asserted the reset. That is allowed, and the
-rule above was narrowed after this run.
-
-Both failures, and the four scenarios that need a decoder hold, are in
-``tb/top/known_misses.txt``. A later run on the RTL of 18:20 (seed 600) passed
-``reset_rx_b`` (604 s) and ``dr02_loss_tile_edge`` (590 s) and failed
-``reset_mem`` again with the same counts, without the SRAM access. The other
-21 scenarios, ``reset_board`` among them, have not run against the integrated
-top.
-
-The cause was the bridges dropping the requests in flight at the ``mem_clk``
-reset, which left the parser, the dispatcher and the decoders waiting. With
-the decode work reset and the bridge flush rule (section Resets of one
-domain), ``reset_mem`` passed on seed 1 (3 of 3 frames, 0 pixel mismatches,
-702 s) and seed 7 (667 s), and ``dr05_mem_reset`` passed on seed 7 (783 s).
-On seeds 3, 5 and 9 the same build passed ``burst_ring_full``,
-``dr07_dense_last_tile``, ``reset_pix``, ``dr04_ring_parity``,
-``reset_rx_a``, ``last_datagram_lost_pause``, ``dr12_spi_stopped_port``,
-``clock_stop_fifo_wrap`` and ``reset_tx``. These runs were made on the
-sources that introduced the two changes and have not been repeated on the
-current top level.
-
-The head restart was fixed in the parser (hold parked on the stream end), in
-the top level (stream end gate) and in ``path_merge`` (per-slot release, frame
-time of a cut frame). On those sources, with ``run_bench.py --seed 11``,
-``dr05_head_restart`` passed (941 s, and 940 s on seed 23), as did
-``burst_ring_full``, ``last_datagram_lost_pause``,
-``murphi_c5_same_datagram_both_ports`` and ``clean_paced``.
-``skipped_frame_reuse`` failed with the same numbers as before the change,
-and its first mismatches lie in frames 0 to 4, before the restart in frame 12.
-``murphi_c1_old_stream_after_sync`` (bench seed 12) failed: after its
-``mem_clk`` soft reset no frame of the new stream came out (``FRAMES_OUT`` 0
-against 3, ``BLOCKS_ROLLED_BACK`` 4 against 0). That scenario has no stream
-switch, and its symptom is the one of ``reset_mem`` before the decode work
-reset. It has not been run on sources with both changes.
-
-Line coverage of ``rtl/`` from ``make bench-coverage
-BENCH_COVERAGE_LIST=tb/top/scenarios_ci.txt BENCH_SEED=400``, that is the
-three CI scenarios on the integrated top of 17:50, all three passing:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Folder
-     - Lines hit
-     - Lines
-     - Coverage
-   * - ``rtl`` (``receiver_top.sv``)
-     - 78
-     - 80
-     - 97.5%
-   * - ``rtl/dispatch``
-     - 265
-     - 270
-     - 98.1%
-   * - ``rtl/idwt``
-     - 515
-     - 522
-     - 98.7%
-   * - ``rtl/lib``
-     - 110
-     - 125
-     - 88.0%
-   * - ``rtl/merge``
-     - 524
-     - 602
-     - 87.0%
-   * - ``rtl/parser``
-     - 842
-     - 1,068
-     - 78.8%
-   * - ``rtl/platform``
-     - 131
-     - 132
-     - 99.2%
-   * - ``rtl/regs``
-     - 200
-     - 277
-     - 72.2%
-   * - ``rtl/rx``
-     - 258
-     - 283
-     - 91.2%
-   * - ``rtl/t1``
-     - 975
-     - 986
-     - 98.9%
-   * - ``rtl/top``
-     - 43
-     - 47
-     - 91.5%
-   * - ``rtl/tx``
-     - 178
-     - 189
-     - 94.2%
-   * - ``rtl/video``
-     - 488
-     - 525
-     - 93.0%
-   * - total
-     - 4,607
-     - 5,106
-     - 90.2%
-
-The lines are Verilator's line coverage points, merged with
-``verilator_coverage --write-info``. The parser's resync paths and the
-register bus's less used registers account for most of the misses, and the
-error scenarios outside CI should raise them. ``make bench-gate`` and
-``make bench-full`` have not run on the integrated design. On the skeleton,
-``make bench-gate`` built the netlist bench and failed ``dr08_gaps_and_bursts``
-for the same reason as the RTL (no video from the stubs).
 
 Not checked
 ^^^^^^^^^^^

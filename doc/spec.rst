@@ -44,12 +44,14 @@ nominal 2:1 stream unless a line says otherwise.
      - 16 decoders x 93.75 MHz, 80% usable
      - 1.2 G cycles/s, 40 M cycles per frame
    * - SRAM A load
-     - 35.4 M coefficient-pair writes and 35.4 M reads, 0.4 M record words
-     - 71.2 M of 105 M words/s
+     - 35.4 M coefficient-pair writes and 35.4 M reads, at most 0.86 M record
+       words (20,520 code-blocks x 21 words, written and read)
+     - 71.6 M of 105 M words/s
    * - SRAM B load
-     - 23.6 M pixel-word writes and 23.6 M video reads, 13.3 M ring writes
-       and 13.3 M ring reads
-     - 73.8 M of 105 M words/s
+     - 23.8 M pixel-word writes (22,016 words per tile x 1,080 tiles) and
+       23.8 M video reads (516 words per line x 1,536 x 30), 13.3 M ring
+       writes (1,222 x 362 words x 30) and 13.3 M ring reads
+     - 74.1 M of 105 M words/s
    * - Ring
      - 1,024 slots x 1,448 bytes
      - 1.48 MB, 28 ms at 2:1, 56 ms at 4:1
@@ -1482,9 +1484,10 @@ Parser and dispatcher counters and events
    * - ``BLOCKS_ROLLED_BACK``
      - dispatcher
      - decoder results with ``done_rolled_back``
-   * - ``TILES_DAMAGED``
+   * - ``tiles_damaged`` output
      - dispatcher
-     - released tiles with ``damaged``
+     - released tiles with ``damaged``, left unconnected at the top level
+       (the register ``TILES_DAMAGED`` is the count of ``frame_seq``)
 
 These counters start from zero when the parser and the dispatcher leave
 reset, which a ``mem_clk`` reset alone also causes (section Resets of one
@@ -2104,7 +2107,8 @@ Throughput
 
 Level 1 is the slowest engine. It runs 2 + (2M + 2) * 2M beats per tile with
 M = 128, which is 66,050 beats at one beat per cycle. The other two levels
-run in parallel with it.
+run in parallel with it. The bench of ``idwt53`` gives the cycles below on
+commit f0de1aa (record of the wavelet cycles, ``runs/2026-12-21-wavelet-throughput.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -2374,7 +2378,9 @@ Status replies
 on each live link, port A's first and port B's right after its 15 idle cycles,
 both with the same identification. The report comes through a
 valid and ready port, which the top level feeds from the frame sequencer
-through an asynchronous FIFO. A report is taken in any case, and replies go out
+through a ``handshake_sync`` and a holding register in ``tx_clk``. One report
+per frame is far slower than the handshake, so the handshake is always free
+when the next report comes. A report is taken in any case, and replies go out
 only when ``enable`` (``CONTROL`` bit 16) is set and the link is live at that
 moment.
 
@@ -2448,10 +2454,10 @@ at most every second grant, so a waiting port is served within PORTS - 1 + ceil(
 whatever the others do (5 for SRAM B, 2 for SRAM A). The testbench checks that bound on every request,
 and a simulation check in the controller stops on a write right behind a read.
 
-This covers the loads of the architecture. SRAM B carries 74.2 M words/s over four ports and SRAM A
-71.6 M words/s over two, against 150 M request slots per second. An idle cycle needs a read followed by
-a write, so there are at most half as many as requests, 37.1 M/s for SRAM B and 35.8 M/s for SRAM A,
-which bounds the slots used at 111.3 M/s (74%) and 107.4 M/s (72%). Round robin with turnarounds
+This covers the loads of section Rates and budgets. SRAM B carries 74.1 M words/s over four ports and
+SRAM A 71.6 M words/s over two, against 150 M request slots per second. An idle cycle needs a read
+followed by a write, so there are at most half as many as requests, 37.05 M/s for SRAM B and 35.8 M/s
+for SRAM A, which bounds the slots used at 111.2 M/s (74%) and 107.4 M/s (72%). Round robin with turnarounds
 guarantees each port of SRAM B one slot in six cycles, 25.0 M slots/s, above the 23.8 M/s of the video
 reads and of every other port, and each port of SRAM A one slot in three, 50 M slots/s, above the
 35.4 M/s coefficient streams. The video port therefore never starves.
@@ -3369,6 +3375,15 @@ The port model checks a frame in this order and counts the first failure:
 
 A good datagram is committed 200 ns after its last byte. A link down or a
 clock stop (detected after 2 us) resets the port, which clears its counters.
+
+The order differs from that of ``rx_port`` (section Classification and
+counters), but both give the same counter for every frame that the link model
+makes. The link model sets no RX_ER and never shortens a frame except by an
+outage or a soft reset, and both of those reset the port, which clears its
+counters in the model and in the RTL alike. A frame with a flipped bit in its
+preamble or SFD counts in ``RX_FCS_ERRORS`` in both. The port commits two
+receive clocks (16 ns) after the frame end, and the 184 ns between that and
+the model's commit are far below the model's 10 us tick.
 The port accepts frames again 100 us after the link or clock comes back, and
 100 us after a soft reset. The merge treats the port as dead from the
 detection until then.
@@ -3425,8 +3440,10 @@ times at which the reader hands each slot on.
   the tile ahead of it. A tile with a lost block, or never received, is done
   when the parser has passed it.
 - The wavelet takes 70,000 ``mem_clk`` cycles per tile, one tile at a time.
-  The wavelet's own bench gives 66,768 cycles with ideal memories and about
-  70,100 with stalled ones. A tile waits for a free back buffer, except a tile
+  The RTL takes 66,793 to 66,796 cycles with ideal memories and 71,967 to
+  72,301 with stalled ones (section Throughput), so with stalled memories the
+  model's wavelet is up to 2,301 cycles a tile fast, 82,836 cycles or 0.55 ms
+  over a frame of 36 tiles. A tile waits for a free back buffer, except a tile
   of a skipped frame, which is discarded at once.
 - Ring slots of a tile are released at the later of its decode and the parser
   passing it, up to the slot that holds the next tile's SOT.
@@ -3842,8 +3859,8 @@ Limits of the model
 - A tile of a frame whose time is not yet known when the tile is timed is
   never discarded, which matters only with a wavelet backlog above 45 ms.
 - Port counters after a port reset are not predicted, because the reset
-  clears them. ``MERGE_PARITY`` is predicted only as 0 where no parity error
-  is injected, because the reader that counts a parity error is not settled.
+  clears them. ``MERGE_PARITY`` reads 0 in the design (section Register sources),
+  and the model predicts it only where no parity error is injected.
 - Cycles per code-block are the codec's cycle model, and the dispatch rule
   (tile order, lowest free decoder) is the model's own reading of the
   architecture.
@@ -5014,48 +5031,31 @@ Known weaknesses of the platform
   mid-update. Both sides then flush, which restores a consistent state, but the flush has only been
   simulated for resets aligned to a clock.
 
-Open points
------------
+Open
+----
 
-The statements below disagree with each other. Both are kept until one is
-corrected.
+The specification follows the RTL wherever two notes disagreed. The points
+below stay open, because the interface note, the model or a missing figure
+still disagrees with the RTL or leaves it unproved.
 
-- Clock crossings in nextpnr. Section Crossings of the platform says that
-  nextpnr does not time a path between two clocks. The crossing table of the
-  top level says that nextpnr times every path between two clocks against the
-  tighter relation of the two, and that ``set_false_path`` has no effect in
-  it.
-- SRAM loads. Rates and budgets gives 71.2 M words/s for SRAM A and 73.8 M
-  words/s for SRAM B, with 23.6 M pixel-word writes and video reads. Section
-  SRAM interface gives 71.6 M and 74.2 M words/s, with 23.8 M video reads.
-  The 86-word tile row of the frame buffer gives 23.8 M words/s.
-- Wavelet time per tile. The wavelet bench gives 66,793 to 66,796 cycles
-  with ideal memories and 71,967 to 72,301 with stalled ones. The system
-  model uses 70,000 cycles and quotes 66,768 and about 70,100 for the same
-  bench.
-- Tier-1 cycles per frame. The single-frame table gives 34.76 M (nominal),
-  18.59 M (collimated, 4.45:1) and 39.63 M (noisy) cycles at seed 1, with a
-  mean of 50,818 and a largest block of 75,296 cycles. The envelope runs give
-  34.79 M, 20.17 M (4.08:1) and 39.63 M at seed 1, with a mean of 50,841 and a
-  largest 64 x 64 block of 75,452 cycles.
-- Receive port classification. The port counts RX_ER or a broken preamble
-  first, then a truncated frame, then a bad FCS. The port model counts a
-  frame cut by an outage or a soft reset first, then the preamble, SFD and
-  FCS. The port commits two cycles after the frame end, and the model 200 ns
-  after the last byte.
 - ``MERGE_PARITY``. The interface note counts ring words with a parity error
-  seen by the parser or a decoder. The top level reads it as 0, because
-  neither the parser nor the decoders report parity errors, and the model
-  predicts it only where no parity error is injected.
+  seen by the parser or a decoder. The RTL reads 0 at 0x34, because neither
+  the parser nor the decoders report parity errors (section Register
+  sources). A parity error still erases its byte or fails its pass, so the
+  tile is flagged, but the register does not count it.
 - ``RX_LINK_DROPS``. The interface note counts receive-clock stops and
-  link-down events. The top level counts every entry of the port into reset,
-  so disabled ports and soft resets of the port count as well.
-- ``TILES_DAMAGED``. The parser and dispatcher counters list it as the count
-  of the dispatcher. The top level connects the count of ``frame_seq``, which
-  also flags tiles never received.
+  link-down events. The RTL counts every entry of the port into reset, so a
+  port disabled in ``CONTROL`` and a soft reset of the port count as well
+  (section Link state and port resets).
 - Start of line 0. The interface note begins line 0 at the next line start
-  after the swap. The raster begins it at least one full line after the
-  frame header was taken.
-- Frame reports to ``tx_status``. Section Status replies has the top level
-  feed them through an asynchronous FIFO. The crossing table of the top level
-  carries them through a ``handshake_sync``, one report per frame.
+  after the swap. The raster begins it at the first line start at least one
+  full line after the frame header was taken (section Raster), which can be
+  one line (20.48 us at 1,600 clocks) later. The 45 ms limit holds either
+  way, because ``GUARD_TICKS`` covers two lines.
+- Wavelet time in the model. The model takes 70,000 cycles per tile, and the
+  RTL takes 71,967 to 72,301 with stalled memories (section Throughput). With
+  stalled memories the model can finish a frame up to 36 x 2,301 = 82,836
+  cycles, 0.55 ms, early.
+- SRAM write followed by read. The budget has no tCLZ, and a part with a tCLZ
+  below 3.93 ns drives the bus while the FPGA still does (section External
+  SRAMs).

@@ -3775,37 +3775,10 @@ made at 1536 x 1536 with ``--size``.
      - the bench checks one SRAM B write burst per datagram and sweeps the
        phase with its clock drift
 
-``make system-vectors-full`` makes four of them at 1536 x 1536. The model
-gives the following for them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Scenario
-     - Frames sent, out, skipped
-     - Degraded
-     - Lost datagrams
-     - Largest latency
-   * - ``clean_paced``
-     - 3, 3, 0
-     - 0
-     - 0
-     - 1.33 ms
-   * - ``one_link_loss``
-     - 4, 4, 0
-     - 0
-     - 0
-     - 1.33 ms
-   * - ``burst_ring_full``
-     - 3, 3, 0
-     - 1
-     - 143
-     - 43.81 ms
-   * - ``dr10_collimated_stall``
-     - 6, 5, 1
-     - 2
-     - 269
-     - 40.25 ms
+``make system-vectors-full`` makes four of them at 1536 x 1536
+(``clean_paced``, ``one_link_loss``, ``burst_ring_full`` and
+``dr10_collimated_stall``). The model's results for them are in the record of
+the recovery, cycle and envelope runs.
 
 Figures
 ~~~~~~~

@@ -348,3 +348,42 @@ the figures come from ``codec_decode [--baseline-cycles]`` on the
 ``codec_encode`` output. The budget is 80% of 1.5 G cycles/s, or 40 M cycles
 per frame at 30 frame/s, so the noisy scene uses almost all of it under the
 RTL rule.
+
+Full-size scenarios as given in the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This table stood in the specification, section Scenarios of the model, and
+entered the repository in commit 7c0d521. The model commit of the run is not
+recorded.
+
+``make system-vectors-full`` makes four of them at 1536 x 1536. The model
+gives the following for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Frames sent, out, skipped
+     - Degraded
+     - Lost datagrams
+     - Largest latency
+   * - ``clean_paced``
+     - 3, 3, 0
+     - 0
+     - 0
+     - 1.33 ms
+   * - ``one_link_loss``
+     - 4, 4, 0
+     - 0
+     - 0
+     - 1.33 ms
+   * - ``burst_ring_full``
+     - 3, 3, 0
+     - 1
+     - 143
+     - 43.81 ms
+   * - ``dr10_collimated_stall``
+     - 6, 5, 1
+     - 2
+     - 269
+     - 40.25 ms

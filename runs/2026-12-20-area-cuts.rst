@@ -7,6 +7,9 @@ brought it to 74,772 cells in the CI netlist. Each row below is a synthesis of
 the whole design with ``flow/synth.sh`` on a copy of the sources, followed by
 the packer (``nextpnr-ecp5 --pack-only``) and ``flow/fit_check.py``.
 
+The baseline was first named by the time of day of its sources (18:12 UTC),
+and is now named by commit 7c54813, the last commit at or before that time.
+
 .. list-table::
    :header-rows: 1
 
@@ -17,7 +20,7 @@ the packer (``nextpnr-ecp5 --pack-only``) and ``flow/fit_check.py``.
      - DPR16X4
      - DP16KD
      - Logic cells
-   * - 18:12 baseline
+   * - commit 7c54813, baseline
      - units as modules
      - 67,190
      - 8,839

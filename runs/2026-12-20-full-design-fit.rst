@@ -5,6 +5,11 @@ The first whole-design runs decided that the receiver, with sixteen decoders,
 does not fit the LFE5U-85F yet. No full-size placement exists, so there is no
 full-size Fmax, hold result or routed crossing delay.
 
+The runs were first named by the time of day of their sources (UTC, on
+2026-12-20). The table names each by the last commit at or before that time.
+At 16:35 that commit is cb8b40d, which holds only stub units, so the sources
+of that run are not in the history and its commit cannot be determined.
+
 Runs
 ----
 
@@ -18,21 +23,21 @@ Runs
      - DPR16X4
      - DP16KD
      - Logic cells after packing
-   * - 16:35
+   * - 16:35, commit not determined
      - flat, 37 min
      - 84,744
      - 9,193
      - 1,161
      - 102
      - 117,375 of 83,640 (140%)
-   * - 17:16
+   * - commit b1a1c6c
      - flat, 37 min
      - 64,600
      - 9,086
      - 953
      - 118
      - 95,773 (114%)
-   * - 18:12
+   * - commit 7c54813
      - units as modules, 15 min
      - 67,190
      - 8,839

@@ -10,25 +10,30 @@ outputs are driven by the bench through a stand-in, because the PLL model
 stops Verilator at lock. Scenarios were run with
 ``tb/top/run_bench.py --bench BENCH --vectors build/vectors --only NAMES``.
 
+The runs were first named by the time of day of their sources (UTC, on
+2026-12-20). Each is now named by the last commit at or before that time. At
+16:31 that commit is 39d3c10, which holds only stub units, so the sources of
+that run are not in the history and its commit cannot be determined.
+
 .. list-table::
    :header-rows: 1
 
    * - Sources
      - Passed
      - Failed
-   * - 16:31 (seed 300)
+   * - 16:31, commit not determined (seed 300)
      - clean_paced, dr08_gaps_and_bursts, burst_ring_full,
        dr07_dense_last_tile, murphi_c5, reset_pix, reset_rx_a, reset_tx,
        dr04_ring_parity, dr12_spi_stopped_port, dr12_spi_domain_reset
      - dr01_drop_fifo_busy, reset_mem
-   * - 17:58 (seed 11)
+   * - commit 252eda7 (seed 11)
      - one_link_loss, dr02_loss_tile_edge, clock_stop_fifo_wrap,
        last_datagram_lost_pause
      - skipped_frame_reuse, dr05_head_restart
-   * - 18:20
+   * - commit 23935a5
      - reset_rx_b, dr02_loss_tile_edge
      -
-   * - 18:10, CI subset (``make bench-test``)
+   * - commit e78786b, CI subset (``make bench-test``)
      - 3 of 3, with the self-tests
      -
 
@@ -50,7 +55,7 @@ Failures, each listed in ``tb/top/known_misses.txt``:
   that the bench cannot apply.
 
 Line coverage of ``rtl/`` from the three CI scenarios is 90.2% (4,607 of 5,106
-lines, RTL of 17:50), lowest in ``rtl/regs`` (72%) and ``rtl/parser`` (79%).
+lines, commit 6a5ce19), lowest in ``rtl/regs`` (72%) and ``rtl/parser`` (79%).
 
 Not run on the integrated design: dr01_drop_fifo_empty, dr02_loss_frame_edge,
 both dr03 cases, both dr04 link-corruption cases, dr05_mem_reset,

@@ -6,7 +6,9 @@ Each unit was placed and routed alone with ``flow/ooc.sh UNIT FREQ``
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
 static``). The target is about a third above the unit's clock. Figures are
 from the final sources of each unit and seed 1 unless the line says
-otherwise.
+otherwise. "Final sources" are those of the time the record was written, and
+the record entered the repository in commit 7c0d521. The exact commit of each
+unit's run cannot be determined.
 
 .. list-table::
    :header-rows: 1

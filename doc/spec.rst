@@ -4983,8 +4983,9 @@ Known weaknesses of the platform
 
 - nextpnr-ecp5 lists hold violations in its log only when there are some, so
   ``flow/timing_report.py`` takes a hold result from the log after routing
-  and fails when a listed violation has no count. No hold figure of the full
-  design exists yet. The four-decoder diagnostic reported none on two seeds.
+  and fails when a listed violation has no count. The first full place and
+  route reported no hold violation on any of its four seeds (record of the
+  first full place and route, commit 4f88e73).
 - A bridge client can hand over one request every third ``dec_clk`` cycle,
   because each client has a holding register and a registered ready. The
   cycle rules assume one coefficient write per cycle in the readout, so every

@@ -3440,10 +3440,8 @@ times at which the reader hands each slot on.
   the tile ahead of it. A tile with a lost block, or never received, is done
   when the parser has passed it.
 - The wavelet takes 70,000 ``mem_clk`` cycles per tile, one tile at a time.
-  The RTL takes 66,793 to 66,796 cycles with ideal memories and 71,967 to
-  72,301 with stalled ones (section Throughput), so with stalled memories the
-  model's wavelet is up to 2,301 cycles a tile fast, 82,836 cycles or 0.55 ms
-  over a frame of 36 tiles. A tile waits for a free back buffer, except a tile
+  That is fewer than the RTL takes with stalled memories (section Throughput),
+  which stays open (section Open). A tile waits for a free back buffer, except a tile
   of a skipped frame, which is discarded at once.
 - Ring slots of a tile are released at the later of its decode and the parser
   passing it, up to the slot that holds the next tile's SOT.
@@ -4991,7 +4989,7 @@ Known weaknesses of the platform
   cycle rules assume one coefficient write per cycle in the readout, so every
   coefficient pair costs about two decoder cycles more in the system than the
   rules give. Over a frame that is 2 x 1,536 x 1,536 / 2 = 2.36 M cycles,
-  which would take the noisy scene from 39.63 M to about 42.0 M cycles
+  which would take the noisy scene of section Figures to about 42.0 M cycles
   against the 40 M of the budget (84% of the decoders' cycles instead of
   80%). This is derived and not measured, because no full-length run has
   been made with the registered bridge. The 21 record reads of each block

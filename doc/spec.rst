@@ -1486,8 +1486,8 @@ Parser and dispatcher counters and events
      - decoder results with ``done_rolled_back``
    * - ``tiles_damaged`` output
      - dispatcher
-     - released tiles with ``damaged``, left unconnected at the top level
-       (the register ``TILES_DAMAGED`` is the count of ``frame_seq``)
+     - released tiles with ``damaged``, not the source of the register
+       ``TILES_DAMAGED`` (section Register sources)
 
 These counters start from zero when the parser and the dispatcher leave
 reset, which a ``mem_clk`` reset alone also causes (section Resets of one

@@ -6,8 +6,8 @@ over two gigabit links, and sends the 1536 x 1536, 12-bit image on its video
 port at 30 frame/s. The ports, link format, memory layouts and registers are in
 the interface note (Receiver interfaces). This document gives the units in the
 order the data flows through them, the rules they follow, the interfaces
-between them, the clocks and resets, the bit-exact model with its figures and
-the verification.
+between them, the clocks and resets, the bit-exact model and the verification.
+Measured results are kept in the run records of ``runs/``.
 
 
 Rates and budgets

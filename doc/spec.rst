@@ -3112,8 +3112,8 @@ The routed delay of each crossing's worst path is reported per clock pair
 by ``flow/timing_report.py``. On the first full place and route every pair
 stays inside the period of its destination clock, and ``sram_rd_clk`` to
 ``mem_clk`` is 1.38 ns on seed 3 against its limit of 5.5 ns (record of the
-first full place and route, commit 4f88e73). The first routed delays, on a top level with
-stub units, are in ``runs/2026-12-20-platform-timing.rst``.
+first full place and route, commit 4f88e73). The first routed delays, on a
+top level with stub units, are in ``runs/2026-12-20-platform-timing.rst``.
 
 Other interfaces
 ~~~~~~~~~~~~~~~~
@@ -5024,10 +5024,10 @@ still disagrees with the RTL or leaves it unproved.
   full line after the frame header was taken (section Raster), which can be
   one line (20.48 us at 1,600 clocks) later. The 45 ms limit holds either
   way, because ``GUARD_TICKS`` covers two lines.
-- Wavelet time in the model. The model takes 70,000 cycles per tile, and the
-  RTL takes 71,967 to 72,301 with stalled memories (section Throughput). With
-  stalled memories the model can finish a frame up to 36 x 2,301 = 82,836
-  cycles, 0.55 ms, early.
+- Wavelet time in the model. The model takes 70,000 cycles per tile, up to
+  2,301 fewer than the RTL takes with stalled memories (section Throughput).
+  With stalled memories the model can therefore finish a frame up to
+  36 x 2,301 = 82,836 cycles, 0.55 ms at 150 MHz, early.
 - SRAM write followed by read. The budget has no tCLZ, and a part with a tCLZ
   below 3.93 ns drives the bus while the FPGA still does (section External
   SRAMs).

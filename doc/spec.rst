@@ -4793,6 +4793,10 @@ is reproducible from the seed and the file contents. Rows are appended to
 ``tests/mutations.tsv`` with the next free identifier, and a line that already
 has a row is not drawn again.
 
+A row can also be written by hand for a rule that a draw is unlikely to hit.
+Its note says "planted by hand", and it uses an operator of the list like any
+other row (M012, the SRAM bus turnaround).
+
 The operators are fixed. Each applies only to the files of its kind.
 
 .. list-table::

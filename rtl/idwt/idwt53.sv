@@ -85,8 +85,12 @@ module idwt53 (
   logic        tile_complete;
   logic        finish;
 
+  logic        locate_wait;    // the step registers follow remainder a cycle late
+  logic        step_fits;
+  logic [5:0]  step_rest;
+  logic        stepping;
+
   assign job_ready = state == IDLE;
-  assign start     = state == LAUNCH;
   assign finish    = (state == RUN && tile_complete) || (state == RETURN && ret_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,7 +102,9 @@ module idwt53 (
       tile_y                  <= '0;
       remainder               <= '0;
       fb_select               <= 1'b0;
+      start                   <= 1'b0;
       started                 <= 1'b0;
+      locate_wait             <= 1'b0;
       tile_req_frame          <= '0;
       tile_req_tile           <= '0;
       tile_req_tiles_wide     <= '0;
@@ -110,6 +116,7 @@ module idwt53 (
       tile_req_closed_by_loss <= 1'b0;
     end else begin
       started <= state == RUN;
+      start   <= state == REQUEST && tile_grant && !tile_grant_discard;
       case (state)
         IDLE: if (job_valid) begin
           state                   <= LOCATE;
@@ -117,6 +124,7 @@ module idwt53 (
           lost_mask               <= job_lost_mask;
           remainder               <= job_tile;
           tile_y                  <= '0;
+          locate_wait             <= 1'b1;
           tile_req_frame          <= job_frame;
           tile_req_tile           <= job_tile;
           tile_req_tiles_wide     <= job_tiles_wide;
@@ -128,10 +136,12 @@ module idwt53 (
           tile_req_closed_by_loss <= job_closed_by_loss;
         end
 
-        // Tile row and column by repeated subtraction, at most six steps.
+        // Tile row and column by repeated subtraction, at most seven steps.
         LOCATE: begin
-          if (tile_req_tiles_wide != '0 && remainder >= 6'(tile_req_tiles_wide) && tile_y != 3'd7) begin
-            remainder <= remainder - 6'(tile_req_tiles_wide);
+          if (locate_wait) begin
+            locate_wait <= 1'b0;
+          end else if (step_fits) begin
+            remainder <= step_rest;
             tile_y    <= tile_y + 1'b1;
           end else begin
             tile_x <= remainder[2:0];
@@ -150,6 +160,22 @@ module idwt53 (
         RETURN:  if (finish) state <= IDLE;
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // The next subtraction is prepared from registers, so a step only loads.
+  assign stepping = state == LOCATE && !locate_wait && step_fits;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_fits <= 1'b0;
+      step_rest <= '0;
+    end else if (stepping) begin
+      step_fits <= step_rest >= 6'(tile_req_tiles_wide) && tile_y != 3'd6;
+      step_rest <= step_rest - 6'(tile_req_tiles_wide);
+    end else begin
+      step_fits <= tile_req_tiles_wide != '0 && remainder >= 6'(tile_req_tiles_wide) && tile_y != 3'd7;
+      step_rest <= remainder - 6'(tile_req_tiles_wide);
     end
   end
 
@@ -203,6 +229,8 @@ module idwt53 (
     logic          second;
     logic [SL-1:0] row;
     logic [WB-1:0] word;
+    logic          word_end;     // word == MM / 2 - 1
+    logic          row_end;      // row == MM - 1
     logic          more;         // the position holds a word of this tile
     logic          pair_words;
     logic          last_word;
@@ -213,7 +241,7 @@ module idwt53 (
     logic          lost;
 
     assign pair_words = g == 0 || high;
-    assign last_word  = word == WB'(MM / 2 - 1) && high && row == SL'(MM - 1) && second;
+    assign last_word  = word_end && high && row_end && second;
 
     always_comb begin
       if (!high) band_base = (g == 0 && !second) ? LL_BASE : HL_BASE;
@@ -243,19 +271,23 @@ module idwt53 (
       if (!rst_n) begin
         high   <= 1'b0;
         second <= 1'b0;
-        row    <= '0;
-        word   <= '0;
-        more   <= 1'b0;
-        busy   <= 1'b0;
-        offset <= '0;
-        lost   <= 1'b0;
+        row      <= '0;
+        word     <= '0;
+        word_end <= 1'b0;
+        row_end  <= 1'b0;
+        more     <= 1'b0;
+        busy     <= 1'b0;
+        offset   <= '0;
+        lost     <= 1'b0;
       end else if (state == REQUEST) begin
-        high   <= 1'b0;
-        second <= 1'b0;
-        row    <= '0;
-        word   <= '0;
-        more   <= 1'b1;
-        busy   <= 1'b0;
+        high     <= 1'b0;
+        second   <= 1'b0;
+        row      <= '0;
+        word     <= '0;
+        word_end <= 1'b0;
+        row_end  <= 1'b0;
+        more     <= 1'b1;
+        busy     <= 1'b0;
       end else if (start || gen_take[g]) begin
         offset <= band_base | 15'({row, word});
         lost   <= block_lost;
@@ -264,11 +296,15 @@ module idwt53 (
         if (pair_words && !second) begin
           second <= 1'b1;
         end else begin
-          second <= 1'b0;
-          word   <= word + 1'b1;
-          if (word == WB'(MM / 2 - 1)) begin
+          second   <= 1'b0;
+          word     <= word + 1'b1;
+          word_end <= word == WB'(MM / 2 - 2);
+          if (word_end) begin
             high <= !high;
-            if (high) row <= row + 1'b1;
+            if (high) begin
+              row     <= row + 1'b1;
+              row_end <= row == SL'(MM - 2);
+            end
           end
         end
       end
@@ -281,14 +317,16 @@ module idwt53 (
   // The choice is registered and takes effect in the next cycle. A level
   // chosen in one cycle cannot be chosen in the next, and the tag and request
   // queues keep room for the choice still pending.
-  logic [1:0]  rr_last;
-  logic [2:0]  eligible;
-  logic [1:0]  pick;
-  logic        pick_valid;
+  logic [2:0]  rr_hot;           // last level chosen
+  logic [2:0]  ready_level;
+  logic [2:0]  pick_hot;
+  logic        pick_open;
+  logic [2:0]  chosen_hot;
   logic [1:0]  chosen;
   logic        chosen_valid;
   logic        chosen_lost;
   logic        chosen_read;
+  logic [14:0] chosen_offset;
   logic        req_space;
   logic        req_room;
   logic        tag_room;
@@ -296,57 +334,61 @@ module idwt53 (
   logic        tag_empty;
   logic [2:0]  tag_head;
   logic        tag_pop;
+  logic        tag_popped;       // a delivery, counted a cycle late
   logic        tag_push;
 
-  assign chosen_read = chosen_valid && !chosen_lost;
-  assign req_room    = !a_req_valid || (req_space && !chosen_read);
+  assign chosen_valid = chosen_hot != '0;
+  assign chosen       = {chosen_hot[2], chosen_hot[1]};
+  assign chosen_read  = chosen_valid && !chosen_lost;
+  assign req_room     = !a_req_valid || (req_space && !chosen_read);
+  assign pick_open    = tag_room && req_room;
 
-  for (genvar g = 0; g < 3; g++) begin : g_eligible
-    assign eligible[g] = gen_busy[g] && gen_credit[g] && tag_room && req_room
-                      && !(chosen_valid && chosen == 2'(g));
-  end
+  // The room terms are common to all levels, so they gate the choice and
+  // not the round robin.
+  for (genvar g = 0; g < 3; g++) begin : g_pick
+    localparam int NEXT  = (g + 1) % 3;
+    localparam int AFTER = (g + 2) % 3;
 
-  always_comb begin
-    pick       = '0;
-    pick_valid = 1'b0;
-    for (int step = 1; step <= 3; step++) begin
-      logic [1:0] candidate;
-      candidate = 2'((int'(rr_last) + step) % 3);
-      if (!pick_valid && eligible[candidate]) begin
-        pick       = candidate;
-        pick_valid = 1'b1;
-      end
-    end
+    assign ready_level[g] = gen_busy[g] && gen_credit[g] && !chosen_hot[g];
+    assign pick_hot[g]    = ready_level[g] && (rr_hot[AFTER]
+                                           || rr_hot[NEXT] && !ready_level[AFTER]
+                                           || rr_hot[g] && !ready_level[NEXT] && !ready_level[AFTER]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rr_last      <= 2'd2;
-      chosen       <= '0;
-      chosen_valid <= 1'b0;
-      chosen_lost  <= 1'b0;
+      rr_hot      <= 3'b100;
+      chosen_hot  <= '0;
+      chosen_lost <= 1'b0;
     end else begin
-      if (pick_valid) rr_last <= pick;
-      chosen       <= pick;
-      chosen_valid <= pick_valid;
-      chosen_lost  <= gen_lost[pick];
+      if (pick_open && ready_level != '0) rr_hot <= pick_hot;
+      chosen_hot  <= pick_open ? pick_hot : '0;
+      chosen_lost <= (pick_hot & gen_lost) != '0;
     end
   end
 
+  assign gen_take = chosen_hot;
+
   always_comb begin
-    gen_take = '0;
-    if (chosen_valid) gen_take[chosen] = 1'b1;
+    chosen_offset = '0;
+    for (int g = 0; g < 3; g++) if (chosen_hot[g]) chosen_offset = chosen_offset | gen_offset[g];
   end
 
   assign tag_push = chosen_valid;
 
-  // Room for two more tags: one may be chosen while another is pending.
+  // Room for two more tags: one may be chosen while another is pending. A
+  // delivery frees its tag a cycle late, which only delays the room.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) tag_popped <= 1'b0;
+    else        tag_popped <= tag_pop;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_used <= '0;
       tag_room <= 1'b1;
     end else begin
-      case ({tag_push, tag_pop})
+      case ({tag_push, tag_popped})
         2'b10: begin
           tag_used <= tag_used + 1'b1;
           tag_room <= tag_used < 5'd14;
@@ -362,7 +404,7 @@ module idwt53 (
 
   idwt_skid #(.WIDTH(19)) u_read_queue (
     .clk(clk), .rst_n(rst_n),
-    .push(chosen_read), .push_data({1'b0, buffer, gen_offset[chosen]}),
+    .push(chosen_read), .push_data({1'b0, buffer, chosen_offset}),
     .space(req_space),
     .out_valid(a_req_valid), .out_ready(a_req_ready), .out_data(a_req_addr)
   );
@@ -402,6 +444,18 @@ module idwt53 (
   assign rsp_pop      = deliver && !tag_head[2];
   assign deliver_word = tag_head[2] ? '0 : rsp_head;
 
+  // A delivered word reaches its level's queue a cycle later. Its credit is
+  // already taken, so the stage needs no room of its own.
+  logic [2:0]  word_push;
+  logic [35:0] word_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) word_push <= '0;
+    else for (int g = 0; g < 3; g++) word_push[g] <= deliver && tag_head[1:0] == 2'(g);
+  end
+
+  always_ff @(posedge clk) word_data <= deliver_word;
+
   assign reads_done = gen_busy == '0 && tag_empty;
 
   // LEVEL ENGINES
@@ -422,13 +476,9 @@ module idwt53 (
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar g = 0; g < 3; g++) begin : g_level
-    logic push;
-
-    assign push = deliver && tag_head[1:0] == 2'(g);
-
     idwt_fifo #(.WIDTH(36), .DEPTH(WORD_DEPTH)) u_words (
       .clk(clk), .rst_n(rst_n),
-      .push(push), .push_data(deliver_word),
+      .push(word_push[g]), .push_data(word_data),
       .pop(word_pop[g]), .head(word_head[g]),
       .empty(word_empty[g]), .full(), .count()
     );
@@ -538,10 +588,15 @@ module idwt53 (
   logic         word_complete;    // the next pixel completes a word
   logic         write_credit;     // fewer than 16 words counted
   logic [20:0]  row_start;
+  logic [20:0]  row_next;         // row_start + 516, a cycle behind it
+  logic         column_end;       // column == 255
   logic [20:0]  word_addr;
   logic [4:0]   writes_out;
   logic         write_room;
   logic [20:0]  tile_origin;
+  logic [20:0]  origin_offset;
+  logic [20:0]  origin_front;
+  logic [20:0]  origin_back;
   logic         write_space;
   logic         write_push;
   logic [56:0]  write_entry;
@@ -554,16 +609,25 @@ module idwt53 (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Row stride 516 and tile step 86 written as shifts, so no multiplier is inferred.
+  // Row stride 516 and tile step 86 written as shifts, so no multiplier is
+  // inferred. Both buffer origins are registered while the tile waits for its
+  // grant, because tile_x is set on entry to REQUEST and fb_select only with
+  // the grant.
   always_comb begin
     logic [20:0] y;
     logic [20:0] x;
     y = 21'(tile_y);
     x = 21'(tile_x);
-    tile_origin = (fb_select ? 21'h121800 : 21'h060000)
-                + (y << 17) + (y << 10)
-                + (x << 6) + (x << 4) + (x << 2) + (x << 1);
+    origin_offset = (y << 17) + (y << 10) + (x << 6) + (x << 4) + (x << 2) + (x << 1);
   end
+
+  always_ff @(posedge clk) begin
+    origin_front <= 21'h060000 + origin_offset;
+    origin_back  <= 21'h121800 + origin_offset;
+    row_next     <= row_start + 21'd516;
+  end
+
+  assign tile_origin = fb_select ? origin_back : origin_front;
 
   assign write_room    = write_credit && write_space;
   assign pix_pop       = state == RUN && !pix_empty && !rows_done && (!word_complete || write_room);
@@ -575,6 +639,7 @@ module idwt53 (
       pix_row       <= '0;
       rows_done     <= 1'b0;
       word_complete <= 1'b0;
+      column_end    <= 1'b0;
       word_acc      <= '0;
       row_start   <= '0;
       word_addr   <= '0;
@@ -588,11 +653,13 @@ module idwt53 (
       row_start     <= tile_origin;
       word_addr     <= tile_origin;
       word_complete <= 1'b0;
+      column_end    <= 1'b0;
     end else begin
       write_push <= 1'b0;
 
       if (pix_pop) begin
         column        <= column + 1'b1;
+        column_end    <= column == 8'd254;
         word_complete <= word_complete ? column == 8'd254 : slot == 2'd1 || column == 8'd254;
         if (word_complete) begin
           write_push          <= 1'b1;
@@ -603,9 +670,9 @@ module idwt53 (
             default: write_entry[35:0] <= {word_acc[23:12], word_acc[11:0], pixel};
           endcase
           slot <= '0;
-          if (column == 8'd255) begin
-            row_start <= row_start + 21'd516;
-            word_addr <= row_start + 21'd516;
+          if (column_end) begin
+            row_start <= row_next;
+            word_addr <= row_next;
             pix_row   <= pix_row + 1'b1;
             if (pix_row == 8'd255) rows_done <= 1'b1;
           end else begin

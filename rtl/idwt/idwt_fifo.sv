@@ -24,20 +24,24 @@ module idwt_fifo #(
     if (push) storage[wr_ptr[AW-1:0]] <= push_data;
   end
 
-  // The empty flag is a register, from comparisons prepared a cycle ahead,
+  // The flags are registers, from comparisons prepared a cycle ahead,
   // because pop decisions fan out widely in the callers.
   logic empty_q;
+  logic full_q;
   logic same_now;
   logic same_after_pop;
+  logic full_after_push;
 
   assign same_now       = wr_ptr == rd_ptr;
   assign same_after_pop = wr_ptr == rd_ptr + 1'b1;
+  assign full_after_push = wr_ptr + 1'b1 == {~rd_ptr[AW], rd_ptr[AW-1:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr  <= '0;
       rd_ptr  <= '0;
       empty_q <= 1'b1;
+      full_q  <= 1'b0;
     end else begin
       if (push) wr_ptr <= wr_ptr + 1'b1;
       if (pop)  rd_ptr <= rd_ptr + 1'b1;
@@ -46,12 +50,17 @@ module idwt_fifo #(
         2'b01:   empty_q <= same_after_pop;
         default: empty_q <= same_now;
       endcase
+      case ({push, pop})
+        2'b10:   full_q <= full_after_push;
+        2'b01:   full_q <= 1'b0;
+        default: ;
+      endcase
     end
   end
 
   assign head  = storage[rd_ptr[AW-1:0]];
   assign count = wr_ptr - rd_ptr;
   assign empty = empty_q;
-  assign full  = wr_ptr == {~rd_ptr[AW], rd_ptr[AW-1:0]};
+  assign full  = full_q;
 
 endmodule

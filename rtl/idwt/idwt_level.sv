@@ -69,22 +69,11 @@ module idwt_level #(
   assign next_high   = last_word ? !unpack_high : unpack_high;
   assign next_two_words = LL_WORDS || next_high;
 
-  always_comb begin
-    word_pop  = 1'b0;
-    ll_pop    = 1'b0;
-    pair_make = 1'b0;
-    if (unpack_busy) begin
-      case (unpack_phase)
-        2'd0, 2'd1: word_pop = !word_empty;
-        default: begin
-          pair_make = unpack_room && (two_words || !ll_empty);
-          ll_pop    = pair_make && !two_words;
-          word_pop  = pair_make && unpack_phase == 2'd3 && !word_empty
-                   && !tile_end;
-        end
-      endcase
-    end
-  end
+  // unpack_room is low while the unpacker is idle, so a pair needs no busy term.
+  assign pair_make = unpack_phase[1] && unpack_room && (two_words || !ll_empty);
+  assign ll_pop    = pair_make && !two_words;
+  assign word_pop  = !word_empty && (unpack_busy && !unpack_phase[1]
+                                  || pair_make && unpack_phase[0] && !tile_end);
 
   assign word_done = pair_make && unpack_phase == 2'd3;
 
@@ -108,22 +97,32 @@ module idwt_level #(
 
   // Room, last word and final row are flags in registers, kept in step with
   // the counters they stand for.
+  logic unpack_ending;   // the next word done ends the unpacker's tile
+
+  assign unpack_ending = last_word && unpack_high && final_row;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pairs_held  <= '0;
-      unpack_room <= 1'b1;
+      unpack_room <= 1'b0;
     end else begin
       case ({pair_make, pair_pop})
-        2'b10: begin
-          pairs_held  <= pairs_held + 1'b1;
-          unpack_room <= pairs_held != 3'd3;
-        end
-        2'b01: begin
-          pairs_held  <= pairs_held - 1'b1;
-          unpack_room <= 1'b1;
-        end
-        default: unpack_room <= pairs_held != 3'd4;
+        2'b10: pairs_held <= pairs_held + 1'b1;
+        2'b01: pairs_held <= pairs_held - 1'b1;
+        default: ;
       endcase
+
+      if (start)
+        unpack_room <= pairs_held != 3'd4;
+      else if (word_done && unpack_ending)
+        unpack_room <= 1'b0;
+      else if (unpack_busy) begin
+        case ({pair_make, pair_pop})
+          2'b10:   unpack_room <= pairs_held != 3'd3;
+          2'b01:   unpack_room <= 1'b1;
+          default: unpack_room <= pairs_held != 3'd4;
+        endcase
+      end
     end
   end
 
@@ -228,11 +227,12 @@ module idwt_level #(
   logic                 issue;
   logic [OCW-1:0]       reserved;
 
-  // The issue condition sees only flags held in registers.
-  assign issue = active
-              && !(fetch_beat && fetch_input && pair_empty)
-              && !(beat_emits && out_full);
-  assign pair_pop = issue && fetch_beat && fetch_input;
+  logic need_pair;     // fetch_beat && fetch_input
+
+  // The issue condition is one LUT of register outputs. out_full can only be
+  // set while beat_emits is, so it stands for both.
+  assign issue    = active && !(need_pair && pair_empty) && !out_full;
+  assign pair_pop = issue && need_pair;
 
   // The wrap tests are flags set one count ahead, so the counters need no
   // comparison after issue.
@@ -246,6 +246,7 @@ module idwt_level #(
     if (!rst_n) begin
       active      <= 1'b0;
       fetch_beat  <= 1'b1;
+      need_pair   <= 1'b0;
       lead        <= 1'b1;
       lead_second <= 1'b0;
       fetch_pass  <= '0;
@@ -262,6 +263,7 @@ module idwt_level #(
     end else if (start) begin
       active      <= 1'b1;
       fetch_beat  <= 1'b1;
+      need_pair   <= 1'b1;
       lead        <= 1'b1;
       lead_second <= 1'b0;
       fetch_pass  <= '0;
@@ -277,6 +279,7 @@ module idwt_level #(
       pass_last   <= 1'b0;
     end else if (issue) begin
       fetch_beat <= !fetch_beat;
+      need_pair  <= !fetch_beat && fetch_input;
 
       if (fetch_beat) begin
         fetch_step <= fetch_step + 1'b1;
@@ -314,24 +317,30 @@ module idwt_level #(
     else        release_late <= out_release;
   end
 
+  logic out_near;      // reserved == OUT_DEPTH - 1
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
       out_full <= 1'b0;
+      out_near <= 1'b0;
     end else if (start) begin
       reserved <= '0;
       out_full <= 1'b0;
+      out_near <= 1'b0;
     end else begin
       case ({issue && beat_emits, release_late})
         2'b10: begin
           reserved <= reserved + 1'b1;
-          out_full <= reserved == OCW'(OUT_DEPTH - 1);
+          out_full <= out_near;
+          out_near <= reserved == OCW'(OUT_DEPTH - 2);
         end
         2'b01: begin
           reserved <= reserved - 1'b1;
           out_full <= 1'b0;
+          out_near <= out_full;
         end
-        default: out_full <= reserved == OCW'(OUT_DEPTH);
+        default: ;
       endcase
     end
   end
@@ -418,8 +427,8 @@ module idwt_level #(
   end
 
   // COLUMN TRANSFORM
-  // Beat control follows the row transform by five cycles. The three line
-  // buffers are read two cycles ahead of use (block RAM output register).
+  // Beat control follows the row transform by five cycles. The line buffers
+  // are read two cycles ahead of use (block RAM output register).
   typedef enum logic [1:0] {PASS_LOW, PASS_HIGH, PASS_TAIL_EVEN, PASS_TAIL_ODD} pass_t;
 
   localparam int CD = 8;
@@ -486,10 +495,16 @@ module idwt_level #(
     .rd_addr(c_col[2]), .rd_data(low_line)
   );
 
+  // The H line is read a cycle earlier and registered once more, because it
+  // feeds the V0 adder directly. Its writes land a pass ahead of any read.
+  sample_t high_line_ram;
+
   line_ram #(.WIDTH(W), .DEPTH(WO)) u_high_line (
     .clk(clk), .wr_en(side_write), .wr_addr(c_col[6]), .wr_data(v2_in),
-    .rd_addr(c_col[2]), .rd_data(high_line)
+    .rd_addr(c_col[1]), .rd_data(high_line_ram)
   );
+
+  always_ff @(posedge clk) high_line <= high_line_ram;
 
   line_ram #(.WIDTH(W), .DEPTH(WO)) u_even_line (
     .clk(clk), .wr_en(side_write), .wr_addr(c_col[6]), .wr_data(v2_new),

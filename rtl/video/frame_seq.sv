@@ -132,8 +132,8 @@ module frame_seq #(
   logic [15:0] skip_frame;
   logic        in_flight;
   logic        flight_damaged;
-  logic [5:0]  flight_tile;
-  logic [35:0] flight_bit;       // flight_tile decoded at the grant
+  logic        flight_range;     // tile number 36 or more
+  logic [35:0] flight_bit;       // tile number decoded at the grant
   logic [4:0]  flight_rolled_back;
   logic [4:0]  flight_lost;
   logic        flight_last;
@@ -159,31 +159,38 @@ module frame_seq #(
   logic [35:0] grid_mask;
   logic        older;
 
-  // The age is computed in one cycle and compared in the next. Both results
-  // count only after the frame's time has been stable for two cycles, and
-  // every change of the back buffer clears them, so a stale result never
-  // skips a frame.
+  // The age is computed in one cycle, compared in the next and used in the
+  // third. The result counts only after the frame's time has been stable for
+  // three cycles, and every change of the back buffer clears it, so a stale
+  // result never skips a frame. A new frame needs no term of its own here,
+  // because it starts from an empty back buffer, which clears the chain.
   logic        aged;
   logic [23:0] age_held;
+  logic        age_over;
   logic        time_settling;
   logic        time_settled;
+  logic        time_steady;
   logic        back_change;
 
   assign back_age    = time_now - back_time;
   assign skip_now    = aged && back_state != BACK_EMPTY && !swap;
-  assign back_change = decide_new || grant_new || decide_swap || swap || skip_now || time_write;
+  assign back_change = grant_new || decide_swap || swap || skip_now || time_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_held      <= '0;
+      age_over      <= 1'b0;
       time_settling <= 1'b0;
       time_settled  <= 1'b0;
+      time_steady   <= 1'b0;
       aged          <= 1'b0;
     end else begin
       age_held      <= back_age;
+      age_over      <= age_held >= 24'(LIMIT_TICKS - GUARD_TICKS);
       time_settling <= back_state != BACK_EMPTY && back_time_valid && !back_change;
       time_settled  <= time_settling && !back_change;
-      aged          <= time_settled && !back_change && age_held >= 24'(LIMIT_TICKS - GUARD_TICKS);
+      time_steady   <= time_settled && !back_change;
+      aged          <= time_steady && !back_change && age_over;
     end
   end
 
@@ -304,7 +311,7 @@ module frame_seq #(
       skip_frame        <= '0;
       in_flight         <= 1'b0;
       flight_damaged    <= 1'b0;
-      flight_tile       <= '0;
+      flight_range      <= 1'b0;
       flight_bit        <= '0;
       flight_rolled_back <= '0;
       flight_lost       <= '0;
@@ -329,7 +336,7 @@ module frame_seq #(
 
       if (grant_fill || grant_new) begin
         in_flight          <= 1'b1;
-        flight_tile        <= tile_req_tile;
+        flight_range       <= tile_req_tile >= 6'd36;
         flight_bit         <= 36'(1) << tile_req_tile;
         flight_damaged     <= tile_req_damaged;
         flight_rolled_back <= tile_req_rolled_back;
@@ -394,7 +401,7 @@ module frame_seq #(
     end else if ((complete || cut_frame) && !back_time_valid && !time_found) begin
       event_next      = 1'b1;
       event_next_code = EVENT_NO_TIME;
-    end else if (tile_written && in_flight && flight_tile >= 6'd36) begin
+    end else if (tile_written && in_flight && flight_range) begin
       event_next      = 1'b1;
       event_next_code = EVENT_TILE_RANGE;
     end else if (times_full && time_valid) begin
@@ -487,12 +494,23 @@ module frame_seq #(
     else        latency_taken <= frame_started && front_busy;
   end
 
+  // Each counter keeps a flag for all ones, set from the compare one count
+  // below, so its enable needs no wide AND.
+  logic out_top;
+  logic degraded_top;
+  logic skipped_top;
+  logic damaged_top;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_out      <= '0;
       frames_degraded <= '0;
       frames_skipped  <= '0;
       tiles_damaged   <= '0;
+      out_top         <= 1'b0;
+      degraded_top    <= 1'b0;
+      skipped_top     <= 1'b0;
+      damaged_top     <= 1'b0;
       latency_last    <= '0;
       latency_max     <= '0;
       irq_frame_out   <= 1'b0;
@@ -503,13 +521,25 @@ module frame_seq #(
       irq_degraded  <= front_release && front_degraded;
       irq_skipped   <= skip_now;
 
-      if (front_release) begin
-        if (!(&frames_out))                      frames_out      <= frames_out + 1'b1;
-        if (front_degraded && !(&frames_degraded)) frames_degraded <= frames_degraded + 1'b1;
+      if (front_release && !out_top) begin
+        frames_out <= frames_out + 1'b1;
+        out_top    <= frames_out == 31'h7FFFFFFE;
       end
 
-      if (skip_now && !(&frames_skipped))       frames_skipped <= frames_skipped + 1'b1;
-      if (damage_shift[0] && !(&tiles_damaged)) tiles_damaged  <= tiles_damaged + 1'b1;
+      if (front_release && front_degraded && !degraded_top) begin
+        frames_degraded <= frames_degraded + 1'b1;
+        degraded_top    <= frames_degraded == 31'h7FFFFFFE;
+      end
+
+      if (skip_now && !skipped_top) begin
+        frames_skipped <= frames_skipped + 1'b1;
+        skipped_top    <= frames_skipped == 31'h7FFFFFFE;
+      end
+
+      if (damage_shift[0] && !damaged_top) begin
+        tiles_damaged <= tiles_damaged + 1'b1;
+        damaged_top   <= tiles_damaged == 31'h7FFFFFFE;
+      end
 
       // One cycle after line 0 the latency is in front_latency.
       if (latency_taken) begin
@@ -555,6 +585,7 @@ module frame_seq #(
   logic [10:0] issue_lines_left;
   logic        issue_busy;
   logic [4:0]  reserved;
+  logic        reserved_full;    // reserved == 16
   logic [4:0]  outstanding;
   logic        issue;
   logic        read_space;
@@ -563,7 +594,7 @@ module frame_seq #(
   assign line_words  = (10'(front_wide) << 6) + (10'(front_wide) << 4) + (10'(front_wide) << 2)
                      + (10'(front_wide) << 1);
 
-  assign issue = issue_busy && read_state != READ_DRAIN && reserved != 5'd16 && read_space;
+  assign issue = issue_busy && read_state != READ_DRAIN && !reserved_full && read_space;
 
   idwt_skid #(.WIDTH(21)) u_read_queue (
     .clk(clk), .rst_n(rst_n),
@@ -590,10 +621,14 @@ module frame_seq #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Unpacking and the trailer
-  logic [1:0]  unpack_slot;
+  logic [2:0]  pixel_slot;        // one-hot slot in READ_PIXELS, zero elsewhere
   logic [6:0]  unpack_word;       // 0 to 85 within a tile row
   logic [2:0]  unpack_tiles_left;
   logic [10:0] unpack_lines_left;
+  logic        word_last;         // unpack_word == 85
+  logic        tiles_last;        // unpack_tiles_left == 0
+  logic        lines_last;        // unpack_lines_left == 0
+  logic        frame_end;         // the pixel in hand is the frame's last
   logic [10:0] trailer_last;
   logic [10:0] trailer_index;
   logic [31:0] crc;
@@ -603,30 +638,33 @@ module frame_seq #(
   logic [23:0] snap_list [4];      // trailer fields 9 to 12
   logic        snap_any_skipped;
   logic [30:0] lost_at_trailer;
+  logic [30:0] lost_since;        // lost datagrams at the snapshot less lost_at_trailer
+  logic        snapshot_late;
+  logic [23:0] snap_lost_now;
   logic [11:0] pixel_out;
   logic        push;
   logic        last_slot;
   logic [31:0] crc_final;
   logic [1:0]  trailer_phase;     // field chosen in 0, half in 1, pushed in 2
   logic        trailer_tail;      // words 32 on, all zero
-  logic [23:0] field_held;
+  logic [23:0] field_held;        // trailer_field of the current index, a cycle late
+  logic [12:0] other_word;
   logic [11:0] trailer_out;
   logic        reader_abort;
   logic        line_push;
   logic        line_space;
   logic [12:0] line_word;
 
-  // last_slot is a register kept in step with unpack_slot and unpack_word:
+  // last_slot is a register kept in step with pixel_slot and unpack_word:
   // the pixel in hand is the last of its word.
   assign crc_final = ~crc;
+  assign frame_end = last_slot && word_last && tiles_last && lines_last;
 
-  always_comb begin
-    case (unpack_slot)
-      2'd0:    pixel_out = words_head[35:24];
-      2'd1:    pixel_out = words_head[23:12];
-      default: pixel_out = words_head[11:0];
-    endcase
-  end
+  // The slot is zero outside READ_PIXELS, so the pixel is an AND-OR of the
+  // queue head and needs no state decode.
+  assign pixel_out = {12{pixel_slot[0]}} & words_head[35:24]
+                   | {12{pixel_slot[1]}} & words_head[23:12]
+                   | {12{pixel_slot[2]}} & words_head[11:0];
 
 
   always_comb begin
@@ -654,36 +692,36 @@ module frame_seq #(
   // The snapshot is taken one cycle after the last pixel enters the FIFO.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) snapshot <= 1'b0;
-    else        snapshot <= read_state == READ_PIXELS && line_push && last_slot && unpack_word == 7'd85
-                         && unpack_tiles_left == '0 && unpack_lines_left == '0;
+    else        snapshot <= read_state == READ_PIXELS && line_push && frame_end;
   end
 
   always_comb begin
-    push      = 1'b0;
-    line_word = '0;
-    words_pop = 1'b0;
+    push       = 1'b0;
+    other_word = '0;
+    words_pop  = 1'b0;
     case (read_state)
       READ_HEAD0: begin
-        push      = 1'b1;
-        line_word = {1'b1, front_wide, front_high, front_frame[15:10]};
+        push       = 1'b1;
+        other_word = {1'b1, front_wide, front_high, front_frame[15:10]};
       end
       READ_HEAD1: begin
-        push      = 1'b1;
-        line_word = {1'b1, front_frame[9:0], 2'b00};
+        push       = 1'b1;
+        other_word = {1'b1, front_frame[9:0], 2'b00};
       end
       READ_PIXELS: begin
         push      = !words_empty;
-        line_word = {1'b0, pixel_out};
         words_pop = !words_empty && line_space && last_slot;
       end
       READ_TRAILER: begin
-        push      = trailer_tail || trailer_phase == 2'd2;
-        line_word = trailer_tail ? 13'd0 : {1'b0, trailer_out};
+        push       = trailer_tail || trailer_phase == 2'd2;
+        other_word = trailer_tail ? 13'd0 : {1'b0, trailer_out};
       end
       READ_DRAIN: words_pop = !words_empty;
       default: ;
     endcase
   end
+
+  assign line_word = other_word | {1'b0, pixel_out};
 
   // A two-entry queue in front of the line FIFO keeps its ready signal away
   // from the reader's counters.
@@ -718,11 +756,14 @@ module frame_seq #(
       issue_left      <= '0;
       issue_lines_left <= '0;
       issue_busy      <= 1'b0;
-      unpack_slot     <= '0;
+      pixel_slot      <= '0;
       unpack_word     <= '0;
       last_slot       <= 1'b0;
       unpack_tiles_left <= '0;
       unpack_lines_left <= '0;
+      word_last       <= 1'b0;
+      tiles_last      <= 1'b0;
+      lines_last      <= 1'b0;
       trailer_last      <= '0;
       trailer_index   <= '0;
       trailer_phase   <= '0;
@@ -734,6 +775,8 @@ module frame_seq #(
       snap_skipped    <= '0;
       snap_any_skipped <= 1'b0;
       lost_at_trailer <= '0;
+      lost_since      <= '0;
+      snapshot_late   <= 1'b0;
       for (int i = 0; i < 4; i++) snap_list[i] <= '0;
     end else begin
       // Read issue
@@ -763,27 +806,35 @@ module frame_seq #(
       case (read_state)
         READ_IDLE: if (swap) begin
           read_state  <= READ_HEAD0;
-          unpack_slot <= '0;
           unpack_word <= '0;
+          word_last   <= 1'b0;
           last_slot   <= 1'b0;
           unpack_tiles_left <= back_wide - 1'b1;
+          tiles_last        <= back_wide == 3'd1;
           unpack_lines_left <= (11'(back_high) << 8) - 1'b1;
+          lines_last        <= 1'b0;
           trailer_last      <= 11'({back_wide, 8'd0}) - 1'b1;
         end
 
         READ_HEAD0: if (line_push) read_state <= READ_HEAD1;
-        READ_HEAD1: if (line_push) read_state <= READ_PIXELS;
+        READ_HEAD1: if (line_push) begin
+          read_state <= READ_PIXELS;
+          pixel_slot <= 3'b001;
+        end
 
         READ_PIXELS: if (line_push) begin
-          last_slot <= last_slot ? unpack_word == 7'd84 : unpack_slot == 2'd1 || unpack_word == 7'd85;
+          last_slot <= last_slot ? unpack_word == 7'd84 : pixel_slot[1] || word_last;
           if (last_slot) begin
-            unpack_slot <= '0;
-            if (unpack_word == 7'd85) begin
+            pixel_slot <= frame_end ? 3'b000 : 3'b001;
+            if (word_last) begin
               unpack_word <= '0;
-              if (unpack_tiles_left == '0) begin
+              word_last   <= 1'b0;
+              if (tiles_last) begin
                 unpack_tiles_left <= front_wide - 1'b1;
+                tiles_last        <= front_wide == 3'd1;
                 unpack_lines_left <= unpack_lines_left - 1'b1;
-                if (unpack_lines_left == '0) begin
+                lines_last        <= unpack_lines_left == 11'd1;
+                if (lines_last) begin
                   read_state    <= READ_TRAILER;
                   trailer_index <= '0;
                   trailer_phase <= '0;
@@ -792,12 +843,14 @@ module frame_seq #(
                 end
               end else begin
                 unpack_tiles_left <= unpack_tiles_left - 1'b1;
+                tiles_last        <= unpack_tiles_left == 3'd1;
               end
             end else begin
               unpack_word <= unpack_word + 1'b1;
+              word_last   <= unpack_word == 7'd84;
             end
           end else begin
-            unpack_slot <= unpack_slot + 1'b1;
+            pixel_slot <= pixel_slot << 1;
           end
         end
 
@@ -811,7 +864,6 @@ module frame_seq #(
               if (trailer_index == trailer_last) read_state <= READ_IDLE;
             end
           end else if (trailer_phase == 2'd0) begin
-            field_held    <= trailer_field;
             trailer_phase <= 2'd1;
           end else if (trailer_phase == 2'd1) begin
             trailer_out   <= trailer_index[0] ? field_held[23:12] : field_held[11:0];
@@ -829,28 +881,58 @@ module frame_seq #(
         default: read_state <= READ_IDLE;
       endcase
 
-      if (reader_abort) read_state <= READ_DRAIN;
+      if (reader_abort) begin
+        read_state <= READ_DRAIN;
+        pixel_slot <= '0;
+      end
+
+      // The field is registered in every cycle. The index and the CRC change
+      // only as a word is pushed, so in phase 1 it is the field of the index.
+      field_held <= trailer_field;
 
       // Trailer snapshot of the counts since the previous trailer
       if (snapshot) begin
         lost_at_trailer <= lost_datagrams;
-        snap_lost       <= (lost_datagrams - lost_at_trailer) > 31'hFFFFFF ? 24'hFFFFFF
-                         : 24'(lost_datagrams - lost_at_trailer);
+        lost_since      <= lost_datagrams - lost_at_trailer;
         snap_skipped    <= skipped_since > 31'hFFFFFF ? 24'hFFFFFF : 24'(skipped_since);
         snap_any_skipped <= skipped_listed != '0;
         for (int i = 0; i < 4; i++) snap_list[i] <= skipped_list[i];
       end
+
+      // The lost count saturates a cycle after the snapshot. Its first use
+      // in the trailer is at word 10.
+      snapshot_late <= snapshot;
+      if (snapshot_late) snap_lost <= snap_lost_now;
     end
   end
+
+  // A front released in the cycle after the snapshot reports the new count.
+  assign snap_lost_now = snapshot_late ? (lost_since > 31'hFFFFFF ? 24'hFFFFFF : 24'(lost_since)) : snap_lost;
 
   // Read credits: words requested and not yet unpacked
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserved    <= '0;
-      outstanding <= '0;
+      reserved      <= '0;
+      reserved_full <= 1'b0;
+      outstanding   <= '0;
     end else begin
-      reserved    <= reserved + 5'(issue) - 5'(words_pop);
-      outstanding <= outstanding + 5'(issue) - 5'(r_rsp_valid);
+      case ({issue, words_pop})
+        2'b10: begin
+          reserved      <= reserved + 1'b1;
+          reserved_full <= reserved == 5'd15;
+        end
+        2'b01: begin
+          reserved      <= reserved - 1'b1;
+          reserved_full <= 1'b0;
+        end
+        default: ;
+      endcase
+
+      case ({issue, r_rsp_valid})
+        2'b10:   outstanding <= outstanding + 1'b1;
+        2'b01:   outstanding <= outstanding - 1'b1;
+        default: ;
+      endcase
     end
   end
 
@@ -871,7 +953,7 @@ module frame_seq #(
         sent_frame          <= front_frame;
         sent_damage         <= front_damage;
         sent_flags          <= trailer_flags;
-        sent_lost_datagrams <= snap_lost;
+        sent_lost_datagrams <= snap_lost_now;
         sent_rolled_back    <= {14'd0, front_rolled_back};
         sent_lost_blocks    <= {14'd0, front_lost};
         sent_latency        <= front_latency;

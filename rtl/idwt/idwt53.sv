@@ -89,6 +89,8 @@ module idwt53 (
   logic        step_fits;
   logic [5:0]  step_rest;
   logic        stepping;
+  logic        gen_clear;      // first cycle of REQUEST
+  logic        running;        // state == RUN
 
   assign job_ready = state == IDLE;
   assign finish    = (state == RUN && tile_complete) || (state == RETURN && ret_ready);
@@ -104,6 +106,8 @@ module idwt53 (
       fb_select               <= 1'b0;
       start                   <= 1'b0;
       started                 <= 1'b0;
+      gen_clear               <= 1'b0;
+      running                 <= 1'b0;
       locate_wait             <= 1'b0;
       tile_req_frame          <= '0;
       tile_req_tile           <= '0;
@@ -117,6 +121,8 @@ module idwt53 (
     end else begin
       started <= state == RUN;
       start   <= state == REQUEST && tile_grant && !tile_grant_discard;
+      gen_clear <= state == LOCATE && !locate_wait && !step_fits;
+      running <= start || (running && !finish);
       case (state)
         IDLE: if (job_valid) begin
           state                   <= LOCATE;
@@ -266,11 +272,21 @@ module idwt53 (
     assign gen_lost[g]   = lost;
     assign gen_busy[g]   = busy;
 
+`ifndef SYNTHESIS
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+      end else begin
+        if (word_end != (word == WB'(MM / 2 - 1))) $fatal(1, "idwt53: word_end of level %0d out of step", g);
+        if (row_end != (row == SL'(MM - 1)))       $fatal(1, "idwt53: row_end of level %0d out of step", g);
+      end
+    end
+`endif
+
     // Band bases are aligned to the band size, so the offset is a plain OR.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        high   <= 1'b0;
-        second <= 1'b0;
+        high     <= 1'b0;
+        second   <= 1'b0;
         row      <= '0;
         word     <= '0;
         word_end <= 1'b0;
@@ -279,7 +295,7 @@ module idwt53 (
         busy     <= 1'b0;
         offset   <= '0;
         lost     <= 1'b0;
-      end else if (state == REQUEST) begin
+      end else if (gen_clear) begin
         high     <= 1'b0;
         second   <= 1'b0;
         row      <= '0;
@@ -630,7 +646,7 @@ module idwt53 (
   assign tile_origin = fb_select ? origin_back : origin_front;
 
   assign write_room    = write_credit && write_space;
-  assign pix_pop       = state == RUN && !pix_empty && !rows_done && (!word_complete || write_room);
+  assign pix_pop       = running && !pix_empty && !rows_done && (!word_complete || write_room);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -644,7 +660,6 @@ module idwt53 (
       row_start   <= '0;
       word_addr   <= '0;
       write_push  <= 1'b0;
-      write_entry <= '0;
     end else if (start) begin
       slot          <= '0;
       column        <= '0;
@@ -662,14 +677,8 @@ module idwt53 (
         column_end    <= column == 8'd254;
         word_complete <= word_complete ? column == 8'd254 : slot == 2'd1 || column == 8'd254;
         if (word_complete) begin
-          write_push          <= 1'b1;
-          write_entry[56:36]  <= word_addr;
-          case (slot)
-            2'd0:    write_entry[35:0] <= {pixel, 24'd0};
-            2'd1:    write_entry[35:0] <= {word_acc[23:12], pixel, 12'd0};
-            default: write_entry[35:0] <= {word_acc[23:12], word_acc[11:0], pixel};
-          endcase
-          slot <= '0;
+          write_push <= 1'b1;
+          slot       <= '0;
           if (column_end) begin
             row_start <= row_next;
             word_addr <= row_next;
@@ -685,6 +694,18 @@ module idwt53 (
         end
       end
     end
+  end
+
+  // The entry is loaded in every cycle, so the wide load needs no enable from
+  // the pop decision. The queue takes it only in the cycle after a pop that
+  // completes a word, when it holds that word.
+  always_ff @(posedge clk) begin
+    write_entry[56:36] <= word_addr;
+    case (slot)
+      2'd0:    write_entry[35:0] <= {pixel, 24'd0};
+      2'd1:    write_entry[35:0] <= {word_acc[23:12], pixel, 12'd0};
+      default: write_entry[35:0] <= {word_acc[23:12], word_acc[11:0], pixel};
+    endcase
   end
 
   // A word is counted from its entry into the queue to its response.
@@ -740,5 +761,25 @@ module idwt53 (
   assign ret_valid  = (state == RUN && started && reads_done && !return_sent) || state == RETURN;
   assign ret_buffer = buffer;
   assign returned   = return_sent;
+
+`ifndef SYNTHESIS
+  // SIMULATION CHECKS
+  // Flags kept in step with their counters, and the registered tile origin,
+  // which is taken a cycle after tile_x and fb_select settle.
+  logic [20:0] origin_now;
+
+  assign origin_now = (fb_select ? 21'h121800 : 21'h060000) + origin_offset;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (start && tile_origin != origin_now) $fatal(1, "idwt53: registered tile origin is stale");
+      if (column_end != (column == 8'd255)) $fatal(1, "idwt53: column_end out of step");
+      if (running != (state == RUN)) $fatal(1, "idwt53: running out of step");
+      if (pix_pop && word_complete && column_end && row_next != row_start + 21'd516)
+        $fatal(1, "idwt53: row_next is stale");
+    end
+  end
+`endif
 
 endmodule

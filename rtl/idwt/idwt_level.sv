@@ -69,7 +69,7 @@ module idwt_level #(
   assign next_high   = last_word ? !unpack_high : unpack_high;
   assign next_two_words = LL_WORDS || next_high;
 
-  // unpack_room is low while the unpacker is idle, so a pair needs no busy term.
+  // The phase is 0 whenever the unpacker is idle, so a pair needs no busy term.
   assign pair_make = unpack_phase[1] && unpack_room && (two_words || !ll_empty);
   assign ll_pop    = pair_make && !two_words;
   assign word_pop  = !word_empty && (unpack_busy && !unpack_phase[1]
@@ -97,32 +97,22 @@ module idwt_level #(
 
   // Room, last word and final row are flags in registers, kept in step with
   // the counters they stand for.
-  logic unpack_ending;   // the next word done ends the unpacker's tile
-
-  assign unpack_ending = last_word && unpack_high && final_row;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pairs_held  <= '0;
-      unpack_room <= 1'b0;
+      unpack_room <= 1'b1;
     end else begin
       case ({pair_make, pair_pop})
-        2'b10: pairs_held <= pairs_held + 1'b1;
-        2'b01: pairs_held <= pairs_held - 1'b1;
+        2'b10: begin
+          pairs_held  <= pairs_held + 1'b1;
+          unpack_room <= pairs_held != 3'd3;
+        end
+        2'b01: begin
+          pairs_held  <= pairs_held - 1'b1;
+          unpack_room <= 1'b1;
+        end
         default: ;
       endcase
-
-      if (start)
-        unpack_room <= pairs_held != 3'd4;
-      else if (word_done && unpack_ending)
-        unpack_room <= 1'b0;
-      else if (unpack_busy) begin
-        case ({pair_make, pair_pop})
-          2'b10:   unpack_room <= pairs_held != 3'd3;
-          2'b01:   unpack_room <= 1'b1;
-          default: unpack_room <= pairs_held != 3'd4;
-        endcase
-      end
     end
   end
 
@@ -545,5 +535,19 @@ module idwt_level #(
   assign out_valid = result_valid;
   assign out_data  = result;
   assign done      = !active && c_valid == '0 && !result_valid;
+
+`ifndef SYNTHESIS
+  // SIMULATION CHECKS
+  // The issue and pair decisions leave out terms that these rules make redundant.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (out_full && !beat_emits) $fatal(1, "idwt_level: out_full set while beat_emits is low");
+      if (!unpack_busy && unpack_phase != 2'd0) $fatal(1, "idwt_level: idle unpacker in phase %0d", unpack_phase);
+      if (need_pair != (fetch_beat && fetch_input)) $fatal(1, "idwt_level: need_pair out of step");
+      if (out_near != (reserved == OCW'(OUT_DEPTH - 1))) $fatal(1, "idwt_level: out_near out of step");
+    end
+  end
+`endif
 
 endmodule

@@ -26,22 +26,13 @@ module idwt_skid #(
     else        count <= count + 2'(push) - 2'(pop);
   end
 
+  // The data registers also load when no valid entry depends on the value,
+  // so their selects need neither push nor the caller's decision behind it.
   always_ff @(posedge clk) begin
-    case ({push, pop})
-      2'b10: begin
-        if (count == 2'd0) out_data <= push_data;
-        else               second   <= push_data;
-      end
-      2'b01: out_data <= second;
-      2'b11: begin
-        if (count == 2'd1) out_data <= push_data;
-        else begin
-          out_data <= second;
-          second   <= push_data;
-        end
-      end
-      default: ;
-    endcase
+    if (count == 2'd0 || (count == 2'd1 && pop)) out_data <= push_data;
+    else if (count == 2'd2 && pop)               out_data <= second;
+
+    if (count != 2'd2 || pop) second <= push_data;
   end
 
 endmodule

@@ -486,8 +486,14 @@ module frame_seq #(
   end
 
   // COUNTERS
-  logic [2:0] trailer_flags;
-  logic       latency_taken;
+  logic [2:0]  trailer_flags;
+  logic        latency_taken;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] latency_excess;   // borrow of latency_max - front_latency in bit 31
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Written as a subtraction, so the compare maps to a carry chain.
+  assign latency_excess = {1'b0, latency_max} - {1'b0, 31'(front_latency)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) latency_taken <= 1'b0;
@@ -544,7 +550,7 @@ module frame_seq #(
       // One cycle after line 0 the latency is in front_latency.
       if (latency_taken) begin
         latency_last <= 31'(front_latency);
-        if (31'(front_latency) > latency_max) latency_max <= 31'(front_latency);
+        if (latency_excess[31]) latency_max <= 31'(front_latency);
       end
     end
   end
@@ -653,18 +659,25 @@ module frame_seq #(
   logic        reader_abort;
   logic        line_push;
   logic        line_space;
-  logic [12:0] line_word;
+  (* keep *) logic [12:0] line_word;
 
   // last_slot is a register kept in step with pixel_slot and unpack_word:
   // the pixel in hand is the last of its word.
   assign crc_final = ~crc;
   assign frame_end = last_slot && word_last && tiles_last && lines_last;
 
-  // The slot is zero outside READ_PIXELS, so the pixel is an AND-OR of the
-  // queue head and needs no state decode.
-  assign pixel_out = {12{pixel_slot[0]}} & words_head[35:24]
-                   | {12{pixel_slot[1]}} & words_head[23:12]
-                   | {12{pixel_slot[2]}} & words_head[11:0];
+  // The slot is zero outside READ_PIXELS, so the pixel needs no state
+  // decode. Only slot 0 reads the queue head. The other two pixels come from
+  // a copy of the head taken in every slot-0 cycle, which keeps the LUT RAM
+  // read one LUT away from the line queue.
+  logic [23:0] word_rest;
+
+  always_ff @(posedge clk) begin
+    if (pixel_slot[0]) word_rest <= words_head[23:0];
+  end
+
+  assign pixel_out = {12{pixel_slot[1]}} & word_rest[23:12]
+                   | {12{pixel_slot[2]}} & word_rest[11:0];
 
 
   always_comb begin
@@ -721,7 +734,12 @@ module frame_seq #(
     endcase
   end
 
-  assign line_word = other_word | {1'b0, pixel_out};
+  // Kept as nets so that synthesis, which sees the LUT RAM output as early as
+  // a register, leaves the queue head a single LUT ahead of the line queue.
+  (* keep *) logic [12:0] line_fixed;
+
+  assign line_fixed = other_word | {1'b0, pixel_out};
+  assign line_word  = line_fixed | {1'b0, {12{pixel_slot[0]}} & words_head[35:24]};
 
   // A two-entry queue in front of the line FIFO keeps its ready signal away
   // from the reader's counters.
@@ -960,5 +978,23 @@ module frame_seq #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // SIMULATION CHECKS
+  // The pixel slot stands for the reader state in the line word, and the end
+  // flags for their counters.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (read_state == READ_PIXELS && !$onehot(pixel_slot)) $fatal(1, "frame_seq: pixel slot not one-hot");
+      if (read_state != READ_PIXELS && pixel_slot != '0) $fatal(1, "frame_seq: pixel slot set outside READ_PIXELS");
+      if (read_state == READ_PIXELS
+          && (word_last != (unpack_word == 7'd85) || tiles_last != (unpack_tiles_left == '0)
+              || lines_last != (unpack_lines_left == '0)))
+        $fatal(1, "frame_seq: reader end flags out of step");
+      if (reserved_full != (reserved == 5'd16)) $fatal(1, "frame_seq: reserved_full out of step");
+    end
+  end
+`endif
 
 endmodule

@@ -209,6 +209,18 @@ module idwt53 (
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers hold random values until the first reset, so the simulation
+  // checks wait for it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+`endif
+
   // ADDRESS GENERATORS
   // Each level reads its words in exactly the order its unpacker takes them.
   // Level 3 interleaves 3LL and 3HL words in L passes, every level
@@ -275,7 +287,7 @@ module idwt53 (
 `ifndef SYNTHESIS
     always @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-      end else begin
+      end else if (checks_armed) begin
         if (word_end != (word == WB'(MM / 2 - 1))) $fatal(1, "idwt53: word_end of level %0d out of step", g);
         if (row_end != (row == SL'(MM - 1)))       $fatal(1, "idwt53: row_end of level %0d out of step", g);
       end
@@ -772,7 +784,7 @@ module idwt53 (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (checks_armed) begin
       if (start && tile_origin != origin_now) $fatal(1, "idwt53: registered tile origin is stale");
       if (column_end != (column == 8'd255)) $fatal(1, "idwt53: column_end out of step");
       if (running != (state == RUN)) $fatal(1, "idwt53: running out of step");

@@ -539,9 +539,16 @@ module idwt_level #(
 `ifndef SYNTHESIS
   // SIMULATION CHECKS
   // The issue and pair decisions leave out terms that these rules make redundant.
+  // Registers hold random values until the first reset, so the checks wait
+  // for it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       if (out_full && !beat_emits) $fatal(1, "idwt_level: out_full set while beat_emits is low");
       if (!unpack_busy && unpack_phase != 2'd0) $fatal(1, "idwt_level: idle unpacker in phase %0d", unpack_phase);
       if (need_pair != (fetch_beat && fetch_input)) $fatal(1, "idwt_level: need_pair out of step");

@@ -983,9 +983,16 @@ module frame_seq #(
   // SIMULATION CHECKS
   // The pixel slot stands for the reader state in the line word, and the end
   // flags for their counters.
+  // Registers hold random values until the first reset, so the checks wait
+  // for it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       if (read_state == READ_PIXELS && !$onehot(pixel_slot)) $fatal(1, "frame_seq: pixel slot not one-hot");
       if (read_state != READ_PIXELS && pixel_slot != '0) $fatal(1, "frame_seq: pixel slot set outside READ_PIXELS");
       if (read_state == READ_PIXELS

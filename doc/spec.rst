@@ -2052,7 +2052,7 @@ Tile sequence
 
 1. ``job_ready`` is high while the unit is idle. The job is taken and its tile
    column and row are found from ``job_tile`` and ``job_tiles_wide`` by
-   repeated subtraction (at most seven cycles).
+   repeated subtraction (at most nine cycles, with the registered step).
 2. ``tile_req_valid`` is raised with the job fields and held until
    ``tile_grant``. ``frame_seq`` answers one cycle after it decides, with the
    frame buffer (``tile_grant_buffer``) or with ``tile_grant_discard``.
@@ -2108,7 +2108,9 @@ Throughput
 Level 1 is the slowest engine. It runs 2 + (2M + 2) * 2M beats per tile with
 M = 128, which is 66,050 beats at one beat per cycle. The other two levels
 run in parallel with it. The bench of ``idwt53`` gives the cycles below on
-commit f0de1aa (record of the wavelet cycles, ``runs/2026-12-21-wavelet-throughput.rst``).
+commit 0a88ad5, after the timing changes of the mem_clk units (commit f0de1aa
+gave 66,793 to 66,796 and 71,967 to 72,301, record of the wavelet cycles,
+``runs/2026-12-21-wavelet-throughput.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -2117,10 +2119,10 @@ commit f0de1aa (record of the wavelet cycles, ``runs/2026-12-21-wavelet-throughp
      - Cycles per tile
      - Time at 150 MHz
    * - memories always ready, latency 2 to 6 cycles
-     - 66,793 to 66,796
+     - 66,793 to 66,797
      - 0.445 ms
    * - read port ready 60%, write port ready 50%, latency 2 to 14 cycles
-     - 71,967 to 72,301
+     - 72,021 to 72,335
      - 0.482 ms
 
 A frame of 36 tiles takes 2.40 M cycles in the first case, 16.0 ms, against

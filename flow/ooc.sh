@@ -14,9 +14,13 @@ done
 cd "$root"
 sources=$(flow/rtl_files.sh "$unit")
 
+# OOC_PARAMETERS overrides top parameters, for example "CLIENTS=17 ADDR_BITS=21".
+parameters=""
+for setting in ${OOC_PARAMETERS:-}; do parameters="$parameters -G $setting"; done
+
 # Without pins there are no I/O cells, so I/O register requests are dropped.
 # Synthesis maps short adders as flow/synth.sh does.
-yosys -q -l "$out/synth.log" -p "read_slang --empty-blackboxes --top $unit $sources; \
+yosys -q -l "$out/synth.log" -p "read_slang --empty-blackboxes --top $unit$parameters $sources; \
   attrmap -remove syn_useioff; synth_ecp5 -nowidelut -cmp2softlogic -top $unit -run :map_gates; \
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=10 %i; opt -fast; \
   synth_ecp5 -nowidelut -cmp2softlogic -top $unit -run map_gates: -json $out/$unit.json; \

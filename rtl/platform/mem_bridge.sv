@@ -2,7 +2,8 @@
 module mem_bridge #(
   parameter int CLIENTS   = 2,
   parameter int ADDR_BITS = 19,
-  parameter int CREDITS   = 16   // requests in flight through the bridge
+  parameter int CREDITS   = 16,  // requests in flight through the bridge
+  parameter int GROUP     = 4    // clients per request mux group
 ) (
   input  logic                             dec_clk,
   /* verilator lint_off SYNCASYNCNET */
@@ -32,23 +33,26 @@ module mem_bridge #(
 );
 
   localparam int CW      = CLIENTS > 1 ? $clog2(CLIENTS) : 1;
+  localparam int QW      = $clog2(CREDITS);
   localparam int REQUEST = 1 + ADDR_BITS + 36 + 4;
+  localparam int GROUPS  = (CLIENTS + GROUP - 1) / GROUP;
   // The response FIFO is twice the credit count, because its write side
   // sees the read pointer a few cycles late and must never look full.
   localparam int DEPTH   = 2 * CREDITS;
 
-  // PORT REGISTERS
-  // Every client hands its request to a holding register and sees req_ready
-  // from a flip-flop. The grant is picked from the holding registers and
-  // registered before the request is sent, so no path runs from a client
-  // through the arbiter back to a client, and the request mux is driven by
-  // flip-flops. A port takes at most one request every third cycle.
-  logic [CLIENTS-1:0]              hold_valid;
-  logic [CLIENTS-1:0][REQUEST-1:0] hold_word;
-  logic [CLIENTS-1:0]              ready_q;
-  logic [CLIENTS-1:0]              accept;
-  logic [CLIENTS-1:0]              taken;
-  logic [CLIENTS-1:0]              hold_next;
+  // PORT BUFFERS
+  // Two entries per client. The arbiter decides one cycle ahead from
+  // registers, so ready is raised when the entry granted for the next cycle
+  // makes room, and a single client can hand over a request every cycle.
+  logic [REQUEST-1:0]      slot_word [CLIENTS][2];
+  logic [CLIENTS-1:0]      write_slot;
+  logic [CLIENTS-1:0]      read_slot;
+  logic [1:0]              count [CLIENTS];
+  logic [CLIENTS-1:0]      held;       // a request waits in the port
+  logic [CLIENTS-1:0]      ready_q;
+  logic [CLIENTS-1:0]      accept;
+  logic [CLIENTS-1:0]      pop;
+  logic [CLIENTS-1:0]      void_pop;   // answered at once during a mem_clk reset
 
   // flush closes the ports in its own first cycle, one before ready_q follows.
   assign req_ready = ready_q & {CLIENTS{!flush}};
@@ -56,147 +60,220 @@ module mem_bridge #(
 
   always_ff @(posedge dec_clk) begin
     for (int c = 0; c < CLIENTS; c++)
-      if (accept[c]) hold_word[c] <= {req_write[c], req_addr[c], req_wdata[c], req_byte_en[c]};
+      if (accept[c]) slot_word[c][write_slot[c]] <= {req_write[c], req_addr[c], req_wdata[c], req_byte_en[c]};
   end
 
   // ARBITRATION
-  // The lowest waiting client above the last grant wins, else the lowest
-  // one. Each client tests the clients below it on its own, so the grant is
-  // a few LUTs deep rather than a ripple through all of them. The client
-  // already granted is left out, because its request leaves in this cycle.
-  logic [CLIENTS-1:0] after_last;   // clients above the last grant
-  logic [CLIENTS-1:0] waiting;
-  logic [CLIENTS-1:0] masked;
-  logic [CLIENTS-1:0] grant_masked;
-  logic [CLIENTS-1:0] grant_plain;
-  logic [CLIENTS-1:0] grant;
-  logic [CLIENTS-1:0] after_grant;
-  logic [CW-1:0]      choice;
-  logic [CLIENTS-1:0] granted;
-  logic [CW-1:0]      granted_client;
-  logic               selected;     // a granted request waits to be sent
-  logic [$clog2(CREDITS+1)-1:0] in_flight;
-  logic          request_ready;
-  logic          issue;
-  logic          advance;
-  logic          voiding;           // mem_clk reset seen, accepted requests still unanswered
-  logic          draining;
+  // Round robin over the clients that still hold a request after this
+  // cycle's pop, from registers only. The grant is registered together with
+  // the slot it reads, and the granted entry is popped in the next cycle
+  // without a further condition, because credits and FIFO space are checked
+  // here.
+  logic [CLIENTS-1:0]      granted;
+  logic [1:0]              select [CLIENTS];
+  logic [CLIENTS-1:0]      eligible;
+  logic [CLIENTS-1:0]      after_last;   // clients above the last grant
+  logic [CLIENTS-1:0]      masked;
+  logic [CLIENTS-1:0]      below_masked;  // a masked client below this one
+  logic [CLIENTS-1:0]      below_plain;
+  logic                    any_masked;
+  logic                    any_eligible;
+  logic [CLIENTS-1:0]      grant;
+  logic [CLIENTS-1:0]      after_grant;
+  logic [$clog2(CREDITS+1)-1:0] in_flight;  // granted and not yet answered
+  logic                    request_ready;
+  logic                    allow;
+  logic                    voiding;      // mem_clk reset seen, accepted requests still unanswered
+  logic                    draining;
 
   always_comb begin
     logic [CLIENTS-1:0] lower;
 
-    waiting = hold_valid & ~granted;
-    masked  = waiting & after_last;
+    for (int c = 0; c < CLIENTS; c++) eligible[c] = count[c][1] || (count[c][0] && !granted[c]);
+    masked       = eligible & after_last;
+    any_masked   = masked != '0;
+    any_eligible = eligible != '0;
+
+    // The clients above the winner are those with a candidate below them,
+    // so the next mask comes from the same terms as the grant and not
+    // from the grant itself.
     for (int i = 0; i < CLIENTS; i++) begin
       lower           = CLIENTS'((64'd1 << i) - 64'd1);
-      grant_masked[i] = masked[i] && (masked & lower) == '0;
-      grant_plain[i]  = waiting[i] && (waiting & lower) == '0;
+      below_masked[i] = (masked & lower) != '0;
+      below_plain[i]  = (eligible & lower) != '0;
     end
-    grant = masked != '0 ? grant_masked : grant_plain;
-
-    for (int i = 0; i < CLIENTS; i++) begin
-      lower          = CLIENTS'((64'd1 << i) - 64'd1);
-      after_grant[i] = (grant & lower) != '0;
-    end
-
-    choice = '0;
-    for (int i = 0; i < CLIENTS; i++) choice = choice | ({CW{grant[i]}} & CW'(i));
+    grant       = any_masked ? masked & ~below_masked : eligible & ~below_plain;
+    after_grant = any_masked ? below_masked : below_plain;
   end
 
   // From the first cycle of a mem_clk reset until every request accepted
-  // before it has been answered, requests are not sent to memory but answered
-  // with zero data. A client outside the mem_clk domain would otherwise wait
-  // for ever on a response lost in the reset.
-  assign voiding   = flush || draining;
-  assign issue     = selected && (voiding || request_ready) && int'(in_flight) < CREDITS;
-  assign advance   = !selected || issue;
-  assign taken     = issue ? granted : '0;
-  assign hold_next = accept | (hold_valid & ~taken);
+  // before it has been answered, nothing is granted or sent to memory. A
+  // client outside the mem_clk domain would otherwise wait for ever on a
+  // response lost in the reset.
+  assign voiding = flush || draining;
+  assign allow   = !voiding && request_ready && int'(in_flight) < CREDITS;
 
   always_ff @(posedge dec_clk or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
-      hold_valid     <= '0;
-      ready_q        <= '0;
-      granted        <= '0;
-      granted_client <= '0;
-      selected       <= 1'b0;
-      after_last     <= '0;
+      granted    <= '0;
+      after_last <= '0;
+      for (int c = 0; c < CLIENTS; c++) select[c] <= '0;
     end else begin
-      hold_valid <= hold_next;
-      ready_q    <= voiding ? '0 : ~hold_next;
-      if (advance) begin
-        granted        <= grant;
-        granted_client <= choice;
-        selected       <= waiting != '0;
-        if (waiting != '0) after_last <= after_grant;
+      granted <= allow ? grant : '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        select[c][0] <= allow && grant[c] && (read_slot[c] ^ pop[c]) == 1'b0;
+        select[c][1] <= allow && grant[c] && (read_slot[c] ^ pop[c]) == 1'b1;
+      end
+      if (allow && any_eligible) after_last <= after_grant;
+    end
+  end
+
+  // PORT STATE
+  logic [1:0]              count_next [CLIENTS];
+
+  assign pop = granted | void_pop;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      count_next[c] = count[c] + 2'(accept[c]) - 2'(pop[c]);
+      held[c]       = count[c] != '0;
+    end
+  end
+
+  always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    if (!dec_rst_n) begin
+      for (int c = 0; c < CLIENTS; c++) count[c] <= '0;
+      write_slot <= '0;
+      read_slot  <= '0;
+      ready_q    <= '0;
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) count[c] <= count_next[c];
+      write_slot <= write_slot ^ accept;
+      read_slot  <= read_slot ^ pop;
+      for (int c = 0; c < CLIENTS; c++)
+        ready_q[c] <= !voiding && (!count_next[c][1] || (allow && grant[c]));
+    end
+  end
+
+  // REQUEST MUX
+  // The granted entry of each group is registered, and the OR of the groups
+  // is written to the FIFO. A group word is zero unless it carries a request.
+  logic [GROUPS-1:0][REQUEST-1:0] group_next;
+  logic [GROUPS-1:0][CW-1:0]      group_client_next;
+  logic [GROUPS-1:0][REQUEST-1:0] group_word;
+  logic [GROUPS-1:0][CW-1:0]      group_client;
+  logic [GROUPS-1:0]              group_valid;
+  logic [REQUEST-1:0]             send_word;
+  logic [CW-1:0]                  send_client;
+  logic                           send;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_next[g]        = '0;
+      group_client_next[g] = '0;
+      for (int c = g * GROUP; c < (g + 1) * GROUP && c < CLIENTS; c++) begin
+        for (int k = 0; k < 2; k++) group_next[g] = group_next[g] | ({REQUEST{select[c][k]}} & slot_word[c][k]);
+        group_client_next[g] = group_client_next[g] | ({CW{granted[c]}} & CW'(c));
+      end
+    end
+
+    send_word   = '0;
+    send_client = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      send_word   = send_word | group_word[g];
+      send_client = send_client | group_client[g];
+    end
+  end
+
+  assign send = group_valid != '0;
+
+  always_ff @(posedge dec_clk) begin
+    group_word   <= group_next;
+    group_client <= group_client_next;
+  end
+
+  always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    if (!dec_rst_n) begin
+      group_valid <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_valid[g] <= 1'b0;
+        for (int c = g * GROUP; c < (g + 1) * GROUP && c < CLIENTS; c++)
+          if (granted[c]) group_valid[g] <= 1'b1;
       end
     end
   end
 
   // ORDER OF RESPONSES
   // Responses come back in request order, so a queue of client numbers
-  // routes each one.
-  logic [CW-1:0] order [CREDITS];
-  logic [$clog2(CREDITS)-1:0] order_head;
-  logic [$clog2(CREDITS)-1:0] order_tail;
-  logic          response_valid;
-  logic [35:0]   response_data;
-  logic          deliver;
+  // routes each one. An entry is written one cycle after its grant.
+  logic [CW-1:0]  order [CREDITS];
+  logic [QW:0]    order_head;
+  logic [QW:0]    order_tail;
+  logic [CW-1:0]  granted_client;
+  logic           response_valid;
+  logic [35:0]    response_data;
+  logic           deliver;
+  logic [CLIENTS-1:0] rsp_valid_q;
+  logic [35:0]    rsp_rdata_q;
 
-  assign deliver = voiding ? in_flight != '0 : response_valid;
+  always_comb begin
+    granted_client = '0;
+    for (int c = 0; c < CLIENTS; c++) granted_client = granted_client | ({CW{granted[c]}} & CW'(c));
+  end
+
+  assign deliver = voiding ? order_head != order_tail : response_valid;
+
+  // Once every request in flight has been answered, each client answers its
+  // own waiting requests in parallel, one per cycle.
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) void_pop[c] = voiding && in_flight == '0 && held[c];
+  end
 
   always_ff @(posedge dec_clk or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
-      in_flight  <= '0;
-      order_head <= '0;
-      order_tail <= '0;
-      draining   <= 1'b0;
+      in_flight   <= '0;
+      order_head  <= '0;
+      order_tail  <= '0;
+      draining    <= 1'b0;
+      rsp_valid_q <= '0;
     end else begin
-      if (issue) order_tail <= order_tail + 1'b1;
+      if (granted != '0) order_tail <= order_tail + 1'b1;
       if (deliver) order_head <= order_head + 1'b1;
-      in_flight <= in_flight + $bits(in_flight)'(issue) - $bits(in_flight)'(deliver);
+      in_flight <= in_flight + $bits(in_flight)'(allow && any_eligible) - $bits(in_flight)'(deliver);
       if (flush) draining <= 1'b1;
-      else if (hold_valid == '0 && in_flight == '0) draining <= 1'b0;
+      else if (held == '0 && in_flight == '0 && granted == '0 && !send)
+        draining <= 1'b0;
+      rsp_valid_q <= void_pop;
+      if (deliver) rsp_valid_q[order[order_head[QW-1:0]]] <= 1'b1;
     end
   end
 
   always_ff @(posedge dec_clk) begin
-    if (issue) order[order_tail] <= granted_client;
+    if (granted != '0) order[order_tail[QW-1:0]] <= granted_client;
+    rsp_rdata_q <= voiding ? '0 : response_data;
   end
 
-  always_comb begin
-    rsp_valid = '0;
-    if (deliver) rsp_valid[order[order_head]] = 1'b1;
-  end
-
-  assign rsp_rdata = voiding ? '0 : response_data;
-
-  // REQUEST MUX
-  // The words are gated by the one-hot grant and ORed. The pair terms are
-  // kept because abc otherwise folds the grant logic into every data bit,
-  // which costs about 150 LUTs at 17 clients.
-  localparam int PAIRS = (CLIENTS + 1) / 2;
-  logic [REQUEST-1:0] request_in;
-  (* keep *) logic [PAIRS-1:0][REQUEST-1:0] pair_word;
-
-  always_comb begin
-    for (int p = 0; p < PAIRS; p++) begin
-      pair_word[p] = {REQUEST{granted[2*p]}} & hold_word[2*p];
-      if (2 * p + 1 < CLIENTS) pair_word[p] = pair_word[p] | ({REQUEST{granted[2*p+1]}} & hold_word[2*p+1]);
-    end
-    request_in = '0;
-    for (int p = 0; p < PAIRS; p++) request_in = request_in | pair_word[p];
-  end
+  // A response registered just before flush rises is given in its first
+  // cycle, when every answer must already read zero.
+  assign rsp_valid = rsp_valid_q;
+  assign rsp_rdata = flush ? '0 : rsp_rdata_q;
 
   // CROSSINGS
   logic [REQUEST-1:0] request_out;
   logic               unused_full_a, unused_full_b, unused_empty_a, unused_empty_b;
   logic               unused_drained_a, unused_drained_b, unused_response_ready;
   logic [$clog2(DEPTH):0] unused_free_a, unused_free_b;
+  logic [GROUPS-1:0][CW-1:0] unused_group_client;
+  logic [CW-1:0]      unused_send_client;
+
+  // The client numbers along the mux stages only name the request in the testbench.
+  assign unused_group_client = group_client;
+  assign unused_send_client  = send_client;
 
   async_fifo #(.WIDTH(REQUEST), .DEPTH(DEPTH)) u_requests (
-    .wr_clk(dec_clk), .wr_rst_n(dec_rst_n), .wr_valid(issue && !voiding), .wr_ready(request_ready),
-    .wr_data(request_in), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(unused_full_a),
+    .wr_clk(dec_clk), .wr_rst_n(dec_rst_n), .wr_valid(send && !voiding), .wr_ready(request_ready),
+    .wr_data(send_word), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(unused_full_a),
     .wr_free(unused_free_a),
     .rd_clk(mem_clk), .rd_rst_n(mem_rst_n), .rd_valid(mem_req_valid), .rd_ready(mem_req_ready),
     .rd_data(request_out), .rd_empty(unused_empty_a), .rd_drained(unused_drained_a)

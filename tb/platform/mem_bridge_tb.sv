@@ -13,6 +13,7 @@ module mem_bridge_tb #(
   logic dec_rst_n = 1, mem_rst_n = 1;
   logic flush;
   real  dec_half = 5.333;
+  bit   drift = 1;
 
   always #(dec_half) dec_clk = ~dec_clk;
   always #(6.667 / 2) mem_clk = ~mem_clk;
@@ -23,7 +24,7 @@ module mem_bridge_tb #(
     mem_rst_n = 0;
     forever begin
       #(1009);
-      dec_half = 5.0 + 0.7 * ($urandom % 1000) / 1000.0;
+      dec_half = drift ? 5.0 + 0.7 * ($urandom % 1000) / 1000.0 : 5.333;
     end
   end
 
@@ -130,6 +131,10 @@ module mem_bridge_tb #(
   assign voiding = flush || dut.draining;
 
   always @(posedge dec_clk) begin
+    if (dec_rst_n && dut.send && !voiding && !dut.request_ready) fail("request lost at a full FIFO");
+  end
+
+  always @(posedge dec_clk) begin
     if (!dec_rst_n) begin
       for (int c = 0; c < CLIENTS; c++) head[c] = tail[c];
       for (int c = 0; c < CLIENTS; c++) issued[c] = tail[c];
@@ -155,8 +160,8 @@ module mem_bridge_tb #(
 
       // Round robin lets at most CLIENTS - 1 others go ahead of a waiting request.
       for (int c = 0; c < CLIENTS; c++) begin
-        if (dut.hold_valid[c] && !dut.taken[c]) begin
-          if (dut.taken != 0) passed[c]++;
+        if (dut.held[c] && !dut.granted[c]) begin
+          if (dut.granted != 0) passed[c]++;
           if (passed[c] > most_passed) most_passed = passed[c];
           if (passed[c] == CLIENTS) fail($sformatf("client %0d: passed over %0d times", c, CLIENTS));
         end else begin
@@ -164,9 +169,12 @@ module mem_bridge_tb #(
         end
       end
 
-      if (dut.issue) begin
-        client = int'(dut.granted_client);
-        word = dut.hold_word[client];
+      // Requests answered from their port during a mem_clk reset never reach the mux.
+      for (int c = 0; c < CLIENTS; c++) if (dut.void_pop[c]) issued[c]++;
+
+      if (dut.send) begin
+        client = int'(dut.send_client);
+        word = dut.send_word;
         a = int'(word[ADDR_BITS+39:40]) % SPAN;
         expect_write[client][issued[client] % 32] = word[ADDR_BITS+40];
         expect_data[client][issued[client] % 32]  = shadow[a];
@@ -208,13 +216,16 @@ module mem_bridge_tb #(
   // CLIENTS
   int load = 50;
   bit traffic = 1;
+  int limit = 15;                 // outstanding requests per client
+  logic [CLIENTS-1:0] active = '1;
+  bit reads_only = 0;
 
   always @(posedge dec_clk) begin
     for (int c = 0; c < CLIENTS; c++) begin
       if (!req_valid[c] || req_ready[c]) begin
-        if (traffic && tail[c] - head[c] < 15 && $urandom % 100 < load) begin
+        if (traffic && active[c] && tail[c] - head[c] < limit && $urandom % 100 < load) begin
           req_valid[c]   <= 1;
-          req_write[c]   <= $urandom % 2;
+          req_write[c]   <= reads_only ? 1'b0 : 1'($urandom % 2);
           req_addr[c]    <= ADDR_BITS'($urandom % SPAN);
           req_wdata[c]   <= {$urandom, 4'($urandom)};
           req_byte_en[c] <= 4'($urandom % 15 + 1);
@@ -224,6 +235,69 @@ module mem_bridge_tb #(
       end
     end
   end
+
+  // THROUGHPUT
+  // Requests taken per cycle with every active client always requesting,
+  // and the read latency from the cycle a request is taken to its response.
+  int  cycle = 0;
+  bit  measuring = 0;
+  int  accepted = 0;
+  int  shares [CLIENTS];
+  int  run = 0;
+  int  longest_run = 0;
+  int  started = 0;
+  int  latency_min = 1 << 30;
+  int  latency_max = 0;
+  int  accepted_one, accepted_four, accepted_all;
+  int  share_low, share_high;
+  localparam int WINDOW = 2000;
+
+  always @(posedge dec_clk) begin
+    cycle++;
+    if (measuring) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (req_valid[c] && req_ready[c]) begin
+          accepted++;
+          shares[c]++;
+        end
+      end
+    end
+    if (req_valid[0] && req_ready[0]) begin
+      run++;
+      started = cycle;
+    end else begin
+      run = 0;
+    end
+    if (run > longest_run) longest_run = run;
+    if (reads_only && rsp_valid[0]) begin
+      if (cycle - started < latency_min) latency_min = cycle - started;
+      if (cycle - started > latency_max) latency_max = cycle - started;
+    end
+  end
+
+  task automatic measure(input int clients, output int count);
+    active = '0;
+    for (int c = 0; c < clients; c++) active[c] = 1'b1;
+    for (int c = 0; c < CLIENTS; c++) shares[c] = 0;
+    load = 100;
+    limit = 16;
+    accepted = 0;
+    longest_run = 0;
+    traffic = 1;
+    repeat (300) @(posedge dec_clk);
+    measuring = 1;
+    repeat (WINDOW) @(posedge dec_clk);
+    measuring = 0;
+    traffic = 0;
+    repeat (200) @(posedge dec_clk);
+    count = accepted;
+    share_low = 1 << 30;
+    share_high = 0;
+    for (int c = 0; c < clients; c++) begin
+      if (shares[c] < share_low) share_low = shares[c];
+      if (shares[c] > share_high) share_high = shares[c];
+    end
+  endtask
 
   initial begin
     for (int c = 0; c < CLIENTS; c++) begin
@@ -260,6 +334,28 @@ module mem_bridge_tb #(
     if (flushes < 6) fail($sformatf("only %0d mem_clk resets answered", flushes));
     if (voided == 0) fail("no request answered during a mem_clk reset");
     if (most_passed != CLIENTS - 1) fail($sformatf("longest wait passed %0d others, expected %0d", most_passed, CLIENTS - 1));
+
+    // A client alone fills its 16 outstanding requests in consecutive cycles,
+    // and round robin gives clients that always request equal shares.
+    drift = 0;
+    repeat (300) @(posedge dec_clk);
+    measure(1, accepted_one);
+    if (longest_run < 16) fail($sformatf("one client: at most %0d requests taken back to back", longest_run));
+    measure(CLIENTS < 4 ? CLIENTS : 4, accepted_four);
+    if (share_high - share_low > 1) fail($sformatf("four clients: shares from %0d to %0d", share_low, share_high));
+    measure(CLIENTS, accepted_all);
+    if (share_high - share_low > 1) fail($sformatf("all clients: shares from %0d to %0d", share_low, share_high));
+    active = '0;
+    active[0] = 1'b1;
+    limit = 1;
+    reads_only = 1;
+    traffic = 1;
+    repeat (1000) @(posedge dec_clk);
+    traffic = 0;
+    repeat (100) @(posedge dec_clk);
+    $display("mem_bridge_tb: requests per cycle over %0d cycles: %.3f one client, %.3f four, %.3f all %0d, read latency %0d to %0d cycles",
+             WINDOW, accepted_one / real'(WINDOW), accepted_four / real'(WINDOW), accepted_all / real'(WINDOW),
+             CLIENTS, latency_min, latency_max);
     $display("mem_bridge_tb: %0d clients, %0d responses, %0d answered in mem_clk resets (at most %0d cycles), %0d reads checked, longest wait %0d grants, SRAM %0d reads %0d writes, %0d protocol errors, %0d errors",
              CLIENTS, responses, voided, longest_answer, checked_reads, most_passed, memory.reads, memory.writes, memory.errors, errors);
     if (errors != 0) $fatal(1, "FAIL");

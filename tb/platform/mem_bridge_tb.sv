@@ -353,6 +353,7 @@ module mem_bridge_tb #(
     repeat (1000) @(posedge dec_clk);
     traffic = 0;
     repeat (100) @(posedge dec_clk);
+    if (latency_max == 0) fail("no read latency measured");
     $display("mem_bridge_tb: requests per cycle over %0d cycles: %.3f one client, %.3f four, %.3f all %0d, read latency %0d to %0d cycles",
              WINDOW, accepted_one / real'(WINDOW), accepted_four / real'(WINDOW), accepted_all / real'(WINDOW),
              CLIENTS, latency_min, latency_max);

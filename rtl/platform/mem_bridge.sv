@@ -80,8 +80,9 @@ module mem_bridge #(
   logic                    any_eligible;
   logic [CLIENTS-1:0]      grant;
   logic [CLIENTS-1:0]      after_grant;
-  logic [$clog2(CREDITS+1)-1:0] in_flight;  // granted and not yet answered
+  logic [$clog2(CREDITS+1)-1:0] in_flight;  // popped and not yet answered
   logic                    request_ready;
+  logic                    response_valid;
   logic                    allow;
   logic                    voiding;      // mem_clk reset seen, accepted requests still unanswered
   logic                    draining;
@@ -111,7 +112,17 @@ module mem_bridge #(
   // client outside the mem_clk domain would otherwise wait for ever on a
   // response lost in the reset.
   assign voiding = flush || draining;
-  assign allow   = !voiding && request_ready && int'(in_flight) < CREDITS;
+
+  // The credit test counts the entry popped in this cycle and the response
+  // delivered in this cycle without an adder, so the arbiter does not wait
+  // on one. A grant is counted in in_flight once its entry is popped.
+  logic                    popping;
+
+  assign popping = granted != '0;
+  assign allow   = !voiding && request_ready &&
+                   (int'(in_flight) < CREDITS - 1 ||
+                    (int'(in_flight) == CREDITS - 1 && (!popping || response_valid)) ||
+                    (int'(in_flight) == CREDITS && !popping && response_valid));
 
   always_ff @(posedge dec_clk or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
@@ -211,7 +222,6 @@ module mem_bridge #(
   logic [QW:0]    order_head;
   logic [QW:0]    order_tail;
   logic [CW-1:0]  granted_client;
-  logic           response_valid;
   logic [35:0]    response_data;
   logic           deliver;
   logic [CLIENTS-1:0] rsp_valid_q;
@@ -227,7 +237,7 @@ module mem_bridge #(
   // Once every request in flight has been answered, each client answers its
   // own waiting requests in parallel, one per cycle.
   always_comb begin
-    for (int c = 0; c < CLIENTS; c++) void_pop[c] = voiding && in_flight == '0 && held[c];
+    for (int c = 0; c < CLIENTS; c++) void_pop[c] = voiding && in_flight == '0 && !popping && held[c];
   end
 
   always_ff @(posedge dec_clk or negedge dec_rst_n) begin
@@ -238,11 +248,11 @@ module mem_bridge #(
       draining    <= 1'b0;
       rsp_valid_q <= '0;
     end else begin
-      if (granted != '0) order_tail <= order_tail + 1'b1;
+      if (popping) order_tail <= order_tail + 1'b1;
       if (deliver) order_head <= order_head + 1'b1;
-      in_flight <= in_flight + $bits(in_flight)'(allow && any_eligible) - $bits(in_flight)'(deliver);
+      in_flight <= in_flight + $bits(in_flight)'(popping) - $bits(in_flight)'(deliver);
       if (flush) draining <= 1'b1;
-      else if (held == '0 && in_flight == '0 && granted == '0 && !send)
+      else if (held == '0 && in_flight == '0 && !popping && !send)
         draining <= 1'b0;
       rsp_valid_q <= void_pop;
       if (deliver) rsp_valid_q[order[order_head[QW-1:0]]] <= 1'b1;
@@ -250,7 +260,7 @@ module mem_bridge #(
   end
 
   always_ff @(posedge dec_clk) begin
-    if (granted != '0) order[order_tail[QW-1:0]] <= granted_client;
+    if (popping) order[order_tail[QW-1:0]] <= granted_client;
     rsp_rdata_q <= voiding ? '0 : response_data;
   end
 

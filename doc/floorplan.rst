@@ -111,7 +111,8 @@ placed and routed as a diagnostic. There the SRAM A controller sits by banks
 decoders split into a top-left and a bottom-left region with the bridges at
 the top centre. The worst ``dec_clk`` path of that run crossed the device
 through the bridge arbiter, from a decoder's request valid to another's
-ready. The bridge now registers each client's request and its ready, so no
+ready. The bridge now buffers each client's requests behind a registered
+ready and registers the granted request per group of four clients, so no
 path runs from one client through the arbiter to another.
 
 The first full place and route (four seeds, 89% of the logic cells) placed

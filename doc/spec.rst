@@ -128,13 +128,16 @@ Each SRAM controller has the ports below, in ``mem_clk``. A bridge (``mem_bridge
 takes any number of ``dec_clk`` client ports, arbitrates them round-robin,
 and carries the requests and responses through asynchronous FIFOs to one
 controller port.
-Each client port of a bridge has a holding register and a registered ready,
-and the round robin runs on the holding registers with a registered grant, so
-no path runs from one client through the arbiter to another. A client can
-therefore hand over one request every third ``dec_clk`` cycle (31.25 M/s at
-93.75 MHz), while the bridge as a whole still takes one per cycle. The
-holding register and the registered grant add two ``dec_clk`` cycles of
-latency. A waiting request is passed by at most CLIENTS - 1 others.
+Each client port of a bridge has a two-entry buffer behind a registered
+ready, so no path runs from any client's ``req_valid`` to any ``req_ready``.
+The round robin over all clients decides one cycle ahead from the buffers
+alone, the granted entry is registered per group of four clients, and the
+groups are merged into the request FIFO. Responses leave flip-flops. A client
+alone can hand over requests back to back until its requests in flight reach
+CREDITS (16). With a read latency of 19 ``dec_clk`` cycles from the take to
+``rsp_valid`` on an idle SRAM, a client alone sustains 0.80 requests a cycle
+and four or more clients together 0.94 (bridge testbench, commit ee2a0aa).
+A waiting request is passed by at most CLIENTS - 1 others.
 
 .. list-table::
    :header-rows: 1
@@ -2831,7 +2834,8 @@ No port accepts a transfer while the logic behind it is in reset:
   reached the SRAM. Controller responses that arrive meanwhile are dropped.
   The answers end within CREDITS + CLIENTS + 2 cycles (35 at 17 clients)
   after ``mem_in_reset`` rises, or one cycle after it falls if that is later,
-  and requests are taken again from the third cycle after the last answer.
+  and requests are taken again from the second cycle after the last answer.
+  Requests still waiting in the client buffers are answered in parallel.
   The memory port has no error flag, so none is raised.
 - A ``t1_decoder`` holds ``job_ready`` low for 1,024 cycles after its reset
   while it clears its sample memories.
@@ -4990,16 +4994,11 @@ Known weaknesses of the platform
   and fails when a listed violation has no count. The first full place and
   route reported no hold violation on any of its four seeds (record of the
   first full place and route, commit 4f88e73).
-- A bridge client can hand over one request every third ``dec_clk`` cycle,
-  because each client has a holding register and a registered ready. The
-  cycle rules assume one coefficient write per cycle in the readout, so every
-  coefficient pair costs about two decoder cycles more in the system than the
-  rules give. Over a frame that is 2 x 1,536 x 1,536 / 2 = 2.36 M cycles,
-  which would take the noisy scene of section Figures to about 42.0 M cycles
-  against the 40 M of the budget (84% of the decoders' cycles instead of
-  80%). This is derived and not measured, because no full-length run has
-  been made with the registered bridge. The 21 record reads of each block
-  are spread out the same way, which can lengthen the setup as well.
+- A bridge client sustains 0.80 requests a cycle on its own, because its
+  16 requests in flight meet a read latency of 19 cycles. The cycle rules
+  assume one coefficient write per cycle in the readout, so by arithmetic a
+  frame costs about 0.3 M decoder cycles more than the rules give. This is
+  derived, and the full-length noisy run measures it.
 - The static placer of nextpnr did not converge on a FIFO whose DP16KD blocks were four rows deep
   (4096 x 36 and 4096 x 18 in the 18-bit shape, stopped after 600 s and 150 s, and 8192 x 9 in the 9-bit
   shape, stopped after 150 s). The heap placer finished the first of them. Shapes with more than two

@@ -896,3 +896,263 @@ Resets
 No port accepts a transfer while the logic behind it is in reset. A port in
 reset drops all received frames, and the register bus ignores a transfer that
 began during the reset.
+
+Simultaneous requests
+---------------------
+
+Where two requests can meet on one register, memory word, FIFO or port, the
+tables below give the outcome seen at the ports and registers. Where the order
+is free, the row says so and gives what holds in every order. A cycle is a
+``dec_clk`` cycle unless the row names another clock.
+
+Registers and error log
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - Read of a mirrored register (0x10 to 0x15, 0x20 to 0x25, 0x30 to 0x37,
+       0x40 to 0x43, 0x48, 0x49) while its source updates it
+     - The read returns the old or the new value whole, never a mix of the
+       two. Each mirror copies its words in turn, one per handshake, so the
+       value is at most one round of its mirror old. A mirror that has copied
+       nothing for 4,096 cycles (43.7 us) makes its words read ``STALE``.
+   * - Read of a register counted in ``dec_clk`` (0x16, 0x26, 0x44 to 0x47)
+       in the cycle in which it increments
+     - The read returns the old or the new value.
+   * - Read of a mirrored register just after its domain leaves reset
+     - The word reads 0x80000000 until its first update after the reset, and
+       then counts from zero. ``STATUS`` can show the domain out of reset
+       before every word of the domain has been updated.
+   * - Read of ``STATUS`` while several of its bits change
+     - Every bit has its own synchronizer, so bits that change together (for
+       example a port's link and reset bits) can be read one or two cycles
+       apart.
+   * - ``IRQ_STATUS`` write that clears a bit in the cycle in which a new event
+       of that bit arrives
+     - The event is lost and the bit reads 0. An event of another bit in the
+       same cycle is kept. The counters of the event (``FRAMES_OUT``,
+       ``FRAMES_DEGRADED``, ``FRAMES_SKIPPED``, ``MERGE_RESTARTS``) still count
+       it.
+   * - ``IRQ_STATUS`` write of 1 to bit 4 while the error log holds entries
+     - Bit 4 is clear for one cycle and is then set again, and ``irq_n`` can
+       go high for that one cycle. The bit stays clear only once the log is
+       empty.
+   * - ``SOFT_RESET`` write for ``mem_clk``, ``pix_clk`` or ``tx_clk`` while the
+       domain still recovers from an earlier soft reset
+     - Nothing is queued. The domain is reset again for 32 of its cycles, and
+       everything that follows a reset of the domain starts over, as after a
+       single write.
+   * - ``SOFT_RESET`` write for a receive port that is still in reset
+       (``STATUS`` bit 4 or 5 set)
+     - The port stays in reset, and the merge does not drain it again. The
+       acknowledge given for the first request also counts for the second, so
+       the port leaves reset under the normal rule. ``RX_LINK_DROPS`` counts
+       one, or two when the request meets the release itself.
+   * - ``SOFT_RESET`` write for a receive port and ``mem_clk`` together, or
+       overlapping
+     - Both resets complete. A port that the merge had not yet acknowledged
+       is acknowledged after the merge leaves reset, and it then leaves reset
+       under the normal rule.
+   * - Register write while the domain that uses the setting is in reset
+       (``RX_MAC_*``, ``RX_IP``, ``RX_UDP_PORT``, ``HEAD_*``, ``CONTROL``
+       bit 16, ``VID_HTOTAL``, ``VID_VBLANK``)
+     - The register takes the value at once and reads it back. The domain
+       uses the reset value of the setting during its reset and for up to
+       0.2 us after it, and the written value from then on.
+   * - Address written as two words (``RX_MAC_HI`` and ``RX_MAC_LO``,
+       ``HEAD_MAC_HI`` and ``HEAD_MAC_LO``) while traffic runs
+     - Between the two writes the port filters with, and the status replies
+       carry, the new high word with the old low word. A single write always
+       reaches its domain whole. To change an address cleanly, clear the
+       port's ``CONTROL`` bit (which holds the port in reset) or ``CONTROL``
+       bit 16 first.
+   * - ``MDIO`` write while bit 31 (busy) is set
+     - The whole write is ignored and nothing is queued. The running
+       operation goes on, and bits 30 to 16 keep showing its fields. While
+       busy, bits 15 to 0 show the operation's write data. Once it has ended
+       they show the data of the last read operation, which a write
+       operation leaves unchanged.
+   * - ``MDIO`` operation addressed to a PHY held in reset by ``PHY_CONTROL``
+     - The operation runs its full 64 MDC periods. Read data is not defined.
+   * - ``ERROR_LOG`` read while an entry is added
+     - The read returns the oldest entry and removes it, and the new entry
+       goes in behind it. When the log was empty, the read returns either the
+       new entry or zero, and a read that returns zero removes nothing.
+   * - ``ERROR_LOG`` read that ends early
+     - The entry is removed when its word is taken for shifting out, at the
+       SCK fall after the last bit of the dummy byte. A transfer that ends
+       after that edge removes the entry even if no data bit was clocked.
+   * - Read of 0x5F, or a burst read that ends at 0x5F
+     - At the SCK fall after the last data bit, the slave takes the word of
+       the next address (0x60), so the oldest log entry is removed without
+       being seen.
+   * - Log entry added while the log holds 64 entries, also in the cycle of a
+       read that removes one
+     - The entry is dropped and ``ERROR_LOG_COUNT`` bit 16 is set. The bit
+       stays set until the board reset.
+   * - Two error events of one domain in the same cycle, or an event while the
+       previous one of its domain is still crossing into ``dec_clk``
+     - One event is logged and the other is dropped. A unit 15 entry with code
+       k (0 ``mem_clk``, 1 ``pix_clk``, 2 parser, 3 dispatcher) is written
+       ahead of the next entry of that source that gets through. Of two
+       ``mem_clk`` events in one cycle, the merge's is kept.
+   * - Error events of different sources in the same cycle
+     - All are logged, one per cycle, in the order ``mem_clk``, ``pix_clk``,
+       parser, dispatcher.
+   * - Counter at its maximum
+     - Every counter register stops at 0x7FFFFFFF until the reset of its
+       domain, and 0x16 and 0x26 until the board reset. ``BLOCKS_LOST`` goes to
+       0x7FFFFFFF as soon as it exceeds 0x7FFFFFEC. ``IRQ_STATUS`` bit 5
+       follows bit 0 of ``MERGE_RESTARTS``, so it is no longer set once that
+       counter has stopped. ``MERGE_READ_SEQ`` is not a counter and wraps.
+       The lost-datagram and skipped-frame fields of the trailer, and the
+       lost-datagram field of the status reply, stop at 0xFFFFFF.
+
+Links and merge
+~~~~~~~~~~~~~~~
+
+Every datagram of the current stream that reaches the merge is counted once,
+in ``MERGE_ACCEPTED``, ``MERGE_DUPLICATES`` or ``MERGE_LATE``. Datagrams that are
+dropped for their stream, or before the merge has a stream, and end-of-frame
+messages are not counted there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - Both links deliver copies of one datagram (same stream and sequence),
+       in either order or in the same cycle
+     - Exactly one copy is written to the ring slot, and which link's copy is
+       free. The copies are identical. The other copy is dropped before any
+       SRAM write and counted in ``MERGE_DUPLICATES``, or in ``MERGE_LATE`` when
+       the reader has already passed its sequence.
+   * - Both links deliver the first-of-frame datagram of a new stream (head
+       restart)
+     - The merge switches once. It waits until each live link shows the new
+       stream at its FIFO head, or has an empty FIFO and 1 ms has passed. The
+       old stream is then ended, its slots below the known horizon are handed
+       on or declared lost, and the interrupted frame's remaining tiles are
+       lost. R is taken from the lower new-stream sequence at the two heads,
+       and the copies are then merged as in the row above.
+       ``MERGE_RESTARTS`` counts one and ``IRQ_STATUS`` bit 5 is set once.
+       The log gets one entry (unit 1, code 0x02), unless the event meets a
+       busy crossing (see Registers and error log).
+   * - Both links deliver the first-of-frame datagram after a ``mem_clk``
+       reset, when the merge has no stream
+     - The merge syncs on whichever copy is decided first, which is free, and
+       the other copy is a duplicate. The result is the same in either order.
+   * - The two links deliver datagrams of two different newer streams (the
+       head restarted twice before the switch)
+     - Not supported. Both heads stall, and the merge takes nothing more from
+       either link until a port or ``mem_clk`` reset.
+   * - Newer-stream datagram from a port in reset
+     - Dropped and not counted, unless the switch to that stream is already
+       pending. A port in reset cannot start a switch.
+   * - The last datagram of a frame on one link and the frame's end-of-frame
+       message on the other
+     - The frame is ended once. Its latency is counted from whichever of the
+       two the merge took first.
+   * - Datagram on the wire while its port is in reset
+     - The port does not receive it and does not count it. The other link's
+       copy is merged as usual. When neither copy arrives, the slot is
+       declared lost under the loss rules, and the port in reset is waited
+       for only while its FIFO holds datagrams.
+   * - Frame in progress when its port enters reset
+     - Dropped without a commit. It is not counted, because the port's
+       counters restart from zero.
+   * - Datagrams committed by a port before its reset
+     - Merged under the normal rules (accepted, duplicate or late) before the
+       merge acknowledges the reset.
+   * - Frame in progress when its port leaves reset
+     - Dropped and counted as an error, normally in ``RX_FCS_ERRORS``, because
+       its preamble was not seen.
+   * - Datagram that arrives while the receive FIFO is full
+     - Dropped whole and counted in ``RX_OVERFLOW``. The datagrams already
+       committed are kept.
+   * - New address setting that reaches a port while a frame is received
+     - That frame is checked against the old address, the new one or parts of
+       both. Every frame that starts later is checked against the new one.
+
+SRAM access
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - Requests of several ports of one SRAM in the same ``mem_clk`` cycle
+     - One request per cycle reaches the pins, by round robin over the ports,
+       and the order between ports is free. The requests of each port reach
+       the pins in the order of that port, and its responses come back in the
+       same order. A waiting port is served within five cycles on SRAM B and
+       two on SRAM A. A write does not follow a read in the next cycle.
+   * - Requests of several decode clients (the parser and the 16 decoders) in
+       the same cycle
+     - They share one port of each SRAM by round robin, and the order between
+       clients is free. Each client's requests and responses keep its own
+       order, and a waiting request is passed by at most 16 others.
+   * - Two ports on one SRAM word, one of them writing
+     - Does not occur, so the order between ports does not change any result.
+       Every area changes hands only after each response of its writer has
+       come back. A ring slot is read
+       only after all 362 of its writes and rewritten only after the decoders
+       have released it. A record is read only after its packet's writes. A
+       tile buffer is read by the wavelet only after the decoders' writes, and
+       written again only after the wavelet has read it. A frame buffer is
+       shown only after its last pixel write, and written again only after
+       the raster has released it.
+   * - ``mem_clk`` reset with requests in flight
+     - No access reaches the pins during the reset. A write accepted before the
+       reset may or may not have reached the SRAM, so the ring and both frame
+       buffers count as empty after the reset.
+
+Video port and status replies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - ``VID_HTOTAL`` write during a frame
+     - The line length is taken at the end of every blanking line for the
+       line that follows. The active lines, the trailer line and the first
+       blanking line after them keep the length of line 0, so a new value
+       applies from the second blanking line on.
+   * - ``VID_VBLANK`` write during blanking
+     - It applies to the blanking in progress, from the next line end.
+   * - ``pix_clk`` reset while a frame is on the port
+     - The frame counts as sent. ``FRAMES_OUT``, ``IRQ_STATUS`` bit 0 and a
+       status reply follow as for a whole frame, although its remaining lines
+       are not sent.
+   * - ``mem_clk`` reset while a frame is on the port
+     - The line in progress is finished with zero pixels and ``vid_de`` as
+       usual. The raster then goes to blanking without a trailer line, and
+       no status reply is sent for the frame.
+   * - Frame report while a status reply is on the line
+     - The reply is finished unchanged. The report waits and is sent after the
+       reply, or after both replies when both links are live. Reports are far
+       more than the 2 us of two replies apart, because a frame release needs
+       the least vertical blanking in between, so no report waits behind
+       another.
+   * - Frame report that arrives or waits while ``tx_clk`` is in reset
+     - The report is lost and no reply is sent for that frame.
+   * - Link that goes down or comes up while a report's replies are sent
+     - The ports served and flag bit 2 are fixed when the report is taken. A
+       reply in progress is sent to the end.
+   * - ``CONTROL`` bit 16 cleared while a reply is on the line
+     - The reply is sent to the end. A report taken while the bit is clear is
+       dropped without a reply.
+   * - ``HEAD_*`` or ``RX_*`` address setting that reaches ``tx_clk`` while a
+       reply is on the line
+     - That reply can carry bytes of both settings, with an IPv4 header
+       checksum made from the old ones. The next reply uses the new setting.

@@ -962,7 +962,7 @@ Registers and error log
        bit 16, ``VID_HTOTAL``, ``VID_VBLANK``)
      - The register takes the value at once and reads it back. The domain
        uses the reset value of the setting during its reset and for up to
-       0.2 us after it, and the written value from then on.
+       0.25 us after it, and the written value from then on.
    * - Address written as two words (``RX_MAC_HI`` and ``RX_MAC_LO``,
        ``HEAD_MAC_HI`` and ``HEAD_MAC_LO``) while traffic runs
      - Between the two writes the port filters with, and the status replies
@@ -1130,6 +1130,14 @@ Video port and status replies
        applies from the second blanking line on.
    * - ``VID_VBLANK`` write during blanking
      - It applies to the blanking in progress, from the next line end.
+   * - Frame that reaches the 45 ms limit in the cycle in which its swap
+       would be decided
+     - The frame is skipped. A frame whose swap was decided in an earlier
+       ``mem_clk`` cycle is sent.
+   * - More than eight frame times waiting for their frames
+     - The oldest time is dropped and logged (unit 4, code 0x03). Its frame
+       is then timed from its completion (unit 4, code 0x01), so its latency
+       reads low.
    * - ``pix_clk`` reset while a frame is on the port
      - The frame counts as sent. ``FRAMES_OUT``, ``IRQ_STATUS`` bit 0 and a
        status reply follow as for a whole frame, although its remaining lines

@@ -1001,8 +1001,8 @@ Registers and error log
        ahead of the next entry of that source that gets through. Of two
        ``mem_clk`` events in one cycle, the merge's is kept.
    * - Error events of different sources in the same cycle
-     - All are logged, one per cycle, in the order ``mem_clk``, ``pix_clk``,
-       parser, dispatcher.
+     - All are logged while the log has room, one per cycle, in the order
+       ``mem_clk``, ``pix_clk``, parser, dispatcher.
    * - Counter at its maximum
      - Every counter register stops at 0x7FFFFFFF until the reset of its
        domain, and 0x16 and 0x26 until the board reset. ``BLOCKS_LOST`` goes to
@@ -1102,13 +1102,12 @@ SRAM access
    * - Two ports on one SRAM word, one of them writing
      - Does not occur, so the order between ports does not change any result.
        Every area changes hands only after each response of its writer has
-       come back. A ring slot is read
-       only after all 362 of its writes and rewritten only after the decoders
-       have released it. A record is read only after its packet's writes. A
-       tile buffer is read by the wavelet only after the decoders' writes, and
-       written again only after the wavelet has read it. A frame buffer is
-       shown only after its last pixel write, and written again only after
-       the raster has released it.
+       come back. A ring slot is read only after all 362 of its writes and
+       rewritten only after the decoders have released it. A record is read
+       only after its packet's writes. A tile buffer is read by the wavelet
+       only after the decoders' writes, and written again only after the
+       wavelet has read it. A frame buffer is shown only after its last pixel
+       write, and written again only after the raster has released it.
    * - ``mem_clk`` reset with requests in flight
      - No access reaches the pins during the reset. A write accepted before the
        reset may or may not have reached the SRAM, so the ring and both frame
@@ -1143,15 +1142,16 @@ Video port and status replies
        status reply follow as for a whole frame, although its remaining lines
        are not sent.
    * - ``mem_clk`` reset while a frame is on the port
-     - The line in progress is finished with zero pixels and ``vid_de`` as
-       usual. The raster then goes to blanking without a trailer line, and
-       no status reply is sent for the frame.
+     - The line in progress is finished with ``vid_de`` as usual, showing the
+       pixels still in the line FIFO and zeros after them. The raster then
+       goes to blanking without a trailer line, and no status reply is sent
+       for the frame.
    * - Frame report while a status reply is on the line
      - The reply is finished unchanged. The report waits and is sent after the
-       reply, or after both replies when both links are live. Reports are far
-       more than the 2 us of two replies apart, because a frame release needs
-       the least vertical blanking in between, so no report waits behind
-       another.
+       reply, or after both replies when both links are live. Two reports are
+       further apart than the 2 us that two replies take, because a frame
+       release needs the least vertical blanking in between. At most one
+       report therefore waits.
    * - Frame report that arrives or waits while ``tx_clk`` is in reset
      - The report is lost and no reply is sent for that frame.
    * - Link that goes down or comes up while a report's replies are sent

@@ -611,8 +611,9 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``CONTROL``
      - RW
      - 0x00010007
-     - bit 0 port A enable, bit 1 port B enable, bit 2 video enable, bit 16
-       status replies enable
+     - bit 0 port A enable, bit 1 port B enable, bit 2 video enable (when
+       clear, ``vid_de`` and ``vid_data`` stay low while the raster, the syncs
+       and the frame sequence go on), bit 16 status replies enable
    * - 0x02
      - ``SOFT_RESET``
      - WO

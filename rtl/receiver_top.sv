@@ -93,10 +93,7 @@ module receiver_top #(
   // REGISTER BUS OUTPUTS (dec_clk)
   logic [1:0]        port_enable;
   logic              status_enable;
-  // CONTROL bit 2 reaches no unit, because video_out has no enable input.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic              video_enable;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]        phy_reset;
   logic [1:0][47:0]  rx_mac;
   logic [1:0][31:0]  rx_ip;
@@ -602,7 +599,7 @@ module receiver_top #(
   // VIDEO (pix_clk)
   logic        pix_line_valid, pix_line_ready;
   logic [12:0] pix_line_data;
-  logic [20:0] video_config;
+  logic [21:0] video_config;
   logic        mem_in_reset_pix;
   logic        raster_ready, frame_started, frame_sent, in_active;
   logic [11:0] video_data;
@@ -618,8 +615,9 @@ module receiver_top #(
     .rd_ready(pix_line_ready), .rd_data(pix_line_data), .rd_empty(), .rd_drained()
   );
 
-  config_sync #(.WIDTH(21), .RESET_VALUE({13'd1600, 8'd23})) u_video_config (
-    .src_clk(dec_clk), .src_rst_n(dec_rst_n), .src_value({vid_htotal[12:0], vid_vblank[7:0]}),
+  config_sync #(.WIDTH(22), .RESET_VALUE({1'b1, 13'd1600, 8'd23})) u_video_config (
+    .src_clk(dec_clk), .src_rst_n(dec_rst_n),
+    .src_value({video_enable, vid_htotal[12:0], vid_vblank[7:0]}),
     .dst_clk(pix_clk), .dst_rst_n(pix_rst_n), .dst_value(video_config)
   );
 
@@ -638,7 +636,10 @@ module receiver_top #(
     .event_frame(video_event_frame)
   );
 
-  video_io u_video_io (.pix_clk, .data(video_data), .de(video_de), .hsync(video_hsync),
+  // With video disabled the raster and the frame sequence go on, and only
+  // the pixels and the data enable are held low.
+  video_io u_video_io (.pix_clk, .data(video_data & {12{video_config[21]}}),
+                       .de(video_de && video_config[21]), .hsync(video_hsync),
                        .vsync(video_vsync), .vid_clk, .vid_data, .vid_de, .vid_hsync,
                        .vid_vsync);
 

@@ -37,11 +37,18 @@ module ip_udp_filter (
   logic        header_good;
   logic [15:0] udp_expected;    // total length less the IPv4 header
   logic [16:0] expected_length; // frame bytes including the FCS
+  logic        ip_short;        // total length below 46, so the frame is padded
   logic [15:0] payload_left;    // UDP payload bytes still to pass on
   logic        in_ip_header;    // bytes 15 to 33, where the header words are summed
   logic        past_udp_header; // bytes 42 on
+  logic        field_bad_q;     // field_bad of the previous byte
 
   // HEADER FIELD CHECKS
+  // A field compare is registered and folded into mismatch one byte later,
+  // to keep the byte decode and the compare off the mismatch logic. This
+  // loses nothing, because no field sits at bytes 15, 16, 40 or 41, where
+  // mismatch is read, and a frame that ends before byte 41 is filtered by
+  // header_good anyway.
   logic field_bad;
   always_comb begin
     field_bad = 1'b0;
@@ -87,9 +94,11 @@ module ip_udp_filter (
       header_good    <= 1'b0;
       udp_expected   <= '0;
       expected_length <= '0;
+      ip_short       <= 1'b0;
       payload_left   <= '0;
       in_ip_header   <= 1'b0;
       past_udp_header <= 1'b0;
+      field_bad_q    <= 1'b0;
       payload_valid  <= 1'b0;
       payload_data   <= '0;
       payload_index  <= '0;
@@ -103,6 +112,10 @@ module ip_udp_filter (
     end else begin
       payload_valid <= 1'b0;
       end_valid     <= 1'b0;
+      field_bad_q   <= byte_valid && field_bad;
+
+      if (field_bad_q)
+        mismatch <= 1'b1;
 
       if (byte_valid) begin
         high_byte <= byte_data;
@@ -118,16 +131,16 @@ module ip_udp_filter (
           past_udp_header <= 1'b1;
 
         if (byte_index == 12'd0) begin
-          mismatch    <= field_bad;
+          mismatch    <= 1'b0;
           ipv4_known  <= 1'b0;
           checksum    <= '0;
           header_good <= 1'b0;
-        end else if (field_bad)
-          mismatch <= 1'b1;
+        end
 
         if (byte_index == 12'd17) begin
           total_length <= {high_byte, byte_data};
           ipv4_known   <= !mismatch;
+          ip_short     <= {high_byte, byte_data} < 16'd46;
           if ({high_byte, byte_data} < 16'd28)
             mismatch <= 1'b1;
         end
@@ -137,7 +150,7 @@ module ip_udp_filter (
 
         if (byte_index == 12'd18) begin
           udp_expected    <= total_length - 16'd20;
-          expected_length <= (total_length < 16'd46 ? 17'd46 : {1'b0, total_length}) + 17'd18;
+          expected_length <= ip_short ? 17'd64 : {1'b0, total_length} + 17'd18;
         end
 
         if (byte_index == 12'd35 && !checksum_good)

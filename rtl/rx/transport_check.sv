@@ -47,16 +47,21 @@ module transport_check (
 
   // BYTE SELECTION
   // The length field is complete after byte 19, so the count of payload
-  // bytes to store is loaded at byte 20 and used from byte 23 on.
+  // bytes to store is loaded at byte 20 and used from byte 23 on. The flags
+  // left_zero and left_one follow bytes_left, so that the word enables need
+  // no count compare. Header bytes are exactly payload indices 0 to 23, so
+  // index 23 is found from the low five bits.
   logic        length_ok;
   logic [10:0] bytes_left;
+  logic        left_zero;       // bytes_left is 0
+  logic        left_one;        // bytes_left is 1
   logic        in_header;
   logic        store;
   logic        last_byte;
   assign in_header = payload_header;
-  assign store     = in_header || bytes_left != 11'd0;
-  assign last_byte = (payload_index == HEADER - 12'd1 && bytes_left == 11'd0) ||
-                     (!in_header && bytes_left == 11'd1);
+  assign store     = in_header || !left_zero;
+  assign last_byte = (in_header && payload_index[4:0] == 5'(HEADER - 12'd1) && left_zero) ||
+                     (!in_header && left_one);
 
   // WORD PACKING
   // Byte i goes to lane 3 - (i mod 4) with odd parity in bit 8, and lanes
@@ -70,23 +75,30 @@ module transport_check (
   end
 
   // DATAGRAM RULES
-  // The verdict is registered every cycle. Its inputs settle with the last
-  // payload byte, and the frame end follows at least four FCS bytes later.
-  logic first, last, eofm;
-  logic transport_bad;
-  logic transport_bad_q;
+  // The verdict is built from compares registered every cycle, and is itself
+  // registered. Its inputs settle with the last payload byte, and the frame
+  // end reaches this unit at least five cycles later (four FCS bytes, then
+  // the frame ends of mac_rx and of the filter), so the verdict has settled
+  // when it is used. The longest chain is three cycles, from length through
+  // payload_expected and size_bad.
+  logic        first, last, eofm;
+  logic        header_bad;      // magic, version or reserved flags
+  logic        length_zero;
+  logic        length_full;
+  logic        rules_bad;
+  logic [15:0] payload_expected; // UDP payload length that the header length asks for
+  logic        size_bad;
+  logic        crc_bad;
+  logic        transport_bad_q;
   assign first = flags[0];
   assign last  = flags[1];
   assign eofm  = flags[2];
   always_comb begin
-    transport_bad = magic != MAGIC || version != VERSION || flags[7:3] != 5'd0;
+    rules_bad = header_bad;
     if (eofm)
-      transport_bad = transport_bad || first || last || length != 16'd0;
+      rules_bad = rules_bad || first || last || !length_zero;
     else
-      transport_bad = transport_bad || length == 16'd0 || !length_ok ||
-                      (!last && length != 16'(FULL_LENGTH));
-    transport_bad = transport_bad || payload_length != 16'(HEADER) + length ||
-                    ~crc != crc_field;
+      rules_bad = rules_bad || length_zero || !length_ok || (!last && !length_full);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,8 +109,16 @@ module transport_check (
       length          <= '0;
       crc_field       <= '0;
       length_ok       <= 1'b0;
+      header_bad      <= 1'b1;
+      length_zero     <= 1'b1;
+      length_full     <= 1'b0;
+      payload_expected <= '0;
+      size_bad        <= 1'b1;
+      crc_bad         <= 1'b1;
       transport_bad_q <= 1'b1;
       bytes_left      <= '0;
+      left_zero       <= 1'b1;
+      left_one        <= 1'b0;
       crc             <= CRC_INIT;
       word            <= '0;
       written         <= 1'b0;
@@ -123,7 +143,15 @@ module transport_check (
       count_crc_error <= 1'b0;
       count_truncated <= 1'b0;
       count_overflow  <= 1'b0;
-      transport_bad_q <= transport_bad;
+
+      // VERDICT
+      header_bad       <= magic != MAGIC || version != VERSION || flags[7:3] != 5'd0;
+      length_zero      <= length == 16'd0;
+      length_full      <= length == 16'(FULL_LENGTH);
+      payload_expected <= 16'(HEADER) + length;
+      size_bad         <= payload_length != payload_expected;
+      crc_bad          <= ~crc != crc_field;
+      transport_bad_q  <= rules_bad || size_bad || crc_bad;
 
       // HEADER CAPTURE
       if (payload_valid) begin
@@ -144,22 +172,29 @@ module transport_check (
         if (payload_index == 12'd20) begin
           length_ok  <= length <= 16'(FULL_LENGTH);
           bytes_left <= length <= 16'(FULL_LENGTH) ? length[10:0] : 11'd0;
-        end else if (!in_header && bytes_left != 11'd0)
+          left_zero  <= length > 16'(FULL_LENGTH) || length[10:0] == 11'd0;
+          left_one   <= length <= 16'(FULL_LENGTH) && length[10:0] == 11'd1;
+        end else if (!in_header && !left_zero) begin
           bytes_left <= bytes_left - 1'b1;
+          left_zero  <= left_one;
+          left_one   <= bytes_left == 11'd2;
+        end
 
         if (payload_index == 12'd0)
           crc <= CRC_INIT;
         else if (!in_header && store)
           crc <= crc32_byte(crc, payload_data);
 
+        // The word is loaded whether or not the FIFO takes it, to keep
+        // fifo_ready off the enables of the 36 data flops.
         if (store) begin
           word <= word_next;
           if (payload_index[1:0] == 2'd3 || last_byte) begin
+            fifo_data <= word_next;
             if (!fifo_ready || overflow)
               overflow <= 1'b1;
             else begin
               fifo_valid <= 1'b1;
-              fifo_data  <= word_next;
               written    <= 1'b1;
             end
           end

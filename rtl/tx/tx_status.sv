@@ -169,6 +169,10 @@ module tx_status (
            offset == 7'd34 || offset == 7'd35 || offset == 7'd45;
   endfunction
 
+  function automatic logic [7:0] frame_byte(input logic [6:0] offset, input logic port);
+    return per_port(offset) ? port_byte(offset, port) : common_byte(offset);
+  endfunction
+
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,6 +275,12 @@ module tx_status (
   // BYTE PIPELINE
   // Stage one picks the byte, stage two runs the CRC and drives the pins.
   // Both ports get the same bytes, and only the port being served is enabled.
+  // The frame bytes are fetched a word of four ahead of index, so that the
+  // wide byte selector has a cycle of its own. Bytes on the pins while
+  // tx_enable is low are not defined.
+  logic [4:0]  fetch;           // next word of the frame
+  logic        fetch_load;
+  logic [7:0]  fetched [4];
   logic        stage_active;
   logic        stage_data;      // byte counts in the FCS
   logic        stage_fcs;
@@ -278,12 +288,26 @@ module tx_status (
   logic [7:0]  stage_byte;
   logic [31:0] crc;
   logic [7:0]  line_data;
-  logic [7:0]  common;
 
   assign tx_data[0] = line_data;
   assign tx_data[1] = line_data;
 
-  assign common = common_byte(index);
+  assign fetch_load = state == SEND && (position == 7'(PREAMBLE - 1) || (in_frame && index[1:0] == 2'd3));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch   <= '0;
+      fetched <= '{default: '0};
+    end else begin
+      if (state != SEND)
+        fetch <= '0;
+      else if (fetch_load)
+        fetch <= fetch + 1'b1;
+      if (fetch_load)
+        for (int k = 0; k < 4; k++)
+          fetched[k] <= frame_byte({fetch, 2'(k)}, active_port);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -302,10 +326,8 @@ module tx_status (
       stage_fcs_index <= stage_fcs ? stage_fcs_index + 1'b1 : 2'd0;
       if (in_preamble)
         stage_byte <= position == 7'(PREAMBLE - 1) ? 8'hD5 : 8'h55;
-      else if (per_port(index))
-        stage_byte <= port_byte(index, active_port);
       else
-        stage_byte <= common;
+        stage_byte <= fetched[index[1:0]];
 
       tx_enable <= {stage_active && active_port, stage_active && !active_port};
       if (!stage_active)

@@ -59,6 +59,35 @@ module tb_rx_port;
 
   always #4 clk = ~clk;
 
+  // VERDICT SETTLED
+  // The transport verdict is built over registered steps. At each frame end
+  // it must equal the datagram rules applied to the fields as they stand then.
+  int verdict_checks = 0;
+  int verdict_errors = 0;
+  always @(posedge clk) begin
+    if (rst_n && dut.transport.end_valid) begin
+      logic        settled;
+      logic [7:0]  flags;
+      logic [15:0] length;
+      flags   = dut.transport.flags;
+      length  = dut.transport.length;
+      settled = dut.transport.magic != 16'h4A32 || dut.transport.version != 8'd1 || flags[7:3] != 5'd0;
+      if (flags[2])
+        settled = settled || flags[0] || flags[1] || length != 16'd0;
+      else
+        settled = settled || length == 16'd0 || !dut.transport.length_ok || (!flags[1] && length != 16'd1448);
+      settled = settled || dut.transport.payload_length != 16'd24 + length ||
+                ~dut.transport.crc != dut.transport.crc_field;
+      verdict_checks++;
+      if (dut.transport.transport_bad_q != settled) begin
+        if (verdict_errors < 5)
+          $display("ERROR transport verdict %b at a frame end, the fields give %b",
+                   dut.transport.transport_bad_q, settled);
+        verdict_errors++;
+      end
+    end
+  end
+
   // FIFO MODEL
   logic [35:0] pending[$];
   logic [35:0] committed[$];
@@ -230,6 +259,10 @@ module tb_rx_port;
     read_counter(3'd5, count); check("RX_OVERFLOW", count, want_overflow);
     if (counter_errors != 0) begin
       $display("ERROR %0d counter reads went backwards", counter_errors);
+      errors++;
+    end
+    if (verdict_errors != 0) begin
+      $display("ERROR %0d of %0d transport verdicts not settled at the frame end", verdict_errors, verdict_checks);
       errors++;
     end
     check("link_up falls", 31'(link_falls), 2);

@@ -59,8 +59,11 @@ module tx_status (
   assign report_ready = state == IDLE;
 
   // HEADER CHECKSUM
-  // Nine words are summed one per cycle, then folded twice.
+  // Nine words are summed one per cycle, then folded twice. Each word is
+  // selected a cycle before it is added, so the word selector and the adder
+  // have a cycle each.
   logic [19:0] sum;
+  logic [15:0] term;           // header word of the next step
   logic [15:0] checksum;
 
   function automatic logic [15:0] header_word(input logic [3:0] word, input logic [31:0] source,
@@ -195,6 +198,7 @@ module tx_status (
       lost_blocks    <= '0;
       latency        <= '0;
       sum            <= '0;
+      term           <= '0;
       checksum       <= '0;
     end else begin
       unique case (state)
@@ -211,6 +215,7 @@ module tx_status (
               flags[p] <= {5'd0, !link_live[1 - p], report_skipped, report_degraded};
             active_port <= !link_live[0];
             sum   <= '0;
+            term  <= header_word(4'd0, port_ip[0], head_ip, identification);
             step  <= '0;
             if (enable && link_live != 2'b00) state <= CHECKSUM;
             else state <= IDLE;
@@ -219,8 +224,9 @@ module tx_status (
 
         CHECKSUM: begin
           step <= step + 1'b1;
+          term <= header_word(step + 1'b1, port_ip[active_port], head_ip, identification);
           if (step < 4'd9)
-            sum <= sum + {4'd0, header_word(step, port_ip[active_port], head_ip, identification)};
+            sum <= sum + {4'd0, term};
           else
             sum <= {3'd0, {1'b0, sum[15:0]} + {13'd0, sum[19:16]}};
           if (step == 4'd10) begin
@@ -258,6 +264,7 @@ module tx_status (
             if (!active_port && send_both) begin
               active_port <= 1'b1;
               sum         <= '0;
+              term        <= header_word(4'd0, port_ip[1], head_ip, identification);
               step        <= '0;
               state       <= CHECKSUM;
             end else begin

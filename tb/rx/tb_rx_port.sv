@@ -141,6 +141,29 @@ module tb_rx_port;
     end
   endtask
 
+  // A frame whose IPv4 total length of 27 is below the UDP minimum, with
+  // the UDP length, the checksum, the padding and the FCS all consistent
+  // with it, so that only the total length rule can filter it.
+  task automatic short_total_length();
+    logic [19:0] sum;
+    logic [31:0] fcs;
+    frame_bytes = frame_bytes[0:59];
+    frame_bytes[16] = 8'd0;
+    frame_bytes[17] = 8'd27;
+    frame_bytes[38] = 8'd0;
+    frame_bytes[39] = 8'd7;
+    frame_bytes[24] = 8'd0;
+    frame_bytes[25] = 8'd0;
+    sum = 0;
+    for (int i = 14; i < 34; i += 2) sum += {frame_bytes[i], frame_bytes[i + 1]};
+    sum = sum[15:0] + sum[19:16];
+    sum = sum[15:0] + sum[19:16];
+    frame_bytes[24] = ~sum[15:8];
+    frame_bytes[25] = ~sum[7:0];
+    fcs = crc32(frame_bytes);
+    for (int i = 0; i < 4; i++) frame_bytes.push_back(fcs[8 * i +: 8]);
+  endtask
+
   int want_frames = 0, want_fcs = 0, want_filtered = 0, want_crc = 0;
   int want_truncated = 0, want_overflow = 0;
 
@@ -207,6 +230,7 @@ module tb_rx_port;
     build(f); send(); want_filtered++;
     f = good_frame(20, 8'h02, 32'd16); f.udp_length_delta = 16'd1;
     build(f); send(); want_filtered++;
+    build(good_frame(0, 8'h02, 32'd29)); short_total_length(); send(); want_filtered++;
 
     // TRANSPORT
     f = good_frame(20, 8'h02, 32'd17); f.magic = 16'h4A33;

@@ -374,8 +374,8 @@ The port is a chain of four stages, each registered:
 
 - ``rgmii_rx`` joins the two nibbles of a receive clock period into a byte and
   decodes RX_DV, RX_ER and the in-band link status.
-- ``mac_rx`` removes the preamble, numbers the frame bytes from the first
-  destination MAC byte and checks the FCS by its residue.
+- ``mac_rx`` removes the preamble, counts the frame bytes and checks the FCS
+  by its residue.
 - ``ip_udp_filter`` checks the Ethernet, IPv4 and UDP headers against the
   port's own addresses and passes the UDP payload on.
 - ``transport_check`` checks the transport header and the payload CRC, packs the

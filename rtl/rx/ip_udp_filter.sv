@@ -8,7 +8,6 @@ module ip_udp_filter (
 
   input  logic        byte_valid,
   input  logic [7:0]  byte_data,
-  input  logic [11:0] byte_index,
   input  logic        frame_end,
   input  logic        frame_fcs_good,
   input  logic        frame_error,
@@ -39,39 +38,57 @@ module ip_udp_filter (
   logic [16:0] expected_length; // frame bytes including the FCS
   logic        ip_short;        // total length below 46, so the frame is padded
   logic [15:0] payload_left;    // UDP payload bytes still to pass on
-  logic        in_ip_header;    // bytes 15 to 33, where the header words are summed
   logic        past_udp_header; // bytes 42 on
   logic        field_bad_q;     // field_bad of the previous byte
+  logic        payload_more;    // payload_left is not zero
+
+  // BYTE POSITION
+  // Header byte k is flagged by byte_at[k], one-hot, so that no byte index
+  // compare sits in front of the field checks and the register enables. The
+  // flag moves one place per byte, and a cycle without a byte puts it back at
+  // byte 0, because the bytes of a frame come in consecutive cycles. Past
+  // byte 41 no flag is set. The flags have no reset, to leave the flop reset
+  // free for that synchronous load, and byte_valid is low during a reset.
+  logic [41:0] byte_at;
+  logic        word_end;        // second byte of an IPv4 header word
+
+  assign word_end = byte_at[15] || byte_at[17] || byte_at[19] || byte_at[21] || byte_at[23] ||
+                    byte_at[25] || byte_at[27] || byte_at[29] || byte_at[31] || byte_at[33];
+
+  always_ff @(posedge clk)
+    if (!byte_valid)
+      byte_at <= 42'd1;
+    else
+      byte_at <= {byte_at[40:0], 1'b0};
 
   // HEADER FIELD CHECKS
   // A field compare is registered and folded into mismatch one byte later,
-  // to keep the byte decode and the compare off the mismatch logic. This
-  // loses nothing, because no field sits at bytes 15, 16, 40 or 41, where
-  // mismatch is read, and a frame that ends before byte 41 is filtered by
-  // header_good anyway.
+  // to keep the compare off the mismatch logic. This loses nothing, because
+  // mismatch is read at bytes 17 and 41 and no field sits at bytes 16 or 40.
+  // A frame that ends before byte 41 is filtered by header_good anyway.
   logic field_bad;
   always_comb begin
     field_bad = 1'b0;
-    unique case (byte_index)
-      12'd0:  field_bad = byte_data != mac_address[47:40];
-      12'd1:  field_bad = byte_data != mac_address[39:32];
-      12'd2:  field_bad = byte_data != mac_address[31:24];
-      12'd3:  field_bad = byte_data != mac_address[23:16];
-      12'd4:  field_bad = byte_data != mac_address[15:8];
-      12'd5:  field_bad = byte_data != mac_address[7:0];
-      12'd12: field_bad = byte_data != 8'h08;
-      12'd13: field_bad = byte_data != 8'h00;
-      12'd14: field_bad = byte_data != 8'h45;
-      12'd20: field_bad = byte_data[5:0] != 6'd0;          // MF and offset high bits
-      12'd21: field_bad = byte_data != 8'h00;
-      12'd23: field_bad = byte_data != 8'd17;
-      12'd30: field_bad = byte_data != ip_address[31:24];
-      12'd31: field_bad = byte_data != ip_address[23:16];
-      12'd32: field_bad = byte_data != ip_address[15:8];
-      12'd33: field_bad = byte_data != ip_address[7:0];
-      12'd36: field_bad = byte_data != udp_port[15:8];
-      12'd37: field_bad = byte_data != udp_port[7:0];
-      12'd39: field_bad = {high_byte, byte_data} != udp_expected;
+    unique case (1'b1)
+      byte_at[0]:  field_bad = byte_data != mac_address[47:40];
+      byte_at[1]:  field_bad = byte_data != mac_address[39:32];
+      byte_at[2]:  field_bad = byte_data != mac_address[31:24];
+      byte_at[3]:  field_bad = byte_data != mac_address[23:16];
+      byte_at[4]:  field_bad = byte_data != mac_address[15:8];
+      byte_at[5]:  field_bad = byte_data != mac_address[7:0];
+      byte_at[12]: field_bad = byte_data != 8'h08;
+      byte_at[13]: field_bad = byte_data != 8'h00;
+      byte_at[14]: field_bad = byte_data != 8'h45;
+      byte_at[20]: field_bad = byte_data[5:0] != 6'd0;           // MF and offset high bits
+      byte_at[21]: field_bad = byte_data != 8'h00;
+      byte_at[23]: field_bad = byte_data != 8'd17;
+      byte_at[30]: field_bad = byte_data != ip_address[31:24];
+      byte_at[31]: field_bad = byte_data != ip_address[23:16];
+      byte_at[32]: field_bad = byte_data != ip_address[15:8];
+      byte_at[33]: field_bad = byte_data != ip_address[7:0];
+      byte_at[36]: field_bad = byte_data != udp_port[15:8];
+      byte_at[37]: field_bad = byte_data != udp_port[7:0];
+      byte_at[39]: field_bad = {high_byte, byte_data} != udp_expected;
       default: field_bad = 1'b0;
     endcase
   end
@@ -96,7 +113,7 @@ module ip_udp_filter (
       expected_length <= '0;
       ip_short       <= 1'b0;
       payload_left   <= '0;
-      in_ip_header   <= 1'b0;
+      payload_more   <= 1'b0;
       past_udp_header <= 1'b0;
       field_bad_q    <= 1'b0;
       payload_valid  <= 1'b0;
@@ -120,24 +137,19 @@ module ip_udp_filter (
       if (byte_valid) begin
         high_byte <= byte_data;
 
-        // Byte ranges as flags, to avoid two carry-chain compares per byte
-        if (byte_index == 12'd14)
-          in_ip_header <= 1'b1;
-        else if (byte_index == 12'd0 || byte_index == 12'd33)
-          in_ip_header <= 1'b0;
-        if (byte_index == 12'd0)
+        if (byte_at[0])
           past_udp_header <= 1'b0;
-        else if (byte_index == 12'(PAYLOAD_START - 1))
+        else if (byte_at[PAYLOAD_START - 1])
           past_udp_header <= 1'b1;
 
-        if (byte_index == 12'd0) begin
+        if (byte_at[0]) begin
           mismatch    <= 1'b0;
           ipv4_known  <= 1'b0;
           checksum    <= '0;
           header_good <= 1'b0;
         end
 
-        if (byte_index == 12'd17) begin
+        if (byte_at[17]) begin
           total_length <= {high_byte, byte_data};
           ipv4_known   <= !mismatch;
           ip_short     <= {high_byte, byte_data} < 16'd46;
@@ -145,39 +157,41 @@ module ip_udp_filter (
             mismatch <= 1'b1;
         end
 
-        if (in_ip_header && byte_index[0])
+        if (word_end)
           checksum <= checksum + {4'd0, high_byte, byte_data};
 
-        if (byte_index == 12'd18) begin
+        if (byte_at[18]) begin
           udp_expected    <= total_length - 16'd20;
           expected_length <= ip_short ? 17'd64 : {1'b0, total_length} + 17'd18;
         end
 
-        if (byte_index == 12'd35 && !checksum_good)
+        if (byte_at[35] && !checksum_good)
           mismatch <= 1'b1;
 
-        if (byte_index == 12'd39)
+        if (byte_at[39])
           udp_length <= {high_byte, byte_data};
 
 
-        if (byte_index == 12'd40)
+        if (byte_at[40])
           payload_length <= udp_length - 16'd8;
 
-        if (byte_index == 12'd41) begin
+        if (byte_at[41]) begin
           header_good    <= !mismatch;
           payload_left   <= mismatch ? 16'd0 : payload_length;
+          payload_more   <= !mismatch && payload_length != 16'd0;
           payload_index  <= '1;
           payload_header <= 1'b1;
         end
 
 
-        if (past_udp_header && payload_left != 16'd0) begin
+        if (past_udp_header && payload_more) begin
           payload_valid <= 1'b1;
           payload_data  <= byte_data;
           payload_index <= payload_index + 1'b1;
           if (payload_index == 12'd23)
             payload_header <= 1'b0;
           payload_left  <= payload_left - 1'b1;
+          payload_more  <= payload_left != 16'd1;
         end
       end
 
@@ -190,6 +204,7 @@ module ip_udp_filter (
                          ({5'd0, frame_length} != expected_length);
         header_good   <= 1'b0;
         payload_left  <= '0;
+        payload_more  <= 1'b0;
         mismatch      <= 1'b0;
         ipv4_known    <= 1'b0;
       end

@@ -7,7 +7,6 @@ module mac_rx (
   input  logic [7:0]  data,
   output logic        byte_valid,
   output logic [7:0]  byte_data,
-  output logic [11:0] byte_index,     // from the first destination MAC byte, saturating
   output logic        frame_end,      // one cycle after the last byte
   output logic        frame_fcs_good,
   output logic        frame_error,    // RGMII error or broken preamble
@@ -31,7 +30,6 @@ module mac_rx (
       error_seen     <= 1'b0;
       byte_valid     <= 1'b0;
       byte_data      <= 8'h00;
-      byte_index     <= '0;
       frame_end      <= 1'b0;
       frame_fcs_good <= 1'b0;
       frame_error    <= 1'b0;
@@ -74,7 +72,6 @@ module mac_rx (
           if (data_valid) begin
             byte_valid <= 1'b1;
             byte_data  <= data;
-            byte_index <= count;
             crc        <= crc32_byte(crc, data);
             if (count != '1)
               count <= count + 1'b1;

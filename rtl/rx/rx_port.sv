@@ -37,14 +37,13 @@ module rx_port (
   // MAC
   logic        byte_valid;
   logic [7:0]  byte_data;
-  logic [11:0] byte_index;
   logic        frame_end, frame_fcs_good, frame_error;
   logic [11:0] frame_length;
 
   mac_rx mac (
     .clk, .rst_n,
     .data_valid, .data_error, .data,
-    .byte_valid, .byte_data, .byte_index,
+    .byte_valid, .byte_data,
     .frame_end, .frame_fcs_good, .frame_error, .frame_length
   );
 
@@ -59,7 +58,7 @@ module rx_port (
   ip_udp_filter filter (
     .clk, .rst_n,
     .mac_address, .ip_address, .udp_port,
-    .byte_valid, .byte_data, .byte_index,
+    .byte_valid, .byte_data,
     .frame_end, .frame_fcs_good, .frame_error, .frame_length,
     .payload_valid, .payload_data, .payload_index, .payload_header, .payload_length,
     .end_valid, .end_fcs_good, .end_error, .end_truncated, .end_filtered

@@ -303,8 +303,9 @@ module tx_status (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch   <= '0;
-      fetched <= '{default: '0};
+      fetch <= '0;
+      for (int k = 0; k < 4; k++)
+        fetched[k] <= '0;
     end else begin
       if (state != SEND)
         fetch <= '0;

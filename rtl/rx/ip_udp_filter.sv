@@ -65,33 +65,29 @@ module ip_udp_filter (
   // A field compare is registered and folded into mismatch one byte later,
   // to keep the compare off the mismatch logic. This loses nothing, because
   // mismatch is read at bytes 17 and 41 and no field sits at bytes 16 or 40.
-  // A frame that ends before byte 41 is filtered by header_good anyway.
+  // A frame that ends before byte 41 is filtered by header_good anyway. The
+  // checks are ORed, because the position flags are one-hot.
   logic field_bad;
-  always_comb begin
-    field_bad = 1'b0;
-    unique case (1'b1)
-      byte_at[0]:  field_bad = byte_data != mac_address[47:40];
-      byte_at[1]:  field_bad = byte_data != mac_address[39:32];
-      byte_at[2]:  field_bad = byte_data != mac_address[31:24];
-      byte_at[3]:  field_bad = byte_data != mac_address[23:16];
-      byte_at[4]:  field_bad = byte_data != mac_address[15:8];
-      byte_at[5]:  field_bad = byte_data != mac_address[7:0];
-      byte_at[12]: field_bad = byte_data != 8'h08;
-      byte_at[13]: field_bad = byte_data != 8'h00;
-      byte_at[14]: field_bad = byte_data != 8'h45;
-      byte_at[20]: field_bad = byte_data[5:0] != 6'd0;           // MF and offset high bits
-      byte_at[21]: field_bad = byte_data != 8'h00;
-      byte_at[23]: field_bad = byte_data != 8'd17;
-      byte_at[30]: field_bad = byte_data != ip_address[31:24];
-      byte_at[31]: field_bad = byte_data != ip_address[23:16];
-      byte_at[32]: field_bad = byte_data != ip_address[15:8];
-      byte_at[33]: field_bad = byte_data != ip_address[7:0];
-      byte_at[36]: field_bad = byte_data != udp_port[15:8];
-      byte_at[37]: field_bad = byte_data != udp_port[7:0];
-      byte_at[39]: field_bad = {high_byte, byte_data} != udp_expected;
-      default: field_bad = 1'b0;
-    endcase
-  end
+  assign field_bad =
+    (byte_at[0]  && byte_data != mac_address[47:40]) ||
+    (byte_at[1]  && byte_data != mac_address[39:32]) ||
+    (byte_at[2]  && byte_data != mac_address[31:24]) ||
+    (byte_at[3]  && byte_data != mac_address[23:16]) ||
+    (byte_at[4]  && byte_data != mac_address[15:8]) ||
+    (byte_at[5]  && byte_data != mac_address[7:0]) ||
+    (byte_at[12] && byte_data != 8'h08) ||
+    (byte_at[13] && byte_data != 8'h00) ||
+    (byte_at[14] && byte_data != 8'h45) ||
+    (byte_at[20] && byte_data[5:0] != 6'd0) ||      // MF and offset high bits
+    (byte_at[21] && byte_data != 8'h00) ||
+    (byte_at[23] && byte_data != 8'd17) ||
+    (byte_at[30] && byte_data != ip_address[31:24]) ||
+    (byte_at[31] && byte_data != ip_address[23:16]) ||
+    (byte_at[32] && byte_data != ip_address[15:8]) ||
+    (byte_at[33] && byte_data != ip_address[7:0]) ||
+    (byte_at[36] && byte_data != udp_port[15:8]) ||
+    (byte_at[37] && byte_data != udp_port[7:0]) ||
+    (byte_at[39] && {high_byte, byte_data} != udp_expected);
 
   // The header checksum is summed plainly over ten words. The sum is at most
   // 20 bits, so its one's complement fold is 0xFFFF exactly when the low 16

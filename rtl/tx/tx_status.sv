@@ -215,7 +215,7 @@ module tx_status (
               flags[p] <= {5'd0, !link_live[1 - p], report_skipped, report_degraded};
             active_port <= !link_live[0];
             sum   <= '0;
-            term  <= header_word(4'd0, port_ip[0], head_ip, identification);
+            term  <= header_word(4'd0, port_ip[!link_live[0]], head_ip, identification);
             step  <= '0;
             if (enable && link_live != 2'b00) state <= CHECKSUM;
             else state <= IDLE;
@@ -299,7 +299,8 @@ module tx_status (
   assign tx_data[0] = line_data;
   assign tx_data[1] = line_data;
 
-  assign fetch_load = state == SEND && (position == 7'(PREAMBLE - 1) || (in_frame && index[1:0] == 2'd3));
+  assign fetch_load = state == SEND &&
+                      (position == 7'(PREAMBLE - 1) || (in_frame && index[1:0] == 2'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -59,8 +59,11 @@ module tx_status (
   assign report_ready = state == IDLE;
 
   // HEADER CHECKSUM
-  // Nine words are summed one per cycle, then folded twice.
+  // Nine words are summed one per cycle, then folded twice. Each word is
+  // selected a cycle before it is added, so the word selector and the adder
+  // have a cycle each.
   logic [19:0] sum;
+  logic [15:0] term;           // header word of the next step
   logic [15:0] checksum;
 
   function automatic logic [15:0] header_word(input logic [3:0] word, input logic [31:0] source,
@@ -169,6 +172,10 @@ module tx_status (
            offset == 7'd34 || offset == 7'd35 || offset == 7'd45;
   endfunction
 
+  function automatic logic [7:0] frame_byte(input logic [6:0] offset, input logic port);
+    return per_port(offset) ? port_byte(offset, port) : common_byte(offset);
+  endfunction
+
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,6 +198,7 @@ module tx_status (
       lost_blocks    <= '0;
       latency        <= '0;
       sum            <= '0;
+      term           <= '0;
       checksum       <= '0;
     end else begin
       unique case (state)
@@ -207,6 +215,7 @@ module tx_status (
               flags[p] <= {5'd0, !link_live[1 - p], report_skipped, report_degraded};
             active_port <= !link_live[0];
             sum   <= '0;
+            term  <= header_word(4'd0, port_ip[!link_live[0]], head_ip, identification);
             step  <= '0;
             if (enable && link_live != 2'b00) state <= CHECKSUM;
             else state <= IDLE;
@@ -215,8 +224,9 @@ module tx_status (
 
         CHECKSUM: begin
           step <= step + 1'b1;
+          term <= header_word(step + 1'b1, port_ip[active_port], head_ip, identification);
           if (step < 4'd9)
-            sum <= sum + {4'd0, header_word(step, port_ip[active_port], head_ip, identification)};
+            sum <= sum + {4'd0, term};
           else
             sum <= {3'd0, {1'b0, sum[15:0]} + {13'd0, sum[19:16]}};
           if (step == 4'd10) begin
@@ -254,6 +264,7 @@ module tx_status (
             if (!active_port && send_both) begin
               active_port <= 1'b1;
               sum         <= '0;
+              term        <= header_word(4'd0, port_ip[1], head_ip, identification);
               step        <= '0;
               state       <= CHECKSUM;
             end else begin
@@ -271,6 +282,12 @@ module tx_status (
   // BYTE PIPELINE
   // Stage one picks the byte, stage two runs the CRC and drives the pins.
   // Both ports get the same bytes, and only the port being served is enabled.
+  // The frame bytes are fetched a word of four ahead of index, so that the
+  // wide byte selector has a cycle of its own. Bytes on the pins while
+  // tx_enable is low are not defined.
+  logic [4:0]  fetch;           // next word of the frame
+  logic        fetch_load;
+  logic [7:0]  fetched [4];
   logic        stage_active;
   logic        stage_data;      // byte counts in the FCS
   logic        stage_fcs;
@@ -278,12 +295,28 @@ module tx_status (
   logic [7:0]  stage_byte;
   logic [31:0] crc;
   logic [7:0]  line_data;
-  logic [7:0]  common;
 
   assign tx_data[0] = line_data;
   assign tx_data[1] = line_data;
 
-  assign common = common_byte(index);
+  assign fetch_load = state == SEND &&
+                      (position == 7'(PREAMBLE - 1) || (in_frame && index[1:0] == 2'd3));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch <= '0;
+      for (int k = 0; k < 4; k++)
+        fetched[k] <= '0;
+    end else begin
+      if (state != SEND)
+        fetch <= '0;
+      else if (fetch_load)
+        fetch <= fetch + 1'b1;
+      if (fetch_load)
+        for (int k = 0; k < 4; k++)
+          fetched[k] <= frame_byte({fetch, 2'(k)}, active_port);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -302,10 +335,8 @@ module tx_status (
       stage_fcs_index <= stage_fcs ? stage_fcs_index + 1'b1 : 2'd0;
       if (in_preamble)
         stage_byte <= position == 7'(PREAMBLE - 1) ? 8'hD5 : 8'h55;
-      else if (per_port(index))
-        stage_byte <= port_byte(index, active_port);
       else
-        stage_byte <= common;
+        stage_byte <= fetched[index[1:0]];
 
       tx_enable <= {stage_active && active_port, stage_active && !active_port};
       if (!stage_active)

@@ -59,6 +59,35 @@ module tb_rx_port;
 
   always #4 clk = ~clk;
 
+  // VERDICT SETTLED
+  // The transport verdict is built over registered steps. At each frame end
+  // it must equal the datagram rules applied to the fields as they stand then.
+  int verdict_checks = 0;
+  int verdict_errors = 0;
+  always @(posedge clk) begin
+    if (rst_n && dut.transport.end_valid) begin
+      logic        settled;
+      logic [7:0]  flags;
+      logic [15:0] length;
+      flags   = dut.transport.flags;
+      length  = dut.transport.length;
+      settled = dut.transport.magic != 16'h4A32 || dut.transport.version != 8'd1 || flags[7:3] != 5'd0;
+      if (flags[2])
+        settled = settled || flags[0] || flags[1] || length != 16'd0;
+      else
+        settled = settled || length == 16'd0 || !dut.transport.length_ok || (!flags[1] && length != 16'd1448);
+      settled = settled || dut.transport.payload_length != 16'd24 + length ||
+                ~dut.transport.crc != dut.transport.crc_field;
+      verdict_checks++;
+      if (dut.transport.transport_bad_q != settled) begin
+        if (verdict_errors < 5)
+          $display("ERROR transport verdict %b at a frame end, the fields give %b",
+                   dut.transport.transport_bad_q, settled);
+        verdict_errors++;
+      end
+    end
+  end
+
   // FIFO MODEL
   logic [35:0] pending[$];
   logic [35:0] committed[$];
@@ -110,6 +139,29 @@ module tb_rx_port;
       $display("ERROR %s is %0d, expected %0d", name, got, want);
       errors++;
     end
+  endtask
+
+  // A frame whose IPv4 total length of 27 is below the UDP minimum, with
+  // the UDP length, the checksum, the padding and the FCS all consistent
+  // with it, so that only the total length rule can filter it.
+  task automatic short_total_length();
+    logic [19:0] sum;
+    logic [31:0] fcs;
+    frame_bytes = frame_bytes[0:59];
+    frame_bytes[16] = 8'd0;
+    frame_bytes[17] = 8'd27;
+    frame_bytes[38] = 8'd0;
+    frame_bytes[39] = 8'd7;
+    frame_bytes[24] = 8'd0;
+    frame_bytes[25] = 8'd0;
+    sum = 0;
+    for (int i = 14; i < 34; i += 2) sum += {frame_bytes[i], frame_bytes[i + 1]};
+    sum = sum[15:0] + sum[19:16];
+    sum = sum[15:0] + sum[19:16];
+    frame_bytes[24] = ~sum[15:8];
+    frame_bytes[25] = ~sum[7:0];
+    fcs = crc32(frame_bytes);
+    for (int i = 0; i < 4; i++) frame_bytes.push_back(fcs[8 * i +: 8]);
   endtask
 
   int want_frames = 0, want_fcs = 0, want_filtered = 0, want_crc = 0;
@@ -178,6 +230,7 @@ module tb_rx_port;
     build(f); send(); want_filtered++;
     f = good_frame(20, 8'h02, 32'd16); f.udp_length_delta = 16'd1;
     build(f); send(); want_filtered++;
+    build(good_frame(0, 8'h02, 32'd29)); short_total_length(); send(); want_filtered++;
 
     // TRANSPORT
     f = good_frame(20, 8'h02, 32'd17); f.magic = 16'h4A33;
@@ -230,6 +283,10 @@ module tb_rx_port;
     read_counter(3'd5, count); check("RX_OVERFLOW", count, want_overflow);
     if (counter_errors != 0) begin
       $display("ERROR %0d counter reads went backwards", counter_errors);
+      errors++;
+    end
+    if (verdict_errors != 0) begin
+      $display("ERROR %0d of %0d transport verdicts not settled at the frame end", verdict_errors, verdict_checks);
       errors++;
     end
     check("link_up falls", 31'(link_falls), 2);

@@ -127,8 +127,6 @@ class Bench {
     checker_.reset(new VideoChecker(expected_, note_.by_number || board_reset_ != kNever, board_reset_ != kNever));
     spi_.reset(new SpiMaster(kSpiHalf));
     dr12_ = name_.rfind("dr12_", 0) == 0;
-    for (const TraceEvent& event : control_.events)
-      if (event.kind == kDecoderHold) fail("decoder hold event: the bench has no hook on cb_dispatch");
   }
 
   ~Bench() { top_->final(); }
@@ -268,6 +266,7 @@ class Bench {
     if (undriven_reads_) fail(std::to_string(undriven_reads_) + " register reads at the end with MISO not driven");
     if (capture_->lines_seen() == 0) fail("no HSYNC seen on the video port");
     if (dr12_ && polls_judged_ == 0) fail("no DR-12 read could be judged");
+    if (holding_) fail("the decoders were still held at the end");
     if (board_reset_ != kNever && now_ > board_reset_ && id_checks_ == 0)
       fail("no ID read after the board reset finished");
     check_end_counters();
@@ -293,9 +292,11 @@ class Bench {
            static_cast<unsigned long long>(link_b_->frames_sent()),
            static_cast<unsigned long long>(link_b_->frames_dropped()),
            static_cast<unsigned long long>(options_.seed));
-    printf("  SOFT_RESET writes %llu, reset ends with an access %llu, DR-12 reads judged %llu, ring flips %llu\n",
+    printf("  SOFT_RESET writes %llu, reset ends with an access %llu, DR-12 reads judged %llu, ring flips %llu, "
+           "decoder hold changes %llu\n",
            static_cast<unsigned long long>(soft_resets_), static_cast<unsigned long long>(reset_ends_),
-           static_cast<unsigned long long>(polls_judged_), static_cast<unsigned long long>(ring_flips_));
+           static_cast<unsigned long long>(polls_judged_), static_cast<unsigned long long>(ring_flips_),
+           static_cast<unsigned long long>(hold_changes_));
     return pass ? 0 : 1;
   }
 
@@ -341,9 +342,39 @@ class Bench {
       int lane = event.bytes[4];
       sram_b_->flip_bit(slot * 384 + word, lane * 9);
       ring_flips_++;
-    } else if (event.kind != kDecoderHold) {
+    } else if (event.kind == kDecoderHold) {
+      hold_decoders(event.domain != 0);
+    } else {
       fail("control event of kind " + std::to_string(event.kind) + " is not a control event");
     }
+  }
+
+  // DECODER HOLD
+  // The hold forces both sides of the handshakes between cb_dispatch and the
+  // decoders low, so no decoder takes a job and none hands back a result. A
+  // decoder that is busy finishes its code-block and waits with done_valid
+  // high behind the force, so its ring slots and tile stay held as in the model.
+  void hold_decoders(bool hold) {
+#ifdef BENCH_GATE
+    if (hold) fail("decoder hold event: the netlist has no forceable handshake nets");
+#else
+    auto root = top_->rootp;
+    const SData enable = hold ? 0xFFFF : 0;
+    root->receiver_top__DOT__job_valid__VforceEn = enable;
+    root->receiver_top__DOT__job_ready__VforceEn = enable;
+    root->receiver_top__DOT__done_valid__VforceEn = enable;
+    root->receiver_top__DOT__done_ready__VforceEn = enable;
+    root->receiver_top__DOT__job_valid__VforceVal = 0;
+    root->receiver_top__DOT__job_ready__VforceVal = 0;
+    root->receiver_top__DOT__done_valid__VforceVal = 0;
+    root->receiver_top__DOT__done_ready__VforceVal = 0;
+    top_->eval();
+    if (hold && (root->receiver_top__DOT__job_valid__VforceRd | root->receiver_top__DOT__job_ready__VforceRd |
+                 root->receiver_top__DOT__done_valid__VforceRd | root->receiver_top__DOT__done_ready__VforceRd))
+      fail("decoder hold at " + format_time(now_) + " did not reach the handshake nets");
+    holding_ = hold;
+    hold_changes_++;
+#endif
   }
 
   void remember_resets() {
@@ -527,6 +558,8 @@ class Bench {
   Time board_reset_ = kNever;
   uint64_t id_checks_ = 0;
   uint64_t polls_judged_ = 0, soft_resets_ = 0, reset_ends_ = 0, undriven_reads_ = 0, ring_flips_ = 0;
+  uint64_t hold_changes_ = 0;
+  bool holding_ = false;
   bool video_armed_ = false;
   std::map<unsigned, uint32_t> register_values_;
   std::vector<std::string> failures_;

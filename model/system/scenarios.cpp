@@ -582,6 +582,48 @@ std::vector<Scenario> make_catalogue() {
                         c.finish();
                     }});
 
+    // SHORT CASES FOR CI
+    list.push_back({"short_corruption",
+                    "Two frames at line rate. At the source, before the CRC is made, frame 0 has one bit flipped "
+                    "in the body of tile 0's last packet and the SOP of tile 1's second packet broken, so both "
+                    "pass the ports. The same datagram of frame 1 is corrupted on both links and lost. The flip "
+                    "rolls its code-block back, the parser resumes at the next SOP, the lost datagram is an "
+                    "erasure, and the tiles they touch are flagged.",
+                    "", 512, 256, [](Context& c) {
+                        c.frames = 2;
+                        c.begin();
+                        c.add(c.image(0), 0, 0, 0, [](std::vector<uint8_t>& codestream) {
+                            const transport::Markers markers = transport::find_markers(codestream);
+                            if (markers.sot.size() < 2 || markers.sop.size() < 6)
+                                throw std::runtime_error("short_corruption: frame 0 has too few markers");
+                            const uint32_t body_end = markers.sot[1];
+                            uint32_t flip = markers.sop[3] + (body_end - markers.sop[3]) * 3 / 4;
+                            while (flip + 1 < body_end &&
+                                   (codestream[flip - 1] == 0xFF || (codestream[flip] ^ 0x04) == 0xFF))
+                                ++flip;
+                            codestream[flip] ^= 0x04;
+                            codestream[markers.sop[5] + 1] = 0x00;
+                        });
+                        c.burst(1, c.last_send_ns + 2 * ms);
+                        const uint32_t lost = c.layout(1).first_sequence + c.layout(1).datagrams / 2;
+                        c.impairments[0].corrupt_payload.insert(lost);
+                        c.impairments[1].corrupt_payload.insert(lost);
+                        c.finish();
+                    }});
+
+    list.push_back({"short_reset_rx_a",
+                    "Two frames at line rate. SOFT_RESET of port A in the middle of datagram 10 of frame 0. Link "
+                    "B covers the gap, port A rejoins after 100 us of steady clock and carries frame 1 with B.",
+                    "", 512, 256, [](Context& c) {
+                        c.frames = 2;
+                        c.begin();
+                        c.burst(0, 0);
+                        const int64_t start = c.wire_start(0, c.layout(0).first_sequence + 10) + 300 * 8;
+                        c.channels[0].outages.push_back({start, start + transport::steady_clock_ns, false, true});
+                        c.burst(1, c.last_send_ns + 2 * ms);
+                        c.finish();
+                    }});
+
     return list;
 }
 

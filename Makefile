@@ -12,7 +12,8 @@ PNR_JOBS ?= 4
 # Fragments append their CI stages to TEST_STAGES, their full-size runs to
 # FULL_STAGES and their model checks to MODEL_STAGES. A unit fragment in
 # rtl/NAME/unit.mk must also define the target NAME-test, which make test runs.
-TEST_STAGES  := lint flow-test lib-test platform-test codec-test system-test
+# The CI stages start in the order of TEST_STAGES, the longest chains first.
+TEST_STAGES  := synth codec-test system-test top-bench lib-test platform-test mutation-test lint flow-test
 FULL_STAGES  := codec-full
 MODEL_STAGES := murphi
 
@@ -30,19 +31,23 @@ TEST_STAGES += $(foreach fragment,$(UNIT_FRAGMENTS),$(notdir $(patsubst %/,%,$(d
 include tb/unit/unit.mk
 TOP_BENCH_TARGET ?= bench-test
 TOP_BENCH_FULL   ?= bench-full
-TEST_STAGES += top-bench pins pack
+TEST_STAGES += pins pack
 FULL_STAGES += top-bench-full
 
-# Planted faults run last, because their pin and pack checks reuse the synthesis.
 include tools/mutation.mk
-TEST_STAGES += mutation-test
+
+# A CI stage waits for the stages whose output it reads: the model library,
+# the vectors, the synthesis, and the stamps that the planted faults seed
+# their copies with.
+TEST_AFTER := system-test:codec-test parser-test:codec-test t1-test:codec-test unitbench-test:codec-test \
+              top-bench:system-test pins:synth pack:synth mutation-test:lib-test,platform-test
 
 .PHONY: test full model lint flow-test lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
         synth-diag pnr-diag \
         pnr-seeds ooc
 
 test:
-	flow/run_stages.sh $(TEST_STAGES)
+	flow/run_stages.sh --after "$(TEST_AFTER)" $(TEST_STAGES)
 
 full:
 	flow/run_stages.sh $(FULL_STAGES) synth pins pack pnr-seeds pnr-diag

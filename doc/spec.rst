@@ -4154,7 +4154,7 @@ made at 1536 x 1536 with ``--size``.
      -
    * - ``dr10_collimated_stall``
      - collimated stream, every decoder held 70 ms, one frame skipped
-     - the hold needs a bench hook on ``cb_dispatch``
+     - the bench holds the decoder handshakes
    * - ``dr12_spi_stopped_port``, ``dr12_spi_domain_reset``
      - port B clock stops for good, or port A soft reset, during register reads
      - the reads are the bench's own
@@ -4199,6 +4199,14 @@ made at 1536 x 1536 with ``--size``.
      - both copies of every datagram within cycles of each other
      - the bench checks one SRAM B write burst per datagram and sweeps the
        phase with its clock drift
+   * - ``short_corruption``
+     - two frames at line rate, a body bit flipped and an SOP broken at the
+       source in frame 0, one datagram of frame 1 corrupted on both links
+     -
+   * - ``short_reset_rx_a``, ``reset_rx_a_in_burst``
+     - two frames at line rate, port A soft reset in the last datagram of
+       frame 0, or in datagram 10 with eight more due in the next 100 us
+     -
 
 ``make system-vectors-full`` makes four of them at 1536 x 1536. The model
 gives the following for them.
@@ -4943,16 +4951,35 @@ has come out and 2 ms more have passed, or for at most 50 ms
 (``--drain-ms``). If no HSYNC was seen during the whole run, it stops at the
 end time, because a raster that never ran cannot deliver frames.
 
+Decoder hold
+""""""""""""
+
+A control event of kind 7 holds every decoder (domain 1) or lets them go
+(domain 0). The model starts no job during a hold and stretches every job
+that overlaps it. The bench forces ``job_valid``, ``job_ready``,
+``done_valid`` and ``done_ready`` of ``receiver_top`` low through nets that
+``tb/top/bench.vlt`` makes forceable, so both sides of every handshake between
+``cb_dispatch`` and the decoders see no transfer. No decoder takes a job
+during the hold, and a busy decoder finishes its code-block and keeps its
+result until the release, so its ring slots and its tile stay held as in the
+model. Such a block ends up to one decode time earlier than in the model. The
+hook uses only the net names of the top level, so it does not depend on the
+dispatcher's internals. A scenario fails if the forced value does not reach
+the nets or a hold is still on at the end. The gate-level build has no such
+nets and fails a hold event.
+
 Scenarios
 ^^^^^^^^^
 
-The scenario list is ``tb/top/scenarios.txt``, the 36 names of the scenario
+The scenario list is ``tb/top/scenarios.txt``, the 39 names of the scenario
 table of the system model and one scenario of the bench's own,
 ``reset_board``. The vectors are the short ones (512 x 256, or 768 x 512 where
 a frame needs more tiles). ``make bench-all`` runs the whole list. The CI
-stage (``make bench-test``) runs only ``tb/top/scenarios_ci.txt``, the three
-scenarios that are shortest in simulated time, because the whole list takes
-hours on the integrated design (see Run time). ``make bench-full`` runs
+stage (``make bench-test``) runs only ``tb/top/scenarios_ci.txt``, because
+the whole list takes hours on the integrated design (see Run time). It holds
+the three scenarios of the table that are shortest in simulated time and the
+two made for CI, ``short_corruption`` and ``short_reset_rx_a``, which end
+7 ms into the trace. ``make bench-full`` runs
 ``clean_paced`` at 1536 x 1536 from ``build/vectors-full``.
 
 ``reset_board`` plays the ``dr09_skew_0`` traces and pulls ``reset_n`` low for
@@ -5002,7 +5029,11 @@ answered it must read 0x4A320001, and the read after it must.
        ``murphi_c4_*``
      - as above
      - per file
-     - decoder hold: no hook, the scenario fails
+     - decoder hold (see below)
+   * - ``short_corruption``, ``short_reset_rx_a``, ``reset_rx_a_in_burst``
+     - exact
+     - per file
+     - link events and a ``SOFT_RESET`` write from the traces
 
 Every scenario also carries the SRAM protocol checks, the raster checks and
 the reset accesses.

@@ -612,8 +612,23 @@ std::vector<Scenario> make_catalogue() {
                     }});
 
     list.push_back({"short_reset_rx_a",
-                    "Two frames at line rate. SOFT_RESET of port A in the middle of datagram 10 of frame 0. Link "
-                    "B covers the gap, port A rejoins after 100 us of steady clock and carries frame 1 with B.",
+                    "Two frames at line rate. SOFT_RESET of port A in the middle of the last datagram of frame 0, "
+                    "while its FIFO still holds the datagrams ahead of it. Link B covers the gap, and port A "
+                    "rejoins before frame 1 and carries it with B.",
+                    "", 512, 256, [](Context& c) {
+                        c.frames = 2;
+                        c.begin();
+                        c.burst(0, 0);
+                        const int64_t start = c.wire_start(0, c.last_sequence(0)) + 300 * 8;
+                        c.channels[0].outages.push_back({start, start + transport::steady_clock_ns, false, true});
+                        c.burst(1, c.last_send_ns + 2 * ms);
+                        c.finish();
+                    }});
+
+    list.push_back({"reset_rx_a_in_burst",
+                    "Two frames at line rate. SOFT_RESET of port A in the middle of datagram 10 of frame 0, with "
+                    "about eight more datagrams of the burst due within the following 100 us. Link B covers "
+                    "the gap, and port A rejoins for the rest of the burst.",
                     "", 512, 256, [](Context& c) {
                         c.frames = 2;
                         c.begin();

@@ -297,6 +297,11 @@ class Bench {
            static_cast<unsigned long long>(soft_resets_), static_cast<unsigned long long>(reset_ends_),
            static_cast<unsigned long long>(polls_judged_), static_cast<unsigned long long>(ring_flips_),
            static_cast<unsigned long long>(hold_changes_));
+    if (!register_values_.empty()) {
+      printf("  registers at the end:");
+      for (const auto& [address, value] : register_values_) printf(" 0x%02X=%u", address, value);
+      printf("\n");
+    }
     return pass ? 0 : 1;
   }
 

@@ -74,9 +74,11 @@ Open (known issues):
 - A `mem_clk` reset now restarts the parser, dispatcher and decoders, so `PARSER_RESYNCS`,
   `PARSER_HEADER_ERRORS`, `BLOCKS_ROLLED_BACK` and `BLOCKS_LOST` count from it, which the model does
   not do. The new per-slot release rule of a head restart is not in the Murphi models.
-- `dr01_drop_fifo_busy` and `skipped_frame_reuse` differ from the model's timing, four scenarios need a
-  decoder hold that the bench cannot apply, and `murphi_c1_old_stream_after_sync` miscounts seven late
-  datagrams. One guard bit cannot code some images (DR-20), and a head that returns with a lower stream
+- `dr01_drop_fifo_busy` and `skipped_frame_reuse` differ from the model's timing, and
+  `murphi_c1_old_stream_after_sync` miscounts seven late datagrams. With the bench's decoder hold,
+  `dr10_collimated_stall` and `murphi_c2_held_slot_restart` pass, while `murphi_c3` and `murphi_c4` read
+  low latencies for the frames whose time reports the 8-entry queue of `frame_seq` dropped. A port
+  reset in mid-burst rejoins sooner in the RTL than in the model (`reset_rx_a_in_burst`). One guard bit cannot code some images (DR-20), and a head that returns with a lower stream
   number is never followed (DR-21).
 - The four-state run of the whole top level cannot run, because Icarus 13 rejects constructs in
   `path_merge`, `spi_slave` and `t1_decoder`, and the unit harness cannot drive the array ports of

@@ -5157,10 +5157,27 @@ Every figure below is the bench's own summary line or the runner's time.
      - 141.8 ms
      - 780 s
      - 0.18 ms/s
+   * - integrated top
+     - ``short_corruption``, seed 701
+     - 16.0 ms
+     - 88 s
+     - 0.18 ms/s
+   * - integrated top
+     - ``short_reset_rx_a``, seed 702
+     - 16.0 ms
+     - 90 s
+     - 0.18 ms/s
+   * - integrated top
+     - ``murphi_c2_held_slot_restart``, seed 700
+     - 408.4 ms
+     - 2,400 s
+     - 0.17 ms/s
 
 The short scenarios add up to 5.3 s of simulated time, which is about eight
 CPU hours on the integrated design, so the whole list cannot run in a CI stage
-of ten minutes. The CI stage runs the three shortest scenarios. ``make
+of ten minutes. The CI stage runs the three shortest scenarios of the table
+and the two short cases made for it, which add about 90 s each on a free core
+and fit beside the two longer scenarios with three jobs. ``make
 bench-test BENCH_SEED=500`` on the integrated top of 18:10 took 9 min 13 s
 with three jobs, of which about 4 minutes were the rebuild after an RTL
 change, and passed all three (``dr08_gaps_and_bursts`` 219 s,
@@ -5361,9 +5378,9 @@ for the same reason as the RTL (no video from the stubs).
 Not checked
 ^^^^^^^^^^^
 
-- Decoder holds (control events of kind 7) have no hook at the pins or in
-  ``cb_dispatch``, so ``dr10_collimated_stall`` and ``murphi_c2`` to
-  ``murphi_c4`` cannot reproduce the model's timing and fail.
+- A decoder that is busy when a hold starts ends its block at the release,
+  up to one block's decode time earlier than in the model. How much of the
+  latency differences of ``murphi_c4`` this explains has not been measured.
 - Status replies on the RGMII transmit pins are not decoded, because the
   model does not predict them.
 - ``murphi_c5_same_datagram_both_ports`` is checked on its video and

@@ -85,5 +85,7 @@ Open (known issues):
   `tx_status` (`tb/unit/known_misses.txt`). Line coverage was last measured at 90.2% before these changes,
   and the gate-level run covers `t1_decoder` only.
 - The SRAM and RGMII timing budgets rest on assumed part and board figures, marked as assumed in the
-  specification. No hardware has been run. The local clean-clone CI run took 38 minutes (16 stages
-  passed), over the 20-minute aim, mostly for synthesis and the top-level bench.
+  specification. No hardware has been run. `make test` now runs its stages side by side in the
+  order they need. A clean-clone run of commit `86fd8d2` held to two cores took 27.8 minutes (17
+  stages passed), over the 20-minute aim. Synthesis (977 s) and the top-level bench (933 s) are the
+  longest stages. The serial run before took 38 minutes.

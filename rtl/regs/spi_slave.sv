@@ -91,7 +91,8 @@ module spi_slave (
                 byte_count   <= '0;
             end else if (phase == IDLE) begin
                 // A transfer already under way when the reset ended is ignored
-                phase <= armed ? COMMAND : IGNORE;
+                if (armed) phase <= COMMAND;
+                else phase <= IGNORE;
             end else begin
                 if (sck_rise) begin
                     shift_in  <= byte_in[6:0];
@@ -102,11 +103,13 @@ module spi_slave (
                     case (phase)
                         COMMAND: begin
                             is_read <= byte_in == CMD_READ;
-                            phase   <= (byte_in == CMD_READ || byte_in == CMD_WRITE) ? ADDRESS : IGNORE;
+                            if (byte_in == CMD_READ || byte_in == CMD_WRITE) phase <= ADDRESS;
+                            else phase <= IGNORE;
                         end
                         ADDRESS: begin
                             reg_address <= byte_in;
-                            phase       <= is_read ? DUMMY : WRITE;
+                            if (is_read) phase <= DUMMY;
+                            else phase <= WRITE;
                         end
                         DUMMY: begin
                             phase        <= READ;

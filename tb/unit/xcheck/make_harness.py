@@ -8,12 +8,40 @@ CONTROL = re.compile(r"(_n$|valid|ready|(^|_)de$|sync|_ctl|(^|_)en$|enable|_we|_
                      r"start|done|busy|error|drop|lost|event|stall|req$|ack$|push|pop|full|empty)")
 
 
+# The JSON netlist gives an unpacked array port as one flat vector, so its
+# element count is read from the port declaration in the source.
+def array_sizes(sources, top, names):
+    text = ""
+    for source in sources:
+        with open(source) as handle:
+            body = re.sub(r"//.*", "", handle.read())
+        match = re.search(rf"\bmodule\s+{top}\b(.*?)\bendmodule\b", body, re.S)
+        if match:
+            text = match.group(1)
+            break
+    sizes = {}
+    for name in names:
+        match = re.search(rf"\b(input|output|inout)\b[^;()]*?\b{name}\s*((\[[^\]]*\]\s*)+)[,)]", text)
+        if not match:
+            continue
+        dimensions = re.findall(r"\[([^\]]*)\]", match.group(2))
+        if len(dimensions) != 1:
+            sys.exit(f"make_harness: {top}.{name} has more than one unpacked dimension")
+        bounds = [part.strip() for part in dimensions[0].split(":")]
+        if not all(re.fullmatch(r"\d+", bound) for bound in bounds):
+            sys.exit(f"make_harness: {top}.{name} has an unpacked size that is not a number: [{dimensions[0]}]")
+        numbers = [int(bound) for bound in bounds]
+        sizes[name] = numbers[0] if len(numbers) == 1 else abs(numbers[0] - numbers[1]) + 1
+    return sizes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("json")
     parser.add_argument("top")
     parser.add_argument("out")
     parser.add_argument("--plant", help="output forced unknown for 20 ns after checking starts")
+    parser.add_argument("--sources", nargs="*", default=[], help="source files, read for unpacked array ports")
     args = parser.parse_args()
 
     with open(args.json) as handle:
@@ -39,6 +67,22 @@ def main():
     if not outputs:
         sys.exit(f"make_harness: {args.top} has no output")
 
+    # ARRAY PORTS
+    sizes = array_sizes(args.sources, args.top, list(ports))
+    for name, count in sizes.items():
+        if len(ports[name]["bits"]) % count:
+            sys.exit(f"make_harness: {args.top}.{name} is {len(ports[name]['bits'])} bits, not {count} equal elements")
+
+    def elements(name, width):
+        if name not in sizes:
+            return [(name, width)]
+        return [(f"{name}[{index}]", width // sizes[name]) for index in range(sizes[name])]
+
+    def declaration(kind, name, width):
+        if name not in sizes:
+            return f"  {kind} [{width - 1}:0] {name};"
+        return f"  {kind} [{width // sizes[name] - 1}:0] {name} [{sizes[name]}];"
+
     # A field of a bundle with its own valid is only checked through that valid.
     valids = [name[:-len("valid")] for name, _ in outputs if name.endswith("_valid")]
     control = [(name, width) for name, width in outputs
@@ -51,11 +95,12 @@ def main():
         lines.append(f"  logic {name};")
     for name, width in inputs + outputs:
         kind = "logic" if (name, width) in inputs else "wire"
-        lines.append(f"  {kind} [{width - 1}:0] {name};")
+        lines.append(declaration(kind, name, width))
     # An inout reads low when the unit leaves it undriven, as a pull-down would.
     for name, width in inouts:
-        lines.append(f"  wire [{width - 1}:0] {name};")
-        lines.append(f"  assign (weak0, weak1) {name} = '0;")
+        lines.append(declaration("wire", name, width))
+        for element, _ in elements(name, width):
+            lines.append(f"  assign (weak0, weak1) {element} = '0;")
     lines.append("")
 
     # CLOCKS
@@ -75,7 +120,8 @@ def main():
     lines.append("")
 
     def concat(items):
-        return "{" + ", ".join(name for name, _ in items) + "}" if items else "1'b0"
+        names = [element for name, width in items for element, _ in elements(name, width)]
+        return "{" + ", ".join(names) + "}" if names else "1'b0"
 
     lines.append(f"  wire [{sum(w for _, w in control) - 1 if control else 0}:0] xc_control = {concat(control)};")
     lines.append(f"  wire [{sum(w for _, w in data) - 1 if data else 0}:0] xc_data = {concat(data)};")
@@ -92,14 +138,16 @@ def main():
     lines.append("  // STIMULUS")
     lines.append("  task automatic xc_idle_inputs;")
     for name, width in inputs:
-        value = f"{{{width}{{1'b1}}}}" if name.endswith("_n") else "'0"
-        lines.append(f"    {name} = {value};")
+        for element, element_width in elements(name, width):
+            value = f"{{{element_width}{{1'b1}}}}" if name.endswith("_n") else "'0"
+            lines.append(f"    {element} = {value};")
     lines.append("  endtask")
     lines.append("")
     lines.append("  task automatic xc_random_values;")
     for name, width in inputs:
-        words = (width + 31) // 32
-        lines.append(f"    {name} = {{" + ", ".join(["$urandom"] * words) + "};")
+        for element, element_width in elements(name, width):
+            words = (element_width + 31) // 32
+            lines.append(f"    {element} = {{" + ", ".join(["$urandom"] * words) + "};")
     lines.append("  endtask")
     lines.append("")
     lines.append("  initial begin")

@@ -58,37 +58,75 @@ module xcheck_tb;
     .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .led
   );
 
-  // CONTROL OUTPUTS
-  // Sampled 50 ps after both edges of the clocks, after the outputs have
-  // settled. Icarus does not pass a forced value on to a continuous
-  // assignment or an @* process, so a change of a vector is not watched.
-  function automatic logic any_unknown();
-    return $isunknown(vid_clk) ||
-           $isunknown(vid_de) ||
-           $isunknown(vid_hsync) ||
-           $isunknown(vid_vsync) ||
-           $isunknown(sram_a_clk) ||
-           $isunknown(sram_a_ce_n) ||
-           $isunknown(sram_a_we_n) ||
-           $isunknown(sram_a_adv_ld) ||
-           $isunknown(sram_a_bw_n) ||
-           $isunknown(sram_b_clk) ||
-           $isunknown(sram_b_ce_n) ||
-           $isunknown(sram_b_we_n) ||
-           $isunknown(sram_b_adv_ld) ||
-           $isunknown(sram_b_bw_n) ||
-           $isunknown(txc_a) ||
-           $isunknown(tx_ctl_a) ||
-           $isunknown(txc_b) ||
-           $isunknown(tx_ctl_b) ||
-           $isunknown(irq_n) ||
-           $isunknown(dut.spi_miso_enable) ||
-           $isunknown(phy_reset_a_n) ||
-           $isunknown(phy_reset_b_n) ||
-           $isunknown(mdc_a) ||
-           $isunknown(mdc_b) ||
-           $isunknown(flash_cs_n) ||
-           $isunknown(led[0]);
+  // JUDGED OUTPUTS
+  // Every output is judged at every sample, except that a data bus is judged
+  // only while its own qualifier marks it valid. SRAM write data is judged by
+  // the SRAM models, per enabled byte lane, and read data comes from them.
+  localparam int QUALIFIED = 7;
+
+  int qualified_samples [QUALIFIED];
+
+  function automatic string unknown_outputs();
+    string names;
+    names = "";
+    if ($isunknown(vid_clk)) names = {names, " vid_clk"};
+    if ($isunknown(vid_de)) names = {names, " vid_de"};
+    if ($isunknown(vid_hsync)) names = {names, " vid_hsync"};
+    if ($isunknown(vid_vsync)) names = {names, " vid_vsync"};
+    if ($isunknown(dut.spi_miso_enable)) names = {names, " spi_miso_enable"};
+    if ($isunknown(irq_n)) names = {names, " irq_n"};
+    if ($isunknown(sram_a_clk)) names = {names, " sram_a_clk"};
+    if ($isunknown(sram_a_ce_n)) names = {names, " sram_a_ce_n"};
+    if ($isunknown(sram_a_we_n)) names = {names, " sram_a_we_n"};
+    if ($isunknown(sram_a_adv_ld)) names = {names, " sram_a_adv_ld"};
+    if ($isunknown(sram_a_bw_n)) names = {names, " sram_a_bw_n"};
+    if ($isunknown(sram_b_clk)) names = {names, " sram_b_clk"};
+    if ($isunknown(sram_b_ce_n)) names = {names, " sram_b_ce_n"};
+    if ($isunknown(sram_b_we_n)) names = {names, " sram_b_we_n"};
+    if ($isunknown(sram_b_adv_ld)) names = {names, " sram_b_adv_ld"};
+    if ($isunknown(sram_b_bw_n)) names = {names, " sram_b_bw_n"};
+    if ($isunknown(txc_a)) names = {names, " rgmii_a_txc"};
+    if ($isunknown(tx_ctl_a)) names = {names, " rgmii_a_tx_ctl"};
+    if ($isunknown(txc_b)) names = {names, " rgmii_b_txc"};
+    if ($isunknown(tx_ctl_b)) names = {names, " rgmii_b_tx_ctl"};
+    if ($isunknown(mdc_a)) names = {names, " phy_a_mdc"};
+    if ($isunknown(mdio_a)) names = {names, " phy_a_mdio"};
+    if ($isunknown(phy_reset_a_n)) names = {names, " phy_a_reset_n"};
+    if ($isunknown(mdc_b)) names = {names, " phy_b_mdc"};
+    if ($isunknown(mdio_b)) names = {names, " phy_b_mdio"};
+    if ($isunknown(phy_reset_b_n)) names = {names, " phy_b_reset_n"};
+    if ($isunknown(flash_cs_n)) names = {names, " flash_cs_n"};
+    if ($isunknown(led)) names = {names, " led"};
+
+    if (vid_de === 1'b1) begin
+      qualified_samples[0]++;
+      if ($isunknown(vid_data)) names = {names, " vid_data"};
+    end
+    if (dut.spi_miso_enable === 1'b1) begin
+      qualified_samples[1]++;
+      if ($isunknown(spi_miso)) names = {names, " spi_miso"};
+    end
+    if (sram_a_ce_n === 1'b0) begin
+      qualified_samples[2]++;
+      if ($isunknown(sram_a_addr)) names = {names, " sram_a_addr"};
+    end
+    if (sram_b_ce_n === 1'b0) begin
+      qualified_samples[3]++;
+      if ($isunknown(sram_b_addr)) names = {names, " sram_b_addr"};
+    end
+    if (tx_ctl_a === 1'b1) begin
+      qualified_samples[4]++;
+      if ($isunknown(txd_a)) names = {names, " rgmii_a_txd"};
+    end
+    if (tx_ctl_b === 1'b1) begin
+      qualified_samples[5]++;
+      if ($isunknown(txd_b)) names = {names, " rgmii_b_txd"};
+    end
+    if (flash_cs_n === 1'b0) begin
+      qualified_samples[6]++;
+      if ($isunknown(flash_mosi)) names = {names, " flash_mosi"};
+    end
+    return names;
   endfunction
 
   wire all_out_of_reset = dut.dec_rst_n === 1'b1 && dut.mem_rst_n === 1'b1 && dut.pix_rst_n === 1'b1 &&
@@ -97,30 +135,94 @@ module xcheck_tb;
   logic    armed = 1'b0;
   realtime armed_at;
   int      unknown = 0;
-  int      changes = 0;
+  int      samples = 0;
+  int      sram_errors_at_arm = 0;
 
   // Checking starts one microsecond after the last domain reset ends, so
   // that every I/O register has been loaded from reset logic.
   always @(posedge all_out_of_reset) begin
     #1000;
     if (!armed) begin
-      armed    = 1'b1;
-      armed_at = $realtime;
+      armed              = 1'b1;
+      armed_at           = $realtime;
+      sram_errors_at_arm = u_sram_a.errors + u_sram_b.errors;
       $display("xcheck: every domain out of reset, checking from %0.3f us", $realtime / 1000.0);
     end
   end
 
-  always @(dut.mem_clk or dut.pix_clk or dut.dec_clk) begin
+  // Outputs are sampled 50 ps after both edges of the clocks that launch
+  // them. Icarus does not pass a forced value on to a continuous assignment
+  // or an @* process, so a change of an output is not watched.
+  always @(dut.mem_clk or dut.pix_clk or dut.dec_clk or dut.tx_clk) begin
+    string names;
     #0.05;
-    changes++;
-    if (armed && any_unknown()) begin
-      unknown++;
-      if (unknown <= 10) $display("xcheck: %0.3f us unknown control output", $realtime / 1000.0);
+    if (armed) begin
+      samples++;
+      names = unknown_outputs();
+      if (names != "") begin
+        unknown++;
+        if (unknown <= 10) $display("xcheck: %0.3f us unknown:%s", $realtime / 1000.0, names);
+      end
     end
   end
 
+  // REGISTER TRAFFIC
+  // A read of ID to STATUS drives spi_miso, and an MDIO read of PHY A drives
+  // mdc and mdio, so that both are judged while they work.
+  int          spi_errors = 0;
+  int          mdc_edges = 0;
+  logic [31:0] id_word;
+
+  always @(posedge mdc_a) if (armed) mdc_edges++;
+
+  task automatic spi_byte(input logic [7:0] out, output logic [7:0] in);
+    for (int i = 7; i >= 0; i--) begin
+      spi_mosi = out[i];
+      #50 spi_sck = 1'b1;
+      in[i] = spi_miso;
+      #50 spi_sck = 1'b0;
+    end
+  endtask
+
+  task automatic spi_read(input logic [7:0] address, input int words, output logic [31:0] first);
+    logic [7:0] unused;
+    logic [7:0] data;
+    spi_cs_n = 1'b0;
+    #100 spi_byte(8'h03, unused);
+    spi_byte(address, unused);
+    spi_byte(8'h00, unused);
+    for (int word = 0; word < words; word++) begin
+      for (int index = 3; index >= 0; index--) begin
+        spi_byte(8'h00, data);
+        if (word == 0) first[8 * index +: 8] = data;
+      end
+    end
+    #100 spi_cs_n = 1'b1;
+    #200;
+  endtask
+
+  task automatic spi_write(input logic [7:0] address, input logic [31:0] value);
+    logic [7:0] unused;
+    spi_cs_n = 1'b0;
+    #100 spi_byte(8'h02, unused);
+    spi_byte(address, unused);
+    for (int index = 3; index >= 0; index--) spi_byte(value[8 * index +: 8], unused);
+    #100 spi_cs_n = 1'b1;
+    #200;
+  endtask
+
   initial begin
     #2000 reset_n = 1'b1;
+    wait (armed);
+    #2000 spi_read(8'h00, 4, id_word);
+    if (id_word !== 32'h4A32_0001) begin
+      spi_errors++;
+      $display("xcheck: ID read as %h over SPI", id_word);
+    end
+    spi_write(8'h07, 32'hC000_0000 | (32'd1 << 21) | (32'd2 << 16));
+  end
+
+  initial begin
     if (PLANT) begin
       wait (armed);
       #5000 force dut.u_video_io.de_q = 1'bx;
@@ -128,12 +230,21 @@ module xcheck_tb;
     end
   end
 
+  // VERDICT
   initial begin
+    int sram_errors;
     #(RUN_US * 1000.0);
+    sram_errors = u_sram_a.errors + u_sram_b.errors - sram_errors_at_arm;
+    $display("xcheck: qualified samples: vid_data %0d, spi_miso %0d, sram_a_addr %0d, sram_b_addr %0d, %s",
+             qualified_samples[0], qualified_samples[1], qualified_samples[2], qualified_samples[3],
+             $sformatf("rgmii_a_txd %0d, rgmii_b_txd %0d, flash_mosi %0d, phy_a_mdc rises %0d",
+                       qualified_samples[4], qualified_samples[5], qualified_samples[6], mdc_edges));
     if (!armed) $display("FAIL xcheck: the domains never all left reset in %0.0f us", RUN_US);
-    else if (unknown) $display("FAIL xcheck: %0d unknown control values after reset", unknown);
-    else $display("PASS xcheck: no unknown control value in %0.1f us after reset, %0d samples",
-                  ($realtime - armed_at) / 1000.0, changes);
+    else if (unknown || sram_errors || spi_errors)
+      $display("FAIL xcheck: %0d samples with an unknown output, %0d SRAM protocol errors, %0d SPI errors",
+               unknown, sram_errors, spi_errors);
+    else $display("PASS xcheck: no unknown output in %0.1f us after reset, %0d samples",
+                  ($realtime - armed_at) / 1000.0, samples);
     $finish;
   end
 

@@ -27,6 +27,7 @@ TEST_STAGES += $(foreach fragment,$(UNIT_FRAGMENTS),$(notdir $(patsubst %/,%,$(d
 # The top-level bench fragment is checked by its own stage, so that its
 # absence fails that stage and not every make target.
 -include tb/top/bench.mk
+include tb/top/gate.mk
 include tb/unit/unit.mk
 TOP_BENCH_TARGET ?= bench-test
 TOP_BENCH_FULL   ?= bench-full

@@ -35,7 +35,8 @@ module DP16KD #(
 );
 
   // In the 36-bit mode the upper half of a word travels on the B data pins
-  // and the four low address bits are byte enables.
+  // and the four low address bits are byte enables. Both halves of the read
+  // word then leave through the output register of port B.
   localparam int LOW = DATA_WIDTH_A == 36 ? 5 : DATA_WIDTH_A == 18 ? 4 : DATA_WIDTH_A == 9 ? 3 :
                        DATA_WIDTH_A == 4 ? 2 : DATA_WIDTH_A == 2 ? 1 : 0;
   localparam int WIDTH = DATA_WIDTH_A;
@@ -43,7 +44,8 @@ module DP16KD #(
   initial begin
     if (DATA_WIDTH_A != DATA_WIDTH_B) $fatal(1, "DP16KD gate model: port widths differ");
     if (!(WIDTH inside {1, 2, 4, 9, 18, 36})) $fatal(1, "DP16KD gate model: width %0d", WIDTH);
-    if (REGMODE_A != "NOREG") $fatal(1, "DP16KD gate model: port A is write only");
+    if (WIDTH != 36 && REGMODE_A != "NOREG") $fatal(1, "DP16KD gate model: port A is write only");
+    if (WIDTH == 36 && REGMODE_A != REGMODE_B) $fatal(1, "DP16KD gate model: halves registered differently");
   end
 
   logic [35:0] cells [1 << (14 - LOW)];

@@ -45,12 +45,13 @@ $(GATE_BUILD)/obj/bench: $(GATE_BUILD)/receiver_top_gate.v $(GATE_BUILD)/ecp5_io
 	  tb/top/gate_io.sv tb/top/bench_pll.sv $(GATE_BUILD)/ecp5_io_models.sv $(GATE_SHARE)/ecp5/cells_sim.v \
 	  $(GATE_SHARE)/simcells.v $< $(CURDIR)/tb/top/harness.cpp > $(GATE_BUILD)/verilate.log 2>&1 || \
 	  { tail -30 $(GATE_BUILD)/verilate.log; exit 1; }
-	for cell in DP16KD TRELLIS_IO; do \
-	  grep -A 3 "Duplicate declaration of module: '$$cell'" $(GATE_BUILD)/verilate.log | \
-	    grep -q 'tb/.*original declaration' || { echo "gate: the bench's $$cell did not replace the library one"; \
-	    exit 1; }; \
-	done
 
+# The models of the bench are recognized in the generated code by names that
+# the library models do not have.
 gate-run: $(GATE_BUILD)/obj/bench $(BENCH_VECTORS)/scenarios.txt
+	grep -q '__DOT__latch_b' $(GATE_BUILD)/obj/Vreceiver_top___024root.h || \
+	  { echo "gate: the netlist does not use the bench's DP16KD"; exit 1; }
+	! grep -q 'T_pd' $(GATE_BUILD)/obj/Vreceiver_top___024root.h || \
+	  { echo "gate: the netlist uses the library's TRELLIS_IO"; exit 1; }
 	python3 tb/top/run_bench.py --bench $(GATE_BUILD)/obj/bench --vectors $(BENCH_VECTORS) --names $(BENCH_LIST) \
 	  --only $(GATE_SCENARIO) --jobs 1 --seed $(GATE_SEED) --timeout $(GATE_TIMEOUT) --log $(GATE_BUILD)/runs

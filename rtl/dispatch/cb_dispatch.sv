@@ -1,6 +1,6 @@
 // Code-block dispatcher that feeds the tier-1 decoders and releases tiles in order.
 module cb_dispatch #(
-  parameter int DECODERS = 16
+  parameter int DECODERS = 16   // a multiple of four, at most 16
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -214,12 +214,20 @@ module cb_dispatch #(
   end
 
   // DECODERS
+  // Every signal to a decoder comes from a flip-flop, and no decoder output
+  // reaches another decoder's input within a cycle. Each group of four
+  // decoders has its own done register, so the long wires across the decoder
+  // array run only between registers.
+  localparam int GROUP = 4;
+  localparam int GROUPS = DECODERS / GROUP;
+
   logic [DECODERS-1:0] busy;
   logic [6:0]          decoder_queue [DECODERS];   // LUT RAM, no reset
   logic [2:0]          decoder_buffer [DECODERS];  // LUT RAM, no reset
   logic                job_write;
   logic [3:0]          idle_decoder;
   logic                any_idle;
+  logic                job_start;
   logic                job_pending;
   logic [3:0]          job_decoder;
 
@@ -233,33 +241,107 @@ module cb_dispatch #(
       end
   end
 
+  // JOB START
+  // The job fields are held until the decoder has taken the job, because a
+  // new event is accepted only when no job is pending.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      job_valid <= '0;
+    else
+      for (int i = 0; i < DECODERS; i++)
+        job_valid[i] <= (job_valid[i] && !job_ready[i]) || (job_start && job_decoder == 4'(i));
+
+  assign job_pending = job_start || |job_valid;
+
+  // DONE COLLECTION
+  // A group takes the done of its lowest waiting decoder into its register
+  // and acknowledges it a cycle later. The register stays full until the
+  // decoder has left its done state, so the same done is never taken twice.
+  logic [GROUPS-1:0] group_full;
+  logic [GROUPS-1:0] group_rolled;
+  logic [3:0]        group_decoder [GROUPS];
+  logic [GROUPS-1:0] group_taken;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [GROUP-1:0] offered;
+    logic [GROUP-1:0] ack;
+    logic [1:0]       pick;
+    logic             full;
+    logic             rolled;
+
+    assign offered = done_valid[g * GROUP +: GROUP];
+
+    always_comb begin
+      pick = '0;
+      for (int i = GROUP - 1; i >= 0; i--)
+        if (offered[i])
+          pick = 2'(i);
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        ack <= '0;
+        full <= 1'b0;
+        rolled <= 1'b0;
+      end else begin
+        ack <= '0;
+        if (group_taken[g])
+          full <= 1'b0;
+        if (!full && offered != '0) begin
+          ack[pick] <= 1'b1;
+          full <= 1'b1;
+          rolled <= done_rolled_back[g * GROUP + int'(pick)];
+        end
+      end
+
+    always_ff @(posedge clk)
+      if (!full)
+        group_decoder[g] <= 4'(g * GROUP) + 4'(pick);
+
+    assign done_ready[g * GROUP +: GROUP] = ack;
+    assign group_full[g] = full;
+    assign group_rolled[g] = rolled;
+  end
+
+  // The lowest full group not taken in the previous cycle is taken
+  logic [3:0] next_group_decoder;
+  logic       next_group_rolled;
+  logic       next_group_taken;
+  logic [GROUPS-1:0] next_group_pick;
+  always_comb begin
+    next_group_decoder = '0;
+    next_group_rolled = 1'b0;
+    next_group_taken = 1'b0;
+    next_group_pick = '0;
+    for (int g = GROUPS - 1; g >= 0; g--)
+      if (group_full[g] && !group_taken[g]) begin
+        next_group_decoder = group_decoder[g];
+        next_group_rolled = group_rolled[g];
+        next_group_taken = 1'b1;
+        next_group_pick = GROUPS'(1) << g;
+      end
+  end
+
+  logic       done_hit;
   logic [3:0] done_decoder;
-  logic       any_done;
+  logic       done_hit_rolled;
   logic       done_taken;
   logic [6:0] done_queue;
   logic [2:0] done_buffer;
   logic       done_rolled;
-  always_comb begin
-    done_decoder = '0;
-    any_done = 1'b0;
-    for (int i = DECODERS - 1; i >= 0; i--)
-      if (done_valid[i]) begin
-        done_decoder = 4'(i);
-        any_done = 1'b1;
-      end
-  end
 
-  always_comb begin
-    done_ready = '0;
-    if (any_done)
-      done_ready[done_decoder] = 1'b1;
-  end
-
-  always_comb begin
-    job_valid = '0;
-    if (job_pending)
-      job_valid[job_decoder] = 1'b1;
-  end
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      group_taken <= '0;
+      done_hit <= 1'b0;
+      done_decoder <= '0;
+      done_hit_rolled <= 1'b0;
+    end else begin
+      group_taken <= next_group_pick;
+      done_hit <= next_group_taken;
+      done_decoder <= next_group_decoder;
+      done_hit_rolled <= next_group_rolled;
+    end
 
   // EVENT ACCEPT
   logic can_place;
@@ -385,7 +467,7 @@ module cb_dispatch #(
       count_damaged <= 1'b0;
       count_lost <= '0;
       busy <= '0;
-      job_pending <= 1'b0;
+      job_start <= 1'b0;
       job_decoder <= '0;
       done_taken <= 1'b0;
       done_queue <= '0;
@@ -422,6 +504,7 @@ module cb_dispatch #(
       error_frame <= '0;
     end else begin
       error_valid <= 1'b0;
+      job_start <= 1'b0;
 
       ready_q <= can_place && !(ev_valid && ev_ready) && !job_pending && any_idle && !queue_full
                  && !clearing;
@@ -448,7 +531,7 @@ module cb_dispatch #(
           open_count <= (alloc_open ? open_count : 5'd0) + 5'd1;
           queue_tail <= queue_tail + 7'd1;
           busy[idle_decoder] <= 1'b1;
-          job_pending <= 1'b1;
+          job_start <= 1'b1;
           job_decoder <= idle_decoder;
           job_record <= {2'b10, ev_entry, ev_block, 5'd0};
           job_band <= block_band(ev_block);
@@ -460,15 +543,12 @@ module cb_dispatch #(
         end
       end
 
-      if (job_pending && job_ready[job_decoder])
-        job_pending <= 1'b0;
-
       // decoder results, applied a cycle after they are taken
-      done_taken <= any_done;
+      done_taken <= done_hit;
       done_queue <= decoder_queue[done_decoder];
       done_buffer <= decoder_buffer[done_decoder];
-      done_rolled <= done_rolled_back[done_decoder];
-      if (any_done)
+      done_rolled <= done_hit_rolled;
+      if (done_hit)
         busy[done_decoder] <= 1'b0;
       if (done_taken) begin
         done_count[done_buffer] <= done_count[done_buffer] + 5'd1;

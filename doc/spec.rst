@@ -1475,7 +1475,7 @@ those of Unit interfaces.
      - one field bus shared by all decoders
    * - ``done_valid``, ``done_ready``
      - 16, 16
-     - one handshake per decoder, lowest index taken first
+     - one handshake per decoder, lowest index of a group of four taken first
    * - ``done_rolled_back``, ``done_passes``, ``done_cycles``
      - 16, 96, 320
      - result fields, six and twenty bits per decoder
@@ -1549,6 +1549,17 @@ finishes.
 
 The dispatcher takes at most one event every two cycles, and a tile close
 also waits for a free decoder, because its ready is registered.
+
+Every signal to a decoder comes from a flip-flop, and no decoder output
+reaches a decoder input in the same cycle. Each group of four decoders takes
+the done of its lowest waiting decoder into a register and acknowledges it in
+the next cycle. The dispatcher then takes the lowest full group. A job reaches
+its decoder two cycles after its event is accepted, and a done is counted in
+its tile two cycles after its acknowledge. A block event is taken at most
+every fourth cycle. A decoder that finishes while blocks wait gets its next
+job six cycles after raising done. These cycles are negligible, because a
+frame needs one block every 4,569 cycles on average and a block takes about
+50,800 decoder cycles.
 
 A finished block writes the lap bit of its queue index into a LUT RAM, and the
 oldest block is done when that bit equals its own lap bit, so a reused slot

@@ -303,7 +303,7 @@ module cb_dispatch #(
     assign group_rolled[g] = rolled;
   end
 
-  // The lowest full group not taken in the previous cycle is taken
+  // lowest full group not taken in the previous cycle
   logic [3:0] next_group_decoder;
   logic       next_group_rolled;
   logic       next_group_taken;

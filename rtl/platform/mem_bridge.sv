@@ -54,8 +54,17 @@ module mem_bridge #(
   logic [CLIENTS-1:0]      pop;
   logic [CLIENTS-1:0]      void_pop;   // answered at once during a mem_clk reset
 
-  // flush closes the ports in its own first cycle, one before ready_q follows.
-  assign req_ready = ready_q & {CLIENTS{!flush}};
+  // The bridge acts on flush one cycle after it rises (flush_q), which lets
+  // req_ready and rsp_rdata leave flip-flops with no gate behind them, since
+  // both fan out across the decoder array.
+  logic flush_q;
+
+  always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    if (!dec_rst_n) flush_q <= 1'b0;
+    else            flush_q <= flush;
+  end
+
+  assign req_ready = ready_q;
   assign accept    = req_valid & req_ready;
 
   always_ff @(posedge dec_clk) begin
@@ -111,7 +120,7 @@ module mem_bridge #(
   // before it has been answered, nothing is granted or sent to memory. A
   // client outside the mem_clk domain would otherwise wait for ever on a
   // response lost in the reset.
-  assign voiding = flush || draining;
+  assign voiding = flush_q || draining;
 
   // The credit test counts the entry popped in this cycle and the response
   // delivered in this cycle without an adder, so the arbiter does not wait
@@ -162,7 +171,7 @@ module mem_bridge #(
       write_slot <= write_slot ^ accept;
       read_slot  <= read_slot ^ pop;
       for (int c = 0; c < CLIENTS; c++)
-        ready_q[c] <= !voiding && (!count_next[c][1] || (allow && grant[c]));
+        ready_q[c] <= !voiding && !flush && (!count_next[c][1] || (allow && grant[c]));
     end
   end
 
@@ -251,7 +260,7 @@ module mem_bridge #(
       if (popping) order_tail <= order_tail + 1'b1;
       if (deliver) order_head <= order_head + 1'b1;
       in_flight <= in_flight + $bits(in_flight)'(popping) - $bits(in_flight)'(deliver);
-      if (flush) draining <= 1'b1;
+      if (flush_q) draining <= 1'b1;
       else if (held == '0 && in_flight == '0 && !popping && !send)
         draining <= 1'b0;
       rsp_valid_q <= void_pop;
@@ -261,13 +270,11 @@ module mem_bridge #(
 
   always_ff @(posedge dec_clk) begin
     if (popping) order[order_tail[QW-1:0]] <= granted_client;
-    rsp_rdata_q <= voiding ? '0 : response_data;
+    rsp_rdata_q <= voiding || flush ? '0 : response_data;
   end
 
-  // A response registered just before flush rises is given in its first
-  // cycle, when every answer must already read zero.
   assign rsp_valid = rsp_valid_q;
-  assign rsp_rdata = flush ? '0 : rsp_rdata_q;
+  assign rsp_rdata = rsp_rdata_q;
 
   // CROSSINGS
   logic [REQUEST-1:0] request_out;

@@ -126,9 +126,13 @@ module mem_bridge_tb #(
   // A request accepted before a mem_clk reset is still answered, with zero
   // data once the reset has been seen, and nothing is taken until all of
   // them are.
+  // The bridge acts on flush one dec_clk cycle after it rises, like one more
+  // synchronizer stage, so the checks follow flush_seen.
   logic voiding;
   logic voiding_last = 0;
-  assign voiding = flush || dut.draining;
+  logic flush_seen = 1'b1;
+  always @(posedge dec_clk) flush_seen <= flush;
+  assign voiding = flush_seen || dut.draining;
 
   always @(posedge dec_clk) begin
     if (dec_rst_n && dut.send && !voiding && !dut.request_ready) fail("request lost at a full FIFO");
@@ -210,7 +214,7 @@ module mem_bridge_tb #(
     end
     voiding_last <= voiding && dec_rst_n;
     if (!voiding) answer_cycles = 0;
-    flush_cycles = flush ? flush_cycles + 1 : (voiding ? flush_cycles : 0);
+    flush_cycles = flush_seen ? flush_cycles + 1 : (voiding ? flush_cycles : 0);
   end
 
   // CLIENTS

@@ -230,6 +230,7 @@ module path_merge #(
     logic unreleased;       // q - F at or above 1,024, or old stream still held
     logic forward_older;    // the tag write before last had this sequence
     logic forward_newer;    // the header deciding in stage 3 has this sequence
+    logic stale;            // R jumped while the offsets were in flight
   } tests_t;
 
   // PIPELINE REGISTERS
@@ -264,41 +265,103 @@ module path_merge #(
   assign tag_read      = select_valid;
   assign tag_read_slot = head_sequence[select_port][9:0];
 
-  // STAGE 1, TESTS
-  logic [32:0] forward_last;          // {valid, sequence} of the tag write on the last edge
-  tests_t      tests_next;
-  logic [31:0] distance;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] release_distance;      // the slot bits do not matter
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        old_full;              // every slot still held by the old stream
-  logic [9:0]  old_span;              // old_end - F, a cycle late
-  logic [9:0]  old_slot_gap;
-  logic        old_held;
+  // HEAD OFFSETS
+  // The distance of each head from R and from F is registered every cycle,
+  // so it lags both by one edge. A head's sequence is loaded four words
+  // before the head is valid, so the distance always belongs to the head.
+  // Stage 1 corrects the R offset for the one advance that can fall in the
+  // two edges since, and a jump of R in that time voids the tests.
+  typedef struct packed {
+    logic negative;         // bit 31 set
+    logic minimum;          // exactly 2^31
+    logic outside;          // bits 30 to 10 not all zero
+    logic zero;
+    logic one;
+    logic at_edge;          // 1,024
+    logic past_edge;        // 1,025
+  } offset_t;
+
+  logic [31:0] head_distance [2];     // sequence - R
+  logic [31:0] head_release [2];      // sequence - F
+  offset_t     head_offset_flags [2];
+  logic [1:0]  head_held;
+  logic [9:0]  head_old_offset [2];   // sequence - old end, slot bits
+  logic [9:0]  old_lead;              // F - old end, slot bits
+  logic [1:0]  head_old_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_distance   <= '{default: '0};
+      head_release    <= '{default: '0};
+      head_old_offset <= '{default: '0};
+      old_lead        <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        head_distance[p]   <= head_sequence[p] - reader;
+        head_release[p]    <= head_sequence[p] - released;
+        head_old_offset[p] <= head_sequence[p][9:0] - old_end[9:0];
+      end
+      old_lead <= released[9:0] - old_end[9:0];
+    end
+  end
 
   // While the old stream drains, R stays on the new stream's first sequence
   // and a new-stream slot is free once its old-stream occupant is below F.
-  // The span is registered, so after a release it is a cycle too large,
-  // which can only stall.
-  always_comb begin
-    old_slot_gap = stage1.sequence_number[9:0] - released[9:0];
-    old_held     = old_full || old_slot_gap < old_span;
-  end
+  // Counted from the old end, the occupied slots are those from F up, so
+  // one compare of two registers decides. F is an edge old here, which can
+  // only stall.
 
   always_comb begin
-    distance         = stage1.sequence_number - reader;
-    release_distance = stage1.sequence_number - released;
+    for (int p = 0; p < 2; p++) begin
+      head_offset_flags[p].negative  = head_distance[p][31];
+      head_offset_flags[p].minimum   = head_distance[p] == 32'h8000_0000;
+      head_offset_flags[p].outside   = head_distance[p][30:10] != '0;
+      head_offset_flags[p].zero      = head_distance[p] == 32'd0;
+      head_offset_flags[p].one       = head_distance[p] == 32'd1;
+      head_offset_flags[p].at_edge   = head_distance[p] == 32'd1024;
+      head_offset_flags[p].past_edge = head_distance[p] == 32'd1025;
+      head_held[p]                   = head_release[p][31:10] != '0;
+      head_old_held[p]               = old_lead != '0 && head_old_offset[p] >= old_lead;
+    end
+  end
+
+  // STAGE 1, TESTS
+  offset_t     stage1_offset;
+  logic        stage1_lag;            // R advanced on the edge after the offset was taken
+  logic        stage1_void;           // R jumped on that edge
+  logic        stage1_held;           // q - F at or above 1,024, F one edge old
+  logic        stage1_old_held;       // slot of q still held by the old stream
+  logic        stage1_renumbered;     // F moved to R on that edge
+  logic        renumbered;            // F moved to R on the last edge
+  logic        shifted;               // R is one above the offset
+  logic [32:0] forward_last;          // {valid, sequence} of the tag write on the last edge
+  tests_t      tests_next;
+  logic        old_full;              // every slot still held by the old stream
+
+  // An offset one above the true one moves each window test by one.
+  always_comb begin
+    shifted = stage1_lag || advanced;
     tests_next.synced         = synced;
     tests_next.same_stream    = stage1.stream == current_stream;
     tests_next.newer_stream   = stream_newer(stage1.stream, current_stream);
     tests_next.pending        = pending;
-    tests_next.late           = distance[31];
-    tests_next.beyond         = !distance[31] && distance[30:10] != '0;
-    tests_next.at_window_edge = distance == 32'd1024;
-    tests_next.at_reader      = stage1.sequence_number == reader;
-    tests_next.unreleased     = old_pending ? old_held : release_distance[31:10] != '0;
+    if (shifted) begin
+      tests_next.late           = stage1_offset.negative && !stage1_offset.minimum || stage1_offset.zero;
+      tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside && !stage1_offset.at_edge ||
+                                  stage1_offset.minimum;
+      tests_next.at_window_edge = stage1_offset.past_edge;
+      tests_next.at_reader      = stage1_offset.one;
+    end else begin
+      tests_next.late           = stage1_offset.negative;
+      tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside;
+      tests_next.at_window_edge = stage1_offset.at_edge;
+      tests_next.at_reader      = stage1_offset.zero;
+    end
+    tests_next.unreleased     = old_pending ? old_full || stage1_old_held :
+                                              stage1_held || stage1_renumbered || renumbered;
     tests_next.forward_older  = forward_last[32] && forward_last[31:0] == stage1.sequence_number;
     tests_next.forward_newer  = stage2_valid && stage2.sequence_number == stage1.sequence_number;
+    tests_next.stale          = stage1_void || jumped;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -311,6 +374,12 @@ module path_merge #(
       stage2_next         <= '0;
       stage2_frame_before <= '0;
       last_port           <= 1'b1;
+      stage1_offset       <= '0;
+      stage1_lag          <= 1'b0;
+      stage1_void         <= 1'b0;
+      stage1_held         <= 1'b0;
+      stage1_old_held     <= 1'b0;
+      stage1_renumbered   <= 1'b0;
     end else begin
       stage1_valid <= select_valid;
       stage2_valid <= stage1_valid;
@@ -318,6 +387,12 @@ module path_merge #(
         stage1    <= header_of(select_port);
         last_port <= select_port;
       end
+      stage1_offset     <= head_offset_flags[select_port];
+      stage1_held       <= head_held[select_port];
+      stage1_old_held   <= head_old_held[select_port];
+      stage1_lag        <= advanced;
+      stage1_void       <= jumped;
+      stage1_renumbered <= renumbered;
       stage2              <= stage1;
       tests               <= tests_next;
       stage2_next         <= stage1.sequence_number + 1'b1;
@@ -359,7 +434,7 @@ module path_merge #(
 
   always_comb begin
     outcome = NONE;
-    if (stage2_valid && !jumped) begin
+    if (stage2_valid && !jumped && !tests.stale) begin
       if (!tests.synced) begin
         if (stage2.eofm)
           outcome = SYNC_EOFM;
@@ -396,13 +471,14 @@ module path_merge #(
   // only the duplicate test and one gate away from the tag RAM output.
   logic accept_tests;
   logic accept;
-  assign accept_tests = stage2_valid && !jumped && tests.synced && tests.same_stream &&
+  assign accept_tests = stage2_valid && !jumped && !tests.stale && tests.synced && tests.same_stream &&
                         !stage2.eofm && !late && !beyond && !tests.unreleased && writer_idle;
   assign accept       = accept_tests && !duplicate;
 
   logic pop;
-  assign pop = outcome inside {SYNC_EOFM, DROP_OTHER, DROP_OLD_STREAM, DROP_LATE, TAKE_EOFM,
-                               DROP_DUPLICATE, ACCEPT};
+  assign pop = outcome == SYNC_EOFM || outcome == DROP_OTHER || outcome == DROP_OLD_STREAM ||
+               outcome == DROP_LATE || outcome == TAKE_EOFM || outcome == DROP_DUPLICATE ||
+               outcome == ACCEPT;
 
   // The pop reaches the port reader one cycle after the decision, and the
   // port is not selected again until then.
@@ -490,13 +566,15 @@ module path_merge #(
   assign {field_spare, field_length, field_marker, field_offset, field_frame, field_tile,
           field_last, field_first, field_sequence_high, field_valid} = field_read_data;
 
-  assign freeze = reader_state == WAIT_TWO || reader_state == EVALUATE;
+  assign freeze = reader_state == WAIT_ONE || reader_state == WAIT_TWO || reader_state == EVALUATE;
 
   // EVALUATION
-  // The rules are tested in WAIT_TWO, combined in EVALUATE and acted on in
-  // ACT. Stage 0 selects nothing in the first two, so every header that can
-  // carry R until ACT is in stage 1, stage 2 or the ring writer at the test.
-  // Horizons only grow meanwhile, which keeps a stale test on the safe side.
+  // The rules are tested in WAIT_ONE, registered into WAIT_TWO, combined in
+  // EVALUATE and acted on in ACT. The slot fields arrive only in WAIT_TWO
+  // and are tested there. Stage 0 selects nothing from WAIT_ONE to
+  // EVALUATE, so every header that can carry R until ACT is in stage 1,
+  // stage 2 or the ring writer at the test. Horizons only grow meanwhile,
+  // which keeps a stale test on the safe side.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic carries(input logic valid, input header_t h);
     return valid && !h.eofm && h.stream == current_stream && h.sequence_number == reader;
@@ -505,6 +583,9 @@ module path_merge #(
 
   logic       field_ready_now, frame_end_now, holds_now, switch_now_due, behind_known_now;
   logic [1:0] past_link, past_head;
+  logic       frame_end_seen, holds_seen, switch_seen, behind_known_seen;
+  logic [1:0] past_link_seen, past_head_seen;
+  logic       new_found_seen, new_port_seen;
   logic       field_ready_test, frame_end_test, holds_test, switch_test, behind_known_test;
   logic [1:0] past_link_test, past_head_test;
   logic [1:0] past_test;
@@ -538,7 +619,9 @@ module path_merge #(
   logic act_valid;
   logic end_at_eofm, hand, declare, switch_now, advance;
 
-  assign token_free  = !token_valid || token_ready;
+  // A token goes out only from an empty register, so token_ready never
+  // reaches the reader's decision. A token costs a cycle more that way.
+  assign token_free  = !token_valid;
   assign act_valid   = reader_state == ACT && synced && !read_stale && !eofm_touched && token_free;
   assign end_at_eofm = act_valid && rule_frame_end;
   assign hand        = act_valid && !rule_frame_end && rule_ready;
@@ -572,7 +655,8 @@ module path_merge #(
   logic [16:0] dead_ticks;            // ticks without a live port
   logic        dead_drop;
   assign dead_drop = tick && live == 2'b00 && dead_ticks == 17'(DEAD_TICKS - 1);
-  assign jump      = outcome inside {SYNC_EOFM, SYNC_FIRST, SET_PENDING} || switch_now || dead_drop;
+  assign jump      = outcome == SYNC_EOFM || outcome == SYNC_FIRST || outcome == SET_PENDING ||
+                     switch_now || dead_drop;
 
   // TAG AND FIELD WRITES
   // The accept owns the tag port and the done pulse owns the field port. A
@@ -606,8 +690,10 @@ module path_merge #(
   logic        release_seen, release_is_end, release_in_range, release_tested_old;
   logic [31:0] release_value;
   logic [31:0] release_limit;
-  logic [31:0] old_distance;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] old_distance;          // only the lap bits are used
   logic [31:0] switch_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        open_data;             // data of frame E + 1 has been handed
   logic        cut_report;            // time report due for a frame cut by a restart
   logic [15:0] cut_frame;
@@ -615,7 +701,7 @@ module path_merge #(
   logic        timer_hold;
   logic [6:0]  switch_ticks;
   logic [5:0]  drain_count [2];
-  logic [31:0] reader_next;
+  logic [31:0] reader_next;           // R + 1, a cycle after R moves
   logic        timed_valid;
   logic [15:0] timed_frame;
   logic [15:0] before_frame;
@@ -624,7 +710,6 @@ module path_merge #(
   logic [31:0] horizon;               // new K candidate of the stage 4 header
   logic [31:0] link_horizon;          // new link_next candidate of the stage 4 header
 
-  assign reader_next = reader + 1'b1;
   assign release_limit = old_pending ? old_end : reader;
   assign old_distance = old_end - released;
   assign switch_distance = reader - released;
@@ -641,6 +726,7 @@ module path_merge #(
       link_next_valid     <= '0;
       ended               <= '0;
       ended_plus          <= 16'd1;
+      reader_next         <= 32'd1;
       eofm_valid          <= 1'b0;
       eofm_frame          <= '0;
       eofm_next           <= '0;
@@ -651,7 +737,7 @@ module path_merge #(
       old_pending         <= 1'b0;
       old_end             <= '0;
       old_full            <= 1'b0;
-      old_span            <= '0;
+      renumbered          <= 1'b0;
       open_data           <= 1'b0;
       cut_report          <= 1'b0;
       cut_frame           <= '0;
@@ -727,6 +813,7 @@ module path_merge #(
       event_valid      <= 1'b0;
       eofm_touched     <= 1'b0;
       ended_plus       <= ended + 1'b1;
+      reader_next      <= reader + 1'b1;
       jumped           <= jump;
       advanced         <= advance;
       accepted         <= outcome == ACCEPT;
@@ -749,11 +836,12 @@ module path_merge #(
       release_in_range   <= not_after(release_sequence, release_limit) && not_after(released, release_sequence);
       release_tested_old <= old_pending;
       old_full           <= old_distance[31:10] != '0;
-      old_span           <= old_distance[9:0];
+      renumbered <= 1'b0;
       if (release_seen) begin
         if (old_pending && release_is_end) begin
           old_pending <= 1'b0;
           released    <= reader;
+          renumbered  <= 1'b1;
         end else if (release_in_range && !(release_tested_old && !old_pending)) begin
           released <= release_value;
         end
@@ -792,7 +880,8 @@ module path_merge #(
       endcase
 
       // STAGE 4, HORIZONS AND RECORDS
-      stage4_valid   <= outcome inside {TAKE_EOFM, STALL_SEEN, DROP_DUPLICATE, ACCEPT};
+      stage4_valid   <= outcome == TAKE_EOFM || outcome == STALL_SEEN || outcome == DROP_DUPLICATE ||
+                        outcome == ACCEPT;
       stage4_outcome <= outcome;
       stage4         <= stage2;
       horizon        <= outcome == TAKE_EOFM ? q : stage2_next;
@@ -854,21 +943,21 @@ module path_merge #(
         end
 
         WAIT_ONE: begin
-          read_stale   <= read_stale || write_done || jump;
+          read_stale   <= read_stale || write_done || jump || eofm_touched;
           reader_state <= WAIT_TWO;
         end
 
         WAIT_TWO: begin
           read_stale        <= read_stale || write_done || jump || eofm_touched;
           field_ready_test  <= field_ready_now;
-          frame_end_test    <= frame_end_now;
-          holds_test        <= holds_now;
-          behind_known_test <= behind_known_now;
-          switch_test       <= switch_now_due;
-          past_link_test    <= past_link;
-          past_head_test    <= past_head;
-          new_found_test    <= new_found;
-          new_port_test     <= new_port;
+          frame_end_test    <= frame_end_seen;
+          holds_test        <= holds_seen;
+          behind_known_test <= behind_known_seen;
+          switch_test       <= switch_seen;
+          past_link_test    <= past_link_seen;
+          past_head_test    <= past_head_seen;
+          new_found_test    <= new_found_seen;
+          new_port_test     <= new_port_seen;
           skip_test         <= frame_newer(field_frame, ended_plus);
           reader_state      <= EVALUATE;
         end
@@ -932,7 +1021,6 @@ module path_merge #(
             old_pending     <= 1'b1;
             old_end         <= reader;
             old_full        <= switch_distance[31:10] != '0;
-            old_span        <= switch_distance[9:0];
             open_data       <= 1'b0;
             // A frame cut by the restart has neither a last datagram nor an
             // EOFM, so it is timed from the switch.
@@ -1059,6 +1147,31 @@ module path_merge #(
             port_reset_ack[p] <= 1'b1;
         end
       end
+    end
+  end
+
+  // RULE TESTS
+  // Registered every cycle and sampled in WAIT_TWO, one cycle after the
+  // values they test.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_end_seen    <= 1'b0;
+      holds_seen        <= 1'b0;
+      behind_known_seen <= 1'b0;
+      switch_seen       <= 1'b0;
+      past_link_seen    <= '0;
+      past_head_seen    <= '0;
+      new_found_seen    <= 1'b0;
+      new_port_seen     <= 1'b0;
+    end else begin
+      frame_end_seen    <= frame_end_now;
+      holds_seen        <= holds_now;
+      behind_known_seen <= behind_known_now;
+      switch_seen       <= switch_now_due;
+      past_link_seen    <= past_link;
+      past_head_seen    <= past_head;
+      new_found_seen    <= new_found;
+      new_port_seen     <= new_port;
     end
   end
 

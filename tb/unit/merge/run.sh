@@ -4,7 +4,7 @@ set -uo pipefail
 out=${1:?usage: tb/unit/merge/run.sh OUT}
 mkdir -p "$out"
 rtl="rtl/lib/block_ram.sv tb/models/ecp5_models.sv rtl/merge/merge_port_reader.sv rtl/merge/merge_ring_writer.sv
-     rtl/merge/merge_tables.sv rtl/merge/path_merge.sv"
+     rtl/merge/merge_tables.sv rtl/merge/path_merge.sv tb/merge/merge_window_check.sv"
 cases="clean_skew duplicates duplicates_held late_copies stall_unreleased loss_after_later frame_end_from_eofm stream_switch
        switch_before_frame restart_backlog switch_timer sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
        c5_tag_forwarding port_reset_mid_stream"
@@ -26,7 +26,7 @@ cat "$out/cases.log"
 [ "$(grep -c '^PASS' "$out/cases.log")" -eq "$(echo $cases | wc -w)" ] || status=1
 for seed in 1 2 3 4 5 6; do
   "$out/obj/merge_unit" random_links --seed "$seed" > "$out/random_$seed.log" 2>&1 || status=1
-  echo "$(head -n 1 "$out/random_$seed.log") (seed $seed)"
+  echo "$(grep -m 1 -E "^(PASS|FAIL)" "$out/random_$seed.log") (seed $seed)"
   grep -q '^PASS random_links' "$out/random_$seed.log" || { sed -n '2,6p' "$out/random_$seed.log"; status=1; }
 done
 
@@ -58,9 +58,14 @@ open(sys.argv[4], "w").write(text.replace(sys.argv[2], sys.argv[3]))' \
 mutant mutant_duplicate 'assign accept       = accept_tests && !duplicate;' 'assign accept       = accept_tests;' \
   "duplicates duplicates_held c5_tag_forwarding"
 mutant mutant_waited 'assign waited_for = live | holds_data;' 'assign waited_for = live;' "c4_both_ports_reset c4_draining_fifo"
-mutant mutant_release "tests_next.unreleased     = old_pending ? old_held : release_distance[31:10] != '0;" \
-  "tests_next.unreleased     = old_pending ? old_held : 1'b0;" "stall_unreleased"
-mutant mutant_old_held "old_held     = old_full || old_slot_gap < old_span;" "old_held     = old_full;" \
+mutant mutant_release "                                              stage1_held || stage1_renumbered || renumbered;" \
+  "                                              1'b0;" "stall_unreleased"
+
+# The window check must see an offset test that is one off after an advance.
+mutant mutant_window "tests_next.at_reader      = stage1_offset.one;" "tests_next.at_reader      = stage1_offset.zero;" \
+  "random_links --seed 1"
+mutant mutant_old_held "head_old_held[p]               = old_lead != '0 && head_old_offset[p] >= old_lead;" \
+  "head_old_held[p]               = 1'b0;" \
   "restart_backlog"
 
 [ "$status" -eq 0 ] && echo "merge unit bench: every case passed, every planted fault caught"

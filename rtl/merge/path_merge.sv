@@ -431,10 +431,20 @@ module path_merge #(
   } outcome_t;
 
   outcome_t outcome;
+  logic     decide;
+  logic     sync_eofm, sync_first, set_pending;
+
+  // The outcomes that move R or S are also written out flat, because they
+  // select 32-bit registers.
+  assign decide      = stage2_valid && !jumped && !tests.stale;
+  assign sync_eofm   = decide && !tests.synced && stage2.eofm;
+  assign sync_first  = decide && !tests.synced && !stage2.eofm && stage2.first;
+  assign set_pending = decide && tests.synced && !tests.same_stream && tests.newer_stream && !tests.pending &&
+                       live[stage2.port];
 
   always_comb begin
     outcome = NONE;
-    if (stage2_valid && !jumped && !tests.stale) begin
+    if (decide) begin
       if (!tests.synced) begin
         if (stage2.eofm)
           outcome = SYNC_EOFM;
@@ -471,7 +481,7 @@ module path_merge #(
   // only the duplicate test and one gate away from the tag RAM output.
   logic accept_tests;
   logic accept;
-  assign accept_tests = stage2_valid && !jumped && !tests.stale && tests.synced && tests.same_stream &&
+  assign accept_tests = decide && tests.synced && tests.same_stream &&
                         !stage2.eofm && !late && !beyond && !tests.unreleased && writer_idle;
   assign accept       = accept_tests && !duplicate;
 
@@ -528,10 +538,13 @@ module path_merge #(
       writer_port <= 1'b0;
       writing     <= '0;
     end else begin
+      // The header is copied on every idle cycle, so that only the busy flag
+      // waits for the decision.
+      if (!writer_busy)
+        writing <= stage2;
       if (outcome == ACCEPT) begin
         writer_busy <= 1'b1;
         writer_port <= stage2.port;
-        writing     <= stage2;
       end else if (write_done)
         writer_busy <= 1'b0;
     end
@@ -611,6 +624,8 @@ module path_merge #(
   end
 
   logic        rule_frame_end, rule_ready, rule_declare, rule_switch;
+  logic        armed;                 // ACT follows with the tests still current
+  logic        declare_due;
   logic        skip_before;           // frames between E and the slot's frame were lost whole
   logic [15:0] hand_ended;
 
@@ -622,11 +637,11 @@ module path_merge #(
   // A token goes out only from an empty register, so token_ready never
   // reaches the reader's decision. A token costs a cycle more that way.
   assign token_free  = !token_valid;
-  assign act_valid   = reader_state == ACT && synced && !read_stale && !eofm_touched && token_free;
+  assign act_valid   = !eofm_touched && token_free;
   assign end_at_eofm = act_valid && rule_frame_end;
-  assign hand        = act_valid && !rule_frame_end && rule_ready;
-  assign declare     = act_valid && !rule_frame_end && !rule_ready && rule_declare;
-  assign switch_now  = act_valid && !rule_frame_end && !rule_ready && !rule_declare && rule_switch;
+  assign hand        = act_valid && rule_ready;
+  assign declare     = act_valid && rule_declare;
+  assign switch_now  = act_valid && rule_switch;
   assign advance     = hand || declare;
 
   assign field_read      = reader_state == READ;
@@ -655,8 +670,7 @@ module path_merge #(
   logic [16:0] dead_ticks;            // ticks without a live port
   logic        dead_drop;
   assign dead_drop = tick && live == 2'b00 && dead_ticks == 17'(DEAD_TICKS - 1);
-  assign jump      = outcome == SYNC_EOFM || outcome == SYNC_FIRST || outcome == SET_PENDING ||
-                     switch_now || dead_drop;
+  assign jump      = sync_eofm || sync_first || set_pending || switch_now || dead_drop;
 
   // TAG AND FIELD WRITES
   // The accept owns the tag port and the done pulse owns the field port. A
@@ -709,10 +723,16 @@ module path_merge #(
   logic [15:0] after_frame;
   logic [31:0] horizon;               // new K candidate of the stage 4 header
   logic [31:0] link_horizon;          // new link_next candidate of the stage 4 header
+  logic        stage4_stalled;
 
   assign release_limit = old_pending ? old_end : reader;
   assign old_distance = old_end - released;
   assign switch_distance = reader - released;
+
+  // Of the outcomes recorded in stage 4 only TAKE_EOFM carries an EOFM, so
+  // the horizon follows from the header alone and only the stall waits for
+  // the decision.
+  assign link_horizon = stage4_stalled ? stage4.sequence_number : horizon;
 
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -749,13 +769,9 @@ module path_merge #(
       stage4              <= '0;
       stage4_outcome      <= NONE;
       horizon             <= '0;
-      link_horizon        <= '0;
+      stage4_stalled      <= 1'b0;
       reader_state        <= READ;
       read_stale          <= 1'b0;
-      rule_frame_end      <= 1'b0;
-      rule_ready          <= 1'b0;
-      rule_declare        <= 1'b0;
-      rule_switch         <= 1'b0;
       field_ready_test    <= 1'b0;
       frame_end_test      <= 1'b0;
       holds_test          <= 1'b0;
@@ -848,44 +864,29 @@ module path_merge #(
       end
 
       // FRONT END, IMMEDIATE EFFECTS
-      unique case (outcome)
-        SYNC_EOFM: begin
-          synced         <= 1'b1;
-          old_pending    <= 1'b0;
-          open_data      <= 1'b0;
-          current_stream <= stage2.stream;
-          reader         <= q;
-          known          <= q;
-          released       <= q;
-          ended          <= stage2.frame;
-        end
+      if (sync_eofm || sync_first) begin
+        synced         <= 1'b1;
+        old_pending    <= 1'b0;
+        open_data      <= 1'b0;
+        current_stream <= stage2.stream;
+        reader         <= q;
+        known          <= q;
+        released       <= q;
+        ended          <= stage2.eofm ? stage2.frame : stage2_frame_before;
+      end
 
-        SYNC_FIRST: begin
-          synced         <= 1'b1;
-          old_pending    <= 1'b0;
-          open_data      <= 1'b0;
-          current_stream <= stage2.stream;
-          reader         <= q;
-          known          <= q;
-          released       <= q;
-          ended          <= stage2_frame_before;
-        end
-
-        SET_PENDING: begin
-          pending        <= 1'b1;
-          pending_stream <= stage2.stream;
-        end
-
-        default: ;
-      endcase
+      if (set_pending) begin
+        pending        <= 1'b1;
+        pending_stream <= stage2.stream;
+      end
 
       // STAGE 4, HORIZONS AND RECORDS
       stage4_valid   <= outcome == TAKE_EOFM || outcome == STALL_SEEN || outcome == DROP_DUPLICATE ||
                         outcome == ACCEPT;
       stage4_outcome <= outcome;
       stage4         <= stage2;
-      horizon        <= outcome == TAKE_EOFM ? q : stage2_next;
-      link_horizon   <= outcome == STALL_SEEN || outcome == TAKE_EOFM ? q : stage2_next;
+      stage4_stalled <= outcome == STALL_SEEN;
+      horizon        <= stage2.eofm ? q : stage2_next;
 
       if (stage4_valid && !jumped) begin
         known <= serial_max(known, horizon);
@@ -964,12 +965,6 @@ module path_merge #(
 
         EVALUATE: begin
           read_stale     <= read_stale || write_done || jump || eofm_touched;
-          rule_frame_end <= frame_end_test;
-          rule_ready     <= field_ready_test;
-          rule_declare   <= behind_known_test && !holds_test &&
-                            ((past_test[0] || !waited_for[0]) && (past_test[1] || !waited_for[1]) ||
-                             loss_expired || committing);
-          rule_switch    <= switch_test && !frame_end_test;
           skip_before    <= skip_test;
           new_sequence   <= head_sequence[new_port_test];
           new_ended      <= head_eofm[new_port_test] ? head_frame[new_port_test] :
@@ -1147,6 +1142,31 @@ module path_merge #(
             port_reset_ack[p] <= 1'b1;
         end
       end
+    end
+  end
+
+  // RULES
+  // The rules are combined in EVALUATE with everything that voids ACT and
+  // is known by then, so each is set only in ACT and the action waits only
+  // for the token register and a late EOFM change. R and the sync state
+  // change before ACT only by a jump, which is counted in read_stale.
+  assign armed       = reader_state == EVALUATE && synced &&
+                       !(read_stale || write_done || jump || eofm_touched);
+  assign declare_due = behind_known_test && !holds_test &&
+                       ((past_test[0] || !waited_for[0]) && (past_test[1] || !waited_for[1]) ||
+                        loss_expired || committing);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rule_frame_end <= 1'b0;
+      rule_ready     <= 1'b0;
+      rule_declare   <= 1'b0;
+      rule_switch    <= 1'b0;
+    end else begin
+      rule_frame_end <= armed && frame_end_test;
+      rule_ready     <= armed && !frame_end_test && field_ready_test;
+      rule_declare   <= armed && !frame_end_test && !field_ready_test && declare_due;
+      rule_switch    <= armed && !frame_end_test && !field_ready_test && !declare_due && switch_test;
     end
   end
 

@@ -700,7 +700,8 @@ module path_merge #(
   end
 
   // MAIN STATE UPDATE
-  outcome_t    stage4_outcome;
+  logic        stage4_eofm;           // TAKE_EOFM
+  logic        stage4_timed;          // TAKE_EOFM, or ACCEPT of a last datagram
   logic        release_seen, release_is_end, release_in_range, release_tested_old;
   logic [31:0] release_value;
   logic [31:0] release_limit;
@@ -767,7 +768,8 @@ module path_merge #(
       accepted            <= 1'b0;
       stage4_valid        <= 1'b0;
       stage4              <= '0;
-      stage4_outcome      <= NONE;
+      stage4_eofm         <= 1'b0;
+      stage4_timed        <= 1'b0;
       horizon             <= '0;
       stage4_stalled      <= 1'b0;
       reader_state        <= READ;
@@ -883,7 +885,8 @@ module path_merge #(
       // STAGE 4, HORIZONS AND RECORDS
       stage4_valid   <= outcome == TAKE_EOFM || outcome == STALL_SEEN || outcome == DROP_DUPLICATE ||
                         outcome == ACCEPT;
-      stage4_outcome <= outcome;
+      stage4_eofm    <= outcome == TAKE_EOFM;
+      stage4_timed   <= outcome == TAKE_EOFM || outcome == ACCEPT && stage2.last;
       stage4         <= stage2;
       stage4_stalled <= outcome == STALL_SEEN;
       horizon        <= stage2.eofm ? q : stage2_next;
@@ -897,7 +900,7 @@ module path_merge #(
             link_next_valid[p] <= 1'b1;
           end
         end
-        if (stage4_outcome == TAKE_EOFM && frame_newer(stage4.frame, ended) &&
+        if (stage4_eofm && frame_newer(stage4.frame, ended) &&
             (!eofm_valid || not_after(eofm_next, stage4.sequence_number))) begin
           eofm_valid   <= 1'b1;
           eofm_frame   <= stage4.frame;
@@ -907,8 +910,7 @@ module path_merge #(
       end
 
       // Frame times, from the first last datagram or EOFM of a frame
-      if (stage4_valid && ((stage4_outcome == ACCEPT && stage4.last) ||
-                           stage4_outcome == TAKE_EOFM)) begin
+      if (stage4_valid && stage4_timed) begin
         if (!timed_valid || frame_newer(stage4.frame, timed_frame)) begin
           timed_valid      <= 1'b1;
           timed_frame      <= stage4.frame;

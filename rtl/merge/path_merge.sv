@@ -500,7 +500,7 @@ module path_merge #(
       command_valid <= 2'b00;
       if (pop)
         command_valid[stage2.port] <= 1'b1;
-      command_keep <= outcome == ACCEPT;
+      command_keep <= accept;
     end
   end
 
@@ -542,7 +542,7 @@ module path_merge #(
       // waits for the decision.
       if (!writer_busy)
         writing <= stage2;
-      if (outcome == ACCEPT) begin
+      if (accept) begin
         writer_busy <= 1'b1;
         writer_port <= stage2.port;
       end else if (write_done)
@@ -701,6 +701,8 @@ module path_merge #(
 
   // MAIN STATE UPDATE
   logic        stage4_eofm;           // TAKE_EOFM
+  logic        stage4_after_end;      // frame after E, E an edge old
+  logic        stage4_above;          // N not below the recorded EOFM, nor below the one in stage 4
   logic        stage4_timed;          // TAKE_EOFM, or ACCEPT of a last datagram
   logic        release_seen, release_is_end, release_in_range, release_tested_old;
   logic [31:0] release_value;
@@ -769,6 +771,8 @@ module path_merge #(
       stage4_valid        <= 1'b0;
       stage4              <= '0;
       stage4_eofm         <= 1'b0;
+      stage4_after_end    <= 1'b0;
+      stage4_above        <= 1'b0;
       stage4_timed        <= 1'b0;
       horizon             <= '0;
       stage4_stalled      <= 1'b0;
@@ -834,11 +838,11 @@ module path_merge #(
       reader_next      <= reader + 1'b1;
       jumped           <= jump;
       advanced         <= advance;
-      accepted         <= outcome == ACCEPT;
-      forward_last     <= {outcome == ACCEPT, q};
+      accepted         <= accept;
+      forward_last     <= {accept, q};
 
       // Pending clears are written in the first cycle the port is free
-      if (!stage2_valid || (outcome == ACCEPT && q[9:0] == clear_slot))
+      if (!stage2_valid || (accept && q[9:0] == clear_slot))
         clear_tag_pending <= 1'b0;
       if (!write_done || writing.sequence_number[9:0] == clear_slot)
         clear_field_pending <= 1'b0;
@@ -886,7 +890,10 @@ module path_merge #(
       stage4_valid   <= outcome == TAKE_EOFM || outcome == STALL_SEEN || outcome == DROP_DUPLICATE ||
                         outcome == ACCEPT;
       stage4_eofm    <= outcome == TAKE_EOFM;
-      stage4_timed   <= outcome == TAKE_EOFM || outcome == ACCEPT && stage2.last;
+      stage4_after_end <= frame_newer(stage2.frame, ended);
+      stage4_above     <= (!eofm_valid || not_after(eofm_next, q)) &&
+                          (!(stage4_valid && stage4_eofm) || not_after(stage4.sequence_number, q));
+      stage4_timed   <= outcome == TAKE_EOFM || accept && stage2.last;
       stage4         <= stage2;
       stage4_stalled <= outcome == STALL_SEEN;
       horizon        <= stage2.eofm ? q : stage2_next;
@@ -900,8 +907,12 @@ module path_merge #(
             link_next_valid[p] <= 1'b1;
           end
         end
-        if (stage4_eofm && frame_newer(stage4.frame, ended) &&
-            (!eofm_valid || not_after(eofm_next, stage4.sequence_number))) begin
+        // The record tests are taken a cycle early. E only moves forward
+        // meanwhile, and frames rise with N in a stream, so a record the
+        // early test allows and the current one would not is of a frame
+        // already ended. The drop below removes it on the next edge, and it
+        // can never displace a record of a later frame.
+        if (stage4_eofm && stage4_after_end && stage4_above) begin
           eofm_valid   <= 1'b1;
           eofm_frame   <= stage4.frame;
           eofm_next    <= stage4.sequence_number;
@@ -1207,7 +1218,7 @@ module path_merge #(
       increment <= '0;
     else
       increment <= {switch_now, declare, outcome == DROP_LATE && !stage2.eofm,
-                    outcome == DROP_DUPLICATE, outcome == ACCEPT};
+                    outcome == DROP_DUPLICATE, accept};
   end
 
   for (genvar i = 0; i < 5; i++) begin : counter

@@ -1,4 +1,4 @@
-// Full-width check of the window tests that path_merge takes from its lagging head offsets.
+// Full-width check of the window and EOFM record tests that path_merge takes a cycle early.
 module merge_window_check (
   input logic        clk,
   input logic        rst_n,
@@ -14,8 +14,25 @@ module merge_window_check (
   input logic        beyond,
   input logic        at_window_edge,
   input logic        at_reader,
-  input logic        unreleased
+  input logic        unreleased,
+
+  input logic        stage4_valid,
+  input logic        jumped,
+  input logic        stage4_eofm,
+  input logic [15:0] stage4_frame,
+  input logic [31:0] stage4_sequence,
+  input logic [15:0] ended,
+  input logic        eofm_valid,
+  input logic [15:0] eofm_frame,
+  input logic [31:0] eofm_next,
+  input logic        record
 );
+
+  function automatic logic frame_newer(input logic [15:0] f, input logic [15:0] e);
+    logic [15:0] d;
+    d = f - e;
+    return d != 16'd0 && !d[15];
+  endfunction
 
   // FULL COMPARES
   logic [31:0] distance, release_distance;
@@ -53,7 +70,29 @@ module merge_window_check (
     end
   end
 
-  final $display("window check: %0d compares", compares);
+  // EOFM RECORD
+  // The early test may only add a record of a frame that has already
+  // ended, and only where no record of a later frame is live.
+  logic [31:0] record_distance;
+  logic        record_full, stale_allowed;
+  int          records = 0;
+
+  assign record_distance = stage4_sequence - eofm_next;
+  assign record_full     = stage4_eofm && frame_newer(stage4_frame, ended) && (!eofm_valid || !record_distance[31]);
+  assign stale_allowed   = !frame_newer(stage4_frame, ended) && !(eofm_valid && frame_newer(eofm_frame, ended));
+
+  always_ff @(posedge clk) begin
+    if (rst_n && stage4_valid && !jumped && stage4_eofm) begin
+      records <= records + 1;
+      if (record_full != record && !(record && stale_allowed)) begin
+        $display("FAIL window check: EOFM of frame %0d, N %0d: record %b, full %b", stage4_frame, stage4_sequence,
+                 record, record_full);
+        $fatal(1, "EOFM record test differs from the full compare");
+      end
+    end
+  end
+
+  final $display("window check: %0d compares, %0d EOFM records tested", compares, records);
 
 endmodule
 
@@ -61,5 +100,7 @@ bind path_merge merge_window_check window_check (
   .clk, .rst_n, .stage1_valid, .sequence_number(stage1.sequence_number), .reader, .released, .old_pending, .old_end, .old_full,
   .stale(tests_next.stale), .late(tests_next.late), .beyond(tests_next.beyond),
   .at_window_edge(tests_next.at_window_edge), .at_reader(tests_next.at_reader),
-  .unreleased(tests_next.unreleased)
+  .unreleased(tests_next.unreleased),
+  .stage4_valid, .jumped, .stage4_eofm, .stage4_frame(stage4.frame), .stage4_sequence(stage4.sequence_number), .ended,
+  .eofm_valid, .eofm_frame, .eofm_next, .record(stage4_eofm && stage4_after_end && stage4_above)
 );

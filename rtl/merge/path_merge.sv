@@ -637,6 +637,7 @@ module path_merge #(
   // A token goes out only from an empty register, so token_ready never
   // reaches the reader's decision. A token costs a cycle more that way.
   assign token_free  = !token_valid;
+
   assign act_valid   = !eofm_touched && token_free;
   assign end_at_eofm = act_valid && rule_frame_end;
   assign hand        = act_valid && rule_ready;
@@ -704,6 +705,8 @@ module path_merge #(
   logic        stage4_after_end;      // frame after E, E an edge old
   logic        stage4_above;          // N not below the recorded EOFM, nor below the one in stage 4
   logic        stage4_timed;          // TAKE_EOFM, or ACCEPT of a last datagram
+  logic        stage4_first_time;     // frame after the last timed one
+  logic        eofm_record;
   logic        release_seen, release_is_end, release_in_range, release_tested_old;
   logic [31:0] release_value;
   logic [31:0] release_limit;
@@ -736,6 +739,56 @@ module path_merge #(
   // the horizon follows from the header alone and only the stall waits for
   // the decision.
   assign link_horizon = stage4_stalled ? stage4.sequence_number : horizon;
+  assign eofm_record  = stage4_valid && !jumped && stage4_eofm && stage4_after_end && stage4_above;
+
+  // HORIZON DRAG
+  // A horizon is dragged on an advance if it equals R in ACT. The compares
+  // are registered every cycle and combined with the stage 4 update that
+  // lands on the edge into ACT, through the serial maximum that update
+  // takes. R does not move between EVALUATE and an advance.
+  logic [1:0] link_at_reader, reader_before_link, link_updated, link_was_valid, drag;
+  logic       horizon_at_reader, horizon_before_reader;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] link_lead [2];         // only the signs are used
+  logic [31:0] horizon_lead;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign link_lead[0] = reader - link_next[0];
+  assign link_lead[1] = reader - link_next[1];
+  assign horizon_lead = link_horizon - reader;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_at_reader        <= '0;
+      reader_before_link    <= '0;
+      link_updated          <= '0;
+      link_was_valid        <= '0;
+      horizon_at_reader     <= 1'b0;
+      horizon_before_reader <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        link_at_reader[p]     <= link_next[p] == reader;
+        reader_before_link[p] <= link_lead[p][31];
+        link_updated[p]       <= stage4_valid && !jumped && live[p] && stage4.port == 1'(p);
+        link_was_valid[p]     <= link_next_valid[p];
+      end
+      horizon_at_reader     <= link_horizon == reader;
+      horizon_before_reader <= horizon_lead[31];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (!link_updated[p])
+        drag[p] = link_at_reader[p];
+      else if (!link_was_valid[p])
+        drag[p] = horizon_at_reader;
+      else if (link_at_reader[p])
+        drag[p] = horizon_before_reader || horizon_at_reader;
+      else
+        drag[p] = horizon_at_reader && !reader_before_link[p];
+    end
+  end
 
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -774,6 +827,7 @@ module path_merge #(
       stage4_after_end    <= 1'b0;
       stage4_above        <= 1'b0;
       stage4_timed        <= 1'b0;
+      stage4_first_time   <= 1'b0;
       horizon             <= '0;
       stage4_stalled      <= 1'b0;
       reader_state        <= READ;
@@ -894,6 +948,10 @@ module path_merge #(
       stage4_above     <= (!eofm_valid || not_after(eofm_next, q)) &&
                           (!(stage4_valid && stage4_eofm) || not_after(stage4.sequence_number, q));
       stage4_timed   <= outcome == TAKE_EOFM || accept && stage2.last;
+      stage4_first_time <= switch_now ||
+                           (stage4_valid && stage4_timed && stage4_first_time ?
+                            frame_newer(stage2.frame, stage4.frame) :
+                            !timed_valid || frame_newer(stage2.frame, timed_frame));
       stage4         <= stage2;
       stage4_stalled <= outcome == STALL_SEEN;
       horizon        <= stage2.eofm ? q : stage2_next;
@@ -912,7 +970,7 @@ module path_merge #(
         // early test allows and the current one would not is of a frame
         // already ended. The drop below removes it on the next edge, and it
         // can never displace a record of a later frame.
-        if (stage4_eofm && stage4_after_end && stage4_above) begin
+        if (eofm_record) begin
           eofm_valid   <= 1'b1;
           eofm_frame   <= stage4.frame;
           eofm_next    <= stage4.sequence_number;
@@ -921,8 +979,10 @@ module path_merge #(
       end
 
       // Frame times, from the first last datagram or EOFM of a frame
+      // The frame test is taken in stage 3, with the time being taken in
+      // stage 4 forwarded and a switch clearing the last timed frame.
       if (stage4_valid && stage4_timed) begin
-        if (!timed_valid || frame_newer(stage4.frame, timed_frame)) begin
+        if (stage4_first_time) begin
           timed_valid      <= 1'b1;
           timed_frame      <= stage4.frame;
           frame_time_valid <= 1'b1;
@@ -1094,7 +1154,7 @@ module path_merge #(
       if (advance) begin
         reader <= reader_next;
         for (int p = 0; p < 2; p++)
-          if (link_next_valid[p] && link_next[p] == reader)
+          if (link_next_valid[p] && drag[p])
             link_next[p] <= reader_next;
       end
 

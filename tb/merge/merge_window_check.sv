@@ -25,7 +25,18 @@ module merge_window_check (
   input logic        eofm_valid,
   input logic [15:0] eofm_frame,
   input logic [31:0] eofm_next,
-  input logic        record
+  input logic        record,
+
+  input logic        advance,
+  input logic [1:0]  link_next_valid,
+  input logic [31:0] link_next_0,
+  input logic [31:0] link_next_1,
+  input logic [1:0]  drag,
+
+  input logic        stage4_timed,
+  input logic        first_time,
+  input logic        timed_valid,
+  input logic [15:0] timed_frame
 );
 
   function automatic logic frame_newer(input logic [15:0] f, input logic [15:0] e);
@@ -92,7 +103,30 @@ module merge_window_check (
     end
   end
 
-  final $display("window check: %0d compares, %0d EOFM records tested", compares, records);
+  // FRAME TIME
+  always_ff @(posedge clk) begin
+    if (rst_n && stage4_valid && stage4_timed &&
+        first_time != (!timed_valid || frame_newer(stage4_frame, timed_frame))) begin
+      $display("FAIL window check: frame time of frame %0d: first %b", stage4_frame, first_time);
+      $fatal(1, "frame time test differs from the full compare");
+    end
+  end
+
+  // HORIZON DRAG
+  int drags = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && advance) begin
+      drags <= drags + 1;
+      if (link_next_valid[0] && drag[0] != (link_next_0 == reader) ||
+          link_next_valid[1] && drag[1] != (link_next_1 == reader)) begin
+        $display("FAIL window check: drag %b at R %0d, horizons %0d %0d", drag, reader, link_next_0, link_next_1);
+        $fatal(1, "horizon drag differs from the full compare");
+      end
+    end
+  end
+
+  final $display("window check: %0d compares, %0d EOFM records and %0d advances tested", compares, records, drags);
 
 endmodule
 
@@ -102,5 +136,7 @@ bind path_merge merge_window_check window_check (
   .at_window_edge(tests_next.at_window_edge), .at_reader(tests_next.at_reader),
   .unreleased(tests_next.unreleased),
   .stage4_valid, .jumped, .stage4_eofm, .stage4_frame(stage4.frame), .stage4_sequence(stage4.sequence_number), .ended,
-  .eofm_valid, .eofm_frame, .eofm_next, .record(stage4_eofm && stage4_after_end && stage4_above)
+  .eofm_valid, .eofm_frame, .eofm_next, .record(stage4_eofm && stage4_after_end && stage4_above),
+  .advance, .link_next_valid, .link_next_0(link_next[0]), .link_next_1(link_next[1]), .drag,
+  .stage4_timed, .first_time(stage4_first_time), .timed_valid, .timed_frame
 );

@@ -310,7 +310,6 @@ module path_merge #(
   // Counted from the old end, the occupied slots are those from F up, so
   // one compare of two registers decides. F is an edge old here, which can
   // only stall.
-
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       head_offset_flags[p].negative  = head_distance[p][31];
@@ -789,7 +788,6 @@ module path_merge #(
         drag[p] = horizon_at_reader && !reader_before_link[p];
     end
   end
-
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

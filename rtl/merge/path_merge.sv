@@ -637,7 +637,7 @@ module path_merge #(
   // reaches the reader's decision. A token costs a cycle more that way.
   assign token_free  = !token_valid;
 
-  assign act_valid   = !eofm_touched && token_free;
+  assign act_valid   = !eofm_touched && !jumped && token_free;
   assign end_at_eofm = act_valid && rule_frame_end;
   assign hand        = act_valid && rule_ready;
   assign declare     = act_valid && rule_declare;
@@ -1163,7 +1163,7 @@ module path_merge #(
       // Loss timer, counted only while K > R and slot(R) is released. The
       // hold condition is registered, and the timer restarts one cycle after
       // R moves, well before the reader evaluates the next R.
-      timer_hold <= !ahead(known, reader) || (reader - released) >= 32'd1024 || old_pending;
+      timer_hold <= !ahead(known, reader) || switch_distance[31:10] != '0 || old_pending;
       if (advanced || timer_hold) begin
         loss_ticks   <= '0;
         loss_expired <= 1'b0;
@@ -1218,11 +1218,11 @@ module path_merge #(
 
   // RULES
   // The rules are combined in EVALUATE with everything that voids ACT and
-  // is known by then, so each is set only in ACT and the action waits only
-  // for the token register and a late EOFM change. R and the sync state
-  // change before ACT only by a jump, which is counted in read_stale.
+  // is registered by then, so each is set only in ACT. The action waits
+  // only for the token register, a late EOFM change and a jump on the edge
+  // into ACT, the only way R or the sync state can change there.
   assign armed       = reader_state == EVALUATE && synced &&
-                       !(read_stale || write_done || jump || eofm_touched);
+                       !(read_stale || write_done || eofm_touched);
   assign declare_due = behind_known_test && !holds_test &&
                        ((past_test[0] || !waited_for[0]) && (past_test[1] || !waited_for[1]) ||
                         loss_expired || committing);

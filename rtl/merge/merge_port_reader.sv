@@ -112,7 +112,10 @@ module merge_port_reader (
           if (command_valid) begin
             keep       <= command_keep;
             words_left <= payload_words;
-            state      <= payload_words == 9'd0 ? HEADER : PAYLOAD;
+            if (payload_words == 9'd0)
+              state <= HEADER;
+            else
+              state <= PAYLOAD;
           end
         end
 

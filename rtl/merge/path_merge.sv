@@ -283,7 +283,7 @@ module path_merge #(
 
   logic [31:0] head_distance [2];     // sequence - R
   logic [31:0] head_release [2];      // sequence - F
-  offset_t     head_offset_flags [2];
+  offset_t     port0_offset, port1_offset;
   logic [1:0]  head_held;
   logic [9:0]  head_old_offset [2];   // sequence - old end, slot bits
   logic [9:0]  old_lead;              // F - old end, slot bits
@@ -291,10 +291,12 @@ module path_merge #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_distance   <= '{default: '0};
-      head_release    <= '{default: '0};
-      head_old_offset <= '{default: '0};
-      old_lead        <= '0;
+      for (int p = 0; p < 2; p++) begin
+        head_distance[p]   <= '0;
+        head_release[p]    <= '0;
+        head_old_offset[p] <= '0;
+      end
+      old_lead <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         head_distance[p]   <= head_sequence[p] - reader;
@@ -312,17 +314,25 @@ module path_merge #(
   // only stall.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      head_offset_flags[p].negative  = head_distance[p][31];
-      head_offset_flags[p].minimum   = head_distance[p] == 32'h8000_0000;
-      head_offset_flags[p].outside   = head_distance[p][30:10] != '0;
-      head_offset_flags[p].zero      = head_distance[p] == 32'd0;
-      head_offset_flags[p].one       = head_distance[p] == 32'd1;
-      head_offset_flags[p].at_edge   = head_distance[p] == 32'd1024;
-      head_offset_flags[p].past_edge = head_distance[p] == 32'd1025;
-      head_held[p]                   = head_release[p][31:10] != '0;
-      head_old_held[p]               = old_lead != '0 && head_old_offset[p] >= old_lead;
+      head_held[p]     = head_release[p][31:10] != '0;
+      head_old_held[p] = old_lead != '0 && head_old_offset[p] >= old_lead;
     end
   end
+
+  function automatic offset_t offset_of(input logic [31:0] d);
+    offset_t o;
+    o.negative  = d[31];
+    o.minimum   = d == 32'h8000_0000;
+    o.outside   = d[30:10] != '0;
+    o.zero      = d == 32'd0;
+    o.one       = d == 32'd1;
+    o.at_edge   = d == 32'd1024;
+    o.past_edge = d == 32'd1025;
+    return o;
+  endfunction
+
+  assign port0_offset = offset_of(head_distance[0]);
+  assign port1_offset = offset_of(head_distance[1]);
 
   // STAGE 1, TESTS
   offset_t     stage1_offset;
@@ -386,7 +396,7 @@ module path_merge #(
         stage1    <= header_of(select_port);
         last_port <= select_port;
       end
-      stage1_offset     <= head_offset_flags[select_port];
+      stage1_offset     <= select_port ? port1_offset : port0_offset;
       stage1_held       <= head_held[select_port];
       stage1_old_held   <= head_old_held[select_port];
       stage1_lag        <= advanced;
@@ -461,7 +471,10 @@ module path_merge #(
         else
           outcome = SET_PENDING;
       end else if (stage2.eofm) begin
-        outcome = late ? DROP_LATE : TAKE_EOFM;
+        if (late)
+          outcome = DROP_LATE;
+        else
+          outcome = TAKE_EOFM;
       end else if (late) begin
         outcome = DROP_LATE;
       end else if (beyond || tests.unreleased) begin
@@ -796,7 +809,10 @@ module path_merge #(
       reader              <= '0;
       released            <= '0;
       known               <= '0;
-      link_next           <= '{default: '0};
+      for (int p = 0; p < 2; p++) begin
+        link_next[p]   <= '0;
+        drain_count[p] <= '0;
+      end
       link_next_valid     <= '0;
       ended               <= '0;
       ended_plus          <= 16'd1;
@@ -872,7 +888,6 @@ module path_merge #(
       loss_expired        <= 1'b0;
       switch_ticks        <= '0;
       switch_expired      <= 1'b0;
-      drain_count         <= '{default: '0};
       port_reset_ack      <= '0;
       timed_valid         <= 1'b0;
       timed_frame         <= '0;
@@ -1064,7 +1079,10 @@ module path_merge #(
             clear_tag_pending   <= 1'b1;
             clear_field_pending <= 1'b1;
             clear_slot          <= reader[9:0];
-            reader_state        <= skip_before ? EMIT_BEFORE : EMIT_DATA;
+            if (skip_before)
+              reader_state <= EMIT_BEFORE;
+            else
+              reader_state <= EMIT_DATA;
           end
 
           if (declare) begin
@@ -1132,7 +1150,10 @@ module path_merge #(
             token_tile     <= field_tile;
             token_offset   <= field_offset;
             token_marker   <= field_marker;
-            reader_state   <= after_end ? EMIT_AFTER : READ;
+            if (after_end)
+              reader_state <= EMIT_AFTER;
+            else
+              reader_state <= READ;
           end
         end
 

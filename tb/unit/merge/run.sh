@@ -64,8 +64,8 @@ mutant mutant_release "                                              stage1_held
 # The window check must see an offset test that is one off after an advance.
 mutant mutant_window "tests_next.at_reader      = stage1_offset.one;" "tests_next.at_reader      = stage1_offset.zero;" \
   "random_links --seed 1"
-mutant mutant_old_held "head_old_held[p]               = old_lead != '0 && head_old_offset[p] >= old_lead;" \
-  "head_old_held[p]               = 1'b0;" \
+mutant mutant_old_held "head_old_held[p] = old_lead != '0 && head_old_offset[p] >= old_lead;" \
+  "head_old_held[p] = 1'b0;" \
   "restart_backlog"
 
 [ "$status" -eq 0 ] && echo "merge unit bench: every case passed, every planted fault caught"

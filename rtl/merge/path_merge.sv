@@ -230,6 +230,7 @@ module path_merge #(
     logic unreleased;       // q - F at or above 1,024, or old stream still held
     logic forward_older;    // the tag write before last had this sequence
     logic forward_newer;    // the header deciding in stage 3 has this sequence
+    logic stale;            // R jumped while the offsets were in flight
   } tests_t;
 
   // PIPELINE REGISTERS
@@ -264,41 +265,112 @@ module path_merge #(
   assign tag_read      = select_valid;
   assign tag_read_slot = head_sequence[select_port][9:0];
 
-  // STAGE 1, TESTS
-  logic [32:0] forward_last;          // {valid, sequence} of the tag write on the last edge
-  tests_t      tests_next;
-  logic [31:0] distance;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] release_distance;      // the slot bits do not matter
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        old_full;              // every slot still held by the old stream
-  logic [9:0]  old_span;              // old_end - F, a cycle late
-  logic [9:0]  old_slot_gap;
-  logic        old_held;
+  // HEAD OFFSETS
+  // The distance of each head from R and from F is registered every cycle,
+  // so it lags both by one edge. A head's sequence is loaded four words
+  // before the head is valid, so the distance always belongs to the head.
+  // Stage 1 corrects the R offset for the one advance that can fall in the
+  // two edges since, and a jump of R in that time voids the tests.
+  typedef struct packed {
+    logic negative;         // bit 31 set
+    logic minimum;          // exactly 2^31
+    logic outside;          // bits 30 to 10 not all zero
+    logic zero;
+    logic one;
+    logic at_edge;          // 1,024
+    logic past_edge;        // 1,025
+  } offset_t;
+
+  logic [31:0] head_distance [2];     // sequence - R
+  logic [31:0] head_release [2];      // sequence - F
+  offset_t     port0_offset, port1_offset;
+  logic [1:0]  head_held;
+  logic [9:0]  head_old_offset [2];   // sequence - old end, slot bits
+  logic [9:0]  old_lead;              // F - old end, slot bits
+  logic [1:0]  head_old_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        head_distance[p]   <= '0;
+        head_release[p]    <= '0;
+        head_old_offset[p] <= '0;
+      end
+      old_lead <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        head_distance[p]   <= head_sequence[p] - reader;
+        head_release[p]    <= head_sequence[p] - released;
+        head_old_offset[p] <= head_sequence[p][9:0] - old_end[9:0];
+      end
+      old_lead <= released[9:0] - old_end[9:0];
+    end
+  end
 
   // While the old stream drains, R stays on the new stream's first sequence
   // and a new-stream slot is free once its old-stream occupant is below F.
-  // The span is registered, so after a release it is a cycle too large,
-  // which can only stall.
+  // Counted from the old end, the occupied slots are those from F up, so
+  // one compare of two registers decides. F is an edge old here, which can
+  // only stall.
   always_comb begin
-    old_slot_gap = stage1.sequence_number[9:0] - released[9:0];
-    old_held     = old_full || old_slot_gap < old_span;
+    for (int p = 0; p < 2; p++) begin
+      head_held[p]     = head_release[p][31:10] != '0;
+      head_old_held[p] = old_lead != '0 && head_old_offset[p] >= old_lead;
+    end
   end
 
+  function automatic offset_t offset_of(input logic [31:0] d);
+    offset_t o;
+    o.negative  = d[31];
+    o.minimum   = d == 32'h8000_0000;
+    o.outside   = d[30:10] != '0;
+    o.zero      = d == 32'd0;
+    o.one       = d == 32'd1;
+    o.at_edge   = d == 32'd1024;
+    o.past_edge = d == 32'd1025;
+    return o;
+  endfunction
+
+  assign port0_offset = offset_of(head_distance[0]);
+  assign port1_offset = offset_of(head_distance[1]);
+
+  // STAGE 1, TESTS
+  offset_t     stage1_offset;
+  logic        stage1_lag;            // R advanced on the edge after the offset was taken
+  logic        stage1_void;           // R jumped on that edge
+  logic        stage1_held;           // q - F at or above 1,024, F one edge old
+  logic        stage1_old_held;       // slot of q still held by the old stream
+  logic        stage1_renumbered;     // F moved to R on that edge
+  logic        renumbered;            // F moved to R on the last edge
+  logic        shifted;               // R is one above the offset
+  logic [32:0] forward_last;          // {valid, sequence} of the tag write on the last edge
+  tests_t      tests_next;
+  logic        old_full;              // every slot still held by the old stream
+
+  // An offset one above the true one moves each window test by one.
   always_comb begin
-    distance         = stage1.sequence_number - reader;
-    release_distance = stage1.sequence_number - released;
+    shifted = stage1_lag || advanced;
     tests_next.synced         = synced;
     tests_next.same_stream    = stage1.stream == current_stream;
     tests_next.newer_stream   = stream_newer(stage1.stream, current_stream);
     tests_next.pending        = pending;
-    tests_next.late           = distance[31];
-    tests_next.beyond         = !distance[31] && distance[30:10] != '0;
-    tests_next.at_window_edge = distance == 32'd1024;
-    tests_next.at_reader      = stage1.sequence_number == reader;
-    tests_next.unreleased     = old_pending ? old_held : release_distance[31:10] != '0;
+    if (shifted) begin
+      tests_next.late           = stage1_offset.negative && !stage1_offset.minimum || stage1_offset.zero;
+      tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside && !stage1_offset.at_edge ||
+                                  stage1_offset.minimum;
+      tests_next.at_window_edge = stage1_offset.past_edge;
+      tests_next.at_reader      = stage1_offset.one;
+    end else begin
+      tests_next.late           = stage1_offset.negative;
+      tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside;
+      tests_next.at_window_edge = stage1_offset.at_edge;
+      tests_next.at_reader      = stage1_offset.zero;
+    end
+    tests_next.unreleased     = old_pending ? old_full || stage1_old_held :
+                                              stage1_held || stage1_renumbered || renumbered;
     tests_next.forward_older  = forward_last[32] && forward_last[31:0] == stage1.sequence_number;
     tests_next.forward_newer  = stage2_valid && stage2.sequence_number == stage1.sequence_number;
+    tests_next.stale          = stage1_void || jumped;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -311,6 +383,12 @@ module path_merge #(
       stage2_next         <= '0;
       stage2_frame_before <= '0;
       last_port           <= 1'b1;
+      stage1_offset       <= '0;
+      stage1_lag          <= 1'b0;
+      stage1_void         <= 1'b0;
+      stage1_held         <= 1'b0;
+      stage1_old_held     <= 1'b0;
+      stage1_renumbered   <= 1'b0;
     end else begin
       stage1_valid <= select_valid;
       stage2_valid <= stage1_valid;
@@ -318,6 +396,12 @@ module path_merge #(
         stage1    <= header_of(select_port);
         last_port <= select_port;
       end
+      stage1_offset     <= select_port ? port1_offset : port0_offset;
+      stage1_held       <= head_held[select_port];
+      stage1_old_held   <= head_old_held[select_port];
+      stage1_lag        <= advanced;
+      stage1_void       <= jumped;
+      stage1_renumbered <= renumbered;
       stage2              <= stage1;
       tests               <= tests_next;
       stage2_next         <= stage1.sequence_number + 1'b1;
@@ -356,10 +440,20 @@ module path_merge #(
   } outcome_t;
 
   outcome_t outcome;
+  logic     decide;
+  logic     sync_eofm, sync_first, set_pending;
+
+  // The outcomes that move R or S are also written out flat, because they
+  // select 32-bit registers.
+  assign decide      = stage2_valid && !jumped && !tests.stale;
+  assign sync_eofm   = decide && !tests.synced && stage2.eofm;
+  assign sync_first  = decide && !tests.synced && !stage2.eofm && stage2.first;
+  assign set_pending = decide && tests.synced && !tests.same_stream && tests.newer_stream && !tests.pending &&
+                       live[stage2.port];
 
   always_comb begin
     outcome = NONE;
-    if (stage2_valid && !jumped) begin
+    if (decide) begin
       if (!tests.synced) begin
         if (stage2.eofm)
           outcome = SYNC_EOFM;
@@ -377,7 +471,10 @@ module path_merge #(
         else
           outcome = SET_PENDING;
       end else if (stage2.eofm) begin
-        outcome = late ? DROP_LATE : TAKE_EOFM;
+        if (late)
+          outcome = DROP_LATE;
+        else
+          outcome = TAKE_EOFM;
       end else if (late) begin
         outcome = DROP_LATE;
       end else if (beyond || tests.unreleased) begin
@@ -396,13 +493,14 @@ module path_merge #(
   // only the duplicate test and one gate away from the tag RAM output.
   logic accept_tests;
   logic accept;
-  assign accept_tests = stage2_valid && !jumped && tests.synced && tests.same_stream &&
+  assign accept_tests = decide && tests.synced && tests.same_stream &&
                         !stage2.eofm && !late && !beyond && !tests.unreleased && writer_idle;
   assign accept       = accept_tests && !duplicate;
 
   logic pop;
-  assign pop = outcome inside {SYNC_EOFM, DROP_OTHER, DROP_OLD_STREAM, DROP_LATE, TAKE_EOFM,
-                               DROP_DUPLICATE, ACCEPT};
+  assign pop = outcome == SYNC_EOFM || outcome == DROP_OTHER || outcome == DROP_OLD_STREAM ||
+               outcome == DROP_LATE || outcome == TAKE_EOFM || outcome == DROP_DUPLICATE ||
+               outcome == ACCEPT;
 
   // The pop reaches the port reader one cycle after the decision, and the
   // port is not selected again until then.
@@ -414,7 +512,7 @@ module path_merge #(
       command_valid <= 2'b00;
       if (pop)
         command_valid[stage2.port] <= 1'b1;
-      command_keep <= outcome == ACCEPT;
+      command_keep <= accept;
     end
   end
 
@@ -452,10 +550,13 @@ module path_merge #(
       writer_port <= 1'b0;
       writing     <= '0;
     end else begin
-      if (outcome == ACCEPT) begin
+      // The header is copied on every idle cycle, so that only the busy flag
+      // waits for the decision.
+      if (!writer_busy)
+        writing <= stage2;
+      if (accept) begin
         writer_busy <= 1'b1;
         writer_port <= stage2.port;
-        writing     <= stage2;
       end else if (write_done)
         writer_busy <= 1'b0;
     end
@@ -490,13 +591,15 @@ module path_merge #(
   assign {field_spare, field_length, field_marker, field_offset, field_frame, field_tile,
           field_last, field_first, field_sequence_high, field_valid} = field_read_data;
 
-  assign freeze = reader_state == WAIT_TWO || reader_state == EVALUATE;
+  assign freeze = reader_state == WAIT_ONE || reader_state == WAIT_TWO || reader_state == EVALUATE;
 
   // EVALUATION
-  // The rules are tested in WAIT_TWO, combined in EVALUATE and acted on in
-  // ACT. Stage 0 selects nothing in the first two, so every header that can
-  // carry R until ACT is in stage 1, stage 2 or the ring writer at the test.
-  // Horizons only grow meanwhile, which keeps a stale test on the safe side.
+  // The rules are tested in WAIT_ONE, registered into WAIT_TWO, combined in
+  // EVALUATE and acted on in ACT. The slot fields arrive only in WAIT_TWO
+  // and are tested there. Stage 0 selects nothing from WAIT_ONE to
+  // EVALUATE, so every header that can carry R until ACT is in stage 1,
+  // stage 2 or the ring writer at the test. Horizons only grow meanwhile,
+  // which keeps a stale test on the safe side.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic carries(input logic valid, input header_t h);
     return valid && !h.eofm && h.stream == current_stream && h.sequence_number == reader;
@@ -505,6 +608,9 @@ module path_merge #(
 
   logic       field_ready_now, frame_end_now, holds_now, switch_now_due, behind_known_now;
   logic [1:0] past_link, past_head;
+  logic       frame_end_seen, holds_seen, switch_seen, behind_known_seen;
+  logic [1:0] past_link_seen, past_head_seen;
+  logic       new_found_seen, new_port_seen;
   logic       field_ready_test, frame_end_test, holds_test, switch_test, behind_known_test;
   logic [1:0] past_link_test, past_head_test;
   logic [1:0] past_test;
@@ -530,6 +636,8 @@ module path_merge #(
   end
 
   logic        rule_frame_end, rule_ready, rule_declare, rule_switch;
+  logic        armed;                 // ACT follows with the tests still current
+  logic        declare_due;
   logic        skip_before;           // frames between E and the slot's frame were lost whole
   logic [15:0] hand_ended;
 
@@ -538,12 +646,15 @@ module path_merge #(
   logic act_valid;
   logic end_at_eofm, hand, declare, switch_now, advance;
 
-  assign token_free  = !token_valid || token_ready;
-  assign act_valid   = reader_state == ACT && synced && !read_stale && !eofm_touched && token_free;
+  // A token goes out only from an empty register, so token_ready never
+  // reaches the reader's decision. A token costs a cycle more that way.
+  assign token_free  = !token_valid;
+
+  assign act_valid   = !eofm_touched && !jumped && token_free;
   assign end_at_eofm = act_valid && rule_frame_end;
-  assign hand        = act_valid && !rule_frame_end && rule_ready;
-  assign declare     = act_valid && !rule_frame_end && !rule_ready && rule_declare;
-  assign switch_now  = act_valid && !rule_frame_end && !rule_ready && !rule_declare && rule_switch;
+  assign hand        = act_valid && rule_ready;
+  assign declare     = act_valid && rule_declare;
+  assign switch_now  = act_valid && rule_switch;
   assign advance     = hand || declare;
 
   assign field_read      = reader_state == READ;
@@ -572,7 +683,7 @@ module path_merge #(
   logic [16:0] dead_ticks;            // ticks without a live port
   logic        dead_drop;
   assign dead_drop = tick && live == 2'b00 && dead_ticks == 17'(DEAD_TICKS - 1);
-  assign jump      = outcome inside {SYNC_EOFM, SYNC_FIRST, SET_PENDING} || switch_now || dead_drop;
+  assign jump      = sync_eofm || sync_first || set_pending || switch_now || dead_drop;
 
   // TAG AND FIELD WRITES
   // The accept owns the tag port and the done pulse owns the field port. A
@@ -602,12 +713,19 @@ module path_merge #(
   end
 
   // MAIN STATE UPDATE
-  outcome_t    stage4_outcome;
+  logic        stage4_eofm;           // TAKE_EOFM
+  logic        stage4_after_end;      // frame after E, E an edge old
+  logic        stage4_above;          // N not below the recorded EOFM, nor below the one in stage 4
+  logic        stage4_timed;          // TAKE_EOFM, or ACCEPT of a last datagram
+  logic        stage4_first_time;     // frame after the last timed one
+  logic        eofm_record;
   logic        release_seen, release_is_end, release_in_range, release_tested_old;
   logic [31:0] release_value;
   logic [31:0] release_limit;
-  logic [31:0] old_distance;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] old_distance;          // only the lap bits are used
   logic [31:0] switch_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        open_data;             // data of frame E + 1 has been handed
   logic        cut_report;            // time report due for a frame cut by a restart
   logic [15:0] cut_frame;
@@ -615,7 +733,7 @@ module path_merge #(
   logic        timer_hold;
   logic [6:0]  switch_ticks;
   logic [5:0]  drain_count [2];
-  logic [31:0] reader_next;
+  logic [31:0] reader_next;           // R + 1, a cycle after R moves
   logic        timed_valid;
   logic [15:0] timed_frame;
   logic [15:0] before_frame;
@@ -623,12 +741,66 @@ module path_merge #(
   logic [15:0] after_frame;
   logic [31:0] horizon;               // new K candidate of the stage 4 header
   logic [31:0] link_horizon;          // new link_next candidate of the stage 4 header
+  logic        stage4_stalled;
 
-  assign reader_next = reader + 1'b1;
   assign release_limit = old_pending ? old_end : reader;
   assign old_distance = old_end - released;
   assign switch_distance = reader - released;
 
+  // Of the outcomes recorded in stage 4 only TAKE_EOFM carries an EOFM, so
+  // the horizon follows from the header alone and only the stall waits for
+  // the decision.
+  assign link_horizon = stage4_stalled ? stage4.sequence_number : horizon;
+  assign eofm_record  = stage4_valid && !jumped && stage4_eofm && stage4_after_end && stage4_above;
+
+  // HORIZON DRAG
+  // A horizon is dragged on an advance if it equals R in ACT. The compares
+  // are registered every cycle and combined with the stage 4 update that
+  // lands on the edge into ACT, through the serial maximum that update
+  // takes. R does not move between EVALUATE and an advance.
+  logic [1:0] link_at_reader, reader_before_link, link_updated, link_was_valid, drag;
+  logic       horizon_at_reader, horizon_before_reader;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] link_lead [2];         // only the signs are used
+  logic [31:0] horizon_lead;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign link_lead[0] = reader - link_next[0];
+  assign link_lead[1] = reader - link_next[1];
+  assign horizon_lead = link_horizon - reader;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_at_reader        <= '0;
+      reader_before_link    <= '0;
+      link_updated          <= '0;
+      link_was_valid        <= '0;
+      horizon_at_reader     <= 1'b0;
+      horizon_before_reader <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        link_at_reader[p]     <= link_next[p] == reader;
+        reader_before_link[p] <= link_lead[p][31];
+        link_updated[p]       <= stage4_valid && !jumped && live[p] && stage4.port == 1'(p);
+        link_was_valid[p]     <= link_next_valid[p];
+      end
+      horizon_at_reader     <= link_horizon == reader;
+      horizon_before_reader <= horizon_lead[31];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (!link_updated[p])
+        drag[p] = link_at_reader[p];
+      else if (!link_was_valid[p])
+        drag[p] = horizon_at_reader;
+      else if (link_at_reader[p])
+        drag[p] = horizon_before_reader || horizon_at_reader;
+      else
+        drag[p] = horizon_at_reader && !reader_before_link[p];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -637,10 +809,14 @@ module path_merge #(
       reader              <= '0;
       released            <= '0;
       known               <= '0;
-      link_next           <= '{default: '0};
+      for (int p = 0; p < 2; p++) begin
+        link_next[p]   <= '0;
+        drain_count[p] <= '0;
+      end
       link_next_valid     <= '0;
       ended               <= '0;
       ended_plus          <= 16'd1;
+      reader_next         <= 32'd1;
       eofm_valid          <= 1'b0;
       eofm_frame          <= '0;
       eofm_next           <= '0;
@@ -651,7 +827,7 @@ module path_merge #(
       old_pending         <= 1'b0;
       old_end             <= '0;
       old_full            <= 1'b0;
-      old_span            <= '0;
+      renumbered          <= 1'b0;
       open_data           <= 1'b0;
       cut_report          <= 1'b0;
       cut_frame           <= '0;
@@ -661,15 +837,15 @@ module path_merge #(
       accepted            <= 1'b0;
       stage4_valid        <= 1'b0;
       stage4              <= '0;
-      stage4_outcome      <= NONE;
+      stage4_eofm         <= 1'b0;
+      stage4_after_end    <= 1'b0;
+      stage4_above        <= 1'b0;
+      stage4_timed        <= 1'b0;
+      stage4_first_time   <= 1'b0;
       horizon             <= '0;
-      link_horizon        <= '0;
+      stage4_stalled      <= 1'b0;
       reader_state        <= READ;
       read_stale          <= 1'b0;
-      rule_frame_end      <= 1'b0;
-      rule_ready          <= 1'b0;
-      rule_declare        <= 1'b0;
-      rule_switch         <= 1'b0;
       field_ready_test    <= 1'b0;
       frame_end_test      <= 1'b0;
       holds_test          <= 1'b0;
@@ -712,7 +888,6 @@ module path_merge #(
       loss_expired        <= 1'b0;
       switch_ticks        <= '0;
       switch_expired      <= 1'b0;
-      drain_count         <= '{default: '0};
       port_reset_ack      <= '0;
       timed_valid         <= 1'b0;
       timed_frame         <= '0;
@@ -727,13 +902,14 @@ module path_merge #(
       event_valid      <= 1'b0;
       eofm_touched     <= 1'b0;
       ended_plus       <= ended + 1'b1;
+      reader_next      <= reader + 1'b1;
       jumped           <= jump;
       advanced         <= advance;
-      accepted         <= outcome == ACCEPT;
-      forward_last     <= {outcome == ACCEPT, q};
+      accepted         <= accept;
+      forward_last     <= {accept, q};
 
       // Pending clears are written in the first cycle the port is free
-      if (!stage2_valid || (outcome == ACCEPT && q[9:0] == clear_slot))
+      if (!stage2_valid || (accept && q[9:0] == clear_slot))
         clear_tag_pending <= 1'b0;
       if (!write_done || writing.sequence_number[9:0] == clear_slot)
         clear_field_pending <= 1'b0;
@@ -749,54 +925,49 @@ module path_merge #(
       release_in_range   <= not_after(release_sequence, release_limit) && not_after(released, release_sequence);
       release_tested_old <= old_pending;
       old_full           <= old_distance[31:10] != '0;
-      old_span           <= old_distance[9:0];
+      renumbered <= 1'b0;
       if (release_seen) begin
         if (old_pending && release_is_end) begin
           old_pending <= 1'b0;
           released    <= reader;
+          renumbered  <= 1'b1;
         end else if (release_in_range && !(release_tested_old && !old_pending)) begin
           released <= release_value;
         end
       end
 
       // FRONT END, IMMEDIATE EFFECTS
-      unique case (outcome)
-        SYNC_EOFM: begin
-          synced         <= 1'b1;
-          old_pending    <= 1'b0;
-          open_data      <= 1'b0;
-          current_stream <= stage2.stream;
-          reader         <= q;
-          known          <= q;
-          released       <= q;
-          ended          <= stage2.frame;
-        end
+      if (sync_eofm || sync_first) begin
+        synced         <= 1'b1;
+        old_pending    <= 1'b0;
+        open_data      <= 1'b0;
+        current_stream <= stage2.stream;
+        reader         <= q;
+        known          <= q;
+        released       <= q;
+        ended          <= stage2.eofm ? stage2.frame : stage2_frame_before;
+      end
 
-        SYNC_FIRST: begin
-          synced         <= 1'b1;
-          old_pending    <= 1'b0;
-          open_data      <= 1'b0;
-          current_stream <= stage2.stream;
-          reader         <= q;
-          known          <= q;
-          released       <= q;
-          ended          <= stage2_frame_before;
-        end
-
-        SET_PENDING: begin
-          pending        <= 1'b1;
-          pending_stream <= stage2.stream;
-        end
-
-        default: ;
-      endcase
+      if (set_pending) begin
+        pending        <= 1'b1;
+        pending_stream <= stage2.stream;
+      end
 
       // STAGE 4, HORIZONS AND RECORDS
-      stage4_valid   <= outcome inside {TAKE_EOFM, STALL_SEEN, DROP_DUPLICATE, ACCEPT};
-      stage4_outcome <= outcome;
+      stage4_valid   <= outcome == TAKE_EOFM || outcome == STALL_SEEN || outcome == DROP_DUPLICATE ||
+                        outcome == ACCEPT;
+      stage4_eofm    <= outcome == TAKE_EOFM;
+      stage4_after_end <= frame_newer(stage2.frame, ended);
+      stage4_above     <= (!eofm_valid || not_after(eofm_next, q)) &&
+                          (!(stage4_valid && stage4_eofm) || not_after(stage4.sequence_number, q));
+      stage4_timed   <= outcome == TAKE_EOFM || accept && stage2.last;
+      stage4_first_time <= switch_now ||
+                           (stage4_valid && stage4_timed && stage4_first_time ?
+                            frame_newer(stage2.frame, stage4.frame) :
+                            !timed_valid || frame_newer(stage2.frame, timed_frame));
       stage4         <= stage2;
-      horizon        <= outcome == TAKE_EOFM ? q : stage2_next;
-      link_horizon   <= outcome == STALL_SEEN || outcome == TAKE_EOFM ? q : stage2_next;
+      stage4_stalled <= outcome == STALL_SEEN;
+      horizon        <= stage2.eofm ? q : stage2_next;
 
       if (stage4_valid && !jumped) begin
         known <= serial_max(known, horizon);
@@ -807,8 +978,12 @@ module path_merge #(
             link_next_valid[p] <= 1'b1;
           end
         end
-        if (stage4_outcome == TAKE_EOFM && frame_newer(stage4.frame, ended) &&
-            (!eofm_valid || not_after(eofm_next, stage4.sequence_number))) begin
+        // The record tests are taken a cycle early. E only moves forward
+        // meanwhile, and frames rise with N in a stream, so a record the
+        // early test allows and the current one would not is of a frame
+        // already ended. The drop below removes it on the next edge, and it
+        // can never displace a record of a later frame.
+        if (eofm_record) begin
           eofm_valid   <= 1'b1;
           eofm_frame   <= stage4.frame;
           eofm_next    <= stage4.sequence_number;
@@ -817,9 +992,10 @@ module path_merge #(
       end
 
       // Frame times, from the first last datagram or EOFM of a frame
-      if (stage4_valid && ((stage4_outcome == ACCEPT && stage4.last) ||
-                           stage4_outcome == TAKE_EOFM)) begin
-        if (!timed_valid || frame_newer(stage4.frame, timed_frame)) begin
+      // The frame test is taken in stage 3, with the time being taken in
+      // stage 4 forwarded and a switch clearing the last timed frame.
+      if (stage4_valid && stage4_timed) begin
+        if (stage4_first_time) begin
           timed_valid      <= 1'b1;
           timed_frame      <= stage4.frame;
           frame_time_valid <= 1'b1;
@@ -854,33 +1030,27 @@ module path_merge #(
         end
 
         WAIT_ONE: begin
-          read_stale   <= read_stale || write_done || jump;
+          read_stale   <= read_stale || write_done || jump || eofm_touched;
           reader_state <= WAIT_TWO;
         end
 
         WAIT_TWO: begin
           read_stale        <= read_stale || write_done || jump || eofm_touched;
           field_ready_test  <= field_ready_now;
-          frame_end_test    <= frame_end_now;
-          holds_test        <= holds_now;
-          behind_known_test <= behind_known_now;
-          switch_test       <= switch_now_due;
-          past_link_test    <= past_link;
-          past_head_test    <= past_head;
-          new_found_test    <= new_found;
-          new_port_test     <= new_port;
+          frame_end_test    <= frame_end_seen;
+          holds_test        <= holds_seen;
+          behind_known_test <= behind_known_seen;
+          switch_test       <= switch_seen;
+          past_link_test    <= past_link_seen;
+          past_head_test    <= past_head_seen;
+          new_found_test    <= new_found_seen;
+          new_port_test     <= new_port_seen;
           skip_test         <= frame_newer(field_frame, ended_plus);
           reader_state      <= EVALUATE;
         end
 
         EVALUATE: begin
           read_stale     <= read_stale || write_done || jump || eofm_touched;
-          rule_frame_end <= frame_end_test;
-          rule_ready     <= field_ready_test;
-          rule_declare   <= behind_known_test && !holds_test &&
-                            ((past_test[0] || !waited_for[0]) && (past_test[1] || !waited_for[1]) ||
-                             loss_expired || committing);
-          rule_switch    <= switch_test && !frame_end_test;
           skip_before    <= skip_test;
           new_sequence   <= head_sequence[new_port_test];
           new_ended      <= head_eofm[new_port_test] ? head_frame[new_port_test] :
@@ -909,7 +1079,10 @@ module path_merge #(
             clear_tag_pending   <= 1'b1;
             clear_field_pending <= 1'b1;
             clear_slot          <= reader[9:0];
-            reader_state        <= skip_before ? EMIT_BEFORE : EMIT_DATA;
+            if (skip_before)
+              reader_state <= EMIT_BEFORE;
+            else
+              reader_state <= EMIT_DATA;
           end
 
           if (declare) begin
@@ -932,7 +1105,6 @@ module path_merge #(
             old_pending     <= 1'b1;
             old_end         <= reader;
             old_full        <= switch_distance[31:10] != '0;
-            old_span        <= switch_distance[9:0];
             open_data       <= 1'b0;
             // A frame cut by the restart has neither a last datagram nor an
             // EOFM, so it is timed from the switch.
@@ -978,7 +1150,10 @@ module path_merge #(
             token_tile     <= field_tile;
             token_offset   <= field_offset;
             token_marker   <= field_marker;
-            reader_state   <= after_end ? EMIT_AFTER : READ;
+            if (after_end)
+              reader_state <= EMIT_AFTER;
+            else
+              reader_state <= READ;
           end
         end
 
@@ -998,7 +1173,7 @@ module path_merge #(
       if (advance) begin
         reader <= reader_next;
         for (int p = 0; p < 2; p++)
-          if (link_next_valid[p] && link_next[p] == reader)
+          if (link_next_valid[p] && drag[p])
             link_next[p] <= reader_next;
       end
 
@@ -1009,7 +1184,7 @@ module path_merge #(
       // Loss timer, counted only while K > R and slot(R) is released. The
       // hold condition is registered, and the timer restarts one cycle after
       // R moves, well before the reader evaluates the next R.
-      timer_hold <= !ahead(known, reader) || (reader - released) >= 32'd1024 || old_pending;
+      timer_hold <= !ahead(known, reader) || switch_distance[31:10] != '0 || old_pending;
       if (advanced || timer_hold) begin
         loss_ticks   <= '0;
         loss_expired <= 1'b0;
@@ -1062,6 +1237,56 @@ module path_merge #(
     end
   end
 
+  // RULES
+  // The rules are combined in EVALUATE with everything that voids ACT and
+  // is registered by then, so each is set only in ACT. The action waits
+  // only for the token register, a late EOFM change and a jump on the edge
+  // into ACT, the only way R or the sync state can change there.
+  assign armed       = reader_state == EVALUATE && synced &&
+                       !(read_stale || write_done || eofm_touched);
+  assign declare_due = behind_known_test && !holds_test &&
+                       ((past_test[0] || !waited_for[0]) && (past_test[1] || !waited_for[1]) ||
+                        loss_expired || committing);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rule_frame_end <= 1'b0;
+      rule_ready     <= 1'b0;
+      rule_declare   <= 1'b0;
+      rule_switch    <= 1'b0;
+    end else begin
+      rule_frame_end <= armed && frame_end_test;
+      rule_ready     <= armed && !frame_end_test && field_ready_test;
+      rule_declare   <= armed && !frame_end_test && !field_ready_test && declare_due;
+      rule_switch    <= armed && !frame_end_test && !field_ready_test && !declare_due && switch_test;
+    end
+  end
+
+  // RULE TESTS
+  // Registered every cycle and sampled in WAIT_TWO, one cycle after the
+  // values they test.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_end_seen    <= 1'b0;
+      holds_seen        <= 1'b0;
+      behind_known_seen <= 1'b0;
+      switch_seen       <= 1'b0;
+      past_link_seen    <= '0;
+      past_head_seen    <= '0;
+      new_found_seen    <= 1'b0;
+      new_port_seen     <= 1'b0;
+    end else begin
+      frame_end_seen    <= frame_end_now;
+      holds_seen        <= holds_now;
+      behind_known_seen <= behind_known_now;
+      switch_seen       <= switch_now_due;
+      past_link_seen    <= past_link;
+      past_head_seen    <= past_head;
+      new_found_seen    <= new_found;
+      new_port_seen     <= new_port;
+    end
+  end
+
   // COUNTERS
   // Increments are registered first, to keep the decision off the counters.
   logic [4:0]  increment;
@@ -1072,7 +1297,7 @@ module path_merge #(
       increment <= '0;
     else
       increment <= {switch_now, declare, outcome == DROP_LATE && !stage2.eofm,
-                    outcome == DROP_DUPLICATE, outcome == ACCEPT};
+                    outcome == DROP_DUPLICATE, accept};
   end
 
   for (genvar i = 0; i < 5; i++) begin : counter

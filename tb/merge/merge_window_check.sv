@@ -1,0 +1,142 @@
+// Full-width check of the window and EOFM record tests that path_merge takes a cycle early.
+module merge_window_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        stage1_valid,
+  input logic [31:0] sequence_number,
+  input logic [31:0] reader,
+  input logic [31:0] released,
+  input logic        old_pending,
+  input logic [31:0] old_end,
+  input logic        old_full,
+  input logic        stale,
+  input logic        late,
+  input logic        beyond,
+  input logic        at_window_edge,
+  input logic        at_reader,
+  input logic        unreleased,
+
+  input logic        stage4_valid,
+  input logic        jumped,
+  input logic        stage4_eofm,
+  input logic [15:0] stage4_frame,
+  input logic [31:0] stage4_sequence,
+  input logic [15:0] ended,
+  input logic        eofm_valid,
+  input logic [15:0] eofm_frame,
+  input logic [31:0] eofm_next,
+  input logic        record,
+
+  input logic        advance,
+  input logic [1:0]  link_next_valid,
+  input logic [31:0] link_next_0,
+  input logic [31:0] link_next_1,
+  input logic [1:0]  drag,
+
+  input logic        stage4_timed,
+  input logic        first_time,
+  input logic        timed_valid,
+  input logic [15:0] timed_frame
+);
+
+  function automatic logic frame_newer(input logic [15:0] f, input logic [15:0] e);
+    logic [15:0] d;
+    d = f - e;
+    return d != 16'd0 && !d[15];
+  endfunction
+
+  // FULL COMPARES
+  logic [31:0] distance, release_distance;
+  logic [9:0]  old_slot_gap, old_span;
+  logic        late_full, beyond_full, edge_full, at_reader_full, unreleased_full;
+
+  assign distance         = sequence_number - reader;
+  assign release_distance = sequence_number - released;
+  assign late_full        = distance[31];
+  assign beyond_full      = !distance[31] && distance[30:10] != '0;
+  assign edge_full        = distance == 32'd1024;
+  assign at_reader_full   = sequence_number == reader;
+  assign old_slot_gap     = sequence_number[9:0] - released[9:0];
+  assign old_span         = old_end[9:0] - released[9:0];
+  assign unreleased_full  = old_pending ? old_full || old_slot_gap < old_span : release_distance[31:10] != '0;
+
+  // An F one edge old can only hold a slot longer, so the unreleased test
+  // may be set where the full one is not, never the other way.
+  int compares = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && stage1_valid && !stale) begin
+      compares <= compares + 1;
+      if ({late, beyond, at_window_edge, at_reader} !=
+          {late_full, beyond_full, edge_full, at_reader_full}) begin
+        $display("FAIL window check: sequence %0d, R %0d: late %b beyond %b edge %b at R %b, full %b %b %b %b",
+                 sequence_number, reader, late, beyond, at_window_edge, at_reader,
+                 late_full, beyond_full, edge_full, at_reader_full);
+        $fatal(1, "window test differs from the full compare");
+      end
+      if (unreleased_full && !unreleased) begin
+        $display("FAIL window check: sequence %0d, F %0d: slot taken as released", sequence_number, released);
+        $fatal(1, "release test differs from the full compare");
+      end
+    end
+  end
+
+  // EOFM RECORD
+  // The early test may only add a record of a frame that has already
+  // ended, and only where no record of a later frame is live.
+  logic [31:0] record_distance;
+  logic        record_full, stale_allowed;
+  int          records = 0;
+
+  assign record_distance = stage4_sequence - eofm_next;
+  assign record_full     = stage4_eofm && frame_newer(stage4_frame, ended) && (!eofm_valid || !record_distance[31]);
+  assign stale_allowed   = !frame_newer(stage4_frame, ended) && !(eofm_valid && frame_newer(eofm_frame, ended));
+
+  always_ff @(posedge clk) begin
+    if (rst_n && stage4_valid && !jumped && stage4_eofm) begin
+      records <= records + 1;
+      if (record_full != record && !(record && stale_allowed)) begin
+        $display("FAIL window check: EOFM of frame %0d, N %0d: record %b, full %b", stage4_frame, stage4_sequence,
+                 record, record_full);
+        $fatal(1, "EOFM record test differs from the full compare");
+      end
+    end
+  end
+
+  // FRAME TIME
+  always_ff @(posedge clk) begin
+    if (rst_n && stage4_valid && stage4_timed &&
+        first_time != (!timed_valid || frame_newer(stage4_frame, timed_frame))) begin
+      $display("FAIL window check: frame time of frame %0d: first %b", stage4_frame, first_time);
+      $fatal(1, "frame time test differs from the full compare");
+    end
+  end
+
+  // HORIZON DRAG
+  int drags = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && advance) begin
+      drags <= drags + 1;
+      if (link_next_valid[0] && drag[0] != (link_next_0 == reader) ||
+          link_next_valid[1] && drag[1] != (link_next_1 == reader)) begin
+        $display("FAIL window check: drag %b at R %0d, horizons %0d %0d", drag, reader, link_next_0, link_next_1);
+        $fatal(1, "horizon drag differs from the full compare");
+      end
+    end
+  end
+
+  final $display("window check: %0d compares, %0d EOFM records and %0d advances tested", compares, records, drags);
+
+endmodule
+
+bind path_merge merge_window_check window_check (
+  .clk, .rst_n, .stage1_valid, .sequence_number(stage1.sequence_number), .reader, .released, .old_pending, .old_end, .old_full,
+  .stale(tests_next.stale), .late(tests_next.late), .beyond(tests_next.beyond),
+  .at_window_edge(tests_next.at_window_edge), .at_reader(tests_next.at_reader),
+  .unreleased(tests_next.unreleased),
+  .stage4_valid, .jumped, .stage4_eofm, .stage4_frame(stage4.frame), .stage4_sequence(stage4.sequence_number), .ended,
+  .eofm_valid, .eofm_frame, .eofm_next, .record(stage4_eofm && stage4_after_end && stage4_above),
+  .advance, .link_next_valid, .link_next_0(link_next[0]), .link_next_1(link_next[1]), .drag,
+  .stage4_timed, .first_time(stage4_first_time), .timed_valid, .timed_frame
+);

@@ -32,7 +32,7 @@ include tb/top/gate.mk
 include tb/unit/unit.mk
 TOP_BENCH_TARGET ?= bench-test
 TOP_BENCH_FULL   ?= bench-full
-TEST_STAGES += pins pack
+TEST_STAGES += pins pack bench-xcheck
 FULL_STAGES += top-bench-full
 
 include tools/mutation.mk

@@ -733,7 +733,9 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``MERGE_LATE``
      - RO
      - 0
-     - copies dropped as older than the reader
+     - copies dropped as older than the reader, and datagrams and
+       end-of-frame messages of an older stream or of a newer one on a port
+       that is not live
    * - 0x33
      - ``MERGE_LOST``
      - RO

@@ -655,10 +655,10 @@ Condition                                               Action
 no ``S`` yet, EOFM                                      sync: S, R := N, K := N, E := f
 no ``S`` yet, first-of-frame datagram q                 sync: S, R := q, K := q, E := f - 1, then classify again
 no ``S`` yet, anything else                             drop
-older stream                                            drop
+older stream                                            drop (late)
 newer stream, a switch to it is pending                 stall
 newer stream, another switch is pending                 not settled, the model stops here
-newer stream, port not live                             drop
+newer stream, port not live                             drop (late)
 newer stream, port live                                 set ``pending``, stall
 EOFM, d(N) >= 2^31                                      drop (late)
 EOFM otherwise                                          update horizons, record if f is newer than E, drop
@@ -670,7 +670,8 @@ datagram, ring writer busy                              stall
 datagram otherwise                                      accept: write tag, start ring write
 ======================================================= ==========================
 
-An EOFM is recorded when its frame f is newer than E and its N is not below a
+``MERGE_LATE`` counts the drops marked late, except a late EOFM of the current
+stream. An EOFM is recorded when its frame f is newer than E and its N is not below a
 recorded N. Frame numbers are compared in serial arithmetic as well.
 
 Horizons

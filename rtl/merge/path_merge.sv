@@ -1296,7 +1296,8 @@ module path_merge #(
     if (!rst_n)
       increment <= '0;
     else
-      increment <= {switch_now, declare, outcome == DROP_LATE && !stage2.eofm,
+      increment <= {switch_now, declare,
+                    outcome == DROP_LATE && !stage2.eofm || outcome == DROP_OLD_STREAM,
                     outcome == DROP_DUPLICATE, accept};
   end
 

@@ -13,7 +13,7 @@ BENCH_VFLAGS   := --cc --exe --build -j $(BENCH_BUILD_JOBS) -O3 --no-timing --ti
 .PHONY: bench-build bench-test bench-all bench-full bench-selftest bench-coverage bench-xcheck bench-gate \
         bench-unit-t1
 
-FULL_STAGES += bench-all bench-coverage bench-gate bench-xcheck
+FULL_STAGES += bench-all bench-coverage bench-gate
 
 # The platform's EHXPLLL model is left out, and tb/top/bench_pll.sv takes its
 # place so that the harness drives the PLL outputs.

@@ -5,7 +5,8 @@ out=${1:?usage: tb/unit/xcheck/run.sh OUT}
 mkdir -p "$out"
 command -v iverilog >/dev/null || { echo "FAIL xcheck: iverilog not found"; exit 1; }
 misses=tb/unit/known_misses.txt
-units="receiver_top clock_reset sram_ctrl sram_io mem_bridge video_io video_out frame_seq rgmii_tx_io tx_status
+# The whole top level has its own four-state bench, tb/top/xcheck.sh.
+units="clock_reset sram_ctrl sram_io mem_bridge video_io video_out frame_seq rgmii_tx_io tx_status
        reg_bus spi_slave mdio_master stat_mirror rgmii_rx_io rx_port path_merge j2k_parser cb_dispatch t1_decoder
        idwt53 config_sync event_sync event_log_merge"
 failures=()
@@ -18,7 +19,7 @@ check() {
   synth_files=$(flow/rtl_files.sh "$unit")
   files=$(echo "$synth_files" | sed 's|rtl/lib/ecp5_cells.sv||')
   case $unit in
-    t1_*|receiver_top) ;;
+    t1_*) ;;
     *) files=$(echo "$files" | sed 's|rtl/t1/t1_pkg.sv||') ;;
   esac
   yosys -q -l "$out/$name.yosys.log" -p "read_slang --top $unit $synth_files; write_json $out/$unit.json" \

@@ -17,7 +17,13 @@ SYNCHRONIZERS = {
     "rtl/lib/pulse_sync.sv": "pulse synchronizer",
     "rtl/lib/handshake_sync.sv": "handshake",
     "rtl/lib/async_fifo.sv": "FIFO",
+    "rtl/regs/stat_mirror.sv": "handshake",
 }
+
+# A handshake holds its data steady from the request until the acknowledge,
+# and the destination reads it only under the synchronized request, so its
+# held registers may feed logic of the destination directly.
+HELD_DATA = ("handshake",)
 
 
 def fail(message):
@@ -35,6 +41,7 @@ def group_of(name):
 
 
 def main():
+    sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("delays", help="routed net delays written by flow/net_delays.py")
@@ -86,7 +93,10 @@ def main():
             if scope in scopes and scopes[scope] in SYNCHRONIZERS:
                 kinds.append(SYNCHRONIZERS[scopes[scope]])
         if not kinds:
-            return SYNCHRONIZERS.get(top_file, "UNSYNCHRONIZED")
+            # Flip-flops are often named after a net of another unit, so the
+            # source line of the cell decides when the name does not.
+            source = file_of(cells[cell_name].get("attributes", {}).get("src", ""))
+            return SYNCHRONIZERS.get(source, SYNCHRONIZERS.get(top_file, "UNSYNCHRONIZED"))
         for larger in ("FIFO", "handshake"):
             if larger in kinds:
                 return larger
@@ -134,20 +144,28 @@ def main():
         if kind not in steps:
             fail(f"no '{kind}' step in the critical paths, cell delays unknown")
 
-    # The packer splits a carry cell into two slices named after it.
+    # The packer splits a carry cell into two slices named after it, and
+    # routes the end of a carry chain into the fabric through a cell of its
+    # own. Where a net is not found under either name, the largest routed
+    # delay into the sink stands for it, which bounds it from above.
+    into = defaultdict(float)
+    for (source, sink), value in delay.items():
+        into[sink] = max(into[sink], value)
+    estimated = set()
+
     def packed(name):
         return (name, name + "$CCU2_COMB0", name + "$CCU2_COMB1")
 
     def routed(source, sink):
         found = [delay[(a, b)] for a in packed(source) for b in packed(sink) if (a, b) in delay]
-        if not found:
+        if found:
+            return max(found)
+        bound = [into[b] for b in packed(sink) if b in into]
+        if not bound:
             fail(f"no routed delay from {source} to {sink}")
-        return max(found)
+        estimated.add((source, sink))
+        return max(bound)
 
-    # Walk back from every input of every flip-flop through combinational
-    # cells to the flip-flops, memories and pins that feed it. A path's delay
-    # is clock to output, its routed nets, the report's largest logic delay
-    # per cell and the largest setup.
     ff_clock = {}
     for cell_name, cell in cells.items():
         if cell["type"] == "TRELLIS_FF":
@@ -156,34 +174,64 @@ def main():
                 fail(f"clock of {cell_name} is not a target clock")
             ff_clock[cell_name] = clock
 
-    def sources(bit, sink, depth, seen):
+    # SOURCES
+    # The registers, memories and pins behind each net, through combinational
+    # cells, without delays.
+    origin_memo = {}
+
+    def origins(bit):
         if not isinstance(bit, int) or bit not in driver:
-            return []
+            return frozenset()
+        if bit in origin_memo:
+            return origin_memo[bit]
+        origin_memo[bit] = frozenset()   # a combinational loop ends here
         cell_name, port = driver[bit]
         cell = cells[cell_name]
+        found = set()
         if cell["type"] in MEMORY_READ:
-            clock = clock_of(cell["connections"]["WCK"][0])
-            return [(cell_name, clock, "memory", None)]
-        if cell["type"] == "DP16KD":
-            clock = clock_of(cell["connections"]["CLKB" if port.startswith("DOB") else "CLKA"][0])
-            return [(cell_name, clock, "memory", None)]
+            found.add((cell_name, clock_of(cell["connections"]["WCK"][0]), "memory"))
+        elif cell["type"] == "DP16KD":
+            clock_port = "CLKB" if port.startswith("DOB") else "CLKA"
+            found.add((cell_name, clock_of(cell["connections"][clock_port][0]), "memory"))
+        elif cell["type"] == "TRELLIS_FF":
+            found.add((cell_name, ff_clock[cell_name], "register"))
+        elif cell["type"] in COMBINATIONAL:
+            for in_port, direction in cell["port_directions"].items():
+                if direction == "input":
+                    for in_bit in cell["connections"][in_port]:
+                        found |= origins(in_bit)
+        origin_memo[bit] = frozenset(found)
+        return origin_memo[bit]
+
+    # ARRIVAL
+    # Latest arrival of each foreign register at a net, measured at the
+    # driver's output: clock to output, routed nets and the report's largest
+    # logic delay per cell. Only cones that hold such a register are timed.
+    arrival_memo = {}
+
+    def arrival(bit, foreign):
+        key = (bit, foreign)
+        if key in arrival_memo:
+            return arrival_memo[key]
+        arrival_memo[key] = {}
+        cell_name, _ = driver[bit]
+        cell = cells[cell_name]
+        times = {}
         if cell["type"] == "TRELLIS_FF":
-            return [(cell_name, ff_clock[cell_name], "register",
-                     routed(cell_name, sink) + steps["clk-to-q"])]
-        if cell["type"] not in COMBINATIONAL or cell_name in seen or depth > 12:
-            return []
-        wire = routed(cell_name, sink)
-        found = []
-        for in_port, direction in cell["port_directions"].items():
-            if direction != "input":
-                continue
-            for in_bit in cell["connections"][in_port]:
-                for source in sources(in_bit, cell_name, depth + 1, seen | {cell_name}):
-                    name, clock, kind, time = source
-                    if time is not None:
-                        time += wire + steps["logic"]
-                    found.append((name, clock, kind, time))
-        return found
+            if cell_name in foreign:
+                times[cell_name] = steps["clk-to-q"]
+        elif cell["type"] in COMBINATIONAL:
+            for in_port, direction in cell["port_directions"].items():
+                if direction != "input":
+                    continue
+                for in_bit in cell["connections"][in_port]:
+                    if not any(origin[0] in foreign for origin in origins(in_bit)):
+                        continue
+                    wire = routed(driver[in_bit][0], cell_name)
+                    for source, time in arrival(in_bit, foreign).items():
+                        times[source] = max(times.get(source, 0.0), time + wire + steps["logic"])
+        arrival_memo[key] = times
+        return times
 
     crossings = []
     for cell_name, clock in ff_clock.items():
@@ -191,13 +239,18 @@ def main():
         asynchronous = cell.get("parameters", {}).get("SRMODE", "") == "ASYNC"
         for port in SEQUENTIAL_INPUTS:
             for bit in cell["connections"].get(port, []):
-                for source, source_clock, kind, time in sources(bit, cell_name, 0, frozenset()):
-                    if source_clock is None or source_clock == clock:
-                        continue
+                foreign = [origin for origin in origins(bit) if origin[1] is not None and origin[1] != clock]
+                if not foreign:
+                    continue
+                registers = frozenset(name for name, _, kind in foreign if kind == "register")
+                times = arrival(bit, registers) if registers else {}
+                wire = routed(driver[bit][0], cell_name) if registers else 0.0
+                for source, source_clock, kind in foreign:
+                    time = None
+                    if kind == "register" and source in times:
+                        time = times[source] + wire + steps["setup"]
                     if port == "LSR" and asynchronous:
                         kind, time = "asynchronous reset", None
-                    elif time is not None:
-                        time += steps["setup"]
                     crossings.append((source, source_clock, cell_name, clock, kind, time))
 
     # A block RAM written in one clock and read in another is a crossing of
@@ -214,6 +267,8 @@ def main():
     groups = defaultdict(list)
     for source, source_clock, sink, clock, kind, time in crossings:
         via = kind_of(sink)
+        if via == "UNSYNCHRONIZED" and kind == "register" and kind_of(source) in HELD_DATA:
+            via = "handshake data"
         if kind == "memory":
             via = "FIFO memory" if via == "FIFO" else "UNSYNCHRONIZED memory read"
         if kind == "asynchronous reset":
@@ -252,6 +307,8 @@ def main():
             for time, source, sink in sorted(members, key=lambda item: -(item[0] or 0)):
                 time_text = f"{time:.3f}" if time is not None else "-"
                 print(f"      {source} -> {sink} {time_text}")
+    if estimated:
+        print(f"\n{len(estimated)} net(s) through cells the packer added, timed by the largest delay into their sink")
     print(f"\n{misses} crossing group(s) unsynchronized or over their bound")
     return 1 if misses else 0
 

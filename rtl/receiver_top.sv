@@ -751,9 +751,12 @@ module receiver_top #(
         reset_seen[p]     <= 1'b1;
         link_drops[p]     <= '0;
         link_live[p]      <= 1'b0;
+        link_down[p]      <= 1'b1;
       end else begin
         link_up_last[p] <= link_up_dec[p];
         link_live[p]    <= link_up_dec[p] && !rx_port_in_reset[p];
+        // registered, because it crosses into mem_clk through a synchronizer
+        link_down[p]    <= !port_enable[p] || phy_reset[p] || link_lost_hold[p] != 0;
         if (rx_port_in_reset[p])
           port_settled[p] <= '0;
         else if (port_settled[p] != 4'hF)
@@ -771,7 +774,6 @@ module receiver_top #(
       end
     end
 
-    assign link_down[p] = !port_enable[p] || phy_reset[p] || link_lost_hold[p] != 0;
   end
 
   // COUNTER MIRRORS (into dec_clk)

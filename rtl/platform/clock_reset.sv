@@ -196,9 +196,18 @@ module clock_reset #(
 
     assign rx_in_reset[p] = hold || !rx_rst_mem_n;
 
+    // The synchronizer takes a registered copy, because the OR of two
+    // registers could glitch into it.
+    logic in_reset_q;
+
+    always_ff @(posedge mem_clk or negedge mem_base_n) begin
+      if (!mem_base_n) in_reset_q <= 1'b1;
+      else             in_reset_q <= rx_in_reset[p];
+    end
+
     sync_bit u_running (.clk(dec_clk), .rst_n(dec_rst_n), .d(!dead), .q(rx_clock_running[p]));
     sync_bit #(.RESET_VALUE(1'b1)) u_in_reset (
-      .clk(dec_clk), .rst_n(dec_rst_n), .d(rx_in_reset[p]), .q(rx_port_in_reset[p])
+      .clk(dec_clk), .rst_n(dec_rst_n), .d(in_reset_q), .q(rx_port_in_reset[p])
     );
   end
 

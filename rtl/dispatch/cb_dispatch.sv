@@ -410,8 +410,10 @@ module cb_dispatch #(
   // Counters stop at their maximum on the carry out of the increment
   logic [31:0] rolled_back_next;
   logic [31:0] damaged_next;
+  logic [31:0] lost_next;
   assign rolled_back_next = {1'b0, blocks_rolled_back} + 32'd1;
   assign damaged_next     = {1'b0, tiles_damaged} + 32'd1;
+  assign lost_next        = {1'b0, blocks_lost} + 32'(count_lost);
 
   assign close_write  = ev_valid && ev_ready && ev_tile_close;
   assign close_fields = {alloc_open ? open_published : 19'd0, alloc_open ? open_count : 5'd0,
@@ -596,10 +598,10 @@ module cb_dispatch #(
       count_lost <= '0;
       if (count_damaged && !damaged_next[31])
         tiles_damaged <= damaged_next[30:0];
-      if (blocks_lost > 31'h7FFF_FFFF - 31'd19)
+      if (lost_next[31])
         blocks_lost <= '1;
       else
-        blocks_lost <= blocks_lost + 31'(count_lost);
+        blocks_lost <= lost_next[30:0];
 
       if (release_ok) begin
         tj_valid <= 1'b1;

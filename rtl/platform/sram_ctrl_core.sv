@@ -64,8 +64,14 @@ module sram_ctrl_core #(
   logic [PORTS-1:0] granted;
   logic [PW-1:0]    choice_next;
   logic             found_next;
-  logic             pick_write;     // the port chosen now holds a write
-  logic             picked_read;    // a read was chosen in the last cycle
+  logic             chosen_write;   // the port chosen last cycle holds a write
+  logic                 issue_valid;
+  logic                 issue_write;
+  logic [ADDR_BITS-1:0] issue_addr;
+  logic [35:0]          issue_wdata;
+  logic [3:0]           issue_byte_en;
+  logic [PW-1:0]        issue_port;
+  logic             parked;         // that write waits in the issue registers
   logic             turnaround;
 
   // The granted port's request leaves in this cycle.
@@ -89,34 +95,30 @@ module sram_ctrl_core #(
 
   // BUS TURNAROUND
   // A write right behind a read would drive the data pins while the SRAM
-  // still releases them (tCHZ), so the write waits one cycle. last_grant is
-  // moved to just below the waiting port, so that port goes first next cycle.
+  // still releases them (tCHZ). Such a write is taken into the issue
+  // registers but held there for one idle cycle, and the arbiter skips that
+  // cycle. The test uses registers only, so it stays off the arbiter's path.
   always_comb begin
-    pick_write = 1'b0;
+    chosen_write = 1'b0;
     for (int p = 0; p < PORTS; p++)
-      if (choice_next == PW'(p)) pick_write = accept[p] ? req_write[p] : hold_write[p];
+      if (choice == PW'(p)) chosen_write = hold_write[p];
   end
 
-  assign turnaround = found_next && pick_write && picked_read;
+  assign turnaround = found && chosen_write && issue_valid && !issue_write && !parked;
 
   always_ff @(posedge mem_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid  <= '0;
-      req_ready   <= '0;
-      found       <= 1'b0;
-      choice      <= '0;
-      granted     <= '0;
-      last_grant  <= PW'(PORTS - 1);
-      picked_read <= 1'b0;
+      hold_valid <= '0;
+      req_ready  <= '0;
+      found      <= 1'b0;
+      choice     <= '0;
+      granted    <= '0;
+      last_grant <= PW'(PORTS - 1);
     end else begin
-      hold_valid  <= hold_next;
-      found       <= found_next && !turnaround;
-      choice      <= choice_next;
-      picked_read <= found_next && !turnaround && !pick_write;
-      if (turnaround)
-        last_grant <= choice_next == '0 ? PW'(PORTS - 1) : choice_next - 1'b1;
-      else if (found_next)
-        last_grant <= choice_next;
+      hold_valid <= hold_next;
+      found      <= found_next && !turnaround;
+      choice     <= choice_next;
+      if (found_next && !turnaround) last_grant <= choice_next;
       for (int p = 0; p < PORTS; p++) begin
         granted[p]   <= found_next && !turnaround && choice_next == PW'(p);
         req_ready[p] <= !hold_next[p] || (found_next && !turnaround && choice_next == PW'(p));
@@ -125,21 +127,22 @@ module sram_ctrl_core #(
   end
 
   // REQUEST STAGE
-  logic                 issue_valid;
-  logic                 issue_write;
-  logic [ADDR_BITS-1:0] issue_addr;
-  logic [35:0]          issue_wdata;
-  logic [3:0]           issue_byte_en;
-  logic [PW-1:0]        issue_port;
 
   always_ff @(posedge mem_clk or negedge rst_n) begin
-    if (!rst_n) issue_valid <= 1'b0;
-    else        issue_valid <= found;
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      parked      <= 1'b0;
+    end else begin
+      issue_valid <= parked || (found && !turnaround);
+      parked      <= turnaround;
+    end
   end
 
   always_ff @(posedge mem_clk) begin
-    {issue_write, issue_addr, issue_wdata, issue_byte_en} <= hold_word[choice];
-    issue_port <= choice;
+    if (!parked) begin
+      {issue_write, issue_addr, issue_wdata, issue_byte_en} <= hold_word[choice];
+      issue_port <= choice;
+    end
   end
 
   // WRITE DATA DELAY
@@ -176,15 +179,20 @@ module sram_ctrl_core #(
   assign rsp_rdata = rdata;
 
 `ifndef SYNTHESIS
-  // A write must never be issued in the cycle after a read.
+  // A write must never be issued in the cycle after a read. The check is
+  // armed by the first reset, because the registers start at random values.
   logic issued_read;
+  /* verilator lint_off PROCASSINIT */
+  logic armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always @(posedge mem_clk or negedge rst_n) begin
     if (!rst_n) begin
       issued_read <= 1'b0;
+      armed       <= 1'b1;
     end else begin
       issued_read <= issue_valid && !issue_write;
-      if (issue_valid && issue_write && issued_read)
+      if (armed && issue_valid && issue_write && issued_read)
         $fatal(1, "sram_ctrl_core: write issued right after a read, no bus turnaround");
     end
   end

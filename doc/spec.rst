@@ -2472,7 +2472,7 @@ read, because its data would meet the read data that the SRAM is still releasing
 budget below). The controller then takes the write into its issue registers, holds it there for one
 idle cycle and issues it in the next, while the arbiter skips that cycle. The test uses registers only,
 so it adds nothing to the arbiter's path (``sram_ctrl_core`` reaches 227.2 MHz out of context, record of
-db3c201 and later). Between two grants of one port lie at most PORTS - 1 grants to the others and one idle cycle before
+the out-of-context timing of 2026-12-21). Between two grants of one port lie at most PORTS - 1 grants to the others and one idle cycle before
 at most every second grant, so a waiting port is served within PORTS - 1 + ceil(PORTS / 2) cycles
 whatever the others do (5 for SRAM B, 2 for SRAM A). The testbench checks that bound on every request,
 and a simulation check in the controller stops on a write right behind a read.

@@ -1136,7 +1136,7 @@ Video port and status replies
        would be decided
      - The frame is skipped. A frame whose swap was decided in an earlier
        ``mem_clk`` cycle is sent.
-   * - More than 64 frame times waiting for their frames
+   * - More than 16 frame times waiting for their frames
      - The oldest time is dropped and logged (unit 4, code 0x03). Its frame
        is then timed from its completion (unit 4, code 0x01), so its latency
        reads low.

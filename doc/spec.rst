@@ -2186,11 +2186,11 @@ over the written tiles, and the completed-by-loss flag is the OR of
 Frame times and the 45 ms limit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Reports from ``path_merge`` go into a 64-entry queue, one entry for every
-frame whose last datagram has been seen and that has not been shown or
-skipped. The ring holds 1,024 datagrams, so the queue fills only when frames
-of fewer than 16 datagrams wait, which the bench's shortest frames can reach
-and a 1,536-line frame cannot. While the back frame has
+Reports from ``path_merge`` go into a 16-entry queue (one LUT-RAM word deep
+per bit), one entry for every frame whose last datagram has been seen and
+that has not been shown or skipped. The ring holds 1,024 datagrams, so the
+queue fills only when frames of fewer than 64 datagrams wait. A 1,536-line
+frame has more than 300, and the bench's held-decoder cases queue at most 13. While the back frame has
 no time, reports older than it (serial 16-bit comparison) are dropped and a
 report with its number gives its time. A full queue drops its oldest report
 (event 0x03). A frame that completes without a report is timed from its

@@ -103,7 +103,7 @@ module frame_seq #(
   assign times_pop = lookup_pop || (times_full && time_valid);
 
   /* verilator lint_off PINCONNECTEMPTY */
-  idwt_fifo #(.WIDTH(40), .DEPTH(64)) u_times (
+  idwt_fifo #(.WIDTH(40), .DEPTH(16)) u_times (
     .clk(clk), .rst_n(rst_n),
     .push(time_valid), .push_data({time_frame, time_stamp}),
     .pop(times_pop), .head(times_head),

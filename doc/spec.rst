@@ -3409,7 +3409,9 @@ preamble or SFD counts in ``RX_FCS_ERRORS`` in both. The port commits two
 receive clocks (16 ns) after the frame end, and the 184 ns between that and
 the model's commit are far below the model's 10 us tick.
 The port accepts frames again 100 us after the link or clock comes back, and
-100 us after a soft reset. The merge treats the port as dead from the
+3 us after a soft reset, because the clock has already run steadily and the
+receiver releases the port once the merge has drained it (within 3 us in the
+clock and reset testbench). The merge treats the port as dead from the
 detection until then.
 
 Merge model

@@ -159,8 +159,8 @@ PortResult receive(const std::vector<Event>& events, int link) {
             continue;
         case EventKind::soft_reset:
             if (event.domain != link) continue;
-            result.outages.push_back({event.time_ns, event.time_ns + steady_clock_ns});
-            live_from = event.time_ns + steady_clock_ns;
+            result.outages.push_back({event.time_ns, event.time_ns + soft_reset_hold_ns});
+            live_from = event.time_ns + soft_reset_hold_ns;
             counters = PortCounters{};
             result.counters_exact = false;
             continue;

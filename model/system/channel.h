@@ -113,6 +113,9 @@ struct PortResult {
 
 constexpr int64_t clock_stop_detect_ns = 2000;
 constexpr int64_t steady_clock_ns = 100000;
+// A soft reset of a port whose clock keeps running ends when the merge has
+// drained the port, within 3 us, because the clock has already run steadily.
+constexpr int64_t soft_reset_hold_ns = 3000;
 constexpr int64_t commit_latency_ns = 200;
 
 // Checks every frame as rx_port does and returns the committed datagrams.

@@ -16,7 +16,7 @@ struct Profile {
     int levels = 3;
     int block_size = 64;        // nominal code-block size
     int bit_depth = 12;
-    int guard_bits = 1;
+    int guard_bits = 2;
     int bypass_start_plane = 5; // first raw-coded significant bit-plane
 };
 
@@ -35,8 +35,8 @@ struct EncodeStats {
 
 // One frame as a Part 1 codestream in the detector profile, SOC to EOC.
 // Throws std::invalid_argument for a size outside the profile and
-// std::overflow_error when a coefficient needs more bit-planes than the one
-// guard bit allows.
+// std::overflow_error when a coefficient needs more bit-planes than Mb or
+// than the 14 a code-block can hold.
 std::vector<uint8_t> encode_frame(const Image& image, const Profile& profile,
                                   uint16_t frame_number, EncodeStats* stats = nullptr);
 

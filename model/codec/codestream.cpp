@@ -81,7 +81,7 @@ std::vector<uint8_t> profile_main_header(int width, int height) {
     // QCD
     put16(h, 0xFF5C);
     put16(h, 13);
-    h.push_back(1 << 5);
+    h.push_back(2 << 5);   // two guard bits
     h.push_back(12 << 3);
     for (int level = 0; level < kLevels; level++)
         for (int gain : {1, 1, 2}) h.push_back(static_cast<uint8_t>((12 + gain) << 3));
@@ -120,7 +120,7 @@ std::vector<uint8_t> encode_frame(const Image& image, const Profile& profile,
             int mb = grid.mb[static_cast<int>(p.band)];
             if (!t1_encode(&tile[p.y0 * kTileSize + p.x0], p.width, p.height, kTileSize, p.band, mb,
                            &coded[b]))
-                throw std::overflow_error("coefficient exceeds the guard bit in tile " +
+                throw std::overflow_error("coefficient needs more bit-planes than the profile has in tile " +
                                           std::to_string(t));
             local.code_blocks++;
             local.passes += coded[b].passes;
@@ -300,7 +300,7 @@ MainHeader Parser::main_header(size_t at0, size_t* end) {
     }
     grid_->tiles_wide = static_cast<int>(w / kTileSize);
     grid_->tiles_high = static_cast<int>(h / kTileSize);
-    grid_->mb = {12, 13, 13, 14};
+    grid_->mb = {13, 14, 14, 15};
     *end = at0 + kMainHeaderBytes;
     return MainHeader::kValid;
 }

@@ -18,7 +18,7 @@ std::vector<uint8_t> profile_main_header(int width, int height);
 struct Grid {
     int tiles_wide = 0;
     int tiles_high = 0;
-    std::array<int, 4> mb{12, 13, 13, 14};   // by Band
+    std::array<int, 4> mb{13, 14, 14, 15};   // by Band, two guard bits
     int tiles() const { return tiles_wide * tiles_high; }
 };
 

@@ -280,7 +280,7 @@ bool t1_encode(const int32_t* coefficients, int width, int height, int stride, B
     while (planes < 32 && (largest >> planes) != 0) planes++;
 
     *out = EncodedBlock{};
-    if (planes > mb) return false;
+    if (planes > mb || planes > kMostPlanes) return false;
     out->zero_planes = mb - planes;
     out->passes = planes ? 3 * planes - 2 : 0;
 

@@ -33,8 +33,12 @@ struct EncodedBlock {
     std::vector<uint32_t> pass_lengths;
 };
 
+// The decoder keeps 14 magnitude bits a sample and 40 pass lengths a block.
+// With two guard bits only HH has a 15th plane, which no 12-bit image reaches.
+constexpr int kMostPlanes = 14;
+
 // Coefficients are signed integers, row-major with the given stride.
-// Returns false when a magnitude needs more than mb bit-planes.
+// Returns false when a magnitude needs more than mb or kMostPlanes bit-planes.
 bool t1_encode(const int32_t* coefficients, int width, int height, int stride, Band band, int mb,
                EncodedBlock* out);
 

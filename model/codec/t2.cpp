@@ -1,5 +1,7 @@
 #include "codec/t2.h"
 
+#include "codec/t1.h"
+
 #include <algorithm>
 
 namespace j2k {
@@ -249,6 +251,7 @@ HeaderError read_packet_header(const uint8_t* data, const uint8_t* erased, size_
             if (r.failed()) return r.why();
             if (!known) return HeaderError::kBadValue;
             h.zero_planes = zero.value(static_cast<int>(i));
+            if (b.mb - h.zero_planes > kMostPlanes) return HeaderError::kBadValue;
             h.passes = get_pass_count(r);
             if (r.failed()) return r.why();
             if (h.passes > 1 + 3 * (b.mb - 1 - h.zero_planes)) return HeaderError::kBadValue;

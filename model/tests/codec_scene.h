@@ -43,4 +43,13 @@ inline std::vector<uint16_t> make_scene(int width, int height, uint32_t seed,
     return pixels;
 }
 
+// Marker bead: an 11 x 11 square at full scale on a black 256 x 256 tile,
+// moved diagonally by shift (0 to 7) from (120, 120).
+inline std::vector<uint16_t> bead_tile(int shift) {
+    std::vector<uint16_t> pixels(256 * 256, 0);
+    for (int y = 120 + shift; y < 131 + shift; y++)
+        for (int x = 120 + shift; x < 131 + shift; x++) pixels[y * 256 + x] = 4095;
+    return pixels;
+}
+
 }  // namespace codec_test

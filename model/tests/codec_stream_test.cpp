@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -8,6 +9,7 @@
 #include <vector>
 
 #include "codec/dwt.h"
+#include "codec/t1.h"
 #include "codec_check.h"
 #include "codec_scene.h"
 #include "j2k_codec.h"
@@ -347,11 +349,42 @@ int main(int argc, char** argv) {
         std::printf("frame ended unseen: %d damaged tiles of frame 2\n", count);
         tally.check(count == tiles, "unseen frame yields every tile, damaged");
     }
-    // GUARD BIT OVERFLOW
-    // Drive pixels with the sign pattern of the analysis response of one LL3
-    // coefficient. Its magnitude then needs 13 bits, one more than the
-    // profile's Mb of 12, and the encoder must refuse the image.
+    // GUARD BITS
+    // The bead tile takes LL3 past 4,095 (Mb with one guard bit) at three of
+    // its eight shifts. With two guard bits every shift must code and decode
+    // losslessly, and so must the sign pattern of one LL3 coefficient's
+    // analysis response, the worst case for LL3.
     {
+        int over_one = 0, lossless = 0;
+        for (int shift = 0; shift < 8; shift++) {
+            Image image;
+            image.width = image.height = 256;
+            image.pixels = codec_test::bead_tile(shift);
+            std::vector<int32_t> tile(256 * 256);
+            for (int i = 0; i < 256 * 256; i++) tile[i] = image.pixels[i] - 2048;
+            dwt53_forward(tile.data(), 256, 256, 3);
+            int32_t peak = 0;
+            for (int y = 0; y < 32; y++)
+                for (int x = 0; x < 32; x++) peak = std::max(peak, std::abs(tile[y * 256 + x]));
+            over_one += peak > 4095;
+            bool ok = false;
+            try {
+                Coded c;
+                c.image = image;
+                c.stream = encode_frame(image, Profile{}, 0);
+                Image out;
+                DecodeReport report;
+                ok = decode_codestream(c.stream, true, &out, &report) && out.pixels == image.pixels &&
+                     report.damaged_tiles == 0 && report.counters.rolled_back == 0;
+            } catch (const std::overflow_error&) {
+                ok = false;
+            }
+            lossless += ok;
+            std::printf("bead shift %d: LL3 peak %d, %s\n", shift, peak, ok ? "lossless" : "NOT CODED");
+        }
+        tally.check(over_one == 3, "bead tile passes one guard bit at three shifts");
+        tally.check(lossless == 8, "bead tile lossless at every shift");
+
         const int n = 64;
         std::vector<int32_t> work(n * n), pattern(n * n);
         for (int i = 0; i < n * n; i++) {
@@ -368,21 +401,27 @@ int main(int argc, char** argv) {
                 int32_t v = pattern[y * n + x];
                 image.pixels[y * 256 + x] = static_cast<uint16_t>(v > 0 ? 4095 : v < 0 ? 0 : 2048);
             }
-        std::vector<int32_t> tile(256 * 256);
-        for (int i = 0; i < 256 * 256; i++) tile[i] = image.pixels[i] - 2048;
-        dwt53_forward(tile.data(), 256, 256, 3);
-        int32_t peak = 0;
-        for (int y = 0; y < 32; y++)
-            for (int x = 0; x < 32; x++) peak = std::max(peak, std::abs(tile[y * 256 + x]));
-        bool refused = false;
+        bool ok = false;
         try {
-            encode_frame(image, Profile{}, 0);
+            std::vector<uint8_t> stream = encode_frame(image, Profile{}, 0);
+            Image out;
+            DecodeReport report;
+            ok = decode_codestream(stream, true, &out, &report) && out.pixels == image.pixels &&
+                 report.damaged_tiles == 0;
         } catch (const std::overflow_error&) {
-            refused = true;
+            ok = false;
         }
-        std::printf("guard bit: worst-case LL3 magnitude %d against 4095, encoder %s\n", peak,
-                    refused ? "refuses" : "ACCEPTS");
-        tally.check(peak > 4095 && refused, "encoder refuses a coefficient beyond Mb");
+        std::printf("worst-case LL3 pattern: %s\n", ok ? "lossless" : "NOT CODED");
+        tally.check(ok, "worst-case LL3 pattern lossless");
+
+        // A 15th HH plane is refused, because a block holds 14.
+        std::vector<int32_t> block(32 * 32, 0);
+        block[0] = 1 << 14;
+        EncodedBlock e;
+        bool refused = !t1_encode(block.data(), 32, 32, 32, Band::HH, 15, &e);
+        block[0] = (1 << 14) - 1;
+        bool fits = t1_encode(block.data(), 32, 32, 32, Band::HH, 15, &e) && e.zero_planes == 1;
+        tally.check(refused && fits, "encoder codes 14 HH planes and refuses a 15th");
     }
 
     // RANDOM LOSS AND PARITY ERRORS

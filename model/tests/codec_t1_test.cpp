@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <random>
@@ -19,7 +20,7 @@ struct Block {
     std::vector<int32_t> values;
 };
 
-int mb_of(Band band) { return 12 + gain_of(band); }
+int mb_of(Band band) { return 13 + gain_of(band); }
 
 BlockJob job_of(const Block& b, const EncodedBlock& e) {
     BlockJob job;
@@ -60,7 +61,7 @@ Block random_block(std::mt19937& rng) {
     Block b;
     b.band = static_cast<Band>(rng() % 4);
     b.width = b.height = rng() % 2 ? 64 : 32;
-    int planes = rng() % (mb_of(b.band) + 1);
+    int planes = rng() % (std::min(mb_of(b.band), kMostPlanes) + 1);
     int density = rng() % 4;
     for (int i = 0; i < b.width * b.height; i++) {
         int32_t m = planes ? static_cast<int32_t>(rng() % (1u << planes)) : 0;

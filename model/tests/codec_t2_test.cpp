@@ -1,7 +1,9 @@
+#include <algorithm>
 #include <cstdio>
 #include <random>
 #include <vector>
 
+#include "codec/t1.h"
 #include "codec/t2.h"
 #include "codec_check.h"
 
@@ -91,6 +93,57 @@ int main(int argc, char** argv) {
     tally.check(wrong_end == 0, "header ends where the writer stopped");
     tally.check(with_ff > 0, "bit stuffing exercised");
     tally.check(corrupt_accepted == 0, "a flipped bit never reads back as the original");
+
+    // HH with two guard bits: Mb 15, of which a block may code 14, never all 15
+    long hh_mismatched = 0;
+    for (long n = 0; n < trials / 10; n++) {
+        BandHeaders hh;
+        hh.mb = 15;
+        hh.blocks_wide = hh.blocks_high = 2;
+        for (int k = 0; k < 4; k++) {
+            BlockHeader h;
+            h.included = rng() % 4 != 0;
+            h.zero_planes = h.included ? 1 + static_cast<int>(rng() % 14) : 15;
+            if (h.included) {
+                h.passes = 1 + static_cast<int>(rng() % (1 + 3 * (14 - h.zero_planes)));
+                for (int p = 0; p < h.passes; p++) h.lengths.push_back(rng() % 3000);
+            }
+            hh.blocks.push_back(h);
+        }
+        std::vector<BandHeaders> one = {hh}, back = {hh};
+        std::vector<uint8_t> header;
+        write_packet_header(&header, one);
+        header.push_back(0xFF);
+        header.push_back(0x92);
+        size_t at = 0;
+        if (read_packet_header(header.data(), nullptr, header.size(), &at, &back) != HeaderError::kNone ||
+            !same(one, back))
+            hh_mismatched++;
+    }
+    std::printf("HH headers with Mb 15: %ld, mismatched %ld\n", trials / 10, hh_mismatched);
+    tally.check(hh_mismatched == 0, "HH header round trip with Mb 15");
+
+    for (int zero : {1, 0}) {
+        BandHeaders hh;
+        hh.mb = 15;
+        BlockHeader h;
+        h.included = true;
+        h.zero_planes = zero;
+        h.passes = 1;
+        h.lengths = {5};
+        hh.blocks.push_back(h);
+        std::vector<BandHeaders> one = {hh};
+        std::vector<uint8_t> header;
+        write_packet_header(&header, one);
+        header.push_back(0xFF);
+        header.push_back(0x92);
+        size_t at = 0;
+        HeaderError e = read_packet_header(header.data(), nullptr, header.size(), &at, &one);
+        std::printf("HH block with %d zero bit-planes: %s\n", zero,
+                    e == HeaderError::kNone ? "accepted" : "refused");
+        tally.check(zero == 1 ? e == HeaderError::kNone : e == HeaderError::kBadValue,
+                    zero == 1 ? "HH block of 14 planes accepted" : "HH block of 15 planes refused");
+    }
 
     // Erased byte inside the header
     std::vector<BandHeaders> bands = random_bands(rng);

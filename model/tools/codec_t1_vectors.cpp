@@ -53,7 +53,7 @@ int main(int argc, char** argv) {
         dwt53_forward(tile.data(), kTileSize, kTileSize, kLevels);
         for (const BlockPlace& p : tile_blocks()) {
             if (written >= count) break;
-            int mb = 12 + gain_of(p.band);
+            int mb = 13 + gain_of(p.band);
             EncodedBlock e;
             if (!t1_encode(&tile[p.y0 * kTileSize + p.x0], p.width, p.height, kTileSize, p.band, mb, &e)) {
                 std::fprintf(stderr, "codec_t1_vectors: coefficient overflow in seed %u\n", tile_seed);

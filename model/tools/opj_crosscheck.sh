@@ -46,17 +46,17 @@ for image in $images; do
     # OpenJPEG encoder in the profile, model decoder
     r2=ok
     if ! opj_compress -i "$image" -o "$work/$name.opj.j2k" -n 4 -b 64,64 -t 256,256 -M 53 -SOP -EPH \
-            -GuardBits 1 >> "$work/$name.log" 2>&1 ||
+            -GuardBits 2 >> "$work/$name.log" 2>&1 ||
         ! "$build/codec_decode" --any-encoder "$work/$name.opj.j2k" "$work/$name.opj.model.pgm" >> "$work/$name.log" 2>&1; then
         r2=FAILED
     elif ! same_pixels "$image" "$work/$name.opj.model.pgm" "$width" "$height"; then
         r2=MISMATCH
     fi
 
-    # the same with OpenJPEG's default of two guard bits
+    # the same with one guard bit, outside the profile
     r3=ok
     if ! opj_compress -i "$image" -o "$work/$name.opj2.j2k" -n 4 -b 64,64 -t 256,256 -M 53 -SOP -EPH \
-            >> "$work/$name.log" 2>&1 ||
+            -GuardBits 1 >> "$work/$name.log" 2>&1 ||
         ! "$build/codec_decode" --any-encoder "$work/$name.opj2.j2k" "$work/$name.opj2.model.pgm" >> "$work/$name.log" 2>&1; then
         r3=FAILED
     elif ! same_pixels "$image" "$work/$name.opj2.model.pgm" "$width" "$height"; then
@@ -83,7 +83,7 @@ for image in $images; do
     else
         r5=different
     fi
-    echo "$name ${width}x$height: model->opj $r1, opj(G=1)->model $r2, opj(G=2)->model $r3, profile check on opj COM $r4, codestreams $r5 ($size_model and $size_opj bytes)"
+    echo "$name ${width}x$height: model->opj $r1, opj(G=2)->model $r2, opj(G=1)->model $r3, profile check on opj COM $r4, codestreams $r5 ($size_model and $size_opj bytes)"
     checked=$((checked + 1))
 done
 

@@ -100,7 +100,7 @@ module j2k_parser (
       7'd57: main_byte = 8'h35;
       7'd60: main_byte = 8'h5C;
       7'd62: main_byte = 8'h0D;
-      7'd63: main_byte = 8'h20;
+      7'd63: main_byte = 8'h40;
       7'd64: main_byte = 8'h60;
       7'd65, 7'd66, 7'd68, 7'd69, 7'd71, 7'd72: main_byte = 8'h68;
       7'd67, 7'd70, 7'd73: main_byte = 8'h70;
@@ -486,7 +486,7 @@ module j2k_parser (
   logic [5:0] band_max_passes;
   logic [5:0] band_max_q;
   logic [3:0] band_planes;
-  assign band_mb = packet_r == 2'd0 ? 4'd12 : band == 2'd2 ? 4'd14 : 4'd13;
+  assign band_mb = packet_r == 2'd0 ? 4'd13 : band == 2'd2 ? 4'd15 : 4'd14;
   assign band_planes = band_mb - zbp;
   assign band_max_passes = 6'(band_planes) + 6'({band_planes, 1'b0}) - 6'd2;
 
@@ -1308,7 +1308,9 @@ module j2k_parser (
 
               H_ZERO_LEAF: begin
                 hb_bits <= hb_bits - 4'd1;
-                if (header_bit)
+                if (header_bit && band_planes > 4'd14)
+                  fail(ERR_PACKET_HEADER, 1'b1, 1'b1);
+                else if (header_bit)
                   hstate <= H_PASSES_1;
                 else if (zbp + 4'd1 >= band_mb)
                   fail(ERR_PACKET_HEADER, 1'b1, 1'b1);

@@ -5,7 +5,8 @@ import random
 SLOT = 1448
 BANDS = [[("LL", 1)], [("HL", 1), ("LH", 1), ("HH", 1)], [("HL", 1), ("LH", 1), ("HH", 1)],
          [("HL", 4), ("LH", 4), ("HH", 4)]]
-MB = {"LL": 12, "HL": 13, "LH": 13, "HH": 14}
+MB = {"LL": 13, "HL": 14, "LH": 14, "HH": 15}
+MOST_PLANES = 14
 BASE = [0, 1, 4, 7]
 
 
@@ -102,7 +103,9 @@ def random_block(rng, band, args):
     mb = MB[band]
     if rng.random() > args.include:
         return None
-    zbp = min(mb - 1, int(rng.expovariate(0.5)))
+    zbp = max(mb - MOST_PLANES, min(mb - 1, int(rng.expovariate(0.5))))
+    if args.full_hh and band == "HH" and rng.random() < 0.2:
+        zbp = 0
     maxp = 3 * (mb - zbp) - 2
     passes = rng.randint(1, maxp)
     lengths = []
@@ -167,13 +170,13 @@ def body_bytes(rng, n, args):
     return bytes(out)
 
 
-def main_header(width, height):
+def main_header(width, height, guard_bits=2):
     h = bytearray(b"\xff\x4f\xff\x51\x00\x29\x00\x00")
     h += width.to_bytes(4, "big") + height.to_bytes(4, "big")
     h += bytes(8) + (256).to_bytes(4, "big") + (256).to_bytes(4, "big") + bytes(8)
     h += b"\x00\x01\x0b\x01\x01"
     h += bytes([0xFF, 0x52, 0x00, 0x0C, 0x06, 0x00, 0x00, 0x01, 0x00, 0x03, 0x04, 0x04, 0x35, 0x01])
-    h += bytes([0xFF, 0x5C, 0x00, 0x0D, 0x20, 0x60, 0x68, 0x68, 0x70, 0x68, 0x68, 0x70, 0x68, 0x68,
+    h += bytes([0xFF, 0x5C, 0x00, 0x0D, guard_bits << 5, 0x60, 0x68, 0x68, 0x70, 0x68, 0x68, 0x70, 0x68, 0x68,
                 0x70])
     assert len(h) == 74
     return bytes(h)
@@ -182,7 +185,7 @@ def main_header(width, height):
 def make_frame(rng, args):
     """Return codestream bytes and a list of regions and packets with positions."""
     tiles_wide, tiles_high = args.width // 256, args.height // 256
-    stream = bytearray(main_header(args.width, args.height))
+    stream = bytearray(main_header(args.width, args.height, args.guard_bits))
     tiles = []
     for t in range(tiles_wide * tiles_high):
         tile = {"index": t, "start": len(stream), "packets": []}
@@ -216,6 +219,12 @@ def main():
     parser.add_argument("--include", type=float, default=0.9)
     parser.add_argument("--max-length", type=int, default=300)
     parser.add_argument("--fake-markers", action="store_true")
+    parser.add_argument("--guard-bits", type=int, default=2,
+                        help="Sqcd guard bits; the profile has 2, any other makes a header error "
+                             "and the .expect file is then not valid")
+    parser.add_argument("--full-hh", action="store_true",
+                        help="some HH blocks code all 15 planes, which the profile refuses; "
+                             "the .expect file is then not valid")
     parser.add_argument("--lose", type=str, default="", help="comma list of slot indices to lose")
     parser.add_argument("--parity", type=str, default="", help="comma list of slot:offset")
     parser.add_argument("--lose-before-tile", type=str, default="",

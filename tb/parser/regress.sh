@@ -83,12 +83,24 @@ case_run main_erased0 NOCHECK=1 "$run" main_erased0 --seed 501 --frames 3 --max-
 case_run main_erased1 NOCHECK=1 "$run" main_erased1 --seed 501 --frames 3 --frame-end \
   --max-length 60 --parity 43:20
 
-# model-encoded codestreams
+# guard bits: a main header with one guard bit is not the profile, and an HH
+# block that codes all 15 planes is a header error
+guard_case() {
+  local name=$1 least=$2
+  shift 2
+  NOCHECK=1 "$run" "$name" "$@" &&
+  awk -v least="$least" '$1 == "counters" { found = 1; if ($3 < least) bad = 1 }
+    END { if (!found || bad) { print "ERROR header errors below " least; exit 1 } }' "$out/$name.log"
+}
+export -f guard_case
+export run out
+case_run old_qcd bash -c 'guard_case old_qcd 2 --seed 3 --guard-bits 1 --frame-end'
+case_run full_hh bash -c 'guard_case full_hh 1 --seed 9 --full-hh --frames 3 --frame-end'
+
+# model-encoded codestreams, encoded afresh so that a profile change reaches them
 codestream=$out/nominal768.j2k
-if [ ! -f "$codestream" ]; then
-  "$repo/build/model/codec_encode" "$repo/tests/cases/nominal_768x512_s4_0000.pgm" "$codestream" \
-    > /dev/null || { echo "FAIL codec_encode"; failed=$((failed + 1)); }
-fi
+"$repo/build/model/codec_encode" "$repo/tests/cases/nominal_768x512_s4_0000.pgm" "$codestream" \
+  > /dev/null || { echo "FAIL codec_encode"; failed=$((failed + 1)); }
 case_run real_clean NOCHECK=1 "$run" real_clean --codestream "$codestream" --width 768 --height 512 \
   --frames 2 --frame-end
 case_run real_loss NOCHECK=1 "$run" real_loss --codestream "$codestream" --width 768 --height 512 \
@@ -105,7 +117,7 @@ records_case() {
     "$codestream" "$lose" "$parity" "$flips"
 }
 export -f records_case
-export run out repo codestream
+export repo codestream
 case_run records_loss bash -c 'records_case records_loss 30,101 1:2,77:5 ""'
 case_run records_flip bash -c 'records_case records_flip "" "" 69700,124300'
 

@@ -25,6 +25,8 @@ t1-test: t1-lint $(T1_BENCH) $(CODEC_BUILD)/codec_t1_vectors
 	$(T1_BENCH) $(T1_BUILD)/ci_mixed.txt --check-cycles
 	$(T1_BENCH) $(T1_BUILD)/ci_mixed.txt --stall 20 --latency 9
 	$(T1_BENCH) $(T1_BUILD)/ci_mixed.txt --reset-every 4 --check-cycles
+	$(CODEC_BUILD)/codec_t1_vectors --out $(T1_BUILD)/ci_extreme.txt --count 342 --seed 13 --extreme
+	$(T1_BENCH) $(T1_BUILD)/ci_extreme.txt --check-cycles
 	awk '/^coefficients/ && !done {print; getline; $$1 = $$1 + 1; done = 1} {print}' \
 	  $(T1_BUILD)/ci_clean.txt > $(T1_BUILD)/ci_planted.txt
 	! $(T1_BENCH) $(T1_BUILD)/ci_planted.txt --limit 3

@@ -22,15 +22,17 @@ verilate "$out/obj" $rtl || { echo "FAIL bench build"; exit 1; }
 
 if [ "$mode" = full ]; then
   count=4000
-  seeds="61 62 63"
+  seeds="61 62 63 64"
 else
   count=600
-  seeds="41 42 43"
+  seeds="41 42 43 44"
 fi
 set -- $seeds
 "$vectors" --out "$out/clean.txt" --count "$count" --seed "$1" --clean || exit 1
 "$vectors" --out "$out/mixed_a.txt" --count "$count" --seed "$2" || exit 1
 "$vectors" --out "$out/mixed_b.txt" --count "$count" --seed "$3" || exit 1
+# bead and worst-case tiles, every block of all 18 once
+"$vectors" --out "$out/extreme.txt" --count 342 --seed "$4" --extreme || exit 1
 
 # RUNS
 # Exact cycles need every request taken at once and answers within 15
@@ -65,6 +67,15 @@ if run zero_pass --expect 4 --exact-cycles --latency 15 "$out/zero_pass.txt"; th
 else
   echo "FAIL zero_pass:"
   tail -n 6 "$out/zero_pass.log" | sed 's/^/    /'
+  status=1
+fi
+
+# Top bit-planes: LL from plane 12, HL, LH and HH from plane 13
+if run extreme --expect 342 --exact-cycles --min-latency 1 --latency 15 --seed 5 "$out/extreme.txt"; then
+  echo "PASS extreme: $(tail -n 1 "$out/extreme.log")"
+else
+  echo "FAIL extreme:"
+  tail -n 6 "$out/extreme.log" | sed 's/^/    /'
   status=1
 fi
 
@@ -138,6 +149,16 @@ if mutant mutant_wrap rtl/t1/t1_fetch.sv "word_q == 9'd361" "word_q == 9'd362"; 
   bench_saved=$bench
   bench=$out/mutant_wrap/obj/t1_unit
   planted mutant_wrap --limit 10 "$out/mixed_a.txt"
+  bench=$bench_saved
+else
+  status=1
+fi
+
+if mutant mutant_top_plane rtl/t1/t1_decoder.sv \
+     'plane_bit_q[13:0] : '"'"'0);' '{1'"'"'b0, plane_bit_q[12:0]} : '"'"'0);'; then
+  bench_saved=$bench
+  bench=$out/mutant_top_plane/obj/t1_unit
+  planted mutant_top_plane --limit 180 "$out/extreme.txt"
   bench=$bench_saved
 else
   status=1

@@ -604,6 +604,29 @@ std::vector<Scenario> make_catalogue() {
                         c.finish();
                     }});
 
+    list.push_back({"dr20_bead_tile",
+                    "Four frames of a black image with a full-scale 11 x 11 marker bead in each tile, moved "
+                    "diagonally by one pixel from tile to tile through all eight shifts. Three of them take LL3 "
+                    "past 4,095, which only the two guard bits can code, and every frame must come out exactly.",
+                    "", 512, 256, [](Context& c) {
+                        c.frames = 4;
+                        c.begin();
+                        for (int f = 0; f < c.frames; ++f) {
+                            j2k::Image image;
+                            image.width = 512;
+                            image.height = 256;
+                            image.pixels.assign(size_t(512) * 256, 0);
+                            for (int tile = 0; tile < 2; ++tile) {
+                                const int shift = 2 * f + tile;
+                                for (int y = 120 + shift; y < 131 + shift; ++y)
+                                    for (int x = 120 + shift; x < 131 + shift; ++x)
+                                        image.pixels[size_t(y) * 512 + tile * 256 + x] = 4095;
+                            }
+                            c.add(image, f, f * frame_period_ns, frame_period_ns - 2 * 1538 * transport::byte_ns);
+                        }
+                        c.finish();
+                    }});
+
     return list;
 }
 

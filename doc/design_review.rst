@@ -215,11 +215,16 @@ and in the run records.
        LL3, 9,504 against 8,191 for HL3 and LH3), so the head cannot code the
        frame.
      - high
-     - Proposed: two guard bits (Mb 13, 14, 14, 15), which keeps the 18-bit
-       coefficient word and costs no tier-1 cycle. Not yet built, because the
-       model, parser profile check, dispatcher and decoder must change
-       together.
-     - open: ``codec_guard_margin`` and a model test on the bead tile
+     - Two guard bits (Mb 13, 14, 14, 15) in the encoder, the model and the
+       parser's profile check, with the 18-bit coefficient word and no
+       tier-1 cycle more. A block codes at most 14 planes, so the parser
+       refuses an HH block with no zero bit-plane, and the decoder's 14-bit
+       magnitudes and 40-entry pass table stay. The dispatcher's job plane
+       counts (13, 14, 15) are not yet changed.
+     - ``codec_guard_margin``, ``codec_stream_test`` (bead tile at all eight
+       shifts), ``codec_t2_test``, parser cases ``old_qcd`` and ``full_hh``,
+       tier-1 cases from ``codec_t1_vectors --extreme`` in ``t1-test`` and
+       the unit bench, ``dr20_bead_tile``
    * - DR-21
      - A head that comes back with a lower stream number (a spare head with
        60 while the receiver is on 100) is dropped as older for good, with no

@@ -1123,8 +1123,28 @@ width and height in SIZ, and both must be multiples of 256 from 256 to 1536
      - Lcod 12, Scod 0x06, LRCP, 1 layer, no MCT, 3 levels, code-block
        exponents 4 and 4, style 0x35, 5/3 reversible, default precincts
    * - QCD
-     - Lqcd 13, Sqcd 0x20, exponents 12 (LL) and 13, 13, 14 (HL, LH, HH) at
-       every level, each shifted left by 3
+     - Lqcd 13, Sqcd 0x40 (two guard bits), exponents 12 (LL) and 13, 13, 14
+       (HL, LH, HH) at every level, each shifted left by 3
+
+With two guard bits ``Mb`` (guard bits + exponent - 1) is 13 for LL, 14 for
+HL and LH and 15 for HH. One guard bit was not enough. The L1 norm of the
+analysis response times 2,048 bounds a coefficient at 5,832 in LL3, 9,504 in
+level-3 HL and LH and 8,320 in level-2 HL and LH, above the 4,095 and 8,191
+that one guard bit allows. A full-scale 11 x 11 bead on a black tile goes past
+4,095 in LL3 at three of its eight positions, up to 4,391
+(``codec_guard_margin``). With two guard bits the smallest margin is 2,359 (LL3). The bound is at most
+15,488 in every HH band, below 2^14, so no 12-bit image reaches the 15th HH
+plane. A code-block codes at most 14 planes, which keeps the decoder's 14
+magnitude bits a sample and its 40 pass lengths (1 + 3 x 13) a record.
+
+The coefficient word keeps its 18 bits: a sign and 17 magnitude bits, made of
+12 data bits, 4 growth bits and one guard bit. The largest ``Mb`` is 15
+(12 data bits, 2 bits of HH gain and the second guard bit), and a decoded
+magnitude with its reconstruction midpoint stays below 2^15, so two of the 17
+bits are spare. The change costs no tier-1 cycle, because a block codes the
+same planes and passes as before, with a zero bit-plane count one higher. On
+the six frames of ``tests/cases`` the tier-1 cycle counts are unchanged, and
+each codestream grows by 1 to 10 bytes of tag-tree bits.
 
 The outcomes are:
 
@@ -1186,7 +1206,9 @@ and a 16-bit Nsop), the header bits, EPH (FF 92) and the body.
   codewords), the Lblock increment (a run of ones ended by a zero, Lblock
   starting at 3) and one length of Lblock bits per pass.
 - The header fails when a stuffing bit is 1, when a zero bit-plane value (of
-  any node on the block's path) reaches ``Mb``, when the pass count exceeds
+  any node on the block's path) reaches ``Mb``, when the block's zero
+  bit-planes leave it more than 14 planes (an HH block with none, failing at
+  the bit that ends its value), when the pass count exceeds
   ``1 + 3 * (Mb - 1 - zero)``, when Lblock exceeds 16, or when it needs an
   erased byte.
 - After the last header bit the header ends at the byte boundary. If its last
@@ -1545,8 +1567,8 @@ missing bit-planes works on plane ``Mb - 1 - zero - floor((i + 2) / 3)``. Its
 type is cleanup when ``i mod 3 = 0``, significance when ``i mod 3 = 1`` and
 refinement when ``i mod 3 = 2``, so pass 0 is the cleanup pass of the first
 coded plane. Significance and refinement passes with ``i >= 10`` are raw, and
-every other pass is MQ coded. ``Mb`` is 12 for LL, 13 for HL and LH and 14 for
-HH. A block carries at most ``1 + 3 * (Mb - 1 - zero)`` passes.
+every other pass is MQ coded. ``Mb`` is 13 for LL, 14 for HL and LH and 15 for
+HH. A block carries at most ``1 + 3 * (Mb - 1 - zero)`` passes, 40 at most.
 
 Every pass is its own segment. An MQ pass starts the MQ decoder afresh
 (INITDEC) on its own bytes, while the 19 context states carry over from pass
@@ -3500,10 +3522,10 @@ raster order (Psot filled, TPsot 0, TNsot 1), four packets per tile with SOP
 not included, and its leaf in the zero bit-plane tree is set to ``Mb`` so that
 it never lowers a parent. Every code-block is coded with all its passes, so
 the frame is lossless. The encoder refuses an image when a coefficient needs
-more than ``Mb`` bit-planes.
+more than ``Mb`` or 14 bit-planes, which no 12-bit image does.
 
 For images in the profile, ``opj_compress -n 4 -b 64,64 -t 256,256 -M 53 -SOP
--EPH -GuardBits 1`` (OpenJPEG 2.5.3) writes the same codestream byte for byte,
+-EPH -GuardBits 2`` (OpenJPEG 2.5.3) writes the same codestream byte for byte,
 apart from a COM segment after QCD. The profile parser counts that segment as
 a header error where the first tile-part is due, then finds the SOT by the
 scan, so no tile is damaged.
@@ -3733,6 +3755,10 @@ made at 1536 x 1536 with ``--size``.
    * - ``dr12_spi_stopped_port``, ``dr12_spi_domain_reset``
      - port B clock stops for good, or port A soft reset, during register reads
      - the reads are the bench's own
+   * - ``dr20_bead_tile``
+     - four black frames with the bead once per tile at all eight shifts,
+       paced
+     -
    * - ``one_link_loss``
      - 5% loss and 3% FCS errors on link A
      -
@@ -3800,13 +3826,11 @@ runs (``runs/2026-12-20-recovery-and-envelope.rst``, model of commit
 Limits of the profile
 ~~~~~~~~~~~~~~~~~~~~~
 
-- One guard bit does not cover every 12-bit image. Driving the pixels with the
-  sign pattern of one coefficient's analysis response (``codec_guard_margin``)
-  gives magnitudes of 5,831 in LL3 (limit 4,095), 9,503 in level-3 HL and LH
-  (limit 8,191) and 8,319 in level-2 HL and LH (limit 8,191). Such a frame
-  cannot be coded in the profile at all, and the model's encoder refuses it.
-  Two guard bits would cover all of these. The reference scenes stay below
-  the limits.
+- The 15th HH plane is never coded, and the parser refuses a block that
+  would code it. The worst 12-bit image found reaches 15,484 in HH3
+  (``codec_guard_margin``), 899 below 2^14. The L1 bound of 15,488 leaves out
+  the rounding of the lifting steps. No bound on that rounding was derived,
+  but every reached value lies within 4 of its L1 bound.
 - The MQ termination check lets about 5% of corrupted random segments through
   (2,000,000 valid and 483,586 corrupted segments, ``codec_mq_test 2000000``).
   On tier-1 passes of scene blocks (``codec_t1_test 400``), one corrupted byte

@@ -538,8 +538,8 @@ module cb_dispatch #(
           job_record <= {2'b10, ev_entry, ev_block, 5'd0};
           job_band <= block_band(ev_block);
           job_size_log2 <= ev_block <= 5'd3 ? 3'd5 : 3'd6;
-          job_planes <= block_band(ev_block) == 2'd0 ? 5'd12
-                        : block_band(ev_block) == 2'd3 ? 5'd14 : 5'd13;
+          job_planes <= block_band(ev_block) == 2'd0 ? 5'd13
+                        : block_band(ev_block) == 2'd3 ? 5'd15 : 5'd14;
           job_out_addr <= {1'b0, event_buffer, block_offset(ev_block)};
           job_out_stride <= ev_block <= 5'd3 ? 7'd16 : ev_block <= 5'd6 ? 7'd32 : 7'd64;
         end

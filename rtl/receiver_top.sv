@@ -111,6 +111,7 @@ module receiver_top #(
   logic [1:0][7:0]      rx_data;
   logic [1:0]           rx_dv, rx_er;
   logic [1:0][95:0]     rx_config;
+  logic [1:0]           rx_config_loaded;
   logic [1:0]           rx_fifo_valid, rx_fifo_ready, rx_fifo_commit, rx_fifo_abort;
   logic [1:0][35:0]     rx_fifo_data;
   logic [1:0]           link_up;
@@ -138,12 +139,15 @@ module receiver_top #(
   for (genvar p = 0; p < 2; p++) begin : g_rx
     config_sync #(.WIDTH(96), .RESET_VALUE(RX_CONFIG_RESET[p*96 +: 96])) u_config (
       .src_clk(dec_clk), .src_rst_n(dec_rst_n), .src_value({rx_mac[p], rx_ip[p], rx_udp_port[p]}),
-      .dst_clk(rx_clk[p]), .dst_rst_n(rx_rst_n[p]), .dst_value(rx_config[p])
+      .dst_clk(rx_clk[p]), .dst_rst_n(rx_rst_n[p]), .dst_value(rx_config[p]),
+      .dst_loaded(rx_config_loaded[p])
     );
 
     // The wrapper gives RX_DV and RX_DV xor RX_ER, the port wants both raw samples.
+    // The port stays in reset until its addresses have arrived, so that it
+    // never filters with the reset values after a port reset.
     rx_port u_port (
-      .clk(rx_clk[p]), .rst_n(rx_rst_n[p]),
+      .clk(rx_clk[p]), .rst_n(rx_rst_n[p] && rx_config_loaded[p]),
       .rxd_rise(rx_data[p][3:0]), .rxd_fall(rx_data[p][7:4]),
       .rx_ctl_rise(rx_dv[p]), .rx_ctl_fall(rx_dv[p] ^ rx_er[p]),
       .mac_address(rx_config[p][95:48]), .ip_address(rx_config[p][47:16]),
@@ -618,7 +622,7 @@ module receiver_top #(
   config_sync #(.WIDTH(22), .RESET_VALUE({1'b1, 13'd1600, 8'd23})) u_video_config (
     .src_clk(dec_clk), .src_rst_n(dec_rst_n),
     .src_value({video_enable, vid_htotal[12:0], vid_vblank[7:0]}),
-    .dst_clk(pix_clk), .dst_rst_n(pix_rst_n), .dst_value(video_config)
+    .dst_clk(pix_clk), .dst_rst_n(pix_rst_n), .dst_value(video_config), .dst_loaded()
   );
 
   sync_bit #(.RESET_VALUE(1'b1)) u_mem_reset_to_pix (
@@ -659,6 +663,7 @@ module receiver_top #(
   // STATUS REPLIES (tx_clk)
   logic [1:0]   link_up_dec, link_live, link_live_tx;
   logic [288:0] tx_config;
+  logic         tx_config_loaded;
   logic         report_valid, report_ready, report_arrived;
   logic [149:0] report_word, report_tx_word;
   logic         report_src_ready_unused;
@@ -676,7 +681,8 @@ module receiver_top #(
     .src_clk(dec_clk), .src_rst_n(dec_rst_n),
     .src_value({status_enable, head_mac, head_ip, head_udp_port,
                 rx_mac[1], rx_ip[1], rx_udp_port[1], rx_mac[0], rx_ip[0], rx_udp_port[0]}),
-    .dst_clk(tx_clk), .dst_rst_n(tx_rst_n), .dst_value(tx_config)
+    .dst_clk(tx_clk), .dst_rst_n(tx_rst_n), .dst_value(tx_config),
+    .dst_loaded(tx_config_loaded)
   );
 
   for (genvar p = 0; p < 2; p++) begin : g_tx_port
@@ -705,7 +711,7 @@ module receiver_top #(
 
   tx_status u_tx_status (
     .clk(tx_clk), .rst_n(tx_rst_n),
-    .enable(tx_config[288]), .link_live(link_live_tx),
+    .enable(tx_config[288]), .settings_valid(tx_config_loaded), .link_live(link_live_tx),
     .head_mac(tx_config[287:240]), .head_ip(tx_config[239:208]),
     .head_udp_port(tx_config[207:192]),
     .port_mac(tx_port_mac), .port_ip(tx_port_ip), .port_udp_port(tx_port_udp_port),

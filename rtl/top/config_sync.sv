@@ -9,7 +9,8 @@ module config_sync #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
-  output logic [WIDTH-1:0] dst_value
+  output logic [WIDTH-1:0] dst_value,
+  output logic             dst_loaded     // dst_value delivered since the reset
 );
 
   logic             src_ready;
@@ -25,9 +26,16 @@ module config_sync #(
   );
 
   // Held at the register's reset value while the destination is in reset.
+  // The register may have been written meanwhile, so the destination must
+  // wait for dst_loaded before it acts on the value.
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
-    if (!dst_rst_n)     dst_value <= RESET_VALUE;
-    else if (dst_valid) dst_value <= dst_data;
+    if (!dst_rst_n) begin
+      dst_value  <= RESET_VALUE;
+      dst_loaded <= 1'b0;
+    end else if (dst_valid) begin
+      dst_value  <= dst_data;
+      dst_loaded <= 1'b1;
+    end
   end
 
 endmodule

@@ -4,6 +4,7 @@ module tx_status (
   input  logic        rst_n,
 
   input  logic        enable,              // CONTROL bit 16
+  input  logic        settings_valid,      // settings arrived since the reset
   input  logic [1:0]  link_live,           // per port, synchronized to clk
 
   input  logic [47:0] head_mac,
@@ -49,6 +50,8 @@ module tx_status (
   logic        send_both;
   logic        active_port;    // port whose reply is on the line
   logic [15:0] identification;
+  logic        take;           // report taken in this cycle
+  logic        next_port;      // port B's reply starts in this cycle
 
   // REPORT HOLD
   logic [15:0] frame;
@@ -56,7 +59,37 @@ module tx_status (
   logic [35:0] damage;
   logic [31:0] lost_datagrams, rolled_back, lost_blocks, latency;
 
-  assign report_ready = state == IDLE;
+  // REPLY ADDRESSES
+  // Every address of a reply is held from its start, so a setting that
+  // arrives during the reply waits for the next one and the header checksum
+  // always matches the bytes sent.
+  logic [47:0] destination_mac, source_mac;
+  logic [31:0] destination_ip, source_ip;
+  logic [15:0] destination_udp_port, source_udp_port;
+
+  // A report waits until the first settings after a reset have arrived, so
+  // no reply is made from the reset values.
+  assign report_ready = state == IDLE && settings_valid;
+  assign take         = report_valid && report_ready;
+  assign next_port    = state == SPACE && position == 7'(GAP + 2) && !active_port && send_both;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      destination_mac      <= '0;
+      destination_ip       <= '0;
+      destination_udp_port <= '0;
+      source_mac           <= '0;
+      source_ip            <= '0;
+      source_udp_port      <= '0;
+    end else if (take || next_port) begin
+      destination_mac      <= head_mac;
+      destination_ip       <= head_ip;
+      destination_udp_port <= head_udp_port;
+      source_mac           <= port_mac[next_port || !link_live[0]];
+      source_ip            <= port_ip[next_port || !link_live[0]];
+      source_udp_port      <= port_udp_port[next_port || !link_live[0]];
+    end
+  end
 
   // HEADER CHECKSUM
   // Nine words are summed one per cycle, then folded twice. Each word is
@@ -91,12 +124,12 @@ module tx_status (
     logic [39:0] map;
     map = {4'd0, damage};
     unique case (offset)
-      7'd0:  value = head_mac[47:40];
-      7'd1:  value = head_mac[39:32];
-      7'd2:  value = head_mac[31:24];
-      7'd3:  value = head_mac[23:16];
-      7'd4:  value = head_mac[15:8];
-      7'd5:  value = head_mac[7:0];
+      7'd0:  value = destination_mac[47:40];
+      7'd1:  value = destination_mac[39:32];
+      7'd2:  value = destination_mac[31:24];
+      7'd3:  value = destination_mac[23:16];
+      7'd4:  value = destination_mac[15:8];
+      7'd5:  value = destination_mac[7:0];
       7'd12: value = 8'h08;
       7'd14: value = 8'h45;
       7'd16: value = IP_LENGTH[15:8];
@@ -106,12 +139,12 @@ module tx_status (
       7'd20: value = 8'h40;
       7'd22: value = 8'd64;
       7'd23: value = 8'd17;
-      7'd30: value = head_ip[31:24];
-      7'd31: value = head_ip[23:16];
-      7'd32: value = head_ip[15:8];
-      7'd33: value = head_ip[7:0];
-      7'd36: value = head_udp_port[15:8];
-      7'd37: value = head_udp_port[7:0];
+      7'd30: value = destination_ip[31:24];
+      7'd31: value = destination_ip[23:16];
+      7'd32: value = destination_ip[15:8];
+      7'd33: value = destination_ip[7:0];
+      7'd36: value = destination_udp_port[15:8];
+      7'd37: value = destination_udp_port[7:0];
       7'd38: value = UDP_LENGTH[15:8];
       7'd39: value = UDP_LENGTH[7:0];
       7'd42: value = 8'h4A;
@@ -148,20 +181,20 @@ module tx_status (
   function automatic logic [7:0] port_byte(input logic [6:0] offset, input logic port);
     logic [7:0] value;
     unique case (offset)
-      7'd6:  value = port_mac[port][47:40];
-      7'd7:  value = port_mac[port][39:32];
-      7'd8:  value = port_mac[port][31:24];
-      7'd9:  value = port_mac[port][23:16];
-      7'd10: value = port_mac[port][15:8];
-      7'd11: value = port_mac[port][7:0];
+      7'd6:  value = source_mac[47:40];
+      7'd7:  value = source_mac[39:32];
+      7'd8:  value = source_mac[31:24];
+      7'd9:  value = source_mac[23:16];
+      7'd10: value = source_mac[15:8];
+      7'd11: value = source_mac[7:0];
       7'd24: value = checksum[15:8];
       7'd25: value = checksum[7:0];
-      7'd26: value = port_ip[port][31:24];
-      7'd27: value = port_ip[port][23:16];
-      7'd28: value = port_ip[port][15:8];
-      7'd29: value = port_ip[port][7:0];
-      7'd34: value = port_udp_port[port][15:8];
-      7'd35: value = port_udp_port[port][7:0];
+      7'd26: value = source_ip[31:24];
+      7'd27: value = source_ip[23:16];
+      7'd28: value = source_ip[15:8];
+      7'd29: value = source_ip[7:0];
+      7'd34: value = source_udp_port[15:8];
+      7'd35: value = source_udp_port[7:0];
       default: value = flags[port];
     endcase
     return value;
@@ -203,7 +236,7 @@ module tx_status (
     end else begin
       unique case (state)
         IDLE: begin
-          if (report_valid) begin
+          if (take) begin
             send_both      <= link_live == 2'b11;
             frame          <= report_frame;
             damage         <= report_damage;
@@ -215,7 +248,7 @@ module tx_status (
               flags[p] <= {5'd0, !link_live[1 - p], report_skipped, report_degraded};
             active_port <= !link_live[0];
             sum   <= '0;
-            term  <= header_word(4'd0, port_ip[!link_live[0]], head_ip, identification);
+            term  <= header_word(4'd0, source_ip, destination_ip, identification);
             step  <= '0;
             if (enable && link_live != 2'b00) state <= CHECKSUM;
             else state <= IDLE;
@@ -224,7 +257,7 @@ module tx_status (
 
         CHECKSUM: begin
           step <= step + 1'b1;
-          term <= header_word(step + 1'b1, port_ip[active_port], head_ip, identification);
+          term <= header_word(step + 1'b1, source_ip, destination_ip, identification);
           if (step < 4'd9)
             sum <= sum + {4'd0, term};
           else
@@ -261,10 +294,10 @@ module tx_status (
           position <= position + 1'b1;
           // Port B's reply follows port A's, with the same identification
           if (position == 7'(GAP + 2)) begin
-            if (!active_port && send_both) begin
+            if (next_port) begin
               active_port <= 1'b1;
               sum         <= '0;
-              term        <= header_word(4'd0, port_ip[1], head_ip, identification);
+              term        <= header_word(4'd0, source_ip, destination_ip, identification);
               step        <= '0;
               state       <= CHECKSUM;
             end else begin

@@ -33,7 +33,7 @@ module tb_tx_equivalence;
   end
 
   tx_status dut (
-    .clk, .rst_n, .enable, .link_live, .head_mac, .head_ip, .head_udp_port,
+    .clk, .rst_n, .enable, .settings_valid(1'b1), .link_live, .head_mac, .head_ip, .head_udp_port,
     .port_mac, .port_ip, .port_udp_port,
     .report_valid, .report_ready(ready), .report_frame, .report_degraded, .report_skipped,
     .report_damage, .report_lost_datagrams, .report_rolled_back, .report_lost_blocks,

@@ -26,7 +26,7 @@ module tb_tx_status;
   assign port_udp_port[1] = 16'h4A32;
 
   tx_status dut (
-    .clk, .rst_n, .enable, .link_live,
+    .clk, .rst_n, .enable, .settings_valid(1'b1), .link_live,
     .head_mac(48'h024A_3200_0001), .head_ip({8'd169, 8'd254, 8'd74, 8'd1}),
     .head_udp_port(16'h4A33),
     .port_mac, .port_ip, .port_udp_port,

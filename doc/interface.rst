@@ -327,7 +327,8 @@ Status replies
 After each frame leaves the video port, the receiver sends one status datagram
 on each live link to the head's address (registers ``HEAD_MAC_HI``,
 ``HEAD_MAC_LO``, ``HEAD_IP``, ``HEAD_UDP_PORT``), from the port's own address.
-The payload is 32 bytes, big-endian.
+Every address of a reply is taken when the reply starts, and its IPv4 header
+checksum is computed from those values. The payload is 32 bytes, big-endian.
 
 .. list-table::
    :header-rows: 1
@@ -963,9 +964,14 @@ Registers and error log
    * - Register write while the domain that uses the setting is in reset
        (``RX_MAC_*``, ``RX_IP``, ``RX_UDP_PORT``, ``HEAD_*``, ``CONTROL``
        bit 16, ``VID_HTOTAL``, ``VID_VBLANK``)
-     - The register takes the value at once and reads it back. The domain
-       uses the reset value of the setting during its reset and for up to
-       0.25 us after it, and the written value from then on.
+     - The register takes the value at once and reads it back. A receive
+       port stays in reset until its addresses have arrived, up to 0.25 us
+       after its reset ends, so it never filters with the reset values.
+       ``tx_clk`` starts no reply until its settings have arrived in the same
+       way. The video port uses the reset values of ``VID_HTOTAL`` and
+       ``VID_VBLANK`` during its reset and for up to 0.25 us after it, and
+       the written values from then on. A write in the last 0.25 us before
+       the reset ends can arrive one handshake later, as during traffic.
    * - Address written as two words (``RX_MAC_HI`` and ``RX_MAC_LO``,
        ``HEAD_MAC_HI`` and ``HEAD_MAC_LO``) while traffic runs
      - Between the two writes the port filters with, and the status replies
@@ -1157,6 +1163,10 @@ Video port and status replies
        report therefore waits.
    * - Frame report that arrives or waits while ``tx_clk`` is in reset
      - The report is lost and no reply is sent for that frame.
+   * - Frame report in the first cycles after a ``tx_clk`` reset
+     - The report waits until the settings have arrived (up to 0.25 us). Its
+       replies are then sent with the written addresses, or dropped when
+       ``CONTROL`` bit 16 is clear.
    * - Link that goes down or comes up while a report's replies are sent
      - The ports served and flag bit 2 are fixed when the report is taken. A
        reply in progress is sent to the end.
@@ -1165,5 +1175,7 @@ Video port and status replies
        dropped without a reply.
    * - ``HEAD_*`` or ``RX_*`` address setting that reaches ``tx_clk`` while a
        reply is on the line
-     - That reply can carry bytes of both settings, with an IPv4 header
-       checksum made from the old ones. The next reply uses the new setting.
+     - The reply is sent whole with the setting it started with. The next
+       reply uses the new setting, and that is port B's reply of the same
+       report when both links are live. Port B's reply takes its addresses at
+       the end of the idle cycles that follow port A's reply.

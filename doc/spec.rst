@@ -2416,6 +2416,11 @@ moment.
      - 1, 2
      - in
      - replies enabled, and per port the link is up, synchronized to ``tx_clk``
+   * - ``settings_valid``
+     - 1
+     - in
+     - the settings have arrived since the reset (``config_sync`` ``dst_loaded``),
+       and ``report_ready`` stays low until then
    * - ``head_mac``, ``head_ip``, ``head_udp_port``
      - 48, 32, 16
      - in
@@ -2451,7 +2456,10 @@ The frame is the preamble, the SFD and 74 bytes (Ethernet, IPv4 with DF set,
 TTL 64 and an identification that counts replies, UDP with a zero checksum,
 and the 32-byte payload) and the FCS, 86 bytes on the wire. At least 15 idle
 cycles follow before the next report is taken. Flag bit 2 of a port's reply is
-set when the other port's link is not live.
+set when the other port's link is not live. Each reply copies the head's and
+its port's addresses when it starts, that is when the report is taken or, for
+port B's reply, at the end of the idle cycles after port A's, and both its
+checksum and its bytes come from that copy.
 
 External SRAMs
 --------------

@@ -32,6 +32,7 @@ module tb_tx_equivalence;
     port_udp_port[1] = 16'h4A34;
   end
 
+  // The reference has no settings_valid and takes reports at once
   tx_status dut (
     .clk, .rst_n, .enable, .settings_valid(1'b1), .link_live, .head_mac, .head_ip, .head_udp_port,
     .port_mac, .port_ip, .port_udp_port,
@@ -106,7 +107,8 @@ module tb_tx_equivalence;
       do @(posedge clk); while (!reference_ready);
       @(negedge clk);
       report_valid = 1'b0;
-      // Settings change only between replies, as the register bus holds them
+      // Settings change only between replies, because a reply now keeps the
+      // addresses it started with and the reference reads them live
       while (tx_enable != 2'b00 || reference_enable != 2'b00 || !reference_ready) @(negedge clk);
       repeat ($urandom_range(0, 20)) @(negedge clk);
     end

@@ -779,7 +779,6 @@ module receiver_top #(
           link_drops[p] <= link_drops[p] + 1'b1;
       end
     end
-
   end
 
   // COUNTER MIRRORS (into dec_clk)

@@ -634,7 +634,9 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - RW1C
      - 0
      - bit 0 frame out, bit 1 degraded frame, bit 2 frame skipped, bit 3 link
-       change, bit 4 error log not empty, bit 5 head restart
+       change, bit 4 error log not empty, bit 5 head restart. A write of 1
+       does not clear a bit whose event arrives in the same cycle, and bit 4
+       stays set while the log holds entries
    * - 0x05
      - ``IRQ_MASK``
      - RW
@@ -830,9 +832,10 @@ bits wide, count up from zero after the reset of their domain and saturate.
        bits 23 to 16 code, bits 15 to 0 frame number
    * - 0x61
      - ``ERROR_LOG_COUNT``
-     - RO
+     - RO, bit 16 RW1C
      - 0
-     - entries held, at most 64, and bit 16 set after an overflow
+     - bits 6 to 0 entries held, at most 64, bit 16 set when an entry was
+       dropped because the log was full
    * - 0x70
      - ``HEAD_MAC_HI``
      - RW
@@ -936,14 +939,12 @@ Registers and error log
        apart.
    * - ``IRQ_STATUS`` write that clears a bit in the cycle in which a new event
        of that bit arrives
-     - The event is lost and the bit reads 0. An event of another bit in the
-       same cycle is kept. The counters of the event (``FRAMES_OUT``,
-       ``FRAMES_DEGRADED``, ``FRAMES_SKIPPED``, ``MERGE_RESTARTS``) still count
-       it.
+     - The event wins and the bit stays set, while the other bits written
+       with 1 are cleared. An event of a bit not written with 1 is kept as
+       usual.
    * - ``IRQ_STATUS`` write of 1 to bit 4 while the error log holds entries
-     - Bit 4 is clear for one cycle and is then set again, and ``irq_n`` can
-       go high for that one cycle. The bit stays clear only once the log is
-       empty.
+     - Bit 4 stays set and ``irq_n`` does not change. The write clears bit 4
+       only when the log is empty in its cycle.
    * - ``SOFT_RESET`` write for ``mem_clk``, ``pix_clk`` or ``tx_clk`` while the
        domain still recovers from an earlier soft reset
      - Nothing is queued. The domain is reset again for 32 of its cycles, and
@@ -996,7 +997,8 @@ Registers and error log
    * - Log entry added while the log holds 64 entries, also in the cycle of a
        read that removes one
      - The entry is dropped and ``ERROR_LOG_COUNT`` bit 16 is set. The bit
-       stays set until the board reset.
+       stays set until a write of 1 to it or the board reset. A drop in the
+       cycle of that write wins, and the bit stays set.
    * - Two error events of one domain in the same cycle, or an event while the
        previous one of its domain is still crossing into ``dec_clk``
      - One event is logged and the other is dropped. A unit 15 entry with code

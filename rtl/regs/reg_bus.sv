@@ -89,6 +89,8 @@ module reg_bus #(
         end else begin
             if (log_valid && log_count == 7'(LOG_DEPTH))
                 log_overflow <= 1'b1;
+            else if (write_strobe && write_address == 8'h61 && write_data[16])
+                log_overflow <= 1'b0;
             if (log_valid && log_count != 7'(LOG_DEPTH))
                 log_write <= log_write + 6'd1;
             if (log_pop)
@@ -117,6 +119,10 @@ module reg_bus #(
     logic [1:0]  phy_control;
     logic [8:0]  led_control;
     logic [2:0]  flash_control;
+    logic [5:0]  irq_clear;
+
+    // A new event wins over the write that clears its bit
+    assign irq_clear = write_strobe && write_address == 8'h04 ? write_data[5:0] : '0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -140,15 +146,12 @@ module reg_bus #(
         end else begin
             soft_reset <= '0;
             mdio_start <= 1'b0;
-            irq_status <= irq_status | irq_event;
-            if (log_count != 0)
-                irq_status[4] <= 1'b1;
+            irq_status <= (irq_status & ~irq_clear) | irq_event | {log_count != 0, 4'd0};
 
             if (write_strobe) begin
                 case (write_address)
                     8'h01: control <= write_data & 32'h0001_0007;
                     8'h02: soft_reset <= write_data[4:0];
-                    8'h04: irq_status <= (irq_status | irq_event) & ~write_data[5:0];
                     8'h05: irq_mask <= write_data[5:0];
                     8'h06: phy_control <= write_data[1:0];
                     8'h07: if (!mdio_busy) begin

@@ -178,6 +178,25 @@ module reg_bus_tb;
     #200;
   endtask
 
+  // Register write with a log entry or IRQ event in the cycle that the
+  // register bus takes the write
+  task automatic write_meeting(input logic [7:0] address, input logic [31:0] data,
+                               input logic [5:0] event_bits, input bit add_entry, input logic [27:0] entry);
+    fork
+      spi_write(address, data);
+      begin
+        wait (dut.write_strobe === 1'b1);
+        #1;
+        irq_event = event_bits;
+        log_valid = add_entry;
+        log_entry = entry;
+        @(posedge clk) #1;
+        irq_event = '0;
+        log_valid = 0;
+      end
+    join
+  endtask
+
   // PHY ON PORT A
   // The PHY counts the master's bits on falling MDC and drives the read data
   // for bits 48 to 63. It keeps the 32 bits after the preamble of a frame.
@@ -192,6 +211,10 @@ module reg_bus_tb;
     phy_bit = phy_bit + 1;
     mdio_in[0] = phy_bit >= 48 && phy_bit < 64 ? phy_data[63 - phy_bit] : 1'b1;
   end
+
+  bit watch_irq = 0;
+  bit irq_rose = 0;
+  always @(posedge irq_n) if (watch_irq) irq_rose = 1;
 
   logic [31:0] value;
   logic [31:0] burst [64];
@@ -330,6 +353,9 @@ module reg_bus_tb;
     end
     spi_read(8'h60, value);
     check("LOG empty", value, 32'h0);
+    spi_write(8'h04, 32'h10);
+    spi_read(8'h04, value);
+    check("IRQ_STATUS log bit cleared once empty", value & 32'h10, 32'h0);
     for (int e = 0; e < 65; e++) begin
       @(posedge clk) #1 log_valid = 1;
       log_entry = 28'(e);
@@ -339,6 +365,23 @@ module reg_bus_tb;
     check("LOG_STATUS overflow", value, 32'h0001_0040);
     spi_read(8'h60, value);
     check("LOG first after overflow", value, {1'b1, 31'd0});
+
+    // Overflow flag cleared by a write of 1, and kept by a drop in that cycle
+    spi_write(8'h61, 32'hFFFE_FFFF);
+    spi_read(8'h61, value);
+    check("LOG_STATUS write of 0 to bit 16", value, 32'h0001_003F);
+    spi_write(8'h61, 32'h0001_0000);
+    spi_read(8'h61, value);
+    check("LOG_STATUS overflow cleared", value, 32'h0000_003F);
+    @(posedge clk) #1 log_valid = 1;
+    log_entry = 28'h0DD_0040;
+    @(posedge clk) #1 log_valid = 0;
+    write_meeting(8'h61, 32'h0001_0000, '0, 1, 28'h0DD_0041);
+    spi_read(8'h61, value);
+    check("LOG_STATUS drop in the clearing cycle", value, 32'h0001_0040);
+    spi_write(8'h61, 32'h0001_0000);
+    spi_read(8'h61, value);
+    check("LOG_STATUS cleared while full", value, 32'h0000_0040);
 
     // MDIO, a read of PHY 1 register 2 on port A, then a write
     phy_bit = 0;
@@ -352,6 +395,33 @@ module reg_bus_tb;
     spi_read(8'h07, value);
     check("MDIO write done", value[31:16], {1'b0, 1'b0, 1'b0, 3'd0, 5'd3, 5'd4});
     check("MDIO write frame", phy_frame, {2'b01, 2'b01, 5'd3, 5'd4, 2'b10, 16'h1234});
+
+    // IRQ_STATUS CLEAR AGAINST NEW EVENTS
+    // An event in the cycle of the clearing write keeps its bit set, and so
+    // does a log that still holds entries.
+    @(posedge clk) #1 irq_event = 6'b00_0101;
+    @(posedge clk) #1 irq_event = '0;
+    spi_read(8'h04, value);
+    check("IRQ_STATUS events", value, 32'h15);
+    write_meeting(8'h04, 32'h05, 6'b00_0001, 0, '0);
+    spi_read(8'h04, value);
+    check("IRQ_STATUS event in the clearing cycle", value, 32'h11);
+    write_meeting(8'h04, 32'h01, 6'b00_1000, 0, '0);
+    spi_read(8'h04, value);
+    check("IRQ_STATUS other event in the clearing cycle", value, 32'h18);
+    spi_write(8'h04, 32'h08);
+    spi_read(8'h04, value);
+    check("IRQ_STATUS cleared", value, 32'h10);
+    spi_write(8'h05, 32'h10);
+    #1000;
+    check("irq_n with the log bit enabled", 32'(irq_n), 32'd0);
+    watch_irq = 1;
+    spi_write(8'h04, 32'h3F);
+    #1000;
+    watch_irq = 0;
+    check("irq_n rose while the log held entries", 32'(irq_rose), 32'd0);
+    spi_read(8'h04, value);
+    check("IRQ_STATUS log bit kept while the log holds entries", value, 32'h10);
 
     $display("reg_bus_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0) $fatal(1, "FAIL");

@@ -5,7 +5,7 @@ out=${1:?usage: tb/regs/run.sh OUT_DIR}
 mkdir -p "$out"
 command -v verilator >/dev/null || { echo "regs-test: verilator not found" >&2; exit 1; }
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
   --Mdir "$out/obj" --top-module reg_bus_tb -o reg_bus_tb \
   tb/regs/reg_bus_tb.sv rtl/regs/reg_bus.sv rtl/regs/spi_slave.sv rtl/regs/mdio_master.sv \
   rtl/regs/stat_mirror.sv > "$out/build.log" 2>&1 \

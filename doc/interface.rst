@@ -828,8 +828,9 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``ERROR_LOG``
      - RO
      - 0
-     - oldest entry, removed by the read: bit 31 valid, bits 27 to 24 unit,
-       bits 23 to 16 code, bits 15 to 0 frame number
+     - oldest entry: bit 31 valid, bits 27 to 24 unit, bits 23 to 16 code,
+       bits 15 to 0 frame number. The entry is removed at the SCK rise of
+       the last bit of its word
    * - 0x61
      - ``ERROR_LOG_COUNT``
      - RO, bit 16 RW1C
@@ -987,13 +988,14 @@ Registers and error log
        goes in behind it. When the log was empty, the read returns either the
        new entry or zero, and a read that returns zero removes nothing.
    * - ``ERROR_LOG`` read that ends early
-     - The entry is removed when its word is taken for shifting out, at the
-       SCK fall after the last bit of the dummy byte. A transfer that ends
-       after that edge removes the entry even if no data bit was clocked.
+     - The entry stays in the log, and the next read of 0x60 returns it
+       again. Only a transfer that clocks all 32 bits of the word removes it.
    * - Read of 0x5F, or a burst read that ends at 0x5F
      - At the SCK fall after the last data bit, the slave takes the word of
-       the next address (0x60), so the oldest log entry is removed without
-       being seen.
+       the next address (0x60) and drives its bit 31. The log entry is not
+       removed, because the master does not clock the rest of the word.
+   * - Burst read that continues from 0x60 to 0x61
+     - The word of 0x61 counts the entry just read as removed.
    * - Log entry added while the log holds 64 entries, also in the cycle of a
        read that removes one
      - The entry is dropped and ``ERROR_LOG_COUNT`` bit 16 is set. The bit

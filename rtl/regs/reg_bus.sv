@@ -60,6 +60,7 @@ module reg_bus #(
     logic [7:0]  address;
     logic [31:0] read_data;
     logic        read_strobe;
+    logic        read_done;
     logic        write_strobe;
     logic [7:0]  write_address;
     logic [31:0] write_data;
@@ -68,6 +69,7 @@ module reg_bus #(
         .clk, .rst,
         .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_enable,
         .reg_address(address), .reg_read_data(read_data), .reg_read_strobe(read_strobe),
+        .reg_read_done(read_done),
         .reg_write_strobe(write_strobe), .reg_write_address(write_address),
         .reg_write_data(write_data)
     );
@@ -78,7 +80,8 @@ module reg_bus #(
     logic [6:0]  log_count;
     logic        log_overflow;
     logic        shown_entry;   // the word the SPI slave took held a log entry
-    wire         log_pop = read_strobe && address == 8'h60 && shown_entry;
+    logic        entry_out;     // the word being shifted out holds a log entry
+    wire         log_pop = read_done && entry_out;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -86,7 +89,14 @@ module reg_bus #(
             log_read <= '0;
             log_count <= '0;
             log_overflow <= 1'b0;
+            entry_out <= 1'b0;
         end else begin
+            // Remove an entry only after its last bit has gone out, because
+            // the slave also takes the word after the last one of a burst,
+            // and the master can stop before clocking any bit of it.
+            if (read_strobe)
+                entry_out <= address == 8'h60 && shown_entry;
+
             if (log_valid && log_count == 7'(LOG_DEPTH))
                 log_overflow <= 1'b1;
             else if (write_strobe && write_address == 8'h61 && write_data[16])
@@ -146,7 +156,7 @@ module reg_bus #(
         end else begin
             soft_reset <= '0;
             mdio_start <= 1'b0;
-            irq_status <= (irq_status & ~irq_clear) | irq_event | {log_count != 0, 4'd0};
+            irq_status <= (irq_status & ~irq_clear) | irq_event | {1'b0, log_count != 0, 4'd0};
 
             if (write_strobe) begin
                 case (write_address)
@@ -250,7 +260,9 @@ module reg_bus #(
     // READ MUX
     // The read takes two registered stages, the SPI slave allows exactly
     // two. Local words and the RAM are read in the first, and the RAM word
-    // is formatted in the second.
+    // is formatted in the second. ERROR_LOG_COUNT leaves out an entry that
+    // is being removed, because a burst takes 0x61 as soon after the last
+    // bit of 0x60 as after any other word.
     logic [31:0] local_word;
     logic [31:0] local_q;
     logic        mirror_hit_q;
@@ -285,7 +297,7 @@ module reg_bus #(
             8'h47: local_word = {1'b0, decoder_counts[3]};
             8'h50: local_word = {16'd0, vid_htotal};
             8'h51: local_word = {20'd0, vid_vblank};
-            8'h61: local_word = {15'd0, log_overflow, 9'd0, log_count};
+            8'h61: local_word = {15'd0, log_overflow, 9'd0, log_count - 7'(log_pop)};
             8'h70: local_word = {16'd0, head_mac[47:32]};
             8'h71: local_word = head_mac[31:0];
             8'h72: local_word = head_ip;

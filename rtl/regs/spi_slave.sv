@@ -12,6 +12,7 @@ module spi_slave (
     output logic [7:0]  reg_address,
     input  logic [31:0] reg_read_data,    // settles within two clocks of reg_address
     output logic        reg_read_strobe,  // word taken for shifting out
+    output logic        reg_read_done,    // its last bit clocked by the master
     output logic        reg_write_strobe,
     output logic [7:0]  reg_write_address,
     output logic [31:0] reg_write_data
@@ -75,12 +76,14 @@ module spi_slave (
             write_word        <= '0;
             reg_address       <= '0;
             reg_read_strobe   <= 1'b0;
+            reg_read_done     <= 1'b0;
             reg_write_strobe  <= 1'b0;
             reg_write_address <= '0;
             reg_write_data    <= '0;
             spi_miso          <= 1'b0;
         end else begin
             reg_read_strobe  <= 1'b0;
+            reg_read_done    <= 1'b0;
             reg_write_strobe <= 1'b0;
 
             if (cs_q) begin
@@ -118,8 +121,9 @@ module spi_slave (
                         READ: begin
                             byte_count <= byte_count + 2'd1;
                             if (byte_count == 2'd3) begin
-                                reg_address  <= reg_address + 8'd1;
-                                load_pending <= 1'b1;
+                                reg_read_done <= 1'b1;
+                                reg_address   <= reg_address + 8'd1;
+                                load_pending  <= 1'b1;
                             end
                         end
                         WRITE: begin

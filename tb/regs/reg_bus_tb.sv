@@ -134,13 +134,15 @@ module reg_bus_tb;
   endtask
 
   // SPI MASTER, MODE 0 AT 10 MHZ
+  real sck_high = 50.0;   // ns, of a 100 ns period
+
   task automatic spi_byte(input logic [7:0] out, output logic [7:0] in);
     for (int b = 7; b >= 0; b--) begin
       spi_mosi = out[b];
-      #50 spi_sck = 1;
+      #(100.0 - sck_high) spi_sck = 1;
       if (!spi_miso_enable && spi_cs_n == 0) in[b] = 1'bx;
       else in[b] = spi_miso;
-      #50 spi_sck = 0;
+      #(sck_high) spi_sck = 0;
     end
   endtask
 
@@ -174,6 +176,22 @@ module reg_bus_tb;
     spi_byte(8'h02, unused);
     spi_byte(address, unused);
     for (int k = 3; k >= 0; k--) spi_byte(value[k*8 +: 8], unused);
+    #100 spi_cs_n = 1;
+    #200;
+  endtask
+
+  // A read that ends after the dummy byte and the given number of data bits
+  task automatic spi_read_cut(input logic [7:0] address, input int bits);
+    logic [7:0] unused;
+    spi_cs_n = 0;
+    #100;
+    spi_byte(8'h03, unused);
+    spi_byte(address, unused);
+    spi_byte(8'h00, unused);
+    for (int b = 0; b < bits; b++) begin
+      #50 spi_sck = 1;
+      #50 spi_sck = 0;
+    end
     #100 spi_cs_n = 1;
     #200;
   endtask
@@ -382,6 +400,39 @@ module reg_bus_tb;
     spi_write(8'h61, 32'h0001_0000);
     spi_read(8'h61, value);
     check("LOG_STATUS cleared while full", value, 32'h0000_0040);
+
+    // LOG ENTRIES REMOVED ONLY BY A WHOLE WORD
+    // The slave takes the word of 0x60 at the end of a read of 0x5F, and a
+    // read of 0x60 can stop before its last bit. Neither removes the entry.
+    spi_read(8'h5F, value);
+    check("0x5F", value, 32'h0);
+    spi_read_burst(8'h5E, 2, burst);
+    spi_read(8'h60, value);
+    check("LOG entry after reads that end at 0x5F", value, {1'b1, 3'd0, 28'd1});
+    spi_read_cut(8'h60, 0);
+    spi_read_cut(8'h60, 8);
+    spi_read_cut(8'h60, 31);
+    spi_read(8'h60, value);
+    check("LOG entry after reads cut short", value, {1'b1, 3'd0, 28'd2});
+    spi_read_burst(8'h60, 2, burst);
+    check("LOG entry in a burst", burst[0], {1'b1, 3'd0, 28'd3});
+    check("LOG_STATUS after the entry in a burst", burst[1], 32'd61);
+    spi_read_burst(8'h5F, 3, burst);
+    check("0x5F in a burst", burst[0], 32'h0);
+    check("LOG entry after 0x5F in a burst", burst[1], {1'b1, 3'd0, 28'd4});
+    check("LOG_STATUS after 0x5F and the entry", burst[2], 32'd60);
+    spi_read(8'h61, value);
+    check("LOG_STATUS alone", value, 32'd60);
+
+    // The same burst with SCK high for 35 ns, at four phases of dec_clk
+    sck_high = 35.0;
+    for (int k = 0; k < 4; k++) begin
+      #(2.7 * k);
+      spi_read_burst(8'h60, 2, burst);
+      check($sformatf("LOG entry in a burst, phase %0d", k), burst[0], {1'b1, 3'd0, 28'(5 + k)});
+      check($sformatf("LOG_STATUS after the entry, phase %0d", k), burst[1], 32'(59 - k));
+    end
+    sck_high = 50.0;
 
     // MDIO, a read of PHY 1 register 2 on port A, then a write
     phy_bit = 0;

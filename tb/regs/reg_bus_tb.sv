@@ -189,8 +189,8 @@ module reg_bus_tb;
     spi_byte(address, unused);
     spi_byte(8'h00, unused);
     for (int b = 0; b < bits; b++) begin
-      #50 spi_sck = 1;
-      #50 spi_sck = 0;
+      #(100.0 - sck_high) spi_sck = 1;
+      #(sck_high) spi_sck = 0;
     end
     #100 spi_cs_n = 1;
     #200;

@@ -60,6 +60,7 @@ module reg_bus #(
     logic [7:0]  address;
     logic [31:0] read_data;
     logic        read_strobe;
+    logic        read_done;
     logic        write_strobe;
     logic [7:0]  write_address;
     logic [31:0] write_data;
@@ -68,6 +69,7 @@ module reg_bus #(
         .clk, .rst,
         .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_enable,
         .reg_address(address), .reg_read_data(read_data), .reg_read_strobe(read_strobe),
+        .reg_read_done(read_done),
         .reg_write_strobe(write_strobe), .reg_write_address(write_address),
         .reg_write_data(write_data)
     );
@@ -78,7 +80,8 @@ module reg_bus #(
     logic [6:0]  log_count;
     logic        log_overflow;
     logic        shown_entry;   // the word the SPI slave took held a log entry
-    wire         log_pop = read_strobe && address == 8'h60 && shown_entry;
+    logic        entry_out;     // the word being shifted out holds a log entry
+    wire         log_pop = read_done && entry_out;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -86,9 +89,18 @@ module reg_bus #(
             log_read <= '0;
             log_count <= '0;
             log_overflow <= 1'b0;
+            entry_out <= 1'b0;
         end else begin
+            // Remove an entry only after its last bit has gone out, because
+            // the slave also takes the word after the last one of a burst,
+            // and the master can stop before clocking any bit of it.
+            if (read_strobe)
+                entry_out <= address == 8'h60 && shown_entry;
+
             if (log_valid && log_count == 7'(LOG_DEPTH))
                 log_overflow <= 1'b1;
+            else if (write_strobe && write_address == 8'h61 && write_data[16])
+                log_overflow <= 1'b0;
             if (log_valid && log_count != 7'(LOG_DEPTH))
                 log_write <= log_write + 6'd1;
             if (log_pop)
@@ -117,6 +129,10 @@ module reg_bus #(
     logic [1:0]  phy_control;
     logic [8:0]  led_control;
     logic [2:0]  flash_control;
+    logic [5:0]  irq_clear;
+
+    // A new event wins over the write that clears its bit
+    assign irq_clear = write_strobe && write_address == 8'h04 ? write_data[5:0] : '0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -140,15 +156,12 @@ module reg_bus #(
         end else begin
             soft_reset <= '0;
             mdio_start <= 1'b0;
-            irq_status <= irq_status | irq_event;
-            if (log_count != 0)
-                irq_status[4] <= 1'b1;
+            irq_status <= (irq_status & ~irq_clear) | irq_event | {1'b0, log_count != 0, 4'd0};
 
             if (write_strobe) begin
                 case (write_address)
                     8'h01: control <= write_data & 32'h0001_0007;
                     8'h02: soft_reset <= write_data[4:0];
-                    8'h04: irq_status <= (irq_status | irq_event) & ~write_data[5:0];
                     8'h05: irq_mask <= write_data[5:0];
                     8'h06: phy_control <= write_data[1:0];
                     8'h07: if (!mdio_busy) begin
@@ -247,7 +260,9 @@ module reg_bus #(
     // READ MUX
     // The read takes two registered stages, the SPI slave allows exactly
     // two. Local words and the RAM are read in the first, and the RAM word
-    // is formatted in the second.
+    // is formatted in the second. ERROR_LOG_COUNT leaves out an entry that
+    // is being removed, because a burst takes 0x61 as soon after the last
+    // bit of 0x60 as after any other word.
     logic [31:0] local_word;
     logic [31:0] local_q;
     logic        mirror_hit_q;
@@ -282,7 +297,7 @@ module reg_bus #(
             8'h47: local_word = {1'b0, decoder_counts[3]};
             8'h50: local_word = {16'd0, vid_htotal};
             8'h51: local_word = {20'd0, vid_vblank};
-            8'h61: local_word = {15'd0, log_overflow, 9'd0, log_count};
+            8'h61: local_word = {15'd0, log_overflow, 9'd0, log_count - 7'(log_pop)};
             8'h70: local_word = {16'd0, head_mac[47:32]};
             8'h71: local_word = head_mac[31:0];
             8'h72: local_word = head_ip;

@@ -18,8 +18,20 @@ def commands(path, program):
     found = []
     for line in text.splitlines():
         code = line.split("#", 1)[0].strip()
+        # An environment assignment may come first (VAR=value program ...)
+        code = re.sub(r"^(\w+=\S*\s+)+", "", code)
         if re.match(rf"{re.escape(program)}\s", code):
             found.append(code)
+    return found
+
+
+def variables(path):
+    """Plain assignments of a shell script (name=value on a line of its own)."""
+    found = {}
+    for line in open(path):
+        m = re.fullmatch(r"(\w+)=(\S+)", line.strip())
+        if m:
+            found[m.group(1)] = m.group(2).strip("'\"")
     return found
 
 
@@ -94,12 +106,20 @@ def main():
         if "--timing-allow-fail" in command or "--ignore-loops" in command:
             faults.append(f"{args.pnr}: nextpnr-ecp5 with an allow-fail option")
     targets = {}
+    assigned = variables(args.pnr)
     for command in summaries:
         m = re.search(r"--targets\s+(\S+)", command)
         if not m:
             faults.append(f"{args.pnr}: timing_report.py without --targets")
             continue
-        for item in m.group(1).split(","):
+        value = m.group(1)
+        name = re.fullmatch(r'"?\$\{?(\w+)\}?"?', value)
+        if name:
+            if name.group(1) not in assigned:
+                faults.append(f"{args.pnr}: --targets {value} is not assigned in the script")
+                continue
+            value = assigned[name.group(1)]
+        for item in value.split(","):
             pair = re.fullmatch(r"(\w+)=([\d.]+)", item)
             if not pair:
                 faults.append(f"{args.pnr}: target '{item}' not understood")

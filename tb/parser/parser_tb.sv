@@ -289,16 +289,21 @@ module parser_tb;
                 parser_error_frame, u_parser.cur_seq, u_parser.cur_off);
 
   // PUBLISHED EVENTS
-  logic [31:0] block_seq [128 * 32];
-  int          tile_events = 0;
-  bit          close_header [4096];
+  // Closed tiles are released in close order. Each keeps its record entry,
+  // because a reset restarts the parser's entries but not the tile count.
+  typedef struct packed {
+    logic [6:0] entry;
+    logic       header;
+  } closed_tile_t;
+
+  logic [31:0]  block_seq [128 * 32];
+  closed_tile_t closed_tiles [$];
   always @(posedge clk) begin
     if (ev_valid && ev_ready) begin
       if (ev_tile_close) begin
         $fdisplay(log_file, "close %0d %0d %0d %0d %0d %0d %0d", ev_frame, ev_tile, ev_tiles_wide,
                   ev_tiles_high, ev_header_error, ev_last_of_frame, ev_closed_by_loss);
-        close_header[tile_events] = ev_header_error;
-        tile_events++;
+        closed_tiles.push_back('{entry: ev_entry, header: ev_header_error});
       end else begin
         logic [35:0] w0;
         int base, n;
@@ -330,7 +335,9 @@ module parser_tb;
   int want_offset [19] = '{'h7E00, 'h7800, 'h7A00, 'h7C00, 'h6000, 'h6800, 'h7000,
                            'h0000, 'h0020, 'h1000, 'h1020, 'h2000, 'h2020, 'h3000, 'h3020,
                            'h4000, 'h4020, 'h5000, 'h5020};
+  // -1 until a decoder takes the block, so an entry never written matches no buffer
   int block_buffer [128 * 32];
+  initial for (int i = 0; i < 128 * 32; i++) block_buffer[i] = -1;
 
   // DECODER MODELS
   int          busy_left [DECODERS];
@@ -436,22 +443,29 @@ module parser_tb;
 
   always @(posedge clk) begin
     ret_valid <= 1'b0;
-    if (tj_valid && tj_ready) begin
+    if (tj_valid && tj_ready) begin : tile_job
+      closed_tile_t closed;
       $fdisplay(log_file, "job %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", tj_frame, tj_tile,
                 tj_tiles_wide, tj_tiles_high, tj_lost_mask, tj_damaged, tj_rolled_back, tj_lost,
                 tj_last_of_frame, tj_closed_by_loss);
       return_buffer.push_back(tj_buffer);
+      if (closed_tiles.size() == 0) begin
+        $display("ERROR tile job %0d/%0d without a tile close", tj_frame, tj_tile);
+        errors++;
+        closed = '0;
+      end else
+        closed = closed_tiles.pop_front();
       if (int'(tj_rolled_back) != rolled_tally[tj_buffer]
-          || tj_damaged != (tj_lost_mask != '0 || tj_rolled_back != '0 || close_header[tiles_out])) begin
+          || tj_damaged != (tj_lost_mask != '0 || tj_rolled_back != '0 || closed.header)) begin
         $display("ERROR tile job %0d/%0d rolled %0d damaged %0d, expected rolled %0d", tj_frame,
                  tj_tile, tj_rolled_back, tj_damaged, rolled_tally[tj_buffer]);
         errors++;
       end
       rolled_tally[tj_buffer] = 0;
       for (int c = 0; c < 19; c++)
-        if (!tj_lost_mask[c] && block_buffer[(tiles_out % 128) * 32 + c] != int'(tj_buffer)) begin
+        if (!tj_lost_mask[c] && block_buffer[int'(closed.entry) * 32 + c] != int'(tj_buffer)) begin
           $display("ERROR tile job %0d/%0d in buffer %0d, block %0d written to buffer %0d", tj_frame,
-                   tj_tile, tj_buffer, c, block_buffer[(tiles_out % 128) * 32 + c]);
+                   tj_tile, tj_buffer, c, block_buffer[int'(closed.entry) * 32 + c]);
           errors++;
         end
       tiles_out++;
@@ -507,6 +521,9 @@ module parser_tb;
       busy_left[i] = -1;
     return_buffer.delete();
     return_wait = -1;
+    closed_tiles.delete();
+    for (int i = 0; i < 128 * 32; i++)
+      block_buffer[i] = -1;
     last_release_valid = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;

@@ -14,7 +14,9 @@ parser-synth:
 	yosys -q -p "read_slang $(DISPATCH_RTL) --top cb_dispatch; synth_ecp5 -nowidelut -top cb_dispatch; tee -o build/parser/util_dispatch.txt stat" \
 	  > build/parser/synth_dispatch.log
 
-parser-test: parser-lint
+# The bench encodes its codestreams and reads records with the model tools,
+# which must follow the profile of the RTL under test.
+parser-test: parser-lint $(CODEC_LIBRARY) $(CODEC_BUILD)/codec_encode $(CODEC_BUILD)/codec_records
 	tb/parser/regress.sh
 
 # Outside CI

@@ -7,7 +7,8 @@ shift
 mkdir -p "$out"
 python3 "$repo/tb/parser/make_stream.py" --out "$out/$name" "$@"
 tiles=$(grep -c '^tile ' "$out/$name.expect")
-if [ ! -x "$out/tb/Vparser_tb" ] || [ "$repo/rtl/parser/j2k_parser.sv" -nt "$out/tb/Vparser_tb" ] \
+if [ ! -x "$out/tb/Vparser_tb" ] || [ "$repo/rtl/parser/ring_prefetch.sv" -nt "$out/tb/Vparser_tb" ] \
+   || [ "$repo/rtl/parser/j2k_parser.sv" -nt "$out/tb/Vparser_tb" ] \
    || [ "$repo/rtl/dispatch/cb_dispatch.sv" -nt "$out/tb/Vparser_tb" ] \
    || [ "$repo/tb/parser/parser_tb.sv" -nt "$out/tb/Vparser_tb" ]; then
   verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module parser_tb \

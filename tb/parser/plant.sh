@@ -5,6 +5,7 @@ out=$repo/build/parser/plant
 mkdir -p "$out"
 python3 "$repo/tb/parser/make_stream.py" --out "$out/s" --seed 12 --frames 8 --max-length 80 --lose 10,11 --lose-before-tile 0:1,1:1 > /dev/null
 tiles=$(grep -c '^tile ' "$out/s.expect")
+failed=0
 
 run() {
   local name=$1 file=$2 from=$3 to=$4 plus=${5:-}
@@ -19,6 +20,11 @@ if old not in text:
     sys.exit("pattern not found")
 open(path, "w").write(text.replace(old, new, 1))
 PY
+  if [ $? -ne 0 ]; then
+    echo "$name: pattern not found, NOT RUN"
+    failed=1
+    return
+  fi
   verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module parser_tb \
     -Mdir "$out/$name/obj" -o V "$out/$name/ring_prefetch.sv" "$out/$name/j2k_parser.sv" \
     "$out/$name/cb_dispatch.sv" "$repo/tb/parser/parser_tb.sv" > "$out/$name/build.log" 2>&1
@@ -31,6 +37,7 @@ PY
     echo "$name: bench errors $bench, check_log exit $check: CAUGHT"
   else
     echo "$name: MISSED"
+    failed=1
   fi
 }
 
@@ -42,7 +49,7 @@ run release_ignores_queue cb_dispatch.sv "release_sequence <= head_seq_ok ? head
 run publish_before_body j2k_parser.sv "            resume <= S_PASS_SETTLE;
             state <= S_NEXT;" "            cur_off <= '0;
             state <= S_PASS_SETTLE;"
-run lost_mask cb_dispatch.sv "assign release_lost = ~order_published[head_slot];" \
+run lost_mask cb_dispatch.sv "assign release_lost = ~head_fields.published;" \
   "assign release_lost = '0;"
 run rolled_count cb_dispatch.sv "head_rolled <= release_rolled;" "head_rolled <= 5'd0;" +rollback
 run reclaim_missing cb_dispatch.sv "        buffer_free <= ~buffer_held;" "        buffer_free <= buffer_free;" \
@@ -50,3 +57,4 @@ run reclaim_missing cb_dispatch.sv "        buffer_free <= ~buffer_held;" "     
 run job_offset cb_dispatch.sv "      5'd6: block_offset = 15'h7000;" "      5'd6: block_offset = 15'h7200;"
 run job_buffer cb_dispatch.sv "          job_out_addr <= {1'b0, event_buffer, block_offset(ev_block)};" \
   "          job_out_addr <= {1'b0, event_buffer ^ {2'b0, ev_block == 5'd9}, block_offset(ev_block)};"
+exit $failed

@@ -1541,8 +1541,10 @@ module j2k_parser (
             state <= S_PUBLISH;
         end
 
+        // The packet ends only once its last event has been taken, because
+        // the hold leaves packet_seq then and a waiting block may start there.
         S_PUBLISH: begin
-          if (cb == block_total) begin
+          if (cb == block_total && ev_free) begin
             packet_mask[packet_r] <= 1'b1;
             last_nsop <= packet_r;
             nsop_any <= 1'b1;
@@ -1553,7 +1555,7 @@ module j2k_parser (
               start_marker(EXPECT_SOT_EOC, 2'd0);
             else
               start_marker(EXPECT_SOP, packet_r + 2'd1);
-          end else if (ev_free) begin
+          end else if (cb != block_total && ev_free) begin
             ev_valid_q <= 1'b1;
             ev_tile_close <= 1'b0;
             ev_entry <= tile_counter;

@@ -490,6 +490,15 @@ module parser_tb;
                u_parser.match, u_parser.cur_seq, u_parser.cur_off, u_parser.cur_len,
                u_dispatch.head_seq_ok);
 
+  // a block waiting in the event register is still ahead of the release
+  always @(posedge clk)
+    if (ev_valid && !ev_tile_close && release_valid && seq_later(release_sequence, ev_sequence)
+        && release_sequence - ev_sequence < 32'h0010_0000) begin
+      $display("ERROR %0t release %0d passed waiting block %0d/%0d at %0d", $time,
+               release_sequence, ev_entry, ev_block, ev_sequence);
+      errors++;
+    end
+
   // release only moves forward within a stream
   logic [31:0] last_release;
   logic        last_release_valid = 1'b0;

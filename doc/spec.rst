@@ -1374,7 +1374,8 @@ parser has an event port to the dispatcher and a hold output.
      - oldest slot the parser may still read. After a stream end it is
        exactly the stream end's sequence until the next data or lost token.
        Otherwise it is the slot of the packet's SOP while a packet is in
-       progress, the slot of an SOT or SOP segment being read (EPH included),
+       progress, which lasts until the dispatcher has taken the packet's last
+       block event, the slot of an SOT or SOP segment being read (EPH included),
        the slot of the last 0xFF while the matcher holds a partial marker, the
        current slot, or the next slot once the current one has been read to
        its end. ``hold_valid`` is low until the first token after reset, a

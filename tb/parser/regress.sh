@@ -54,8 +54,9 @@ case_run restart_match NOCHECK=1 SEED=604 "$run" restart_match --seed 604 --fram
 case_run rollback NOCHECK=1 PLUSARGS=+rollback "$run" rollback --seed 3 --frames 3 \
   --lose-before-tile 1:1
 
-# reset in mid-traffic, with a token held valid across it
-for at in 3000 30000; do
+# reset in mid-traffic, with a token held valid across it (at 15000 the last
+# block of a packet then waits for a free tile buffer)
+for at in 3000 15000 30000; do
   case_run reset$at NOCHECK=1 NOMODEL=1 PLUSARGS="+reset_at=$at +limit=3000000" "$run" reset$at \
     --seed 701 --frames 3 --frame-end
 done

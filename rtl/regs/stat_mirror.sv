@@ -58,12 +58,32 @@ module stat_mirror #(
     logic take;
     logic stale_held;
 
+    // The held word is first taken into registers of this clock, so the
+    // crossing is one routed net from register to register and the word
+    // then feeds the register bus from local flip-flops.
+    logic                  captured;
+    logic [INDEX_BITS-1:0] captured_index;
+    logic [30:0]           captured_value;
+
     assign pending    = request_meta[1] != acknowledge;
-    assign word_valid = pending && !source_in_reset;
-    assign take       = pending && (word_ready || source_in_reset);
-    assign word_index = held_index;
-    assign word_value = held_value;
+    assign word_valid = pending && captured && !source_in_reset;
+    assign take       = pending && (source_in_reset || (captured && word_ready));
+    assign word_index = captured_index;
+    assign word_value = captured_value;
     assign stale      = stale_held || source_in_reset;
+
+    always_ff @(posedge clk) begin
+        if (pending && !captured) begin
+            captured_index <= held_index;
+            captured_value <= held_value;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)          captured <= 1'b0;
+        else if (take)    captured <= 1'b0;
+        else if (pending) captured <= 1'b1;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin

@@ -121,9 +121,20 @@ merge, parser, frame sequencer and video units between it and banks 1 to 3 on
 the right, the receive ports and register bus in the lower right near banks 3
 and 4, and the bridges in two strips inside the decoder array. The SRAM A controller stays by
 banks 6 and 7, and SRAM B by banks 1 and 2. The worst ``dec_clk`` path then
-ran through the dispatcher's done handshake across the decoder array, so
-that handshake is the next to be registered. The picture is in the run
-records, drawn from the routed netlist with:
+ran through the dispatcher's done handshake across the decoder array, which
+has since been registered.
+
+The run of commit ec10e2d (94.6% of the logic cells, seed 1 drawn in
+``runs/2026-12-21-full-pnr-placement.png``) keeps the same arrangement: the
+decoder array over the left two thirds, the bridges spread through it, the
+parser, merge and wavelet in the upper right by banks 1 and 2, and the frame
+sequencer, status replies and register bus in the lower right by banks 3 and
+4. No region constraint is used, because none has been shown to help. The
+worst ``dec_clk`` paths now run from a bridge A response register across
+the array into a decoder's read handling (4.3 ns of routing), and the worst
+``mem_clk`` paths from the bridge B request FIFO into the SRAM B arbiter and
+from the ``mem_clk`` reset register into reset-gated ready logic. The
+pictures are drawn from the routed netlist with:
 
 .. code-block:: sh
 

@@ -2410,9 +2410,9 @@ Pixel end resources
 on, against the 12 block RAMs of its budget, and the line FIFO takes one more.
 No unit of the pixel end uses a multiplier. The logic of ``idwt53`` and of
 ``frame_seq`` with ``video_out`` is over the estimates of the resource table.
-Out of context ``idwt53`` reaches 176.8 MHz and ``frame_seq`` 190.0 MHz
-against their 200 MHz targets (record of the out-of-context runs, commit
-4b5e943). The earlier runs are in
+Out of context ``idwt53`` reaches 208.3 MHz and ``frame_seq`` 202.6 MHz
+against their 200 MHz targets (record of the out-of-context timing of
+2026-12-21). The earlier runs are in
 ``runs/2026-12-20-pixel-end-timing.rst``.
 
 Status replies
@@ -3235,22 +3235,24 @@ the records of the platform timing runs and of the out-of-context runs.
 Resources
 ---------
 
-The design fits the device. The first full place and route, on commit
-4f88e73, packs to 74,789 of the 83,640 logic cells (89%) with 138 of the 208
-DP16KD (record of the first full place and route). Logic use is reported and
-not judged, because the requirements limit block RAM to under 74% of the
-device and give logic only as estimates. The decoder of the tier-1 timing
-work, merged after that run, adds about 1,970 logic cells over the sixteen
-copies (record of the tier-1 timing run), and the whole design has not been
-packed with it.
+The design fits the device. The place and route of commit ec10e2d packs to
+79,156 of the 83,640 logic cells (94.6%) with 138 of the 208 DP16KD (record of
+the place and route after the timing changes, ``runs/2026-12-21-full-pnr.rst``).
+Logic use is reported and not judged, because the requirements limit block
+RAM to under 74% of the device and give logic only as estimates. The first
+full place and route (commit 4f88e73) had 74,789 cells; the faster decoder
+adds about 1,970 and the buffered bridge ports about 1,700. At this fill a
+seed takes about 100 minutes to place and route.
 
 The block RAM count is derived as follows. Each decoder takes seven DP16KD,
 so the sixteen take 112, and the rest of the design takes 26. The 138 are
 66% of the device, inside the limit of 153 (74% of 208 is 153.9).
 
-On that run ``dec_clk`` reached 68.8 to 73.2 MHz against 93.75 MHz and
-``mem_clk`` 93.5 to 105.9 MHz against 150 MHz on four seeds, with no hold
-violation. The earlier fit runs and the share of each unit are in the record
+On the run of commit ec10e2d ``dec_clk`` reached 94.2 MHz on seed 1 and 87.0
+to 93.6 MHz on seeds 2 to 4 against 93.75 MHz, and ``mem_clk`` 86.4 to 111.2
+MHz against 150 MHz, with both receive clocks, ``tx_clk`` and ``pix_clk`` met
+and no hold violation on any seed. The first full run reached 68.8 to 73.2 MHz
+and 93.5 to 105.9 MHz. The earlier fit runs and the share of each unit are in the record
 of the full-design fit runs (``runs/2026-12-20-full-design-fit.rst``).
 
 Packing faults

@@ -98,8 +98,8 @@ device.
 The first synthesis of the full design maps to 84,744 LUT4, 9,193 CCU2C, 1,161
 ``TRELLIS_DPR16X4``, 50,738 flip-flops and 102 DP16KD. That is more LUT4 than
 the 83,640 of the device before the carry chains and LUT RAM are counted, so
-the design cannot place until the units shrink (the specification, section
-Resources, shares the total out by unit). On that netlist nextpnr-ecp5 (seed 1,
+the design cannot place until the units shrink (the record of the
+full-design fit runs shares the total out by unit). On that netlist nextpnr-ecp5 (seed 1,
 static placer) stops earlier, in packing, because it cannot put the tristate
 register ``float_q`` of the SRAM B pin wrapper, marked ``syn_useioff``, into
 the I/O logic. The packing faults of later sources are listed in the

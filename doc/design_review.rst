@@ -111,7 +111,10 @@ and in the run records.
      - ``pix_clk`` at 78.125 MHz gives a 31.95 ms raster that drains
        1.38 ms a frame, and a frame that cannot start within 45 ms of its last
        datagram is skipped, counted and reported.
-     - ``dr10_collimated_stall``, full-length latency run
+     - ``dr10_collimated_stall`` passes with the decoders held from the
+       bench (seeds 703 and 900, one frame skipped, ``LATENCY_MAX`` within
+       0.5 ms of the model's 16.87 ms); full-length noisy run at 1,536 x
+       1,536 (latency 1.74 ms, record of the full-length runs)
    * - DR-11
      - Context selection, a 19-way state mux, the Qe table, two carry chains
        and renormalization in one cycle take 10.1 to 12.5 ns against 8.0 ns at
@@ -139,9 +142,9 @@ and in the run records.
      - Every block RAM on ``mem_clk`` uses its output register. The two
        DP16KD of ``reg_bus`` run on ``dec_clk`` without one, with 1.9 ns left
        at 125 MHz out of context.
-     - out-of-context runs of ``idwt53``, ``path_merge`` and ``sram_ctrl``
-       at 200 MHz. ``sram_ctrl_core`` meets it (235.1 MHz), ``idwt53``
-       (161.4 MHz) and ``path_merge`` (153.7 MHz) still miss it
+     - out-of-context runs at 200 MHz (record of 2026-12-21):
+       ``sram_ctrl_core`` 227.2 MHz and ``idwt53`` 208.3 MHz meet it,
+       ``path_merge`` (160.4 MHz, above its 150 MHz clock) still misses it
    * - DR-14
      - Frame N is written whole but skipped at the 45 ms limit, so no swap
        happens. Frame N+1 reuses the buffer, loses tiles 10 to 35 after a

@@ -197,16 +197,18 @@ private:
     // MERGE
     enum class Verdict { late, duplicate, write, stall, restart, message, lock, unlocked };
 
-    Verdict classify(const transport::Datagram& datagram, bool port_live = true) const {
+    Verdict classify(const transport::Datagram& datagram, bool port_live, bool absent) const {
         const transport::Header& header = datagram.header;
         const bool message = header.flags & transport::flag_end_of_frame;
         if (!locked_) return (message || (header.flags & transport::flag_first)) ? Verdict::lock : Verdict::unlocked;
         if (header.stream != stream_) {
-            // A newer stream number (less than half the range ahead) restarts, an older one is stale
-            const uint8_t ahead_by = uint8_t(header.stream - stream_);
-            if (ahead_by >= 128) return Verdict::late;
-            if (restart_pending_ && header.stream == restart_stream_) return Verdict::restart;
-            return port_live && !restart_pending_ ? Verdict::restart : Verdict::late;
+            // A newer stream number (less than half the range ahead) restarts. An older one is stale
+            // until the current stream has been absent for the absence time, and is then taken up.
+            // A second newer stream waits at its FIFO head behind a pending switch.
+            const bool newer = uint8_t(header.stream - stream_) < 128;
+            if (restart_pending_) return newer || header.stream == restart_stream_ ? Verdict::restart : Verdict::late;
+            if (!newer && !absent) return Verdict::late;
+            return port_live ? Verdict::restart : Verdict::late;
         }
         if (message) return Verdict::message;
         const uint32_t sequence = header.sequence;
@@ -218,12 +220,20 @@ private:
         return Verdict::write;
     }
 
+    // No FIFO head of the current stream, and none taken for the absence time
+    bool stream_absent(int64_t now) const {
+        for (const Port& port : ports_)
+            if (!port.fifo.empty() && port.fifo.front().datagram.header.stream == stream_) return false;
+        return now >= current_seen_ns_ + config_.absent_timeout_ns;
+    }
+
     bool merge_step(int64_t now) {
         if (busy_until_ > now) return false;
+        const bool absent = stream_absent(now);
         int chosen = -1;
         for (int p = 0; p < 2; ++p) {
             if (ports_[p].fifo.empty()) continue;
-            const Verdict verdict = classify(ports_[p].fifo.front().datagram, ports_[p].live(now));
+            const Verdict verdict = classify(ports_[p].fifo.front().datagram, ports_[p].live(now), absent);
             if (verdict == Verdict::stall || verdict == Verdict::restart) {
                 if (verdict == Verdict::restart) note_restart(ports_[p].fifo.front().datagram, now);
                 continue;
@@ -238,12 +248,12 @@ private:
         port.used -= entry.cost;
         result_.fifo_depth[size_t(chosen)].push_back({now, int(port.fifo.size())});
         const transport::Header& header = entry.datagram.header;
-        const Verdict verdict = classify(entry.datagram, port.live(now));
+        const Verdict verdict = classify(entry.datagram, port.live(now), absent);
         busy_until_ = now + config_.drop_ns;
 
         if (verdict == Verdict::unlocked) return true;
         if (verdict == Verdict::lock) {
-            lock(header.stream, header.sequence);
+            lock(header.stream, header.sequence, now);
             // A frame that ended before the lock has nothing in the ring to end
             ended_frame_ = header.flags & transport::flag_end_of_frame ? header.frame : uint16_t(header.frame - 1);
             // The locking datagram is handled again as a member of the stream
@@ -255,6 +265,7 @@ private:
 
         const bool message = header.flags & transport::flag_end_of_frame;
         if (header.stream == stream_) {
+            current_seen_ns_ = now;
             port.show(message ? header.sequence : header.sequence + 1);
             if (!message && ahead(header.sequence + 1, horizon_)) horizon_ = header.sequence + 1;
         }
@@ -294,8 +305,9 @@ private:
         return true;
     }
 
-    void lock(uint8_t stream, uint32_t sequence) {
+    void lock(uint8_t stream, uint32_t sequence, int64_t now) {
         locked_ = true;
+        current_seen_ns_ = now;
         lock_sequence_ = sequence;
         stream_ = stream;
         read_ = sequence;
@@ -326,10 +338,17 @@ private:
         // A live port has switched when its head is of the new stream, or when it is
         // empty and the 1 ms timer has run out. A head of the old stream drains first.
         const bool timer_out = now >= restart_since_ + config_.restart_timeout_ns;
+        // A head of another stream newer than the current one counts as switched as well, and is
+        // taken up as a newer stream after the switch.
         for (const Port& port : ports_) {
             if (!port.live(now)) continue;
-            if (port.fifo.empty() ? !timer_out : port.fifo.front().datagram.header.stream != restart_stream_)
-                return false;
+            if (port.fifo.empty()) {
+                if (!timer_out) return false;
+                continue;
+            }
+            const uint8_t head_stream = port.fifo.front().datagram.header.stream;
+            const bool newer = head_stream != stream_ && uint8_t(head_stream - stream_) < 128;
+            if (head_stream != restart_stream_ && !newer) return false;
         }
 
         // Hand what the old stream still has, lost where empty
@@ -363,7 +382,7 @@ private:
         for (Port& port : ports_) port.has_past = false;
         restart_pending_ = false;
         loss_armed_ = false;
-        lock(restart_stream_, lowest);
+        lock(restart_stream_, lowest, now);
         if (found) ended_frame_ = ended;
         return true;
     }
@@ -898,6 +917,7 @@ private:
     uint32_t loss_sequence_ = 0;
     int64_t loss_since_ = 0;
     bool restart_pending_ = false;
+    int64_t current_seen_ns_ = 0;  // last header of the current stream taken or seen at a FIFO head
     int64_t restart_since_ = 0;
     uint8_t restart_stream_ = 0;
     uint32_t restart_lowest_ = 0;

@@ -20,6 +20,7 @@ struct Config {
     int ring_slots = 1024;
     int64_t loss_timeout_ns = 200000;
     int64_t restart_timeout_ns = 1000000;
+    int64_t absent_timeout_ns = 10000000;  // an older stream is taken up after this long without the current one
     int fifo_words = 1024;    // receive FIFO of two DP16KD
     int64_t write_ns = 2500;  // 368 words at 150 MHz plus SRAM waits
     int64_t drop_ns = 100;    // header read of a copy that is dropped

@@ -172,6 +172,31 @@ std::vector<Scenario> make_catalogue() {
                         c.finish();
                     }});
 
+    list.push_back({"dr21_lower_stream",
+                    "Stream 100 sends two frames and goes silent. A spare head starts 2 ms later on stream 60, "
+                    "which is older in serial arithmetic, on both links. Its first frame and end-of-frame messages "
+                    "are dropped as late until stream 100 has been absent for 10 ms, the merge then switches to "
+                    "stream 60, and frames 1 and 2 of it must come out exactly.",
+                    "", 512, 256, [](Context& c) {
+                        c.begin(100, 5000);
+                        c.paced(0, 0);
+                        c.paced(1, frame_period_ns);
+                        c.builder->idle_until(2 * frame_period_ns);
+                        const int64_t silent = c.builder->sends().back().time_ns;
+                        c.builder->restart_head(60, 0);
+
+                        // Frame 0 goes back to back, so that its end-of-frame message and the repeats that
+                        // follow it each millisecond fall 0.5 ms off the end of the 10 ms absence.
+                        const size_t bytes = j2k::encode_frame(c.image(2), c.profile, 0).size();
+                        const int64_t count = int64_t((bytes + transport::payload_bytes - 1) / transport::payload_bytes);
+                        const int64_t wire = int64_t(transport::payload_bytes + 90) * transport::byte_ns;
+                        c.add(c.image(2), 0, silent + 2500 * us - count * wire, 0);
+                        for (int f = 1; f < 3; ++f)
+                            c.add(c.image(2 + f), f, silent + 15 * ms + (f - 1) * frame_period_ns,
+                                  frame_period_ns - 40 * us);
+                        c.finish();
+                    }});
+
     list.push_back({"clean_paced",
                     "Clean stream at the nominal datagram spacing. Every tile must come out clean, which fails "
                     "if a code-block is decoded before its bytes are in the ring.",

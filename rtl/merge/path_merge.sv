@@ -71,6 +71,7 @@ module path_merge #(
 
   localparam int LOSS_TICKS    = 21;     // at least 200 us
   localparam int SWITCH_TICKS  = 101;    // at least 1 ms
+  localparam int ABSENT_TICKS  = 1001;   // at least 10 ms without the current stream
   localparam int DRAIN_CYCLES  = 63;     // FIFO seen empty before a port reset is acknowledged
 
   // SERIAL ARITHMETIC
@@ -126,6 +127,8 @@ module path_merge #(
   logic        pending;
   logic [7:0]  pending_stream;
   logic        committing;
+  logic [9:0]  absent_ticks;          // ticks without a current-stream header
+  logic        absent_expired;
   logic        old_pending;           // old-stream slots not yet released after a switch
   logic [31:0] old_end;               // R when the old stream ended
   logic        tables_ready;
@@ -223,6 +226,8 @@ module path_merge #(
     logic same_stream;
     logic newer_stream;
     logic pending;
+    logic pending_match;    // the pending stream itself
+    logic absent;           // no current-stream header for 10 ms
     logic late;             // q - R at or above 2^31
     logic beyond;           // q - R in [1,024, 2^31)
     logic at_window_edge;   // q - R exactly 1,024
@@ -354,6 +359,8 @@ module path_merge #(
     tests_next.same_stream    = stage1.stream == current_stream;
     tests_next.newer_stream   = stream_newer(stage1.stream, current_stream);
     tests_next.pending        = pending;
+    tests_next.pending_match  = stage1.stream == pending_stream;
+    tests_next.absent         = absent_expired;
     if (shifted) begin
       tests_next.late           = stage1_offset.negative && !stage1_offset.minimum || stage1_offset.zero;
       tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside && !stage1_offset.at_edge ||
@@ -448,8 +455,8 @@ module path_merge #(
   assign decide      = stage2_valid && !jumped && !tests.stale;
   assign sync_eofm   = decide && !tests.synced && stage2.eofm;
   assign sync_first  = decide && !tests.synced && !stage2.eofm && stage2.first;
-  assign set_pending = decide && tests.synced && !tests.same_stream && tests.newer_stream && !tests.pending &&
-                       live[stage2.port];
+  assign set_pending = decide && tests.synced && !tests.same_stream && !tests.pending && live[stage2.port] &&
+                       (tests.newer_stream || tests.absent);
 
   always_comb begin
     outcome = NONE;
@@ -462,10 +469,13 @@ module path_merge #(
         else
           outcome = DROP_OTHER;
       end else if (!tests.same_stream) begin
-        if (!tests.newer_stream)
+        // An older stream is taken up only once the current one has been
+        // absent for 10 ms, because a link may still hold the stream before a
+        // restart. A second newer stream waits behind the pending switch.
+        if (tests.pending)
+          outcome = tests.newer_stream || tests.pending_match ? STALL : DROP_OLD_STREAM;
+        else if (!tests.newer_stream && !tests.absent)
           outcome = DROP_OLD_STREAM;
-        else if (tests.pending)
-          outcome = STALL;
         else if (!live[stage2.port])
           outcome = DROP_OLD_STREAM;
         else
@@ -674,9 +684,13 @@ module path_merge #(
       new_port = candidate[1];
   end
 
+  // A head of any stream newer than S counts as switched, so that a second
+  // restart on one link cannot hold up the first. That head is taken up as
+  // a newer stream again after the switch.
   always_comb begin
     for (int p = 0; p < 2; p++)
-      switched[p] = !live[p] || (head_valid[p] && head_stream[p] == pending_stream) ||
+      switched[p] = !live[p] || (head_valid[p] && (head_stream[p] == pending_stream ||
+                                                   stream_newer(head_stream[p], current_stream))) ||
                     (!holds_data[p] && switch_expired);
   end
 
@@ -888,6 +902,8 @@ module path_merge #(
       loss_expired        <= 1'b0;
       switch_ticks        <= '0;
       switch_expired      <= 1'b0;
+      absent_ticks        <= '0;
+      absent_expired      <= 1'b0;
       port_reset_ack      <= '0;
       timed_valid         <= 1'b0;
       timed_frame         <= '0;
@@ -1217,6 +1233,16 @@ module path_merge #(
         switch_ticks <= switch_ticks + 1'b1;
         if (switch_ticks == 7'(SWITCH_TICKS - 1))
           switch_expired <= 1'b1;
+      end
+
+      // Absence timer, restarted by every decided header of the current stream
+      if (!synced || jump || (decide && tests.synced && tests.same_stream)) begin
+        absent_ticks   <= '0;
+        absent_expired <= 1'b0;
+      end else if (tick && !absent_expired) begin
+        absent_ticks <= absent_ticks + 1'b1;
+        if (absent_ticks == 10'(ABSENT_TICKS - 1))
+          absent_expired <= 1'b1;
       end
 
       // Port reset acknowledge, after the FIFO has stayed empty for a while

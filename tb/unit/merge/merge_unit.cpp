@@ -765,6 +765,85 @@ void switch_timer(Bench& b) {
                " us after the first new datagram, expected 1,000 to 1,100 us");
 }
 
+void two_newer_streams(Bench& b) {
+  // The head restarts twice in quick succession. A carries stream 2 and
+  // then stream 3, B misses stream 2 and shows stream 3 while the switch to
+  // stream 2 is pending. The switch to 2 must complete, and stream 3 must
+  // then follow as a newer stream.
+  Head head;
+  head.sequence = 40000;
+  uint64_t at = send_frames(b, head, 2, 100, 0, 15 * kMicrosecond);
+  Head second;
+  second.stream = 2;
+  second.sequence = 5000;
+  second.frame = 200;
+  uint64_t start = at + 300 * kMicrosecond;
+  uint64_t third_start = send_frames(b, second, 2, start, 0, 0, [](int port, const Datagram&) { return port == 1; });
+  Head third;
+  third.stream = 3;
+  third.sequence = 9000;
+  third.frame = 400;
+  for (int f = 0; f < 2; f++) {
+    for (const Datagram& d : third.frame_datagrams()) {
+      b.send(0, third_start, d);
+      b.send(1, start + 100 * kMicrosecond, d);
+      third_start += kSpacing;
+      start += kSpacing;
+    }
+    Datagram e = third.eofm();
+    b.send(0, third_start, e);
+    b.send(1, start + 100 * kMicrosecond, e);
+    third_start += kSpacing;
+    start += kSpacing;
+  }
+  b.run_for(third_start - b.cycle);
+  b.settle(8000 * kMicrosecond);
+  b.expect(all_data(b, 1, 40000, 8), "two newer streams: old stream not handed whole");
+  b.expect(all_data(b, 2, 5000, 8), "two newer streams: stream 2 not handed whole");
+  b.expect(all_data(b, 3, 9000, 8), "two newer streams: stream 3 not handed whole");
+  b.expect(b.stream_ends == 2, "two newer streams: expected two stream_end tokens, got " + std::to_string(b.stream_ends));
+  b.expect(b.top->merge_restarts == 2 && b.top->stream == 3,
+           "two newer streams: MERGE_RESTARTS " + std::to_string(b.top->merge_restarts) + " and stream " +
+               std::to_string(b.top->stream) + ", expected 2 and 3");
+}
+
+void lower_stream(Bench& b) {
+  // Stream 100 goes silent and a spare head starts on stream 60, which is
+  // older in serial arithmetic, one frame a millisecond on both links. Its
+  // headers are dropped as late until stream 100 has been absent for 10 ms,
+  // then the merge switches once and every later frame is handed whole.
+  Head head;
+  head.stream = 100;
+  head.sequence = 40000;
+  uint64_t at = send_frames(b, head, 2, 100, 0, 15 * kMicrosecond);
+  uint64_t silent = at - kSpacing + 15 * kMicrosecond;
+  Head spare;
+  spare.stream = 60;
+  spare.sequence = 200;
+  spare.frame = 0;
+  uint64_t start = silent + 2000 * kMicrosecond;
+  for (int f = 0; f < 16; f++) send_frames(b, spare, 1, start + f * 1000 * kMicrosecond, 0, 10 * kMicrosecond);
+  b.run_for(start + 16000 * kMicrosecond - b.cycle);
+  b.settle(6000 * kMicrosecond);
+  b.expect(all_data(b, 100, 40000, 8), "lower stream: stream 100 not handed whole");
+  b.expect(b.stream_ends == 1, "lower stream: expected one stream_end, got " + std::to_string(b.stream_ends));
+  uint64_t switched = 0;
+  for (const Token& t : b.tokens)
+    if (t.kind == STREAM_END) switched = t.cycle;
+  b.expect(switched >= silent + 10000 * kMicrosecond && switched <= silent + 11500 * kMicrosecond,
+           "lower stream: stream_end " + std::to_string((switched - silent) / kMicrosecond) +
+               " us after stream 100 fell silent, expected 10,000 to 11,500 us");
+  for (uint32_t q = 200; q < 200 + 4 * 8; q++)
+    b.expect(!b.delivered.count({60, q}), "lower stream: sequence " + std::to_string(q) + " handed from within the 10 ms");
+  b.expect(all_data(b, 60, 200 + 4 * 9, 4 * 7), "lower stream: frames 9 to 15 of stream 60 not handed whole");
+  b.expect(b.count(LOST) == 0, "lower stream: loss declared");
+  b.expect(b.top->merge_restarts == 1 && b.top->stream == 60 && b.top->stream_locked,
+           "lower stream: MERGE_RESTARTS " + std::to_string(b.top->merge_restarts) + " and stream " +
+               std::to_string(b.top->stream) + ", expected 1 and 60, locked");
+  b.expect(b.top->merge_late >= 2 * 4 * 8, "lower stream: MERGE_LATE " + std::to_string(b.top->merge_late) +
+                                               ", expected the stream 60 copies of the first 10 ms");
+}
+
 void sequence_wrap(Bench& b) {
   Head head;
   head.sequence = 0xFFFFFFFAu;
@@ -995,6 +1074,8 @@ int main(int argc, char** argv) {
       {"restart_backlog", restart_backlog},
       {"sequence_wrap", sequence_wrap},
       {"switch_timer", switch_timer},
+      {"two_newer_streams", two_newer_streams},
+      {"lower_stream", lower_stream},
       {"c1_old_stream_after_sync", c1_old_stream_after_sync},
       {"c2_stalled_head", c2_stalled_head},
       {"c3_second_link", c3_second_link},

@@ -6,7 +6,7 @@ mkdir -p "$out"
 rtl="rtl/lib/block_ram.sv tb/models/ecp5_models.sv rtl/merge/merge_port_reader.sv rtl/merge/merge_ring_writer.sv
      rtl/merge/merge_tables.sv rtl/merge/path_merge.sv tb/merge/merge_window_check.sv"
 cases="clean_skew duplicates duplicates_held late_copies stall_unreleased loss_after_later frame_end_from_eofm stream_switch
-       switch_before_frame restart_backlog switch_timer sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
+       switch_before_frame restart_backlog switch_timer two_newer_streams lower_stream sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
        c5_tag_forwarding port_reset_mid_stream"
 status=0
 
@@ -14,7 +14,7 @@ verilate() {
   local dir=$1
   shift
   mkdir -p "$dir"
-  verilator --cc --exe --build -O2 -j 3 --no-timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  verilator --cc --exe --build -O2 -j 2 --no-timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module path_merge -Mdir "$dir" -CFLAGS "-O2 -std=c++17" -o merge_unit "$@" \
     "$PWD/tb/unit/merge/merge_unit.cpp" > "$dir.log" 2>&1 || { tail -20 "$dir.log"; return 1; }
 }
@@ -67,6 +67,11 @@ mutant mutant_window "tests_next.at_reader      = stage1_offset.one;" "tests_nex
 mutant mutant_old_held "head_old_held[p] = old_lead != '0 && head_old_offset[p] >= old_lead;" \
   "head_old_held[p] = 1'b0;" \
   "restart_backlog"
+
+# The two restart rules: a second newer stream counts as switched, and an
+# older stream is taken up after the absence time.
+mutant mutant_second_stream "stream_newer(head_stream[p], current_stream))) ||" "1'b0)) ||" "two_newer_streams"
+mutant mutant_absent "else if (!tests.newer_stream && !tests.absent)" "else if (!tests.newer_stream)" "lower_stream"
 
 [ "$status" -eq 0 ] && echo "merge unit bench: every case passed, every planted fault caught"
 exit "$status"

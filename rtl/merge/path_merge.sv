@@ -129,6 +129,7 @@ module path_merge #(
   logic        committing;
   logic [9:0]  absent_ticks;          // ticks without a current-stream header
   logic        absent_expired;
+  logic        current_seen;          // a current-stream header decided on the last edge
   logic        old_pending;           // old-stream slots not yet released after a switch
   logic [31:0] old_end;               // R when the old stream ended
   logic        tables_ready;
@@ -224,10 +225,9 @@ module path_merge #(
   typedef struct packed {
     logic synced;
     logic same_stream;
-    logic newer_stream;
     logic pending;
-    logic pending_match;    // the pending stream itself
-    logic absent;           // no current-stream header for 10 ms
+    logic pending_stall;    // newer, or the pending stream itself
+    logic may_switch;       // newer, or older with no current-stream header for 10 ms
     logic late;             // q - R at or above 2^31
     logic beyond;           // q - R in [1,024, 2^31)
     logic at_window_edge;   // q - R exactly 1,024
@@ -357,10 +357,9 @@ module path_merge #(
     shifted = stage1_lag || advanced;
     tests_next.synced         = synced;
     tests_next.same_stream    = stage1.stream == current_stream;
-    tests_next.newer_stream   = stream_newer(stage1.stream, current_stream);
     tests_next.pending        = pending;
-    tests_next.pending_match  = stage1.stream == pending_stream;
-    tests_next.absent         = absent_expired;
+    tests_next.pending_stall  = stream_newer(stage1.stream, current_stream) || stage1.stream == pending_stream;
+    tests_next.may_switch     = stream_newer(stage1.stream, current_stream) || absent_expired;
     if (shifted) begin
       tests_next.late           = stage1_offset.negative && !stage1_offset.minimum || stage1_offset.zero;
       tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside && !stage1_offset.at_edge ||
@@ -456,7 +455,7 @@ module path_merge #(
   assign sync_eofm   = decide && !tests.synced && stage2.eofm;
   assign sync_first  = decide && !tests.synced && !stage2.eofm && stage2.first;
   assign set_pending = decide && tests.synced && !tests.same_stream && !tests.pending && live[stage2.port] &&
-                       (tests.newer_stream || tests.absent);
+                       tests.may_switch;
 
   always_comb begin
     outcome = NONE;
@@ -473,8 +472,8 @@ module path_merge #(
         // absent for 10 ms, because a link may still hold the stream before a
         // restart. A second newer stream waits behind the pending switch.
         if (tests.pending)
-          outcome = tests.newer_stream || tests.pending_match ? STALL : DROP_OLD_STREAM;
-        else if (!tests.newer_stream && !tests.absent)
+          outcome = tests.pending_stall ? STALL : DROP_OLD_STREAM;
+        else if (!tests.may_switch)
           outcome = DROP_OLD_STREAM;
         else if (!live[stage2.port])
           outcome = DROP_OLD_STREAM;
@@ -685,13 +684,24 @@ module path_merge #(
   end
 
   // A head of any stream newer than S counts as switched, so that a second
-  // restart on one link cannot hold up the first. That head is taken up as
-  // a newer stream again after the switch.
+  // restart on one link cannot hold up the first, which it then follows. The
+  // test is registered. A head's stream is loaded before the head is valid,
+  // and S and the pending stream change only while no switch is pending, so
+  // a value one edge old can only delay a commit.
+  logic [1:0] head_newer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_newer <= '0;
+    else
+      for (int p = 0; p < 2; p++)
+        head_newer[p] <= pending && head_stream[p] == pending_stream ||
+                         stream_newer(head_stream[p], current_stream);
+  end
+
   always_comb begin
     for (int p = 0; p < 2; p++)
-      switched[p] = !live[p] || (head_valid[p] && (head_stream[p] == pending_stream ||
-                                                   stream_newer(head_stream[p], current_stream))) ||
-                    (!holds_data[p] && switch_expired);
+      switched[p] = !live[p] || (head_valid[p] && head_newer[p]) || (!holds_data[p] && switch_expired);
   end
 
   logic [16:0] dead_ticks;            // ticks without a live port
@@ -904,6 +914,7 @@ module path_merge #(
       switch_expired      <= 1'b0;
       absent_ticks        <= '0;
       absent_expired      <= 1'b0;
+      current_seen        <= 1'b0;
       port_reset_ack      <= '0;
       timed_valid         <= 1'b0;
       timed_frame         <= '0;
@@ -1236,7 +1247,8 @@ module path_merge #(
       end
 
       // Absence timer, restarted by every decided header of the current stream
-      if (!synced || jump || (decide && tests.synced && tests.same_stream)) begin
+      current_seen <= decide && tests.synced && tests.same_stream;
+      if (!synced || jumped || current_seen) begin
         absent_ticks   <= '0;
         absent_expired <= 1'b0;
       end else if (tick && !absent_expired) begin

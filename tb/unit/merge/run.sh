@@ -70,8 +70,10 @@ mutant mutant_old_held "head_old_held[p] = old_lead != '0 && head_old_offset[p] 
 
 # The two restart rules: a second newer stream counts as switched, and an
 # older stream is taken up after the absence time.
-mutant mutant_second_stream "stream_newer(head_stream[p], current_stream))) ||" "1'b0)) ||" "two_newer_streams"
-mutant mutant_absent "else if (!tests.newer_stream && !tests.absent)" "else if (!tests.newer_stream)" "lower_stream"
+mutant mutant_second_stream "                         stream_newer(head_stream[p], current_stream);" \
+  "                         1'b0;" "two_newer_streams"
+mutant mutant_absent "stream_newer(stage1.stream, current_stream) || absent_expired;" \
+  "stream_newer(stage1.stream, current_stream);" "lower_stream"
 
 [ "$status" -eq 0 ] && echo "merge unit bench: every case passed, every planted fault caught"
 exit "$status"

@@ -10,6 +10,10 @@ const
   RING_CYCLES   : 1;   -- shortest ring write, so the ring interlock hides no tag hazard
   FORWARD_DEPTH : 2;   -- tag writes forwarded to the decide stage
 
+  -- scenario switches, set per run by the make fragment
+  HEAD_RESTART  : true;
+  PROGRESS      : true;   -- the liveness proof
+
 type
   seq_t   : 0..SEQ_MOD-1;
   dist_t  : 0..SEQ_MOD-1;
@@ -19,10 +23,12 @@ type
   count_t : 0..QUEUE_DEPTH;
   index_t : 0..QUEUE_DEPTH-1;
   stage_t : 1..3;
+  stream_t : 0..1;   -- 0 before the head restart, 1 after
 
   header_t : record
-    seq : seq_t;
-    lap : lap_t;   -- ghost
+    stream : stream_t;
+    seq    : seq_t;
+    lap    : lap_t;   -- ghost
   end;
 
   queue_t : record
@@ -37,11 +43,12 @@ type
 
   -- stage 1 issues the tag read, stage 2 is the RAM output register, stage 3 decides and writes
   stage_entry_t : record
-    valid : boolean;
-    port  : port_t;
-    seq   : seq_t;
-    lap   : lap_t;
-    tag   : tag_t;   -- RAM read data, from stage 2 on
+    valid  : boolean;
+    port   : port_t;
+    stream : stream_t;
+    seq    : seq_t;
+    lap    : lap_t;
+    tag    : tag_t;   -- RAM read data, from stage 2 on
   end;
 
   write_t : record
@@ -54,8 +61,10 @@ type
 
 var
   -- HEAD AND FIFOS
-  head_seq : seq_t;
-  head_lap : lap_t;
+  head_stream : stream_t;
+  head_seq    : seq_t;
+  head_lap    : lap_t;
+  head_early  : 0..HEAD_LEAD;   -- new-stream datagrams sent before the switch
   queue    : array [port_t] of queue_t;
   lossless : lossless_t;
 
@@ -81,6 +90,14 @@ var
   F         : seq_t;
   K         : seq_t;
   link_next : array [port_t] of seq_t;
+  held      : array [slot_t] of boolean;   -- ghost, handed and not yet released by the decoders
+
+  -- HEAD RESTART
+  S           : stream_t;
+  pending     : boolean;
+  committing  : boolean;
+  old_pending : boolean;   -- F still counts in the old stream's numbers
+  old_end     : seq_t;     -- R when the old stream ended
 
 -- SERIAL ARITHMETIC
 
@@ -131,7 +148,7 @@ function in_pipe(q : seq_t) : boolean;
 begin
   for s : stage_t do
     if stage[s].valid then
-      if stage[s].seq = q then return true; endif;
+      if stage[s].stream = S & stage[s].seq = q then return true; endif;
     endif;
   endfor;
   return false;
@@ -142,7 +159,7 @@ begin
   for p : port_t do
     for i : index_t do
       if i < queue[p].count then
-        if queue[p].entry[i].seq = q then return true; endif;
+        if queue[p].entry[i].stream = S & queue[p].entry[i].seq = q then return true; endif;
       endif;
     endfor;
   endfor;
@@ -152,9 +169,62 @@ end;
 function link_past_reader(p : port_t) : boolean;
 begin
   if queue[p].count > 0 then
+    if queue[p].entry[0].stream != S then return true; endif;
     if ahead(queue[p].entry[0].seq, R) then return true; endif;
   endif;
   return ahead(link_next[p], R);
+end;
+
+-- The old occupant of slot(q) is not yet released. F counts in the old
+-- stream's numbers until the drain ends, and the old slots still held are
+-- those from F up to the old end.
+function slot_unreleased(q : seq_t) : boolean;
+begin
+  if !old_pending then return dist(q, F) >= SLOTS; endif;
+  return dist(old_end, F) >= SLOTS | dist(q, F) % SLOTS < dist(old_end, F);
+end;
+
+-- Every port shows the new stream at its head, or is empty once the 1 ms timer has run out
+function switched(timer : boolean) : boolean;
+begin
+  for p : port_t do
+    if queue[p].count = 0 then
+      if !timer then return false; endif;
+    elsif queue[p].entry[0].stream = S then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function lowest_new_head() : header_t;
+var h : header_t;
+var found : boolean;
+begin
+  found := false;
+  undefine h;
+  for p : port_t do
+    if queue[p].count > 0 then
+      if queue[p].entry[0].stream != S then
+        if !found | ahead(h.seq, queue[p].entry[0].seq) then
+          h := queue[p].entry[0];
+          found := true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  assert found "stream switch without a new-stream head";
+  return h;
+end;
+
+function old_in_flight() : boolean;
+begin
+  for s : stage_t do
+    if stage[s].valid then
+      if stage[s].stream = S then return true; endif;
+    endif;
+  endfor;
+  return busy;
 end;
 
 procedure note_horizon(p : port_t; known : seq_t; h : seq_t);
@@ -189,7 +259,7 @@ begin
   if busy then
     if busy_seq = R then return false; endif;
   endif;
-  if forall p : port_t do link_past_reader(p) endforall then return true; endif;
+  if committing | forall p : port_t do link_past_reader(p) endforall then return true; endif;
   return timer & !queued(R);
 end;
 
@@ -197,7 +267,8 @@ end;
 
 ruleset drop_a : boolean; drop_b : boolean do
   rule "head sends datagram"
-    dist(head_seq, R) <= HEAD_LEAD &
+    (head_stream = S -> dist(head_seq, R) <= HEAD_LEAD) &
+    (head_stream != S -> head_early < HEAD_LEAD) &
     !(lossless = LOSSLESS_A & (drop_a | queue[0].count = QUEUE_DEPTH))
   ==>
   var h : header_t;
@@ -207,14 +278,17 @@ ruleset drop_a : boolean; drop_b : boolean do
     for p : port_t do
       for i : index_t do
         if i < queue[p].count then
-          if dist(head_seq, next_seq(queue[p].entry[i].seq)) > LINK_LAG then ok := false; endif;
+          if queue[p].entry[i].stream = head_stream &
+             dist(head_seq, next_seq(queue[p].entry[i].seq)) > LINK_LAG then ok := false; endif;
         endif;
       endfor;
     endfor;
 
     if ok then
+      h.stream := head_stream;
       h.seq := head_seq;
       h.lap := head_lap;
+      if head_stream != S then head_early := head_early + 1; endif;
       if !drop_a & queue[0].count < QUEUE_DEPTH then
         queue[0].entry[queue[0].count] := h;
         queue[0].count := queue[0].count + 1;
@@ -227,6 +301,18 @@ ruleset drop_a : boolean; drop_b : boolean do
       head_seq := next_seq(head_seq);
     endif;
   endrule;
+endruleset;
+
+-- The head restarts once, at any new sequence number.
+ruleset n : seq_t do
+  rule "head restarts"
+    HEAD_RESTART & head_stream = 0
+  ==>
+  begin
+    head_stream := 1;
+    head_seq := n;
+    head_lap := 0;
+  end;
 endruleset;
 
 -- CLOCK EDGE
@@ -249,7 +335,10 @@ ruleset release : boolean; timer : boolean do
   var ring_done : boolean;
   var grant_valid : boolean;
   var grant : port_t;
+  var h : header_t;
+  var switch_now : boolean;
   begin
+    switch_now := false;
     undefine write_0;
     write_0.valid := false;
     clear_valid := false;
@@ -259,14 +348,21 @@ ruleset release : boolean; timer : boolean do
 
     -- decide
     x := stage[3];
-    if x.valid then
+    if x.valid & x.stream != S then
+      -- a newer stream sets pending and stalls, an older one is dropped
+      if x.stream > S then
+        pending := true;
+      else
+        pop(x.port);
+      endif;
+    elsif x.valid then
       t := effective_tag(x);
       d := dist(x.seq, R);
       s := x.seq % SLOTS;
       if d >= HALF then
         -- late
         pop(x.port);
-      elsif d >= SLOTS | dist(x.seq, F) >= SLOTS then
+      elsif d >= SLOTS | slot_unreleased(x.seq) then
         -- beyond the window or slot not released, retry
         note_horizon(x.port, next_seq(x.seq), x.seq);
       elsif t.valid & t.seq = x.seq then
@@ -278,6 +374,7 @@ ruleset release : boolean; timer : boolean do
         note_horizon(x.port, next_seq(x.seq), x.seq);
       else
         assert !ready[s] "write into a slot the reader has not passed";
+        assert !held[s] "write into a slot the decoders still hold";
         for u : slot_t do
           if ready[u] then
             assert ring_seq[u] != x.seq "second copy written";
@@ -295,10 +392,13 @@ ruleset release : boolean; timer : boolean do
       endif;
     endif;
 
-    -- reader
-    if ready[R % SLOTS] then
+    -- reader, idle while the old stream drains
+    if old_pending then
+      -- R stays on the new stream's first sequence
+    elsif ready[R % SLOTS] then
       assert ring_seq[R % SLOTS] = R & ring_lap[R % SLOTS] = R_lap "stale or foreign data handed";
       ready[R % SLOTS] := false;
+      held[R % SLOTS] := true;
       undefine ring_seq[R % SLOTS];
       undefine ring_lap[R % SLOTS];
       clear_valid := true;
@@ -309,6 +409,22 @@ ruleset release : boolean; timer : boolean do
       assert lossless = NO_LOSSLESS "datagram lost with a lossless link";
       if R = SEQ_MOD - 1 then next_R_lap := 1 - R_lap; endif;
       next_R := next_seq(R);
+    elsif committing & R = K & !old_in_flight() then
+      -- stream_end token to the parser here
+      for u : slot_t do
+        assert !ready[u] "old-stream slot not handed at switch";
+      endfor;
+      old_end := R;
+      old_pending := true;
+      h := lowest_new_head();
+      next_R := h.seq;
+      next_R_lap := h.lap;
+      K := h.seq;
+      S := 1;
+      pending := false;
+      committing := false;
+      head_early := 0;
+      switch_now := true;
     endif;
 
     -- ring writer
@@ -370,19 +486,47 @@ ruleset release : boolean; timer : boolean do
     if grant_valid then
       stage[1].valid := true;
       stage[1].port := grant;
+      stage[1].stream := queue[grant].entry[0].stream;
       stage[1].seq := queue[grant].entry[0].seq;
       stage[1].lap := queue[grant].entry[0].lap;
       last_port := grant;
     endif;
 
+    -- switch commit
+    if pending & !committing & switched(timer) then committing := true; endif;
+
     -- reader registers
     for p : port_t do
-      if link_next[p] = R & next_R != R then link_next[p] := next_R; endif;
+      if switch_now then
+        link_next[p] := next_R;
+      elsif link_next[p] = R & next_R != R then
+        link_next[p] := next_R;
+      endif;
     endfor;
     R := next_R;
     R_lap := next_R_lap;
-    -- erased sequences hold no decoder, so F is not left more than a window behind
-    if (release | dist(R, F) > SLOTS) & F != R then F := next_seq(F); endif;
+
+    -- Erased sequences hold no decoder, so F is not left more than a window
+    -- behind. During the drain F follows the old stream's releases, and the
+    -- release of the old end moves it to the new R.
+    if old_pending then
+      if (release | dist(old_end, F) > SLOTS) then
+        if F != old_end then
+          held[F % SLOTS] := false;
+          F := next_seq(F);
+        endif;
+        if F = old_end then
+          for u : slot_t do
+            assert !held[u] "old-stream slot still held at the end of the drain";
+          endfor;
+          old_pending := false;
+          F := R;
+        endif;
+      endif;
+    elsif (release | dist(R, F) > SLOTS) & F != R then
+      held[F % SLOTS] := false;
+      F := next_seq(F);
+    endif;
   endrule;
 endruleset;
 
@@ -391,8 +535,10 @@ endruleset;
 ruleset l : lossless_t do
   startstate "mem_clk reset"
   begin
+    head_stream := 0;
     head_seq := 0;
     head_lap := 0;
+    head_early := 0;
     for p : port_t do
       queue[p].count := 0;
       undefine queue[p].entry;
@@ -409,6 +555,7 @@ ruleset l : lossless_t do
       undefine tag_ram[s];
       tag_ram[s].valid := false;
       ready[s] := false;
+      held[s] := false;
       undefine ring_seq[s];
       undefine ring_lap[s];
     endfor;
@@ -426,6 +573,11 @@ ruleset l : lossless_t do
     R_lap := 0;
     F := 0;
     K := 0;
+    S := 0;
+    pending := false;
+    committing := false;
+    old_pending := false;
+    undefine old_end;
   end;
 endruleset;
 
@@ -447,6 +599,7 @@ invariant "one copy of a sequence in the ring"
 function ready_in_window(s : slot_t) : boolean;
 begin
   if !ready[s] then return true; endif;
+  if old_pending then return dist(ring_seq[s], R) < SLOTS; endif;
   return dist(ring_seq[s], R) < SLOTS & dist(ring_seq[s], F) < SLOTS;
 end;
 
@@ -454,8 +607,11 @@ invariant "ring data lies in the window and in released slots"
   forall s : slot_t do ready_in_window(s) endforall;
 
 invariant "released sequence never passes the reader"
-  dist(R, F) < HALF;
+  old_pending | dist(R, F) < HALF;
+
+invariant "released sequence never passes the old end"
+  old_pending -> dist(old_end, F) <= SLOTS;
 
 liveness "merge drains and catches up"
-  queue[0].count = 0 & queue[1].count = 0 & !busy &
-  !stage[1].valid & !stage[2].valid & !stage[3].valid & R = K;
+  !PROGRESS | (queue[0].count = 0 & queue[1].count = 0 & !busy & !pending & !old_pending &
+  !stage[1].valid & !stage[2].valid & !stage[3].valid & R = K);

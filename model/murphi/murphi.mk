@@ -1,10 +1,11 @@
 MURPHI_SRC   := model/murphi
 MURPHI_OUT   := build/murphi
 MURPHI_LIMIT := 300
+MURPHI_THREADS ?= 2
 
 # Each case is a model, its edits and the verdict expected from the verifier.
-MURPHI_PASS := messages_restart messages_reset messages_reset_deep pipeline
-MURPHI_FAIL := messages_stalled_past pipeline_forward_one
+MURPHI_PASS := messages_restart messages_reset messages_reset_deep pipeline pipeline_restart
+MURPHI_FAIL := messages_stalled_past pipeline_forward_one pipeline_release_whole
 
 messages_restart_model := merge_messages
 messages_restart_edit  := s/^  PORT_RESET   : true;/  PORT_RESET   : false;/;s/^  PROGRESS     : true;/  PROGRESS     : false;/
@@ -20,8 +21,13 @@ messages_reset_deep_edit  := s/^  HEAD_RESTART : true;/  HEAD_RESTART : false;/;
 messages_reset_deep_check := QUEUE_DEPTH : 2;
 
 pipeline_model := merge_pipeline
-pipeline_edit  :=
-pipeline_check := FORWARD_DEPTH : 2;
+pipeline_edit  := s/^  HEAD_RESTART  : true;/  HEAD_RESTART  : false;/
+pipeline_check := HEAD_RESTART  : false;
+
+# One datagram per FIFO, because with two the restart runs past the limit.
+pipeline_restart_model := merge_pipeline
+pipeline_restart_edit  := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/
+pipeline_restart_check := QUEUE_DEPTH   : 1;
 
 # The stalled head counts its own link as past it, which erases a datagram the lossless link holds.
 messages_stalled_past_model  := merge_messages
@@ -31,9 +37,15 @@ messages_stalled_past_expect := datagram lost with a lossless link
 
 # Without the second forwarding register a copy whose tag read met the first copy's write is written again.
 pipeline_forward_one_model  := merge_pipeline
-pipeline_forward_one_edit   := s/^  FORWARD_DEPTH : 2;/  FORWARD_DEPTH : 1;/
+pipeline_forward_one_edit   := s/^  FORWARD_DEPTH : 2;/  FORWARD_DEPTH : 1;/;s/^  HEAD_RESTART  : true;/  HEAD_RESTART  : false;/
 pipeline_forward_one_check  := FORWARD_DEPTH : 1;
 pipeline_forward_one_expect := write into a slot the reader has not passed
+
+# A new-stream datagram that waits only while every slot is still held by the old stream.
+pipeline_release_whole_model  := merge_pipeline
+pipeline_release_whole_edit   := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/  return dist(old_end, F) >= SLOTS | dist(q, F) % SLOTS < dist(old_end, F);/  return dist(old_end, F) >= SLOTS;/
+pipeline_release_whole_check  := return dist(old_end, F) >= SLOTS;
+pipeline_release_whole_expect := write into a slot the decoders still hold
 
 .PHONY: murphi murphi-force
 .SECONDARY: $(foreach c,$(MURPHI_PASS) $(MURPHI_FAIL),$(MURPHI_OUT)/$(c).m $(MURPHI_OUT)/$(c).bin)
@@ -50,7 +62,7 @@ $(MURPHI_OUT)/%.m: murphi-force
 	grep -qF '$($*_check)' $@
 
 $(MURPHI_OUT)/%.bin: $(MURPHI_OUT)/%.m
-	rumur --deadlock-detection stuck --threads 3 --output $(MURPHI_OUT)/$*.c $<
+	rumur --deadlock-detection stuck --threads $(MURPHI_THREADS) --output $(MURPHI_OUT)/$*.c $<
 	gcc -O2 -mcx16 -o $@ $(MURPHI_OUT)/$*.c -lpthread
 
 # A run that times out or crashes fails, and so does one without the verifier's summary.

@@ -225,10 +225,14 @@ and in the run records.
        60 while the receiver is on 100) is dropped as older for good, with no
        count and STATUS still showing the stream locked.
      - medium
-     - Proposed: take the other stream after about 10 ms without the current
-       one on every live port, count the drops and raise the head-restart
-       interrupt. Not yet built.
-     - open
+     - After 10 ms without a header of the current stream from any port, an
+       older stream on a live port starts a switch as a newer one does. The
+       drops before it count in ``MERGE_LATE``, and the switch counts in
+       ``MERGE_RESTARTS`` and sets ``IRQ_STATUS`` bit 5. A second newer stream
+       seen while a switch is pending counts as switched, so that switch
+       completes and the second one follows (it had stalled both links).
+     - ``dr21_lower_stream``, merge unit cases ``lower_stream`` and
+       ``two_newer_streams``
    * - DR-22
      - New-stream datagrams stall while the old stream drains, and a receive
        FIFO holds 2.8 datagrams (76 us at nominal pacing), so a 5 ms drain
@@ -267,10 +271,12 @@ and in the run records.
        drain, and a new-stream datagram waits only while the old occupant of
        its slot is not yet released.
      - change
-     - See DR-19 for the return of the end sequence. The Murphi models keep
-       the earlier rule, so the per-slot release is not model-checked.
+     - See DR-19 for the return of the end sequence. The pipeline model now
+       contains the per-slot release with F in the old numbers during the
+       drain, and checks that no new-stream datagram is written into a slot
+       the decoders still hold.
      - path-merge unit bench (``switch_before_frame``, ``restart_backlog``),
-       ``dr05_head_restart``
+       ``dr05_head_restart``, Murphi pipeline model with a head restart
    * - DR-27
      - Architecture change: after a ``mem_clk`` reset the bridges had dropped
        the requests in flight and their responses, so the parser, the

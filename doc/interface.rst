@@ -1019,9 +1019,10 @@ Links and merge
 ~~~~~~~~~~~~~~~
 
 Every datagram of the current stream that reaches the merge is counted once,
-in ``MERGE_ACCEPTED``, ``MERGE_DUPLICATES`` or ``MERGE_LATE``. Datagrams that are
-dropped for their stream, or before the merge has a stream, and end-of-frame
-messages are not counted there.
+in ``MERGE_ACCEPTED``, ``MERGE_DUPLICATES`` or ``MERGE_LATE``. Datagrams and
+end-of-frame messages dropped for their stream are counted in ``MERGE_LATE``.
+Datagrams dropped before the merge has a stream, and end-of-frame messages of
+the current stream, are not counted there.
 
 .. list-table::
    :header-rows: 1
@@ -1052,10 +1053,19 @@ messages are not counted there.
        the other copy is a duplicate. The result is the same in either order.
    * - The two links deliver datagrams of two different newer streams (the
        head restarted twice before the switch)
-     - Not supported. Both heads stall, and the merge takes nothing more from
-       either link until a port or ``mem_clk`` reset.
+     - The merge switches to the stream it saw first, while the other link's
+       head waits. It then switches to the second stream once each live link
+       shows it or has an empty FIFO and 1 ms has passed. Each switch counts
+       in ``MERGE_RESTARTS`` and logs unit 1, code 0x02.
+   * - Datagrams of a lower stream number than the current one (a spare head
+       that starts below the stream in use)
+     - Dropped and counted in ``MERGE_LATE`` while the current stream was seen
+       on either link within the last 10 ms. After 10 ms without it, the
+       next such datagram or end-of-frame message on a live link starts a
+       switch as a newer stream would, with the same counts and interrupt.
+       ``STATUS`` bit 11 stays set throughout.
    * - Newer-stream datagram from a port in reset
-     - Dropped and not counted, unless the switch to that stream is already
+     - Dropped and counted in ``MERGE_LATE``, unless a switch is already
        pending. A port in reset cannot start a switch.
    * - The last datagram of a frame on one link and the frame's end-of-frame
        message on the other

@@ -584,8 +584,9 @@ modulo 256:
 * any other s != S is an older stream, and its datagrams and EOFMs are dropped.
 
 This is needed because a link can still hold the previous stream after the merge
-has moved on (case C1 below). A head that reuses an old stream number is not
-followed until a ``mem_clk`` or soft reset of the merge.
+has moved on (case C1 below). A head that starts with a stream number that is
+older than S (a spare head, DR-21) is followed only after the current stream
+has been absent for 10 ms (section Head restart).
 
 All sequence comparisons are serial modulo 2^32. We write d(q) = (q - R) mod 2^32.
 
@@ -655,11 +656,12 @@ Condition                                               Action
 no ``S`` yet, EOFM                                      sync: S, R := N, K := N, E := f
 no ``S`` yet, first-of-frame datagram q                 sync: S, R := q, K := q, E := f - 1, then classify again
 no ``S`` yet, anything else                             drop
-older stream                                            drop (late)
-newer stream, a switch to it is pending                 stall
-newer stream, another switch is pending                 not settled, the model stops here
-newer stream, port not live                             drop (late)
-newer stream, port live                                 set ``pending``, stall
+newer stream, a switch is pending                       stall
+older stream, the switch to it is pending               stall
+older stream, another switch is pending                 drop (late)
+older stream, S seen within the last 10 ms              drop (late)
+other stream, port not live                             drop (late)
+other stream, port live                                 set ``pending``, stall
 EOFM, d(N) >= 2^31                                      drop (late)
 EOFM otherwise                                          update horizons, record if f is newer than E, drop
 datagram, d(q) >= 2^31                                  drop (late)
@@ -733,9 +735,29 @@ Head restart
 
 A newer stream on a live port sets ``pending`` and stalls. Datagrams of the
 current stream are still merged under the normal rules. The switch is committed
-when every live port has a pending-stream message at its FIFO head, or has an
-empty FIFO and 1 ms has passed since ``pending`` was set. A live port whose head
-is still of the current stream is waited for, because it drains by itself.
+when every live port has a pending-stream message or a message of another
+stream newer than S at its FIFO head, or has an empty FIFO and 1 ms has passed
+since ``pending`` was set. A live port whose head is still of the current
+stream is waited for, because it drains by itself.
+
+The head may restart twice before the merge has switched, so that one link
+shows the first new stream and the other the second. The second one stalls
+behind the pending switch and counts as switched, so the first switch
+completes. After it the second stream is newer than S and starts its own
+switch. Without this rule both heads would stall for good.
+
+An older stream is normally the tail of a stream the merge has already left
+(case C1), so it is dropped. A spare head that starts with a lower stream
+number looks the same, so the merge keeps an absence timer. It restarts at
+every decided header of the current stream, from any port, and at a sync or a
+switch. After 10 ms without one, an older-stream message on a live port sets
+``pending`` like a newer stream. A live head repeats its EOFM every 1 ms, so
+10 ms is ten missed repeats on both links. Until then the older stream's
+datagrams and EOFMs are dropped and counted in ``MERGE_LATE``. The switch
+itself is counted in ``MERGE_RESTARTS`` and raises the head-restart interrupt
+as any other. A pending switch to an older stream is not withdrawn when the
+current stream comes back. The current-stream heads are then merged as usual
+and hold up the commit while they last.
 
 Once committed, the reader hands every ready slot and erases every empty one
 below K without waiting. When R = K it sends ``stream_end`` and switches:
@@ -802,6 +824,10 @@ Design choices
   are dropped unless that switch is already pending.
 * A live port with an empty FIFO counts as switched once the 1 ms timer has run
   out. A live port with a current-stream head is waited for.
+* A head of a second newer stream counts as switched, and is handled as a newer
+  stream after the first switch.
+* An older stream is taken up after 10 ms without the current stream. The time
+  is well above the 1 ms EOFM repeat and the 100 us link skew.
 * The 200 us timer counts only while slot(R) is released.
 * A ``frame_end`` token can close several frames at once. ``frame_seq`` must
   treat the frames between as lost.
@@ -1000,7 +1026,8 @@ their order are those of the reader rules above: frame end at the recorded EOFM,
 then data, then loss, then the stream switch.
 
 The 200 us loss timer counts 10 us ticks and runs out after 21 of them, so it
-waits between 200 and 210 us. The 1 ms switch timer runs out after 101 ticks.
+waits between 200 and 210 us. The 1 ms switch timer runs out after 101 ticks,
+and the 10 ms absence timer after 1,001 ticks.
 
 Release and the stream switch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -3880,7 +3907,7 @@ Merge models
 
 ``make model`` runs both models through ``model/murphi/murphi.mk``. Each case is
 generated from the model source with ``sed`` into ``build/murphi``, compiled with
-``rumur --deadlock-detection stuck --threads 3`` and ``gcc -O2 -mcx16``, and run
+``rumur --deadlock-detection stuck --threads 2`` and ``gcc -O2 -mcx16``, and run
 under a 300 s limit. A case passes only if the verifier exits with 0 and prints
 ``No error found``. A broken copy passes only if the verifier exits with an error
 that contains its expected message. A time-out fails either way.
@@ -3911,8 +3938,15 @@ can meet another one being written. It checks:
 The pipeline model (``merge_pipeline.m``) contains the head, two lossy FIFOs, the
 arbiter, stages 1 to 3, the tag RAM with the read timing above, the forwarding
 registers, a ring writer, the ready flops, the reader with the loss rule, and F.
-It checks the same ownership, data, lossless and progress properties, plus one
-copy of a sequence in the ring and no tag write collision.
+The head may restart once at any sequence number. The merge then sets
+``pending``, commits when each FIFO head is of the new stream or the FIFO is
+empty and the timer has run out, and switches with R = K. During the drain F
+counts in the old numbers up to the old end, a new-stream datagram stalls by
+the per-slot rule of section Release and the stream switch, and the reader
+waits. A ghost flag per slot marks data handed and not yet passed by F. The
+model checks the same ownership, data, lossless and progress properties, plus
+one copy of a sequence in the ring, no tag write collision, no write into a
+slot whose flag is set, and no flag left at the end of the drain.
 
 Model sizes
 ^^^^^^^^^^^
@@ -3922,10 +3956,10 @@ Constant                         Messages       Pipeline
 ================================ ============== ==============
 ring slots and window            2              2
 sequence modulus                 8              8
-FIFO depth                       1 (2 in one)   2
+FIFO depth                       1 (2 in one)   2 (1 with restart)
 head lead over R                 2              2
 head lead over oldest queued     1 past horizon 1 past horizon
-stream modulus                   4              none
+stream modulus                   4              one restart
 frame modulus                    8              none
 datagrams per frame              1              none
 ring write                       2 steps        1 cycle
@@ -3954,13 +3988,19 @@ What the models leave out
   million states unfinished.
 * FIFOs hold one committed datagram in the message model, except in the
   two-datagram configuration, which has no head restart.
-* Only one head restart, so a second newer stream while a switch is pending is
-  an error and not handled. A ``mem_clk`` reset is only the initial state, with
-  the head at a frame boundary.
-* Both models keep the earlier release rule at a head restart, in which no
-  new-stream slot is released until the ``dec_clk`` side returns the old
-  stream's end. The per-slot release of the design (section Release and the
-  stream switch) has not been model-checked.
+* Only one head restart, so the message model treats a second newer stream
+  while a switch is pending as an error. A ``mem_clk`` reset is only the
+  initial state, with the head at a frame boundary.
+* The message model keeps a held state per slot, which stands for the
+  design's release rule. The pipeline model has the rule itself, but its
+  restart case holds one datagram per FIFO. With two it had explored 14.0
+  million states in 444 s on one thread, and its liveness proof had 13.8
+  million constraints left at 600 s. The pipeline case without a restart
+  keeps two.
+* Neither model has the absence rule for an older stream (DR-21) or a second
+  newer stream while a switch is pending. Both are covered by the merge unit
+  bench (``lower_stream``, ``two_newer_streams``), and the first also by the
+  top-level scenario ``dr21_lower_stream``.
 * Only link A is ever the lossless one. The links are symmetric in the model.
 * EOFM repeats are sent only while no copy of the last one is queued, which is
   all that 1 ms of idle adds.
@@ -3970,8 +4010,8 @@ What the models leave out
 * Decoders release slots in any order in the message model. In the pipeline
   model F advances at will, but is forced on when it falls more than a window
   behind R, because erased sequences hold no decoder.
-* The pipeline model has no streams, EOFMs, frames or port resets, and the
-  merge starts synced at R = 0.
+* The pipeline model has no EOFMs, frames or port resets, its stream is one
+  bit that the head sets at the restart, and the merge starts synced at R = 0.
 * A tag that has not been written for 2^32 sequences (every datagram of one slot
   lost for about 33 hours) could equal a new sequence. The reader's clear of the
   valid bit removes this for every slot that is handed, so only a slot that is
@@ -3983,6 +4023,33 @@ Results
 Every case passes and both broken copies are caught, in 4 min 59 s for the
 whole target including generation and compilation (record of the model check,
 ``runs/2026-12-20-murphi.rst``, models of commit f0298a9).
+
+The pipeline cases were run again with the head restart, on one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - States
+     - Time
+     - Result
+   * - ``pipeline`` (no restart, FIFO depth 2)
+     - 184,592
+     - 12 s
+     - no error, liveness checked
+   * - ``pipeline_restart`` (FIFO depth 1)
+     - 2,351,990
+     - 149 s
+     - no error, liveness checked
+   * - broken copy ``pipeline_release_whole``, a new datagram that waits only
+       while every slot is held
+     - 31,336
+     - 1 s
+     - caught, "write into a slot the decoders still hold"
+   * - broken copy ``pipeline_forward_one``
+     - 4,595
+     - 0 s
+     - caught, "write into a slot the reader has not passed"
 
 
 Counterexamples and testbench cases
@@ -4674,6 +4741,16 @@ Cases
      - restart with the new stream on A only, B live and silent
      - both streams whole, ``stream_end`` 1,000 to 1,100 us after the first
        new datagram
+   * - ``two_newer_streams``
+     - A carries stream 2 and then stream 3, B misses stream 2 and shows
+       stream 3 while the switch to 2 is pending
+     - all three streams whole, two ``stream_end``, ``MERGE_RESTARTS`` 2
+   * - ``lower_stream``
+     - stream 100 goes silent, stream 60 starts 2 ms later with one frame a
+       millisecond on both links
+     - nothing of the first 8 ms of stream 60 handed, ``stream_end`` 10.0 to
+       11.5 ms after stream 100 fell silent, frames 9 to 15 whole, no loss,
+       ``MERGE_RESTARTS`` 1 and stream 60
    * - ``sequence_wrap``
      - sequences 2^32 - 6 to 9, one copy lost on B
      - all data, no loss
@@ -4717,12 +4794,16 @@ Planted faults, each of which must make the bench fail:
 - ``path_merge`` stalling a new-stream datagram during the drain only when
   every slot is held (``mutant_old_held``), caught by ``restart_backlog``
   through a ring write into a slot that the old stream still holds
+- ``path_merge`` counting only the pending stream as switched
+  (``mutant_second_stream``), caught by ``two_newer_streams``
+- ``path_merge`` dropping every older stream (``mutant_absent``), caught by
+  ``lower_stream``
 
 The RTL mutations are applied to scratch copies by exact text, so a runner
 fails with "not applied" when the owner rewrites one of those lines, and the
 line must then be chosen again.
 
-Not checked: a second restart while one is pending, the dead-link timeout, the counters other than a lower
+Not checked: a restart of the head while a switch to an older stream is pending, the dead-link timeout, the counters other than a lower
 bound on duplicates and late copies, the frame time reports, the event
 outputs, and the wrap of ``link_next`` itself (it takes 2^31 datagrams). The
 C2 rule (a stalled head sets ``link_next`` to q only) is exercised but not

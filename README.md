@@ -69,20 +69,18 @@ Open (known issues):
   150 MHz on every seed, and one receive clock misses on seeds 1 and 2. The worst paths run through the
   dispatcher's combinational done handshake across the decoder array and through the merge's 32-bit
   sequence compares. No seed passes `make pnr`, so the bitstream was packed by hand.
-- Out of context, `idwt53` reaches 176.8 MHz, `path_merge` 135.7 MHz and `frame_seq` 190.0 MHz
-  against 200 MHz (DR-13), `tx_status` 158.9 MHz against 167 MHz. `path_merge` is below its 150 MHz in-system clock on its own.
+- Out of context, `idwt53` reaches 176.8 MHz, `path_merge` 146.9 to 155.9 MHz on six seeds and `frame_seq` 190.0 MHz
+  against 200 MHz (DR-13), `tx_status` 158.9 MHz against 167 MHz. `path_merge` is below its 150 MHz in-system clock on its own on two of the six seeds.
 - A bridge client hands over one request every third `dec_clk` cycle since the ready path was
   registered. By arithmetic, not by a run, the readout of a code-block then costs about 2.4 M more
   decoder cycles a frame, which would put the noisy scene near 42 M cycles against the 40 M budget.
 - A `mem_clk` reset now restarts the parser, dispatcher and decoders, so `PARSER_RESYNCS`,
   `PARSER_HEADER_ERRORS`, `BLOCKS_ROLLED_BACK` and `BLOCKS_LOST` count from it, which the model does
-  not do. The new per-slot release rule of a head restart is not in the Murphi models.
-- `dr01_drop_fifo_busy` and `skipped_frame_reuse` differ from the model's timing, and
-  `murphi_c1_old_stream_after_sync` miscounts seven late datagrams. With the bench's decoder hold,
+  not do.
+- `dr01_drop_fifo_busy` and `skipped_frame_reuse` differ from the model's timing. With the bench's decoder hold,
   `dr10_collimated_stall` and `murphi_c2_held_slot_restart` pass, while `murphi_c3` and `murphi_c4` read
   low latencies for the frames whose time reports the 8-entry queue of `frame_seq` dropped. A port
-  reset in mid-burst rejoins sooner in the RTL than in the model (`reset_rx_a_in_burst`). One guard bit cannot code some images (DR-20), and a head that returns with a lower stream
-  number is never followed (DR-21).
+  reset in mid-burst rejoins sooner in the RTL than in the model (`reset_rx_a_in_burst`). One guard bit cannot code some images (DR-20).
 - The four-state run of the whole top level cannot run, because Icarus 13 rejects constructs in
   `path_merge` and `spi_slave`, and the unit harness cannot drive the array ports of
   `tx_status` (`tb/unit/known_misses.txt`). Line coverage was last measured at 90.2% before these changes,

@@ -69,8 +69,9 @@ Open (known issues):
   150 MHz on every seed, and one receive clock misses on seeds 1 and 2. The worst paths run through the
   dispatcher's combinational done handshake across the decoder array and through the merge's 32-bit
   sequence compares. No seed passes `make pnr`, so the bitstream was packed by hand.
-- Out of context, `idwt53` reaches 176.8 MHz, `path_merge` 146.9 to 155.9 MHz on six seeds and `frame_seq` 190.0 MHz
-  against 200 MHz (DR-13), `tx_status` 158.9 MHz against 167 MHz. `path_merge` is below its 150 MHz in-system clock on its own on two of the six seeds.
+- Out of context, `idwt53` reaches 176.8 MHz, `path_merge` 146.9 to 155.9 MHz on the default seed and seeds 2 to 7 and `frame_seq` 190.0 MHz
+  against 200 MHz (DR-13), `tx_status` 158.9 MHz against 167 MHz. `path_merge` is below its 150 MHz in-system clock on its own on three of those seeds, and
+  the restart rules of DR-21 cost it about 4% against the same seeds before them (149.4 to 164.6 MHz).
 - A bridge client hands over one request every third `dec_clk` cycle since the ready path was
   registered. By arithmetic, not by a run, the readout of a code-block then costs about 2.4 M more
   decoder cycles a frame, which would put the noisy scene near 42 M cycles against the 40 M budget.

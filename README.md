@@ -54,7 +54,8 @@ Met:
 - `t1_decoder` meets 125 MHz out of context (DR-11) on the default seed (133.1 MHz) and on seeds
   1 to 3 (127.3, 129.9 and 126.0 MHz) with its cycle count unchanged, and its four-state run passes
   (`runs/2026-12-21-tier1-timing.rst`).
-- `make model` passes: both Murphi models finish in under five minutes, and two broken copies are caught.
+- `make model` passes: every case of both Murphi models finishes in under five minutes (134 s at most on two
+  threads), and three broken copies are caught.
 - CI plants the faults of `tests/mutations.tsv` in copies of the design, its constraints and its flow,
   and every live row is caught.
 

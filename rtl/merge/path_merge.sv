@@ -71,6 +71,7 @@ module path_merge #(
 
   localparam int LOSS_TICKS    = 21;     // at least 200 us
   localparam int SWITCH_TICKS  = 101;    // at least 1 ms
+  localparam int ABSENT_TICKS  = 1001;   // at least 10 ms without the current stream
   localparam int DRAIN_CYCLES  = 63;     // FIFO seen empty before a port reset is acknowledged
 
   // SERIAL ARITHMETIC
@@ -126,6 +127,9 @@ module path_merge #(
   logic        pending;
   logic [7:0]  pending_stream;
   logic        committing;
+  logic [9:0]  absent_ticks;          // ticks without a current-stream header
+  logic        absent_expired;
+  logic        current_seen;          // a current-stream header decided on the last edge
   logic        old_pending;           // old-stream slots not yet released after a switch
   logic [31:0] old_end;               // R when the old stream ended
   logic        tables_ready;
@@ -221,8 +225,9 @@ module path_merge #(
   typedef struct packed {
     logic synced;
     logic same_stream;
-    logic newer_stream;
     logic pending;
+    logic pending_stall;    // newer, or the pending stream itself
+    logic may_switch;       // newer, or older with no current-stream header for 10 ms
     logic late;             // q - R at or above 2^31
     logic beyond;           // q - R in [1,024, 2^31)
     logic at_window_edge;   // q - R exactly 1,024
@@ -352,8 +357,9 @@ module path_merge #(
     shifted = stage1_lag || advanced;
     tests_next.synced         = synced;
     tests_next.same_stream    = stage1.stream == current_stream;
-    tests_next.newer_stream   = stream_newer(stage1.stream, current_stream);
     tests_next.pending        = pending;
+    tests_next.pending_stall  = stream_newer(stage1.stream, current_stream) || stage1.stream == pending_stream;
+    tests_next.may_switch     = stream_newer(stage1.stream, current_stream) || absent_expired;
     if (shifted) begin
       tests_next.late           = stage1_offset.negative && !stage1_offset.minimum || stage1_offset.zero;
       tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside && !stage1_offset.at_edge ||
@@ -448,8 +454,8 @@ module path_merge #(
   assign decide      = stage2_valid && !jumped && !tests.stale;
   assign sync_eofm   = decide && !tests.synced && stage2.eofm;
   assign sync_first  = decide && !tests.synced && !stage2.eofm && stage2.first;
-  assign set_pending = decide && tests.synced && !tests.same_stream && tests.newer_stream && !tests.pending &&
-                       live[stage2.port];
+  assign set_pending = decide && tests.synced && !tests.same_stream && !tests.pending && live[stage2.port] &&
+                       tests.may_switch;
 
   always_comb begin
     outcome = NONE;
@@ -462,10 +468,13 @@ module path_merge #(
         else
           outcome = DROP_OTHER;
       end else if (!tests.same_stream) begin
-        if (!tests.newer_stream)
+        // An older stream is taken up only once the current one has been
+        // absent for 10 ms, because a link may still hold the stream before a
+        // restart. A second newer stream waits behind the pending switch.
+        if (tests.pending)
+          outcome = tests.pending_stall ? STALL : DROP_OLD_STREAM;
+        else if (!tests.may_switch)
           outcome = DROP_OLD_STREAM;
-        else if (tests.pending)
-          outcome = STALL;
         else if (!live[stage2.port])
           outcome = DROP_OLD_STREAM;
         else
@@ -674,10 +683,25 @@ module path_merge #(
       new_port = candidate[1];
   end
 
+  // A head of any stream newer than S counts as switched, so that a second
+  // restart on one link cannot hold up the first, which it then follows. The
+  // test is registered. A head's stream is loaded before the head is valid,
+  // and S and the pending stream change only while no switch is pending, so
+  // a value one edge old can only delay a commit.
+  logic [1:0] head_newer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_newer <= '0;
+    else
+      for (int p = 0; p < 2; p++)
+        head_newer[p] <= pending && head_stream[p] == pending_stream ||
+                         stream_newer(head_stream[p], current_stream);
+  end
+
   always_comb begin
     for (int p = 0; p < 2; p++)
-      switched[p] = !live[p] || (head_valid[p] && head_stream[p] == pending_stream) ||
-                    (!holds_data[p] && switch_expired);
+      switched[p] = !live[p] || (head_valid[p] && head_newer[p]) || (!holds_data[p] && switch_expired);
   end
 
   logic [16:0] dead_ticks;            // ticks without a live port
@@ -888,6 +912,9 @@ module path_merge #(
       loss_expired        <= 1'b0;
       switch_ticks        <= '0;
       switch_expired      <= 1'b0;
+      absent_ticks        <= '0;
+      absent_expired      <= 1'b0;
+      current_seen        <= 1'b0;
       port_reset_ack      <= '0;
       timed_valid         <= 1'b0;
       timed_frame         <= '0;
@@ -1217,6 +1244,17 @@ module path_merge #(
         switch_ticks <= switch_ticks + 1'b1;
         if (switch_ticks == 7'(SWITCH_TICKS - 1))
           switch_expired <= 1'b1;
+      end
+
+      // Absence timer, restarted by every decided header of the current stream
+      current_seen <= decide && tests.synced && tests.same_stream;
+      if (!synced || jumped || current_seen) begin
+        absent_ticks   <= '0;
+        absent_expired <= 1'b0;
+      end else if (tick && !absent_expired) begin
+        absent_ticks <= absent_ticks + 1'b1;
+        if (absent_ticks == 10'(ABSENT_TICKS - 1))
+          absent_expired <= 1'b1;
       end
 
       // Port reset acknowledge, after the FIFO has stayed empty for a while

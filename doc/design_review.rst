@@ -144,7 +144,8 @@ and in the run records.
        at 125 MHz out of context.
      - out-of-context runs at 200 MHz (record of 2026-12-21):
        ``sram_ctrl_core`` 227.2 MHz and ``idwt53`` 208.3 MHz meet it,
-       ``path_merge`` (160.4 MHz, above its 150 MHz clock) still misses it
+       ``path_merge`` still misses it (146.9 to 155.9 MHz on seven seeds
+       with the DR-21 rules, below its 150 MHz clock on three)
    * - DR-14
      - Frame N is written whole but skipped at the 45 ms limit, so no swap
        happens. Frame N+1 reuses the buffer, loses tiles 10 to 35 after a

@@ -29,10 +29,12 @@ bridges take ``OOC_PARAMETERS="CLIENTS=17 ADDR_BITS=19"`` (and 21), and
    * - ``path_merge``
      - 200 (DR-13)
      - 135.7
-     - 160.4 (branch runs: 155.2, 161.5, 152.7)
-     - 3,921
+     - 160.4 (branch runs: 155.2, 161.5, 152.7); with the DR-21 rules
+       (commit fc756c8 and its timing rework) 146.9 to 155.9 on the default
+       seed and seeds 2 to 7, mean 151.4
+     - 3,921 (before the DR-21 rules)
      - 8
-     - missed, above the 150 MHz in-system clock
+     - missed, below the 150 MHz in-system clock on three of seven seeds
    * - ``idwt53``
      - 200 (DR-13)
      - 176.8
@@ -144,6 +146,8 @@ Causes and fixes
 Not checked
 -----------
 
-- ``path_merge`` misses 200 MHz on every seed tried.
+- ``path_merge`` misses 200 MHz on every seed tried, and with the DR-21
+  rules it is below its 150 MHz in-system clock on three of seven seeds.
+  Its worst paths are the 32-bit release-range and reader compares.
 - The figures of the units that were not changed (``j2k_parser``,
   ``reg_bus``, ``video_out``) are one seed each.

@@ -79,7 +79,9 @@ assumed ones.
 
 The RGMII transmit clock ``txc`` is ``tx_clk`` through an ODDRX1F and a
 DELAYG of 80 steps (2.0 ns at an assumed 25 ps per step, a quarter period), so its edges sit in the
-middle of the data. The video clock ``vid_clk`` and both SRAM clocks are their
+middle of the data. The receive clocks ``rxc`` arrive edge-aligned with their data, because the PHYs
+are strapped for plain RGMII, and the insertion delay of the PCLK input and the global network places
+the IDDRX1F sampling point inside the data window (specification, section Other interfaces). The video clock ``vid_clk`` and both SRAM clocks are their
 domain clocks inverted through an ODDRX1F.
 
 Clock crossings
@@ -89,7 +91,12 @@ Each crossing is made safe by its synchronizer, and the specification
 (section Crossings) gives the bound that each needs on the routed delay of
 its unsynchronized data. The table below groups the crossings by clock pair.
 The worst routed paths are from ``make pnr SEED=1`` on a first top level whose
-unit slots held stubs, and must be taken again on the full design.
+unit slots held stubs. On the full design ``flow/pnr.sh`` runs
+``flow/crossings.py``, which lists every crossing of the netlist with its
+synchronizer, FIFO or handshake and its routed delay, and fails a seed on an
+unsynchronized crossing, on logic of several registers ahead of a
+synchronizer, or on a bus whose worst routed delay exceeds one source clock
+period (record of the place and route after the timing changes).
 
 .. list-table::
    :header-rows: 1

@@ -27,68 +27,60 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 
 ## State
 
-The code tested by the last local clean-clone CI run is commit `ff7fa19`. Later commits change
-documents and run records, and drop one alias wire from `sram_ctrl_core` (lint, `make platform-test`,
-its planted fault and its four-state check were run on that). Each figure below names its run in `runs/`.
+CI_LINE
 
 Met:
 
-- The whole design fits the LFE5U-85F: 74,772 of 83,640 logic cells (89%) and 138 of 208 DP16KD in the
-  netlist that CI packs and place and route uses (`make pack`). A flat netlist packs to 71,304 cells
-  (85%) but did not finish routing (`runs/2026-12-20-area-cuts.rst`). Block RAM is under the limit
-  of 153.
-- The whole design is placed and routed on four seeds with no hold violation, every clock crossing
-  inside its destination period, `tx_clk` and `pix_clk` met on all seeds and both receive clocks on
-  seeds 3 and 4, and the configuration of seed 3 packs into a bitstream
-  (`runs/2026-12-20-full-pnr.rst`).
-- The full main path decodes full-size frames bit-exactly: three 1536 x 1536 frames of the clean paced
-  stream pass at the pins with all sixteen decoders (`runs/2026-12-20-full-size-bench.rst`).
-- Every port has its ball and I/O standard, no bank mixes 2.5 V and 3.3 V, and the receive clocks sit
-  on PCLK balls (`make pins`: 190 port bits, 0 faults against the device database).
-- The top-level bench runs every design-review scenario on the integrated design. 30 of 37 pass
-  bit-exactly, among them every single-domain reset with `mem_clk` included, both head-restart cases
-  of DR-05, the DR-09 skews and both DR-12 cases. The other seven are listed misses in
-  `tb/top/known_misses.txt` (`runs/2026-12-20-top-bench.rst`).
-- The model decodes and is decoded by OpenJPEG bit-exactly, loss on one link degrades no frame, and
-  every tile damaged on the links is flagged.
-- `t1_decoder` meets 125 MHz out of context (DR-11) on the default seed (133.1 MHz) and on seeds
-  1 to 3 (127.3, 129.9 and 126.0 MHz) with its cycle count unchanged, and its four-state run passes
-  (`runs/2026-12-21-tier1-timing.rst`).
-- `make model` passes: every case of both Murphi models finishes in under five minutes (134 s at most on two
-  threads), and three broken copies are caught.
-- CI plants the faults of `tests/mutations.tsv` in copies of the design, its constraints and its flow,
-  and every live row is caught.
+- The whole design fits the LFE5U-85F: 79,156 of 83,640 logic cells (94.6%) and 138 of 208 DP16KD,
+  inside the block RAM limit of 153 (place and route of commit `ec10e2d`,
+  `runs/2026-12-21-full-pnr.rst`). Logic has no limit of its own in the requirements and is reported
+  as a figure.
+- On that run `dec_clk` meets 93.75 MHz on seed 1 (94.2 MHz), both receive clocks, `tx_clk` and
+  `pix_clk` meet on all four seeds, and no seed has a hold violation. `flow/crossings.py` lists every
+  crossing of the netlist (116 groups, 1,771 paths) with its synchronizer, FIFO or handshake and its
+  routed delay; the three groups it flagged were changed afterwards (see Open).
+- Out of context (`runs/2026-12-21-out-of-context.rst`): `t1_decoder` 133.1 MHz against 125 (DR-11,
+  seeds 1 to 3 also met, cycle count unchanged), `idwt53` 208.3 and `frame_seq` 202.6 against 200,
+  `sram_ctrl_core` 227.2 against 200, the bridges' `dec_clk` side 147.3 and 154.9 against 125,
+  `rx_port` 195.2 and `tx_status` 204.0 against 167, and the dispatcher, parser, register bus and
+  video output above their targets.
+- Throughput: a bridge client takes requests back to back (0.80 a cycle alone, 0.94 for four or more
+  clients). Three full-size noisy frames (1536 x 1536, 30 frame/s) decode bit-exactly on the
+  top-level bench with no frame skipped and a latency of 1.74 ms (sources of commit `c88f185`).
+- The top-level bench holds the decoders from the bench only, and `dr10_collimated_stall` (DR-10)
+  and `murphi_c2_held_slot_restart` pass. Two guard bits (DR-20), a head that returns with a lower
+  stream number (DR-21), two newer streams at once, old-stream drops counted as late, and the
+  per-slot release rule in the Murphi pipeline model (DR-26, `make model` passes) are built and
+  tested. CI runs a corruption scenario and a port reset in mid-burst besides the three short
+  streams.
+- Line coverage of `rtl/` from the five CI scenarios is 91.1% (5,212 of 5,724 lines, sources of
+  commit `68951e3`). The whole top level runs four-state in Icarus with no unknown output after reset
+  (CI stage `bench-xcheck`), and every unit's four-state run passes.
+- Interfaces: the SRAM controller leaves an idle cycle between a read and a write, which closes the
+  read-to-write bus overlap by arithmetic; the RGMII receive sampling point is closed by arithmetic
+  with edge-aligned PHYs; `doc/interface.rst` gives the outcome wherever requests meet on one address
+  or resource. Every port has its ball and I/O standard (`make pins`).
+- The model decodes and is decoded by OpenJPEG bit-exactly, and CI plants the faults of
+  `tests/mutations.tsv` and catches every live row.
 
 Open (known issues):
 
-- Logic has no limit of its own in the requirements (their "under 74%" is the block RAM limit, 153 of
-  208 DP16KD, which holds at 138). Logic use is reported as a figure, 89% of the device, and is cut only
-  where that serves routing or timing.
-  The timing change of `runs/2026-12-21-tier1-timing.rst` adds 123 cells a decoder (1,970 in all),
-  which the placed figures above do not include yet.
-- `dec_clk` reaches 68.8 to 73.2 MHz against 93.75 MHz and `mem_clk` 93.5 to 105.9 MHz against
-  150 MHz on every seed, and one receive clock misses on seeds 1 and 2. The worst paths run through the
-  dispatcher's combinational done handshake across the decoder array and through the merge's 32-bit
-  sequence compares. No seed passes `make pnr`, so the bitstream was packed by hand.
-- Out of context, `idwt53` reaches 176.8 MHz, `path_merge` 146.9 to 155.9 MHz on the default seed and seeds 2 to 7 and `frame_seq` 190.0 MHz
-  against 200 MHz (DR-13), `tx_status` 158.9 MHz against 167 MHz. `path_merge` is below its 150 MHz in-system clock on its own on three of those seeds, and
-  the restart rules of DR-21 cost it about 4% against the same seeds before them (149.4 to 164.6 MHz).
-- A bridge client hands over one request every third `dec_clk` cycle since the ready path was
-  registered. By arithmetic, not by a run, the readout of a code-block then costs about 2.4 M more
-  decoder cycles a frame, which would put the noisy scene near 42 M cycles against the 40 M budget.
-- A `mem_clk` reset now restarts the parser, dispatcher and decoders, so `PARSER_RESYNCS`,
-  `PARSER_HEADER_ERRORS`, `BLOCKS_ROLLED_BACK` and `BLOCKS_LOST` count from it, which the model does
-  not do.
-- `dr01_drop_fifo_busy` and `skipped_frame_reuse` differ from the model's timing. With the bench's decoder hold,
-  `dr10_collimated_stall` and `murphi_c2_held_slot_restart` pass, while `murphi_c3` and `murphi_c4` read
-  low latencies for the frames whose time reports the 8-entry queue of `frame_seq` dropped. A port
-  reset in mid-burst rejoins sooner in the RTL than in the model (`reset_rx_a_in_burst`). One guard bit cannot code some images (DR-20).
-- The four-state run of the whole top level cannot run, because Icarus 13 rejects constructs in
-  `path_merge` and `spi_slave`, and the unit harness cannot drive the array ports of
-  `tx_status` (`tb/unit/known_misses.txt`). Line coverage was last measured at 90.2% before these changes,
-  and the gate-level run covers `t1_decoder` only.
-- The SRAM and RGMII timing budgets rest on assumed part and board figures, marked as assumed in the
-  specification. No hardware has been run. `make test` now runs its stages side by side in the
-  order they need. A clean-clone run of commit `86fd8d2` held to two cores took 27.8 minutes (17
-  stages passed), over the 20-minute aim. Synthesis (977 s) and the top-level bench (933 s) are the
-  longest stages. The serial run before took 38 minutes.
+- `mem_clk` reaches 86.4 to 111.2 MHz against 150 MHz on all four seeds, and `dec_clk` misses on
+  seeds 2 to 4 (87.0 to 93.6 MHz), so no seed passes `make pnr` and no bitstream is packed. The worst
+  `mem_clk` paths run from the bridge B request FIFO into the SRAM B arbiter in the same cycle and
+  from the `mem_clk` reset register into reset-gated ready logic across the die; the worst `dec_clk`
+  paths from a bridge response register across the decoder array into a decoder's read logic. The
+  fixes made after that run (bus turnaround in the issue registers, registered port-reset flags ahead
+  of their synchronizers, counter mirror captured in `dec_clk`) were not placed and routed, because a
+  seed now takes about 100 minutes.
+- `path_merge` reaches 146.9 to 155.9 MHz out of context on seven seeds against 200 MHz, below its
+  150 MHz clock on three of them, since the DR-21 rules. Its worst paths are the 32-bit release-range
+  and reader compares.
+- `dr01_drop_fifo_busy`, `skipped_frame_reuse`, `murphi_c3_always_second_link` and
+  `murphi_c4_both_ports_reset_draining` differ from the model in timing (`tb/top/known_misses.txt`).
+- The gate-level smoke test (`make gate-smoke`) fails with pixel mismatches on the mem-to-pixel side
+  and its cause is not found yet.
+- The SRAM and RGMII budgets rest on assumed part and board figures; the write-to-read direction of the
+  SRAM bus overlaps if the part's tCLZ is below 3.93 ns, which the budget does not give. No hardware
+  has been run.
+- `make test` runs its stages side by side; CI_TIME

@@ -9,4 +9,3 @@ public_flat_rd -module "receiver_top" -var "spi_miso_enable"
 forceable -module "receiver_top" -var "job_valid"
 forceable -module "receiver_top" -var "job_ready"
 forceable -module "receiver_top" -var "done_valid"
-forceable -module "receiver_top" -var "done_ready"

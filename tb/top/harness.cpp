@@ -355,10 +355,12 @@ class Bench {
   }
 
   // DECODER HOLD
-  // The hold forces both sides of the handshakes between cb_dispatch and the
-  // decoders low, so no decoder takes a job and none hands back a result. A
-  // decoder that is busy finishes its code-block and waits with done_valid
-  // high behind the force, so its ring slots and tile stay held as in the model.
+  // The hold forces job_valid, job_ready and done_valid low, so no decoder
+  // takes a job and none hands back a result. A decoder that is busy
+  // finishes its code-block and waits with done_valid high behind the force,
+  // so its ring slots and tile stay held as in the model. done_ready is left
+  // alone: the dispatcher acknowledges a done one cycle after taking it, and
+  // forcing that pulse away at the start of a hold would lose the hand-off.
   void hold_decoders(bool hold) {
 #ifdef BENCH_GATE
     if (hold) fail("decoder hold event: the netlist has no forceable handshake nets");
@@ -368,14 +370,12 @@ class Bench {
     root->receiver_top__DOT__job_valid__VforceEn = enable;
     root->receiver_top__DOT__job_ready__VforceEn = enable;
     root->receiver_top__DOT__done_valid__VforceEn = enable;
-    root->receiver_top__DOT__done_ready__VforceEn = enable;
     root->receiver_top__DOT__job_valid__VforceVal = 0;
     root->receiver_top__DOT__job_ready__VforceVal = 0;
     root->receiver_top__DOT__done_valid__VforceVal = 0;
-    root->receiver_top__DOT__done_ready__VforceVal = 0;
     top_->eval();
     if (hold && (root->receiver_top__DOT__job_valid__VforceRd | root->receiver_top__DOT__job_ready__VforceRd |
-                 root->receiver_top__DOT__done_valid__VforceRd | root->receiver_top__DOT__done_ready__VforceRd))
+                 root->receiver_top__DOT__done_valid__VforceRd))
       fail("decoder hold at " + format_time(now_) + " did not reach the handshake nets");
     holding_ = hold;
     hold_changes_++;

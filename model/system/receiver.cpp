@@ -822,6 +822,11 @@ private:
             if (shown.skipped) {
                 result_.skipped.push_back(shown.frame);
                 skips.push_back({shown.skipped_ns, shown.frame});
+                FrameOut content = found->second.out;
+                content.frame_time_ns = shown.frame_time_ns;
+                content.complete_ns = shown.complete_ns;
+                content.trailer = trailer_words(content, content.damage != 0, false, 0, content.width);
+                result_.skipped_content.push_back(std::move(content));
                 continue;
             }
             FrameOut out = std::move(found->second.out);

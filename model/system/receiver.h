@@ -105,6 +105,7 @@ struct BlockTiming {
 struct Result {
     std::vector<FrameOut> frames;
     std::vector<uint16_t> skipped;
+    std::vector<FrameOut> skipped_content;  // decoded content of each skipped frame, trailer without skip fields
     std::vector<Token> tokens;
     std::vector<BlockTiming> blocks;
     MergeCounters merge;

@@ -96,25 +96,33 @@ bool read_trace(const std::string& path, int& link, std::vector<transport::Event
     return !in.failed() && events.size() == count && in.at_end();
 }
 
-bool write_video(const std::string& path, const std::vector<receiver::FrameOut>& frames) {
+bool write_video(const std::string& path, const std::vector<receiver::FrameOut>& frames,
+                 const std::vector<receiver::FrameOut>& optional, bool timing_free) {
     Writer out(path);
     if (!out.good()) return false;
     out.bytes(video_magic, 8);
     out.u32(version);
-    out.u32(uint32_t(frames.size()));
-    for (const receiver::FrameOut& frame : frames) {
+    out.u32(uint32_t(frames.size() + optional.size()));
+    for (size_t f = 0; f < frames.size() + optional.size(); ++f) {
+        const bool skipped = f >= frames.size();
+        const receiver::FrameOut& frame = skipped ? optional[f - frames.size()] : frames[f];
+        const bool exact_lost = frame.lost_datagrams_exact && !timing_free;
         out.u16(frame.frame);
         out.u16(uint16_t(frame.width));
         out.u16(uint16_t(frame.height));
-        out.u16(uint16_t((frame.lost_datagrams_exact ? 1 : 0) | (frame.cut ? 2 : 0)));
-        out.u32(uint32_t(frame.latency_ns / 10000));
-        out.u32(latency_tolerance);
+        out.u16(uint16_t((exact_lost ? 1 : 0) | (frame.cut ? 2 : 0) | (skipped ? 4 : 0)));
+        out.u32(timing_free ? latency_half_limit : uint32_t(frame.latency_ns / 10000));
+        out.u32(timing_free ? latency_half_limit : latency_tolerance);
         for (uint16_t pixel : frame.pixels) out.u16(pixel);
         for (uint16_t word : frame.trailer) out.u16(word);
         for (size_t i = 0; i < frame.trailer.size(); ++i) {
-            bool compared = !(i >= 26 && i <= 30) && !frame.cut;
-            if ((i == 10 || i == 11) && !frame.lost_datagrams_exact) compared = false;
-            out.u16(compared ? 0xFFF : 0);
+            uint16_t mask = !(i >= 26 && i <= 30) && !frame.cut ? 0xFFF : 0;
+            if ((i == 10 || i == 11) && !exact_lost) mask = 0;
+
+            // Skip reports depend on timing
+            if (timing_free && i == 8) mask &= 0xFFB;
+            if (timing_free && i >= 16 && i <= 25) mask = 0;
+            out.u16(mask);
         }
     }
     return out.good();

@@ -18,7 +18,16 @@ bool read_trace(const std::string& path, int& link, std::vector<transport::Event
 // Tolerance of the latency field, 10 us units
 constexpr uint32_t latency_tolerance = 50;
 
-bool write_video(const std::string& path, const std::vector<receiver::FrameOut>& frames);
+// Half the 45 ms limit, 10 us units. A latency of this within this is any
+// latency inside the limit.
+constexpr uint32_t latency_half_limit = 2250;
+
+// With timing_free set, only what does not depend on timing is compared: the
+// pixels, the frame number, the damage flags and the code-block counts. The
+// latency may be anything within the limit. The optional frames are those the
+// model skipped, written with flag bit 2, so the bench may see them or not.
+bool write_video(const std::string& path, const std::vector<receiver::FrameOut>& frames,
+                 const std::vector<receiver::FrameOut>& optional = {}, bool timing_free = false);
 
 struct VideoFrame {
     uint16_t frame = 0;

@@ -75,14 +75,16 @@ int main(int argc, char** argv) {
     bool written = vectors::write_trace(path + "/link_a.trace", 0, without_soft_resets(outcome->links.events[0]), context.end_ns);
     written = written && vectors::write_trace(path + "/link_b.trace", 1, without_soft_resets(outcome->links.events[1]), context.end_ns);
     written = written && vectors::write_trace(path + "/control.trace", 2, context.control, context.end_ns);
-    written = written && vectors::write_video(path + "/expected.video", result.frames);
+    // Where timing decides which frames are shown, the frames the model skipped
+    // are written too, and each frame is judged only on what timing cannot change.
+    const bool timed = scenario->by_number;
+    written = written && vectors::write_video(path + "/expected.video", result.frames,
+                                              timed ? result.skipped_content : std::vector<receiver::FrameOut>{}, timed);
 
     // COUNTERS
-    // Timing decides which frames of a ring-full burst are skipped, so those
-    // counts can only be near the model's.
-    const bool timed = scenario->by_number;
-    const vectors::Mode frame_mode = timed ? vectors::Mode::near : vectors::Mode::exact;
-    const uint32_t frame_slack = timed ? 3 : 0;
+    // Timing decides which frames of a ring-full burst are skipped and which
+    // datagrams still fit a FIFO, so those counts are given as sums that
+    // timing cannot split, or are read without a bound.
     std::vector<vectors::Counter> counters;
     for (int p = 0; p < 2; ++p) {
         const auto& port = outcome->links.ports[size_t(p)];
@@ -90,25 +92,38 @@ int main(int argc, char** argv) {
         const uint32_t base = 0x10u + 0x10u * uint32_t(p);
         const uint64_t overflow = result.merge.overflow[size_t(p)];
         // A datagram that finds the FIFO full is counted as overflow, not as a frame
-        if (overflow == 0) counters.push_back({base + 0, "RX_FRAMES", vectors::Mode::exact, port.counters.frames});
+        if (timed) counters.push_back({base + 0, "RX_FRAMES", vectors::Mode::sum, port.counters.frames, base + 5});
+        else if (overflow == 0) counters.push_back({base + 0, "RX_FRAMES", vectors::Mode::exact, port.counters.frames});
         else counters.push_back({base + 0, "RX_FRAMES", vectors::Mode::near, port.counters.frames - overflow,
                                  uint32_t(overflow / 4 + 4)});
         counters.push_back({base + 1, "RX_FCS_ERRORS", vectors::Mode::exact, port.counters.fcs_errors});
         counters.push_back({base + 2, "RX_FILTERED", vectors::Mode::exact, port.counters.filtered});
         counters.push_back({base + 3, "RX_CRC_ERRORS", vectors::Mode::exact, port.counters.crc_errors});
         counters.push_back({base + 4, "RX_TRUNCATED", vectors::Mode::exact, port.counters.truncated});
-        if (overflow == 0) counters.push_back({base + 5, "RX_OVERFLOW", vectors::Mode::exact, 0});
+        if (timed) counters.push_back({base + 5, "RX_OVERFLOW", vectors::Mode::minimum, 0});
+        else if (overflow == 0) counters.push_back({base + 5, "RX_OVERFLOW", vectors::Mode::exact, 0});
         else counters.push_back({base + 5, "RX_OVERFLOW", vectors::Mode::near, overflow, uint32_t(overflow / 4 + 4)});
         counters.push_back({base + 6, "RX_LINK_DROPS", vectors::Mode::exact, 0});
     }
     const bool overflowed = result.merge.overflow[0] + result.merge.overflow[1] > 0;
     const uint64_t accepted = result.merge.accepted;
-    if (overflowed) counters.push_back({0x30, "MERGE_ACCEPTED", vectors::Mode::near, accepted, uint32_t(accepted / 20 + 4)});
-    else counters.push_back({0x30, "MERGE_ACCEPTED", vectors::Mode::exact, accepted});
+    const bool restarted = result.merge.restarts > 0;
+    if (timed && overflowed && !restarted) {
+        // Every sequence number in the run is either accepted or declared lost
+        counters.push_back({0x30, "MERGE_ACCEPTED", vectors::Mode::sum, accepted + result.merge.lost, 0x33});
+        counters.push_back({0x33, "MERGE_LOST", vectors::Mode::minimum, 0});
+    } else if (timed && overflowed) {
+        // A head restart declares lost whatever of its frame had not arrived, which depends on the drain
+        counters.push_back({0x30, "MERGE_ACCEPTED", vectors::Mode::minimum, 0});
+        counters.push_back({0x33, "MERGE_LOST", vectors::Mode::minimum, 0});
+    } else {
+        if (overflowed) counters.push_back({0x30, "MERGE_ACCEPTED", vectors::Mode::near, accepted, uint32_t(accepted / 20 + 4)});
+        else counters.push_back({0x30, "MERGE_ACCEPTED", vectors::Mode::exact, accepted});
+        counters.push_back({0x33, "MERGE_LOST", overflowed ? vectors::Mode::near : vectors::Mode::exact, result.merge.lost,
+                            overflowed ? uint32_t(result.merge.lost / 4 + 4) : 0});
+    }
     if (!overflowed)
         counters.push_back({0x31, "MERGE_DUPLICATES", vectors::Mode::sum, result.merge.duplicates + result.merge.late, 0x32});
-    counters.push_back({0x33, "MERGE_LOST", overflowed ? vectors::Mode::near : vectors::Mode::exact, result.merge.lost,
-                        overflowed ? uint32_t(result.merge.lost / 4 + 4) : 0});
     // Which reader counts a parity error is not settled, so only its absence is predicted
     if (!result.merge.parity) counters.push_back({0x34, "MERGE_PARITY", vectors::Mode::exact, 0});
     counters.push_back({0x35, "MERGE_RESTARTS", vectors::Mode::exact, result.merge.restarts});
@@ -121,17 +136,34 @@ int main(int argc, char** argv) {
         for (uint64_t map = frame.damage; map; map &= map - 1) ++damaged;
     }
     const bool reset = result.counted_from_ns > 0;
-    counters.push_back({0x40, "FRAMES_OUT", frame_mode, frames_out, frame_slack});
-    counters.push_back({0x41, "FRAMES_DEGRADED", frame_mode, degraded, frame_slack});
-    if (!reset) counters.push_back({0x42, "FRAMES_SKIPPED", frame_mode, result.skipped.size(), frame_slack});
-    counters.push_back({0x43, "TILES_DAMAGED", frame_mode, damaged, frame_slack * 36});
+    if (timed && !overflowed && !reset) {
+        // Every frame sent is either shown or skipped
+        counters.push_back({0x40, "FRAMES_OUT", vectors::Mode::sum, frames_out + result.skipped.size(), 0x42});
+        counters.push_back({0x42, "FRAMES_SKIPPED", vectors::Mode::minimum, 0});
+    } else if (timed) {
+        counters.push_back({0x40, "FRAMES_OUT", vectors::Mode::minimum, 1});
+        if (!reset) counters.push_back({0x42, "FRAMES_SKIPPED", vectors::Mode::minimum, 0});
+    } else {
+        counters.push_back({0x40, "FRAMES_OUT", vectors::Mode::exact, frames_out});
+        if (!reset) counters.push_back({0x42, "FRAMES_SKIPPED", vectors::Mode::exact, result.skipped.size()});
+    }
+    if (timed) {
+        counters.push_back({0x41, "FRAMES_DEGRADED", vectors::Mode::minimum, 0});
+        counters.push_back({0x43, "TILES_DAMAGED", vectors::Mode::minimum, 0});
+    } else {
+        counters.push_back({0x41, "FRAMES_DEGRADED", vectors::Mode::exact, degraded});
+        counters.push_back({0x43, "TILES_DAMAGED", vectors::Mode::exact, damaged});
+    }
     if (!timed) {
         counters.push_back({0x44, "BLOCKS_ROLLED_BACK", vectors::Mode::exact, result.decoder.rolled_back});
         counters.push_back({0x45, "BLOCKS_LOST", vectors::Mode::exact, result.decoder.lost_blocks});
         counters.push_back({0x46, "PARSER_RESYNCS", vectors::Mode::exact, result.decoder.resyncs});
         counters.push_back({0x47, "PARSER_HEADER_ERRORS", vectors::Mode::exact, result.decoder.header_errors});
     }
-    if (!reset)
+    if (!reset && timed)
+        counters.push_back({0x49, "LATENCY_MAX", vectors::Mode::near, vectors::latency_half_limit,
+                            vectors::latency_half_limit});
+    else if (!reset)
         counters.push_back({0x49, "LATENCY_MAX", vectors::Mode::near, uint64_t(result.latency_max_ns / 10000),
                             vectors::latency_tolerance});
     written = written && vectors::write_counters(path + "/expected.counters", counters);

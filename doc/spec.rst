@@ -3645,7 +3645,7 @@ and the number of frames (4 bytes). Each frame is:
      - 2 each
    * - flags, bit 0 set when the lost-datagrams words are exact, bit 1 set
        when a reset cuts the frame short (no trailer line, compare only the
-       lines that came out)
+       lines that came out), bit 2 set when the model skipped the frame
      - 2
    * - model latency, 10 us units
      - 4
@@ -3662,7 +3662,8 @@ A trailer word with mask 0xFFF must equal the model's. Words 26 and 27 (the
 latency) are checked against the model latency within the tolerance, and
 words 28 to 30 by recomputing the CRC over the words received. Words 10 and
 11 have mask 0 when a loss declaration lies within 1 ms of either latch time.
-A cut frame has every mask word 0.
+A cut frame has every mask word 0. The files of a timed scenario differ as
+given under Timed scenarios below.
 
 Counters and scenario note
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -3676,8 +3677,9 @@ model as in the receiver, and ``FRAMES_SKIPPED`` and
 ``LATENCY_MAX`` have no lines. Where a FIFO overflows, ``RX_FRAMES``,
 ``RX_OVERFLOW``, ``MERGE_ACCEPTED`` and ``MERGE_LOST`` are given as near, and
 the duplicate and late sum is left out, because which datagram still fits
-depends on cycle timing. In a scenario matched by number the frame counters
-are near and the code-block and parser counters are left out.
+depends on cycle timing. A timed scenario has its own rules (see Timed
+scenarios below), in which ``minimum 0`` marks a register that is read only
+so that the runner can judge the scenario's condition.
 
 ``scenario.txt`` has lines ``name``, ``size``, ``frames_sent``, ``match``,
 ``end_ns``, ``summary``, optionally ``pins``, and the command that made the
@@ -4286,6 +4288,98 @@ dispatcher's internals. A scenario fails if the forced value does not reach
 the nets or a hold is still on at the end. The gate-level build has no such
 nets and fails a hold event.
 
+Timed scenarios
+"""""""""""""""
+
+In the scenarios matched by number (``burst_ring_full``,
+``dr01_drop_fifo_busy``, ``skipped_frame_reuse``, ``murphi_c3_*`` and
+``murphi_c4_*``) a full ring or a decoder hold puts frames close to the
+45 ms limit. Cycle timing then decides which of them are shown, and also
+which datagrams still fit a receive FIFO. The model's decoder timing is an
+estimate, so we fix only the outcomes that timing cannot change. Every other
+outcome is free, and the bench must accept any value of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Rule
+   * - pixels of a frame that is shown
+     - fixed, compared one by one with the model's decode of that frame
+   * - trailer words 0 to 7 and 12 to 15, and bits 0 and 1 of word 8 (number,
+       damage map, degraded, closed by loss, rolled-back and lost code-blocks)
+     - fixed, mask 0xFFF (0xFFB in word 8)
+   * - latency of a frame that is shown (words 26 and 27), ``LATENCY_MAX``
+     - within the limit, 0 to 4,500 units (written as 2,250 within 2,250)
+   * - whether a frame is shown or skipped
+     - free, but a frame that does not come out must be listed as skipped
+       in a trailer that does
+   * - skip flag, skip count and skipped numbers (bit 2 of word 8, words 16
+       to 25), lost datagrams since the last trailer (words 10 and 11)
+     - free, mask 0
+   * - ``RX_FCS_ERRORS``, ``RX_FILTERED``, ``RX_CRC_ERRORS``,
+       ``RX_TRUNCATED``, ``RX_LINK_DROPS``, ``MERGE_PARITY``,
+       ``MERGE_RESTARTS``
+     - fixed, exact
+   * - ``RX_FRAMES`` and ``RX_OVERFLOW`` of a port
+     - their sum is fixed (every frame on the wire), each alone is free
+   * - ``MERGE_ACCEPTED`` and ``MERGE_LOST``
+     - their sum is fixed where a FIFO overflows and the head does not
+       restart, otherwise as in untimed scenarios; with an overflow and a
+       restart both are free, because the restart declares lost whatever of
+       its frame has not arrived
+   * - ``FRAMES_OUT`` and ``FRAMES_SKIPPED``
+     - their sum is fixed where no FIFO overflows, because every frame is
+       then shown or skipped; with an overflow a whole frame can be lost, so
+       only ``FRAMES_OUT`` of at least 1 is fixed
+   * - ``FRAMES_DEGRADED``, ``TILES_DAMAGED``, code-block and parser counters
+     - free
+
+The expected video of a timed scenario therefore holds the frames that the
+model skipped as well, with flag bit 2 set. Such a frame may come out, and is
+then judged like any other. A frame that the model showed may stay out if a
+trailer lists it. Note that a trailer lists only the last four frames skipped
+since the previous trailer, so a run that skips more than four in a row
+reports the earlier ones as missing.
+
+A timed scenario can pass without the receiver ever reaching the state it is
+named after, for example when the decoders keep up and nothing is skipped.
+``run_bench.py`` therefore fails a run whose own figures (the registers read
+at the end and the bench's summary lines) do not show the condition below,
+and also fails it when a figure is missing from the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Condition
+     - Figures
+   * - ``dr01_drop_fifo_busy``
+     - port A reset by its link drop, FIFO B overflowed behind the full ring,
+       a frame skipped
+     - reset ends at least 1, ``RX_OVERFLOW`` of port B and
+       ``FRAMES_SKIPPED`` at least 1
+   * - ``skipped_frame_reuse``
+     - a frame skipped, the head restart taken, datagrams lost, damaged
+       tiles shown
+     - ``FRAMES_SKIPPED``, ``MERGE_LOST`` and ``TILES_DAMAGED`` at least 1,
+       ``MERGE_RESTARTS`` exactly 1
+   * - ``murphi_c3_always_second_link``
+     - the decoders held and let go, the datagram beyond the held ring taken
+       from link A, frames shown afterwards
+     - two hold changes, ``MERGE_ACCEPTED`` at least 1,025, ``MERGE_LOST``
+       0, at least one frame out
+   * - ``murphi_c4_both_ports_reset_draining``
+     - the decoders held and let go, both ports reset and back, the frames
+       sent while the links were down lost, frames shown afterwards
+     - two hold changes, reset ends at least 2, ``MERGE_LOST`` at least 1,
+       at least one frame out
+
+The bench does not report the receive FIFO's fill at a link drop, so the
+runner cannot see that FIFO A held datagrams when link A went down in
+``dr01_drop_fifo_busy``. The overflow of FIFO B, which fills behind the same
+ring, is the nearest figure it has.
+
 Scenarios
 ^^^^^^^^^
 
@@ -4403,7 +4497,8 @@ run first in ``make bench-test``.
    * - runner
      - an unlisted failure, a listed miss that passes, a listed name that is
        no scenario, a bench without a verdict line, with two verdict lines,
-       and with a PASS line but a failing exit code
+       with a PASS line but a failing exit code, a timed scenario that passes
+       without reaching its condition, and one whose output lacks the figures
 
 Other runs
 ^^^^^^^^^^
@@ -4474,6 +4569,9 @@ Not checked
 - A decoder that is busy when a hold starts ends its block at the release,
   up to one block's decode time earlier than in the model. How much of the
   latency differences of ``murphi_c4`` this explains has not been measured.
+- A frame that comes out and is also listed as skipped in a trailer is not
+  caught, because the checker uses the skip lists only to excuse frames
+  that are missing.
 - Status replies on the RGMII transmit pins are not decoded, because the
   model does not predict them.
 - ``murphi_c5_same_datagram_both_ports`` is checked on its video and

@@ -3,11 +3,77 @@
 import argparse
 import concurrent.futures
 import os
+import re
 import subprocess
 import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+
+# CONDITIONS OF THE TIMED SCENARIOS
+# Timing decides what these scenarios show, so a run that passes must also
+# show that the receiver reached the state the scenario is named after. Each
+# row is a description, an observation (a register address, or one of the
+# bench summary figures below) and its least and greatest allowed value.
+CONDITIONS = {
+    "dr01_drop_fifo_busy": [
+        ("port A reset by its link drop", "reset_ends", 1, None),
+        ("FIFO B overflowed behind the full ring", 0x25, 1, None),
+        ("a frame skipped at the latency limit", 0x42, 1, None),
+    ],
+    "skipped_frame_reuse": [
+        ("a frame skipped at the latency limit", 0x42, 1, None),
+        ("the head restart taken", 0x35, 1, 1),
+        ("datagrams declared lost", 0x33, 1, None),
+        ("damaged tiles shown after the restart", 0x43, 1, None),
+    ],
+    "murphi_c3_always_second_link": [
+        ("the decoders held and let go", "hold_changes", 2, 2),
+        ("the datagram beyond the held ring accepted", 0x30, 1025, None),
+        ("no datagram declared lost", 0x33, 0, 0),
+        ("frames shown after the hold", "frames_out", 1, None),
+    ],
+    "murphi_c4_both_ports_reset_draining": [
+        ("the decoders held and let go", "hold_changes", 2, 2),
+        ("both ports left reset after the links came back", "reset_ends", 2, None),
+        ("the frames sent while both links were down declared lost", 0x33, 1, None),
+        ("frames shown after the hold", "frames_out", 1, None),
+    ],
+}
+
+SUMMARY_FIGURES = {
+    "frames_out": r"frames out (\d+) of \d+ expected",
+    "reset_ends": r"reset ends with an access (\d+)",
+    "hold_changes": r"decoder hold changes (\d+)",
+}
+
+
+def observations(output):
+    seen = {}
+    for key, pattern in SUMMARY_FIGURES.items():
+        match = re.search(pattern, output)
+        if match:
+            seen[key] = int(match.group(1))
+    match = re.search(r"^  registers at the end:(.*)$", output, re.M)
+    for address, value in re.findall(r"0x([0-9A-F]{2})=(\d+)", match.group(1) if match else ""):
+        value = int(value)
+        # A read with STALE set carries no count
+        if not value >> 31:
+            seen[int(address, 16)] = value
+    return seen
+
+
+def unmet_conditions(name, output):
+    seen = observations(output)
+    unmet = []
+    for what, key, least, most in CONDITIONS.get(name, []):
+        label = f"0x{key:02X}" if isinstance(key, int) else key
+        if key not in seen:
+            unmet.append(f"{what}: {label} not seen in the bench output")
+        elif seen[key] < least or (most is not None and seen[key] > most):
+            bound = f"{least}" if most is None else f"{least} to {most}"
+            unmet.append(f"{what}: {label} is {seen[key]}, needs {bound}{'' if most is not None else ' or more'}")
+    return unmet
 
 
 def read_names(path):
@@ -64,6 +130,15 @@ def run_one(args, name, index, source, extra):
     passed = verdict == f"PASS {name}" and code == 0
     if not passed and not verdict.startswith("FAIL "):
         verdict = f"FAIL {name}: exit {code} after '{verdict}'"
+    unmet = unmet_conditions(name, output)
+    if unmet:
+        with open(log, "a") as handle:
+            handle.writelines(f"run_bench: condition not reached: {what}\n" for what in unmet)
+        if passed:
+            verdict = f"FAIL {name}: condition not reached: {unmet[0]}"
+        else:
+            verdict += f" (condition not reached: {unmet[0]})"
+        passed = False
     return name, passed, verdict, seconds
 
 

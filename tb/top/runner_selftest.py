@@ -10,9 +10,19 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 STAND_IN = """#!/usr/bin/env python3
 import sys
 name = sys.argv[sys.argv.index("--name") + 1]
-mode = {modes!r}.get(name, "pass")
-if mode == "pass":
+mode = {modes!r}.get(name, "reached")
+if mode == "reached":
     print("PASS " + name)
+    print("  frames out 14 of 13 expected, pixel mismatches 0")
+    print("  SOFT_RESET writes 0, reset ends with an access 1, DR-12 reads judged 0, ring flips 0, "
+          "decoder hold changes 0")
+    print("  registers at the end: 0x25=733 0x42=13")
+elif mode == "unreached":
+    print("PASS " + name)
+    print("  frames out 14 of 13 expected, pixel mismatches 0")
+    print("  SOFT_RESET writes 0, reset ends with an access 1, DR-12 reads judged 0, ring flips 0, "
+          "decoder hold changes 0")
+    print("  registers at the end: 0x25=733 0x42=0")
 elif mode == "fail":
     print("FAIL " + name + ": planted failure")
     sys.exit(1)
@@ -24,6 +34,8 @@ elif mode == "twice":
 elif mode == "crash":
     print("PASS " + name)
     sys.exit(3)
+elif mode == "unseen":
+    print("PASS " + name)
 """
 
 
@@ -50,7 +62,7 @@ def run(folder, modes, misses, names):
 
 
 def main():
-    names = ["clean_paced", "dr08_gaps_and_bursts", "reset_mem"]
+    names = ["clean_paced", "dr08_gaps_and_bursts", "reset_mem", "dr01_drop_fifo_busy"]
     cases = [
         ("failures equal the listed misses", {"reset_mem": "fail"}, ["reset_mem"], 0),
         ("an unlisted failure", {"reset_mem": "fail", "clean_paced": "fail"}, ["reset_mem"], 1),
@@ -59,6 +71,9 @@ def main():
         ("a bench without a verdict line", {"clean_paced": "silent"}, [], 1),
         ("a bench with two verdict lines", {"clean_paced": "twice"}, [], 1),
         ("a PASS line with a failing exit code", {"clean_paced": "crash"}, [], 1),
+        ("a timed scenario that reached its condition", {"dr01_drop_fifo_busy": "reached"}, [], 0),
+        ("a timed scenario that passed without a skip", {"dr01_drop_fifo_busy": "unreached"}, [], 1),
+        ("a timed scenario without its figures", {"dr01_drop_fifo_busy": "unseen"}, [], 1),
     ]
     failures = 0
     for title, modes, misses, want in cases:

@@ -4358,10 +4358,12 @@ Decoder hold
 
 A control event of kind 7 holds every decoder (domain 1) or lets them go
 (domain 0). The model starts no job during a hold and stretches every job
-that overlaps it. The bench forces ``job_valid``, ``job_ready``,
-``done_valid`` and ``done_ready`` of ``receiver_top`` low through nets that
-``tb/top/bench.vlt`` makes forceable, so both sides of every handshake between
-``cb_dispatch`` and the decoders see no transfer. No decoder takes a job
+that overlaps it. The bench forces ``job_valid``, ``job_ready`` and
+``done_valid`` of ``receiver_top`` low through nets that ``tb/top/bench.vlt``
+makes forceable, so no job and no result crosses between ``cb_dispatch`` and
+the decoders. ``done_ready`` is left alone, because the dispatcher
+acknowledges a done one cycle after it takes it, and a hold that began in
+between would otherwise drop that acknowledge. No decoder takes a job
 during the hold, and a busy decoder finishes its code-block and keeps its
 result until the release, so its ring slots and its tile stay held as in the
 model. Such a block ends up to one decode time earlier than in the model. The

@@ -63,12 +63,45 @@ void print_row(const std::string& name, const Row& row, double budget) {
                 (unsigned long long)row.lost, inside ? "inside" : "outside");
 }
 
+// Decoder cycles of one catalogue scenario, built exactly as make_vectors
+// builds its vectors, so the figures compare with the top-level bench.
+int scenario_cycles(const std::string& name, int width, int height, const std::string& model, double budget) {
+    const scenarios::Scenario* scenario = scenarios::find(name);
+    if (!scenario) {
+        std::fprintf(stderr, "envelope_run: no scenario %s\n", name.c_str());
+        return 2;
+    }
+    const auto outcome = scenarios::run(*scenario, width, height, false);
+    const receiver::Result& result = outcome->result;
+    std::map<uint16_t, std::pair<size_t, double>> blocks;
+    for (const auto& block : result.blocks) {
+        blocks[block.frame].first++;
+        blocks[block.frame].second += double(block.cycles);
+    }
+
+    std::printf("envelope_run --scenario %s --size %dx%d --cycle-model %s\n\n", name.c_str(), width, height,
+                model.c_str());
+    std::printf("| frame | code-blocks | block cycles, M | frame cycles, M | of budget | latency, ms |\n");
+    std::printf("|---|---|---|---|---|---|\n");
+    for (const auto& frame : result.frames) {
+        const auto counted = blocks[frame.frame];
+        std::printf("| %u | %zu | %.3f | %.3f | %.3f | %.2f |\n", frame.frame, counted.first, counted.second / 1e6,
+                    double(frame.t1_cycles) / 1e6, double(frame.t1_cycles) / budget, double(frame.latency_ns) / 1e6);
+    }
+    std::printf("\nframes out %zu, skipped %zu, latency max %.2f ms, budget %.2f M cycles a frame%s%s\n",
+                result.frames.size(), result.skipped.size(), double(result.latency_max_ns) / 1e6, budget / 1e6,
+                result.area_split_cycles ? ", cycles per block split from tile totals" : "",
+                result.converged ? "" : ", timing passes not converged");
+    return result.converged ? 0 : 1;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
     int width = 512, height = 256, frames = 6;
     uint64_t seed = 1;
     std::string model = "rtl";
+    std::string scenario_name;
     bool cycles_only = false;
     for (int i = 1; i < argc; ++i) {
         const std::string option = argv[i];
@@ -76,6 +109,8 @@ int main(int argc, char** argv) {
             model = argv[++i];
         } else if (option == "--seed" && i + 1 < argc) {
             seed = std::strtoull(argv[++i], nullptr, 0);
+        } else if (option == "--scenario" && i + 1 < argc) {
+            scenario_name = argv[++i];
         } else if (option == "--cycles-only") {
             cycles_only = true;
         } else if (option == "--size" && i + 1 < argc) {
@@ -84,7 +119,7 @@ int main(int argc, char** argv) {
             frames = std::atoi(argv[++i]);
         } else {
             std::fprintf(stderr, "usage: envelope_run [--size WxH] [--frames N] [--seed S] "
-                                 "[--cycle-model rtl|baseline] [--cycles-only]\n");
+                                 "[--cycle-model rtl|baseline] [--cycles-only] [--scenario NAME]\n");
             return 2;
         }
     }
@@ -95,6 +130,7 @@ int main(int argc, char** argv) {
         return 2;
     }
     const double budget = budget_per_full_frame * double(width) * height / (1536.0 * 1536.0);
+    if (!scenario_name.empty()) return scenario_cycles(scenario_name, width, height, model, budget);
     std::printf("envelope_run --size %dx%d --frames %d --seed %llu --cycle-model %s%s\n\n", width, height, frames,
                 (unsigned long long)seed, model.c_str(), cycles_only ? " --cycles-only" : "");
     std::printf("Cycle budget per frame at 80%% of 16 decoders: %.2f M cycles\n\n", budget / 1e6);

@@ -6,6 +6,14 @@ public_flat_rd -module "receiver_top" -var "tx_rst_n"
 public_flat_rd -module "receiver_top" -var "rx_a_rst_n"
 public_flat_rd -module "receiver_top" -var "rx_b_rst_n"
 public_flat_rd -module "receiver_top" -var "spi_miso_enable"
+public_flat_rd -module "receiver_top" -var "dec_clk"
+public_flat_rd -module "receiver_top" -var "work_rst_n"
+public_flat_rd -module "receiver_top" -var "ev_valid"
+public_flat_rd -module "receiver_top" -var "ev_ready"
+public_flat_rd -module "receiver_top" -var "ev_tile_close"
+public_flat_rd -module "receiver_top" -var "ev_frame"
+public_flat_rd -module "receiver_top" -var "ev_entry"
+public_flat_rd -module "receiver_top" -var "done_cycles"
 forceable -module "receiver_top" -var "job_valid"
 forceable -module "receiver_top" -var "job_ready"
 forceable -module "receiver_top" -var "done_valid"

@@ -43,6 +43,8 @@ constexpr Time kBoardResetLength = 2000000;
 constexpr Time kMemHalfPeriod = 3400;
 constexpr unsigned kStatusRegister = 0x03;
 constexpr unsigned kSoftResetRegister = 0x02;
+constexpr int kDecoders = 16;
+constexpr uint64_t kFrameBudget = 40000000;  // 80% of 16 decoders x 93.75 MHz x 33.3 ms
 
 struct Options {
   std::string folder;
@@ -99,6 +101,21 @@ struct PllDriver {
       next[i] = start[i] + static_cast<Time>(std::llround(edge[i] * half[i]));
     }
   }
+};
+
+struct FrameCycles {
+  uint64_t jobs = 0;
+  uint64_t blocks = 0;
+  uint64_t cycles = 0;
+  uint64_t first_job = 0;  // dec_clk edge numbers
+  uint64_t last_done = 0;
+};
+
+struct TileEntry {
+  bool closed = false;
+  unsigned frame = 0;
+  uint64_t first_job = 0;
+  FrameCycles pending;  // blocks done before the tile closed
 };
 
 class Bench {
@@ -270,6 +287,7 @@ class Bench {
     if (board_reset_ != kNever && now_ > board_reset_ && id_checks_ == 0)
       fail("no ID read after the board reset finished");
     check_end_counters();
+    check_decoder_cycles();
 
 #if VM_COVERAGE
     if (!options_.coverage.empty()) context_->coveragep()->write(options_.coverage.c_str());
@@ -297,6 +315,7 @@ class Bench {
            static_cast<unsigned long long>(soft_resets_), static_cast<unsigned long long>(reset_ends_),
            static_cast<unsigned long long>(polls_judged_), static_cast<unsigned long long>(ring_flips_),
            static_cast<unsigned long long>(hold_changes_));
+    print_decoder_cycles();
     if (!register_values_.empty()) {
       printf("  registers at the end:");
       for (const auto& [address, value] : register_values_) printf(" 0x%02X=%u", address, value);
@@ -382,6 +401,139 @@ class Bench {
 #endif
   }
 
+  // DECODER CYCLE COUNTS
+  // The handshakes are sampled in the last time slot before each rising
+  // dec_clk edge, when every dec_clk register is settled. A job belongs to
+  // the tile entry of the last block event the dispatcher accepted, because
+  // it accepts no event while a job is pending. Block events carry no frame,
+  // so an entry learns its frame from its tile-close event.
+  void observe_decoders() {
+#ifndef BENCH_GATE
+    auto root = top_->rootp;
+    bool clock = root->receiver_top__DOT__dec_clk;
+    if (clock && !last_dec_clk_) take_decoder_edge();
+    last_dec_clk_ = clock;
+    if (clock) return;
+
+    sample_.job = root->receiver_top__DOT__job_valid__VforceRd & root->receiver_top__DOT__job_ready__VforceRd;
+    sample_.done = root->receiver_top__DOT__done_valid__VforceRd & root->receiver_top__DOT__done_ready__VforceRd;
+    sample_.event = root->receiver_top__DOT__ev_valid && root->receiver_top__DOT__ev_ready;
+    sample_.close = root->receiver_top__DOT__ev_tile_close;
+    sample_.entry = root->receiver_top__DOT__ev_entry;
+    sample_.frame = root->receiver_top__DOT__ev_frame;
+    sample_.in_reset = !root->receiver_top__DOT__work_rst_n;
+    if (sample_.done)
+      for (int d = 0; d < kDecoders; d++)
+        if (sample_.done >> d & 1) sample_.cycles[d] = done_cycles_of(d);
+#endif
+  }
+
+  uint32_t done_cycles_of(int decoder) const {
+    const auto& bus = top_->rootp->receiver_top__DOT__done_cycles;
+    int bit = decoder * 20;
+    uint64_t pair = bus[bit / 32];
+    if (bit % 32 > 12) pair |= static_cast<uint64_t>(bus[bit / 32 + 1]) << 32;
+    return static_cast<uint32_t>(pair >> (bit % 32) & 0xFFFFF);
+  }
+
+  void take_decoder_edge() {
+    // The decoders start in random states, so nothing before the first board
+    // reset ends is counted.
+    if (now_ < kResetRelease) return;
+    dec_edges_++;
+    if (busy_mask_) array_busy_++;
+    decoder_busy_ += __builtin_popcount(busy_mask_);
+    if (sample_.in_reset) {
+      busy_mask_ = 0;
+      entries_.clear();
+      return;
+    }
+
+    // BLOCK AND TILE EVENTS
+    if (sample_.event && sample_.close) {
+      TileEntry& entry = entries_[sample_.entry];
+      entry.closed = true;
+      entry.frame = sample_.frame;
+      FrameCycles& frame = frame_cycles_[entry.frame];
+      if (entry.pending.jobs && (frame.jobs == 0 || entry.first_job < frame.first_job))
+        frame.first_job = entry.first_job;
+      frame.jobs += entry.pending.jobs;
+      frame.blocks += entry.pending.blocks;
+      frame.cycles += entry.pending.cycles;
+      frame.last_done = std::max(frame.last_done, entry.pending.last_done);
+      entry.pending = FrameCycles();
+    } else if (sample_.event) {
+      TileEntry& entry = entries_[sample_.entry];
+      if (entry.closed) entry = TileEntry();
+      event_entry_ = sample_.entry;
+    }
+
+    // DONE AND JOB HANDSHAKES
+    for (int d = 0; d < kDecoders; d++) {
+      if (sample_.done >> d & 1) {
+        uint32_t cycles = sample_.cycles[d];
+        done_handshakes_++;
+        done_cycles_ += cycles;
+        if (cycles == 0xFFFFF) saturated_++;
+        if (!(busy_mask_ >> d & 1)) {
+          unmatched_dones_++;
+        } else {
+          if (cycles > dec_edges_ - job_edge_[d])
+            fail("decoder " + std::to_string(d) + " reported " + std::to_string(cycles) + " cycles for a job of " +
+                 std::to_string(dec_edges_ - job_edge_[d]) + " dec_clk cycles");
+          TileEntry& entry = entries_[job_entry_[d]];
+          FrameCycles& frame = entry.closed ? frame_cycles_[entry.frame] : entry.pending;
+          frame.blocks++;
+          frame.cycles += cycles;
+          frame.last_done = dec_edges_;
+        }
+        busy_mask_ &= ~(1u << d);
+      }
+      if (sample_.job >> d & 1) {
+        job_handshakes_++;
+        busy_mask_ |= 1u << d;
+        job_edge_[d] = dec_edges_;
+        job_entry_[d] = event_entry_;
+        TileEntry& entry = entries_[event_entry_];
+        if (entry.pending.jobs++ == 0) entry.first_job = dec_edges_;
+      }
+    }
+  }
+
+  // A bench that read no handshake would print zero cycles as a result.
+  void check_decoder_cycles() {
+#ifndef BENCH_GATE
+    if (expected_.empty()) return;
+    if (dec_edges_ == 0) fail("decoder cycle count: dec_clk never rose");
+    else if (job_handshakes_ == 0 || done_handshakes_ == 0)
+      fail("decoder cycle count: " + std::to_string(job_handshakes_) + " job and " +
+           std::to_string(done_handshakes_) + " done handshakes seen");
+    else if (done_cycles_ == 0) fail("decoder cycle count: every done_cycles read was zero");
+    if (unmatched_dones_) fail("decoder cycle count: " + std::to_string(unmatched_dones_) + " done without a job");
+#endif
+  }
+
+  void print_decoder_cycles() {
+#ifdef BENCH_GATE
+    printf("  decoder cycles not read, the netlist keeps no handshake nets\n");
+#else
+    double mhz = now_ > 0 ? dec_edges_ * 1e6 / now_ : 0.0;
+    printf("  decoder cycles %llu in %llu jobs (%llu done, %llu saturated), dec_clk %llu cycles at %.2f MHz, "
+           "array busy %llu cycles, decoder busy %llu cycles\n",
+           static_cast<unsigned long long>(done_cycles_), static_cast<unsigned long long>(job_handshakes_),
+           static_cast<unsigned long long>(done_handshakes_), static_cast<unsigned long long>(saturated_),
+           static_cast<unsigned long long>(dec_edges_), mhz, static_cast<unsigned long long>(array_busy_),
+           static_cast<unsigned long long>(decoder_busy_));
+    for (const auto& [number, frame] : frame_cycles_) {
+      uint64_t span = frame.last_done > frame.first_job ? frame.last_done - frame.first_job : 0;
+      printf("  decoder frame %u: %llu blocks, %llu cycles (%.1f%% of %llu), span %llu dec_clk cycles\n", number,
+             static_cast<unsigned long long>(frame.blocks), static_cast<unsigned long long>(frame.cycles),
+             100.0 * frame.cycles / kFrameBudget, static_cast<unsigned long long>(kFrameBudget),
+             static_cast<unsigned long long>(span));
+    }
+#endif
+  }
+
   void remember_resets() {
     auto root = top_->rootp;
     resets_[0] = root->receiver_top__DOT__rx_a_rst_n;
@@ -402,6 +554,8 @@ class Bench {
     observe_sram(*sram_b_, top_->sram_b_clk, last_clock_b_, signature_b_, top_->sram_b_ce_n, top_->sram_b_we_n,
                  top_->sram_b_adv_ld, top_->sram_b_bw_n, top_->sram_b_addr, top_->sram_b_dq__out,
                  top_->sram_b_dq__en);
+
+    observe_decoders();
 
     // VIDEO
     if (top_->vid_clk && !last_vid_clk_ && video_armed_)
@@ -566,6 +720,22 @@ class Bench {
   uint64_t hold_changes_ = 0;
   bool holding_ = false;
   bool video_armed_ = false;
+
+  struct DecoderSample {
+    uint32_t job = 0, done = 0;
+    bool event = false, close = false, in_reset = false;
+    unsigned entry = 0, frame = 0;
+    uint32_t cycles[kDecoders] = {};
+  } sample_;
+  bool last_dec_clk_ = false;
+  uint32_t busy_mask_ = 0;
+  unsigned event_entry_ = 0;
+  uint64_t job_edge_[kDecoders] = {};
+  unsigned job_entry_[kDecoders] = {};
+  std::map<unsigned, TileEntry> entries_;
+  std::map<unsigned, FrameCycles> frame_cycles_;
+  uint64_t dec_edges_ = 0, array_busy_ = 0, decoder_busy_ = 0;
+  uint64_t job_handshakes_ = 0, done_handshakes_ = 0, done_cycles_ = 0, saturated_ = 0, unmatched_dones_ = 0;
   std::map<unsigned, uint32_t> register_values_;
   std::vector<std::string> failures_;
   size_t failure_count_ = 0;

@@ -64,6 +64,9 @@ def run_one(args, name, index, source, extra):
     passed = verdict == f"PASS {name}" and code == 0
     if not passed and not verdict.startswith("FAIL "):
         verdict = f"FAIL {name}: exit {code} after '{verdict}'"
+    if args.cycles:
+        figures = [line for line in output.splitlines() if line.startswith(("  decoder ", "  simulated "))]
+        verdict = "\n".join([verdict] + figures)
     return name, passed, verdict, seconds
 
 
@@ -79,6 +82,7 @@ def main():
     parser.add_argument("--accept", help="known-miss list: exit 0 only when the failures are exactly these")
     parser.add_argument("--log", required=True)
     parser.add_argument("--coverage")
+    parser.add_argument("--cycles", action="store_true", help="print the decoder cycle lines under each verdict")
     args = parser.parse_args()
 
     if not os.access(args.bench, os.X_OK):
@@ -98,9 +102,12 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             name, passed, verdict, seconds = future.result()
             results[name] = passed
+            verdict, _, figures = verdict.partition("\n")
             if not passed and name in misses:
                 verdict += f" [known miss: {misses[name]}]"
             print(f"{verdict} ({seconds:.0f} s)", flush=True)
+            if figures:
+                print(figures, flush=True)
 
     passed = [name for name in names if results[name]]
     failed = [name for name in names if not results[name]]

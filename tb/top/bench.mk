@@ -59,11 +59,21 @@ bench-all: $(BENCH_BUILD)/obj/bench $(BENCH_VECTORS)/scenarios.txt
 	  --jobs $(BENCH_JOBS) --seed $(BENCH_SEED) --timeout 7200 --accept tb/top/known_misses.txt \
 	  --log $(BENCH_BUILD)/runs-all
 
-# Outside CI: the full-size clean sequence.
-bench-full: $(BENCH_BUILD)/obj/bench
-	test -f build/vectors-full/clean_paced/scenario.txt || $(MAKE) --no-print-directory system-vectors-full
+# FULL-SIZE RUNS
+# Outside CI. The model's decoder cycles of each scenario are written next to
+# the bench logs, so the two can be compared frame by frame.
+BENCH_FULL_LIST := clean_paced noisy_paced collimated_paced one_link_loss burst_ring_full dr10_collimated_stall
+BENCH_FULL_JOBS ?= 2
+
+bench-full: $(BENCH_BUILD)/obj/bench $(SYSTEM_BUILD)/envelope_run
+	test -f build/vectors-full/dr10_collimated_stall/scenario.txt || $(MAKE) --no-print-directory system-vectors-full
+	mkdir -p $(BENCH_BUILD)/runs-full
+	for name in $(BENCH_FULL_LIST); do \
+	  $(SYSTEM_BUILD)/envelope_run --scenario $$name --size 1536x1536 > $(BENCH_BUILD)/runs-full/$$name.model || exit 1; \
+	done
 	python3 tb/top/run_bench.py --bench $(BENCH_BUILD)/obj/bench --vectors build/vectors-full \
-	  --only clean_paced --jobs 1 --seed $(BENCH_SEED) --timeout 86400 --log $(BENCH_BUILD)/runs-full
+	  --only $(BENCH_FULL_LIST) --jobs $(BENCH_FULL_JOBS) --seed $(BENCH_SEED) --timeout 86400 --cycles \
+	  --log $(BENCH_BUILD)/runs-full
 
 $(BENCH_BUILD)/selftest: tb/top/selftest.cpp $(BENCH_SOURCES)
 	mkdir -p $(BENCH_BUILD)

@@ -4286,6 +4286,21 @@ dispatcher's internals. A scenario fails if the forced value does not reach
 the nets or a hold is still on at the end. The gate-level build has no such
 nets and fails a hold event.
 
+Decoder cycle count
+"""""""""""""""""""
+
+The bench adds up ``done_cycles`` of every done handshake between
+``cb_dispatch`` and the decoders, read from the top-level nets that
+``tb/top/bench.vlt`` makes public, and prints the sum per run and per frame.
+A block event carries no frame number, so a job is counted under the tile
+entry (``ev_entry``) of the last block event accepted before it, and the
+entry takes its frame from its tile-close event. Nothing is counted before
+the first board reset ends, because the decoders start in random states. A
+run with expected frames fails when it saw no job or no done handshake, when
+every ``done_cycles`` read was zero, when a done came from a decoder with no
+job, or when a decoder reports more cycles than passed since it took its job.
+The gate-level build prints no count.
+
 Scenarios
 ^^^^^^^^^
 
@@ -4298,7 +4313,10 @@ the whole list takes hours on the integrated design (see Run time). It holds
 the three scenarios of the table that are shortest in simulated time and the
 two made for CI, ``short_corruption`` and ``short_reset_rx_a``, which end
 7 ms into the trace. ``make bench-full`` runs
-``clean_paced`` at 1536 x 1536 from ``build/vectors-full``.
+``clean_paced``, ``noisy_paced``, ``collimated_paced``, ``one_link_loss``,
+``burst_ring_full`` and ``dr10_collimated_stall`` at 1536 x 1536 from
+``build/vectors-full``, two at a time, and writes the model's decoder cycles
+of each scenario (``envelope_run --scenario``) next to the bench logs.
 
 ``reset_board`` plays the ``dr09_skew_0`` traces and pulls ``reset_n`` low for
 2 us at 60 ms of trace time, inside frame 1. The model has no output for it,

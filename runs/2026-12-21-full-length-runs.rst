@@ -87,9 +87,23 @@ Results
      - 1,046 s
      - 4
    * - ``burst_ring_full``
-     - BURST_RESULT
+     - not finished
+     -
+     -
+     -
+     -
+     -
+     -
+     - 5
    * - ``dr10_collimated_stall``
-     - DR10_RESULT
+     - not finished
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6
 
 Decoder cycles per frame, in millions, against the 40 M budget:
 

@@ -87,13 +87,13 @@ Results
      - 1,046 s
      - 4
    * - ``burst_ring_full``
-     - not finished
-     -
-     -
-     -
-     -
-     -
-     -
+     - fail
+     - 2 of 3
+     - 1 (model 0)
+     - 585,998
+     - 28.87 ms (model 43.81 ms)
+     - 164.5 ms
+     - 959 s
      - 5
    * - ``dr10_collimated_stall``
      - not finished
@@ -140,6 +140,12 @@ Decoder cycles per frame, in millions, against the 40 M budget:
      - 104 to 105%
      - 34.76, 34.79, 34.78, 34.76
      - 1.20 to 1.21
+   * - ``burst_ring_full``
+     - 0, 1
+     - 41.85, 32.51 (532 blocks)
+     - 105%, 81%
+     - 34.76, 34.79 (684 blocks)
+     - 1.20, 0.93
 
 Every frame of the paced scenes had all 684 code-blocks decoded, as in the
 model. Lines from the noisy run::
@@ -161,6 +167,19 @@ What failed
   2.56 and 2.24 ms against the model's 0.73 to 0.75 ms within 0.5 ms, and
   ``LATENCY_MAX`` reads 256 against 75. The frames are pixel-exact and far
   inside the 45 ms limit.
+
+- ``burst_ring_full`` fails at full size. The receive ports overflowed on
+  1,433 datagrams against the model's 143, so frame 1 came out degraded with
+  9 damaged tiles and 532 of its 684 blocks decoded, and frame 2 was lost
+  and skipped. Frame 0 is pixel-exact, but its trailer reads a latency of
+  14.31 ms against the model's 9.42 ms. The ring drains more slowly than in
+  the model because every block takes longer, so the burst finds less room.
+
+  ::
+
+    counter 0x15 RX_OVERFLOW is 1433, expected 143 within 39
+    counter 0x33 MERGE_LOST is 1429, expected 143 within 39
+    simulated 164.515 ms in 958.6 s, 343824223 time slots, frames out 2 of 3 expected, pixel mismatches 585998
 
 The RTL spends 6.8 to 7.4 M cycles a frame more than the model on the
 nominal and noisy scenes, and 14.6 to 15.6 M more on the collimated scene.

@@ -167,12 +167,11 @@ What failed
   2.56 and 2.24 ms against the model's 0.73 to 0.75 ms within 0.5 ms, and
   ``LATENCY_MAX`` reads 256 against 75. The frames are pixel-exact and far
   inside the 45 ms limit.
-
 - ``burst_ring_full`` fails at full size. The receive ports overflowed on
   1,433 datagrams against the model's 143, so frame 1 came out degraded with
   9 damaged tiles and 532 of its 684 blocks decoded, and frame 2 was lost
-  and skipped. Frame 0 is pixel-exact, but its trailer reads a latency of
-  14.31 ms against the model's 9.42 ms. The ring drains more slowly than in
+  and skipped. Frame 0 is pixel-exact, but its trailer word 10 reads 0x248
+  against 0x08F and its latency 14.31 ms against the model's 9.42 ms. The ring drains more slowly than in
   the model because every block takes longer, so the burst finds less room.
 
   ::
@@ -185,8 +184,7 @@ The RTL spends 6.8 to 7.4 M cycles a frame more than the model on the
 nominal and noisy scenes, and 14.6 to 15.6 M more on the collimated scene.
 The earlier unit bench records show ``t1_decoder`` matching the cycle rules
 exactly when its memory answers at once (not rerun here), so the extra
-cycles are most likely waits for SRAM A.
-Every block writes its coefficients there in its readout (2,048 words for a
+cycles are most likely waits for SRAM A. Every block writes its coefficients there in its readout (2,048 words for a
 64 x 64 block), and sixteen decoders share one bridge with the wavelet's
 reads. The collimated scene has short coding passes, so more decoders are in
 readout at the same time, which would explain its larger ratio and its later

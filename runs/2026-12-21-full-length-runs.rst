@@ -96,13 +96,13 @@ Results
      - 959 s
      - 5
    * - ``dr10_collimated_stall``
-     - not finished
-     -
-     -
-     -
-     -
-     -
-     -
+     - fail
+     - 1 of 5
+     - 1 (model 1)
+     - 0
+     - 2.51 ms (model 40.24 ms)
+     - 253.2 ms
+     - 1,388 s
      - 6
 
 Decoder cycles per frame, in millions, against the 40 M budget:
@@ -146,6 +146,12 @@ Decoder cycles per frame, in millions, against the 40 M budget:
      - 105%, 81%
      - 34.76, 34.79 (684 blocks)
      - 1.20, 0.93
+   * - ``dr10_collimated_stall``
+     - 0, 1
+     - 34.78, 15.30 (297 blocks)
+     - 87%, 38%
+     - 20.15, skipped
+     - 1.73
 
 Every frame of the paced scenes had all 684 code-blocks decoded, as in the
 model. Lines from the noisy run::
@@ -179,6 +185,21 @@ What failed
     counter 0x15 RX_OVERFLOW is 1433, expected 143 within 39
     counter 0x33 MERGE_LOST is 1429, expected 143 within 39
     simulated 164.515 ms in 958.6 s, 343824223 time slots, frames out 2 of 3 expected, pixel mismatches 585998
+- ``dr10_collimated_stall`` stops after the 70 ms decoder hold. Frame 0
+  came out exact, 297 blocks of frame 1 were decoded and frame 1 was
+  skipped, and then no frame came out in the remaining 150 ms. The merge
+  accepted 1,771 datagrams against the model's 3,324, the ports overflowed
+  on 1,819 against 269, and ``MERGE_LOST``, ``BLOCKS_LOST`` and
+  ``TILES_DAMAGED`` stayed at zero. The 14 jobs beyond those of frames 0 and
+  1 belong to tiles that never closed. We did not find the cause in this
+  run. At 512 x 256 the scenario is in the short list and is not a listed
+  miss.
+
+  ::
+
+    counter 0x40 FRAMES_OUT is 1, expected exactly 5
+    counter 0x15 RX_OVERFLOW is 1819, expected 269 within 71
+    counter 0x33 MERGE_LOST is 0, expected 269 within 71
 
 The RTL spends 6.8 to 7.4 M cycles a frame more than the model on the
 nominal and noisy scenes, and 14.6 to 15.6 M more on the collimated scene.
@@ -222,4 +243,5 @@ Not run
 
 - ``make bench-full`` as one target, and any run from a clean checkout.
 - Runs on a second seed.
-- The six scenarios side by side, because of the two-core limit.
+- The six scenarios side by side, because of the two-core limit. The whole
+  set took 55 min 44 s of wall time two at a time.

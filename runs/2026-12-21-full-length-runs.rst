@@ -220,8 +220,9 @@ A run with expected frames fails when the count saw no job or no done
 handshake, when every ``done_cycles`` read was zero, when a done came from a
 decoder with no job, or when a decoder reports more cycles than passed since
 its job. In every full-length run the count of done handshakes equals the
-count of jobs, and the cycles from job to done seen by the bench exceed the
-sum of ``done_cycles`` by about two cycles a job.
+count of jobs. In the five runs without a decoder hold, the cycles from job
+to done seen by the bench exceed the sum of ``done_cycles`` by two cycles a
+job.
 
 We planted a fault by hand in a copy of the harness that set the sampled
 done handshakes to zero, rebuilt only the harness, and ran

@@ -471,8 +471,10 @@ module path_merge #(
         // An older stream is taken up only once the current one has been
         // absent for 10 ms, because a link may still hold the stream before a
         // restart. A second newer stream waits behind the pending switch.
-        if (tests.pending)
-          outcome = tests.pending_stall ? STALL : DROP_OLD_STREAM;
+        if (tests.pending && tests.pending_stall)
+          outcome = STALL;
+        else if (tests.pending)
+          outcome = DROP_OLD_STREAM;
         else if (!tests.may_switch)
           outcome = DROP_OLD_STREAM;
         else if (!live[stage2.port])

@@ -416,7 +416,7 @@ class Bench {
     if (clock) return;
 
     sample_.job = root->receiver_top__DOT__job_valid__VforceRd & root->receiver_top__DOT__job_ready__VforceRd;
-    sample_.done = root->receiver_top__DOT__done_valid__VforceRd & root->receiver_top__DOT__done_ready__VforceRd;
+    sample_.done = root->receiver_top__DOT__done_valid__VforceRd & root->receiver_top__DOT__done_ready;
     sample_.event = root->receiver_top__DOT__ev_valid && root->receiver_top__DOT__ev_ready;
     sample_.close = root->receiver_top__DOT__ev_tile_close;
     sample_.entry = root->receiver_top__DOT__ev_entry;

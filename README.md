@@ -44,9 +44,10 @@ Met:
   `sram_ctrl_core` 227.2 against 200, the bridges' `dec_clk` side 147.3 and 154.9 against 125,
   `rx_port` 195.2 and `tx_status` 204.0 against 167, and the dispatcher, parser, register bus and
   video output above their targets.
-- Throughput: a bridge client takes requests back to back (0.80 a cycle alone, 0.94 for four or more
-  clients). Three full-size noisy frames (1536 x 1536, 30 frame/s) decode bit-exactly on the
-  top-level bench with no frame skipped and a latency of 1.74 ms (sources of commit `c88f185`).
+- Full-length runs at 1536 x 1536 and 30 frame/s on the top-level bench (`runs/2026-12-21-full-length-runs.rst`,
+  RTL of commit `fb6a520`): the nominal, noisy and one-link-lost streams come out bit-exact with no
+  frame skipped and a latency of at most 1.75 ms; the collimated stream is bit-exact too. A bridge
+  client takes requests back to back (0.80 a cycle alone, 0.94 for four or more clients).
 - The top-level bench holds the decoders from the bench only, and `dr10_collimated_stall` (DR-10)
   and `murphi_c2_held_slot_restart` pass. Two guard bits (DR-20), a head that returns with a lower
   stream number (DR-21), two newer streams at once, old-stream drops counted as late, and the
@@ -73,6 +74,15 @@ Open (known issues):
   fixes made after that run (bus turnaround in the issue registers, registered port-reset flags ahead
   of their synchronizers, counter mirror captured in `dec_clk`) were not placed and routed, because a
   seed now takes about 100 minutes.
+- The decoders' own cycle counts miss the budget of 80% of the array: the nominal scene takes 41.6 to
+  42.1 M cycles a frame and the noisy scene 46.9 to 47.1 M against 40 M (104% and 118%), 6.8 to 7.4 M
+  more than the model's cycle rules, most likely waits on SRAM A that the rules do not count
+  (not measured per block). Frames still come out on time.
+- At full size, `collimated_paced` misses its latency check against the model (2.56 ms against
+  0.75 ms, within 0.5 ms), `burst_ring_full` overflows the receive FIFOs ten times more than the model
+  (one frame degraded, one skipped), and `dr10_collimated_stall` stopped after its decoder hold; the
+  bench's hold then also forced `done_ready`, which dropped the dispatcher's acknowledge and is now
+  left alone, and the full-size runs were not repeated.
 - `path_merge` reaches 146.9 to 155.9 MHz out of context on seven seeds against 200 MHz, below its
   150 MHz clock on three of them, since the DR-21 rules. Its worst paths are the 32-bit release-range
   and reader compares.

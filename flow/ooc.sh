@@ -21,9 +21,9 @@ for setting in ${OOC_PARAMETERS:-}; do parameters="$parameters -G $setting"; don
 # Without pins there are no I/O cells, so I/O register requests are dropped.
 # Synthesis maps short adders as flow/synth.sh does.
 yosys -q -l "$out/synth.log" -p "read_slang --empty-blackboxes --top $unit$parameters $sources; \
-  attrmap -remove syn_useioff; synth_ecp5 -nowidelut -cmp2softlogic -top $unit -run :map_gates; \
+  attrmap -remove syn_useioff; synth_ecp5 -nowidelut -top $unit -run :map_gates; \
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=10 %i; opt -fast; \
-  synth_ecp5 -nowidelut -cmp2softlogic -top $unit -run map_gates: -json $out/$unit.json; \
+  synth_ecp5 -nowidelut -top $unit -run map_gates: -json $out/$unit.json; \
   tee -q -o $out/utilisation.txt stat"
 
 # The miss is judged by timing_report.py, so nextpnr may finish on a failing

@@ -18,14 +18,17 @@ sources=$(flow/rtl_files.sh receiver_top)
 # the end. That takes 15 minutes instead of 21 to 33 and costs about 4% more
 # logic cells, but the flat netlist did not finish routing in the time the
 # modular one took.
+# -cmp2softlogic is left out because the yosys 0.69 mapping behind it turns
+# a compare with the constant on the left into its non-strict form (2 < x
+# becomes 2 <= x). tb/gate/compare_check.sh proves the compares of this flow.
 parameters=${SYNTH_PARAMETERS:-}
 yosys -q -l "$out/synth.log" -p "read_slang $parameters --best-effort-hierarchy --empty-blackboxes \
     --top receiver_top $sources; \
   hierarchy -top receiver_top; \
   setattr -mod -set keep_hierarchy 1 t1_decoder* idwt53* j2k_parser* path_merge* cb_dispatch* mem_bridge*; \
-  synth_ecp5 -nowidelut -cmp2softlogic -top receiver_top -run :map_gates; \
+  synth_ecp5 -nowidelut -top receiver_top -run :map_gates; \
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=10 %i; opt -fast; \
-  synth_ecp5 -nowidelut -cmp2softlogic -top receiver_top -run map_gates:; \
+  synth_ecp5 -nowidelut -top receiver_top -run map_gates:; \
   flatten; opt_clean; \
   write_json $out/receiver_top.json; \
   tee -q -o $out/utilisation.txt stat"

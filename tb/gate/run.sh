@@ -29,9 +29,9 @@ esac
 # The mapping steps are those of flow/synth.sh.
 yosys -q -l "$out/synth.log" -p "read_slang --best-effort-hierarchy --empty-blackboxes --top $top rtl/lib/ecp5_cells.sv $sources; \
   hierarchy -top $top; \
-  synth_ecp5 -nowidelut -cmp2softlogic -top $top -run :map_gates; \
+  synth_ecp5 -nowidelut -top $top -run :map_gates; \
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=10 %i; opt -fast; \
-  synth_ecp5 -nowidelut -cmp2softlogic -top $top -run map_gates:; \
+  synth_ecp5 -nowidelut -top $top -run map_gates:; \
   flatten; opt_clean; \
   write_verilog -noattr $out/netlist.v; tee -q -o $out/utilisation.txt stat" > /dev/null 2>&1 ||
   { echo "FAIL synthesis of $top, see $out/synth.log"; exit 1; }

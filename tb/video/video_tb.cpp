@@ -327,7 +327,12 @@ struct Bench {
         }
         if (p->deliver < p->wide * p->high) closed = true;
         const uint64_t got_damage = uint64_t(field(2)) | (uint64_t(field(3)) << 24);
-        if (got_damage != damage) fail("damage map of frame " + std::to_string(number));
+        if (got_damage != damage) {
+            char maps[64];
+            std::snprintf(maps, sizeof maps, " %09llx, expected %09llx", (unsigned long long)got_damage,
+                          (unsigned long long)damage);
+            fail("damage map of frame " + std::to_string(number) + maps);
+        }
         const int skipped = field(8);
         const int flags = field(4);
         const int want_flags = (damage ? 1 : 0) | (closed ? 2 : 0) | (skipped ? 4 : 0);

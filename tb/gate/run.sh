@@ -26,12 +26,14 @@ case $unit in
 esac
 
 # NETLIST
-# The mapping steps are those of flow/synth.sh.
+# The mapping steps and options are those of flow/synth.sh.
+options=$(grep -o 'synth_ecp5 [^;]*-run :map_gates' flow/synth.sh | head -n 1 | sed 's/^synth_ecp5 //; s/-top [^ ]* //; s/-run :map_gates//')
+test -n "$options" || { echo "FAIL no synth_ecp5 options found in flow/synth.sh"; exit 1; }
 yosys -q -l "$out/synth.log" -p "read_slang --best-effort-hierarchy --empty-blackboxes --top $top rtl/lib/ecp5_cells.sv $sources; \
   hierarchy -top $top; \
-  synth_ecp5 -nowidelut -top $top -run :map_gates; \
+  synth_ecp5 $options -top $top -run :map_gates; \
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=10 %i; opt -fast; \
-  synth_ecp5 -nowidelut -top $top -run map_gates:; \
+  synth_ecp5 $options -top $top -run map_gates:; \
   flatten; opt_clean; \
   write_verilog -noattr $out/netlist.v; tee -q -o $out/utilisation.txt stat" > /dev/null 2>&1 ||
   { echo "FAIL synthesis of $top, see $out/synth.log"; exit 1; }

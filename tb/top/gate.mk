@@ -6,7 +6,7 @@ GATE_SEED     ?= $(BENCH_SEED)
 GATE_TIMEOUT  ?= 14400
 GATE_JOBS     ?= 2
 
-.PHONY: gate-smoke gate-run
+.PHONY: gate-smoke gate-run gate-units
 
 # GATE-LEVEL SMOKE TEST
 # Outside CI: the netlist of make synth runs the shortest CI scenario in the
@@ -55,3 +55,11 @@ gate-run: $(GATE_BUILD)/obj/bench $(BENCH_VECTORS)/scenarios.txt
 	  { echo "gate: the netlist uses the library's TRELLIS_IO"; exit 1; }
 	python3 tb/top/run_bench.py --bench $(GATE_BUILD)/obj/bench --vectors $(BENCH_VECTORS) --names $(BENCH_LIST) \
 	  --only $(GATE_SCENARIO) --jobs 1 --seed $(GATE_SEED) --timeout $(GATE_TIMEOUT) --log $(GATE_BUILD)/runs
+
+# UNIT NETLISTS
+# Compares against constants through the options of flow/synth.sh, then the
+# idwt53 and video benches on netlists mapped the same way.
+gate-units:
+	tb/gate/compare_check.sh $(GATE_BUILD)/compare
+	tb/gate/run.sh idwt $(GATE_BUILD)/idwt
+	tb/gate/run.sh video $(GATE_BUILD)/video

@@ -3178,8 +3178,10 @@ Flow
 library as files, and every other RTL folder as a library path, so a unit that is being edited cannot break
 the synthesis of another. One module per file, named after the module, is therefore required.
 
-- ``flow/synth.sh`` runs ``read_slang`` and ``synth_ecp5 -nowidelut -cmp2softlogic``, and maps adders and
-  compares of up to 10 bits to LUTs, because nextpnr adds about six logic cells to every carry chain. The
+- ``flow/synth.sh`` runs ``read_slang`` and ``synth_ecp5 -nowidelut``, and maps adders and
+  compares of up to 10 bits to LUTs, because nextpnr adds about six logic cells to every carry chain.
+  ``-cmp2softlogic`` is not used, because in yosys 0.69 its mapping turns a compare with the constant on
+  the left into its non-strict form. ``tb/gate/compare_check.sh`` proves the compares of the flow. The
   large units keep their hierarchy during synthesis and are flattened at the end, which takes about 15
   minutes instead of 21 to 33 and costs about 4% more logic cells. A flat netlist of the same design did
   not finish routing in the time the modular one took, so ``make pnr`` places and routes the modular one.

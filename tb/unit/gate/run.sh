@@ -10,8 +10,13 @@ test -x "$vectors" || { echo "FAIL $vectors is missing"; exit 1; }
 test -f "$share/ecp5/cells_sim.v" || { echo "FAIL no ECP5 cell models under $share/ecp5"; exit 1; }
 
 # NETLIST
+# Mapped with the options and the adder step of flow/synth.sh.
+options=$(grep -o 'synth_ecp5 [^;]*-run :map_gates' flow/synth.sh | head -n 1 | sed 's/^synth_ecp5 //; s/-top [^ ]* //; s/-run :map_gates//')
+test -n "$options" || { echo "FAIL no synth_ecp5 options found in flow/synth.sh"; exit 1; }
 yosys -q -l "$out/synth.log" -p "read_slang --top t1_decoder rtl/lib/ecp5_cells.sv $rtl; \
-  synth_ecp5 -nowidelut -top t1_decoder; write_verilog -noattr $out/t1_decoder_gate.v" > /dev/null 2>&1 ||
+  synth_ecp5 $options -top t1_decoder -run :map_gates; \
+  techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=10 %i; opt -fast; \
+  synth_ecp5 $options -top t1_decoder -run map_gates:; write_verilog -noattr $out/t1_decoder_gate.v" > /dev/null 2>&1 ||
   { echo "FAIL synthesis, see $out/synth.log"; exit 1; }
 grep -E '^\s+[0-9]+\s+(LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4)$' "$out/synth.log" | tail -n 5 | tr -s ' ' |
   tr '\n' ',' | sed 's/^/netlist:/; s/,$/\n/'

@@ -40,7 +40,7 @@ yosys -q -l "$out/synth.log" -p "read_slang --best-effort-hierarchy --empty-blac
 python3 tb/unit/gate/fit_dp16kd.py "$out/netlist.v" tb/unit/gate/dp16kd_gate.sv "$out/${top}_gate.v" || exit 1
 
 # BENCH
-verilator --cc --exe --build -O2 -j 2 --top-module $top -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+verilator --cc --exe --build -O2 -j 1 --top-module $top -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   -Wno-MODDUP -I"$share/ecp5" -Mdir "$out/obj" -CFLAGS "-O2 -std=c++17 -I$root/model" \
   tb/unit/gate/dp16kd_gate.sv "$share/ecp5/cells_sim.v" "$out/${top}_gate.v" $bench > "$out/verilate.log" 2>&1 ||
   { tail -20 "$out/verilate.log"; echo "FAIL gate-level build of $top"; exit 1; }

@@ -57,9 +57,10 @@ gate-run: $(GATE_BUILD)/obj/bench $(BENCH_VECTORS)/scenarios.txt
 	  --only $(GATE_SCENARIO) --jobs 1 --seed $(GATE_SEED) --timeout $(GATE_TIMEOUT) --log $(GATE_BUILD)/runs
 
 # UNIT NETLISTS
-# Compares against constants through the options of flow/synth.sh, then the
-# idwt53 and video benches on netlists mapped the same way.
+# Compares against constants through the options of flow/synth.sh, line_ram in
+# both branches, then the idwt53 and video benches on netlists mapped the same way.
 gate-units:
 	tb/gate/compare_check.sh $(GATE_BUILD)/compare
+	tb/gate/line_ram.sh $(GATE_BUILD)/line_ram
 	tb/gate/run.sh idwt $(GATE_BUILD)/idwt
 	tb/gate/run.sh video $(GATE_BUILD)/video

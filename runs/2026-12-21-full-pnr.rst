@@ -136,6 +136,12 @@ for the first run; this run's full list is in each seed's ``summary.txt``.
 Not done or not checked
 -----------------------
 
+- The netlist of this run was synthesized with ``-cmp2softlogic``, whose
+  mapping in yosys 0.69 turns a compare with the constant on the left into
+  its non-strict form (148 compares, in the decoders' termination window and
+  the frame sequencer's tile grid), so it was functionally wrong. The flow no
+  longer uses the option (commit 29e702c); the netlist without it packs to
+  79,182 logic cells, 16 more, and has not been placed and routed.
 - No seed meets every clock, so ``make pnr`` packs no bitstream.
 - The fixes named above (turnaround in the issue registers, registered
   port-reset flags, mirror capture, and the later RTL of the day) were not

@@ -27,7 +27,11 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 
 ## State
 
-CI_LINE
+The last local clean-clone CI run (`.ci/run` with an empty HOME, `env -i`) checked commit `1455db8`:
+18 stages passed, 0 failed, in 16.2 minutes of wall time. Later commits change documents and the list
+of known top-level misses only. Each figure below names its run in `runs/` and the commit it comes
+from. Release 1.0 is not reached: timing closure, the decoder cycle budget, the stop after a decoder
+hold and three of the full-size runs are open.
 
 Met:
 
@@ -48,8 +52,7 @@ Met:
   RTL of commit `fb6a520`): the nominal, noisy and one-link-lost streams come out bit-exact with no
   frame skipped and a latency of at most 1.75 ms; the collimated stream is bit-exact too. A bridge
   client takes requests back to back (0.80 a cycle alone, 0.94 for four or more clients).
-- The top-level bench holds the decoders from the bench only, and `dr10_collimated_stall` (DR-10)
-  and `murphi_c2_held_slot_restart` pass. Two guard bits (DR-20), a head that returns with a lower
+- The top-level bench can hold the decoders from the bench only. Two guard bits (DR-20), a head that returns with a lower
   stream number (DR-21), two newer streams at once, old-stream drops counted as late, and the
   per-slot release rule in the Murphi pipeline model (DR-26, `make model` passes) are built and
   tested. CI runs a corruption scenario and a port reset in mid-burst besides the three short
@@ -80,17 +83,26 @@ Open (known issues):
   (not measured per block). Frames still come out on time.
 - At full size, `collimated_paced` misses its latency check against the model (2.56 ms against
   0.75 ms, within 0.5 ms), `burst_ring_full` overflows the receive FIFOs ten times more than the model
-  (one frame degraded, one skipped), and `dr10_collimated_stall` stopped after its decoder hold; the
-  bench's hold then also forced `done_ready`, which dropped the dispatcher's acknowledge and is now
-  left alone, and the full-size runs were not repeated.
+  (one frame degraded, one skipped), and `dr10_collimated_stall` stopped after its decoder hold.
+- After a decoder hold the receiver stops producing frames (`dr10_collimated_stall`, `murphi_c3`,
+  `murphi_c4`, seed 44 on commit `cfad805`). `dr10_collimated_stall` and `murphi_c2` passed with the
+  same hold before the registered dispatcher hand-offs were merged; the cause is not found, so DR-10
+  has no passing test on the current sources.
 - `path_merge` reaches 146.9 to 155.9 MHz out of context on seven seeds against 200 MHz, below its
   150 MHz clock on three of them, since the DR-21 rules. Its worst paths are the 32-bit release-range
   and reader compares.
-- `dr01_drop_fifo_busy`, `skipped_frame_reuse`, `murphi_c3_always_second_link` and
-  `murphi_c4_both_ports_reset_draining` differ from the model in timing (`tb/top/known_misses.txt`).
-- The gate-level smoke test (`make gate-smoke`) fails with pixel mismatches on the mem-to-pixel side
-  and its cause is not found yet.
+- `dr01_drop_fifo_busy` and `skipped_frame_reuse` reach their conditions and keep every fixed rule,
+  but lose more datagrams to receive FIFO overflow during line-rate bursts than the model, so tiles
+  the model decoded come out zero-filled (`tb/top/known_misses.txt`).
+- The gate-level smoke test (`make gate-smoke`) failed with pixel mismatches. The cause was the flow:
+  yosys 0.69's `-cmp2softlogic` mapping turns a compare with the constant on the left into its
+  non-strict form (148 compares, in the decoders and the frame sequencer). The flow no longer uses it,
+  `make gate-units` (a SAT check of constant compares under the flow's options, `line_ram`, `idwt53`
+  and the video pair on their netlists) passes, and the whole-netlist smoke test has not finished on
+  the fixed netlist.
 - The SRAM and RGMII budgets rest on assumed part and board figures; the write-to-read direction of the
   SRAM bus overlaps if the part's tCLZ is below 3.93 ns, which the budget does not give. No hardware
   has been run.
-- `make test` runs its stages side by side; CI_TIME
+- `make test` runs its stages side by side (at most four at once) and took 16.2 minutes on this
+  machine; on two cores it took 27.8 minutes, over the 20-minute aim. Synthesis and the top-level
+  bench are the longest stages.

@@ -7,7 +7,7 @@ from collections import defaultdict
 
 SEQUENTIAL_INPUTS = ("DI", "M", "CE", "LSR")
 COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_COMB"}
-MEMORY_READ = {"TRELLIS_DPR16X4": ("DO",)}
+MEMORY_READ = {"TRELLIS_DPR16X4"}
 
 # Cells whose flip-flops may take a signal of another clock, and the kind of
 # crossing each stands for. Everything else that samples another clock fails.

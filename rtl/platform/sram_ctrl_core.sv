@@ -43,16 +43,12 @@ module sram_ctrl_core #(
   logic [PORTS-1:0][REQUEST-1:0] hold_word;
   logic [PORTS-1:0]              accept;
   logic [PORTS-1:0]              hold_next;
-  logic [PORTS-1:0]              hold_write;   // copy of each holding register's write bit
 
   assign accept = req_valid & req_ready;
 
   always_ff @(posedge mem_clk) begin
     for (int p = 0; p < PORTS; p++)
-      if (accept[p]) begin
-        hold_word[p]  <= {req_write[p], req_addr[p], req_wdata[p], req_byte_en[p]};
-        hold_write[p] <= req_write[p];
-      end
+      if (accept[p]) hold_word[p] <= {req_write[p], req_addr[p], req_wdata[p], req_byte_en[p]};
   end
 
   // ARBITRATION
@@ -64,7 +60,7 @@ module sram_ctrl_core #(
   logic [PORTS-1:0] granted;
   logic [PW-1:0]    choice_next;
   logic             found_next;
-  logic             chosen_write;   // the port chosen last cycle holds a write
+  logic [REQUEST-1:0]   chosen_word;    // the request of the port chosen last cycle
   logic                 issue_valid;
   logic                 issue_write;
   logic [ADDR_BITS-1:0] issue_addr;
@@ -98,13 +94,8 @@ module sram_ctrl_core #(
   // still releases them (tCHZ). Such a write is taken into the issue
   // registers but held there for one idle cycle, and the arbiter skips that
   // cycle. The test uses registers only, so it stays off the arbiter's path.
-  always_comb begin
-    chosen_write = 1'b0;
-    for (int p = 0; p < PORTS; p++)
-      if (choice == PW'(p)) chosen_write = hold_write[p];
-  end
-
-  assign turnaround = found && chosen_write && issue_valid && !issue_write && !parked;
+  assign chosen_word = hold_word[choice];
+  assign turnaround  = found && chosen_word[REQUEST-1] && issue_valid && !issue_write && !parked;
 
   always_ff @(posedge mem_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,7 +131,7 @@ module sram_ctrl_core #(
 
   always_ff @(posedge mem_clk) begin
     if (!parked) begin
-      {issue_write, issue_addr, issue_wdata, issue_byte_en} <= hold_word[choice];
+      {issue_write, issue_addr, issue_wdata, issue_byte_en} <= chosen_word;
       issue_port <= choice;
     end
   end

@@ -27,10 +27,9 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 
 ## State
 
-The last local clean-clone CI run (`.ci/run` with an empty HOME, `env -i`) checked commit `1455db8`:
-18 stages passed, 0 failed, in 16.2 minutes of wall time. Later commits change documents and the list
-of known top-level misses only. Each figure below names its run in `runs/` and the commit it comes
-from. Release 1.0 is not reached: timing closure, the decoder cycle budget, the stop after a decoder
+The last local clean-clone CI run (`.ci/run` with an empty HOME, `env -i`) checked commit `75da563`:
+18 stages passed, 0 failed, in 14.5 minutes of wall time. Each figure below names its run in `runs/`
+and the commit it comes from. Release 1.0 is not reached: timing closure, the decoder cycle budget, the stop after a decoder
 hold and three of the full-size runs are open.
 
 Met:
@@ -103,6 +102,6 @@ Open (known issues):
 - The SRAM and RGMII budgets rest on assumed part and board figures; the write-to-read direction of the
   SRAM bus overlaps if the part's tCLZ is below 3.93 ns, which the budget does not give. No hardware
   has been run.
-- `make test` runs its stages side by side (at most four at once) and took 16.2 minutes on this
+- `make test` runs its stages side by side (at most four at once) and took 14.5 to 16.2 minutes on this
   machine; on two cores it took 27.8 minutes, over the 20-minute aim. Synthesis and the top-level
   bench are the longest stages.

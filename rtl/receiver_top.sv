@@ -283,12 +283,12 @@ module receiver_top #(
   logic [CLIENTS-1:0][18:0] da_req_addr;
   logic [CLIENTS-1:0][35:0] da_req_wdata;
   logic [CLIENTS-1:0][3:0]  da_req_byte_en;
-  logic [35:0]              da_rsp_rdata;
+  logic [CLIENTS-1:0][35:0] da_rsp_rdata;
   logic [CLIENTS-1:0]       db_req_valid, db_req_ready, db_req_write, db_rsp_valid;
   logic [CLIENTS-1:0][20:0] db_req_addr;
   logic [CLIENTS-1:0][35:0] db_req_wdata;
   logic [CLIENTS-1:0][3:0]  db_req_byte_en;
-  logic [35:0]              db_rsp_rdata;
+  logic [CLIENTS-1:0][35:0] db_rsp_rdata;
 
   logic        ev_valid, ev_ready, ev_tile_close;
   logic [6:0]  ev_entry;
@@ -341,11 +341,11 @@ module receiver_top #(
     .rb_req_valid(db_req_valid[0]), .rb_req_ready(db_req_ready[0]),
     .rb_req_write(db_req_write[0]), .rb_req_addr(db_req_addr[0]),
     .rb_req_wdata(db_req_wdata[0]), .rb_req_byte_en(db_req_byte_en[0]),
-    .rb_rsp_valid(db_rsp_valid[0]), .rb_rsp_rdata(db_rsp_rdata),
+    .rb_rsp_valid(db_rsp_valid[0]), .rb_rsp_rdata(db_rsp_rdata[0]),
     .ra_req_valid(da_req_valid[0]), .ra_req_ready(da_req_ready[0]),
     .ra_req_write(da_req_write[0]), .ra_req_addr(da_req_addr[0]),
     .ra_req_wdata(da_req_wdata[0]), .ra_req_byte_en(da_req_byte_en[0]),
-    .ra_rsp_valid(da_rsp_valid[0]), .ra_rsp_rdata(da_rsp_rdata),
+    .ra_rsp_valid(da_rsp_valid[0]), .ra_rsp_rdata(da_rsp_rdata[0]),
     .ev_valid, .ev_ready, .ev_tile_close, .ev_entry, .ev_block, .ev_sequence, .ev_frame,
     .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,
     .ev_closed_by_loss, .hold_valid, .hold_sequence,
@@ -426,11 +426,11 @@ module receiver_top #(
       .a_req_valid(da_req_valid[d+1]), .a_req_ready(da_req_ready[d+1]),
       .a_req_write(da_req_write[d+1]), .a_req_addr(da_req_addr[d+1]),
       .a_req_wdata(da_req_wdata[d+1]), .a_req_byte_en(da_req_byte_en[d+1]),
-      .a_rsp_valid(da_rsp_valid[d+1]), .a_rsp_rdata(da_rsp_rdata),
+      .a_rsp_valid(da_rsp_valid[d+1]), .a_rsp_rdata(da_rsp_rdata[d+1]),
       .b_req_valid(db_req_valid[d+1]), .b_req_ready(db_req_ready[d+1]),
       .b_req_write(db_req_write[d+1]), .b_req_addr(db_req_addr[d+1]),
       .b_req_wdata(db_req_wdata[d+1]), .b_req_byte_en(db_req_byte_en[d+1]),
-      .b_rsp_valid(db_rsp_valid[d+1]), .b_rsp_rdata(db_rsp_rdata)
+      .b_rsp_valid(db_rsp_valid[d+1]), .b_rsp_rdata(db_rsp_rdata[d+1])
     );
     end
   end

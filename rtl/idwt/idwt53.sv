@@ -193,7 +193,14 @@ module idwt53 (
   end
 
   assign tile_req_valid = state == REQUEST;
-  assign tile_written   = finish;
+
+  // The frame sequencer sits far from the wavelet on the die, so the tile end
+  // reaches it from a register. It is in IDLE by then and asks for no grant
+  // before the sequencer has seen the tile written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) tile_written <= 1'b0;
+    else        tile_written <= finish;
+  end
 
   // Tile cycle count for throughput checks
   logic [19:0] cycle_count;

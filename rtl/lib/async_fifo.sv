@@ -96,7 +96,21 @@ module async_fifo #(
 
   assign wr_full     = full_q;
   assign wr_free     = free_q;
-  assign wr_ready    = wr_rst_n && wr_live && !full_q;
+  // Ready is cleared through a flip-flop's asynchronous reset instead of a
+  // gate on wr_rst_n, which would put the reset net across the die into
+  // every writer's path. live_q equals wr_live outside reset.
+  /* verilator lint_off PROCASSINIT */
+  logic live_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) live_q <= 1'b0;
+    else           live_q <= &wr_settle[2:0];
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign wr_ready    = live_q && !full_q;
   assign wr_push     = wr_valid && wr_ready;
   assign wr_ptr_next = wr_push ? wr_ptr_plus1 : wr_ptr;
 

@@ -28,7 +28,18 @@ module handshake_sync #(
   // SOURCE SIDE
   sync_bit u_ack_sync (.clk(src_clk), .rst_n(1'b1), .d(acknowledge), .q(src_ack));
 
-  assign src_ready = src_rst_n && !request && !src_ack;
+  // Ready is cleared through a flip-flop's asynchronous reset, which keeps
+  // the reset net off the source's data paths.
+  /* verilator lint_off PROCASSINIT */
+  logic src_live = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) src_live <= 1'b0;
+    else            src_live <= 1'b1;
+  end
+
+  assign src_ready = src_live && !request && !src_ack;
 
   always_ff @(posedge src_clk) begin
     if (src_valid && src_ready) begin

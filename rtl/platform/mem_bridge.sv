@@ -3,7 +3,8 @@ module mem_bridge #(
   parameter int CLIENTS   = 2,
   parameter int ADDR_BITS = 19,
   parameter int CREDITS   = 16,  // requests in flight through the bridge
-  parameter int GROUP     = 4    // clients per request mux group
+  parameter int GROUP     = 4,   // clients per request mux and response group
+  parameter int LEAD      = 1    // clients of the first response group
 ) (
   input  logic                             dec_clk,
   /* verilator lint_off SYNCASYNCNET */
@@ -18,7 +19,7 @@ module mem_bridge #(
   input  logic [CLIENTS-1:0][35:0]         req_wdata,
   input  logic [CLIENTS-1:0][3:0]          req_byte_en,
   output logic [CLIENTS-1:0]               rsp_valid,
-  output logic [35:0]                      rsp_rdata,
+  output logic [CLIENTS-1:0][35:0]         rsp_rdata,   // valid with the client's rsp_valid
 
   input  logic                             mem_clk,
   input  logic                             mem_rst_n,
@@ -36,6 +37,7 @@ module mem_bridge #(
   localparam int QW      = $clog2(CREDITS);
   localparam int REQUEST = 1 + ADDR_BITS + 36 + 4;
   localparam int GROUPS  = (CLIENTS + GROUP - 1) / GROUP;
+  localparam int ANSWER_GROUPS = 1 + (CLIENTS - LEAD + GROUP - 1) / GROUP;
   // The response FIFO is twice the credit count, because its write side
   // sees the read pointer a few cycles late and must never look full.
   localparam int DEPTH   = 2 * CREDITS;
@@ -234,7 +236,9 @@ module mem_bridge #(
   logic [35:0]    response_data;
   logic           deliver;
   logic [CLIENTS-1:0] rsp_valid_q;
-  logic [35:0]    rsp_rdata_q;
+  logic [CW-1:0]  answer_client;
+  logic [ANSWER_GROUPS-1:0] answer_group;
+  logic [ANSWER_GROUPS-1:0][35:0] group_rdata;
 
   always_comb begin
     granted_client = '0;
@@ -268,13 +272,35 @@ module mem_bridge #(
     end
   end
 
+  // RESPONSE DATA
+  // Each group of clients gets its own copy of the response register, which
+  // can then be placed near its group instead of one register driving the
+  // whole decoder array. A copy loads only for its own group, so synthesis
+  // cannot merge the copies.
+  assign answer_client = order[order_head[QW-1:0]];
+
+  always_comb begin
+    answer_group = '0;
+    for (int c = 0; c < CLIENTS; c++)
+      if (answer_client == CW'(c)) answer_group[answer_index(c)] = deliver;
+  end
+
   always_ff @(posedge dec_clk) begin
     if (popping) order[order_tail[QW-1:0]] <= granted_client;
-    rsp_rdata_q <= voiding || flush ? '0 : response_data;
+    for (int g = 0; g < ANSWER_GROUPS; g++)
+      if (voiding || flush)     group_rdata[g] <= '0;
+      else if (answer_group[g]) group_rdata[g] <= response_data;
   end
 
   assign rsp_valid = rsp_valid_q;
-  assign rsp_rdata = rsp_rdata_q;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) rsp_rdata[c] = group_rdata[answer_index(c)];
+  end
+
+  function automatic int answer_index(int client);
+    return client < LEAD ? 0 : 1 + (client - LEAD) / GROUP;
+  endfunction
 
   // CROSSINGS
   logic [REQUEST-1:0] request_out;

@@ -34,44 +34,56 @@ module sram_ctrl_core #(
   // delay counts twice, and moves into mem_clk on the fourth.
   localparam int LATENCY = 5;
 
-  // PORT REGISTERS
-  // Every port takes its request into a holding register, and req_ready comes
-  // straight from a flip-flop, so no path runs from one client through the
-  // arbiter back into a client. Ready stays high while the port is empty or
-  // its request leaves in the next cycle, which keeps one request per cycle.
-  logic [PORTS-1:0]              hold_valid;
-  logic [PORTS-1:0][REQUEST-1:0] hold_word;
-  logic [PORTS-1:0]              accept;
-  logic [PORTS-1:0]              hold_next;
+  // PORT BUFFERS
+  // Two entries per port. The arbiter decides from registers only, so no
+  // path runs from a client's req_valid into the round robin, and ready is
+  // raised when the entry granted for the next cycle makes room, which keeps
+  // one request per cycle for a single port. req_ready comes straight from a
+  // flip-flop.
+  logic [REQUEST-1:0] slot_word [PORTS][2];
+  logic [PORTS-1:0]   write_slot;
+  logic [PORTS-1:0]   read_slot;
+  logic [1:0]         count [PORTS];
+  logic [1:0]         count_next [PORTS];
+  logic [PORTS-1:0]   accept;
+  logic [PORTS-1:0]   granted;     // its head entry leaves in this cycle
+  logic [PORTS-1:0]   eligible;    // an entry still waits after this cycle
 
   assign accept = req_valid & req_ready;
 
   always_ff @(posedge mem_clk) begin
     for (int p = 0; p < PORTS; p++)
-      if (accept[p]) hold_word[p] <= {req_write[p], req_addr[p], req_wdata[p], req_byte_en[p]};
+      if (accept[p])
+        slot_word[p][write_slot[p]] <= {req_write[p], req_addr[p], req_wdata[p], req_byte_en[p]};
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      count_next[p] = count[p] + 2'(accept[p]) - 2'(granted[p]);
+      eligible[p]   = count[p][1] || (count[p][0] && !granted[p]);
+    end
   end
 
   // ARBITRATION
-  // Round robin over the holding registers, decided a cycle ahead from their
-  // next state. A waiting port is served within PORTS - 1 cycles.
-  logic [PW-1:0]    last_grant;   // as of the request leaving in this cycle
-  logic [PW-1:0]    choice;
-  logic             found;
-  logic [PORTS-1:0] granted;
-  logic [PW-1:0]    choice_next;
-  logic             found_next;
-  logic [REQUEST-1:0]   chosen_word;    // the request of the port chosen last cycle
+  // Round robin over the ports that still hold a request after this cycle,
+  // decided a cycle ahead. The grant is registered together with the slot
+  // it reads. A waiting port is served within PORTS - 1 grants to the others.
+  logic [PW-1:0]        last_grant;   // as of the request leaving in this cycle
+  logic [PW-1:0]        choice;
+  logic                 found;
+  logic [PW-1:0]        choice_next;
+  logic                 found_next;
+  logic                 grant_next;
+  logic [1:0]           select [PORTS];
+  logic [REQUEST-1:0]   chosen_word;    // the head entry leaving in this cycle
   logic                 issue_valid;
   logic                 issue_write;
   logic [ADDR_BITS-1:0] issue_addr;
   logic [35:0]          issue_wdata;
   logic [3:0]           issue_byte_en;
   logic [PW-1:0]        issue_port;
-  logic             parked;         // that write waits in the issue registers
-  logic             turnaround;
-
-  // The granted port's request leaves in this cycle.
-  assign hold_next = accept | (hold_valid & ~granted);
+  logic                 parked;         // that write waits in the issue registers
+  logic                 turnaround;
 
   // Scanning down from the farthest port leaves the nearest one chosen.
   always_comb begin
@@ -82,7 +94,7 @@ module sram_ctrl_core #(
     found_next  = 1'b0;
     for (int step = PORTS; step >= 1; step--) begin
       index = (int'(last_grant) + step) % PORTS;
-      if (hold_next[index]) begin
+      if (eligible[index]) begin
         choice_next = PW'(index);
         found_next  = 1'b1;
       end
@@ -94,25 +106,41 @@ module sram_ctrl_core #(
   // still releases them (tCHZ). Such a write is taken into the issue
   // registers but held there for one idle cycle, and the arbiter skips that
   // cycle. The test uses registers only, so it stays off the arbiter's path.
-  assign chosen_word = hold_word[choice];
-  assign turnaround  = found && chosen_word[REQUEST-1] && issue_valid && !issue_write && !parked;
+  always_comb begin
+    chosen_word = '0;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 2; k++)
+        chosen_word = chosen_word | ({REQUEST{select[p][k]}} & slot_word[p][k]);
+  end
+
+  assign turnaround = found && chosen_word[REQUEST-1] && issue_valid && !issue_write && !parked;
+  assign grant_next = found_next && !turnaround;
 
   always_ff @(posedge mem_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid <= '0;
       req_ready  <= '0;
       found      <= 1'b0;
       choice     <= '0;
       granted    <= '0;
+      write_slot <= '0;
+      read_slot  <= '0;
       last_grant <= PW'(PORTS - 1);
-    end else begin
-      hold_valid <= hold_next;
-      found      <= found_next && !turnaround;
-      choice     <= choice_next;
-      if (found_next && !turnaround) last_grant <= choice_next;
       for (int p = 0; p < PORTS; p++) begin
-        granted[p]   <= found_next && !turnaround && choice_next == PW'(p);
-        req_ready[p] <= !hold_next[p] || (found_next && !turnaround && choice_next == PW'(p));
+        count[p]  <= '0;
+        select[p] <= '0;
+      end
+    end else begin
+      found      <= grant_next;
+      choice     <= choice_next;
+      write_slot <= write_slot ^ accept;
+      read_slot  <= read_slot ^ granted;
+      if (grant_next) last_grant <= choice_next;
+      for (int p = 0; p < PORTS; p++) begin
+        count[p]     <= count_next[p];
+        granted[p]   <= grant_next && choice_next == PW'(p);
+        select[p][0] <= grant_next && choice_next == PW'(p) && (read_slot[p] ^ granted[p]) == 1'b0;
+        select[p][1] <= grant_next && choice_next == PW'(p) && (read_slot[p] ^ granted[p]) == 1'b1;
+        req_ready[p] <= !count_next[p][1] || (grant_next && choice_next == PW'(p));
       end
     end
   end

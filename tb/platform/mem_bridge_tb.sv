@@ -40,7 +40,7 @@ module mem_bridge_tb #(
   logic [CLIENTS-1:0][35:0]          req_wdata = '0;
   logic [CLIENTS-1:0][3:0]           req_byte_en = '0;
   logic [CLIENTS-1:0]                rsp_valid;
-  logic [35:0]                       rsp_rdata;
+  logic [CLIENTS-1:0][35:0]          rsp_rdata;
 
   logic                 mem_req_valid, mem_req_ready, mem_req_write, mem_rsp_valid;
   logic [ADDR_BITS-1:0] mem_req_addr;
@@ -198,12 +198,12 @@ module mem_bridge_tb #(
             fail($sformatf("client %0d: response without request", c));
           end else begin
             if (voiding) begin
-              if (rsp_rdata !== '0) fail($sformatf("client %0d: answer %h during the mem_clk reset", c, rsp_rdata));
+              if (rsp_rdata[c] !== '0) fail($sformatf("client %0d: answer %h during the mem_clk reset", c, rsp_rdata[c]));
             end else if (!expect_write[c][head[c] % 32]) begin
               mask = lane_mask(expect_known[c][head[c] % 32]);
               checked_reads++;
-              if ((rsp_rdata & mask) !== (expect_data[c][head[c] % 32] & mask))
-                fail($sformatf("client %0d: read %h, expected %h under %h", c, rsp_rdata,
+              if ((rsp_rdata[c] & mask) !== (expect_data[c][head[c] % 32] & mask))
+                fail($sformatf("client %0d: read %h, expected %h under %h", c, rsp_rdata[c],
                                expect_data[c][head[c] % 32], mask));
             end
             head[c]++;

@@ -94,7 +94,7 @@ module sram_ctrl_tb #(
     end else begin
       if (dut.u_core.found) begin
         port = int'(dut.u_core.choice);
-        word = dut.u_core.hold_word[port];
+        word = dut.u_core.chosen_word;
         a = int'(word[ADDR_BITS+39:40]) % SPAN;
         expect_write[port][issued[port] % 32] = word[ADDR_BITS+40];
         expect_data[port][issued[port] % 32]  = shadow[a];

@@ -45,7 +45,7 @@ TEST_AFTER := system-test:codec-test parser-test:codec-test t1-test:codec-test u
 
 .PHONY: test full model lint flow-test lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
         synth-diag pnr-diag \
-        pnr-seeds ooc
+        pnr-seeds ooc path-report
 
 test:
 	flow/run_stages.sh --after "$(TEST_AFTER)" $(TEST_STAGES)
@@ -90,6 +90,7 @@ flow-check:
 flow-test:
 	python3 flow/timing_report_test.py
 	python3 flow/crossings_test.py
+	python3 flow/path_report_test.py
 
 pins: synth flow-check
 	python3 tools/check_pins.py --lpf constraints/receiver.lpf --json $(BUILD)/synth/receiver_top.json \
@@ -114,6 +115,14 @@ pnr-seeds: synth
 	  > $(BUILD)/pnr-seeds.log 2>&1 || status=$$?; \
 	python3 flow/seed_table.py $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(seed)/report.json); \
 	exit $${status:-0}
+
+# Every failing endpoint of one routed seed, by clock and unit. PNR_DIR can
+# name the run of another checkout, the report is written here.
+PNR_DIR ?= $(BUILD)/pnr-$(SEED)
+path-report:
+	mkdir -p $(BUILD)
+	python3 flow/path_report.py $(PNR_DIR)/routed.json $(PNR_DIR)/net_delays.tsv \
+	  --targets "$$(sed -n 's/^targets=//p' flow/pnr.sh)" --log $(PNR_DIR)/pnr.log | tee $(BUILD)/paths-$(SEED).txt
 
 # Four-decoder build for real-I/O timing of every clock and crossing while
 # the full design does not fit. Its figures are never the release's.

@@ -360,7 +360,6 @@ def analyse(module, delays, targets):
 
     # Launch points
     arrival = {}
-    launch_clock = {}
     for name, model in models.items():
         for port, (clock_port, delay) in model.launch.items():
             if not used(cells[name], port):
@@ -375,7 +374,6 @@ def analyse(module, delays, targets):
             if clock is None:
                 continue
             arrival[node] = {clock: (delay + clock_pin_delay(name, clock_port), None)}
-            launch_clock[node] = clock
         for port in model.start:
             if used(cells[name], port):
                 arrival[pin(name, port)] = {ASYNC: (0.0, None)}
@@ -412,15 +410,14 @@ def analyse(module, delays, targets):
     unconstrained = defaultdict(int)
     for name, model in models.items():
         for port in model.end:
-            node = index.get((name, port))
-            for launch in arrival.get(node) or () if node is not None else ():
+            for launch in arrival.get(index.get((name, port)), ()):
                 if launch != ASYNC:
                     crossing[(launch, ASYNC)] += 1
         for port, (clock_port, setup) in model.capture.items():
             if not used(cells[name], port):
                 continue
             node = index.get((name, port))
-            times = arrival.get(node) if node is not None else None
+            times = arrival.get(node)
             if not times:
                 continue
             clock = clock_of(name, clock_port)
@@ -494,6 +491,8 @@ def main():
     for item in filter(None, args.targets.split(",")):
         name, value = item.split("=")
         targets[name] = 1000.0 / float(value)
+    if not targets:
+        fail("no clock targets given")
 
     module = read_netlist(args.routed)
     delays = read_delays(args.delays)

@@ -80,6 +80,8 @@ def group_name(port):
     return port.rstrip("0123456789")
 
 
+# Memories are named after their rows and columns (storage.0.8), so a part
+# that is not an identifier ends the scope one part earlier.
 def scope_of(name):
     parts = name.split(".")
     for index, part in enumerate(parts):
@@ -114,7 +116,7 @@ class Model:
         self.start = set()   # outputs starting unclocked paths
         self.end = set()     # inputs ending unclocked paths
         self.ignore = set()
-        self.key = {}        # pin -> table entry named in a failure
+        self.key = {}        # pin or arc -> table entry named in a failure
 
 
 def used(cell, port):
@@ -354,6 +356,8 @@ def analyse(module, delays, targets):
             edges[a].append((b, ("cell", delay, name, model.key.get((source, sink), f"{source}->{sink}"))))
             indegree[b] += 1
 
+    # As in nextpnr, the launching clock pin's delay is added and the
+    # capturing one's taken off. Both are zero on the global clock network.
     def clock_pin_delay(name, port):
         driver = clock_delay.get((name, port))
         return 0.0 if driver is None else net_delay(name, port, driver[0])

@@ -524,12 +524,15 @@ def main():
                 print(f"  {len(slacks):17d} {min(slacks):11.3f}  {group}")
         print()
 
-    if crossing:
-        total = sum(crossing.values())
-        print(f"Paths between clocks, left to flow/crossings.py: {total} endpoint arrivals")
-        for (launch, capture), count in sorted(crossing.items()):
-            print(f"  {count:7d}  {launch} -> {capture}")
-        print()
+    between = {pair: count for pair, count in crossing.items() if ASYNC not in pair}
+    unclocked = {pair: count for pair, count in crossing.items() if ASYNC in pair}
+    for title, pairs in (("Paths between clocks, left to flow/crossings.py", between),
+                         ("Paths from or to pins, not timed here", unclocked)):
+        if pairs:
+            print(f"{title}: {sum(pairs.values())} endpoint arrivals")
+            for (launch, capture), count in sorted(pairs.items()):
+                print(f"  {count:7d}  {launch} -> {capture}")
+            print()
     for clock, count in sorted(unconstrained.items()):
         print(f"Clock {clock} has no target: {count} endpoints not timed")
 

@@ -217,8 +217,9 @@ def model_of(name, cell):
         model.end.update(("I", "T"))
         return model
 
+    # Clock nets are followed back through their buffers when the clock of
+    # a register is looked up, so the buffer times no data.
     if kind == "DCCA":
-        model.arcs.append(("CLKI", "CLKO", 0.0))
         return model
 
     if kind == "USRMCLK":

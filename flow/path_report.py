@@ -492,10 +492,14 @@ def main():
     parser.add_argument("--depth", type=int, default=3, help="hierarchy levels of a group")
     args = parser.parse_args()
 
+    # nextpnr keeps a clock period in whole picoseconds, rounded down, and
+    # the same period is used here so that both count the same misses.
     targets = {}
+    frequencies = {}
     for item in filter(None, args.targets.split(",")):
         name, value = item.split("=")
-        targets[name] = 1000.0 / float(value)
+        frequencies[name] = float(value)
+        targets[name] = int(1e6 / float(value)) / 1000.0
     if not targets:
         fail("no clock targets given")
 
@@ -511,7 +515,7 @@ def main():
         rows = sorted(endpoints[clock], key=lambda row: row[0])
         failing = [row for row in rows if row[0] < 0]
         worst[clock] = rows[0][1]
-        print(f"{clock}: {len(failing)} of {len(rows)} endpoints fail at {1000.0 / targets[clock]:.3f} MHz, "
+        print(f"{clock}: {len(failing)} of {len(rows)} endpoints fail at {frequencies[clock]:g} MHz, "
               f"worst slack {rows[0][0]:.3f} ns, path {rows[0][1]:.3f} ns")
         print(f"  {'slack':>7} {'delay':>7}  path")
         for slack, delay, node in rows[:args.worst]:

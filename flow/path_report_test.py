@@ -78,11 +78,11 @@ def log(total):
 def main():
     cases = [
         ("timed", "dec_clk=93.75,mem_clk=150", 5.10, 0,
-         ["dec_clk: 0 of 2 endpoints fail", "5.568   5.099  u_d.ram > u_e.s_TRELLIS_FF_Q.M",
-          "8.244   2.423  u_a.q_TRELLIS_FF_Q > u_b > u_c.r_TRELLIS_FF_Q.DI", "1  mem_clk -> dec_clk",
+         ["dec_clk: 0 of 2 endpoints fail", "5.567   5.099  u_d.ram > u_e.s_TRELLIS_FF_Q.M",
+          "8.243   2.423  u_a.q_TRELLIS_FF_Q > u_b > u_c.r_TRELLIS_FF_Q.DI", "1  mem_clk -> dec_clk",
           "dec_clk             5.100      5.099     -0.02%"]),
         ("failing", "dec_clk=250,mem_clk=150", 5.10, 0,
-         ["dec_clk: 1 of 2 endpoints fail at 250.000 MHz", "-1.099  u_e"]),
+         ["dec_clk: 1 of 2 endpoints fail at 250 MHz", "-1.099  u_e"]),
         ("mismatch", "dec_clk=93.75,mem_clk=150", 5.40, 1, ["MISMATCH"]),
         ("unknown-cell", "dec_clk=93.75,mem_clk=150", 5.10, 2, ["cell type MULT18X18D has no timing model"]),
         ("unknown-arc", "dec_clk=93.75,mem_clk=150", 5.10, 2, ["has no figure for arc K0 C->FCO"]),

@@ -476,7 +476,8 @@ def compress(path):
     units = []
     for name, _ in path[1:-1]:
         scope = scope_of(name)
-        if scope and (not units or units[-1] != scope):
+        # Glue logic named in a parent scope is not shown as a unit of its own
+        if scope and not (units and (units[-1] + ".").startswith(scope + ".")):
             units.append(scope)
     return " > ".join([start[0]] + units + [f"{end[0]}.{end[1]}"])
 

@@ -2514,16 +2514,16 @@ checksum and its bytes come from that copy.
 External SRAMs
 --------------
 
-The controller issues at most one request per ``mem_clk`` cycle. Each port has a holding register and a
-registered ready, and the round robin is decided a cycle ahead from the next state of the holding
-registers, so no path runs from a client's ``req_valid`` back into the client. Ready stays high when the
-held request leaves in the next cycle, so a port still takes one request per cycle. The request is registered in the fabric,
+The controller issues at most one request per ``mem_clk`` cycle. Each port has a two-entry buffer and a
+registered ready, and the round robin is decided a cycle ahead from the buffer counts alone, so no path
+runs from a client's ``req_valid`` into the arbiter or back into the client. Ready stays high when the
+entry granted for the next cycle makes room, so a port still takes one request per cycle. The request is registered in the fabric,
 then in the I/O cells, together with the byte enables and chip enable. Write data and its output enable
 leave their I/O registers two cycles after the address, and every DQ pin has its own tristate register.
 ``sram_x_clk`` is ``mem_clk`` inverted through an ODDRX1F, so the SRAM samples half a period after the I/O
-registers launch. A response comes six ``mem_clk`` edges after the request was accepted, for reads and
+registers launch. A response comes seven ``mem_clk`` edges after the request was accepted, for reads and
 writes alike, so a port sees its responses in request order. Across ports, requests reach the SRAM in
-the order in which they are issued from the holding registers, not in the order of acceptance.
+the order in which they are issued from the port buffers, not in the order of acceptance.
 
 Arbitration is round robin over the ports of a controller. A write is never issued in the cycle after a
 read, because its data would meet the read data that the SRAM is still releasing (see the read-to-write

@@ -93,7 +93,7 @@ module idwt53 (
   logic        running;        // state == RUN
 
   assign job_ready = state == IDLE;
-  assign finish    = (state == RUN && tile_complete) || (state == RETURN && ret_ready);
+  assign finish    = (state == RUN && tile_complete) || (state == RETURN && ret_valid && ret_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -769,15 +769,24 @@ module idwt53 (
   // BUFFER RETURN
   // The buffer goes back as soon as every coefficient has been delivered,
   // while the last rows may still be written.
+  // The return FIFO is placed towards the decoder array, so ret_valid
+  // leaves a flip-flop. It rises a cycle after the buffer is free to go.
   logic return_sent;
+  logic return_wanted;
+
+  assign return_wanted = (state == RUN && started && reads_done && !return_sent) || state == RETURN;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)                      return_sent <= 1'b0;
-    else if (start)                  return_sent <= 1'b0;
-    else if (ret_valid && ret_ready) return_sent <= 1'b1;
+    if (!rst_n) begin
+      return_sent <= 1'b0;
+      ret_valid   <= 1'b0;
+    end else begin
+      if (start)                       return_sent <= 1'b0;
+      else if (ret_valid && ret_ready) return_sent <= 1'b1;
+      ret_valid <= return_wanted && !(ret_valid && ret_ready);
+    end
   end
 
-  assign ret_valid  = (state == RUN && started && reads_done && !return_sent) || state == RETURN;
   assign ret_buffer = buffer;
   assign returned   = return_sent;
 

@@ -147,6 +147,15 @@ module frame_seq #(
   logic        time_write;
   logic        time_fallback;
   logic        front_busy;
+  logic        pix_reset_seen;  // pix_in_reset, registered here
+
+  // The flag comes from a synchronizer placed near the video port and
+  // enables much of the front and reader state, so it is registered once
+  // more next to its loads. A reset of the other domain is seen a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pix_reset_seen <= 1'b0;
+    else        pix_reset_seen <= pix_in_reset;
+  end
   logic        decide_swap;
   logic        swap;
   logic        skip_now;
@@ -197,7 +206,7 @@ module frame_seq #(
   // The swap is decided one cycle ahead of acting, and a frame chosen for the
   // swap is no longer skipped.
   assign decide_swap = back_state == BACK_READY && !skip_now && !front_busy && !swap
-                    && raster_ready && !pix_in_reset;
+                    && raster_ready && !pix_reset_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) swap <= 1'b0;
@@ -436,7 +445,7 @@ module frame_seq #(
   logic        front_degraded;
   logic        front_release;
 
-  assign front_release = front_busy && (frame_sent || pix_in_reset);
+  assign front_release = front_busy && (frame_sent || pix_reset_seen);
 
   // The damaged tiles of a released frame are counted one per cycle
   // afterwards, so TILES_DAMAGED needs only an incrementer.
@@ -763,7 +772,7 @@ module frame_seq #(
     return next;
   endfunction
 
-  assign reader_abort = pix_in_reset && read_state != READ_IDLE && read_state != READ_DRAIN;
+  assign reader_abort = pix_reset_seen && read_state != READ_IDLE && read_state != READ_DRAIN;
   assign line_push    = push && line_space;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -49,6 +49,9 @@ python3 flow/crossings.py "$out/report.json" "$out/net_delays.tsv" "$synth/recei
   --targets "$targets" --related 'sram_rd_clk>mem_clk=5.5' \
   | tee -a "$out/summary.txt" || status=1
 
+python3 flow/path_report.py "$out/routed.json" "$out/net_delays.tsv" --targets "$targets" \
+  --log "$out/pnr.log" > "$out/paths.txt" || status=1
+
 if [ -s "$out/routed.json" ]; then
   python3 tools/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
 fi

@@ -2374,19 +2374,22 @@ The FIFO is 13 bits by 1,024 words, one DP16KD. The raster takes 78.125 M
 words/s during active clocks, 0.521 words per ``mem_clk`` cycle. The reader
 puts in one word per cycle through a two-entry queue while the FIFO has room,
 from at most 16 SRAM reads in flight. The SRAM B controller serves a waiting
-port within three cycles (round robin over four ports) and answers six edges
-after it accepts a request (section External SRAMs).
+port within five cycles (round robin over four ports with bus turnarounds)
+and answers seven edges after it accepts a request (section External SRAMs).
 
-- Supply. With every port busy, port 0 gets one read in four cycles, which is
-  0.75 pixels per cycle against the 0.521 taken, so the reader never falls
-  behind in steady state. The delay from a read's issue to its pixels in the
-  FIFO is at most 3 + 6 + 2 (queues) + 3 (unpacking) = 14 cycles, which at
-  0.521 is 8 words. Any depth above about 16 words holds a running line.
+- Supply. With every port busy and an idle cycle before every second grant,
+  port 0 gets one read in six cycles, 0.5 pixels per cycle. A line of 1,600
+  clocks lasts 3,072 cycles and takes 1,536 words, also 0.5 per cycle, so
+  even in this worst case the reader keeps pace over every line. The FIFO
+  covers the faster take during DE, 0.021 words per cycle over 2,949 cycles
+  or 62 words a line, which the reader gains back in blanking. The delay from
+  a read's issue to its pixels in the FIFO is at most 5 + 7 + 2 (queues) + 3
+  (unpacking) = 17 cycles, which at 0.521 is 9 words.
 - Start of a frame. Line 0 begins at least one line after the header is
   taken, 3,072 ``mem_clk`` cycles at 1,600 clocks per line, in which the
-  reader brings at least 0.75 * 3,072 = 2,304 pixels, so the FIFO is full when
-  line 0 starts. At the smallest legal line (W = 256, 320 clocks, 614 cycles)
-  it brings at least 460, more than the 256 of line 0.
+  reader brings at least 0.5 * 3,072 = 1,536 pixels, the whole of line 0.
+  At the smallest legal line (W = 256, 320 clocks, 614 cycles) it brings at
+  least 307, more than the 256 of line 0.
 - The trailer line. Words 0 to 31 go in over 96 cycles, during which the
   raster takes at most 50 words, and the rest go in one per cycle, faster than
   the raster takes them.

@@ -440,10 +440,10 @@ def analyse(module, delays, targets):
             delay = times[clock][0] + setup - clock_pin_delay(name, clock_port)
             endpoints[clock].append((targets[clock] - delay, delay, node))
 
-    def path_of(node, clock):
+    def path_of(node, clock, times=False):
         path = []
         while node is not None:
-            path.append(pins[node])
+            path.append((pins[node], arrival[node][clock][0]) if times else pins[node])
             node = arrival[node][clock][1]
         return path[::-1]
 
@@ -491,6 +491,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=3.0, help="allowed difference, percent")
     parser.add_argument("--worst", type=int, default=30, help="endpoints listed per clock")
     parser.add_argument("--depth", type=int, default=3, help="hierarchy levels of a group")
+    parser.add_argument("--detail", help="print every pin of the worst failing path ending in a cell whose "
+                        "name contains this text")
     args = parser.parse_args()
 
     # nextpnr keeps a clock period in whole picoseconds, rounded down, and
@@ -521,6 +523,13 @@ def main():
         print(f"  {'slack':>7} {'delay':>7}  path")
         for slack, delay, node in rows[:args.worst]:
             print(f"  {slack:7.3f} {delay:7.3f}  {compress(path_of(node, clock))}")
+        if args.detail:
+            for slack, delay, node in failing:
+                if args.detail in pins[node][0]:
+                    print(f"  detail of {pins[node][0]}.{pins[node][1]}, slack {slack:.3f} ns")
+                    for (name, port), time in path_of(node, clock, times=True):
+                        print(f"    {time:7.3f}  {name}.{port}")
+                    break
         groups = defaultdict(list)
         for slack, _, node in failing:
             groups[group_of(pins[node][0], args.depth)].append(slack)

@@ -66,13 +66,21 @@ module sram_ctrl_core #(
 
   // ARBITRATION
   // Round robin over the ports that still hold a request after this cycle,
-  // decided a cycle ahead. The grant is registered together with the slot
-  // it reads. A waiting port is served within PORTS - 1 grants to the others.
-  logic [PW-1:0]        last_grant;   // as of the request leaving in this cycle
+  // decided a cycle ahead as a one-hot grant. The grant is registered
+  // together with the slot it reads. A waiting port is served within
+  // PORTS - 1 grants to the others.
+  logic [PORTS-1:0]     after_last;     // ports above the last grant
+  logic [PORTS-1:0]     masked;
+  logic [PORTS-1:0]     below_masked;   // a masked port below this one
+  logic [PORTS-1:0]     below_plain;
+  logic                 any_masked;
+  logic                 any_eligible;
+  logic [PORTS-1:0]     grant;
+  logic [PORTS-1:0]     after_grant;
+  logic [PORTS-1:0]     head_write;     // the head entry after this cycle is a write
   logic [PW-1:0]        choice;
   logic                 found;
-  logic [PW-1:0]        choice_next;
-  logic                 found_next;
+  logic                 chosen_write;
   logic                 grant_next;
   logic [1:0]           select [PORTS];
   logic [REQUEST-1:0]   chosen_word;    // the head entry leaving in this cycle
@@ -85,27 +93,30 @@ module sram_ctrl_core #(
   logic                 parked;         // that write waits in the issue registers
   logic                 turnaround;
 
-  // Scanning down from the farthest port leaves the nearest one chosen.
+  // The ports above the winner are those with a candidate below them, so
+  // the next mask comes from the same terms as the grant.
   always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    int index;  // only the low bits select a port
-    /* verilator lint_on UNUSEDSIGNAL */
-    choice_next = last_grant;
-    found_next  = 1'b0;
-    for (int step = PORTS; step >= 1; step--) begin
-      index = (int'(last_grant) + step) % PORTS;
-      if (eligible[index]) begin
-        choice_next = PW'(index);
-        found_next  = 1'b1;
-      end
+    logic [PORTS-1:0] lower;
+
+    masked       = eligible & after_last;
+    any_masked   = masked != '0;
+    any_eligible = eligible != '0;
+    for (int i = 0; i < PORTS; i++) begin
+      lower           = PORTS'((64'd1 << i) - 64'd1);
+      below_masked[i] = (masked & lower) != '0;
+      below_plain[i]  = (eligible & lower) != '0;
+      head_write[i]   = slot_word[i][read_slot[i] ^ granted[i]][REQUEST-1];
     end
+    grant       = any_masked ? masked & ~below_masked : eligible & ~below_plain;
+    after_grant = any_masked ? below_masked : below_plain;
   end
 
   // BUS TURNAROUND
   // A write right behind a read would drive the data pins while the SRAM
   // still releases them (tCHZ). Such a write is taken into the issue
   // registers but held there for one idle cycle, and the arbiter skips that
-  // cycle. The test uses registers only, so it stays off the arbiter's path.
+  // cycle. The write bit of the chosen entry is registered with the grant,
+  // so the test uses registers only and stays off the arbiter's path.
   always_comb begin
     chosen_word = '0;
     for (int p = 0; p < PORTS; p++)
@@ -113,34 +124,36 @@ module sram_ctrl_core #(
         chosen_word = chosen_word | ({REQUEST{select[p][k]}} & slot_word[p][k]);
   end
 
-  assign turnaround = found && chosen_word[REQUEST-1] && issue_valid && !issue_write && !parked;
-  assign grant_next = found_next && !turnaround;
+  assign turnaround = found && chosen_write && issue_valid && !issue_write && !parked;
+  assign grant_next = any_eligible && !turnaround;
 
   always_ff @(posedge mem_clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_ready  <= '0;
-      found      <= 1'b0;
-      choice     <= '0;
-      granted    <= '0;
-      write_slot <= '0;
-      read_slot  <= '0;
-      last_grant <= PW'(PORTS - 1);
+      req_ready    <= '0;
+      found        <= 1'b0;
+      chosen_write <= 1'b0;
+      choice       <= '0;
+      granted      <= '0;
+      write_slot   <= '0;
+      read_slot    <= '0;
+      after_last   <= '0;
       for (int p = 0; p < PORTS; p++) begin
         count[p]  <= '0;
         select[p] <= '0;
       end
     end else begin
-      found      <= grant_next;
-      choice     <= choice_next;
-      write_slot <= write_slot ^ accept;
-      read_slot  <= read_slot ^ granted;
-      if (grant_next) last_grant <= choice_next;
+      found        <= grant_next;
+      chosen_write <= (grant & head_write) != '0;
+      write_slot   <= write_slot ^ accept;
+      read_slot    <= read_slot ^ granted;
+      if (grant_next) after_last <= after_grant;
       for (int p = 0; p < PORTS; p++) begin
+        if (grant[p]) choice <= PW'(p);
         count[p]     <= count_next[p];
-        granted[p]   <= grant_next && choice_next == PW'(p);
-        select[p][0] <= grant_next && choice_next == PW'(p) && (read_slot[p] ^ granted[p]) == 1'b0;
-        select[p][1] <= grant_next && choice_next == PW'(p) && (read_slot[p] ^ granted[p]) == 1'b1;
-        req_ready[p] <= !count_next[p][1] || (grant_next && choice_next == PW'(p));
+        granted[p]   <= grant[p] && !turnaround;
+        select[p][0] <= grant[p] && !turnaround && (read_slot[p] ^ granted[p]) == 1'b0;
+        select[p][1] <= grant[p] && !turnaround && (read_slot[p] ^ granted[p]) == 1'b1;
+        req_ready[p] <= !count_next[p][1] || (grant[p] && !turnaround);
       end
     end
   end

@@ -66,7 +66,7 @@ module receiver_top #(
   // CLOCKS AND RESETS
   logic       mem_clk, sram_rd_clk, dec_clk, tx_clk, pix_clk;
   logic       rx_a_clk, rx_b_clk;
-  logic       mem_rst_n, dec_rst_n, tx_rst_n, pix_rst_n, rx_a_rst_n, rx_b_rst_n;
+  logic       mem_rst_root_n, dec_rst_n, tx_rst_n, pix_rst_n, rx_a_rst_n, rx_b_rst_n;
   logic [4:0] soft_reset;
   logic [1:0] link_down;
   logic [1:0] rx_in_reset;
@@ -79,11 +79,24 @@ module receiver_top #(
   clock_reset #(.SRAM_READ_PHASE(3)) u_clock_reset (
     .ref_clk, .reset_n, .rx_a_clk, .rx_b_clk,
     .mem_clk, .sram_rd_clk, .dec_clk, .tx_clk, .pix_clk,
-    .mem_rst_n, .dec_rst_n, .tx_rst_n, .pix_rst_n, .rx_a_rst_n, .rx_b_rst_n,
+    .mem_rst_n(mem_rst_root_n), .dec_rst_n, .tx_rst_n, .pix_rst_n, .rx_a_rst_n, .rx_b_rst_n,
     .soft_reset, .link_down, .rx_in_reset, .rx_flush_ack,
     .pll0_locked, .pll1_locked, .rx_clock_running, .rx_port_in_reset,
     .mem_in_reset, .pix_in_reset, .tx_in_reset
   );
+
+  // The mem_clk reset reaches thousands of flip-flops across the die. Each
+  // large unit takes its own copy, one register from the root, and the rest
+  // of the domain shares one more, so every part leaves reset in the same
+  // cycle and no reset net spans the whole die.
+  logic mem_rst_n, merge_rst_n, idwt_rst_n, seq_rst_n, sram_a_rst_n, sram_b_rst_n;
+
+  reset_copy u_mem_reset   (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(mem_rst_n));
+  reset_copy u_merge_reset (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(merge_rst_n));
+  reset_copy u_idwt_reset  (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(idwt_rst_n));
+  reset_copy u_seq_reset   (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(seq_rst_n));
+  reset_copy u_sram_a_reset (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(sram_a_rst_n));
+  reset_copy u_sram_b_reset (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(sram_b_rst_n));
 
   logic [1:0] rx_clk, rx_rst_n;
 
@@ -217,7 +230,7 @@ module receiver_top #(
   assign merge_words[1] = merge_data[1];
 
   path_merge u_merge (
-    .clk(mem_clk), .rst_n(mem_rst_n),
+    .clk(mem_clk), .rst_n(merge_rst_n),
     .fifo_valid(merge_valid), .fifo_ready(merge_ready), .fifo_data(merge_words),
     .port_reset(rx_in_reset), .port_reset_ack(rx_flush_ack),
     .tick, .tick_count,
@@ -518,7 +531,7 @@ module receiver_top #(
   logic        tile_grant, tile_grant_buffer, tile_grant_discard, tile_written;
 
   idwt53 u_idwt (
-    .clk(mem_clk), .rst_n(mem_rst_n),
+    .clk(mem_clk), .rst_n(idwt_rst_n),
     .job_valid(tile_job_valid), .job_ready(tile_job_ready),
     .job_buffer(tile_job_word[62:60]), .job_frame(tile_job_word[59:44]),
     .job_tile(tile_job_word[43:38]), .job_tiles_wide(tile_job_word[37:35]),
@@ -558,7 +571,7 @@ module receiver_top #(
   logic [23:0] sent_lost_datagrams, sent_rolled_back, sent_lost_blocks, sent_latency;
 
   frame_seq u_frame_seq (
-    .clk(mem_clk), .rst_n(mem_rst_n),
+    .clk(mem_clk), .rst_n(seq_rst_n),
     .tile_req_valid, .tile_req_frame, .tile_req_tile, .tile_req_tiles_wide,
     .tile_req_tiles_high, .tile_req_damaged, .tile_req_rolled_back, .tile_req_lost,
     .tile_req_last, .tile_req_closed_by_loss, .tile_grant, .tile_grant_buffer,
@@ -581,7 +594,7 @@ module receiver_top #(
 
   // SRAM CONTROLLERS (mem_clk)
   sram_ctrl #(.PORTS(2), .ADDR_BITS(19)) u_sram_a (
-    .mem_clk, .sram_rd_clk, .rst_n(mem_rst_n),
+    .mem_clk, .sram_rd_clk, .rst_n(sram_a_rst_n),
     .req_valid(a_req_valid), .req_ready(a_req_ready), .req_write(a_req_write),
     .req_addr(a_req_addr), .req_wdata(a_req_wdata), .req_byte_en(a_req_byte_en),
     .rsp_valid(a_rsp_valid), .rsp_rdata(a_rsp_rdata),
@@ -591,7 +604,7 @@ module receiver_top #(
   );
 
   sram_ctrl #(.PORTS(4), .ADDR_BITS(21)) u_sram_b (
-    .mem_clk, .sram_rd_clk, .rst_n(mem_rst_n),
+    .mem_clk, .sram_rd_clk, .rst_n(sram_b_rst_n),
     .req_valid(b_req_valid), .req_ready(b_req_ready), .req_write(b_req_write),
     .req_addr(b_req_addr), .req_wdata(b_req_wdata), .req_byte_en(b_req_byte_en),
     .rsp_valid(b_rsp_valid), .rsp_rdata(b_rsp_rdata),

@@ -249,9 +249,23 @@ module frame_seq #(
   assign tile_grant_discard = grant_discard;
   assign tile_grant_buffer  = back_buffer;
 
+  // The grid mask is registered every cycle. idwt53 holds the tile fields
+  // through REQUEST, so the mask of the cycle before a grant is the mask of
+  // the granted tile, which the simulation check below confirms.
+  logic [35:0] grid_mask_now;
+
   always_comb begin
-    for (int t = 0; t < 36; t++) grid_mask[t] = 6'(t) < tile_count(tile_req_tiles_wide, tile_req_tiles_high);
+    for (int t = 0; t < 36; t++) grid_mask_now[t] = 6'(t) < tile_count(tile_req_tiles_wide, tile_req_tiles_high);
   end
+
+  always_ff @(posedge clk) grid_mask <= grid_mask_now;
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n && grant_new && grid_mask !== grid_mask_now)
+      $fatal(1, "frame_seq: tile grid fields changed in the cycle before a new frame's grant");
+  end
+`endif
 
   // Frame time lookup for the frame in the back buffer. The comparison with
   // the queue head is registered and marked stale whenever the head or the

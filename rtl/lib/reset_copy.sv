@@ -1,0 +1,13 @@
+// Local copy of a domain reset, asserted at once and released one clock later.
+module reset_copy (
+  input  logic clk,
+  input  logic arst_n,
+  output logic rst_n
+);
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) rst_n <= 1'b0;
+    else         rst_n <= 1'b1;
+  end
+
+endmodule

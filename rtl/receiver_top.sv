@@ -156,15 +156,28 @@ module receiver_top #(
       .dst_loaded(rx_config_loaded[p])
     );
 
+    // The port's addresses are registered once more in its own clock, so the
+    // filter compares against flip-flops placed next to it. The load flag
+    // takes the same cycle.
+    logic [95:0] port_config;
+    logic        port_loaded;
+
+    always_ff @(posedge rx_clk[p]) port_config <= rx_config[p];
+
+    always_ff @(posedge rx_clk[p] or negedge rx_rst_n[p]) begin
+      if (!rx_rst_n[p]) port_loaded <= 1'b0;
+      else              port_loaded <= rx_config_loaded[p];
+    end
+
     // The wrapper gives RX_DV and RX_DV xor RX_ER, the port wants both raw samples.
     // The port stays in reset until its addresses have arrived, so that it
     // never filters with the reset values after a port reset.
     rx_port u_port (
-      .clk(rx_clk[p]), .rst_n(rx_rst_n[p] && rx_config_loaded[p]),
+      .clk(rx_clk[p]), .rst_n(rx_rst_n[p] && port_loaded),
       .rxd_rise(rx_data[p][3:0]), .rxd_fall(rx_data[p][7:4]),
       .rx_ctl_rise(rx_dv[p]), .rx_ctl_fall(rx_dv[p] ^ rx_er[p]),
-      .mac_address(rx_config[p][95:48]), .ip_address(rx_config[p][47:16]),
-      .udp_port(rx_config[p][15:0]),
+      .mac_address(port_config[95:48]), .ip_address(port_config[47:16]),
+      .udp_port(port_config[15:0]),
       .fifo_valid(rx_fifo_valid[p]), .fifo_data(rx_fifo_data[p]), .fifo_commit(rx_fifo_commit[p]),
       .fifo_abort(rx_fifo_abort[p]), .fifo_ready(rx_fifo_ready[p]),
       .link_up(link_up[p]),

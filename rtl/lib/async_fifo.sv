@@ -273,21 +273,43 @@ module async_fifo #(
 
   // OUTPUT QUEUE
   // Entry 0 drives rd_data directly, so the output comes from a register.
+  // rd_valid is a register too, and rd_ready only selects between two
+  // targets that are decoded from registers, because the reader's ready is
+  // usually late and every entry's enable depends on it.
   logic [WIDTH-1:0] queue [SLOTS];
+  logic [SLOTS-1:0] land_if_take;   // the landing word goes here if one leaves
+  logic [SLOTS-1:0] land_if_hold;
+  logic             valid_q;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      land_if_take[i] = land && i == int'(count) - 1;
+      land_if_hold[i] = land && i == int'(count);
+    end
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) count <= '0;
-    else           count <= count + land - take;
+    if (!rd_rst_n) begin
+      count   <= '0;
+      valid_q <= 1'b0;
+    end else begin
+      count   <= count + land - take;
+      valid_q <= count + land - take != 0;
+    end
   end
 
   always_ff @(posedge rd_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (take && i < SLOTS - 1) queue[i] <= queue[i + 1];
-      if (land && i == int'(count) - int'(take)) queue[i] <= landing_data;
+      if (take) begin
+        if (land_if_take[i])    queue[i] <= landing_data;
+        else if (i < SLOTS - 1) queue[i] <= queue[i + 1];
+      end else if (land_if_hold[i]) begin
+        queue[i] <= landing_data;
+      end
     end
   end
 
-  assign rd_valid   = count != 0;
+  assign rd_valid   = valid_q;
   assign rd_data    = queue[0];
   assign rd_empty   = !rd_valid;
   assign rd_drained = !rd_hold && !flushing && count == 0 && pipe_valid == '0 && rd_ptr == wr_visible;

@@ -261,9 +261,11 @@ module frame_seq #(
   always_ff @(posedge clk) grid_mask <= grid_mask_now;
 
 `ifndef SYNTHESIS
-  always @(posedge clk) begin
-    if (rst_n && grant_new && grid_mask !== grid_mask_now)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (grant_new && grid_mask !== grid_mask_now) begin
       $fatal(1, "frame_seq: tile grid fields changed in the cycle before a new frame's grant");
+    end
   end
 `endif
 

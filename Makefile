@@ -104,7 +104,8 @@ pack: synth
 
 pnr: synth
 	flow/stamp.sh pnr-$(SEED) "flow/pnr.sh $(SEED) $(BUILD)/synth $(BUILD)/pnr-$(SEED)" \
-	  flow/pnr.sh flow/fit_check.py flow/timing_report.py tools/placement_png.py constraints/receiver.lpf \
+	  flow/pnr.sh flow/fit_check.py flow/timing_report.py flow/path_report.py tools/placement_png.py \
+	  constraints/receiver.lpf constraints/floorplan.py \
 	  $(BUILD)/synth/receiver_top.json
 	test -s $(BUILD)/pnr-$(SEED)/receiver_top.bit
 

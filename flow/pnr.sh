@@ -27,10 +27,15 @@ python3 flow/fit_check.py "$out/pack.log" || exit 1
 
 # A timing miss makes nextpnr stop with an error after its report is
 # written, so the summary still runs and the seed fails afterwards.
+# FLOORPLAN names a pre-place script with region constraints, for example
+# constraints/floorplan.py.
+floorplan=()
+[ -z "${FLOORPLAN:-}" ] || floorplan=(--pre-place "$FLOORPLAN")
+
 status=0
 NET_DELAYS="$out/net_delays.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$synth/receiver_top.json" --lpf constraints/receiver.lpf \
-  --placer static --seed "$seed" \
+  --placer static --seed "$seed" "${floorplan[@]}" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --post-route flow/net_delays.py \
   --textcfg "$out/receiver_top.config" -l "$out/pnr.log" >/dev/null 2>&1 || status=$?

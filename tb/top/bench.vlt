@@ -18,3 +18,19 @@ public_flat_rd -module "receiver_top" -var "done_ready"
 forceable -module "receiver_top" -var "job_valid"
 forceable -module "receiver_top" -var "job_ready"
 forceable -module "receiver_top" -var "done_valid"
+public_flat_rd -module "receiver_top" -var "mem_clk"
+public_flat_rd -module "receiver_top" -var "merge_valid"
+public_flat_rd -module "receiver_top" -var "merge_ready"
+public_flat_rd -module "receiver_top" -var "b_req_valid"
+public_flat_rd -module "receiver_top" -var "b_req_ready"
+public_flat_rd -module "path_merge" -var "command_valid"
+public_flat_rd -module "path_merge" -var "command_keep"
+public_flat_rd -module "path_merge" -var "head_valid"
+public_flat_rd -module "path_merge" -var "outcome"
+public_flat_rd -module "path_merge" -var "writer_busy"
+public_flat_rd -module "path_merge" -var "writer_idle"
+public_flat_rd -module "transport_check" -var "count_overflow"
+public_flat_rd -module "path_merge" -var "reader"
+public_flat_rd -module "path_merge" -var "released"
+public_flat_rd -module "path_merge" -var "token_valid"
+public_flat_rd -module "path_merge" -var "token_ready"

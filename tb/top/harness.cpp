@@ -59,6 +59,7 @@ struct Options {
   double board_reset_ms = -1.0;  // trace time of a board reset in mid-traffic
   bool progress = false;
   std::string coverage;
+  double merge_profile_ms = 0.0;  // interval of the merge profile lines, none when zero
 };
 
 // Harness-driven outputs of one EHXPLLL.
@@ -316,6 +317,13 @@ class Bench {
            static_cast<unsigned long long>(polls_judged_), static_cast<unsigned long long>(ring_flips_),
            static_cast<unsigned long long>(hold_changes_));
     print_decoder_cycles();
+    if (options_.merge_profile_ms > 0.0) {
+      print_merge_window(merge_window_, merge_window_start_);
+      MergeWindow total = merge_total_;
+      total.add(merge_window_);
+      printf("  merge profile over the whole run:\n");
+      print_merge_window(total, kTraceStart);
+    }
     if (!register_values_.empty()) {
       printf("  registers at the end:");
       for (const auto& [address, value] : register_values_) printf(" 0x%02X=%u", address, value);
@@ -399,6 +407,144 @@ class Bench {
     holding_ = hold;
     hold_changes_++;
 #endif
+  }
+
+  // MERGE PROFILE
+  // Sampled like the decoder handshakes, in the last time slot before each
+  // rising mem_clk edge. Overflow pulses are one receive clock long and are
+  // taken on their rising edge in any time slot.
+  struct MergeWindow {
+    uint64_t cycles = 0;
+    uint64_t words[2] = {}, taken[2] = {}, kept[2] = {}, head_wait[2] = {}, overflow[2] = {};
+    uint64_t accepts = 0, writes = 0, write_waits = 0, writer_busy = 0, idle_with_head = 0;
+    uint64_t stall_busy = 0, stall_idle = 0, duplicates = 0, late = 0;
+    uint64_t grants[4] = {}, requests[4] = {};
+    uint64_t tokens = 0;
+    uint32_t reader = 0, released = 0;  // R and F at the end of the window
+
+    void add(const MergeWindow& other) {
+      cycles += other.cycles;
+      for (int p = 0; p < 2; p++) {
+        words[p] += other.words[p];
+        taken[p] += other.taken[p];
+        kept[p] += other.kept[p];
+        head_wait[p] += other.head_wait[p];
+        overflow[p] += other.overflow[p];
+      }
+      accepts += other.accepts;
+      writes += other.writes;
+      write_waits += other.write_waits;
+      writer_busy += other.writer_busy;
+      idle_with_head += other.idle_with_head;
+      stall_busy += other.stall_busy;
+      stall_idle += other.stall_idle;
+      duplicates += other.duplicates;
+      late += other.late;
+      for (int port = 0; port < 4; port++) {
+        grants[port] += other.grants[port];
+        requests[port] += other.requests[port];
+      }
+      tokens += other.tokens;
+      reader = other.reader;
+      released = other.released;
+    }
+  };
+
+  void observe_merge() {
+#ifndef BENCH_GATE
+    if (options_.merge_profile_ms <= 0.0) return;
+    auto root = top_->rootp;
+    for (int p = 0; p < 2; p++) {
+      bool pulse = p ? root->receiver_top__DOT__g_rx__BRA__1__KET____DOT__u_port__DOT__transport__DOT__count_overflow
+                     : root->receiver_top__DOT__g_rx__BRA__0__KET____DOT__u_port__DOT__transport__DOT__count_overflow;
+      if (pulse && !last_overflow_[p]) merge_window_.overflow[p]++;
+      last_overflow_[p] = pulse;
+    }
+    bool clock = root->receiver_top__DOT__mem_clk;
+    if (clock && !last_mem_clk_ && now_ >= kTraceStart) take_merge_edge();
+    last_mem_clk_ = clock;
+    if (clock) return;
+    merge_sample_.fifo_valid = root->receiver_top__DOT__merge_valid;
+    merge_sample_.fifo_ready = root->receiver_top__DOT__merge_ready;
+    merge_sample_.req_valid = root->receiver_top__DOT__b_req_valid;
+    merge_sample_.req_ready = root->receiver_top__DOT__b_req_ready;
+    merge_sample_.command = root->receiver_top__DOT__u_merge__DOT__command_valid;
+    merge_sample_.keep = root->receiver_top__DOT__u_merge__DOT__command_keep;
+    merge_sample_.head = root->receiver_top__DOT__u_merge__DOT__head_valid;
+    merge_sample_.outcome = root->receiver_top__DOT__u_merge__DOT__outcome;
+    merge_sample_.writer_busy = root->receiver_top__DOT__u_merge__DOT__writer_busy;
+    merge_sample_.writer_idle = root->receiver_top__DOT__u_merge__DOT__writer_idle;
+    merge_sample_.token = root->receiver_top__DOT__u_merge__DOT__token_valid &&
+                          root->receiver_top__DOT__u_merge__DOT__token_ready;
+    merge_sample_.reader = root->receiver_top__DOT__u_merge__DOT__reader;
+    merge_sample_.released = root->receiver_top__DOT__u_merge__DOT__released;
+#endif
+  }
+
+  void take_merge_edge() {
+    static constexpr unsigned kStallSeen = 9, kDropDuplicate = 10, kAccept = 11, kDropLate = 7;
+    MergeWindow& w = merge_window_;
+    const auto& s = merge_sample_;
+    w.cycles++;
+    for (int p = 0; p < 2; p++) {
+      if ((s.fifo_valid & s.fifo_ready) >> p & 1) w.words[p]++;
+      if (s.command >> p & 1) {
+        w.taken[p]++;
+        if (s.keep) w.kept[p]++;
+      }
+      if ((s.head >> p & 1) && !(s.command >> p & 1)) w.head_wait[p]++;
+    }
+    for (int port = 0; port < 4; port++) {
+      if (s.req_valid >> port & 1) w.requests[port]++;
+      if ((s.req_valid & s.req_ready) >> port & 1) w.grants[port]++;
+    }
+    if (s.req_valid >> 1 & 1) {
+      if (s.req_ready >> 1 & 1) w.writes++;
+      else w.write_waits++;
+    }
+    if (s.writer_busy) w.writer_busy++;
+    if (s.writer_idle && s.head) w.idle_with_head++;
+    if (s.outcome == kAccept) w.accepts++;
+    if (s.outcome == kDropDuplicate) w.duplicates++;
+    if (s.outcome == kDropLate) w.late++;
+    if (s.token) w.tokens++;
+    w.reader = s.reader;
+    w.released = s.released;
+    if (s.outcome == kStallSeen) {
+      if (s.writer_idle) w.stall_idle++;
+      else w.stall_busy++;
+    }
+    const Time interval = static_cast<Time>(options_.merge_profile_ms * 1e9);
+    if (merge_window_start_ == 0) merge_window_start_ = now_;
+    if (now_ - merge_window_start_ >= interval) {
+      print_merge_window(w, merge_window_start_);
+      merge_total_.add(w);
+      merge_window_ = MergeWindow();
+      merge_window_start_ = now_;
+    }
+  }
+
+  void print_merge_window(const MergeWindow& w, Time start) const {
+    if (!w.cycles) return;
+    printf("  merge %8.3f ms: taken A %llu (%llu kept) B %llu (%llu kept), words A %.3f B %.3f a cycle, "
+           "head waits A %llu B %llu, accepts %llu, %.2f us a slot, ring writes %.3f a cycle with %llu waits, "
+           "writer busy %.3f, idle with a head %llu, stalls busy %llu idle %llu, dup %llu late %llu, "
+           "overflow A %llu B %llu, SRAM B grants %.3f %.3f %.3f %.3f requests %.3f %.3f %.3f %.3f, "
+           "tokens %llu, R %u, F %u\n",
+           (start - kTraceStart) / 1e9, static_cast<unsigned long long>(w.taken[0]),
+           static_cast<unsigned long long>(w.kept[0]), static_cast<unsigned long long>(w.taken[1]),
+           static_cast<unsigned long long>(w.kept[1]), w.words[0] / double(w.cycles), w.words[1] / double(w.cycles),
+           static_cast<unsigned long long>(w.head_wait[0]), static_cast<unsigned long long>(w.head_wait[1]),
+           static_cast<unsigned long long>(w.accepts), w.accepts ? w.writer_busy / 150.0 / w.accepts : 0.0,
+           w.writes / double(w.cycles), static_cast<unsigned long long>(w.write_waits),
+           w.writer_busy / double(w.cycles), static_cast<unsigned long long>(w.idle_with_head),
+           static_cast<unsigned long long>(w.stall_busy), static_cast<unsigned long long>(w.stall_idle),
+           static_cast<unsigned long long>(w.duplicates), static_cast<unsigned long long>(w.late),
+           static_cast<unsigned long long>(w.overflow[0]), static_cast<unsigned long long>(w.overflow[1]),
+           w.grants[0] / double(w.cycles), w.grants[1] / double(w.cycles), w.grants[2] / double(w.cycles),
+           w.grants[3] / double(w.cycles), w.requests[0] / double(w.cycles), w.requests[1] / double(w.cycles),
+           w.requests[2] / double(w.cycles), w.requests[3] / double(w.cycles),
+           static_cast<unsigned long long>(w.tokens), w.reader, w.released);
   }
 
   // DECODER CYCLE COUNTS
@@ -556,6 +702,7 @@ class Bench {
                  top_->sram_b_dq__en);
 
     observe_decoders();
+    observe_merge();
 
     // VIDEO
     if (top_->vid_clk && !last_vid_clk_ && video_armed_)
@@ -728,6 +875,14 @@ class Bench {
     uint32_t cycles[kDecoders] = {};
   } sample_;
   bool last_dec_clk_ = false;
+  struct MergeSample {
+    unsigned fifo_valid = 0, fifo_ready = 0, req_valid = 0, req_ready = 0, command = 0, head = 0, outcome = 0;
+    bool keep = false, writer_busy = false, writer_idle = false, token = false;
+    uint32_t reader = 0, released = 0;
+  } merge_sample_;
+  MergeWindow merge_window_, merge_total_;
+  Time merge_window_start_ = 0;
+  bool last_mem_clk_ = false, last_overflow_[2] = {};
   uint32_t busy_mask_ = 0;
   unsigned event_entry_ = 0;
   uint64_t job_edge_[kDecoders] = {};
@@ -744,7 +899,7 @@ class Bench {
 void usage() {
   fprintf(stderr,
           "usage: bench --scenario DIR [--name NAME] [--seed N] [--ppm-a PPM] [--ppm-b PPM] [--jitter PS]\n"
-          "             [--board PS] [--drain-ms MS] [--timeout S] [--coverage FILE]\n");
+          "             [--board PS] [--drain-ms MS] [--timeout S] [--coverage FILE] [--merge-profile MS]\n");
 }
 
 }  // namespace
@@ -772,6 +927,7 @@ int main(int argc, char** argv) {
     else if (arg == "--coverage") options.coverage = value();
     else if (arg == "--board-reset-ms") options.board_reset_ms = std::stod(value());
     else if (arg == "--progress") options.progress = true;
+    else if (arg == "--merge-profile") options.merge_profile_ms = std::stod(value());
     else if (arg.rfind("+verilator", 0) == 0) continue;
     else {
       usage();

@@ -553,9 +553,12 @@ The FIFO is ``async_fifo`` with ``WIDTH`` 36, ``DEPTH`` 1,024 and ``COMMIT``
 set. It holds 2.8 datagrams of the largest size in two DP16KD. A depth of
 three block RAMs is not possible with the power-of-two depth of the FIFO,
 and 2,048 words would take four. At line rate a datagram arrives every
-12.3 us (1,538 bytes of wire time), while the merge takes about 2.5 us
-(368 words at 150 MHz plus SRAM waits) to take one out, so the FIFO only
-fills while the merge stalls on the window or on an unreleased slot.
+12.3 us (1,538 bytes of wire time), while the merge takes 2.5 us (368 words
+at 150 MHz) plus its SRAM B waits to take one out. In line-rate bursts of the
+top-level bench a slot took 3.0 to 6.8 us, because the ring writer shares
+SRAM B with the video reads, the ring reads and the pixel writes. The FIFO
+therefore only fills while the merge stalls on the window or on an
+unreleased slot.
 
 Path merge and ring
 -------------------
@@ -3532,7 +3535,14 @@ times at which the reader hands each slot on.
   which stays open (section Open). A tile waits for a free back buffer, except a tile
   of a skipped frame, which is discarded at once.
 - Ring slots of a tile are released at the later of its decode and the parser
-  passing it, up to the slot that holds the next tile's SOT.
+  passing it, up to the slot that holds the next tile's SOT, and never before
+  the slots of the tile ahead of it. A tile with a lost block is done as soon as
+  the parser passes it, and a release frees every slot below it, so without
+  this order such a tile would free slots that the decoders still read, which
+  ``F`` of the merge rules never does.
+- A stream switch can lock R in the middle of a frame whose first datagrams
+  overflowed. That frame is timed from the first slot the reader hands, as the
+  parser decodes it.
 
 Because the stream decoder only gives a tile's cycles and lost blocks after
 the tile is decoded, the model runs the whole stream more than once. The

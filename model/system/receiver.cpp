@@ -185,6 +185,7 @@ private:
         while (!releases_.empty() && releases_.top().time_ns <= now) {
             const Release release = releases_.top();
             releases_.pop();
+            result_.ring_releases.push_back({release.time_ns, release.epoch, release.below});
             for (RingSlot& slot : ring_) {
                 if (slot.state == SlotState::held && slot.epoch == release.epoch && ahead(release.below, slot.sequence)) {
                     slot.state = SlotState::free;
@@ -606,7 +607,9 @@ private:
         const uint8_t stream = stream_;
         for (const FrameLayout& layout : *all_layouts_) {
             if (layout.stream != stream || !at_or_after(sequence, layout.first_sequence)) continue;
-            if (ahead(lock_sequence_, layout.first_sequence)) continue;
+            // A stream switch can lock in the middle of a frame whose first datagrams
+            // overflowed, and the parser still decodes the rest of that frame.
+            if (!ahead(layout.first_sequence + layout.datagrams, lock_sequence_)) continue;
             if (sequence - layout.first_sequence > 0x40000000u) continue;
             const auto key = std::make_tuple(epoch_, layout.frame, layout.first_sequence);
             if (registered_.count(key)) continue;
@@ -713,7 +716,17 @@ private:
         const uint32_t upto = tile + 1 < layout.tile_start.size()
                                   ? sequence_of(layout, layout.tile_start[tile + 1])
                                   : layout.first_sequence + layout.datagrams;
-        releases_.push({std::max(done, now), timing.epoch, upto});
+        release_ring(std::max(done, now), timing.epoch, upto);
+    }
+
+    // A release frees every held slot below it, so it must not come before the
+    // release of any earlier slot. A tile with a lost block is done when the parser
+    // passes it, and without this its release would free the slots of earlier tiles
+    // that the decoders still hold.
+    void release_ring(int64_t time, int epoch, uint32_t below) {
+        int64_t& last = ring_release_ns_[epoch];
+        last = std::max(last, time);
+        releases_.push({last, epoch, below});
     }
 
     // FRAME SEQUENCER
@@ -722,7 +735,7 @@ private:
         if (previous_ && !previous_frames_->count({layout.stream, layout.frame})) {
             // Nothing of the frame reached the decoder, so it never was a frame there
             const uint32_t upto = layout.first_sequence + layout.datagrams;
-            releases_.push({now, timing.epoch, upto});
+            release_ring(now, timing.epoch, upto);
             return;
         }
         Shown shown;
@@ -944,6 +957,7 @@ private:
     std::vector<int64_t> decoder_free_;
     int64_t last_dispatch_ = 0;
     int64_t last_release_ = 0;
+    std::map<int, int64_t> ring_release_ns_;  // latest ring release per epoch
     int64_t wavelet_free_ = 0;
     std::map<size_t, int64_t> buffer_free_;
     size_t tiles_started_ = 0;

@@ -103,12 +103,19 @@ struct BlockTiming {
     int64_t end_ns = 0;
 };
 
+struct RingRelease {
+    int64_t time_ns = 0;
+    int epoch = 0;
+    uint32_t below = 0;  // every held slot of the epoch below this sequence is freed
+};
+
 struct Result {
     std::vector<FrameOut> frames;
     std::vector<uint16_t> skipped;
     std::vector<FrameOut> skipped_content;  // decoded content of each skipped frame, trailer without skip fields
     std::vector<Token> tokens;
     std::vector<BlockTiming> blocks;
+    std::vector<RingRelease> ring_releases;
     MergeCounters merge;
     std::array<std::vector<std::pair<int64_t, int>>, 2> fifo_depth;  // time and datagrams held, at every change
     j2k::DecoderCounters decoder;

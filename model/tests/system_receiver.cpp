@@ -152,6 +152,33 @@ int main(int argc, char** argv) {
                       held_score.exact == 3,
                   "datagram behind a held slot after a restart reaches the parser");
 
+    // RING SLOTS GO BACK IN SEQUENCE ORDER
+    // The ring fills, and tiles whose datagrams overflowed are done as soon as
+    // the parser passes them. No release may free a slot of a tile that a
+    // decoder still reads. Frame 0 is left out, because the new stream has one.
+    const auto reuse = play("skipped_frame_reuse");
+    const int64_t early = plant ? 2000000 : 0;
+    size_t releases_checked = 0, held_freed = 0;
+    for (const auto& release : reuse->result.ring_releases) {
+        if (release.epoch != 0) continue;
+        ++releases_checked;
+        for (const auto& block : reuse->result.blocks) {
+            if (block.frame == 0 || block.end_ns <= release.time_ns - early) continue;
+            for (const auto& layout : reuse->context.builder->layouts()) {
+                if (layout.stream != stream || layout.frame != block.frame) continue;
+                const uint32_t first = layout.first_sequence +
+                                       layout.tile_start[size_t(block.tile)] / transport::payload_bytes;
+                held_freed += int32_t(release.below - first) > 0;
+            }
+        }
+    }
+    checks.expect(releases_checked > 0 && held_freed == 0 && reuse->result.merge.overflow[0] > 0,
+                  "no ring release frees a slot that a decoder still reads");
+
+    // The restart locks behind the new stream's first datagrams, which overflowed
+    checks.expect(reuse->result.merge.restarts == 1 && reuse->result.unsequenced + (plant ? 1 : 0) == 0,
+                  "a frame begun before the stream switch is sequenced");
+
     // VIDEO FILE
     const std::string path = "build/system/system_receiver.video";
     std::vector<vectors::VideoFrame> video;

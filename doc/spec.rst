@@ -3543,6 +3543,12 @@ times at which the reader hands each slot on.
 - A stream switch can lock R in the middle of a frame whose first datagrams
   overflowed. That frame is timed from the first slot the reader hands, as the
   parser decodes it.
+- The parser stops at the first code-block of a tile until a tile buffer is
+  free for it, because the dispatcher takes the buffer at the tile's first
+  event. The reader then hands at most 18 slots past the one that holds the
+  end of that packet (16 in the token FIFO and the parser's two token
+  registers) and waits. A committed stream switch drains the old stream at
+  the same pace, so the new stream's datagrams wait at the FIFO heads.
 
 Because the stream decoder only gives a tile's cycles and lost blocks after
 the tile is decoded, the model runs the whole stream more than once. The

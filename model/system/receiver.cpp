@@ -342,6 +342,7 @@ private:
         // A head of another stream newer than the current one counts as switched as well, and is
         // taken up as a newer stream after the switch.
         for (const Port& port : ports_) {
+            if (committing_) break;
             if (!port.live(now)) continue;
             if (port.fifo.empty()) {
                 if (!timer_out) return false;
@@ -351,14 +352,19 @@ private:
             const bool newer = head_stream != stream_ && uint8_t(head_stream - stream_) < 128;
             if (head_stream != restart_stream_ && !newer) return false;
         }
+        committing_ = true;
 
-        // Hand what the old stream still has, lost where empty
+        // Hand what the old stream still has, lost where empty, as fast as the parser takes it
+        bool progress = false;
         while (ahead(horizon_, read_)) {
+            if (parser_blocks(now)) return progress;
             RingSlot& slot = ring_[read_ % ring_.size()];
             emit_frame_ends(now);
             if (slot.state == SlotState::filled && slot.sequence == read_ && slot.epoch == epoch_) hand_data(slot, now);
             else declare_lost(now);
+            progress = true;
         }
+        committing_ = false;
         emit_frame_ends(now);
         Token end;
         end.time_ns = now;
@@ -395,6 +401,7 @@ private:
         for (;;) {
             emit_frame_ends(now);
             RingSlot& slot = ring_[read_ % ring_.size()];
+            if (committing_ || parser_blocks(now)) break;
             if (slot.state == SlotState::filled && slot.sequence == read_ && slot.epoch == epoch_) {
                 hand_data(slot, now);
                 progress = true;
@@ -437,6 +444,31 @@ private:
             progress = true;
         }
         return progress;
+    }
+
+    // PARSER HOLD
+    // The parser stops at the first code-block of a tile until the dispatcher
+    // has a tile buffer for it. The token FIFO and the parser's two token
+    // registers take the slots behind it, and then the reader waits.
+    bool parser_blocks(int64_t now) {
+        const size_t buffers = size_t(config_.tile_buffers);
+        if (tiles_started_ < buffers) return false;
+        const auto free = buffer_free_.find(tiles_started_ % buffers);
+        if (free == buffer_free_.end() || free->second <= now) return false;
+        for (const FrameTiming& timing : timings_) {
+            if (timing.done || timing.epoch != epoch_) continue;
+            const FrameLayout& layout = *timing.layout;
+            if (previous_ && !previous_frames_->count({layout.stream, layout.frame})) continue;
+            if (timing.next_tile >= layout.tile_start.size()) continue;
+            const size_t packet = timing.next_tile * 4;
+            const uint32_t offset =
+                packet < layout.packet_end.size() ? layout.packet_end[packet] - 1 : layout.tile_start[timing.next_tile];
+            if (!ahead(read_, sequence_of(layout, offset) + config_.parser_lookahead)) return false;
+            if (parser_wait_ns_ != free->second) ++result_.parser_waits;
+            parser_wait_ns_ = free->second;
+            return true;
+        }
+        return false;
     }
 
     // Frame end at an end-of-frame message whose next sequence the reader has reached
@@ -522,6 +554,7 @@ private:
         if (loss_armed_) next = std::min(next, loss_since_ + config_.loss_timeout_ns);
         if (restart_pending_) next = std::min(next, restart_since_ + config_.restart_timeout_ns);
         if (!releases_.empty()) next = std::min(next, releases_.top().time_ns);
+        if (parser_wait_ns_ > now) next = std::min(next, parser_wait_ns_);
         if (config_.mem_reset_ns > now && !mem_reset_done_) next = std::min(next, config_.mem_reset_ns);
         if (next != never && next <= now) next = now + 1;
         return next;
@@ -545,6 +578,8 @@ private:
         for (RingSlot& slot : ring_) slot = RingSlot{};
         locked_ = false;
         restart_pending_ = false;
+        committing_ = false;
+        parser_wait_ns_ = 0;
         loss_armed_ = false;
         message_valid_ = false;
         busy_until_ = now;
@@ -935,6 +970,8 @@ private:
     uint32_t loss_sequence_ = 0;
     int64_t loss_since_ = 0;
     bool restart_pending_ = false;
+    bool committing_ = false;        // the switch is committed and the old stream drains
+    int64_t parser_wait_ns_ = 0;     // the reader waits for the parser until then
     int64_t current_seen_ns_ = 0;  // last header of the current stream taken or seen at a FIFO head
     int64_t restart_since_ = 0;
     uint8_t restart_stream_ = 0;

@@ -24,6 +24,7 @@ struct Config {
     int fifo_words = 1024;    // receive FIFO of two DP16KD
     int64_t write_ns = 2500;  // 368 words at 150 MHz plus SRAM waits
     int64_t drop_ns = 100;    // header read of a copy that is dropped
+    uint32_t parser_lookahead = 18;  // slots the token FIFO and the parser hold behind a stopped parser
     std::vector<std::pair<uint32_t, int>> parity_errors;  // sequence and payload byte read as erased
 
     // TIER-1 AND WAVELET
@@ -127,6 +128,7 @@ struct Result {
     int passes = 0;
     bool converged = false;          // the last two passes decoded the same content
     uint64_t unsequenced = 0;        // decoded frames the sequencer never placed
+    uint64_t parser_waits = 0;       // times the reader waited for a parser without a tile buffer
 };
 
 // Runs the merge, the stream decoder, the decoder array, the wavelet and the

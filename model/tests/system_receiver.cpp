@@ -175,6 +175,10 @@ int main(int argc, char** argv) {
     checks.expect(releases_checked > 0 && held_freed == 0 && reuse->result.merge.overflow[0] > 0,
                   "no ring release frees a slot that a decoder still reads");
 
+    // The old stream drains only as fast as the parser gets tile buffers, so
+    // the switch comes late and the new stream's datagrams overflow meanwhile
+    checks.expect(reuse->result.parser_waits > (plant ? 1000000u : 0u), "the reader waits for a parser held by the dispatcher");
+
     // The restart locks behind the new stream's first datagrams, which overflowed
     checks.expect(reuse->result.merge.restarts == 1 && reuse->result.unsequenced + (plant ? 1 : 0) == 0,
                   "a frame begun before the stream switch is sequenced");

@@ -3942,6 +3942,10 @@ Limits of the model
   sections above, not from their RTL in a common run.
 - Slot release is per tile, which holds slots a little longer than the
   hardware, which releases per code-block.
+- The reader waits for the parser only while a tile waits for its tile
+  buffer. The receiver's parser also stops while every decoder is busy or the
+  dispatcher's queue of 64 blocks is full, because the dispatcher then takes
+  no event.
 - There is no model of status replies or of register reads.
 - A tile of a frame whose time is not yet known when the tile is timed is
   never discarded, which matters only with a wavelet backlog above 45 ms.

@@ -116,8 +116,9 @@ What failed or was not run
 - The model's write time of 2.5 us a slot was left as it is. A longer time
   only delays the first slots after a stall, while the FIFO holds 2.8
   datagrams.
-- The model's reader does not wait for the 64-block queue of the dispatcher,
-  only for tile buffers.
+- The model's reader waits only for tile buffers. The dispatcher also takes
+  no event while every decoder is busy or its queue of 64 blocks is full, so
+  the receiver's parser stops in more cases than the model's.
 - The full-size ``burst_ring_full`` was not run on the receiver again.
 - The RTL did not change, so ``make merge-test``, the receive port benches and
   the out-of-context runs of ``path_merge`` were not run.

@@ -21,7 +21,7 @@ Until the ring fills, the merge keeps up with both links. Each port gives 80
 to 82 datagrams a millisecond, the line rate of 81.3, and one copy of each is
 kept. The ring writer takes 3.0 to 6.8 us a slot against the model's 2.5 us,
 because it shares SRAM B with the video reads, the ring reads and the pixel
-writes and waits for 7,000 to 52,000 cycles a millisecond. That is still far
+writes and waits for 6,700 to 52,000 cycles a millisecond. That is still far
 below the 12.3 us between two datagrams of one link, and no FIFO overflows
 before 24.5 ms::
 
@@ -86,11 +86,11 @@ Results
      - 0
      - 0
      - 0 (passes in ``make bench-test``)
-   * - ``burst_ring_full`` at 1536 x 1536
-     - 1,433 (earlier run, RTL of fb6a520)
-     - 143
+   * - ``burst_ring_full`` at 1536 x 1536, seed 5
+     - 1,439
+     - 143 (585,998 on the RTL of fb6a520)
      - 866
-     - 866
+     - 866 (619,345)
 
 The receiver's figures of the short scenarios are the same in every run,
 because the link traces do not change. The mismatches in parentheses are
@@ -119,6 +119,15 @@ What failed or was not run
 - The model's reader waits only for tile buffers. The dispatcher also takes
   no event while every decoder is busy or its queue of 64 blocks is full, so
   the receiver's parser stops in more cases than the model's.
-- The full-size ``burst_ring_full`` was not run on the receiver again.
+- The full-size ``burst_ring_full`` still fails. Its ring fills at 35 ms in
+  the receiver and at about 55 ms in the model, so each port overflows on
+  1,439 datagrams against 866, frame 1 differs in 619,345 pixels and frame 2
+  is skipped. Frame 0 takes 41.96 M decoder cycles against the model's
+  34.76 M (121%). With all 16 decoders busy that drains 44 slots a
+  millisecond instead of 53, while the burst brings 81::
+
+    FAIL burst_ring_full: frame 1 (number 1): line 1024 pixel 512 is 0x3CA, expected 0x3CC
+      simulated 164.515 ms in 1091.7 s, 343821701 time slots, frames out 2 of 3 expected, pixel mismatches 619345
+      decoder frame 0: 684 blocks, 41959327 cycles (104.9% of 40000000), span 2669819 dec_clk cycles
 - The RTL did not change, so ``make merge-test``, the receive port benches and
   the out-of-context runs of ``path_merge`` were not run.

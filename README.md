@@ -81,8 +81,9 @@ Open (known issues):
   more than the model's cycle rules, most likely waits on SRAM A that the rules do not count
   (not measured per block). Frames still come out on time.
 - At full size, `collimated_paced` misses its latency check against the model (2.56 ms against
-  0.75 ms, within 0.5 ms), `burst_ring_full` overflows the receive FIFOs ten times more than the model
-  (one frame degraded, one skipped), and `dr10_collimated_stall` stopped after its decoder hold.
+  0.75 ms, within 0.5 ms), `burst_ring_full` overflows the receive FIFOs on 1,439 datagrams a port
+  against the corrected model's 866 (one frame degraded, one skipped, `runs/2026-12-21-receive-fifo-overflow.rst`),
+  and `dr10_collimated_stall` stopped after its decoder hold.
 - After a decoder hold the receiver stops producing frames (`dr10_collimated_stall`, `murphi_c3`,
   `murphi_c4`, seed 44 on commit `cfad805`). `dr10_collimated_stall` and `murphi_c2` passed with the
   same hold before the registered dispatcher hand-offs were merged; the cause is not found, so DR-10
@@ -90,9 +91,11 @@ Open (known issues):
 - `path_merge` reaches 146.9 to 155.9 MHz out of context on seven seeds against 200 MHz, below its
   150 MHz clock on three of them, since the DR-21 rules. Its worst paths are the 32-bit release-range
   and reader compares.
-- `dr01_drop_fifo_busy` and `skipped_frame_reuse` reach their conditions and keep every fixed rule,
-  but lose more datagrams to receive FIFO overflow during line-rate bursts than the model, so tiles
-  the model decoded come out zero-filled (`tb/top/known_misses.txt`).
+- `dr01_drop_fifo_busy` and `skipped_frame_reuse` reach their conditions and keep every fixed rule.
+  The model released ring slots out of order and did not wait for the parser, and both are corrected,
+  so `skipped_frame_reuse` now overflows exactly as the model. Both still differ from it in a few
+  code-blocks or frames, because the decoders take 9 to 32% more cycles than the model's cycle rules
+  (`tb/top/known_misses.txt`).
 - The gate-level smoke test (`make gate-smoke`) failed with pixel mismatches. The cause was the flow:
   yosys 0.69's `-cmp2softlogic` mapping turns a compare with the constant on the left into its
   non-strict form (148 compares, in the decoders and the frame sequencer). The flow no longer uses it,

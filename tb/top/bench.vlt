@@ -29,8 +29,8 @@ public_flat_rd -module "path_merge" -var "head_valid"
 public_flat_rd -module "path_merge" -var "outcome"
 public_flat_rd -module "path_merge" -var "writer_busy"
 public_flat_rd -module "path_merge" -var "writer_idle"
-public_flat_rd -module "transport_check" -var "count_overflow"
 public_flat_rd -module "path_merge" -var "reader"
 public_flat_rd -module "path_merge" -var "released"
 public_flat_rd -module "path_merge" -var "token_valid"
 public_flat_rd -module "path_merge" -var "token_ready"
+public_flat_rd -module "transport_check" -var "count_overflow"

@@ -482,6 +482,7 @@ class Bench {
   }
 
   void take_merge_edge() {
+    // Values of outcome_t in path_merge
     static constexpr unsigned kStallSeen = 9, kDropDuplicate = 10, kAccept = 11, kDropLate = 7;
     MergeWindow& w = merge_window_;
     const auto& s = merge_sample_;

@@ -4360,19 +4360,27 @@ Decoder hold
 
 A control event of kind 7 holds every decoder (domain 1) or lets them go
 (domain 0). The model starts no job during a hold and stretches every job
-that overlaps it. The bench forces ``job_valid``, ``job_ready`` and
-``done_valid`` of ``receiver_top`` low through nets that ``tb/top/bench.vlt``
-makes forceable, so no job and no result crosses between ``cb_dispatch`` and
-the decoders. ``done_ready`` is left alone, because the dispatcher
-acknowledges a done one cycle after it takes it, and a hold that began in
-between would otherwise drop that acknowledge. No decoder takes a job
-during the hold, and a busy decoder finishes its code-block and keeps its
-result until the release, so its ring slots and its tile stay held as in the
-model. Such a block ends up to one decode time earlier than in the model. The
-hook uses only the net names of the top level, so it does not depend on the
-dispatcher's internals. A scenario fails if the forced value does not reach
-the nets or a hold is still on at the end. The gate-level build has no such
-nets and fails a hold event.
+that overlaps it. The bench makes every decoder look busy for the length of
+the hold. ``cb_dispatch`` sees ``job_ready`` and ``done_valid`` of
+``receiver_top`` forced low, and each ``t1_decoder`` sees its own
+``job_valid`` input forced low, through nets that ``tb/top/bench.vlt`` makes
+forceable. The dispatcher's ``job_valid`` is never forced, because Verilator
+applies a force on that net to the register that drives it, which then
+drops a standing job offer and leaves its decoder marked busy for good. A
+done that is already offered when the hold starts is let through, since a
+decoder never withdraws one, and ``done_ready`` is never forced. The hold
+changes only while ``dec_clk`` is low, so both sides of a hand-off see it
+at the same edge. No decoder takes a job during the hold, and a busy decoder
+finishes its code-block and keeps its result until the release, so its ring
+slots and its tile stay held as in the model. Such a block ends up to one
+decode time earlier than in the model.
+
+At every ``dec_clk`` edge the bench checks the decoder hand-offs. Both sides
+must agree on each job taken, a job or done offer must stay up until it is
+taken, and ``done_ready`` may go only to a decoder that offers a done. A
+scenario fails if one of these checks fails, if the forced value does not
+reach the nets, or if a hold is still on at the end. The gate-level build
+has no such nets and fails a hold event.
 
 Timed scenarios
 """""""""""""""

@@ -15,6 +15,7 @@ public_flat_rd -module "receiver_top" -var "ev_frame"
 public_flat_rd -module "receiver_top" -var "ev_entry"
 public_flat_rd -module "receiver_top" -var "done_cycles"
 public_flat_rd -module "receiver_top" -var "done_ready"
-forceable -module "receiver_top" -var "job_valid"
+public_flat_rd -module "receiver_top" -var "job_valid"
 forceable -module "receiver_top" -var "job_ready"
 forceable -module "receiver_top" -var "done_valid"
+forceable -module "t1_decoder" -var "job_valid"

@@ -30,6 +30,7 @@ using namespace bench;
 #else
 #define PLL_FIELD(pll, field) receiver_top__DOT__u_clock_reset__DOT__##pll##__DOT__##field
 #endif
+#define DECODER_FIELD(d, field) receiver_top__DOT__g_decoder__BRA__##d##__KET____DOT__g_built__DOT__u_decoder__DOT__##field
 
 namespace {
 
@@ -182,6 +183,7 @@ class Bench {
                 root->PLL_FIELD(u_pll1, bench_enable));
     top_->eval();
     remember_resets();
+    bind_decoder_forces();
 
     Time ref_next = kRefHalf;
     size_t next_control = 0;
@@ -234,6 +236,10 @@ class Bench {
 
       top_->eval();
       observe();
+      if (hold_request_ >= 0 && !dec_clock()) {
+        hold_decoders(hold_request_ != 0);
+        hold_request_ = -1;
+      }
       steps++;
 
       // SCENARIO PHASES
@@ -284,6 +290,7 @@ class Bench {
     if (capture_->lines_seen() == 0) fail("no HSYNC seen on the video port");
     if (dr12_ && polls_judged_ == 0) fail("no DR-12 read could be judged");
     if (holding_) fail("the decoders were still held at the end");
+    if (hold_request_ >= 0) fail("a decoder hold event was never applied");
     if (board_reset_ != kNever && now_ > board_reset_ && id_checks_ == 0)
       fail("no ID read after the board reset finished");
     check_end_counters();
@@ -367,37 +374,66 @@ class Bench {
       sram_b_->flip_bit(slot * 384 + word, lane * 9);
       ring_flips_++;
     } else if (event.kind == kDecoderHold) {
-      hold_decoders(event.domain != 0);
+      hold_request_ = event.domain != 0;
     } else {
       fail("control event of kind " + std::to_string(event.kind) + " is not a control event");
     }
   }
 
   // DECODER HOLD
-  // The hold forces job_valid, job_ready and done_valid low, so no decoder
-  // takes a job and none hands back a result. A decoder that is busy
-  // finishes its code-block and waits with done_valid high behind the force,
-  // so its ring slots and tile stay held as in the model. done_ready is left
-  // alone: the dispatcher acknowledges a done one cycle after taking it, and
-  // forcing that pulse away at the start of a hold would lose the hand-off.
+  // The hold makes every decoder look busy. The dispatcher sees job_ready and
+  // done_valid low, and each decoder sees its own job_valid input low, so no
+  // job is taken and no new done is offered. The dispatcher's job_valid net
+  // is never forced, because Verilator lets a force on that net reach the
+  // register behind it, which then drops a standing offer. A done already
+  // offered when the hold starts is left to finish, since a decoder never
+  // withdraws one. The hold changes only while dec_clk is low, so both sides
+  // of each hand-off see it at the same edge.
+  bool dec_clock() const {
+#ifdef BENCH_GATE
+    return false;
+#else
+    return top_->rootp->receiver_top__DOT__dec_clk;
+#endif
+  }
+
+  void bind_decoder_forces() {
+#ifndef BENCH_GATE
+    auto root = top_->rootp;
+#define BIND_DECODER(d)                                                  \
+  valid_force_[d] = &root->DECODER_FIELD(d, job_valid__VforceEn);        \
+  valid_value_[d] = &root->DECODER_FIELD(d, job_valid__VforceVal);       \
+  valid_seen_[d] = &root->DECODER_FIELD(d, job_valid__VforceRd);
+    BIND_DECODER(0) BIND_DECODER(1) BIND_DECODER(2) BIND_DECODER(3)
+    BIND_DECODER(4) BIND_DECODER(5) BIND_DECODER(6) BIND_DECODER(7)
+    BIND_DECODER(8) BIND_DECODER(9) BIND_DECODER(10) BIND_DECODER(11)
+    BIND_DECODER(12) BIND_DECODER(13) BIND_DECODER(14) BIND_DECODER(15)
+#undef BIND_DECODER
+#endif
+  }
+
   void hold_decoders(bool hold) {
 #ifdef BENCH_GATE
     if (hold) fail("decoder hold event: the netlist has no forceable handshake nets");
 #else
     auto root = top_->rootp;
-    const SData enable = hold ? 0xFFFF : 0;
-    root->receiver_top__DOT__job_valid__VforceEn = enable;
-    root->receiver_top__DOT__job_ready__VforceEn = enable;
-    root->receiver_top__DOT__done_valid__VforceEn = enable;
-    root->receiver_top__DOT__job_valid__VforceVal = 0;
+    const SData done_force = hold ? static_cast<SData>(~root->receiver_top__DOT__done_valid) : 0;
+    root->receiver_top__DOT__job_ready__VforceEn = hold ? 0xFFFF : 0;
     root->receiver_top__DOT__job_ready__VforceVal = 0;
+    root->receiver_top__DOT__done_valid__VforceEn = done_force;
     root->receiver_top__DOT__done_valid__VforceVal = 0;
+    for (int d = 0; d < kDecoders; d++) {
+      *valid_force_[d] = hold;
+      *valid_value_[d] = 0;
+    }
     top_->eval();
-    if (hold && (root->receiver_top__DOT__job_valid__VforceRd | root->receiver_top__DOT__job_ready__VforceRd |
-                 root->receiver_top__DOT__done_valid__VforceRd))
-      fail("decoder hold at " + format_time(now_) + " did not reach the handshake nets");
+    bool reached = !root->receiver_top__DOT__job_ready__VforceRd &&
+                   !(root->receiver_top__DOT__done_valid__VforceRd & done_force);
+    for (int d = 0; d < kDecoders; d++) reached = reached && !*valid_seen_[d];
+    if (hold && !reached) fail("decoder hold at " + format_time(now_) + " did not reach the handshake nets");
     holding_ = hold;
     hold_changes_++;
+    observe_decoders();
 #endif
   }
 
@@ -415,8 +451,16 @@ class Bench {
     last_dec_clk_ = clock;
     if (clock) return;
 
-    sample_.job = root->receiver_top__DOT__job_valid__VforceRd & root->receiver_top__DOT__job_ready__VforceRd;
-    sample_.done = root->receiver_top__DOT__done_valid__VforceRd & root->receiver_top__DOT__done_ready;
+    sample_.offer = root->receiver_top__DOT__job_valid;
+    sample_.ready = root->receiver_top__DOT__job_ready;
+    sample_.ready_seen = root->receiver_top__DOT__job_ready__VforceRd;
+    sample_.offer_seen = 0;
+    for (int d = 0; d < kDecoders; d++) sample_.offer_seen |= static_cast<uint32_t>(*valid_seen_[d] & 1) << d;
+    sample_.done_offer = root->receiver_top__DOT__done_valid;
+    sample_.done_seen = root->receiver_top__DOT__done_valid__VforceRd;
+    sample_.done_ready = root->receiver_top__DOT__done_ready;
+    sample_.job = sample_.offer & sample_.ready_seen;
+    sample_.done = sample_.done_seen & sample_.done_ready;
     sample_.event = root->receiver_top__DOT__ev_valid && root->receiver_top__DOT__ev_ready;
     sample_.close = root->receiver_top__DOT__ev_tile_close;
     sample_.entry = root->receiver_top__DOT__ev_entry;
@@ -446,8 +490,11 @@ class Bench {
     if (sample_.in_reset) {
       busy_mask_ = 0;
       entries_.clear();
+      previous_ = sample_;
       return;
     }
+    check_handoffs();
+    previous_ = sample_;
 
     // BLOCK AND TILE EVENTS
     if (sample_.event && sample_.close) {
@@ -497,6 +544,24 @@ class Bench {
         TileEntry& entry = entries_[event_entry_];
         if (entry.pending.jobs++ == 0) entry.first_job = dec_edges_;
       }
+    }
+  }
+
+  // HAND-OFF CHECKS
+  // Both sides must agree on every job hand-off, an offer stays up until it
+  // is taken, and done_ready goes only to a decoder that offers a done.
+  void check_handoffs() {
+    if (previous_.in_reset) return;
+    uint32_t one_sided = (sample_.offer & sample_.ready_seen) ^ (sample_.offer_seen & sample_.ready);
+    uint32_t jobs_withdrawn = previous_.offer & ~previous_.ready_seen & ~sample_.offer;
+    uint32_t dones_withdrawn = previous_.done_seen & ~previous_.done_ready & ~sample_.done_seen;
+    uint32_t stray_acks = sample_.done_ready & ~sample_.done_offer;
+    for (int d = 0; d < kDecoders; d++) {
+      std::string where = " of decoder " + std::to_string(d) + " at " + format_time(now_);
+      if (one_sided >> d & 1) fail("job hand-off" + where + " seen by one side only");
+      if (jobs_withdrawn >> d & 1) fail("job offer" + where + " withdrawn before it was taken");
+      if (dones_withdrawn >> d & 1) fail("done offer" + where + " withdrawn before done_ready");
+      if (stray_acks >> d & 1) fail("done_ready" + where + " without a done offered");
     }
   }
 
@@ -723,10 +788,16 @@ class Bench {
 
   struct DecoderSample {
     uint32_t job = 0, done = 0;
+    uint32_t offer = 0, offer_seen = 0, ready = 0, ready_seen = 0;  // raw, and as the other side sees it
+    uint32_t done_offer = 0, done_seen = 0, done_ready = 0;
     bool event = false, close = false, in_reset = false;
     unsigned entry = 0, frame = 0;
     uint32_t cycles[kDecoders] = {};
-  } sample_;
+  } sample_, previous_;
+  CData* valid_force_[kDecoders] = {};
+  CData* valid_value_[kDecoders] = {};
+  CData* valid_seen_[kDecoders] = {};
+  int hold_request_ = -1;
   bool last_dec_clk_ = false;
   uint32_t busy_mask_ = 0;
   unsigned event_entry_ = 0;

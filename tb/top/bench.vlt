@@ -15,7 +15,7 @@ public_flat_rd -module "receiver_top" -var "ev_frame"
 public_flat_rd -module "receiver_top" -var "ev_entry"
 public_flat_rd -module "receiver_top" -var "done_cycles"
 public_flat_rd -module "receiver_top" -var "done_ready"
-forceable -module "receiver_top" -var "job_valid"
+public_flat_rd -module "receiver_top" -var "job_valid"
 forceable -module "receiver_top" -var "job_ready"
 forceable -module "receiver_top" -var "done_valid"
 public_flat_rd -module "receiver_top" -var "mem_clk"
@@ -34,3 +34,4 @@ public_flat_rd -module "path_merge" -var "released"
 public_flat_rd -module "path_merge" -var "token_valid"
 public_flat_rd -module "path_merge" -var "token_ready"
 public_flat_rd -module "transport_check" -var "count_overflow"
+forceable -module "t1_decoder" -var "job_valid"

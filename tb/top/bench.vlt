@@ -18,3 +18,20 @@ public_flat_rd -module "receiver_top" -var "done_ready"
 forceable -module "receiver_top" -var "job_valid"
 forceable -module "receiver_top" -var "job_ready"
 forceable -module "receiver_top" -var "done_valid"
+public_flat_rd -module "t1_decoder" -var "state_q"
+public_flat_rd -module "t1_decoder" -var "ptype_q"
+public_flat_rd -module "t1_decoder" -var "raw_q"
+public_flat_rd -module "t1_decoder" -var "setup_count_q"
+public_flat_rd -module "t1_decoder" -var "stall"
+public_flat_rd -module "t1_decoder" -var "cycle_scan"
+public_flat_rd -module "t1_decoder" -var "cycle_p"
+public_flat_rd -module "t1_decoder" -var "cycle_d"
+public_flat_rd -module "t1_decoder" -var "cycle_raw"
+public_flat_rd -module "t1_decoder" -var "a_issue"
+public_flat_rd -module "t1_decoder" -var "a_req_write"
+public_flat_rd -module "t1_decoder" -var "a_req_valid"
+public_flat_rd -module "t1_decoder" -var "a_rsp_valid"
+public_flat_rd -module "t1_decoder" -var "outstanding_a_q"
+public_flat_rd -module "t1_decoder" -var "b_rsp_valid"
+public_flat_rd -module "t1_fetch" -var "issue"
+public_flat_rd -module "t1_fetch" -var "head_valid_q"

@@ -18,6 +18,7 @@
 
 #include "bench_files.h"
 #include "bench_link.h"
+#include "bench_profile.h"
 #include "bench_sram.h"
 #include "bench_video.h"
 
@@ -29,6 +30,7 @@ using namespace bench;
 #define PLL_FIELD(pll, field) receiver_top__DOT__u_clock_reset__02e##pll##__DOT__##field
 #else
 #define PLL_FIELD(pll, field) receiver_top__DOT__u_clock_reset__DOT__##pll##__DOT__##field
+#define DECODER_NET(d, net) receiver_top__DOT__g_decoder__BRA__##d##__KET____DOT__g_built__DOT__u_decoder__DOT__##net
 #endif
 
 namespace {
@@ -58,6 +60,7 @@ struct Options {
   double timeout_s = 1800.0;
   double board_reset_ms = -1.0;  // trace time of a board reset in mid-traffic
   bool progress = false;
+  bool profile = false;
   std::string coverage;
 };
 
@@ -144,6 +147,9 @@ class Bench {
     checker_.reset(new VideoChecker(expected_, note_.by_number || board_reset_ != kNever, board_reset_ != kNever));
     spi_.reset(new SpiMaster(kSpiHalf));
     dr12_ = name_.rfind("dr12_", 0) == 0;
+#ifndef BENCH_GATE
+    connect_decoder_nets();
+#endif
   }
 
   ~Bench() { top_->final(); }
@@ -414,6 +420,8 @@ class Bench {
     if (clock && !last_dec_clk_) take_decoder_edge();
     last_dec_clk_ = clock;
     if (clock) return;
+    if (options_.profile)
+      for (int d = 0; d < kDecoders; d++) profile_.sample(d, decoder_nets_[d]);
 
     sample_.job = root->receiver_top__DOT__job_valid__VforceRd & root->receiver_top__DOT__job_ready__VforceRd;
     sample_.done = root->receiver_top__DOT__done_valid__VforceRd & root->receiver_top__DOT__done_ready;
@@ -428,6 +436,25 @@ class Bench {
 #endif
   }
 
+#ifndef BENCH_GATE
+  void connect_decoder_nets() {
+    auto root = top_->rootp;
+#define CONNECT(d)                                                                        \
+  decoder_nets_[d] = {&root->DECODER_NET(d, state_q),       &root->DECODER_NET(d, ptype_q),      \
+                      &root->DECODER_NET(d, raw_q),         &root->DECODER_NET(d, setup_count_q), \
+                      &root->DECODER_NET(d, stall),         &root->DECODER_NET(d, cycle_scan),   \
+                      &root->DECODER_NET(d, cycle_p),       &root->DECODER_NET(d, cycle_d),      \
+                      &root->DECODER_NET(d, cycle_raw),     &root->DECODER_NET(d, a_issue),      \
+                      &root->DECODER_NET(d, a_req_write),   &root->DECODER_NET(d, a_req_valid),  \
+                      &root->DECODER_NET(d, a_rsp_valid),   &root->DECODER_NET(d, outstanding_a_q), \
+                      &root->DECODER_NET(d, u_fetch__DOT__issue), &root->DECODER_NET(d, b_rsp_valid), \
+                      &root->DECODER_NET(d, u_fetch__DOT__head_valid_q)};
+    CONNECT(0) CONNECT(1) CONNECT(2) CONNECT(3) CONNECT(4) CONNECT(5) CONNECT(6) CONNECT(7)
+    CONNECT(8) CONNECT(9) CONNECT(10) CONNECT(11) CONNECT(12) CONNECT(13) CONNECT(14) CONNECT(15)
+#undef CONNECT
+  }
+#endif
+
   uint32_t done_cycles_of(int decoder) const {
     const auto& bus = top_->rootp->receiver_top__DOT__done_cycles;
     int bit = decoder * 20;
@@ -441,6 +468,8 @@ class Bench {
     // reset ends is counted.
     if (now_ < kResetRelease) return;
     dec_edges_++;
+    if (options_.profile && !sample_.in_reset)
+      for (int d = 0; d < kDecoders; d++) profile_.edge(d, dec_edges_);
     if (busy_mask_) array_busy_++;
     decoder_busy_ += __builtin_popcount(busy_mask_);
     if (sample_.in_reset) {
@@ -531,6 +560,7 @@ class Bench {
              100.0 * frame.cycles / kFrameBudget, static_cast<unsigned long long>(kFrameBudget),
              static_cast<unsigned long long>(span));
     }
+    if (options_.profile) profile_.print();
 #endif
   }
 
@@ -736,6 +766,8 @@ class Bench {
   std::map<unsigned, FrameCycles> frame_cycles_;
   uint64_t dec_edges_ = 0, array_busy_ = 0, decoder_busy_ = 0;
   uint64_t job_handshakes_ = 0, done_handshakes_ = 0, done_cycles_ = 0, saturated_ = 0, unmatched_dones_ = 0;
+  DecoderNets decoder_nets_[kDecoders];
+  DecoderProfile profile_;
   std::map<unsigned, uint32_t> register_values_;
   std::vector<std::string> failures_;
   size_t failure_count_ = 0;
@@ -744,7 +776,7 @@ class Bench {
 void usage() {
   fprintf(stderr,
           "usage: bench --scenario DIR [--name NAME] [--seed N] [--ppm-a PPM] [--ppm-b PPM] [--jitter PS]\n"
-          "             [--board PS] [--drain-ms MS] [--timeout S] [--coverage FILE]\n");
+          "             [--board PS] [--drain-ms MS] [--timeout S] [--coverage FILE] [--profile]\n");
 }
 
 }  // namespace
@@ -772,6 +804,7 @@ int main(int argc, char** argv) {
     else if (arg == "--coverage") options.coverage = value();
     else if (arg == "--board-reset-ms") options.board_reset_ms = std::stod(value());
     else if (arg == "--progress") options.progress = true;
+    else if (arg == "--profile") options.profile = true;
     else if (arg.rfind("+verilator", 0) == 0) continue;
     else {
       usage();

@@ -16,7 +16,7 @@ CycleModel rtl_cycle_model() {
     m.per_pass = 19;
     m.per_pass_per_stripe = 1;
     m.mq_symbol = 2;
-    m.raw_column = 1;
+    m.raw_column = 0;
     m.segmentation = 8;
     m.end_cycle = 1;
     m.readout_extra = 5;
@@ -188,12 +188,29 @@ uint64_t column_cost(const Coder& coder, bool raw_pass, uint64_t symbols_before,
     return mq * m.mq_symbol;
 }
 
+// First stripe of the run at the bottom of the block in which every sample is
+// significant or was visited. A cleanup pass codes nothing there, and the
+// decoder ends the pass at that stripe.
+int cleanup_end_stripe(const BlockState& s) {
+    int stripes = (s.height + 3) / 4;
+    while (stripes > 0) {
+        for (int y = (stripes - 1) * 4; y < std::min(s.height, stripes * 4); y++)
+            for (int x = 0; x < s.width; x++)
+                if (!(s.flags[s.index(x, y)] & (kSig | kVisit))) return stripes;
+        stripes--;
+    }
+    return 0;
+}
+
+// Columns of the stripes from counted_stripes on code nothing and cost nothing.
 template <class Coder>
-uint64_t code_pass(BlockState& s, Band band, PassType type, int plane, bool raw, Coder& coder) {
+uint64_t code_pass(BlockState& s, Band band, PassType type, int plane, bool raw, Coder& coder,
+                   int counted_stripes = 1 << 20) {
     uint64_t cycles = 0;
     const int stride = s.stride;
     for (int y0 = 0; y0 < s.height; y0 += 4) {
         int rows = std::min(4, s.height - y0);
+        bool counted = y0 / 4 < counted_stripes;
         for (int x = 0; x < s.width; x++) {
             uint64_t before = coder.symbols;
             uint64_t raw_before = coder.raw_bits;
@@ -213,7 +230,7 @@ uint64_t code_pass(BlockState& s, Band band, PassType type, int plane, bool raw,
                         for (int r = 0; r < 4 && hit < 0; r++)
                             if (coder.bit_of(first + r * stride, plane)) hit = r;
                     if (!coder.coded(kCtxRun, hit >= 0)) {
-                        cycles += column_cost(coder, raw, before, raw_before);
+                        if (counted) cycles += column_cost(coder, raw, before, raw_before);
                         continue;
                     }
                     int high = coder.coded(kCtxUniform, (hit >> 1) & 1);
@@ -248,7 +265,7 @@ uint64_t code_pass(BlockState& s, Band band, PassType type, int plane, bool raw,
                     if (bit) become_significant(s, i, plane, false, coder);
                 }
             }
-            cycles += column_cost(coder, raw, before, raw_before);
+            if (counted) cycles += column_cost(coder, raw, before, raw_before);
         }
     }
     return cycles;
@@ -345,7 +362,9 @@ void t1_decode(const BlockJob& job, BlockResult* result, int pass_limit,
             break;
         }
 
-        result->cycles += model.per_pass + model.per_pass_per_stripe * ((job.height + 3) / 4);
+        int stripes = (job.height + 3) / 4;
+        if (type == kCleanup) stripes = cleanup_end_stripe(s);
+        result->cycles += model.per_pass + model.per_pass_per_stripe * stripes;
         int status = kPassOk;
         if (raw) {
             coder.raw.start(segment.data, segment.length);
@@ -353,7 +372,7 @@ void t1_decode(const BlockJob& job, BlockResult* result, int pass_limit,
             if (!coder.raw.termination_ok()) status = kPassRawPadding;
         } else {
             coder.mq.start(segment.data, segment.length, contexts);
-            result->cycles += code_pass(s, job.band, type, plane, false, coder);
+            result->cycles += code_pass(s, job.band, type, plane, false, coder, stripes);
             if (type == kCleanup) {
                 int symbol = 0;
                 for (int k = 0; k < 4; k++) symbol = symbol * 2 + coder.coded(kCtxUniform, 0);

@@ -276,7 +276,9 @@ module t1_decoder
   logic [5:0]  pend_col_q;
   logic        pend_has_above_q;
   logic        pend_has_below_q;
+  logic [4:0]  pend_stripe_q;
   logic        gen_step;
+  logic        gen_end;          // the separator at gen_stripe_q ends the pass
   logic [4:0]  stripes;
   logic [6:0]  width;
 
@@ -368,6 +370,16 @@ module t1_decoder
 
   assign stripes = small_q ? 5'd8 : 5'd16;
   assign width   = small_q ? 7'd32 : 7'd64;
+  // CLEANUP END
+  // The refinement pass finds the run of stripes at the bottom of the block
+  // in which every sample is significant or visited. The cleanup pass after
+  // it has nothing to code there, so it ends at the first of them.
+  logic [4:0]  clean_end_q;
+  logic [4:0]  clean_run_q;      // first stripe of the done run so far
+  logic        stripe_done_q;
+
+  assign gen_end = gen_stripe_q == (ptype_q == PASS_CLEAN ? clean_end_q : stripes);
+
   assign gen_step = gen_active_q &&
                     (fifo_count_q + 4'(pend_q) + 4'(head_valid_q) < 4'(FIFO_DEPTH - 1));
 
@@ -501,7 +513,7 @@ module t1_decoder
   logic [1:0]  sign_row;
   logic [2:0]  raw_found_row;
 
-  assign raw_found_row = raw_next(col_l, col_c, col_r, after_rows_q, ptype_q);
+  assign raw_found_row = raw_next(view_l, view_c, view_r, after_rows_q, ptype_q);
 
   always_comb begin
     if (far_now_q) begin
@@ -567,25 +579,23 @@ module t1_decoder
     logic  ahead;                // scan two columns ahead
   } next_t;
 
-  // A raw pass always leaves a column through a scan cycle, which keeps the
-  // window move off the raw decision path.
-  function automatic next_t after_symbol(pick_t after, pick_t enter, logic raw);
+  function automatic next_t after_symbol(pick_t after, pick_t enter);
     next_t n;
     n = '0;
     if (after.found) begin
       n.pick = after;
-    end else if (enter.found && !raw) begin
+    end else if (enter.found) begin
       n.pick = enter;
       n.adv = 1'b1;
     end else begin
       n.scan = 1'b1;
-      n.ahead = ~raw;
+      n.ahead = 1'b1;
     end
     return n;
   endfunction
 
-  function automatic next_t leave_column(pick_t enter, logic raw);
-    return after_symbol('0, enter, raw);
+  function automatic next_t leave_column(pick_t enter);
+    return after_symbol('0, enter);
   endfunction
 
   // The MQ and raw outcomes are formed apart, so that each decision only
@@ -612,7 +622,7 @@ module t1_decoder
     uniform_low.kind   = SYM_UNI_LO;
 
     // MQ symbol, from the candidates of its lookup cycle
-    common_mq = after_symbol(after_q, enter_q, 1'b0);
+    common_mq = after_symbol(after_q, enter_q);
     next_mq_if0 = common_mq;
     next_mq_if1 = common_mq;
     case (pick_q.kind)
@@ -621,7 +631,7 @@ module t1_decoder
         next_mq_if1.pick = sign_q;
       end
       SYM_RUN: begin
-        next_mq_if0 = leave_column(enter_q, 1'b0);
+        next_mq_if0 = leave_column(enter_q);
         next_mq_if1 = '0;
         next_mq_if1.pick = uniform_high;
       end
@@ -640,6 +650,9 @@ module t1_decoder
     endcase
 
     // Raw bit, with no context and no sign prediction
+    // The entry candidate of the next column does not depend on this bit,
+    // because a raw bit that changes significance is always followed by its
+    // sign in the same column.
     after_raw = '0;
     {after_raw.found, after_raw.row} = raw_found_row;
     after_raw.kind = ptype_q == PASS_REFINE ? SYM_REFINE : SYM_ZERO;
@@ -648,7 +661,7 @@ module t1_decoder
     sign_raw.row = sign_row;
     sign_raw.kind = SYM_SIGN;
     sign_raw.ctx = CTX_SIGN;
-    common_raw = after_symbol(after_raw, '0, 1'b1);
+    common_raw = after_symbol(after_raw, enter_pick);
     next_raw_if0 = common_raw;
     next_raw_if1 = common_raw;
     if (pick_q.kind == SYM_ZERO) begin
@@ -698,9 +711,11 @@ module t1_decoder
   endfunction
 
   assign symbol_update = cycle_d || (cycle_raw && stream_fill_any);
-  assign col_c_if0 = sample_update(col_c, pick_q.kind, pick_q.row, pick_q.flip, 1'b0, uni_hi_q,
+  // A raw cycle that advances codes the column that is moving into the
+  // current place, so the update is formed on the view.
+  assign col_c_if0 = sample_update(view_c, pick_q.kind, pick_q.row, pick_q.flip, 1'b0, uni_hi_q,
                                    ptype_q);
-  assign col_c_if1 = sample_update(col_c, pick_q.kind, pick_q.row, pick_q.flip, 1'b1, uni_hi_q,
+  assign col_c_if1 = sample_update(view_c, pick_q.kind, pick_q.row, pick_q.flip, 1'b1, uni_hi_q,
                                    ptype_q);
   assign col_c_new = !symbol_update ? col_c : decision ? col_c_if1 : col_c_if0;
 
@@ -725,7 +740,8 @@ module t1_decoder
       stall = !stream_fill_decode;
       symbol_ok = !stall;
     end else if (cycle_raw) begin
-      stall = !stream_fill_any;
+      stall = !stream_fill_any || (adv_q && !h_valid);
+      advance = adv_q && !stall;
       symbol_ok = !stall;
     end
   end
@@ -986,6 +1002,10 @@ module t1_decoder
       retire_col_q     <= '0;
       pend_has_above_q <= 1'b0;
       pend_has_below_q <= 1'b0;
+      pend_stripe_q    <= '0;
+      clean_end_q      <= '0;
+      clean_run_q      <= '0;
+      stripe_done_q    <= 1'b1;
       fifo_wr_q        <= '0;
       fifo_rd_q        <= '0;
       mag_wr_q         <= '0;
@@ -1087,17 +1107,29 @@ module t1_decoder
         pend_col_q       <= 6'(gen_col_q - 7'd1);
         pend_has_above_q <= gen_stripe_q != 0;
         pend_has_below_q <= gen_stripe_q + 5'd1 < stripes;
+        pend_stripe_q    <= gen_stripe_q;
         if (gen_last_q) begin
           gen_active_q <= 1'b0;
         end else if (gen_col_q == width) begin
           gen_col_q <= '0;
           gen_stripe_q <= gen_stripe_q + 5'd1;
-        end else if (gen_stripe_q == stripes) begin
+        end else if (gen_end) begin
           gen_last_q <= 1'b1;
         end else begin
           gen_col_q <= gen_col_q + 7'd1;
         end
       end
+
+      // Stripes done for the cleanup pass
+      if (pend_q && ptype_q == PASS_REFINE) begin
+        if (pend_real_q) begin
+          stripe_done_q <= stripe_done_q && (fifo_in.sig | fifo_in.visit) == 4'hF;
+        end else if (!pend_last_q) begin
+          if (!stripe_done_q) clean_run_q <= pend_stripe_q;
+          stripe_done_q <= 1'b1;
+        end
+      end
+      if (state_q == S_CHECK && ptype_q == PASS_REFINE) clean_end_q <= clean_run_q;
 
       // NEXT SYMBOL
       // A scan cycle always takes the entry candidate, found or not, to keep
@@ -1128,8 +1160,8 @@ module t1_decoder
         col_r2 <= col_h;
         load_count_q <= load_count_q + 2'd1;
       end else if (advance || state_q == S_DRAIN) begin
-        col_l  <= col_c_new;
-        col_c  <= col_r;
+        col_l  <= col_c;
+        col_c  <= cycle_raw ? col_c_new : col_r;
         col_r  <= col_r2;
         col_r2 <= col_h;
       end else if (symbol_update && symbol_ok) begin
@@ -1150,6 +1182,7 @@ module t1_decoder
             small_q       <= job_size_log2 == 3'd5;
             stride_q      <= job_out_stride;
             planes_q      <= job_planes;
+            clean_end_q   <= job_size_log2 == 3'd5 ? 5'd8 : 5'd16;
             cycles_q      <= '0;
             setup_count_q <= '0;
             req_words_q   <= '0;
@@ -1217,6 +1250,8 @@ module t1_decoder
             load_count_q <= '0;
             gen_active_q <= 1'b1;
             gen_stripe_q <= '0;
+            clean_run_q <= '0;
+            stripe_done_q <= 1'b1;
             gen_col_q <= '0;
             gen_last_q <= 1'b0;
           end

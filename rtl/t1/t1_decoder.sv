@@ -251,6 +251,7 @@ module t1_decoder
   logic [19:0] mag_fifo [16];
   logic [3:0]  mag_wr_q;
   logic [3:0]  mag_rd_q;
+  logic [3:0]  mag_rd_next_q;    // mag_rd_q + 1
   logic [3:0][13:0] retire_mag;
   logic [55:0] fetched_mag;
   logic        mag_push;
@@ -276,7 +277,6 @@ module t1_decoder
   logic [5:0]  pend_col_q;
   logic        pend_has_above_q;
   logic        pend_has_below_q;
-  logic [4:0]  pend_stripe_q;
   logic        gen_step;
   logic        gen_end;          // the separator at gen_stripe_q ends the pass
   logic [4:0]  stripes;
@@ -816,7 +816,7 @@ module t1_decoder
     shared_we = table_we || mag_push;
     shared_waddr = table_we ? {1'b0, rsp_words_q - 5'd1} : {2'b10, mag_wr_q};
     shared_wdata = table_we ? a_rsp_rdata : fetched_mag[35:0];
-    shared_raddr = mag_phase ? {2'b10, mag_rd_q + 4'(retire)} : {1'b0, table_raddr};
+    shared_raddr = mag_phase ? {2'b10, retire ? mag_rd_next_q : mag_rd_q} : {1'b0, table_raddr};
   end
 
   // STREAM, FETCH AND MQ
@@ -1002,7 +1002,6 @@ module t1_decoder
       retire_col_q     <= '0;
       pend_has_above_q <= 1'b0;
       pend_has_below_q <= 1'b0;
-      pend_stripe_q    <= '0;
       clean_end_q      <= '0;
       clean_run_q      <= '0;
       stripe_done_q    <= 1'b1;
@@ -1010,6 +1009,7 @@ module t1_decoder
       fifo_rd_q        <= '0;
       mag_wr_q         <= '0;
       mag_rd_q         <= '0;
+      mag_rd_next_q    <= 4'd1;
       fifo_count_q     <= '0;
       head_q           <= end_marker;
       head_valid_q     <= 1'b0;
@@ -1063,6 +1063,7 @@ module t1_decoder
       if (state_q == S_SKIP) begin
         mag_wr_q <= '0;
         mag_rd_q <= '0;
+        mag_rd_next_q <= 4'd1;
         retire_stripe_q <= '0;
         retire_col_q <= '0;
         fifo_count_q <= '0;
@@ -1084,7 +1085,10 @@ module t1_decoder
           end
         end
         if (mag_push) mag_wr_q <= mag_wr_q + 4'd1;
-        if (retire) mag_rd_q <= mag_rd_q + 4'd1;
+        if (retire) begin
+          mag_rd_q <= mag_rd_next_q;
+          mag_rd_next_q <= mag_rd_next_q + 4'd1;
+        end
         if (retire) begin
           if (retire_col_q == 6'(width - 7'd1)) begin
             retire_col_q <= '0;
@@ -1107,7 +1111,6 @@ module t1_decoder
         pend_col_q       <= 6'(gen_col_q - 7'd1);
         pend_has_above_q <= gen_stripe_q != 0;
         pend_has_below_q <= gen_stripe_q + 5'd1 < stripes;
-        pend_stripe_q    <= gen_stripe_q;
         if (gen_last_q) begin
           gen_active_q <= 1'b0;
         end else if (gen_col_q == width) begin
@@ -1120,13 +1123,14 @@ module t1_decoder
         end
       end
 
-      // Stripes done for the cleanup pass
-      if (pend_q && ptype_q == PASS_REFINE) begin
-        if (pend_real_q) begin
-          stripe_done_q <= stripe_done_q && (fifo_in.sig | fifo_in.visit) == 4'hF;
-        end else if (!pend_last_q) begin
-          if (!stripe_done_q) clean_run_q <= pend_stripe_q;
+      // Stripes done for the cleanup pass, as the columns leave
+      if (retire && ptype_q == PASS_REFINE) begin
+        if (retire_col_q == 6'(width - 7'd1)) begin
+          if (!stripe_done_q || (col_c.sig | col_c.visit) != 4'hF)
+            clean_run_q <= 5'(retire_stripe_q) + 5'd1;
           stripe_done_q <= 1'b1;
+        end else begin
+          stripe_done_q <= stripe_done_q && (col_c.sig | col_c.visit) == 4'hF;
         end
       end
       if (state_q == S_CHECK && ptype_q == PASS_REFINE) clean_end_q <= clean_run_q;

@@ -157,7 +157,9 @@ module t1_fetch (
         head_valid_q <= 1'b0;
         lane_q       <= start_offset[1:0];
       end else begin
-        words_q <= words_q + 5'(accept) - 5'(head_load);
+        // The head load comes late from the byte pop, so it selects last.
+        if (head_load) words_q <= accept ? words_q : words_q - 5'd1;
+        else           words_q <= accept ? words_q + 5'd1 : words_q;
         if (accept) wr_ptr_q <= wr_ptr_q + 4'd1;
         if (head_load) begin
           head_q <= next_word_q;

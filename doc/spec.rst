@@ -1898,16 +1898,26 @@ because a decision of 1 is always followed by a sign symbol in the same
 column.
 
 A raw bit takes one cycle. The bit is at the top of the stream buffer, so it
-is known at the start of the cycle, and the next pick is selected by it. A
-raw pass always leaves a column through a scan cycle, which moves the window
-without the raw decision in the path. The sample update is formed for both
-values of the decision and the decision picks one, in the MQ and the raw
-case alike.
+is known at the start of the cycle, and the next pick is selected by it. After
+the last raw bit of a column the next pick is the first coded sample of the
+next column, found from the window as it stands, and the raw cycle that codes
+it also moves the window. That candidate does not depend on the bit, because
+a raw significance bit of 1 is always followed by its sign in the same column.
+The window move is set by a register in the cycle before, so the raw decision
+stays out of its path. The sample update is formed for both values of the
+decision and the decision picks one, in the MQ and the raw case alike.
 
 A scan cycle moves the window by one column and examines the column that is
 then next. Columns with no coded sample, the stripe separators and the end of
 the pass each take one scan cycle. The window holds four columns (left,
 current, right, right of right) and the head of the column queue.
+
+A cleanup pass codes nothing in a stripe where every sample is significant or
+was visited by the significance pass of its plane. While the refinement pass
+before it retires its columns, the decoder finds the run of such stripes at
+the bottom of the block, and the cleanup pass ends at the first of them. Only
+a run at the bottom is left out, because a stripe below a skipped one would
+need the skipped stripe's last row in the row-above store.
 
 The MQ decoder follows the standard's flowcharts with ``C`` split into
 ``Chigh`` and a bit stream. Each byte load is a group of 8 bits (7 after an
@@ -1938,13 +1948,16 @@ register, so with every answer L > 15 cycles after its request, each group of
    * - block setup
      - 40
    * - every decoded pass, also one that fails its check
-     - 19 + stripes (stripes = height / 4)
+     - 19 + stripes (stripes = height / 4, in a cleanup pass only those above
+       the run of done stripes at the bottom)
    * - MQ pass, stripe column with no coded sample
      - 1
    * - MQ pass, stripe column with coded samples
      - 2 per MQ symbol (significance, sign, refinement, run-length, UNIFORM)
-   * - raw pass, every stripe column
-     - 1 + its raw bits
+   * - raw pass, stripe column with no raw bit
+     - 1
+   * - raw pass, stripe column with raw bits
+     - 1 per raw bit
    * - segmentation symbol of a cleanup pass
      - 8
    * - block ends on its pass count or on an erased pass
@@ -1952,7 +1965,9 @@ register, so with every answer L > 15 cycles after its request, each group of
    * - readout
      - width * height / 2 + 5 + the SRAM A latency of the last write
 
-An erased pass costs nothing besides the end cycle. A ring byte with a parity
+The columns of the done stripes that end a cleanup pass cost nothing. A
+stripe is done when each of its samples is significant or was visited at the
+start of the pass. An erased pass costs nothing besides the end cycle. A ring byte with a parity
 error is found by the decoder, and its pass is decoded to its end and then
 fails, with the cycles of a decoded pass.
 

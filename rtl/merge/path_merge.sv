@@ -221,11 +221,9 @@ module path_merge #(
     return h;
   endfunction
 
-  // Tests of stage 1 against the merge state, registered for stage 3.
+  // Tests of stage 1 against the merge state
   typedef struct packed {
-    logic synced;
     logic same_stream;
-    logic pending;
     logic pending_stall;    // newer, or the pending stream itself
     logic may_switch;       // newer, or older with no current-stream header for 10 ms
     logic late;             // q - R at or above 2^31
@@ -238,15 +236,33 @@ module path_merge #(
     logic stale;            // R jumped while the offsets were in flight
   } tests_t;
 
+  // Stage 1 classifies the header as far as it can without the tag, the
+  // ring writer, the port's reset and an advance of R on the edge into
+  // stage 3. Each pair is indexed by that advance.
+  typedef struct packed {
+    logic       sync_eofm;
+    logic       sync_first;
+    logic       drop_old;           // older stream, or a switch already pending
+    logic       switch_live;        // SET_PENDING on a live port, else a late drop
+    logic       current;            // a header of the current stream
+    logic [1:0] eofm_take;
+    logic [1:0] data_late;
+    logic [1:0] data_hold;          // outside the window or slot not released
+    logic [1:0] data_go;            // duplicate, writer busy or accept
+    logic [1:0] pop_sure;           // popped whatever the late facts
+    logic       forward_older;
+    logic       forward_newer;
+  } plan_t;
+
   // PIPELINE REGISTERS
   logic       stage1_valid, stage2_valid, stage4_valid;
   header_t    stage1, stage2;
   /* verilator lint_off UNUSEDSIGNAL */
   header_t    stage4;                 // only the horizon fields are used
   /* verilator lint_on UNUSEDSIGNAL */
-  tests_t     tests;
+  plan_t      plan;
   logic [31:0] stage2_next;           // q + 1
-  logic [15:0] stage2_frame_before;   // frame - 1
+  logic [15:0] stage2_sync_ended;     // E after a sync on this header
   logic       last_port;
   logic [1:0] eligible;
   logic       select_valid;
@@ -355,9 +371,7 @@ module path_merge #(
   // An offset one above the true one moves each window test by one.
   always_comb begin
     shifted = stage1_lag || advanced;
-    tests_next.synced         = synced;
     tests_next.same_stream    = stage1.stream == current_stream;
-    tests_next.pending        = pending;
     tests_next.pending_stall  = stream_newer(stage1.stream, current_stream) || stage1.stream == pending_stream;
     tests_next.may_switch     = stream_newer(stage1.stream, current_stream) || absent_expired;
     if (shifted) begin
@@ -379,15 +393,51 @@ module path_merge #(
     tests_next.stale          = stage1_void || jumped;
   end
 
+  // CLASSIFICATION
+  plan_t plan_next;
+  logic  classify;
+  logic  drop_other;
+  logic  same_data, same_eofm, other_stream;
+  logic  late_moved, hold_moved, hold_still;
+
+  always_comb begin
+    classify     = stage1_valid && !tests_next.stale;
+    same_data    = classify && synced && tests_next.same_stream && !stage1.eofm;
+    same_eofm    = classify && synced && tests_next.same_stream && stage1.eofm;
+    other_stream = classify && synced && !tests_next.same_stream;
+    late_moved   = tests_next.late || tests_next.at_reader;
+    hold_moved   = tests_next.beyond && !tests_next.at_window_edge || tests_next.unreleased;
+    hold_still   = tests_next.beyond || tests_next.unreleased;
+
+    plan_next.sync_eofm   = classify && !synced && stage1.eofm;
+    plan_next.sync_first  = classify && !synced && !stage1.eofm && stage1.first;
+    drop_other            = classify && !synced && !stage1.eofm && !stage1.first;
+    // An older stream is taken up only once the current one has been
+    // absent for 10 ms, because a link may still hold the stream before a
+    // restart. A second newer stream waits behind the pending switch.
+    plan_next.drop_old    = other_stream && (pending ? !tests_next.pending_stall : !tests_next.may_switch);
+    plan_next.switch_live = other_stream && !pending && tests_next.may_switch;
+    plan_next.current     = classify && synced && tests_next.same_stream;
+    plan_next.eofm_take   = {same_eofm && !late_moved, same_eofm && !tests_next.late};
+    plan_next.data_late   = {same_data && late_moved, same_data && tests_next.late};
+    plan_next.data_hold   = {same_data && !late_moved && hold_moved, same_data && !tests_next.late && hold_still};
+    plan_next.data_go     = {same_data && !late_moved && !hold_moved, same_data && !tests_next.late && !hold_still};
+    for (int m = 0; m < 2; m++)
+      plan_next.pop_sure[m] = plan_next.sync_eofm || drop_other || plan_next.drop_old || same_eofm ||
+                              plan_next.data_late[m];
+    plan_next.forward_older = tests_next.forward_older;
+    plan_next.forward_newer = tests_next.forward_newer;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid        <= 1'b0;
       stage2_valid        <= 1'b0;
       stage1              <= '0;
       stage2              <= '0;
-      tests               <= '0;
+      plan                <= '0;
       stage2_next         <= '0;
-      stage2_frame_before <= '0;
+      stage2_sync_ended   <= '0;
       last_port           <= 1'b1;
       stage1_offset       <= '0;
       stage1_lag          <= 1'b0;
@@ -409,9 +459,9 @@ module path_merge #(
       stage1_void       <= jumped;
       stage1_renumbered <= renumbered;
       stage2              <= stage1;
-      tests               <= tests_next;
+      plan                <= plan_next;
       stage2_next         <= stage1.sequence_number + 1'b1;
-      stage2_frame_before <= stage1.frame - 1'b1;
+      stage2_sync_ended   <= stage1.eofm ? stage1.frame : stage1.frame - 1'b1;
     end
   end
 
@@ -422,7 +472,6 @@ module path_merge #(
   // selected again.
   logic [31:0] q;
   logic        duplicate;
-  logic        late, beyond;
   logic        writer_idle;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] tag_spare;             // tag bits the duplicate test leaves out
@@ -436,82 +485,33 @@ module path_merge #(
   // (R + 1,023 = q), and those differ in bit 10. The testbench checks the
   // full compare on every duplicate.
   assign duplicate = (tag_read_data[32] && tag_read_data[12:10] == q[12:10]) ||
-                     tests.forward_older || (tests.forward_newer && accepted);
-  assign late      = tests.late || (advanced && tests.at_reader);
-  assign beyond    = tests.beyond && !(advanced && tests.at_window_edge);
+                     plan.forward_older || (plan.forward_newer && accepted);
 
-  typedef enum logic [3:0] {
-    NONE, SYNC_EOFM, SYNC_FIRST, DROP_OTHER, DROP_OLD_STREAM, STALL, SET_PENDING,
-    DROP_LATE, TAKE_EOFM, STALL_SEEN, DROP_DUPLICATE, ACCEPT
-  } outcome_t;
+  // The class bits are registered, so the decision only picks the variant
+  // for an advance of R and adds the tag, the writer and the port's reset.
+  logic moved;
+  logic live_port;
+  logic sync_eofm, sync_first, set_pending, drop_old_stream;
 
-  outcome_t outcome;
-  logic     decide;
-  logic     sync_eofm, sync_first, set_pending;
+  assign moved           = advanced;
+  assign live_port       = live[stage2.port];
+  assign sync_eofm       = !jumped && plan.sync_eofm;
+  assign sync_first      = !jumped && plan.sync_first;
+  assign set_pending     = !jumped && plan.switch_live && live_port;
+  assign drop_old_stream = !jumped && (plan.drop_old || plan.switch_live && !live_port);
 
-  // The outcomes that move R or S are also written out flat, because they
-  // select 32-bit registers.
-  assign decide      = stage2_valid && !jumped && !tests.stale;
-  assign sync_eofm   = decide && !tests.synced && stage2.eofm;
-  assign sync_first  = decide && !tests.synced && !stage2.eofm && stage2.first;
-  assign set_pending = decide && tests.synced && !tests.same_stream && !tests.pending && live[stage2.port] &&
-                       tests.may_switch;
-
-  always_comb begin
-    outcome = NONE;
-    if (decide) begin
-      if (!tests.synced) begin
-        if (stage2.eofm)
-          outcome = SYNC_EOFM;
-        else if (stage2.first)
-          outcome = SYNC_FIRST;
-        else
-          outcome = DROP_OTHER;
-      end else if (!tests.same_stream) begin
-        // An older stream is taken up only once the current one has been
-        // absent for 10 ms, because a link may still hold the stream before a
-        // restart. A second newer stream waits behind the pending switch.
-        if (tests.pending && tests.pending_stall)
-          outcome = STALL;
-        else if (tests.pending)
-          outcome = DROP_OLD_STREAM;
-        else if (!tests.may_switch)
-          outcome = DROP_OLD_STREAM;
-        else if (!live[stage2.port])
-          outcome = DROP_OLD_STREAM;
-        else
-          outcome = SET_PENDING;
-      end else if (stage2.eofm) begin
-        if (late)
-          outcome = DROP_LATE;
-        else
-          outcome = TAKE_EOFM;
-      end else if (late) begin
-        outcome = DROP_LATE;
-      end else if (beyond || tests.unreleased) begin
-        outcome = STALL_SEEN;
-      end else if (duplicate) begin
-        outcome = DROP_DUPLICATE;
-      end else if (!writer_idle) begin
-        outcome = STALL_SEEN;
-      end else begin
-        outcome = ACCEPT;
-      end
-    end
-  end
-
-  // The accept is also written out flat, so that the tag write enable is
-  // only the duplicate test and one gate away from the tag RAM output.
   logic accept_tests;
   logic accept;
-  assign accept_tests = decide && tests.synced && tests.same_stream &&
-                        !stage2.eofm && !late && !beyond && !tests.unreleased && writer_idle;
-  assign accept       = accept_tests && !duplicate;
-
   logic pop;
-  assign pop = outcome == SYNC_EOFM || outcome == DROP_OTHER || outcome == DROP_OLD_STREAM ||
-               outcome == DROP_LATE || outcome == TAKE_EOFM || outcome == DROP_DUPLICATE ||
-               outcome == ACCEPT;
+  logic stall_seen;
+  logic take_eofm;
+
+  assign accept_tests = !jumped && plan.data_go[moved] && writer_idle;
+  assign accept       = accept_tests && !duplicate;
+  assign pop          = !jumped && (plan.pop_sure[moved] || plan.switch_live && !live_port ||
+                                    plan.data_go[moved] && (duplicate || writer_idle));
+  assign stall_seen   = !jumped && (plan.data_hold[moved] || plan.data_go[moved] && !duplicate && !writer_idle);
+  assign take_eofm    = !jumped && plan.eofm_take[moved];
 
   // The pop reaches the port reader one cycle after the decision, and the
   // port is not selected again until then.
@@ -974,7 +974,7 @@ module path_merge #(
         reader         <= q;
         known          <= q;
         released       <= q;
-        ended          <= stage2.eofm ? stage2.frame : stage2_frame_before;
+        ended          <= stage2_sync_ended;
       end
 
       if (set_pending) begin
@@ -983,19 +983,18 @@ module path_merge #(
       end
 
       // STAGE 4, HORIZONS AND RECORDS
-      stage4_valid   <= outcome == TAKE_EOFM || outcome == STALL_SEEN || outcome == DROP_DUPLICATE ||
-                        outcome == ACCEPT;
-      stage4_eofm    <= outcome == TAKE_EOFM;
+      stage4_valid   <= !jumped && (plan.eofm_take[moved] || plan.data_hold[moved] || plan.data_go[moved]);
+      stage4_eofm    <= take_eofm;
       stage4_after_end <= frame_newer(stage2.frame, ended);
       stage4_above     <= (!eofm_valid || not_after(eofm_next, q)) &&
                           (!(stage4_valid && stage4_eofm) || not_after(stage4.sequence_number, q));
-      stage4_timed   <= outcome == TAKE_EOFM || accept && stage2.last;
+      stage4_timed   <= take_eofm || accept && stage2.last;
       stage4_first_time <= switch_now ||
                            (stage4_valid && stage4_timed && stage4_first_time ?
                             frame_newer(stage2.frame, stage4.frame) :
                             !timed_valid || frame_newer(stage2.frame, timed_frame));
       stage4         <= stage2;
-      stage4_stalled <= outcome == STALL_SEEN;
+      stage4_stalled <= stall_seen;
       horizon        <= stage2.eofm ? q : stage2_next;
 
       if (stage4_valid && !jumped) begin
@@ -1249,7 +1248,7 @@ module path_merge #(
       end
 
       // Absence timer, restarted by every decided header of the current stream
-      current_seen <= decide && tests.synced && tests.same_stream;
+      current_seen <= !jumped && plan.current;
       if (!synced || jumped || current_seen) begin
         absent_ticks   <= '0;
         absent_expired <= 1'b0;
@@ -1337,8 +1336,8 @@ module path_merge #(
       increment <= '0;
     else
       increment <= {switch_now, declare,
-                    outcome == DROP_LATE && !stage2.eofm || outcome == DROP_OLD_STREAM,
-                    outcome == DROP_DUPLICATE, accept};
+                    !jumped && plan.data_late[moved] || drop_old_stream,
+                    !jumped && plan.data_go[moved] && duplicate, accept};
   end
 
   for (genvar i = 0; i < 5; i++) begin : counter

@@ -75,15 +75,6 @@ module path_merge #(
   localparam int DRAIN_CYCLES  = 63;     // FIFO seen empty before a port reset is acknowledged
 
   // SERIAL ARITHMETIC
-  // The inequality runs beside the subtraction rather than after it.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic ahead(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] d;
-    d = a - b;
-    return a != b && !d[31];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
   // Equal values need no test here, so only the sign of the difference is used.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [31:0] serial_max(input logic [31:0] a, input logic [31:0] b);
@@ -484,8 +475,11 @@ module path_merge #(
   // in-window q is either q itself or R - 1 with its clear still pending
   // (R + 1,023 = q), and those differ in bit 10. The testbench checks the
   // full compare on every duplicate.
-  assign duplicate = (tag_read_data[32] && tag_read_data[12:10] == q[12:10]) ||
-                     plan.forward_older || (plan.forward_newer && accepted);
+  logic tag_match, forward_match;
+
+  assign tag_match     = tag_read_data[32] && tag_read_data[12:10] == q[12:10];
+  assign forward_match = plan.forward_older || plan.forward_newer && accepted;
+  assign duplicate     = tag_match || forward_match;
 
   // The class bits are registered, so the decision only picks the variant
   // for an advance of R and adds the tag, the writer and the port's reset.
@@ -530,15 +524,22 @@ module path_merge #(
   // RING WRITER
   logic        writer_busy;
   logic        writer_port;
-  header_t     writing;
+  /* verilator lint_off UNUSEDSIGNAL */
+  header_t     writing;               // the port is not used
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        write_done;
   logic        start_ready;
   logic        writer_payload_ready;
+  logic        writer_start;          // accepted on the last edge
+  logic [8:0]  writer_words;
 
+  // The writer starts a cycle after the accept, from the header copy, to
+  // keep the tag RAM output off its registers. writer_busy is set by the
+  // accept itself.
   merge_ring_writer writer (
     .clk, .rst_n,
-    .start_valid(accept), .start_ready,
-    .start_slot(q[9:0]), .start_words(9'((12'(stage2.length) + 12'd3) >> 2)),
+    .start_valid(writer_start), .start_ready,
+    .start_slot(writing.sequence_number[9:0]), .start_words(writer_words),
     .payload_valid(payload_valid[writer_port]),
     .payload_ready(writer_payload_ready),
     .payload_data(payload_data[writer_port]),
@@ -557,14 +558,19 @@ module path_merge #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      writer_busy <= 1'b0;
-      writer_port <= 1'b0;
-      writing     <= '0;
+      writer_busy  <= 1'b0;
+      writer_port  <= 1'b0;
+      writing      <= '0;
+      writer_words <= '0;
+      writer_start <= 1'b0;
     end else begin
       // The header is copied on every idle cycle, so that only the busy flag
       // waits for the decision.
-      if (!writer_busy)
-        writing <= stage2;
+      if (!writer_busy) begin
+        writing      <= stage2;
+        writer_words <= 9'((12'(stage2.length) + 12'd3) >> 2);
+      end
+      writer_start <= accept;
       if (accept) begin
         writer_busy <= 1'b1;
         writer_port <= stage2.port;
@@ -574,7 +580,7 @@ module path_merge #(
   end
 
   // READER STATE
-  typedef enum logic [2:0] {READ, WAIT_ONE, WAIT_TWO, EVALUATE, ACT, EMIT_BEFORE, EMIT_DATA,
+  typedef enum logic [3:0] {READ, WAIT_ONE, WAIT_TWO, WAIT_THREE, EVALUATE, ACT, EMIT_BEFORE, EMIT_DATA,
                             EMIT_AFTER} reader_state_t;
 
   reader_state_t reader_state;
@@ -602,23 +608,17 @@ module path_merge #(
   assign {field_spare, field_length, field_marker, field_offset, field_frame, field_tile,
           field_last, field_first, field_sequence_high, field_valid} = field_read_data;
 
-  assign freeze = reader_state == WAIT_ONE || reader_state == WAIT_TWO || reader_state == EVALUATE;
+  assign freeze = reader_state == WAIT_ONE || reader_state == WAIT_TWO || reader_state == WAIT_THREE ||
+                  reader_state == EVALUATE;
 
   // EVALUATION
-  // The rules are tested in WAIT_ONE, registered into WAIT_TWO, combined in
-  // EVALUATE and acted on in ACT. The slot fields arrive only in WAIT_TWO
-  // and are tested there. Stage 0 selects nothing from WAIT_ONE to
-  // EVALUATE, so every header that can carry R until ACT is in stage 1,
-  // stage 2 or the ring writer at the test. Horizons only grow meanwhile,
-  // which keeps a stale test on the safe side.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic carries(input logic valid, input header_t h);
-    return valid && !h.eofm && h.stream == current_stream && h.sequence_number == reader;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  logic       field_ready_now, frame_end_now, holds_now, switch_now_due, behind_known_now;
-  logic [1:0] past_link, past_head;
+  // The rules are tested on the state of WAIT_ONE in two registered steps,
+  // sampled in WAIT_THREE, combined in EVALUATE and acted on in ACT. The
+  // slot fields arrive only in WAIT_TWO and are tested from there. Stage 0
+  // selects nothing from WAIT_ONE to EVALUATE, so every header that can
+  // carry R until ACT is in stage 1, stage 2 or the ring writer at the
+  // test. Horizons only grow meanwhile, which keeps a stale test on the
+  // safe side.
   logic       frame_end_seen, holds_seen, switch_seen, behind_known_seen;
   logic [1:0] past_link_seen, past_head_seen;
   logic       new_found_seen, new_port_seen;
@@ -631,19 +631,118 @@ module path_merge #(
   logic [15:0] new_ended;             // E of the pending stream
   logic       skip_test;
 
+  // FIRST STEP
+  // Each 32-bit serial test is split into its equality and the sign of the
+  // difference. Where a difference to R is registered already, its sign is
+  // taken from there.
+  logic [1:0] link_at_reader, reader_before_link;   // registered with the horizon drag
+  logic [1:0] link_valid_step, head_valid_step, head_other_step, head_newer_step, head_at_reader;
+  logic [2:0] carry_header, carry_sequence;
+  logic       known_at_reader, known_behind, committing_step;
+  logic       eofm_step, eofm_at_reader, eofm_after_end;
+  logic [1:0] pending_head;
+  logic       heads_equal, head_order;
+  logic       field_valid_step, field_high_equal, skip_equal, skip_sign;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] known_lead;            // only the sign is used
+  logic [31:0] head_lead;
+  logic [15:0] eofm_lead;
+  logic [15:0] skip_lead;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign known_lead = known - reader;
+  assign head_lead  = head_sequence[0] - head_sequence[1];
+  assign eofm_lead  = eofm_frame - ended;
+  assign skip_lead  = field_frame - ended_plus;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid_step  <= '0;
+      head_valid_step  <= '0;
+      head_other_step  <= '0;
+      head_newer_step  <= '0;
+      head_at_reader   <= '0;
+      carry_header     <= '0;
+      carry_sequence   <= '0;
+      known_at_reader  <= 1'b0;
+      known_behind     <= 1'b0;
+      committing_step  <= 1'b0;
+      eofm_step        <= 1'b0;
+      eofm_at_reader   <= 1'b0;
+      eofm_after_end   <= 1'b0;
+      pending_head     <= '0;
+      heads_equal      <= 1'b0;
+      head_order       <= 1'b0;
+      field_valid_step <= 1'b0;
+      field_high_equal <= 1'b0;
+      skip_equal       <= 1'b0;
+      skip_sign        <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        link_valid_step[p] <= link_next_valid[p];
+        head_valid_step[p] <= head_valid[p];
+        head_other_step[p] <= head_stream[p] != current_stream;
+        head_newer_step[p] <= stream_newer(head_stream[p], current_stream);
+        head_at_reader[p]  <= head_sequence[p] == reader;
+        pending_head[p]    <= head_valid[p] && head_stream[p] == pending_stream;
+      end
+      carry_header[0]   <= stage1_valid && !stage1.eofm && stage1.stream == current_stream;
+      carry_header[1]   <= stage2_valid && !stage2.eofm && stage2.stream == current_stream;
+      carry_header[2]   <= writer_busy && !writing.eofm && writing.stream == current_stream;
+      carry_sequence[0] <= stage1.sequence_number == reader;
+      carry_sequence[1] <= stage2.sequence_number == reader;
+      carry_sequence[2] <= writing.sequence_number == reader;
+      known_at_reader   <= known == reader;
+      known_behind      <= known_lead[31];
+      committing_step   <= committing;
+      eofm_step         <= eofm_valid;
+      eofm_at_reader    <= eofm_next == reader;
+      eofm_after_end    <= eofm_frame != ended && !eofm_lead[15];
+      heads_equal       <= head_sequence[0] == head_sequence[1];
+      head_order        <= head_lead[31];
+      field_valid_step  <= field_valid;
+      field_high_equal  <= field_sequence_high == reader[31:10];
+      skip_equal        <= field_frame == ended_plus;
+      skip_sign         <= skip_lead[15];
+    end
+  end
+
+  // SECOND STEP
+  // link_next is never behind R and at most 2^31 - 1 ahead of it, so the
+  // sign of R - link_next stands for the full serial test. The bound
+  // checker compares every result here with the full one.
+  logic [1:0] past_link, past_head;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      past_link[p] = link_next_valid[p] && ahead(link_next[p], reader);
-      past_head[p] = head_valid[p] && (head_stream[p] != current_stream ?
-                                       stream_newer(head_stream[p], current_stream) :
-                                       ahead(head_sequence[p], reader));
+      past_link[p] = link_valid_step[p] && !link_at_reader[p] && reader_before_link[p];
+      past_head[p] = head_valid_step[p] && (head_other_step[p] ? head_newer_step[p] :
+                                            !head_at_reader[p] && !head_distance[p][31]);
     end
-    field_ready_now = field_valid && field_sequence_high == reader[31:10];
-    frame_end_now   = eofm_valid && eofm_next == reader && frame_newer(eofm_frame, ended);
-    holds_now        = carries(stage1_valid, stage1) || carries(stage2_valid, stage2) ||
-                       carries(writer_busy, writing);
-    behind_known_now = ahead(known, reader);
-    switch_now_due   = committing && reader == known;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_end_seen    <= 1'b0;
+      holds_seen        <= 1'b0;
+      behind_known_seen <= 1'b0;
+      switch_seen       <= 1'b0;
+      past_link_seen    <= '0;
+      past_head_seen    <= '0;
+      new_found_seen    <= 1'b0;
+      new_port_seen     <= 1'b0;
+    end else begin
+      frame_end_seen    <= eofm_step && eofm_at_reader && eofm_after_end;
+      holds_seen        <= (carry_header & carry_sequence) != '0;
+      behind_known_seen <= !known_at_reader && !known_behind;
+      switch_seen       <= committing_step && known_at_reader;
+      past_link_seen    <= past_link;
+      past_head_seen    <= past_head;
+      // Lowest pending-stream sequence at a FIFO head, with an EOFM
+      // counting by its N
+      new_found_seen    <= pending_head != 2'b00;
+      new_port_seen     <= pending_head == 2'b11 ? !heads_equal && !head_order : pending_head[1];
+    end
   end
 
   logic        rule_frame_end, rule_ready, rule_declare, rule_switch;
@@ -670,20 +769,6 @@ module path_merge #(
 
   assign field_read      = reader_state == READ;
   assign field_read_slot = reader[9:0];
-
-  // Lowest pending-stream sequence at a FIFO head, with an EOFM counting by its N.
-  logic new_found;
-  logic new_port;
-  always_comb begin
-    logic [1:0] candidate;
-    for (int p = 0; p < 2; p++)
-      candidate[p] = head_valid[p] && head_stream[p] == pending_stream;
-    new_found = candidate != 2'b00;
-    if (candidate == 2'b11)
-      new_port = ahead(head_sequence[0], head_sequence[1]);
-    else
-      new_port = candidate[1];
-  end
 
   // A head of any stream newer than S counts as switched, so that a second
   // restart on one link cannot hold up the first, which it then follows. The
@@ -720,7 +805,7 @@ module path_merge #(
   always_comb begin
     tag_write_slot = stage2_valid ? q[9:0] : clear_slot;
     tag_write_data = stage2_valid ? {3'd0, 1'b1, q} : '0;
-    tag_write      = stage2_valid ? accept : clear_tag_pending;
+    tag_write      = accept || !stage2_valid && clear_tag_pending;
   end
 
   always_comb begin
@@ -752,6 +837,9 @@ module path_merge #(
   logic [31:0] old_distance;          // only the lap bits are used
   logic [31:0] switch_distance;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [21:0] old_laps;              // old end - F, lap bits
+  logic [21:0] switch_laps;           // R - F, lap bits
+  logic        switch_far;            // slot(R) still held by the decoders
   logic        open_data;             // data of frame E + 1 has been handed
   logic        cut_report;            // time report due for a frame cut by a restart
   logic [15:0] cut_frame;
@@ -784,7 +872,7 @@ module path_merge #(
   // are registered every cycle and combined with the stage 4 update that
   // lands on the edge into ACT, through the serial maximum that update
   // takes. R does not move between EVALUATE and an advance.
-  logic [1:0] link_at_reader, reader_before_link, link_updated, link_was_valid, drag;
+  logic [1:0] link_updated, link_was_valid, drag;
   logic       horizon_at_reader, horizon_before_reader;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] link_lead [2];         // only the signs are used
@@ -853,6 +941,9 @@ module path_merge #(
       old_pending         <= 1'b0;
       old_end             <= '0;
       old_full            <= 1'b0;
+      old_laps            <= '0;
+      switch_laps         <= '0;
+      switch_far          <= 1'b0;
       renumbered          <= 1'b0;
       open_data           <= 1'b0;
       cut_report          <= 1'b0;
@@ -953,7 +1044,13 @@ module path_merge #(
       release_is_end     <= release_sequence == old_end;
       release_in_range   <= not_after(release_sequence, release_limit) && not_after(released, release_sequence);
       release_tested_old <= old_pending;
-      old_full           <= old_distance[31:10] != '0;
+      // The lap tests are taken from registered differences. F only grows
+      // and R stays put from WAIT_ONE to ACT, so a late value can only
+      // hold a slot longer.
+      old_laps           <= old_distance[31:10];
+      switch_laps        <= switch_distance[31:10];
+      old_full           <= old_laps != '0;
+      switch_far         <= switch_laps != '0;
       renumbered <= 1'b0;
       if (release_seen) begin
         if (old_pending && release_is_end) begin
@@ -1063,8 +1160,13 @@ module path_merge #(
         end
 
         WAIT_TWO: begin
+          read_stale   <= read_stale || write_done || jump || eofm_touched;
+          reader_state <= WAIT_THREE;
+        end
+
+        WAIT_THREE: begin
           read_stale        <= read_stale || write_done || jump || eofm_touched;
-          field_ready_test  <= field_ready_now;
+          field_ready_test  <= field_valid_step && field_high_equal;
           frame_end_test    <= frame_end_seen;
           holds_test        <= holds_seen;
           behind_known_test <= behind_known_seen;
@@ -1073,7 +1175,7 @@ module path_merge #(
           past_head_test    <= past_head_seen;
           new_found_test    <= new_found_seen;
           new_port_test     <= new_port_seen;
-          skip_test         <= frame_newer(field_frame, ended_plus);
+          skip_test         <= !skip_equal && !skip_sign;
           reader_state      <= EVALUATE;
         end
 
@@ -1132,7 +1234,8 @@ module path_merge #(
             event_frame     <= ended;
             old_pending     <= 1'b1;
             old_end         <= reader;
-            old_full        <= switch_distance[31:10] != '0;
+            old_full        <= switch_far;
+            old_laps        <= switch_laps;
             open_data       <= 1'b0;
             // A frame cut by the restart has neither a last datagram nor an
             // EOFM, so it is timed from the switch.
@@ -1210,9 +1313,11 @@ module path_merge #(
         eofm_valid <= 1'b0;
 
       // Loss timer, counted only while K > R and slot(R) is released. The
-      // hold condition is registered, and the timer restarts one cycle after
-      // R moves, well before the reader evaluates the next R.
-      timer_hold <= !ahead(known, reader) || switch_distance[31:10] != '0 || old_pending;
+      // hold is taken from registered compares and trails R by up to three
+      // edges. The timer restarts one cycle after R moves, well before the
+      // reader evaluates the next R, and a late hold can only let it count
+      // a tick that the hold then clears. K and F only lift the hold late.
+      timer_hold <= known_at_reader || known_behind || switch_far || old_pending;
       if (advanced || timer_hold) begin
         loss_ticks   <= '0;
         loss_expired <= 1'b0;
@@ -1298,31 +1403,6 @@ module path_merge #(
       rule_ready     <= armed && !frame_end_test && field_ready_test;
       rule_declare   <= armed && !frame_end_test && !field_ready_test && declare_due;
       rule_switch    <= armed && !frame_end_test && !field_ready_test && !declare_due && switch_test;
-    end
-  end
-
-  // RULE TESTS
-  // Registered every cycle and sampled in WAIT_TWO, one cycle after the
-  // values they test.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_end_seen    <= 1'b0;
-      holds_seen        <= 1'b0;
-      behind_known_seen <= 1'b0;
-      switch_seen       <= 1'b0;
-      past_link_seen    <= '0;
-      past_head_seen    <= '0;
-      new_found_seen    <= 1'b0;
-      new_port_seen     <= 1'b0;
-    end else begin
-      frame_end_seen    <= frame_end_now;
-      holds_seen        <= holds_now;
-      behind_known_seen <= behind_known_now;
-      switch_seen       <= switch_now_due;
-      past_link_seen    <= past_link;
-      past_head_seen    <= past_head;
-      new_found_seen    <= new_found;
-      new_port_seen     <= new_port;
     end
   end
 

@@ -46,7 +46,7 @@ module merge_window_check (
   endfunction
 
   // FULL COMPARES
-  logic [31:0] distance, release_distance;
+  logic [31:0] distance, release_distance, old_distance;
   logic [9:0]  old_slot_gap, old_span;
   logic        late_full, beyond_full, edge_full, at_reader_full, unreleased_full;
 
@@ -58,10 +58,13 @@ module merge_window_check (
   assign at_reader_full   = sequence_number == reader;
   assign old_slot_gap     = sequence_number[9:0] - released[9:0];
   assign old_span         = old_end[9:0] - released[9:0];
-  assign unreleased_full  = old_pending ? old_full || old_slot_gap < old_span : release_distance[31:10] != '0;
+  assign old_distance     = old_end - released;
+  assign unreleased_full  = old_pending ? old_distance[31:10] != '0 || old_slot_gap < old_span :
+                                          release_distance[31:10] != '0;
 
-  // An F one edge old can only hold a slot longer, so the unreleased test
-  // may be set where the full one is not, never the other way.
+  // An F some edges old can only hold a slot longer, so the unreleased
+  // test may be set where the full one is not, never the other way. The
+  // design's own old_full is not used here.
   int compares = 0;
 
   always_ff @(posedge clk) begin
@@ -139,4 +142,138 @@ bind path_merge merge_window_check window_check (
   .eofm_valid, .eofm_frame, .eofm_next, .record(stage4_eofm && stage4_after_end && stage4_above),
   .advance, .link_next_valid, .link_next_0(link_next[0]), .link_next_1(link_next[1]), .drag,
   .stage4_timed, .first_time(stage4_first_time), .timed_valid, .timed_frame
+);
+
+// Full-width check of the reader's rule tests, which path_merge takes in two registered steps.
+module merge_reader_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic [31:0] reader,
+  input logic [7:0]  current_stream,
+  input logic [7:0]  pending_stream,
+  input logic [1:0]  link_next_valid,
+  input logic [31:0] link_next [2],
+  input logic [1:0]  head_valid,
+  input logic [7:0]  head_stream [2],
+  input logic [31:0] head_sequence [2],
+  input logic [31:0] known,
+  input logic        committing,
+  input logic        eofm_valid,
+  input logic [31:0] eofm_next,
+  input logic [15:0] eofm_frame,
+  input logic [15:0] ended,
+  input logic [15:0] ended_plus,
+  input logic        stage1_valid,
+  input logic        stage2_valid,
+  input logic        writer_busy,
+  input logic [7:0]  carried_stream [3],
+  input logic [31:0] carried_sequence [3],
+  input logic [2:0]  carried_eofm,
+  input logic        field_valid,
+  input logic [21:0] field_sequence_high,
+  input logic [15:0] field_frame,
+  input logic [1:0]  past_link_seen,
+  input logic [1:0]  past_head_seen,
+  input logic        holds_seen,
+  input logic        behind_known_seen,
+  input logic        switch_seen,
+  input logic        frame_end_seen,
+  input logic        new_found_seen,
+  input logic        new_port_seen,
+  input logic        field_ready_step,
+  input logic        skip_step
+);
+
+  function automatic logic ahead(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] d;
+    d = a - b;
+    return a != b && !d[31];
+  endfunction
+
+  function automatic logic stream_newer(input logic [7:0] s, input logic [7:0] t);
+    logic [7:0] d;
+    d = s - t;
+    return d != 8'd0 && !d[7];
+  endfunction
+
+  function automatic logic frame_newer(input logic [15:0] f, input logic [15:0] e);
+    logic [15:0] d;
+    d = f - e;
+    return d != 16'd0 && !d[15];
+  endfunction
+
+  // FULL TESTS
+  // Computed in one cycle as the one-step tests were, and compared two
+  // edges later with the registered results.
+  localparam int WIDTH = 13;
+  logic [WIDTH-1:0] full, full_one, full_two, stepped;
+  logic [1:0]       field_full, field_full_one;
+  logic [1:0]       candidate;
+  logic [2:0]       valid_header;
+  logic             holds_full;
+
+  always_comb begin
+    valid_header = {writer_busy, stage2_valid, stage1_valid};
+    holds_full = 1'b0;
+    for (int i = 0; i < 3; i++)
+      holds_full |= valid_header[i] && !carried_eofm[i] && carried_stream[i] == current_stream &&
+                    carried_sequence[i] == reader;
+    for (int p = 0; p < 2; p++)
+      candidate[p] = head_valid[p] && head_stream[p] == pending_stream;
+    for (int p = 0; p < 2; p++) begin
+      full[p]     = link_next_valid[p] && ahead(link_next[p], reader);
+      full[2 + p] = head_valid[p] && (head_stream[p] != current_stream ?
+                                      stream_newer(head_stream[p], current_stream) :
+                                      ahead(head_sequence[p], reader));
+    end
+    full[4]  = holds_full;
+    full[5]  = ahead(known, reader);
+    full[6]  = committing && reader == known;
+    full[7]  = eofm_valid && eofm_next == reader && frame_newer(eofm_frame, ended);
+    full[8]  = candidate != 2'b00;
+    full[9]  = candidate == 2'b11 ? ahead(head_sequence[0], head_sequence[1]) : candidate[1];
+    full[12:10] = '0;
+    stepped  = {3'b000, new_port_seen, new_found_seen, frame_end_seen, switch_seen, behind_known_seen, holds_seen,
+                past_head_seen, past_link_seen};
+    field_full = {field_valid && field_sequence_high == reader[31:10], frame_newer(field_frame, ended_plus)};
+  end
+
+  int   checks = 0;
+  logic primed = 1'b0;
+  logic primed_one = 1'b0;
+
+  always_ff @(posedge clk) begin
+    full_one       <= full;
+    full_two       <= full_one;
+    field_full_one <= field_full;
+    primed_one     <= rst_n;
+    primed         <= primed_one && rst_n;
+    if (rst_n && primed) begin
+      checks <= checks + 1;
+      if (stepped != full_two) begin
+        $display("FAIL reader check: R %0d: registered tests %b, full %b", reader, stepped, full_two);
+        $fatal(1, "reader test differs from the full compare");
+      end
+      if ({field_ready_step, skip_step} != field_full_one) begin
+        $display("FAIL reader check: R %0d: slot tests %b, full %b", reader, {field_ready_step, skip_step},
+                 field_full_one);
+        $fatal(1, "slot test differs from the full compare");
+      end
+    end
+  end
+
+  final $display("reader check: %0d cycles tested", checks);
+
+endmodule
+
+bind path_merge merge_reader_check reader_check (
+  .clk, .rst_n, .reader, .current_stream, .pending_stream, .link_next_valid, .link_next, .head_valid, .head_stream,
+  .head_sequence, .known, .committing, .eofm_valid, .eofm_next, .eofm_frame, .ended, .ended_plus, .stage1_valid,
+  .stage2_valid, .writer_busy,
+  .carried_stream('{stage1.stream, stage2.stream, writing.stream}),
+  .carried_sequence('{stage1.sequence_number, stage2.sequence_number, writing.sequence_number}),
+  .carried_eofm({writing.eofm, stage2.eofm, stage1.eofm}),
+  .field_valid, .field_sequence_high, .field_frame, .past_link_seen, .past_head_seen, .holds_seen,
+  .behind_known_seen, .switch_seen, .frame_end_seen, .new_found_seen, .new_port_seen,
+  .field_ready_step(field_valid_step && field_high_equal), .skip_step(!skip_equal && !skip_sign)
 );

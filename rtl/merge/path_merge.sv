@@ -295,39 +295,45 @@ module path_merge #(
 
   logic [31:0] head_distance [2];     // sequence - R
   logic [31:0] head_release [2];      // sequence - F
-  offset_t     port0_offset, port1_offset;
+  offset_t     distance_tests [2];
   logic [1:0]  head_held;
-  logic [9:0]  head_old_offset [2];   // sequence - old end, slot bits
+  logic [31:0] old_lead_full;         // F - old end
   logic [9:0]  old_lead;              // F - old end, slot bits
+  logic [21:0] old_laps;              // F - old end, lap bits
+  logic [10:0] old_reach [2];         // sequence - F + old_lead, slot bits and carry
   logic [1:0]  head_old_held;
+
+  assign old_lead_full = released - old_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
         head_distance[p]   <= '0;
         head_release[p]    <= '0;
-        head_old_offset[p] <= '0;
       end
       old_lead <= '0;
+      old_laps <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         head_distance[p]   <= head_sequence[p] - reader;
         head_release[p]    <= head_sequence[p] - released;
-        head_old_offset[p] <= head_sequence[p][9:0] - old_end[9:0];
       end
-      old_lead <= released[9:0] - old_end[9:0];
+      old_lead <= old_lead_full[9:0];
+      old_laps <= old_lead_full[31:10];
     end
   end
 
   // While the old stream drains, R stays on the new stream's first sequence
   // and a new-stream slot is free once its old-stream occupant is below F.
-  // Counted from the old end, the occupied slots are those from F up, so
-  // one compare of two registers decides. F is an edge old here, which can
-  // only stall.
+  // Counted from the old end, the occupied slots are those from F up. With
+  // q - F and F - old end taken on the same edge, q - old end is their sum,
+  // and it stays at or above F - old end exactly when the slot bits of the
+  // sum do not carry. F is an edge old here, which can only stall.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      old_reach[p]     = {1'b0, head_release[p][9:0]} + {1'b0, old_lead};
       head_held[p]     = head_release[p][31:10] != '0;
-      head_old_held[p] = old_lead != '0 && head_old_offset[p] >= old_lead;
+      head_old_held[p] = old_lead != '0 && !old_reach[p][10];
     end
   end
 
@@ -343,8 +349,8 @@ module path_merge #(
     return o;
   endfunction
 
-  assign port0_offset = offset_of(head_distance[0]);
-  assign port1_offset = offset_of(head_distance[1]);
+  assign distance_tests[0] = offset_of(head_distance[0]);
+  assign distance_tests[1] = offset_of(head_distance[1]);
 
   // STAGE 1, TESTS
   offset_t     stage1_offset;
@@ -443,7 +449,7 @@ module path_merge #(
         stage1    <= header_of(select_port);
         last_port <= select_port;
       end
-      stage1_offset     <= select_port ? port1_offset : port0_offset;
+      stage1_offset     <= distance_tests[select_port];
       stage1_held       <= head_held[select_port];
       stage1_old_held   <= head_old_held[select_port];
       stage1_lag        <= advanced;
@@ -633,10 +639,10 @@ module path_merge #(
 
   // FIRST STEP
   // Each 32-bit serial test is split into its equality and the sign of the
-  // difference. Where a difference to R is registered already, its sign is
-  // taken from there.
+  // difference. A head's difference to R is registered already and is
+  // tested in the second step.
   logic [1:0] link_at_reader, reader_before_link;   // registered with the horizon drag
-  logic [1:0] link_valid_step, head_valid_step, head_other_step, head_newer_step, head_at_reader;
+  logic [1:0] link_valid_step, head_valid_step, head_other_step, head_newer_step;
   logic [2:0] carry_header, carry_sequence;
   logic       known_at_reader, known_behind, committing_step;
   logic       eofm_step, eofm_at_reader, eofm_after_end;
@@ -661,7 +667,6 @@ module path_merge #(
       head_valid_step  <= '0;
       head_other_step  <= '0;
       head_newer_step  <= '0;
-      head_at_reader   <= '0;
       carry_header     <= '0;
       carry_sequence   <= '0;
       known_at_reader  <= 1'b0;
@@ -683,7 +688,6 @@ module path_merge #(
         head_valid_step[p] <= head_valid[p];
         head_other_step[p] <= head_stream[p] != current_stream;
         head_newer_step[p] <= stream_newer(head_stream[p], current_stream);
-        head_at_reader[p]  <= head_sequence[p] == reader;
         pending_head[p]    <= head_valid[p] && head_stream[p] == pending_stream;
       end
       carry_header[0]   <= stage1_valid && !stage1.eofm && stage1.stream == current_stream;
@@ -717,7 +721,7 @@ module path_merge #(
     for (int p = 0; p < 2; p++) begin
       past_link[p] = link_valid_step[p] && !link_at_reader[p] && reader_before_link[p];
       past_head[p] = head_valid_step[p] && (head_other_step[p] ? head_newer_step[p] :
-                                            !head_at_reader[p] && !head_distance[p][31]);
+                                            !distance_tests[p].zero && !distance_tests[p].negative);
     end
   end
 
@@ -753,6 +757,7 @@ module path_merge #(
 
   // ACTION
   logic token_free;
+  logic act_clear;                    // no EOFM record and no jump on the edge into ACT
   logic act_valid;
   logic end_at_eofm, hand, declare, switch_now, advance;
 
@@ -760,7 +765,7 @@ module path_merge #(
   // reaches the reader's decision. A token costs a cycle more that way.
   assign token_free  = !token_valid;
 
-  assign act_valid   = !eofm_touched && !jumped && token_free;
+  assign act_valid   = act_clear && token_free;
   assign end_at_eofm = act_valid && rule_frame_end;
   assign hand        = act_valid && rule_ready;
   assign declare     = act_valid && rule_declare;
@@ -834,10 +839,9 @@ module path_merge #(
   logic [31:0] release_value;
   logic [31:0] release_limit;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] old_distance;          // only the lap bits are used
   logic [31:0] switch_distance;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [21:0] old_laps;              // old end - F, lap bits
+  logic        old_settling;          // old_laps still of the old end before the switch
   logic [21:0] switch_laps;           // R - F, lap bits
   logic        switch_far;            // slot(R) still held by the decoders
   logic        open_data;             // data of frame E + 1 has been handed
@@ -858,7 +862,6 @@ module path_merge #(
   logic        stage4_stalled;
 
   assign release_limit = old_pending ? old_end : reader;
-  assign old_distance = old_end - released;
   assign switch_distance = reader - released;
 
   // Of the outcomes recorded in stage 4 only TAKE_EOFM carries an EOFM, so
@@ -941,7 +944,7 @@ module path_merge #(
       old_pending         <= 1'b0;
       old_end             <= '0;
       old_full            <= 1'b0;
-      old_laps            <= '0;
+      old_settling        <= 1'b0;
       switch_laps         <= '0;
       switch_far          <= 1'b0;
       renumbered          <= 1'b0;
@@ -1047,9 +1050,12 @@ module path_merge #(
       // The lap tests are taken from registered differences. F only grows
       // and R stays put from WAIT_ONE to ACT, so a late value can only
       // hold a slot longer.
-      old_laps           <= old_distance[31:10];
+      // old end - F is 1,024 or more unless F - old end is zero or in
+      // (-1,024, 0).
       switch_laps        <= switch_distance[31:10];
-      old_full           <= old_laps != '0;
+      old_settling       <= 1'b0;
+      if (!old_settling)
+        old_full         <= (old_laps != '0 || old_lead != '0) && (old_laps != '1 || old_lead == '0);
       switch_far         <= switch_laps != '0;
       renumbered <= 1'b0;
       if (release_seen) begin
@@ -1235,7 +1241,7 @@ module path_merge #(
             old_pending     <= 1'b1;
             old_end         <= reader;
             old_full        <= switch_far;
-            old_laps        <= switch_laps;
+            old_settling    <= 1'b1;
             open_data       <= 1'b0;
             // A frame cut by the restart has neither a last datagram nor an
             // EOFM, so it is timed from the switch.
@@ -1398,7 +1404,10 @@ module path_merge #(
       rule_ready     <= 1'b0;
       rule_declare   <= 1'b0;
       rule_switch    <= 1'b0;
+      act_clear      <= 1'b0;
     end else begin
+      // eofm_touched and jumped of ACT, taken a cycle early
+      act_clear      <= !eofm_record && !jump;
       rule_frame_end <= armed && frame_end_test;
       rule_ready     <= armed && !frame_end_test && field_ready_test;
       rule_declare   <= armed && !frame_end_test && !field_ready_test && declare_due;

@@ -64,7 +64,7 @@ mutant mutant_release "                                              stage1_held
 # The window check must see an offset test that is one off after an advance.
 mutant mutant_window "tests_next.at_reader      = stage1_offset.one;" "tests_next.at_reader      = stage1_offset.zero;" \
   "random_links --seed 1"
-mutant mutant_old_held "head_old_held[p] = old_lead != '0 && head_old_offset[p] >= old_lead;" \
+mutant mutant_old_held "head_old_held[p] = old_lead != '0 && !old_reach[p][10];" \
   "head_old_held[p] = 1'b0;" \
   "restart_backlog"
 

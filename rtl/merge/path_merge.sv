@@ -847,6 +847,7 @@ module path_merge #(
   logic        open_data;             // data of frame E + 1 has been handed
   logic        cut_report;            // time report due for a frame cut by a restart
   logic [15:0] cut_frame;
+  logic        cut_after_timed;       // E + 1 after the last timed frame, an edge old
   logic [4:0]  loss_ticks;
   logic        timer_hold;
   logic [6:0]  switch_ticks;
@@ -919,6 +920,49 @@ module path_merge #(
     end
   end
 
+  // HORIZON UPDATES
+  // The serial maximum only decides whether the new value is taken, so the
+  // carry chain of each compare ends at a clock enable. link_next is
+  // compared with both candidates, so that the stall does not wait for the
+  // compare. A sync, the stage 4 update and a stream switch take K in that
+  // order of priority, and a drag takes link_next before the update.
+  logic        known_update, known_load, switch_found;
+  logic [31:0] known_value;
+  logic [1:0]  link_update, link_take, link_drag;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] known_gap;             // only the signs are used
+  logic [31:0] link_gap [2];
+  logic [31:0] link_stall_gap [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign known_gap    = horizon - known;
+  assign known_update = stage4_valid && !jumped;
+  assign switch_found = switch_now && new_found_test;
+  assign known_load   = switch_found || known_update && !known_gap[31] ||
+                        (sync_eofm || sync_first) && !known_update;
+  assign known_value  = switch_found ? new_sequence : known_update ? horizon : q;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      link_gap[p]       = horizon - link_next[p];
+      link_stall_gap[p] = stage4.sequence_number - link_next[p];
+      link_update[p]    = stage4_valid && !jumped && live[p] && stage4.port == 1'(p);
+      link_take[p]      = !link_next_valid[p] || !(stage4_stalled ? link_stall_gap[p][31] : link_gap[p][31]);
+      link_drag[p]      = advance && link_next_valid[p] && drag[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 2; p++)
+        link_next[p] <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++)
+        if (link_drag[p] || link_update[p] && link_take[p])
+          link_next[p] <= link_drag[p] ? reader_next : link_horizon;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       synced              <= 1'b0;
@@ -926,10 +970,8 @@ module path_merge #(
       reader              <= '0;
       released            <= '0;
       known               <= '0;
-      for (int p = 0; p < 2; p++) begin
-        link_next[p]   <= '0;
+      for (int p = 0; p < 2; p++)
         drain_count[p] <= '0;
-      end
       link_next_valid     <= '0;
       ended               <= '0;
       ended_plus          <= 16'd1;
@@ -951,6 +993,7 @@ module path_merge #(
       open_data           <= 1'b0;
       cut_report          <= 1'b0;
       cut_frame           <= '0;
+      cut_after_timed     <= 1'b0;
       forward_last        <= '0;
       jumped              <= 1'b0;
       advanced            <= 1'b0;
@@ -1075,7 +1118,6 @@ module path_merge #(
         open_data      <= 1'b0;
         current_stream <= stage2.stream;
         reader         <= q;
-        known          <= q;
         released       <= q;
         ended          <= stage2_sync_ended;
       end
@@ -1100,15 +1142,13 @@ module path_merge #(
       stage4_stalled <= stall_seen;
       horizon        <= stage2.eofm ? q : stage2_next;
 
+      if (known_load)
+        known <= known_value;
+
       if (stage4_valid && !jumped) begin
-        known <= serial_max(known, horizon);
-        for (int p = 0; p < 2; p++) begin
-          if (live[p] && stage4.port == 1'(p)) begin
-            link_next[p]       <= link_next_valid[p] ? serial_max(link_next[p], link_horizon) :
-                                                       link_horizon;
+        for (int p = 0; p < 2; p++)
+          if (live[p] && stage4.port == 1'(p))
             link_next_valid[p] <= 1'b1;
-          end
-        end
         // The record tests are taken a cycle early. E only moves forward
         // meanwhile, and frames rise with N in a stream, so a record the
         // early test allows and the current one would not is of a frame
@@ -1139,6 +1179,10 @@ module path_merge #(
         frame_time_frame <= cut_frame;
         frame_time_tick  <= tick_count;
       end
+
+      // E and the last timed frame hold still from EVALUATE to ACT, so the
+      // restart's test of them is taken an edge early.
+      cut_after_timed <= !timed_valid || frame_newer(ended_plus, timed_frame);
 
       // Horizons of ports in reset are dropped
       for (int p = 0; p < 2; p++)
@@ -1245,7 +1289,7 @@ module path_merge #(
             open_data       <= 1'b0;
             // A frame cut by the restart has neither a last datagram nor an
             // EOFM, so it is timed from the switch.
-            if (open_data && (!timed_valid || frame_newer(ended_plus, timed_frame))) begin
+            if (open_data && cut_after_timed) begin
               cut_report <= 1'b1;
               cut_frame  <= ended_plus;
             end
@@ -1257,7 +1301,6 @@ module path_merge #(
             if (new_found_test) begin
               current_stream <= pending_stream;
               reader         <= new_sequence;
-              known          <= new_sequence;
               ended          <= new_ended;
             end else begin
               synced <= 1'b0;
@@ -1306,13 +1349,9 @@ module path_merge #(
         default: reader_state <= READ;
       endcase
 
-      // R moves on, dragging horizons that sat at the old R
-      if (advance) begin
+      // R moves on
+      if (advance)
         reader <= reader_next;
-        for (int p = 0; p < 2; p++)
-          if (link_next_valid[p] && drag[p])
-            link_next[p] <= reader_next;
-      end
 
       // The recorded EOFM is dropped once its frame has ended
       if (eofm_valid && !frame_newer(eofm_frame, ended))

@@ -129,7 +129,8 @@ module merge_window_check (
     end
   end
 
-  final $display("window check: %0d compares, %0d EOFM records and %0d advances tested", compares, records, drags);
+  final $display("window check: %0d compares, %0d EOFM records and %0d advances tested, reader tests on %0d cycles",
+                 compares, records, drags, reader_check.checks);
 
 endmodule
 
@@ -181,7 +182,18 @@ module merge_reader_check (
   input logic        new_found_seen,
   input logic        new_port_seen,
   input logic        field_ready_step,
-  input logic        skip_step
+  input logic        skip_step,
+  input logic        switch_now,
+  input logic        cut_after_timed,
+  input logic        timed_valid,
+  input logic [15:0] timed_frame,
+  input logic        act_valid,
+  input logic        eofm_touched,
+  input logic        jumped,
+  input logic        token_valid,
+  input logic        sync,
+  input logic        advance,
+  input logic        acting
 );
 
   function automatic logic ahead(input logic [31:0] a, input logic [31:0] b);
@@ -262,7 +274,23 @@ module merge_reader_check (
     end
   end
 
-  final $display("reader check: %0d cycles tested", checks);
+  // ACT TESTS
+  // Taken an edge early in the design, and checked here on the values of
+  // ACT. A sync never meets an action of the reader.
+  always_ff @(posedge clk) begin
+    if (rst_n && switch_now && cut_after_timed != (!timed_valid || frame_newer(ended_plus, timed_frame))) begin
+      $display("FAIL reader check: restart frame test %b at E + 1 = %0d", cut_after_timed, ended_plus);
+      $fatal(1, "restart frame test differs from the full compare");
+    end
+    if (rst_n && acting && act_valid != (!eofm_touched && !jumped && !token_valid)) begin
+      $display("FAIL reader check: act_valid %b", act_valid);
+      $fatal(1, "action void differs from its registers");
+    end
+    if (rst_n && sync && (advance || switch_now)) begin
+      $display("FAIL reader check: sync together with an action of the reader");
+      $fatal(1, "sync meets an action");
+    end
+  end
 
 endmodule
 
@@ -275,5 +303,7 @@ bind path_merge merge_reader_check reader_check (
   .carried_eofm({writing.eofm, stage2.eofm, stage1.eofm}),
   .field_valid, .field_sequence_high, .field_frame, .past_link_seen, .past_head_seen, .holds_seen,
   .behind_known_seen, .switch_seen, .frame_end_seen, .new_found_seen, .new_port_seen,
-  .field_ready_step(field_valid_step && field_high_equal), .skip_step(!skip_equal && !skip_sign)
+  .field_ready_step(field_valid_step && field_high_equal), .skip_step(!skip_equal && !skip_sign),
+  .switch_now, .cut_after_timed, .timed_valid, .timed_frame, .act_valid, .eofm_touched, .jumped, .token_valid,
+  .sync(sync_eofm || sync_first), .advance, .acting(reader_state == ACT)
 );

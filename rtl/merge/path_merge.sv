@@ -240,9 +240,10 @@ module path_merge #(
     logic [1:0] data_late;
     logic [1:0] data_hold;          // outside the window or slot not released
     logic [1:0] data_go;            // duplicate, writer busy or accept
-    logic [1:0] pop_sure;           // popped whatever the late facts
-    logic       forward_older;
-    logic       forward_newer;
+    logic [1:0][1:0] pop_sure;      // popped whatever the late facts, by port
+    logic [1:0][1:0] pop_go;        // data_go, by port
+    logic [1:0]      pop_switch;    // switch_live, by port
+    logic       forward;            // the tag write before last, or the accept on this edge, had q
   } plan_t;
 
   // PIPELINE REGISTERS
@@ -259,19 +260,33 @@ module path_merge #(
   logic       select_valid;
   logic       select_port;
   logic       freeze;                 // the reader is testing the pipeline for R
+  logic [1:0] port_taken;             // a header of the port in stage 1 or 2, or its pop due
   logic       jump;                   // R, S or the pending stream changed other than by one
   logic       jumped;
   logic       advanced;               // R moved on by one on the last edge
-  logic       accepted;               // stage 3 accepted on the last edge
+  logic       accept;
 
   // STAGE 0, ARBITRATION
+  // The port tests are registered. On each edge a port's header moves from
+  // stage 0 to 1 or from 1 to 2, or its decision sets the pop.
+  logic [1:0] pop;
+
+  // A head is valid only after the tables are cleared, so tables_ready is
+  // left out here. The bound checker asserts it.
   always_comb begin
     for (int p = 0; p < 2; p++)
-      eligible[p] = tables_ready && !freeze && head_valid[p] && !command_valid[p] &&
-                    !(stage1_valid && stage1.port == 1'(p)) &&
-                    !(stage2_valid && stage2.port == 1'(p));
+      eligible[p] = !freeze && head_valid[p] && !port_taken[p];
     select_valid = eligible != 2'b00;
     select_port  = eligible == 2'b11 ? !last_port : eligible[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      port_taken <= '0;
+    else
+      for (int p = 0; p < 2; p++)
+        port_taken[p] <= select_valid && select_port == 1'(p) || stage1_valid && stage1.port == 1'(p) ||
+                         pop[p];
   end
 
   assign tag_read      = select_valid;
@@ -294,6 +309,9 @@ module path_merge #(
   } offset_t;
 
   logic [31:0] head_distance [2];     // sequence - R
+  logic [1:0]  head_other_step;       // stream not S, registered with the rule tests
+  logic [1:0]  head_newer_step;       // stream newer than S
+  logic [1:0]  pending_head;          // of the pending stream
   logic [31:0] head_release [2];      // sequence - F
   offset_t     distance_tests [2];
   logic [1:0]  head_held;
@@ -359,6 +377,9 @@ module path_merge #(
   logic        stage1_held;           // q - F at or above 1,024, F one edge old
   logic        stage1_old_held;       // slot of q still held by the old stream
   logic        stage1_renumbered;     // F moved to R on that edge
+  logic        stage1_other;          // stream not S on that edge
+  logic        stage1_newer;          // stream newer than S on that edge
+  logic        stage1_pending;        // the pending stream on that edge
   logic        renumbered;            // F moved to R on the last edge
   logic        shifted;               // R is one above the offset
   logic [32:0] forward_last;          // {valid, sequence} of the tag write on the last edge
@@ -368,9 +389,11 @@ module path_merge #(
   // An offset one above the true one moves each window test by one.
   always_comb begin
     shifted = stage1_lag || advanced;
-    tests_next.same_stream    = stage1.stream == current_stream;
-    tests_next.pending_stall  = stream_newer(stage1.stream, current_stream) || stage1.stream == pending_stream;
-    tests_next.may_switch     = stream_newer(stage1.stream, current_stream) || absent_expired;
+    // The stream tests are an edge old as well. S and the pending stream
+    // change only with a jump, which voids the tests.
+    tests_next.same_stream    = !stage1_other;
+    tests_next.pending_stall  = stage1_newer || stage1_pending;
+    tests_next.may_switch     = stage1_newer || absent_expired;
     if (shifted) begin
       tests_next.late           = stage1_offset.negative && !stage1_offset.minimum || stage1_offset.zero;
       tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside && !stage1_offset.at_edge ||
@@ -419,11 +442,17 @@ module path_merge #(
     plan_next.data_late   = {same_data && late_moved, same_data && tests_next.late};
     plan_next.data_hold   = {same_data && !late_moved && hold_moved, same_data && !tests_next.late && hold_still};
     plan_next.data_go     = {same_data && !late_moved && !hold_moved, same_data && !tests_next.late && !hold_still};
-    for (int m = 0; m < 2; m++)
-      plan_next.pop_sure[m] = plan_next.sync_eofm || drop_other || plan_next.drop_old || same_eofm ||
-                              plan_next.data_late[m];
-    plan_next.forward_older = tests_next.forward_older;
-    plan_next.forward_newer = tests_next.forward_newer;
+    // The pop terms are split by port, so that each port's pop is two
+    // gates from the tag RAM output.
+    for (int p = 0; p < 2; p++) begin
+      for (int m = 0; m < 2; m++) begin
+        plan_next.pop_sure[p][m] = stage1.port == 1'(p) && (plan_next.sync_eofm || drop_other ||
+                                   plan_next.drop_old || same_eofm || plan_next.data_late[m]);
+        plan_next.pop_go[p][m]   = stage1.port == 1'(p) && plan_next.data_go[m];
+      end
+      plan_next.pop_switch[p] = stage1.port == 1'(p) && plan_next.switch_live;
+    end
+    plan_next.forward = tests_next.forward_older || tests_next.forward_newer && accept;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -442,6 +471,9 @@ module path_merge #(
       stage1_held         <= 1'b0;
       stage1_old_held     <= 1'b0;
       stage1_renumbered   <= 1'b0;
+      stage1_other        <= 1'b0;
+      stage1_newer        <= 1'b0;
+      stage1_pending      <= 1'b0;
     end else begin
       stage1_valid <= select_valid;
       stage2_valid <= stage1_valid;
@@ -455,6 +487,9 @@ module path_merge #(
       stage1_lag        <= advanced;
       stage1_void       <= jumped;
       stage1_renumbered <= renumbered;
+      stage1_other      <= head_other_step[select_port];
+      stage1_newer      <= head_newer_step[select_port];
+      stage1_pending    <= pending_head[select_port];
       stage2              <= stage1;
       plan                <= plan_next;
       stage2_next         <= stage1.sequence_number + 1'b1;
@@ -481,11 +516,10 @@ module path_merge #(
   // in-window q is either q itself or R - 1 with its clear still pending
   // (R + 1,023 = q), and those differ in bit 10. The testbench checks the
   // full compare on every duplicate.
-  logic tag_match, forward_match;
+  logic tag_match;
 
-  assign tag_match     = tag_read_data[32] && tag_read_data[12:10] == q[12:10];
-  assign forward_match = plan.forward_older || plan.forward_newer && accepted;
-  assign duplicate     = tag_match || forward_match;
+  assign tag_match = tag_read_data[32] && tag_read_data[12:10] == q[12:10];
+  assign duplicate = tag_match || plan.forward;
 
   // The class bits are registered, so the decision only picks the variant
   // for an advance of R and adds the tag, the writer and the port's reset.
@@ -501,15 +535,15 @@ module path_merge #(
   assign drop_old_stream = !jumped && (plan.drop_old || plan.switch_live && !live_port);
 
   logic accept_tests;
-  logic accept;
-  logic pop;
   logic stall_seen;
   logic take_eofm;
 
   assign accept_tests = !jumped && plan.data_go[moved] && writer_idle;
   assign accept       = accept_tests && !duplicate;
-  assign pop          = !jumped && (plan.pop_sure[moved] || plan.switch_live && !live_port ||
-                                    plan.data_go[moved] && (duplicate || writer_idle));
+  always_comb
+    for (int p = 0; p < 2; p++)
+      pop[p] = !jumped && (plan.pop_sure[p][moved] || plan.pop_switch[p] && !live[p] ||
+                           plan.pop_go[p][moved] && (duplicate || writer_idle));
   assign stall_seen   = !jumped && (plan.data_hold[moved] || plan.data_go[moved] && !duplicate && !writer_idle);
   assign take_eofm    = !jumped && plan.eofm_take[moved];
 
@@ -520,10 +554,8 @@ module path_merge #(
       command_valid <= 2'b00;
       command_keep  <= 1'b0;
     end else begin
-      command_valid <= 2'b00;
-      if (pop)
-        command_valid[stage2.port] <= 1'b1;
-      command_keep <= accept;
+      command_valid <= pop;
+      command_keep  <= accept;
     end
   end
 
@@ -614,8 +646,6 @@ module path_merge #(
   assign {field_spare, field_length, field_marker, field_offset, field_frame, field_tile,
           field_last, field_first, field_sequence_high, field_valid} = field_read_data;
 
-  assign freeze = reader_state == WAIT_ONE || reader_state == WAIT_TWO || reader_state == WAIT_THREE ||
-                  reader_state == EVALUATE;
 
   // EVALUATION
   // The rules are tested on the state of WAIT_ONE in two registered steps,
@@ -642,11 +672,10 @@ module path_merge #(
   // difference. A head's difference to R is registered already and is
   // tested in the second step.
   logic [1:0] link_at_reader, reader_before_link;   // registered with the horizon drag
-  logic [1:0] link_valid_step, head_valid_step, head_other_step, head_newer_step;
+  logic [1:0] link_valid_step, head_valid_step;
   logic [2:0] carry_header, carry_sequence;
   logic       known_at_reader, known_behind, committing_step;
   logic       eofm_step, eofm_at_reader, eofm_after_end;
-  logic [1:0] pending_head;
   logic       heads_equal, head_order;
   logic       field_valid_step, field_high_equal, skip_equal, skip_sign;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -688,7 +717,7 @@ module path_merge #(
         head_valid_step[p] <= head_valid[p];
         head_other_step[p] <= head_stream[p] != current_stream;
         head_newer_step[p] <= stream_newer(head_stream[p], current_stream);
-        pending_head[p]    <= head_valid[p] && head_stream[p] == pending_stream;
+        pending_head[p]    <= head_stream[p] == pending_stream;
       end
       carry_header[0]   <= stage1_valid && !stage1.eofm && stage1.stream == current_stream;
       carry_header[1]   <= stage2_valid && !stage2.eofm && stage2.stream == current_stream;
@@ -716,6 +745,9 @@ module path_merge #(
   // sign of R - link_next stands for the full serial test. The bound
   // checker compares every result here with the full one.
   logic [1:0] past_link, past_head;
+  logic [1:0] pending_candidate;
+
+  assign pending_candidate = pending_head & head_valid_step;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -744,12 +776,13 @@ module path_merge #(
       past_head_seen    <= past_head;
       // Lowest pending-stream sequence at a FIFO head, with an EOFM
       // counting by its N
-      new_found_seen    <= pending_head != 2'b00;
-      new_port_seen     <= pending_head == 2'b11 ? !heads_equal && !head_order : pending_head[1];
+      new_found_seen    <= pending_candidate != 2'b00;
+      new_port_seen     <= pending_candidate == 2'b11 ? !heads_equal && !head_order : pending_candidate[1];
     end
   end
 
   logic        rule_frame_end, rule_ready, rule_declare, rule_switch;
+  logic        rule_switch_found;     // rule_switch with a pending-stream head
   logic        armed;                 // ACT follows with the tests still current
   logic        declare_due;
   logic        skip_before;           // frames between E and the slot's frame were lost whole
@@ -873,82 +906,68 @@ module path_merge #(
 
   // HORIZON DRAG
   // A horizon is dragged on an advance if it equals R in ACT. The compares
-  // are registered every cycle and combined with the stage 4 update that
-  // lands on the edge into ACT, through the serial maximum that update
-  // takes. R does not move between EVALUATE and an advance.
-  logic [1:0] link_updated, link_was_valid, drag;
-  logic       horizon_at_reader, horizon_before_reader;
+  // are registered every cycle. Stage 0 selects nothing from WAIT_ONE to
+  // EVALUATE, so no stage 4 update lands on the edge into ACT and the
+  // registered compare is current there. R does not move between
+  // EVALUATE and an advance.
+  logic [1:0] drag;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] link_lead [2];         // only the signs are used
-  logic [31:0] horizon_lead;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign link_lead[0] = reader - link_next[0];
   assign link_lead[1] = reader - link_next[1];
-  assign horizon_lead = link_horizon - reader;
+  assign drag         = link_at_reader;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_at_reader        <= '0;
-      reader_before_link    <= '0;
-      link_updated          <= '0;
-      link_was_valid        <= '0;
-      horizon_at_reader     <= 1'b0;
-      horizon_before_reader <= 1'b0;
+      link_at_reader     <= '0;
+      reader_before_link <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         link_at_reader[p]     <= link_next[p] == reader;
         reader_before_link[p] <= link_lead[p][31];
-        link_updated[p]       <= stage4_valid && !jumped && live[p] && stage4.port == 1'(p);
-        link_was_valid[p]     <= link_next_valid[p];
       end
-      horizon_at_reader     <= link_horizon == reader;
-      horizon_before_reader <= horizon_lead[31];
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      if (!link_updated[p])
-        drag[p] = link_at_reader[p];
-      else if (!link_was_valid[p])
-        drag[p] = horizon_at_reader;
-      else if (link_at_reader[p])
-        drag[p] = horizon_before_reader || horizon_at_reader;
-      else
-        drag[p] = horizon_at_reader && !reader_before_link[p];
     end
   end
 
   // HORIZON UPDATES
   // The serial maximum only decides whether the new value is taken, so the
-  // carry chain of each compare ends at a clock enable. link_next is
-  // compared with both candidates, so that the stall does not wait for the
-  // compare. A sync, the stage 4 update and a stream switch take K in that
-  // order of priority, and a drag takes link_next before the update.
+  // carry chain of each compare ends at a clock enable. A sync, the stage 4
+  // update and a stream switch take K in that order of priority, and a drag
+  // takes link_next before the update.
+  //
+  // link_next is compared in stage 3 already, with both candidates, and the
+  // stall picks one in stage 4. A port has one header in the pipeline, and
+  // no decision meets an advance, so the port's link_next does not change
+  // on the edge between.
   logic        known_update, known_load, switch_found;
   logic [31:0] known_value;
   logic [1:0]  link_update, link_take, link_drag;
+  logic [1:0]  link_below_sequence;   // q not behind link_next, seen in stage 3
+  logic [1:0]  link_below_next;       // q + 1 not behind link_next, seen in stage 3
+  logic        link_at_sequence;      // the stage 4 header's link candidate is q
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] known_gap;             // only the signs are used
   logic [31:0] link_gap [2];
-  logic [31:0] link_stall_gap [2];
+  logic [31:0] link_next_gap [2];
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign known_gap    = horizon - known;
   assign known_update = stage4_valid && !jumped;
-  assign switch_found = switch_now && new_found_test;
+  assign switch_found = act_valid && rule_switch_found;
   assign known_load   = switch_found || known_update && !known_gap[31] ||
                         (sync_eofm || sync_first) && !known_update;
-  assign known_value  = switch_found ? new_sequence : known_update ? horizon : q;
+  assign known_value  = rule_switch_found ? new_sequence : known_update ? horizon : q;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      link_gap[p]       = horizon - link_next[p];
-      link_stall_gap[p] = stage4.sequence_number - link_next[p];
-      link_update[p]    = stage4_valid && !jumped && live[p] && stage4.port == 1'(p);
-      link_take[p]      = !link_next_valid[p] || !(stage4_stalled ? link_stall_gap[p][31] : link_gap[p][31]);
-      link_drag[p]      = advance && link_next_valid[p] && drag[p];
+      link_gap[p]      = q - link_next[p];
+      link_next_gap[p] = stage2_next - link_next[p];
+      link_update[p]   = stage4_valid && !jumped && live[p] && stage4.port == 1'(p);
+      link_take[p]     = !link_next_valid[p] ||
+                         (link_at_sequence ? link_below_sequence[p] : link_below_next[p]);
+      link_drag[p]     = advance && link_next_valid[p] && drag[p];
     end
   end
 
@@ -956,10 +975,17 @@ module path_merge #(
     if (!rst_n) begin
       for (int p = 0; p < 2; p++)
         link_next[p] <= '0;
+      link_below_sequence <= '0;
+      link_below_next     <= '0;
+      link_at_sequence    <= 1'b0;
     end else begin
-      for (int p = 0; p < 2; p++)
+      for (int p = 0; p < 2; p++) begin
+        link_below_sequence[p] <= !link_gap[p][31];
+        link_below_next[p]     <= !link_next_gap[p][31];
         if (link_drag[p] || link_update[p] && link_take[p])
           link_next[p] <= link_drag[p] ? reader_next : link_horizon;
+      end
+      link_at_sequence <= stall_seen || stage2.eofm;
     end
   end
 
@@ -997,7 +1023,6 @@ module path_merge #(
       forward_last        <= '0;
       jumped              <= 1'b0;
       advanced            <= 1'b0;
-      accepted            <= 1'b0;
       stage4_valid        <= 1'b0;
       stage4              <= '0;
       stage4_eofm         <= 1'b0;
@@ -1008,6 +1033,7 @@ module path_merge #(
       horizon             <= '0;
       stage4_stalled      <= 1'b0;
       reader_state        <= READ;
+      freeze              <= 1'b0;
       read_stale          <= 1'b0;
       field_ready_test    <= 1'b0;
       frame_end_test      <= 1'b0;
@@ -1071,7 +1097,6 @@ module path_merge #(
       reader_next      <= reader + 1'b1;
       jumped           <= jump;
       advanced         <= advance;
-      accepted         <= accept;
       forward_last     <= {accept, q};
 
       // Pending clears are written in the first cycle the port is free
@@ -1116,10 +1141,7 @@ module path_merge #(
         synced         <= 1'b1;
         old_pending    <= 1'b0;
         open_data      <= 1'b0;
-        current_stream <= stage2.stream;
-        reader         <= q;
         released       <= q;
-        ended          <= stage2_sync_ended;
       end
 
       if (set_pending) begin
@@ -1200,8 +1222,10 @@ module path_merge #(
       unique case (reader_state)
         READ: begin
           read_stale <= write_done || jump;
-          if (!clear_tag_pending && !clear_field_pending && !old_pending)
+          if (!clear_tag_pending && !clear_field_pending && !old_pending) begin
             reader_state <= WAIT_ONE;
+            freeze       <= 1'b1;
+          end
         end
 
         WAIT_ONE: begin
@@ -1231,6 +1255,7 @@ module path_merge #(
 
         EVALUATE: begin
           read_stale     <= read_stale || write_done || jump || eofm_touched;
+          freeze         <= 1'b0;
           skip_before    <= skip_test;
           new_sequence   <= head_sequence[new_port_test];
           new_ended      <= head_eofm[new_port_test] ? head_frame[new_port_test] :
@@ -1249,12 +1274,10 @@ module path_merge #(
             token_valid <= 1'b1;
             token_kind  <= KIND_FRAME_END;
             token_frame <= eofm_frame;
-            ended       <= eofm_frame;
             open_data   <= 1'b0;
           end
 
           if (hand) begin
-            ended               <= hand_ended;
             open_data           <= !after_end;
             clear_tag_pending   <= 1'b1;
             clear_field_pending <= 1'b1;
@@ -1298,13 +1321,8 @@ module path_merge #(
             eofm_valid      <= 1'b0;
             timed_valid     <= 1'b0;
             link_next_valid <= '0;
-            if (new_found_test) begin
-              current_stream <= pending_stream;
-              reader         <= new_sequence;
-              ended          <= new_ended;
-            end else begin
+            if (!new_found_test)
               synced <= 1'b0;
-            end
           end
         end
 
@@ -1346,12 +1364,23 @@ module path_merge #(
           end
         end
 
-        default: reader_state <= READ;
+        default: begin
+          reader_state <= READ;
+          freeze       <= 1'b0;
+        end
       endcase
 
-      // R moves on
-      if (advance)
-        reader <= reader_next;
+      // R, E AND S
+      // The actions of the reader exclude each other and never meet a sync,
+      // so each value is picked by the registered rules alone and only the
+      // clock enable waits for the action.
+      if (sync_eofm || sync_first || act_valid && (rule_switch_found || rule_ready || rule_declare))
+        reader <= rule_switch_found ? new_sequence : rule_ready || rule_declare ? reader_next : q;
+      if (sync_eofm || sync_first || act_valid && (rule_frame_end || rule_ready || rule_switch_found))
+        ended <= rule_frame_end ? eofm_frame : rule_ready ? hand_ended :
+                 rule_switch_found ? new_ended : stage2_sync_ended;
+      if (sync_eofm || sync_first || act_valid && rule_switch_found)
+        current_stream <= rule_switch_found ? pending_stream : stage2.stream;
 
       // The recorded EOFM is dropped once its frame has ended
       if (eofm_valid && !frame_newer(eofm_frame, ended))
@@ -1443,6 +1472,7 @@ module path_merge #(
       rule_ready     <= 1'b0;
       rule_declare   <= 1'b0;
       rule_switch    <= 1'b0;
+      rule_switch_found <= 1'b0;
       act_clear      <= 1'b0;
     end else begin
       // eofm_touched and jumped of ACT, taken a cycle early
@@ -1451,6 +1481,8 @@ module path_merge #(
       rule_ready     <= armed && !frame_end_test && field_ready_test;
       rule_declare   <= armed && !frame_end_test && !field_ready_test && declare_due;
       rule_switch    <= armed && !frame_end_test && !field_ready_test && !declare_due && switch_test;
+      rule_switch_found <= armed && !frame_end_test && !field_ready_test && !declare_due && switch_test &&
+                           new_found_test;
     end
   end
 

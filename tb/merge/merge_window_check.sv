@@ -15,6 +15,13 @@ module merge_window_check (
   input logic        at_window_edge,
   input logic        at_reader,
   input logic        unreleased,
+  input logic [7:0]  stream,
+  input logic [7:0]  current_stream,
+  input logic [7:0]  pending_stream,
+  input logic        absent_expired,
+  input logic        same_stream,
+  input logic        pending_stall,
+  input logic        may_switch,
 
   input logic        stage4_valid,
   input logic        jumped,
@@ -43,6 +50,12 @@ module merge_window_check (
     logic [15:0] d;
     d = f - e;
     return d != 16'd0 && !d[15];
+  endfunction
+
+  function automatic logic stream_newer(input logic [7:0] s, input logic [7:0] t);
+    logic [7:0] d;
+    d = s - t;
+    return d != 8'd0 && !d[7];
   endfunction
 
   // FULL COMPARES
@@ -76,6 +89,13 @@ module merge_window_check (
                  sequence_number, reader, late, beyond, at_window_edge, at_reader,
                  late_full, beyond_full, edge_full, at_reader_full);
         $fatal(1, "window test differs from the full compare");
+      end
+      if ({same_stream, pending_stall, may_switch} !=
+          {stream == current_stream, stream_newer(stream, current_stream) || stream == pending_stream,
+           stream_newer(stream, current_stream) || absent_expired}) begin
+        $display("FAIL window check: stream %0d, S %0d: same %b pending stall %b may switch %b", stream,
+                 current_stream, same_stream, pending_stall, may_switch);
+        $fatal(1, "stream test differs from the full compare");
       end
       if (unreleased_full && !unreleased) begin
         $display("FAIL window check: sequence %0d, F %0d: slot taken as released", sequence_number, released);
@@ -139,6 +159,8 @@ bind path_merge merge_window_check window_check (
   .stale(tests_next.stale), .late(tests_next.late), .beyond(tests_next.beyond),
   .at_window_edge(tests_next.at_window_edge), .at_reader(tests_next.at_reader),
   .unreleased(tests_next.unreleased),
+  .stream(stage1.stream), .current_stream, .pending_stream, .absent_expired, .same_stream(tests_next.same_stream),
+  .pending_stall(tests_next.pending_stall), .may_switch(tests_next.may_switch),
   .stage4_valid, .jumped, .stage4_eofm, .stage4_frame(stage4.frame), .stage4_sequence(stage4.sequence_number), .ended,
   .eofm_valid, .eofm_frame, .eofm_next, .record(stage4_eofm && stage4_after_end && stage4_above),
   .advance, .link_next_valid, .link_next_0(link_next[0]), .link_next_1(link_next[1]), .drag,
@@ -193,7 +215,11 @@ module merge_reader_check (
   input logic        token_valid,
   input logic        sync,
   input logic        advance,
-  input logic        acting
+  input logic        acting,
+  input logic        tables_ready,
+  input logic [1:0]  link_update,
+  input logic [1:0]  link_take,
+  input logic [31:0] link_horizon
 );
 
   function automatic logic ahead(input logic [31:0] a, input logic [31:0] b);
@@ -286,6 +312,19 @@ module merge_reader_check (
       $display("FAIL reader check: act_valid %b", act_valid);
       $fatal(1, "action void differs from its registers");
     end
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] gap;
+      gap = link_horizon - link_next[p];
+      if (rst_n && link_update[p] && link_next_valid[p] && link_take[p] != !gap[31]) begin
+        $display("FAIL reader check: link_next %0d of port %0d, candidate %0d: take %b", link_next[p], p,
+                 link_horizon, link_take[p]);
+        $fatal(1, "horizon compare differs from the full compare");
+      end
+    end
+    if (rst_n && head_valid != 2'b00 && !tables_ready) begin
+      $display("FAIL reader check: a head is valid before the tables are cleared");
+      $fatal(1, "head valid before tables_ready");
+    end
     if (rst_n && sync && (advance || switch_now)) begin
       $display("FAIL reader check: sync together with an action of the reader");
       $fatal(1, "sync meets an action");
@@ -305,5 +344,6 @@ bind path_merge merge_reader_check reader_check (
   .behind_known_seen, .switch_seen, .frame_end_seen, .new_found_seen, .new_port_seen,
   .field_ready_step(field_valid_step && field_high_equal), .skip_step(!skip_equal && !skip_sign),
   .switch_now, .cut_after_timed, .timed_valid, .timed_frame, .act_valid, .eofm_touched, .jumped, .token_valid,
-  .sync(sync_eofm || sync_first), .advance, .acting(reader_state == ACT)
+  .sync(sync_eofm || sync_first), .advance, .acting(reader_state == ACT), .tables_ready,
+  .link_update, .link_take, .link_horizon
 );

@@ -72,8 +72,8 @@ mutant mutant_old_held "head_old_held[p] = old_lead != '0 && !old_reach[p][10];"
 # older stream is taken up after the absence time.
 mutant mutant_second_stream "                         stream_newer(head_stream[p], current_stream);" \
   "                         1'b0;" "two_newer_streams"
-mutant mutant_absent "stream_newer(stage1.stream, current_stream) || absent_expired;" \
-  "stream_newer(stage1.stream, current_stream);" "lower_stream"
+mutant mutant_absent "stage1_newer || absent_expired;" \
+  "stage1_newer;" "lower_stream"
 
 [ "$status" -eq 0 ] && echo "merge unit bench: every case passed, every planted fault caught"
 exit "$status"

@@ -382,7 +382,9 @@ module path_merge #(
   logic        stage1_pending;        // the pending stream on that edge
   logic        renumbered;            // F moved to R on the last edge
   logic        shifted;               // R is one above the offset
-  logic [32:0] forward_last;          // {valid, sequence} of the tag write on the last edge
+  logic        accepted;              // tag write of an accept on the last edge
+  logic [1:0]  newer_equal;           // head sequence equal to stage 1's on the last edge
+  logic [1:0]  older_equal;           // head sequence equal to stage 2's on the last edge
   tests_t      tests_next;
   logic        old_full;              // every slot still held by the old stream
 
@@ -408,8 +410,10 @@ module path_merge #(
     end
     tests_next.unreleased     = old_pending ? old_full || stage1_old_held :
                                               stage1_held || stage1_renumbered || renumbered;
-    tests_next.forward_older  = forward_last[32] && forward_last[31:0] == stage1.sequence_number;
-    tests_next.forward_newer  = stage2_valid && stage2.sequence_number == stage1.sequence_number;
+    // The forward compares are taken against both heads while this
+    // header is selected, and the headers ahead move on by one stage.
+    tests_next.forward_older  = accepted && older_equal[stage1.port];
+    tests_next.forward_newer  = stage2_valid && newer_equal[stage1.port];
     tests_next.stale          = stage1_void || jumped;
   end
 
@@ -474,7 +478,13 @@ module path_merge #(
       stage1_other        <= 1'b0;
       stage1_newer        <= 1'b0;
       stage1_pending      <= 1'b0;
+      newer_equal         <= '0;
+      older_equal         <= '0;
     end else begin
+      for (int p = 0; p < 2; p++) begin
+        newer_equal[p] <= head_sequence[p] == stage1.sequence_number;
+        older_equal[p] <= head_sequence[p] == stage2.sequence_number;
+      end
       stage1_valid <= select_valid;
       stage2_valid <= stage1_valid;
       if (select_valid) begin
@@ -516,10 +526,19 @@ module path_merge #(
   // in-window q is either q itself or R - 1 with its clear still pending
   // (R + 1,023 = q), and those differ in bit 10. The testbench checks the
   // full compare on every duplicate.
-  logic tag_match;
+  //
+  // The tag output reaches the accept, the pops and the stall through two
+  // LUTs. The two halves of the compare and the terms that need no tag are
+  // kept as nets, because the LUT mapper otherwise merges them into deeper
+  // cones.
+  (* keep *) logic tag_match_low;     // lap bits 11 and 10 equal
+  (* keep *) logic tag_match_high;    // valid, lap bit 12 equal
+  logic            tag_match;
 
-  assign tag_match = tag_read_data[32] && tag_read_data[12:10] == q[12:10];
-  assign duplicate = tag_match || plan.forward;
+  assign tag_match_low  = tag_read_data[11:10] == q[11:10];
+  assign tag_match_high = tag_read_data[32] && tag_read_data[12] == q[12];
+  assign tag_match      = tag_match_low && tag_match_high;
+  assign duplicate      = tag_match || plan.forward;
 
   // The class bits are registered, so the decision only picks the variant
   // for an advance of R and adds the tag, the writer and the port's reset.
@@ -534,17 +553,27 @@ module path_merge #(
   assign set_pending     = !jumped && plan.switch_live && live_port;
   assign drop_old_stream = !jumped && (plan.drop_old || plan.switch_live && !live_port);
 
-  logic accept_tests;
+  (* keep *) logic accept_tests;
+  (* keep *) logic [1:0] pop_untagged;   // pop whatever the tag holds
+  (* keep *) logic [1:0] pop_on_tag;     // pop if the tag matches
+  (* keep *) logic stall_untagged;       // stall whatever the tag holds
+  (* keep *) logic stall_unless_tag;     // stall unless the tag matches
   logic stall_seen;
   logic take_eofm;
 
   assign accept_tests = !jumped && plan.data_go[moved] && writer_idle;
   assign accept       = accept_tests && !duplicate;
-  always_comb
-    for (int p = 0; p < 2; p++)
-      pop[p] = !jumped && (plan.pop_sure[p][moved] || plan.pop_switch[p] && !live[p] ||
-                           plan.pop_go[p][moved] && (duplicate || writer_idle));
-  assign stall_seen   = !jumped && (plan.data_hold[moved] || plan.data_go[moved] && !duplicate && !writer_idle);
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pop_untagged[p] = !jumped && (plan.pop_sure[p][moved] || plan.pop_switch[p] && !live[p] ||
+                                    plan.pop_go[p][moved] && (plan.forward || writer_idle));
+      pop_on_tag[p]   = !jumped && plan.pop_go[p][moved];
+      pop[p]          = pop_untagged[p] || pop_on_tag[p] && tag_match;
+    end
+    stall_untagged   = !jumped && plan.data_hold[moved];
+    stall_unless_tag = !jumped && plan.data_go[moved] && !plan.forward && !writer_idle;
+    stall_seen       = stall_untagged || stall_unless_tag && !tag_match;
+  end
   assign take_eofm    = !jumped && plan.eofm_take[moved];
 
   // The pop reaches the port reader one cycle after the decision, and the
@@ -904,6 +933,26 @@ module path_merge #(
   assign link_horizon = stage4_stalled ? stage4.sequence_number : horizon;
   assign eofm_record  = stage4_valid && !jumped && stage4_eofm && stage4_after_end && stage4_above;
 
+  // The frame-time test takes its frame compares as kept nets, so that the
+  // choice between them is one LUT after the carry chains.
+  (* keep *) logic time_by_stage4;    // the frame in stage 4 is being timed
+  (* keep *) logic time_first_anyway; // a switch, or no frame timed yet
+  (* keep *) logic after_stage4;      // frame newer than the one in stage 4
+  (* keep *) logic after_timed;       // frame newer than the last timed one
+
+  assign time_by_stage4    = stage4_valid && stage4_timed && stage4_first_time;
+  assign time_first_anyway = switch_now || !time_by_stage4 && !timed_valid;
+  assign after_stage4      = frame_newer(stage2.frame, stage4.frame);
+  assign after_timed       = frame_newer(stage2.frame, timed_frame);
+
+  // The next state of the recorded EOFM is written out flat and kept as
+  // nets, so that its frame compare is one LUT from the register.
+  (* keep *) logic eofm_arrives;      // a record into an empty register
+  (* keep *) logic eofm_stays;        // a record of a frame other than E
+
+  assign eofm_arrives = !dead_drop && !switch_now && !eofm_valid && eofm_record;
+  assign eofm_stays   = !dead_drop && !switch_now && eofm_valid && eofm_frame != ended;
+
   // HORIZON DRAG
   // A horizon is dragged on an advance if it equals R in ACT. The compares
   // are registered every cycle. Stage 0 selects nothing from WAIT_ONE to
@@ -948,16 +997,24 @@ module path_merge #(
   logic [1:0]  link_below_next;       // q + 1 not behind link_next, seen in stage 3
   logic        link_at_sequence;      // the stage 4 header's link candidate is q
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] known_gap;             // only the signs are used
+  logic [31:0] known_next_gap;        // only the signs are used
+  logic [31:0] horizon_gap;
   logic [31:0] link_gap [2];
   logic [31:0] link_next_gap [2];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign known_gap    = horizon - known;
-  assign known_update = stage4_valid && !jumped;
-  assign switch_found = act_valid && rule_switch_found;
-  assign known_load   = switch_found || known_update && !known_gap[31] ||
-                        (sync_eofm || sync_first) && !known_update;
+  // K is compared in stage 3 as well, with the K of now and with the
+  // horizon that stage 4 may take on the same edge, since a sync or a
+  // switch on that edge voids the stage 3 header.
+  logic known_taken;                  // stage 4 takes its horizon on this edge
+  logic known_take;                   // the stage 4 horizon is not behind K
+
+  assign known_next_gap = (stage2.eofm ? q : stage2_next) - known;
+  assign horizon_gap    = (stage2.eofm ? q : stage2_next) - horizon;
+  assign known_update   = stage4_valid && !jumped;
+  assign known_taken    = known_update && known_take;
+  assign switch_found   = act_valid && rule_switch_found;
+  assign known_load     = switch_found || known_taken || (sync_eofm || sync_first) && !known_update;
   assign known_value  = rule_switch_found ? new_sequence : known_update ? horizon : q;
 
   always_comb begin
@@ -978,6 +1035,7 @@ module path_merge #(
       link_below_sequence <= '0;
       link_below_next     <= '0;
       link_at_sequence    <= 1'b0;
+      known_take          <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         link_below_sequence[p] <= !link_gap[p][31];
@@ -986,6 +1044,7 @@ module path_merge #(
           link_next[p] <= link_drag[p] ? reader_next : link_horizon;
       end
       link_at_sequence <= stall_seen || stage2.eofm;
+      known_take       <= known_taken ? !horizon_gap[31] : !known_next_gap[31];
     end
   end
 
@@ -1020,7 +1079,7 @@ module path_merge #(
       cut_report          <= 1'b0;
       cut_frame           <= '0;
       cut_after_timed     <= 1'b0;
-      forward_last        <= '0;
+      accepted            <= 1'b0;
       jumped              <= 1'b0;
       advanced            <= 1'b0;
       stage4_valid        <= 1'b0;
@@ -1097,7 +1156,7 @@ module path_merge #(
       reader_next      <= reader + 1'b1;
       jumped           <= jump;
       advanced         <= advance;
-      forward_last     <= {accept, q};
+      accepted         <= accept;
 
       // Pending clears are written in the first cycle the port is free
       if (!stage2_valid || (accept && q[9:0] == clear_slot))
@@ -1156,10 +1215,8 @@ module path_merge #(
       stage4_above     <= (!eofm_valid || not_after(eofm_next, q)) &&
                           (!(stage4_valid && stage4_eofm) || not_after(stage4.sequence_number, q));
       stage4_timed   <= take_eofm || accept && stage2.last;
-      stage4_first_time <= switch_now ||
-                           (stage4_valid && stage4_timed && stage4_first_time ?
-                            frame_newer(stage2.frame, stage4.frame) :
-                            !timed_valid || frame_newer(stage2.frame, timed_frame));
+      stage4_first_time <= time_first_anyway || time_by_stage4 && after_stage4 ||
+                           !time_by_stage4 && after_timed;
       stage4         <= stage2;
       stage4_stalled <= stall_seen;
       horizon        <= stage2.eofm ? q : stage2_next;
@@ -1177,7 +1234,6 @@ module path_merge #(
         // already ended. The drop below removes it on the next edge, and it
         // can never displace a record of a later frame.
         if (eofm_record) begin
-          eofm_valid   <= 1'b1;
           eofm_frame   <= stage4.frame;
           eofm_next    <= stage4.sequence_number;
           eofm_touched <= 1'b1;
@@ -1318,7 +1374,6 @@ module path_merge #(
             end
             pending         <= 1'b0;
             committing      <= 1'b0;
-            eofm_valid      <= 1'b0;
             timed_valid     <= 1'b0;
             link_next_valid <= '0;
             if (!new_found_test)
@@ -1382,9 +1437,9 @@ module path_merge #(
       if (sync_eofm || sync_first || act_valid && rule_switch_found)
         current_stream <= rule_switch_found ? pending_stream : stage2.stream;
 
-      // The recorded EOFM is dropped once its frame has ended
-      if (eofm_valid && !frame_newer(eofm_frame, ended))
-        eofm_valid <= 1'b0;
+      // The recorded EOFM is dropped once its frame has ended. A switch and
+      // the dead-link drop clear it as well.
+      eofm_valid <= eofm_arrives || eofm_stays && !eofm_lead[15];
 
       // Loss timer, counted only while K > R and slot(R) is released. The
       // hold is taken from registered compares and trails R by up to three
@@ -1412,7 +1467,6 @@ module path_merge #(
           synced     <= 1'b0;
           pending    <= 1'b0;
           committing <= 1'b0;
-          eofm_valid <= 1'b0;
         end
       end
 

@@ -22,6 +22,11 @@ module merge_window_check (
   input logic        same_stream,
   input logic        pending_stall,
   input logic        may_switch,
+  input logic        forward_older,
+  input logic        forward_newer,
+  input logic        accept,
+  input logic        stage2_valid,
+  input logic [31:0] stage2_sequence,
 
   input logic        stage4_valid,
   input logic        jumped,
@@ -79,6 +84,10 @@ module merge_window_check (
   // test may be set where the full one is not, never the other way. The
   // design's own old_full is not used here.
   int compares = 0;
+  logic [32:0] last_write = '0;        // {valid, sequence} of the tag write on the last edge
+
+  always_ff @(posedge clk)
+    last_write <= {accept, stage2_sequence};
 
   always_ff @(posedge clk) begin
     if (rst_n && stage1_valid && !stale) begin
@@ -96,6 +105,12 @@ module merge_window_check (
         $display("FAIL window check: stream %0d, S %0d: same %b pending stall %b may switch %b", stream,
                  current_stream, same_stream, pending_stall, may_switch);
         $fatal(1, "stream test differs from the full compare");
+      end
+      if ({forward_older, forward_newer} != {last_write[32] && last_write[31:0] == sequence_number,
+                                             stage2_valid && stage2_sequence == sequence_number}) begin
+        $display("FAIL window check: sequence %0d: forward flags %b %b", sequence_number, forward_older,
+                 forward_newer);
+        $fatal(1, "forward test differs from the full compare");
       end
       if (unreleased_full && !unreleased) begin
         $display("FAIL window check: sequence %0d, F %0d: slot taken as released", sequence_number, released);
@@ -161,6 +176,8 @@ bind path_merge merge_window_check window_check (
   .unreleased(tests_next.unreleased),
   .stream(stage1.stream), .current_stream, .pending_stream, .absent_expired, .same_stream(tests_next.same_stream),
   .pending_stall(tests_next.pending_stall), .may_switch(tests_next.may_switch),
+  .forward_older(tests_next.forward_older), .forward_newer(tests_next.forward_newer), .accept, .stage2_valid,
+  .stage2_sequence(stage2.sequence_number),
   .stage4_valid, .jumped, .stage4_eofm, .stage4_frame(stage4.frame), .stage4_sequence(stage4.sequence_number), .ended,
   .eofm_valid, .eofm_frame, .eofm_next, .record(stage4_eofm && stage4_after_end && stage4_above),
   .advance, .link_next_valid, .link_next_0(link_next[0]), .link_next_1(link_next[1]), .drag,
@@ -219,7 +236,10 @@ module merge_reader_check (
   input logic        tables_ready,
   input logic [1:0]  link_update,
   input logic [1:0]  link_take,
-  input logic [31:0] link_horizon
+  input logic [31:0] link_horizon,
+  input logic        known_update,
+  input logic        known_take,
+  input logic [31:0] horizon
 );
 
   function automatic logic ahead(input logic [31:0] a, input logic [31:0] b);
@@ -300,6 +320,9 @@ module merge_reader_check (
     end
   end
 
+  logic [31:0] known_gap;
+  assign known_gap = horizon - known;
+
   // ACT TESTS
   // Taken an edge early in the design, and checked here on the values of
   // ACT. A sync never meets an action of the reader.
@@ -320,6 +343,10 @@ module merge_reader_check (
                  link_horizon, link_take[p]);
         $fatal(1, "horizon compare differs from the full compare");
       end
+    end
+    if (rst_n && known_update && known_take != !known_gap[31]) begin
+      $display("FAIL reader check: K %0d, horizon %0d: take %b", known, horizon, known_take);
+      $fatal(1, "K compare differs from the full compare");
     end
     if (rst_n && head_valid != 2'b00 && !tables_ready) begin
       $display("FAIL reader check: a head is valid before the tables are cleared");
@@ -345,5 +372,5 @@ bind path_merge merge_reader_check reader_check (
   .field_ready_step(field_valid_step && field_high_equal), .skip_step(!skip_equal && !skip_sign),
   .switch_now, .cut_after_timed, .timed_valid, .timed_frame, .act_valid, .eofm_touched, .jumped, .token_valid,
   .sync(sync_eofm || sync_first), .advance, .acting(reader_state == ACT), .tables_ready,
-  .link_update, .link_take, .link_horizon
+  .link_update, .link_take, .link_horizon, .known_update, .known_take, .horizon
 );

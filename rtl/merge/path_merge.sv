@@ -233,16 +233,21 @@ module path_merge #(
   typedef struct packed {
     logic       sync_eofm;
     logic       sync_first;
+    logic       drop_other;         // no S yet, neither EOFM nor first of a frame
+    logic       stall_other;        // stalled behind the pending switch
     logic       drop_old;           // older stream, or a switch already pending
     logic       switch_live;        // SET_PENDING on a live port, else a late drop
     logic       current;            // a header of the current stream
     logic [1:0] eofm_take;
+    logic [1:0] eofm_late;
     logic [1:0] data_late;
     logic [1:0] data_hold;          // outside the window or slot not released
     logic [1:0] data_go;            // duplicate, writer busy or accept
-    logic [1:0][1:0] pop_sure;      // popped whatever the late facts, by port
-    logic [1:0][1:0] pop_go;        // data_go, by port
-    logic [1:0]      pop_switch;    // switch_live, by port
+    logic [1:0] pop_sure_0;         // popped whatever the late facts, port 0
+    logic [1:0] pop_sure_1;
+    logic [1:0] pop_go_0;           // data_go of port 0
+    logic [1:0] pop_go_1;
+    logic [1:0] pop_switch;         // switch_live, by port
     logic       forward;            // the tag write before last, or the accept on this edge, had q
   } plan_t;
 
@@ -313,7 +318,7 @@ module path_merge #(
   logic [1:0]  head_newer_step;       // stream newer than S
   logic [1:0]  pending_head;          // of the pending stream
   logic [31:0] head_release [2];      // sequence - F
-  offset_t     distance_tests [2];
+  offset_t     port0_offset, port1_offset;
   logic [1:0]  head_held;
   logic [31:0] old_lead_full;         // F - old end
   logic [9:0]  old_lead;              // F - old end, slot bits
@@ -367,8 +372,8 @@ module path_merge #(
     return o;
   endfunction
 
-  assign distance_tests[0] = offset_of(head_distance[0]);
-  assign distance_tests[1] = offset_of(head_distance[1]);
+  assign port0_offset = offset_of(head_distance[0]);
+  assign port1_offset = offset_of(head_distance[1]);
 
   // STAGE 1, TESTS
   offset_t     stage1_offset;
@@ -420,9 +425,9 @@ module path_merge #(
   // CLASSIFICATION
   plan_t plan_next;
   logic  classify;
-  logic  drop_other;
   logic  same_data, same_eofm, other_stream;
   logic  late_moved, hold_moved, hold_still;
+  logic [1:0] pop_sure;
 
   always_comb begin
     classify     = stage1_valid && !tests_next.stale;
@@ -435,7 +440,8 @@ module path_merge #(
 
     plan_next.sync_eofm   = classify && !synced && stage1.eofm;
     plan_next.sync_first  = classify && !synced && !stage1.eofm && stage1.first;
-    drop_other            = classify && !synced && !stage1.eofm && !stage1.first;
+    plan_next.drop_other  = classify && !synced && !stage1.eofm && !stage1.first;
+    plan_next.stall_other = other_stream && pending && tests_next.pending_stall;
     // An older stream is taken up only once the current one has been
     // absent for 10 ms, because a link may still hold the stream before a
     // restart. A second newer stream waits behind the pending switch.
@@ -443,19 +449,19 @@ module path_merge #(
     plan_next.switch_live = other_stream && !pending && tests_next.may_switch;
     plan_next.current     = classify && synced && tests_next.same_stream;
     plan_next.eofm_take   = {same_eofm && !late_moved, same_eofm && !tests_next.late};
+    plan_next.eofm_late   = {same_eofm && late_moved, same_eofm && tests_next.late};
     plan_next.data_late   = {same_data && late_moved, same_data && tests_next.late};
     plan_next.data_hold   = {same_data && !late_moved && hold_moved, same_data && !tests_next.late && hold_still};
     plan_next.data_go     = {same_data && !late_moved && !hold_moved, same_data && !tests_next.late && !hold_still};
     // The pop terms are split by port, so that each port's pop is two
     // gates from the tag RAM output.
-    for (int p = 0; p < 2; p++) begin
-      for (int m = 0; m < 2; m++) begin
-        plan_next.pop_sure[p][m] = stage1.port == 1'(p) && (plan_next.sync_eofm || drop_other ||
-                                   plan_next.drop_old || same_eofm || plan_next.data_late[m]);
-        plan_next.pop_go[p][m]   = stage1.port == 1'(p) && plan_next.data_go[m];
-      end
-      plan_next.pop_switch[p] = stage1.port == 1'(p) && plan_next.switch_live;
-    end
+    pop_sure              = {2{plan_next.sync_eofm || plan_next.drop_other || plan_next.drop_old || same_eofm}} |
+                            plan_next.data_late;
+    plan_next.pop_sure_0  = stage1.port ? 2'b00 : pop_sure;
+    plan_next.pop_sure_1  = stage1.port ? pop_sure : 2'b00;
+    plan_next.pop_go_0    = stage1.port ? 2'b00 : plan_next.data_go;
+    plan_next.pop_go_1    = stage1.port ? plan_next.data_go : 2'b00;
+    plan_next.pop_switch  = {stage1.port, !stage1.port} & {2{plan_next.switch_live}};
     plan_next.forward = tests_next.forward_older || tests_next.forward_newer && accept;
   end
 
@@ -491,7 +497,7 @@ module path_merge #(
         stage1    <= header_of(select_port);
         last_port <= select_port;
       end
-      stage1_offset     <= distance_tests[select_port];
+      stage1_offset     <= select_port ? port1_offset : port0_offset;
       stage1_held       <= head_held[select_port];
       stage1_old_held   <= head_old_held[select_port];
       stage1_lag        <= advanced;
@@ -547,6 +553,19 @@ module path_merge #(
   logic sync_eofm, sync_first, set_pending, drop_old_stream;
 
   assign moved           = advanced;
+
+  // Variants picked by the advance
+  logic       go, hold, late_data, late_eofm, taken_eofm;
+  logic [1:0] pop_sure_now, pop_go_now, pop_switch_now;
+
+  assign go             = moved ? plan.data_go[1] : plan.data_go[0];
+  assign hold           = moved ? plan.data_hold[1] : plan.data_hold[0];
+  assign late_data      = moved ? plan.data_late[1] : plan.data_late[0];
+  assign late_eofm      = moved ? plan.eofm_late[1] : plan.eofm_late[0];
+  assign taken_eofm     = moved ? plan.eofm_take[1] : plan.eofm_take[0];
+  assign pop_sure_now   = moved ? {plan.pop_sure_1[1], plan.pop_sure_0[1]} : {plan.pop_sure_1[0], plan.pop_sure_0[0]};
+  assign pop_go_now     = moved ? {plan.pop_go_1[1], plan.pop_go_0[1]} : {plan.pop_go_1[0], plan.pop_go_0[0]};
+  assign pop_switch_now = plan.pop_switch;
   assign live_port       = live[stage2.port];
   assign sync_eofm       = !jumped && plan.sync_eofm;
   assign sync_first      = !jumped && plan.sync_first;
@@ -561,20 +580,60 @@ module path_merge #(
   logic stall_seen;
   logic take_eofm;
 
-  assign accept_tests = !jumped && plan.data_go[moved] && writer_idle;
+  assign accept_tests = !jumped && go && writer_idle;
   assign accept       = accept_tests && !duplicate;
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      pop_untagged[p] = !jumped && (plan.pop_sure[p][moved] || plan.pop_switch[p] && !live[p] ||
-                                    plan.pop_go[p][moved] && (plan.forward || writer_idle));
-      pop_on_tag[p]   = !jumped && plan.pop_go[p][moved];
+      pop_untagged[p] = !jumped && (pop_sure_now[p] || pop_switch_now[p] && !live[p] ||
+                                    pop_go_now[p] && (plan.forward || writer_idle));
+      pop_on_tag[p]   = !jumped && pop_go_now[p];
       pop[p]          = pop_untagged[p] || pop_on_tag[p] && tag_match;
     end
-    stall_untagged   = !jumped && plan.data_hold[moved];
-    stall_unless_tag = !jumped && plan.data_go[moved] && !plan.forward && !writer_idle;
+    stall_untagged   = !jumped && hold;
+    stall_unless_tag = !jumped && go && !plan.forward && !writer_idle;
     stall_seen       = stall_untagged || stall_unless_tag && !tag_match;
   end
-  assign take_eofm    = !jumped && plan.eofm_take[moved];
+  assign take_eofm    = !jumped && taken_eofm;
+
+  // OUTCOME
+  // The decision as one code, for the top-level bench that samples it.
+  // Nothing in the design reads it.
+  typedef enum logic [3:0] {
+    NONE, SYNC_EOFM, SYNC_FIRST, DROP_OTHER, DROP_OLD_STREAM, STALL, SET_PENDING,
+    DROP_LATE, TAKE_EOFM, STALL_SEEN, DROP_DUPLICATE, ACCEPT
+  } outcome_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  outcome_t outcome;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    outcome = NONE;
+    if (!jumped) begin
+      if (plan.sync_eofm)
+        outcome = SYNC_EOFM;
+      else if (plan.sync_first)
+        outcome = SYNC_FIRST;
+      else if (plan.drop_other)
+        outcome = DROP_OTHER;
+      else if (plan.stall_other)
+        outcome = STALL;
+      else if (drop_old_stream)
+        outcome = DROP_OLD_STREAM;
+      else if (set_pending)
+        outcome = SET_PENDING;
+      else if (late_eofm || late_data)
+        outcome = DROP_LATE;
+      else if (take_eofm)
+        outcome = TAKE_EOFM;
+      else if (stall_seen)
+        outcome = STALL_SEEN;
+      else if (go && duplicate)
+        outcome = DROP_DUPLICATE;
+      else if (accept)
+        outcome = ACCEPT;
+    end
+  end
 
   // The pop reaches the port reader one cycle after the decision, and the
   // port is not selected again until then.
@@ -778,11 +837,16 @@ module path_merge #(
 
   assign pending_candidate = pending_head & head_valid_step;
 
+  logic [1:0] head_at_reader, head_distance_sign;
+
+  assign head_at_reader     = {port1_offset.zero, port0_offset.zero};
+  assign head_distance_sign = {port1_offset.negative, port0_offset.negative};
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       past_link[p] = link_valid_step[p] && !link_at_reader[p] && reader_before_link[p];
       past_head[p] = head_valid_step[p] && (head_other_step[p] ? head_newer_step[p] :
-                                            !distance_tests[p].zero && !distance_tests[p].negative);
+                                            !head_at_reader[p] && !head_distance_sign[p]);
     end
   end
 
@@ -1209,7 +1273,7 @@ module path_merge #(
       end
 
       // STAGE 4, HORIZONS AND RECORDS
-      stage4_valid   <= !jumped && (plan.eofm_take[moved] || plan.data_hold[moved] || plan.data_go[moved]);
+      stage4_valid   <= !jumped && (taken_eofm || hold || go);
       stage4_eofm    <= take_eofm;
       stage4_after_end <= frame_newer(stage2.frame, ended);
       stage4_above     <= (!eofm_valid || not_after(eofm_next, q)) &&
@@ -1550,8 +1614,8 @@ module path_merge #(
       increment <= '0;
     else
       increment <= {switch_now, declare,
-                    !jumped && plan.data_late[moved] || drop_old_stream,
-                    !jumped && plan.data_go[moved] && duplicate, accept};
+                    !jumped && late_data || drop_old_stream,
+                    !jumped && go && duplicate, accept};
   end
 
   for (genvar i = 0; i < 5; i++) begin : counter

@@ -75,15 +75,6 @@ module path_merge #(
   localparam int DRAIN_CYCLES  = 63;     // FIFO seen empty before a port reset is acknowledged
 
   // SERIAL ARITHMETIC
-  // The inequality runs beside the subtraction rather than after it.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic ahead(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] d;
-    d = a - b;
-    return a != b && !d[31];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
   // Equal values need no test here, so only the sign of the difference is used.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [31:0] serial_max(input logic [31:0] a, input logic [31:0] b);
@@ -221,11 +212,9 @@ module path_merge #(
     return h;
   endfunction
 
-  // Tests of stage 1 against the merge state, registered for stage 3.
+  // Tests of stage 1 against the merge state
   typedef struct packed {
-    logic synced;
     logic same_stream;
-    logic pending;
     logic pending_stall;    // newer, or the pending stream itself
     logic may_switch;       // newer, or older with no current-stream header for 10 ms
     logic late;             // q - R at or above 2^31
@@ -238,33 +227,71 @@ module path_merge #(
     logic stale;            // R jumped while the offsets were in flight
   } tests_t;
 
+  // Stage 1 classifies the header as far as it can without the tag, the
+  // ring writer, the port's reset and an advance of R on the edge into
+  // stage 3. Each pair is indexed by that advance.
+  typedef struct packed {
+    logic       sync_eofm;
+    logic       sync_first;
+    logic       drop_other;         // no S yet, neither EOFM nor first of a frame
+    logic       stall_other;        // stalled behind the pending switch
+    logic       drop_old;           // older stream, or a switch already pending
+    logic       switch_live;        // SET_PENDING on a live port, else a late drop
+    logic       current;            // a header of the current stream
+    logic [1:0] eofm_take;
+    logic [1:0] eofm_late;
+    logic [1:0] data_late;
+    logic [1:0] data_hold;          // outside the window or slot not released
+    logic [1:0] data_go;            // duplicate, writer busy or accept
+    logic [1:0] pop_sure_0;         // popped whatever the late facts, port 0
+    logic [1:0] pop_sure_1;
+    logic [1:0] pop_go_0;           // data_go of port 0
+    logic [1:0] pop_go_1;
+    logic [1:0] pop_switch;         // switch_live, by port
+    logic       forward;            // the tag write before last, or the accept on this edge, had q
+  } plan_t;
+
   // PIPELINE REGISTERS
   logic       stage1_valid, stage2_valid, stage4_valid;
   header_t    stage1, stage2;
   /* verilator lint_off UNUSEDSIGNAL */
   header_t    stage4;                 // only the horizon fields are used
   /* verilator lint_on UNUSEDSIGNAL */
-  tests_t     tests;
+  plan_t      plan;
   logic [31:0] stage2_next;           // q + 1
-  logic [15:0] stage2_frame_before;   // frame - 1
+  logic [15:0] stage2_sync_ended;     // E after a sync on this header
   logic       last_port;
   logic [1:0] eligible;
   logic       select_valid;
   logic       select_port;
   logic       freeze;                 // the reader is testing the pipeline for R
+  logic [1:0] port_taken;             // a header of the port in stage 1 or 2, or its pop due
   logic       jump;                   // R, S or the pending stream changed other than by one
   logic       jumped;
   logic       advanced;               // R moved on by one on the last edge
-  logic       accepted;               // stage 3 accepted on the last edge
+  logic       accept;
 
   // STAGE 0, ARBITRATION
+  // The port tests are registered. On each edge a port's header moves from
+  // stage 0 to 1 or from 1 to 2, or its decision sets the pop.
+  logic [1:0] pop;
+
+  // A head is valid only after the tables are cleared, so tables_ready is
+  // left out here. The bound checker asserts it.
   always_comb begin
     for (int p = 0; p < 2; p++)
-      eligible[p] = tables_ready && !freeze && head_valid[p] && !command_valid[p] &&
-                    !(stage1_valid && stage1.port == 1'(p)) &&
-                    !(stage2_valid && stage2.port == 1'(p));
+      eligible[p] = !freeze && head_valid[p] && !port_taken[p];
     select_valid = eligible != 2'b00;
     select_port  = eligible == 2'b11 ? !last_port : eligible[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      port_taken <= '0;
+    else
+      for (int p = 0; p < 2; p++)
+        port_taken[p] <= select_valid && select_port == 1'(p) || stage1_valid && stage1.port == 1'(p) ||
+                         pop[p];
   end
 
   assign tag_read      = select_valid;
@@ -287,40 +314,49 @@ module path_merge #(
   } offset_t;
 
   logic [31:0] head_distance [2];     // sequence - R
+  logic [1:0]  head_other_step;       // stream not S, registered with the rule tests
+  logic [1:0]  head_newer_step;       // stream newer than S
+  logic [1:0]  pending_head;          // of the pending stream
   logic [31:0] head_release [2];      // sequence - F
   offset_t     port0_offset, port1_offset;
   logic [1:0]  head_held;
-  logic [9:0]  head_old_offset [2];   // sequence - old end, slot bits
+  logic [31:0] old_lead_full;         // F - old end
   logic [9:0]  old_lead;              // F - old end, slot bits
+  logic [21:0] old_laps;              // F - old end, lap bits
+  logic [10:0] old_reach [2];         // sequence - F + old_lead, slot bits and carry
   logic [1:0]  head_old_held;
+
+  assign old_lead_full = released - old_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
         head_distance[p]   <= '0;
         head_release[p]    <= '0;
-        head_old_offset[p] <= '0;
       end
       old_lead <= '0;
+      old_laps <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         head_distance[p]   <= head_sequence[p] - reader;
         head_release[p]    <= head_sequence[p] - released;
-        head_old_offset[p] <= head_sequence[p][9:0] - old_end[9:0];
       end
-      old_lead <= released[9:0] - old_end[9:0];
+      old_lead <= old_lead_full[9:0];
+      old_laps <= old_lead_full[31:10];
     end
   end
 
   // While the old stream drains, R stays on the new stream's first sequence
   // and a new-stream slot is free once its old-stream occupant is below F.
-  // Counted from the old end, the occupied slots are those from F up, so
-  // one compare of two registers decides. F is an edge old here, which can
-  // only stall.
+  // Counted from the old end, the occupied slots are those from F up. With
+  // q - F and F - old end taken on the same edge, q - old end is their sum,
+  // and it stays at or above F - old end exactly when the slot bits of the
+  // sum do not carry. F is an edge old here, which can only stall.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      old_reach[p]     = {1'b0, head_release[p][9:0]} + {1'b0, old_lead};
       head_held[p]     = head_release[p][31:10] != '0;
-      head_old_held[p] = old_lead != '0 && head_old_offset[p] >= old_lead;
+      head_old_held[p] = old_lead != '0 && !old_reach[p][10];
     end
   end
 
@@ -346,20 +382,25 @@ module path_merge #(
   logic        stage1_held;           // q - F at or above 1,024, F one edge old
   logic        stage1_old_held;       // slot of q still held by the old stream
   logic        stage1_renumbered;     // F moved to R on that edge
+  logic        stage1_other;          // stream not S on that edge
+  logic        stage1_newer;          // stream newer than S on that edge
+  logic        stage1_pending;        // the pending stream on that edge
   logic        renumbered;            // F moved to R on the last edge
   logic        shifted;               // R is one above the offset
-  logic [32:0] forward_last;          // {valid, sequence} of the tag write on the last edge
+  logic        accepted;              // tag write of an accept on the last edge
+  logic [1:0]  newer_equal;           // head sequence equal to stage 1's on the last edge
+  logic [1:0]  older_equal;           // head sequence equal to stage 2's on the last edge
   tests_t      tests_next;
   logic        old_full;              // every slot still held by the old stream
 
   // An offset one above the true one moves each window test by one.
   always_comb begin
     shifted = stage1_lag || advanced;
-    tests_next.synced         = synced;
-    tests_next.same_stream    = stage1.stream == current_stream;
-    tests_next.pending        = pending;
-    tests_next.pending_stall  = stream_newer(stage1.stream, current_stream) || stage1.stream == pending_stream;
-    tests_next.may_switch     = stream_newer(stage1.stream, current_stream) || absent_expired;
+    // The stream tests are an edge old as well. S and the pending stream
+    // change only with a jump, which voids the tests.
+    tests_next.same_stream    = !stage1_other;
+    tests_next.pending_stall  = stage1_newer || stage1_pending;
+    tests_next.may_switch     = stage1_newer || absent_expired;
     if (shifted) begin
       tests_next.late           = stage1_offset.negative && !stage1_offset.minimum || stage1_offset.zero;
       tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside && !stage1_offset.at_edge ||
@@ -374,9 +415,54 @@ module path_merge #(
     end
     tests_next.unreleased     = old_pending ? old_full || stage1_old_held :
                                               stage1_held || stage1_renumbered || renumbered;
-    tests_next.forward_older  = forward_last[32] && forward_last[31:0] == stage1.sequence_number;
-    tests_next.forward_newer  = stage2_valid && stage2.sequence_number == stage1.sequence_number;
+    // The forward compares are taken against both heads while this
+    // header is selected, and the headers ahead move on by one stage.
+    tests_next.forward_older  = accepted && older_equal[stage1.port];
+    tests_next.forward_newer  = stage2_valid && newer_equal[stage1.port];
     tests_next.stale          = stage1_void || jumped;
+  end
+
+  // CLASSIFICATION
+  plan_t plan_next;
+  logic  classify;
+  logic  same_data, same_eofm, other_stream;
+  logic  late_moved, hold_moved, hold_still;
+  logic [1:0] pop_sure;
+
+  always_comb begin
+    classify     = stage1_valid && !tests_next.stale;
+    same_data    = classify && synced && tests_next.same_stream && !stage1.eofm;
+    same_eofm    = classify && synced && tests_next.same_stream && stage1.eofm;
+    other_stream = classify && synced && !tests_next.same_stream;
+    late_moved   = tests_next.late || tests_next.at_reader;
+    hold_moved   = tests_next.beyond && !tests_next.at_window_edge || tests_next.unreleased;
+    hold_still   = tests_next.beyond || tests_next.unreleased;
+
+    plan_next.sync_eofm   = classify && !synced && stage1.eofm;
+    plan_next.sync_first  = classify && !synced && !stage1.eofm && stage1.first;
+    plan_next.drop_other  = classify && !synced && !stage1.eofm && !stage1.first;
+    plan_next.stall_other = other_stream && pending && tests_next.pending_stall;
+    // An older stream is taken up only once the current one has been
+    // absent for 10 ms, because a link may still hold the stream before a
+    // restart. A second newer stream waits behind the pending switch.
+    plan_next.drop_old    = other_stream && (pending ? !tests_next.pending_stall : !tests_next.may_switch);
+    plan_next.switch_live = other_stream && !pending && tests_next.may_switch;
+    plan_next.current     = classify && synced && tests_next.same_stream;
+    plan_next.eofm_take   = {same_eofm && !late_moved, same_eofm && !tests_next.late};
+    plan_next.eofm_late   = {same_eofm && late_moved, same_eofm && tests_next.late};
+    plan_next.data_late   = {same_data && late_moved, same_data && tests_next.late};
+    plan_next.data_hold   = {same_data && !late_moved && hold_moved, same_data && !tests_next.late && hold_still};
+    plan_next.data_go     = {same_data && !late_moved && !hold_moved, same_data && !tests_next.late && !hold_still};
+    // The pop terms are split by port, so that each port's pop is two
+    // gates from the tag RAM output.
+    pop_sure              = {2{plan_next.sync_eofm || plan_next.drop_other || plan_next.drop_old || same_eofm}} |
+                            plan_next.data_late;
+    plan_next.pop_sure_0  = stage1.port ? 2'b00 : pop_sure;
+    plan_next.pop_sure_1  = stage1.port ? pop_sure : 2'b00;
+    plan_next.pop_go_0    = stage1.port ? 2'b00 : plan_next.data_go;
+    plan_next.pop_go_1    = stage1.port ? plan_next.data_go : 2'b00;
+    plan_next.pop_switch  = {stage1.port, !stage1.port} & {2{plan_next.switch_live}};
+    plan_next.forward = tests_next.forward_older || tests_next.forward_newer && accept;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -385,9 +471,9 @@ module path_merge #(
       stage2_valid        <= 1'b0;
       stage1              <= '0;
       stage2              <= '0;
-      tests               <= '0;
+      plan                <= '0;
       stage2_next         <= '0;
-      stage2_frame_before <= '0;
+      stage2_sync_ended   <= '0;
       last_port           <= 1'b1;
       stage1_offset       <= '0;
       stage1_lag          <= 1'b0;
@@ -395,7 +481,16 @@ module path_merge #(
       stage1_held         <= 1'b0;
       stage1_old_held     <= 1'b0;
       stage1_renumbered   <= 1'b0;
+      stage1_other        <= 1'b0;
+      stage1_newer        <= 1'b0;
+      stage1_pending      <= 1'b0;
+      newer_equal         <= '0;
+      older_equal         <= '0;
     end else begin
+      for (int p = 0; p < 2; p++) begin
+        newer_equal[p] <= head_sequence[p] == stage1.sequence_number;
+        older_equal[p] <= head_sequence[p] == stage2.sequence_number;
+      end
       stage1_valid <= select_valid;
       stage2_valid <= stage1_valid;
       if (select_valid) begin
@@ -408,10 +503,13 @@ module path_merge #(
       stage1_lag        <= advanced;
       stage1_void       <= jumped;
       stage1_renumbered <= renumbered;
+      stage1_other      <= head_other_step[select_port];
+      stage1_newer      <= head_newer_step[select_port];
+      stage1_pending    <= pending_head[select_port];
       stage2              <= stage1;
-      tests               <= tests_next;
+      plan                <= plan_next;
       stage2_next         <= stage1.sequence_number + 1'b1;
-      stage2_frame_before <= stage1.frame - 1'b1;
+      stage2_sync_ended   <= stage1.eofm ? stage1.frame : stage1.frame - 1'b1;
     end
   end
 
@@ -422,7 +520,6 @@ module path_merge #(
   // selected again.
   logic [31:0] q;
   logic        duplicate;
-  logic        late, beyond;
   logic        writer_idle;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] tag_spare;             // tag bits the duplicate test leaves out
@@ -435,83 +532,108 @@ module path_merge #(
   // in-window q is either q itself or R - 1 with its clear still pending
   // (R + 1,023 = q), and those differ in bit 10. The testbench checks the
   // full compare on every duplicate.
-  assign duplicate = (tag_read_data[32] && tag_read_data[12:10] == q[12:10]) ||
-                     tests.forward_older || (tests.forward_newer && accepted);
-  assign late      = tests.late || (advanced && tests.at_reader);
-  assign beyond    = tests.beyond && !(advanced && tests.at_window_edge);
+  //
+  // The tag output reaches the accept, the pops and the stall through two
+  // LUTs. The two halves of the compare and the terms that need no tag are
+  // kept as nets, because the LUT mapper otherwise merges them into deeper
+  // cones.
+  (* keep *) logic tag_match_low;     // lap bits 11 and 10 equal
+  (* keep *) logic tag_match_high;    // valid, lap bit 12 equal
+  logic            tag_match;
 
+  assign tag_match_low  = tag_read_data[11:10] == q[11:10];
+  assign tag_match_high = tag_read_data[32] && tag_read_data[12] == q[12];
+  assign tag_match      = tag_match_low && tag_match_high;
+  assign duplicate      = tag_match || plan.forward;
+
+  // The class bits are registered, so the decision only picks the variant
+  // for an advance of R and adds the tag, the writer and the port's reset.
+  logic moved;
+  logic live_port;
+  logic sync_eofm, sync_first, set_pending, drop_old_stream;
+
+  assign moved           = advanced;
+
+  // Variants picked by the advance
+  logic       go, hold, late_data, late_eofm, taken_eofm;
+  logic [1:0] pop_sure_now, pop_go_now, pop_switch_now;
+
+  assign go             = moved ? plan.data_go[1] : plan.data_go[0];
+  assign hold           = moved ? plan.data_hold[1] : plan.data_hold[0];
+  assign late_data      = moved ? plan.data_late[1] : plan.data_late[0];
+  assign late_eofm      = moved ? plan.eofm_late[1] : plan.eofm_late[0];
+  assign taken_eofm     = moved ? plan.eofm_take[1] : plan.eofm_take[0];
+  assign pop_sure_now   = moved ? {plan.pop_sure_1[1], plan.pop_sure_0[1]} : {plan.pop_sure_1[0], plan.pop_sure_0[0]};
+  assign pop_go_now     = moved ? {plan.pop_go_1[1], plan.pop_go_0[1]} : {plan.pop_go_1[0], plan.pop_go_0[0]};
+  assign pop_switch_now = plan.pop_switch;
+  assign live_port       = live[stage2.port];
+  assign sync_eofm       = !jumped && plan.sync_eofm;
+  assign sync_first      = !jumped && plan.sync_first;
+  assign set_pending     = !jumped && plan.switch_live && live_port;
+  assign drop_old_stream = !jumped && (plan.drop_old || plan.switch_live && !live_port);
+
+  (* keep *) logic accept_tests;
+  (* keep *) logic [1:0] pop_untagged;   // pop whatever the tag holds
+  (* keep *) logic [1:0] pop_on_tag;     // pop if the tag matches
+  (* keep *) logic stall_untagged;       // stall whatever the tag holds
+  (* keep *) logic stall_unless_tag;     // stall unless the tag matches
+  logic stall_seen;
+  logic take_eofm;
+
+  assign accept_tests = !jumped && go && writer_idle;
+  assign accept       = accept_tests && !duplicate;
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pop_untagged[p] = !jumped && (pop_sure_now[p] || pop_switch_now[p] && !live[p] ||
+                                    pop_go_now[p] && (plan.forward || writer_idle));
+      pop_on_tag[p]   = !jumped && pop_go_now[p];
+      pop[p]          = pop_untagged[p] || pop_on_tag[p] && tag_match;
+    end
+    stall_untagged   = !jumped && hold;
+    stall_unless_tag = !jumped && go && !plan.forward && !writer_idle;
+    stall_seen       = stall_untagged || stall_unless_tag && !tag_match;
+  end
+  assign take_eofm    = !jumped && taken_eofm;
+
+  // OUTCOME
+  // The decision as one code, for the top-level bench that samples it.
+  // Nothing in the design reads it.
   typedef enum logic [3:0] {
     NONE, SYNC_EOFM, SYNC_FIRST, DROP_OTHER, DROP_OLD_STREAM, STALL, SET_PENDING,
     DROP_LATE, TAKE_EOFM, STALL_SEEN, DROP_DUPLICATE, ACCEPT
   } outcome_t;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   outcome_t outcome;
-  logic     decide;
-  logic     sync_eofm, sync_first, set_pending;
-
-  // The outcomes that move R or S are also written out flat, because they
-  // select 32-bit registers.
-  assign decide      = stage2_valid && !jumped && !tests.stale;
-  assign sync_eofm   = decide && !tests.synced && stage2.eofm;
-  assign sync_first  = decide && !tests.synced && !stage2.eofm && stage2.first;
-  assign set_pending = decide && tests.synced && !tests.same_stream && !tests.pending && live[stage2.port] &&
-                       tests.may_switch;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     outcome = NONE;
-    if (decide) begin
-      if (!tests.synced) begin
-        if (stage2.eofm)
-          outcome = SYNC_EOFM;
-        else if (stage2.first)
-          outcome = SYNC_FIRST;
-        else
-          outcome = DROP_OTHER;
-      end else if (!tests.same_stream) begin
-        // An older stream is taken up only once the current one has been
-        // absent for 10 ms, because a link may still hold the stream before a
-        // restart. A second newer stream waits behind the pending switch.
-        if (tests.pending && tests.pending_stall)
-          outcome = STALL;
-        else if (tests.pending)
-          outcome = DROP_OLD_STREAM;
-        else if (!tests.may_switch)
-          outcome = DROP_OLD_STREAM;
-        else if (!live[stage2.port])
-          outcome = DROP_OLD_STREAM;
-        else
-          outcome = SET_PENDING;
-      end else if (stage2.eofm) begin
-        if (late)
-          outcome = DROP_LATE;
-        else
-          outcome = TAKE_EOFM;
-      end else if (late) begin
+    if (!jumped) begin
+      if (plan.sync_eofm)
+        outcome = SYNC_EOFM;
+      else if (plan.sync_first)
+        outcome = SYNC_FIRST;
+      else if (plan.drop_other)
+        outcome = DROP_OTHER;
+      else if (plan.stall_other)
+        outcome = STALL;
+      else if (drop_old_stream)
+        outcome = DROP_OLD_STREAM;
+      else if (set_pending)
+        outcome = SET_PENDING;
+      else if (late_eofm || late_data)
         outcome = DROP_LATE;
-      end else if (beyond || tests.unreleased) begin
+      else if (take_eofm)
+        outcome = TAKE_EOFM;
+      else if (stall_seen)
         outcome = STALL_SEEN;
-      end else if (duplicate) begin
+      else if (go && duplicate)
         outcome = DROP_DUPLICATE;
-      end else if (!writer_idle) begin
-        outcome = STALL_SEEN;
-      end else begin
+      else if (accept)
         outcome = ACCEPT;
-      end
     end
   end
-
-  // The accept is also written out flat, so that the tag write enable is
-  // only the duplicate test and one gate away from the tag RAM output.
-  logic accept_tests;
-  logic accept;
-  assign accept_tests = decide && tests.synced && tests.same_stream &&
-                        !stage2.eofm && !late && !beyond && !tests.unreleased && writer_idle;
-  assign accept       = accept_tests && !duplicate;
-
-  logic pop;
-  assign pop = outcome == SYNC_EOFM || outcome == DROP_OTHER || outcome == DROP_OLD_STREAM ||
-               outcome == DROP_LATE || outcome == TAKE_EOFM || outcome == DROP_DUPLICATE ||
-               outcome == ACCEPT;
 
   // The pop reaches the port reader one cycle after the decision, and the
   // port is not selected again until then.
@@ -520,25 +642,30 @@ module path_merge #(
       command_valid <= 2'b00;
       command_keep  <= 1'b0;
     end else begin
-      command_valid <= 2'b00;
-      if (pop)
-        command_valid[stage2.port] <= 1'b1;
-      command_keep <= accept;
+      command_valid <= pop;
+      command_keep  <= accept;
     end
   end
 
   // RING WRITER
   logic        writer_busy;
   logic        writer_port;
-  header_t     writing;
+  /* verilator lint_off UNUSEDSIGNAL */
+  header_t     writing;               // the port is not used
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        write_done;
   logic        start_ready;
   logic        writer_payload_ready;
+  logic        writer_start;          // accepted on the last edge
+  logic [8:0]  writer_words;
 
+  // The writer starts a cycle after the accept, from the header copy, to
+  // keep the tag RAM output off its registers. writer_busy is set by the
+  // accept itself.
   merge_ring_writer writer (
     .clk, .rst_n,
-    .start_valid(accept), .start_ready,
-    .start_slot(q[9:0]), .start_words(9'((12'(stage2.length) + 12'd3) >> 2)),
+    .start_valid(writer_start), .start_ready,
+    .start_slot(writing.sequence_number[9:0]), .start_words(writer_words),
     .payload_valid(payload_valid[writer_port]),
     .payload_ready(writer_payload_ready),
     .payload_data(payload_data[writer_port]),
@@ -557,14 +684,19 @@ module path_merge #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      writer_busy <= 1'b0;
-      writer_port <= 1'b0;
-      writing     <= '0;
+      writer_busy  <= 1'b0;
+      writer_port  <= 1'b0;
+      writing      <= '0;
+      writer_words <= '0;
+      writer_start <= 1'b0;
     end else begin
       // The header is copied on every idle cycle, so that only the busy flag
       // waits for the decision.
-      if (!writer_busy)
-        writing <= stage2;
+      if (!writer_busy) begin
+        writing      <= stage2;
+        writer_words <= 9'((12'(stage2.length) + 12'd3) >> 2);
+      end
+      writer_start <= accept;
       if (accept) begin
         writer_busy <= 1'b1;
         writer_port <= stage2.port;
@@ -574,7 +706,7 @@ module path_merge #(
   end
 
   // READER STATE
-  typedef enum logic [2:0] {READ, WAIT_ONE, WAIT_TWO, EVALUATE, ACT, EMIT_BEFORE, EMIT_DATA,
+  typedef enum logic [3:0] {READ, WAIT_ONE, WAIT_TWO, WAIT_THREE, EVALUATE, ACT, EMIT_BEFORE, EMIT_DATA,
                             EMIT_AFTER} reader_state_t;
 
   reader_state_t reader_state;
@@ -602,23 +734,15 @@ module path_merge #(
   assign {field_spare, field_length, field_marker, field_offset, field_frame, field_tile,
           field_last, field_first, field_sequence_high, field_valid} = field_read_data;
 
-  assign freeze = reader_state == WAIT_ONE || reader_state == WAIT_TWO || reader_state == EVALUATE;
 
   // EVALUATION
-  // The rules are tested in WAIT_ONE, registered into WAIT_TWO, combined in
-  // EVALUATE and acted on in ACT. The slot fields arrive only in WAIT_TWO
-  // and are tested there. Stage 0 selects nothing from WAIT_ONE to
-  // EVALUATE, so every header that can carry R until ACT is in stage 1,
-  // stage 2 or the ring writer at the test. Horizons only grow meanwhile,
-  // which keeps a stale test on the safe side.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic carries(input logic valid, input header_t h);
-    return valid && !h.eofm && h.stream == current_stream && h.sequence_number == reader;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  logic       field_ready_now, frame_end_now, holds_now, switch_now_due, behind_known_now;
-  logic [1:0] past_link, past_head;
+  // The rules are tested on the state of WAIT_ONE in two registered steps,
+  // sampled in WAIT_THREE, combined in EVALUATE and acted on in ACT. The
+  // slot fields arrive only in WAIT_TWO and are tested from there. Stage 0
+  // selects nothing from WAIT_ONE to EVALUATE, so every header that can
+  // carry R until ACT is in stage 1, stage 2 or the ring writer at the
+  // test. Horizons only grow meanwhile, which keeps a stale test on the
+  // safe side.
   logic       frame_end_seen, holds_seen, switch_seen, behind_known_seen;
   logic [1:0] past_link_seen, past_head_seen;
   logic       new_found_seen, new_port_seen;
@@ -631,22 +755,127 @@ module path_merge #(
   logic [15:0] new_ended;             // E of the pending stream
   logic       skip_test;
 
+  // FIRST STEP
+  // Each 32-bit serial test is split into its equality and the sign of the
+  // difference. A head's difference to R is registered already and is
+  // tested in the second step.
+  logic [1:0] link_at_reader, reader_before_link;   // registered with the horizon drag
+  logic [1:0] link_valid_step, head_valid_step;
+  logic [2:0] carry_header, carry_sequence;
+  logic       known_at_reader, known_behind, committing_step;
+  logic       eofm_step, eofm_at_reader, eofm_after_end;
+  logic       heads_equal, head_order;
+  logic       field_valid_step, field_high_equal, skip_equal, skip_sign;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] known_lead;            // only the sign is used
+  logic [31:0] head_lead;
+  logic [15:0] eofm_lead;
+  logic [15:0] skip_lead;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign known_lead = known - reader;
+  assign head_lead  = head_sequence[0] - head_sequence[1];
+  assign eofm_lead  = eofm_frame - ended;
+  assign skip_lead  = field_frame - ended_plus;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid_step  <= '0;
+      head_valid_step  <= '0;
+      head_other_step  <= '0;
+      head_newer_step  <= '0;
+      carry_header     <= '0;
+      carry_sequence   <= '0;
+      known_at_reader  <= 1'b0;
+      known_behind     <= 1'b0;
+      committing_step  <= 1'b0;
+      eofm_step        <= 1'b0;
+      eofm_at_reader   <= 1'b0;
+      eofm_after_end   <= 1'b0;
+      pending_head     <= '0;
+      heads_equal      <= 1'b0;
+      head_order       <= 1'b0;
+      field_valid_step <= 1'b0;
+      field_high_equal <= 1'b0;
+      skip_equal       <= 1'b0;
+      skip_sign        <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        link_valid_step[p] <= link_next_valid[p];
+        head_valid_step[p] <= head_valid[p];
+        head_other_step[p] <= head_stream[p] != current_stream;
+        head_newer_step[p] <= stream_newer(head_stream[p], current_stream);
+        pending_head[p]    <= head_stream[p] == pending_stream;
+      end
+      carry_header[0]   <= stage1_valid && !stage1.eofm && stage1.stream == current_stream;
+      carry_header[1]   <= stage2_valid && !stage2.eofm && stage2.stream == current_stream;
+      carry_header[2]   <= writer_busy && !writing.eofm && writing.stream == current_stream;
+      carry_sequence[0] <= stage1.sequence_number == reader;
+      carry_sequence[1] <= stage2.sequence_number == reader;
+      carry_sequence[2] <= writing.sequence_number == reader;
+      known_at_reader   <= known == reader;
+      known_behind      <= known_lead[31];
+      committing_step   <= committing;
+      eofm_step         <= eofm_valid;
+      eofm_at_reader    <= eofm_next == reader;
+      eofm_after_end    <= eofm_frame != ended && !eofm_lead[15];
+      heads_equal       <= head_sequence[0] == head_sequence[1];
+      head_order        <= head_lead[31];
+      field_valid_step  <= field_valid;
+      field_high_equal  <= field_sequence_high == reader[31:10];
+      skip_equal        <= field_frame == ended_plus;
+      skip_sign         <= skip_lead[15];
+    end
+  end
+
+  // SECOND STEP
+  // link_next is never behind R and at most 2^31 - 1 ahead of it, so the
+  // sign of R - link_next stands for the full serial test. The bound
+  // checker compares every result here with the full one.
+  logic [1:0] past_link, past_head;
+  logic [1:0] pending_candidate;
+
+  assign pending_candidate = pending_head & head_valid_step;
+
+  logic [1:0] head_at_reader, head_distance_sign;
+
+  assign head_at_reader     = {port1_offset.zero, port0_offset.zero};
+  assign head_distance_sign = {port1_offset.negative, port0_offset.negative};
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      past_link[p] = link_next_valid[p] && ahead(link_next[p], reader);
-      past_head[p] = head_valid[p] && (head_stream[p] != current_stream ?
-                                       stream_newer(head_stream[p], current_stream) :
-                                       ahead(head_sequence[p], reader));
+      past_link[p] = link_valid_step[p] && !link_at_reader[p] && reader_before_link[p];
+      past_head[p] = head_valid_step[p] && (head_other_step[p] ? head_newer_step[p] :
+                                            !head_at_reader[p] && !head_distance_sign[p]);
     end
-    field_ready_now = field_valid && field_sequence_high == reader[31:10];
-    frame_end_now   = eofm_valid && eofm_next == reader && frame_newer(eofm_frame, ended);
-    holds_now        = carries(stage1_valid, stage1) || carries(stage2_valid, stage2) ||
-                       carries(writer_busy, writing);
-    behind_known_now = ahead(known, reader);
-    switch_now_due   = committing && reader == known;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_end_seen    <= 1'b0;
+      holds_seen        <= 1'b0;
+      behind_known_seen <= 1'b0;
+      switch_seen       <= 1'b0;
+      past_link_seen    <= '0;
+      past_head_seen    <= '0;
+      new_found_seen    <= 1'b0;
+      new_port_seen     <= 1'b0;
+    end else begin
+      frame_end_seen    <= eofm_step && eofm_at_reader && eofm_after_end;
+      holds_seen        <= (carry_header & carry_sequence) != '0;
+      behind_known_seen <= !known_at_reader && !known_behind;
+      switch_seen       <= committing_step && known_at_reader;
+      past_link_seen    <= past_link;
+      past_head_seen    <= past_head;
+      // Lowest pending-stream sequence at a FIFO head, with an EOFM
+      // counting by its N
+      new_found_seen    <= pending_candidate != 2'b00;
+      new_port_seen     <= pending_candidate == 2'b11 ? !heads_equal && !head_order : pending_candidate[1];
+    end
   end
 
   logic        rule_frame_end, rule_ready, rule_declare, rule_switch;
+  logic        rule_switch_found;     // rule_switch with a pending-stream head
   logic        armed;                 // ACT follows with the tests still current
   logic        declare_due;
   logic        skip_before;           // frames between E and the slot's frame were lost whole
@@ -654,6 +883,7 @@ module path_merge #(
 
   // ACTION
   logic token_free;
+  logic act_clear;                    // no EOFM record and no jump on the edge into ACT
   logic act_valid;
   logic end_at_eofm, hand, declare, switch_now, advance;
 
@@ -661,7 +891,7 @@ module path_merge #(
   // reaches the reader's decision. A token costs a cycle more that way.
   assign token_free  = !token_valid;
 
-  assign act_valid   = !eofm_touched && !jumped && token_free;
+  assign act_valid   = act_clear && token_free;
   assign end_at_eofm = act_valid && rule_frame_end;
   assign hand        = act_valid && rule_ready;
   assign declare     = act_valid && rule_declare;
@@ -670,20 +900,6 @@ module path_merge #(
 
   assign field_read      = reader_state == READ;
   assign field_read_slot = reader[9:0];
-
-  // Lowest pending-stream sequence at a FIFO head, with an EOFM counting by its N.
-  logic new_found;
-  logic new_port;
-  always_comb begin
-    logic [1:0] candidate;
-    for (int p = 0; p < 2; p++)
-      candidate[p] = head_valid[p] && head_stream[p] == pending_stream;
-    new_found = candidate != 2'b00;
-    if (candidate == 2'b11)
-      new_port = ahead(head_sequence[0], head_sequence[1]);
-    else
-      new_port = candidate[1];
-  end
 
   // A head of any stream newer than S counts as switched, so that a second
   // restart on one link cannot hold up the first, which it then follows. The
@@ -720,7 +936,7 @@ module path_merge #(
   always_comb begin
     tag_write_slot = stage2_valid ? q[9:0] : clear_slot;
     tag_write_data = stage2_valid ? {3'd0, 1'b1, q} : '0;
-    tag_write      = stage2_valid ? accept : clear_tag_pending;
+    tag_write      = accept || !stage2_valid && clear_tag_pending;
   end
 
   always_comb begin
@@ -749,12 +965,15 @@ module path_merge #(
   logic [31:0] release_value;
   logic [31:0] release_limit;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] old_distance;          // only the lap bits are used
   logic [31:0] switch_distance;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        old_settling;          // old_laps still of the old end before the switch
+  logic [21:0] switch_laps;           // R - F, lap bits
+  logic        switch_far;            // slot(R) still held by the decoders
   logic        open_data;             // data of frame E + 1 has been handed
   logic        cut_report;            // time report due for a frame cut by a restart
   logic [15:0] cut_frame;
+  logic        cut_after_timed;       // E + 1 after the last timed frame, an edge old
   logic [4:0]  loss_ticks;
   logic        timer_hold;
   logic [6:0]  switch_ticks;
@@ -770,7 +989,6 @@ module path_merge #(
   logic        stage4_stalled;
 
   assign release_limit = old_pending ? old_end : reader;
-  assign old_distance = old_end - released;
   assign switch_distance = reader - released;
 
   // Of the outcomes recorded in stage 4 only TAKE_EOFM carries an EOFM, so
@@ -779,52 +997,118 @@ module path_merge #(
   assign link_horizon = stage4_stalled ? stage4.sequence_number : horizon;
   assign eofm_record  = stage4_valid && !jumped && stage4_eofm && stage4_after_end && stage4_above;
 
+  // The frame-time test takes its frame compares as kept nets, so that the
+  // choice between them is one LUT after the carry chains.
+  (* keep *) logic time_by_stage4;    // the frame in stage 4 is being timed
+  (* keep *) logic time_first_anyway; // a switch, or no frame timed yet
+  (* keep *) logic after_stage4;      // frame newer than the one in stage 4
+  (* keep *) logic after_timed;       // frame newer than the last timed one
+
+  assign time_by_stage4    = stage4_valid && stage4_timed && stage4_first_time;
+  assign time_first_anyway = switch_now || !time_by_stage4 && !timed_valid;
+  assign after_stage4      = frame_newer(stage2.frame, stage4.frame);
+  assign after_timed       = frame_newer(stage2.frame, timed_frame);
+
+  // The next state of the recorded EOFM is written out flat and kept as
+  // nets, so that its frame compare is one LUT from the register.
+  (* keep *) logic eofm_arrives;      // a record into an empty register
+  (* keep *) logic eofm_stays;        // a record of a frame other than E
+
+  assign eofm_arrives = !dead_drop && !switch_now && !eofm_valid && eofm_record;
+  assign eofm_stays   = !dead_drop && !switch_now && eofm_valid && eofm_frame != ended;
+
   // HORIZON DRAG
   // A horizon is dragged on an advance if it equals R in ACT. The compares
-  // are registered every cycle and combined with the stage 4 update that
-  // lands on the edge into ACT, through the serial maximum that update
-  // takes. R does not move between EVALUATE and an advance.
-  logic [1:0] link_at_reader, reader_before_link, link_updated, link_was_valid, drag;
-  logic       horizon_at_reader, horizon_before_reader;
+  // are registered every cycle. Stage 0 selects nothing from WAIT_ONE to
+  // EVALUATE, so no stage 4 update lands on the edge into ACT and the
+  // registered compare is current there. R does not move between
+  // EVALUATE and an advance.
+  logic [1:0] drag;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] link_lead [2];         // only the signs are used
-  logic [31:0] horizon_lead;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign link_lead[0] = reader - link_next[0];
   assign link_lead[1] = reader - link_next[1];
-  assign horizon_lead = link_horizon - reader;
+  assign drag         = link_at_reader;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_at_reader        <= '0;
-      reader_before_link    <= '0;
-      link_updated          <= '0;
-      link_was_valid        <= '0;
-      horizon_at_reader     <= 1'b0;
-      horizon_before_reader <= 1'b0;
+      link_at_reader     <= '0;
+      reader_before_link <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         link_at_reader[p]     <= link_next[p] == reader;
         reader_before_link[p] <= link_lead[p][31];
-        link_updated[p]       <= stage4_valid && !jumped && live[p] && stage4.port == 1'(p);
-        link_was_valid[p]     <= link_next_valid[p];
       end
-      horizon_at_reader     <= link_horizon == reader;
-      horizon_before_reader <= horizon_lead[31];
     end
   end
 
+  // HORIZON UPDATES
+  // The serial maximum only decides whether the new value is taken, so the
+  // carry chain of each compare ends at a clock enable. A sync, the stage 4
+  // update and a stream switch take K in that order of priority, and a drag
+  // takes link_next before the update.
+  //
+  // link_next is compared in stage 3 already, with both candidates, and the
+  // stall picks one in stage 4. A port has one header in the pipeline, and
+  // no decision meets an advance, so the port's link_next does not change
+  // on the edge between.
+  logic        known_update, known_load, switch_found;
+  logic [31:0] known_value;
+  logic [1:0]  link_update, link_take, link_drag;
+  logic [1:0]  link_below_sequence;   // q not behind link_next, seen in stage 3
+  logic [1:0]  link_below_next;       // q + 1 not behind link_next, seen in stage 3
+  logic        link_at_sequence;      // the stage 4 header's link candidate is q
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] known_next_gap;        // only the signs are used
+  logic [31:0] horizon_gap;
+  logic [31:0] link_gap [2];
+  logic [31:0] link_next_gap [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // K is compared in stage 3 as well, with the K of now and with the
+  // horizon that stage 4 may take on the same edge, since a sync or a
+  // switch on that edge voids the stage 3 header.
+  logic known_taken;                  // stage 4 takes its horizon on this edge
+  logic known_take;                   // the stage 4 horizon is not behind K
+
+  assign known_next_gap = (stage2.eofm ? q : stage2_next) - known;
+  assign horizon_gap    = (stage2.eofm ? q : stage2_next) - horizon;
+  assign known_update   = stage4_valid && !jumped;
+  assign known_taken    = known_update && known_take;
+  assign switch_found   = act_valid && rule_switch_found;
+  assign known_load     = switch_found || known_taken || (sync_eofm || sync_first) && !known_update;
+  assign known_value  = rule_switch_found ? new_sequence : known_update ? horizon : q;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (!link_updated[p])
-        drag[p] = link_at_reader[p];
-      else if (!link_was_valid[p])
-        drag[p] = horizon_at_reader;
-      else if (link_at_reader[p])
-        drag[p] = horizon_before_reader || horizon_at_reader;
-      else
-        drag[p] = horizon_at_reader && !reader_before_link[p];
+      link_gap[p]      = q - link_next[p];
+      link_next_gap[p] = stage2_next - link_next[p];
+      link_update[p]   = stage4_valid && !jumped && live[p] && stage4.port == 1'(p);
+      link_take[p]     = !link_next_valid[p] ||
+                         (link_at_sequence ? link_below_sequence[p] : link_below_next[p]);
+      link_drag[p]     = advance && link_next_valid[p] && drag[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 2; p++)
+        link_next[p] <= '0;
+      link_below_sequence <= '0;
+      link_below_next     <= '0;
+      link_at_sequence    <= 1'b0;
+      known_take          <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        link_below_sequence[p] <= !link_gap[p][31];
+        link_below_next[p]     <= !link_next_gap[p][31];
+        if (link_drag[p] || link_update[p] && link_take[p])
+          link_next[p] <= link_drag[p] ? reader_next : link_horizon;
+      end
+      link_at_sequence <= stall_seen || stage2.eofm;
+      known_take       <= known_taken ? !horizon_gap[31] : !known_next_gap[31];
     end
   end
 
@@ -835,10 +1119,8 @@ module path_merge #(
       reader              <= '0;
       released            <= '0;
       known               <= '0;
-      for (int p = 0; p < 2; p++) begin
-        link_next[p]   <= '0;
+      for (int p = 0; p < 2; p++)
         drain_count[p] <= '0;
-      end
       link_next_valid     <= '0;
       ended               <= '0;
       ended_plus          <= 16'd1;
@@ -853,14 +1135,17 @@ module path_merge #(
       old_pending         <= 1'b0;
       old_end             <= '0;
       old_full            <= 1'b0;
+      old_settling        <= 1'b0;
+      switch_laps         <= '0;
+      switch_far          <= 1'b0;
       renumbered          <= 1'b0;
       open_data           <= 1'b0;
       cut_report          <= 1'b0;
       cut_frame           <= '0;
-      forward_last        <= '0;
+      cut_after_timed     <= 1'b0;
+      accepted            <= 1'b0;
       jumped              <= 1'b0;
       advanced            <= 1'b0;
-      accepted            <= 1'b0;
       stage4_valid        <= 1'b0;
       stage4              <= '0;
       stage4_eofm         <= 1'b0;
@@ -871,6 +1156,7 @@ module path_merge #(
       horizon             <= '0;
       stage4_stalled      <= 1'b0;
       reader_state        <= READ;
+      freeze              <= 1'b0;
       read_stale          <= 1'b0;
       field_ready_test    <= 1'b0;
       frame_end_test      <= 1'b0;
@@ -935,7 +1221,6 @@ module path_merge #(
       jumped           <= jump;
       advanced         <= advance;
       accepted         <= accept;
-      forward_last     <= {accept, q};
 
       // Pending clears are written in the first cycle the port is free
       if (!stage2_valid || (accept && q[9:0] == clear_slot))
@@ -953,7 +1238,16 @@ module path_merge #(
       release_is_end     <= release_sequence == old_end;
       release_in_range   <= not_after(release_sequence, release_limit) && not_after(released, release_sequence);
       release_tested_old <= old_pending;
-      old_full           <= old_distance[31:10] != '0;
+      // The lap tests are taken from registered differences. F only grows
+      // and R stays put from WAIT_ONE to ACT, so a late value can only
+      // hold a slot longer.
+      // old end - F is 1,024 or more unless F - old end is zero or in
+      // (-1,024, 0).
+      switch_laps        <= switch_distance[31:10];
+      old_settling       <= 1'b0;
+      if (!old_settling)
+        old_full         <= (old_laps != '0 || old_lead != '0) && (old_laps != '1 || old_lead == '0);
+      switch_far         <= switch_laps != '0;
       renumbered <= 1'b0;
       if (release_seen) begin
         if (old_pending && release_is_end) begin
@@ -970,11 +1264,7 @@ module path_merge #(
         synced         <= 1'b1;
         old_pending    <= 1'b0;
         open_data      <= 1'b0;
-        current_stream <= stage2.stream;
-        reader         <= q;
-        known          <= q;
         released       <= q;
-        ended          <= stage2.eofm ? stage2.frame : stage2_frame_before;
       end
 
       if (set_pending) begin
@@ -983,37 +1273,31 @@ module path_merge #(
       end
 
       // STAGE 4, HORIZONS AND RECORDS
-      stage4_valid   <= outcome == TAKE_EOFM || outcome == STALL_SEEN || outcome == DROP_DUPLICATE ||
-                        outcome == ACCEPT;
-      stage4_eofm    <= outcome == TAKE_EOFM;
+      stage4_valid   <= !jumped && (taken_eofm || hold || go);
+      stage4_eofm    <= take_eofm;
       stage4_after_end <= frame_newer(stage2.frame, ended);
       stage4_above     <= (!eofm_valid || not_after(eofm_next, q)) &&
                           (!(stage4_valid && stage4_eofm) || not_after(stage4.sequence_number, q));
-      stage4_timed   <= outcome == TAKE_EOFM || accept && stage2.last;
-      stage4_first_time <= switch_now ||
-                           (stage4_valid && stage4_timed && stage4_first_time ?
-                            frame_newer(stage2.frame, stage4.frame) :
-                            !timed_valid || frame_newer(stage2.frame, timed_frame));
+      stage4_timed   <= take_eofm || accept && stage2.last;
+      stage4_first_time <= time_first_anyway || time_by_stage4 && after_stage4 ||
+                           !time_by_stage4 && after_timed;
       stage4         <= stage2;
-      stage4_stalled <= outcome == STALL_SEEN;
+      stage4_stalled <= stall_seen;
       horizon        <= stage2.eofm ? q : stage2_next;
 
+      if (known_load)
+        known <= known_value;
+
       if (stage4_valid && !jumped) begin
-        known <= serial_max(known, horizon);
-        for (int p = 0; p < 2; p++) begin
-          if (live[p] && stage4.port == 1'(p)) begin
-            link_next[p]       <= link_next_valid[p] ? serial_max(link_next[p], link_horizon) :
-                                                       link_horizon;
+        for (int p = 0; p < 2; p++)
+          if (live[p] && stage4.port == 1'(p))
             link_next_valid[p] <= 1'b1;
-          end
-        end
         // The record tests are taken a cycle early. E only moves forward
         // meanwhile, and frames rise with N in a stream, so a record the
         // early test allows and the current one would not is of a frame
         // already ended. The drop below removes it on the next edge, and it
         // can never displace a record of a later frame.
         if (eofm_record) begin
-          eofm_valid   <= 1'b1;
           eofm_frame   <= stage4.frame;
           eofm_next    <= stage4.sequence_number;
           eofm_touched <= 1'b1;
@@ -1038,6 +1322,10 @@ module path_merge #(
         frame_time_tick  <= tick_count;
       end
 
+      // E and the last timed frame hold still from EVALUATE to ACT, so the
+      // restart's test of them is taken an edge early.
+      cut_after_timed <= !timed_valid || frame_newer(ended_plus, timed_frame);
+
       // Horizons of ports in reset are dropped
       for (int p = 0; p < 2; p++)
         if (!live[p])
@@ -1054,8 +1342,10 @@ module path_merge #(
       unique case (reader_state)
         READ: begin
           read_stale <= write_done || jump;
-          if (!clear_tag_pending && !clear_field_pending && !old_pending)
+          if (!clear_tag_pending && !clear_field_pending && !old_pending) begin
             reader_state <= WAIT_ONE;
+            freeze       <= 1'b1;
+          end
         end
 
         WAIT_ONE: begin
@@ -1064,8 +1354,13 @@ module path_merge #(
         end
 
         WAIT_TWO: begin
+          read_stale   <= read_stale || write_done || jump || eofm_touched;
+          reader_state <= WAIT_THREE;
+        end
+
+        WAIT_THREE: begin
           read_stale        <= read_stale || write_done || jump || eofm_touched;
-          field_ready_test  <= field_ready_now;
+          field_ready_test  <= field_valid_step && field_high_equal;
           frame_end_test    <= frame_end_seen;
           holds_test        <= holds_seen;
           behind_known_test <= behind_known_seen;
@@ -1074,12 +1369,13 @@ module path_merge #(
           past_head_test    <= past_head_seen;
           new_found_test    <= new_found_seen;
           new_port_test     <= new_port_seen;
-          skip_test         <= frame_newer(field_frame, ended_plus);
+          skip_test         <= !skip_equal && !skip_sign;
           reader_state      <= EVALUATE;
         end
 
         EVALUATE: begin
           read_stale     <= read_stale || write_done || jump || eofm_touched;
+          freeze         <= 1'b0;
           skip_before    <= skip_test;
           new_sequence   <= head_sequence[new_port_test];
           new_ended      <= head_eofm[new_port_test] ? head_frame[new_port_test] :
@@ -1098,12 +1394,10 @@ module path_merge #(
             token_valid <= 1'b1;
             token_kind  <= KIND_FRAME_END;
             token_frame <= eofm_frame;
-            ended       <= eofm_frame;
             open_data   <= 1'b0;
           end
 
           if (hand) begin
-            ended               <= hand_ended;
             open_data           <= !after_end;
             clear_tag_pending   <= 1'b1;
             clear_field_pending <= 1'b1;
@@ -1133,27 +1427,21 @@ module path_merge #(
             event_frame     <= ended;
             old_pending     <= 1'b1;
             old_end         <= reader;
-            old_full        <= switch_distance[31:10] != '0;
+            old_full        <= switch_far;
+            old_settling    <= 1'b1;
             open_data       <= 1'b0;
             // A frame cut by the restart has neither a last datagram nor an
             // EOFM, so it is timed from the switch.
-            if (open_data && (!timed_valid || frame_newer(ended_plus, timed_frame))) begin
+            if (open_data && cut_after_timed) begin
               cut_report <= 1'b1;
               cut_frame  <= ended_plus;
             end
             pending         <= 1'b0;
             committing      <= 1'b0;
-            eofm_valid      <= 1'b0;
             timed_valid     <= 1'b0;
             link_next_valid <= '0;
-            if (new_found_test) begin
-              current_stream <= pending_stream;
-              reader         <= new_sequence;
-              known          <= new_sequence;
-              ended          <= new_ended;
-            end else begin
+            if (!new_found_test)
               synced <= 1'b0;
-            end
           end
         end
 
@@ -1195,25 +1483,34 @@ module path_merge #(
           end
         end
 
-        default: reader_state <= READ;
+        default: begin
+          reader_state <= READ;
+          freeze       <= 1'b0;
+        end
       endcase
 
-      // R moves on, dragging horizons that sat at the old R
-      if (advance) begin
-        reader <= reader_next;
-        for (int p = 0; p < 2; p++)
-          if (link_next_valid[p] && drag[p])
-            link_next[p] <= reader_next;
-      end
+      // R, E AND S
+      // The actions of the reader exclude each other and never meet a sync,
+      // so each value is picked by the registered rules alone and only the
+      // clock enable waits for the action.
+      if (sync_eofm || sync_first || act_valid && (rule_switch_found || rule_ready || rule_declare))
+        reader <= rule_switch_found ? new_sequence : rule_ready || rule_declare ? reader_next : q;
+      if (sync_eofm || sync_first || act_valid && (rule_frame_end || rule_ready || rule_switch_found))
+        ended <= rule_frame_end ? eofm_frame : rule_ready ? hand_ended :
+                 rule_switch_found ? new_ended : stage2_sync_ended;
+      if (sync_eofm || sync_first || act_valid && rule_switch_found)
+        current_stream <= rule_switch_found ? pending_stream : stage2.stream;
 
-      // The recorded EOFM is dropped once its frame has ended
-      if (eofm_valid && !frame_newer(eofm_frame, ended))
-        eofm_valid <= 1'b0;
+      // The recorded EOFM is dropped once its frame has ended. A switch and
+      // the dead-link drop clear it as well.
+      eofm_valid <= eofm_arrives || eofm_stays && !eofm_lead[15];
 
       // Loss timer, counted only while K > R and slot(R) is released. The
-      // hold condition is registered, and the timer restarts one cycle after
-      // R moves, well before the reader evaluates the next R.
-      timer_hold <= !ahead(known, reader) || switch_distance[31:10] != '0 || old_pending;
+      // hold is taken from registered compares and trails R by up to three
+      // edges. The timer restarts one cycle after R moves, well before the
+      // reader evaluates the next R, and a late hold can only let it count
+      // a tick that the hold then clears. K and F only lift the hold late.
+      timer_hold <= known_at_reader || known_behind || switch_far || old_pending;
       if (advanced || timer_hold) begin
         loss_ticks   <= '0;
         loss_expired <= 1'b0;
@@ -1234,7 +1531,6 @@ module path_merge #(
           synced     <= 1'b0;
           pending    <= 1'b0;
           committing <= 1'b0;
-          eofm_valid <= 1'b0;
         end
       end
 
@@ -1249,7 +1545,7 @@ module path_merge #(
       end
 
       // Absence timer, restarted by every decided header of the current stream
-      current_seen <= decide && tests.synced && tests.same_stream;
+      current_seen <= !jumped && plan.current;
       if (!synced || jumped || current_seen) begin
         absent_ticks   <= '0;
         absent_expired <= 1'b0;
@@ -1294,36 +1590,17 @@ module path_merge #(
       rule_ready     <= 1'b0;
       rule_declare   <= 1'b0;
       rule_switch    <= 1'b0;
+      rule_switch_found <= 1'b0;
+      act_clear      <= 1'b0;
     end else begin
+      // eofm_touched and jumped of ACT, taken a cycle early
+      act_clear      <= !eofm_record && !jump;
       rule_frame_end <= armed && frame_end_test;
       rule_ready     <= armed && !frame_end_test && field_ready_test;
       rule_declare   <= armed && !frame_end_test && !field_ready_test && declare_due;
       rule_switch    <= armed && !frame_end_test && !field_ready_test && !declare_due && switch_test;
-    end
-  end
-
-  // RULE TESTS
-  // Registered every cycle and sampled in WAIT_TWO, one cycle after the
-  // values they test.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_end_seen    <= 1'b0;
-      holds_seen        <= 1'b0;
-      behind_known_seen <= 1'b0;
-      switch_seen       <= 1'b0;
-      past_link_seen    <= '0;
-      past_head_seen    <= '0;
-      new_found_seen    <= 1'b0;
-      new_port_seen     <= 1'b0;
-    end else begin
-      frame_end_seen    <= frame_end_now;
-      holds_seen        <= holds_now;
-      behind_known_seen <= behind_known_now;
-      switch_seen       <= switch_now_due;
-      past_link_seen    <= past_link;
-      past_head_seen    <= past_head;
-      new_found_seen    <= new_found;
-      new_port_seen     <= new_port;
+      rule_switch_found <= armed && !frame_end_test && !field_ready_test && !declare_due && switch_test &&
+                           new_found_test;
     end
   end
 
@@ -1337,8 +1614,8 @@ module path_merge #(
       increment <= '0;
     else
       increment <= {switch_now, declare,
-                    outcome == DROP_LATE && !stage2.eofm || outcome == DROP_OLD_STREAM,
-                    outcome == DROP_DUPLICATE, accept};
+                    !jumped && late_data || drop_old_stream,
+                    !jumped && go && duplicate, accept};
   end
 
   for (genvar i = 0; i < 5; i++) begin : counter

@@ -64,7 +64,7 @@ mutant mutant_release "                                              stage1_held
 # The window check must see an offset test that is one off after an advance.
 mutant mutant_window "tests_next.at_reader      = stage1_offset.one;" "tests_next.at_reader      = stage1_offset.zero;" \
   "random_links --seed 1"
-mutant mutant_old_held "head_old_held[p] = old_lead != '0 && head_old_offset[p] >= old_lead;" \
+mutant mutant_old_held "head_old_held[p] = old_lead != '0 && !old_reach[p][10];" \
   "head_old_held[p] = 1'b0;" \
   "restart_backlog"
 
@@ -72,8 +72,8 @@ mutant mutant_old_held "head_old_held[p] = old_lead != '0 && head_old_offset[p] 
 # older stream is taken up after the absence time.
 mutant mutant_second_stream "                         stream_newer(head_stream[p], current_stream);" \
   "                         1'b0;" "two_newer_streams"
-mutant mutant_absent "stream_newer(stage1.stream, current_stream) || absent_expired;" \
-  "stream_newer(stage1.stream, current_stream);" "lower_stream"
+mutant mutant_absent "stage1_newer || absent_expired;" \
+  "stage1_newer;" "lower_stream"
 
 [ "$status" -eq 0 ] && echo "merge unit bench: every case passed, every planted fault caught"
 exit "$status"

@@ -37,15 +37,17 @@ int main(int argc, char** argv) {
     for (int s = 0; s < 7; s++) tally.check(statuses[s] > 0, "every pass status occurs");
 
     // Cycle model pinned to a decoder measurement: case 0 of the clean set
-    // took 25,851 cycles in t1_decoder with a 12-cycle write response.
+    // took 21,683 cycles in t1_decoder with a 12-cycle write response
+    // (t1_unit of commit d5779f0, --latency 12 --min-latency 12), and the
+    // model counts it without the wait for the last answer.
     std::string pin = dir + "/codec_vectors_pin.txt";
     std::string pin_cmd = dir + "/codec_t1_vectors --out " + pin + " --count 1 --seed 1 --clean > /dev/null";
     std::vector<T1Case> pinned;
     bool pin_ok = std::system(pin_cmd.c_str()) == 0 && read_cases(pin, &pinned, &error) &&
                   pinned.size() == 1;
-    std::printf("pinned case: %llu cycles, 25,839 expected\n",
+    std::printf("pinned case: %llu cycles, 21,671 expected\n",
                 pin_ok ? static_cast<unsigned long long>(pinned[0].cycles) : 0ull);
-    tally.check(pin_ok && pinned[0].cycles == 25839, "cycle model matches the decoder measurement");
+    tally.check(pin_ok && pinned[0].cycles == 21671, "cycle model matches the decoder measurement");
 
     // A damaged file must be refused
     std::string bad = dir + "/codec_vectors_bad.txt";

@@ -255,8 +255,7 @@ module tb_path_merge;
   // through the tag RAM must also match in full. Sampled on the falling
   // edge, away from the DUT's own updates.
   always @(negedge clk)
-    if (rst_n && dut.outcome == 4'd10 && !dut.tests.forward_older &&   // DROP_DUPLICATE
-        !(dut.tests.forward_newer && dut.accepted) &&
+    if (rst_n && dut.outcome == 4'd10 && !dut.plan.forward &&   // DROP_DUPLICATE
         dut.tag_read_data[31:0] != dut.stage2.sequence_number)
       fail($sformatf("short tag compare matched tag %h for %0d", dut.tag_read_data,
                      dut.stage2.sequence_number));

@@ -27,7 +27,7 @@ check() {
   python3 tb/unit/xcheck/make_harness.py "$out/$unit.json" "$unit" "$out/xcheck_$name.sv" ${plant:+--plant "$plant"} \
     --sources $(printf '%s\n' $files | grep '\.sv$') > "$out/$name.harness.log" 2>&1 ||
     { echo "FAIL xcheck $name: harness, $(tail -n 1 "$out/$name.harness.log")"; return 1; }
-  if ! iverilog -g2012 -Y .sv -o "$out/$name.vvp" -s "xcheck_$unit" "$out/xcheck_$name.sv" tb/models/ecp5_models.sv \
+  if ! iverilog -g2012 -Y .sv -DRANDOM_INPUTS -o "$out/$name.vvp" -s "xcheck_$unit" "$out/xcheck_$name.sv" tb/models/ecp5_models.sv \
        $files > "$out/$name.compile.log" 2>&1; then
     echo "FAIL xcheck $name: Icarus compile, $(grep -m 1 -E 'error|sorry' "$out/$name.compile.log")"
     return 1

@@ -5284,8 +5284,10 @@ failed.
      - Counts as
    * - caught (the check exits non-zero)
      - passed
-   * - line gone, does not build
+   * - does not build
      - passed, and the row may be removed
+   * - line gone (its file or original text no longer exists)
+     - failed, the row must be redrawn
    * - equivalent row not caught
      - passed
    * - live row not caught

@@ -645,7 +645,13 @@ def run(args):
         clean = baselines[row["check"]][0] == 0
         label = f"{row['id']} {row['file']} {row['operator']} by {row['check']}"
         # A bench that does not compile proves nothing when the clean copy fails too
-        if verdict == "line gone" or (verdict == "does not build" and (clean or detail.startswith("see "))):
+        # A row whose line was rewritten no longer tests anything, so the
+        # table must be redrawn before the stage passes.
+        if verdict == "line gone":
+            failed += 1
+            print(f"FAIL    {label}: {verdict} ({detail}), redraw the row")
+            continue
+        if verdict == "does not build" and (clean or detail.startswith("see ")):
             passed += 1
             print(f"removable {label}: {verdict} ({detail})")
             continue

@@ -90,13 +90,15 @@ Clock crossings
 Each crossing is made safe by its synchronizer, and the specification
 (section Crossings) gives the bound that each needs on the routed delay of
 its unsynchronized data. The table below groups the crossings by clock pair.
-The worst routed paths are from ``make pnr SEED=1`` on a first top level whose
-unit slots held stubs. On the full design ``flow/pnr.sh`` runs
-``flow/crossings.py``, which lists every crossing of the netlist with its
-synchronizer, FIFO or handshake and its routed delay, and fails a seed on an
-unsynchronized crossing, on logic of several registers ahead of a
-synchronizer, or on a bus whose worst routed delay exceeds one source clock
-period (record of the place and route after the timing changes).
+The worst routed paths are those of seed 3 of the first place and route of
+the whole design (commit 4f88e73, record of the first full place and route).
+On every seed ``flow/pnr.sh`` runs ``flow/crossings.py``, which lists every
+crossing of the netlist with its synchronizer, FIFO or handshake and its
+routed delay, and fails the seed on an unsynchronized crossing, on logic of
+several registers ahead of a synchronizer, or on a bus whose worst routed
+delay exceeds one source clock period. On the place and route of commit
+c514a3c it found none of these on any of the four seeds (record of the place
+and route of commit c514a3c).
 
 .. list-table::
    :header-rows: 1
@@ -108,55 +110,61 @@ period (record of the place and route after the timing changes).
    * - ``rx_a_clk``, ``rx_b_clk``
      - ``mem_clk``
      - receive FIFO (``async_fifo``, 1,024 x 36, commit mode), clock watch
-     - 0.94 ns, 0.92 ns
+       (receive clock / 4), port reset state
+     - 1.48 ns, 1.38 ns
    * - ``mem_clk``
      - ``rx_a_clk``, ``rx_b_clk``
      - port hold synchronizer (three stages), FIFO read pointer
-     - 2.62 ns, 2.19 ns
+     - 2.54 ns, 2.55 ns
    * - ``dec_clk``
      - ``rx_a_clk``, ``rx_b_clk``
      - port addresses (``config_sync``)
-     -
+     - 2.85 ns, 1.62 ns
    * - ``rx_a_clk``, ``rx_b_clk``
      - ``dec_clk``
      - port counters (``stat_mirror``), ``link_up`` (``sync_bit``)
-     -
+     - 4.80 ns, 4.97 ns
    * - ``dec_clk``
      - ``mem_clk``
      - bridge request FIFOs (32 deep), tile job FIFO (63 x 16), release
        sequence (``handshake_sync``), ``link_down`` and soft resets
-     - 0.92 ns
+     - 1.54 ns
    * - ``mem_clk``
      - ``dec_clk``
      - bridge response FIFOs, slot token FIFO (127 x 16), tile buffer
        return FIFO (3 x 16), counters (``stat_mirror``), error events
-       (``event_sync``), interrupt pulses (``pulse_sync``), stream lock
-     - 1.94 ns
+       (``event_sync``), interrupt pulses (``pulse_sync``), stream lock,
+       ``mem_clk`` domain in reset
+     - 6.06 ns
    * - ``mem_clk``
      - ``pix_clk``
-     - line FIFO (13 x 1,024, one DP16KD), ``mem_in_reset`` (``sync_bit``)
-     -
+     - line FIFO (13 x 1,024, one DP16KD), ``mem_clk`` domain in reset
+       (``sync_bit``)
+     - 3.49 ns
    * - ``pix_clk``
      - ``mem_clk``
-     - ``raster_ready`` and ``pix_in_reset`` (``sync_bit``),
+     - ``raster_ready`` and ``pix_clk`` domain in reset (``sync_bit``),
        ``frame_started`` and ``frame_sent`` (``pulse_sync``)
-     -
+     - 3.38 ns
    * - ``dec_clk``
      - ``pix_clk``
-     - ``VID_HTOTAL`` and ``VID_VBLANK`` (``config_sync``)
-     -
+     - ``VID_HTOTAL``, ``VID_VBLANK`` and the video enable (``config_sync``),
+       soft reset
+     - 1.33 ns
    * - ``pix_clk``, ``tx_clk``
      - ``dec_clk``
-     - status synchronizers, video error events
-     - 1.07 ns, 1.23 ns
+     - domain in reset (``sync_bit``), ``in_active``, video error events
+       (``event_sync``)
+     - not reported, 1.99 ns
    * - ``dec_clk``
      - ``tx_clk``
-     - head and port addresses (``config_sync``)
-     -
+     - replies enable, head and port addresses (``config_sync``), live
+       links (``sync_bit``), soft reset
+     - 1.50 ns
    * - ``mem_clk``
      - ``tx_clk``
-     - frame report for the status replies (``handshake_sync``), live links
-     -
+     - frame report for the status replies (``handshake_sync``, 150 bits)
+     - not reported
    * - pins
      - ``dec_clk``
      - ``phy_a_int_n``, ``phy_b_int_n`` (``sync_bit``), SPI pins (synchronizers
@@ -167,7 +175,10 @@ period (record of the place and route after the timing changes).
      - fixed-phase move of SRAM read data, limit 5.5 ns
      - 1.38 ns
 
-A blank path means that the skeleton run had no such path yet. The
+That run's table gives no ``pix_clk`` to ``dec_clk`` and no ``mem_clk`` to
+``tx_clk`` figure, and it lists a ``tx_clk`` to ``mem_clk`` path of 0.94 ns
+that matches no crossing of the table. On the run of commit c514a3c the
+``sram_rd_clk`` transfer was 1.33 to 1.49 ns on the four seeds. The
 ``sram_rd_clk`` to ``mem_clk`` transfer is the only one that is not
 synchronized. It is a fixed-phase move of 6.17 ns (one period less the
 0.50 ns phase), less an assumed 0.3 ns skew between the two PLL outputs and
@@ -184,11 +195,14 @@ Resets
 ------
 
 Every domain has one reset, asserted asynchronously and released after three
-edges of its own clock (``sync_reset``). The decode side of ``dec_clk`` has a
-second reset, derived from the first (see Decode work reset below). A reset requested while its clock
-runs is first brought into that domain, so its assertion also falls just
-after a clock edge. Only a stopped receive clock, the board reset and a loss
-of PLL lock assert a reset with no relation to the clock.
+edges of its own clock (``sync_reset`` in ``clock_reset``). In ``mem_clk``
+that root reset drives only local copies, one register each, which the large
+units take (see Reset copies below). The decode side of ``dec_clk`` has a
+second reset, derived from the first (see Decode work reset below). A reset
+requested while its clock runs is first brought into that domain, so its
+assertion also falls just after a clock edge. Only a stopped receive clock,
+the board reset and a loss of PLL lock assert a reset with no relation to the
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -198,12 +212,15 @@ of PLL lock assert a reset with no relation to the clock.
      - Released
    * - all
      - ``reset_n`` low or PLL0 out of lock
-     - per domain, three edges after both are good
+     - per domain, three edges after both are good, four in ``mem_clk``
    * - ``dec_clk``
      - the reset of all domains only, because the register bus runs on it
      - three ``dec_clk`` edges
-   * - ``mem_clk``, ``tx_clk``
-     - ``SOFT_RESET`` bit 2 or 4, held 32 cycles of the domain
+   * - ``mem_clk``
+     - ``SOFT_RESET`` bit 2, held 32 ``mem_clk`` cycles
+     - four edges after the hold (three in ``sync_reset``, one in the copy)
+   * - ``tx_clk``
+     - ``SOFT_RESET`` bit 4, held 32 ``tx_clk`` cycles
      - three edges after the hold
    * - ``pix_clk``
      - ``SOFT_RESET`` bit 3, PLL1 out of lock
@@ -212,25 +229,101 @@ of PLL lock assert a reset with no relation to the clock.
      - no clock edge for 2 us (300 ``mem_clk`` cycles of a quarter-rate copy
        of the receive clock), ``link_down``, ``SOFT_RESET`` bit 0 or 1
      - after the merge acknowledges and the clock has run for 100 us
-       (15,000 ``mem_clk`` cycles)
+       (15,000 ``mem_clk`` cycles), and ``rx_port`` itself once its
+       addresses have arrived
+
+The clock watch, the port hold and the soft-reset pulses of the receive ports
+run in ``mem_clk`` on a reset of their own (``mem_base_n``), which only the
+board reset and PLL0 lock assert. A ``mem_clk`` soft reset therefore leaves
+the receive ports running and their holds where they were.
+
+Reset copies
+~~~~~~~~~~~~
+
+The ``mem_clk`` reset reaches several thousand flip-flops spread over the
+die. On the place and route of commit c514a3c the single net from the
+synchronizer took 6.5 ns into the wavelet on seed 1 (record of that run).
+Since commit 84384fd each
+large unit therefore takes its own copy (``reset_copy``), one register
+asserted with the root and released one edge after it, and the rest of the
+domain shares one more copy. Every part of the domain leaves reset in the
+same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Loads
+   * - ``u_merge_reset``
+     - ``path_merge``
+   * - ``u_idwt_reset``
+     - ``idwt53``
+   * - ``u_seq_reset``
+     - ``frame_seq``
+   * - ``u_sram_a_reset``, ``u_sram_b_reset``
+     - ``sram_ctrl`` of SRAM A and of SRAM B
+   * - ``u_mem_reset``
+     - ``tick_gen``, the ``mem_clk`` sides of every FIFO, handshake, pulse
+       synchronizer, counter mirror and event crossing, the ``mem_clk`` sides
+       of both bridges, and the ``mem_clk`` reset flag into ``pix_clk``
+
+``flow/synth.sh`` keeps the hierarchy of every ``reset_copy`` instance, so
+yosys cannot merge the six registers, which have equal inputs, into one
+(commit a4b8e63 matches the per-instance module names that ``read_slang``
+gives them).
+
+The ``dec_clk`` copy of the ``mem_clk`` reset state (``mem_in_reset``,
+``STATUS`` bit 6, the bridge flush and the tile job hold) is synchronized
+from the root, which is released one ``mem_clk`` edge (6.67 ns) before the
+copies. Its two-flop synchronizer passes a change no earlier than one
+``dec_clk`` period (10.67 ns) after the first flop takes it, so ``dec_clk``
+never sees the domain out of reset before the copies are.
+
+The other domains have no copies. The frame sequencer registers the
+``pix_clk`` reset flag once more next to its loads (commit c514a3c), so it
+sees a ``pix_clk`` reset one ``mem_clk`` cycle after the synchronizer.
 
 Release order
 ~~~~~~~~~~~~~
 
 After the board reset and PLL0 lock, the domains leave reset in this order:
 
-#. ``dec_clk``, ``mem_clk`` and ``tx_clk``, each three edges of its own clock
-   after both conditions hold.
+#. ``dec_clk`` and ``tx_clk``, each three edges of its own clock after both
+   conditions hold, and ``mem_clk`` four edges after.
 #. ``pix_clk``, three edges after PLL1 has locked as well.
 #. The decode work of ``dec_clk``, 64 ``dec_clk`` cycles after ``mem_clk``
    has left reset.
 #. ``rx_a_clk`` and ``rx_b_clk``, each once the merge in ``mem_clk`` has
    acknowledged the empty receive FIFO and its receive clock has run for
-   100 us.
+   100 us. ``rx_port`` leaves reset one receive clock later than the FIFO's
+   write side, once its addresses have arrived through ``config_sync``.
 
 No order among the first group is needed, because every crossing holds its
 port closed while either side is in reset. The receive ports come last so
 that the merge is running before the first datagram is committed.
+
+Ready and valid from registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset net used as data reaches every load across the die. The crossings
+therefore never gate a ready or valid with a reset:
+
+- ``async_fifo`` clears ``wr_ready`` through a flip-flop whose asynchronous
+  reset is the write-side reset, and ``handshake_sync`` does the same for
+  ``src_ready`` (commit f39d713).
+- ``async_fifo`` drives ``rd_valid`` from a flip-flop, and ``rd_ready`` only
+  selects between two output-entry enables decoded from registers (commit
+  a971255).
+- Each SRAM controller decides its round robin a cycle ahead as a one-hot
+  grant from the registered entry counts of its port buffers, and registers
+  the write bit of the chosen entry for the turnaround test (commit
+  4c5a62d). No path runs from a client's ``req_valid``, or from a reset, into
+  the grant of the same cycle.
+- The frame sequencer registers its tile grid mask every cycle (commit
+  84384fd). ``idwt53`` holds the tile fields from the request to the grant,
+  so the mask of the cycle before a grant belongs to the granted tile. A
+  simulation check in ``frame_seq`` stops on a grant whose fields changed in
+  the cycle before.
 
 Decode work reset
 ~~~~~~~~~~~~~~~~~

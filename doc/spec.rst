@@ -64,6 +64,14 @@ and 70% efficiency. A line-rate burst adds at most 31.25 M ring writes per
 second to SRAM B (one copy only, because duplicates are dropped before the
 write), which still fits next to the pixel and video traffic (92 M words/s).
 
+The SRAM B figure is the sum of the unrounded terms, 23.78 + 23.78 + 13.27 +
+13.27 = 74.10 M words/s. Summing the rounded terms gives 74.2 M, which is the
+figure of the architecture plan, and we keep 74.1 M. The controller's own
+worst case is below 70% efficiency. It leaves one idle cycle between a read
+and a write that follows it, which happens at most once per two requests, so
+it carries at least 150 x 2/3 = 100 M words/s. That still covers 74.1 M,
+71.6 M and the 92.1 M of a line-rate burst.
+
 
 Unit interfaces
 ---------------
@@ -1558,8 +1566,8 @@ Parser and dispatcher counters and events
        ``TILES_DAMAGED`` (section Register sources)
 
 These counters start from zero when the parser and the dispatcher leave
-reset, which a ``mem_clk`` reset alone also causes (section Resets of one
-domain).
+reset, which a ``mem_clk`` reset alone also causes (section Counters at each
+reset).
 
 .. list-table::
    :header-rows: 1
@@ -2191,9 +2199,8 @@ Throughput
 Level 1 is the slowest engine. It runs 2 + (2M + 2) * 2M beats per tile with
 M = 128, which is 66,050 beats at one beat per cycle. The other two levels
 run in parallel with it. The bench of ``idwt53`` gives the cycles below on
-commit 0a88ad5, after the timing changes of the mem_clk units (commit f0de1aa
-gave 66,793 to 66,796 and 71,967 to 72,301, record of the wavelet cycles,
-``runs/2026-12-21-wavelet-throughput.rst``).
+commit 9d841ff, whose wavelet is that of commit c514a3c (record of the
+wavelet cycles, ``runs/2026-12-21-wavelet-throughput.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -2202,10 +2209,10 @@ gave 66,793 to 66,796 and 71,967 to 72,301, record of the wavelet cycles,
      - Cycles per tile
      - Time at 150 MHz
    * - memories always ready, latency 2 to 6 cycles
-     - 66,793 to 66,797
+     - 66,795 to 66,797
      - 0.445 ms
    * - read port ready 60%, write port ready 50%, latency 2 to 14 cycles
-     - 72,021 to 72,335
+     - 72,015 to 72,270
      - 0.482 ms
 
 A frame of 36 tiles takes 2.40 M cycles in the first case, 16.0 ms, against
@@ -2375,10 +2382,10 @@ header was taken and after at least ``VID_VBLANK`` blanking lines.
 ``VID_VBLANK`` - 2 on, so a swap at that point gives exactly ``VID_VBLANK``
 blanking lines.
 
-The interface note has line 0 begin at the next line start after the swap.
-We read the swap as complete when the header and the start of line 0 are in
-the line FIFO, which is why line 0 waits one full line after the header. The
-system model follows the same rule.
+Line 0 waits one full line after the header, so that the reader has put the
+whole of line 0 into the line FIFO before it is sent (section Line FIFO
+depth). The wait adds at most one line to the latency, 20.48 us at 1,600
+clocks, which ``GUARD_TICKS`` covers. The system model follows the same rule.
 
 During DE the raster takes one word per clock. A missing word is sent as
 zero, the first per frame raises event 0x10, and the frame goes on. The words
@@ -2689,7 +2696,7 @@ Register sources
    * - 0x34
      - none
      - reads 0, because neither the parser nor the decoders report parity
-       errors
+       errors yet (section Open)
 
 The mirrored words are kept in a block RAM of ``reg_bus``, two DP16KD in
 18-bit mode on ``dec_clk`` without output register, addressed by bits 5 to 0
@@ -2736,7 +2743,9 @@ in-band ``link_up`` of the port falls. A fall is taken only after the port has
 been out of reset for 16 cycles, because the port reset itself clears
 ``link_up``. ``RX_LINK_DROPS`` counts the rising edges of
 ``rx_port_in_reset`` in ``dec_clk`` from the board reset, so it counts clock
-stops, link losses, disabled ports and soft resets of the port alike.
+stops, link losses, disabled ports and soft resets of the port alike. The
+interface note counts only clock stops and link losses, and the RTL change
+is open (section Open).
 
 Error log
 ~~~~~~~~~
@@ -2958,6 +2967,106 @@ dispatcher and the decoders also leave reset 64 ``dec_clk`` cycles after the
 ``mem_clk`` reset ends, and the dispatcher then needs its own 64 cycles to set
 its lap bits before it takes an event.
 
+Counters at each reset
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every counter is cleared by the reset of the logic that counts it and by no
+other reset. The table gives each register on a reset of each domain alone.
+``dec_clk`` is reset only with every other domain, so its column is the board
+reset (``reset_n`` or PLL0 lock). A mirrored word reads ``STALE``
+(0x80000000) from the cycle in which ``dec_clk`` sees its source in reset
+until the first update of the word after the reset, and from then on counts
+from zero. A word counted in ``dec_clk`` never reads ``STALE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 14 8 22
+
+   * - Registers
+     - Own receive port
+     - ``mem_clk``
+     - ``pix_clk``
+     - ``tx_clk``
+     - Board reset
+   * - 0x10 to 0x15, 0x20 to 0x25 (``RX_FRAMES`` to ``RX_OVERFLOW``)
+     - cleared, ``STALE`` while the port is in reset and until the first
+       update after it
+     - unchanged, the port keeps counting
+     - unchanged
+     - unchanged
+     - cleared, ``STALE`` until the first update
+   * - 0x16, 0x26 (``RX_LINK_DROPS``)
+     - one added at the entry into reset
+     - unchanged
+     - unchanged
+     - unchanged
+     - cleared, and the port resets that it starts are not counted
+   * - 0x30 to 0x33, 0x35 (``MERGE_*``)
+     - unchanged, the committed datagrams of the port are counted as they
+       are merged
+     - cleared, ``STALE`` until the first update
+     - unchanged
+     - unchanged
+     - cleared, ``STALE`` until the first update
+   * - 0x34 (``MERGE_PARITY``)
+     - reads 0
+     - reads 0
+     - reads 0
+     - reads 0
+     - reads 0
+   * - 0x36, 0x37 (``MERGE_READ_SEQ``, ``MERGE_STREAM``)
+     - unchanged
+     - ``STALE``, then 0 and unlocked until the merge syncs
+     - unchanged
+     - unchanged
+     - as ``mem_clk``
+   * - 0x40, 0x41, 0x43 (``FRAMES_OUT``, ``FRAMES_DEGRADED``,
+       ``TILES_DAMAGED``)
+     - unchanged
+     - cleared, ``STALE`` until the first update, the frame on the raster
+       not counted
+     - the front frame is released and counted as sent, with its degraded
+       flag and damaged tiles
+     - unchanged
+     - cleared, ``STALE`` until the first update
+   * - 0x42, 0x48, 0x49 (``FRAMES_SKIPPED``, ``LATENCY_LAST``,
+       ``LATENCY_MAX``)
+     - unchanged
+     - cleared, ``STALE`` until the first update
+     - unchanged
+     - unchanged
+     - cleared, ``STALE`` until the first update
+   * - 0x44 to 0x47 (``BLOCKS_*``, ``PARSER_*``)
+     - unchanged
+     - read 0 from the cycle in which ``dec_clk`` sees the reset until 64
+       cycles after it ends, then count from zero
+     - unchanged
+     - unchanged
+     - cleared
+   * - ``ERROR_LOG`` entries, ``ERROR_LOG_COUNT``, ``IRQ_STATUS``
+     - unchanged
+     - unchanged, events of the reset domain stop
+     - unchanged
+     - unchanged
+     - cleared
+   * - trailer counts since the previous trailer (lost datagrams, skipped
+       frames and their numbers)
+     - unchanged
+     - cleared with ``MERGE_LOST`` and ``FRAMES_SKIPPED``
+     - unchanged
+     - unchanged
+     - cleared
+   * - IPv4 identification of the status replies
+     - unchanged
+     - unchanged
+     - unchanged
+     - cleared
+     - cleared
+
+A reset of the other receive port changes none of these, apart from its own
+rows. Section Open lists where the model disagrees with this table and the
+RTL changes decided for ``MERGE_PARITY`` and ``RX_LINK_DROPS``.
+
 Asynchronous FIFO
 ~~~~~~~~~~~~~~~~~
 
@@ -3139,7 +3248,7 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
      - none
    * - ``dec_clk``
      - ``pix_clk``
-     - ``VID_HTOTAL`` and ``VID_VBLANK`` (21 bits)
+     - ``VID_HTOTAL``, ``VID_VBLANK`` and the video enable (22 bits)
      - ``config_sync``
      - ``handshake_sync``
      - held at least two ``pix_clk`` edges before capture (25.6 ns)
@@ -5350,28 +5459,93 @@ Known weaknesses of the platform
 Open
 ----
 
-The specification follows the RTL wherever two notes disagreed. The points
-below stay open, because the interface note, the model or a missing figure
-still disagrees with the RTL or leaves it unproved.
+Where two notes disagreed, the points below were settled. Each gives the
+decision and its arithmetic. Where the decision needs a change of the RTL,
+the model or a part figure, the change is listed under Changes still open
+and has not been made.
 
-- ``MERGE_PARITY``. The interface note counts ring words with a parity error
-  seen by the parser or a decoder. The RTL reads 0 at 0x34, because neither
-  the parser nor the decoders report parity errors (section Register
-  sources). A parity error still erases its byte or fails its pass, so the
-  tile is flagged, but the register does not count it.
-- ``RX_LINK_DROPS``. The interface note counts receive-clock stops and
-  link-down events. The RTL counts every entry of the port into reset, so a
-  port disabled in ``CONTROL`` and a soft reset of the port count as well
-  (section Link state and port resets).
-- Start of line 0. The interface note begins line 0 at the next line start
-  after the swap. The raster begins it at the first line start at least one
-  full line after the frame header was taken (section Raster), which can be
-  one line (20.48 us at 1,600 clocks) later. The 45 ms limit holds either
-  way, because ``GUARD_TICKS`` covers two lines.
-- Wavelet time in the model. The model takes 70,000 cycles per tile, up to
-  2,301 fewer than the RTL takes with stalled memories (section Throughput).
-  With stalled memories the model can therefore finish a frame up to
-  36 x 2,301 = 82,836 cycles, 0.55 ms at 150 MHz, early.
-- SRAM write followed by read. The budget has no tCLZ, and a part with a tCLZ
-  below 3.93 ns drives the bus while the FPGA still does (section External
-  SRAMs).
+Settled
+~~~~~~~
+
+- SRAM B load. The loads are 74.1 M words/s on SRAM B and 71.6 M on SRAM A
+  (section Rates and budgets). The 74.2 M of the architecture plan sums the
+  rounded terms. Both fit the requirement's 105 M words/s and the 100 M that
+  the controller carries when it inserts the most turnaround cycles.
+- Wavelet cycles. The RTL figures are those of section Throughput, from the
+  bench on commit 9d841ff: 66,795 to 66,797 cycles per tile with ideal
+  memories and 72,015 to 72,270 with stalled ones. The earlier figures
+  (72,021 to 72,335 on commit 0a88ad5, 71,967 to 72,301 on commit f0de1aa)
+  are in the record of the wavelet cycles. The model's figure is open below.
+- Start of line 0. The raster begins line 0 at the first line start that is
+  at least one full line after the frame header reached it and after at
+  least ``VID_VBLANK`` blanking lines. The interface note now states this
+  rule, because the wait lets the reader fill line 0 before it is sent. It
+  costs at most one line (20.48 us at 1,600 clocks), inside the 50 us of
+  ``GUARD_TICKS`` (5 ticks against two lines, 40.96 us).
+- Line length and the 45 ms limit. ``GUARD_TICKS`` covers two lines from the
+  swap to line 0 only while a line lasts at most 25 us, that is
+  ``VID_HTOTAL`` up to 1,953 clocks. A raster of 1,560 lines at the
+  detector's 33.33 ms needs at most 33.33 ms x 78.125 MHz / 1,560 = 1,669
+  clocks a line anyway, so the interface note limits ``VID_HTOTAL`` to
+  1,953 and no RTL change is needed.
+- Frame reports to ``tx_clk``. The report crosses from ``mem_clk`` through one
+  ``handshake_sync`` of 150 bits (16 frame, 2 flags, 36 damage and four 24-bit
+  counts), whose ready is not used. Two reports are at least ten blanking
+  lines apart, 41 us at the shortest legal line of 320 clocks, because a
+  frame is released at the end of its trailer line or at a ``pix_clk`` reset,
+  and the next swap waits for ``raster_ready`` at blanking line
+  ``VID_VBLANK`` - 2. The handshake takes a few cycles of each clock and two
+  replies take 2 x 101 x 8 ns = 1.6 us, so no report meets a busy handshake
+  and at most one waits in ``tx_clk``. The live links cross from ``dec_clk``
+  through a ``sync_bit`` each, not from ``mem_clk`` as the clock and reset
+  plan had it.
+- ``MERGE_PARITY``. A user reads the register to find a fault of SRAM B or its
+  interface, which the tile flags alone do not show. The interface note's
+  meaning stays, made exact: every ring word that the parser or a decoder
+  reads with at least one lane failing parity counts once per read, in
+  ``dec_clk``, cleared with the decode work. The RTL must change (below).
+- ``RX_LINK_DROPS``. A user reads the register to find cable and PHY faults.
+  A port disabled in ``CONTROL``, a PHY held in ``PHY_CONTROL`` or a soft
+  reset of the port is the controller's own action and must not count. The
+  interface note's meaning stays: one count for each stop of the receive
+  clock and for each in-band link loss that resets the port. The RTL must
+  change (below).
+
+Changes still open
+~~~~~~~~~~~~~~~~~~
+
+- RTL, ``MERGE_PARITY``. The parser and every decoder must report each ring
+  word they read with a lane failing parity, and a ``dec_clk`` counter must
+  add up to 17 reports a cycle (the parser and 16 decoders) and saturate at
+  2^31 - 1. Until then 0x34 reads 0 (section Register sources). A parity
+  error still erases its byte or fails its pass, so the tile is flagged.
+- RTL, ``RX_LINK_DROPS``. The count must take the rising edge of the clock
+  watch's stop (``STATUS`` bit 2 or 3 falling) and the in-band link loss that
+  the link state logic takes, instead of every entry of the port into reset
+  (section Link state and port resets). Until then a disabled port and a soft
+  reset of the port count as well.
+- Model, wavelet time. The model takes 70,000 ``mem_clk`` cycles per tile.
+  That is up to 72,270 - 70,000 = 2,270 fewer than the RTL with stalled
+  memories, so with stalls the model can finish a frame up to 36 x 2,270 =
+  81,720 cycles, 0.545 ms at 150 MHz, early, and 3,203 cycles a tile
+  late with ideal memories. The model must take the stalled figure of the
+  bench, so that it never shows a frame earlier than the RTL can.
+- Model, ``RX_LINK_DROPS``. The model sets the count to one at a link loss or
+  clock stop and clears it with the other port counters at every later port
+  reset, a soft reset included, so its value is never above one. The RTL
+  keeps it from the board reset. The model writes no line for a port that
+  was reset, so no scenario checks the value. After the RTL change above
+  the model must keep a running count and write it.
+- Model, ``MERGE_PARITY``. The model counts every erased byte of a slot when
+  it hands the slot to the parser, not the word reads of the decided rule,
+  and predicts the register only where no parity error is injected.
+- Model, counters it does not predict. The model gives no value for the port
+  counters after a port reset, for ``FRAMES_SKIPPED`` and ``LATENCY_MAX`` after
+  a ``mem_clk`` reset, for ``LATENCY_LAST`` at all, and for any counter after a
+  board reset. Every other row of section Counters at each reset agrees with
+  the model.
+- Part figure, SRAM write followed by read. The budget has no tCLZ, and a
+  part with a tCLZ below 3.93 ns drives the bus while the FPGA still does
+  (section External SRAMs). An idle cycle in this direction too would cost
+  up to one slot per request, 2 x 74.1 = 148.2 M slots/s on SRAM B, against
+  the 148.4 M that section gives from the rounded 74.2 M.

@@ -47,3 +47,42 @@ again.
 
 Only seed 7 was run. The seeds 9 and 123 of the earlier runs were not
 repeated.
+
+Run of commit 9d841ff
+---------------------
+
+The wavelet changed again in commits f39d713 (registered ``tile_written``)
+and c514a3c (registered buffer return), and the specification then gave
+66,793 to 66,797 and 72,021 to 72,335 cycles for commit 0a88ad5, of which no
+record was kept. We ran the same commands on commit 9d841ff, whose wavelet
+RTL and bench are those of commit c514a3c, again with two Verilator jobs and
+seed 7::
+
+    scene ideal                  pass 66797 66797 66795
+    random Mb stalls             pass 72270 72015 72218
+    full range                   pass 66796 66795
+    lost blocks and discard      pass 66857 66813 66842 66844 0
+    reference equals model       pass
+    5 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Commit f0de1aa
+     - Commit 0a88ad5 (as given, no record)
+     - Commit 9d841ff
+   * - memories always ready
+     - 66,793 to 66,796
+     - 66,793 to 66,797
+     - 66,795 to 66,797
+   * - read port ready 60%, write port ready 50%
+     - 71,967 to 72,301
+     - 72,021 to 72,335
+     - 72,015 to 72,270
+
+The ideal figures grow by at most two cycles a tile with the registered
+return and ``tile_written``. The stalled figures move with the pattern of the
+stalls, which the RTL changes shift, so their spread across commits is not a
+trend. The model's 70,000 cycles per tile stay below every stalled figure,
+by up to 2,270 cycles on this commit. Only seed 7 was run.

@@ -511,11 +511,14 @@ samples on the rising edge of ``vid_clk``.
 
 W and H are the width and height of the frame from its SIZ marker. The raster
 is locked to frames. It stays in vertical blanking, with HSYNC running, until
-the next frame is complete and its buffer has been swapped in, then begins
-line 0 at the next line start. The time from the last datagram of a frame (or
-its first end-of-frame message) to its line 0 is at most 45 ms. A frame that
-cannot start within that limit is skipped whole and reported in the next
-trailer.
+the next frame is complete and its buffer has been swapped in. Line 0 then
+begins at the first line start that is at least one full line after the swap
+and after at least ``VID_VBLANK`` blanking lines, so a frame swapped in
+during the last blanking line starts one line later than a raster that
+began at the next line start. The time from the last datagram of a frame (or
+its first end-of-frame message) to its line 0 is at most 45 ms for every
+``VID_HTOTAL`` up to 1,953. A frame that cannot start within that limit is
+skipped whole and reported in the next trailer.
 
 Trailer line
 ~~~~~~~~~~~~
@@ -584,7 +587,12 @@ significant bit first. A transfer begins when ``spi_cs_n`` falls. The first
 byte is the command, 0x03 for read or 0x02 for write, and the second the
 register address. A read continues with one dummy byte and then four data bytes
 of the register, and a write with four data bytes. While ``spi_cs_n`` stays
-low, the address increments after every four data bytes. A write takes effect
+low, the address increments after every four data bytes. A read takes the
+whole 32-bit word at the SCK fall after the last bit of the dummy byte, or in
+a burst after the last bit of the previous word, and shifts it out
+unchanged. The slave sees that fall within 32 ns (three ``dec_clk`` cycles of
+synchronizer and edge detect), and the word is the register as it stood two
+``dec_clk`` cycles before, because the read passes two register stages. A write takes effect
 after its fourth data byte, and a write cut short is discarded. Any other
 command is ignored until ``spi_cs_n`` rises. After its own reset the slave
 ignores a transfer until it has seen ``spi_cs_n`` high.
@@ -700,8 +708,11 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``RX_LINK_DROPS``
      - RO
      - 0
-     - receive-clock stops and link-down events, counted in ``dec_clk`` from
-       the board reset, because the port's own reset would clear it
+     - receive-clock stops (``STATUS`` bit 2 or 3 falling) and in-band link
+       losses that reset the port, counted in ``dec_clk`` from the board
+       reset, because the port's own reset would clear it. A port disabled
+       in ``CONTROL``, a PHY held in ``PHY_CONTROL`` and a ``SOFT_RESET`` of
+       the port do not count
    * - 0x18 + 0x10 p
      - ``RX_MAC_HI``
      - RW
@@ -748,8 +759,10 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``MERGE_PARITY``
      - RO
      - 0
-     - ring words with a parity error seen by the parser or a decoder, counted
-       in ``dec_clk``
+     - ring word reads by the parser or a decoder with at least one lane
+       failing parity, once per read, so a word read by both counts twice.
+       Counted in ``dec_clk`` and cleared with the decoder counters by a
+       ``mem_clk`` reset, never ``STALE``
    * - 0x35
      - ``MERGE_RESTARTS``
      - RO
@@ -819,7 +832,7 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``VID_HTOTAL``
      - RW
      - 1600
-     - clocks per line, at least W + 64
+     - clocks per line, at least W + 64 and at most 1,953
    * - 0x51
      - ``VID_VBLANK``
      - RW
@@ -876,7 +889,8 @@ Resets
      - ``reset_n`` low, PLL0 not locked
      - every domain resets together, SRAM contents are not trusted
    * - ``rx_a_clk``, ``rx_b_clk``
-     - receive clock stopped for 2 us, PHY link down, ``SOFT_RESET``
+     - receive clock stopped for 2 us, PHY link down, port disabled in
+       ``CONTROL``, PHY held in ``PHY_CONTROL``, ``SOFT_RESET``
      - that port drops the datagram it is receiving and holds. The merge
        finishes and drains the committed datagrams of the port, then
        acknowledges. The port leaves reset after the acknowledgement and
@@ -922,14 +936,15 @@ Registers and error log
 
    * - Meeting
      - Outcome
-   * - Read of a mirrored register (0x10 to 0x15, 0x20 to 0x25, 0x30 to 0x37,
-       0x40 to 0x43, 0x48, 0x49) while its source updates it
-     - The read returns the old or the new value whole, never a mix of the
+   * - Read of a mirrored register (0x10 to 0x15, 0x20 to 0x25, 0x30 to 0x33,
+       0x35 to 0x37, 0x40 to 0x43, 0x48, 0x49) while its source updates it
+     - The read returns the mirrored word as it stood when the read took it
+       (see Register bus), the old or the new value whole, never a mix of the
        two. Each mirror copies its words in turn, one per handshake, so the
        value is at most one round of its mirror old. A mirror that has copied
        nothing for 4,096 cycles (43.7 us) makes its words read ``STALE``.
-   * - Read of a register counted in ``dec_clk`` (0x16, 0x26, 0x44 to 0x47)
-       in the cycle in which it increments
+   * - Read of a register counted in ``dec_clk`` (0x16, 0x26, 0x34, 0x44 to
+       0x47) in the cycle in which it increments
      - The read returns the old or the new value.
    * - Read of a mirrored register just after its domain leaves reset
      - The word reads 0x80000000 until its first update after the reset, and
@@ -957,7 +972,11 @@ Registers and error log
      - The port stays in reset, and the merge does not drain it again. The
        acknowledge given for the first request also counts for the second, so
        the port leaves reset under the normal rule. ``RX_LINK_DROPS`` counts
-       one, or two when the request meets the release itself.
+       neither request.
+   * - ``SOFT_RESET`` write with several bits set
+     - Each domain is reset as by a write of its bit alone. The resets run
+       independently, end in any order, and every row of this section holds
+       for each of them.
    * - ``SOFT_RESET`` write for a receive port and ``mem_clk`` together, or
        overlapping
      - Both resets complete. A port that the merge had not yet acknowledged

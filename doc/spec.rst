@@ -564,7 +564,8 @@ and 2,048 words would take four. At line rate a datagram arrives every
 12.3 us (1,538 bytes of wire time), while the merge takes 2.5 us (368 words
 at 150 MHz) plus its SRAM B waits to take one out. In line-rate bursts of the
 top-level bench a slot took 3.0 to 6.8 us, because the ring writer shares
-SRAM B with the video reads, the ring reads and the pixel writes. The FIFO
+SRAM B with the video reads, the ring reads and the pixel writes (record of
+the receive FIFO overflow, RTL of commit 75da563). The FIFO
 therefore only fills while the merge stalls on the window or on an
 unreleased slot.
 
@@ -1169,7 +1170,7 @@ width and height in SIZ, and both must be multiples of 256 from 256 to 1536
        (HL, LH, HH) at every level, each shifted left by 3
 
 With two guard bits ``Mb`` (guard bits + exponent - 1) is 13 for LL, 14 for
-HL and LH and 15 for HH. One guard bit was not enough. The L1 norm of the
+HL and LH and 15 for HH. One guard bit would not be enough. The L1 norm of the
 analysis response times 2,048 bounds a coefficient at 5,832 in LL3, 9,504 in
 level-3 HL and LH and 8,320 in level-2 HL and LH, above the 4,095 and 8,191
 that one guard bit allows. A full-scale 11 x 11 bead on a black tile goes past
@@ -1183,10 +1184,9 @@ The coefficient word keeps its 18 bits: a sign and 17 magnitude bits, made of
 12 data bits, 4 growth bits and one guard bit. The largest ``Mb`` is 15
 (12 data bits, 2 bits of HH gain and the second guard bit), and a decoded
 magnitude with its reconstruction midpoint stays below 2^15, so two of the 17
-bits are spare. The change costs no tier-1 cycle, because a block codes the
-same planes and passes as before, with a zero bit-plane count one higher. On
-the six frames of ``tests/cases`` the tier-1 cycle counts are unchanged, and
-each codestream grows by 1 to 10 bytes of tag-tree bits.
+bits are spare. A block codes the same planes and passes with either guard
+bit count, with a zero bit-plane count one higher, so the second guard bit
+costs no tier-1 cycle.
 
 The outcomes are:
 
@@ -2465,10 +2465,10 @@ Pixel end resources
 on, against the 12 block RAMs of its budget, and the line FIFO takes one more.
 No unit of the pixel end uses a multiplier. The logic of ``idwt53`` and of
 ``frame_seq`` with ``video_out`` is over the estimates of the resource table.
-Out of context ``idwt53`` reaches 208.3 MHz and ``frame_seq`` 202.6 MHz
-against their 200 MHz targets (record of the out-of-context timing of
-2026-12-21). The earlier runs are in
-``runs/2026-12-20-pixel-end-timing.rst``.
+Out of context ``idwt53`` reaches 208.3 MHz on commit db3c201 and
+``frame_seq`` 202.6 MHz on commit 68951e3, against their 200 MHz targets
+(record of the out-of-context runs, ``runs/2026-12-21-out-of-context.rst``).
+The earlier runs are in ``runs/2026-12-20-pixel-end-timing.rst``.
 
 Status replies
 --------------
@@ -3321,11 +3321,13 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
      - 5.5 ns
 
 The routed delay of each crossing's worst path is reported per clock pair
-by ``flow/timing_report.py``. On the first full place and route every pair
-stays inside the period of its destination clock, and ``sram_rd_clk`` to
-``mem_clk`` is 1.38 ns on seed 3 against its limit of 5.5 ns (record of the
-first full place and route, commit 4f88e73). The first routed delays, on a
-top level with stub units, are in ``runs/2026-12-20-platform-timing.rst``.
+by ``flow/timing_report.py``, and ``flow/crossings.py`` checks every crossing
+path of the netlist against its synchronizer and its bound. On the place and
+route of commit c514a3c it found no unsynchronized crossing and no bus over
+its bound on any of the four seeds, and ``sram_rd_clk`` to ``mem_clk`` was
+1.33 to 1.49 ns against its limit of 5.5 ns (record of the place and route
+of commit c514a3c, ``runs/2026-12-21-pnr-c514a3c.rst``). The worst routed
+delay of each clock pair is listed in the clock and reset plan.
 
 Other interfaces
 ~~~~~~~~~~~~~~~~
@@ -3394,25 +3396,25 @@ the records of the platform timing runs and of the out-of-context runs.
 Resources
 ---------
 
-The design fits the device. The place and route of commit ec10e2d packs to
-79,156 of the 83,640 logic cells (94.6%) with 138 of the 208 DP16KD (record of
-the place and route after the timing changes, ``runs/2026-12-21-full-pnr.rst``).
+The design fits the device. The place and route of commit c514a3c packs to
+79,379 of the 83,640 logic cells (94.9%) with 138 of the 208 DP16KD (record of
+the place and route of commit c514a3c, ``runs/2026-12-21-pnr-c514a3c.rst``).
 Logic use is reported and not judged, because the requirements limit block
-RAM to under 74% of the device and give logic only as estimates. The first
-full place and route (commit 4f88e73) had 74,789 cells; the faster decoder
-adds about 1,970 and the buffered bridge ports about 1,700. At this fill a
-seed takes about 100 minutes to place and route.
+RAM to under 74% of the device and give logic only as estimates. At this fill
+a seed takes about 65 minutes to place and route.
 
 The block RAM count is derived as follows. Each decoder takes seven DP16KD,
 so the sixteen take 112, and the rest of the design takes 26. The 138 are
 66% of the device, inside the limit of 153 (74% of 208 is 153.9).
 
-On the run of commit ec10e2d ``dec_clk`` reached 94.2 MHz on seed 1 and 87.0
-to 93.6 MHz on seeds 2 to 4 against 93.75 MHz, and ``mem_clk`` 86.4 to 111.2
-MHz against 150 MHz, with both receive clocks, ``tx_clk`` and ``pix_clk`` met
-and no hold violation on any seed. The first full run reached 68.8 to 73.2 MHz
-and 93.5 to 105.9 MHz. The earlier fit runs and the share of each unit are in the record
-of the full-design fit runs (``runs/2026-12-20-full-design-fit.rst``).
+On that run ``dec_clk`` reached 77.9 to 93.1 MHz against 93.75 MHz and
+``mem_clk`` 120.0 to 130.7 MHz against 150 MHz on the four seeds.
+``rgmii_a_rxc`` missed 125 MHz on seeds 2 and 3 (121.6 and 114.5 MHz),
+``rgmii_b_rxc``, ``tx_clk`` and ``pix_clk`` were met on every seed, and no
+seed had a hold violation. The earlier runs are in their records, listed in
+the record of the specification history
+(``runs/2026-12-21-specification-history.rst``), and the share of each unit
+is in the record of the full-design fit runs.
 
 Packing faults
 ~~~~~~~~~~~~~~
@@ -4214,36 +4216,9 @@ Every case passes and both broken copies are caught, in 4 min 59 s for the
 whole target including generation and compilation (record of the model check,
 ``runs/2026-12-20-murphi.rst``, models of commit f0298a9).
 
-The pipeline cases were run again with the head restart, on one thread. On
-two threads ``make model`` then took 519 s in all, with 134 s for
-``messages_restart``, 68 s for ``messages_reset``, 123 s for
-``messages_reset_deep`` and 116 s for ``pipeline_restart``, and every case
-passed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - States
-     - Time
-     - Result
-   * - ``pipeline`` (no restart, FIFO depth 2)
-     - 184,592
-     - 12 s
-     - no error, liveness checked
-   * - ``pipeline_restart`` (FIFO depth 1)
-     - 2,351,990
-     - 149 s
-     - no error, liveness checked
-   * - broken copy ``pipeline_release_whole``, a new datagram that waits only
-       while every slot is held
-     - 31,336
-     - 1 s
-     - caught, "write into a slot the decoders still hold"
-   * - broken copy ``pipeline_forward_one``
-     - 4,595
-     - 0 s
-     - caught, "write into a slot the reader has not passed"
+The pipeline model was then given the head restart (commit 4ce1253). The
+runs of that model are in the record of the specification history, because
+no run record of them was kept.
 
 
 Counterexamples and testbench cases
@@ -4815,11 +4790,11 @@ a free core at seeds 701 and 702).
 Results
 ^^^^^^^
 
-The runs of the bench are in the record of the top-level bench runs
-(``runs/2026-12-20-top-bench.rst``). On commit 4b5e943 the whole list passed
-30 of its 37 scenarios, and the seven failures are the ones listed in
-``tb/top/known_misses.txt``. Line coverage of ``rtl/`` from the three CI
-scenarios was 90.2% on commit 6a5ce19, against the target of 90%.
+The runs of the bench, with the scenarios passed and the line coverage of
+each, are in the record of the top-level bench runs
+(``runs/2026-12-20-top-bench.rst``) and of the full-length runs
+(``runs/2026-12-21-full-length-runs.rst``). The scenarios that fail are
+listed with their measured causes in ``tb/top/known_misses.txt``.
 
 
 Not checked
@@ -5439,9 +5414,8 @@ Known weaknesses of the platform
 
 - nextpnr-ecp5 lists hold violations in its log only when there are some, so
   ``flow/timing_report.py`` takes a hold result from the log after routing
-  and fails when a listed violation has no count. The first full place and
-  route reported no hold violation on any of its four seeds (record of the
-  first full place and route, commit 4f88e73).
+  and fails when a listed violation has no count. No seed of the place and
+  route of commit c514a3c reported a hold violation.
 - A bridge client sustains 0.80 requests a cycle on its own, because its
   16 requests in flight meet a read latency of 19 cycles. The cycle rules
   assume one coefficient write per cycle in the readout, so by arithmetic a

@@ -7,8 +7,7 @@ brought it to 74,772 cells in the CI netlist. Each row below is a synthesis of
 the whole design with ``flow/synth.sh`` on a copy of the sources, followed by
 the packer (``nextpnr-ecp5 --pack-only``) and ``flow/fit_check.py``.
 
-The baseline was first named by the time of day of its sources (18:12 UTC),
-and is now named by commit 7c54813, the last commit at or before that time.
+The baseline is the sources of commit 7c54813.
 
 .. list-table::
    :header-rows: 1

@@ -5,10 +5,10 @@ The first whole-design runs decided that the receiver, with sixteen decoders,
 does not fit the LFE5U-85F yet. No full-size placement exists, so there is no
 full-size Fmax, hold result or routed crossing delay.
 
-The runs were first named by the time of day of their sources (UTC, on
-2026-12-20). The table names each by the last commit at or before that time.
-At 16:35 that commit is cb8b40d, which holds only stub units, so the sources
-of that run are not in the history and its commit cannot be determined.
+The table names each run by the commit of its sources. The first run was
+made on sources that were never committed. The last commit before it,
+cb8b40d, holds only stub units, so the commit of that run cannot be
+determined, and it is named the uncommitted first integration below.
 
 Runs
 ----
@@ -23,7 +23,7 @@ Runs
      - DPR16X4
      - DP16KD
      - Logic cells after packing
-   * - 16:35, commit not determined
+   * - uncommitted first integration, commit not determined
      - flat, 37 min
      - 84,744
      - 9,193
@@ -77,10 +77,9 @@ Unit shares and totals as given in the specification
 
 The text and tables below stood in the specification, sections Resources and
 Packing faults, until the specification was cut back to the design. The
-sources are named by commit. The last commit at or before 16:35 is cb8b40d,
-which holds only stub units, so the sources of the 16:35 run are not in the
-history and their commit cannot be determined. The sources of 17:16 are
-commit b1a1c6c. The row "current, ``make pack``" entered in commit 495517d and
+sources are named by commit. The first integration was never committed, and
+the last commit before it, cb8b40d, holds only stub units, so its commit
+cannot be determined. The second run is of commit b1a1c6c. The row "current, ``make pack``" entered in commit 495517d and
 is of a commit between a88eb1a, which added ``make pack``, and 495517d. The
 exact commit cannot be determined.
 
@@ -89,7 +88,7 @@ large units kept as modules, 10 minutes, then ``flow/pnr.sh`` packing only)
 gives the last row of the first table below.
 
 The whole design was first synthesized with ``flow/synth.sh`` (``read_slang``, then
-``synth_ecp5 -nowidelut``) twice, on the sources of 16:35 (commit not determined) and of commit b1a1c6c, and
+``synth_ecp5 -nowidelut``) twice, on the uncommitted first integration (commit not determined) and on commit b1a1c6c, and
 the netlists were given to ``flow/pnr.sh``. Both netlists stop in packing on
 the SRAM data pins (see below), so the cell counts of nextpnr come from a
 scratch copy of each netlist with that fault stepped around. Each unit was also
@@ -107,7 +106,7 @@ LUT4 count plus twice those two counts.
      - FF
      - DP16KD
      - Logic cells (nextpnr)
-   * - 16:35, commit not determined
+   * - uncommitted first integration, commit not determined
      - 84,744
      - 9,193
      - 1,161
@@ -240,7 +239,7 @@ crossing inside its destination period.
 Packing faults as given in the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Sources of 16:35 (commit not determined): yosys merged the 36 tristate registers of each SRAM into
+- Uncommitted first integration (commit not determined): yosys merged the 36 tristate registers of each SRAM into
   one, which nextpnr cannot place in 36 I/O cells ("Failed to pack flipflop
   'u_sram_b.u_io.float_q_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC").
   Commit b1a1c6c keeps them apart.

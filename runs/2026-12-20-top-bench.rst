@@ -10,10 +10,10 @@ outputs are driven by the bench through a stand-in, because the PLL model
 stops Verilator at lock. Scenarios were run with
 ``tb/top/run_bench.py --bench BENCH --vectors build/vectors --only NAMES``.
 
-The runs were first named by the time of day of their sources (UTC, on
-2026-12-20). Each is now named by the last commit at or before that time. At
-16:31 that commit is 39d3c10, which holds only stub units, so the sources of
-that run are not in the history and its commit cannot be determined.
+Each run is named by the commit of its sources. The first run was made on
+sources that were never committed. The last commit before it, 39d3c10,
+holds only stub units, so the commit of that run cannot be determined, and
+it is named the uncommitted integrated top below.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ that run are not in the history and its commit cannot be determined.
    * - Sources
      - Passed
      - Failed
-   * - 16:31, commit not determined (seed 300)
+   * - uncommitted integrated top, commit not determined (seed 300)
      - clean_paced, dr08_gaps_and_bursts, burst_ring_full,
        dr07_dense_last_tile, murphi_c5, reset_pix, reset_rx_a, reset_tx,
        dr04_ring_parity, dr12_spi_stopped_port, dr12_spi_domain_reset
@@ -150,7 +150,8 @@ Every figure below is the bench's own summary line or the runner's time.
 The short scenarios add up to 5.3 s of simulated time, which is about eight
 CPU hours on the integrated design, so the whole list cannot run in a CI stage
 of ten minutes. The CI stage runs the three shortest scenarios. ``make
-bench-test BENCH_SEED=500`` on commit e78786b, the last commit at or before 18:10, took 9 min 13 s
+bench-test BENCH_SEED=500`` on commit e78786b or its child 070a653, which
+have the same commit time, so which of the two ran cannot be determined, took 9 min 13 s
 with three jobs, of which about 4 minutes were the rebuild after an RTL
 change, and passed all three (``dr08_gaps_and_bursts`` 219 s,
 ``burst_ring_full`` 359 s, ``dr07_dense_last_tile`` 364 s). Shorter traces
@@ -159,10 +160,10 @@ from the vector tool would be needed to run every scenario in CI.
 Results of the early runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run of ``run_bench.py --jobs 3 --seed 300`` against the integrated top of
-16:31 (before the later RTL changes; the last commit at or before 16:31 is
-39d3c10, which holds only stub units, so the commit of this run cannot be
-determined), stopped after 13 of 36 scenarios to free
+Run of ``run_bench.py --jobs 3 --seed 300`` against the uncommitted
+integrated top (before the later RTL changes, commit not determined, because
+the last commit before it, 39d3c10, holds only stub units), stopped after 13
+of 36 scenarios to free
 the machine for the coverage run.
 
 .. list-table::
@@ -241,7 +242,7 @@ access launched by the edge that asserted the reset. That is allowed, and the
 rule above was narrowed after this run.
 
 Both failures, and the four scenarios that need a decoder hold, are in
-``tb/top/known_misses.txt``. A later run on commit 23935a5, the last commit at or before 18:20 (seed 600), passed
+``tb/top/known_misses.txt``. A later run on commit 23935a5 (seed 600) passed
 ``reset_rx_b`` (604 s) and ``dr02_loss_tile_edge`` (590 s) and failed
 ``reset_mem`` again with the same counts, without the SRAM access. The other
 21 scenarios, ``reset_board`` among them, have not run against the integrated
@@ -275,8 +276,7 @@ reset. It has not been run on sources with both changes.
 
 Line coverage of ``rtl/`` from ``make bench-coverage
 BENCH_COVERAGE_LIST=tb/top/scenarios_ci.txt BENCH_SEED=400``, that is the
-three CI scenarios on commit 6a5ce19, the last commit at or before 17:50,
-all three passing:
+three CI scenarios on commit 6a5ce19, all three passing:
 
 .. list-table::
    :header-rows: 1

@@ -13,8 +13,7 @@ seven DP16KD). The merge bench run with the per-slot release and the parser's
 stream-end hold is of commit 4b5e943. The later runs on the decoder of the
 tier-1 timing work are in the record of that run.
 
-Runs on the RTL of 17:20 to 18:01 UTC, that is of commits b1a1c6c to
-252eda7, the last commits at or before those times. The ``latency16`` row
+Runs on the RTL of commits b1a1c6c to 252eda7. The ``latency16`` row
 was run again with the derived write wait on the decoder of the tier-1
 timing work (commit 77c6fcf).
 

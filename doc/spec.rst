@@ -2832,9 +2832,12 @@ Resets
 ~~~~~~
 
 Every domain has one reset, asserted asynchronously and released after three edges of its own clock
-(``sync_reset``). A reset that is requested while its clock runs is first brought into that domain, so its
-assertion also falls just after a clock edge. Only a stopped receive clock, the board reset and a loss of
-PLL lock assert a reset with no relation to the clock.
+(``sync_reset``). In ``mem_clk`` the merge, the wavelet, the frame sequencer and each SRAM controller take
+their own copy of it (``reset_copy``, one register released one edge after the root), and the rest of the
+domain shares one more, so the whole domain leaves reset in the same cycle, four edges after its request
+ends. The clock and reset plan lists the copies and their loads. A reset that is requested while its clock
+runs is first brought into that domain, so its assertion also falls just after a clock edge. Only a stopped
+receive clock, the board reset and a loss of PLL lock assert a reset with no relation to the clock.
 
 .. list-table::
    :header-rows: 1
@@ -2844,12 +2847,15 @@ PLL lock assert a reset with no relation to the clock.
      - Released
    * - all
      - ``reset_n`` low or PLL0 out of lock
-     - per domain, three edges after both are good
+     - per domain, three edges after both are good, four in ``mem_clk``
    * - ``dec_clk``
      - the reset of all domains only
      - three ``dec_clk`` edges
-   * - ``mem_clk``, ``tx_clk``
-     - ``SOFT_RESET`` bit 2 or 4, held 32 cycles of the domain
+   * - ``mem_clk``
+     - ``SOFT_RESET`` bit 2, held 32 ``mem_clk`` cycles
+     - four edges after the hold
+   * - ``tx_clk``
+     - ``SOFT_RESET`` bit 4, held 32 ``tx_clk`` cycles
      - three edges after the hold
    * - ``pix_clk``
      - ``SOFT_RESET`` bit 3, PLL1 out of lock

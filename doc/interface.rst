@@ -832,12 +832,14 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``VID_HTOTAL``
      - RW
      - 1600
-     - clocks per line, at least W + 64 and at most 1,953
+     - clocks per line, at least W + 64 and at most 1,953. The raster uses
+       bits 12 to 0 and raises a smaller value to W + 64
    * - 0x51
      - ``VID_VBLANK``
      - RW
      - 23
-     - least number of blanking lines, at least 12
+     - least number of blanking lines, 12 to 255. The raster uses bits 7 to 0
+       and raises a smaller value to 12
    * - 0x60
      - ``ERROR_LOG``
      - RO
@@ -1191,9 +1193,10 @@ Video port and status replies
    * - Frame report while a status reply is on the line
      - The reply is finished unchanged. The report waits and is sent after the
        reply, or after both replies when both links are live. Two reports are
-       further apart than the 2 us that two replies take, because a frame
-       release needs the least vertical blanking in between. At most one
-       report therefore waits.
+       at least ten blanking lines apart (41 us at the shortest line of 320
+       clocks), because the next frame is swapped in only from blanking line
+       ``VID_VBLANK`` - 2, while two replies take 1.6 us. At most one report
+       therefore waits.
    * - Frame report that arrives or waits while ``tx_clk`` is in reset
      - The report is lost and no reply is sent for that frame.
    * - Frame report in the first cycles after a ``tx_clk`` reset

@@ -2361,7 +2361,9 @@ Raster
    * - Item
      - Rule
    * - Line length
-     - ``VID_HTOTAL``, raised to W + 64 if smaller, taken at each line start
+     - ``VID_HTOTAL``, raised to W + 64 if smaller, taken at line 0 and at
+       the end of each blanking line for the next line, so the active lines,
+       the trailer line and the first blanking line keep the length of line 0
    * - HSYNC
      - clocks HTOTAL - 48 to HTOTAL - 17 (1,552 to 1,583 at 1,600)
    * - DE
@@ -2370,7 +2372,7 @@ Raster
      - blanking lines 4 to 7, counted from the end of the trailer line or from
        the reset
    * - Blanking
-     - at least ``VID_VBLANK`` lines, raised to 12 if smaller
+     - at least ``VID_VBLANK`` lines (bits 7 to 0), raised to 12 if smaller
 
 The raster stays in blanking until it holds a frame header. The header is
 two FIFO words, marked by bit 12: {``tiles_wide``, ``tiles_high``, frame

@@ -1175,7 +1175,8 @@ analysis response times 2,048 bounds a coefficient at 5,832 in LL3, 9,504 in
 level-3 HL and LH and 8,320 in level-2 HL and LH, above the 4,095 and 8,191
 that one guard bit allows. A full-scale 11 x 11 bead on a black tile goes past
 4,095 in LL3 at three of its eight positions, up to 4,391
-(``codec_guard_margin``). With two guard bits the smallest margin is 2,359 (LL3). The bound is at most
+(``codec_guard_margin``, model of commit 9d841ff). With two guard bits the
+smallest margin is 2,359 (LL3). The bound is at most
 15,488 in every HH band, below 2^14, so no 12-bit image reaches the 15th HH
 plane. A code-block codes at most 14 planes, which keeps the decoder's 14
 magnitude bits a sample and its 40 pass lengths (1 + 3 x 13) a record.
@@ -3505,7 +3506,8 @@ comment.
 
 The compression ratios below are 1.5 bytes per sample against the encoder's
 codestream size, as the mean of frames 0 and 1 at seed 1
-(``envelope_run --size WxH --frames 2 --cycles-only``).
+(``envelope_run --size WxH --frames 2 --cycles-only``, model of commit
+9d841ff, record of the specification history).
 
 .. list-table::
    :header-rows: 1
@@ -4055,16 +4057,17 @@ Limits of the profile
 
 - The 15th HH plane is never coded, and the parser refuses a block that
   would code it. The worst 12-bit image found reaches 15,484 in HH3
-  (``codec_guard_margin``), 899 below 2^14. The L1 bound of 15,488 leaves out
+  (``codec_guard_margin``), 900 below 2^14. The L1 bound of 15,488 leaves out
   the rounding of the lifting steps. No bound on that rounding was derived,
   but every reached value lies within 4 of its L1 bound.
-- The MQ termination check lets about 5% of corrupted random segments through
+- The MQ termination check lets 5.0% of corrupted random segments through
   (2,000,000 valid and 483,586 corrupted segments, ``codec_mq_test 2000000``).
   On tier-1 passes of scene blocks (``codec_t1_test 400``), one corrupted byte
-  escaped every check in 1.05% of MQ significance and refinement passes,
-  0.01% of cleanup passes and 64.7% of raw passes. A raw bit error that keeps
-  the length and padding is invisible, which is why the payload CRC and ring
-  parity exist.
+  escaped every check in 1.19% of MQ significance and refinement passes,
+  0.02% of cleanup passes and 65.1% of raw passes. Both runs are of the
+  model of commit 9d841ff (record of the specification history). A raw bit
+  error that keeps the length and padding is invisible, which is why the
+  payload CRC and ring parity exist.
 - A scan-found SOP is placed by the slot's tile index when the SOT before it
   in the same slot was lost. The placement is never later than the true tile,
   and a packet placed too early can only enter a tile that already has an

@@ -150,8 +150,76 @@ bench runs. Where the last commit before that time holds only stub units,
 the sources were never committed, and the records now say that their commit
 cannot be determined.
 
+Model figures run again
+-----------------------
+
+The scene ratios and the limits of the profile stood in the specification
+without a run or a commit. They were given from commit 7c0d521 on, and the
+guard-bit figures from commit 41acf9c. We built the model of commit 9d841ff
+(``make -j2 codec build/model/envelope_run``) and ran the commands that the
+specification names, in ``build/figs``::
+
+    build/model/codec_guard_margin
+    build/model/envelope_run --size 512x256 --frames 2 --cycles-only
+    build/model/envelope_run --size 768x512 --frames 2 --cycles-only
+    build/model/envelope_run --size 1536x1536 --frames 2 --cycles-only
+    build/model/envelope_run --size 1536x1536 --frames 2 --seed 2 --cycles-only
+    build/model/envelope_run --size 1536x1536 --frames 2 --seed 3 --cycles-only
+    build/model/codec_mq_test 2000000
+    build/model/codec_t1_test 400
+
+Some lines of the output::
+
+    band  magnitude  bound  limit G=1  limit G=2  margin G=2
+    LL3        5831   5832       4095       8191        2359
+    HH3       15484  15488      16383      32767       17279
+    bead tile past Mb at 3 of 8 shifts with one guard bit, 0 with two
+    | nominal | 1732656 | 2.04 | 1368 | 44103 | 66900 | 21900 | 0.94 | 30.18 | 0.75 |
+    | collimated | 866490 | 4.08 | 1368 | 27313 | 63189 | 22119 | 0.88 | 18.69 | 0.47 |
+    | noisy | 2170888 | 1.63 | 1368 | 49426 | 68377 | 21908 | 1.01 | 33.82 | 0.85 |
+    corrupted segments 483586: passed the check 24221 (5.01%)
+      byte errors in MQ significance/refinement passes: 4773, escaped 57 (1.19%)
+      byte errors in cleanup passes: 8174, escaped 2 (0.02%)
+      byte errors in raw passes: 9752, escaped 6346 (65.07%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - As given
+     - Commit 9d841ff
+   * - ratios at seed 1, 512 x 256 (nominal, collimated, noisy)
+     - 1.71, 3.60, 1.45
+     - 1.71, 3.60, 1.45
+   * - ratios at seed 1, 768 x 512
+     - 1.80, 3.85, 1.49
+     - 1.80, 3.85, 1.49
+   * - ratios at seed 1, 1536 x 1536
+     - 2.04, 4.08, 1.63
+     - 2.04, 4.08, 1.63
+   * - ratios at seeds 2 and 3, 1536 x 1536
+     - 2.04 to 2.05, 4.02 to 4.15, 1.63
+     - 2.05 and 2.04, 4.15 and 4.02, 1.63
+   * - guard bounds, bead peak, smallest margin, HH3 peak
+     - 5,832, 4,391, 2,359, 15,484
+     - the same
+   * - corrupted MQ segments passing the check
+     - about 5%
+     - 5.01%
+   * - escapes in MQ significance and refinement, cleanup, raw passes
+     - 1.05%, 0.01%, 64.7%
+     - 1.19%, 0.02%, 65.07%
+
+Every figure but the tier-1 escape rates comes out as given. The escape
+rates were measured on the model of commit 7c0d521, which coded the profile
+with one guard bit, so the scene blocks differ. The specification now gives
+the rates of commit 9d841ff. It also gave the HH3 peak as 899 below 2^14,
+which is 900.
+
 Not checked
 -----------
 
-- Only the wavelet bench was run again (record of the wavelet cycles). Every
-  other figure above is copied as the specification gave it.
+- Only the wavelet bench and the model figures above were run again. Every
+  other figure in this record is copied as the specification gave it.
+- The escape rates were not run on the model of commit 7c0d521, so the cause
+  of their change is inferred from the guard-bit change and not shown.

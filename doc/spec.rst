@@ -5529,6 +5529,14 @@ Changes still open
   a ``mem_clk`` reset, for ``LATENCY_LAST`` at all, and for any counter after a
   board reset. Every other row of section Counters at each reset agrees with
   the model.
+- Text, tier-1 cycles per frame. Section Figures gives 39.63 M decoder
+  cycles per noisy frame under the cycle rules of the model of commit
+  6a5ce19. The model of commit 9d841ff gives 33.82 M (record of the decoder
+  cycle budget, and the run in the record of the specification history),
+  and the full-length runs gave 42.5 to 43.0 M ``done_cycles`` a noisy frame
+  against the 40 M budget (record of the decoder cycle budget). The section
+  belongs to the decoder's cycle figures, which another change is rewriting,
+  so it was left as it stands.
 - Part figure, SRAM write followed by read. The budget has no tCLZ, and a
   part with a tCLZ below 3.93 ns drives the bus while the FPGA still does
   (section External SRAMs). An idle cycle in this direction too would cost

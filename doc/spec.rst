@@ -5535,8 +5535,7 @@ Changes still open
   cycle budget, and the run in the record of the specification history),
   and the full-length runs gave 42.5 to 43.0 M ``done_cycles`` a noisy frame
   against the 40 M budget (record of the decoder cycle budget). The section
-  belongs to the decoder's cycle figures, which another change is rewriting,
-  so it was left as it stands.
+  must be brought up to date together with the decoder's cycle rules.
 - Part figure, SRAM write followed by read. The budget has no tCLZ, and a
   part with a tCLZ below 3.93 ns drives the bus while the FPGA still does
   (section External SRAMs). An idle cycle in this direction too would cost

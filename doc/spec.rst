@@ -3047,8 +3047,8 @@ from zero. A word counted in ``dec_clk`` never reads ``STALE``.
      - cleared, ``STALE`` until the first update
    * - 0x44 to 0x47 (``BLOCKS_*``, ``PARSER_*``)
      - unchanged
-     - read 0 from the cycle in which ``dec_clk`` sees the reset until 64
-       cycles after it ends, then count from zero
+     - read 0 while the decode work is held in reset (section Tile buffers
+       after a ``mem_clk`` reset), then count from zero
      - unchanged
      - unchanged
      - cleared
@@ -3072,8 +3072,8 @@ from zero. A word counted in ``dec_clk`` never reads ``STALE``.
      - cleared
      - cleared
 
-A reset of the other receive port changes none of these, apart from its own
-rows. Section Open lists where the model disagrees with this table and the
+A reset of one receive port leaves the registers of the other port
+unchanged. Section Open lists where the model disagrees with this table and the
 RTL changes decided for ``MERGE_PARITY`` and ``RX_LINK_DROPS``.
 
 Asynchronous FIFO

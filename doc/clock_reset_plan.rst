@@ -185,11 +185,55 @@ synchronized. It is a fixed-phase move of 6.17 ns (one period less the
 the setup time, and ``flow/timing_report.py`` fails the run when its routed
 path exceeds 5.5 ns.
 
-Configuration crosses into a domain through ``config_sync``, which repeats
-a handshake of the whole value and holds the register's reset value while the
-target domain is in reset. Multi-word data always crosses through ``async_fifo``, whose pointers
-cross in Gray code, or in commit mode as one value through a four-phase
-handshake.
+Synchronizers
+~~~~~~~~~~~~~
+
+Every crossing is built from the cells of ``rtl/lib`` and ``rtl/top`` below.
+Each synchronizer register carries ``keep`` and ``async_reg``, so yosys
+neither merges nor retimes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Construction
+     - Reset behaviour
+   * - ``sync_bit``
+     - two flops, three for the port hold
+     - optional asynchronous reset to a set value, initial value the same
+   * - ``sync_reset``
+     - three flops
+     - asserted asynchronously, released on the third edge
+   * - ``pulse_sync``
+     - toggle in the source, two flops each way
+     - the toggle and its copy have no reset, so a reset of one side makes no
+       edge, and pulses are dropped while either side is in reset
+   * - ``handshake_sync``
+     - four-phase request and acknowledge, two flops each way, data held
+       from the request until the acknowledge
+     - request, acknowledge and data have no reset, so a reset of one side
+       leaves a legal phase, ``src_ready`` comes from a flop cleared by the
+       source reset, and no ``dst_valid`` is raised in reset
+   * - ``config_sync``
+     - ``handshake_sync`` of the whole value, repeated
+     - the destination holds the reset value until the first value arrives
+       (``dst_loaded``)
+   * - ``stat_mirror``
+     - one counter at a time, toggle request and acknowledge, two flops each
+       way, index and value held until the acknowledge and captured into
+       ``dec_clk`` registers
+     - a request met during the source reset is acknowledged without a
+       write, and the words read ``STALE``
+   * - ``event_sync``
+     - ``handshake_sync`` of 29 bits (flag, unit, code, frame)
+     - events met in reset or on a busy handshake are dropped and flagged
+   * - ``async_fifo``
+     - Gray pointers through ``sync_bit``, or in commit mode the committed
+       pointer as one value through a four-phase handshake
+     - pointers have no reset. A write side in reset drops its uncommitted
+       words and takes words again four clocks after its release, and a read
+       side discards every visible entry (specification, section
+       Asynchronous FIFO)
 
 Resets
 ------

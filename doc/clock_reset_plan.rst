@@ -287,11 +287,10 @@ Reset copies
 The ``mem_clk`` reset reaches several thousand flip-flops spread over the
 die. On the place and route of commit c514a3c the single net from the
 synchronizer took 6.5 ns into the wavelet on seed 1 (record of that run).
-Since commit 84384fd each
-large unit therefore takes its own copy (``reset_copy``), one register
-asserted with the root and released one edge after it, and the rest of the
-domain shares one more copy. Every part of the domain leaves reset in the
-same cycle.
+Since commit 84384fd each large unit therefore takes its own copy
+(``reset_copy``), one register asserted with the root and released one edge
+after it, and the rest of the domain shares one more copy. Every part of the
+domain leaves reset in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -308,8 +307,9 @@ same cycle.
      - ``sram_ctrl`` of SRAM A and of SRAM B
    * - ``u_mem_reset``
      - ``tick_gen``, the ``mem_clk`` sides of every FIFO, handshake, pulse
-       synchronizer, counter mirror and event crossing, the ``mem_clk`` sides
-       of both bridges, and the ``mem_clk`` reset flag into ``pix_clk``
+       and level synchronizer, counter mirror and event crossing, the
+       ``mem_clk`` sides of both bridges, and the ``mem_clk`` reset flag into
+       ``pix_clk``
 
 ``flow/synth.sh`` keeps the hierarchy of every ``reset_copy`` instance, so
 yosys cannot merge the six registers, which have equal inputs, into one

@@ -875,8 +875,10 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - UDP port of the status replies
 
 A read of an unused address returns zero. The counters of a port count from
-its own reset, except ``RX_LINK_DROPS``, and the merge, frame, decoder and
-parser counters from the ``mem_clk`` reset.
+its own reset, ``RX_LINK_DROPS`` from the board reset, and the merge, frame,
+parity, decoder and parser counters from the ``mem_clk`` reset. A ``pix_clk``
+reset counts the frame on the video port as sent. No other reset changes a
+counter.
 
 Resets
 ------

@@ -877,8 +877,8 @@ bits wide, count up from zero after the reset of their domain and saturate.
 A read of an unused address returns zero. The counters of a port count from
 its own reset, ``RX_LINK_DROPS`` from the board reset, and the merge, frame,
 parity, decoder and parser counters from the ``mem_clk`` reset. A ``pix_clk``
-reset counts the frame on the video port as sent. No other reset changes a
-counter.
+reset counts the frame on the video port as sent, and the board reset clears
+every counter. No other reset changes one.
 
 Resets
 ------

@@ -5527,8 +5527,12 @@ Changes still open
 - Model, counters it does not predict. The model gives no value for the port
   counters after a port reset, for ``FRAMES_SKIPPED`` and ``LATENCY_MAX`` after
   a ``mem_clk`` reset, for ``LATENCY_LAST`` at all, and for any counter after a
-  board reset. Every other row of section Counters at each reset agrees with
-  the model.
+  board reset, and it has no error log, interrupts or status replies. The
+  rows it does predict agree with section Counters at each reset: the port
+  counters go on through a ``mem_clk``, ``pix_clk`` or ``tx_clk`` reset, the
+  merge, frame and decoder counters are cleared by a ``mem_clk`` reset and
+  kept through a port reset, and the frame on the raster is counted as sent
+  at a ``pix_clk`` reset and not counted at a ``mem_clk`` reset.
 - Text, tier-1 cycles per frame. Section Figures gives 39.63 M decoder
   cycles per noisy frame under the cycle rules of the model of commit
   6a5ce19. The model of commit 9d841ff gives 33.82 M (record of the decoder

@@ -698,7 +698,9 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``RX_TRUNCATED``
      - RO
      - 0
-     - frames cut off by a link fault or a port reset
+     - IPv4 frames that end before the length their header gives, such as a
+       frame cut off by a link fault. A frame cut off by a reset of the port
+       is not counted, because the reset clears the counters
    * - 0x15 + 0x10 p
      - ``RX_OVERFLOW``
      - RO

@@ -5489,6 +5489,12 @@ Settled
   meaning stays, made exact: every ring word that the parser or a decoder
   reads with at least one lane failing parity counts once per read, in
   ``dec_clk``, cleared with the decode work. The RTL must change (below).
+- ``RX_TRUNCATED``. The interface note counted frames cut off by a link fault
+  or a port reset. The port counts a frame whose EtherType and IPv4 total
+  length were seen and that ends short of that length (section
+  Classification and counters), and a frame cut by a port reset is never
+  seen, because the reset clears the counters. The interface note now gives
+  the RTL's rule.
 - ``RX_LINK_DROPS``. A user reads the register to find cable and PHY faults.
   A port disabled in ``CONTROL``, a PHY held in ``PHY_CONTROL`` or a soft
   reset of the port is the controller's own action and must not count. The

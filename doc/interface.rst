@@ -683,7 +683,7 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``RX_FCS_ERRORS``
      - RO
      - 0
-     - frames with a bad FCS or an RGMII error
+     - frames with a bad FCS, an RGMII error or a broken preamble
    * - 0x12 + 0x10 p
      - ``RX_FILTERED``
      - RO
@@ -693,7 +693,7 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``RX_CRC_ERRORS``
      - RO
      - 0
-     - datagrams with a bad payload CRC, magic, version or length
+     - datagrams with a bad payload CRC, magic, version, flags or length
    * - 0x14 + 0x10 p
      - ``RX_TRUNCATED``
      - RO

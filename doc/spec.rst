@@ -64,6 +64,14 @@ and 70% efficiency. A line-rate burst adds at most 31.25 M ring writes per
 second to SRAM B (one copy only, because duplicates are dropped before the
 write), which still fits next to the pixel and video traffic (92 M words/s).
 
+The SRAM B figure is the sum of the unrounded terms, 23.78 + 23.78 + 13.27 +
+13.27 = 74.10 M words/s. Summing the rounded terms gives 74.2 M, which is the
+figure of the architecture plan, and we keep 74.1 M. The controller's own
+worst case is below 70% efficiency. It leaves one idle cycle between a read
+and a write that follows it, which happens at most once per two requests, so
+it carries at least 150 x 2/3 = 100 M words/s. That still covers 74.1 M,
+71.6 M and the 92.1 M of a line-rate burst.
+
 
 Unit interfaces
 ---------------
@@ -556,7 +564,8 @@ and 2,048 words would take four. At line rate a datagram arrives every
 12.3 us (1,538 bytes of wire time), while the merge takes 2.5 us (368 words
 at 150 MHz) plus its SRAM B waits to take one out. In line-rate bursts of the
 top-level bench a slot took 3.0 to 6.8 us, because the ring writer shares
-SRAM B with the video reads, the ring reads and the pixel writes. The FIFO
+SRAM B with the video reads, the ring reads and the pixel writes (record of
+the receive FIFO overflow, RTL of commit 75da563). The FIFO
 therefore only fills while the merge stalls on the window or on an
 unreleased slot.
 
@@ -1161,12 +1170,13 @@ width and height in SIZ, and both must be multiples of 256 from 256 to 1536
        (HL, LH, HH) at every level, each shifted left by 3
 
 With two guard bits ``Mb`` (guard bits + exponent - 1) is 13 for LL, 14 for
-HL and LH and 15 for HH. One guard bit was not enough. The L1 norm of the
+HL and LH and 15 for HH. One guard bit would not be enough. The L1 norm of the
 analysis response times 2,048 bounds a coefficient at 5,832 in LL3, 9,504 in
 level-3 HL and LH and 8,320 in level-2 HL and LH, above the 4,095 and 8,191
 that one guard bit allows. A full-scale 11 x 11 bead on a black tile goes past
 4,095 in LL3 at three of its eight positions, up to 4,391
-(``codec_guard_margin``). With two guard bits the smallest margin is 2,359 (LL3). The bound is at most
+(``codec_guard_margin``, model of commit 9d841ff). With two guard bits the
+smallest margin is 2,359 (LL3). The bound is at most
 15,488 in every HH band, below 2^14, so no 12-bit image reaches the 15th HH
 plane. A code-block codes at most 14 planes, which keeps the decoder's 14
 magnitude bits a sample and its 40 pass lengths (1 + 3 x 13) a record.
@@ -1175,10 +1185,9 @@ The coefficient word keeps its 18 bits: a sign and 17 magnitude bits, made of
 12 data bits, 4 growth bits and one guard bit. The largest ``Mb`` is 15
 (12 data bits, 2 bits of HH gain and the second guard bit), and a decoded
 magnitude with its reconstruction midpoint stays below 2^15, so two of the 17
-bits are spare. The change costs no tier-1 cycle, because a block codes the
-same planes and passes as before, with a zero bit-plane count one higher. On
-the six frames of ``tests/cases`` the tier-1 cycle counts are unchanged, and
-each codestream grows by 1 to 10 bytes of tag-tree bits.
+bits are spare. A block codes the same planes and passes with either guard
+bit count, with a zero bit-plane count one higher, so the second guard bit
+costs no tier-1 cycle.
 
 The outcomes are:
 
@@ -1558,8 +1567,8 @@ Parser and dispatcher counters and events
        ``TILES_DAMAGED`` (section Register sources)
 
 These counters start from zero when the parser and the dispatcher leave
-reset, which a ``mem_clk`` reset alone also causes (section Resets of one
-domain).
+reset, which a ``mem_clk`` reset alone also causes (section Counters at each
+reset).
 
 .. list-table::
    :header-rows: 1
@@ -2191,9 +2200,8 @@ Throughput
 Level 1 is the slowest engine. It runs 2 + (2M + 2) * 2M beats per tile with
 M = 128, which is 66,050 beats at one beat per cycle. The other two levels
 run in parallel with it. The bench of ``idwt53`` gives the cycles below on
-commit 0a88ad5, after the timing changes of the mem_clk units (commit f0de1aa
-gave 66,793 to 66,796 and 71,967 to 72,301, record of the wavelet cycles,
-``runs/2026-12-21-wavelet-throughput.rst``).
+commit 9d841ff, whose wavelet is that of commit c514a3c (record of the
+wavelet cycles, ``runs/2026-12-21-wavelet-throughput.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -2202,10 +2210,10 @@ gave 66,793 to 66,796 and 71,967 to 72,301, record of the wavelet cycles,
      - Cycles per tile
      - Time at 150 MHz
    * - memories always ready, latency 2 to 6 cycles
-     - 66,793 to 66,797
+     - 66,795 to 66,797
      - 0.445 ms
    * - read port ready 60%, write port ready 50%, latency 2 to 14 cycles
-     - 72,021 to 72,335
+     - 72,015 to 72,270
      - 0.482 ms
 
 A frame of 36 tiles takes 2.40 M cycles in the first case, 16.0 ms, against
@@ -2354,7 +2362,9 @@ Raster
    * - Item
      - Rule
    * - Line length
-     - ``VID_HTOTAL``, raised to W + 64 if smaller, taken at each line start
+     - ``VID_HTOTAL``, raised to W + 64 if smaller, taken at line 0 and at
+       the end of each blanking line for the next line, so the active lines,
+       the trailer line and the first blanking line keep the length of line 0
    * - HSYNC
      - clocks HTOTAL - 48 to HTOTAL - 17 (1,552 to 1,583 at 1,600)
    * - DE
@@ -2363,7 +2373,7 @@ Raster
      - blanking lines 4 to 7, counted from the end of the trailer line or from
        the reset
    * - Blanking
-     - at least ``VID_VBLANK`` lines, raised to 12 if smaller
+     - at least ``VID_VBLANK`` lines (bits 7 to 0), raised to 12 if smaller
 
 The raster stays in blanking until it holds a frame header. The header is
 two FIFO words, marked by bit 12: {``tiles_wide``, ``tiles_high``, frame
@@ -2375,10 +2385,10 @@ header was taken and after at least ``VID_VBLANK`` blanking lines.
 ``VID_VBLANK`` - 2 on, so a swap at that point gives exactly ``VID_VBLANK``
 blanking lines.
 
-The interface note has line 0 begin at the next line start after the swap.
-We read the swap as complete when the header and the start of line 0 are in
-the line FIFO, which is why line 0 waits one full line after the header. The
-system model follows the same rule.
+Line 0 waits one full line after the header, so that the reader has put the
+whole of line 0 into the line FIFO before it is sent (section Line FIFO
+depth). The wait adds at most one line to the latency, 20.48 us at 1,600
+clocks, which ``GUARD_TICKS`` covers. The system model follows the same rule.
 
 During DE the raster takes one word per clock. A missing word is sent as
 zero, the first per frame raises event 0x10, and the frame goes on. The words
@@ -2458,10 +2468,10 @@ Pixel end resources
 on, against the 12 block RAMs of its budget, and the line FIFO takes one more.
 No unit of the pixel end uses a multiplier. The logic of ``idwt53`` and of
 ``frame_seq`` with ``video_out`` is over the estimates of the resource table.
-Out of context ``idwt53`` reaches 208.3 MHz and ``frame_seq`` 202.6 MHz
-against their 200 MHz targets (record of the out-of-context timing of
-2026-12-21). The earlier runs are in
-``runs/2026-12-20-pixel-end-timing.rst``.
+Out of context ``idwt53`` reaches 208.3 MHz on commit db3c201 and
+``frame_seq`` 202.6 MHz on commit 68951e3, against their 200 MHz targets
+(record of the out-of-context runs, ``runs/2026-12-21-out-of-context.rst``).
+The earlier runs are in ``runs/2026-12-20-pixel-end-timing.rst``.
 
 Status replies
 --------------
@@ -2689,7 +2699,7 @@ Register sources
    * - 0x34
      - none
      - reads 0, because neither the parser nor the decoders report parity
-       errors
+       errors yet (section Open)
 
 The mirrored words are kept in a block RAM of ``reg_bus``, two DP16KD in
 18-bit mode on ``dec_clk`` without output register, addressed by bits 5 to 0
@@ -2736,7 +2746,9 @@ in-band ``link_up`` of the port falls. A fall is taken only after the port has
 been out of reset for 16 cycles, because the port reset itself clears
 ``link_up``. ``RX_LINK_DROPS`` counts the rising edges of
 ``rx_port_in_reset`` in ``dec_clk`` from the board reset, so it counts clock
-stops, link losses, disabled ports and soft resets of the port alike.
+stops, link losses, disabled ports and soft resets of the port alike. The
+interface note counts only clock stops and link losses, and the RTL change
+is open (section Open).
 
 Error log
 ~~~~~~~~~
@@ -2823,9 +2835,12 @@ Resets
 ~~~~~~
 
 Every domain has one reset, asserted asynchronously and released after three edges of its own clock
-(``sync_reset``). A reset that is requested while its clock runs is first brought into that domain, so its
-assertion also falls just after a clock edge. Only a stopped receive clock, the board reset and a loss of
-PLL lock assert a reset with no relation to the clock.
+(``sync_reset``). In ``mem_clk`` the merge, the wavelet, the frame sequencer and each SRAM controller take
+their own copy of it (``reset_copy``, one register released one edge after the root), and the rest of the
+domain shares one more, so the whole domain leaves reset in the same cycle, four edges after its request
+ends. The clock and reset plan lists the copies and their loads. A reset that is requested while its clock
+runs is first brought into that domain, so its assertion also falls just after a clock edge. Only a stopped
+receive clock, the board reset and a loss of PLL lock assert a reset with no relation to the clock.
 
 .. list-table::
    :header-rows: 1
@@ -2835,12 +2850,15 @@ PLL lock assert a reset with no relation to the clock.
      - Released
    * - all
      - ``reset_n`` low or PLL0 out of lock
-     - per domain, three edges after both are good
+     - per domain, three edges after both are good, four in ``mem_clk``
    * - ``dec_clk``
      - the reset of all domains only
      - three ``dec_clk`` edges
-   * - ``mem_clk``, ``tx_clk``
-     - ``SOFT_RESET`` bit 2 or 4, held 32 cycles of the domain
+   * - ``mem_clk``
+     - ``SOFT_RESET`` bit 2, held 32 ``mem_clk`` cycles
+     - four edges after the hold
+   * - ``tx_clk``
+     - ``SOFT_RESET`` bit 4, held 32 ``tx_clk`` cycles
      - three edges after the hold
    * - ``pix_clk``
      - ``SOFT_RESET`` bit 3, PLL1 out of lock
@@ -2957,6 +2975,106 @@ board reset, when every buffer is already free. The decode work reset
 dispatcher and the decoders also leave reset 64 ``dec_clk`` cycles after the
 ``mem_clk`` reset ends, and the dispatcher then needs its own 64 cycles to set
 its lap bits before it takes an event.
+
+Counters at each reset
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every counter is cleared by the reset of the logic that counts it and by no
+other reset. The table gives each register on a reset of each domain alone.
+``dec_clk`` is reset only with every other domain, so its column is the board
+reset (``reset_n`` or PLL0 lock). A mirrored word reads ``STALE``
+(0x80000000) from the cycle in which ``dec_clk`` sees its source in reset
+until the first update of the word after the reset, and from then on counts
+from zero. A word counted in ``dec_clk`` never reads ``STALE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 14 8 22
+
+   * - Registers
+     - Own receive port
+     - ``mem_clk``
+     - ``pix_clk``
+     - ``tx_clk``
+     - Board reset
+   * - 0x10 to 0x15, 0x20 to 0x25 (``RX_FRAMES`` to ``RX_OVERFLOW``)
+     - cleared, ``STALE`` while the port is in reset and until the first
+       update after it
+     - unchanged, the port keeps counting
+     - unchanged
+     - unchanged
+     - cleared, ``STALE`` until the first update
+   * - 0x16, 0x26 (``RX_LINK_DROPS``)
+     - one added at the entry into reset
+     - unchanged
+     - unchanged
+     - unchanged
+     - cleared, and the port resets that it starts are not counted
+   * - 0x30 to 0x33, 0x35 (``MERGE_*``)
+     - unchanged, the committed datagrams of the port are counted as they
+       are merged
+     - cleared, ``STALE`` until the first update
+     - unchanged
+     - unchanged
+     - cleared, ``STALE`` until the first update
+   * - 0x34 (``MERGE_PARITY``)
+     - reads 0
+     - reads 0
+     - reads 0
+     - reads 0
+     - reads 0
+   * - 0x36, 0x37 (``MERGE_READ_SEQ``, ``MERGE_STREAM``)
+     - unchanged
+     - ``STALE``, then 0 and unlocked until the merge syncs
+     - unchanged
+     - unchanged
+     - as ``mem_clk``
+   * - 0x40, 0x41, 0x43 (``FRAMES_OUT``, ``FRAMES_DEGRADED``,
+       ``TILES_DAMAGED``)
+     - unchanged
+     - cleared, ``STALE`` until the first update, the frame on the raster
+       not counted
+     - the front frame is released and counted as sent, with its degraded
+       flag and damaged tiles
+     - unchanged
+     - cleared, ``STALE`` until the first update
+   * - 0x42, 0x48, 0x49 (``FRAMES_SKIPPED``, ``LATENCY_LAST``,
+       ``LATENCY_MAX``)
+     - unchanged
+     - cleared, ``STALE`` until the first update
+     - unchanged
+     - unchanged
+     - cleared, ``STALE`` until the first update
+   * - 0x44 to 0x47 (``BLOCKS_*``, ``PARSER_*``)
+     - unchanged
+     - read 0 while the decode work is held in reset (section Tile buffers
+       after a ``mem_clk`` reset), then count from zero
+     - unchanged
+     - unchanged
+     - cleared
+   * - ``ERROR_LOG`` entries, ``ERROR_LOG_COUNT``, ``IRQ_STATUS``
+     - unchanged
+     - unchanged, events of the reset domain stop
+     - unchanged
+     - unchanged
+     - cleared
+   * - trailer counts since the previous trailer (lost datagrams, skipped
+       frames and their numbers)
+     - unchanged
+     - cleared with ``MERGE_LOST`` and ``FRAMES_SKIPPED``
+     - unchanged
+     - unchanged
+     - cleared
+   * - IPv4 identification of the status replies
+     - unchanged
+     - unchanged
+     - unchanged
+     - cleared
+     - cleared
+
+A reset of one receive port leaves the registers of the other port
+unchanged. Section Open lists where the model disagrees with this table and the
+RTL changes decided for ``MERGE_PARITY`` and ``RX_LINK_DROPS``.
 
 Asynchronous FIFO
 ~~~~~~~~~~~~~~~~~
@@ -3139,7 +3257,7 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
      - none
    * - ``dec_clk``
      - ``pix_clk``
-     - ``VID_HTOTAL`` and ``VID_VBLANK`` (21 bits)
+     - ``VID_HTOTAL``, ``VID_VBLANK`` and the video enable (22 bits)
      - ``config_sync``
      - ``handshake_sync``
      - held at least two ``pix_clk`` edges before capture (25.6 ns)
@@ -3212,11 +3330,13 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
      - 5.5 ns
 
 The routed delay of each crossing's worst path is reported per clock pair
-by ``flow/timing_report.py``. On the first full place and route every pair
-stays inside the period of its destination clock, and ``sram_rd_clk`` to
-``mem_clk`` is 1.38 ns on seed 3 against its limit of 5.5 ns (record of the
-first full place and route, commit 4f88e73). The first routed delays, on a
-top level with stub units, are in ``runs/2026-12-20-platform-timing.rst``.
+by ``flow/timing_report.py``, and ``flow/crossings.py`` checks every crossing
+path of the netlist against its synchronizer and its bound. On the place and
+route of commit c514a3c it found no unsynchronized crossing and no bus over
+its bound on any of the four seeds, and ``sram_rd_clk`` to ``mem_clk`` was
+1.33 to 1.49 ns against its limit of 5.5 ns (record of the place and route
+of commit c514a3c, ``runs/2026-12-21-pnr-c514a3c.rst``). The worst routed
+delay of each clock pair is listed in the clock and reset plan.
 
 Other interfaces
 ~~~~~~~~~~~~~~~~
@@ -3285,25 +3405,25 @@ the records of the platform timing runs and of the out-of-context runs.
 Resources
 ---------
 
-The design fits the device. The place and route of commit ec10e2d packs to
-79,156 of the 83,640 logic cells (94.6%) with 138 of the 208 DP16KD (record of
-the place and route after the timing changes, ``runs/2026-12-21-full-pnr.rst``).
+The design fits the device. The place and route of commit c514a3c packs to
+79,379 of the 83,640 logic cells (94.9%) with 138 of the 208 DP16KD (record of
+the place and route of commit c514a3c, ``runs/2026-12-21-pnr-c514a3c.rst``).
 Logic use is reported and not judged, because the requirements limit block
-RAM to under 74% of the device and give logic only as estimates. The first
-full place and route (commit 4f88e73) had 74,789 cells; the faster decoder
-adds about 1,970 and the buffered bridge ports about 1,700. At this fill a
-seed takes about 100 minutes to place and route.
+RAM to under 74% of the device and give logic only as estimates. At this fill
+a seed takes about 65 minutes to place and route.
 
 The block RAM count is derived as follows. Each decoder takes seven DP16KD,
 so the sixteen take 112, and the rest of the design takes 26. The 138 are
 66% of the device, inside the limit of 153 (74% of 208 is 153.9).
 
-On the run of commit ec10e2d ``dec_clk`` reached 94.2 MHz on seed 1 and 87.0
-to 93.6 MHz on seeds 2 to 4 against 93.75 MHz, and ``mem_clk`` 86.4 to 111.2
-MHz against 150 MHz, with both receive clocks, ``tx_clk`` and ``pix_clk`` met
-and no hold violation on any seed. The first full run reached 68.8 to 73.2 MHz
-and 93.5 to 105.9 MHz. The earlier fit runs and the share of each unit are in the record
-of the full-design fit runs (``runs/2026-12-20-full-design-fit.rst``).
+On that run ``dec_clk`` reached 77.9 to 93.1 MHz against 93.75 MHz and
+``mem_clk`` 120.0 to 130.7 MHz against 150 MHz on the four seeds.
+``rgmii_a_rxc`` missed 125 MHz on seeds 2 and 3 (121.6 and 114.5 MHz),
+``rgmii_b_rxc``, ``tx_clk`` and ``pix_clk`` were met on every seed, and no
+seed had a hold violation. The earlier runs are in their records, listed in
+the record of the specification history
+(``runs/2026-12-21-specification-history.rst``), and the share of each unit
+is in the record of the full-design fit runs.
 
 Packing faults
 ~~~~~~~~~~~~~~
@@ -3386,7 +3506,8 @@ comment.
 
 The compression ratios below are 1.5 bytes per sample against the encoder's
 codestream size, as the mean of frames 0 and 1 at seed 1
-(``envelope_run --size WxH --frames 2 --cycles-only``).
+(``envelope_run --size WxH --frames 2 --cycles-only``, model of commit
+9d841ff, record of the specification history).
 
 .. list-table::
    :header-rows: 1
@@ -3936,16 +4057,17 @@ Limits of the profile
 
 - The 15th HH plane is never coded, and the parser refuses a block that
   would code it. The worst 12-bit image found reaches 15,484 in HH3
-  (``codec_guard_margin``), 899 below 2^14. The L1 bound of 15,488 leaves out
+  (``codec_guard_margin``), 900 below 2^14. The L1 bound of 15,488 leaves out
   the rounding of the lifting steps. No bound on that rounding was derived,
   but every reached value lies within 4 of its L1 bound.
-- The MQ termination check lets about 5% of corrupted random segments through
+- The MQ termination check lets 5.0% of corrupted random segments through
   (2,000,000 valid and 483,586 corrupted segments, ``codec_mq_test 2000000``).
   On tier-1 passes of scene blocks (``codec_t1_test 400``), one corrupted byte
-  escaped every check in 1.05% of MQ significance and refinement passes,
-  0.01% of cleanup passes and 64.7% of raw passes. A raw bit error that keeps
-  the length and padding is invisible, which is why the payload CRC and ring
-  parity exist.
+  escaped every check in 1.19% of MQ significance and refinement passes,
+  0.02% of cleanup passes and 65.1% of raw passes. Both runs are of the
+  model of commit 9d841ff (record of the specification history). A raw bit
+  error that keeps the length and padding is invisible, which is why the
+  payload CRC and ring parity exist.
 - A scan-found SOP is placed by the slot's tile index when the SOT before it
   in the same slot was lost. The placement is never later than the true tile,
   and a packet placed too early can only enter a tile that already has an
@@ -4105,36 +4227,9 @@ Every case passes and both broken copies are caught, in 4 min 59 s for the
 whole target including generation and compilation (record of the model check,
 ``runs/2026-12-20-murphi.rst``, models of commit f0298a9).
 
-The pipeline cases were run again with the head restart, on one thread. On
-two threads ``make model`` then took 519 s in all, with 134 s for
-``messages_restart``, 68 s for ``messages_reset``, 123 s for
-``messages_reset_deep`` and 116 s for ``pipeline_restart``, and every case
-passed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - States
-     - Time
-     - Result
-   * - ``pipeline`` (no restart, FIFO depth 2)
-     - 184,592
-     - 12 s
-     - no error, liveness checked
-   * - ``pipeline_restart`` (FIFO depth 1)
-     - 2,351,990
-     - 149 s
-     - no error, liveness checked
-   * - broken copy ``pipeline_release_whole``, a new datagram that waits only
-       while every slot is held
-     - 31,336
-     - 1 s
-     - caught, "write into a slot the decoders still hold"
-   * - broken copy ``pipeline_forward_one``
-     - 4,595
-     - 0 s
-     - caught, "write into a slot the reader has not passed"
+The pipeline model was then given the head restart (commit 4ce1253). The
+runs of that model are in the record of the specification history, because
+no run record of them was kept.
 
 
 Counterexamples and testbench cases
@@ -4706,11 +4801,11 @@ a free core at seeds 701 and 702).
 Results
 ^^^^^^^
 
-The runs of the bench are in the record of the top-level bench runs
-(``runs/2026-12-20-top-bench.rst``). On commit 4b5e943 the whole list passed
-30 of its 37 scenarios, and the seven failures are the ones listed in
-``tb/top/known_misses.txt``. Line coverage of ``rtl/`` from the three CI
-scenarios was 90.2% on commit 6a5ce19, against the target of 90%.
+The runs of the bench, with the scenarios passed and the line coverage of
+each, are in the record of the top-level bench runs
+(``runs/2026-12-20-top-bench.rst``) and of the full-length runs
+(``runs/2026-12-21-full-length-runs.rst``). The scenarios that fail are
+listed with their measured causes in ``tb/top/known_misses.txt``.
 
 
 Not checked
@@ -5332,9 +5427,8 @@ Known weaknesses of the platform
 
 - nextpnr-ecp5 lists hold violations in its log only when there are some, so
   ``flow/timing_report.py`` takes a hold result from the log after routing
-  and fails when a listed violation has no count. The first full place and
-  route reported no hold violation on any of its four seeds (record of the
-  first full place and route, commit 4f88e73).
+  and fails when a listed violation has no count. No seed of the place and
+  route of commit c514a3c reported a hold violation.
 - A bridge client sustains 0.80 requests a cycle on its own, because its
   16 requests in flight meet a read latency of 19 cycles. The cycle rules
   assume one coefficient write per cycle in the readout, so by arithmetic a
@@ -5352,28 +5446,110 @@ Known weaknesses of the platform
 Open
 ----
 
-The specification follows the RTL wherever two notes disagreed. The points
-below stay open, because the interface note, the model or a missing figure
-still disagrees with the RTL or leaves it unproved.
+Where two notes disagreed, the points below were settled. Each gives the
+decision and its arithmetic. Where the decision needs a change of the RTL,
+the model or a part figure, the change is listed under Changes still open
+and has not been made.
 
-- ``MERGE_PARITY``. The interface note counts ring words with a parity error
-  seen by the parser or a decoder. The RTL reads 0 at 0x34, because neither
-  the parser nor the decoders report parity errors (section Register
-  sources). A parity error still erases its byte or fails its pass, so the
-  tile is flagged, but the register does not count it.
-- ``RX_LINK_DROPS``. The interface note counts receive-clock stops and
-  link-down events. The RTL counts every entry of the port into reset, so a
-  port disabled in ``CONTROL`` and a soft reset of the port count as well
-  (section Link state and port resets).
-- Start of line 0. The interface note begins line 0 at the next line start
-  after the swap. The raster begins it at the first line start at least one
-  full line after the frame header was taken (section Raster), which can be
-  one line (20.48 us at 1,600 clocks) later. The 45 ms limit holds either
-  way, because ``GUARD_TICKS`` covers two lines.
-- Wavelet time in the model. The model takes 70,000 cycles per tile, up to
-  2,301 fewer than the RTL takes with stalled memories (section Throughput).
-  With stalled memories the model can therefore finish a frame up to
-  36 x 2,301 = 82,836 cycles, 0.55 ms at 150 MHz, early.
-- SRAM write followed by read. The budget has no tCLZ, and a part with a tCLZ
-  below 3.93 ns drives the bus while the FPGA still does (section External
-  SRAMs).
+Settled
+~~~~~~~
+
+- SRAM B load. The loads are 74.1 M words/s on SRAM B and 71.6 M on SRAM A
+  (section Rates and budgets). The 74.2 M of the architecture plan sums the
+  rounded terms. Both fit the requirement's 105 M words/s and the 100 M that
+  the controller carries when it inserts the most turnaround cycles.
+- Wavelet cycles. The RTL figures are those of section Throughput, from the
+  bench on commit 9d841ff: 66,795 to 66,797 cycles per tile with ideal
+  memories and 72,015 to 72,270 with stalled ones. The earlier figures
+  (72,021 to 72,335 on commit 0a88ad5, 71,967 to 72,301 on commit f0de1aa)
+  are in the record of the wavelet cycles. The model's figure is open below.
+- Start of line 0. The raster begins line 0 at the first line start that is
+  at least one full line after the frame header reached it and after at
+  least ``VID_VBLANK`` blanking lines. The interface note now states this
+  rule, because the wait lets the reader fill line 0 before it is sent. It
+  costs at most one line (20.48 us at 1,600 clocks), inside the 50 us of
+  ``GUARD_TICKS`` (5 ticks against two lines, 40.96 us).
+- Line length and the 45 ms limit. ``GUARD_TICKS`` covers two lines from the
+  swap to line 0 only while a line lasts at most 25 us, that is
+  ``VID_HTOTAL`` up to 1,953 clocks. A raster of 1,560 lines at the
+  detector's 33.33 ms needs at most 33.33 ms x 78.125 MHz / 1,560 = 1,669
+  clocks a line anyway, so the interface note limits ``VID_HTOTAL`` to
+  1,953 and no RTL change is needed.
+- Frame reports to ``tx_clk``. The report crosses from ``mem_clk`` through one
+  ``handshake_sync`` of 150 bits (16 frame, 2 flags, 36 damage and four 24-bit
+  counts), whose ready is not used. Two reports are at least ten blanking
+  lines apart, 41 us at the shortest legal line of 320 clocks, because a
+  frame is released at the end of its trailer line or at a ``pix_clk`` reset,
+  and the next swap waits for ``raster_ready`` at blanking line
+  ``VID_VBLANK`` - 2. The handshake takes a few cycles of each clock and two
+  replies take 2 x 101 x 8 ns = 1.6 us, so no report meets a busy handshake
+  and at most one waits in ``tx_clk``. The live links cross from ``dec_clk``
+  through a ``sync_bit`` each, not from ``mem_clk`` as the clock and reset
+  plan had it.
+- ``MERGE_PARITY``. A user reads the register to find a fault of SRAM B or its
+  interface, which the tile flags alone do not show. The interface note's
+  meaning stays, made exact: every ring word that the parser or a decoder
+  reads with at least one lane failing parity counts once per read, in
+  ``dec_clk``, cleared with the decode work. The RTL must change (below).
+- ``RX_TRUNCATED``. The interface note counted frames cut off by a link fault
+  or a port reset. The port counts a frame whose EtherType and IPv4 total
+  length were seen and that ends short of that length (section
+  Classification and counters), and a frame cut by a port reset is never
+  seen, because the reset clears the counters. The interface note now gives
+  the RTL's rule.
+- ``RX_LINK_DROPS``. A user reads the register to find cable and PHY faults.
+  A port disabled in ``CONTROL``, a PHY held in ``PHY_CONTROL`` or a soft
+  reset of the port is the controller's own action and must not count. The
+  interface note's meaning stays: one count for each stop of the receive
+  clock and for each in-band link loss that resets the port. The RTL must
+  change (below).
+
+Changes still open
+~~~~~~~~~~~~~~~~~~
+
+- RTL, ``MERGE_PARITY``. The parser and every decoder must report each ring
+  word they read with a lane failing parity, and a ``dec_clk`` counter must
+  add up to 17 reports a cycle (the parser and 16 decoders) and saturate at
+  2^31 - 1. Until then 0x34 reads 0 (section Register sources). A parity
+  error still erases its byte or fails its pass, so the tile is flagged.
+- RTL, ``RX_LINK_DROPS``. The count must take the rising edge of the clock
+  watch's stop (``STATUS`` bit 2 or 3 falling) and the in-band link loss that
+  the link state logic takes, instead of every entry of the port into reset
+  (section Link state and port resets). Until then a disabled port and a soft
+  reset of the port count as well.
+- Model, wavelet time. The model takes 70,000 ``mem_clk`` cycles per tile.
+  That is up to 72,270 - 70,000 = 2,270 fewer than the RTL with stalled
+  memories, so with stalls the model can finish a frame up to 36 x 2,270 =
+  81,720 cycles, 0.545 ms at 150 MHz, early, and 3,203 cycles a tile
+  late with ideal memories. The model must take the stalled figure of the
+  bench, so that it never shows a frame earlier than the RTL can.
+- Model, ``RX_LINK_DROPS``. The model sets the count to one at a link loss or
+  clock stop and clears it with the other port counters at every later port
+  reset, a soft reset included, so its value is never above one. The RTL
+  keeps it from the board reset. The model writes no line for a port that
+  was reset, so no scenario checks the value. After the RTL change above
+  the model must keep a running count and write it.
+- Model, ``MERGE_PARITY``. The model counts every erased byte of a slot when
+  it hands the slot to the parser, not the word reads of the decided rule,
+  and predicts the register only where no parity error is injected.
+- Model, counters it does not predict. The model gives no value for the port
+  counters after a port reset, for ``FRAMES_SKIPPED`` and ``LATENCY_MAX`` after
+  a ``mem_clk`` reset, for ``LATENCY_LAST`` at all, and for any counter after a
+  board reset, and it has no error log, interrupts or status replies. The
+  rows it does predict agree with section Counters at each reset: the port
+  counters go on through a ``mem_clk``, ``pix_clk`` or ``tx_clk`` reset, the
+  merge, frame and decoder counters are cleared by a ``mem_clk`` reset and
+  kept through a port reset, and the frame on the raster is counted as sent
+  at a ``pix_clk`` reset and not counted at a ``mem_clk`` reset.
+- Text, tier-1 cycles per frame. Section Figures gives 39.63 M decoder
+  cycles per noisy frame under the cycle rules of the model of commit
+  6a5ce19. The model of commit 9d841ff gives 33.82 M (record of the decoder
+  cycle budget, and the run in the record of the specification history),
+  and the full-length runs gave 42.5 to 43.0 M ``done_cycles`` a noisy frame
+  against the 40 M budget (record of the decoder cycle budget). The section
+  must be brought up to date together with the decoder's cycle rules.
+- Part figure, SRAM write followed by read. The budget has no tCLZ, and a
+  part with a tCLZ below 3.93 ns drives the bus while the FPGA still does
+  (section External SRAMs). An idle cycle in this direction too would cost
+  up to one slot per request, 2 x 74.1 = 148.2 M slots/s on SRAM B, against
+  the 148.4 M that section gives from the rounded 74.2 M.

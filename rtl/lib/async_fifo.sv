@@ -54,7 +54,8 @@ module async_fifo #(
   ptr_t flush_target  = '0;
   logic flushing      = 1'b1;
   logic [3:0] wr_settle = '0;
-  logic [3:0] rd_settle = '0;
+  logic [2:0] rd_settle = '0;
+  logic rd_hold_q     = 1'b1;
   ptr_t rd_ptr_wr     = '0;
   logic full_q        = 1'b0;
   ptr_t free_q        = ptr_t'(DEPTH);
@@ -170,10 +171,16 @@ module async_fifo #(
 
   // The reset level is also sampled on purpose, see the note on wr_settle.
   /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge rd_clk) rd_settle <= {rd_settle[2:0], rd_rst_n};
+  always_ff @(posedge rd_clk) rd_settle <= {rd_settle[1:0], rd_rst_n};
   /* verilator lint_on SYNCASYNCNET */
 
-  assign rd_hold = !(&rd_settle);
+  // The last settle stage is the hold itself, so the read issue and every
+  // RAM read enable see a register and not the AND of the chain.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge rd_clk) rd_hold_q <= !(&{rd_settle, rd_rst_n});
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign rd_hold = rd_hold_q;
 
   // A read-side reset flushes every entry that was visible when it ended.
   // The target follows the write pointer until then, so the flush never

@@ -194,16 +194,17 @@ module clock_reset #(
       .clk(mem_clk), .rst_n(mem_base_n), .d(rx_rst[p]), .q(rx_rst_mem_n)
     );
 
-    assign rx_in_reset[p] = hold || !rx_rst_mem_n;
-
-    // The synchronizer takes a registered copy, because the OR of two
-    // registers could glitch into it.
+    // The merge and the synchronizer take a registered copy. The merge sits
+    // far from here, and the OR of two registers could glitch into the
+    // synchronizer.
     logic in_reset_q;
 
     always_ff @(posedge mem_clk or negedge mem_base_n) begin
       if (!mem_base_n) in_reset_q <= 1'b1;
-      else             in_reset_q <= rx_in_reset[p];
+      else             in_reset_q <= hold || !rx_rst_mem_n;
     end
+
+    assign rx_in_reset[p] = in_reset_q;
 
     sync_bit u_running (.clk(dec_clk), .rst_n(dec_rst_n), .d(!dead), .q(rx_clock_running[p]));
     sync_bit #(.RESET_VALUE(1'b1)) u_in_reset (

@@ -85,11 +85,12 @@ module t1_fetch (
   end
 
   // WORD FIFO
-  // The block RAM reads one cycle ahead at the pointer the head load leaves,
-  // so a word written in the last cycle is not readable yet and waits one
-  // cycle when the queue holds nothing else.
-  (* ram_style = "block", no_rw_check *) logic [35:0] fifo [DEPTH];
-  logic [35:0] next_word_q;
+  // LUT RAM read at the registered pointer, so the late byte pop reaches only
+  // register enables and never a RAM address. A word written in the last
+  // cycle still waits one cycle when the queue holds nothing else, which
+  // keeps the cycle count of the earlier block RAM queue.
+  (* ram_style = "distributed" *) logic [35:0] fifo [DEPTH];
+  logic [35:0] next_word;
   logic [3:0]  rd_next_q;      // rd_ptr_q + 1
   logic        fresh_q;        // a word was written in the last cycle
   logic [3:0]  wr_ptr_q;
@@ -123,8 +124,9 @@ module t1_fetch (
 
   always_ff @(posedge clk) begin
     if (accept) fifo[wr_ptr_q] <= b_rsp_rdata;
-    next_word_q <= fifo[head_load ? rd_next_q : rd_ptr_q];
   end
+
+  assign next_word = fifo[rd_ptr_q];
 
   assign out_valid  = head_valid_q;
   assign out_byte   = lane_bits[7:0];
@@ -162,9 +164,9 @@ module t1_fetch (
         else           words_q <= accept ? words_q + 5'd1 : words_q;
         if (accept) wr_ptr_q <= wr_ptr_q + 4'd1;
         if (head_load) begin
-          head_q <= next_word_q;
+          head_q <= next_word;
           for (int i = 0; i < 4; i++)
-            head_marker_q[i] <= next_word_q[9 * (3 - i) +: 8] > 8'h8F;
+            head_marker_q[i] <= next_word[9 * (3 - i) +: 8] > 8'h8F;
           rd_ptr_q <= rd_next_q;
           rd_next_q <= rd_next_q + 4'd1;
         end

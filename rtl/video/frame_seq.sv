@@ -249,16 +249,26 @@ module frame_seq #(
   assign tile_grant_discard = grant_discard;
   assign tile_grant_buffer  = back_buffer;
 
-  // The grid mask is registered every cycle. idwt53 holds the tile fields
-  // through REQUEST, so the mask of the cycle before a grant is the mask of
-  // the granted tile, which the simulation check below confirms.
+  // The grid fields are registered here and the mask from them, because
+  // idwt53 sits far away on the die. idwt53 sets the fields at least two
+  // cycles before it asks and holds them through REQUEST, so the mask of
+  // the cycle before a grant is the mask of the granted tile, which the
+  // simulation check below confirms.
+  logic [2:0]  grid_wide_q, grid_high_q;
   logic [35:0] grid_mask_now;
+
+  always_ff @(posedge clk) begin
+    grid_wide_q <= tile_req_tiles_wide;
+    grid_high_q <= tile_req_tiles_high;
+  end
 
   always_comb begin
     for (int t = 0; t < 36; t++) grid_mask_now[t] = 6'(t) < tile_count(tile_req_tiles_wide, tile_req_tiles_high);
   end
 
-  always_ff @(posedge clk) grid_mask <= grid_mask_now;
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 36; t++) grid_mask[t] <= 6'(t) < tile_count(grid_wide_q, grid_high_q);
+  end
 
   // The unit's four-state run drives random inputs that break the request
   // protocol, so it defines RANDOM_INPUTS and leaves the check out.

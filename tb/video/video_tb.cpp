@@ -85,6 +85,7 @@ struct Bench {
     size_t plan = 0, tile = 0;
     enum { WAIT, REQUEST, WRITING } stub = WAIT;
     uint64_t stub_until = 0;
+    uint64_t fields_from = 0;  // first cycle the current tile's fields were driven
     uint32_t lost_datagrams = 0;
 
     // Resets
@@ -159,6 +160,7 @@ struct Bench {
                     tile = 0;
                 }
                 stub = WAIT;
+                fields_from = 0;
             }
             return;
         }
@@ -178,16 +180,11 @@ struct Bench {
 
         if (plan >= plans.size()) return;
         FramePlan& f = plans[plan];
-        if (stub == WAIT && mem_cycle >= f.ready_cycle && mem_cycle >= stub_until) stub = REQUEST;
-        if (stub == WRITING && mem_cycle >= stub_until) {
-            t->tile_written = 1;
-            if (!f.report && f.tiles[tile].last) f.stamp = tick();
-            f.written.insert(f.tiles[tile].index);
-            next_tile();
-        }
-        if (stub == REQUEST) {
+        // Like idwt53, the stub sets the tile fields at least two cycles
+        // before it asks, and the sequencer relies on that.
+        if (stub == WAIT || stub == REQUEST) {
             const Tile& tl = f.tiles[tile];
-            t->tile_req_valid = 1;
+            if (fields_from == 0) fields_from = mem_cycle;
             t->tile_req_frame = f.number;
             t->tile_req_tile = tl.index;
             t->tile_req_tiles_wide = f.wide;
@@ -198,12 +195,22 @@ struct Bench {
             t->tile_req_last = tl.last;
             t->tile_req_closed_by_loss = tl.closed;
         }
+        if (stub == WAIT && mem_cycle >= f.ready_cycle && mem_cycle >= stub_until && mem_cycle >= fields_from + 2)
+            stub = REQUEST;
+        if (stub == WRITING && mem_cycle >= stub_until) {
+            t->tile_written = 1;
+            if (!f.report && f.tiles[tile].last) f.stamp = tick();
+            f.written.insert(f.tiles[tile].index);
+            next_tile();
+        }
+        if (stub == REQUEST) t->tile_req_valid = 1;
     }
 
     void next_tile() {
         FramePlan& f = plans[plan];
         ++tile;
         stub = WAIT;
+        fields_from = 0;
         stub_until = mem_cycle + 4;
         if (int(tile) >= f.deliver) {
             ++plan;

@@ -25,7 +25,7 @@ parameters=${SYNTH_PARAMETERS:-}
 yosys -q -l "$out/synth.log" -p "read_slang $parameters --best-effort-hierarchy --empty-blackboxes \
     --top receiver_top $sources; \
   hierarchy -top receiver_top; \
-  setattr -mod -set keep_hierarchy 1 t1_decoder* idwt53* j2k_parser* path_merge* cb_dispatch* mem_bridge* reset_copy*; \
+  setattr -mod -set keep_hierarchy 1 t1_decoder* idwt53* j2k_parser* path_merge* cb_dispatch* mem_bridge* reset_copy* reg_copy*; \
   synth_ecp5 -nowidelut -top receiver_top -run :map_gates; \
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=10 %i; opt -fast; \
   synth_ecp5 -nowidelut -top receiver_top -run map_gates:; \

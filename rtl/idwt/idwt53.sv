@@ -77,6 +77,8 @@ module idwt53 (
   logic [5:0]  remainder;
   logic        fb_select;
   logic        start;
+  logic        start_next;
+  logic [2:0]  start_copy;   // start again for each level, placed near it
   logic        started;
   logic        reads_done;
   logic        writes_done;
@@ -120,7 +122,7 @@ module idwt53 (
       tile_req_closed_by_loss <= 1'b0;
     end else begin
       started <= state == RUN;
-      start   <= state == REQUEST && tile_grant && !tile_grant_discard;
+      start   <= start_next;
       gen_clear <= state == LOCATE && !locate_wait && !step_fits;
       running <= start || (running && !finish);
       case (state)
@@ -167,6 +169,14 @@ module idwt53 (
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // The start reaches three levels across the wavelet, so each level gets a
+  // register of its own.
+  assign start_next = state == REQUEST && tile_grant && !tile_grant_discard;
+
+  for (genvar g = 0; g < 3; g++) begin : g_start
+    reg_copy u_start (.clk(clk), .rst_n(rst_n), .d(start_next), .q(start_copy[g]));
   end
 
   // The next subtraction is prepared from registers, so a step only loads.
@@ -323,7 +333,7 @@ module idwt53 (
         row_end  <= 1'b0;
         more     <= 1'b1;
         busy     <= 1'b0;
-      end else if (start || gen_take[g]) begin
+      end else if (start_copy[g] || gen_take[g]) begin
         offset <= band_base | 15'({row, word});
         lost   <= block_lost;
         busy   <= more;
@@ -534,7 +544,7 @@ module idwt53 (
       if (!rst_n) begin
         reserved <= '0;
         credit   <= 1'b1;
-      end else if (start) begin
+      end else if (start_copy[g]) begin
         reserved <= '0;
         credit   <= 1'b1;
       end else begin
@@ -559,7 +569,7 @@ module idwt53 (
       .OUT_DEPTH(g == 2 ? PIX_DEPTH : LL_DEPTH)
     ) u_level (
       .clk(clk), .rst_n(rst_n),
-      .start(start), .done(level_done[g]),
+      .start(start_copy[g]), .done(level_done[g]),
       .word_head(word_head[g]), .word_empty(word_empty[g]), .word_pop(word_pop[g]),
       .ll_head(ll_head[g]), .ll_empty(ll_empty[g]), .ll_pop(ll_pop[g]),
       .out_valid(level_valid[g]), .out_data(level_data[g]),

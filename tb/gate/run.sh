@@ -12,7 +12,7 @@ test -f "$share/ecp5/cells_sim.v" || { echo "FAIL no ECP5 cell models under $sha
 case $unit in
   idwt)
     top=idwt53
-    sources="rtl/idwt/idwt53.sv rtl/idwt/idwt_level.sv rtl/idwt/idwt_fifo.sv rtl/idwt/idwt_skid.sv rtl/idwt/line_ram.sv"
+    sources="rtl/idwt/idwt53.sv rtl/idwt/idwt_level.sv rtl/idwt/idwt_fifo.sv rtl/idwt/idwt_skid.sv rtl/idwt/line_ram.sv rtl/lib/reg_copy.sv"
     bench="$root/tb/idwt/idwt53_tb.cpp $root/model/codec/dwt.cpp"
     runs=("+verilator+seed+7") ;;
   video)

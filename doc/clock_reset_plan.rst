@@ -123,12 +123,13 @@ period (record of the place and route after the timing changes).
      -
    * - ``dec_clk``
      - ``mem_clk``
-     - bridge request FIFOs (32 deep), tile job FIFO (63 x 16), release
+     - bridge request FIFOs (64 deep on SRAM A, 32 on B), tile job FIFO (63 x 16), release
        sequence (``handshake_sync``), ``link_down`` and soft resets
      - 0.92 ns
    * - ``mem_clk``
      - ``dec_clk``
-     - bridge response FIFOs, slot token FIFO (127 x 16), tile buffer
+     - bridge response FIFOs, write answer counts of the SRAM A bridges
+       (``sync_bit``), slot token FIFO (127 x 16), tile buffer
        return FIFO (3 x 16), counters (``stat_mirror``), error events
        (``event_sync``), interrupt pulses (``pulse_sync``), stream lock
      - 1.94 ns

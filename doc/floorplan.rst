@@ -59,9 +59,9 @@ Expected placement
   of the logic, so it takes the middle of the device across the block RAM
   rows at 46 and 70. The dispatcher and the parser sit next to it, because
   their job and event buses run to all sixteen decoders.
-- SRAM A serves the decoders (through ``u_bridge_a``) and the wavelet. Its
-  controller and bridge land near banks 6 and 7 on the left edge, with the
-  I/O registers in the pins' own cells.
+- SRAM A serves the decoders (through ``u_bridge_a0`` and ``u_bridge_a1``)
+  and the wavelet. Its controller and bridges land near banks 6 and 7 on the
+  left edge, with the I/O registers in the pins' own cells.
 - SRAM B serves the merge, the parser and decoder ring reads, the wavelet
   and the frame sequencer. Its controller lands near the corner of banks 1
   and 2, top right.

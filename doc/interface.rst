@@ -1115,13 +1115,18 @@ SRAM access
      - One request per cycle reaches the pins, by round robin over the ports,
        and the order between ports is free. The requests of each port reach
        the pins in the order of that port, and its responses come back in the
-       same order. A waiting port is served within five cycles on SRAM B and
-       two on SRAM A. A write does not follow a read in the next cycle.
+       same order. On SRAM A a port may take up to eight requests of one
+       direction in a row. A waiting port is served within five cycles on
+       SRAM B and 18 on SRAM A. A write does not follow a read in the next
+       cycle.
    * - Requests of several decode clients (the parser and the 16 decoders) in
        the same cycle
-     - They share one port of each SRAM by round robin, and the order between
-       clients is free. Each client's requests and responses keep its own
-       order, and a waiting request is passed by at most 16 others.
+     - On SRAM B they share one port by round robin. On SRAM A the parser and
+       decoders 0 to 7 share one port and decoders 8 to 15 another. The order
+       between clients is free. Each client's requests and responses keep its
+       own order, and a waiting request is passed by at most 16 others on
+       SRAM B and 8 on SRAM A. A write is answered only after the SRAM
+       controller has issued it.
    * - Two ports on one SRAM word, one of them writing
      - Does not occur, so the order between ports does not change any result.
        Every area changes hands only after each response of its writer has

@@ -132,12 +132,57 @@ Each client port of a bridge has a two-entry buffer behind a registered
 ready, so no path runs from any client's ``req_valid`` to any ``req_ready``.
 The round robin over all clients decides one cycle ahead from the buffers
 alone, the granted entry is registered per group of four clients, and the
-groups are merged into the request FIFO. Responses leave flip-flops. A client
-alone can hand over requests back to back until its requests in flight reach
-CREDITS (16). With a read latency of 19 ``dec_clk`` cycles from the take to
-``rsp_valid`` on an idle SRAM, a client alone sustains 0.80 requests a cycle
-and four or more clients together 0.94 (bridge testbench, commit ee2a0aa).
+groups are merged into the request FIFO. Responses leave flip-flops. A
+bridge passes at most one request a ``dec_clk`` cycle. An order queue of
+client numbers routes the responses, which come back in request order.
 A waiting request is passed by at most CLIENTS - 1 others.
+
+Bridge B sends every response through its response FIFO, and at most CREDITS
+(16) requests are in flight. The two SRAM A bridges answer writes without
+data (WRITE_ACKS):
+
+- The ``mem_clk`` side counts the controller's write responses in a Gray
+  counter, which is synchronized into ``dec_clk`` like a FIFO pointer. Only
+  read data enters the response FIFO.
+- Each order queue entry also says read or write. The entry at the head is
+  answered from the response FIFO for a read and from the write count for a
+  write, so answers keep request order, and a write is answered only after
+  the controller has answered it.
+- At most ORDER (64) requests are in flight, of which at most CREDITS (16)
+  are reads. A read is counted when it is sent, two cycles after its grant,
+  so every grant waits while CREDITS - 2 reads are in flight. The response
+  FIFO stays 32 deep and the request FIFO and order queue are ORDER deep,
+  all in LUT RAM. The request FIFO never refuses a request, because every
+  request in it is also in flight.
+
+ORDER follows from the latency. Under the decoders' readouts the SRAM A
+answers took 37 to 39 ``dec_clk`` cycles from the take on average, so a
+bridge that passes one request a cycle needs about 40 in flight, and 32
+held the bridges at their limit in 4 to 6% of the busy cycles (record of the
+SRAM A write path).
+
+The bridge testbench (idle SRAM, random reads and writes) gives, on the
+commit of the record of the SRAM A write path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bridge
+     - One client alone
+     - Four or more clients
+     - Read latency
+   * - without write answers (B)
+     - 0.77 requests a cycle
+     - 0.89
+     - 19 to 20 cycles
+   * - with write answers (A0, A1)
+     - 0.78
+     - 1.00
+     - 19 to 20 cycles
+
+A client alone is held by its own limit of 16 requests in flight against the
+latency. Several clients together keep a bridge with write answers busy in
+every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +195,12 @@ A waiting request is passed by at most CLIENTS - 1 others.
      - ``idwt53`` coefficient reads
    * - A
      - 1
-     - bridge from ``dec_clk``: decoder record reads and coefficient writes,
-       parser record writes, dispatcher record reads
+     - bridge A0 from ``dec_clk``: parser record writes, record reads and
+       coefficient writes of decoders 0 to 7
+   * - A
+     - 2
+     - bridge A1 from ``dec_clk``: record reads and coefficient writes of
+       decoders 8 to 15
    * - B
      - 0
      - ``frame_seq`` video reads
@@ -350,10 +399,12 @@ Units and domains
    * - ``tx_clk``
      - ``tx_status``, ``rgmii_tx_io``
 
-Each bridge has 17 clients, which it serves round robin. Client 0 is the
-parser (record writes on bridge A, ring reads on bridge B) and client d + 1 is
-decoder d. The dispatcher has no memory port. The ports of the two SRAM
-controllers follow the memory port table of Unit interfaces.
+Bridge B has 17 clients, which it serves round robin. Client 0 is the
+parser (ring reads) and client d + 1 is decoder d. On SRAM A, bridge A0 serves
+the parser (record writes, client 0) and decoders 0 to 7 (clients 1 to 8),
+and bridge A1 serves decoders 8 to 15 (clients 0 to 7). The dispatcher has no
+memory port. The ports of the two SRAM controllers follow the memory port
+table of Unit interfaces.
 
 The receive port takes the two raw samples of ``rx_ctl``, while ``rgmii_rx_io``
 gives RX_DV and RX_DV xor RX_ER, so the top level passes ``rx_dv ^ rx_er`` as
@@ -2543,26 +2594,32 @@ then in the I/O cells, together with the byte enables and chip enable. Write dat
 leave their I/O registers two cycles after the address, and every DQ pin has its own tristate register.
 ``sram_x_clk`` is ``mem_clk`` inverted through an ODDRX1F, so the SRAM samples half a period after the I/O
 registers launch. A response comes seven ``mem_clk`` edges after the request was accepted, for reads and
-writes alike, so a port sees its responses in request order. Across ports, requests reach the SRAM in
-the order in which they are issued from the port buffers, not in the order of acceptance.
+writes alike, so a port sees its responses in request order, and ``rsp_write`` tells a write's response
+from a read's. Across ports, requests reach the SRAM in the order in which they are issued from the port
+buffers, not in the order of acceptance.
 
 Arbitration is round robin over the ports of a controller. A write is never issued in the cycle after a
 read, because its data would meet the read data that the SRAM is still releasing (see the read-to-write
 budget below). The controller then takes the write into its issue registers, holds it there for one
 idle cycle and issues it in the next, while the arbiter skips that cycle. The test uses registers only,
-so it adds nothing to the arbiter's path (``sram_ctrl_core`` reaches 227.2 MHz out of context, record of
-the out-of-context timing of 2026-12-21). Between two grants of one port lie at most PORTS - 1 grants to the others and one idle cycle before
-at most every second grant, so a waiting port is served within PORTS - 1 + ceil(PORTS / 2) cycles
-whatever the others do (5 for SRAM B, 2 for SRAM A). The testbench checks that bound on every request,
+so it adds nothing to the arbiter's path. A port keeps the grant for up to RUN requests in a row while
+its next request has the direction of the last one, and the round robin then goes on from the port
+that began the run. RUN is 8 on SRAM A and 1 on SRAM B. A run of writes after a read therefore pays one
+idle cycle and not one per write. Between two grants of one port lie at most PORTS - 1 runs of the
+others and an idle cycle before at most every second run, so a waiting port is served within
+(PORTS - 1) x RUN + ceil(PORTS / 2) cycles whatever the others do, 5 for SRAM B and 18 for SRAM A. The
+testbench checks that bound on every request and that no run grows beyond RUN while another port waits,
 and a simulation check in the controller stops on a write right behind a read.
 
 This covers the loads of section Rates and budgets. SRAM B carries 74.1 M words/s over four ports and
-SRAM A 71.6 M words/s over two, against 150 M request slots per second. An idle cycle needs a read
-followed by a write, so there are at most half as many as requests, 37.05 M/s for SRAM B and 35.8 M/s
-for SRAM A, which bounds the slots used at 111.2 M/s (74%) and 107.4 M/s (72%). Round robin with turnarounds
-guarantees each port of SRAM B one slot in six cycles, 25.0 M slots/s, above the 23.8 M/s of the video
-reads and of every other port, and each port of SRAM A one slot in three, 50 M slots/s, above the
-35.4 M/s coefficient streams. The video port therefore never starves.
+SRAM A 71.6 M words/s over three, against 150 M request slots per second. An idle cycle needs a write
+after a read, so there are at most half as many as requests, 37.05 M/s for SRAM B and 35.8 M/s for
+SRAM A, which bounds the slots used at 111.2 M/s (74%) and 107.4 M/s (72%). Runs only lower the SRAM A
+figure. Round robin with turnarounds guarantees each port of SRAM B one slot in six cycles, 25.0 M
+slots/s, above the 23.8 M/s of the video reads and of every other port. A port of SRAM A that keeps
+requesting gets a run of 8 in every round of at most 3 x 8 + 2 = 26 cycles, 46.2 M slots/s, above the
+35.4 M/s coefficient reads of the wavelet and above the coefficient writes of either bridge. The video
+port therefore never starves, and the wavelet reads keep their rate while both bridges write.
 
 Budget figures:
 
@@ -2928,12 +2985,16 @@ No port accepts a transfer while the logic behind it is in reset:
   it accepted before. Each of these still gets exactly one response, in
   request order per client, one per cycle. A response given from that first
   cycle on carries ``rsp_rdata`` zero, and such a write may or may not have
-  reached the SRAM. Controller responses that arrive meanwhile are dropped.
-  The answers end within CREDITS + CLIENTS + 2 cycles (35 at 17 clients)
-  after ``mem_in_reset`` rises, or one cycle after it falls if that is later,
-  and requests are taken again from the second cycle after the last answer.
-  Requests still waiting in the client buffers are answered in parallel.
-  The memory port has no error flag, so none is raised.
+  reached the SRAM. Controller responses that arrive meanwhile are dropped,
+  and a bridge with write answers sets its used write count to the
+  synchronized one in every such cycle, so a count from before the reset is
+  never taken for a later write. The answers end within LIMIT + CLIENTS + 2
+  cycles after ``mem_in_reset`` rises, with LIMIT the requests in flight
+  (CREDITS on bridge B, 35 cycles, and ORDER on A0 and A1, 75 and 74 cycles),
+  or one cycle after it falls if that is later, and requests are taken again
+  from the second cycle after the last answer. Requests still waiting in the
+  client buffers are answered in parallel. The memory port has no error
+  flag, so none is raised.
 - A ``t1_decoder`` holds ``job_ready`` low for 1,024 cycles after its reset
   while it clears its sample memories.
 - The SPI slave ignores a transfer that began during its reset, until it has
@@ -3078,16 +3139,22 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
      - as above, in ``dec_clk``
    * - ``dec_clk``
      - ``mem_clk``
-     - bridge requests A and B
-     - ``mem_bridge`` request FIFO, 32 deep, LUT RAM
+     - bridge requests A0, A1 and B
+     - ``mem_bridge`` request FIFO, 64 deep on A0 and A1 and 32 on B, LUT RAM
      - Gray pointers, two flops
      - as above, in ``mem_clk``
    * - ``mem_clk``
      - ``dec_clk``
-     - bridge responses A and B
+     - bridge responses A0, A1 and B
      - ``mem_bridge`` response FIFO
      - Gray pointers, two flops
      - as above, in ``dec_clk``
+   * - ``mem_clk``
+     - ``dec_clk``
+     - write answer counts of bridges A0 and A1 (7 bits each)
+     - ``sync_bit`` on each bit of a Gray counter
+     - two flops
+     - none, the count moves one bit at a time
    * - ``mem_clk``
      - ``dec_clk``
      - 13 merge and frame counters

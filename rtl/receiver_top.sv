@@ -1,6 +1,8 @@
 // Top level of the receiver: pins, clocks, units and the crossings between them.
 module receiver_top #(
-  parameter int DECODER_COUNT = 16   // decoders built; the others' slots stay idle
+  parameter int DECODER_COUNT = 16,  // decoders built; the others' slots stay idle
+  parameter int SRAM_A_RUN    = 8,   // grants in a row to one SRAM A port
+  parameter int SRAM_A_ORDER  = 64   // requests in flight through each SRAM A bridge
 ) (
   input  logic        ref_clk,
   input  logic        reset_n,
@@ -207,16 +209,18 @@ module receiver_top #(
   logic [23:0] tick_count;
   logic [35:0] merge_words [2];
 
-  logic [1:0]       a_req_valid, a_req_ready, a_req_write, a_rsp_valid;
-  logic [1:0][18:0] a_req_addr;
-  logic [1:0][35:0] a_req_wdata;
-  logic [1:0][3:0]  a_req_byte_en;
+  logic [2:0]       a_req_valid, a_req_ready, a_req_write, a_rsp_valid;
+  logic [2:0][18:0] a_req_addr;
+  logic [2:0][35:0] a_req_wdata;
+  logic [2:0][3:0]  a_req_byte_en;
   logic [35:0]      a_rsp_rdata;
+  logic             a_rsp_write;
   logic [3:0]       b_req_valid, b_req_ready, b_req_write, b_rsp_valid;
   logic [3:0][20:0] b_req_addr;
   logic [3:0][35:0] b_req_wdata;
   logic [3:0][3:0]  b_req_byte_en;
   logic [35:0]      b_rsp_rdata;
+  logic             b_rsp_write;
 
   logic         token_valid, token_ready;
   logic [126:0] token_word;
@@ -513,15 +517,68 @@ module receiver_top #(
   );
 
   // BRIDGES (dec_clk to mem_clk)
-  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(19)) u_bridge_a (
+  // SRAM A has two bridges, because one passes one request a dec_clk cycle
+  // and the decoders' readouts come in bursts. A0 serves the parser and the
+  // even decoders, A1 the odd ones. The dispatcher gives a job to the lowest
+  // free decoder, so neighbours land on different bridges.
+  localparam int A_LOWER = CLIENTS / 2 + 1;
+  localparam int A_UPPER = CLIENTS - A_LOWER;
+
+  logic [A_LOWER-1:0]       a0_req_valid, a0_req_ready, a0_req_write, a0_rsp_valid;
+  logic [A_LOWER-1:0][18:0] a0_req_addr;
+  logic [A_LOWER-1:0][35:0] a0_req_wdata, a0_rsp_rdata;
+  logic [A_LOWER-1:0][3:0]  a0_req_byte_en;
+  logic [A_UPPER-1:0]       a1_req_valid, a1_req_ready, a1_req_write, a1_rsp_valid;
+  logic [A_UPPER-1:0][18:0] a1_req_addr;
+  logic [A_UPPER-1:0][35:0] a1_req_wdata, a1_rsp_rdata;
+  logic [A_UPPER-1:0][3:0]  a1_req_byte_en;
+
+  // Client c of A0 is da client 2c - 1 (0 for the parser), client c of A1 is da client 2c + 2.
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_split_a
+    if (c % 2 == 1 || c == 0) begin : g_lower
+      localparam int K = (c + 1) / 2;
+      assign a0_req_valid[K]   = da_req_valid[c];
+      assign a0_req_write[K]   = da_req_write[c];
+      assign a0_req_addr[K]    = da_req_addr[c];
+      assign a0_req_wdata[K]   = da_req_wdata[c];
+      assign a0_req_byte_en[K] = da_req_byte_en[c];
+      assign da_req_ready[c]   = a0_req_ready[K];
+      assign da_rsp_valid[c]   = a0_rsp_valid[K];
+      assign da_rsp_rdata[c]   = a0_rsp_rdata[K];
+    end else begin : g_upper
+      localparam int K = c / 2 - 1;
+      assign a1_req_valid[K]   = da_req_valid[c];
+      assign a1_req_write[K]   = da_req_write[c];
+      assign a1_req_addr[K]    = da_req_addr[c];
+      assign a1_req_wdata[K]   = da_req_wdata[c];
+      assign a1_req_byte_en[K] = da_req_byte_en[c];
+      assign da_req_ready[c]   = a1_req_ready[K];
+      assign da_rsp_valid[c]   = a1_rsp_valid[K];
+      assign da_rsp_rdata[c]   = a1_rsp_rdata[K];
+    end
+  end
+
+  mem_bridge #(.CLIENTS(A_LOWER), .ADDR_BITS(19), .WRITE_ACKS(1'b1), .ORDER(SRAM_A_ORDER)) u_bridge_a0 (
     .dec_clk, .dec_rst_n, .flush(mem_in_reset),
-    .req_valid(da_req_valid), .req_ready(da_req_ready), .req_write(da_req_write),
-    .req_addr(da_req_addr), .req_wdata(da_req_wdata), .req_byte_en(da_req_byte_en),
-    .rsp_valid(da_rsp_valid), .rsp_rdata(da_rsp_rdata),
+    .req_valid(a0_req_valid), .req_ready(a0_req_ready), .req_write(a0_req_write),
+    .req_addr(a0_req_addr), .req_wdata(a0_req_wdata), .req_byte_en(a0_req_byte_en),
+    .rsp_valid(a0_rsp_valid), .rsp_rdata(a0_rsp_rdata),
     .mem_clk, .mem_rst_n, .mem_req_valid(a_req_valid[1]), .mem_req_ready(a_req_ready[1]),
     .mem_req_write(a_req_write[1]), .mem_req_addr(a_req_addr[1]),
     .mem_req_wdata(a_req_wdata[1]), .mem_req_byte_en(a_req_byte_en[1]),
-    .mem_rsp_valid(a_rsp_valid[1]), .mem_rsp_rdata(a_rsp_rdata)
+    .mem_rsp_valid(a_rsp_valid[1]), .mem_rsp_write(a_rsp_write), .mem_rsp_rdata(a_rsp_rdata)
+  );
+
+  mem_bridge #(.CLIENTS(A_UPPER), .ADDR_BITS(19), .WRITE_ACKS(1'b1), .ORDER(SRAM_A_ORDER),
+               .LEAD(4)) u_bridge_a1 (
+    .dec_clk, .dec_rst_n, .flush(mem_in_reset),
+    .req_valid(a1_req_valid), .req_ready(a1_req_ready), .req_write(a1_req_write),
+    .req_addr(a1_req_addr), .req_wdata(a1_req_wdata), .req_byte_en(a1_req_byte_en),
+    .rsp_valid(a1_rsp_valid), .rsp_rdata(a1_rsp_rdata),
+    .mem_clk, .mem_rst_n, .mem_req_valid(a_req_valid[2]), .mem_req_ready(a_req_ready[2]),
+    .mem_req_write(a_req_write[2]), .mem_req_addr(a_req_addr[2]),
+    .mem_req_wdata(a_req_wdata[2]), .mem_req_byte_en(a_req_byte_en[2]),
+    .mem_rsp_valid(a_rsp_valid[2]), .mem_rsp_write(a_rsp_write), .mem_rsp_rdata(a_rsp_rdata)
   );
 
   mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(21)) u_bridge_b (
@@ -532,7 +589,7 @@ module receiver_top #(
     .mem_clk, .mem_rst_n, .mem_req_valid(b_req_valid[2]), .mem_req_ready(b_req_ready[2]),
     .mem_req_write(b_req_write[2]), .mem_req_addr(b_req_addr[2]),
     .mem_req_wdata(b_req_wdata[2]), .mem_req_byte_en(b_req_byte_en[2]),
-    .mem_rsp_valid(b_rsp_valid[2]), .mem_rsp_rdata(b_rsp_rdata)
+    .mem_rsp_valid(b_rsp_valid[2]), .mem_rsp_write(b_rsp_write), .mem_rsp_rdata(b_rsp_rdata)
   );
 
   // WAVELET AND FRAME SEQUENCER (mem_clk)
@@ -606,11 +663,11 @@ module receiver_top #(
   );
 
   // SRAM CONTROLLERS (mem_clk)
-  sram_ctrl #(.PORTS(2), .ADDR_BITS(19)) u_sram_a (
+  sram_ctrl #(.PORTS(3), .ADDR_BITS(19), .RUN(SRAM_A_RUN)) u_sram_a (
     .mem_clk, .sram_rd_clk, .rst_n(sram_a_rst_n),
     .req_valid(a_req_valid), .req_ready(a_req_ready), .req_write(a_req_write),
     .req_addr(a_req_addr), .req_wdata(a_req_wdata), .req_byte_en(a_req_byte_en),
-    .rsp_valid(a_rsp_valid), .rsp_rdata(a_rsp_rdata),
+    .rsp_valid(a_rsp_valid), .rsp_rdata(a_rsp_rdata), .rsp_write(a_rsp_write),
     .sram_clk(sram_a_clk), .sram_addr(sram_a_addr), .sram_ce_n(sram_a_ce_n),
     .sram_we_n(sram_a_we_n), .sram_adv_ld(sram_a_adv_ld), .sram_bw_n(sram_a_bw_n),
     .sram_dq(sram_a_dq)
@@ -620,7 +677,7 @@ module receiver_top #(
     .mem_clk, .sram_rd_clk, .rst_n(sram_b_rst_n),
     .req_valid(b_req_valid), .req_ready(b_req_ready), .req_write(b_req_write),
     .req_addr(b_req_addr), .req_wdata(b_req_wdata), .req_byte_en(b_req_byte_en),
-    .rsp_valid(b_rsp_valid), .rsp_rdata(b_rsp_rdata),
+    .rsp_valid(b_rsp_valid), .rsp_rdata(b_rsp_rdata), .rsp_write(b_rsp_write),
     .sram_clk(sram_b_clk), .sram_addr(sram_b_addr), .sram_ce_n(sram_b_ce_n),
     .sram_we_n(sram_b_we_n), .sram_adv_ld(sram_b_adv_ld), .sram_bw_n(sram_b_bw_n),
     .sram_dq(sram_b_dq)

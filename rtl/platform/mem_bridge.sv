@@ -2,7 +2,9 @@
 module mem_bridge #(
   parameter int CLIENTS   = 2,
   parameter int ADDR_BITS = 19,
-  parameter int CREDITS   = 16,  // requests in flight through the bridge
+  parameter int CREDITS   = 16,  // reads in flight through the bridge
+  parameter bit WRITE_ACKS = 1'b0, // writes answered by a count, outside the credits
+  parameter int ORDER     = 32,  // requests in flight with WRITE_ACKS
   parameter int GROUP     = 4,   // clients per request mux and response group
   parameter int LEAD      = 1    // clients of the first response group
 ) (
@@ -30,17 +32,23 @@ module mem_bridge #(
   output logic [35:0]                      mem_req_wdata,
   output logic [3:0]                       mem_req_byte_en,
   input  logic                             mem_rsp_valid,
+  input  logic                             mem_rsp_write,
   input  logic [35:0]                      mem_rsp_rdata
 );
 
   localparam int CW      = CLIENTS > 1 ? $clog2(CLIENTS) : 1;
-  localparam int QW      = $clog2(CREDITS);
+  localparam int LIMIT   = WRITE_ACKS ? ORDER : CREDITS;  // requests in flight
+  localparam int QW      = $clog2(LIMIT);
   localparam int REQUEST = 1 + ADDR_BITS + 36 + 4;
   localparam int GROUPS  = (CLIENTS + GROUP - 1) / GROUP;
   localparam int ANSWER_GROUPS = 1 + (CLIENTS - LEAD + GROUP - 1) / GROUP;
   // The response FIFO is twice the credit count, because its write side
-  // sees the read pointer a few cycles late and must never look full.
+  // sees the read pointer a few cycles late and must never look full. Every
+  // request in the request FIFO is also in flight, so LIMIT entries would
+  // do there.
   localparam int DEPTH   = 2 * CREDITS;
+  localparam int REQUEST_DEPTH = WRITE_ACKS ? ORDER : DEPTH;
+  localparam int AW      = $clog2(ORDER) + 1;   // write answer counts
 
   // PORT BUFFERS
   // Two entries per client. The arbiter decides one cycle ahead from
@@ -91,12 +99,15 @@ module mem_bridge #(
   logic                    any_eligible;
   logic [CLIENTS-1:0]      grant;
   logic [CLIENTS-1:0]      after_grant;
-  logic [$clog2(CREDITS+1)-1:0] in_flight;  // popped and not yet answered
+  logic [$clog2(LIMIT+1)-1:0] in_flight;  // popped and not yet answered
   logic                    request_ready;
   logic                    response_valid;
   logic                    allow;
+  logic                    read_room;    // a grant in this cycle may be a read
   logic                    voiding;      // mem_clk reset seen, accepted requests still unanswered
   logic                    draining;
+  logic                    deliver;      // the answer at the head of the order queue leaves
+  logic                    answer_write; // and it is a write count
 
   always_comb begin
     logic [CLIENTS-1:0] lower;
@@ -126,14 +137,21 @@ module mem_bridge #(
 
   // The credit test counts the entry popped in this cycle and the response
   // delivered in this cycle without an adder, so the arbiter does not wait
-  // on one. A grant is counted in in_flight once its entry is popped.
+  // on one. A grant is counted in in_flight once its entry is popped. With
+  // WRITE_ACKS an answer frees its place one cycle later, because which
+  // kind of answer leaves comes from the order queue. A read is counted when
+  // it is sent, two cycles after its grant, and every grant waits while
+  // CREDITS reads could then be in flight, which keeps the request's
+  // direction out of the round robin.
   logic                    popping;
+  logic                    freed;
 
   assign popping = granted != '0;
-  assign allow   = !voiding && request_ready &&
-                   (int'(in_flight) < CREDITS - 1 ||
-                    (int'(in_flight) == CREDITS - 1 && (!popping || response_valid)) ||
-                    (int'(in_flight) == CREDITS && !popping && response_valid));
+  assign freed   = !WRITE_ACKS && response_valid;
+  assign allow   = !voiding && request_ready && read_room &&
+                   (int'(in_flight) < LIMIT - 1 ||
+                    (int'(in_flight) == LIMIT - 1 && (!popping || freed)) ||
+                    (int'(in_flight) == LIMIT && !popping && freed));
 
   always_ff @(posedge dec_clk or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
@@ -226,26 +244,42 @@ module mem_bridge #(
     end
   end
 
+  // READ CREDITS
+  if (WRITE_ACKS) begin : g_read_credits
+    logic [$clog2(CREDITS+1)-1:0] reads;   // reads sent and not yet answered
+
+    assign read_room = int'(reads) < CREDITS - 2;
+
+    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+      if (!dec_rst_n) reads <= '0;
+      else            reads <= reads + $bits(reads)'(send && !send_word[REQUEST-1]) -
+                               $bits(reads)'(deliver && !answer_write);
+    end
+  end else begin : g_shared_credits
+    assign read_room = 1'b1;
+  end
+
   // ORDER OF RESPONSES
   // Responses come back in request order, so a queue of client numbers
-  // routes each one. An entry is written one cycle after its grant.
-  logic [CW-1:0]  order [CREDITS];
+  // routes each one. An entry is written as its request is sent, two cycles
+  // after its grant. With WRITE_ACKS an entry also says whether its answer
+  // is a write count or a word of the response FIFO.
+  logic [CW:0]    order [LIMIT];
   logic [QW:0]    order_head;
   logic [QW:0]    order_tail;
-  logic [CW-1:0]  granted_client;
+  logic           order_any;
   logic [35:0]    response_data;
-  logic           deliver;
+  logic           response_take;
+  logic           ack_waiting;     // a write answer counted and not yet delivered
   logic [CLIENTS-1:0] rsp_valid_q;
   logic [CW-1:0]  answer_client;
   logic [ANSWER_GROUPS-1:0] answer_group;
   logic [ANSWER_GROUPS-1:0][35:0] group_rdata;
 
-  always_comb begin
-    granted_client = '0;
-    for (int c = 0; c < CLIENTS; c++) granted_client = granted_client | ({CW{granted[c]}} & CW'(c));
-  end
-
-  assign deliver = voiding ? order_head != order_tail : response_valid;
+  assign order_any = order_head != order_tail;
+  assign {answer_write, answer_client} = order[order_head[QW-1:0]];
+  assign deliver = voiding ? order_any : order_any && (answer_write ? ack_waiting : response_valid);
+  assign response_take = voiding || !answer_write;
 
   // Once every request in flight has been answered, each client answers its
   // own waiting requests in parallel, one per cycle.
@@ -261,14 +295,14 @@ module mem_bridge #(
       draining    <= 1'b0;
       rsp_valid_q <= '0;
     end else begin
-      if (popping) order_tail <= order_tail + 1'b1;
+      if (send)    order_tail <= order_tail + 1'b1;
       if (deliver) order_head <= order_head + 1'b1;
       in_flight <= in_flight + $bits(in_flight)'(popping) - $bits(in_flight)'(deliver);
       if (flush_q) draining <= 1'b1;
       else if (held == '0 && in_flight == '0 && !popping && !send)
         draining <= 1'b0;
       rsp_valid_q <= void_pop;
-      if (deliver) rsp_valid_q[order[order_head[QW-1:0]]] <= 1'b1;
+      if (deliver) rsp_valid_q[answer_client] <= 1'b1;
     end
   end
 
@@ -277,8 +311,6 @@ module mem_bridge #(
   // can then be placed near its group instead of one register driving the
   // whole decoder array. A copy loads only for its own group, so synthesis
   // cannot merge the copies.
-  assign answer_client = order[order_head[QW-1:0]];
-
   always_comb begin
     answer_group = '0;
     for (int c = 0; c < CLIENTS; c++)
@@ -286,7 +318,7 @@ module mem_bridge #(
   end
 
   always_ff @(posedge dec_clk) begin
-    if (popping) order[order_tail[QW-1:0]] <= granted_client;
+    if (send) order[order_tail[QW-1:0]] <= {WRITE_ACKS && send_word[REQUEST-1], send_client};
     for (int g = 0; g < ANSWER_GROUPS; g++)
       if (voiding || flush)     group_rdata[g] <= '0;
       else if (answer_group[g]) group_rdata[g] <= response_data;
@@ -306,15 +338,10 @@ module mem_bridge #(
   logic [REQUEST-1:0] request_out;
   logic               unused_full_a, unused_full_b, unused_empty_a, unused_empty_b;
   logic               unused_drained_a, unused_drained_b, unused_response_ready;
-  logic [$clog2(DEPTH):0] unused_free_a, unused_free_b;
-  logic [GROUPS-1:0][CW-1:0] unused_group_client;
-  logic [CW-1:0]      unused_send_client;
+  logic [$clog2(REQUEST_DEPTH):0] unused_free_a;
+  logic [$clog2(DEPTH):0] unused_free_b;
 
-  // The client numbers along the mux stages only name the request in the testbench.
-  assign unused_group_client = group_client;
-  assign unused_send_client  = send_client;
-
-  async_fifo #(.WIDTH(REQUEST), .DEPTH(DEPTH)) u_requests (
+  async_fifo #(.WIDTH(REQUEST), .DEPTH(REQUEST_DEPTH)) u_requests (
     .wr_clk(dec_clk), .wr_rst_n(dec_rst_n), .wr_valid(send && !voiding), .wr_ready(request_ready),
     .wr_data(send_word), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(unused_full_a),
     .wr_free(unused_free_a),
@@ -326,11 +353,48 @@ module mem_bridge #(
 
   // While the mem_clk side is in reset its responses are discarded here.
   async_fifo #(.WIDTH(36), .DEPTH(DEPTH)) u_responses (
-    .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(mem_rsp_valid),
+    .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(mem_rsp_valid && !(WRITE_ACKS && mem_rsp_write)),
     .wr_ready(unused_response_ready), .wr_data(mem_rsp_rdata), .wr_commit(1'b0),
     .wr_abort(1'b0), .wr_full(unused_full_b), .wr_free(unused_free_b),
-    .rd_clk(dec_clk), .rd_rst_n(dec_rst_n), .rd_valid(response_valid), .rd_ready(1'b1),
+    .rd_clk(dec_clk), .rd_rst_n(dec_rst_n), .rd_valid(response_valid), .rd_ready(response_take),
     .rd_data(response_data), .rd_empty(unused_empty_b), .rd_drained(unused_drained_b)
   );
+
+  // WRITE ANSWERS
+  // The mem_clk side counts write responses in Gray code and the count is
+  // synchronized like a FIFO pointer. Neither count has a reset: while the
+  // bridge answers a mem_clk reset itself, the dec_clk count follows the
+  // synchronized one, so answers of writes from before the reset are dropped.
+  if (WRITE_ACKS) begin : g_write_acks
+    /* verilator lint_off PROCASSINIT */
+    logic [AW-1:0] acks_mem  = '0;
+    logic [AW-1:0] acks_gray = '0;
+    logic [AW-1:0] acks_seen = '0;
+    logic [AW-1:0] acks_used = '0;
+    /* verilator lint_on PROCASSINIT */
+    logic [AW-1:0] acks_sync;
+
+    always_ff @(posedge mem_clk) begin
+      if (mem_rsp_valid && mem_rsp_write) acks_mem <= acks_mem + 1'b1;
+      acks_gray <= acks_mem ^ (acks_mem >> 1);
+    end
+
+    for (genvar i = 0; i < AW; i++) begin : g_sync
+      sync_bit u_sync (.clk(dec_clk), .rst_n(1'b1), .d(acks_gray[i]), .q(acks_sync[i]));
+    end
+
+    always_ff @(posedge dec_clk) begin
+      for (int i = 0; i < AW; i++) acks_seen[i] <= ^(acks_sync >> i);
+      if (voiding)                     acks_used <= acks_seen;
+      else if (deliver && answer_write) acks_used <= acks_used + 1'b1;
+    end
+
+    assign ack_waiting = acks_seen != acks_used;
+  end else begin : g_no_write_acks
+    logic unused_write;
+
+    assign unused_write = mem_rsp_write;
+    assign ack_waiting  = 1'b0;
+  end
 
 endmodule

@@ -1,7 +1,8 @@
 // Pipelined synchronous SRAM controller with round-robin client ports.
 module sram_ctrl #(
   parameter int PORTS     = 4,
-  parameter int ADDR_BITS = 21
+  parameter int ADDR_BITS = 21,
+  parameter int RUN       = 1
 ) (
   input  logic                           mem_clk,
   input  logic                           sram_rd_clk,
@@ -15,6 +16,7 @@ module sram_ctrl #(
   input  logic [PORTS-1:0][3:0]          req_byte_en,
   output logic [PORTS-1:0]               rsp_valid,
   output logic [35:0]                    rsp_rdata,  // shared by all ports
+  output logic                           rsp_write,
 
   output logic                           sram_clk,
   output logic [ADDR_BITS-1:0]           sram_addr,
@@ -33,9 +35,9 @@ module sram_ctrl #(
   logic                 io_drive;
   logic [35:0]          io_rdata;
 
-  sram_ctrl_core #(.PORTS(PORTS), .ADDR_BITS(ADDR_BITS)) u_core (
+  sram_ctrl_core #(.PORTS(PORTS), .ADDR_BITS(ADDR_BITS), .RUN(RUN)) u_core (
     .mem_clk, .rst_n, .req_valid, .req_ready, .req_write, .req_addr, .req_wdata, .req_byte_en,
-    .rsp_valid, .rsp_rdata, .io_addr, .io_ce_n, .io_we_n, .io_bw_n, .io_wdata, .io_drive,
+    .rsp_valid, .rsp_rdata, .rsp_write, .io_addr, .io_ce_n, .io_we_n, .io_bw_n, .io_wdata, .io_drive,
     .io_rdata
   );
 

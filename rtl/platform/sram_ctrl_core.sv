@@ -1,7 +1,8 @@
 // Request scheduling of the SRAM controller, without the pin cells.
 module sram_ctrl_core #(
   parameter int PORTS     = 4,
-  parameter int ADDR_BITS = 21
+  parameter int ADDR_BITS = 21,
+  parameter int RUN       = 1    // grants in a row to one port in one direction
 ) (
   input  logic                           mem_clk,
   input  logic                           rst_n,
@@ -14,6 +15,7 @@ module sram_ctrl_core #(
   input  logic [PORTS-1:0][3:0]          req_byte_en,
   output logic [PORTS-1:0]               rsp_valid,
   output logic [35:0]                    rsp_rdata,  // shared by all ports
+  output logic                           rsp_write,  // the response is to a write
 
   // To sram_io, one cycle ahead of the pins
   output logic [ADDR_BITS-1:0]           io_addr,
@@ -27,6 +29,7 @@ module sram_ctrl_core #(
 
   localparam int PW = PORTS > 1 ? $clog2(PORTS) : 1;
   localparam int REQUEST = 1 + ADDR_BITS + 36 + 4;
+  localparam int RW = RUN > 1 ? $clog2(RUN + 1) : 1;
 
   // Edges from the issue of a request to its response. The request is
   // registered in the I/O cells. Read data is captured on sram_rd_clk just
@@ -67,8 +70,9 @@ module sram_ctrl_core #(
   // ARBITRATION
   // Round robin over the ports that still hold a request after this cycle,
   // decided a cycle ahead as a one-hot grant. The grant is registered
-  // together with the slot it reads. A waiting port is served within
-  // PORTS - 1 grants to the others.
+  // together with the slot it reads. A port keeps the grant for up to RUN
+  // requests of one direction, so a run of writes after reads pays one bus
+  // turnaround. A waiting port is served within PORTS - 1 runs of the others.
   logic [PORTS-1:0]     after_last;     // ports above the last grant
   logic [PORTS-1:0]     masked;
   logic [PORTS-1:0]     below_masked;   // a masked port below this one
@@ -92,6 +96,8 @@ module sram_ctrl_core #(
   logic [PW-1:0]        issue_port;
   logic                 parked;         // that write waits in the issue registers
   logic                 turnaround;
+  logic [PORTS-1:0]     rotate;         // the round robin's choice
+  logic                 stay;           // the run goes on in the next cycle
 
   // The ports above the winner are those with a candidate below them, so
   // the next mask comes from the same terms as the grant.
@@ -107,8 +113,40 @@ module sram_ctrl_core #(
       below_plain[i]  = (eligible & lower) != '0;
       head_write[i]   = slot_word[i][read_slot[i] ^ granted[i]][REQUEST-1];
     end
-    grant       = any_masked ? masked & ~below_masked : eligible & ~below_plain;
+    rotate      = any_masked ? masked & ~below_masked : eligible & ~below_plain;
     after_grant = any_masked ? below_masked : below_plain;
+  end
+
+  // RUNS
+  // The run goes on while its port still holds a request of the same
+  // direction. The round robin mask is left at the run's first grant.
+  if (RUN > 1) begin : g_run
+    logic [PORTS-1:0] run_port;     // port of the last grant
+    logic             run_write;    // and its direction
+    logic [RW-1:0]    run_length;   // grants in the current run
+
+    always_comb begin
+      stay = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (run_port[p] && eligible[p] && head_write[p] == run_write) stay = 1'b1;
+      stay  = stay && int'(run_length) < RUN;
+      grant = stay ? run_port : rotate;
+    end
+
+    always_ff @(posedge mem_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        run_port   <= '0;
+        run_write  <= 1'b0;
+        run_length <= '0;
+      end else if (grant_next) begin
+        run_port   <= grant;
+        run_write  <= (grant & head_write) != '0;
+        run_length <= stay ? run_length + 1'b1 : RW'(1);
+      end
+    end
+  end else begin : g_single
+    assign stay  = 1'b0;
+    assign grant = rotate;
   end
 
   // BUS TURNAROUND
@@ -146,7 +184,7 @@ module sram_ctrl_core #(
       chosen_write <= (grant & head_write) != '0;
       write_slot   <= write_slot ^ accept;
       read_slot    <= read_slot ^ granted;
-      if (grant_next) after_last <= after_grant;
+      if (grant_next && !stay) after_last <= after_grant;
       for (int p = 0; p < PORTS; p++) begin
         if (grant[p]) choice <= PW'(p);
         count[p]     <= count_next[p];
@@ -194,6 +232,7 @@ module sram_ctrl_core #(
   // RESPONSE TRACKING
   logic [LATENCY-1:0]           track_valid;
   logic [LATENCY-1:0][PW-1:0]   track_port;
+  logic [LATENCY-1:0]           track_write;
   logic [35:0]                  rdata;
 
   always_ff @(posedge mem_clk or negedge rst_n) begin
@@ -201,7 +240,10 @@ module sram_ctrl_core #(
     else        track_valid <= {track_valid[LATENCY-2:0], issue_valid};
   end
 
-  always_ff @(posedge mem_clk) track_port <= {track_port[LATENCY-2:0], issue_port};
+  always_ff @(posedge mem_clk) begin
+    track_port  <= {track_port[LATENCY-2:0], issue_port};
+    track_write <= {track_write[LATENCY-2:0], issue_write};
+  end
 
   always_comb begin
     rsp_valid = '0;
@@ -209,6 +251,7 @@ module sram_ctrl_core #(
   end
 
   assign rsp_rdata = rdata;
+  assign rsp_write = track_write[LATENCY-1];
 
 `ifndef SYNTHESIS
   // A write must never be issued in the cycle after a read. The check is

@@ -4,8 +4,12 @@ module mem_bridge_tb #(
   parameter int CLIENTS   = 3,
   parameter int ADDR_BITS = 12,
   parameter real BOARD_NS = 5.9,
-  parameter int CYCLES    = 30000
+  parameter int CYCLES    = 30000,
+  parameter bit WRITE_ACKS = 1'b0,
+  parameter int ORDER     = 32
 );
+
+  localparam int LIMIT = WRITE_ACKS ? ORDER : 16;   // requests in flight
 
   localparam int SPAN = 64;
 
@@ -42,16 +46,16 @@ module mem_bridge_tb #(
   logic [CLIENTS-1:0]                rsp_valid;
   logic [CLIENTS-1:0][35:0]          rsp_rdata;
 
-  logic                 mem_req_valid, mem_req_ready, mem_req_write, mem_rsp_valid;
+  logic                 mem_req_valid, mem_req_ready, mem_req_write, mem_rsp_valid, mem_rsp_write;
   logic [ADDR_BITS-1:0] mem_req_addr;
   logic [35:0]          mem_req_wdata, mem_rsp_rdata;
   logic [3:0]           mem_req_byte_en;
 
-  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(ADDR_BITS)) dut (
+  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(ADDR_BITS), .WRITE_ACKS(WRITE_ACKS), .ORDER(ORDER)) dut (
     .dec_clk, .dec_rst_n, .flush, .req_valid, .req_ready, .req_write, .req_addr, .req_wdata,
     .req_byte_en, .rsp_valid, .rsp_rdata,
     .mem_clk, .mem_rst_n, .mem_req_valid, .mem_req_ready, .mem_req_write, .mem_req_addr,
-    .mem_req_wdata, .mem_req_byte_en, .mem_rsp_valid, .mem_rsp_rdata
+    .mem_req_wdata, .mem_req_byte_en, .mem_rsp_valid, .mem_rsp_write, .mem_rsp_rdata
   );
 
   wire                 sram_clk, sram_ce_n, sram_we_n, sram_adv_ld;
@@ -63,7 +67,7 @@ module mem_bridge_tb #(
     .mem_clk, .sram_rd_clk, .rst_n(mem_rst_n), .req_valid(mem_req_valid),
     .req_ready(mem_req_ready), .req_write(mem_req_write), .req_addr(mem_req_addr),
     .req_wdata(mem_req_wdata), .req_byte_en(mem_req_byte_en), .rsp_valid(mem_rsp_valid),
-    .rsp_rdata(mem_rsp_rdata), .sram_clk, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld,
+    .rsp_rdata(mem_rsp_rdata), .rsp_write(mem_rsp_write), .sram_clk, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld,
     .sram_bw_n, .sram_dq
   );
 
@@ -120,7 +124,33 @@ module mem_bridge_tb #(
   endfunction
 
   always @(posedge mem_clk) begin
-    if (mem_rsp_valid && !dut.unused_response_ready) fail("response FIFO full");
+    if (mem_rsp_valid && !(WRITE_ACKS && mem_rsp_write) && !dut.unused_response_ready) fail("response FIFO full");
+  end
+
+  // WRITES AT THE SRAM
+  // The controller answers in the order the bridge sent, so a queue of the
+  // sent requests marks each one done at its controller response. A write
+  // must not be answered to its client before that, except while the bridge
+  // answers a mem_clk reset itself. The queue is emptied in the reset, which
+  // discards every request not yet answered.
+  int          sent_client [$];
+  int          sent_index [$];
+  bit          at_memory [CLIENTS][32];
+  int          early_writes = 0;
+
+  always @(posedge mem_clk) begin
+    if (!mem_rst_n) begin
+      sent_client.delete();
+      sent_index.delete();
+    end else if (mem_rsp_valid) begin
+      if (sent_client.size() == 0) begin
+        fail("controller response with nothing sent");
+      end else begin
+        at_memory[sent_client[0]][sent_index[0]] = 1'b1;
+        void'(sent_client.pop_front());
+        void'(sent_index.pop_front());
+      end
+    end
   end
 
   // A request accepted before a mem_clk reset is still answered, with zero
@@ -130,12 +160,34 @@ module mem_bridge_tb #(
   // synchronizer stage, so the checks follow flush_seen.
   logic voiding;
   logic voiding_last = 0;
+  logic [CLIENTS-1:0] eligible_last = '0;
+  always @(posedge dec_clk) eligible_last <= dut.eligible;
   logic flush_seen = 1'b1;
   always @(posedge dec_clk) flush_seen <= flush;
   assign voiding = flush_seen || dut.draining;
 
   always @(posedge dec_clk) begin
     if (dec_rst_n && dut.send && !voiding && !dut.request_ready) fail("request lost at a full FIFO");
+  end
+
+  // Cases the write answers must meet: a write answer counted while a read
+  // ahead of it is still unanswered, and a mem_clk reset with writes in flight.
+  int  acks_behind_reads = 0;
+  int  resets_with_writes = 0;
+  int  writes_at_reset;
+  logic [$clog2(LIMIT):0] entry;
+
+  if (WRITE_ACKS) begin : g_ack_cases
+    always @(posedge dec_clk) begin
+      if (dec_rst_n && !voiding && dut.order_any && !dut.answer_write && dut.ack_waiting)
+        acks_behind_reads++;
+      if (dec_rst_n && flush_seen && !voiding_last) begin
+        writes_at_reset = 0;
+        for (entry = dut.order_head; entry != dut.order_tail; entry++)
+          if (dut.order[entry % LIMIT][$clog2(CLIENTS)]) writes_at_reset++;
+        if (writes_at_reset != 0) resets_with_writes++;
+      end
+    end
   end
 
   always @(posedge dec_clk) begin
@@ -155,17 +207,19 @@ module mem_bridge_tb #(
       if (voiding_last && !voiding) begin
         flushes++;
         if (answer_cycles > longest_answer) longest_answer = answer_cycles;
-        if (answer_cycles > CLIENTS + 16 + 2 && answer_cycles > flush_cycles + 1)
+        if (answer_cycles > CLIENTS + LIMIT + 2 && answer_cycles > flush_cycles + 1)
           fail($sformatf("answers took %0d cycles after the mem_clk reset", answer_cycles));
         for (int c = 0; c < CLIENTS; c++)
           if (head[c] != tail[c])
             fail($sformatf("client %0d: %0d requests unanswered after the mem_clk reset", c, tail[c] - head[c]));
       end
 
-      // Round robin lets at most CLIENTS - 1 others go ahead of a waiting request.
+      // Round robin lets at most CLIENTS - 1 others go ahead of a waiting
+      // request. A grant passes it only if it was eligible when the grant was
+      // decided, which a read waiting for a read credit is not.
       for (int c = 0; c < CLIENTS; c++) begin
         if (dut.held[c] && !dut.granted[c]) begin
-          if (dut.granted != 0) passed[c]++;
+          if (dut.granted != 0 && eligible_last[c]) passed[c]++;
           if (passed[c] > most_passed) most_passed = passed[c];
           if (passed[c] == CLIENTS) fail($sformatf("client %0d: passed over %0d times", c, CLIENTS));
         end else begin
@@ -181,6 +235,11 @@ module mem_bridge_tb #(
         word = dut.send_word;
         a = int'(word[ADDR_BITS+39:40]) % SPAN;
         expect_write[client][issued[client] % 32] = word[ADDR_BITS+40];
+        at_memory[client][issued[client] % 32] = 1'b0;
+        if (!voiding) begin
+          sent_client.push_back(client);
+          sent_index.push_back(issued[client] % 32);
+        end
         expect_data[client][issued[client] % 32]  = shadow[a];
         expect_known[client][issued[client] % 32] = known[a];
         issued[client]++;
@@ -199,7 +258,12 @@ module mem_bridge_tb #(
           end else begin
             if (voiding) begin
               if (rsp_rdata[c] !== '0) fail($sformatf("client %0d: answer %h during the mem_clk reset", c, rsp_rdata[c]));
-            end else if (!expect_write[c][head[c] % 32]) begin
+            end else if (expect_write[c][head[c] % 32]) begin
+              if (!at_memory[c][head[c] % 32]) begin
+                early_writes++;
+                fail($sformatf("client %0d: write answered before the controller took it", c));
+              end
+            end else begin
               mask = lane_mask(expect_known[c][head[c] % 32]);
               checked_reads++;
               if ((rsp_rdata[c] & mask) !== (expect_data[c][head[c] % 32] & mask))
@@ -338,6 +402,8 @@ module mem_bridge_tb #(
     if (flushes < 6) fail($sformatf("only %0d mem_clk resets answered", flushes));
     if (voided == 0) fail("no request answered during a mem_clk reset");
     if (most_passed != CLIENTS - 1) fail($sformatf("longest wait passed %0d others, expected %0d", most_passed, CLIENTS - 1));
+    if (WRITE_ACKS && acks_behind_reads == 0) fail("no write answer was counted behind an unanswered read");
+    if (WRITE_ACKS && resets_with_writes < 3) fail($sformatf("only %0d mem_clk resets with writes in flight", resets_with_writes));
 
     // A client alone fills its 16 outstanding requests in consecutive cycles,
     // and round robin gives clients that always request equal shares.
@@ -363,6 +429,9 @@ module mem_bridge_tb #(
              CLIENTS, latency_min, latency_max);
     $display("mem_bridge_tb: %0d clients, %0d responses, %0d answered in mem_clk resets (at most %0d cycles), %0d reads checked, longest wait %0d grants, SRAM %0d reads %0d writes, %0d protocol errors, %0d errors",
              CLIENTS, responses, voided, longest_answer, checked_reads, most_passed, memory.reads, memory.writes, memory.errors, errors);
+    if (WRITE_ACKS)
+      $display("mem_bridge_tb: write answers, %0d cycles with one counted behind an unanswered read, %0d of %0d mem_clk resets with writes in flight, %0d writes answered early",
+               acks_behind_reads, resets_with_writes, flushes, early_writes);
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");
     $finish;

@@ -24,14 +24,36 @@ for board in 3.3 5.9; do
   grep -q '^PASS$' "$out/mem_bridge_$board.log"
 done
 
-# The bridge again with the 17 clients of the receiver
-iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -o "$out/mem_bridge_17" -s mem_bridge_tb \
-  -P mem_bridge_tb.BOARD_NS=5.9 -P mem_bridge_tb.CLIENTS=17 -P mem_bridge_tb.ADDR_BITS=19 \
-  tb/platform/mem_bridge_tb.sv "${models[@]}" \
-  rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
-vvp -n "$out/mem_bridge_17" > "$out/mem_bridge_17.log"
-tail -n 3 "$out/mem_bridge_17.log"
-grep -q '^PASS$' "$out/mem_bridge_17.log"
+# SRAM A: three ports with runs of eight, and a bridge with write answers
+for board in 3.3 5.9; do
+  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -o "$out/sram_ctrl_run_$board" -s sram_ctrl_tb \
+    -P sram_ctrl_tb.BOARD_NS="$board" -P sram_ctrl_tb.PORTS=3 -P sram_ctrl_tb.RUN=8 -P sram_ctrl_tb.ADDR_BITS=19 \
+    tb/platform/sram_ctrl_tb.sv "${models[@]}" \
+    rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv
+  vvp -n "$out/sram_ctrl_run_$board" > "$out/sram_ctrl_run_$board.log"
+  tail -n 3 "$out/sram_ctrl_run_$board.log"
+  grep -q '^PASS$' "$out/sram_ctrl_run_$board.log"
+
+  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -o "$out/mem_bridge_acks_$board" -s mem_bridge_tb \
+    -P mem_bridge_tb.BOARD_NS="$board" -P mem_bridge_tb.WRITE_ACKS=1 \
+    tb/platform/mem_bridge_tb.sv "${models[@]}" \
+    rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
+  vvp -n "$out/mem_bridge_acks_$board" > "$out/mem_bridge_acks_$board.log"
+  tail -n 4 "$out/mem_bridge_acks_$board.log"
+  grep -q '^PASS$' "$out/mem_bridge_acks_$board.log"
+done
+
+# The bridges with the clients of the receiver: 17 on SRAM B, 9 with write answers on SRAM A
+for setting in "17 0 21" "9 1 19"; do
+  read -r clients acks bits <<< "$setting"
+  iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -o "$out/mem_bridge_${clients}_$acks" -s mem_bridge_tb \
+    -P mem_bridge_tb.BOARD_NS=5.9 -P mem_bridge_tb.CLIENTS="$clients" -P mem_bridge_tb.ADDR_BITS="$bits" \
+    -P mem_bridge_tb.WRITE_ACKS="$acks" -P mem_bridge_tb.ORDER=64 tb/platform/mem_bridge_tb.sv "${models[@]}" \
+    rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
+  vvp -n "$out/mem_bridge_${clients}_$acks" > "$out/mem_bridge_${clients}_$acks.log"
+  tail -n 3 "$out/mem_bridge_${clients}_$acks.log"
+  grep -q '^PASS$' "$out/mem_bridge_${clients}_$acks.log"
+done
 
 iverilog -g2012 -o "$out/clock_reset" -s clock_reset_tb tb/platform/clock_reset_tb.sv \
   tb/models/ecp5_models.sv rtl/platform/clock_reset.sv rtl/platform/soft_stretch.sv \

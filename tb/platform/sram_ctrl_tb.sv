@@ -5,7 +5,8 @@ module sram_ctrl_tb #(
   parameter int  ADDR_BITS = 12,
   parameter real PHASE_NS  = 0.5,    // sram_rd_clk after mem_clk
   parameter real BOARD_NS  = 5.9,    // FPGA output delay and flight to the SRAM
-  parameter int  CYCLES    = 40000
+  parameter int  CYCLES    = 40000,
+  parameter int  RUN       = 1
 );
 
   localparam int PW = $clog2(PORTS);
@@ -27,15 +28,16 @@ module sram_ctrl_tb #(
   logic [PORTS-1:0][3:0]           req_byte_en = '0;
   logic [PORTS-1:0]                rsp_valid;
   logic [35:0]                     rsp_rdata;
+  logic                            rsp_write;
 
   wire                  sram_clk, sram_ce_n, sram_we_n, sram_adv_ld;
   wire [ADDR_BITS-1:0]  sram_addr;
   wire [3:0]            sram_bw_n;
   wire [35:0]           sram_dq;
 
-  sram_ctrl #(.PORTS(PORTS), .ADDR_BITS(ADDR_BITS)) dut (
+  sram_ctrl #(.PORTS(PORTS), .ADDR_BITS(ADDR_BITS), .RUN(RUN)) dut (
     .mem_clk, .sram_rd_clk, .rst_n, .req_valid, .req_ready, .req_write, .req_addr,
-    .req_wdata, .req_byte_en, .rsp_valid, .rsp_rdata,
+    .req_wdata, .req_byte_en, .rsp_valid, .rsp_rdata, .rsp_write,
     .sram_clk, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_bw_n, .sram_dq
   );
 
@@ -112,6 +114,9 @@ module sram_ctrl_tb #(
           if (head[p] == tail[p]) begin
             fail($sformatf("port %0d: response without request", p));
           end else begin
+            if (rsp_write !== expect_write[p][head[p] % 32])
+              fail($sformatf("port %0d: rsp_write %b, request write bit %b", p, rsp_write,
+                             expect_write[p][head[p] % 32]));
             if (!expect_write[p][head[p] % 32]) begin
               mask = lane_mask(expect_known[p][head[p] % 32]);
               checked_reads++;
@@ -128,11 +133,43 @@ module sram_ctrl_tb #(
         end else if (req_valid[p]) begin
           wait_cycles[p]++;
           if (wait_cycles[p] > worst_wait) worst_wait = wait_cycles[p];
-          // PORTS - 1 grants to the others, and a turnaround before at most
-          // every second grant of a round
-          if (wait_cycles[p] > PORTS - 1 + (PORTS + 1) / 2)
+          // PORTS - 1 runs of the others, and a turnaround before at most
+          // every second run of a round
+          if (wait_cycles[p] > (PORTS - 1) * RUN + (PORTS + 1) / 2)
             fail($sformatf("port %0d waited %0d cycles", p, wait_cycles[p]));
         end
+      end
+    end
+  end
+
+  // RUNS
+  // Grants in a row to one port in one direction while another port waits
+  // must stop at RUN. The longest run seen is reported and must reach RUN.
+  int          run_length = 0;
+  int          run_port = -1;
+  logic        run_write;
+  int          longest_run = 0;
+  int          turnarounds = 0;
+  int          grants = 0;
+  logic [PORTS-1:0] others_waiting;
+
+  always @(posedge mem_clk) begin
+    if (!rst_n) begin
+      run_length = 0;
+      run_port = -1;
+    end else begin
+      if (dut.u_core.parked) turnarounds++;
+      if (dut.u_core.grant_next) begin
+        grants++;
+        port = $clog2(int'(dut.u_core.grant));
+        others_waiting = dut.u_core.eligible & ~dut.u_core.grant;
+        if (port == run_port && ((dut.u_core.grant & dut.u_core.head_write) != 0) == run_write) run_length++;
+        else run_length = 1;
+        run_port = port;
+        run_write = (dut.u_core.grant & dut.u_core.head_write) != 0;
+        if (others_waiting != 0 && run_length > longest_run) longest_run = run_length;
+        if (others_waiting != 0 && run_length > RUN)
+          fail($sformatf("port %0d granted %0d times in a row while others waited", port, run_length));
       end
     end
   end
@@ -141,13 +178,14 @@ module sram_ctrl_tb #(
   // Each port issues with its own load and keeps at most 16 requests open.
   int load [PORTS];
   bit traffic = 1;
+  bit split = 0;   // port 0 writes only and the others read only
 
   always @(posedge mem_clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (!req_valid[p] || req_ready[p]) begin
         if (traffic && tail[p] - head[p] < 15 && $urandom % 100 < load[p]) begin
           req_valid[p]   <= 1;
-          req_write[p]   <= $urandom % 2;
+          req_write[p]   <= split ? p == 0 : 1'($urandom % 2);
           req_addr[p]    <= ADDR_BITS'($urandom % SPAN);
           req_wdata[p]   <= {$urandom, 4'($urandom)};
           req_byte_en[p] <= 4'($urandom % 15 + 1);
@@ -181,6 +219,18 @@ module sram_ctrl_tb #(
       repeat (5) @(posedge mem_clk);
       #0.1 rst_n = 1;
     end
+    // Every port always requesting, writes on port 0 against reads elsewhere
+    split = 1;
+    for (int p = 0; p < PORTS; p++) load[p] = 100;
+    turnarounds = 0;
+    grants = 0;
+    repeat (2000) @(posedge mem_clk);
+    $display("sram_ctrl_tb: saturated, writes on port 0: %0d grants and %0d turnarounds in 2000 cycles, longest run %0d",
+             grants, turnarounds, longest_run);
+    if (longest_run != RUN) fail($sformatf("longest run %0d, expected %0d", longest_run, RUN));
+    if (turnarounds * RUN > grants + RUN)
+      fail($sformatf("%0d turnarounds for %0d grants in runs of %0d", turnarounds, grants, RUN));
+    split = 0;
     traffic = 0;
     repeat (100) @(posedge mem_clk);
     for (int p = 0; p < PORTS; p++)

@@ -52,3 +52,12 @@ public_flat_rd -module "t1_decoder" -var "outstanding_a_q"
 public_flat_rd -module "t1_decoder" -var "b_rsp_valid"
 public_flat_rd -module "t1_fetch" -var "issue"
 public_flat_rd -module "t1_fetch" -var "head_valid_q"
+public_flat_rd -module "receiver_top" -var "a_req_valid"
+public_flat_rd -module "receiver_top" -var "a_req_ready"
+public_flat_rd -module "sram_ctrl_core" -var "issue_valid"
+public_flat_rd -module "sram_ctrl_core" -var "issue_write"
+public_flat_rd -module "sram_ctrl_core" -var "issue_port"
+public_flat_rd -module "sram_ctrl_core" -var "parked"
+public_flat_rd -module "mem_bridge" -var "in_flight"
+public_flat_rd -module "mem_bridge" -var "held"
+public_flat_rd -module "mem_bridge" -var "granted"

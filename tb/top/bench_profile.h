@@ -201,4 +201,103 @@ class DecoderProfile {
   uint64_t jobs_ = 0;
 };
 
+// Nets of the SRAM A controller and its two bridges.
+struct PathNets {
+  const CData* port_valid = nullptr;   // controller ports: idwt53, bridge A0, bridge A1
+  const CData* port_ready = nullptr;
+  const CData* issue_valid = nullptr;
+  const CData* issue_write = nullptr;
+  const CData* issue_port = nullptr;
+  const CData* parked = nullptr;
+  // Per bridge. Verilator keeps a 9-client vector in 16 bits and an
+  // 8-client one in 8 bits.
+  const CData* in_flight[2] = {};       // popped and not yet answered
+  const void* held[2] = {};             // clients holding a request
+  const void* granted[2] = {};
+  bool wide[2] = {};
+
+  uint32_t read(const void* net, int bridge) const {
+    return wide[bridge] ? *static_cast<const SData*>(net) : *static_cast<const CData*>(net);
+  }
+};
+
+// How SRAM A spends its mem_clk cycles and why the bridges hold requests back.
+class PathProfile {
+ public:
+  static constexpr int kPorts = 3;
+
+  void sample_mem(const PathNets& nets) {
+    mem_.valid = *nets.port_valid;
+    mem_.ready = *nets.port_ready;
+    mem_.issue = *nets.issue_valid;
+    mem_.write = *nets.issue_write;
+    mem_.port = *nets.issue_port;
+    mem_.parked = *nets.parked;
+  }
+
+  void mem_edge() {
+    mem_cycles_++;
+    if (mem_.issue && mem_.port < kPorts) slots_[mem_.port][mem_.write & 1]++;
+    else if (mem_.parked) turnarounds_++;
+    else idle_++;
+    for (int p = 0; p < kPorts; p++)
+      if ((mem_.valid >> p & 1) && !(mem_.ready >> p & 1)) port_waits_[p]++;
+  }
+
+  void sample_dec(const PathNets& nets) {
+    for (int b = 0; b < 2; b++) {
+      dec_[b].in_flight = *nets.in_flight[b];
+      dec_[b].held = nets.read(nets.held[b], b);
+      dec_[b].granted = nets.read(nets.granted[b], b);
+    }
+  }
+
+  void dec_edge(unsigned limit) {
+    dec_cycles_++;
+    for (int b = 0; b < 2; b++) {
+      Bridge& s = bridge_[b];
+      s.in_flight_sum += dec_[b].in_flight;
+      if (!dec_[b].held) continue;
+      s.held_cycles++;
+      s.held_clients += __builtin_popcount(dec_[b].held);
+      if (dec_[b].granted) s.grants++;
+      else if (dec_[b].in_flight >= limit) s.limit_blocked++;
+      else s.other_blocked++;
+    }
+  }
+
+  void print() const {
+    if (!mem_cycles_ || !dec_cycles_) return;
+    double m = static_cast<double>(mem_cycles_);
+    printf("  path A: %llu mem_clk cycles: reads idwt53 %.3f A0 %.4f A1 %.4f, writes A0 %.3f A1 %.3f, "
+           "turnarounds %.3f, idle %.3f a cycle; port held idwt53 %.3f A0 %.3f A1 %.3f\n",
+           static_cast<unsigned long long>(mem_cycles_), slots_[0][0] / m, slots_[1][0] / m, slots_[2][0] / m,
+           slots_[1][1] / m, slots_[2][1] / m, turnarounds_ / m, idle_ / m, port_waits_[0] / m,
+           port_waits_[1] / m, port_waits_[2] / m);
+    for (int b = 0; b < 2; b++) {
+      const Bridge& s = bridge_[b];
+      double h = s.held_cycles ? static_cast<double>(s.held_cycles) : 1.0;
+      printf("  path A: bridge A%d, %llu of %llu dec_clk cycles with a request held (%.1f clients on average): "
+             "granted %.3f, at the in-flight limit %.3f, other %.3f; %.1f requests in flight on average\n",
+             b, static_cast<unsigned long long>(s.held_cycles), static_cast<unsigned long long>(dec_cycles_),
+             s.held_clients / h, s.grants / h, s.limit_blocked / h, s.other_blocked / h,
+             s.in_flight_sum / static_cast<double>(dec_cycles_));
+    }
+  }
+
+ private:
+  struct Bridge {
+    uint64_t in_flight_sum = 0, held_cycles = 0, held_clients = 0, grants = 0, limit_blocked = 0, other_blocked = 0;
+  };
+  struct {
+    uint8_t valid = 0, ready = 0, issue = 0, write = 0, port = 0, parked = 0;
+  } mem_;
+  struct {
+    uint32_t in_flight = 0, held = 0, granted = 0;
+  } dec_[2];
+  uint64_t mem_cycles_ = 0, slots_[kPorts][2] = {}, turnarounds_ = 0, idle_ = 0, port_waits_[kPorts] = {};
+  uint64_t dec_cycles_ = 0;
+  Bridge bridge_[2];
+};
+
 }  // namespace bench

@@ -46,6 +46,7 @@ constexpr Time kMemHalfPeriod = 3400;
 constexpr unsigned kStatusRegister = 0x03;
 constexpr unsigned kSoftResetRegister = 0x02;
 constexpr int kDecoders = 16;
+constexpr unsigned kBridgeOrder = 64;     // requests in flight through each SRAM A bridge (SRAM_A_ORDER)
 constexpr uint64_t kFrameBudget = 40000000;  // 80% of 16 decoders x 93.75 MHz x 33.3 ms
 
 struct Options {
@@ -491,6 +492,16 @@ class Bench {
     }
   };
 
+  void observe_path() {
+#ifndef BENCH_GATE
+    if (!options_.profile) return;
+    bool clock = top_->rootp->receiver_top__DOT__mem_clk;
+    if (clock && !last_path_clk_ && now_ >= kTraceStart) path_profile_.mem_edge();
+    last_path_clk_ = clock;
+    if (!clock) path_profile_.sample_mem(path_nets_);
+#endif
+  }
+
   void observe_merge() {
 #ifndef BENCH_GATE
     if (options_.merge_profile_ms <= 0.0) return;
@@ -602,8 +613,10 @@ class Bench {
     if (clock && !last_dec_clk_) take_decoder_edge();
     last_dec_clk_ = clock;
     if (clock) return;
-    if (options_.profile)
+    if (options_.profile) {
       for (int d = 0; d < kDecoders; d++) profile_.sample(d, decoder_nets_[d]);
+      path_profile_.sample_dec(path_nets_);
+    }
 
     sample_.offer = root->receiver_top__DOT__job_valid;
     sample_.ready = root->receiver_top__DOT__job_ready;
@@ -642,6 +655,20 @@ class Bench {
     CONNECT(0) CONNECT(1) CONNECT(2) CONNECT(3) CONNECT(4) CONNECT(5) CONNECT(6) CONNECT(7)
     CONNECT(8) CONNECT(9) CONNECT(10) CONNECT(11) CONNECT(12) CONNECT(13) CONNECT(14) CONNECT(15)
 #undef CONNECT
+    path_nets_.port_valid = &root->receiver_top__DOT__a_req_valid;
+    path_nets_.port_ready = &root->receiver_top__DOT__a_req_ready;
+    path_nets_.issue_valid = &root->receiver_top__DOT__u_sram_a__DOT__u_core__DOT__issue_valid;
+    path_nets_.issue_write = &root->receiver_top__DOT__u_sram_a__DOT__u_core__DOT__issue_write;
+    path_nets_.issue_port = &root->receiver_top__DOT__u_sram_a__DOT__u_core__DOT__issue_port;
+    path_nets_.parked = &root->receiver_top__DOT__u_sram_a__DOT__u_core__DOT__parked;
+    path_nets_.in_flight[0] = &root->receiver_top__DOT__u_bridge_a0__DOT__in_flight;
+    path_nets_.held[0] = &root->receiver_top__DOT__u_bridge_a0__DOT__held;
+    path_nets_.granted[0] = &root->receiver_top__DOT__u_bridge_a0__DOT__granted;
+    path_nets_.in_flight[1] = &root->receiver_top__DOT__u_bridge_a1__DOT__in_flight;
+    path_nets_.held[1] = &root->receiver_top__DOT__u_bridge_a1__DOT__held;
+    path_nets_.granted[1] = &root->receiver_top__DOT__u_bridge_a1__DOT__granted;
+    path_nets_.wide[0] = sizeof(root->receiver_top__DOT__u_bridge_a0__DOT__held) > 1;
+    path_nets_.wide[1] = sizeof(root->receiver_top__DOT__u_bridge_a1__DOT__held) > 1;
   }
 #endif
 
@@ -658,8 +685,10 @@ class Bench {
     // reset ends is counted.
     if (now_ < kResetRelease) return;
     dec_edges_++;
-    if (options_.profile && !sample_.in_reset)
+    if (options_.profile && !sample_.in_reset) {
       for (int d = 0; d < kDecoders; d++) profile_.edge(d, dec_edges_);
+      path_profile_.dec_edge(kBridgeOrder);
+    }
     if (busy_mask_) array_busy_++;
     decoder_busy_ += __builtin_popcount(busy_mask_);
     if (sample_.in_reset) {
@@ -771,7 +800,10 @@ class Bench {
              100.0 * frame.cycles / kFrameBudget, static_cast<unsigned long long>(kFrameBudget),
              static_cast<unsigned long long>(span));
     }
-    if (options_.profile) profile_.print();
+    if (options_.profile) {
+      profile_.print();
+      path_profile_.print();
+    }
 #endif
   }
 
@@ -798,6 +830,7 @@ class Bench {
 
     observe_decoders();
     observe_merge();
+    observe_path();
 
     // VIDEO
     if (top_->vid_clk && !last_vid_clk_ && video_armed_)
@@ -994,6 +1027,9 @@ class Bench {
   uint64_t job_handshakes_ = 0, done_handshakes_ = 0, done_cycles_ = 0, saturated_ = 0, unmatched_dones_ = 0;
   DecoderNets decoder_nets_[kDecoders];
   DecoderProfile profile_;
+  PathNets path_nets_;
+  PathProfile path_profile_;
+  bool last_path_clk_ = false;
   std::map<unsigned, uint32_t> register_values_;
   std::vector<std::string> failures_;
   size_t failure_count_ = 0;

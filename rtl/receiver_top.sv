@@ -158,17 +158,26 @@ module receiver_top #(
       .dst_loaded(rx_config_loaded[p])
     );
 
-    // The port's addresses are registered once more in its own clock, so the
-    // filter compares against flip-flops placed next to it. The load flag
-    // takes the same cycle.
-    logic [95:0] port_config;
-    logic        port_loaded;
+    // The port's addresses pass two more registers in its own clock, so the
+    // filter compares against flip-flops placed next to it even when the
+    // handshake sits near the register bus. The load flag takes the same
+    // cycles.
+    logic [95:0] config_stage, port_config;
+    logic        loaded_stage, port_loaded;
 
-    always_ff @(posedge rx_clk[p]) port_config <= rx_config[p];
+    always_ff @(posedge rx_clk[p]) begin
+      config_stage <= rx_config[p];
+      port_config  <= config_stage;
+    end
 
     always_ff @(posedge rx_clk[p] or negedge rx_rst_n[p]) begin
-      if (!rx_rst_n[p]) port_loaded <= 1'b0;
-      else              port_loaded <= rx_config_loaded[p];
+      if (!rx_rst_n[p]) begin
+        loaded_stage <= 1'b0;
+        port_loaded  <= 1'b0;
+      end else begin
+        loaded_stage <= rx_config_loaded[p];
+        port_loaded  <= loaded_stage;
+      end
     end
 
     // The wrapper gives RX_DV and RX_DV xor RX_ER, the port wants both raw samples.

@@ -133,8 +133,21 @@ sequencer, status replies and register bus in the lower right by banks 3 and
 worst ``dec_clk`` paths now run from a bridge A response register across
 the array into a decoder's read handling (4.3 ns of routing), and the worst
 ``mem_clk`` paths from the bridge B request FIFO into the SRAM B arbiter and
-from the ``mem_clk`` reset register into reset-gated ready logic. The
-pictures are drawn from the routed netlist with:
+from the ``mem_clk`` reset register into reset-gated ready logic.
+
+Region constraints were tried once. On the run of commit c514a3c the static
+placer split several decoders, leaving the MQ coder and bit stream unit 20 to
+60 tiles from the decoder's core, so ``constraints/floorplan.py`` gives each
+decoder a region (decoders 0 to 3 in rows 1 to 30, 4 to 7 in rows 31 to 54,
+8 to 15 in rows 55 to 94, each a slice of the columns). ``flow/pnr.sh``
+applies it when ``FLOORPLAN`` names the script. On commit b2475f1 (96% of the
+logic cells) the placer could not legalise with it: seed 1 stopped with
+"Unable to find legal placement for all cells" and seeds 2 to 4 did not leave
+the final legalisation in 15 to 20 minutes (record of the place and route of
+b2475f1). The flow therefore runs without regions, and the decoders' long
+internal paths were shortened in the RTL instead.
+
+The pictures are drawn from the routed netlist with:
 
 .. code-block:: sh
 

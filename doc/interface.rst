@@ -1122,7 +1122,7 @@ SRAM access
    * - Requests of several decode clients (the parser and the 16 decoders) in
        the same cycle
      - On SRAM B they share one port by round robin. On SRAM A the parser and
-       decoders 0 to 7 share one port and decoders 8 to 15 another. The order
+       the even decoders share one port and the odd decoders another. The order
        between clients is free. Each client's requests and responses keep its
        own order, and a waiting request is passed by at most 16 others on
        SRAM B and 8 on SRAM A. A write is answered only after the SRAM

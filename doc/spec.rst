@@ -155,11 +155,13 @@ data (WRITE_ACKS):
   all in LUT RAM. The request FIFO never refuses a request, because every
   request in it is also in flight.
 
-ORDER follows from the latency. Under the decoders' readouts the SRAM A
-answers took 37 to 39 ``dec_clk`` cycles from the take on average, so a
-bridge that passes one request a cycle needs about 40 in flight, and 32
-held the bridges at their limit in 4 to 6% of the busy cycles (record of the
-SRAM A write path).
+ORDER follows from the latency. With 32 in flight the SRAM A answers took 37
+to 39 ``dec_clk`` cycles from the take on average under the decoders'
+readouts, so a bridge that passes one request a cycle needs about 40 in
+flight, and the bridges stood at their limit in 4 to 6% of their busy cycles.
+With 64 they still do in 3.5 to 4%, because the requests then queue for SRAM
+A itself, which passes one a ``mem_clk`` cycle to both bridges together
+(record of the SRAM A write path).
 
 The bridge testbench (idle SRAM, random reads and writes) gives, on the
 commit of the record of the SRAM A write path:
@@ -196,11 +198,11 @@ every cycle.
    * - A
      - 1
      - bridge A0 from ``dec_clk``: parser record writes, record reads and
-       coefficient writes of decoders 0 to 7
+       coefficient writes of the even decoders
    * - A
      - 2
-     - bridge A1 from ``dec_clk``: record reads and coefficient writes of
-       decoders 8 to 15
+     - bridge A1 from ``dec_clk``: record reads and coefficient writes of the
+       odd decoders
    * - B
      - 0
      - ``frame_seq`` video reads
@@ -401,9 +403,10 @@ Units and domains
 
 Bridge B has 17 clients, which it serves round robin. Client 0 is the
 parser (ring reads) and client d + 1 is decoder d. On SRAM A, bridge A0 serves
-the parser (record writes, client 0) and decoders 0 to 7 (clients 1 to 8),
-and bridge A1 serves decoders 8 to 15 (clients 0 to 7). The dispatcher has no
-memory port. The ports of the two SRAM controllers follow the memory port
+the parser (record writes) as client 0 and decoder 2k as client k + 1, and
+bridge A1 serves decoder 2k + 1 as client k. The dispatcher gives a job to the
+lowest free decoder, so the split by even and odd keeps the two bridges
+equally loaded. The dispatcher has no memory port. The ports of the two SRAM controllers follow the memory port
 table of Unit interfaces.
 
 The receive port takes the two raw samples of ``rx_ctl``, while ``rgmii_rx_io``
@@ -5400,11 +5403,14 @@ Known weaknesses of the platform
   and fails when a listed violation has no count. The first full place and
   route reported no hold violation on any of its four seeds (record of the
   first full place and route, commit 4f88e73).
-- A bridge client sustains 0.80 requests a cycle on its own, because its
-  16 requests in flight meet a read latency of 19 cycles. The cycle rules
-  assume one coefficient write per cycle in the readout, so by arithmetic a
-  frame costs about 0.3 M decoder cycles more than the rules give. This is
-  derived, and the full-length noisy run measures it.
+- The cycle rules assume one coefficient write per cycle in the readout.
+  The decoders' readouts come in bursts, because the code-blocks of a packet
+  are dispatched together, and the readouts of a burst share SRAM A, one
+  request a ``mem_clk`` cycle for both bridges together, so they end
+  together. A decoder alone is also held by its 16 requests in flight when
+  the answers queue behind the other bridge clients. On the full-length
+  noisy scene the readout waits 5,300 cycles a job, 3.6 M decoder cycles a
+  frame that the rules do not count (record of the SRAM A write path).
 - The static placer of nextpnr did not converge on a FIFO whose DP16KD blocks were four rows deep
   (4096 x 36 and 4096 x 18 in the 18-bit shape, stopped after 600 s and 150 s, and 8192 x 9 in the 9-bit
   shape, stopped after 150 s). The heap placer finished the first of them. Shapes with more than two

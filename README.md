@@ -29,7 +29,7 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 
 The last local clean-clone CI run (`.ci/run` with an empty HOME, `env -i`) checked commit `75da563`:
 18 stages passed, 0 failed, in 14.5 minutes of wall time. Each figure below names its run in `runs/`
-and the commit it comes from. Release 1.0 is not reached: timing closure, the decoder cycle budget, the stop after a decoder
+and the commit it comes from. Release 1.0 is not reached: timing closure, the stop after a decoder
 hold and three of the full-size runs are open.
 
 Met:
@@ -51,6 +51,12 @@ Met:
   RTL of commit `fb6a520`): the nominal, noisy and one-link-lost streams come out bit-exact with no
   frame skipped and a latency of at most 1.75 ms; the collimated stream is bit-exact too. A bridge
   client takes requests back to back (0.80 a cycle alone, 0.94 for four or more clients).
+- The decoder cycle budget of 80% of the array is met, with 6% to spare on the noisy scene: with two
+  SRAM A bridges, write answers outside the read credits and runs in the SRAM A controller, the
+  full-length scenes take 37.5 to 37.6 M (noisy), 33.5 to 33.6 M (nominal) and 23.6 to 23.9 M
+  (collimated) decoder cycles a frame against 40 M (`runs/2026-12-21-sram-a-write-path.rst`, commit
+  `3c15a18`). About 5,300 cycles a job on the noisy scene are still readout waits, because the
+  readouts of a burst share SRAM A and end together; the model's cycle rules do not count them.
 - The top-level bench can hold the decoders from the bench only. Two guard bits (DR-20), a head that returns with a lower
   stream number (DR-21), two newer streams at once, old-stream drops counted as late, and the
   per-slot release rule in the Murphi pipeline model (DR-26, `make model` passes) are built and
@@ -76,10 +82,6 @@ Open (known issues):
   fixes made after that run (bus turnaround in the issue registers, registered port-reset flags ahead
   of their synchronizers, counter mirror captured in `dec_clk`) were not placed and routed, because a
   seed now takes about 100 minutes.
-- The decoders' own cycle counts miss the budget of 80% of the array: the nominal scene takes 41.6 to
-  42.1 M cycles a frame and the noisy scene 46.9 to 47.1 M against 40 M (104% and 118%), 6.8 to 7.4 M
-  more than the model's cycle rules, most likely waits on SRAM A that the rules do not count
-  (not measured per block). Frames still come out on time.
 - At full size, `collimated_paced` misses its latency check against the model (2.56 ms against
   0.75 ms, within 0.5 ms), `burst_ring_full` overflows the receive FIFOs on 1,439 datagrams a port
   against the corrected model's 866 (one frame degraded, one skipped, `runs/2026-12-21-receive-fifo-overflow.rst`),

@@ -91,12 +91,13 @@ module receiver_top #(
   // large unit takes its own copy, one register from the root, and the rest
   // of the domain shares one more, so every part leaves reset in the same
   // cycle and no reset net spans the whole die.
-  logic mem_rst_n, merge_rst_n, idwt_rst_n, seq_rst_n, sram_a_rst_n, sram_b_rst_n;
+  logic mem_rst_n, merge_rst_n, idwt_rst_n, seq_rst_n, seq_read_rst_n, sram_a_rst_n, sram_b_rst_n;
 
   reset_copy u_mem_reset   (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(mem_rst_n));
   reset_copy u_merge_reset (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(merge_rst_n));
   reset_copy u_idwt_reset  (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(idwt_rst_n));
   reset_copy u_seq_reset   (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(seq_rst_n));
+  reset_copy u_seq_read_reset (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(seq_read_rst_n));
   reset_copy u_sram_a_reset (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(sram_a_rst_n));
   reset_copy u_sram_b_reset (.clk(mem_clk), .arst_n(mem_rst_root_n), .rst_n(sram_b_rst_n));
 
@@ -650,7 +651,7 @@ module receiver_top #(
   logic [23:0] sent_lost_datagrams, sent_rolled_back, sent_lost_blocks, sent_latency;
 
   frame_seq u_frame_seq (
-    .clk(mem_clk), .rst_n(seq_rst_n),
+    .clk(mem_clk), .rst_n(seq_rst_n), .read_rst_n(seq_read_rst_n),
     .tile_req_valid, .tile_req_frame, .tile_req_tile, .tile_req_tiles_wide,
     .tile_req_tiles_high, .tile_req_damaged, .tile_req_rolled_back, .tile_req_lost,
     .tile_req_last, .tile_req_closed_by_loss, .tile_grant, .tile_grant_buffer,

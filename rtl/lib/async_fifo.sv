@@ -53,7 +53,8 @@ module async_fifo #(
   ptr_t rd_gray       = '0;
   ptr_t flush_target  = '0;
   logic flushing      = 1'b1;
-  logic [3:0] wr_settle = '0;
+  logic [2:0] wr_settle = '0;
+  logic wr_live_q     = 1'b0;
   logic [2:0] rd_settle = '0;
   logic rd_hold_q     = 1'b1;
   ptr_t rd_ptr_wr     = '0;
@@ -72,9 +73,13 @@ module async_fifo #(
   logic       full_now;
   logic       full_after_push;
 
-  always_ff @(posedge wr_clk) wr_settle <= {wr_settle[2:0], wr_rst_n};
+  always_ff @(posedge wr_clk) wr_settle <= {wr_settle[1:0], wr_rst_n};
 
-  assign wr_live = &wr_settle;
+  // The last settle stage is the live flag itself, so the pointer and
+  // commit logic see a register and not the AND of the chain.
+  always_ff @(posedge wr_clk) wr_live_q <= &{wr_settle, wr_rst_n};
+
+  assign wr_live = wr_live_q;
 
   for (genvar i = 0; i <= AW; i++) begin : g_rd_gray_sync
     sync_bit u_sync (.clk(wr_clk), .rst_n(1'b1), .d(rd_gray[i]), .q(rd_gray_sync[i]));

@@ -21,6 +21,7 @@ module handshake_sync #(
   logic             acknowledge = 1'b0;
   logic [WIDTH-1:0] held = '0;
   logic [WIDTH-1:0] captured = '0;
+  logic             capture = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic             src_ack;
   logic             dst_req;
@@ -53,14 +54,18 @@ module handshake_sync #(
   // DESTINATION SIDE
   sync_bit u_req_sync (.clk(dst_clk), .rst_n(1'b1), .d(request), .q(dst_req));
 
+  // The capture enable reaches every data bit, so it comes from a register,
+  // a cycle after the acknowledge rises. The source holds its data until it
+  // has seen the acknowledge fall again, which is later still.
   always_ff @(posedge dst_clk) begin
-    if (dst_req && !acknowledge) captured <= held;
+    capture     <= dst_req && !acknowledge;
+    if (capture) captured <= held;
     acknowledge <= dst_req;
   end
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) dst_valid <= 1'b0;
-    else            dst_valid <= dst_req && !acknowledge;
+    else            dst_valid <= capture;
   end
 
   assign dst_data = captured;

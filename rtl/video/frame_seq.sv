@@ -5,6 +5,7 @@ module frame_seq #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        read_rst_n,   // copy of rst_n for the frame reader, released on the same edge
 
   // Tiles from idwt53
   input  logic        tile_req_valid,
@@ -642,7 +643,7 @@ module frame_seq #(
   assign issue = issue_busy && read_state != READ_DRAIN && !reserved_full && read_space;
 
   idwt_skid #(.WIDTH(21)) u_read_queue (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(read_rst_n),
     .push(issue), .push_data(issue_addr),
     .space(read_space),
     .out_valid(r_req_valid), .out_ready(r_req_ready), .out_data(r_req_addr)
@@ -658,7 +659,7 @@ module frame_seq #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   idwt_fifo #(.WIDTH(36), .DEPTH(16)) u_words (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(read_rst_n),
     .push(r_rsp_valid), .push_data(r_rsp_rdata),
     .pop(words_pop), .head(words_head),
     .empty(words_empty), .full(), .count()
@@ -742,8 +743,8 @@ module frame_seq #(
 
   assign trailer_flags = {snap_any_skipped, front_closed, front_degraded};
   // The snapshot is taken one cycle after the last pixel enters the FIFO.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) snapshot <= 1'b0;
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) snapshot <= 1'b0;
     else        snapshot <= read_state == READ_PIXELS && line_push && frame_end;
   end
 
@@ -783,7 +784,7 @@ module frame_seq #(
   // A two-entry queue in front of the line FIFO keeps its ready signal away
   // from the reader's counters.
   idwt_skid #(.WIDTH(13)) u_line_queue (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(read_rst_n),
     .push(line_push), .push_data(line_word),
     .space(line_space),
     .out_valid(line_valid), .out_ready(line_ready), .out_data(line_data)
@@ -805,8 +806,8 @@ module frame_seq #(
   assign reader_abort = pix_reset_seen && read_state != READ_IDLE && read_state != READ_DRAIN;
   assign line_push    = push && line_space;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       read_state      <= READ_IDLE;
       line_base       <= '0;
       issue_addr      <= '0;
@@ -967,8 +968,8 @@ module frame_seq #(
   assign snap_lost_now = snapshot_late ? (lost_since > 31'hFFFFFF ? 24'hFFFFFF : 24'(lost_since)) : snap_lost;
 
   // Read credits: words requested and not yet unpacked
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       reserved      <= '0;
       reserved_full <= 1'b0;
       outstanding   <= '0;

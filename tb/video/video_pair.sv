@@ -65,7 +65,7 @@ module video_pair (
   logic        pix_in_reset, mem_in_reset;
 
   frame_seq u_seq (
-    .clk(mem_clk), .rst_n(mem_rst_n),
+    .clk(mem_clk), .rst_n(mem_rst_n), .read_rst_n(mem_rst_n),
     .tile_req_valid(tile_req_valid), .tile_req_frame(tile_req_frame), .tile_req_tile(tile_req_tile),
     .tile_req_tiles_wide(tile_req_tiles_wide), .tile_req_tiles_high(tile_req_tiles_high),
     .tile_req_damaged(tile_req_damaged), .tile_req_rolled_back(tile_req_rolled_back),

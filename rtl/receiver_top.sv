@@ -757,13 +757,7 @@ module receiver_top #(
                          .txc(rgmii_b_txc), .tx_ctl(rgmii_b_tx_ctl), .txd(rgmii_b_txd));
 
   // LINK STATE AND PORT RESETS (dec_clk)
-  // An in-band link loss resets the port through link_down. The port reset
-  // itself clears link_up, so a fall is taken only after the port has been out
-  // of reset for 16 cycles, and the request is held 4 cycles for mem_clk to see it.
   logic [1:0]       link_up_last;
-  logic [1:0][3:0]  port_settled;
-  logic [1:0][1:0]  link_lost_hold;
-  logic [1:0]       reset_seen;
   logic [1:0][30:0] link_drops;
   logic [1:0]       phy_int, phy_int_n;
 
@@ -775,36 +769,13 @@ module receiver_top #(
       .clk(dec_clk), .rst_n(dec_rst_n), .d(phy_int_n[p]), .q(phy_int[p])
     );
 
-    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
-      if (!dec_rst_n) begin
-        link_up_last[p]   <= 1'b0;
-        port_settled[p]   <= '0;
-        link_lost_hold[p] <= '0;
-        reset_seen[p]     <= 1'b1;
-        link_drops[p]     <= '0;
-        link_live[p]      <= 1'b0;
-        link_down[p]      <= 1'b1;
-      end else begin
-        link_up_last[p] <= link_up_dec[p];
-        link_live[p]    <= link_up_dec[p] && !rx_port_in_reset[p];
-        // registered, because it crosses into mem_clk through a synchronizer
-        link_down[p]    <= !port_enable[p] || phy_reset[p] || link_lost_hold[p] != 0;
-        if (rx_port_in_reset[p])
-          port_settled[p] <= '0;
-        else if (port_settled[p] != 4'hF)
-          port_settled[p] <= port_settled[p] + 1'b1;
-
-        if (link_up_last[p] && !link_up_dec[p] && port_settled[p] == 4'hF)
-          link_lost_hold[p] <= 2'd3;
-        else if (link_lost_hold[p] != 0)
-          link_lost_hold[p] <= link_lost_hold[p] - 1'b1;
-
-        // RX_LINK_DROPS
-        reset_seen[p] <= rx_port_in_reset[p];
-        if (rx_port_in_reset[p] && !reset_seen[p] && link_drops[p] != '1)
-          link_drops[p] <= link_drops[p] + 1'b1;
-      end
-    end
+    link_state u_link_state (
+      .clk(dec_clk), .rst_n(dec_rst_n),
+      .port_enable(port_enable[p]), .phy_reset(phy_reset[p]), .link_up(link_up_dec[p]),
+      .port_in_reset(rx_port_in_reset[p]), .clock_running(rx_clock_running[p]),
+      .link_down(link_down[p]), .link_live(link_live[p]), .link_up_last(link_up_last[p]),
+      .link_drops(link_drops[p])
+    );
   end
 
   // COUNTER MIRRORS (into dec_clk)

@@ -47,6 +47,10 @@ CHECKS = {
         top="tb_rx_port",
         sources="rtl/rx/rx_crc_pkg.sv rtl/rx/rgmii_rx.sv rtl/rx/mac_rx.sv rtl/rx/ip_udp_filter.sv "
                 "rtl/rx/transport_check.sv rtl/rx/rx_port.sv +incdir+tb/rx tb/rx/tb_rx_port.sv"),
+    "link bench": "mkdir -p build/check && { iverilog -g2012 -o build/check/tb_link_state -s tb_link_state "
+                  "tb/rx/tb_link_state.sv rtl/rx/link_state.sv > build/check/tb_link_state.build.log 2>&1 "
+                  "|| exit 125; }; vvp -n build/check/tb_link_state > build/check/tb_link_state.log; "
+                  "tail -n 3 build/check/tb_link_state.log; grep -q '^PASS tb_link_state$' build/check/tb_link_state.log",
     "tx bench": "mkdir -p build/check && " + VERILATOR_BENCH.format(
         top="tb_tx_status", sources="rtl/rx/rx_crc_pkg.sv rtl/tx/tx_status.sv +incdir+tb/rx tb/tx/tb_tx_status.sv"),
     "merge bench": "mkdir -p build/check && " + VERILATOR_BENCH.format(
@@ -61,7 +65,7 @@ CHECKS = {
 
 # Run times on the clean copy, seconds, used only to start the slow ones first
 EXPECTED_SECONDS = {"make platform-test": 75, "merge bench": 65, "make t1-test": 80,
-                    "rx bench": 60, "tx bench": 40, "video bench": 35, "make pins": 35, "make lib-test": 20,
+                    "rx bench": 60, "link bench": 2, "tx bench": 40, "video bench": 35, "make pins": 35, "make lib-test": 20,
                     "idwt bench": 15, "make flow-check": 1}
 
 # The check that is expected to catch a fault in each file, first match wins
@@ -69,6 +73,7 @@ CHECK_OF_FILE = [
     (r"rtl/lib/(async_fifo|sync_bit|sync_reset|pulse_sync|handshake_sync|tick_gen|block_ram)\.sv", "make lib-test"),
     (r"rtl/platform/(sram_ctrl|sram_ctrl_core|sram_io|mem_bridge|clock_reset|soft_stretch)\.sv",
      "make platform-test"),
+    (r"rtl/rx/link_state\.sv", "link bench"),
     (r"rtl/rx/[a-z_]+\.sv", "rx bench"),
     (r"rtl/tx/tx_status\.sv", "tx bench"),
     (r"rtl/merge/[a-z_]+\.sv", "merge bench"),

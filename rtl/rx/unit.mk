@@ -1,0 +1,4 @@
+.PHONY: rx-test
+
+rx-test:
+	tb/rx/run.sh build/platform/rx-test

@@ -327,6 +327,8 @@ module receiver_top #(
   logic        hold_valid;
   logic [31:0] hold_sequence;
   logic [30:0] parser_resyncs, parser_header_errors;
+  logic [CLIENTS-1:0] parity_report;       // bit 0 parser, bit d + 1 decoder d
+  logic [30:0]        parity_errors;
   logic        parser_event_valid;
   logic [7:0]  parser_event_code;
   logic [15:0] parser_event_frame;
@@ -376,6 +378,7 @@ module receiver_top #(
     .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,
     .ev_closed_by_loss, .hold_valid, .hold_sequence,
     .resyncs(parser_resyncs), .header_errors(parser_header_errors),
+    .parity_error(parity_report[0]),
     .error_valid(parser_event_valid), .error_code(parser_event_code),
     .error_frame(parser_event_frame)
   );
@@ -441,6 +444,7 @@ module receiver_top #(
       assign db_req_addr[d+1]            = '0;
       assign db_req_wdata[d+1]           = '0;
       assign db_req_byte_en[d+1]         = '0;
+      assign parity_report[d+1]          = 1'b0;
     end else begin : g_built
     t1_decoder u_decoder (
       .clk(dec_clk), .rst_n(work_rst_n),
@@ -456,10 +460,16 @@ module receiver_top #(
       .b_req_valid(db_req_valid[d+1]), .b_req_ready(db_req_ready[d+1]),
       .b_req_write(db_req_write[d+1]), .b_req_addr(db_req_addr[d+1]),
       .b_req_wdata(db_req_wdata[d+1]), .b_req_byte_en(db_req_byte_en[d+1]),
-      .b_rsp_valid(db_rsp_valid[d+1]), .b_rsp_rdata(db_rsp_rdata[d+1])
+      .b_rsp_valid(db_rsp_valid[d+1]), .b_rsp_rdata(db_rsp_rdata[d+1]),
+      .parity_error(parity_report[d+1])
     );
     end
   end
+
+  // MERGE_PARITY, cleared with the decode work
+  parity_count #(.READERS(CLIENTS)) u_parity_count (
+    .clk(dec_clk), .rst_n(work_rst_n), .report(parity_report), .count(parity_errors)
+  );
 
   // TILE JOBS AND BUFFER RETURNS (dec_clk and mem_clk)
   // Tile jobs stop while the mem_clk domain is in reset and for 64 cycles
@@ -969,7 +979,7 @@ module receiver_top #(
     .status({~phy_int, 3'd0, in_active_dec, stream_locked_dec, pll1_locked, pll0_locked,
              tx_in_reset, pix_in_reset, mem_in_reset, rx_port_in_reset, rx_clock_running,
              link_up_dec}),
-    .link_drops,
+    .link_drops, .parity_count(parity_errors),
     .decoder_counts({parser_header_errors, parser_resyncs, blocks_lost, blocks_rolled_back}),
     .mirror_write, .mirror_ready, .mirror_address, .mirror_value, .mirror_stale,
     .irq_event, .led_default,

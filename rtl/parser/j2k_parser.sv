@@ -58,6 +58,7 @@ module j2k_parser (
 
   output logic [30:0] resyncs,
   output logic [30:0] header_errors,
+  output logic        parity_error,    // one ring word taken with a lane failing parity
   output logic        error_valid,
   output logic [7:0]  error_code,
   output logic [15:0] error_frame
@@ -392,7 +393,7 @@ module j2k_parser (
     .clk, .rst_n,
     .restart(pf_restart), .enable(pf_enable), .lost(cur_lost),
     .slot(cur_slot), .offset(cur_off), .length(cur_len), .take(byte_take),
-    .byte_ok, .byte_data(pf_data), .byte_erased(pf_erased),
+    .byte_ok, .byte_data(pf_data), .byte_erased(pf_erased), .parity_error,
     .req_valid(rb_req_valid), .req_ready(rb_req_ready), .req_write(rb_req_write),
     .req_addr(rb_req_addr), .req_wdata(rb_req_wdata), .req_byte_en(rb_req_byte_en),
     .rsp_valid(rb_rsp_valid), .rsp_rdata(rb_rsp_rdata)

@@ -15,6 +15,7 @@ module ring_prefetch (
   output logic        byte_ok,
   output logic [7:0]  byte_data,
   output logic        byte_erased,
+  output logic        parity_error,  // a word taken from failed parity in a lane
 
   // ring reads
   output logic        req_valid,
@@ -91,7 +92,11 @@ module ring_prefetch (
   logic        byte_valid_q;
   logic [7:0]  byte_data_q;
   logic        byte_erased_q;
+  logic        byte_new_word_q;   // first byte taken from its word since the restart
+  logic        byte_word_bad_q;
   logic        load_byte;
+  logic        word_bad;
+  logic        first_load;
 
   assign keep = rsp_valid && drop == 5'd0 && !restart;
   assign load_byte = !restart && (!byte_valid_q || take) && position < length
@@ -131,6 +136,7 @@ module ring_prefetch (
   logic [8:0]  lane;
 
   assign head = fifo_mem[rd_ptr[3:0]];
+  assign word_bad = !(^head[35:27]) || !(^head[26:18]) || !(^head[17:9]) || !(^head[8:0]);
   always_comb begin
     case (position[1:0])
       2'd0:    lane = head[35:27];
@@ -146,10 +152,17 @@ module ring_prefetch (
       byte_valid_q  <= 1'b0;
       byte_data_q   <= '0;
       byte_erased_q <= 1'b0;
+      byte_new_word_q <= 1'b0;
+      byte_word_bad_q <= 1'b0;
+      parity_error  <= 1'b0;
+      first_load    <= 1'b0;
     end else if (restart) begin
       position     <= offset;
       byte_valid_q <= 1'b0;
+      parity_error <= 1'b0;
+      first_load   <= 1'b1;
     end else begin
+      parity_error <= take && byte_valid_q && byte_new_word_q && byte_word_bad_q;
       if (take)
         byte_valid_q <= 1'b0;
       if (load_byte) begin
@@ -157,6 +170,9 @@ module ring_prefetch (
         byte_valid_q  <= 1'b1;
         byte_data_q   <= lost ? 8'd0 : lane[7:0];
         byte_erased_q <= lost || !(^lane);
+        byte_new_word_q <= first_load || position[1:0] == 2'd0;
+        byte_word_bad_q <= !lost && word_bad;
+        first_load    <= 1'b0;
       end
     end
   end

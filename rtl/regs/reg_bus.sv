@@ -31,6 +31,7 @@ module reg_bus #(
     // STATUS
     input  logic [17:0]        status,           // bits of the STATUS register
     input  logic [1:0][30:0]   link_drops,       // 0x16, 0x26
+    input  logic [30:0]        parity_count,     // 0x34
     input  logic [3:0][30:0]   decoder_counts,   // 0x44 to 0x47
     input  logic               mirror_write,
     output logic               mirror_ready,
@@ -291,6 +292,7 @@ module reg_bus #(
             8'h29: local_word = rx_mac[1][31:0];
             8'h2A: local_word = rx_ip[1];
             8'h2B: local_word = {16'd0, rx_udp_port[1]};
+            8'h34: local_word = {1'b0, parity_count};
             8'h44: local_word = {1'b0, decoder_counts[0]};
             8'h45: local_word = {1'b0, decoder_counts[1]};
             8'h46: local_word = {1'b0, decoder_counts[2]};

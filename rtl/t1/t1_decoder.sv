@@ -39,7 +39,9 @@ module t1_decoder
   output logic [35:0] b_req_wdata,
   output logic [3:0]  b_req_byte_en,
   input  logic        b_rsp_valid,
-  input  logic [35:0] b_rsp_rdata
+  input  logic [35:0] b_rsp_rdata,
+
+  output logic        parity_error     // one ring word popped with a lane failing parity
 );
 
   localparam int SETUP_CYCLES = 40;
@@ -878,6 +880,7 @@ module t1_decoder
     .out_erased   (fetch_erased),
     .out_marker   (fetch_marker),
     .out_pop      (fetch_pop),
+    .parity_error (parity_error),
     .idle         (fetch_idle)
   );
 

@@ -16,8 +16,8 @@ $(T1_BENCH): $(T1_RTL) tb/t1/t1_bench.cpp
 
 t1-bench: $(T1_BENCH)
 
-# The bench must also fail on vector files with one coefficient or one cycle
-# count changed.
+# The bench must also fail on vector files with one coefficient, one cycle
+# count or one parity pass status changed.
 t1-test: t1-lint $(T1_BENCH) $(CODEC_BUILD)/codec_t1_vectors
 	$(CODEC_BUILD)/codec_t1_vectors --out $(T1_BUILD)/ci_clean.txt --count 60 --seed 11 --clean
 	$(CODEC_BUILD)/codec_t1_vectors --out $(T1_BUILD)/ci_mixed.txt --count 120 --seed 12
@@ -33,6 +33,9 @@ t1-test: t1-lint $(T1_BENCH) $(CODEC_BUILD)/codec_t1_vectors
 	awk '/^result/ && !done {$$4 = $$4 + 1; done = 1} {print}' \
 	  $(T1_BUILD)/ci_clean.txt > $(T1_BUILD)/ci_planted_cycles.txt
 	! $(T1_BENCH) $(T1_BUILD)/ci_planted_cycles.txt --check-cycles --limit 3
+	awk '/^status/ && !done {$$2 = 6; done = 1} {print}' \
+	  $(T1_BUILD)/ci_clean.txt > $(T1_BUILD)/ci_planted_parity.txt
+	! $(T1_BENCH) $(T1_BUILD)/ci_planted_parity.txt --limit 3
 
 t1-full: $(T1_BENCH) $(CODEC_BUILD)/codec_t1_vectors
 	$(CODEC_BUILD)/codec_t1_vectors --out $(T1_BUILD)/full_clean.txt --count 2000 --seed 21 --clean

@@ -46,6 +46,7 @@ module parser_tb;
   logic        hold_valid;
   logic [31:0] hold_sequence;
   logic [30:0] resyncs, header_errors;
+  logic        parity_error;
   logic        parser_error_valid;
   logic [7:0]  parser_error_code;
   logic [15:0] parser_error_frame;
@@ -87,7 +88,7 @@ module parser_tb;
     .ra_rsp_valid, .ra_rsp_rdata,
     .ev_valid, .ev_ready, .ev_tile_close, .ev_entry, .ev_block, .ev_sequence, .ev_frame,
     .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,
-    .ev_closed_by_loss, .hold_valid, .hold_sequence, .resyncs, .header_errors,
+    .ev_closed_by_loss, .hold_valid, .hold_sequence, .resyncs, .header_errors, .parity_error,
     .error_valid(parser_error_valid), .error_code(parser_error_code),
     .error_frame(parser_error_frame)
   );
@@ -255,6 +256,43 @@ module parser_tb;
       end
     end
     rb_req_ready <= $urandom_range(0, 99) < 70;
+  end
+
+  // RING PARITY REPORTS
+  // The bench follows the bytes the parser takes from the ring image itself.
+  // A word with a lane failing parity must be reported once each time the
+  // parser takes a byte of it after a byte of another word or a restart.
+  int          parity_reports = 0;
+  int          parity_expected = 0;
+  int          taken_at;
+  int          taken_slot;
+  int          last_taken_word = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_taken_word = -1;
+    end else begin
+      if (parity_error)
+        parity_reports++;
+      if (u_parser.u_prefetch.restart) begin
+        taken_at = int'(u_parser.u_prefetch.offset);
+        taken_slot = int'(u_parser.u_prefetch.slot);
+        last_taken_word = -1;
+      end else if (u_parser.u_prefetch.take && u_parser.u_prefetch.byte_ok) begin
+        if (!u_parser.u_prefetch.lost) begin
+          int word;
+          logic [35:0] w;
+          word = taken_slot * 384 + taken_at / 4;
+          w = ring[word];
+          if (word != last_taken_word && (!(^w[35:27]) || !(^w[26:18]) || !(^w[17:9]) || !(^w[8:0])))
+            parity_expected++;
+          last_taken_word = word;
+        end else begin
+          last_taken_word = -1;
+        end
+        taken_at++;
+      end
+    end
   end
 
   // SRAM A WRITE PORT
@@ -589,13 +627,19 @@ module parser_tb;
     $fdisplay(log_file, "counters %0d %0d", resyncs, header_errors);
     $fdisplay(log_file, "dispatch %0d %0d %0d", blocks_rolled_back, blocks_lost, tiles_damaged);
     $fclose(log_file);
+    repeat (2) @(posedge clk);
+    if (parity_reports != parity_expected) begin
+      $display("ERROR %0d ring parity reports, %0d words taken with a failing lane", parity_reports,
+               parity_expected);
+      errors++;
+    end
     if (int'(blocks_rolled_back) != rolled_total) begin
       $display("ERROR BLOCKS_ROLLED_BACK %0d, decoders reported %0d", blocks_rolled_back,
                rolled_total);
       errors++;
     end
-    $display("parser_tb: %0d tiles, %0d jobs, %0d stream ends, resyncs %0d, header errors %0d, %0d bench errors",
-             tiles_out, jobs_started, stream_ends, resyncs, header_errors, errors);
+    $display("parser_tb: %0d tiles, %0d jobs, %0d stream ends, resyncs %0d, header errors %0d, parity reports %0d, %0d bench errors",
+             tiles_out, jobs_started, stream_ends, resyncs, header_errors, parity_reports, errors);
     $finish;
   end
 

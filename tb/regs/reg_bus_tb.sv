@@ -91,11 +91,13 @@ module reg_bus_tb;
 
   logic [1:0][30:0] link_drops;
   logic [3:0][30:0] decoder_counts;
+  logic [30:0]      parity_count;
 
   always_comb begin
     link_drops[0] = pattern(8'h16)[30:0];
     link_drops[1] = pattern(8'h26)[30:0];
     for (int k = 0; k < 4; k++) decoder_counts[k] = pattern(8'h44 + k)[30:0];
+    parity_count = pattern(8'h34)[30:0];
   end
 
   // DEVICE
@@ -113,7 +115,7 @@ module reg_bus_tb;
     .port_enable(), .video_enable(), .status_enable(), .soft_reset(), .phy_reset(),
     .rx_mac(), .rx_ip(), .rx_udp_port(), .head_mac(), .head_ip(), .head_udp_port(),
     .vid_htotal(), .vid_vblank(),
-    .status(18'h2_5A5A), .link_drops, .decoder_counts,
+    .status(18'h2_5A5A), .link_drops, .parity_count, .decoder_counts,
     .mirror_write, .mirror_ready, .mirror_address, .mirror_value, .mirror_stale,
     .irq_event, .led_default(4'h5),
     .log_valid, .log_entry,
@@ -276,7 +278,7 @@ module reg_bus_tb;
         8'h29: expected = 32'h3200_000B;
         8'h2A: expected = 32'hA9FE_4B0A;
         8'h2B: expected = 32'h0000_4A32;
-        8'h16, 8'h26, 8'h44, 8'h45, 8'h46, 8'h47: expected = pattern(i + 16);
+        8'h16, 8'h26, 8'h34, 8'h44, 8'h45, 8'h46, 8'h47: expected = pattern(i + 16);
         default: expected = is_pattern_word(i + 16) ? pattern(i + 16) : 32'h0;
       endcase
       check($sformatf("burst word 0x%h", 8'(i + 16)), burst[i - 6], expected);
@@ -301,7 +303,7 @@ module reg_bus_tb;
     check("0x30 STALE", burst[0], 32'h8000_0000);
     check("0x31 STALE", burst[1], 32'h8000_0000);
     spi_read(8'h34, value);
-    check("0x34 unused while STALE", value, 32'h0);
+    check("0x34 counted in dec_clk, never STALE", value, pattern(8'h34));
     pattern_stale = 0;
     #5000;
     spi_read(8'h30, value);

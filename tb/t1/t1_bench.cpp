@@ -23,6 +23,7 @@ struct Case {
     std::vector<int> erased;
     std::vector<uint8_t> bytes;
     std::vector<uint32_t> parity;
+    std::vector<int> status;
     int kept = 0;
     int rolled_back = 0;
     uint64_t cycles = 0;
@@ -60,10 +61,8 @@ bool read_case(std::istream& in, Case* c) {
     c->parity.resize(count);
     for (auto& p : c->parity) ok = ok && static_cast<bool>(in >> p);
     ok = ok && expect(in, "status");
-    for (size_t i = 0; ok && i < passes; i++) {
-        int s;
-        ok = static_cast<bool>(in >> s);
-    }
+    c->status.resize(passes);
+    for (auto& s : c->status) ok = ok && static_cast<bool>(in >> s);
     ok = ok && expect(in, "result") && static_cast<bool>(in >> c->kept >> c->rolled_back >> c->cycles);
     ok = ok && expect(in, "coefficients");
     c->coefficients.resize(static_cast<size_t>(c->size) * c->size);
@@ -95,6 +94,7 @@ uint64_t lane_word(const uint8_t* b, const bool* bad) {
 }
 
 constexpr int kLoopState = 6;   // S_LOOP in t1_decoder
+constexpr int kPassParity = 6;  // pass status of a ring parity error in the vector file
 
 uint64_t coefficient_field(int32_t v) {
     uint32_t m = static_cast<uint32_t>(v < 0 ? -v : v);
@@ -136,6 +136,7 @@ int main(int argc, char** argv) {
     uint64_t now = 0;
     long state_cycles[16] = {0};
     long loop_stalls = 0, loop_scan = 0, loop_p = 0, loop_d = 0, loop_raw = 0;
+    int parity_reports = 0;
     uint32_t lfsr = 1;
     auto rnd = [&]() {
         lfsr ^= lfsr << 13;
@@ -176,6 +177,7 @@ int main(int argc, char** argv) {
         dut.clk = 1;
         dut.eval();
         now++;
+        parity_reports += dut.parity_error;
         // Loop cycles by kind, from the decoder's own decode of its state
         auto* r = dut.rootp;
         int state = r->t1_decoder__DOT__state_q;
@@ -250,6 +252,7 @@ int main(int argc, char** argv) {
         dut.job_out_addr = out_addr;
         dut.job_out_stride = stride;
         auto issue = [&]() {
+            parity_reports = 0;
             uint64_t start = now;
             while (!dut.job_ready && now - start < 5000) tick();
             tick();
@@ -283,6 +286,10 @@ int main(int argc, char** argv) {
             failed++;
             break;
         }
+        // The one injected parity error fails its pass, and its word is the
+        // only one popped with a failing lane.
+        int parity_expected = 0;
+        for (int s : c.status) parity_expected += s == kPassParity;
         int kept = dut.done_passes;
         int rolled = dut.done_rolled_back;
         uint64_t cycles = dut.done_cycles;
@@ -302,7 +309,8 @@ int main(int argc, char** argv) {
             }
         // The file's count leaves out the latency of the last write response.
         bool cycles_ok = !check_cycles || cycles == c.cycles + static_cast<uint64_t>(latency);
-        bool ok = bad_coefficients == 0 && kept == c.kept && rolled == c.rolled_back && cycles_ok;
+        bool ok = bad_coefficients == 0 && kept == c.kept && rolled == c.rolled_back && cycles_ok &&
+                  parity_reports == parity_expected;
         cycle_diff_sum += static_cast<long long>(cycles) - static_cast<long long>(c.cycles);
         cycle_model_sum += static_cast<long long>(c.cycles);
         cycle_rtl_sum += static_cast<long long>(cycles);
@@ -324,10 +332,11 @@ int main(int argc, char** argv) {
             failed++;
             if (failed <= 10) {
                 std::printf("case %d: band %d size %d passes %zu kept %d/%d rolled %d/%d, %d bad words, "
-                            "cycles %llu/%llu",
+                            "cycles %llu/%llu, parity reports %d/%d",
                             c.id, c.band, c.size, c.lengths.size(), kept, c.kept, rolled, c.rolled_back,
                             bad_coefficients, static_cast<unsigned long long>(cycles),
-                            static_cast<unsigned long long>(c.cycles + latency));
+                            static_cast<unsigned long long>(c.cycles + latency), parity_reports,
+                            parity_expected);
                 if (first_bad >= 0) {
                     int y = first_bad / c.size, x = first_bad % c.size;
                     uint64_t w = sram_a.words[out_addr + y * stride + x / 2];

@@ -84,6 +84,7 @@ struct DecoderCounters {
     uint64_t lost_blocks = 0;
     uint64_t resyncs = 0;
     uint64_t header_errors = 0;
+    uint64_t parity_words = 0;   // ring word reads with a parity error, parser and decoders
     uint64_t t1_cycles = 0;
 };
 

@@ -162,8 +162,26 @@ std::vector<uint8_t> encode_frame(const Image& image, const Profile& profile,
     return out;
 }
 
-// FRAME PARSER
 namespace {
+
+// RING WORDS WITH A PARITY ERROR
+// A word is its slot's four bytes from a multiple of four, fewer at the slot's
+// end. Lost slots were never read, so only bytes erased by parity count.
+std::vector<std::pair<uint32_t, uint32_t>> parity_words(const FrameStream& frame) {
+    std::vector<std::pair<uint32_t, uint32_t>> words;
+    size_t slot = 0;
+    for (size_t i = 0; i < frame.erased.size(); i++) {
+        if (!frame.erased[i] || frame.lost[i]) continue;
+        while (slot < frame.slots.size() && frame.slots[slot].end <= i) slot++;
+        if (slot == frame.slots.size()) break;
+        const FrameSlot& s = frame.slots[slot];
+        const uint32_t start = s.begin + ((static_cast<uint32_t>(i) - s.begin) & ~3u);
+        if (words.empty() || words.back().first != start) words.push_back({start, std::min(start + 4, s.end)});
+    }
+    return words;
+}
+
+// FRAME PARSER
 
 enum class Outcome { kOk, kBad, kErased, kEnd };
 
@@ -174,6 +192,7 @@ public:
         size_t n = f_.data.size();
         erased_before_.assign(n + 1, 0);
         for (size_t i = 0; i < n; i++) erased_before_[i + 1] = erased_before_[i] + (f_.erased[i] ? 1 : 0);
+        taken_.assign(n, 0);
     }
 
     FrameParse run();
@@ -192,7 +211,11 @@ private:
     // One byte of a header or marker, read in stream order
     Outcome byte(size_t at) const {
         if (at >= size()) return Outcome::kEnd;
+        taken_[at] = 1;
         return f_.erased[at] ? Outcome::kErased : Outcome::kOk;
+    }
+    void take(size_t at, size_t count) const {
+        for (size_t i = at; i < at + count && i < size(); i++) taken_[i] = 1;
     }
     uint32_t get16(size_t at) const { return (f_.data[at] << 8) | f_.data[at + 1]; }
     uint32_t get32(size_t at) const { return (get16(at) << 16) | get16(at + 2); }
@@ -213,6 +236,7 @@ private:
     Grid* grid_;
     bool profile_only_;
     std::vector<uint32_t> erased_before_;
+    mutable std::vector<uint8_t> taken_;   // bytes the parser took from the ring
     FrameParse out_;
     State state_ = State::kScan;
     size_t pos_ = 0;
@@ -330,7 +354,10 @@ Outcome Parser::read_sot(size_t at, int* tile) {
 Outcome Parser::read_packet(size_t at, int tile, int resolution, size_t* end) {
     std::vector<BandHeaders> bands = resolution_bands(resolution, *grid_);
     size_t p = at;
-    switch (read_packet_header(f_.data.data(), f_.erased.data(), size(), &p, &bands)) {
+    size_t reached = at;
+    const HeaderError header = read_packet_header(f_.data.data(), f_.erased.data(), size(), &p, &bands, &reached);
+    take(at, reached - at + (header == HeaderError::kNone ? 0 : 1));
+    switch (header) {
         case HeaderError::kNone:
             break;
         case HeaderError::kErased:
@@ -478,12 +505,15 @@ FrameParse Parser::run() {
             // SCAN
             bool found = false;
             for (size_t at = pos_; at + 4 <= size() && !found; at++) {
+                take(at, 1);
                 if (f_.data[at] != 0xFF || f_.erased[at]) continue;
+                take(at, 4);
                 if (matches(at, 0xFF90000A)) {
                     pos_ = at;
                     state_ = State::kTilePart;
                     found = true;
                 } else if (matches(at, 0xFF910004) && clean(at + 4, 2)) {
+                    take(at + 4, 2);
                     int nsop = static_cast<int>(get16(at + 4));
                     const FrameSlot* slot = slot_at(at);
                     int tile = -1;
@@ -527,6 +557,8 @@ FrameParse Parser::run() {
         }
     }
     out_.grid = *grid_;
+    for (const auto& [start, end] : parity_words(f_))
+        if (std::find(taken_.begin() + start, taken_.begin() + end, 1) != taken_.begin() + end) out_.parity_words++;
     return out_;
 }
 
@@ -548,6 +580,7 @@ void decode_tile(const FrameStream& frame, const Grid& grid, const TileRecord& r
     tile->block_cycles.fill(0);
     tile->packet_end = record.packet_end;
     tile->header_error = record.header_error;
+    const std::vector<std::pair<uint32_t, uint32_t>> words = parity_words(frame);
     for (int b = 0; b < kBlocksPerTile; b++) {
         const BlockRecord& r = record.blocks[b];
         if (!r.present) {
@@ -573,6 +606,15 @@ void decode_tile(const FrameStream& frame, const Grid& grid, const TileRecord& r
         BlockResult result;
         t1_decode(job, &result);
         counters->code_blocks++;
+
+        // The decoder reads the bytes of every pass it decodes, up to the one that failed
+        uint32_t end = 0;
+        for (size_t k = 0; k < r.passes.size() && k < result.pass_status.size(); k++)
+            if (result.pass_status[k] != kPassErased && result.pass_status[k] != kPassNotDecoded)
+                end = r.passes[k].offset + r.passes[k].length;
+        if (!r.passes.empty() && end > r.passes[0].offset)
+            for (const auto& [word_start, word_end] : words)
+                if (word_start < end && word_end > r.passes[0].offset) counters->parity_words++;
         tile->block_cycles[b] = static_cast<uint32_t>(result.cycles);
         tile->t1_cycles += result.cycles;
         if (result.rolled_back) {

@@ -69,6 +69,7 @@ struct FrameParse {
     bool complete = false;             // the parser reached EOC after the last tile
     uint64_t resyncs = 0;
     uint64_t header_errors = 0;
+    uint64_t parity_words = 0;         // ring words with a parity error that the parser read
     std::string note;
 };
 

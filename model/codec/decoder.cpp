@@ -38,6 +38,7 @@ struct StreamDecoder::State {
         FrameParse parse = parse_frame(frame, &grid, true);
         counters.resyncs += parse.resyncs;
         counters.header_errors += parse.header_errors;
+        counters.parity_words += parse.parity_words;
         for (int t = 0; t < parse.grid.tiles(); t++) {
             TileResult tile;
             tile.frame_number = frame.frame_number;

@@ -230,11 +230,11 @@ void write_packet_header(std::vector<uint8_t>* out, const std::vector<BandHeader
     w.finish();
 }
 
-HeaderError read_packet_header(const uint8_t* data, const uint8_t* erased, size_t length,
-                               size_t* position, std::vector<BandHeaders>* bands) {
-    // Every check fires at the bit that breaks it, so the first problem in
-    // stream order decides between a bad, an erased and a cut-off header.
-    HeaderReader r(data, erased, length, *position);
+namespace {
+
+// Every check fires at the bit that breaks it, so the first problem in
+// stream order decides between a bad, an erased and a cut-off header.
+HeaderError read_header_fields(HeaderReader& r, std::vector<BandHeaders>* bands) {
     bool any = r.get();
     if (r.failed()) return r.why();
     for (BandHeaders& b : *bands) {
@@ -266,9 +266,18 @@ HeaderError read_packet_header(const uint8_t* data, const uint8_t* erased, size_
         }
     }
     r.finish();
-    if (r.failed()) return r.why();
-    *position = r.position();
-    return HeaderError::kNone;
+    return r.failed() ? r.why() : HeaderError::kNone;
+}
+
+}  // namespace
+
+HeaderError read_packet_header(const uint8_t* data, const uint8_t* erased, size_t length,
+                               size_t* position, std::vector<BandHeaders>* bands, size_t* reached) {
+    HeaderReader r(data, erased, length, *position);
+    const HeaderError error = read_header_fields(r, bands);
+    if (reached) *reached = r.position();
+    if (error == HeaderError::kNone) *position = r.position();
+    return error;
 }
 
 }  // namespace j2k

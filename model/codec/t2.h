@@ -95,8 +95,9 @@ void write_packet_header(std::vector<uint8_t>* out, const std::vector<BandHeader
 
 
 // Reads the header bits starting at position; on success position is the
-// first byte after the header (where EPH must start).
+// first byte after the header (where EPH must start). reached, if given, is
+// the byte the reader stopped at, success or not.
 HeaderError read_packet_header(const uint8_t* data, const uint8_t* erased, size_t length,
-                               size_t* position, std::vector<BandHeaders>* bands);
+                               size_t* position, std::vector<BandHeaders>* bands, size_t* reached = nullptr);
 
 }  // namespace j2k

@@ -144,10 +144,14 @@ PortResult receive(const std::vector<Event>& events, int link) {
         case EventKind::link_down:
         case EventKind::clock_stop: {
             const int64_t dead = event.time_ns + (event.kind == EventKind::clock_stop ? clock_stop_detect_ns : 0);
+            // RX_LINK_DROPS counts from the board reset. A clock stop always
+            // counts, and a link loss only while the port is out of reset.
+            const uint64_t drops = counters.link_drops +
+                                   (event.kind == EventKind::clock_stop || (!in_reset && event.time_ns >= live_from));
             if (!in_reset) result.outages.push_back({dead, INT64_MAX});
             in_reset = true;
             counters = PortCounters{};
-            counters.link_drops = 1;
+            counters.link_drops = drops;
             result.counters_exact = false;
             continue;
         }
@@ -157,13 +161,16 @@ PortResult receive(const std::vector<Event>& events, int link) {
             if (in_reset && !result.outages.empty()) result.outages.back().live_from_ns = live_from;
             in_reset = false;
             continue;
-        case EventKind::soft_reset:
+        case EventKind::soft_reset: {
             if (event.domain != link) continue;
             result.outages.push_back({event.time_ns, event.time_ns + soft_reset_hold_ns});
             live_from = event.time_ns + soft_reset_hold_ns;
+            const uint64_t drops = counters.link_drops;
             counters = PortCounters{};
+            counters.link_drops = drops;
             result.counters_exact = false;
             continue;
+        }
         case EventKind::ring_flip:
         case EventKind::decoder_hold:
             continue;

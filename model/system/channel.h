@@ -90,7 +90,7 @@ struct PortCounters {
     uint64_t crc_errors = 0;
     uint64_t truncated = 0;
     uint64_t overflow = 0;
-    uint64_t link_drops = 0;
+    uint64_t link_drops = 0;     // kept through every port reset
     uint64_t dropped_in_reset = 0;
 };
 

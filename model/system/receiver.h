@@ -32,7 +32,7 @@ struct Config {
     double decoder_hz = 93.75e6;
     int tile_buffers = 8;
     double memory_hz = 150e6;
-    int64_t wavelet_cycles = 70000;  // per tile, as the wavelet's bench gives with stalled memories
+    int64_t wavelet_cycles = 72270;  // per tile, the most the wavelet bench gives with stalled memories
     std::vector<Stall> decoder_stalls;
 
     // VIDEO

@@ -299,6 +299,11 @@ int main(int argc, char** argv) {
         expect("parity erasure in a body", o, 1, {5}, 0, 0);
         tally.check(o.counters.rolled_back == 1 && o.counters.lost_blocks == 0,
                     "erased body byte rolls one block back");
+        tally.check(o.counters.parity_words == 1, "the block's decoder reads the word once");
+
+        // A second failing lane in the same word is still one word read
+        slot.erased[(at % kPayload) ^ 1] = 1;
+        tally.check(run(s).counters.parity_words == 1, "two failing lanes of one word");
     }
 
     // MAIN HEADER LOST
@@ -324,7 +329,9 @@ int main(int argc, char** argv) {
         b[0].erased[30] = 1;
         std::vector<Slot> s = a;
         s.insert(s.end(), b.begin(), b.end());
-        expect("parity error in a main header", run(s), 2, {}, 1, 0);
+        Outcome o = run(s);
+        expect("parity error in a main header", o, 2, {}, 1, 0);
+        tally.check(o.counters.parity_words == 1, "the parser reads the main header word once");
     }
 
     // MAIN HEADER OUTSIDE THE PROFILE

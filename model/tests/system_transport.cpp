@@ -152,6 +152,16 @@ int main(int argc, char** argv) {
                       cut.outages.size() == 1 && transmit(sends, dropping)[1].cut,
                   "link drop in mid-datagram");
 
+    // RX_LINK_DROPS goes on from the board reset: a link loss and a clock stop
+    // count, and a soft reset between them neither counts nor clears them.
+    Channel flapping;
+    const int64_t base = events[1].time_ns;
+    flapping.outages.push_back({base + 4000, base + 200000, false, false});
+    flapping.outages.push_back({base + 500000, base + (plant ? 600000 : 500000), false, !plant});
+    flapping.outages.push_back({base + 800000, base + 1200000, true, false});
+    const PortResult flapped = receive(transmit(sends, flapping), 0);
+    checks.expect(flapped.counters.link_drops == 2 && !flapped.counters_exact, "link drops through port resets");
+
     // Skew delays every frame on the link
     Channel late;
     late.skew_ns = 100000;

@@ -88,8 +88,9 @@ int main(int argc, char** argv) {
     std::vector<vectors::Counter> counters;
     for (int p = 0; p < 2; ++p) {
         const auto& port = outcome->links.ports[size_t(p)];
-        if (!port.counters_exact) continue;
         const uint32_t base = 0x10u + 0x10u * uint32_t(p);
+        counters.push_back({base + 6, "RX_LINK_DROPS", vectors::Mode::exact, port.counters.link_drops});
+        if (!port.counters_exact) continue;
         const uint64_t overflow = result.merge.overflow[size_t(p)];
         // A datagram that finds the FIFO full is counted as overflow, not as a frame
         if (timed) counters.push_back({base + 0, "RX_FRAMES", vectors::Mode::sum, port.counters.frames, base + 5});
@@ -103,7 +104,6 @@ int main(int argc, char** argv) {
         if (timed) counters.push_back({base + 5, "RX_OVERFLOW", vectors::Mode::minimum, 0});
         else if (overflow == 0) counters.push_back({base + 5, "RX_OVERFLOW", vectors::Mode::exact, 0});
         else counters.push_back({base + 5, "RX_OVERFLOW", vectors::Mode::near, overflow, uint32_t(overflow / 4 + 4)});
-        counters.push_back({base + 6, "RX_LINK_DROPS", vectors::Mode::exact, 0});
     }
     const bool overflowed = result.merge.overflow[0] + result.merge.overflow[1] > 0;
     const uint64_t accepted = result.merge.accepted;
@@ -124,8 +124,9 @@ int main(int argc, char** argv) {
     }
     if (!overflowed)
         counters.push_back({0x31, "MERGE_DUPLICATES", vectors::Mode::sum, result.merge.duplicates + result.merge.late, 0x32});
-    // Which reader counts a parity error is not settled, so only its absence is predicted
-    if (!result.merge.parity) counters.push_back({0x34, "MERGE_PARITY", vectors::Mode::exact, 0});
+    // Counted with the decoder counters, so only where timing does not decide what is decoded
+    if (!timed) counters.push_back({0x34, "MERGE_PARITY", vectors::Mode::exact, result.decoder.parity_words});
+    else if (!result.merge.parity) counters.push_back({0x34, "MERGE_PARITY", vectors::Mode::exact, 0});
     counters.push_back({0x35, "MERGE_RESTARTS", vectors::Mode::exact, result.merge.restarts});
     // Frame counters count from the mem_clk reset
     uint64_t frames_out = 0, degraded = 0, damaged = 0;

@@ -714,7 +714,11 @@ bits wide, count up from zero after the reset of their domain and saturate.
        losses that reset the port, counted in ``dec_clk`` from the board
        reset, because the port's own reset would clear it. A port disabled
        in ``CONTROL``, a PHY held in ``PHY_CONTROL`` and a ``SOFT_RESET`` of
-       the port do not count
+       the port do not count. A clock stop counts also while the port is
+       disabled, but not while ``PHY_CONTROL`` holds the PHY, nor until the
+       clock has run again after that hold. A link loss counts once the port
+       has been out of reset for 16 cycles (0.17 us), and a clock stop counts
+       once, not also as a link loss
    * - 0x18 + 0x10 p
      - ``RX_MAC_HI``
      - RW
@@ -761,10 +765,13 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``MERGE_PARITY``
      - RO
      - 0
-     - ring word reads by the parser or a decoder with at least one lane
-       failing parity, once per read, so a word read by both counts twice.
-       Counted in ``dec_clk`` and cleared with the decoder counters by a
-       ``mem_clk`` reset, never ``STALE``
+     - ring word reads by the parser or a decoder with at least one of the
+       four lanes failing parity, once per read, so a word read by both, or
+       by the decoders of two code-blocks, counts twice. The parser reads a
+       word again when it takes a byte of it after a byte of another word or
+       a move to a new position. Words fetched ahead and never taken do not
+       count. Counted in ``dec_clk`` and cleared with the decoder counters by
+       a ``mem_clk`` reset, never ``STALE``
    * - 0x35
      - ``MERGE_RESTARTS``
      - RO

@@ -1373,7 +1373,7 @@ Parser interfaces
 ^^^^^^^^^^^^^^^^^
 
 Besides the slot tokens and the two memory ports of Unit interfaces, the
-parser has an event port to the dispatcher and a hold output.
+parser has an event port to the dispatcher, a hold output and a parity report.
 
 .. list-table::
    :header-rows: 1
@@ -1419,6 +1419,10 @@ parser has an event port to the dispatcher and a hold output.
        current slot, or the next slot once the current one has been read to
        its end. ``hold_valid`` is low until the first token after reset, a
        stream end included
+   * - ``parity_error``
+     - 1
+     - one-cycle pulse, registered, for a ring word read with a lane failing
+       parity (rule in section Register sources)
 
 Dispatcher
 ~~~~~~~~~~
@@ -1826,6 +1830,10 @@ job and result fields are those of its Decoder jobs table.
    * - ``b_req_*``, ``b_rsp_*``
      - 
      - SRAM B port: ring reads only (``b_req_write`` is always low)
+   * - ``parity_error``
+     - out
+     - one-cycle pulse, registered, for a ring word read with a lane failing
+       parity (rule in section Register sources)
 
 ``job_ready`` stays low for 1,024 cycles after reset while the sample memories
 are cleared. The MQ states are in LUT RAM, so they are set by 32 writes, one a
@@ -2697,9 +2705,9 @@ Register sources
      - ``j2k_parser``
      - direct, bit 31 always clear
    * - 0x34
-     - none
-     - reads 0, because neither the parser nor the decoders report parity
-       errors yet (section Open)
+     - ``parity_error`` of ``j2k_parser`` and of each ``t1_decoder``
+     - ``parity_count`` in ``dec_clk``, reset with the decode work
+       (``work_rst_n``), bit 31 always clear
 
 The mirrored words are kept in a block RAM of ``reg_bus``, two DP16KD in
 18-bit mode on ``dec_clk`` without output register, addressed by bits 5 to 0
@@ -2715,6 +2723,19 @@ while the source reports it busy.
 
 ``TILES_DAMAGED`` is the count of ``frame_seq``, which also flags tiles never
 received. The dispatcher's own count is left unconnected.
+
+``MERGE_PARITY`` counts word reads. The parser reads a ring word when it takes
+a byte of it and the byte it took before was of another word, or it has
+restarted at a new position since. A decoder reads a word when it pops the
+first byte of the word for its code-block, which it does once per word. The
+word counts when any of its four lanes fails parity, the lanes of other
+code-blocks and past the payload included. Each reader registers a pulse per
+word, so up to 17 arrive in one cycle. ``parity_count`` registers them, adds
+them in the next cycle and adds the sum to the count in the cycle after,
+saturating at 2^31 - 1. A word that the parser and a decoder both read, or
+that two code-blocks share, counts once for each. Bytes that a reader
+prefetched but did not take are not counted, so the count does not depend on
+memory timing.
 
 .. list-table::
    :header-rows: 1
@@ -2740,15 +2761,28 @@ bits. The register bus sets bit 4 itself.
 Link state and port resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``link_down`` of port p is high while ``CONTROL`` bit p is clear, while
-``PHY_CONTROL`` bit p is set, and for three ``dec_clk`` cycles after the
-in-band ``link_up`` of the port falls. A fall is taken only after the port has
-been out of reset for 16 cycles, because the port reset itself clears
-``link_up``. ``RX_LINK_DROPS`` counts the rising edges of
-``rx_port_in_reset`` in ``dec_clk`` from the board reset, so it counts clock
-stops, link losses, disabled ports and soft resets of the port alike. The
-interface note counts only clock stops and link losses, and the RTL change
-is open (section Open).
+``link_state`` keeps the link state of one port in ``dec_clk``. ``link_down``
+of port p is high while ``CONTROL`` bit p is clear, while ``PHY_CONTROL`` bit p
+is set, and for four ``dec_clk`` cycles after the in-band ``link_up`` of the
+port falls. A fall is taken only after the port has been out of reset for 16
+cycles, because the port reset itself clears ``link_up``.
+
+``RX_LINK_DROPS`` counts from the board reset, in the same unit:
+
+- a fall of ``rx_clock_running`` (``STATUS`` bit 2 or 3), except while
+  ``PHY_CONTROL`` holds the PHY and until the clock watch has seen the clock
+  again after the hold, because a PHY in reset can stop its clock;
+- a fall of ``link_up`` that ``link_down`` takes, if the clock watch still
+  sees the clock four cycles later.
+
+A stopped clock resets the port asynchronously, which clears ``link_up`` within
+a cycle of the fall of ``rx_clock_running``, so the four-cycle wait keeps a
+clock stop from counting twice. A port disabled in ``CONTROL``, a PHY held in
+``PHY_CONTROL`` and a soft reset of the port reach ``rx_port_in_reset`` through
+one ``mem_clk`` register and two ``dec_clk`` stages, while the clear of
+``link_up`` that follows takes three receive clock stages and two ``dec_clk``
+stages, so ``port_settled`` is already cleared and none of them counts. A
+clock stop of a disabled port counts.
 
 Error log
 ~~~~~~~~~
@@ -3005,7 +3039,8 @@ from zero. A word counted in ``dec_clk`` never reads ``STALE``.
      - unchanged
      - cleared, ``STALE`` until the first update
    * - 0x16, 0x26 (``RX_LINK_DROPS``)
-     - one added at the entry into reset
+     - one added for a clock stop or an in-band link loss, unchanged for a
+       soft reset, a disabled port or a held PHY
      - unchanged
      - unchanged
      - unchanged
@@ -3018,11 +3053,11 @@ from zero. A word counted in ``dec_clk`` never reads ``STALE``.
      - unchanged
      - cleared, ``STALE`` until the first update
    * - 0x34 (``MERGE_PARITY``)
-     - reads 0
-     - reads 0
-     - reads 0
-     - reads 0
-     - reads 0
+     - unchanged
+     - reads 0 while the decode work is held in reset, then counts from zero
+     - unchanged
+     - unchanged
+     - cleared
    * - 0x36, 0x37 (``MERGE_READ_SEQ``, ``MERGE_STREAM``)
      - unchanged
      - ``STALE``, then 0 and unlocked until the merge syncs
@@ -3073,8 +3108,7 @@ from zero. A word counted in ``dec_clk`` never reads ``STALE``.
      - cleared
 
 A reset of one receive port leaves the registers of the other port
-unchanged. Section Open lists where the model disagrees with this table and the
-RTL changes decided for ``MERGE_PARITY`` and ``RX_LINK_DROPS``.
+unchanged. Section Open lists where the model disagrees with this table.
 
 Asynchronous FIFO
 ~~~~~~~~~~~~~~~~~
@@ -3669,10 +3703,11 @@ times at which the reader hands each slot on.
 - A tile is released to the wavelet when its blocks are done, and never before
   the tile ahead of it. A tile with a lost block, or never received, is done
   when the parser has passed it.
-- The wavelet takes 70,000 ``mem_clk`` cycles per tile, one tile at a time.
-  That is fewer than the RTL takes with stalled memories (section Throughput),
-  which stays open (section Open). A tile waits for a free back buffer, except a tile
-  of a skipped frame, which is discarded at once.
+- The wavelet takes 72,270 ``mem_clk`` cycles per tile, one tile at a time,
+  the most that its bench gives with stalled memories (section Throughput),
+  so the model never finishes a tile earlier than the RTL. A tile waits for a
+  free back buffer, except a tile of a skipped frame, which is discarded at
+  once.
 - Ring slots of a tile are released at the later of its decode and the parser
   passing it, up to the slot that holds the next tile's SOT, and never before
   the slots of the tile ahead of it. A tile with a lost block is done as soon as
@@ -4090,8 +4125,14 @@ Limits of the model
 - A tile of a frame whose time is not yet known when the tile is timed is
   never discarded, which matters only with a wavelet backlog above 45 ms.
 - Port counters after a port reset are not predicted, because the reset
-  clears them. ``MERGE_PARITY`` reads 0 in the design (section Register sources),
-  and the model predicts it only where no parity error is injected.
+  clears them, except ``RX_LINK_DROPS``, which the model keeps from the
+  board reset. A link loss counts there only from the end of the port's
+  last reset, not from the first in-band status after it.
+- ``MERGE_PARITY`` is predicted where the decoder counters are. The model
+  counts a word once for the parser if the parser took any byte of it, and
+  once for every code-block whose decoded passes cover it. A word that the
+  parser reads again after a restart counts only once in the model, and no
+  scenario places a parity error there.
 - Cycles per code-block are the codec's cycle model, and the dispatch rule
   (tile order, lowest free decoder) is the model's own reading of the
   architecture.
@@ -5191,8 +5232,15 @@ bugs are in the record of the development benches
 
    * - Bench
      - Checks
-   * - ``tb_rx_port``
+   * - ``tb_rx_port`` (``make rx-test``)
      - every counter and every committed word of good and faulty frames
+   * - ``tb/rx/tb_link_state.sv`` (``make rx-test``)
+     - ``RX_LINK_DROPS`` of ``link_state`` after each cause in turn (in-band
+       link loss, clock stops with ``link_up`` falling one cycle before, with
+       and up to two cycles after the clock watch, disabled port, soft
+       reset, held PHY with and without a clock stop, clock stop of a
+       disabled port, a fall right after the port leaves reset), the
+       four-cycle ``link_down`` of a link loss, and saturation
    * - ``tb_merge_datapath``
      - ring slot contents through ``rx_port``, the commit FIFO, the port
        reader and the ring writer
@@ -5204,7 +5252,14 @@ bugs are in the record of the development benches
      - every reply decoded, with its FCS, header checksum and fields
    * - ``tb/t1/t1_bench.cpp`` (``make t1-test``)
      - every coefficient word, ``done_passes``, ``done_rolled_back`` and, with
-       ``--check-cycles``, ``done_cycles`` against the tier-1 vector file
+       ``--check-cycles``, ``done_cycles`` against the tier-1 vector file, and
+       one ``parity_error`` pulse for a case whose parity pass is decoded and
+       none otherwise. A vector file with one pass status changed to a
+       parity error must fail
+   * - ``tb/parser/parser_tb.sv`` (``make parser-test``)
+     - records and events against the generator and the model, and the
+       parser's ``parity_error`` pulses against the words with a failing lane
+       that it takes bytes of, followed on the bench's own ring image
    * - ``tb/idwt/run.sh``
      - every pixel word of ``idwt53`` against a whole-tile synthesis written
        from the standard and against the model's inverse transform
@@ -5327,8 +5382,11 @@ their check looks for the ``PASS`` line.
    * - ``make platform-test``
      - SRAM controller, bridge, clock and reset files of ``rtl/platform``
      - the Icarus SRAM controller, bridge and clock-reset benches
+   * - ``link bench``
+     - ``rtl/rx/link_state.sv``
+     - the Icarus bench ``tb_link_state``
    * - ``rx bench``, ``tx bench``, ``merge bench``
-     - ``rtl/rx``, ``rtl/tx``, ``rtl/merge``
+     - the other files of ``rtl/rx``, ``rtl/tx``, ``rtl/merge``
      - the Verilator benches ``tb_rx_port``, ``tb_tx_status``,
        ``tb_path_merge``
    * - ``make t1-test``
@@ -5462,7 +5520,9 @@ Settled
   bench on commit 9d841ff: 66,795 to 66,797 cycles per tile with ideal
   memories and 72,015 to 72,270 with stalled ones. The earlier figures
   (72,021 to 72,335 on commit 0a88ad5, 71,967 to 72,301 on commit f0de1aa)
-  are in the record of the wavelet cycles. The model's figure is open below.
+  are in the record of the wavelet cycles. The model took 70,000 cycles, up
+  to 2,270 fewer, so with stalls it could finish a frame up to 36 x 2,270 =
+  81,720 cycles (0.545 ms) early. Since commit c901ed6 it takes 72,270.
 - Start of line 0. The raster begins line 0 at the first line start that is
   at least one full line after the frame header reached it and after at
   least ``VID_VBLANK`` blanking lines. The interface note now states this
@@ -5490,7 +5550,10 @@ Settled
   interface, which the tile flags alone do not show. The interface note's
   meaning stays, made exact: every ring word that the parser or a decoder
   reads with at least one lane failing parity counts once per read, in
-  ``dec_clk``, cleared with the decode work. The RTL must change (below).
+  ``dec_clk``, cleared with the decode work. Until commit 7fdf595 no reader
+  reported a parity error and 0x34 read 0. That commit adds the reports and
+  the counter (section Register sources), and commit c901ed6 gives the
+  model the same rule.
 - ``RX_TRUNCATED``. The interface note counted frames cut off by a link fault
   or a port reset. The port counts a frame whose EtherType and IPv4 total
   length were seen and that ends short of that length (section
@@ -5501,41 +5564,24 @@ Settled
   A port disabled in ``CONTROL``, a PHY held in ``PHY_CONTROL`` or a soft
   reset of the port is the controller's own action and must not count. The
   interface note's meaning stays: one count for each stop of the receive
-  clock and for each in-band link loss that resets the port. The RTL must
-  change (below).
+  clock and for each in-band link loss that resets the port. Until commit
+  ae0c242 the RTL counted every entry of the port into reset, a disabled port
+  and a soft reset included. That commit counts the fall of the clock watch
+  and the link loss instead (section Link state and port resets), and a
+  clock stop while ``PHY_CONTROL`` holds the PHY does not count either,
+  because a PHY in reset can stop its clock. The model kept the count only
+  up to the next port reset, never above one. Since commit c901ed6 it keeps a
+  running count from the board reset and predicts the register for every
+  port.
 
 Changes still open
 ~~~~~~~~~~~~~~~~~~
 
-- RTL, ``MERGE_PARITY``. The parser and every decoder must report each ring
-  word they read with a lane failing parity, and a ``dec_clk`` counter must
-  add up to 17 reports a cycle (the parser and 16 decoders) and saturate at
-  2^31 - 1. Until then 0x34 reads 0 (section Register sources). A parity
-  error still erases its byte or fails its pass, so the tile is flagged.
-- RTL, ``RX_LINK_DROPS``. The count must take the rising edge of the clock
-  watch's stop (``STATUS`` bit 2 or 3 falling) and the in-band link loss that
-  the link state logic takes, instead of every entry of the port into reset
-  (section Link state and port resets). Until then a disabled port and a soft
-  reset of the port count as well.
-- Model, wavelet time. The model takes 70,000 ``mem_clk`` cycles per tile.
-  That is up to 72,270 - 70,000 = 2,270 fewer than the RTL with stalled
-  memories, so with stalls the model can finish a frame up to 36 x 2,270 =
-  81,720 cycles, 0.545 ms at 150 MHz, early, and 3,203 cycles a tile
-  late with ideal memories. The model must take the stalled figure of the
-  bench, so that it never shows a frame earlier than the RTL can.
-- Model, ``RX_LINK_DROPS``. The model sets the count to one at a link loss or
-  clock stop and clears it with the other port counters at every later port
-  reset, a soft reset included, so its value is never above one. The RTL
-  keeps it from the board reset. The model writes no line for a port that
-  was reset, so no scenario checks the value. After the RTL change above
-  the model must keep a running count and write it.
-- Model, ``MERGE_PARITY``. The model counts every erased byte of a slot when
-  it hands the slot to the parser, not the word reads of the decided rule,
-  and predicts the register only where no parity error is injected.
 - Model, counters it does not predict. The model gives no value for the port
-  counters after a port reset, for ``FRAMES_SKIPPED`` and ``LATENCY_MAX`` after
-  a ``mem_clk`` reset, for ``LATENCY_LAST`` at all, and for any counter after a
-  board reset, and it has no error log, interrupts or status replies. The
+  counters after a port reset (``RX_LINK_DROPS`` excepted), for
+  ``FRAMES_SKIPPED`` and ``LATENCY_MAX`` after a ``mem_clk`` reset, for
+  ``LATENCY_LAST`` at all, and for any counter after a board reset, and it
+  has no error log, interrupts or status replies. The
   rows it does predict agree with section Counters at each reset: the port
   counters go on through a ``mem_clk``, ``pix_clk`` or ``tx_clk`` reset, the
   merge, frame and decoder counters are cleared by a ``mem_clk`` reset and

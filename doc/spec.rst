@@ -1569,9 +1569,12 @@ Parser and dispatcher counters and events
      - dispatcher
      - released tiles with ``damaged``, not the source of the register
        ``TILES_DAMAGED`` (section Register sources)
+   * - ``MERGE_PARITY``
+     - parser, decoders and ``parity_count``
+     - ring word reads with a lane failing parity (section Register sources)
 
-These counters start from zero when the parser and the dispatcher leave
-reset, which a ``mem_clk`` reset alone also causes (section Counters at each
+These counters start from zero when the parser, the dispatcher and the
+decoders leave reset, which a ``mem_clk`` reset alone also causes (section Counters at each
 reset).
 
 .. list-table::

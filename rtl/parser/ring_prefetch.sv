@@ -15,7 +15,7 @@ module ring_prefetch (
   output logic        byte_ok,
   output logic [7:0]  byte_data,
   output logic        byte_erased,
-  output logic        parity_error,  // a word taken from failed parity in a lane
+  output logic        parity_error,  // a word with a lane failing parity taken
 
   // ring reads
   output logic        req_valid,
@@ -92,7 +92,7 @@ module ring_prefetch (
   logic        byte_valid_q;
   logic [7:0]  byte_data_q;
   logic        byte_erased_q;
-  logic        byte_new_word_q;   // first byte taken from its word since the restart
+  logic        byte_new_word_q;   // byte opens its word or follows a restart
   logic        byte_word_bad_q;
   logic        load_byte;
   logic        word_bad;

@@ -105,8 +105,11 @@ module t1_fetch (
   // i of a word is in lane 3 - i, with odd parity in the lane's bit 8.
   logic [35:0] head_q;
   logic [3:0]  head_marker_q;   // per lane, byte above 0x8F
-  logic        head_bad_q;      // a lane fails parity
-  logic        head_first_q;    // no byte of the head word popped yet
+  logic [3:0]  head_bad_q;      // per lane, parity fails
+  logic        pop_q;           // a byte was popped in the last cycle
+  logic [1:0]  pop_lane_q;      // its lane
+  logic        pop_bad_q;       // a lane of its word fails parity
+  logic        block_first_q;   // no byte of the block popped yet
   logic        head_valid_q;
   logic [1:0]  lane_q;          // next byte of the head word
   logic        head_done;
@@ -145,13 +148,24 @@ module t1_fetch (
       discard_q     <= 1'b0;
       head_q        <= '0;
       head_marker_q <= '0;
-      head_bad_q    <= 1'b0;
-      head_first_q  <= 1'b0;
+      head_bad_q    <= '0;
+      pop_q         <= 1'b0;
+      pop_lane_q    <= '0;
+      pop_bad_q     <= 1'b0;
+      block_first_q <= 1'b0;
       head_valid_q  <= 1'b0;
       lane_q        <= '0;
       parity_error  <= 1'b0;
     end else begin
-      parity_error <= out_pop && head_valid_q && head_first_q && head_bad_q;
+      // A word is read when its first byte of the block is popped, which is
+      // lane 0 or the block's first byte. The report is formed a cycle after
+      // the pop, so that it adds only a register to the pop.
+      pop_q        <= out_pop;
+      pop_lane_q   <= lane_q;
+      pop_bad_q    <= head_bad_q != 4'd0;
+      if (start) block_first_q <= 1'b1;
+      else if (pop_q) block_first_q <= 1'b0;
+      parity_error <= pop_q && (pop_lane_q == 2'd0 || block_first_q) && pop_bad_q;
       outstanding_q <= outstanding_q + 5'(issue) - 5'(b_rsp_valid);
       fresh_q <= accept;
       if (start) discard_q <= 1'b0;
@@ -170,17 +184,15 @@ module t1_fetch (
         if (accept) wr_ptr_q <= wr_ptr_q + 4'd1;
         if (head_load) begin
           head_q <= next_word_q;
-          for (int i = 0; i < 4; i++)
+          for (int i = 0; i < 4; i++) begin
             head_marker_q[i] <= next_word_q[9 * (3 - i) +: 8] > 8'h8F;
-          head_bad_q <= !(^next_word_q[35:27]) || !(^next_word_q[26:18]) || !(^next_word_q[17:9])
-                        || !(^next_word_q[8:0]);
+            head_bad_q[i]    <= !(^next_word_q[9 * (3 - i) +: 9]);
+          end
           rd_ptr_q <= rd_next_q;
           rd_next_q <= rd_next_q + 4'd1;
         end
         if (head_load) head_valid_q <= 1'b1;
         else if (head_done) head_valid_q <= 1'b0;
-        if (head_load) head_first_q <= 1'b1;
-        else if (out_pop) head_first_q <= 1'b0;
         if (out_pop) lane_q <= lane_q + 2'd1;
       end
     end

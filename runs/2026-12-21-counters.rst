@@ -130,6 +130,13 @@ Unit benches
        case restarts inside a word with a failing lane
    * - ``make regs-test``
      - passes, 0x34 read from its input and never ``STALE``
+   * - ``make unitbench-test`` (af85e73)
+     - passes: the tier-1 unit bench (600-case runs, 43 and 48 cases with
+       parity errors, every planted fault caught), the merge unit bench and
+       the four-state runs of 23 units, which do not include ``link_state``
+       and ``parity_count``
+   * - ``make lint lib-test`` (af85e73)
+     - pass
    * - ``make codec-test system-test``
      - pass, 43 stream checks (3 new on parity words) and 13 transport checks
        (1 new on link drops through port resets, which fails with

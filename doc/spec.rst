@@ -5555,8 +5555,9 @@ Settled
   reads with at least one lane failing parity counts once per read, in
   ``dec_clk``, cleared with the decode work. Until commit 7fdf595 no reader
   reported a parity error and 0x34 read 0. That commit adds the reports and
-  the counter (section Register sources), and commit c901ed6 gives the
-  model the same rule.
+  the counter (section Register sources), commit af85e73 moves the decoder's
+  report off its critical paths (record of the counter change), and commit
+  c901ed6 gives the model the same rule.
 - ``RX_TRUNCATED``. The interface note counted frames cut off by a link fault
   or a port reset. The port counts a frame whose EtherType and IPv4 total
   length were seen and that ends short of that length (section

@@ -341,6 +341,8 @@ module receiver_top #(
   logic        hold_valid;
   logic [31:0] hold_sequence;
   logic [30:0] parser_resyncs, parser_header_errors;
+  logic [CLIENTS-1:0] parity_report;       // bit 0 parser, bit d + 1 decoder d
+  logic [30:0]        parity_errors;
   logic        parser_event_valid;
   logic [7:0]  parser_event_code;
   logic [15:0] parser_event_frame;
@@ -390,6 +392,7 @@ module receiver_top #(
     .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,
     .ev_closed_by_loss, .hold_valid, .hold_sequence,
     .resyncs(parser_resyncs), .header_errors(parser_header_errors),
+    .parity_error(parity_report[0]),
     .error_valid(parser_event_valid), .error_code(parser_event_code),
     .error_frame(parser_event_frame)
   );
@@ -455,6 +458,7 @@ module receiver_top #(
       assign db_req_addr[d+1]            = '0;
       assign db_req_wdata[d+1]           = '0;
       assign db_req_byte_en[d+1]         = '0;
+      assign parity_report[d+1]          = 1'b0;
     end else begin : g_built
     t1_decoder u_decoder (
       .clk(dec_clk), .rst_n(work_rst_n),
@@ -470,10 +474,16 @@ module receiver_top #(
       .b_req_valid(db_req_valid[d+1]), .b_req_ready(db_req_ready[d+1]),
       .b_req_write(db_req_write[d+1]), .b_req_addr(db_req_addr[d+1]),
       .b_req_wdata(db_req_wdata[d+1]), .b_req_byte_en(db_req_byte_en[d+1]),
-      .b_rsp_valid(db_rsp_valid[d+1]), .b_rsp_rdata(db_rsp_rdata[d+1])
+      .b_rsp_valid(db_rsp_valid[d+1]), .b_rsp_rdata(db_rsp_rdata[d+1]),
+      .parity_error(parity_report[d+1])
     );
     end
   end
+
+  // MERGE_PARITY, cleared with the decode work
+  parity_count #(.READERS(CLIENTS)) u_parity_count (
+    .clk(dec_clk), .rst_n(work_rst_n), .report(parity_report), .count(parity_errors)
+  );
 
   // TILE JOBS AND BUFFER RETURNS (dec_clk and mem_clk)
   // Tile jobs stop while the mem_clk domain is in reset and for 64 cycles
@@ -824,13 +834,7 @@ module receiver_top #(
                          .txc(rgmii_b_txc), .tx_ctl(rgmii_b_tx_ctl), .txd(rgmii_b_txd));
 
   // LINK STATE AND PORT RESETS (dec_clk)
-  // An in-band link loss resets the port through link_down. The port reset
-  // itself clears link_up, so a fall is taken only after the port has been out
-  // of reset for 16 cycles, and the request is held 4 cycles for mem_clk to see it.
   logic [1:0]       link_up_last;
-  logic [1:0][3:0]  port_settled;
-  logic [1:0][1:0]  link_lost_hold;
-  logic [1:0]       reset_seen;
   logic [1:0][30:0] link_drops;
   logic [1:0]       phy_int, phy_int_n;
 
@@ -842,36 +846,13 @@ module receiver_top #(
       .clk(dec_clk), .rst_n(dec_rst_n), .d(phy_int_n[p]), .q(phy_int[p])
     );
 
-    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
-      if (!dec_rst_n) begin
-        link_up_last[p]   <= 1'b0;
-        port_settled[p]   <= '0;
-        link_lost_hold[p] <= '0;
-        reset_seen[p]     <= 1'b1;
-        link_drops[p]     <= '0;
-        link_live[p]      <= 1'b0;
-        link_down[p]      <= 1'b1;
-      end else begin
-        link_up_last[p] <= link_up_dec[p];
-        link_live[p]    <= link_up_dec[p] && !rx_port_in_reset[p];
-        // registered, because it crosses into mem_clk through a synchronizer
-        link_down[p]    <= !port_enable[p] || phy_reset[p] || link_lost_hold[p] != 0;
-        if (rx_port_in_reset[p])
-          port_settled[p] <= '0;
-        else if (port_settled[p] != 4'hF)
-          port_settled[p] <= port_settled[p] + 1'b1;
-
-        if (link_up_last[p] && !link_up_dec[p] && port_settled[p] == 4'hF)
-          link_lost_hold[p] <= 2'd3;
-        else if (link_lost_hold[p] != 0)
-          link_lost_hold[p] <= link_lost_hold[p] - 1'b1;
-
-        // RX_LINK_DROPS
-        reset_seen[p] <= rx_port_in_reset[p];
-        if (rx_port_in_reset[p] && !reset_seen[p] && link_drops[p] != '1)
-          link_drops[p] <= link_drops[p] + 1'b1;
-      end
-    end
+    link_state u_link_state (
+      .clk(dec_clk), .rst_n(dec_rst_n),
+      .port_enable(port_enable[p]), .phy_reset(phy_reset[p]), .link_up(link_up_dec[p]),
+      .port_in_reset(rx_port_in_reset[p]), .clock_running(rx_clock_running[p]),
+      .link_down(link_down[p]), .link_live(link_live[p]), .link_up_last(link_up_last[p]),
+      .link_drops(link_drops[p])
+    );
   end
 
   // COUNTER MIRRORS (into dec_clk)
@@ -1065,7 +1046,7 @@ module receiver_top #(
     .status({~phy_int, 3'd0, in_active_dec, stream_locked_dec, pll1_locked, pll0_locked,
              tx_in_reset, pix_in_reset, mem_in_reset, rx_port_in_reset, rx_clock_running,
              link_up_dec}),
-    .link_drops,
+    .link_drops, .parity_count(parity_errors),
     .decoder_counts({parser_header_errors, parser_resyncs, blocks_lost, blocks_rolled_back}),
     .mirror_write, .mirror_ready, .mirror_address, .mirror_value, .mirror_stale,
     .irq_event, .led_default,

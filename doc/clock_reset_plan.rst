@@ -123,7 +123,7 @@ period (record of the place and route after the timing changes).
      -
    * - ``dec_clk``
      - ``mem_clk``
-     - bridge request FIFOs (64 deep on SRAM A, 32 on B), tile job FIFO (63 x 16), release
+     - bridge request FIFOs (32 deep), tile job FIFO (63 x 16), release
        sequence (``handshake_sync``), ``link_down`` and soft resets
      - 0.92 ns
    * - ``mem_clk``

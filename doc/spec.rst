@@ -148,20 +148,19 @@ data (WRITE_ACKS):
   answered from the response FIFO for a read and from the write count for a
   write, so answers keep request order, and a write is answered only after
   the controller has answered it.
-- At most ORDER (64) requests are in flight, of which at most CREDITS (16)
+- At most ORDER (32) requests are in flight, of which at most CREDITS (16)
   are reads. A read is counted when it is sent, two cycles after its grant,
   so every grant waits while CREDITS - 2 reads are in flight. The response
   FIFO stays 32 deep and the request FIFO and order queue are ORDER deep,
   all in LUT RAM. The request FIFO never refuses a request, because every
   request in it is also in flight.
 
-ORDER follows from the latency. With 32 in flight the SRAM A answers took 37
-to 39 ``dec_clk`` cycles from the take on average under the decoders'
-readouts, so a bridge that passes one request a cycle needs about 40 in
-flight, and the bridges stood at their limit in 4 to 6% of their busy cycles.
-With 64 they still do in 3.5 to 4%, because the requests then queue for SRAM
-A itself, which passes one a ``mem_clk`` cycle to both bridges together
-(record of the SRAM A write path).
+ORDER is 32 because a 64-deep request FIFO is mapped by synthesis to a DP16KD
+without its output register, which reaches only 180 MHz on ``mem_clk`` out
+of context (DR-13). Under the decoders' readouts the bridges stand at their
+limit in a few percent of their busy cycles at either depth, because the
+requests then queue for SRAM A itself, which passes one a ``mem_clk`` cycle to
+both bridges together (record of the SRAM A write path).
 
 The bridge testbench (idle SRAM, random reads and writes) gives, on the
 commit of the record of the SRAM A write path:
@@ -2993,7 +2992,7 @@ No port accepts a transfer while the logic behind it is in reset:
   synchronized one in every such cycle, so a count from before the reset is
   never taken for a later write. The answers end within LIMIT + CLIENTS + 2
   cycles after ``mem_in_reset`` rises, with LIMIT the requests in flight
-  (CREDITS on bridge B, 35 cycles, and ORDER on A0 and A1, 75 and 74 cycles),
+  (CREDITS on bridge B, 35 cycles, and ORDER on A0 and A1, 43 and 42 cycles),
   or one cycle after it falls if that is later, and requests are taken again
   from the second cycle after the last answer. Requests still waiting in the
   client buffers are answered in parallel. The memory port has no error
@@ -3143,7 +3142,7 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
    * - ``dec_clk``
      - ``mem_clk``
      - bridge requests A0, A1 and B
-     - ``mem_bridge`` request FIFO, 64 deep on A0 and A1 and 32 on B, LUT RAM
+     - ``mem_bridge`` request FIFO, 32 deep, LUT RAM
      - Gray pointers, two flops
      - as above, in ``mem_clk``
    * - ``mem_clk``
@@ -3154,7 +3153,7 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
      - as above, in ``dec_clk``
    * - ``mem_clk``
      - ``dec_clk``
-     - write answer counts of bridges A0 and A1 (7 bits each)
+     - write answer counts of bridges A0 and A1 (6 bits each)
      - ``sync_bit`` on each bit of a Gray counter
      - two flops
      - none, the count moves one bit at a time

@@ -2,7 +2,7 @@
 module receiver_top #(
   parameter int DECODER_COUNT = 16,  // decoders built; the others' slots stay idle
   parameter int SRAM_A_RUN    = 8,   // grants in a row to one SRAM A port
-  parameter int SRAM_A_ORDER  = 64   // requests in flight through each SRAM A bridge
+  parameter int SRAM_A_ORDER  = 32   // requests in flight through each SRAM A bridge
 ) (
   input  logic        ref_clk,
   input  logic        reset_n,

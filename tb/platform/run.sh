@@ -48,7 +48,7 @@ for setting in "17 0 21" "9 1 19"; do
   read -r clients acks bits <<< "$setting"
   iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -o "$out/mem_bridge_${clients}_$acks" -s mem_bridge_tb \
     -P mem_bridge_tb.BOARD_NS=5.9 -P mem_bridge_tb.CLIENTS="$clients" -P mem_bridge_tb.ADDR_BITS="$bits" \
-    -P mem_bridge_tb.WRITE_ACKS="$acks" -P mem_bridge_tb.ORDER=64 tb/platform/mem_bridge_tb.sv "${models[@]}" \
+    -P mem_bridge_tb.WRITE_ACKS="$acks" -P mem_bridge_tb.ORDER=32 tb/platform/mem_bridge_tb.sv "${models[@]}" \
     rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
   vvp -n "$out/mem_bridge_${clients}_$acks" > "$out/mem_bridge_${clients}_$acks.log"
   tail -n 3 "$out/mem_bridge_${clients}_$acks.log"

@@ -46,7 +46,7 @@ constexpr Time kMemHalfPeriod = 3400;
 constexpr unsigned kStatusRegister = 0x03;
 constexpr unsigned kSoftResetRegister = 0x02;
 constexpr int kDecoders = 16;
-constexpr unsigned kBridgeOrder = 64;     // requests in flight through each SRAM A bridge (SRAM_A_ORDER)
+constexpr unsigned kBridgeOrder = 32;     // requests in flight through each SRAM A bridge (SRAM_A_ORDER)
 constexpr uint64_t kFrameBudget = 40000000;  // 80% of 16 decoders x 93.75 MHz x 33.3 ms
 
 struct Options {

@@ -44,7 +44,9 @@ Met:
   routed delay; the three groups it flagged were changed afterwards (see Open).
 - Out of context (`runs/2026-12-21-out-of-context.rst`): `t1_decoder` 133.1 MHz against 125 (DR-11,
   seeds 1 to 3 also met, cycle count unchanged), `idwt53` 208.3 and `frame_seq` 202.6 against 200,
-  `sram_ctrl_core` 227.2 against 200, the bridges' `dec_clk` side 147.3 and 154.9 against 125,
+  `sram_ctrl_core` 223.7 (SRAM A) and 219.8 (SRAM B) against 200, the bridges' `dec_clk` side 173.6 and
+  171.1 (A0, A1) and 150.9 (B) against 125 with their `mem_clk` side above 200 (these from
+  `runs/2026-12-21-sram-a-write-path.rst`, commit `ae7faab`),
   `rx_port` 195.2 and `tx_status` 204.0 against 167, and the dispatcher, parser, register bus and
   video output above their targets.
 - Full-length runs at 1536 x 1536 and 30 frame/s on the top-level bench (`runs/2026-12-21-full-length-runs.rst`,
@@ -54,8 +56,8 @@ Met:
 - The decoder cycle budget of 80% of the array is met, with 6% to spare on the noisy scene: with two
   SRAM A bridges, write answers outside the read credits and runs in the SRAM A controller, the
   full-length scenes take 37.5 to 37.6 M (noisy), 33.5 to 33.6 M (nominal) and 23.6 to 23.9 M
-  (collimated) decoder cycles a frame against 40 M (`runs/2026-12-21-sram-a-write-path.rst`, commit
-  `3c15a18`). About 5,300 cycles a job on the noisy scene are still readout waits, because the
+  (collimated) decoder cycles a frame against 40 M (`runs/2026-12-21-sram-a-write-path.rst`, commits
+  `3c15a18` and `ae7faab`, the design is not yet placed and routed with it). About 5,300 cycles a job on the noisy scene are still readout waits, because the
   readouts of a burst share SRAM A and end together; the model's cycle rules do not count them.
 - The top-level bench can hold the decoders from the bench only. Two guard bits (DR-20), a head that returns with a lower
   stream number (DR-21), two newer streams at once, old-stream drops counted as late, and the

@@ -130,9 +130,10 @@ Each check was seen to fail once on a planted fault in a copy under
    * - reads only in the bridge bench (bad input)
      - no write answer behind a read, no reset with writes in flight
 
-A first plant of the run bound (the run's grant replaced by the round robin's
-choice) was not caught, because the frozen round robin mask still chose the
-same port, so the runs went on. The plant that ties ``stay`` low replaced it.
+A first plant against the runs (the run's grant replaced by the round
+robin's choice) was not caught, because the round robin mask stays frozen
+during a run and still chose the same port, so the runs went on. The plant
+that ties ``stay`` low replaced it.
 
 Top-level runs
 --------------
@@ -346,9 +347,9 @@ Listed misses
      - stops at 1 us on ``frame_seq``'s assertion "tile grid fields changed
        in the cycle before a new frame's grant", before the board reset ends
    * - ``dr10_collimated_stall``, 44
-     - 3c15a18
-     - pass, 5 of 5 frames pixel-exact, decoders 1.52 to 1.59 M cycles a frame
-       against the model's 1.54 M (1.77 to 1.90 M before)
+     - 3c15a18 and ae7faab
+     - pass both, 5 of 5 frames pixel-exact, decoders 1.52 to 1.60 M cycles a
+       frame against the model's 1.54 M (1.77 to 1.90 M before)
    * - ``murphi_c3_always_second_link``, 803
      - 3c15a18
      - fail, frames 6 and 7 never come out; decoders 2.02 to 2.23 M cycles a

@@ -88,6 +88,8 @@ Open (known issues):
   0.75 ms, within 0.5 ms), `burst_ring_full` overflows the receive FIFOs on 1,439 datagrams a port
   against the corrected model's 866 (one frame degraded, one skipped, `runs/2026-12-21-receive-fifo-overflow.rst`),
   and `dr10_collimated_stall` stopped after its decoder hold.
+- `dr10_collimated_stall` (seed 44) passes on commit `ae7faab`, with the decoders at the model's
+  cycles after the SRAM A change (`runs/2026-12-21-sram-a-write-path.rst`); `murphi_c3` still fails.
 - After a decoder hold the receiver stops producing frames (`dr10_collimated_stall`, `murphi_c3`,
   `murphi_c4`, seed 44 on commit `cfad805`). `dr10_collimated_stall` and `murphi_c2` passed with the
   same hold before the registered dispatcher hand-offs were merged; the cause is not found, so DR-10

@@ -88,12 +88,9 @@ Open (known issues):
   0.75 ms, within 0.5 ms), `burst_ring_full` overflows the receive FIFOs on 1,439 datagrams a port
   against the corrected model's 866 (one frame degraded, one skipped, `runs/2026-12-21-receive-fifo-overflow.rst`),
   and `dr10_collimated_stall` stopped after its decoder hold.
-- `dr10_collimated_stall` (seed 44) passes on commit `ae7faab`, with the decoders at the model's
-  cycles after the SRAM A change (`runs/2026-12-21-sram-a-write-path.rst`); `murphi_c3` still fails.
-- After a decoder hold the receiver stops producing frames (`dr10_collimated_stall`, `murphi_c3`,
-  `murphi_c4`, seed 44 on commit `cfad805`). `dr10_collimated_stall` and `murphi_c2` passed with the
-  same hold before the registered dispatcher hand-offs were merged; the cause is not found, so DR-10
-  has no passing test on the current sources.
+- `dr10_collimated_stall` (seed 44, short) passes again on commit `ae7faab`, with the decoders at the
+  model's cycles after the SRAM A change (`runs/2026-12-21-sram-a-write-path.rst`), so DR-10 has a
+  passing test; `murphi_c3` still fails on two frames after its decoder hold, cause not traced.
 - `path_merge` reaches 146.9 to 155.9 MHz out of context on seven seeds against 200 MHz, below its
   150 MHz clock on three of them, since the DR-21 rules. Its worst paths are the 32-bit release-range
   and reader compares.

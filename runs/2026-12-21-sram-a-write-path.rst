@@ -383,7 +383,10 @@ What was not run or not met
   synth``, the place and route and a clean-checkout CI run were not run, so
   the logic cell count of the whole design and the crossing report of the two
   new write-answer synchronizers are not measured.
-- ``make t1-test`` was not run. No file of ``rtl/t1`` changed.
+- ``make t1-test`` passed on ae7faab (its bench built with one Verilator
+  job by hand first), ``make lint`` is clean and ``make lib-test`` passed.
+  ``tb/platform/run.sh`` passed on ae7faab and ``make platform-test`` on
+  3c15a18.
 - The noisy scene is at 94% of the decoder budget. The readout still waits
   about 5,300 cycles a job, because the readouts of a burst share SRAM A and
   end together, and the lead client tried above did not help.

@@ -276,6 +276,13 @@ module mem_bridge #(
   logic [ANSWER_GROUPS-1:0] answer_group;
   logic [ANSWER_GROUPS-1:0][35:0] group_rdata;
 
+  // The device starts every LUT RAM at zero, so an empty order queue reads as
+  // a read answer. Simulation starts it the same way, because the response
+  // FIFO's ready is taken from the head entry.
+`ifndef SYNTHESIS
+  initial for (int i = 0; i < LIMIT; i++) order[i] = '0;
+`endif
+
   assign order_any = order_head != order_tail;
   assign {answer_write, answer_client} = order[order_head[QW-1:0]];
   assign deliver = voiding ? order_any : order_any && (answer_write ? ack_waiting : response_valid);

@@ -303,7 +303,10 @@ domain leaves reset in the same cycle.
    * - ``u_idwt_reset``
      - ``idwt53``
    * - ``u_seq_reset``
-     - ``frame_seq``
+     - ``frame_seq`` except its frame reader
+   * - ``u_seq_read_reset``
+     - the frame reader of ``frame_seq`` (read issue, word and line queues,
+       unpacking, trailer and read credits), since commit 24edb88
    * - ``u_sram_a_reset``, ``u_sram_b_reset``
      - ``sram_ctrl`` of SRAM A and of SRAM B
    * - ``u_mem_reset``
@@ -313,7 +316,7 @@ domain leaves reset in the same cycle.
        ``pix_clk``
 
 ``flow/synth.sh`` keeps the hierarchy of every ``reset_copy`` instance, so
-yosys cannot merge the six registers, which have equal inputs, into one
+yosys cannot merge the seven registers, which have equal inputs, into one
 (commit a4b8e63 matches the per-instance module names that ``read_slang``
 gives them).
 
@@ -365,10 +368,21 @@ therefore never gate a ready or valid with a reset:
   4c5a62d). No path runs from a client's ``req_valid``, or from a reset, into
   the grant of the same cycle.
 - The frame sequencer registers its tile grid mask every cycle (commit
-  84384fd). ``idwt53`` holds the tile fields from the request to the grant,
-  so the mask of the cycle before a grant belongs to the granted tile. A
-  simulation check in ``frame_seq`` stops on a grant whose fields changed in
-  the cycle before.
+  84384fd), from local copies of the grid fields since commit 720bb35.
+  ``idwt53`` sets the tile fields at least two cycles before it asks and
+  holds them to the grant, so the mask of the cycle before a grant belongs to
+  the granted tile. A simulation check in ``frame_seq`` stops on a grant whose
+  fields changed in the two cycles before.
+- The receive ports' reset flags reach the merge from a register (commit
+  720bb35), one ``mem_clk`` cycle after the OR of the hold and the
+  synchronized port reset.
+- ``handshake_sync`` takes its capture enable from a register, a cycle after
+  the acknowledge rises (commit 24edb88). The source holds its data until it
+  has seen the acknowledge fall, so the capture still takes stable data, and
+  every handshake delivers one destination cycle later.
+- The receive FIFO's read hold and write live flags are the last stages of
+  their settle chains (commits 720bb35 and 24edb88), so the issue and
+  pointer logic see registers.
 
 Decode work reset
 ~~~~~~~~~~~~~~~~~

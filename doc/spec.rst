@@ -1931,9 +1931,9 @@ Memories
        of the columns in flight
    * - ring words
      - 16 x 36
-     - 1 DP16KD
-     - SRAM B read data ahead of the stream, read one word ahead into a head
-       register
+     - LUT RAM and a head register
+     - SRAM B read data ahead of the stream, read at the registered read
+       pointer into the head register
    * - row above
      - 32 x 4
      - LUT RAM
@@ -1951,7 +1951,12 @@ Memories
      - LUT RAM
      - MPS and state index per context address
 
-That is 7 DP16KD per decoder, one above the six of the resource budget. The
+That is 6 DP16KD per decoder, the six of the resource budget. The ring words
+were a DP16KD until commit 720bb35. The byte pop then chose the block RAM's
+read address, which made the longest routed path of the decoder, so the LUT
+RAM is read at the registered pointer and the pop only enables registers. A
+word written in the last cycle still waits a cycle when the queue holds
+nothing else, which keeps the cycle count of the block RAM queue. The
 pass table can hold the magnitudes in flight because the decoder neither
 writes nor reads the record words while a pass is decoded. Every sample memory
 is written back when its column leaves the window and cleared when the
@@ -2087,11 +2092,11 @@ Decoder timing
 ~~~~~~~~~~~~~~
 
 The decoder must reach 125 MHz out of context (DR-11). With
-``flow/ooc.sh t1_decoder 125`` it reaches 133.1 MHz on nextpnr's default seed
-and 127.3, 129.9 and 126.0 MHz on seeds 1 to 3, with 3,281 logic cells, 1,199
-flip-flops, 17 LUT RAMs and seven DP16KD. These figures are from the record of
-the tier-1 timing run (``runs/2026-12-21-tier1-timing.rst``), on the decoder of
-commit 9e05937. The development history is in
+``flow/ooc.sh t1_decoder 125`` the decoder of commit 438bc25 reaches 125.7 MHz
+on nextpnr's default seed with 3,410 logic cells and six DP16KD (record of the
+later out-of-context runs, ``runs/2026-12-21-out-of-context-late.rst``). The
+earlier figures are in the record of the tier-1 timing run
+(``runs/2026-12-21-tier1-timing.rst``) and the development history in
 ``runs/2026-12-20-tier1-timing-history.rst``.
 
 The lookup cycle forms the next-symbol candidates and registers them, so the
@@ -3511,20 +3516,23 @@ the records of the platform timing runs and of the out-of-context runs.
 Resources
 ---------
 
-The design fits the device. The place and route of commit c514a3c packs to
-79,379 of the 83,640 logic cells (94.9%) with 138 of the 208 DP16KD (record of
-the place and route of commit c514a3c, ``runs/2026-12-21-pnr-c514a3c.rst``).
+The design fits the device. The place and route of commit d39de0b packs to
+81,390 of the 83,640 logic cells (97.3%) with 126 of the 208 DP16KD (record of
+the place and route of commit d39de0b, ``runs/2026-12-21-pnr-d39de0b.rst``).
 Logic use is reported and not judged, because the requirements limit block
 RAM to under 74% of the device and give logic only as estimates. At this fill
-a seed takes about 65 minutes to place and route.
+a seed takes 60 to 75 minutes to place and route.
 
-The block RAM count is derived as follows. Each decoder takes seven DP16KD,
-so the sixteen take 112, and the rest of the design takes 26. The 138 are
-66% of the device, inside the limit of 153 (74% of 208 is 153.9).
+The block RAM count is derived as follows. Each decoder takes six DP16KD, so
+the sixteen take 96, and the rest of the design takes 30 on that commit, whose
+SRAM A bridges had 64-deep request FIFOs in block RAM. The 126 are 61% of the
+device, inside the limit of 153 (74% of 208 is 153.9). Since commit ae7faab
+the request FIFOs of the SRAM A bridges are 32 deep in LUT RAM, which by
+count leaves 122.
 
-On that run ``dec_clk`` reached 77.9 to 93.1 MHz against 93.75 MHz and
-``mem_clk`` 120.0 to 130.7 MHz against 150 MHz on the four seeds.
-``rgmii_a_rxc`` missed 125 MHz on seeds 2 and 3 (121.6 and 114.5 MHz),
+On that run ``dec_clk`` reached 89.0 to 99.3 MHz against 93.75 MHz (met on
+seed 3) and ``mem_clk`` 115.4 to 135.2 MHz against 150 MHz on the four seeds.
+``rgmii_a_rxc`` missed 125 MHz on seeds 2 to 4 (94.3 to 114.9 MHz),
 ``rgmii_b_rxc``, ``tx_clk`` and ``pix_clk`` were met on every seed, and no
 seed had a hold violation. The earlier runs are in their records, listed in
 the record of the specification history

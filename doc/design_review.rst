@@ -111,11 +111,10 @@ and in the run records.
      - ``pix_clk`` at 78.125 MHz gives a 31.95 ms raster that drains
        1.38 ms a frame, and a frame that cannot start within 45 ms of its last
        datagram is skipped, counted and reported.
-     - ``dr10_collimated_stall`` passed with the decoders held from the
-       bench (seeds 703 and 900, sources before the registered dispatcher
-       hand-offs) and fails on the current sources, where the receiver stops
-       after the hold (listed miss); full-length noisy run at 1,536 x 1,536
-       (latency 1.74 ms, record of the full-length runs)
+     - ``dr10_collimated_stall`` passes with the decoders held from the
+       bench on seed 44 (commit ae7faab, record of the SRAM A write path); on
+       seed 4242 it did not finish in 1,800 s. Full-length noisy run at
+       1,536 x 1,536 (latency 1.74 ms, record of the full-length runs)
    * - DR-11
      - Context selection, a 19-way state mux, the Qe table, two carry chains
        and renormalization in one cycle take 10.1 to 12.5 ns against 8.0 ns at

@@ -365,8 +365,13 @@ scenario: ``clean_paced`` stops on it with seeds 2 and 16, and of seeds 2 to
 20 the final bench stops on ``dr07_dense_last_tile`` with 2, 16 and 20, and
 the bench of 9d841ff with 16 of those three. The check in ``frame_seq`` is not armed by a
 reset, so random start values of its registers can trip it before the board
-reset takes effect. This is open and makes any top-level scenario fail on
-about one seed in seven. ``murphi_c3_always_second_link`` stays listed with
+reset takes effect. On these sources it made any top-level scenario fail on
+about one seed in seven. The cause was the ``mem_clk`` reset copies: a root
+held low from time zero gave a copy no edge, so a copy could start
+released. Commit 8c2a3e6 starts every copy asserted in simulation, as the
+device does after configuration, and with it ``dr07_dense_last_tile`` runs
+past 1.9 ms on seeds 2, 16 and 20 (bench of commit 407712a, stopped there
+by a 20 s time-out). ``murphi_c3_always_second_link`` stays listed with
 its new figures, since the decoder cycles no longer explain the two frames
 and the cause was not traced.
 

@@ -73,8 +73,7 @@ check passed::
      - 64
      - 100.0%
 
-The register bus and the parser are the lowest. The CI scenarios read few
-registers over SPI and carry no marker faults in the main header, which the
-parser's longer scenarios of ``make bench-all`` exercise. The earlier figure
+The register bus and the parser are the lowest. Which of their lines the CI
+scenarios leave unexecuted was not examined. The earlier figure
 of 91.1% (5,212 of 5,724 lines, sources of commit 68951e3) has no record of
 its own and is superseded by this one.

@@ -3516,9 +3516,9 @@ the records of the platform timing runs and of the out-of-context runs.
 Resources
 ---------
 
-The design fits the device. The place and route of commit d39de0b packs to
-81,390 of the 83,640 logic cells (97.3%) with 126 of the 208 DP16KD (record of
-the place and route of commit d39de0b, ``runs/2026-12-21-pnr-d39de0b.rst``).
+The design fits the device. The place and route of commit 438bc25 packs to
+81,814 of the 83,640 logic cells (97.8%) with 126 of the 208 DP16KD (record of
+the place and route of commit 438bc25, ``runs/2026-12-21-pnr-438bc25.rst``).
 Logic use is reported and not judged, because the requirements limit block
 RAM to under 74% of the device and give logic only as estimates. At this fill
 a seed takes 60 to 75 minutes to place and route.
@@ -3530,9 +3530,9 @@ device, inside the limit of 153 (74% of 208 is 153.9). Since commit ae7faab
 the request FIFOs of the SRAM A bridges are 32 deep in LUT RAM, which by
 count leaves 122.
 
-On that run ``dec_clk`` reached 89.0 to 99.3 MHz against 93.75 MHz (met on
-seed 3) and ``mem_clk`` 115.4 to 135.2 MHz against 150 MHz on the four seeds.
-``rgmii_a_rxc`` missed 125 MHz on seeds 2 to 4 (94.3 to 114.9 MHz),
+On that run ``dec_clk`` reached 83.6 to 99.3 MHz against 93.75 MHz (met on
+seeds 3 and 4) and ``mem_clk`` 118.6 to 135.8 MHz against 150 MHz on the four
+seeds. ``rgmii_a_rxc`` missed 125 MHz on every seed (87.7 to 123.2 MHz),
 ``rgmii_b_rxc``, ``tx_clk`` and ``pix_clk`` were met on every seed, and no
 seed had a hold violation. The earlier runs are in their records, listed in
 the record of the specification history

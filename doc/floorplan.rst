@@ -152,7 +152,7 @@ The run of commit 438bc25 (97.8% of the logic cells, seed 1 drawn in
 left two thirds of the die. The two SRAM A bridges and bridge B lie in a band
 across the top middle, the parser, merge and wavelet by banks 1 and 2, the
 frame sequencer and register bus in the lower right with the receive ports by
-bank 3, and the SRAM A controller by banks 6 and 7. The remaining ``mem_clk``
+bank 3, and the SRAM A controller on the left, inside the array near bank 7. The remaining ``mem_clk``
 failures lie in the frame sequencer's reader and the merge, and the
 ``rgmii_a_rxc`` failure in one port filter compare fed by an address copy
 placed away from it.

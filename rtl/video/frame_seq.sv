@@ -256,19 +256,15 @@ module frame_seq #(
   // the cycle before a grant is the mask of the granted tile, which the
   // simulation check below confirms.
   logic [2:0]  grid_wide_q, grid_high_q;
-  logic [35:0] grid_mask_now;
+
+  function automatic logic [35:0] grid_of(logic [2:0] wide, logic [2:0] high);
+    for (int t = 0; t < 36; t++) grid_of[t] = 6'(t) < tile_count(wide, high);
+  endfunction
 
   always_ff @(posedge clk) begin
     grid_wide_q <= tile_req_tiles_wide;
     grid_high_q <= tile_req_tiles_high;
-  end
-
-  always_comb begin
-    for (int t = 0; t < 36; t++) grid_mask_now[t] = 6'(t) < tile_count(tile_req_tiles_wide, tile_req_tiles_high);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 36; t++) grid_mask[t] <= 6'(t) < tile_count(grid_wide_q, grid_high_q);
+    grid_mask   <= grid_of(grid_wide_q, grid_high_q);
   end
 
   // The unit's four-state run drives random inputs that break the request
@@ -277,7 +273,7 @@ module frame_seq #(
 `ifndef RANDOM_INPUTS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else if (grant_new && grid_mask !== grid_mask_now) begin
+    end else if (grant_new && grid_mask !== grid_of(tile_req_tiles_wide, tile_req_tiles_high)) begin
       $fatal(1, "frame_seq: tile grid fields changed in the cycle before a new frame's grant");
     end
   end
@@ -745,7 +741,7 @@ module frame_seq #(
   // The snapshot is taken one cycle after the last pixel enters the FIFO.
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) snapshot <= 1'b0;
-    else        snapshot <= read_state == READ_PIXELS && line_push && frame_end;
+    else             snapshot <= read_state == READ_PIXELS && line_push && frame_end;
   end
 
   always_comb begin

@@ -175,13 +175,10 @@ module async_fifo #(
   logic [WIDTH-1:0]  landing_data;
 
   // The reset level is also sampled on purpose, see the note on wr_settle.
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge rd_clk) rd_settle <= {rd_settle[1:0], rd_rst_n};
-  /* verilator lint_on SYNCASYNCNET */
-
   // The last settle stage is the hold itself, so the read issue and every
   // RAM read enable see a register and not the AND of the chain.
   /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge rd_clk) rd_settle <= {rd_settle[1:0], rd_rst_n};
   always_ff @(posedge rd_clk) rd_hold_q <= !(&{rd_settle, rd_rst_n});
   /* verilator lint_on SYNCASYNCNET */
 

@@ -348,10 +348,10 @@ module receiver_top #(
   logic [15:0] parser_event_frame;
 
   // STREAM END GATE
-  // After a stream end the merge counts releases in the old stream's numbers
-  // until the handshake carries exactly the end sequence, and the parser's
-  // hold leaves that value as soon as it takes a new-stream token. Tokens
-  // are therefore held here until the handshake has taken the end sequence.
+  // After a stream end, tokens are held here until the release handshake has
+  // taken exactly the end sequence, so the parser starts the new stream only
+  // once every slot of the old one is released. The ring numbering runs on
+  // across the end, so the merge itself takes any release value up to R.
   logic        end_gate;
   logic [31:0] end_gate_sequence;
   logic        parser_tok_valid, parser_tok_ready;

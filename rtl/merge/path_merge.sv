@@ -121,9 +121,16 @@ module path_merge #(
   logic [9:0]  absent_ticks;          // ticks without a current-stream header
   logic        absent_expired;
   logic        current_seen;          // a current-stream header decided on the last edge
-  logic        old_pending;           // old-stream slots not yet released after a switch
-  logic [31:0] old_end;               // R when the old stream ended
+  logic [31:0] delta;                 // ring sequence less transport sequence of S
+  logic [31:0] stream_start;          // first ring sequence of S
+  logic [15:0] front_ended;           // E of the newest boundary, or E with none queued
+  logic [31:0] reader_delta;          // delta of the stream the reader is in
   logic        tables_ready;
+  logic        commit_now;            // the front end switches to the pending stream
+  logic        boundary_any;          // a boundary is queued for the reader
+  logic        boundary_full;
+  logic        boundary_head_valid;   // boundary_any, registered with the head entry
+  logic [31:0] boundary_head_start;   // b of the oldest boundary, registered
 
   // PORT READERS
   logic [1:0]  head_valid;
@@ -196,10 +203,12 @@ module path_merge #(
     logic [10:0] length;
   } header_t;
 
+  logic [31:0] head_ring [2];         // head sequence + delta
+
   function automatic header_t header_of(input logic p);
     header_t h;
     h.port            = p;
-    h.sequence_number = head_sequence[p];
+    h.sequence_number = head_ring[p];
     h.stream          = head_stream[p];
     h.first           = head_first[p];
     h.last            = head_last[p];
@@ -221,7 +230,7 @@ module path_merge #(
     logic beyond;           // q - R in [1,024, 2^31)
     logic at_window_edge;   // q - R exactly 1,024
     logic at_reader;        // q = R
-    logic unreleased;       // q - F at or above 1,024, or old stream still held
+    logic unreleased;       // q - F at or above 1,024
     logic forward_older;    // the tag write before last had this sequence
     logic forward_newer;    // the header deciding in stage 3 has this sequence
     logic stale;            // R jumped while the offsets were in flight
@@ -265,9 +274,11 @@ module path_merge #(
   logic       select_valid;
   logic       select_port;
   logic       freeze;                 // the reader is testing the pipeline for R
+  logic       commit_freeze;          // the stream switch is emptying the pipeline
   logic [1:0] port_taken;             // a header of the port in stage 1 or 2, or its pop due
   logic       jump;                   // R, S or the pending stream changed other than by one
   logic       jumped;
+  logic       jumped_again;           // jumped, an edge later
   logic       advanced;               // R moved on by one on the last edge
   logic       accept;
 
@@ -280,7 +291,7 @@ module path_merge #(
   // left out here. The bound checker asserts it.
   always_comb begin
     for (int p = 0; p < 2; p++)
-      eligible[p] = !freeze && head_valid[p] && !port_taken[p];
+      eligible[p] = !freeze && !commit_freeze && head_valid[p] && !port_taken[p];
     select_valid = eligible != 2'b00;
     select_port  = eligible == 2'b11 ? !last_port : eligible[1];
   end
@@ -295,14 +306,21 @@ module path_merge #(
   end
 
   assign tag_read      = select_valid;
-  assign tag_read_slot = head_sequence[select_port][9:0];
+  assign tag_read_slot = head_ring[select_port][9:0];
 
   // HEAD OFFSETS
-  // The distance of each head from R and from F is registered every cycle,
-  // so it lags both by one edge. A head's sequence is loaded four words
-  // before the head is valid, so the distance always belongs to the head.
-  // Stage 1 corrects the R offset for the one advance that can fall in the
-  // two edges since, and a jump of R in that time voids the tests.
+  // The ring sequence of each head is registered, and its distance from R,
+  // F and the start of S a cycle later, so the offsets lag R and F by one
+  // edge and delta by two. A head's sequence is loaded four words before
+  // the head is valid, so the offsets always belong to the head. Stage 1
+  // corrects the R offset for the one advance that can fall in the two
+  // edges since, and a jump in the four edges up to the decision voids the
+  // tests.
+  //
+  // While the reader is behind the start of S, a sequence of S below that
+  // start is late although it is not below R. It would otherwise land in a
+  // slot of the stream before. Once R reaches the start the R test covers
+  // it, which keeps the start test clear of wrap.
   typedef struct packed {
     logic negative;         // bit 31 set
     logic minimum;          // exactly 2^31
@@ -318,47 +336,38 @@ module path_merge #(
   logic [1:0]  head_newer_step;       // stream newer than S
   logic [1:0]  pending_head;          // of the pending stream
   logic [31:0] head_release [2];      // sequence - F
+  logic [1:0]  head_early;            // sequence below the start of S
   offset_t     port0_offset, port1_offset;
   logic [1:0]  head_held;
-  logic [31:0] old_lead_full;         // F - old end
-  logic [9:0]  old_lead;              // F - old end, slot bits
-  logic [21:0] old_laps;              // F - old end, lap bits
-  logic [10:0] old_reach [2];         // sequence - F + old_lead, slot bits and carry
-  logic [1:0]  head_old_held;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] head_lead_start [2];   // only the sign is used
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign old_lead_full = released - old_end;
+  always_comb
+    for (int p = 0; p < 2; p++)
+      head_lead_start[p] = head_ring[p] - stream_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
+        head_ring[p]       <= '0;
         head_distance[p]   <= '0;
         head_release[p]    <= '0;
       end
-      old_lead <= '0;
-      old_laps <= '0;
+      head_early <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        head_distance[p]   <= head_sequence[p] - reader;
-        head_release[p]    <= head_sequence[p] - released;
+        head_ring[p]       <= head_sequence[p] + delta;
+        head_distance[p]   <= head_ring[p] - reader;
+        head_release[p]    <= head_ring[p] - released;
+        head_early[p]      <= boundary_any && head_lead_start[p][31];
       end
-      old_lead <= old_lead_full[9:0];
-      old_laps <= old_lead_full[31:10];
     end
   end
 
-  // While the old stream drains, R stays on the new stream's first sequence
-  // and a new-stream slot is free once its old-stream occupant is below F.
-  // Counted from the old end, the occupied slots are those from F up. With
-  // q - F and F - old end taken on the same edge, q - old end is their sum,
-  // and it stays at or above F - old end exactly when the slot bits of the
-  // sum do not carry. F is an edge old here, which can only stall.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      old_reach[p]     = {1'b0, head_release[p][9:0]} + {1'b0, old_lead};
-      head_held[p]     = head_release[p][31:10] != '0;
-      head_old_held[p] = old_lead != '0 && !old_reach[p][10];
-    end
-  end
+  always_comb
+    for (int p = 0; p < 2; p++)
+      head_held[p] = head_release[p][31:10] != '0;
 
   function automatic offset_t offset_of(input logic [31:0] d);
     offset_t o;
@@ -378,20 +387,17 @@ module path_merge #(
   // STAGE 1, TESTS
   offset_t     stage1_offset;
   logic        stage1_lag;            // R advanced on the edge after the offset was taken
-  logic        stage1_void;           // R jumped on that edge
+  logic        stage1_void;           // a jump on that edge or the one before
   logic        stage1_held;           // q - F at or above 1,024, F one edge old
-  logic        stage1_old_held;       // slot of q still held by the old stream
-  logic        stage1_renumbered;     // F moved to R on that edge
+  logic        stage1_early;          // q below the start of S
   logic        stage1_other;          // stream not S on that edge
   logic        stage1_newer;          // stream newer than S on that edge
   logic        stage1_pending;        // the pending stream on that edge
-  logic        renumbered;            // F moved to R on the last edge
   logic        shifted;               // R is one above the offset
   logic        accepted;              // tag write of an accept on the last edge
   logic [1:0]  newer_equal;           // head sequence equal to stage 1's on the last edge
   logic [1:0]  older_equal;           // head sequence equal to stage 2's on the last edge
   tests_t      tests_next;
-  logic        old_full;              // every slot still held by the old stream
 
   // An offset one above the true one moves each window test by one.
   always_comb begin
@@ -402,19 +408,19 @@ module path_merge #(
     tests_next.pending_stall  = stage1_newer || stage1_pending;
     tests_next.may_switch     = stage1_newer || absent_expired;
     if (shifted) begin
-      tests_next.late           = stage1_offset.negative && !stage1_offset.minimum || stage1_offset.zero;
+      tests_next.late           = stage1_offset.negative && !stage1_offset.minimum || stage1_offset.zero ||
+                                  stage1_early;
       tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside && !stage1_offset.at_edge ||
                                   stage1_offset.minimum;
       tests_next.at_window_edge = stage1_offset.past_edge;
       tests_next.at_reader      = stage1_offset.one;
     end else begin
-      tests_next.late           = stage1_offset.negative;
+      tests_next.late           = stage1_offset.negative || stage1_early;
       tests_next.beyond         = !stage1_offset.negative && stage1_offset.outside;
       tests_next.at_window_edge = stage1_offset.at_edge;
       tests_next.at_reader      = stage1_offset.zero;
     end
-    tests_next.unreleased     = old_pending ? old_full || stage1_old_held :
-                                              stage1_held || stage1_renumbered || renumbered;
+    tests_next.unreleased     = stage1_held;
     // The forward compares are taken against both heads while this
     // header is selected, and the headers ahead move on by one stage.
     tests_next.forward_older  = accepted && older_equal[stage1.port];
@@ -479,8 +485,7 @@ module path_merge #(
       stage1_lag          <= 1'b0;
       stage1_void         <= 1'b0;
       stage1_held         <= 1'b0;
-      stage1_old_held     <= 1'b0;
-      stage1_renumbered   <= 1'b0;
+      stage1_early        <= 1'b0;
       stage1_other        <= 1'b0;
       stage1_newer        <= 1'b0;
       stage1_pending      <= 1'b0;
@@ -488,8 +493,8 @@ module path_merge #(
       older_equal         <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        newer_equal[p] <= head_sequence[p] == stage1.sequence_number;
-        older_equal[p] <= head_sequence[p] == stage2.sequence_number;
+        newer_equal[p] <= head_ring[p] == stage1.sequence_number;
+        older_equal[p] <= head_ring[p] == stage2.sequence_number;
       end
       stage1_valid <= select_valid;
       stage2_valid <= stage1_valid;
@@ -499,10 +504,9 @@ module path_merge #(
       end
       stage1_offset     <= select_port ? port1_offset : port0_offset;
       stage1_held       <= head_held[select_port];
-      stage1_old_held   <= head_old_held[select_port];
+      stage1_early      <= head_early[select_port];
       stage1_lag        <= advanced;
-      stage1_void       <= jumped;
-      stage1_renumbered <= renumbered;
+      stage1_void       <= jumped || jumped_again;
       stage1_other      <= head_other_step[select_port];
       stage1_newer      <= head_newer_step[select_port];
       stage1_pending    <= pending_head[select_port];
@@ -743,16 +747,13 @@ module path_merge #(
   // carry R until ACT is in stage 1, stage 2 or the ring writer at the
   // test. Horizons only grow meanwhile, which keeps a stale test on the
   // safe side.
-  logic       frame_end_seen, holds_seen, switch_seen, behind_known_seen;
+  logic       frame_end_seen, holds_seen, boundary_seen, behind_known_seen;
   logic [1:0] past_link_seen, past_head_seen;
   logic       new_found_seen, new_port_seen;
-  logic       field_ready_test, frame_end_test, holds_test, switch_test, behind_known_test;
+  logic       field_ready_test, frame_end_test, holds_test, boundary_test, behind_known_test;
   logic [1:0] past_link_test, past_head_test;
   logic [1:0] past_test;
   assign past_test = past_link_test | past_head_test;
-  logic       new_found_test, new_port_test;
-  logic [31:0] new_sequence;          // R of the pending stream
-  logic [15:0] new_ended;             // E of the pending stream
   logic       skip_test;
 
   // FIRST STEP
@@ -762,20 +763,22 @@ module path_merge #(
   logic [1:0] link_at_reader, reader_before_link;   // registered with the horizon drag
   logic [1:0] link_valid_step, head_valid_step;
   logic [2:0] carry_header, carry_sequence;
-  logic       known_at_reader, known_behind, committing_step;
+  logic       known_at_reader, known_behind, boundary_step;
   logic       eofm_step, eofm_at_reader, eofm_after_end;
   logic       heads_equal, head_order;
   logic       field_valid_step, field_high_equal, skip_equal, skip_sign;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] known_lead;            // only the sign is used
+  logic [31:0] known_lead;            // only the sign and lap bits are used
   logic [31:0] head_lead;
   logic [15:0] eofm_lead;
+  logic [15:0] front_lead;
   logic [15:0] skip_lead;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign known_lead = known - reader;
   assign head_lead  = head_sequence[0] - head_sequence[1];
   assign eofm_lead  = eofm_frame - ended;
+  assign front_lead = eofm_frame - front_ended;
   assign skip_lead  = field_frame - ended_plus;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -788,7 +791,7 @@ module path_merge #(
       carry_sequence   <= '0;
       known_at_reader  <= 1'b0;
       known_behind     <= 1'b0;
-      committing_step  <= 1'b0;
+      boundary_step    <= 1'b0;
       eofm_step        <= 1'b0;
       eofm_at_reader   <= 1'b0;
       eofm_after_end   <= 1'b0;
@@ -809,13 +812,14 @@ module path_merge #(
       end
       carry_header[0]   <= stage1_valid && !stage1.eofm && stage1.stream == current_stream;
       carry_header[1]   <= stage2_valid && !stage2.eofm && stage2.stream == current_stream;
-      carry_header[2]   <= writer_busy && !writing.eofm && writing.stream == current_stream;
+      // The writer may still hold a slot of a stream the front end has left
+      carry_header[2]   <= writer_busy && !writing.eofm;
       carry_sequence[0] <= stage1.sequence_number == reader;
       carry_sequence[1] <= stage2.sequence_number == reader;
       carry_sequence[2] <= writing.sequence_number == reader;
       known_at_reader   <= known == reader;
       known_behind      <= known_lead[31];
-      committing_step   <= committing;
+      boundary_step     <= boundary_head_valid && boundary_head_start == reader;
       eofm_step         <= eofm_valid;
       eofm_at_reader    <= eofm_next == reader;
       eofm_after_end    <= eofm_frame != ended && !eofm_lead[15];
@@ -855,7 +859,7 @@ module path_merge #(
       frame_end_seen    <= 1'b0;
       holds_seen        <= 1'b0;
       behind_known_seen <= 1'b0;
-      switch_seen       <= 1'b0;
+      boundary_seen     <= 1'b0;
       past_link_seen    <= '0;
       past_head_seen    <= '0;
       new_found_seen    <= 1'b0;
@@ -864,7 +868,7 @@ module path_merge #(
       frame_end_seen    <= eofm_step && eofm_at_reader && eofm_after_end;
       holds_seen        <= (carry_header & carry_sequence) != '0;
       behind_known_seen <= !known_at_reader && !known_behind;
-      switch_seen       <= committing_step && known_at_reader;
+      boundary_seen     <= boundary_step;
       past_link_seen    <= past_link;
       past_head_seen    <= past_head;
       // Lowest pending-stream sequence at a FIFO head, with an EOFM
@@ -874,8 +878,7 @@ module path_merge #(
     end
   end
 
-  logic        rule_frame_end, rule_ready, rule_declare, rule_switch;
-  logic        rule_switch_found;     // rule_switch with a pending-stream head
+  logic        rule_boundary, rule_frame_end, rule_ready, rule_declare;
   logic        armed;                 // ACT follows with the tests still current
   logic        declare_due;
   logic        skip_before;           // frames between E and the slot's frame were lost whole
@@ -885,18 +888,18 @@ module path_merge #(
   logic token_free;
   logic act_clear;                    // no EOFM record and no jump on the edge into ACT
   logic act_valid;
-  logic end_at_eofm, hand, declare, switch_now, advance;
+  logic end_of_stream, end_at_eofm, hand, declare, advance;
 
   // A token goes out only from an empty register, so token_ready never
   // reaches the reader's decision. A token costs a cycle more that way.
   assign token_free  = !token_valid;
 
-  assign act_valid   = act_clear && token_free;
-  assign end_at_eofm = act_valid && rule_frame_end;
-  assign hand        = act_valid && rule_ready;
-  assign declare     = act_valid && rule_declare;
-  assign switch_now  = act_valid && rule_switch;
-  assign advance     = hand || declare;
+  assign act_valid     = act_clear && token_free;
+  assign end_of_stream = act_valid && rule_boundary;
+  assign end_at_eofm   = act_valid && rule_frame_end;
+  assign hand          = act_valid && rule_ready;
+  assign declare       = act_valid && rule_declare;
+  assign advance       = hand || declare;
 
   assign field_read      = reader_state == READ;
   assign field_read_slot = reader[9:0];
@@ -924,8 +927,171 @@ module path_merge #(
 
   logic [16:0] dead_ticks;            // ticks without a live port
   logic        dead_drop;
-  assign dead_drop = tick && live == 2'b00 && dead_ticks == 17'(DEAD_TICKS - 1);
-  assign jump      = sync_eofm || sync_first || set_pending || switch_now || dead_drop;
+  logic        dead_due;              // the next tick ends the dead time
+
+  // The count moves only on a tick, so its compare is registered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      dead_due <= 1'b0;
+    else
+      dead_due <= live == 2'b00 && dead_ticks == 17'(DEAD_TICKS - 1);
+  end
+
+  assign dead_drop = tick && live == 2'b00 && dead_due;
+  assign jump      = sync_eofm || sync_first || set_pending || commit_now || dead_drop;
+
+  // STREAM SWITCH COMMIT
+  // The pipeline is emptied first, so that K covers every accepted sequence
+  // and no header of the old stream decides after the boundary is taken.
+  // No header is selected meanwhile, so the pending-stream heads stay put.
+  // R can still advance, which leaves b = R + 1,024 on the safe side.
+  typedef enum logic [2:0] {COMMIT_IDLE, COMMIT_DRAIN, COMMIT_BOUNDS, COMMIT_DELTA, COMMIT_ACT} commit_state_t;
+
+  commit_state_t commit_state;
+  logic          commit_hold;         // no pending-stream head was found, retry after a tick
+  logic          commit_found;
+  logic          commit_port;
+  logic [21:0]   known_laps;          // K - R, lap bits
+  logic [31:0]   window_end;          // R + 1,024
+  logic [31:0]   commit_start;        // b
+  logic [31:0]   commit_base;         // lowest pending-stream sequence at a head
+  logic [15:0]   commit_ended;        // E of the new stream
+  logic [31:0]   commit_delta;
+  logic          pipeline_empty;
+
+  assign pipeline_empty = !stage1_valid && !stage2_valid && !stage4_valid;
+
+  // The reader's actions never meet a commit, so that a token, its E and
+  // the queue never change together. A dead-link drop on the same edge
+  // overrides the commit's S, pending and delta, and the next sync
+  // empties the queue.
+  assign commit_now = commit_state == COMMIT_ACT && committing && reader_state != ACT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_state  <= COMMIT_IDLE;
+      commit_freeze <= 1'b0;
+      commit_hold   <= 1'b0;
+      commit_found  <= 1'b0;
+      commit_port   <= 1'b0;
+      known_laps    <= '0;
+      window_end    <= '0;
+      commit_start  <= '0;
+      commit_base   <= '0;
+      commit_ended  <= '0;
+      commit_delta  <= '0;
+    end else begin
+      if (tick)
+        commit_hold <= 1'b0;
+
+      unique case (commit_state)
+        COMMIT_IDLE: begin
+          if (committing && !boundary_full && !commit_hold && !dead_drop) begin
+            commit_freeze <= 1'b1;
+            commit_state  <= COMMIT_DRAIN;
+          end
+        end
+
+        COMMIT_DRAIN: begin
+          known_laps   <= known_lead[31:10];
+          window_end   <= reader + 32'd1024;
+          commit_found <= new_found_seen;
+          commit_port  <= new_port_seen;
+          if (pipeline_empty)
+            commit_state <= COMMIT_BOUNDS;
+        end
+
+        COMMIT_BOUNDS: begin
+          commit_start <= known_laps != '0 ? window_end : known;
+          commit_base  <= head_sequence[commit_port];
+          commit_ended <= head_eofm[commit_port] ? head_frame[commit_port] : head_frame[commit_port] - 1'b1;
+          if (commit_found && committing) begin
+            commit_state <= COMMIT_DELTA;
+          end else begin
+            commit_hold   <= 1'b1;
+            commit_freeze <= 1'b0;
+            commit_state  <= COMMIT_IDLE;
+          end
+        end
+
+        COMMIT_DELTA: begin
+          commit_delta <= commit_start - commit_base;
+          commit_state <= COMMIT_ACT;
+        end
+
+        COMMIT_ACT: begin
+          if (commit_now || !committing) begin
+            commit_freeze <= 1'b0;
+            commit_state  <= COMMIT_IDLE;
+          end
+        end
+
+        default: begin
+          commit_freeze <= 1'b0;
+          commit_state  <= COMMIT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // BOUNDARY QUEUE
+  // One entry per committed switch that the reader has not reached yet:
+  // the first ring sequence of the new stream, its E and its delta.
+  localparam int BOUNDARIES = 4;
+
+  typedef struct packed {
+    logic [31:0] start;
+    logic [15:0] ended;
+    logic [31:0] delta;
+  } boundary_t;
+
+  boundary_t   boundary_entry [BOUNDARIES];
+  boundary_t   boundary_head;
+  logic [1:0]  boundary_write, boundary_read;
+  logic [2:0]  boundary_count;
+
+  always_ff @(posedge clk)
+    if (commit_now)
+      boundary_entry[boundary_write] <= '{start: commit_start, ended: commit_ended, delta: commit_delta};
+
+  assign boundary_any  = boundary_count != '0;
+  assign boundary_full = boundary_count == 3'(BOUNDARIES);
+
+  // The head entry is registered to keep the LUT RAM read off the reader's
+  // compare. It lags a pop or a push by one edge. A push into an empty
+  // queue is a jump, which voids the reader's tests, and the reader takes
+  // its tests no earlier than two edges after its own pop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_head       <= '0;
+      boundary_head_valid <= 1'b0;
+    end else begin
+      boundary_head       <= boundary_entry[boundary_read];
+      boundary_head_valid <= boundary_any;
+    end
+  end
+
+  assign boundary_head_start = boundary_head.start;
+
+  // A sync starts the ring numbering afresh, so a boundary left from before
+  // it could never be reached.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_write <= '0;
+      boundary_read  <= '0;
+      boundary_count <= '0;
+    end else if (sync_eofm || sync_first) begin
+      boundary_write <= '0;
+      boundary_read  <= '0;
+      boundary_count <= '0;
+    end else begin
+      if (commit_now)
+        boundary_write <= boundary_write + 1'b1;
+      if (end_of_stream)
+        boundary_read <= boundary_read + 1'b1;
+      boundary_count <= boundary_count + 3'(commit_now) - 3'(end_of_stream);
+    end
+  end
 
   // TAG AND FIELD WRITES
   // The accept owns the tag port and the done pulse owns the field port. A
@@ -961,19 +1127,19 @@ module path_merge #(
   logic        stage4_timed;          // TAKE_EOFM, or ACCEPT of a last datagram
   logic        stage4_first_time;     // frame after the last timed one
   logic        eofm_record;
-  logic        release_seen, release_is_end, release_in_range, release_tested_old;
+  logic        release_seen, release_in_range;
   logic [31:0] release_value;
-  logic [31:0] release_limit;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] switch_distance;
+  logic [31:0] reader_lead;           // R - F, only the lap bits are used
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        old_settling;          // old_laps still of the old end before the switch
-  logic [21:0] switch_laps;           // R - F, lap bits
-  logic        switch_far;            // slot(R) still held by the decoders
-  logic        open_data;             // data of frame E + 1 has been handed
+  logic [21:0] reader_laps;
+  logic        reader_held;           // slot(R) still held by the decoders
+  logic        stage4_accept;
+  logic        open_valid;            // a datagram of S has been accepted
+  logic [15:0] open_frame;            // frame of the last one
+  logic        open_untimed;          // that frame is after the last timed one, an edge old
   logic        cut_report;            // time report due for a frame cut by a restart
   logic [15:0] cut_frame;
-  logic        cut_after_timed;       // E + 1 after the last timed frame, an edge old
   logic [4:0]  loss_ticks;
   logic        timer_hold;
   logic [6:0]  switch_ticks;
@@ -988,8 +1154,7 @@ module path_merge #(
   logic [31:0] link_horizon;          // new link_next candidate of the stage 4 header
   logic        stage4_stalled;
 
-  assign release_limit = old_pending ? old_end : reader;
-  assign switch_distance = reader - released;
+  assign reader_lead = reader - released;
 
   // Of the outcomes recorded in stage 4 only TAKE_EOFM carries an EOFM, so
   // the horizon follows from the header alone and only the stall waits for
@@ -1005,17 +1170,19 @@ module path_merge #(
   (* keep *) logic after_timed;       // frame newer than the last timed one
 
   assign time_by_stage4    = stage4_valid && stage4_timed && stage4_first_time;
-  assign time_first_anyway = switch_now || !time_by_stage4 && !timed_valid;
+  assign time_first_anyway = commit_now || !time_by_stage4 && !timed_valid;
   assign after_stage4      = frame_newer(stage2.frame, stage4.frame);
   assign after_timed       = frame_newer(stage2.frame, timed_frame);
 
   // The next state of the recorded EOFM is written out flat and kept as
-  // nets, so that its frame compare is one LUT from the register.
+  // nets, so that its frame compare is one LUT from the register. The
+  // record belongs to S, so it is compared with the E of the newest
+  // boundary while the reader is still in an older stream.
   (* keep *) logic eofm_arrives;      // a record into an empty register
   (* keep *) logic eofm_stays;        // a record of a frame other than E
 
-  assign eofm_arrives = !dead_drop && !switch_now && !eofm_valid && eofm_record;
-  assign eofm_stays   = !dead_drop && !switch_now && eofm_valid && eofm_frame != ended;
+  assign eofm_arrives = !dead_drop && !commit_now && !eofm_valid && eofm_record;
+  assign eofm_stays   = !dead_drop && !commit_now && eofm_valid && eofm_frame != front_ended;
 
   // HORIZON DRAG
   // A horizon is dragged on an advance if it equals R in ACT. The compares
@@ -1046,15 +1213,15 @@ module path_merge #(
 
   // HORIZON UPDATES
   // The serial maximum only decides whether the new value is taken, so the
-  // carry chain of each compare ends at a clock enable. A sync, the stage 4
-  // update and a stream switch take K in that order of priority, and a drag
+  // carry chain of each compare ends at a clock enable. A commit, the
+  // stage 4 update and a sync take K in that order of priority, and a drag
   // takes link_next before the update.
   //
   // link_next is compared in stage 3 already, with both candidates, and the
   // stall picks one in stage 4. A port has one header in the pipeline, and
   // no decision meets an advance, so the port's link_next does not change
   // on the edge between.
-  logic        known_update, known_load, switch_found;
+  logic        known_update, known_load;
   logic [31:0] known_value;
   logic [1:0]  link_update, link_take, link_drag;
   logic [1:0]  link_below_sequence;   // q not behind link_next, seen in stage 3
@@ -1069,7 +1236,9 @@ module path_merge #(
 
   // K is compared in stage 3 as well, with the K of now and with the
   // horizon that stage 4 may take on the same edge, since a sync or a
-  // switch on that edge voids the stage 3 header.
+  // commit on that edge voids the stage 3 header. A commit sets K to b,
+  // which differs from K only where the old stream ran more than the
+  // window ahead of R, and those sequences never get a token.
   logic known_taken;                  // stage 4 takes its horizon on this edge
   logic known_take;                   // the stage 4 horizon is not behind K
 
@@ -1077,9 +1246,8 @@ module path_merge #(
   assign horizon_gap    = (stage2.eofm ? q : stage2_next) - horizon;
   assign known_update   = stage4_valid && !jumped;
   assign known_taken    = known_update && known_take;
-  assign switch_found   = act_valid && rule_switch_found;
-  assign known_load     = switch_found || known_taken || (sync_eofm || sync_first) && !known_update;
-  assign known_value  = rule_switch_found ? new_sequence : known_update ? horizon : q;
+  assign known_load     = commit_now || known_taken || (sync_eofm || sync_first) && !known_update;
+  assign known_value    = commit_now ? commit_start : known_update ? horizon : q;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -1132,19 +1300,21 @@ module path_merge #(
       pending             <= 1'b0;
       pending_stream      <= '0;
       committing          <= 1'b0;
-      old_pending         <= 1'b0;
-      old_end             <= '0;
-      old_full            <= 1'b0;
-      old_settling        <= 1'b0;
-      switch_laps         <= '0;
-      switch_far          <= 1'b0;
-      renumbered          <= 1'b0;
-      open_data           <= 1'b0;
+      delta               <= '0;
+      stream_start        <= '0;
+      front_ended         <= '0;
+      reader_delta        <= '0;
+      reader_laps         <= '0;
+      reader_held         <= 1'b0;
+      stage4_accept       <= 1'b0;
+      open_valid          <= 1'b0;
+      open_frame          <= '0;
+      open_untimed        <= 1'b0;
       cut_report          <= 1'b0;
       cut_frame           <= '0;
-      cut_after_timed     <= 1'b0;
       accepted            <= 1'b0;
       jumped              <= 1'b0;
+      jumped_again        <= 1'b0;
       advanced            <= 1'b0;
       stage4_valid        <= 1'b0;
       stage4              <= '0;
@@ -1162,13 +1332,9 @@ module path_merge #(
       frame_end_test      <= 1'b0;
       holds_test          <= 1'b0;
       behind_known_test   <= 1'b0;
-      switch_test         <= 1'b0;
+      boundary_test       <= 1'b0;
       past_link_test      <= '0;
       past_head_test      <= '0;
-      new_found_test      <= 1'b0;
-      new_port_test       <= 1'b0;
-      new_sequence        <= '0;
-      new_ended           <= '0;
       skip_test           <= 1'b0;
       skip_before         <= 1'b0;
       hand_ended          <= '0;
@@ -1190,9 +1356,7 @@ module path_merge #(
       token_offset        <= '0;
       token_marker        <= '0;
       release_seen        <= 1'b0;
-      release_is_end      <= 1'b0;
       release_in_range    <= 1'b0;
-      release_tested_old  <= 1'b0;
       release_value       <= '0;
       dead_ticks          <= '0;
       loss_ticks          <= '0;
@@ -1219,6 +1383,7 @@ module path_merge #(
       ended_plus       <= ended + 1'b1;
       reader_next      <= reader + 1'b1;
       jumped           <= jump;
+      jumped_again     <= jumped;
       advanced         <= advance;
       accepted         <= accept;
 
@@ -1228,43 +1393,27 @@ module path_merge #(
       if (!write_done || writing.sequence_number[9:0] == clear_slot)
         clear_field_pending <= 1'b0;
 
-      // Release from the decoders, tested one cycle and taken the next.
-      // After a stream switch F keeps counting in the old stream's numbers
-      // up to its end, because the two streams number the same slots
-      // differently. The end itself moves F to R, and a value tested against
-      // the old numbers is never taken after that.
-      release_seen       <= release_valid;
-      release_value      <= release_sequence;
-      release_is_end     <= release_sequence == old_end;
-      release_in_range   <= not_after(release_sequence, release_limit) && not_after(released, release_sequence);
-      release_tested_old <= old_pending;
-      // The lap tests are taken from registered differences. F only grows
-      // and R stays put from WAIT_ONE to ACT, so a late value can only
+      // Release from the decoders, tested one cycle and taken the next
+      release_seen     <= release_valid;
+      release_value    <= release_sequence;
+      release_in_range <= not_after(release_sequence, reader) && not_after(released, release_sequence);
+      if (release_seen && release_in_range)
+        released <= release_value;
+
+      // The lap test of R - F is taken from a registered difference. F only
+      // grows and R stays put from WAIT_ONE to ACT, so a late value can only
       // hold a slot longer.
-      // old end - F is 1,024 or more unless F - old end is zero or in
-      // (-1,024, 0).
-      switch_laps        <= switch_distance[31:10];
-      old_settling       <= 1'b0;
-      if (!old_settling)
-        old_full         <= (old_laps != '0 || old_lead != '0) && (old_laps != '1 || old_lead == '0);
-      switch_far         <= switch_laps != '0;
-      renumbered <= 1'b0;
-      if (release_seen) begin
-        if (old_pending && release_is_end) begin
-          old_pending <= 1'b0;
-          released    <= reader;
-          renumbered  <= 1'b1;
-        end else if (release_in_range && !(release_tested_old && !old_pending)) begin
-          released <= release_value;
-        end
-      end
+      reader_laps <= reader_lead[31:10];
+      reader_held <= reader_laps != '0;
 
       // FRONT END, IMMEDIATE EFFECTS
       if (sync_eofm || sync_first) begin
-        synced         <= 1'b1;
-        old_pending    <= 1'b0;
-        open_data      <= 1'b0;
-        released       <= q;
+        synced       <= 1'b1;
+        released     <= q;
+        delta        <= '0;
+        stream_start <= q;
+        reader_delta <= '0;
+        open_valid   <= 1'b0;
       end
 
       if (set_pending) begin
@@ -1275,7 +1424,8 @@ module path_merge #(
       // STAGE 4, HORIZONS AND RECORDS
       stage4_valid   <= !jumped && (taken_eofm || hold || go);
       stage4_eofm    <= take_eofm;
-      stage4_after_end <= frame_newer(stage2.frame, ended);
+      stage4_after_end <= frame_newer(stage2.frame, front_ended);
+      stage4_accept    <= accept;
       stage4_above     <= (!eofm_valid || not_after(eofm_next, q)) &&
                           (!(stage4_valid && stage4_eofm) || not_after(stage4.sequence_number, q));
       stage4_timed   <= take_eofm || accept && stage2.last;
@@ -1322,18 +1472,43 @@ module path_merge #(
         frame_time_tick  <= tick_count;
       end
 
-      // E and the last timed frame hold still from EVALUATE to ACT, so the
-      // restart's test of them is taken an edge early.
-      cut_after_timed <= !timed_valid || frame_newer(ended_plus, timed_frame);
+      // The pipeline is empty from the drain to the commit, so the open
+      // frame test is current there.
+      if (stage4_valid && stage4_accept) begin
+        open_valid <= 1'b1;
+        open_frame <= stage4.frame;
+      end
+      open_untimed <= open_valid && (!timed_valid || frame_newer(open_frame, timed_frame));
 
       // Horizons of ports in reset are dropped
       for (int p = 0; p < 2; p++)
         if (!live[p])
           link_next_valid[p] <= 1'b0;
 
-      // Stream switch commit
+      // STREAM SWITCH
       if (pending && !committing && switched == 2'b11)
         committing <= 1'b1;
+
+      if (commit_now) begin
+        current_stream  <= pending_stream;
+        pending         <= 1'b0;
+        committing      <= 1'b0;
+        delta           <= commit_delta;
+        stream_start    <= commit_start;
+        front_ended     <= commit_ended;
+        link_next_valid <= '0;
+        timed_valid     <= 1'b0;
+        open_valid      <= 1'b0;
+        event_valid     <= 1'b1;
+        event_code      <= EVENT_RESTART;
+        event_frame     <= front_ended;
+        // A frame cut by the restart has neither a last datagram nor an
+        // EOFM, so it is timed from the commit.
+        if (open_untimed) begin
+          cut_report <= 1'b1;
+          cut_frame  <= open_frame;
+        end
+      end
 
       // READER
       if (token_valid && token_ready)
@@ -1342,7 +1517,7 @@ module path_merge #(
       unique case (reader_state)
         READ: begin
           read_stale <= write_done || jump;
-          if (!clear_tag_pending && !clear_field_pending && !old_pending) begin
+          if (!clear_tag_pending && !clear_field_pending) begin
             reader_state <= WAIT_ONE;
             freeze       <= 1'b1;
           end
@@ -1364,11 +1539,9 @@ module path_merge #(
           frame_end_test    <= frame_end_seen;
           holds_test        <= holds_seen;
           behind_known_test <= behind_known_seen;
-          switch_test       <= switch_seen;
+          boundary_test     <= boundary_seen;
           past_link_test    <= past_link_seen;
           past_head_test    <= past_head_seen;
-          new_found_test    <= new_found_seen;
-          new_port_test     <= new_port_seen;
           skip_test         <= !skip_equal && !skip_sign;
           reader_state      <= EVALUATE;
         end
@@ -1377,9 +1550,6 @@ module path_merge #(
           read_stale     <= read_stale || write_done || jump || eofm_touched;
           freeze         <= 1'b0;
           skip_before    <= skip_test;
-          new_sequence   <= head_sequence[new_port_test];
-          new_ended      <= head_eofm[new_port_test] ? head_frame[new_port_test] :
-                                                       head_frame[new_port_test] - 1'b1;
           hand_ended     <= field_last ? field_frame : skip_test ? field_frame - 1'b1 : ended;
           before_frame   <= field_frame - 1'b1;
           after_end      <= field_last;
@@ -1394,11 +1564,9 @@ module path_merge #(
             token_valid <= 1'b1;
             token_kind  <= KIND_FRAME_END;
             token_frame <= eofm_frame;
-            open_data   <= 1'b0;
           end
 
           if (hand) begin
-            open_data           <= !after_end;
             clear_tag_pending   <= 1'b1;
             clear_field_pending <= 1'b1;
             clear_slot          <= reader[9:0];
@@ -1418,30 +1586,12 @@ module path_merge #(
             event_frame    <= ended_plus;
           end
 
-          if (switch_now) begin
-            token_valid     <= 1'b1;
-            token_kind      <= KIND_STREAM_END;
-            token_sequence  <= reader;
-            event_valid     <= 1'b1;
-            event_code      <= EVENT_RESTART;
-            event_frame     <= ended;
-            old_pending     <= 1'b1;
-            old_end         <= reader;
-            old_full        <= switch_far;
-            old_settling    <= 1'b1;
-            open_data       <= 1'b0;
-            // A frame cut by the restart has neither a last datagram nor an
-            // EOFM, so it is timed from the switch.
-            if (open_data && cut_after_timed) begin
-              cut_report <= 1'b1;
-              cut_frame  <= ended_plus;
-            end
-            pending         <= 1'b0;
-            committing      <= 1'b0;
-            timed_valid     <= 1'b0;
-            link_next_valid <= '0;
-            if (!new_found_test)
-              synced <= 1'b0;
+          if (end_of_stream) begin
+            token_valid    <= 1'b1;
+            token_kind     <= KIND_STREAM_END;
+            token_sequence <= reader;
+            token_slot     <= reader[9:0];
+            reader_delta   <= boundary_head.delta;
           end
         end
 
@@ -1493,24 +1643,31 @@ module path_merge #(
       // The actions of the reader exclude each other and never meet a sync,
       // so each value is picked by the registered rules alone and only the
       // clock enable waits for the action.
-      if (sync_eofm || sync_first || act_valid && (rule_switch_found || rule_ready || rule_declare))
-        reader <= rule_switch_found ? new_sequence : rule_ready || rule_declare ? reader_next : q;
-      if (sync_eofm || sync_first || act_valid && (rule_frame_end || rule_ready || rule_switch_found))
+      if (sync_eofm || sync_first || act_valid && (rule_ready || rule_declare))
+        reader <= rule_ready || rule_declare ? reader_next : q;
+      if (sync_eofm || sync_first || act_valid && (rule_frame_end || rule_ready || rule_boundary))
         ended <= rule_frame_end ? eofm_frame : rule_ready ? hand_ended :
-                 rule_switch_found ? new_ended : stage2_sync_ended;
-      if (sync_eofm || sync_first || act_valid && rule_switch_found)
-        current_stream <= rule_switch_found ? pending_stream : stage2.stream;
+                 rule_boundary ? boundary_head.ended : stage2_sync_ended;
+      if (sync_eofm || sync_first)
+        current_stream <= stage2.stream;
 
-      // The recorded EOFM is dropped once its frame has ended. A switch and
+      // With no boundary queued the front end and the reader are in one
+      // stream and share E. A commit never meets an action of the reader.
+      if (sync_eofm || sync_first)
+        front_ended <= stage2_sync_ended;
+      else if (act_valid && (rule_frame_end || rule_ready) && !boundary_any)
+        front_ended <= rule_frame_end ? eofm_frame : hand_ended;
+
+      // The recorded EOFM is dropped once its frame has ended. A commit and
       // the dead-link drop clear it as well.
-      eofm_valid <= eofm_arrives || eofm_stays && !eofm_lead[15];
+      eofm_valid <= eofm_arrives || eofm_stays && !front_lead[15];
 
       // Loss timer, counted only while K > R and slot(R) is released. The
       // hold is taken from registered compares and trails R by up to three
       // edges. The timer restarts one cycle after R moves, well before the
       // reader evaluates the next R, and a late hold can only let it count
       // a tick that the hold then clears. K and F only lift the hold late.
-      timer_hold <= known_at_reader || known_behind || switch_far || old_pending;
+      timer_hold <= known_at_reader || known_behind || reader_held;
       if (advanced || timer_hold) begin
         loss_ticks   <= '0;
         loss_expired <= 1'b0;
@@ -1530,6 +1687,7 @@ module path_merge #(
           dead_ticks <= '0;
           synced     <= 1'b0;
           pending    <= 1'b0;
+          delta      <= '0;
           committing <= 1'b0;
         end
       end
@@ -1582,25 +1740,22 @@ module path_merge #(
                        !(read_stale || write_done || eofm_touched);
   assign declare_due = behind_known_test && !holds_test &&
                        ((past_test[0] || !waited_for[0]) && (past_test[1] || !waited_for[1]) ||
-                        loss_expired || committing);
+                        loss_expired || boundary_any);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rule_boundary  <= 1'b0;
       rule_frame_end <= 1'b0;
       rule_ready     <= 1'b0;
       rule_declare   <= 1'b0;
-      rule_switch    <= 1'b0;
-      rule_switch_found <= 1'b0;
       act_clear      <= 1'b0;
     end else begin
       // eofm_touched and jumped of ACT, taken a cycle early
       act_clear      <= !eofm_record && !jump;
-      rule_frame_end <= armed && frame_end_test;
-      rule_ready     <= armed && !frame_end_test && field_ready_test;
-      rule_declare   <= armed && !frame_end_test && !field_ready_test && declare_due;
-      rule_switch    <= armed && !frame_end_test && !field_ready_test && !declare_due && switch_test;
-      rule_switch_found <= armed && !frame_end_test && !field_ready_test && !declare_due && switch_test &&
-                           new_found_test;
+      rule_boundary  <= armed && boundary_test;
+      rule_frame_end <= armed && !boundary_test && frame_end_test;
+      rule_ready     <= armed && !boundary_test && !frame_end_test && field_ready_test;
+      rule_declare   <= armed && !boundary_test && !frame_end_test && !field_ready_test && declare_due;
     end
   end
 
@@ -1613,7 +1768,7 @@ module path_merge #(
     if (!rst_n)
       increment <= '0;
     else
-      increment <= {switch_now, declare,
+      increment <= {commit_now, declare,
                     !jumped && late_data || drop_old_stream,
                     !jumped && go && duplicate, accept};
   end
@@ -1632,8 +1787,16 @@ module path_merge #(
   assign merge_late       = count[2];
   assign merge_lost       = count[3];
   assign merge_restarts   = count[4];
-  assign read_sequence    = reader;
   assign stream           = current_stream;
+
+  // R in the transport numbers of the stream the reader is in
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_sequence <= '0;
+    else
+      read_sequence <= reader - reader_delta;
+  end
+
   assign stream_locked    = synced;
 
   // The ring is only written here, so read data never comes back.

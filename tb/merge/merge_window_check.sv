@@ -6,9 +6,8 @@ module merge_window_check (
   input logic [31:0] sequence_number,
   input logic [31:0] reader,
   input logic [31:0] released,
-  input logic        old_pending,
-  input logic [31:0] old_end,
-  input logic        old_full,
+  input logic [31:0] stream_start,
+  input logic        boundary_any,
   input logic        stale,
   input logic        late,
   input logic        beyond,
@@ -64,25 +63,20 @@ module merge_window_check (
   endfunction
 
   // FULL COMPARES
-  logic [31:0] distance, release_distance, old_distance;
-  logic [9:0]  old_slot_gap, old_span;
+  logic [31:0] distance, release_distance, start_distance;
   logic        late_full, beyond_full, edge_full, at_reader_full, unreleased_full;
 
   assign distance         = sequence_number - reader;
   assign release_distance = sequence_number - released;
-  assign late_full        = distance[31];
+  assign start_distance   = sequence_number - stream_start;
+  assign late_full        = distance[31] || boundary_any && start_distance[31];
   assign beyond_full      = !distance[31] && distance[30:10] != '0;
   assign edge_full        = distance == 32'd1024;
   assign at_reader_full   = sequence_number == reader;
-  assign old_slot_gap     = sequence_number[9:0] - released[9:0];
-  assign old_span         = old_end[9:0] - released[9:0];
-  assign old_distance     = old_end - released;
-  assign unreleased_full  = old_pending ? old_distance[31:10] != '0 || old_slot_gap < old_span :
-                                          release_distance[31:10] != '0;
+  assign unreleased_full  = release_distance[31:10] != '0;
 
   // An F some edges old can only hold a slot longer, so the unreleased
-  // test may be set where the full one is not, never the other way. The
-  // design's own old_full is not used here.
+  // test may be set where the full one is not, never the other way.
   int compares = 0;
   logic [32:0] last_write = '0;        // {valid, sequence} of the tag write on the last edge
 
@@ -170,7 +164,7 @@ module merge_window_check (
 endmodule
 
 bind path_merge merge_window_check window_check (
-  .clk, .rst_n, .stage1_valid, .sequence_number(stage1.sequence_number), .reader, .released, .old_pending, .old_end, .old_full,
+  .clk, .rst_n, .stage1_valid, .sequence_number(stage1.sequence_number), .reader, .released, .stream_start, .boundary_any,
   .stale(tests_next.stale), .late(tests_next.late), .beyond(tests_next.beyond),
   .at_window_edge(tests_next.at_window_edge), .at_reader(tests_next.at_reader),
   .unreleased(tests_next.unreleased),
@@ -178,7 +172,8 @@ bind path_merge merge_window_check window_check (
   .pending_stall(tests_next.pending_stall), .may_switch(tests_next.may_switch),
   .forward_older(tests_next.forward_older), .forward_newer(tests_next.forward_newer), .accept, .stage2_valid,
   .stage2_sequence(stage2.sequence_number),
-  .stage4_valid, .jumped, .stage4_eofm, .stage4_frame(stage4.frame), .stage4_sequence(stage4.sequence_number), .ended,
+  .stage4_valid, .jumped, .stage4_eofm, .stage4_frame(stage4.frame), .stage4_sequence(stage4.sequence_number),
+  .ended(front_ended),
   .eofm_valid, .eofm_frame, .eofm_next, .record(stage4_eofm && stage4_after_end && stage4_above),
   .advance, .link_next_valid, .link_next_0(link_next[0]), .link_next_1(link_next[1]), .drag,
   .stage4_timed, .first_time(stage4_first_time), .timed_valid, .timed_frame
@@ -196,8 +191,10 @@ module merge_reader_check (
   input logic [1:0]  head_valid,
   input logic [7:0]  head_stream [2],
   input logic [31:0] head_sequence [2],
+  input logic [31:0] head_ring [2],
   input logic [31:0] known,
-  input logic        committing,
+  input logic        boundary_any,
+  input logic [31:0] boundary_start,
   input logic        eofm_valid,
   input logic [31:0] eofm_next,
   input logic [15:0] eofm_frame,
@@ -216,16 +213,14 @@ module merge_reader_check (
   input logic [1:0]  past_head_seen,
   input logic        holds_seen,
   input logic        behind_known_seen,
-  input logic        switch_seen,
+  input logic        boundary_seen,
   input logic        frame_end_seen,
   input logic        new_found_seen,
   input logic        new_port_seen,
   input logic        field_ready_step,
   input logic        skip_step,
-  input logic        switch_now,
-  input logic        cut_after_timed,
-  input logic        timed_valid,
-  input logic [15:0] timed_frame,
+  input logic        end_of_stream,
+  input logic        commit_now,
   input logic        act_valid,
   input logic        eofm_touched,
   input logic        jumped,
@@ -274,7 +269,7 @@ module merge_reader_check (
     valid_header = {writer_busy, stage2_valid, stage1_valid};
     holds_full = 1'b0;
     for (int i = 0; i < 3; i++)
-      holds_full |= valid_header[i] && !carried_eofm[i] && carried_stream[i] == current_stream &&
+      holds_full |= valid_header[i] && !carried_eofm[i] && (i == 2 || carried_stream[i] == current_stream) &&
                     carried_sequence[i] == reader;
     for (int p = 0; p < 2; p++)
       candidate[p] = head_valid[p] && head_stream[p] == pending_stream;
@@ -282,16 +277,16 @@ module merge_reader_check (
       full[p]     = link_next_valid[p] && ahead(link_next[p], reader);
       full[2 + p] = head_valid[p] && (head_stream[p] != current_stream ?
                                       stream_newer(head_stream[p], current_stream) :
-                                      ahead(head_sequence[p], reader));
+                                      ahead(head_ring[p], reader));
     end
     full[4]  = holds_full;
     full[5]  = ahead(known, reader);
-    full[6]  = committing && reader == known;
+    full[6]  = boundary_any && boundary_start == reader;
     full[7]  = eofm_valid && eofm_next == reader && frame_newer(eofm_frame, ended);
     full[8]  = candidate != 2'b00;
     full[9]  = candidate == 2'b11 ? ahead(head_sequence[0], head_sequence[1]) : candidate[1];
     full[12:10] = '0;
-    stepped  = {3'b000, new_port_seen, new_found_seen, frame_end_seen, switch_seen, behind_known_seen, holds_seen,
+    stepped  = {3'b000, new_port_seen, new_found_seen, frame_end_seen, boundary_seen, behind_known_seen, holds_seen,
                 past_head_seen, past_link_seen};
     field_full = {field_valid && field_sequence_high == reader[31:10], frame_newer(field_frame, ended_plus)};
   end
@@ -327,10 +322,6 @@ module merge_reader_check (
   // Taken an edge early in the design, and checked here on the values of
   // ACT. A sync never meets an action of the reader.
   always_ff @(posedge clk) begin
-    if (rst_n && switch_now && cut_after_timed != (!timed_valid || frame_newer(ended_plus, timed_frame))) begin
-      $display("FAIL reader check: restart frame test %b at E + 1 = %0d", cut_after_timed, ended_plus);
-      $fatal(1, "restart frame test differs from the full compare");
-    end
     if (rst_n && acting && act_valid != (!eofm_touched && !jumped && !token_valid)) begin
       $display("FAIL reader check: act_valid %b", act_valid);
       $fatal(1, "action void differs from its registers");
@@ -352,7 +343,7 @@ module merge_reader_check (
       $display("FAIL reader check: a head is valid before the tables are cleared");
       $fatal(1, "head valid before tables_ready");
     end
-    if (rst_n && sync && (advance || switch_now)) begin
+    if (rst_n && sync && (advance || end_of_stream || commit_now)) begin
       $display("FAIL reader check: sync together with an action of the reader");
       $fatal(1, "sync meets an action");
     end
@@ -362,15 +353,15 @@ endmodule
 
 bind path_merge merge_reader_check reader_check (
   .clk, .rst_n, .reader, .current_stream, .pending_stream, .link_next_valid, .link_next, .head_valid, .head_stream,
-  .head_sequence, .known, .committing, .eofm_valid, .eofm_next, .eofm_frame, .ended, .ended_plus, .stage1_valid,
+  .head_sequence, .head_ring, .known, .boundary_any(boundary_head_valid), .boundary_start(boundary_head_start), .eofm_valid, .eofm_next, .eofm_frame, .ended, .ended_plus, .stage1_valid,
   .stage2_valid, .writer_busy,
   .carried_stream('{stage1.stream, stage2.stream, writing.stream}),
   .carried_sequence('{stage1.sequence_number, stage2.sequence_number, writing.sequence_number}),
   .carried_eofm({writing.eofm, stage2.eofm, stage1.eofm}),
   .field_valid, .field_sequence_high, .field_frame, .past_link_seen, .past_head_seen, .holds_seen,
-  .behind_known_seen, .switch_seen, .frame_end_seen, .new_found_seen, .new_port_seen,
+  .behind_known_seen, .boundary_seen, .frame_end_seen, .new_found_seen, .new_port_seen,
   .field_ready_step(field_valid_step && field_high_equal), .skip_step(!skip_equal && !skip_sign),
-  .switch_now, .cut_after_timed, .timed_valid, .timed_frame, .act_valid, .eofm_touched, .jumped, .token_valid,
+  .end_of_stream, .commit_now, .act_valid, .eofm_touched, .jumped, .token_valid,
   .sync(sync_eofm || sync_first), .advance, .acting(reader_state == ACT), .tables_ready,
   .link_update, .link_take, .link_horizon, .known_update, .known_take, .horizon
 );

@@ -156,7 +156,10 @@ module tb_path_merge;
   int          errors = 0;
   bit          expect_valid = 1'b0;
   logic [31:0] expect_sequence;
+  bit          stream_known = 1'b0;     // the stream of the next tokens is known
   logic [7:0]  expect_stream;
+  logic [31:0] expect_delta;            // ring less transport sequence of that stream
+  logic [31:0] stream_end_sequence [$];
   int          data_tokens = 0, lost_tokens = 0, frame_ends = 0, stream_ends = 0;
   bit          last_frame_valid = 1'b0;
   logic [15:0] last_frame_ended;
@@ -172,7 +175,25 @@ module tb_path_merge;
     errors++;
   endtask
 
-  always @(posedge clk) token_ready <= ($urandom % 4) != 0;
+  bit token_stall = 1'b0;
+
+  always @(posedge clk) token_ready <= !token_stall && ($urandom % 4) != 0;
+
+  // The first data token after a stream end is found among the datagrams
+  // sent by its fields, which gives its stream and the stream's delta.
+  function automatic bit identify(output logic [7:0] stream_number, output logic [31:0] delta);
+    foreach (sent[k]) begin
+      datagram_t d;
+      d = sent[k];
+      if (token_length == d.length && token_first == d.first && token_last == d.last && token_frame == d.frame &&
+          token_tile == d.tile && token_offset == d.offset && token_marker == d.marker) begin
+        stream_number = d.stream;
+        delta = token_sequence - d.sequence_number;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   always @(posedge clk) begin
     release_valid <= 1'b0;
@@ -188,7 +209,10 @@ module tb_path_merge;
           if (!expect_valid) begin
             expect_valid = 1'b1;
             expect_sequence = token_sequence;
-            expect_stream = stream;
+          end
+          if (!stream_known && token_kind == 2'd0) begin
+            stream_known = identify(expect_stream, expect_delta);
+            if (!stream_known) fail($sformatf("data token %0d matches no datagram sent", token_sequence));
           end
           if (token_sequence != expect_sequence)
             fail($sformatf("token sequence %0d, expected %0d", token_sequence, expect_sequence));
@@ -198,7 +222,7 @@ module tb_path_merge;
             $display("cycle %0d kind %0d sequence %0d stream %0d", cycle, token_kind, token_sequence, stream);
           if (token_kind == 2'd0) begin
             string k;
-            k = key(expect_stream, token_sequence);
+            k = key(expect_stream, token_sequence - expect_delta);
             data_tokens++;
             if (!sent.exists(k))
               fail($sformatf("data token %s never sent", k));
@@ -222,7 +246,7 @@ module tb_path_merge;
             end
           end else begin
             lost_tokens++;
-            if (!allow_loss && delivered.exists(key(expect_stream, token_sequence)))
+            if (!allow_loss && stream_known && delivered.exists(key(expect_stream, token_sequence - expect_delta)))
               fail($sformatf("delivered datagram %0d declared lost", token_sequence));
           end
           expect_sequence = expect_sequence + 1;
@@ -244,7 +268,11 @@ module tb_path_merge;
             fail($sformatf("stream_end at %0d, expected %0d", token_sequence, expect_sequence));
           release_queue.push_back(token_sequence);
           release_time.push_back(cycle + release_delay);
-          expect_valid = 1'b0;
+          stream_end_sequence.push_back(token_sequence);
+          // The ring numbering runs on, only the stream is found afresh
+          expect_valid = 1'b1;
+          expect_sequence = token_sequence;
+          stream_known = 1'b0;
           last_frame_valid = 1'b0;
         end
       endcase
@@ -268,6 +296,16 @@ module tb_path_merge;
         d = dut.link_next[p] - dut.reader;
         if (d[31]) fail($sformatf("link_next[%0d] = %0d behind R = %0d", p, dut.link_next[p], dut.reader));
       end
+
+  // R at the last commit
+  bit          commit_seen = 1'b0;
+  logic [31:0] commit_reader;
+
+  always @(negedge clk)
+    if (rst_n && dut.commit_now) begin
+      commit_seen   = 1'b1;
+      commit_reader = dut.reader;
+    end
 
   // HEAD MODEL
   logic [7:0]  head_stream = 8'd5;
@@ -320,7 +358,7 @@ module tb_path_merge;
 
   // SCENARIOS
   initial begin
-    int base_data, base_lost;
+    int base_data, base_lost, base_ends, base_late;
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     repeat (1100) @(posedge clk);
@@ -424,6 +462,119 @@ module tb_path_merge;
     if (stream != head_stream) fail("stream number not followed");
     check_counter("MERGE_RESTARTS", merge_restarts, 1);
 
+    // Two restarts in a row while the parser takes nothing, so the reader
+    // stays in the first stream. A sees only the second new stream, 60 us
+    // behind B. Both switches must commit and both FIFOs must drain.
+    $display("scenario two restarts with the reader behind");
+    base_data = data_tokens;
+    base_lost = lost_tokens;
+    base_ends = stream_ends;
+    token_stall = 1'b1;
+    send_frame(20, 600, 0, 900);
+    head_stream = head_stream + 1;
+    head_sequence = 32'd200;
+    head_frame = 16'd0;
+    send_frame(6, 600, 0, 0, '{0, 1, 2, 3, 4, 5});
+    head_stream = head_stream + 1;
+    head_sequence = 32'd9_000;
+    head_frame = 16'd20;
+    send_frame(34, 600, 9000, 0);
+    wait_idle(30000);
+    if (link[0].size() != 0 || link[1].size() != 0) fail("a FIFO holds datagrams behind the second restart");
+    if (dut.boundary_count != 2) fail($sformatf("%0d boundaries queued, expected 2", dut.boundary_count));
+    if (stream != head_stream) fail("front end not on the newest stream");
+    token_stall = 1'b0;
+    wait_idle(100000);
+    if (stream_ends != base_ends + 2) fail($sformatf("%0d stream ends, expected 2", stream_ends - base_ends));
+    if (data_tokens != base_data + 60) fail($sformatf("%0d data tokens, expected 60", data_tokens - base_data));
+    if (lost_tokens != base_lost) fail($sformatf("%0d lost tokens across two restarts", lost_tokens - base_lost));
+    check_counter("MERGE_RESTARTS", merge_restarts, 3);
+    if (stream_end_sequence[$] != stream_end_sequence[$ - 1] + 6)
+      fail($sformatf("stream ends at %0d and %0d, expected 6 apart", stream_end_sequence[$ - 1],
+                     stream_end_sequence[$]));
+
+    // Five restarts while the reader is held in a frame of the stream
+    // before. Four boundaries are queued, and the fifth stream waits at
+    // the FIFO heads until the reader pops one.
+    $display("scenario full boundary queue");
+    base_data = data_tokens;
+    base_lost = lost_tokens;
+    base_ends = stream_ends;
+    token_stall = 1'b1;
+    send_frame(4, 600, 0, 300);
+    for (int r = 0; r < 5; r++) begin
+      head_stream = head_stream + 1;
+      head_sequence = 32'd3_000 * (r + 1);
+      head_frame = 16'd0;
+      send_frame(3, 600, 0, 300);
+      wait_idle(3000);
+    end
+    wait_idle(30000);
+    if (dut.boundary_count != 4) fail($sformatf("%0d boundaries queued, expected 4", dut.boundary_count));
+    if (!dut.committing) fail("the fifth switch is not waiting to commit");
+    if (link[0].size() == 0 && link[1].size() == 0) fail("the fifth stream did not wait at the FIFO heads");
+    token_stall = 1'b0;
+    wait_idle(100000);
+    if (stream_ends != base_ends + 5) fail($sformatf("%0d stream ends, expected 5", stream_ends - base_ends));
+    if (data_tokens != base_data + 19) fail($sformatf("%0d data tokens, expected 19", data_tokens - base_data));
+    if (lost_tokens != base_lost) fail("loss declared with a full boundary queue");
+    if (stream != head_stream) fail("stream number not followed after a full boundary queue");
+
+    // An EOFM claims 3,000 sequences that neither link delivered, and the
+    // head restarts with the reader still at the old data. b is R + 1,024,
+    // and the sequences from there to K get no token.
+    $display("scenario boundary capped at R + 1,024");
+    base_data = data_tokens;
+    base_lost = lost_tokens;
+    token_stall = 1'b1;
+    send_frame(4, 600, 0, 300);
+    begin
+      flight_t f;
+      f.d = make(head_stream, head_sequence + 3000, 1'b0, 1'b0, 1'b1, head_frame, 0);
+      for (int p = 0; p < 2; p++) begin
+        f.arrival = cycle + 300 * p;
+        link[p].push_back(f);
+      end
+    end
+    wait_idle(3000);
+    head_stream = head_stream + 1;
+    head_sequence = 32'd44;
+    head_frame = 16'd3;
+    send_frame(4, 600, 0, 300);
+    wait_idle(20000);
+    if (!commit_seen) fail("no commit seen");
+    token_stall = 1'b0;
+    wait_idle(150000);
+    if (stream_end_sequence[$] != commit_reader + 1024)
+      fail($sformatf("stream end at %0d, expected R + 1,024 = %0d", stream_end_sequence[$], commit_reader + 1024));
+    if (data_tokens != base_data + 8) fail($sformatf("%0d data tokens, expected 8", data_tokens - base_data));
+    if (lost_tokens - base_lost > 1024) fail($sformatf("%0d lost tokens, more than the window", lost_tokens - base_lost));
+
+    // After a switch on the 1 ms timer, B delivers a datagram of the new
+    // stream below its first sequence. It is late, because its ring
+    // sequence lies in the stream before.
+    $display("scenario new-stream copy below the start");
+    base_data = data_tokens;
+    base_late = merge_late;
+    token_stall = 1'b1;
+    send_frame(3, 600, 0, 300);
+    head_stream = head_stream + 1;
+    head_sequence = 32'd600;
+    head_frame = 16'd8;
+    send_frame(4, 600, 0, 0, '{}, '{0, 1, 2, 3, 4});
+    begin
+      flight_t f;
+      f.d = make(head_stream, 32'd599, 1'b0, 1'b1, 1'b0, 16'd7, 100);
+      sent[key(head_stream, 32'd599)] = f.d;
+      f.arrival = cycle + 1500 * 150;
+      link[1].push_back(f);
+    end
+    wait_idle(1800 * 150);
+    token_stall = 1'b0;
+    wait_idle(50000);
+    if (data_tokens != base_data + 7) fail($sformatf("%0d data tokens, expected 7", data_tokens - base_data));
+    if (merge_late != base_late + 1) fail($sformatf("MERGE_LATE grew by %0d, expected 1", merge_late - base_late));
+
     // Both ports reset while B holds a stalled datagram (case C4)
     $display("scenario both ports in reset");
     hold_release = 1'b1;
@@ -446,6 +597,7 @@ module tb_path_merge;
     // B delivers a whole frame in one burst and enters reset at once, while
     // A has lost datagram 3. B's FIFO must still be waited for.
     $display("scenario burst into a port reset");
+    base_lost = merge_lost;
     fork
       send_frame(8, 600, 0, 0, '{3}, '{}, 1'b0, 100);
       begin
@@ -457,7 +609,7 @@ module tb_path_merge;
     wait_idle(2000);
     port_reset[1] = 1'b0;
     wait_idle(20000);
-    check_counter("MERGE_LOST", merge_lost, 2);
+    check_counter("MERGE_LOST", merge_lost, base_lost);
 
     // mem_clk reset in mid-frame, found again from the next EOFM or first datagram
     $display("scenario mem_clk reset");
@@ -473,6 +625,7 @@ module tb_path_merge;
           word_index[p] = 0;
         end
         expect_valid = 1'b0;
+        stream_known = 1'b0;
         last_frame_valid = 1'b0;
         release_queue.delete();
         release_time.delete();
@@ -492,6 +645,8 @@ module tb_path_merge;
     wait(port_reset_ack == 2'b11);
     wait_idle(45 * 1500);
     if (stream_locked) fail("stream still locked with no live port");
+    expect_valid = 1'b0;
+    stream_known = 1'b0;
     port_reset = 2'b00;
     base_data = data_tokens;
     send_frame(4, 600, 0, 300);

@@ -155,6 +155,14 @@ struct Bench {
   bool want_frame_end = false;
   uint16_t want_frame = 0;
   int current_stream = -1;
+  std::map<int, uint32_t> stream_delta;                      // ring less transport sequence, learned from tokens
+  struct Write {
+    int stream;
+    uint32_t sequence, slot, released;
+    bool released_valid;
+    uint64_t cycle;
+  };
+  std::vector<Write> unplaced;                               // ring writes of a stream whose delta is not known yet
   uint64_t previous_token_cycle = 0;
   std::set<std::pair<int, uint32_t>> delivered, lost;
   std::map<std::pair<int, uint32_t>, uint64_t> first_commit;
@@ -273,31 +281,65 @@ struct Bench {
     image.resize(kPayloadWords, 0);
     image[word] = data;
     if (word == 0) {
-      // The payload's first bytes identify the datagram, so the first word
-      // of a burst names its sequence among those committed.
+      // The payload's first bytes identify the datagram among those
+      // committed. Its ring sequence is known once a token of its stream has
+      // given the stream's delta, so the slot and release tests wait for it.
+      // Four payload bytes can repeat among many datagrams, so a datagram
+      // whose slot fits its stream's known delta and that was not written
+      // yet is preferred.
+      const Datagram* found = nullptr;
+      int rank = 0;
       for (const auto& [key_sent, d] : sent) {
-        if (d.sequence % 1024 != slot) continue;
         if (ring_image(d)[0] != data) continue;
+        auto delta = stream_delta.find(static_cast<int>(d.stream));
+        bool fits = delta == stream_delta.end() || (d.sequence + delta->second) % 1024 == slot;
+        bool fresh = !bursts.count(key_sent);
+        int score = 1 + (fits ? 2 : 0) + (fresh ? 1 : 0) + (delta != stream_delta.end() && fits ? 1 : 0);
+        if (score > rank) {
+          rank = score;
+          found = &d;
+        }
+      }
+      if (found) {
+        const Datagram& d = *found;
         auto key = std::make_pair(static_cast<int>(d.stream), d.sequence);
         if (++bursts[key] > 1) error("second ring write of sequence " + std::to_string(d.sequence));
         if (!write_cycle.count(key)) write_cycle[key] = cycle;
         if (delivered.count(key) || lost.count(key))
           error("ring write of sequence " + std::to_string(d.sequence) + " after its token");
-        // F is in the old stream's numbers until the stream end comes back,
-        // so only the slot test below applies then.
-        bool end_waiting = false;
-        for (const Use& use : in_use) {
-          end_waiting = end_waiting || use.end;
+        for (const Use& use : in_use)
           if (use.data && !use.end && use.sequence % 1024 == slot)
             error("ring write of sequence " + std::to_string(d.sequence) + " into slot " + std::to_string(slot) +
                   " while sequence " + std::to_string(use.sequence) + " still holds it");
-        }
-        if (!end_waiting && released_valid && d.sequence - released >= 1024 && !serial_less(d.sequence, released))
-          error("ring write of sequence " + std::to_string(d.sequence) + " before release of its slot (F " +
-                std::to_string(released) + ")");
-        break;
+        Write w{key.first, d.sequence, slot, released, released_valid, cycle};
+        if (stream_delta.count(w.stream))
+          place(w);
+        else
+          unplaced.push_back(w);
       }
     }
+  }
+
+  void place(const Write& w) {
+    uint32_t ring_sequence = w.sequence + stream_delta[w.stream];
+    if (ring_sequence % 1024 != w.slot)
+      error("ring write of stream " + std::to_string(w.stream) + " sequence " + std::to_string(w.sequence) +
+            " into slot " + std::to_string(w.slot) + ", ring sequence " + std::to_string(ring_sequence));
+    if (w.released_valid && ring_sequence - w.released >= 1024 && !serial_less(ring_sequence, w.released))
+      error("ring write of ring sequence " + std::to_string(ring_sequence) + " before release of its slot (F " +
+            std::to_string(w.released) + ")");
+  }
+
+  void learn(int stream, uint32_t delta) {
+    stream_delta[stream] = delta;
+    std::vector<Write> rest;
+    for (const Write& w : unplaced) {
+      if (w.stream == stream)
+        place(w);
+      else
+        rest.push_back(w);
+    }
+    unplaced = rest;
   }
 
   const Datagram* find(int stream, uint32_t sequence) const {
@@ -328,13 +370,16 @@ struct Bench {
     }
 
     if (t.kind == DATA) {
+      // The first data token of a stream is found by its ring image and
+      // fields, and gives the stream's delta.
       const Datagram* d = nullptr;
       int stream = current_stream;
       if (stream >= 0) {
-        d = find(stream, t.sequence);
+        d = find(stream, t.sequence - stream_delta[stream]);
       } else {
         for (const auto& [key_sent, candidate] : sent)
-          if (key_sent.second == t.sequence) {
+          if (ring[t.slot] == ring_image(candidate) && t.length == candidate.length && t.frame == candidate.frame &&
+              t.offset == candidate.offset) {
             d = &candidate;
             stream = key_sent.first;
           }
@@ -343,9 +388,14 @@ struct Bench {
         error("data token for sequence " + std::to_string(t.sequence) + " that no port delivered");
         return;
       }
-      if (current_stream < 0) current_stream = stream;
-      auto key = std::make_pair(stream, t.sequence);
-      if (delivered.count(key)) error("sequence " + std::to_string(t.sequence) + " handed twice");
+      if (current_stream < 0) {
+        current_stream = stream;
+        if (stream_delta.count(stream) && stream_delta[stream] != t.sequence - d->sequence)
+          error("stream " + std::to_string(stream) + " handed with two deltas");
+        learn(stream, t.sequence - d->sequence);
+      }
+      auto key = std::make_pair(stream, d->sequence);
+      if (delivered.count(key)) error("sequence " + std::to_string(d->sequence) + " handed twice");
       delivered.insert(key);
       if (t.length != d->length || t.first != d->first || t.last != d->last || t.frame != d->frame ||
           t.tile != d->tile || t.offset != d->offset || t.marker != d->marker)
@@ -361,11 +411,12 @@ struct Bench {
         want_frame = d->frame;
       }
     } else if (t.kind == LOST) {
-      auto key = std::make_pair(current_stream, t.sequence);
+      uint32_t sequence = t.sequence - (current_stream >= 0 ? stream_delta[current_stream] : 0);
+      auto key = std::make_pair(current_stream, sequence);
       lost.insert(key);
       bool later_sent = false;
       for (const auto& [at, d] : committed)
-        if (d.stream == current_stream && serial_less(t.sequence, d.sequence)) later_sent = true;
+        if (d.stream == current_stream && serial_less(sequence, d.sequence)) later_sent = true;
       if (!later_sent) error("sequence " + std::to_string(t.sequence) + " lost before a later one was sent");
       auto commit = first_commit.find(key);
       if (commit != first_commit.end() && commit->second < cycle &&
@@ -378,9 +429,13 @@ struct Bench {
       frame_known = true;
       frame_ended = static_cast<uint16_t>(t.frame);
     } else {
+      // One ring numbering runs on across the stream end
       stream_ends++;
+      if (expect_valid && t.sequence != expect_next)
+        error("stream_end at " + std::to_string(t.sequence) + ", expected " + std::to_string(expect_next));
+      expect_valid = true;
+      expect_next = t.sequence;
       in_use.push_back({t.sequence, cycle, true, false});
-      expect_valid = false;
       frame_known = false;
       current_stream = -1;
     }
@@ -400,7 +455,7 @@ struct Bench {
     top->release_valid = 1;
     top->release_sequence = value;
     released = value;
-    released_valid = !end;
+    released_valid = true;
     if (end) end_release_cycle = cycle;
     release_pulses++;
   }
@@ -765,6 +820,44 @@ void switch_timer(Bench& b) {
                " us after the first new datagram, expected 1,000 to 1,100 us");
 }
 
+void restart_lower_copy(Bench& b) {
+  // The parser takes nothing, so the reader stays at the old stream's
+  // first datagram. Both links lose sequence 303. After a restart B is
+  // silent and the switch commits on the 1 ms timer with b = 304. B then
+  // delivers new-stream sequence 49, below the 50 that A showed, whose ring
+  // sequence is 303. It must be dropped as late, and 303 declared lost.
+  b.token_ready_percent = 0;
+  Head head;
+  head.sequence = 300;
+  uint64_t at = send_frames(b, head, 1, 100, 0, 15 * kMicrosecond,
+                            [](int, const Datagram& d) { return !d.eofm && d.sequence == 303; });
+  b.run_for(at + 200 * kMicrosecond);
+  Head next;
+  next.stream = 2;
+  next.sequence = 50;
+  next.frame = 7;
+  uint64_t start = b.cycle + 100 * kMicrosecond;
+  send_frames(b, next, 1, start, 0, 0, [](int port, const Datagram&) { return port == 1; });
+  Datagram below;
+  below.stream = 2;
+  below.sequence = 49;
+  below.frame = 6;
+  below.last = true;
+  below.length = 100;
+  b.send(1, start + 1300 * kMicrosecond, below);
+  b.run_for(start + 1200 * kMicrosecond - b.cycle);
+  uint32_t late = b.top->merge_late;
+  b.expect(b.count(STREAM_END) == 0, "lower copy: the reader left the old stream while the parser was held");
+  b.run_for(300 * kMicrosecond);
+  b.token_ready_percent = 90;
+  b.settle(6000 * kMicrosecond);
+  b.expect(all_data(b, 1, 300, 3) && all_data(b, 2, 50, 4), "lower copy: a stream not handed whole");
+  b.expect(!b.delivered.count({2, 49}), "lower copy: sequence 49 handed");
+  b.expect(b.count(LOST) == 1, "lower copy: " + std::to_string(b.count(LOST)) + " lost tokens, expected 1");
+  b.expect(b.top->merge_late == late + 1, "lower copy: MERGE_LATE grew by " +
+                                              std::to_string(b.top->merge_late - late) + ", expected 1");
+}
+
 void two_newer_streams(Bench& b) {
   // The head restarts twice in quick succession. A carries stream 2 and
   // then stream 3, B misses stream 2 and shows stream 3 while the switch to
@@ -1082,6 +1175,7 @@ int main(int argc, char** argv) {
       {"c4_both_ports_reset", c4_both_ports_reset},
       {"c4_draining_fifo", c4_draining_fifo},
       {"c5_tag_forwarding", c5_tag_forwarding},
+      {"restart_lower_copy", restart_lower_copy},
       {"port_reset_mid_stream", port_reset_mid_stream},
       {"random_links", random_links},
       {"planted_fields", planted_fields},

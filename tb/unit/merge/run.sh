@@ -7,7 +7,7 @@ rtl="rtl/lib/block_ram.sv tb/models/ecp5_models.sv rtl/merge/merge_port_reader.s
      rtl/merge/merge_tables.sv rtl/merge/path_merge.sv tb/merge/merge_window_check.sv"
 cases="clean_skew duplicates duplicates_held late_copies stall_unreleased loss_after_later frame_end_from_eofm stream_switch
        switch_before_frame restart_backlog switch_timer two_newer_streams lower_stream sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
-       c5_tag_forwarding port_reset_mid_stream"
+       c5_tag_forwarding restart_lower_copy port_reset_mid_stream"
 status=0
 
 verilate() {
@@ -58,15 +58,15 @@ open(sys.argv[4], "w").write(text.replace(sys.argv[2], sys.argv[3]))' \
 mutant mutant_duplicate 'assign accept       = accept_tests && !duplicate;' 'assign accept       = accept_tests;' \
   "duplicates duplicates_held c5_tag_forwarding"
 mutant mutant_waited 'assign waited_for = live | holds_data;' 'assign waited_for = live;' "c4_both_ports_reset c4_draining_fifo"
-mutant mutant_release "                                              stage1_held || stage1_renumbered || renumbered;" \
-  "                                              1'b0;" "stall_unreleased"
+mutant mutant_release "tests_next.unreleased     = stage1_held;" "tests_next.unreleased     = 1'b0;" "stall_unreleased"
 
 # The window check must see an offset test that is one off after an advance.
 mutant mutant_window "tests_next.at_reader      = stage1_offset.one;" "tests_next.at_reader      = stage1_offset.zero;" \
   "random_links --seed 1"
-mutant mutant_old_held "head_old_held[p] = old_lead != '0 && !old_reach[p][10];" \
-  "head_old_held[p] = 1'b0;" \
-  "restart_backlog"
+
+# A new-stream copy below the start of its stream, with the reader behind
+mutant mutant_start "head_early[p]      <= boundary_any && head_lead_start[p][31];" \
+  "head_early[p]      <= 1'b0;" "restart_lower_copy"
 
 # The two restart rules: a second newer stream counts as switched, and an
 # older stream is taken up after the absence time.

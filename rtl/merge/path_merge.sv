@@ -1052,7 +1052,7 @@ module path_merge #(
 
   always_ff @(posedge clk)
     if (commit_now)
-      boundary_entry[boundary_write] <= '{start: commit_start, ended: commit_ended, delta: commit_delta};
+      boundary_entry[boundary_write] <= {commit_start, commit_ended, commit_delta};
 
   assign boundary_any  = boundary_count != '0;
   assign boundary_full = boundary_count == 3'(BOUNDARIES);

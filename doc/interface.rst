@@ -1081,11 +1081,16 @@ the current stream, are not counted there.
    * - Both links deliver the first-of-frame datagram of a new stream (head
        restart)
      - The merge switches once. It waits until each live link shows the new
-       stream at its FIFO head, or has an empty FIFO and 1 ms has passed. The
-       old stream is then ended, its slots below the known horizon are handed
-       on or declared lost, and the interrupted frame's remaining tiles are
-       lost. R is taken from the lower new-stream sequence at the two heads,
-       and the copies are then merged as in the row above.
+       stream at its FIFO head, or has an empty FIFO and 1 ms has passed, and
+       then merges the new stream at once, without waiting for the old one to
+       be decoded. The old stream's slots below the known horizon, at most
+       1,024 past the reader, are still handed on or declared lost, and the
+       interrupted frame's remaining tiles are lost. The new stream follows
+       from the lower new-stream sequence at the two heads, and its copies are
+       merged as in the row above. A copy of the new stream below that
+       sequence which arrives later is dropped and counted in ``MERGE_LATE``.
+       Up to four switches can be waiting for the reader, and a fifth holds
+       both links until the reader has ended the oldest old stream.
        ``MERGE_RESTARTS`` counts one and ``IRQ_STATUS`` bit 5 is set once.
        The log gets one entry (unit 1, code 0x02), unless the event meets a
        busy crossing (see Registers and error log).

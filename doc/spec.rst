@@ -228,7 +228,10 @@ Slot tokens
 
 ``path_merge`` hands the ring to ``j2k_parser`` as a stream of tokens in
 sequence order, through an asynchronous FIFO from ``mem_clk`` to ``dec_clk``.
-A token moves on ``valid`` and ``ready``.
+A token moves on ``valid`` and ``ready``. Sequences are ring sequences, which
+run on across a head restart (section Ring, tags and registers), so the
+first token of a new stream follows its ``stream_end`` with the same
+sequence.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +245,7 @@ A token moves on ``valid`` and ``ready``.
        and including ``frame``, compared modulo 2^16), 3 stream end
    * - ``sequence``
      - 32
-     - sequence number (data and lost slots)
+     - ring sequence (data and lost slots), b (stream end)
    * - ``slot``
      - 10
      - ring slot, sequence mod 1,024
@@ -422,11 +425,10 @@ the falling-edge sample.
 
 The top level gates the slot tokens into the parser at a stream end. When
 the parser takes a stream end token, further tokens are held until the
-release handshake to ``path_merge`` has taken exactly that token's sequence.
-The parser's hold leaves the end sequence as soon as it takes a new-stream
-token, and the handshake carries one value per round trip, so without the
-gate the merge could miss the one value it waits for. The gate is reset with
-the decode work (``work_rst_n``).
+release handshake to ``path_merge`` has taken exactly that token's sequence,
+so the parser starts the new stream only once every slot of the old one is
+released. The merge does not need the gate, since it takes any release value
+up to R. The gate is reset with the decode work (``work_rst_n``).
 
 Receive ports
 -------------
@@ -619,8 +621,10 @@ at 150 MHz) plus its SRAM B waits to take one out. In line-rate bursts of the
 top-level bench a slot took 3.0 to 6.8 us, because the ring writer shares
 SRAM B with the video reads, the ring reads and the pixel writes (record of
 the receive FIFO overflow, RTL of commit 75da563). The FIFO
-therefore only fills while the merge stalls on the window or on an
-unreleased slot.
+therefore only fills while the merge stalls on the window, on an
+unreleased slot or on a pending stream switch. A pending switch stalls for
+at most the link skew, or 1 ms while a live link is silent, which is longer
+than a FIFO lasts at the nominal rate.
 
 Path merge and ring
 -------------------
@@ -681,24 +685,39 @@ only for ports that are waited for. The second notion is needed for case C4.
 Ring, tags and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring has 1,024 slots, and slot(q) = q mod 1,024.
+Everything behind the FIFO heads counts in one *ring sequence* that runs on
+across head restarts: the ring, the tags, the slot fields, R, F, K,
+``link_next`` and every slot token. Within a stream, a message's ring sequence
+is its transport sequence plus ``delta`` (mod 2^32). A sync sets ``delta`` to
+0, so the two are equal until the first switch. The ring has 1,024 slots, and
+slot(q) = q mod 1,024 for a ring sequence q.
 
 =============== =========== ====================================================
 Register        Width       Meaning
 =============== =========== ====================================================
-``S``           8           current stream, invalid after a ``mem_clk`` reset
-``R``           32          next sequence to hand to the parser
+``S``           8           stream the front end classifies, invalid after a
+                            ``mem_clk`` reset
+``delta``       32          ring sequence less transport sequence in S
+``R``           32          next ring sequence to hand to the parser
 ``F``           32          every sequence below F is released by the decoders
 ``K``           32          known-sent horizon, every sequence below K was sent
 ``link_next``   2 x 32      per link, every sequence below it was delivered or
                             lost on that link, or invalid
 ``E``           frame       last frame ended to the parser
-``eofm``        1+frame+32  valid, frame and N of the newest EOFM of an open frame
+``eofm``        1+frame+32  valid, frame and N of the newest EOFM of an open
+                            frame of S
 ``pending``     1+8         a newer stream has been seen, and its number
-``committing``  1           the switch to the pending stream is committed
+``committing``  1           the switch to the pending stream is due
+boundaries      4 entries   stream ends not yet sent, each {b, E_new,
+                            ``delta``}, oldest first
 =============== =========== ====================================================
 
-The tag RAM holds a valid bit and the 32-bit sequence number per slot. The front
+b is the first ring sequence of the stream that a boundary starts. We write
+E_front for E_new of the newest boundary while one is queued, and for E
+otherwise. The front end compares frames of S with E_front, because the reader
+can still be in an older stream.
+
+The tag RAM holds a valid bit and the 32-bit ring sequence per slot. The front
 end writes it when it accepts a datagram, and the reader clears the valid bit
 when it hands the slot on. A 1,024-bit ready vector in flip-flops is set when a
 datagram's ring write completes and cleared when the reader hands the slot. The
@@ -715,11 +734,14 @@ The merge looks at the header at the head of each FIFO and applies these tests i
 order. Only a drop or an accept pops the datagram. A stall leaves it at the FIFO
 head to be looked at again, so data is lost only at the write side of a full FIFO.
 
+Messages of S are tested with their ring sequence q' = q + ``delta``, or
+N' = N + ``delta`` for an EOFM, and d(x) = (x - R) mod 2^32.
+
 ======================================================= ==========================
 Condition                                               Action
 ======================================================= ==========================
-no ``S`` yet, EOFM                                      sync: S, R := N, K := N, E := f
-no ``S`` yet, first-of-frame datagram q                 sync: S, R := q, K := q, E := f - 1, then classify again
+no ``S`` yet, EOFM                                      sync: S, R := N, K := N, E := f, ``delta`` := 0
+no ``S`` yet, first-of-frame datagram q                 sync: S, R := q, K := q, E := f - 1, ``delta`` := 0, then classify again
 no ``S`` yet, anything else                             drop
 newer stream, a switch is pending                       stall
 older stream, the switch to it is pending               stall
@@ -727,35 +749,42 @@ older stream, another switch is pending                 drop (late)
 older stream, S seen within the last 10 ms              drop (late)
 other stream, port not live                             drop (late)
 other stream, port live                                 set ``pending``, stall
-EOFM, d(N) >= 2^31                                      drop (late)
-EOFM otherwise                                          update horizons, record if f is newer than E, drop
-datagram, d(q) >= 2^31                                  drop (late)
-datagram, d(q) >= 1,024                                 stall
-datagram, q - F >= 1,024                                stall (slot not released)
-datagram, tag valid and tag = q (with forwarding)       drop (duplicate)
+EOFM, d(N') >= 2^31 or N' below a queued b              drop (late)
+EOFM otherwise                                          update horizons, record if f is newer than E_front, drop
+datagram, d(q') >= 2^31 or q' below a queued b          drop (late)
+datagram, d(q') >= 1,024                                stall
+datagram, q' - F >= 1,024                               stall (slot not released)
+datagram, tag valid and tag = q' (with forwarding)      drop (duplicate)
 datagram, ring writer busy                              stall
 datagram otherwise                                      accept: write tag, start ring write
 ======================================================= ==========================
 
+The test against b uses the newest boundary. While a boundary is queued, R is
+still below it, and a message of S below b (from a link that was silent at the
+commit, for example) would otherwise pass the window and land in a slot of the
+stream before. Once the queue is empty the test against R covers it.
+
 ``MERGE_LATE`` counts the drops marked late, except a late EOFM of the current
-stream. An EOFM is recorded when its frame f is newer than E and its N is not below a
-recorded N. Frame numbers are compared in serial arithmetic as well.
+stream. An EOFM is recorded when its frame f is newer than E_front and its N'
+is not below a recorded N. Frame numbers are compared in serial arithmetic as
+well.
 
 Horizons
 ~~~~~~~~
 
-The horizons decide when the reader may give up on a sequence.
+The horizons decide when the reader may give up on a sequence. They are
+ring sequences.
 
 ============================= ===================== =========================
 Event                         K                     ``link_next[l]``
 ============================= ===================== =========================
-EOFM with N, not late         max(K, N)             max(link_next, N)
-datagram q stalled            max(K, q + 1)         max(link_next, q)
-datagram q accepted or dup    max(K, q + 1)         max(link_next, q + 1)
-datagram q late               unchanged             unchanged
+EOFM with N', not late        max(K, N')            max(link_next, N')
+datagram q' stalled           max(K, q' + 1)        max(link_next, q')
+datagram q' accepted or dup   max(K, q' + 1)        max(link_next, q' + 1)
+datagram q' late              unchanged             unchanged
 port enters reset             unchanged             invalid
 R advances from r to r + 1    unchanged             r + 1 where it was r
-stream switch                 R                     invalid
+commit of a switch            b                     invalid
 ============================= ===================== =========================
 
 ``link_next`` is updated only for a live port. Two of these rows answer counterexamples. A stalled datagram proves that q was sent, but its link is not
@@ -764,14 +793,17 @@ always delivers second, or that loses everything, would otherwise keep an old
 value until it wraps in serial arithmetic and looks ahead of R (case C3).
 
 Link l is *past* R when its FIFO head is of a newer stream, or is a datagram or
-EOFM of the current stream with q (or N) serially above R, or when
-``link_next[l]`` is above R.
+EOFM of S with q' (or N') serially above R, or when ``link_next[l]`` is above
+R.
 
 Reader
 ~~~~~~
 
-The reader takes the first of these actions that applies, one per cycle.
+The reader takes the first of these actions that applies, one per decision.
 
+#. **Stream end.** A boundary is queued and R = b of the oldest one. Send
+   ``stream_end`` with sequence b, set E := its E_new and drop it from the
+   queue. Its ``delta`` becomes the reader's ``delta``.
 #. **Frame end at EOFM.** If the recorded EOFM has N = R and its frame f is newer
    than E, send ``frame_end(f)`` and set E := f.
 #. **Data.** If the ready bit of slot(R) is set, read the slot's frame g.
@@ -784,7 +816,8 @@ The reader takes the first of these actions that applies, one per cycle.
 
    * every port that is waited for is past R,
    * the 200 us loss timer has run out,
-   * a stream switch is committed.
+   * a boundary is queued. R is then below its b, so the slot belongs to a
+     stream the front end has left and no copy of it will be accepted.
 
 The 200 us timer runs only while K > R and slot(R) is released, and it restarts
 whenever R changes. It must not run while slot(R) is still held by the decoders,
@@ -792,8 +825,9 @@ because a live link may be holding R at its FIFO head behind that stall. A
 ``frame_end`` token ends every frame up to its number, so one token covers a run
 of frames that were lost whole (case C4).
 
-The recorded EOFM is cleared as soon as E reaches its frame. R never passes a
-recorded N while its frame is open, because rule 1 comes first.
+The recorded EOFM is cleared as soon as E_front reaches its frame. R never
+passes a recorded N' while its frame is open, because rule 2 comes before data
+and loss.
 
 Head restart
 ~~~~~~~~~~~~
@@ -805,11 +839,11 @@ stream newer than S at its FIFO head, or has an empty FIFO and 1 ms has passed
 since ``pending`` was set. A live port whose head is still of the current
 stream is waited for, because it drains by itself.
 
-The head may restart twice before the merge has switched, so that one link
-shows the first new stream and the other the second. The second one stalls
-behind the pending switch and counts as switched, so the first switch
-completes. After it the second stream is newer than S and starts its own
-switch. Without this rule both heads would stall for good.
+The head may restart twice before the switch commits, so that one link shows
+the first new stream and the other the second. The second one stalls behind
+the pending switch and counts as switched, so the first switch commits. After
+it the second stream is newer than S and starts its own switch. Without this
+rule both heads would stall for good.
 
 An older stream is normally the tail of a stream the merge has already left
 (case C1), so it is dropped. A spare head that starts with a lower stream
@@ -824,18 +858,35 @@ as any other. A pending switch to an older stream is not withdrawn when the
 current stream comes back. The current-stream heads are then merged as usual
 and hold up the commit while they last.
 
-Once committed, the reader hands every ready slot and erases every empty one
-below K without waiting. When R = K it sends ``stream_end`` and switches:
+At the commit the front end switches at once. It waits neither for R nor for
+the parser or the decoders:
 
-* S := the pending stream,
-* R := K := the lowest pending-stream sequence at any FIFO head (an EOFM counts
-  with its N),
-* E := f for an EOFM at that head, or g - 1 for a datagram of frame g,
-* ``link_next`` and the recorded EOFM are invalid, and ``pending`` is cleared.
+* b := K, or R + 1,024 when K is further ahead,
+* base := the lowest pending-stream sequence at any FIFO head (an EOFM counts
+  with its N), and ``delta`` := b - base,
+* E_new := f for an EOFM at that head, or g - 1 for a datagram of frame g,
+* the boundary {b, E_new, ``delta``} is queued,
+* S := the pending stream and K := b. ``link_next`` and the recorded EOFM are
+  invalid, ``pending`` is cleared, the absence timer restarts, and the switch
+  is counted and raises the head-restart event. R and F are unchanged.
 
-Old-stream slots still held by the decoders are protected by the release rule.
-A new-stream datagram waits only while the old-stream occupant of its own slot
-is not yet released (section Release and the stream switch).
+Every old-stream sequence that can still be in the ring, a pipeline stage or a
+ring write is below b, because an accept needs q' - R < 1,024 and old-stream
+messages are dropped from the commit on. Old-stream sequences from b to the old
+K were never accepted and get no token. The old stream's recorded EOFM is
+dropped because the ``stream_end`` token closes its open frame.
+
+The reader then hands every ready old-stream slot and erases every empty one
+below b without waiting, sends ``stream_end`` at b and goes straight on into
+the new stream. A new-stream datagram waits only while the old occupant of
+its own slot is held, which the ordinary release test covers. The heads of a
+newer stream therefore stall only from ``pending`` to the commit, which is at
+most the link skew, or 1 ms while a live link is silent.
+
+The queue holds four boundaries, so two restarts in a row leave room to spare.
+A commit waits while the queue is full, with the heads stalled, until the
+reader sends the oldest ``stream_end``. This is the one case in which a newer
+stream waits for the decoders.
 
 After a ``mem_clk`` reset there is no S. The first EOFM or first-of-frame
 datagram of any stream at a FIFO head syncs the merge, as in the table above.
@@ -877,14 +928,22 @@ same slot on one edge. The model asserts this.
 Release sequence
 ~~~~~~~~~~~~~~~~
 
-The release sequence of the slot-token interface is F. The pipeline model
-assumes that it passes an erased sequence as soon as every earlier one is
-released, because an erased slot holds no decoder.
+The release sequence of the slot-token interface is F. F takes a release value
+only when it lies between F and R. The pipeline model assumes that it passes
+an erased sequence as soon as every earlier one is released, because an
+erased slot holds no decoder.
 
 Design choices
 ~~~~~~~~~~~~~~
 
 * Stream numbers are serial and incremented by the head at each start.
+* One ring numbering runs across streams, with one ``delta`` for S, so a
+  commit needs neither the reader nor the decoders. The cost is a 32-bit add
+  per head and a compare with b.
+* Four boundaries are queued. A fifth restart within one drain stalls the
+  heads.
+* b is at most R + 1,024, so the reader erases at most one window of
+  old-stream slots however far K has run ahead.
 * A port in reset cannot start a stream switch, and its newer-stream datagrams
   are dropped unless that switch is already pending.
 * A live port with an empty FIFO counts as switched once the 1 ms timer has run
@@ -909,8 +968,9 @@ horizons, loss declaration, frame end, head restart and the port reset
 handshake). This section gives how the block is built and the few rules it
 adds.
 
-The block contains two port readers, the front-end pipeline, the ring writer,
-the tag and slot field tables, and the reader that sends the slot tokens.
+The block contains two port readers, the front-end pipeline, the commit of a
+stream switch with its boundary queue, the ring writer, the tag and slot field
+tables, and the reader that sends the slot tokens.
 
 Merge ports
 ^^^^^^^^^^^
@@ -945,7 +1005,8 @@ Merge ports
    * - ``token_*``
      - as in Unit interfaces
      - out
-     - slot tokens, moved on ``token_valid`` and ``token_ready``
+     - slot tokens with ring sequences, moved on ``token_valid`` and
+       ``token_ready``
    * - ``release_valid``, ``release_sequence``
      - 1, 32
      - in
@@ -962,7 +1023,8 @@ Merge ports
    * - ``read_sequence``, ``stream``, ``stream_locked``
      - 32, 8, 1
      - out
-     - R, S and whether S is valid
+     - R less the reader's ``delta`` (the transport sequence in the stream the
+       reader is in, a cycle late), S and whether S is valid
    * - ``event_valid``, ``event_code``, ``event_frame``
      - 1, 8, 16
      - out
@@ -985,7 +1047,11 @@ Front-end pipeline as built
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The pipeline is the one of the merge rules, with the tag RAM in two DP16KD
-with the output register on.
+with the output register on. The ring sequence of each head, its transport
+sequence plus ``delta``, is registered a cycle after the port reader loads the
+transport sequence, and its offsets from R, F and b a cycle after that. The
+port reader loads the sequence four words before the head is valid, so the
+stages below see registered offsets and no 32-bit adder.
 
 .. list-table::
    :header-rows: 1
@@ -1014,14 +1080,16 @@ safe side of the rules:
   decision. F only grows, so an old F can only stall. R can have moved on by
   one, so the decision also counts q = R as late when R moved on the last
   edge, and no longer counts q - R = 1,024 as beyond the window. Any other
-  change of R or S on the last edge (sync, stream switch, a new pending stream)
-  voids the tests, and the header is selected again.
+  change of R, S or ``delta`` (sync, commit, a new pending stream, the
+  dead-link drop) voids the tests of every header selected in the two edges
+  after it or deciding on the edge after it, and the header is selected
+  again. The offsets lag ``delta`` by two edges, which the longer void covers.
 - Horizons, the recorded EOFM and the frame times are updated in stage 4.
   They only ever let the reader give up on a sequence, so a late update can
   only delay a loss. The pop reaches the port reader one cycle after the
   decision, and the port is not selected again before it.
 
-The duplicate test compares the valid bit and tag bits 12 to 10 with q, not
+The duplicate test compares the valid bit and tag bits 12 to 10 with q', not
 the whole sequence. A valid tag in the slot of an in-window q is either q or
 R - 1 with its clear still pending, and R - 1 + 1,024 = q differs in bit 10.
 The development testbench checks the full compare on every duplicate. The
@@ -1085,53 +1153,64 @@ The reader takes five cycles per decision:
 
 Stage 0 selects nothing in cycles 3 and 4, so every header that can carry R
 until the action is in stage 1, stage 2 or the ring writer when the tests are
-made. A field write, a new recorded EOFM or a change of R or S between the read
-and the action voids the decision, and the reader reads again. The rules and
-their order are those of the reader rules above: frame end at the recorded EOFM,
-then data, then loss, then the stream switch.
+made. A field write, a new recorded EOFM or a jump (a change of R or S, or a
+commit) between the read and the action voids the decision, and the reader
+reads again. The rules and their order are those of the reader rules above:
+stream end, frame end at the recorded EOFM, then data, then loss.
 
 The 200 us loss timer counts 10 us ticks and runs out after 21 of them, so it
 waits between 200 and 210 us. The 1 ms switch timer runs out after 101 ticks,
 and the 10 ms absence timer after 1,001 ticks.
 
+Commit as built
+^^^^^^^^^^^^^^^
+
+The commit takes these steps once ``committing`` is set and the queue has
+room:
+
+#. Stage 0 stops selecting, and the commit waits until stages 1 to 4 are
+   empty. K then covers every accepted sequence, and no old-stream header
+   decides after b is taken. The pending-stream heads stall and stay put.
+#. K - R, R + 1,024 and the port with the lowest pending-stream head are
+   registered.
+#. b, base and E_new are registered.
+#. ``delta`` = b - base is registered.
+#. The switch acts in a cycle in which the reader does not act, and stage 0
+   selects again.
+
+R can advance during the steps, which leaves b = R + 1,024 on the safe side.
+If no pending-stream head is found, the commit is tried again after the next
+tick. The boundary queue is four entries of LUT RAM (20 cells). Its oldest
+entry is registered for the reader's compare with R, one edge after a push or
+a pop. A push into an empty queue voids the reader's decision, and the reader
+tests R no earlier than two edges after its own pop.
+
 Release and the stream switch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A release value is taken when it lies between F and R. The merge rules do not
-say how F moves into the numbering of a new stream, so the merge adds these
-rules:
+F takes a release value when it lies between F and R. The ``stream_end``
+token carries b in its ``sequence`` field, one past the last data or lost
+token of the old stream, and the new stream's tokens go on from b. The merge
+needs no other rule for the switch. A new-stream datagram waits only while the
+old occupant of its own slot is held, by the release test, and R moves into
+the new stream right after the ``stream_end`` token.
 
-- The ``stream_end`` token carries in its ``sequence`` field the old stream's
-  R at the switch (``old_end``), one past the last data or lost token of that
-  stream.
-- While the old stream drains, F keeps following the releases in the old
-  stream's numbers, between F and ``old_end``. A release equal to ``old_end``
-  ends the drain and moves F to the new R. A value that was tested against
-  the old numbers is never taken after that.
-- During the drain a new-stream datagram of sequence q stalls only while the
-  old occupant of its slot is not yet released, that is while
-  (q - F) mod 1,024 is below ``old_end`` - F, or while ``old_end`` - F is
-  1,024 or more. The span is registered and so a cycle late, which can only
-  stall.
-- The reader stays in its read state during the drain, so R stays on the new
-  stream's first sequence and the window test covers the new stream from
-  there.
-
-The ``dec_clk`` side must therefore return exactly the ``stream_end``
-sequence once every slot of the old stream is done, and only then move on to
-the new stream's numbers. The parser parks its hold on that value (section
-Parser interfaces), and the top level holds further tokens from the parser
-until the release handshake has carried it (section Top level).
+The parser parks its hold on the ``stream_end`` sequence (section Parser
+interfaces), and the top level holds further tokens from the parser until the
+release handshake has carried it (section Top level). Both stay valid because
+the new stream's tokens carry ring sequences from b on.
 
 Dead links
 ^^^^^^^^^^
 
 When no port has been live for ``DEAD_TICKS`` ticks (a parameter, 100,000 or
-1 s by default), the merge drops S and the pending switch and syncs again on
-the next first-of-frame datagram or end-of-frame message. This is the rule
-proposed with the merge rules against a wrap of E during a long outage. It
-is not in the models. By then every accepted slot has been handed, because no
-port is waited for and the reader declares everything below K lost.
+1 s by default), the merge drops S and the pending switch, sets ``delta`` to
+0 and syncs again on the next first-of-frame datagram or end-of-frame message.
+This is the rule proposed with the merge rules against a wrap of E during a
+long outage. It is not in the models. By then every accepted slot has been
+handed and the boundary queue is empty, because no port is waited for and the
+reader declares everything below K lost. A sync empties the queue in any
+case.
 
 Port reset as built
 ^^^^^^^^^^^^^^^^^^^
@@ -1146,8 +1225,9 @@ by the loss rule only while its FIFO holds data.
 Merge reset
 ^^^^^^^^^^^
 
-A ``mem_clk`` reset clears every register, drops the pending tokens, sweeps
-both tables and leaves the merge without S. The next first-of-frame datagram or
+A ``mem_clk`` reset clears every register, ``delta`` and the boundary queue
+among them, drops the pending tokens, sweeps both tables and leaves the merge
+without S. The next first-of-frame datagram or
 end-of-frame message at either FIFO head syncs it (R, K and F from its
 sequence, E from its frame). During reset and the sweep ``fifo_ready``,
 ``token_valid`` and ``req_valid`` are low.
@@ -5092,21 +5172,25 @@ A small head model sends frames of a few datagrams with an end-of-frame
 message after each frame, on both ports with a delay and a drop filter per
 port. The release side frees every data token after a random hold (or holds
 everything until a given time), in order, and returns a ``stream_end``
-sequence once every earlier slot is done.
+sequence once every earlier slot is done. The first data token of a stream is
+found by its ring image and fields, which gives the bench the stream's
+``delta``.
 
 Checks on every token and ring write
 """"""""""""""""""""""""""""""""""""
 
-- Data and lost tokens carry consecutive sequence numbers within a stream,
-  and ``slot`` is the sequence modulo 1,024.
+- Data, lost and stream end tokens carry consecutive ring sequences, a stream
+  end the same one as the token after it, and ``slot`` is the sequence
+  modulo 1,024.
 - A data token names a datagram that a port delivered, its fields equal that
   datagram's header, and its ring slot holds exactly the payload followed by
   zero words with parity.
 - No sequence is handed twice or written to the ring twice, and no ring write
   of a sequence follows its token (a late copy).
-- No ring write of sequence q happens while q - F is 1,024 or more, with F the
-  last release value sent. While an old stream drains, no ring write goes
-  into a slot whose old-stream data token has not been released.
+- No ring write goes into a slot whose data token has not been released, and
+  no ring write of ring sequence q happens while q - F is 1,024 or more, with
+  F the last release value sent. The second test is made once the stream's
+  ``delta`` is known.
 - A lost token for q comes only after a datagram above q, or an end-of-frame
   message with N above q, has been delivered. It must not come within 210 us
   of R reaching q when a copy of q was delivered to a FIFO.
@@ -5156,8 +5240,7 @@ Cases
    * - ``switch_before_frame``
      - the merge syncs on an idle head's end-of-frame messages, and the head
        restarts before it sends a frame
-     - ``stream_end`` carries the synced N, and the new stream is released
-       only after that value comes back
+     - ``stream_end`` carries the synced N
    * - ``restart_backlog``
      - the decoders hold every old-stream slot when the head restarts onto
        those slots
@@ -5200,6 +5283,12 @@ Cases
    * - ``c5_tag_forwarding``
      - the same datagram on B, then on A 1 to 3 cycles later, writer idle
      - each sequence written once
+   * - ``restart_lower_copy``
+     - tokens held from the start, sequence 303 lost on both links, restart
+       on A only with the switch on the 1 ms timer, then B delivers new-stream
+       sequence 49, below A's first 50
+     - no ``stream_end`` before the tokens flow, 49 dropped as late
+       (``MERGE_LATE`` one up), 303 lost, both streams otherwise whole
    * - ``port_reset_mid_stream``
      - port B reset for 300 us in mid-stream
      - acknowledge seen, no loss
@@ -5216,9 +5305,8 @@ Planted faults, each of which must make the bench fail:
 - ``path_merge`` waiting only for live ports, caught by ``c4_draining_fifo``
 - ``path_merge`` ignoring the release distance, caught by ``stall_unreleased``
   (ring writes of sequences 1,024 and up with F at 0)
-- ``path_merge`` stalling a new-stream datagram during the drain only when
-  every slot is held (``mutant_old_held``), caught by ``restart_backlog``
-  through a ring write into a slot that the old stream still holds
+- ``path_merge`` without the late test below b (``mutant_start``), caught by
+  ``restart_lower_copy`` through the window check
 - ``path_merge`` counting only the pending stream as switched
   (``mutant_second_stream``), caught by ``two_newer_streams``
 - ``path_merge`` dropping every older stream (``mutant_absent``), caught by
@@ -5327,7 +5415,9 @@ bugs are in the record of the development benches
    * - ``tb_path_merge``
      - token order, token fields and ring contents of every data token, no
        delivered datagram declared lost, ``link_next`` never behind R, the
-       full tag on every duplicate, the counters
+       full tag on every duplicate, the counters, and after a restart the
+       ring numbering of the tokens, two restarts with the reader held, a
+       full boundary queue, b at R + 1,024 and a new-stream copy below b
    * - ``tb_tx_status``
      - every reply decoded, with its FCS, header checksum and fields
    * - ``tb/t1/t1_bench.cpp`` (``make t1-test``)

@@ -1180,9 +1180,10 @@ room:
 
 R can advance during the steps, which leaves b = R + 1,024 on the safe side.
 If no pending-stream head is found, the commit is tried again after the next
-tick. The boundary queue is four entries of LUT RAM (20 cells). Its oldest
-entry is registered for the reader's compare with R, one edge after a push or
-a pop. A push into an empty queue voids the reader's decision, and the reader
+tick. The boundary queue is four entries of LUT RAM (20 cells in the
+out-of-context run of the record of the head restart with one ring
+numbering). Its oldest entry is registered for the reader's compare with R,
+one edge after a push or a pop. A push into an empty queue voids the reader's decision, and the reader
 tests R no earlier than two edges after its own pop.
 
 Release and the stream switch

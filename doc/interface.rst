@@ -270,7 +270,8 @@ big-endian.
        head's stream and kept across its power cycles
    * - 9
      - tile
-     - index of the tile that holds payload byte 0, in raster order
+     - index of the tile that holds payload byte 0, in raster order, 0 while
+       payload byte 0 is in the main header
    * - 10 to 11
      - frame
      - frame number, wrapping at 2^16
@@ -292,16 +293,19 @@ The CRC is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, reflected, initial
 value and final XOR 0xFFFFFFFF, check value 0xCBF43926 over the ASCII string
 "123456789"). It covers the payload bytes only, and is sent with its most
 significant byte first. A frame whose lengths, magic, version or CRC disagree is
-dropped whole and counted.
+dropped whole and counted. An end-of-frame message carries tile 0, offset 0
+and marker 0xFFFF, which the receiver does not read.
 
 Pacing and messages
 ~~~~~~~~~~~~~~~~~~~
 
 The head spreads each frame's datagrams evenly over the frame period. The
 receiver still accepts line-rate bursts and idle gaps of any length on either
-link. The skew between the links is at most 100 us. After the last datagram of
-each frame the head sends an end-of-frame message, and it repeats the message
-every 1 ms for as long as it has no frame to send. The message carries the
+link. A burst that outlasts the ring is dropped at the full receive FIFO,
+datagram by datagram, and counted in ``RX_OVERFLOW``. The skew between the
+links is at most 100 us. After the last datagram of each frame the head sends
+an end-of-frame message, and it repeats the message every 1 ms for as long as
+it has no frame to send. The message carries the
 number of the frame just ended and the next sequence number, so a lost last
 datagram is declared lost and its frame completes without waiting for the next
 frame. A live link is therefore never silent for more than about 1 ms.
@@ -325,10 +329,13 @@ Status replies
 ~~~~~~~~~~~~~~
 
 After each frame leaves the video port, the receiver sends one status datagram
-on each live link to the head's address (registers ``HEAD_MAC_HI``,
-``HEAD_MAC_LO``, ``HEAD_IP``, ``HEAD_UDP_PORT``), from the port's own address.
+on each port whose link is up (``STATUS`` bit 0 or 1) to the head's address
+(registers ``HEAD_MAC_HI``, ``HEAD_MAC_LO``, ``HEAD_IP``, ``HEAD_UDP_PORT``),
+from the port's own address.
 Every address of a reply is taken when the reply starts, and its IPv4 header
-checksum is computed from those values. The payload is 32 bytes, big-endian.
+checksum is computed from those values. The IPv4 identification is 0 after the
+``tx_clk`` reset, the same in both replies of a report, and one higher for each
+report that is sent. The payload is 32 bytes, big-endian.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +518,10 @@ samples on the rising edge of ``vid_clk``.
 
 W and H are the width and height of the frame from its SIZ marker. The raster
 is locked to frames. It stays in vertical blanking, with HSYNC running, until
-the next frame is complete and its buffer has been swapped in. Line 0 then
-begins at the first line start that is at least one full line after the swap
-and after at least ``VID_VBLANK`` blanking lines, so a frame swapped in
+the next frame is complete and its buffer has been swapped in. The raster
+holds the frame's header a few cycles after the swap. Line 0 then begins at
+the first line start that is more than one full line later and after at
+least ``VID_VBLANK`` blanking lines, so a frame swapped in
 during the last blanking line starts one line later than a raster that
 began at the next line start. The time from the last datagram of a frame (or
 its first end-of-frame message) to its line 0 is at most 45 ms for every
@@ -546,8 +554,9 @@ the low half first. The words after the last field are zero.
      - damage map, tiles 24 to 35 in bits 11 to 0
    * - 4
      - 8 to 9
-     - flags: bit 0 degraded (a tile is damaged), bit 1 completed by a loss
-       declaration, bit 2 frames skipped since the previous trailer
+     - flags: bit 0 degraded (a tile is damaged), bit 1 closed by loss (no
+       SOT or SOP of the last tile was accepted, or a tile of another frame
+       closed the frame), bit 2 frames skipped since the previous trailer
    * - 5
      - 10 to 11
      - lost datagrams since the previous trailer, saturating
@@ -562,8 +571,8 @@ the low half first. The words after the last field are zero.
      - frames skipped since the previous trailer, saturating
    * - 9 to 12
      - 18 to 25
-     - numbers of the last four skipped frames, oldest first, 0xFFFFFF where
-       unused
+     - numbers of the last four skipped frames, listed from field 9 on,
+       oldest first, 0xFFFFFF where unused
    * - 13
      - 26 to 27
      - latency from the frame's last datagram to its line 0, in 10 us units
@@ -577,7 +586,8 @@ the low half first. The words after the last field are zero.
 The CRC uses the link's CRC-32 over the words taken as two bytes each, most
 significant byte first, with bits 15 to 12 zero. A tile is flagged damaged when
 any of its code-blocks was lost or rolled back, when a header in it failed, or
-when it was never received, in which case it is zero-filled.
+when it was never received, in which case its coefficients are zero, so its
+pixels read 2048.
 
 Register bus
 ------------
@@ -633,11 +643,12 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - ``STATUS``
      - RO
      -
-     - bit 0 and 1 link A and B up, bit 2 and 3 receive clock A and B
-       running, bit 4 and 5 port A and B in reset, bit 6 ``mem_clk`` domain in
-       reset, bit 7 ``pix_clk`` domain in reset, bit 8 ``tx_clk`` domain in
-       reset, bit 9 PLL0 locked, bit 10 PLL1 locked, bit 11 stream locked,
-       bit 12 raster in active lines, bits 16 and 17 PHY A and B interrupt
+     - bit 0 and 1 link A and B up (clear while the port is in reset), bit 2
+       and 3 receive clock A and B running, bit 4 and 5 port A and B in
+       reset, bit 6 ``mem_clk`` domain in reset, bit 7 ``pix_clk`` domain in
+       reset, bit 8 ``tx_clk`` domain in reset, bit 9 PLL0 locked, bit 10
+       PLL1 locked, bit 11 stream locked, bit 12 raster in active lines,
+       bits 16 and 17 PHY A and B interrupt
    * - 0x04
      - ``IRQ_STATUS``
      - RW1C
@@ -661,7 +672,9 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - RW
      - 0
      - bit 31 busy (RO) and start on write, bit 30 read, bit 29 port B,
-       bits 25 to 21 PHY address, bits 20 to 16 register, bits 15 to 0 data
+       bits 25 to 21 PHY address, bits 20 to 16 register, bits 15 to 0 data.
+       MDC runs at ``dec_clk`` / 48 (1.95 MHz), clause 22 of IEEE 802.3, and
+       read data is sampled at the rising MDC edge
    * - 0x08
      - ``LED``
      - RW
@@ -842,7 +855,8 @@ bits wide, count up from zero after the reset of their domain and saturate.
      - RW
      - 1600
      - clocks per line, at least W + 64 and at most 1,953. The raster uses
-       bits 12 to 0 and raises a smaller value to W + 64
+       bits 12 to 0 and raises a smaller value to W + 64. In blanking W is
+       that of the last frame shown, 256 after the ``pix_clk`` reset
    * - 0x51
      - ``VID_VBLANK``
      - RW
@@ -888,6 +902,73 @@ its own reset, ``RX_LINK_DROPS`` from the board reset, and the merge, frame,
 parity, decoder and parser counters from the ``mem_clk`` reset. A ``pix_clk``
 reset counts the frame on the video port as sent, and the board reset clears
 every counter. No other reset changes one.
+
+Error log
+~~~~~~~~~
+
+Each ``ERROR_LOG`` entry names the unit and event below. The frame number is
+that of the frame the event concerns unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Code
+     - Event
+   * - 1 (path merge)
+     - 0x01
+     - slot declared lost, one entry per slot, with the number of the frame
+       after the last one ended
+   * - 1
+     - 0x02
+     - head restart (stream switch), with the number of the last frame ended
+       in the old stream
+   * - 2 (parser)
+     - 0x01
+     - main header mismatch in bytes 4 to 73
+   * - 2
+     - 0x02
+     - erased byte where a marker, a marker segment or header bits were due
+   * - 2
+     - 0x03
+     - wrong Isot, TPsot, TNsot or SOD in a tile-part header
+   * - 2
+     - 0x04
+     - packet header bits failed
+   * - 2
+     - 0x05
+     - wrong byte of a marker where it was due: FF 90 00 0A or EOC where a
+       tile-part was due, FF 91 00 04, EPH, or FF 4F FF 51 at the start of a
+       main header
+   * - 2
+     - 0x06
+     - Nsop not the expected value, or an SOP refused by the scan
+   * - 3 (dispatcher)
+     - 0x20
+     - tile released damaged
+   * - 4 (frame sequencer)
+     - 0x01
+     - frame complete without a time report
+   * - 4
+     - 0x02
+     - frame closed by a tile of another frame
+   * - 4
+     - 0x03
+     - oldest frame time report dropped from a full queue of 16, with the
+       number of that report's frame
+   * - 4
+     - 0x04
+     - tile index beyond 35, not written
+   * - 5 (video output)
+     - 0x10
+     - line FIFO underrun, first in the frame
+   * - 5
+     - 0x11
+     - first header word without its second, frame number not defined
+   * - 15
+     - k
+     - events of source k were dropped ahead of the next entry of that source
+       (0 ``mem_clk``, 1 ``pix_clk``, 2 parser, 3 dispatcher), frame number 0
 
 Resets
 ------

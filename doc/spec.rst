@@ -559,7 +559,7 @@ Every frame that ends is counted once, by the first rule that matches:
      - abort
    * - 2
      - EtherType 0x0800 and total length seen, and the frame is shorter than
-       the total length implies
+       max(total length, 46) + 18 bytes after the SFD
      - ``RX_TRUNCATED``
      - abort
    * - 3
@@ -619,8 +619,10 @@ at 150 MHz) plus its SRAM B waits to take one out. In line-rate bursts of the
 top-level bench a slot took 3.0 to 6.8 us, because the ring writer shares
 SRAM B with the video reads, the ring reads and the pixel writes (record of
 the receive FIFO overflow, RTL of commit 75da563). The FIFO
-therefore only fills while the merge stalls on the window or on an
-unreleased slot.
+therefore only fills while the merge stalls on the window, on an unreleased
+slot or on a pending stream switch. While a switch waits for the other link
+(up to the 100 us skew), the leading link's FIFO can fill and drop datagrams
+that the other link then delivers.
 
 Path merge and ring
 -------------------
@@ -1256,6 +1258,9 @@ The outcomes are:
   at byte 0 otherwise. A frame known only from its frame end token has no
   bytes and also counts one resync.
 
+A frame whose bytes end inside its main header counts no resync, and its
+tiles leave lost on the last valid grid. A missing byte is one in a lost slot.
+
 The grid before the first valid main header is 1536 x 1536 (6 x 6 tiles).
 
 Failures and the scan
@@ -1292,9 +1297,13 @@ and a 16-bit Nsop), the header bits, EPH (FF 92) and the body.
 
 - Nsop must equal the expected value, 0 after an SOT or the value accepted by
   the scan. A missing SOP fails with the scan at the same byte. An SOP with any
-  other Nsop fails with the scan one byte on, so that packet is skipped.
+  other Nsop fails with the scan one byte on, so that packet is skipped. Nsop
+  is checked at its second byte, and an erased Nsop byte fails without a
+  header error.
 - Header bits are read most significant first. After a byte of 0xFF the next
-  byte has seven bits, and its top bit must be 0. Each subband of the
+  byte has seven bits, and its top bit must be 0. The header begins with the
+  zero-length bit. A 0 there is an empty packet, whose code-blocks get records
+  with no pass. Each subband of the
   resolution (LL at resolution 0, else HL, LH, HH) lists its code-blocks in
   raster order. Tag trees are fresh in every packet, and in a 2 x 2 band the
   root is shared by the four blocks. A code-block is coded as inclusion
@@ -1333,7 +1342,9 @@ so the parser must seek back in the ring to the scan start.
   ``t < tiles``, ``t >= open``, ``n <= 3`` and either ``t > open`` or ``n`` is
   above the last Nsop accepted in ``t``. An accepted SOP opens ``t`` if it is
   not open and is parsed as a packet with ``n`` expected. A refused SOP adds
-  one header error, and the scan continues with the next byte.
+  one header error, and the scan continues with the next byte. A refused SOP
+  does not flag the open tile. An SOP counts as accepted in ``t`` only once
+  its packet has been parsed to its end.
 - While the frame has no valid main header and no tile has been opened, an
   SOC (FF 4F FF 51) found by the scan is read as a main header at that
   position, with the outcomes above. A lost one counts one more resync, and
@@ -1641,19 +1652,20 @@ reset).
      - main header mismatch
    * - 0x02
      - parser
-     - erased byte where a marker or header was due
+     - erased byte where a marker, a marker segment or header bits were due
    * - 0x03
      - parser
-     - tile-part header failure
+     - wrong Isot, TPsot, TNsot or SOD
    * - 0x04
      - parser
-     - packet header failure
+     - packet header bits failed
    * - 0x05
      - parser
-     - expected marker missing (SOP, SOT, EOC or EPH)
+     - wrong byte of FF 90 00 0A, FF 91 00 04, EPH or EOC where due, or of
+       FF 4F FF 51 at the start of a main header
    * - 0x06
      - parser
-     - Nsop out of order, or an SOP refused by the scan
+     - Nsop not the expected value, or an SOP refused by the scan
    * - 0x20
      - dispatcher
      - tile released damaged
@@ -2448,8 +2460,8 @@ The raster stays in blanking until it holds a frame header. The header is
 two FIFO words, marked by bit 12: {``tiles_wide``, ``tiles_high``, frame
 15:10} and {frame 9:0, 00}. Pixel and trailer words have bit 12 clear. In
 blanking, words without the mark are dropped. Once a header is held, line 0
-begins at the first line start that is at least one full line after the
-header was taken and after at least ``VID_VBLANK`` blanking lines.
+begins at the first line start that is more than one full line later and
+after at least ``VID_VBLANK`` blanking lines.
 ``raster_ready`` is high in blanking with no header held from blanking line
 ``VID_VBLANK`` - 2 on, so a swap at that point gives exactly ``VID_VBLANK``
 blanking lines.
@@ -2457,7 +2469,8 @@ blanking lines.
 Line 0 waits one full line after the header, so that the reader has put the
 whole of line 0 into the line FIFO before it is sent (section Line FIFO
 depth). The wait adds at most one line to the latency, 20.48 us at 1,600
-clocks, which ``GUARD_TICKS`` covers. The system model follows the same rule.
+clocks, which ``GUARD_TICKS`` covers. The system model counts the line from
+the swap.
 
 During DE the raster takes one word per clock. A missing word is sent as
 zero, the first per frame raises event 0x10, and the frame goes on. The words
@@ -5607,7 +5620,7 @@ Settled
   to 2,270 fewer, so with stalls it could finish a frame up to 36 x 2,270 =
   81,720 cycles (0.545 ms) early. Since commit c901ed6 it takes 72,270.
 - Start of line 0. The raster begins line 0 at the first line start that is
-  at least one full line after the frame header reached it and after at
+  more than one full line after it holds the frame header and after at
   least ``VID_VBLANK`` blanking lines. The interface note now states this
   rule, because the wait lets the reader fill line 0 before it is sent. It
   costs at most one line (20.48 us at 1,600 clocks), inside the 50 us of
@@ -5683,3 +5696,11 @@ Changes still open
   (section External SRAMs). An idle cycle in this direction too would cost
   up to one slot per request, 2 x 74.1 = 148.2 M slots/s on SRAM B, against
   the 148.4 M that section gives from the rounded 74.2 M.
+- RTL, start of a main header. A wrong byte among the first four of a main
+  header (FF 4F FF 51) fails in the parser as a marker (event 0x05) and
+  starts a scan, which counts a resync and can then place tiles. The rules
+  and the model reject such a frame as a mismatch. The parser must follow
+  the rules.
+- Model, main header cut by the end of the frame's bytes. The model reads
+  the cut header as lost and counts a resync, where the rules and the parser
+  count none. The model must follow the rules.

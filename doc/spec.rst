@@ -5368,9 +5368,16 @@ is reproducible from the seed and the file contents. Rows are appended to
 ``tests/mutations.tsv`` with the next free identifier, and a line that already
 has a row is not drawn again.
 
-A row can also be written by hand for a rule that a draw is unlikely to hit.
-Its note says "planted by hand", and it uses an operator of the list like any
-other row (M012, the SRAM bus turnaround).
+A draw reads only committed text, so it refuses to run while the table, the
+draw log or a named file has uncommitted changes. It appends one line to
+``tests/mutation_draws.tsv`` with its first and last row, the seed, the count,
+the commit and the expanded file list. The stage replays every logged draw on
+the files of its commit (``git show``), with the rows below its first row as
+the lines already taken, and fails any row that the replay does not give
+exactly. Rows M001 to M013 were drawn before draws were logged, and for them
+the stage can only test that the row's operator gives its mutated text from
+its original line. Every row must come from a draw. No row is written or
+moved by hand.
 
 The operators are fixed. Each applies only to the files of its kind.
 
@@ -5436,7 +5443,9 @@ elsewhere in the file. The rules are:
 
 - The table is committed before it is run, and later draws only add rows.
 - A row leaves the table only when its line is gone or its mutant does not
-  build, and only in a commit that also holds a new draw.
+  build, and only in a commit that also holds a new draw. It then keeps its
+  line with the status ``retired`` and the reason in its note, and the stage
+  lists it without running it.
 - A row whose mutant is not caught, and whose behaviour can be shown to be
   unchanged, stays in the table with the status ``equivalent`` and the
   argument in its note. Another row is then drawn for the same files.
@@ -5531,6 +5540,10 @@ failed.
      - failed for every row of that check
    * - time-out (240 s), or exit 126 or 127
      - failed
+   * - no logged draw gives the row, or its operator does not give its text
+     - failed
+   * - retired
+     - listed, not run
 
 The stage also fails when fewer than three live rows are caught, or when none
 of the caught rows is in the constraints or the flow settings.
@@ -5547,6 +5560,11 @@ stronger and showed M003 equivalent, are in the record of the planted faults
 Weaknesses
 ^^^^^^^^^^
 
+- Rows M001 to M013 are tested only against their operator. A row moved by
+  hand to another line that the same operator can change would pass that
+  test, and only the draw log closes this for later rows.
+- The replay needs the history of the repository. A shallow clone fails the
+  stage, because the logged commits cannot be read.
 - The stage copies the working tree. A copy taken while a file is being
   edited can fail its build. CI runs on a clean checkout, where this cannot
   happen.

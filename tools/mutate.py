@@ -14,6 +14,11 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = "tests/mutations.tsv"
+DRAWS = "tests/mutation_draws.tsv"
+DRAW_COLUMNS = ["first", "last", "seed", "count", "commit", "files"]
+# Rows up to this number were drawn before draws were logged. They can only be
+# checked against their operator, not replayed.
+LAST_UNLOGGED = 13
 WORK = "build/mutation"
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 COLUMNS = ["id", "file", "original", "occurrence", "operator", "mutated", "check", "status", "note"]
@@ -118,8 +123,10 @@ def read_table(path):
             raise SystemExit(f"mutate: {path}:{number}: {len(fields)} fields, {len(COLUMNS)} expected")
         row = dict(zip(COLUMNS, (unescape(f) for f in fields)))
         row["occurrence"] = int(row["occurrence"])
-        if row["status"] not in ("live", "equivalent"):
-            raise SystemExit(f"mutate: {path}:{number}: status must be live or equivalent")
+        if row["status"] not in ("live", "equivalent", "retired"):
+            raise SystemExit(f"mutate: {path}:{number}: status must be live, equivalent or retired")
+        if row["status"] == "retired" and not row["note"].strip():
+            raise SystemExit(f"mutate: {path}:{number}: a retired row needs its reason in the note")
         if row["check"] not in CHECKS:
             raise SystemExit(f"mutate: {path}:{number}: unknown check '{row['check']}'")
         rows.append(row)
@@ -414,27 +421,17 @@ def is_comment(stripped):
 
 
 # DRAW
-def draw(args):
-    os.chdir(ROOT)
-    table = args.table
-    rows = read_table(table)
-    taken = {(r["file"], r["original"], r["occurrence"]) for r in rows}
-    rng = random.Random(args.seed)
-
-    files = []
-    for pattern in args.files:
-        matched = sorted(glob.glob(pattern))
-        if not matched:
-            raise SystemExit(f"mutate: no file matches {pattern}")
-        files += [f for f in matched if f not in files]
-
+# A draw is replayed from the logged commit, so its rows must come from the
+# same candidates and the same sequence of random choices every time.
+def draw_rows(seed, count, files, read_text, taken, next_id):
+    rng = random.Random(seed)
     candidates = {}
     for path in files:
         kind = file_kind(path)
         check = check_of(path)
         if kind is None or check is None:
             raise SystemExit(f"mutate: {path} has no operator kind or no check that covers it")
-        lines = open(path).read().splitlines()
+        lines = read_text(path).splitlines()
         design = device_facts(lines) if kind in ("lpf", "flow") else None
         seen = {}
         for number, raw in enumerate(lines):
@@ -452,9 +449,8 @@ def draw(args):
 
     if not candidates:
         raise SystemExit("mutate: no line of the named files takes any operator")
-    next_id = max([int(r["id"][1:]) for r in rows] + [0]) + 1
-    new_rows = []
-    for _ in range(args.count):
+    rows = []
+    for _ in range(count):
         live_files = [f for f in files if candidates.get(f)]
         if not live_files:
             break
@@ -465,15 +461,128 @@ def draw(args):
         mutated = apply_operator(function, stripped, rng, context, design)
         if mutated is None:
             raise SystemExit(f"mutate: {name} gave no mutant of {path}: {stripped}")
-        new_rows.append({"id": f"M{next_id:03d}", "file": path, "original": stripped, "occurrence": occurrence,
-                         "operator": name, "mutated": mutated, "check": check_of(path), "status": "live",
-                         "note": f"draw seed {args.seed}"})
+        rows.append({"id": f"M{next_id:03d}", "file": path, "original": stripped, "occurrence": occurrence,
+                     "operator": name, "mutated": mutated, "check": check_of(path), "status": "live",
+                     "note": f"draw seed {seed}"})
         next_id += 1
+    return rows
+
+
+def git(*arguments):
+    return subprocess.run(["git", *arguments], cwd=ROOT, capture_output=True, text=True)
+
+
+def read_draws(path):
+    draws = []
+    if not os.path.exists(path):
+        return draws
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split("\t") != DRAW_COLUMNS:
+        raise SystemExit(f"mutate: {path}: first line must be the header {' '.join(DRAW_COLUMNS)}")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(DRAW_COLUMNS):
+            raise SystemExit(f"mutate: {path}:{number}: {len(fields)} fields, {len(DRAW_COLUMNS)} expected")
+        entry = dict(zip(DRAW_COLUMNS, fields))
+        entry["first"], entry["last"] = int(entry["first"][1:]), int(entry["last"][1:])
+        entry["seed"], entry["count"] = int(entry["seed"]), int(entry["count"])
+        entry["files"] = entry["files"].split()
+        draws.append(entry)
+    return draws
+
+
+def draw(args):
+    os.chdir(ROOT)
+    table = args.table
+    rows = read_table(table)
+    taken = {(r["file"], r["original"], r["occurrence"]) for r in rows}
+
+    files = []
+    for pattern in args.files:
+        matched = sorted(glob.glob(pattern))
+        if not matched:
+            raise SystemExit(f"mutate: no file matches {pattern}")
+        files += [f for f in matched if f not in files]
+
+    # The draw must be replayable, so it reads only committed text
+    commit = git("rev-parse", "HEAD").stdout.strip()
+    changed = git("status", "--porcelain", "--", table, DRAWS, *files).stdout.strip()
+    if not commit or changed:
+        raise SystemExit(f"mutate: commit the table, the draw log and the named files before drawing\n{changed}")
+
+    next_id = max([int(r["id"][1:]) for r in rows] + [0]) + 1
+    new_rows = draw_rows(args.seed, args.count, files, lambda path: open(path).read(), taken, next_id)
+    if not new_rows:
+        raise SystemExit("mutate: the draw gave no row")
     append_rows(table, new_rows)
+    new_log = not os.path.exists(DRAWS)
+    with open(DRAWS, "a") as handle:
+        if new_log:
+            handle.write("\t".join(DRAW_COLUMNS) + "\n")
+        handle.write("\t".join([new_rows[0]["id"], new_rows[-1]["id"], str(args.seed), str(args.count), commit,
+                                " ".join(files)]) + "\n")
     for row in new_rows:
         print(f"{row['id']} {row['file']} {row['operator']}: {row['original']}  ->  {row['mutated']}")
-    print(f"mutate: {len(new_rows)} rows added to {table}")
+    print(f"mutate: {len(new_rows)} rows added to {table}, draw logged in {DRAWS}")
     return 0
+
+
+# PROVENANCE
+# Every row must be the output of a draw. A logged draw is replayed on the
+# text of its commit; an older row is only tested against its operator.
+def operator_gives(row, tries=5000):
+    functions = {name: function for name, _, function in OPERATORS}
+    if row["operator"] not in functions:
+        return False
+    path = os.path.join(ROOT, row["file"])
+    lines = open(path).read().splitlines() if os.path.isfile(path) else []
+    number = locate(lines, row["original"], row["occurrence"])
+    context = [line.strip() for line in lines[max(0, number - 6):number]] if number is not None else []
+    kind = file_kind(row["file"])
+    design = device_facts(lines) if kind in ("lpf", "flow") else None
+    for seed in range(tries):
+        if apply_operator(functions[row["operator"]], row["original"], random.Random(seed), context,
+                          design) == row["mutated"]:
+            return True
+    return False
+
+
+def provenance(rows, draws):
+    problems = []
+    by_number = {int(r["id"][1:]): r for r in rows}
+    logged = set()
+    for entry in draws:
+        numbers = range(entry["first"], entry["last"] + 1)
+        logged.update(numbers)
+        if git("cat-file", "-e", entry["commit"] + "^{commit}").returncode != 0:
+            problems.append(f"draw M{entry['first']:03d}-M{entry['last']:03d}: commit {entry['commit']} "
+                            f"is not in this clone's history, so the draw cannot be replayed")
+            continue
+
+        def read_text(path, commit=entry["commit"]):
+            shown = git("show", f"{commit}:{path}")
+            if shown.returncode != 0:
+                raise SystemExit(f"mutate: {path} is not in commit {commit}")
+            return shown.stdout
+
+        taken = {(r["file"], r["original"], r["occurrence"]) for n, r in by_number.items() if n < entry["first"]}
+        replayed = draw_rows(entry["seed"], entry["count"], entry["files"], read_text, taken, entry["first"])
+        keys = ("file", "original", "occurrence", "operator", "mutated")
+        for number in numbers:
+            row = by_number.get(number)
+            match = [r for r in replayed if r["id"] == f"M{number:03d}"]
+            if row is None:
+                problems.append(f"M{number:03d}: logged as drawn but missing from the table")
+            elif not match or any(match[0][k] != row[k] for k in keys):
+                problems.append(f"{row['id']}: the logged draw (seed {entry['seed']}) does not give this row")
+    for number, row in sorted(by_number.items()):
+        if number in logged or row["status"] == "retired":
+            continue
+        if number > LAST_UNLOGGED:
+            problems.append(f"{row['id']}: no logged draw gives this row")
+        elif not operator_gives(row):
+            problems.append(f"{row['id']}: {row['operator']} does not give this text from its line")
+    return problems
 
 
 # RUN
@@ -615,8 +724,11 @@ def run_row(row, work, files):
 def run(args):
     os.chdir(ROOT)
     rows = read_table(args.table)
+    problems = provenance(rows, read_draws(DRAWS)) if not args.only else []
     if args.only:
         rows = [r for r in rows if r["id"] in args.only]
+    retired = [r for r in rows if r["status"] == "retired"]
+    rows = [r for r in rows if r["status"] != "retired"]
     if not rows:
         print(f"mutate: no rows in {args.table}")
         print("0 passed, 1 failed")
@@ -639,6 +751,11 @@ def run(args):
         results = {key: future.result() for key, future in results.items()}
 
     passed = failed = 0
+    for problem in problems:
+        failed += 1
+        print(f"FAIL    {problem}")
+    for row in retired:
+        print(f"retired {row['id']} {row['file']}: {row['note']}")
     for check, (code, seconds) in baselines.items():
         if code == 0:
             print(f"clean   {check}: passes ({seconds:.0f} s)")
@@ -696,6 +813,15 @@ def run(args):
     return 1 if failed else 0
 
 
+def verify(args):
+    os.chdir(ROOT)
+    problems = provenance(read_table(args.table), read_draws(args.draws))
+    for problem in problems:
+        print(f"FAIL    {problem}")
+    print(f"mutate: {len(problems)} rows without a draw that gives them")
+    return 1 if problems else 0
+
+
 def check(args):
     return subprocess.call(["bash", "-o", "pipefail", "-c", CHECKS[args.name]])
 
@@ -722,6 +848,10 @@ def main():
     running.add_argument("--jobs", type=int, default=3)
     running.add_argument("--only", nargs="+")
     running.set_defaults(handler=run)
+    verifying = commands.add_parser("verify", help="replay the logged draws and test every row against them")
+    verifying.add_argument("--table", default=TABLE)
+    verifying.add_argument("--draws", default=DRAWS)
+    verifying.set_defaults(handler=verify)
     checking = commands.add_parser("check", help="run one named check in the current folder")
     checking.add_argument("name", choices=sorted(CHECKS))
     checking.set_defaults(handler=check)

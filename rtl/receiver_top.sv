@@ -419,7 +419,7 @@ module receiver_top #(
   logic [15:0] dispatch_event_frame;
   logic        tj_fifo_ready;
 
-  cb_dispatch #(.DECODERS(DECODERS)) u_dispatch (
+  cb_dispatch #(.DECODERS(DECODERS), .BUILT(DECODER_COUNT)) u_dispatch (
     .clk(dec_clk), .rst_n(work_rst_n),
     .ev_valid, .ev_ready, .ev_tile_close, .ev_entry, .ev_block, .ev_sequence, .ev_frame,
     .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,

@@ -1,6 +1,7 @@
 // Code-block dispatcher that feeds the tier-1 decoders and releases tiles in order.
 module cb_dispatch #(
-  parameter int DECODERS = 16   // a multiple of four, at most 16
+  parameter int DECODERS = 16,        // a multiple of four, at most 16
+  parameter int BUILT    = DECODERS   // slots 0 to BUILT-1 have a decoder
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -231,10 +232,12 @@ module cb_dispatch #(
   logic                job_pending;
   logic [3:0]          job_decoder;
 
+  // A slot without a decoder never looks idle, because its job_ready is tied
+  // low and a job given to it would stay pending for ever.
   always_comb begin
     idle_decoder = '0;
     any_idle = 1'b0;
-    for (int i = DECODERS - 1; i >= 0; i--)
+    for (int i = BUILT - 1; i >= 0; i--)
       if (!busy[i]) begin
         idle_decoder = 4'(i);
         any_idle = 1'b1;

@@ -91,6 +91,7 @@ flow-test:
 	python3 flow/timing_report_test.py
 	python3 flow/crossings_test.py
 	python3 flow/path_report_test.py
+	python3 flow/pnr_inputs_test.py
 
 pins: synth flow-check
 	python3 tools/check_pins.py --lpf constraints/receiver.lpf --json $(BUILD)/synth/receiver_top.json \
@@ -102,11 +103,12 @@ pack: synth
 	flow/stamp.sh pack "PACK_ONLY=1 flow/pnr.sh pack $(BUILD)/synth $(BUILD)/pack" \
 	  flow/pnr.sh flow/fit_check.py constraints/receiver.lpf $(BUILD)/synth/receiver_top.json
 
+# The stamp hashes every file of the checkout that pnr.sh names, and the
+# modules those scripts import, so a script added to pnr.sh is hashed too.
 pnr: synth
+	inputs=$$(python3 flow/pnr_inputs.py flow/pnr.sh); \
 	flow/stamp.sh pnr-$(SEED) "flow/pnr.sh $(SEED) $(BUILD)/synth $(BUILD)/pnr-$(SEED)" \
-	  flow/pnr.sh flow/fit_check.py flow/timing_report.py flow/path_report.py tools/placement_png.py \
-	  constraints/receiver.lpf constraints/floorplan.py \
-	  $(BUILD)/synth/receiver_top.json
+	  $$inputs $(BUILD)/synth/receiver_top.json
 	test -s $(BUILD)/pnr-$(SEED)/receiver_top.bit
 
 # Four seeds side by side. Each seed is its own make run, so a failing seed

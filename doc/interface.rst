@@ -716,9 +716,10 @@ bits wide, count up from zero after the reset of their domain and saturate.
        in ``CONTROL``, a PHY held in ``PHY_CONTROL`` and a ``SOFT_RESET`` of
        the port do not count. A clock stop counts also while the port is
        disabled, but not while ``PHY_CONTROL`` holds the PHY, nor until the
-       clock has run again after that hold. A link loss counts once the port
-       has been out of reset for 16 cycles (0.17 us), and a clock stop counts
-       once, not also as a link loss
+       clock has run again after that hold. A link loss counts only once the
+       port has been out of reset, enabled, with its PHY released and
+       without a ``SOFT_RESET`` for 1,024 ``dec_clk`` cycles (10.9 us), and a
+       clock stop counts once, not also as a link loss
    * - 0x18 + 0x10 p
      - ``RX_MAC_HI``
      - RW

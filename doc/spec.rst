@@ -2840,16 +2840,32 @@ cycles, because the port reset itself clears ``link_up``.
   ``PHY_CONTROL`` holds the PHY and until the clock watch has seen the clock
   again after the hold, because a PHY in reset can stop its clock;
 - a fall of ``link_up`` that ``link_down`` takes, if the clock watch still
-  sees the clock four cycles later.
+  sees the clock four cycles later and the port has been free of the
+  controller's causes below for 1,024 cycles.
 
 A stopped clock resets the port asynchronously, which clears ``link_up`` within
 a cycle of the fall of ``rx_clock_running``, so the four-cycle wait keeps a
-clock stop from counting twice. A port disabled in ``CONTROL``, a PHY held in
-``PHY_CONTROL`` and a soft reset of the port reach ``rx_port_in_reset`` through
-one ``mem_clk`` register and two ``dec_clk`` stages, while the clear of
-``link_up`` that follows takes three receive clock stages and two ``dec_clk``
-stages, so ``port_settled`` is already cleared and none of them counts. A
-clock stop of a disabled port counts.
+clock stop from counting twice. A clock stop of a disabled port counts.
+
+A fall of ``link_up`` is not counted while any of the following is active, or
+in the 1,024 ``dec_clk`` cycles (10.9 us) after the last of them ends:
+
+- ``rx_port_in_reset`` of the port,
+- ``CONTROL`` bit p clear,
+- ``PHY_CONTROL`` bit p set,
+- the one-cycle ``SOFT_RESET`` pulse of the port.
+
+Each of these clears ``link_up`` along a path through ``mem_clk`` and the
+receive clock, or through the PHY itself, and the fall can reach ``dec_clk``
+before, with or after the rise of ``rx_port_in_reset``. The PHY drops its
+link on its own as soon as its reset pin is asserted, keeps its receive
+clock running, and links again 5 us (469 cycles) after the release (assumed
+figure). We therefore take every cause in ``dec_clk`` where it starts, and
+not from the port reset that follows it. The wait starts when the last cause
+ends, which is never before the PHY's release, because the port leaves reset
+only after ``link_down`` has fallen. It leaves 5.9 us for a PHY that links
+later than assumed. A real link loss inside the wait still resets the port
+through ``link_down`` but is not counted.
 
 Error log
 ~~~~~~~~~

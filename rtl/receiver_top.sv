@@ -848,10 +848,10 @@ module receiver_top #(
 
     link_state u_link_state (
       .clk(dec_clk), .rst_n(dec_rst_n),
-      .port_enable(port_enable[p]), .phy_reset(phy_reset[p]), .link_up(link_up_dec[p]),
-      .port_in_reset(rx_port_in_reset[p]), .clock_running(rx_clock_running[p]),
-      .link_down(link_down[p]), .link_live(link_live[p]), .link_up_last(link_up_last[p]),
-      .link_drops(link_drops[p])
+      .port_enable(port_enable[p]), .phy_reset(phy_reset[p]), .soft_reset(soft_reset[p]),
+      .link_up(link_up_dec[p]), .port_in_reset(rx_port_in_reset[p]),
+      .clock_running(rx_clock_running[p]), .link_down(link_down[p]), .link_live(link_live[p]),
+      .link_up_last(link_up_last[p]), .link_drops(link_drops[p])
     );
   end
 

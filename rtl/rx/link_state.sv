@@ -5,6 +5,7 @@ module link_state (
 
   input  logic        port_enable,     // CONTROL bit of the port
   input  logic        phy_reset,       // PHY_CONTROL bit of the port
+  input  logic        soft_reset,      // SOFT_RESET bit of the port, one cycle
   input  logic        link_up,         // in-band status, synchronized
   input  logic        port_in_reset,   // synchronized
   input  logic        clock_running,   // clock watch, synchronized
@@ -22,11 +23,22 @@ module link_state (
   logic       phy_held;
   logic       clock_stop;
   logic [2:0] loss_wait;
+  logic       port_held;
+  logic [9:0] held_wait;
+  logic       link_drop;
 
   // An in-band link loss resets the port through link_down. The port reset
   // itself clears link_up, so a fall is taken only after the port has been out
   // of reset for 16 cycles.
   assign link_lost = link_up_last && !link_up && port_settled == 4'hF;
+
+  // A fall counts as a drop only when no port reset, CONTROL disable, PHY
+  // hold or SOFT_RESET of the port is active or has ended in the last 1,024
+  // cycles. These reach link_up and port_in_reset through different clock
+  // domains in either order, and a PHY released from its hold links again
+  // only 5 us later.
+  assign port_held = !port_enable || phy_reset || soft_reset || port_in_reset;
+  assign link_drop = link_lost && !port_held && held_wait == '0;
 
   // A PHY held in reset may stop its clock, so a stop counts only once the
   // clock has run again after the hold.
@@ -42,6 +54,7 @@ module link_state (
       running_last   <= 1'b0;
       phy_held       <= 1'b0;
       loss_wait      <= '0;
+      held_wait      <= '1;
       link_drops     <= '0;
     end else begin
       link_up_last <= link_up;
@@ -60,6 +73,11 @@ module link_state (
 
       // RX_LINK_DROPS
       running_last <= clock_running;
+      if (port_held)
+        held_wait <= '1;
+      else if (held_wait != '0)
+        held_wait <= held_wait - 1'b1;
+
       if (phy_reset)
         phy_held <= 1'b1;
       else if (clock_running)
@@ -68,7 +86,7 @@ module link_state (
       // A stopped clock resets the port asynchronously, and link_up then falls
       // within a cycle of the clock watch. A fall is therefore counted as a
       // link loss only if the clock watch still sees the clock four cycles on.
-      if (link_lost)
+      if (link_drop)
         loss_wait <= 3'd4;
       else if (loss_wait != 0)
         loss_wait <= loss_wait - 1'b1;

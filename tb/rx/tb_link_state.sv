@@ -6,6 +6,7 @@ module tb_link_state;
   logic        rst_n = 1'b0;
   logic        port_enable = 1'b1;
   logic        phy_reset = 1'b0;
+  logic        soft_reset;
   logic        link_up;
   logic        port_in_reset = 1'b1;
   logic        clock_running = 1'b0;
@@ -33,6 +34,7 @@ module tb_link_state;
   int   quiet_age = 0;
 
   assign link_up = model_link && !async_drop;
+  assign soft_reset = soft_request;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -100,7 +102,7 @@ module tb_link_state;
     // BOARD RESET
     cycles(3);
     clock_running = 1'b1;
-    cycles(120);
+    cycles(1200);
     expect_drops("start after the board reset", 0);
     if (!link_up || !link_live) begin
       $display("ERROR link not live after the start");
@@ -176,7 +178,7 @@ module tb_link_state;
     cycles(200);
     expect_drops("link_up low as the port leaves reset", 6);
     phy_link = 1'b1;
-    cycles(120);
+    cycles(1200);
 
     // SATURATION
     force dut.link_drops = 31'h7FFF_FFFE;

@@ -2840,8 +2840,7 @@ cycles, because the port reset itself clears ``link_up``.
   ``PHY_CONTROL`` holds the PHY and until the clock watch has seen the clock
   again after the hold, because a PHY in reset can stop its clock;
 - a fall of ``link_up`` that ``link_down`` takes, if the clock watch still
-  sees the clock four cycles later and the port has been free of the
-  controller's causes below for 1,024 cycles.
+  sees the clock four cycles later and the fall is not excluded below.
 
 A stopped clock resets the port asynchronously, which clears ``link_up`` within
 a cycle of the fall of ``rx_clock_running``, so the four-cycle wait keeps a

@@ -34,7 +34,7 @@ module tb_link_state;
   int   quiet_age = 0;
 
   assign link_up = model_link && !async_drop;
-  assign soft_reset = soft_request;
+  assign soft_reset = soft_request && request_age == 0;   // the register bus pulse
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -180,6 +180,18 @@ module tb_link_state;
     phy_link = 1'b1;
     cycles(1200);
 
+    // The clear of link_up can reach dec_clk ahead of port_in_reset, and
+    // only the SOFT_RESET pulse itself then marks the fall as the reset's.
+    soft_request = 1'b1;
+    cycles(2);
+    async_drop = 1'b1;
+    cycles(2);
+    soft_request = 1'b0;
+    cycles(60);
+    async_drop = 1'b0;
+    cycles(1200);
+    expect_drops("SOFT_RESET, link_up falling ahead of port_in_reset", 6);
+
     // SATURATION
     force dut.link_drops = 31'h7FFF_FFFE;
     cycles(1);
@@ -192,7 +204,7 @@ module tb_link_state;
     clock_start();
     expect_drops("saturation", 32'h7FFF_FFFF);
 
-    if (errors == 0 && cases == 16) $display("PASS tb_link_state");
+    if (errors == 0 && cases == 17) $display("PASS tb_link_state");
     else $display("FAIL tb_link_state: %0d errors in %0d cases", errors, cases);
     $finish;
   end

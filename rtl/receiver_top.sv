@@ -419,7 +419,7 @@ module receiver_top #(
   logic [15:0] dispatch_event_frame;
   logic        tj_fifo_ready;
 
-  cb_dispatch #(.DECODERS(DECODERS)) u_dispatch (
+  cb_dispatch #(.DECODERS(DECODERS), .BUILT(DECODER_COUNT)) u_dispatch (
     .clk(dec_clk), .rst_n(work_rst_n),
     .ev_valid, .ev_ready, .ev_tile_close, .ev_entry, .ev_block, .ev_sequence, .ev_frame,
     .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,
@@ -848,10 +848,10 @@ module receiver_top #(
 
     link_state u_link_state (
       .clk(dec_clk), .rst_n(dec_rst_n),
-      .port_enable(port_enable[p]), .phy_reset(phy_reset[p]), .link_up(link_up_dec[p]),
-      .port_in_reset(rx_port_in_reset[p]), .clock_running(rx_clock_running[p]),
-      .link_down(link_down[p]), .link_live(link_live[p]), .link_up_last(link_up_last[p]),
-      .link_drops(link_drops[p])
+      .port_enable(port_enable[p]), .phy_reset(phy_reset[p]), .soft_reset(soft_reset[p]),
+      .link_up(link_up_dec[p]), .port_in_reset(rx_port_in_reset[p]),
+      .clock_running(rx_clock_running[p]), .link_down(link_down[p]), .link_live(link_live[p]),
+      .link_up_last(link_up_last[p]), .link_drops(link_drops[p])
     );
   end
 

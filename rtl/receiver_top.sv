@@ -693,7 +693,10 @@ module receiver_top #(
     .sram_dq(sram_a_dq)
   );
 
-  sram_ctrl #(.PORTS(4), .ADDR_BITS(21)) u_sram_b (
+  // SRAM B wheel from slot 0: video, bridge, video, three ring writes, two
+  // pixel writes. Reads and writes are grouped, so a full turn pays one bus
+  // turnaround.
+  sram_ctrl #(.PORTS(4), .ADDR_BITS(21), .SLOTS(8), .WHEEL(64'h3311_1020)) u_sram_b (
     .mem_clk, .sram_rd_clk, .rst_n(sram_b_rst_n),
     .req_valid(b_req_valid), .req_ready(b_req_ready), .req_write(b_req_write),
     .req_addr(b_req_addr), .req_wdata(b_req_wdata), .req_byte_en(b_req_byte_en),

@@ -1,8 +1,10 @@
-// Pipelined synchronous SRAM controller with round-robin client ports.
+// Pipelined synchronous SRAM controller with client ports served by a weighted round robin.
 module sram_ctrl #(
   parameter int PORTS     = 4,
   parameter int ADDR_BITS = 21,
-  parameter int RUN       = 1
+  parameter int RUN       = 1,
+  parameter int SLOTS     = 0,
+  parameter logic [63:0] WHEEL = '0
 ) (
   input  logic                           mem_clk,
   input  logic                           sram_rd_clk,
@@ -35,7 +37,7 @@ module sram_ctrl #(
   logic                 io_drive;
   logic [35:0]          io_rdata;
 
-  sram_ctrl_core #(.PORTS(PORTS), .ADDR_BITS(ADDR_BITS), .RUN(RUN)) u_core (
+  sram_ctrl_core #(.PORTS(PORTS), .ADDR_BITS(ADDR_BITS), .RUN(RUN), .SLOTS(SLOTS), .WHEEL(WHEEL)) u_core (
     .mem_clk, .rst_n, .req_valid, .req_ready, .req_write, .req_addr, .req_wdata, .req_byte_en,
     .rsp_valid, .rsp_rdata, .rsp_write, .io_addr, .io_ce_n, .io_we_n, .io_bw_n, .io_wdata, .io_drive,
     .io_rdata

@@ -2,7 +2,9 @@
 module sram_ctrl_core #(
   parameter int PORTS     = 4,
   parameter int ADDR_BITS = 21,
-  parameter int RUN       = 1    // grants in a row to one port in one direction
+  parameter int RUN       = 1,   // grants in a row to one port in one direction
+  parameter int SLOTS     = 0,   // wheel length, 0 for plain round robin
+  parameter logic [63:0] WHEEL = '0  // port of each wheel slot, slot 0 in the low nibble
 ) (
   input  logic                           mem_clk,
   input  logic                           rst_n,
@@ -69,10 +71,11 @@ module sram_ctrl_core #(
 
   // ARBITRATION
   // Round robin over the ports that still hold a request after this cycle,
-  // decided a cycle ahead as a one-hot grant. The grant is registered
-  // together with the slot it reads. A port keeps the grant for up to RUN
-  // requests of one direction, so a run of writes after reads pays one bus
-  // turnaround. A waiting port is served within PORTS - 1 runs of the others.
+  // or the wheel below when SLOTS is set, decided a cycle ahead as a one-hot
+  // grant. The grant is registered together with the slot it reads. A port
+  // keeps the grant for up to RUN requests of one direction, so a run of
+  // writes after reads pays one bus turnaround. Under round robin a waiting
+  // port is served within PORTS - 1 runs of the others.
   logic [PORTS-1:0]     after_last;     // ports above the last grant
   logic [PORTS-1:0]     masked;
   logic [PORTS-1:0]     below_masked;   // a masked port below this one
@@ -97,6 +100,7 @@ module sram_ctrl_core #(
   logic                 parked;         // that write waits in the issue registers
   logic                 turnaround;
   logic [PORTS-1:0]     rotate;         // the round robin's choice
+  logic [PORTS-1:0]     turn;           // the choice of the wheel
   logic                 stay;           // the run goes on in the next cycle
 
   // The ports above the winner are those with a candidate below them, so
@@ -130,7 +134,7 @@ module sram_ctrl_core #(
       for (int p = 0; p < PORTS; p++)
         if (run_port[p] && eligible[p] && head_write[p] == run_write) stay = 1'b1;
       stay  = stay && int'(run_length) < RUN;
-      grant = stay ? run_port : rotate;
+      grant = stay ? run_port : SLOTS > 0 ? turn : rotate;
     end
 
     always_ff @(posedge mem_clk or negedge rst_n) begin
@@ -146,7 +150,7 @@ module sram_ctrl_core #(
     end
   end else begin : g_single
     assign stay  = 1'b0;
-    assign grant = rotate;
+    assign grant = SLOTS > 0 ? turn : rotate;
   end
 
   // BUS TURNAROUND
@@ -283,5 +287,47 @@ module sram_ctrl_core #(
   assign io_wdata = wdata_delay[1];
   assign io_drive = drive_delay[1];
   assign rdata    = io_rdata;
+
+  // WHEEL
+  // The slots are visited in turn and each names a port, so a port with
+  // several slots gets that share of the grants while it requests. A slot
+  // whose port holds no request is passed over in the same cycle, and a port
+  // without a slot is never served. The round robin mask is then left
+  // unused and is removed in synthesis.
+  if (SLOTS > 0) begin : g_wheel
+    logic [SLOTS-1:0] wanted;         // the port of the slot holds a request
+    logic [SLOTS-1:0] after_pick;     // slots above the last grant
+    logic [SLOTS-1:0] ahead;
+    logic [SLOTS-1:0] below_ahead;    // a slot ahead below this one
+    logic [SLOTS-1:0] below_wanted;
+    logic [SLOTS-1:0] pick;
+    logic [SLOTS-1:0] after_next;
+    logic             any_ahead;
+
+    always_comb begin
+      logic [SLOTS-1:0] lower;
+
+      for (int i = 0; i < SLOTS; i++) wanted[i] = eligible[PW'(WHEEL[4*i +: 4])];
+      ahead     = wanted & after_pick;
+      any_ahead = ahead != '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        lower           = SLOTS'((64'd1 << i) - 64'd1);
+        below_ahead[i]  = (ahead & lower) != '0;
+        below_wanted[i] = (wanted & lower) != '0;
+      end
+      pick       = any_ahead ? ahead & ~below_ahead : wanted & ~below_wanted;
+      after_next = any_ahead ? below_ahead : below_wanted;
+
+      turn = '0;
+      for (int i = 0; i < SLOTS; i++) turn[PW'(WHEEL[4*i +: 4])] = turn[PW'(WHEEL[4*i +: 4])] | pick[i];
+    end
+
+    always_ff @(posedge mem_clk or negedge rst_n) begin
+      if (!rst_n)                   after_pick <= '0;
+      else if (grant_next && !stay) after_pick <= after_next;
+    end
+  end else begin : g_round_robin
+    assign turn = '0;
+  end
 
 endmodule

@@ -7,10 +7,13 @@ command -v iverilog >/dev/null || { echo "platform-test: iverilog not found" >&2
 library=(rtl/lib/async_fifo.sv rtl/lib/sync_bit.sv rtl/lib/handshake_sync.sv rtl/lib/block_ram.sv)
 models=(tb/models/sram_model.sv tb/models/ecp5_models.sv)
 
-# Both benches run at the fastest and slowest assumed FPGA output delay.
+# Both benches run at the fastest and slowest assumed FPGA output delay. The
+# controller bench has the wheel of SRAM B and checks each port's share under
+# full load, in grants per nine cycles.
 for board in 3.3 5.9; do
   iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -o "$out/sram_ctrl_$board" -s sram_ctrl_tb \
-    -P sram_ctrl_tb.BOARD_NS="$board" tb/platform/sram_ctrl_tb.sv "${models[@]}" \
+    -P sram_ctrl_tb.BOARD_NS="$board" -P sram_ctrl_tb.SLOTS=8 -P "sram_ctrl_tb.WHEEL=64'h33111020" \
+    -P "sram_ctrl_tb.SHARE=16'h2132" tb/platform/sram_ctrl_tb.sv "${models[@]}" \
     rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv
   vvp -n "$out/sram_ctrl_$board" > "$out/sram_ctrl_$board.log"
   tail -n 3 "$out/sram_ctrl_$board.log"

@@ -6,7 +6,13 @@ module sram_ctrl_tb #(
   parameter real PHASE_NS  = 0.5,    // sram_rd_clk after mem_clk
   parameter real BOARD_NS  = 5.9,    // FPGA output delay and flight to the SRAM
   parameter int  CYCLES    = 40000,
-  parameter int  RUN       = 1
+  parameter int  RUN       = 1,
+  parameter int  SLOTS     = 0,
+  parameter logic [63:0] WHEEL = '0,
+  // Least grants of each port per SHARE_CYCLES under full load with the
+  // directions of SRAM B, one nibble a port from port 0. Zero skips the test.
+  parameter logic [15:0] SHARE = '0,
+  parameter int  SHARE_CYCLES = 9
 );
 
   localparam int PW = $clog2(PORTS);
@@ -35,7 +41,7 @@ module sram_ctrl_tb #(
   wire [3:0]            sram_bw_n;
   wire [35:0]           sram_dq;
 
-  sram_ctrl #(.PORTS(PORTS), .ADDR_BITS(ADDR_BITS), .RUN(RUN)) dut (
+  sram_ctrl #(.PORTS(PORTS), .ADDR_BITS(ADDR_BITS), .RUN(RUN), .SLOTS(SLOTS), .WHEEL(WHEEL)) dut (
     .mem_clk, .sram_rd_clk, .rst_n, .req_valid, .req_ready, .req_write, .req_addr,
     .req_wdata, .req_byte_en, .rsp_valid, .rsp_rdata, .rsp_write,
     .sram_clk, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_bw_n, .sram_dq
@@ -73,11 +79,53 @@ module sram_ctrl_tb #(
   int          checked_reads = 0;
   int          wait_cycles [PORTS];
   int          worst_wait = 0;
+  int          wait_limit [PORTS];
+  bit          grouped = 0;    // directions of SRAM B
+  bit          settled = 0;    // and no request of other directions left
 
   task automatic fail(input string message);
     errors++;
     if (errors <= 10) $display("%0t ERROR %s", $realtime, message);
   endtask
+
+  // WHEEL BOUNDS
+  // The most slots of other ports between two slots of port p. A turnaround
+  // can precede at most every second grant after p's own. With the
+  // directions of SRAM B the turnarounds are counted on the wheel.
+  function automatic int slot_port(input int slot);
+    return SLOTS > 0 ? int'(WHEEL[4*slot +: 4]) : slot;
+  endfunction
+
+  function automatic int gap_slots(input int p);
+    int length = SLOTS > 0 ? SLOTS : PORTS;
+    int worst = 0;
+    for (int s = 0; s < length; s++) begin
+      if (slot_port(s) == p) begin
+        int gap = 0;
+        while (slot_port((s + gap + 1) % length) != p) gap++;
+        if (gap > worst) worst = gap;
+      end
+    end
+    return worst;
+  endfunction
+
+  function automatic int grouped_limit(input int p);
+    int length = SLOTS > 0 ? SLOTS : PORTS;
+    int worst = 0;
+    for (int s = 0; s < length; s++) begin
+      if (slot_port(s) == p) begin
+        int cycles = 0;
+        int k = s;
+        do begin
+          if (slot_port(k) % 2 == 0 && slot_port((k + 1) % length) % 2 == 1) cycles++;
+          k = (k + 1) % length;
+          if (slot_port(k) != p) cycles++;
+        end while (slot_port(k) != p);
+        if (cycles > worst) worst = cycles;
+      end
+    end
+    return worst;
+  endfunction
 
   function automatic logic [35:0] lane_mask(input logic [3:0] lanes);
     logic [35:0] mask = '0;
@@ -133,9 +181,7 @@ module sram_ctrl_tb #(
         end else if (req_valid[p]) begin
           wait_cycles[p]++;
           if (wait_cycles[p] > worst_wait) worst_wait = wait_cycles[p];
-          // PORTS - 1 runs of the others, and a turnaround before at most
-          // every second run of a round
-          if (wait_cycles[p] > (PORTS - 1) * RUN + (PORTS + 1) / 2)
+          if (wait_cycles[p] > (settled ? grouped_limit(p) : wait_limit[p]))
             fail($sformatf("port %0d waited %0d cycles", p, wait_cycles[p]));
         end
       end
@@ -145,12 +191,15 @@ module sram_ctrl_tb #(
   // RUNS
   // Grants in a row to one port in one direction while another port waits
   // must stop at RUN. The longest run seen is reported and must reach RUN.
+  // A wheel decides by slot and not by run, so there only the wait limits
+  // apply.
   int          run_length = 0;
   int          run_port = -1;
   logic        run_write;
   int          longest_run = 0;
   int          turnarounds = 0;
   int          grants = 0;
+  int          port_grants [PORTS];
   logic [PORTS-1:0] others_waiting;
 
   always @(posedge mem_clk) begin
@@ -162,13 +211,14 @@ module sram_ctrl_tb #(
       if (dut.u_core.grant_next) begin
         grants++;
         port = $clog2(int'(dut.u_core.grant));
+        port_grants[port]++;
         others_waiting = dut.u_core.eligible & ~dut.u_core.grant;
         if (port == run_port && ((dut.u_core.grant & dut.u_core.head_write) != 0) == run_write) run_length++;
         else run_length = 1;
         run_port = port;
         run_write = (dut.u_core.grant & dut.u_core.head_write) != 0;
         if (others_waiting != 0 && run_length > longest_run) longest_run = run_length;
-        if (others_waiting != 0 && run_length > RUN)
+        if (SLOTS == 0 && others_waiting != 0 && run_length > RUN)
           fail($sformatf("port %0d granted %0d times in a row while others waited", port, run_length));
       end
     end
@@ -185,7 +235,7 @@ module sram_ctrl_tb #(
       if (!req_valid[p] || req_ready[p]) begin
         if (traffic && tail[p] - head[p] < 15 && $urandom % 100 < load[p]) begin
           req_valid[p]   <= 1;
-          req_write[p]   <= split ? p == 0 : 1'($urandom % 2);
+          req_write[p]   <= grouped ? p % 2 == 1 : split ? p == 0 : 1'($urandom % 2);
           req_addr[p]    <= ADDR_BITS'($urandom % SPAN);
           req_wdata[p]   <= {$urandom, 4'($urandom)};
           req_byte_en[p] <= 4'($urandom % 15 + 1);
@@ -198,10 +248,12 @@ module sram_ctrl_tb #(
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
+      port_grants[p] = 0;
       head[p] = 0;
       tail[p] = 0;
       issued[p] = 0;
       wait_cycles[p] = 0;
+      wait_limit[p] = gap_slots(p) * RUN + (gap_slots(p) + 2) / 2;
       load[p] = 40;
     end
     for (int a = 0; a < SPAN; a++) known[a] = '0;
@@ -227,10 +279,28 @@ module sram_ctrl_tb #(
     repeat (2000) @(posedge mem_clk);
     $display("sram_ctrl_tb: saturated, writes on port 0: %0d grants and %0d turnarounds in 2000 cycles, longest run %0d",
              grants, turnarounds, longest_run);
-    if (longest_run != RUN) fail($sformatf("longest run %0d, expected %0d", longest_run, RUN));
+    if (SLOTS == 0 && longest_run != RUN) fail($sformatf("longest run %0d, expected %0d", longest_run, RUN));
     if (turnarounds * RUN > grants + RUN)
       fail($sformatf("%0d turnarounds for %0d grants in runs of %0d", turnarounds, grants, RUN));
     split = 0;
+
+    // SRAM B shares: every port always requesting, ports 1 and 3 writing
+    if (SHARE != '0) begin
+      grouped = 1;
+      repeat (100) @(posedge mem_clk);
+      settled = 1;
+      for (int p = 0; p < PORTS; p++) port_grants[p] = 0;
+      repeat (400 * SHARE_CYCLES) @(posedge mem_clk);
+      grouped = 0;
+      settled = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        $display("sram_ctrl_tb: full load, port %0d: %0d grants in %0d cycles, at least %0d",
+                 p, port_grants[p], 400 * SHARE_CYCLES, 399 * int'(SHARE[4*p +: 4]));
+        if (port_grants[p] < 399 * int'(SHARE[4*p +: 4]))
+          fail($sformatf("port %0d: %0d grants under full load, below its share of %0d in %0d cycles",
+                         p, port_grants[p], int'(SHARE[4*p +: 4]), SHARE_CYCLES));
+      end
+    end
     traffic = 0;
     repeat (100) @(posedge mem_clk);
     for (int p = 0; p < PORTS; p++)

@@ -46,7 +46,7 @@ module xcheck_units_tb;
     .sram_clk(sram_a_clk), .sram_addr(sram_a_addr), .sram_ce_n(sram_a_ce_n), .sram_we_n(sram_a_we_n),
     .sram_adv_ld(sram_a_adv_ld), .sram_bw_n(sram_a_bw_n), .sram_dq(sram_a_dq)
   );
-  sram_ctrl #(.PORTS(4), .ADDR_BITS(21)) u_sram_b (
+  sram_ctrl #(.PORTS(4), .ADDR_BITS(21), .SLOTS(8), .WHEEL(64'h3311_1020)) u_sram_b (
     .mem_clk, .sram_rd_clk, .rst_n(mem_rst_n), .req_valid('0), .req_ready(b_ready), .req_write('0),
     .req_addr('0), .req_wdata('0), .req_byte_en('0), .rsp_valid(b_rsp_valid), .rsp_rdata(b_rsp_rdata),
     .sram_clk(sram_b_clk), .sram_addr(sram_b_addr), .sram_ce_n(sram_b_ce_n), .sram_we_n(sram_b_we_n),

@@ -1144,13 +1144,13 @@ SRAM access
    * - Meeting
      - Outcome
    * - Requests of several ports of one SRAM in the same ``mem_clk`` cycle
-     - One request per cycle reaches the pins, by round robin over the ports,
-       and the order between ports is free. The requests of each port reach
-       the pins in the order of that port, and its responses come back in the
-       same order. On SRAM A a port may take up to eight requests of one
-       direction in a row. A waiting port is served within five cycles on
-       SRAM B and 18 on SRAM A. A write does not follow a read in the next
-       cycle.
+     - One request per cycle reaches the pins, by round robin over the ports
+       on SRAM A and by a wheel of fixed shares on SRAM B, and the order
+       between ports is free. The requests of each port reach the pins in the
+       order of that port, and its responses come back in the same order. On
+       SRAM A a port may take up to eight requests of one direction in a row.
+       A waiting port is served within eight cycles on SRAM B and 18 on
+       SRAM A. A write does not follow a read in the next cycle.
    * - Requests of several decode clients (the parser and the 16 decoders) in
        the same cycle
      - On SRAM B they share one port by round robin. On SRAM A the parser and

@@ -60,9 +60,11 @@ nominal 2:1 stream unless a line says otherwise.
      - 31.95 ms, 1.38 ms a frame faster than the detector
 
 Every SRAM figure stays under the 105 M words/s that one SRAM gives at 150 MHz
-and 70% efficiency. A line-rate burst adds at most 31.25 M ring writes per
-second to SRAM B (one copy only, because duplicates are dropped before the
-write), which still fits next to the pixel and video traffic (92 M words/s).
+and 70% efficiency. A link at line rate brings a datagram every 12.3 us, which
+is 368 receive FIFO words (29.9 M words/s), and 362 of them are written to the
+ring (29.4 M words/s). Duplicates are dropped before the write, so a burst on
+both links still writes one copy. In a burst SRAM B carries 74.1 - 13.3 + 29.4
+= 90.2 M words/s.
 
 The SRAM B figure is the sum of the unrounded terms, 23.78 + 23.78 + 13.27 +
 13.27 = 74.10 M words/s. Summing the rounded terms gives 74.2 M, which is the
@@ -70,7 +72,70 @@ figure of the architecture plan, and we keep 74.1 M. The controller's own
 worst case is below 70% efficiency. It leaves one idle cycle between a read
 and a write that follows it, which happens at most once per two requests, so
 it carries at least 150 x 2/3 = 100 M words/s. That still covers 74.1 M,
-71.6 M and the 92.1 M of a line-rate burst.
+71.6 M and the 90.2 M of a line-rate burst.
+
+SRAM B shares
+~~~~~~~~~~~~~
+
+A total under the controller's capacity is not enough on its own, because the
+ring writer and the video reader lose data when they fall behind for long.
+Plain round robin gives each of the four ports one grant in six cycles when
+all request (two turnarounds a round), 25.0 M words/s, which is below the
+29.9 M of a burst. We therefore give every SRAM B port a fixed share of the
+grants while it requests. The controller visits an eight-slot wheel
+(section External SRAMs): two video reads around one bridge read, then three
+ring writes and two pixel writes. With every port requesting, a turn takes
+nine cycles, eight grants and one bus turnaround before the first write, so
+one slot is worth 150 / 9 = 16.7 M words/s. A port that requests less leaves
+its slots to the others, so these shares are floors and hold whatever the
+other clients do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and client
+     - Slots
+     - Share
+     - Needed
+     - Margin
+   * - 1, ring writes of ``path_merge``
+     - 3
+     - 50.0 M words/s
+     - 29.9 M (one link at line rate, FIFO words)
+     - 1.67
+   * - 0, video reads of ``frame_seq``
+     - 2
+     - 33.3 M
+     - 25.2 M during active lines (516 reads in 3,072 cycles)
+     - 1.32
+   * - 3, pixel writes of ``idwt53``
+     - 2
+     - 33.3 M
+     - 23.8 M average
+     - 1.40
+   * - 2, ring reads of the parser and decoders (bridge)
+     - 1
+     - 16.7 M
+     - 13.3 M average
+     - 1.26
+
+Each client also has a deadline, and each share meets it:
+
+- Ring writes. A slot of 362 words takes at most ceil(362 / 3) = 121 turns,
+  plus a wait of up to six cycles for the first grant and seven cycles for the
+  last answer, 1,102 cycles or 7.4 us, against the 12.3 us between two
+  datagrams of a link at line rate (section Receive FIFO words).
+- Video reads. The share brings pixels faster than the raster takes them,
+  even during DE, so the line FIFO does not drain (section Line FIFO depth).
+- Pixel writes. A tile of 22,016 words takes at most 0.66 ms at 33.3 M/s
+  against 0.445 ms of wavelet work, and a frame of 36 tiles at most 23.8 ms
+  against the 33.3 ms frame period. The last tile of a frame adds at most
+  0.66 ms to the latency, which the 2 ms allowed for the last tile's tier-1
+  and wavelet time covers.
+- Ring reads. The bridge passes 16.7 M/s at least, 1.26 times the average of
+  the parser and the sixteen decoders. Its port waits at most eight
+  ``mem_clk`` cycles for a grant (5 ``dec_clk`` cycles), which adds to the
+  bridge's 19 to 20 cycles of read latency.
 
 
 Unit interfaces
@@ -615,11 +680,13 @@ set. It holds 2.8 datagrams of the largest size in two DP16KD. A depth of
 three block RAMs is not possible with the power-of-two depth of the FIFO,
 and 2,048 words would take four. At line rate a datagram arrives every
 12.3 us (1,538 bytes of wire time), while the merge takes 2.5 us (368 words
-at 150 MHz) plus its SRAM B waits to take one out. In line-rate bursts of the
-top-level bench a slot took 3.0 to 6.8 us, because the ring writer shares
-SRAM B with the video reads, the ring reads and the pixel writes (record of
-the receive FIFO overflow, RTL of commit 75da563). The FIFO
-therefore only fills while the merge stalls on the window or on an
+at 150 MHz) plus its SRAM B waits to take one out. The ring writer holds three
+of the eight slots of the SRAM B wheel, so a slot write takes at most 7.4 us
+from the accept to the last answer whatever the other clients do (section
+SRAM B shares). In the line-rate bursts of ``burst_both_links_skew`` a slot
+took 2.4 to 4.8 us on average over each 0.1 ms (record of the SRAM B wheel,
+RTL of commit b2c0320). The
+FIFO therefore only fills while the merge stalls on the window or on an
 unreleased slot.
 
 Path merge and ring
@@ -2470,23 +2537,23 @@ Line FIFO depth
 The FIFO is 13 bits by 1,024 words, one DP16KD. The raster takes 78.125 M
 words/s during active clocks, 0.521 words per ``mem_clk`` cycle. The reader
 puts in one word per cycle through a two-entry queue while the FIFO has room,
-from at most 16 SRAM reads in flight. The SRAM B controller serves a waiting
-port within five cycles (round robin over four ports with bus turnarounds)
-and answers seven edges after it accepts a request (section External SRAMs).
+from at most 16 SRAM reads in flight. The SRAM B controller serves port 0
+within six cycles and answers seven edges after it accepts a request
+(section External SRAMs).
 
-- Supply. With every port busy and an idle cycle before every second grant,
-  port 0 gets one read in six cycles, 0.5 pixels per cycle. A line of 1,600
-  clocks lasts 3,072 cycles and takes 1,536 words, also 0.5 per cycle, so
-  even in this worst case the reader keeps pace over every line. The FIFO
-  covers the faster take during DE, 0.021 words per cycle over 2,949 cycles
-  or 62 words a line, which the reader gains back in blanking. The delay from
-  a read's issue to its pixels in the FIFO is at most 5 + 7 + 2 (queues) + 3
-  (unpacking) = 17 cycles, which at 0.521 is 9 words.
+- Supply. With every port busy, port 0 gets two reads in nine cycles
+  (section SRAM B shares). A read brings three pixels, or one for the last
+  word of a tile row, so 516 reads make a line of 1,536 pixels and the reader
+  brings 0.66 pixels per cycle.
+  That is more than the 0.521 that the raster takes during DE, so even in
+  this worst case the reader keeps pace within every line. The delay from a
+  read's issue to its pixels in the FIFO is at most 6 + 7 + 2 (queues) + 3
+  (unpacking) = 18 cycles, which at 0.521 is 10 words.
 - Start of a frame. Line 0 begins at least one line after the header is
   taken, 3,072 ``mem_clk`` cycles at 1,600 clocks per line, in which the
-  reader brings at least 0.5 * 3,072 = 1,536 pixels, the whole of line 0.
-  At the smallest legal line (W = 256, 320 clocks, 614 cycles) it brings at
-  least 307, more than the 256 of line 0.
+  reader issues at least 3,072 x 2 / 9 = 682 reads, more than the 516 of
+  line 0. At the smallest legal line (W = 256, 320 clocks, 614 cycles) it
+  issues at least 136, more than the 86 of line 0.
 - The trailer line. Words 0 to 31 go in over 96 cycles, during which the
   raster takes at most 50 words, and the rest go in one per cycle, faster than
   the raster takes them.
@@ -2615,7 +2682,7 @@ External SRAMs
 --------------
 
 The controller issues at most one request per ``mem_clk`` cycle. Each port has a two-entry buffer and a
-registered ready, and the round robin is decided a cycle ahead from the buffer counts alone, so no path
+registered ready, and the grant is decided a cycle ahead from the buffer counts alone, so no path
 runs from a client's ``req_valid`` into the arbiter or back into the client. Ready stays high when the
 entry granted for the next cycle makes room, so a port still takes one request per cycle. The request is registered in the fabric,
 then in the I/O cells, together with the byte enables and chip enable. Write data and its output enable
@@ -2626,28 +2693,60 @@ writes alike, so a port sees its responses in request order, and ``rsp_write`` t
 from a read's. Across ports, requests reach the SRAM in the order in which they are issued from the port
 buffers, not in the order of acceptance.
 
-Arbitration is round robin over the ports of a controller. A write is never issued in the cycle after a
-read, because its data would meet the read data that the SRAM is still releasing (see the read-to-write
-budget below). The controller then takes the write into its issue registers, holds it there for one
-idle cycle and issues it in the next, while the arbiter skips that cycle. The test uses registers only,
-so it adds nothing to the arbiter's path. A port keeps the grant for up to RUN requests in a row while
-its next request has the direction of the last one, and the round robin then goes on from the port
-that began the run. RUN is 8 on SRAM A and 1 on SRAM B. A run of writes after a read therefore pays one
-idle cycle and not one per write. Between two grants of one port lie at most PORTS - 1 runs of the
-others and an idle cycle before at most every second run, so a waiting port is served within
-(PORTS - 1) x RUN + ceil(PORTS / 2) cycles whatever the others do, 5 for SRAM B and 18 for SRAM A. The
-testbench checks that bound on every request and that no run grows beyond RUN while another port waits,
-and a simulation check in the controller stops on a write right behind a read.
+A write is never issued in the cycle after a read, because its data would meet the read data that the
+SRAM is still releasing (see the read-to-write budget below). The controller then takes the write into its
+issue registers, holds it there for one idle cycle and issues it in the next, while the arbiter skips that
+cycle. The test uses registers only, so it adds nothing to the arbiter's path. A simulation check in the
+controller stops on a write right behind a read.
+
+SRAM A arbitrates by round robin over its ports. A port keeps the grant for up to RUN (8) requests in a row
+while its next request has the direction of the last one, and the round robin then goes on from the port
+that began the run. A run of writes after a read therefore pays one idle cycle and not one per write.
+Between two grants of one port lie at most two runs of the others and an idle cycle before at most every
+second run, so a waiting port is served within 2 x 8 + 2 = 18 cycles whatever the others do.
+
+SRAM B arbitrates by a wheel of eight slots, each naming a port. Slots 0 to 7 hold ports 0, 2, 0, 1, 1, 1,
+3 and 3 (``WHEEL`` 0x33111020, slot 0 in the low nibble), and RUN is 1. The grant goes to the first slot,
+counted on from the slot after the last grant, whose port holds a request, so a slot of an idle port
+costs no cycle. The reads of ports 0 and 2 and the writes of ports 1 and 3 each sit together, so a turn
+pays one turnaround and takes at most nine cycles. Section SRAM B shares derives each port's rate from
+its slots. A waiting port is served within the slots of the others between two of its own, plus that
+turnaround:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Slots
+     - Served within
+   * - 0, video reads
+     - 0, 2
+     - 6 cycles
+   * - 1, ring writes
+     - 3, 4, 5
+     - 6 cycles
+   * - 2, bridge
+     - 1
+     - 8 cycles
+   * - 3, pixel writes
+     - 6, 7
+     - 7 cycles
+
+The controller testbench takes its bound for each port from the wheel. It checks every request against
+it, first with random directions, where at most every second grant pays a turnaround, and then with the
+directions of SRAM B. Under full load with those directions it checks each port's grants in 3,600 cycles
+against its share, at least 798, 1,197, 399 and 798 on ports 0 to 3. With the round robin (no wheel) the
+same test fails with 600 grants on every port. On SRAM A the testbench also checks that no run grows beyond
+RUN while another port waits.
 
 This covers the loads of section Rates and budgets. SRAM B carries 74.1 M words/s over four ports and
 SRAM A 71.6 M words/s over three, against 150 M request slots per second. An idle cycle needs a write
 after a read, so there are at most half as many as requests, 37.05 M/s for SRAM B and 35.8 M/s for
 SRAM A, which bounds the slots used at 111.2 M/s (74%) and 107.4 M/s (72%). Runs only lower the SRAM A
-figure. Round robin with turnarounds guarantees each port of SRAM B one slot in six cycles, 25.0 M
-slots/s, above the 23.8 M/s of the video reads and of every other port. A port of SRAM A that keeps
+figure, and the wheel lowers the SRAM B figure to one idle cycle a turn. A port of SRAM A that keeps
 requesting gets a run of 8 in every round of at most 3 x 8 + 2 = 26 cycles, 46.2 M slots/s, above the
-35.4 M/s coefficient reads of the wavelet and above the coefficient writes of either bridge. The video
-port therefore never starves, and the wavelet reads keep their rate while both bridges write.
+35.4 M/s coefficient reads of the wavelet and above the coefficient writes of either bridge, so the
+wavelet reads keep their rate while both bridges write.
 
 Budget figures:
 

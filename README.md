@@ -52,7 +52,8 @@ Met:
   exactly; the rest is readout waits on SRAM A (`runs/2026-12-21-decoder-cycle-budget.rst`).
 - Out of context: `t1_decoder` 125.7 MHz against 125 (DR-11, commit `438bc25`) and `idwt53` 208.2
   against 200 (commit `f756610`, `runs/2026-12-21-out-of-context-late.rst`); `sram_ctrl_core` 223.7
-  (SRAM A) and 219.8 (SRAM B) against 200, the bridges' `dec_clk` side 173.6, 171.1 (A0, A1) and 150.9
+  (SRAM A) and 225.4 (SRAM B with its wheel) against 200 (commit `b2c0320`,
+  `runs/2026-12-22-sram-b-wheel.rst`), the bridges' `dec_clk` side 173.6, 171.1 (A0, A1) and 150.9
   (B) against 125 with their `mem_clk` side above 200 (commit `ae7faab`,
   `runs/2026-12-21-sram-a-write-path.rst`); `j2k_parser` 138.5 against 125
   (`runs/2026-12-21-counters.rst`); `rx_port`, `tx_status`, the dispatcher, register bus and video

@@ -22,7 +22,8 @@ module async_fifo #(
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_empty,
-  output logic             rd_drained
+  output logic             rd_drained,
+  output logic             rd_commit       // one pulse per commit that becomes readable
 );
 
   localparam int PIPE      = BLOCK_RAM ? 2 : 1;
@@ -194,6 +195,22 @@ module async_fifo #(
   end
 
   assign discard = flushing && rd_ptr != flush_target;
+
+  // COMMITS SEEN ON THE READ SIDE
+  // Commits seen during the read hold belong to the flush and give no pulse.
+  // Each commit moves wr_visible on its own, because commits are at least a
+  // minimum Ethernet frame apart and the handshake completes well within that.
+  if (COMMIT) begin : g_commit_seen
+    /* verilator lint_off PROCASSINIT */
+    ptr_t visible_seen = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge rd_clk) visible_seen <= wr_visible;
+
+    assign rd_commit = !rd_hold && wr_visible != visible_seen;
+  end else begin : g_no_commit_seen
+    assign rd_commit = 1'b0;
+  end
 
   always_comb begin
     pending = count;

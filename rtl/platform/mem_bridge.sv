@@ -353,7 +353,7 @@ module mem_bridge #(
     .wr_data(send_word), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(unused_full_a),
     .wr_free(unused_free_a),
     .rd_clk(mem_clk), .rd_rst_n(mem_rst_n), .rd_valid(mem_req_valid), .rd_ready(mem_req_ready),
-    .rd_data(request_out), .rd_empty(unused_empty_a), .rd_drained(unused_drained_a)
+    .rd_data(request_out), .rd_empty(unused_empty_a), .rd_drained(unused_drained_a), .rd_commit()
   );
 
   assign {mem_req_write, mem_req_addr, mem_req_wdata, mem_req_byte_en} = request_out;
@@ -364,7 +364,7 @@ module mem_bridge #(
     .wr_ready(unused_response_ready), .wr_data(mem_rsp_rdata), .wr_commit(1'b0),
     .wr_abort(1'b0), .wr_full(unused_full_b), .wr_free(unused_free_b),
     .rd_clk(dec_clk), .rd_rst_n(dec_rst_n), .rd_valid(response_valid), .rd_ready(response_take),
-    .rd_data(response_data), .rd_empty(unused_empty_b), .rd_drained(unused_drained_b)
+    .rd_data(response_data), .rd_empty(unused_empty_b), .rd_drained(unused_drained_b), .rd_commit()
   );
 
   // WRITE ANSWERS

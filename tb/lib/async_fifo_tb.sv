@@ -5,6 +5,7 @@ module async_fifo_tb #(
   parameter bit COMMIT    = 1'b0,
   parameter bit BLOCK_RAM = DEPTH > 64,
   parameter int ROUNDS    = 40,
+  parameter int COMMIT_GAP = 0,        // idle write cycles after each datagram, commit pulses checked when set
   parameter bit TRACE     = 1'b0
 );
 
@@ -25,7 +26,7 @@ module async_fifo_tb #(
   word_t       wr_data = '0;
   logic        wr_ready, wr_full;
   logic [AW:0] wr_free;
-  logic        rd_valid, rd_empty, rd_drained;
+  logic        rd_valid, rd_empty, rd_drained, rd_commit;
   logic        rd_ready = 0;
   word_t       rd_data;
   bit          datagram_abort = 0;
@@ -36,7 +37,7 @@ module async_fifo_tb #(
 
   async_fifo #(.WIDTH($bits(word_t)), .DEPTH(DEPTH), .BLOCK_RAM(BLOCK_RAM), .COMMIT(COMMIT)) dut (
     .wr_clk, .wr_rst_n, .wr_valid, .wr_ready, .wr_data, .wr_commit, .wr_abort, .wr_full,
-    .wr_free, .rd_clk, .rd_rst_n, .rd_valid, .rd_ready, .rd_data, .rd_empty, .rd_drained
+    .wr_free, .rd_clk, .rd_rst_n, .rd_valid, .rd_ready, .rd_data, .rd_empty, .rd_drained, .rd_commit
   );
 
   // CLOCKS
@@ -128,6 +129,27 @@ module async_fifo_tb #(
     end
   end
 
+  // COMMIT PULSES
+  // A reader that keeps one entry per rd_commit pulse, as the merge keeps
+  // arrival times, must find an entry for every datagram that it starts.
+  int commits_unread = 0;
+  int commit_pulses = 0;
+
+  always @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      commits_unread = 0;
+    end else if (COMMIT_GAP > 0) begin
+      if (rd_commit) begin
+        commits_unread++;
+        commit_pulses++;
+      end
+      if (rd_valid && rd_ready && rd_data.index == 0) begin
+        if (commits_unread == 0) fail($sformatf("datagram %0d read before its commit pulse", rd_data.datagram));
+        else commits_unread--;
+      end
+    end
+  end
+
   // WRITER
   int  datagram = 0;
   int  index = 0;
@@ -135,6 +157,7 @@ module async_fifo_tb #(
   bit  writing = 0;
   int  wr_stall = 30;
   int  wr_burst = 0;
+  int  gap_left = 0;
 
   always @(posedge wr_clk) begin
     if (wr_valid && wr_ready) begin
@@ -150,6 +173,7 @@ module async_fifo_tb #(
         index = 0;
         length = 1 + $urandom % 40;
         datagram_abort = $urandom % 8 == 0;
+        gap_left = COMMIT_GAP;
       end else begin
         index++;
       end
@@ -170,6 +194,9 @@ module async_fifo_tb #(
         index = 0;
         length = 1 + $urandom % 40;
       end
+      wr_valid <= 0;
+    end else if (gap_left > 0) begin
+      gap_left--;
       wr_valid <= 0;
     end else if (writing && (wr_burst > 0 || $urandom % 100 >= wr_stall)) begin
       if (wr_burst > 0) wr_burst--;
@@ -253,6 +280,8 @@ module async_fifo_tb #(
     if (!COMMIT && words_read + words_flushed != words_written)
       fail($sformatf("%0d written, %0d read, %0d flushed", words_written, words_read, words_flushed));
     if (!COMMIT && words_read == 0) fail("no word read");
+    if (COMMIT_GAP > 0 && commits_unread != 0) fail($sformatf("%0d commit pulses left unread", commits_unread));
+    if (COMMIT_GAP > 0 && commit_pulses == 0) fail("no commit pulse");
     $display("async_fifo_tb DEPTH=%0d COMMIT=%0d BLOCK_RAM=%0d: %0d words written, %0d read, %0d datagrams committed, %0d read, %0d errors",
              DEPTH, COMMIT, BLOCK_RAM, words_written, words_read, committed_count, datagrams_read, errors);
     if (errors != 0) $fatal(1, "FAIL");

@@ -8,11 +8,12 @@ fifo_sources=(rtl/lib/async_fifo.sv rtl/lib/sync_bit.sv rtl/lib/handshake_sync.s
               tb/models/ecp5_models.sv)
 
 # async_fifo: depth, commit mode, block RAM
-for config in "16 0 0" "16 1 0" "256 0 1" "2048 1 1" "4096 1 1"; do
-  read -r depth commit block <<< "$config"
-  name=async_fifo_${depth}_${commit}_${block}
+# The last field spaces the datagrams and checks one rd_commit pulse per datagram.
+for config in "16 0 0 0" "16 1 0 0" "256 0 1 0" "2048 1 1 0" "4096 1 1 0" "1024 1 1 48"; do
+  read -r depth commit block gap <<< "$config"
+  name=async_fifo_${depth}_${commit}_${block}_${gap}
   iverilog -g2012 -o "$out/$name" -s async_fifo_tb -P async_fifo_tb.DEPTH="$depth" \
-    -P async_fifo_tb.COMMIT="$commit" -P async_fifo_tb.BLOCK_RAM="$block" \
+    -P async_fifo_tb.COMMIT="$commit" -P async_fifo_tb.BLOCK_RAM="$block" -P async_fifo_tb.COMMIT_GAP="$gap" \
     tb/lib/async_fifo_tb.sv "${fifo_sources[@]}"
   vvp -n "$out/$name" > "$out/$name.log"
   tail -n 3 "$out/$name.log"

@@ -95,7 +95,7 @@ module video_pair (
     .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(), .wr_free(),
     .rd_clk(pix_clk), .rd_rst_n(pix_rst_n),
     .rd_valid(line_valid_r), .rd_ready(line_ready_r), .rd_data(line_data_r),
-    .rd_empty(), .rd_drained()
+    .rd_empty(), .rd_drained(), .rd_commit()
   );
 
   sync_bit u_ready_sync (.clk(mem_clk), .rst_n(mem_rst_n), .d(raster_ready_p), .q(raster_ready_m));

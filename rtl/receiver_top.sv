@@ -137,7 +137,7 @@ module receiver_top #(
   logic [1:0]           rx_word_valid, rx_word_ready, rx_stale;
   logic [1:0][2:0]      rx_word_index;
   logic [1:0][30:0]     rx_word_value;
-  logic [1:0]           merge_valid, merge_ready;
+  logic [1:0]           merge_valid, merge_ready, merge_commit;
   logic [1:0][35:0]     merge_data;
 
   rgmii_rx_io u_rx_a_io (.rxc(rgmii_a_rxc), .rx_ctl(rgmii_a_rx_ctl), .rxd(rgmii_a_rxd),
@@ -202,7 +202,8 @@ module receiver_top #(
       .wr_valid(rx_fifo_valid[p]), .wr_ready(rx_fifo_ready[p]), .wr_data(rx_fifo_data[p]),
       .wr_commit(rx_fifo_commit[p]), .wr_abort(rx_fifo_abort[p]), .wr_full(), .wr_free(),
       .rd_clk(mem_clk), .rd_rst_n(mem_rst_n), .rd_valid(merge_valid[p]),
-      .rd_ready(merge_ready[p]), .rd_data(merge_data[p]), .rd_empty(), .rd_drained()
+      .rd_ready(merge_ready[p]), .rd_data(merge_data[p]), .rd_empty(), .rd_drained(),
+      .rd_commit(merge_commit[p])
     );
 
     stat_mirror #(.COUNT(6)) u_mirror (
@@ -258,7 +259,7 @@ module receiver_top #(
 
   path_merge u_merge (
     .clk(mem_clk), .rst_n(merge_rst_n),
-    .fifo_valid(merge_valid), .fifo_ready(merge_ready), .fifo_data(merge_words),
+    .fifo_valid(merge_valid), .fifo_ready(merge_ready), .fifo_data(merge_words), .fifo_commit(merge_commit),
     .port_reset(rx_in_reset), .port_reset_ack(rx_flush_ack),
     .tick, .tick_count,
     .req_valid(b_req_valid[1]), .req_ready(b_req_ready[1]), .req_write(b_req_write[1]),
@@ -304,7 +305,7 @@ module receiver_top #(
     .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(token_valid), .wr_ready(token_ready),
     .wr_data(token_word), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(), .wr_free(),
     .rd_clk(dec_clk), .rd_rst_n(work_rst_n), .rd_valid(token_dec_valid),
-    .rd_ready(token_dec_ready), .rd_data(token_dec_word), .rd_empty(), .rd_drained()
+    .rd_ready(token_dec_ready), .rd_data(token_dec_word), .rd_empty(), .rd_drained(), .rd_commit()
   );
 
   // The dispatcher presents its release value every cycle, so the handshake
@@ -522,7 +523,7 @@ module receiver_top #(
     .wr_ready(tj_fifo_ready), .wr_data(tj_word), .wr_commit(1'b0), .wr_abort(1'b0),
     .wr_full(), .wr_free(),
     .rd_clk(mem_clk), .rd_rst_n(mem_rst_n), .rd_valid(tile_job_valid),
-    .rd_ready(tile_job_ready), .rd_data(tile_job_word), .rd_empty(), .rd_drained()
+    .rd_ready(tile_job_ready), .rd_data(tile_job_word), .rd_empty(), .rd_drained(), .rd_commit()
   );
 
   logic       idwt_ret_valid, idwt_ret_ready;
@@ -533,7 +534,7 @@ module receiver_top #(
     .wr_ready(idwt_ret_ready), .wr_data(idwt_ret_buffer), .wr_commit(1'b0), .wr_abort(1'b0),
     .wr_full(), .wr_free(),
     .rd_clk(dec_clk), .rd_rst_n(work_rst_n), .rd_valid(ret_valid), .rd_ready(ret_ready),
-    .rd_data(ret_buffer), .rd_empty(), .rd_drained()
+    .rd_data(ret_buffer), .rd_empty(), .rd_drained(), .rd_commit()
   );
 
   // BRIDGES (dec_clk to mem_clk)
@@ -719,7 +720,7 @@ module receiver_top #(
     .wr_clk(mem_clk), .wr_rst_n(mem_rst_n), .wr_valid(line_valid), .wr_ready(line_ready),
     .wr_data(line_data), .wr_commit(1'b0), .wr_abort(1'b0), .wr_full(), .wr_free(),
     .rd_clk(pix_clk), .rd_rst_n(pix_rst_n), .rd_valid(pix_line_valid),
-    .rd_ready(pix_line_ready), .rd_data(pix_line_data), .rd_empty(), .rd_drained()
+    .rd_ready(pix_line_ready), .rd_data(pix_line_data), .rd_empty(), .rd_drained(), .rd_commit()
   );
 
   config_sync #(.WIDTH(22), .RESET_VALUE({1'b1, 13'd1600, 8'd23})) u_video_config (

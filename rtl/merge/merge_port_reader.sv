@@ -7,6 +7,8 @@ module merge_port_reader (
   input  logic        fifo_valid,
   output logic        fifo_ready,
   input  logic [35:0] fifo_data,
+  input  logic        fifo_commit,    // a commit became readable
+  input  logic [23:0] tick_count,
 
   output logic        head_valid,
   output logic [31:0] head_sequence,
@@ -19,6 +21,7 @@ module merge_port_reader (
   output logic [31:0] head_offset,
   output logic [15:0] head_marker,
   output logic [10:0] head_length,
+  output logic [23:0] head_arrival,   // tick of the commit
 
   // A command releases the head: keep sends the payload out, else it is dropped.
   input  logic        command_valid,
@@ -48,6 +51,53 @@ module merge_port_reader (
 
   logic [31:0] value;
   assign value = bytes_of(fifo_data);
+
+  // ARRIVAL TIMES
+  // One tick count per commit, in commit order. The entry of a datagram is
+  // read when its first word is taken, at least three cycles after it was
+  // written, and the RAM output holds it until the next datagram starts.
+  // The FIFO holds at most 1,028 words, so at most 171 datagrams of six or
+  // more words are waiting.
+  logic [9:0] arrival_write, arrival_read;
+  logic       arrival_pop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0] arrival_high;           // bits 5 to 0 used
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign arrival_pop = state == HEADER && header_word == 3'd0 && fifo_valid && enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_write <= '0;
+      arrival_read  <= '0;
+    end else begin
+      if (fifo_commit) arrival_write <= arrival_write + 1'b1;
+      if (arrival_pop) arrival_read  <= arrival_read + 1'b1;
+    end
+  end
+
+  block_ram #(.WIDTH(18)) arrival_low (
+    .wr_clk(clk), .wr_en(fifo_commit), .wr_addr(arrival_write), .wr_data(tick_count[17:0]),
+    .rd_clk(clk), .rd_en(arrival_pop), .rd_addr(arrival_read), .rd_data(head_arrival[17:0])
+  );
+
+  block_ram #(.WIDTH(9)) arrival_top (
+    .wr_clk(clk), .wr_en(fifo_commit), .wr_addr({1'b0, arrival_write}), .wr_data({3'd0, tick_count[23:18]}),
+    .rd_clk(clk), .rd_en(arrival_pop), .rd_addr({1'b0, arrival_read}), .rd_data(arrival_high)
+  );
+
+  assign head_arrival[23:18] = arrival_high[5:0];
+
+`ifndef SYNTHESIS
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (arrival_pop && arrival_read == arrival_write) begin
+      $fatal(1, "merge_port_reader: datagram started without an arrival time");
+    end else if (fifo_commit && arrival_write + 10'd1 == arrival_read) begin
+      $fatal(1, "merge_port_reader: arrival queue overflow");
+    end
+  end
+`endif
 
   logic [8:0] payload_words;
   assign payload_words = 9'((12'(head_length) + 12'd3) >> 2);

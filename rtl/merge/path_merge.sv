@@ -9,6 +9,7 @@ module path_merge #(
   input  logic [1:0]  fifo_valid,
   output logic [1:0]  fifo_ready,
   input  logic [35:0] fifo_data [2],
+  input  logic [1:0]  fifo_commit,          // a commit became readable
 
   input  logic [1:0]  port_reset,           // receive domain in reset, synchronized
   output logic [1:0]  port_reset_ack,
@@ -135,6 +136,7 @@ module path_merge #(
   logic [31:0] head_offset [2];
   logic [15:0] head_marker [2];
   logic [10:0] head_length [2];
+  logic [23:0] head_arrival [2];
   logic [1:0]  command_valid;
   logic        command_keep;
   logic [1:0]  payload_valid, payload_ready;
@@ -145,10 +147,11 @@ module path_merge #(
     merge_port_reader reader (
       .clk, .rst_n, .enable(tables_ready),
       .fifo_valid(fifo_valid[p]), .fifo_ready(fifo_ready[p]), .fifo_data(fifo_data[p]),
+      .fifo_commit(fifo_commit[p]), .tick_count,
       .head_valid(head_valid[p]), .head_sequence(head_sequence[p]), .head_stream(head_stream[p]),
       .head_first(head_first[p]), .head_last(head_last[p]), .head_eofm(head_eofm[p]),
       .head_frame(head_frame[p]), .head_tile(head_tile[p]), .head_offset(head_offset[p]),
-      .head_marker(head_marker[p]), .head_length(head_length[p]),
+      .head_marker(head_marker[p]), .head_length(head_length[p]), .head_arrival(head_arrival[p]),
       .command_valid(command_valid[p]), .command_keep,
       .payload_valid(payload_valid[p]), .payload_ready(payload_ready[p]),
       .payload_data(payload_data[p]),
@@ -194,6 +197,7 @@ module path_merge #(
     logic [31:0] offset;
     logic [15:0] marker;
     logic [10:0] length;
+    logic [23:0] arrival;
   } header_t;
 
   function automatic header_t header_of(input logic p);
@@ -209,6 +213,7 @@ module path_merge #(
     h.offset          = head_offset[p];
     h.marker          = head_marker[p];
     h.length          = head_length[p];
+    h.arrival         = head_arrival[p];
     return h;
   endfunction
 
@@ -958,7 +963,7 @@ module path_merge #(
   logic        stage4_eofm;           // TAKE_EOFM
   logic        stage4_after_end;      // frame after E, E an edge old
   logic        stage4_above;          // N not below the recorded EOFM, nor below the one in stage 4
-  logic        stage4_timed;          // TAKE_EOFM, or ACCEPT of a last datagram
+  logic        stage4_timed;          // TAKE_EOFM, or ACCEPT or DROP_DUPLICATE of a last datagram
   logic        stage4_first_time;     // frame after the last timed one
   logic        eofm_record;
   logic        release_seen, release_is_end, release_in_range, release_tested_old;
@@ -981,6 +986,7 @@ module path_merge #(
   logic [31:0] reader_next;           // R + 1, a cycle after R moves
   logic        timed_valid;
   logic [15:0] timed_frame;
+  logic [23:0] timed_arrival;
   logic [15:0] before_frame;
   logic        after_end;
   logic [15:0] after_frame;
@@ -1008,6 +1014,15 @@ module path_merge #(
   assign time_first_anyway = switch_now || !time_by_stage4 && !timed_valid;
   assign after_stage4      = frame_newer(stage2.frame, stage4.frame);
   assign after_timed       = frame_newer(stage2.frame, timed_frame);
+
+  // A copy of the last timed frame that arrived before its time
+  (* keep *) logic stage4_earlier;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] arrival_lead;          // only the sign is used
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign arrival_lead   = stage4.arrival - timed_arrival;
+  assign stage4_earlier = timed_valid && stage4.frame == timed_frame && arrival_lead[23];
 
   // The next state of the recorded EOFM is written out flat and kept as
   // nets, so that its frame compare is one LUT from the register.
@@ -1206,6 +1221,7 @@ module path_merge #(
       port_reset_ack      <= '0;
       timed_valid         <= 1'b0;
       timed_frame         <= '0;
+      timed_arrival       <= '0;
       frame_time_valid    <= 1'b0;
       frame_time_frame    <= '0;
       frame_time_tick     <= '0;
@@ -1278,7 +1294,7 @@ module path_merge #(
       stage4_after_end <= frame_newer(stage2.frame, ended);
       stage4_above     <= (!eofm_valid || not_after(eofm_next, q)) &&
                           (!(stage4_valid && stage4_eofm) || not_after(stage4.sequence_number, q));
-      stage4_timed   <= take_eofm || accept && stage2.last;
+      stage4_timed   <= take_eofm || !jumped && go && (writer_idle || duplicate) && stage2.last;
       stage4_first_time <= time_first_anyway || time_by_stage4 && after_stage4 ||
                            !time_by_stage4 && after_timed;
       stage4         <= stage2;
@@ -1304,16 +1320,18 @@ module path_merge #(
         end
       end
 
-      // Frame times, from the first last datagram or EOFM of a frame
-      // The frame test is taken in stage 3, with the time being taken in
-      // stage 4 forwarded and a switch clearing the last timed frame.
+      // Frame times, from the arrival of the first last datagram or EOFM of
+      // a frame. The frame test is taken in stage 3, with the time being
+      // taken in stage 4 forwarded and a switch clearing the last timed
+      // frame. A later copy that arrived earlier reports the frame again.
       if (stage4_valid && stage4_timed) begin
-        if (stage4_first_time) begin
+        if (stage4_first_time || stage4_earlier) begin
           timed_valid      <= 1'b1;
           timed_frame      <= stage4.frame;
+          timed_arrival    <= stage4.arrival;
           frame_time_valid <= 1'b1;
           frame_time_frame <= stage4.frame;
-          frame_time_tick  <= tick_count;
+          frame_time_tick  <= stage4.arrival;
         end
       end else if (cut_report) begin
         cut_report       <= 1'b0;

@@ -112,6 +112,11 @@ struct Bench {
   // Stimulus
   std::multimap<uint64_t, std::pair<int, Datagram>> arrivals;
   std::deque<uint64_t> fifo[2];
+  // The receive FIFO gives one commit pulse per datagram before its words
+  // can be read. Arrivals are taken two cycles early, so that the words
+  // still appear in their arrival cycle.
+  std::deque<std::pair<uint64_t, Datagram>> to_commit[2];
+  std::deque<std::pair<uint64_t, std::vector<uint64_t>>> landing[2];
   std::deque<std::pair<uint64_t, Datagram>> committed;   // commit cycle and datagram, both ports
   std::map<std::pair<int, uint32_t>, Datagram> sent;     // data datagrams committed, by stream and sequence
   bool port_in_reset[2] = {false, false};
@@ -179,15 +184,30 @@ struct Bench {
   // Inputs settle with the clock low, outputs are sampled, then the edge.
   void step() {
     // ARRIVALS
-    while (!arrivals.empty() && arrivals.begin()->first <= cycle) {
+    while (!arrivals.empty() && arrivals.begin()->first <= cycle + 2) {
+      uint64_t at = arrivals.begin()->first;
       auto [port, d] = arrivals.begin()->second;
       arrivals.erase(arrivals.begin());
       if (port_in_reset[port]) continue;
-      for (uint64_t word : fifo_words(d)) fifo[port].push_back(word);
-      committed.push_back({cycle, d});
+      to_commit[port].push_back({at, d});
+      committed.push_back({at, d});
       auto key = std::make_pair(static_cast<int>(d.stream), d.sequence);
-      if (!first_commit.count(key)) first_commit[key] = cycle;
+      if (!first_commit.count(key)) first_commit[key] = at;
       if (!d.eofm) sent[key] = d;
+    }
+
+    top->fifo_commit = 0;
+    for (int p = 0; p < 2; p++) {
+      while (!landing[p].empty() && landing[p].front().first <= cycle) {
+        for (uint64_t word : landing[p].front().second) fifo[p].push_back(word);
+        landing[p].pop_front();
+      }
+      if (!in_reset && !to_commit[p].empty()) {
+        auto& [at, d] = to_commit[p].front();
+        landing[p].push_back({std::max(at, cycle + 1), fifo_words(d)});
+        to_commit[p].pop_front();
+        top->fifo_commit |= 1u << p;
+      }
     }
 
     for (int p = 0; p < 2; p++) {
@@ -416,7 +436,8 @@ struct Bench {
     while (cycle < end && quiet < 60 * kMicrosecond) {
       size_t before = tokens.size();
       step();
-      bool busy = !arrivals.empty() || !fifo[0].empty() || !fifo[1].empty() || !in_use.empty() ||
+      bool busy = !arrivals.empty() || !fifo[0].empty() || !fifo[1].empty() || !to_commit[0].empty() ||
+                  !to_commit[1].empty() || !landing[0].empty() || !landing[1].empty() || !in_use.empty() ||
                   tokens.size() != before || top->req_valid;
       quiet = busy ? 0 : quiet + 1;
     }

@@ -1,7 +1,7 @@
 // Frame assembly in SRAM B, buffer swap in vertical blanking, the latency limit and the trailer.
 module frame_seq #(
   parameter int LIMIT_TICKS = 4500,    // 45 ms in 10 us ticks
-  parameter int GUARD_TICKS = 5        // swap to line 0, at most two lines of 1,600 clocks
+  parameter int GUARD_TICKS = 6        // two lines of 1,953 clocks, the registered age and the arrival crossing
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -282,7 +282,9 @@ module frame_seq #(
 
   // Frame time lookup for the frame in the back buffer. The comparison with
   // the queue head is registered and marked stale whenever the head or the
-  // back frame changes.
+  // back frame changes. A second report of a frame that already has its time
+  // replaces it, because path_merge repeats a report only with an earlier
+  // arrival.
   logic [15:0] frame_gap;
   logic [15:0] head_frame;
   logic        head_seen;
@@ -293,8 +295,8 @@ module frame_seq #(
 
   assign frame_gap  = back_frame - head_frame;
   assign older      = frame_gap != '0 && !frame_gap[15];
-  assign lookup_pop = head_checked && back_state != BACK_EMPTY && !back_time_valid
-                   && (head_match || head_older);
+  assign lookup_pop = head_checked && back_state != BACK_EMPTY
+                   && (head_match || !back_time_valid && head_older);
   assign time_found = lookup_pop && head_match;
 
   always_ff @(posedge clk or negedge rst_n) begin

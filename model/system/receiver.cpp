@@ -277,11 +277,12 @@ private:
             break;
         case Verdict::duplicate:
             ++result_.merge.duplicates;
+            if (header.flags & transport::flag_last) note_frame_time(header.frame, entry.time_ns);
             break;
         case Verdict::message:
             if (!at_or_after(header.sequence, read_)) break;
             if (ahead(header.sequence, horizon_)) horizon_ = header.sequence;
-            note_frame_time(header.frame, now);
+            note_frame_time(header.frame, entry.time_ns);
             if (newer_frame(header.frame, ended_frame_) &&
                 (!message_valid_ || at_or_after(header.sequence, message_next_))) {
                 message_valid_ = true;
@@ -297,7 +298,7 @@ private:
             slot.datagram = std::move(entry.datagram);
             ++result_.merge.accepted;
             busy_until_ = now + config_.write_ns;
-            if (slot.datagram.header.flags & transport::flag_last) note_frame_time(slot.datagram.header.frame, now);
+            if (slot.datagram.header.flags & transport::flag_last) note_frame_time(slot.datagram.header.frame, entry.time_ns);
             break;
         }
         default:
@@ -316,9 +317,13 @@ private:
         epoch_stream_[epoch_] = stream;
     }
 
-    void note_frame_time(uint16_t frame, int64_t now) {
+    // A frame is timed from the earliest commit of any copy of its last
+    // datagram or of an end-of-frame message that the merge takes.
+    void note_frame_time(uint16_t frame, int64_t arrival) {
         auto key = std::make_pair(epoch_, frame);
-        if (!frame_time_.count(key)) frame_time_[key] = now;
+        auto time = frame_time_.find(key);
+        if (time == frame_time_.end()) frame_time_[key] = arrival;
+        else time->second = std::min(time->second, arrival);
     }
 
     // HEAD RESTART

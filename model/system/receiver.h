@@ -41,7 +41,7 @@ struct Config {
     int blank_lines = 23;
     std::vector<int64_t> raster_resets;  // pix_clk soft resets, in time order
     int64_t mem_reset_ns = -1;           // mem_clk soft reset, none when negative
-    int64_t limit_ns = 44950000;  // 4,495 ticks of 10 us, the sequencer's limit less its guard
+    int64_t limit_ns = 44940000;  // 4,494 ticks of 10 us, the sequencer's limit less its guard
 };
 
 // What the head sent, which the timing model needs to place packet ends and

@@ -520,6 +520,23 @@ its first end-of-frame message) to its line 0 is at most 45 ms for every
 ``VID_HTOTAL`` up to 1,953. A frame that cannot start within that limit is
 skipped whole and reported in the next trailer.
 
+Latency
+~~~~~~~
+
+The 45 ms limit and every latency field (trailer field 13, status reply
+bytes 28 to 31, ``LATENCY_LAST`` and ``LATENCY_MAX``) are counted from the
+frame's last packet. That is the end of its last datagram, or of its first
+end-of-frame message where that came earlier, at a receive port. Of the copies
+on the two links the earliest counts, and the time a copy then waits in its
+receive FIFO, for example behind a pending stream switch or a full ring, is
+part of the latency. The end of a datagram is the moment the port commits it
+to its FIFO, two receive clocks after the frame's FCS has passed.
+
+Times are kept in 10 us ticks. A latency field is the tick count at line 0
+less the tick count at that commit, so it is within one unit of the exact
+figure. A frame cut by a head restart has neither a last datagram
+nor an end-of-frame message and is counted from the stream switch.
+
 Trailer line
 ~~~~~~~~~~~~
 
@@ -1112,7 +1129,7 @@ the current stream, are not counted there.
    * - The last datagram of a frame on one link and the frame's end-of-frame
        message on the other
      - The frame is ended once. Its latency is counted from whichever of the
-       two the merge took first.
+       two reached its receive port first.
    * - Datagram on the wire while its port is in reset
      - The port does not receive it and does not count it. The other link's
        copy is merged as usual. When neither copy arrives, the slot is

@@ -360,9 +360,12 @@ Frame times
 ~~~~~~~~~~~
 
 ``path_merge`` reports once per frame, in ``mem_clk``, the frame number and the
-time of its last datagram, or of its first end-of-frame message where that came
-first. A frame cut by a head restart has neither, so it is reported with the
-time of the stream switch. Time is a free-running 24-bit count of 10 us ticks shared by the
+arrival of its last datagram, or of its first end-of-frame message where that
+arrived first. The arrival is the tick at which the receive FIFO made the
+datagram's commit readable (section Port readers). A copy on the other link
+that arrived earlier but is taken later reports the frame again with its
+earlier arrival. A frame cut by a head restart has neither, so it is reported
+with the time of the stream switch. Time is a free-running 24-bit count of 10 us ticks shared by the
 ``mem_clk`` units. ``frame_seq`` uses it for the 45 ms limit.
 
 Status and configuration
@@ -981,6 +984,25 @@ at one word per cycle. An end-of-frame message has no payload words. The
 reader takes FIFO words only while the tables are cleared and the merge is out
 of reset.
 
+Each reader also keeps the arrival of every datagram in its FIFO. The FIFO
+gives one ``rd_commit`` pulse for each commit that becomes readable, and the
+reader writes ``tick_count`` into a queue of two DP16KD (1,024 entries of 24
+bits) on each pulse. It reads the entry when it takes the first word of a
+datagram, at least three cycles after the entry was written, and the block
+RAM's output register holds the value as ``head_arrival`` until the next
+datagram starts. The FIFO holds at most 1,028 words (1,024 and the four of
+its output stage), so at most 171 datagrams of six or more words wait. A
+``mem_clk`` reset clears the queue together with the FIFO's read side, whose
+flush takes exactly the commits that gave no pulse. In simulation the reader
+stops on a datagram without an entry and on a queue overflow.
+
+A frame is timed from ``head_arrival`` of the datagrams that the front end
+accepts or drops as duplicates when they are last of their frame, and of the
+end-of-frame messages it takes. The first of these for a frame after the last
+timed one reports the frame. A later one of the same frame with an earlier
+arrival (the sign of the 24-bit difference) reports it again. Copies dropped
+as late are not timed, because the reader has passed their slot.
+
 Front-end pipeline as built
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1155,9 +1177,10 @@ sequence, E from its frame). During reset and the sweep ``fifo_ready``,
 Receive and merge resources
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The two receive FIFOs take two DP16KD each, and the merge takes eight (two
-for the tag table and six for the slot fields). That is 12 block RAMs against
-the 8 of the resource table, so the budget of this group is missed. The
+The two receive FIFOs take two DP16KD each, and the merge takes twelve (two
+for the tag table, six for the slot fields and two for each port reader's
+arrival queue). That is 16 block RAMs against the 8 of the resource table, so
+the budget of this group is missed. The
 out-of-context timing of ``rx_port``, ``path_merge`` and ``tx_status`` is in
 the records of the receive and merge timing runs
 (``runs/2026-12-20-receive-merge-timing.rst``) and of the out-of-context runs.
@@ -2337,17 +2360,46 @@ that has not been shown or skipped. The ring holds 1,024 datagrams, so the
 queue fills only when frames of fewer than 64 datagrams wait. A 1,536-line
 frame has more than 300, and the bench's held-decoder cases queue at most 13. While the back frame has
 no time, reports older than it (serial 16-bit comparison) are dropped and a
-report with its number gives its time. A full queue drops its oldest report
+report with its number gives its time. A later report with its number
+replaces the time, because ``path_merge`` repeats a report only with an
+earlier arrival. A full queue drops its oldest report
 (event 0x03). A frame that completes without a report is timed from its
 completion (event 0x01), so its latency reads low.
 
 The age of the back frame is ``time_now`` minus its time in 10 us ticks. It
 is computed and compared in registers, so the test sees the age of up to four
-cycles before. The frame is skipped when its age reaches 4,495 ticks (``LIMIT_TICKS`` 4,500 less
-``GUARD_TICKS`` 5), while it fills or waits. The guard covers the wait from
-the swap to line 0, at most two lines (41 us at 1,600 clocks per line). A
+cycles before. The frame is skipped when its age reaches 4,494 ticks
+(``LIMIT_TICKS`` 4,500 less ``GUARD_TICKS`` 6), while it fills or waits. A
 skipped frame frees the back buffer at once. Its remaining tiles are
 discarded, counted in ``FRAMES_SKIPPED`` and listed for the next trailer.
+
+The guard is set by the longest time from a datagram's arrival to line 0 of
+a frame that is not skipped. The arrival tick is the count at the push into
+the port reader's queue, so the edge that started that tick lies before the
+push. The age reads below 4,494 until 4,494 ticks after that edge, and a
+swap can still be decided on the last value below. The parts add up as
+follows, with ``VID_HTOTAL`` at its largest value of 1,953.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Longest
+   * - commit to the push of its tick: two receive clocks after the FCS, up
+       to 8 ``rx_x_clk`` and 11 ``mem_clk`` cycles through the handshake, one
+       cycle to the push
+     - 0.25 us
+   * - age below 4,494 ticks, from the edge of the recorded tick
+     - 44,940 us
+   * - registered age (four cycles) and the swap register (one cycle)
+     - 0.033 us
+   * - swap to line 0, up to two lines of 1,953 clocks at 78.125 MHz
+     - 49.997 us
+   * - total
+     - 44,990.28 us
+
+That leaves 9.7 us of the 45 ms. With ``GUARD_TICKS`` 5 the same sum is
+45,000.28 us.
 
 The swap is decided when the back frame is ready and not being skipped, the
 front buffer is free, the raster reports ``raster_ready`` and ``pix_clk`` is
@@ -3219,6 +3271,15 @@ pointer crosses as one value through a four-phase handshake (about 8 cycles), be
 a whole datagram at once. ``wr_free`` and ``wr_full`` lag the read side and err towards full, and
 ``wr_free`` can read one low. ``rd_drained`` is high when nothing committed is left to read.
 
+With ``COMMIT`` set, ``rd_commit`` is high for one cycle whenever the committed pointer seen on the read
+side moves outside the read hold. Commits seen during the hold give no pulse, because the flush discards
+them. One pulse stands for one commit only while commits are further apart than one handshake transfer,
+which takes at most 8 ``wr_clk`` and 6 ``rd_clk`` cycles from one load of the source register to the next
+(104 ns for a receive FIFO). The shortest datagram a receive port commits is an end-of-frame message of 70
+bytes, which with its preamble takes 78 byte times (624 ns), so every commit gets its own pulse. The
+library bench checks one pulse per datagram with datagrams at least 48 write cycles apart, and it fails
+with them two cycles apart.
+
 The timing of the FIFO shapes at 200 MHz out of context is in the record of
 the platform timing runs (``runs/2026-12-20-platform-timing.rst``).
 
@@ -3758,9 +3819,10 @@ whole datagrams. What it adds or leaves out is listed here.
   drag protects against.
 - Late copies and duplicates are counted as the register map names them. An
   end-of-frame message below R is dropped without a count.
-- A frame's time is when the merge handles its last datagram or its first
-  end-of-frame message, whichever comes first. A frame with neither takes the
-  time at which it is closed.
+- A frame's time is the earliest commit among the copies of its last
+  datagram and its end-of-frame messages that the merge accepts, drops as
+  duplicates or takes. A frame with neither takes the time at which it is
+  closed.
 
 Decoder and wavelet timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3824,7 +3886,7 @@ section Frame sequencer.
   ended, and the raster has reached blanking line 21 (``VID_VBLANK`` - 2).
 - Line 0 starts at the first line start at least one line after the swap and
   at least 23 lines after the previous trailer line.
-- A frame is skipped when it has not been swapped in 44.95 ms (4,495 ticks)
+- A frame is skipped when it has not been swapped in 44.94 ms (4,494 ticks)
   after its time. The back buffer is free at once, and its remaining tiles are
   discarded.
 - The latency is line 0 minus the frame time.

@@ -163,6 +163,8 @@ struct Bench {
   uint64_t previous_token_cycle = 0;
   std::set<std::pair<int, uint32_t>> delivered, lost;
   std::map<std::pair<int, uint32_t>, uint64_t> first_commit;
+  std::map<uint16_t, std::set<uint32_t>> end_ticks;   // commit ticks of last datagrams and EOFMs, by frame
+  std::vector<std::pair<uint64_t, std::pair<uint16_t, uint32_t>>> frame_times;   // cycle, frame and tick
   int stream_ends = 0, frame_ends = 0;
 
   explicit Bench(const std::string& case_name, uint64_t seed) : random(seed), name(case_name) {
@@ -205,6 +207,7 @@ struct Bench {
       if (!in_reset && !to_commit[p].empty()) {
         auto& [at, d] = to_commit[p].front();
         landing[p].push_back({std::max(at, cycle + 1), fifo_words(d)});
+        if (d.last || d.eofm) end_ticks[d.frame].insert(static_cast<uint32_t>(cycle / kTickCycles) & 0xFFFFFF);
         to_commit[p].pop_front();
         top->fifo_commit |= 1u << p;
       }
@@ -234,6 +237,19 @@ struct Bench {
       top->eval();
       cycle++;
       return;
+    }
+
+    // FRAME TIMES
+    // A frame is timed from the commit of one of its last datagrams or
+    // EOFMs. A frame cut by a restart has neither and is not checked here.
+    if (top->frame_time_valid) {
+      uint16_t frame = top->frame_time_frame;
+      uint32_t tick = top->frame_time_tick;
+      frame_times.push_back({cycle, {frame, tick}});
+      auto ticks = end_ticks.find(frame);
+      if (ticks != end_ticks.end() && !ticks->second.count(tick))
+        error("frame " + std::to_string(frame) + " timed at tick " + std::to_string(tick) +
+              ", which is no commit of its last datagram or EOFM");
     }
 
     // FIFO READS
@@ -786,6 +802,41 @@ void switch_timer(Bench& b) {
                " us after the first new datagram, expected 1,000 to 1,100 us");
 }
 
+void frame_time_after_switch(Bench& b) {
+  // After a restart the new stream's one-datagram frame and its EOFM come
+  // on A only, and B stays live and silent, so the datagram waits at its
+  // FIFO head for the 1 ms switch timer. Its frame is timed from its commit.
+  Head head;
+  head.sequence = 300;
+  uint64_t at = send_frames(b, head, 1, 100, 0, 0);
+  Head next;
+  next.stream = 2;
+  next.sequence = 60;
+  next.frame = 9;
+  next.per_frame = 1;
+  uint64_t start = at + 300 * kMicrosecond;
+  for (const Datagram& d : next.frame_datagrams()) b.send(0, start, d);
+  Datagram e = next.eofm();
+  b.send(0, start + 300 * kMicrosecond, e);
+  b.send(1, start + 1300 * kMicrosecond, e);
+  b.run_for(start + 1500 * kMicrosecond - b.cycle);
+  b.settle(4000 * kMicrosecond);
+  b.expect(all_data(b, 2, 60, 1), "frame time after switch: new datagram not handed");
+  uint64_t reported = 0;
+  uint32_t tick = 0;
+  for (const auto& [cycle, time] : b.frame_times)
+    if (time.first == 9 && reported == 0) {
+      reported = cycle;
+      tick = time.second;
+    }
+  uint32_t arrival = static_cast<uint32_t>((start + 1) / kTickCycles);
+  b.expect(reported != 0, "frame time after switch: frame 9 not timed");
+  b.expect(reported >= start + 900 * kMicrosecond, "frame time after switch: the datagram did not wait");
+  b.expect(tick >= arrival && tick <= arrival + 1, "frame time after switch: frame 9 timed at tick " +
+                                                       std::to_string(tick) + ", its datagram arrived at tick " +
+                                                       std::to_string(arrival));
+}
+
 void two_newer_streams(Bench& b) {
   // The head restarts twice in quick succession. A carries stream 2 and
   // then stream 3, B misses stream 2 and shows stream 3 while the switch to
@@ -1095,6 +1146,7 @@ int main(int argc, char** argv) {
       {"restart_backlog", restart_backlog},
       {"sequence_wrap", sequence_wrap},
       {"switch_timer", switch_timer},
+      {"frame_time_after_switch", frame_time_after_switch},
       {"two_newer_streams", two_newer_streams},
       {"lower_stream", lower_stream},
       {"c1_old_stream_after_sync", c1_old_stream_after_sync},

@@ -986,15 +986,16 @@ of reset.
 
 Each reader also keeps the arrival of every datagram in its FIFO. The FIFO
 gives one ``rd_commit`` pulse for each commit that becomes readable, and the
-reader writes ``tick_count`` into a queue of two DP16KD (1,024 entries of 24
-bits) on each pulse. It reads the entry when it takes the first word of a
-datagram, at least three cycles after the entry was written, and the block
-RAM's output register holds the value as ``head_arrival`` until the next
-datagram starts. The FIFO holds at most 1,028 words (1,024 and the four of
-its output stage), so at most 171 datagrams of six or more words wait. A
-``mem_clk`` reset clears the queue together with the FIFO's read side, whose
-flush takes exactly the commits that gave no pulse. In simulation the reader
-stops on a datagram without an entry and on a queue overflow.
+reader writes ``tick_count`` into a queue of two DP16KD on each pulse. The
+queue holds 1,023 entries of 24 bits, addressed by a 10-bit LFSR. The reader
+reads the entry when it takes the first word of a datagram, at least three
+cycles after the entry was written, and the block RAM's output register holds
+the value as ``head_arrival`` until the next datagram starts. The FIFO holds
+at most 1,028 words (1,024 and the four of its output stage), so at most 171
+datagrams of six or more words wait. A ``mem_clk`` reset clears the queue
+together with the FIFO's read side, whose flush takes exactly the commits that
+gave no pulse. In simulation the reader stops on a datagram without an entry
+and on a queue overflow.
 
 A frame is timed from ``head_arrival`` of the datagrams that the front end
 accepts or drops as duplicates when they are last of their frame, and of the

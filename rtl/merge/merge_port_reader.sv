@@ -58,6 +58,13 @@ module merge_port_reader (
   // written, and the RAM output holds it until the next datagram starts.
   // The FIFO holds at most 1,028 words, so at most 171 datagrams of six or
   // more words are waiting.
+  //
+  // Both queue addresses step through the same 10-bit LFSR, which has 1,023
+  // states and needs one LUT instead of an incrementer.
+  function automatic logic [9:0] step(input logic [9:0] address);
+    return {address[8:0], address[9] ^ address[6]};
+  endfunction
+
   logic [9:0] arrival_write, arrival_read;
   logic       arrival_pop;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -68,11 +75,11 @@ module merge_port_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arrival_write <= '0;
-      arrival_read  <= '0;
+      arrival_write <= 10'd1;
+      arrival_read  <= 10'd1;
     end else begin
-      if (fifo_commit) arrival_write <= arrival_write + 1'b1;
-      if (arrival_pop) arrival_read  <= arrival_read + 1'b1;
+      if (fifo_commit) arrival_write <= step(arrival_write);
+      if (arrival_pop) arrival_read  <= step(arrival_read);
     end
   end
 
@@ -96,7 +103,7 @@ module merge_port_reader (
     if (!rst_n) begin
     end else if (arrival_pop && arrival_read == arrival_write) begin
       $fatal(1, "merge_port_reader: datagram started without an arrival time");
-    end else if (fifo_commit && arrival_write + 10'd1 == arrival_read) begin
+    end else if (fifo_commit && step(arrival_write) == arrival_read) begin
       $fatal(1, "merge_port_reader: arrival queue overflow");
     end
   end

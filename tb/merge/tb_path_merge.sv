@@ -9,6 +9,7 @@ module tb_path_merge;
   // DUT
   logic [1:0]  fifo_valid, fifo_ready;
   logic [35:0] fifo_data [2];
+  logic [1:0]  fifo_commit = 2'b00;
   logic [1:0]  port_reset = 2'b00, port_reset_ack;
   logic        tick = 1'b0;
   logic [23:0] tick_count = '0;
@@ -108,19 +109,36 @@ module tb_path_merge;
 
   // LINK MODELS
   // A link holds datagrams with their arrival cycle. Arrived ones form the
-  // FIFO that the merge reads, in order.
+  // FIFO that the merge reads, in order. As in the receive FIFO, each
+  // datagram gives one commit pulse, and its words can be read from two
+  // cycles after the pulse. Datagrams not yet pulsed are the last
+  // uncommitted ones of their link.
   typedef struct {
     int        arrival;
+    int        commit_cycle;
     datagram_t d;
   } flight_t;
 
   flight_t link [2][$];
   int      word_index [2] = '{0, 0};
+  int      uncommitted [2] = '{0, 0};
   bit      delivered [string];
 
   for (genvar p = 0; p < 2; p++) begin : fifo_model
-    assign fifo_valid[p] = link[p].size() != 0 && link[p][0].arrival <= cycle;
+    assign fifo_valid[p] = link[p].size() != 0 && link[p][0].arrival <= cycle &&
+                           link[p][0].commit_cycle >= 0 && link[p][0].commit_cycle + 2 <= cycle;
     assign fifo_data[p]  = link[p].size() != 0 ? link[p][0].d.words[word_index[p]] : '0;
+
+    always @(posedge clk) begin
+      int next;
+      fifo_commit[p] <= 1'b0;
+      next = link[p].size() - uncommitted[p];
+      if (rst_n && uncommitted[p] > 0 && link[p][next].arrival <= cycle) begin
+        link[p][next].commit_cycle = cycle;
+        uncommitted[p] = uncommitted[p] - 1;
+        fifo_commit[p] <= 1'b1;
+      end
+    end
 
     always @(posedge clk) begin
       if (fifo_valid[p] && fifo_ready[p]) begin
@@ -297,10 +315,12 @@ module tb_path_merge;
         if (port_reset[p]) drop = 1'b1;
         if (!drop) begin
           flight_t f;
+          f.commit_cycle = -1;
           f.arrival = cycle + (p == 0 ? skew_a : skew_b);
           if (p == 1 && burst_b >= 0) f.arrival = start + count * spacing + burst_b;
           f.d = d;
           link[p].push_back(f);
+          uncommitted[p] = uncommitted[p] + 1;
           if (!eofm) delivered[key(head_stream, head_sequence)] = 1'b1;
         end
       end
@@ -402,8 +422,10 @@ module tb_path_merge;
     // Port reset of B in mid-stream
     $display("scenario port reset");
     port_reset[1] = 1'b1;
-    while (link[1].size() != 0 && link[1][link[1].size() - 1].arrival > cycle)
+    while (link[1].size() != 0 && link[1][link[1].size() - 1].arrival > cycle) begin
       void'(link[1].pop_back());
+      uncommitted[1] = uncommitted[1] - 1;
+    end
     send_frame(4, 600, 0, 0);
     wait(port_reset_ack[1]);
     wait_idle(2000);
@@ -432,8 +454,10 @@ module tb_path_merge;
     wait_idle(2000);
     port_reset = 2'b11;
     for (int p = 0; p < 2; p++)
-      while (link[p].size() != 0 && link[p][link[p].size() - 1].arrival > cycle)
+      while (link[p].size() != 0 && link[p][link[p].size() - 1].arrival > cycle) begin
         void'(link[p].pop_back());
+        uncommitted[p] = uncommitted[p] - 1;
+      end
     wait_idle(5000);
     hold_release = 1'b0;
     wait(port_reset_ack == 2'b11);
@@ -470,6 +494,7 @@ module tb_path_merge;
         response_due.delete();
         for (int p = 0; p < 2; p++) begin
           while (link[p].size() != 0 && link[p][0].arrival <= cycle) void'(link[p].pop_front());
+          if (uncommitted[p] > link[p].size()) uncommitted[p] = link[p].size();
           word_index[p] = 0;
         end
         expect_valid = 1'b0;

@@ -64,7 +64,9 @@ int main(int argc, char** argv) {
   for (int round = 0; round < 4; round++) {
     uint32_t base = 1000 + 4000 * round;
     for (uint64_t cycle = 0; cycle < 6000; cycle++) {
-      if (cycle == 0 && round == 0)
+      // Each datagram's commit pulse comes a cycle before its words.
+      top->fifo_commit = (cycle == 0 && round == 0 ? 1 : 0) | (cycle == 2999 ? 3 : 0);
+      if (cycle == 1 && round == 0)
         for (uint64_t w : datagram(base, true, false, 64)) fifo[0].push_back(w);
       if (cycle == 3000) {
         int early = round % 2, late = 1 - round % 2;

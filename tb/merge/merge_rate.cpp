@@ -58,8 +58,12 @@ Result run(int length, int frames_per_count, uint64_t measure) {
   std::deque<std::pair<uint64_t, uint32_t>> releases;
   uint64_t cycle = 0;
 
+  // Every datagram gives one commit pulse, one a cycle, well before the
+  // reader reaches its words.
+  int uncommitted[2] = {0, 0};
   auto refill = [&](int p) {
     while (fifo[p].size() < 2048) {
+      uncommitted[p]++;
       uint32_t q = next_sequence[p]++;
       bool first = q % frames_per_count == 0;
       bool last = q % frames_per_count == static_cast<uint32_t>(frames_per_count - 1);
@@ -91,6 +95,12 @@ Result run(int length, int frames_per_count, uint64_t measure) {
       start_cycle = cycle;
     }
     for (int p = 0; p < 2; p++) refill(p);
+    top->fifo_commit = 0;
+    for (int p = 0; p < 2; p++)
+      if (uncommitted[p] > 0) {
+        uncommitted[p]--;
+        top->fifo_commit |= 1u << p;
+      }
     top->fifo_valid = 3;
     top->fifo_data[0] = fifo[0].front().first;
     top->fifo_data[1] = fifo[1].front().first;

@@ -837,6 +837,39 @@ void frame_time_after_switch(Bench& b) {
                                                        std::to_string(arrival));
 }
 
+void frame_time_earlier_copy(Bench& b) {
+  // The ring writer is held while A and then B receive one frame, so both
+  // FIFO heads wait on it. Once it runs, the ports take turns, and B's copy
+  // of the last datagram, which arrived 40 us after A's, is taken first. The
+  // frame is timed again from A's copy.
+  Head head;
+  head.sequence = 500;
+  head.frame = 3;
+  head.per_frame = 5;
+  auto frame = head.frame_datagrams();
+  b.ready_percent = 0;
+  uint64_t at = b.cycle + 100;
+  for (size_t i = 0; i < frame.size(); i++) b.send(0, at + i * 400, frame[i]);
+  uint64_t later = at + 40 * kMicrosecond;
+  for (size_t i = 0; i < frame.size(); i++) b.send(1, later + i * 400, frame[i]);
+  b.run_for(later + 30 * kMicrosecond - b.cycle);
+  b.ready_percent = 80;
+  Datagram e = head.eofm();
+  b.send(0, b.cycle + 100, e);
+  b.send(1, b.cycle + 100, e);
+  b.settle(2000 * kMicrosecond);
+  b.expect(all_data(b, 1, 500, 5), "earlier copy: frame not handed whole");
+  std::vector<uint32_t> ticks;
+  for (const auto& [cycle, time] : b.frame_times)
+    if (time.first == 3) ticks.push_back(time.second);
+  uint32_t arrival_a = static_cast<uint32_t>((at + 4 * 400) / kTickCycles);
+  b.expect(ticks.size() >= 2, "earlier copy: frame 3 reported " + std::to_string(ticks.size()) +
+                                  " times, so B's copy was not taken first");
+  b.expect(!ticks.empty() && ticks.back() >= arrival_a && ticks.back() <= arrival_a + 1,
+           "earlier copy: frame 3 last timed at tick " + std::to_string(ticks.empty() ? 0 : ticks.back()) +
+               ", A's copy arrived at tick " + std::to_string(arrival_a));
+}
+
 void two_newer_streams(Bench& b) {
   // The head restarts twice in quick succession. A carries stream 2 and
   // then stream 3, B misses stream 2 and shows stream 3 while the switch to
@@ -1147,6 +1180,7 @@ int main(int argc, char** argv) {
       {"sequence_wrap", sequence_wrap},
       {"switch_timer", switch_timer},
       {"frame_time_after_switch", frame_time_after_switch},
+      {"frame_time_earlier_copy", frame_time_earlier_copy},
       {"two_newer_streams", two_newer_streams},
       {"lower_stream", lower_stream},
       {"c1_old_stream_after_sync", c1_old_stream_after_sync},

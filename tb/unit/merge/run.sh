@@ -6,7 +6,7 @@ mkdir -p "$out"
 rtl="rtl/lib/block_ram.sv tb/models/ecp5_models.sv rtl/merge/merge_port_reader.sv rtl/merge/merge_ring_writer.sv
      rtl/merge/merge_tables.sv rtl/merge/path_merge.sv tb/merge/merge_window_check.sv"
 cases="clean_skew duplicates duplicates_held late_copies stall_unreleased loss_after_later frame_end_from_eofm stream_switch
-       switch_before_frame restart_backlog switch_timer frame_time_after_switch two_newer_streams lower_stream sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
+       switch_before_frame restart_backlog switch_timer frame_time_after_switch frame_time_earlier_copy two_newer_streams lower_stream sequence_wrap c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo
        c5_tag_forwarding port_reset_mid_stream"
 status=0
 
@@ -60,6 +60,8 @@ mutant mutant_duplicate 'assign accept       = accept_tests && !duplicate;' 'ass
 mutant mutant_waited 'assign waited_for = live | holds_data;' 'assign waited_for = live;' "c4_both_ports_reset c4_draining_fifo"
 mutant mutant_frame_time 'frame_time_tick  <= stage4.arrival;' 'frame_time_tick  <= tick_count;' \
   "frame_time_after_switch"
+mutant mutant_earlier 'if (stage4_first_time || stage4_earlier) begin' 'if (stage4_first_time) begin' \
+  "frame_time_earlier_copy"
 mutant mutant_release "                                              stage1_held || stage1_renumbered || renumbered;" \
   "                                              1'b0;" "stall_unreleased"
 

@@ -91,8 +91,9 @@ Open (known issues):
   routed.
 - Decoder regions (`constraints/floorplan.py`) could not be legalised at 96% fill, so the flow runs
   without region constraints (`runs/2026-12-21-pnr-b2475f1.rst`).
-- Out of context `path_merge` reaches 176.1 MHz and `frame_seq` 196.9 MHz against 200
-  (`runs/2026-12-21-out-of-context-late.rst`).
+- Out of context `path_merge` reaches 169.9 MHz with the arrival queues (176.1 before them, and 159.5
+  to 187.4 MHz across three seeds of either) and `frame_seq` 197.1 MHz against 200
+  (`runs/2026-12-22-frame-arrival-time.rst`, `runs/2026-12-21-out-of-context-late.rst`).
 - Listed misses of the top-level bench (`tb/top/known_misses.txt`): `dr01_drop_fifo_busy`,
   `skipped_frame_reuse` and `murphi_c3_always_second_link`. The first two were measured before the
   wider SRAM A path, when the decoders took 9 to 32% more cycles than the model and the ring drained

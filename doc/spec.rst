@@ -2356,8 +2356,9 @@ Frame times and the 45 ms limit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Reports from ``path_merge`` go into a 16-entry queue (one LUT-RAM word deep
-per bit), one entry for every frame whose last datagram has been seen and
-that has not been shown or skipped. The ring holds 1,024 datagrams, so the
+per bit), one entry for every report of a frame that has not been shown or
+skipped. A frame has a second entry only when a copy that arrived earlier was
+taken later, which needs both links. The ring holds 1,024 datagrams, so the
 queue fills only when frames of fewer than 64 datagrams wait. A 1,536-line
 frame has more than 300, and the bench's held-decoder cases queue at most 13. While the back frame has
 no time, reports older than it (serial 16-bit comparison) are dropped and a

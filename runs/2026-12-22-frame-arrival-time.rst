@@ -47,7 +47,7 @@ up to 22 MHz between seeds, more than any difference between the versions.
    :header-rows: 1
 
    * - Run
-     - main (d73edb4)
+     - main (d73edb4), or the named planted fault
      - this branch
    * - ``path_merge`` out of context, default seed, seed 2, seed 3
      - 176.09, 159.46, 181.98 MHz
@@ -100,8 +100,8 @@ Not checked
   were run.
 - No place and route of the whole design was run, so the four extra DP16KD
   are not in a routed figure, and ``flow/crossings.py`` was not run on a
-  routed netlist. ``rd_commit`` adds no
-  crossing, because it is taken from the handshake's ``mem_clk`` register.
+  routed netlist. ``rd_commit`` adds no crossing, because it is taken from the
+  handshake's ``mem_clk`` register.
 - The handshake bound of 8 ``rx_x_clk`` and 11 ``mem_clk`` cycles comes from
   reading the RTL and was not measured. The library bench checks the pulse
   count, not the delay.

@@ -91,7 +91,23 @@ flow-test`` pass, and ``tb_path_merge``, ``tb/merge/hazard.sh`` and
 (``dr08_gaps_and_bursts``, ``dr07_dense_last_tile``, ``burst_ring_full``,
 ``short_corruption`` and ``short_reset_rx_a``) pass on bench seed 11 with the
 incrementer addresses, and ``restart_one_link_latency`` passes on seed 12 with
-the LFSR addresses. The scenario comes from the branch that adds it.
+the LFSR addresses, and all five CI scenarios pass again on bench seed 13
+with the LFSR addresses. The scenario comes from the branch that adds it.
+
+With the later state of that branch applied on top of this one, its
+expectation checks of ``restart_one_link_latency`` pass on bench seed 14::
+
+    frame shown 1: line 0 at 7641.109 us, ..., latency 667, last datagram to line 0 667
+
+Its limit run of the video pair bench at ``VID_HTOTAL`` 1,953 passes on this
+``frame_seq``::
+
+    aged frames: 3 shown, 27 skipped, longest line 0 44960141.1 ns after the datagram
+    1 passed, 0 failed
+    video-test: the limit run passes, take it off tb/unit/known_misses.txt
+
+The last line fails the stage only because that branch lists the run as a
+miss, which this branch does not carry.
 
 Not checked
 -----------
@@ -108,4 +124,3 @@ Not checked
 - The repeated report runs in the merge unit case ``frame_time_earlier_copy``,
   but no bench sends ``frame_seq`` a second report of a frame that already has
   its time.
-- The unit test of the guard at ``VID_HTOTAL`` 1,953 was not available to run.

@@ -54,6 +54,25 @@ int short_burst_frames(const Context& context) {
     return context.profile.width * context.profile.height >= 1536 * 1536 ? 3 : 30;
 }
 
+j2k::Image flat_image(const Context& context, uint16_t level) {
+    j2k::Image image;
+    image.width = context.profile.width;
+    image.height = context.profile.height;
+    image.pixels.assign(size_t(image.width) * size_t(image.height), level);
+    return image;
+}
+
+// Uniform 12-bit noise, which the coder cannot compress
+j2k::Image random_image(const Context& context, int frame) {
+    j2k::Image image;
+    image.width = context.profile.width;
+    image.height = context.profile.height;
+    image.pixels.resize(size_t(image.width) * size_t(image.height));
+    for (size_t i = 0; i < image.pixels.size(); ++i)
+        image.pixels[i] = uint16_t(mix(context.seed * 977 + uint64_t(frame) * 0x100000000ull + i) & 0xFFF);
+    return image;
+}
+
 std::vector<Scenario> make_catalogue() {
     std::vector<Scenario> list;
 
@@ -709,6 +728,113 @@ std::vector<Scenario> make_catalogue() {
                         c.finish();
                     }});
 
+    // HEAD RESTARTS AND BURSTS
+    list.push_back({"restart_twice_skewed",
+                    "Frame 1 on both links, then two head restarts 300 us later: stream 0x22 sends a flat frame 10 "
+                    "and its end-of-frame message on link B only, and stream 0x23 sends frame 20 on both links with "
+                    "link A 60 us behind. Every datagram of frame 20 reaches both ports, so it must come out clean "
+                    "with no datagram lost and no receive FIFO overflow.",
+                    "", 256, 256, [](Context& c) {
+                        c.frames = 1;
+                        c.begin(0x21, 1000);
+                        c.channels[0].skew_ns = 60 * us;
+                        c.burst(1, 0);
+
+                        const int64_t first_restart = c.last_send_ns + 300 * us;
+                        c.builder->restart_head(0x22, 40000);
+                        c.add(flat_image(c, 700), 10, first_restart, 0);
+                        const int64_t second_restart = c.last_send_ns + 2 * 1538 * transport::byte_ns;
+                        c.impairments[0].quiet.push_back({first_restart, second_restart});
+
+                        c.builder->restart_head(0x23, 80000);
+                        c.burst(20, second_restart);
+                        c.finish();
+                    }});
+
+    list.push_back({"restart_during_decode",
+                    "Four decoders. Frame 0 of stream 0x21 at line rate, then frame 1 cut after four datagrams "
+                    "by a head restart. Stream 0x22 starts from a new sequence number with frames 5 and 6 while "
+                    "the decoders still work on stream 0x21, link B 20 us behind. Frame 5 must come out clean, "
+                    "with no datagram lost and no receive FIFO overflow.",
+                    "Needs the four-decoder bench build (make bench-four).", 256, 256, [](Context& c) {
+                        c.frames = 2;
+                        c.config.decoders = 4;
+                        c.begin(0x21, 3000);
+                        c.channels[1].skew_ns = 20 * us;
+                        c.burst(0, 0);
+                        c.builder->add_frame(c.image(1), 1, c.last_send_ns + 100 * us, 0, {}, 4);
+
+                        c.builder->restart_head(0x22, uint32_t(mix(c.seed) >> 40));
+                        const int64_t restart = c.builder->sends().back().time_ns + 200 * us;
+                        c.burst(5, restart);
+                        c.burst(6, c.last_send_ns + 300 * us);
+                        c.finish();
+                    }});
+
+    list.push_back({"four_decoder_frame",
+                    "Four decoders. One clean frame of 19 code-blocks at line rate, so the dispatcher must hand "
+                    "the fifth and later blocks to the four decoders that exist.",
+                    "Needs the four-decoder bench build (make bench-four).", 256, 256, [](Context& c) {
+                        c.frames = 1;
+                        c.config.decoders = 4;
+                        c.begin();
+                        c.burst(0, 0);
+                        c.finish();
+                    }});
+
+    list.push_back({"burst_both_links_skew",
+                    "Frames 1 to 4 of random content, each at line rate on both links, 100 to 500 us apart, with "
+                    "link B 80 us behind. Now and then a datagram has a bad FCS or is missing on one link, and "
+                    "four datagrams of frames 1 to 3 are lost on both. Exactly those four are lost, no receive "
+                    "FIFO overflows, and frame 4 comes out clean.",
+                    "", 256, 256, [](Context& c) {
+                        c.frames = 4;
+                        c.begin(0x21, 2000);
+                        c.channels[1].skew_ns = 80 * us;
+                        int64_t start = 0;
+                        const int64_t gaps[3] = {100 * us, 500 * us, 300 * us};
+                        for (int f = 1; f <= 4; ++f) {
+                            c.add(random_image(c, f), f, start, 0);
+                            if (f < 4) start = c.last_send_ns + gaps[f - 1];
+                        }
+
+                        // One-sided faults on about one datagram in eight
+                        const uint32_t first = c.layout(1).first_sequence;
+                        const uint32_t end = c.last_sequence(4) + 1;
+                        for (uint32_t s = first; s != end; ++s) {
+                            const double roll = draw(c.seed, s, 0, 7);
+                            const int link = draw(c.seed, s, 1, 7) < 0.5 ? 0 : 1;
+                            if (roll < 0.07) c.impairments[size_t(link)].drop.insert(s);
+                            else if (roll < 0.12) c.impairments[size_t(link)].corrupt_fcs.insert(s);
+                        }
+
+                        const uint32_t both[4] = {c.layout(1).first_sequence + 9, c.layout(2).first_sequence + 20,
+                                                  c.layout(3).first_sequence + 7, c.layout(3).first_sequence + 40};
+                        for (uint32_t s : both)
+                            for (int link = 0; link < 2; ++link) {
+                                c.impairments[size_t(link)].corrupt_fcs.erase(s);
+                                c.impairments[size_t(link)].drop.insert(s);
+                            }
+                        c.finish();
+                    }});
+
+    list.push_back({"restart_one_link_latency",
+                    "Frame 0 on both links, then a head restart. Stream 0x22 sends frame 1, a single datagram, "
+                    "and its end-of-frame message on link A only, while link B stays up and silent until the "
+                    "message repeat 1 ms later. The latency of frame 1 counts from the end of its datagram on "
+                    "link A, not from the time the merge takes it.",
+                    "", 256, 256, [](Context& c) {
+                        c.frames = 1;
+                        c.begin(0x21, 6000);
+                        c.burst(0, 0);
+
+                        const int64_t restart = c.last_send_ns + 300 * us;
+                        c.builder->restart_head(0x22, 500);
+                        c.add(flat_image(c, 900), 1, restart, 300 * us);
+                        c.impairments[1].quiet.push_back({restart, restart + 500 * us});
+                        c.finish();
+                    }});
+
     return list;
 }
 
@@ -788,6 +914,8 @@ void apply_impairments(Context& context) {
         context.channels[size_t(link)].action = [impairment, seed, link](const transport::Send& send, size_t) {
             const transport::Header& header = send.datagram.header;
             const bool message = header.flags & transport::flag_end_of_frame;
+            for (const auto& [start, end] : impairment.quiet)
+                if (send.time_ns >= start && send.time_ns < end) return transport::Action::drop;
             if (!message) {
                 if (impairment.drop.count(header.sequence)) return transport::Action::drop;
                 if (impairment.corrupt_payload.count(header.sequence)) return transport::Action::corrupt_payload;

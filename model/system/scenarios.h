@@ -5,6 +5,7 @@
 #include <memory>
 #include <set>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "../scenes/scene.h"
@@ -21,6 +22,7 @@ struct Impairment {
     double fcs_rate = 0.0;
     double payload_rate = 0.0;
     bool spare_messages = true;  // random impairments skip end-of-frame messages
+    std::vector<std::pair<int64_t, int64_t>> quiet;  // head send times that this link does not carry, link up
 };
 
 struct Context {

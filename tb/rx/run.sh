@@ -13,6 +13,18 @@ vvp -n "$out/link_state" > "$out/link_state.log"
 tail -n 2 "$out/link_state.log"
 grep -q '^PASS tb_link_state$' "$out/link_state.log"
 
+# PHY holds and soft resets, which a listed miss may fail
+vvp -n "$out/link_state" +holds > "$out/link_state_holds.log"
+grep -E '^(ERROR|PASS|FAIL)' "$out/link_state_holds.log"
+listed=no
+sed 's/ *#.*//' tb/unit/known_misses.txt | grep -qxF 'rx-test link_state holds' && listed=yes
+if grep -q '^PASS tb_link_state holds$' "$out/link_state_holds.log"; then
+  [ $listed = no ] || { echo "rx-test: link_state holds passes, take it off tb/unit/known_misses.txt"; exit 1; }
+else
+  [ $listed = yes ] || exit 1
+  echo "KNOWN MISS rx-test link_state holds"
+fi
+
 # Receive port
 verilator --binary --timing -Wno-fatal -O2 -j 3 --top-module tb_rx_port -Mdir "$out/rx_port" \
   rtl/rx/rx_crc_pkg.sv rtl/rx/rgmii_rx.sv rtl/rx/mac_rx.sv rtl/rx/ip_udp_filter.sv \

@@ -31,11 +31,12 @@ module tb_link_state;
   logic model_link = 1'b0;
   int   request_age = 0;
   int   quiet_age = 0;
+  logic direct = 1'b0;            // the test drives port_in_reset and the link itself
 
   assign link_up = model_link && !async_drop;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !direct) begin
       if (link_down || soft_request || !clock_alive) begin
         request_age <= request_age + 1;
         quiet_age   <= 0;
@@ -89,6 +90,72 @@ module tb_link_state;
     cycles(120);
   endtask
 
+  // PHY_CONTROL holds the PHY for 24 us. The hold reaches port_in_reset after
+  // 4 cycles, and the PHY drops its in-band link on its own, offset cycles
+  // from that (negative when first). Its clock keeps running, and it links
+  // again 5 us after the release.
+  task automatic phy_hold(input int offset);
+    direct = 1'b1;
+    phy_reset = 1'b1;
+    cycles(4 + (offset < 0 ? offset : 0));
+    if (offset < 0) begin
+      model_link = 1'b0;
+      cycles(-offset);
+    end
+    port_in_reset = 1'b1;
+    if (offset >= 0) begin
+      cycles(offset);
+      model_link = 1'b0;
+    end
+    cycles(2250 - 4 - (offset > 0 ? offset : 0));
+    phy_reset = 1'b0;
+    cycles(40);
+    port_in_reset = 1'b0;
+    cycles(429);
+    model_link = 1'b1;
+    direct = 1'b0;
+    cycles(120);
+  endtask
+
+  // SOFT_RESET of the port with link_up falling offset cycles after
+  // port_in_reset rises (negative when it falls first). Both synchronizers
+  // run from other clocks, so either edge can be seen first.
+  task automatic soft_reset_edges(input int offset);
+    direct = 1'b1;
+    if (offset < 0) begin
+      model_link = 1'b0;
+      cycles(-offset);
+    end
+    port_in_reset = 1'b1;
+    if (offset >= 0) begin
+      cycles(offset);
+      model_link = 1'b0;
+    end
+    cycles(40);
+    port_in_reset = 1'b0;
+    cycles(8);
+    model_link = 1'b1;
+    direct = 1'b0;
+    cycles(120);
+  endtask
+
+  // Each case alone, so that one miscount does not move the others.
+  task automatic holds();
+    int baseline;
+    for (int offset = -3; offset <= 2; offset++) begin
+      baseline = link_drops;
+      phy_hold(offset);
+      expect_drops($sformatf("PHY held 24 us, link lost %0d cycles from port_in_reset", offset), baseline);
+    end
+    for (int offset = -2; offset <= 2; offset++) begin
+      baseline = link_drops;
+      soft_reset_edges(offset);
+      expect_drops($sformatf("SOFT_RESET, link_up falls %0d cycles from port_in_reset", offset), baseline);
+    end
+    if (errors == 0 && cases == 12) $display("PASS tb_link_state holds");
+    else $display("FAIL tb_link_state holds: %0d errors in %0d cases", errors, cases);
+  endtask
+
   // LINK DOWN PULSE
   int link_down_cycles = 0;
   always @(posedge clk) if (rst_n && port_enable && !phy_reset && link_down) link_down_cycles++;
@@ -105,6 +172,10 @@ module tb_link_state;
     if (!link_up || !link_live) begin
       $display("ERROR link not live after the start");
       errors++;
+    end
+    if ($test$plusargs("holds")) begin
+      holds();
+      $finish;
     end
 
     // IN-BAND LINK LOSS

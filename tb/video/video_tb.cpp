@@ -17,8 +17,10 @@ namespace {
 std::mt19937_64 rng(2024);
 int uniform(int lo, int hi) { return std::uniform_int_distribution<int>(lo, hi)(rng); }
 
-constexpr uint64_t kMemPs = 6667;     // 150 MHz
-constexpr uint64_t kPixPs = 12800;    // 78.125 MHz
+// Time units are ps, or thirds of a ps in the limit run, where 150 MHz must be exact.
+uint64_t kMemPs = 6667;               // 150 MHz
+uint64_t kPixPs = 12800;              // 78.125 MHz
+uint64_t kUnitsPerNs = 1000;
 int kTickCycles = 100;                // mem cycles per time tick, time runs about 15 times fast
 int kHtotal = 600;
 constexpr int kVblank = 23;
@@ -54,6 +56,7 @@ struct FramePlan {
     bool report = true;         // false: no frame time is sent, the unit times it at completion
     int tile_delay;             // mem cycles per tile write
     int deliver;                // tiles delivered, fewer than wide*high cuts the frame
+    uint64_t written_at = 0;    // mem cycle of the last tile_written, when set
     std::vector<Tile> tiles;
     // Filled in as the bench runs
     uint32_t stamp = 0;
@@ -67,6 +70,7 @@ struct Shown {
     bool degraded;
     int damaged_tiles;
     uint64_t mem_cycle;
+    uint64_t line0_time;
 };
 
 struct Bench {
@@ -104,6 +108,8 @@ struct Bench {
     int blank_lines = 1000;
     int blank_index = 0;
     uint32_t line0_tick = 0;
+    uint64_t line0_time = 0;
+    uint64_t last_hsync_rise = 0;   // pix cycle
     std::vector<Shown> shown;
     int last_shown = -1;
     int skipped_expected_count = 0;
@@ -119,7 +125,8 @@ struct Bench {
             if (q.stamped && q.number > last_shown) reset_affected.insert(q.number);
     }
 
-    uint32_t tick() const { return uint32_t(mem_cycle / kTickCycles) & 0xFFFFFF; }
+    uint64_t tick_shift = 0;  // moves the tick edges against the raster, only between frames
+    uint32_t tick() const { return uint32_t((mem_cycle + tick_shift) / kTickCycles) & 0xFFFFFF; }
 
     void fail(const std::string& what) {
         if (failures < 30) std::printf("FAIL mem %llu pix %llu: %s\n", (unsigned long long)mem_cycle,
@@ -250,7 +257,7 @@ struct Bench {
                         sram[base + (ty * 256 + y) * 516 + tx * 86 + w] = word;
                     }
                 stub = WRITING;
-                stub_until = mem_cycle + f.tile_delay;
+                stub_until = std::max(mem_cycle + f.tile_delay, f.written_at);
             }
         }
         if (t->sent_valid && getenv("VIDEO_TB_VERBOSE"))
@@ -365,7 +372,7 @@ struct Bench {
         if (field(14) != int(crc & 0xFFFFFF) || field(15) != int(crc >> 24)) fail("trailer CRC");
         for (int i = 32; i < width; ++i)
             if (tr[i]) { fail("trailer word past the CRC"); break; }
-        shown.push_back({number, latency, damage != 0, __builtin_popcountll(damage), mem_cycle});
+        shown.push_back({number, latency, damage != 0, __builtin_popcountll(damage), mem_cycle, line0_time});
         last_shown = number;
     }
 
@@ -390,6 +397,7 @@ struct Bench {
                 end_line();
             }
             hsync_rise = int64_t(pix_cycle);
+            last_hsync_rise = pix_cycle;
         }
         if (!hs && last_hsync && hsync_rise >= 0 && int64_t(pix_cycle) - hsync_rise != 32)
             fail("HSYNC width");
@@ -397,7 +405,10 @@ struct Bench {
         if (hsync_rise >= 0) {
             const int64_t offset = int64_t(pix_cycle) - hsync_rise;   // 48 is clock 0 of the next line
             if (t->vid_de) {
-                if (frame_lines.empty() && !line_has_de) line0_tick = tick();
+                if (frame_lines.empty() && !line_has_de) {
+                    line0_tick = tick();
+                    line0_time = now_ps - kPixPs;   // DE is a register, set at the previous edge
+                }
                 if (offset < 48) fail("DE before line start");
                 line_has_de = true;
                 line_words.push_back(t->vid_data);
@@ -450,10 +461,145 @@ FramePlan make_plan(int number, int wide, int high, uint64_t ready) {
     return f;
 }
 
+// LATENCY LIMIT AT VID_HTOTAL 1,953
+// Ticks and clocks run at their real rates here. Each frame is one tile, and
+// its last tile_written is placed at a chosen mem cycle against the next line
+// end of the idle raster. The tick edges are moved between frames so that one
+// falls a chosen number of cycles before that write.
+struct LimitTrial {
+    int phase;          // mem cycles from the write to the target line end, negative after it
+    int after_edge;     // mem cycles from the tick edge to the write
+    int age;            // ticks from the datagram to that edge, 0 for a young frame
+    bool shown = false;
+    bool skipped = false;
+    bool long_start = false;   // line 0 two line ends after the target, not one
+    double latency_ns = 0;     // arrival to line 0
+    int trailer_latency = 0;
+};
+
+int run_limit(Vvideo_pair* top) {
+    kHtotal = 1953;
+    kTickCycles = 1500;
+    kMemPs = 20000;
+    kPixPs = 38400;
+    kUnitsPerNs = 3000;
+    const uint64_t limit_units = 45000000ull * kUnitsPerNs;
+    Bench b(top);
+    top->cfg_htotal = kHtotal;
+    top->cfg_vblank = kVblank;
+    top->mem_rst_n = 0;
+    top->pix_rst_n = 0;
+    top->time_valid = 0;
+    top->eval();
+    b.mem_reset_at = 0;
+    b.run(200000);
+
+    int number = 300;
+    auto attempt = [&](LimitTrial trial) {
+        // Target line end, far enough ahead for the tile and for blanking
+        const uint64_t ahead = (b.mem_cycle + 155000) * kMemPs;
+        uint64_t end_cycle = b.last_hsync_rise;
+        while (kPixPs / 3 + end_cycle * kPixPs < ahead) end_cycle += kHtotal;
+        const uint64_t target = kPixPs / 3 + end_cycle * kPixPs;
+        const uint64_t write = uint64_t(int64_t(target) - int64_t(trial.phase) * int64_t(kMemPs)) / kMemPs;
+
+        FramePlan f = make_plan(number++, 1, 1, b.mem_cycle + 100);
+        f.tile_delay = 100;
+        f.written_at = write;
+        int64_t arrival = 0;
+        if (trial.age) {
+            const uint64_t edge = write - uint64_t(trial.after_edge);
+            b.tick_shift += (kTickCycles - (edge + b.tick_shift) % kTickCycles) % kTickCycles;
+            const int64_t tick = int64_t((edge + b.tick_shift) / kTickCycles);
+            const int64_t ready_tick = int64_t((f.ready_cycle + b.tick_shift) / kTickCycles);
+            f.stamp_offset = int(tick - trial.age - ready_tick);
+            // The datagram ends one unit after the edge of its tick
+            arrival = ((tick - trial.age) * kTickCycles - int64_t(b.tick_shift)) * int64_t(kMemPs) + 1;
+        }
+        b.plans.push_back(f);
+
+        const size_t shown_before = b.shown.size();
+        const uint32_t skipped_before = top->frames_skipped;
+        const uint64_t give_up = b.mem_cycle + 3000000;
+        while (b.shown.size() == shown_before && top->frames_skipped == skipped_before && b.mem_cycle < give_up)
+            b.run(b.mem_cycle + 500);
+        if (b.shown.size() > shown_before) {
+            const Shown& got = b.shown.back();
+            trial.shown = true;
+            trial.trailer_latency = got.latency;
+            trial.long_start = got.line0_time > target + kHtotal * kPixPs * 3 / 2;
+            trial.latency_ns = (double(got.line0_time) - double(arrival)) / double(kUnitsPerNs);
+            if (trial.age && int64_t(got.line0_time) - arrival > int64_t(limit_units))
+                b.fail("frame " + std::to_string(f.number) + " line 0 " + std::to_string(trial.latency_ns) +
+                       " ns after its last datagram");
+        } else if (top->frames_skipped != skipped_before) {
+            trial.skipped = true;
+            b.run(b.mem_cycle + 20000);
+        } else {
+            b.fail("frame " + std::to_string(f.number) + " neither shown nor skipped");
+        }
+        if (trial.age)
+            std::printf("  frame %d: age %d ticks, write %d cycles before a line end, %d after a tick edge, %s",
+                        f.number, trial.age, trial.phase, trial.after_edge, trial.shown ? "shown" : "skipped");
+        else
+            std::printf("  frame %d: write %d cycles before a line end, line 0 %s", f.number, trial.phase,
+                        trial.long_start ? "two line ends later" : "at the next line end but one");
+        if (trial.age && trial.shown)
+            std::printf(", trailer latency %d, line 0 %.1f ns after the datagram", trial.trailer_latency,
+                        trial.latency_ns);
+        std::printf("\n");
+        return trial;
+    };
+
+    // STARTING POINT OF LINE 0
+    // Young frames find the latest write that still makes line 0 two line
+    // ends away, where the wait from the swap to line 0 is longest.
+    // The target is taken from HSYNC, so the line end of video_out lies a
+    // fixed distance after it. The span tried is shorter than a line.
+    int early = -1500, late = 1500;
+    const bool early_long = attempt({early, 0, 0}).long_start;
+    const bool late_long = attempt({late, 0, 0}).long_start;
+    if (!early_long || late_long) {
+        b.fail("line 0 does not move to the later line end between the writes tried");
+    } else {
+        while (late - early > 1) {
+            const int middle = (early + late) / 2;
+            if (attempt({middle, 0, 0}).long_start) early = middle;
+            else late = middle;
+        }
+    }
+    std::printf("latest write with the long start: %d cycles before the line end\n", early);
+
+    // AGED FRAMES AT THE LIMIT
+    // Frames that reach 4,495 ticks at the edge come right at the limit. A
+    // few ticks younger they are shown under any guard of up to 9 ticks, so
+    // the sweep always straddles the limit.
+    int shown = 0, skipped = 0;
+    double worst = 0;
+    auto count = [&](const LimitTrial& trial) {
+        shown += trial.shown;
+        skipped += trial.skipped;
+        if (trial.shown) worst = std::max(worst, trial.latency_ns);
+    };
+    for (int phase = early; phase >= early - 2; --phase) {
+        count(attempt({phase, 0, 4491}));
+        for (int after_edge = -2; after_edge <= 6; ++after_edge) count(attempt({phase, after_edge, 4495}));
+    }
+    std::printf("aged frames: %d shown, %d skipped, longest line 0 %.1f ns after the datagram\n", shown, skipped,
+                worst);
+    if (shown == 0 || skipped == 0) b.fail("the aged frames did not straddle the limit");
+
+    const bool ok = b.failures == 0;
+    std::printf("%d passed, %d failed\n", ok ? 1 : 0, ok ? 0 : 1);
+    delete top;
+    return ok ? 0 : 1;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
+    if (argc > 1 && std::string(argv[argc - 1]) == "limit") return run_limit(new Vvideo_pair);
     // Full-width lines: 1536 x 256 frames at 1,600 clocks per line.
     const bool wide = argc > 1 && std::string(argv[argc - 1]) == "wide";
     if (wide) {

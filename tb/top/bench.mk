@@ -11,9 +11,9 @@ BENCH_VFLAGS   := --cc --exe --build -j $(BENCH_BUILD_JOBS) -O3 --no-timing --ti
                   -Wno-ASSIGNDLY --top-module receiver_top -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb/top"
 
 .PHONY: bench-build bench-test bench-all bench-full bench-selftest bench-coverage bench-xcheck bench-gate \
-        bench-unit-t1
+        bench-unit-t1 bench-four
 
-FULL_STAGES += bench-all bench-coverage bench-gate
+FULL_STAGES += bench-all bench-four bench-coverage bench-gate
 
 # The platform's EHXPLLL model is left out, and tb/top/bench_pll.sv takes its
 # place so that the harness drives the PLL outputs.
@@ -58,6 +58,18 @@ bench-all: $(BENCH_BUILD)/obj/bench $(BENCH_VECTORS)/scenarios.txt
 	python3 tb/top/run_bench.py --bench $(BENCH_BUILD)/obj/bench --vectors $(BENCH_VECTORS) \
 	  --jobs $(BENCH_JOBS) --seed $(BENCH_SEED) --timeout 7200 --accept tb/top/known_misses.txt \
 	  --log $(BENCH_BUILD)/runs-all
+
+# FOUR-DECODER BENCH
+# The DECODER_COUNT 4 build of the diagnostic place and route, with its own
+# scenario list and known misses. The harness binds only the decoders built.
+$(BENCH_BUILD)/four/bench: $(BENCH_RTL) $(BENCH_SOURCES) tb/top/bench.vlt tb/top/bench_pll.sv \
+                           $(BENCH_BUILD)/ecp5_models_bench.sv
+	$(call bench_verilate,$(BENCH_BUILD)/four,-GDECODER_COUNT=4 -CFLAGS -DBENCH_DECODERS=4)
+
+bench-four: $(BENCH_BUILD)/four/bench $(BENCH_VECTORS)/scenarios.txt
+	python3 tb/top/run_bench.py --bench $(BENCH_BUILD)/four/bench --vectors $(BENCH_VECTORS) \
+	  --names tb/top/scenarios_four.txt --jobs $(BENCH_JOBS) --seed $(BENCH_SEED) --timeout 3600 \
+	  --accept tb/top/known_misses_four.txt --log $(BENCH_BUILD)/runs-four
 
 # FULL-SIZE RUNS
 # Outside CI. The model's decoder cycles of each scenario are written next to

@@ -230,6 +230,7 @@ struct ScenarioNote {
   int height = 0;
   int frames_sent = 0;
   bool by_number = false;
+  int decoders = 16;  // DECODER_COUNT of the bench build
   Time end = 0;
 };
 
@@ -248,6 +249,7 @@ inline ScenarioNote read_scenario_note(const std::string& path) {
       char x = 0;
       have_size = static_cast<bool>(words >> note.width >> x >> note.height) && x == 'x';
     } else if (key == "frames_sent") words >> note.frames_sent;
+    else if (key == "decoders" && !(words >> note.decoders)) throw std::runtime_error(path + ": bad decoders line");
     else if (key == "match") {
       std::string mode;
       words >> mode;

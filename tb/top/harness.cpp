@@ -45,7 +45,13 @@ constexpr Time kBoardResetLength = 2000000;
 constexpr Time kMemHalfPeriod = 3400;
 constexpr unsigned kStatusRegister = 0x03;
 constexpr unsigned kSoftResetRegister = 0x02;
-constexpr int kDecoders = 16;
+#ifndef BENCH_DECODERS
+#define BENCH_DECODERS 16
+#endif
+#if BENCH_DECODERS != 16 && BENCH_DECODERS != 4
+#error "the harness binds the decoder nets of 4 or 16 decoders only"
+#endif
+constexpr int kDecoders = BENCH_DECODERS;  // DECODER_COUNT of the build
 constexpr unsigned kBridgeOrder = 32;     // requests in flight through each SRAM A bridge (SRAM_A_ORDER)
 constexpr uint64_t kFrameBudget = 40000000;  // 80% of 16 decoders x 93.75 MHz x 33.3 ms
 
@@ -149,6 +155,10 @@ class Bench {
     checker_.reset(new VideoChecker(expected_, note_.by_number || board_reset_ != kNever, board_reset_ != kNever));
     spi_.reset(new SpiMaster(kSpiHalf));
     dr12_ = name_.rfind("dr12_", 0) == 0;
+    if (note_.decoders != kDecoders)
+      throw std::runtime_error("the scenario needs a bench of " + std::to_string(note_.decoders) +
+                               " decoders, this one has " + std::to_string(kDecoders));
+    for (const Trace* trace : {&a, &b}) note_last_datagrams(*trace);
 #ifndef BENCH_GATE
     connect_decoder_nets();
 #endif
@@ -330,6 +340,7 @@ class Bench {
            static_cast<unsigned long long>(polls_judged_), static_cast<unsigned long long>(ring_flips_),
            static_cast<unsigned long long>(hold_changes_));
     print_decoder_cycles();
+    print_frames_shown();
     if (options_.merge_profile_ms > 0.0) {
       print_merge_window(merge_window_, merge_window_start_);
       MergeWindow total = merge_total_;
@@ -419,9 +430,11 @@ class Bench {
   valid_value_[d] = &root->DECODER_FIELD(d, job_valid__VforceVal);       \
   valid_seen_[d] = &root->DECODER_FIELD(d, job_valid__VforceRd);
     BIND_DECODER(0) BIND_DECODER(1) BIND_DECODER(2) BIND_DECODER(3)
+#if BENCH_DECODERS > 4
     BIND_DECODER(4) BIND_DECODER(5) BIND_DECODER(6) BIND_DECODER(7)
     BIND_DECODER(8) BIND_DECODER(9) BIND_DECODER(10) BIND_DECODER(11)
     BIND_DECODER(12) BIND_DECODER(13) BIND_DECODER(14) BIND_DECODER(15)
+#endif
 #undef BIND_DECODER
 #endif
   }
@@ -652,8 +665,11 @@ class Bench {
                       &root->DECODER_FIELD(d, a_rsp_valid),   &root->DECODER_FIELD(d, outstanding_a_q), \
                       &root->DECODER_FIELD(d, u_fetch__DOT__issue), &root->DECODER_FIELD(d, b_rsp_valid), \
                       &root->DECODER_FIELD(d, u_fetch__DOT__head_valid_q)};
-    CONNECT(0) CONNECT(1) CONNECT(2) CONNECT(3) CONNECT(4) CONNECT(5) CONNECT(6) CONNECT(7)
+    CONNECT(0) CONNECT(1) CONNECT(2) CONNECT(3)
+#if BENCH_DECODERS > 4
+    CONNECT(4) CONNECT(5) CONNECT(6) CONNECT(7)
     CONNECT(8) CONNECT(9) CONNECT(10) CONNECT(11) CONNECT(12) CONNECT(13) CONNECT(14) CONNECT(15)
+#endif
 #undef CONNECT
     path_nets_.port_valid = &root->receiver_top__DOT__a_req_valid;
     path_nets_.port_ready = &root->receiver_top__DOT__a_req_ready;
@@ -698,6 +714,7 @@ class Bench {
       return;
     }
     check_handoffs();
+    check_idle_slots();
     previous_ = sample_;
 
     // BLOCK AND TILE EVENTS
@@ -767,6 +784,16 @@ class Bench {
       if (dones_withdrawn >> d & 1) fail("done offer" + where + " withdrawn before done_ready");
       if (stray_acks >> d & 1) fail("done_ready" + where + " without a done offered");
     }
+  }
+
+  // A job offered to a slot without a decoder is never taken, and the
+  // dispatcher then stops, so the first offer fails the run.
+  void check_idle_slots() {
+    uint32_t idle_offers = sample_.offer >> kDecoders;
+    if (!idle_offers || idle_slot_offered_) return;
+    idle_slot_offered_ = true;
+    fail("job offered to slot " + std::to_string(kDecoders + __builtin_ctz(idle_offers)) + " at " +
+         format_time(now_) + ", which has no decoder");
   }
 
   // A bench that read no handshake would print zero cycles as a result.
@@ -896,7 +923,41 @@ class Bench {
   }
 
   void collect_frames() {
-    for (const CapturedFrame& frame : capture_->take_frames()) checker_->check(frame);
+    for (const CapturedFrame& frame : capture_->take_frames()) {
+      checker_->check(frame);
+      if (!frame.cut && frame.lines.back().size() >= 32) frames_shown_.push_back({frame.start, frame.lines.back()});
+    }
+  }
+
+  // FRAMES SHOWN
+  // The end of each frame's last datagram on the wire, first copy of either
+  // link, gives the start of the latency that its trailer must report.
+  void note_last_datagrams(const Trace& trace) {
+    for (const TraceEvent& event : trace.events) {
+      if (event.kind != 0 || event.bytes.size() < 74) continue;
+      const uint8_t* header = event.bytes.data() + 50;
+      if ((header[0] << 8 | header[1]) != 0x4A32 || (header[3] & 6) != 2) continue;
+      uint32_t sequence = static_cast<uint32_t>(header[4]) << 24 | header[5] << 16 | header[6] << 8 | header[7];
+      uint16_t number = static_cast<uint16_t>(header[10] << 8 | header[11]);
+      Time end = kTraceStart + event.time + static_cast<Time>(event.bytes.size()) * 8 * kNs;
+      auto found = last_datagram_ends_.find({number, sequence});
+      if (found == last_datagram_ends_.end() || end < found->second) last_datagram_ends_[{number, sequence}] = end;
+    }
+  }
+
+  void print_frames_shown() const {
+    for (const auto& [line0, trailer] : frames_shown_) {
+      auto field = [&](int f) { return (trailer[2 * f] & 0xFFFu) | (trailer[2 * f + 1] & 0xFFFu) << 12; };
+      unsigned number = field(1) & 0xFFFF;
+      int damaged = __builtin_popcount(field(2)) + __builtin_popcount(field(3) & 0xFFF);
+      Time arrival = kNever;
+      for (const auto& [key, end] : last_datagram_ends_)
+        if (key.first == number && end < line0 && (arrival == kNever || end > arrival)) arrival = end;
+      printf("  frame shown %u: line 0 at %.3f us, damaged tiles %d, lost datagrams %u, rolled back %u, "
+             "lost blocks %u, latency %u", number, line0 / 1e6, damaged, field(5), field(6), field(7), field(13));
+      if (arrival != kNever) printf(", last datagram to line 0 %llu", static_cast<unsigned long long>((line0 - arrival) / (10000 * kNs)));
+      printf("\n");
+    }
   }
 
   // DR-12: a port whose clock has stopped or whose domain is in reset reads
@@ -953,7 +1014,8 @@ class Bench {
   }
 
   void queue_counter_reads() {
-    std::vector<unsigned> addresses;
+    // The runner's own conditions read these whether the model gives a rule or not
+    std::vector<unsigned> addresses = {0x15, 0x25, 0x33, 0x48};
     for (const CounterRule& rule : counters_) {
       addresses.push_back(rule.address);
       if (rule.mode == "sum") addresses.push_back(rule.other);
@@ -994,6 +1056,9 @@ class Bench {
   uint64_t polls_judged_ = 0, soft_resets_ = 0, reset_ends_ = 0, undriven_reads_ = 0, ring_flips_ = 0;
   uint64_t hold_changes_ = 0;
   bool holding_ = false;
+  bool idle_slot_offered_ = false;
+  std::vector<std::pair<Time, std::vector<uint16_t>>> frames_shown_;  // line 0 time and trailer
+  std::map<std::pair<uint16_t, uint32_t>, Time> last_datagram_ends_;   // frame number and sequence
   bool video_armed_ = false;
 
   struct DecoderSample {

@@ -41,6 +41,47 @@ CONDITIONS = {
     ],
 }
 
+# EXPECTATIONS FROM THE STIMULUS
+# Rows as above, for scenarios whose outcome follows from the traces alone,
+# so they hold whatever the model predicts. A frame's figures come from its
+# trailer, and its latency error is the trailer latency less the whole 10 us
+# units from the end of its last datagram on the wire to its line 0.
+CONDITIONS.update({
+    "restart_twice_skewed": [
+        ("no datagram lost", 0x33, 0, 0),
+        ("no receive FIFO overflow on port A", 0x15, 0, 0),
+        ("no receive FIFO overflow on port B", 0x25, 0, 0),
+        ("frame 20 shown clean", "frame 20 damaged tiles", 0, 0),
+        ("frame 20 reports no lost datagram", "frame 20 lost datagrams", 0, 0),
+    ],
+    "restart_during_decode": [
+        ("no datagram lost", 0x33, 0, 0),
+        ("no receive FIFO overflow on port A", 0x15, 0, 0),
+        ("no receive FIFO overflow on port B", 0x25, 0, 0),
+        ("frame 5 shown clean", "frame 5 damaged tiles", 0, 0),
+        ("frame 5 reports no lost datagram", "frame 5 lost datagrams", 0, 0),
+        ("frame 6 shown clean", "frame 6 damaged tiles", 0, 0),
+    ],
+    "burst_both_links_skew": [
+        ("exactly the four datagrams missing on both links lost", 0x33, 4, 4),
+        ("no receive FIFO overflow on port A", 0x15, 0, 0),
+        ("no receive FIFO overflow on port B", 0x25, 0, 0),
+        ("frame 4 shown clean", "frame 4 damaged tiles", 0, 0),
+        ("frame 4 with no rolled-back code-block", "frame 4 rolled back", 0, 0),
+    ],
+    "restart_one_link_latency": [
+        ("no datagram lost", 0x33, 0, 0),
+        ("frame 1 latency from its datagram on link A", "frame 1 latency error", -1, 1),
+        ("LATENCY_LAST from the datagram on link A", "latency_last error", -1, 1),
+    ],
+    "four_decoder_frame": [
+        ("frame 0 shown clean", "frame 0 damaged tiles", 0, 0),
+    ],
+})
+
+FRAME_LINE = re.compile(r"  frame shown (\d+): line 0 at [\d.]+ us, damaged tiles (\d+), lost datagrams (\d+), "
+                        r"rolled back (\d+), lost blocks (\d+), latency (\d+)(?:, last datagram to line 0 (\d+))?$")
+
 SUMMARY_FIGURES = {
     "frames_out": r"frames out (\d+) of \d+ expected",
     "reset_ends": r"reset ends with an access (\d+)",
@@ -49,23 +90,46 @@ SUMMARY_FIGURES = {
 
 
 def observations(output):
+    """Figures of one bench run, and the lines that could not be read."""
     seen = {}
+    unread = []
     for key, pattern in SUMMARY_FIGURES.items():
         match = re.search(pattern, output)
         if match:
             seen[key] = int(match.group(1))
     match = re.search(r"^  registers at the end:(.*)$", output, re.M)
-    for address, value in re.findall(r"0x([0-9A-F]{2})=(\d+)", match.group(1) if match else ""):
-        value = int(value)
+    for word in (match.group(1) if match else "").split():
+        pair = re.fullmatch(r"0x([0-9A-F]{2})=(\d+)", word)
+        if not pair:
+            unread.append(f"register reading '{word}'")
+            continue
+        value = int(pair.group(2))
         # A read with STALE set carries no count
         if not value >> 31:
-            seen[int(address, 16)] = value
-    return seen
+            seen[int(pair.group(1), 16)] = value
+    last_error = None
+    for line in output.splitlines():
+        if not line.startswith("  frame shown "):
+            continue
+        frame = FRAME_LINE.match(line)
+        if not frame:
+            unread.append(f"line '{line.strip()}'")
+            continue
+        number = frame.group(1)
+        for index, field in enumerate(("damaged tiles", "lost datagrams", "rolled back", "lost blocks", "latency"), 2):
+            seen[f"frame {number} {field}"] = int(frame.group(index))
+        last_error = None
+        if frame.group(7) is not None:
+            seen[f"frame {number} latency error"] = int(frame.group(6)) - int(frame.group(7))
+            last_error = int(frame.group(7))
+    if last_error is not None and 0x48 in seen:
+        seen["latency_last error"] = seen[0x48] - last_error
+    return seen, unread
 
 
 def unmet_conditions(name, output):
-    seen = observations(output)
-    unmet = []
+    seen, unread = observations(output)
+    unmet = [f"unreadable bench output: {what}" for what in unread] if name in CONDITIONS else []
     for what, key, least, most in CONDITIONS.get(name, []):
         label = f"0x{key:02X}" if isinstance(key, int) else key
         if key not in seen:
@@ -188,7 +252,7 @@ def main():
     failed = [name for name in names if not results[name]]
     unlisted = [name for name in failed if name not in misses]
     now_passing = [name for name in passed if name in misses]
-    known_names = read_names(os.path.join(HERE, "scenarios.txt"))
+    known_names = {**read_names(os.path.join(HERE, "scenarios.txt")), **entries}
     stale = [name for name in misses if name not in known_names]
     print(f"listed misses that failed: {sum(1 for name in failed if name in misses)}, "
           f"unlisted failures: {len(unlisted)}, listed misses that now pass: {len(now_passing)}")
@@ -198,7 +262,7 @@ def main():
         print(f"  listed miss now passes, take it off the list: {name}")
     if args.accept:
         for name in stale:
-            print(f"  listed miss is not a scenario of tb/top/scenarios.txt: {name}")
+            print(f"  listed miss is not a scenario of tb/top/scenarios.txt or {args.names}: {name}")
     print(f"{len(passed)} passed, {len(failed)} failed")
     if args.accept:
         sys.exit(0 if not unlisted and not now_passing and not stale else 1)

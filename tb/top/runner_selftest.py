@@ -36,13 +36,25 @@ elif mode == "crash":
     sys.exit(3)
 elif mode == "unseen":
     print("PASS " + name)
+elif mode.startswith("latency"):
+    print("PASS " + name)
+    print("  frames out 2 of 2 expected, pixel mismatches 0")
+    print("  frame shown 0: line 0 at 8000.000 us, damaged tiles 0, lost datagrams 0, rolled back 0, lost blocks 0, "
+          "latency 561, last datagram to line 0 560")
+    if mode == "latency_garbled":
+        print("  frame shown 1: line 0 at 3068.000 us, damaged tiles 0, latency 233")
+    else:
+        shown = "134" if mode == "latency_late" else "233"
+        print("  frame shown 1: line 0 at 3068.000 us, damaged tiles 0, lost datagrams 0, rolled back 0, "
+              "lost blocks 0, latency " + shown + ", last datagram to line 0 232")
+    print("  registers at the end: 0x15=0 0x25=0 0x33=0 0x48=" + ("134" if mode == "latency_late" else "233"))
 """
 
 
 def run(folder, modes, misses, names):
     bench = os.path.join(folder, "bench")
     with open(bench, "w") as handle:
-        handle.write(STAND_IN.format(modes=modes))
+        handle.write(STAND_IN.format(modes={"restart_one_link_latency": "latency", **modes}))
     os.chmod(bench, 0o755)
     vectors = os.path.join(folder, "vectors")
     for name in names:
@@ -62,7 +74,7 @@ def run(folder, modes, misses, names):
 
 
 def main():
-    names = ["clean_paced", "dr08_gaps_and_bursts", "reset_mem", "dr01_drop_fifo_busy"]
+    names = ["clean_paced", "dr08_gaps_and_bursts", "reset_mem", "dr01_drop_fifo_busy", "restart_one_link_latency"]
     cases = [
         ("failures equal the listed misses", {"reset_mem": "fail"}, ["reset_mem"], 0),
         ("an unlisted failure", {"reset_mem": "fail", "clean_paced": "fail"}, ["reset_mem"], 1),
@@ -74,6 +86,10 @@ def main():
         ("a timed scenario that reached its condition", {"dr01_drop_fifo_busy": "reached"}, [], 0),
         ("a timed scenario that passed without a skip", {"dr01_drop_fifo_busy": "unreached"}, [], 1),
         ("a timed scenario without its figures", {"dr01_drop_fifo_busy": "unseen"}, [], 1),
+        ("latency counted from the datagram", {"restart_one_link_latency": "latency"}, [], 0),
+        ("latency counted from the merge", {"restart_one_link_latency": "latency_late"}, [], 1),
+        ("a frame line that cannot be read", {"restart_one_link_latency": "latency_garbled"}, [], 1),
+        ("an expectation without its frame line", {"restart_one_link_latency": "unseen"}, [], 1),
     ]
     failures = 0
     for title, modes, misses, want in cases:

@@ -752,7 +752,7 @@ std::vector<Scenario> make_catalogue() {
                     }});
 
     list.push_back({"restart_during_decode",
-                    "Four decoders. Frame 0 of stream 0x21 at line rate, then frame 1 cut after four datagrams "
+                    "Four decoders. Frame 0 of stream 0x21 at line rate, then frame 1 cut after 20 datagrams "
                     "by a head restart. Stream 0x22 starts from a new sequence number with frames 5 and 6 while "
                     "the decoders still work on stream 0x21, link B 20 us behind. Frame 5 must come out clean, "
                     "with no datagram lost and no receive FIFO overflow.",
@@ -762,7 +762,7 @@ std::vector<Scenario> make_catalogue() {
                         c.begin(0x21, 3000);
                         c.channels[1].skew_ns = 20 * us;
                         c.burst(0, 0);
-                        c.builder->add_frame(c.image(1), 1, c.last_send_ns + 100 * us, 0, {}, 4);
+                        c.builder->add_frame(c.image(1), 1, c.last_send_ns + 100 * us, 0, {}, 20);
 
                         c.builder->restart_head(0x22, uint32_t(mix(c.seed) >> 40));
                         const int64_t restart = c.builder->sends().back().time_ns + 200 * us;
@@ -783,11 +783,11 @@ std::vector<Scenario> make_catalogue() {
                     }});
 
     list.push_back({"burst_both_links_skew",
-                    "Frames 1 to 4 of random content, each at line rate on both links, 100 to 500 us apart, with "
-                    "link B 80 us behind. Now and then a datagram has a bad FCS or is missing on one link, and "
-                    "four datagrams of frames 1 to 3 are lost on both. Exactly those four are lost, no receive "
-                    "FIFO overflows, and frame 4 comes out clean.",
-                    "", 256, 256, [](Context& c) {
+                    "Six-tile frames 1 to 4 of random content, each at line rate on both links, 100 to 500 us "
+                    "apart, with link B 80 us behind. Now and then a datagram has a bad FCS or is missing on one "
+                    "link, and four datagrams of frames 1 to 3 are lost on both. Exactly those four are lost, no "
+                    "receive FIFO overflows, and frame 4 comes out clean.",
+                    "", 768, 512, [](Context& c) {
                         c.frames = 4;
                         c.begin(0x21, 2000);
                         c.channels[1].skew_ns = 80 * us;

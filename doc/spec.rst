@@ -4144,6 +4144,31 @@ made at 1536 x 1536 with ``--size``.
      - two frames at line rate, port A soft reset in the last datagram of
        frame 0, or in datagram 10 with eight more due in the next 100 us
      -
+   * - ``restart_twice_skewed``
+     - 256 x 256, frame 1 on both links, then 300 us later stream 0x22 sends
+       a flat frame 10 on link B only and stream 0x23 sends frame 20 on both
+       links with link A 60 us behind
+     -
+   * - ``restart_during_decode``
+     - 256 x 256, four decoders, frame 0 at line rate, frame 1 cut after 20
+       datagrams by a restart, then frames 5 and 6 of stream 0x22 from a new
+       sequence number while the decoders still work on stream 0x21, link B
+       20 us behind
+     - four-decoder bench
+   * - ``burst_both_links_skew``
+     - 768 x 512, frames 1 to 4 of uniform 12-bit noise at line rate, 100 to
+       500 us apart, link B 80 us behind, one datagram in eight missing or
+       with a bad FCS on one link, four datagrams of frames 1 to 3 missing
+       on both
+     -
+   * - ``restart_one_link_latency``
+     - 256 x 256, frame 0 on both links, then stream 0x22 sends frame 1 (one
+       datagram) and its end-of-frame message on link A only, while link B
+       stays up and silent until the message repeat 1 ms later
+     -
+   * - ``four_decoder_frame``
+     - 256 x 256, four decoders, one clean frame at line rate
+     - four-decoder bench
 
 ``make system-vectors-full`` makes four of them at 1536 x 1536
 (``clean_paced``, ``one_link_loss``, ``burst_ring_full`` and
@@ -4728,6 +4753,50 @@ runner cannot see that FIFO A held datagrams when link A went down in
 ``dr01_drop_fifo_busy``. The overflow of FIFO B, which fills behind the same
 ring, is the nearest figure it has.
 
+Expectations from the stimulus
+""""""""""""""""""""""""""""""
+
+The model's merge and frame times can be wrong in the same way as the RTL,
+so the restart and burst scenarios also carry expectations that follow from
+their traces alone. ``run_bench.py`` judges them like the conditions above.
+A missing figure fails the run, and so does a ``frame shown`` line or a
+register reading that it cannot parse.
+
+The bench reads ``RX_OVERFLOW`` of both ports, ``MERGE_LOST`` and
+``LATENCY_LAST`` at the end of every run, whether the model gives a rule for
+them or not. It also prints one line per frame shown, with the figures of
+its trailer and the whole 10 us units from the end of the frame's last
+datagram on the wire (the first copy of either link) to its line 0. The
+latency error of a frame is its trailer latency less that count. A receiver
+that times the frame from the tick in which the datagram ends gives an error
+of 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Expectation
+     - Figures
+   * - ``restart_twice_skewed``
+     - every datagram of frame 20 reaches both ports, so none is lost
+     - ``MERGE_LOST`` 0, ``RX_OVERFLOW`` 0 on both ports, frame 20 with no
+       damaged tile and no lost datagram in its trailer
+   * - ``restart_during_decode``
+     - every datagram of frames 5 and 6 reaches both ports
+     - ``MERGE_LOST`` 0, ``RX_OVERFLOW`` 0 on both ports, frames 5 and 6
+       with no damaged tile, frame 5 with no lost datagram in its trailer
+   * - ``burst_both_links_skew``
+     - only the four datagrams missing on both links are lost
+     - ``MERGE_LOST`` exactly 4, ``RX_OVERFLOW`` 0 on both ports, frame 4
+       with no damaged tile and no rolled-back code-block
+   * - ``restart_one_link_latency``
+     - frame 1 is timed from the end of its datagram on link A
+     - ``MERGE_LOST`` 0, latency error of frame 1 from -1 to 1, and
+       ``LATENCY_LAST`` less the count of the last frame shown from -1 to 1
+   * - ``four_decoder_frame``
+     - the frame is decoded on the four decoders
+     - frame 0 shown with no damaged tile
+
 Decoder cycle count
 """""""""""""""""""
 
@@ -4746,15 +4815,29 @@ The gate-level build prints no count.
 Scenarios
 ^^^^^^^^^
 
-The scenario list is ``tb/top/scenarios.txt``, the 39 names of the scenario
-table of the system model and one scenario of the bench's own,
-``reset_board``. The vectors are the short ones (512 x 256, or 768 x 512 where
-a frame needs more tiles). ``make bench-all`` runs the whole list. The CI
-stage (``make bench-test``) runs only ``tb/top/scenarios_ci.txt``, because
-the whole list takes hours on the integrated design (see Run time). It holds
-the three scenarios of the table that are shortest in simulated time and the
-two made for CI, ``short_corruption`` and ``short_reset_rx_a``, which end
-7 ms into the trace. ``make bench-full`` runs
+The scenario list is ``tb/top/scenarios.txt``, the 46 names of the scenario
+table of the system model that run on sixteen decoders and one scenario of
+the bench's own, ``reset_board``. The vectors are the short ones (512 x 256,
+or 768 x 512 where a frame needs more tiles, 256 x 256 for the restart
+cases). ``make bench-all`` runs the whole list. The CI stage (``make
+bench-test``) runs only ``tb/top/scenarios_ci.txt``, because the whole list
+takes hours on the integrated design (see Run time). It holds the three
+scenarios of the table that are shortest in simulated time, the two made for
+CI, ``short_corruption`` and ``short_reset_rx_a``, which end 7 ms into the
+trace, and ``restart_twice_skewed`` and ``restart_one_link_latency``, which
+take 90 to 120 s each. ``burst_both_links_skew`` takes about 5 minutes and
+runs only in ``make bench-all``.
+
+``four_decoder_frame`` and ``restart_during_decode`` are modelled with four
+decoders, and their scenario notes carry the line ``decoders 4``. ``make
+bench-four`` builds the bench a second time with ``-GDECODER_COUNT=4``, the
+build of the diagnostic place and route, and runs them from
+``tb/top/scenarios_four.txt`` against ``tb/top/known_misses_four.txt``. The
+harness binds only the decoders that are built, and each bench refuses a
+scenario whose decoder count is not its own. The four-decoder bench runs
+outside CI, because its build adds several minutes to the stage. Any bench
+fails a run in which ``cb_dispatch`` offers a job to a slot without a
+decoder. ``make bench-full`` runs
 ``clean_paced``, ``noisy_paced``, ``collimated_paced``, ``one_link_loss``,
 ``burst_ring_full`` and ``dr10_collimated_stall`` at 1536 x 1536 from
 ``build/vectors-full``, two at a time, and writes the model's decoder cycles
@@ -4812,6 +4895,13 @@ answered it must read 0x4A320001, and the read after it must.
      - exact
      - per file
      - link events and a ``SOFT_RESET`` write from the traces
+   * - ``restart_twice_skewed``, ``restart_during_decode``,
+       ``burst_both_links_skew``, ``restart_one_link_latency``,
+       ``four_decoder_frame``
+     - exact
+     - per file
+     - link events from the traces, and the expectations from the stimulus
+       below
 
 Every scenario also carries the SRAM protocol checks, the raster checks and
 the reset accesses.
@@ -4824,7 +4914,9 @@ its reason. The runner reports a listed failure with its reason and still
 counts it as failed. With ``--accept`` (``make bench-test``) it exits with 0
 only when the failures are exactly the listed ones, so an unlisted failure
 fails the stage, and so does a listed scenario that now passes, until it is
-taken off the list.
+taken off the list. The four-decoder bench has its own list,
+``tb/top/known_misses_four.txt``, and a name on either list must be a
+scenario of ``tb/top/scenarios.txt`` or of the list being run.
 
 Self-test
 ^^^^^^^^^
@@ -4864,7 +4956,9 @@ run first in ``make bench-test``.
      - an unlisted failure, a listed miss that passes, a listed name that is
        no scenario, a bench without a verdict line, with two verdict lines,
        with a PASS line but a failing exit code, a timed scenario that passes
-       without reaching its condition, and one whose output lacks the figures
+       without reaching its condition, one whose output lacks the figures,
+       a frame timed from the merge instead of its datagram, a frame line
+       that cannot be parsed, and an expectation whose frame line is missing
 
 Other runs
 ^^^^^^^^^^
@@ -4978,6 +5072,10 @@ Each runner fails when a check cannot run (missing tool, vector file or
 result line, a build error or a crash). Failures that are known and explained
 are listed in ``tb/unit/known_misses.txt``. A runner passes only when exactly
 those fail, so a listed miss that starts to pass must be taken off the list.
+The same list holds the ``+holds`` run of ``tb_link_state`` (``rx-test
+link_state holds``) and the ``limit`` run of the video pair bench
+(``video-test limit``), which ``tb/rx/run.sh`` and ``tb/video/run.sh``
+accept as failed only while they are listed.
 
 Tier-1 decoder bench
 ^^^^^^^^^^^^^^^^^^^^
@@ -5320,7 +5418,13 @@ bugs are in the record of the development benches
        and up to two cycles after the clock watch, disabled port, soft
        reset, held PHY with and without a clock stop, clock stop of a
        disabled port, a fall right after the port leaves reset), the
-       four-cycle ``link_down`` of a link loss, and saturation
+       four-cycle ``link_down`` of a link loss, and saturation. A second run
+       (``+holds``) drives ``port_in_reset`` and ``link_up`` itself and
+       judges each case alone: a 24 us ``PHY_CONTROL`` hold in which the PHY
+       drops its link from three cycles before to two cycles after
+       ``port_in_reset`` rises, keeps its clock and links again 5 us after
+       the release, and a ``SOFT_RESET`` of the port with ``link_up``
+       falling from two cycles before to two cycles after it. None may count
    * - ``tb_merge_datapath``
      - ring slot contents through ``rx_port``, the commit FIFO, the port
        reader and the ring writer
@@ -5345,7 +5449,14 @@ bugs are in the record of the development benches
        from the standard and against the model's inverse transform
    * - ``tb/video/run.sh``
      - ``frame_seq`` and ``video_out`` with their crossings: raster timing,
-       pixels, trailer fields and CRC, latency, skips, counters and events
+       pixels, trailer fields and CRC, latency, skips, counters and events.
+       The ``limit`` run keeps ticks and clocks at their real rates with
+       ``VID_HTOTAL`` 1,953. It finds by bisection the latest tile write that
+       still puts line 0 two line ends later, then writes frames there whose
+       datagram ended just after a tick edge 4,495 ticks before, from two
+       cycles before that edge to six after it, and some 4,491 ticks old.
+       Every frame shown must have line 0 within 45 ms of its datagram, and
+       the sweep must both show and skip frames
 
 
 Planted faults

@@ -101,6 +101,12 @@ Open (known issues):
   frames 6 and 7 after its decoder hold with the decoders at the model's cycle counts, and its cause
   is not traced. `dr10_collimated_stall` did not finish in 1,800 s on seed 4242 either, so its pass
   rests on seed 44.
+- Tests of the head restarts, the burst, the latency start, the four-decoder dispatch, `RX_LINK_DROPS`
+  and the 45 ms limit at `VID_HTOTAL` 1,953 fail on the RTL of `d73edb4` and are listed misses until
+  their fixes land: `restart_twice_skewed`, `restart_one_link_latency` and `burst_both_links_skew`
+  in `tb/top/known_misses.txt`, `four_decoder_frame` and `restart_during_decode` of `make bench-four`
+  in `tb/top/known_misses_four.txt`, and the `link_state` holds and the video `limit` run in
+  `tb/unit/known_misses.txt` (`runs/2026-12-22-restart-and-limit-tests.rst`).
 - At full size, `collimated_paced` missed its latency check against the model and `burst_ring_full`
   overflowed the receive FIFOs more often than the model (`runs/2026-12-21-receive-fifo-overflow.rst`);
   neither was run again on the wider SRAM A path.

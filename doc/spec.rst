@@ -3992,8 +3992,9 @@ scenarios below), in which ``minimum 0`` marks a register that is read only
 so that the runner can judge the scenario's condition.
 
 ``scenario.txt`` has lines ``name``, ``size``, ``frames_sent``, ``match``,
-``end_ns``, ``summary``, optionally ``pins``, and the command that made the
-folder. With ``match exact`` the frames out must be exactly the expected
+``end_ns``, optionally ``decoders`` (the decoder count of the bench build,
+sixteen when the line is absent), ``summary``, optionally ``pins``, and the
+command that made the folder. With ``match exact`` the frames out must be exactly the expected
 frames in order. With ``match by_number`` each frame out must equal the
 expected frame with its number, because timing decides which frames are
 skipped.

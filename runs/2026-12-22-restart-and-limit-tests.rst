@@ -62,6 +62,12 @@ Results on d73edb4
      - 13
      - 15 frames shown, 15 skipped, 12 with line 0 past 45 ms
 
+``make bench-test`` (seed 1000) passed with the two listed misses, the five
+older CI scenarios passing with the new harness, and ``make bench-four``
+(seed 1100) passed with its two. Each bench refuses a scenario made for the
+other decoder count. ``make rx-test`` and ``tb/video/run.sh`` pass with their
+listed misses and exit 1 when the list line is removed.
+
 Some lines of the reports::
 
     frame shown 20: line 0 at 13539.349 us, damaged tiles 1, lost datagrams 0,
@@ -121,6 +127,6 @@ What failed or went unchecked
 - The scenarios were not run on the merge and latency fixes being made on
   other branches, and ``restart_during_decode`` was not run on sixteen
   decoders.
-- Neither ``make test``, ``make bench-all`` nor ``make bench-four`` ran as a
-  whole. ``burst_both_links_skew`` takes about 5 minutes and is left out of
+- Neither ``make test`` nor ``make bench-all`` ran as a whole, and the
+  gate-level build of the changed harness was not compiled. ``burst_both_links_skew`` takes about 5 minutes and is left out of
   the CI list, and the four-decoder bench is outside CI.

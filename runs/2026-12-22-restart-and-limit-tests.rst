@@ -95,7 +95,7 @@ kept.
      - With it
    * - ``four_decoder_frame``
      - stalls at slot 4
-     - dispatcher of branch small (commit f68ae93) applied on a local copy
+     - the dispatcher change of commit f68ae93, applied on a local copy
      - passes (seed 921)
    * - ``restart_during_decode``
      - stalls at slot 4
@@ -122,11 +122,11 @@ What failed or went unchecked
   fills those slots, so the loss of 6 datagrams seen before is not
   reproduced. The scenario fails on its overflow expectation only.
 - ``restart_during_decode`` with frame 1 cut after 4 or 10 datagrams passed
-  on the four-decoder bench with the small dispatcher, whatever the gap or
+  on the four-decoder bench with that dispatcher change, whatever the gap or
   the pacing of frame 0. It needs 20 datagrams of the cut frame.
-- The scenarios were not run on the merge and latency fixes being made on
-  other branches, and ``restart_during_decode`` was not run on sixteen
-  decoders.
+- No scenario was run on a fix of the merge or of the frame time, and
+  ``restart_during_decode`` was not run on sixteen decoders.
 - Neither ``make test`` nor ``make bench-all`` ran as a whole, and the
-  gate-level build of the changed harness was not compiled. ``burst_both_links_skew`` takes about 5 minutes and is left out of
-  the CI list, and the four-decoder bench is outside CI.
+  gate-level build of the changed harness was not compiled.
+  ``burst_both_links_skew`` takes about 5 minutes and is left out of the CI
+  list, and the four-decoder bench is outside CI.

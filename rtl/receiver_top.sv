@@ -78,7 +78,7 @@ module receiver_top #(
   logic [1:0] rx_port_in_reset;
   logic       mem_in_reset, pix_in_reset, tx_in_reset;
 
-  clock_reset #(.SRAM_READ_PHASE(3)) u_clock_reset (
+  clock_reset #(.SRAM_READ_PHASE(13)) u_clock_reset (
     .ref_clk, .reset_n, .rx_a_clk, .rx_b_clk,
     .mem_clk, .sram_rd_clk, .dec_clk, .tx_clk, .pix_clk,
     .mem_rst_n(mem_rst_root_n), .dec_rst_n, .tx_rst_n, .pix_rst_n, .rx_a_rst_n, .rx_b_rst_n,

@@ -67,6 +67,7 @@ module sram_io #(
   logic [35:0] pin_in;
   // The capture registers sit in the fabric next to the pads, because an I/O
   // cell has one clock and the output registers already hold it on mem_clk.
+  // The flow fails any pad to capture route outside the read budget's window.
   (* keep *) logic [35:0] capture;
 
   for (genvar i = 0; i < 36; i++) begin : g_dq

@@ -208,7 +208,8 @@ module EHXPLLL #(
 
 endmodule
 
-// Benches that model board timing set the pad output delay with this macro.
+// Benches that model board timing set the pad output delay with this macro,
+// and the pad to capture delay with ECP5_INPUT_DELAY.
 `ifndef ECP5_OUTPUT_DELAY
 `define ECP5_OUTPUT_DELAY 0.0
 `endif
@@ -221,7 +222,15 @@ module BB (input wire I, input wire T, output wire O, inout wire B);
   always @(I or T) pad <= #(`ECP5_OUTPUT_DELAY) (T ? 1'bz : I);
   assign B = pad;
 `endif
+`ifdef ECP5_INPUT_DELAY
+  // Transport delay from the pad to the capture register, so that a word
+  // shorter than the delay still arrives whole.
+  logic pin_in = 1'bz;
+  always @(B) pin_in <= #(`ECP5_INPUT_DELAY) B;
+  assign O = pin_in;
+`else
   assign O = B;
+`endif
 endmodule
 
 module IDDRX1F (input wire D, input wire SCLK, input wire RST, output logic Q0, output logic Q1);

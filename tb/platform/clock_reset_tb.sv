@@ -14,7 +14,7 @@ module clock_reset_tb;
   logic [1:0] rx_in_reset, rx_clock_running, rx_port_in_reset;
   logic       pll0_locked, pll1_locked, mem_in_reset, pix_in_reset, tx_in_reset;
 
-  clock_reset #(.SRAM_READ_PHASE(3)) dut (
+  clock_reset #(.SRAM_READ_PHASE(13)) dut (
     .ref_clk, .reset_n, .rx_a_clk, .rx_b_clk, .mem_clk, .sram_rd_clk, .dec_clk, .tx_clk, .pix_clk,
     .mem_rst_n, .dec_rst_n, .tx_rst_n, .pix_rst_n, .rx_a_rst_n, .rx_b_rst_n, .soft_reset,
     .link_down, .rx_in_reset, .rx_flush_ack, .pll0_locked, .pll1_locked, .rx_clock_running,
@@ -110,7 +110,7 @@ module clock_reset_tb;
     `MEASURE("pix_clk", pix_clk, 78.125)
     @(posedge mem_clk) edge_time = $realtime;
     @(posedge sram_rd_clk);
-    if ($realtime - edge_time < 0.45 || $realtime - edge_time > 0.55)
+    if ($realtime - edge_time < 2.12 || $realtime - edge_time > 2.22)
       fail($sformatf("sram_rd_clk %.3f ns after mem_clk", $realtime - edge_time));
 
     $display("%0t clocks checked", $realtime);

@@ -21,7 +21,7 @@ module mem_bridge_tb #(
 
   always #(dec_half) dec_clk = ~dec_clk;
   always #(6.667 / 2) mem_clk = ~mem_clk;
-  always @(mem_clk) sram_rd_clk <= #(0.5) mem_clk;
+  always @(mem_clk) sram_rd_clk <= #(2.167) mem_clk;
 
   initial begin
     #1 dec_rst_n = 0;

@@ -7,16 +7,19 @@ command -v iverilog >/dev/null || { echo "platform-test: iverilog not found" >&2
 library=(rtl/lib/async_fifo.sv rtl/lib/sync_bit.sv rtl/lib/handshake_sync.sv rtl/lib/block_ram.sv)
 models=(tb/models/sram_model.sv tb/models/ecp5_models.sv)
 
-# Both benches run at the fastest and slowest assumed FPGA output delay.
-for board in 3.3 5.9; do
-  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -o "$out/sram_ctrl_$board" -s sram_ctrl_tb \
+# Both benches run at the fastest and slowest assumed FPGA output delay, each
+# with the pad to capture delay at the end of its window that closes the
+# read capture margin (shortest with the fast board, longest with the slow).
+for setting in "3.3 1.13" "5.9 2.06"; do
+  read -r board input <<< "$setting"
+  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -DECP5_INPUT_DELAY="$input" -o "$out/sram_ctrl_$board" -s sram_ctrl_tb \
     -P sram_ctrl_tb.BOARD_NS="$board" tb/platform/sram_ctrl_tb.sv "${models[@]}" \
     rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv
   vvp -n "$out/sram_ctrl_$board" > "$out/sram_ctrl_$board.log"
   tail -n 3 "$out/sram_ctrl_$board.log"
   grep -q '^PASS$' "$out/sram_ctrl_$board.log"
 
-  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -o "$out/mem_bridge_$board" -s mem_bridge_tb \
+  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -DECP5_INPUT_DELAY="$input" -o "$out/mem_bridge_$board" -s mem_bridge_tb \
     -P mem_bridge_tb.BOARD_NS="$board" tb/platform/mem_bridge_tb.sv "${models[@]}" \
     rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
   vvp -n "$out/mem_bridge_$board" > "$out/mem_bridge_$board.log"
@@ -25,8 +28,9 @@ for board in 3.3 5.9; do
 done
 
 # SRAM A: three ports with runs of eight, and a bridge with write answers
-for board in 3.3 5.9; do
-  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -o "$out/sram_ctrl_run_$board" -s sram_ctrl_tb \
+for setting in "3.3 1.13" "5.9 2.06"; do
+  read -r board input <<< "$setting"
+  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -DECP5_INPUT_DELAY="$input" -o "$out/sram_ctrl_run_$board" -s sram_ctrl_tb \
     -P sram_ctrl_tb.BOARD_NS="$board" -P sram_ctrl_tb.PORTS=3 -P sram_ctrl_tb.RUN=8 -P sram_ctrl_tb.ADDR_BITS=19 \
     tb/platform/sram_ctrl_tb.sv "${models[@]}" \
     rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv
@@ -34,7 +38,7 @@ for board in 3.3 5.9; do
   tail -n 3 "$out/sram_ctrl_run_$board.log"
   grep -q '^PASS$' "$out/sram_ctrl_run_$board.log"
 
-  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -o "$out/mem_bridge_acks_$board" -s mem_bridge_tb \
+  iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -DECP5_INPUT_DELAY="$input" -o "$out/mem_bridge_acks_$board" -s mem_bridge_tb \
     -P mem_bridge_tb.BOARD_NS="$board" -P mem_bridge_tb.WRITE_ACKS=1 \
     tb/platform/mem_bridge_tb.sv "${models[@]}" \
     rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
@@ -46,7 +50,7 @@ done
 # The bridges with the clients of the receiver: 17 on SRAM B, 9 with write answers on SRAM A
 for setting in "17 0 21" "9 1 19"; do
   read -r clients acks bits <<< "$setting"
-  iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -o "$out/mem_bridge_${clients}_$acks" -s mem_bridge_tb \
+  iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -DECP5_INPUT_DELAY=2.06 -o "$out/mem_bridge_${clients}_$acks" -s mem_bridge_tb \
     -P mem_bridge_tb.BOARD_NS=5.9 -P mem_bridge_tb.CLIENTS="$clients" -P mem_bridge_tb.ADDR_BITS="$bits" \
     -P mem_bridge_tb.WRITE_ACKS="$acks" -P mem_bridge_tb.ORDER=32 tb/platform/mem_bridge_tb.sv "${models[@]}" \
     rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"

@@ -3,7 +3,7 @@
 module sram_ctrl_tb #(
   parameter int  PORTS     = 4,
   parameter int  ADDR_BITS = 12,
-  parameter real PHASE_NS  = 0.5,    // sram_rd_clk after mem_clk
+  parameter real PHASE_NS  = 2.167,  // sram_rd_clk after mem_clk
   parameter real BOARD_NS  = 5.9,    // FPGA output delay and flight to the SRAM
   parameter int  CYCLES    = 40000,
   parameter int  RUN       = 1

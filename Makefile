@@ -90,6 +90,7 @@ flow-check:
 flow-test:
 	python3 flow/timing_report_test.py
 	python3 flow/crossings_test.py
+	python3 flow/capture_check_test.py
 	python3 flow/path_report_test.py
 
 pins: synth flow-check

@@ -44,14 +44,21 @@ NET_DELAYS="$out/net_delays.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8
 targets=mem_clk=150,sram_rd_clk=150,dec_clk=93.75,tx_clk=125,pix_clk=78.125,rgmii_a_rxc=125,rgmii_b_rxc=125
 python3 flow/timing_report.py "$out/report.json" \
   --targets "$targets" \
-  --crossing-limits 'sram_rd_clk>mem_clk=5.5' \
+  --crossing-limits 'sram_rd_clk>mem_clk=4.2' \
   --limits DP16KD=153 \
   --netlist "$synth/receiver_top.json" --log "$out/pnr.log" \
   | tee "$out/summary.txt" || status=1
 
 # Every crossing of the netlist, with its synchronizer and routed delay.
 python3 flow/crossings.py "$out/report.json" "$out/net_delays.tsv" "$synth/receiver_top.json" \
-  --targets "$targets" --related 'sram_rd_clk>mem_clk=5.5' \
+  --targets "$targets" --related 'sram_rd_clk>mem_clk=4.2' \
+  | tee -a "$out/summary.txt" || status=1
+
+# Every read data bit of both SRAMs, from its pad through the input buffer
+# and its route to the capture register, against the read budget's window.
+timing_db=/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json
+python3 flow/capture_check.py "$out/routed.json" "$out/net_delays.tsv" --timing "$timing_db" \
+  --bus sram_a_dq:36:sram_a_clk --bus sram_b_dq:36:sram_b_clk --clock sram_rd_clk --window 1.13,2.06 \
   | tee -a "$out/summary.txt" || status=1
 
 python3 flow/path_report.py "$out/routed.json" "$out/net_delays.tsv" --targets "$targets" \

@@ -27,10 +27,11 @@ python3 flow/fit_check.py "$out/pack.log" || exit 1
 
 # A timing miss makes nextpnr stop with an error after its report is
 # written, so the summary still runs and the seed fails afterwards.
-# FLOORPLAN names a pre-place script with region constraints, for example
-# constraints/floorplan.py.
-floorplan=()
-[ -z "${FLOORPLAN:-}" ] || floorplan=(--pre-place "$FLOORPLAN")
+# The SRAM read capture registers are always held beside their pads.
+# FLOORPLAN names a further pre-place script with region constraints, for
+# example constraints/floorplan.py.
+floorplan=(--pre-place constraints/capture_place.py)
+[ -z "${FLOORPLAN:-}" ] || floorplan+=(--pre-place "$FLOORPLAN")
 
 status=0
 NET_DELAYS="$out/net_delays.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \

@@ -125,7 +125,7 @@ def main():
             for bit in pad["connections"].get(port, []):
                 source = drivers.get(bit)
                 if source and "CLK" in cells[source]["connections"]:
-                    return routed_into(source, "CLK")
+                    return source, routed_into(source, "CLK")
         fail(f"{clock_port} does not leave an I/O register")
 
     # BITS
@@ -133,7 +133,7 @@ def main():
     print(f"  {'bus':12s} {'bits':>4s} {'min ns':>7s} {'max ns':>7s}  verdict")
     misses = 0
     for port, width, clock_port in buses:
-        launch = launch_clock(clock_port)
+        launch_cell, launch = launch_clock(clock_port)
         rows = []
         for index in range(width):
             pad_name = pad_of(port, index)
@@ -177,7 +177,7 @@ def main():
         low_text = f"{earliest:7.3f}" if earliest is not None else "      -"
         high_text = f"{latest:7.3f}" if latest is not None else "      -"
         verdict = f"{len(bad)} OUTSIDE" if bad else "inside"
-        print(f"  {port:12s} {width:4d} {low_text} {high_text}  {verdict}")
+        print(f"  {port:12s} {width:4d} {low_text} {high_text}  {verdict}, {clock_port} from {launch_cell}")
         for index, first, last, pad_name, register, problem in rows:
             if args.all or problem:
                 span = f"{first:.3f} to {last:.3f} ns" if first is not None else "-"

@@ -34,7 +34,7 @@ Clocks
      - 200 MHz
    * - ``sram_rd_clk``
      - PLL0 CLKOS
-     - VCO / 5, 3 FPHASE steps (0.50 ns) after ``mem_clk``
+     - VCO / 5, 13 FPHASE steps (2.17 ns) after ``mem_clk``
      - 150 MHz
      - I/O registers only
    * - ``dec_clk``
@@ -71,11 +71,12 @@ divider (/5, 125 MHz) with CLKFB_DIV 5, which keeps the phase detector at
 25 MHz. Both VCOs lie inside the 400 to 800 MHz range of the device.
 
 The ``sram_rd_clk`` phase comes from the SRAM read budget of the
-specification. The capture edge must lie between 0.10 ns and 0.67 ns after
-the ``mem_clk`` edge, and 0.50 ns leaves 0.40 ns of setup and 0.17 ns of hold
-margin on assumed figures. The phase is the ``SRAM_READ_PHASE`` parameter of
-``clock_reset`` and must be set again once data sheet figures replace the
-assumed ones.
+specification, which counts the input buffer and the route from each data
+pad to its capture register. At 13 steps every pad to capture delay must lie
+between 1.13 and 2.06 ns, and ``flow/pnr.sh`` checks that on the routed
+design. The phase is the ``SRAM_READ_PHASE`` parameter of ``clock_reset``,
+set in ``receiver_top``, and must be set again once data sheet figures
+replace the assumed ones.
 
 The RGMII transmit clock ``txc`` is ``tx_clk`` through an ODDRX1F and a
 DELAYG of 80 steps (2.0 ns at an assumed 25 ps per step, a quarter period), so its edges sit in the
@@ -173,7 +174,7 @@ and route of commit c514a3c).
      -
    * - ``sram_rd_clk``
      - ``mem_clk``
-     - fixed-phase move of SRAM read data, limit 5.5 ns
+     - fixed-phase move of SRAM read data, limit 4.2 ns
      - 1.38 ns
 
 That run's table gives no ``pix_clk`` to ``dec_clk`` and no ``mem_clk`` to
@@ -181,10 +182,10 @@ That run's table gives no ``pix_clk`` to ``dec_clk`` and no ``mem_clk`` to
 that matches no crossing of the table. On the run of commit c514a3c the
 ``sram_rd_clk`` transfer was 1.33 to 1.49 ns on the four seeds. The
 ``sram_rd_clk`` to ``mem_clk`` transfer is the only one that is not
-synchronized. It is a fixed-phase move of 6.17 ns (one period less the
-0.50 ns phase), less an assumed 0.3 ns skew between the two PLL outputs and
+synchronized. It is a fixed-phase move of 4.50 ns (one period less the
+2.17 ns phase), less an assumed 0.3 ns skew between the two PLL outputs and
 the setup time, and ``flow/timing_report.py`` fails the run when its routed
-path exceeds 5.5 ns.
+path exceeds 4.2 ns.
 
 Synchronizers
 ~~~~~~~~~~~~~

@@ -1,10 +1,14 @@
 Floorplan
 =========
 
-We do not constrain the placement. The pin plan fixes where each interface
-enters the device, and the placer is left to pull every unit towards its
-pins and its block RAMs. This note gives where the units are expected to
-land and why, so that a routed result can be judged against it.
+We constrain the placement of only the 72 SRAM read capture registers, each
+of which is held within two tiles of its data pad
+(``constraints/capture_place.py``, applied by ``flow/pnr.sh`` on every run),
+because the read budget of the specification allows little spread in the
+route from pad to capture. The pin plan fixes where each interface enters
+the device, and the placer is left to pull every other unit towards its pins
+and its block RAMs. This note gives where the units are expected to land and
+why, so that a routed result can be judged against it.
 
 Device grid
 -----------
@@ -129,7 +133,7 @@ The run of commit ec10e2d (94.6% of the logic cells, seed 1 drawn in
 decoder array over the left two thirds, the bridges spread through it, the
 parser, merge and wavelet in the upper right by banks 1 and 2, and the frame
 sequencer, status replies and register bus in the lower right by banks 3 and
-4. No region constraint is used, because none has been shown to help. The
+4. No unit is held in a region, because no unit region has been shown to help. The
 worst ``dec_clk`` paths now run from a bridge A response register across
 the array into a decoder's read handling (4.3 ns of routing), and the worst
 ``mem_clk`` paths from the bridge B request FIFO into the SRAM B arbiter and
@@ -144,7 +148,7 @@ applies it when ``FLOORPLAN`` names the script. On commit b2475f1 (96% of the
 logic cells) the placer could not legalise with it: seed 1 stopped with
 "Unable to find legal placement for all cells" and seeds 2 to 4 did not leave
 the final legalisation in 15 to 20 minutes (record of the place and route of
-b2475f1). The flow therefore runs without regions, and the decoders' long
+b2475f1). The flow therefore runs without decoder regions, and the decoders' long
 internal paths were shortened in the RTL instead.
 
 The run of commit 438bc25 (97.8% of the logic cells, seed 1 drawn in

@@ -368,8 +368,26 @@ bits 9k+8 to 9k). The controller drives ``sram_x_clk`` from ``mem_clk`` through
 an output DDR cell, holds ``sram_x_adv_ld`` low (no bursts) and registers every
 address, control and data signal in the I/O cells. Read data appears at the
 pins two clocks after its address, and write data is driven two clocks after
-its address. Read data is captured on ``sram_rd_clk`` and moved to ``mem_clk``
-at a fixed phase. The interface budget is in the specification.
+its address. Read data is captured in fabric registers on ``sram_rd_clk`` and
+moved to ``mem_clk`` at the next ``mem_clk`` edge. The figures below hold for a
+part and board inside the assumed figures of the SRAM budget in the
+specification, where they are derived. Times are taken at the clock pins of
+the FPGA registers, and E3 is the third ``mem_clk`` edge after the one that
+launches the address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``sram_rd_clk`` phase
+     - 13 FPHASE steps of PLL0 (2.17 ns) after ``mem_clk``
+   * - read data needed at the FPGA pins
+     - stable from E3 - 0.19 ns to E3 + 1.57 ns
+   * - pad to capture register, each data bit, input buffer and route
+     - 1.13 to 2.06 ns, checked on the routed design
+   * - capture register to ``mem_clk`` register
+     - at most 4.2 ns, checked on the routed design
 
 SRAM A layout
 ~~~~~~~~~~~~~

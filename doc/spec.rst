@@ -2690,29 +2690,72 @@ Budget figures:
      -
      - 3.4 ns
      - assumed part
-   * - FPGA input register setup and hold at the pad
-     - 0.3 ns, 0.9 ns
+   * - LVCMOS25 input buffer, PAD to PADDI
+     - 0.826 ns
+     - 0.876 ns
+     - Trellis database, speed grade 8, PIO timing
+   * - route from the input buffer to the capture register
+     - 0.30 ns
+     - 1.19 ns
+     - routed, checked per bit by the flow
+   * - fabric register setup and hold (M and DI inputs)
+     - 0 ns, 0.232 ns
      -
-     - assumed
+     - Trellis database, speed grade 8, slice timing
+   * - skew of ``sram_rd_clk`` at a capture register against ``mem_clk`` at the I/O cells
+     -
+     - 0.3 ns
+     - assumed, both PLL0 outputs on primary clock networks
 
 Writes, address and control. Clock and signals leave identical I/O cells on the same clock, so their delays
 cancel except for the skew. Setup slack is T/2 - 1.5 - 0.6 = 1.23 ns and hold slack T/2 - 0.5 - 0.6 =
 2.23 ns.
 
-Reads. Let E0 be the ``mem_clk`` edge that launches the address. The SRAM clock edge of that request then
-lies at E0 + T/2 + d, with d the FPGA output delay plus flight (3.3 to 5.9 ns). Read data is at the FPGA
-pins from the SRAM edge one cycle later plus tCO and flight, until the edge two cycles later plus tDOH and
-flight:
+Reads. Times are taken at the clock pins of the registers. Let E0 be the ``mem_clk`` edge that launches the
+address at the I/O cells. The SRAM clock edge of that request then lies at E0 + T/2 + d, with d the FPGA
+output delay plus flight (3.3 to 5.9 ns). Read data is at the FPGA pins from the SRAM edge one cycle later
+plus tCO and flight, until the edge two cycles later plus tDOH and flight:
 
 - window opens at the latest at E0 + 1.5 T + 5.9 + 3.4 + 0.5 = E0 + 19.80 ns = E3 - 0.20 ns
 - window closes at the earliest at E0 + 2.5 T + 3.3 + 1.3 + 0.3 = E0 + 21.57 ns = E3 + 1.57 ns
 
-The capture edge must lie in [E3 - 0.20 + 0.3, E3 + 1.57 - 0.9] = [E3 + 0.10, E3 + 0.67]. We place
-``sram_rd_clk`` 3 steps (0.50 ns) after ``mem_clk`` (``SRAM_READ_PHASE`` = 3), which leaves 0.40 ns of setup
-and 0.17 ns of hold margin. Almost all of the spread is the FPGA output delay, which counts twice, so the
-phase must be refined once the data sheet figures replace the assumed ones. The captured word moves into
-``mem_clk`` at E4, which leaves T - 0.50 ns, less an assumed 0.3 ns skew between the two PLL outputs and
-the setup time. The flow limits that routed path to 5.5 ns.
+The word then passes the input buffer and a fabric route to its capture register on ``sram_rd_clk``
+(the I/O cell cannot hold it, see Packing faults). Let p be the delay from pad to capture register (input
+buffer plus route) and C = E3 + phi the capture edge, with the 0.3 ns skew against either side:
+
+- setup: E3 - 0.20 + p_max <= E3 + phi - 0.3, so p_max <= phi - 0.10 ns
+- hold: E3 + 1.57 + p_min >= E3 + phi + 0.3 + 0.232, so p_min >= phi - 1.038 ns
+
+Every phase therefore allows 0.938 ns of spread in p over the 72 data bits, of which the input buffer takes
+0.05 ns. One FPHASE step is 0.167 ns. We place ``sram_rd_clk`` 13 steps (2.17 ns) after ``mem_clk``
+(``SRAM_READ_PHASE`` = 13), which gives p from 1.13 to 2.06 ns and a route of 0.30 to 1.19 ns behind the
+input buffer.
+
+The capture registers are held within two tiles of their pads by ``constraints/capture_place.py``, which
+``flow/pnr.sh`` applies before placement. Left free, the placer puts them beside the controllers, and on the
+four-decoder build of commit ffa52c2 p spread from 1.85 to 4.27 ns, wider than any phase allows. Held, the
+routes of that build were 0.40 to 1.04 ns and p was 1.22 to 1.92 ns over the 72 bits (commit 4d9f7f6, record
+of the SRAM read capture runs, ``runs/2026-12-22-sram-read-capture.rst``). A phase of 13 steps catches every
+bit with 0.09 ns to spare at the lower end and 0.14 ns at the upper end, and neither 12 nor 14 steps catches
+them all.
+
+``flow/capture_check.py`` runs in ``flow/pnr.sh`` and fails a routed design in which any of the 72 bits has
+p outside 1.13 to 2.06 ns. It takes the input buffer of the pad's I/O type from the device database and
+corrects p by the difference between the routed clock delays into the capture register and into the I/O cell
+of the SRAM clock pin. nextpnr counts a primary clock route as zero, so a locally routed ``sram_rd_clk``
+shows as a large skew and fails.
+
+Almost all of the spread at the pins is the FPGA output delay, which counts twice, so the phase must be
+set again once the data sheet figures replace the assumed ones. The assumed minimum output delay of
+3.0 ns also relies on the board load. The database gives 2.48 ns from ``mem_clk`` to pad for the SRAM
+clock pin (ODDRX1F clock to output 0.739 ns and output buffer 1.736 ns) at its own load. Every 0.1 ns
+that the board figure falls below 3.0 ns closes the window 0.1 ns earlier, so the 0.09 ns spare of the
+held build covers a board figure down to 2.91 ns.
+
+The captured word moves into ``mem_clk`` at E4. That path has T - phi - 0.3 ns = 4.20 ns, less the setup
+of the ``mem_clk`` register (0 ns), and the flow limits its routed delay to 4.2 ns (2.15 to 2.62 ns on the
+held build). Its hold margin is phi - 0.3 - 0.232 ns = 1.63 ns plus the clock to output of the capture
+register, because the capture register takes the next word phi after E4.
 
 Read followed by write. The SRAM drives the data of a read issued at slot k until tCHZ after its clock
 edge of slot k + 2. The FPGA drives the data of a write issued at slot j from its I/O register launch,
@@ -2732,10 +2775,13 @@ cause. An idle cycle in this direction as well would cost up to one slot per req
 writes alternate, up to 148.4 M slots/s for SRAM B, so it is not taken without the part's figure.
 
 The testbenches run the controller against ``tb/models/sram_model.sv`` at the two ends of the assumed
-output delay (``BOARD_NS`` 3.3 and 5.9 ns) with the capture 0.5 ns after ``mem_clk``. The model drives X
-between the hold of one word and tCO of the next, so a capture outside the window fails. A capture at
-2.5 ns fails the 3.3 ns case with 18,787 errors. The two ends are simulated separately, so mixed cases,
-for example slow clock and fast data pins, are covered by the arithmetic only.
+output delay (``BOARD_NS`` 3.3 and 5.9 ns) with the capture 2.167 ns after ``mem_clk``. The pad model adds
+a transport delay from pad to capture register (``ECP5_INPUT_DELAY``) at the end of the window that is
+worse for each, 1.13 ns with 3.3 ns and 2.06 ns with 5.9 ns. The SRAM model drives X between the hold
+of one word and tCO of the next, so a capture outside the window fails. With no pad delay the 3.3 ns
+case fails with 16,145 errors, and with 2.6 ns the 5.9 ns case fails with 16,527 errors. The two ends are
+simulated separately, so mixed cases, for example slow clock and fast data pins, are covered by the
+arithmetic only.
 
 Register bus
 ------------
@@ -3438,14 +3484,14 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
      - SRAM read data
      - fixed phase
      - none, proved from the SRAM budget
-     - 5.5 ns
+     - 4.2 ns
 
 The routed delay of each crossing's worst path is reported per clock pair
 by ``flow/timing_report.py``, and ``flow/crossings.py`` checks every crossing
 path of the netlist against its synchronizer and its bound. On the place and
 route of commit c514a3c it found no unsynchronized crossing and no bus over
 its bound on any of the four seeds, and ``sram_rd_clk`` to ``mem_clk`` was
-1.33 to 1.49 ns against its limit of 5.5 ns (record of the place and route
+1.33 to 1.49 ns, inside its present limit of 4.2 ns (record of the place and route
 of commit c514a3c, ``runs/2026-12-21-pnr-c514a3c.rst``). The worst routed
 delay of each clock pair is listed in the clock and reset plan.
 
@@ -3499,10 +3545,13 @@ the synthesis of another. One module per file, named after the module, is theref
   not finish routing in the time the modular one took, so ``make pnr`` places and routes the modular one.
 - ``make pack`` only packs the CI netlist and checks the fit with ``flow/fit_check.py``.
 - ``flow/pnr.sh SEED`` packs alone first and stops on an over-full resource, then runs nextpnr-ecp5 with the
-  constraint file, the static placer and no allow-fail options, then ``flow/timing_report.py``, then
-  ecppack. The report script matches a clock target also by the other public names of its net, and it
-  fails on a clock below its target, on a hold violation after routing, on the ``sram_rd_clk`` crossing
-  above 5.5 ns, on more than 153 DP16KD, and on a missing report section. Logic use is printed but not
+  constraint file, the read capture placement of ``constraints/capture_place.py``, the static placer and
+  no allow-fail options, then ``flow/timing_report.py``,
+  ``flow/crossings.py`` and ``flow/capture_check.py``, then ecppack. The report script matches a clock
+  target also by the other public names of its net, and it fails on a clock below its target, on a hold
+  violation after routing, on the ``sram_rd_clk`` crossing above 4.2 ns, on more than 153 DP16KD, and on
+  a missing report section. The capture check fails on an SRAM read data bit outside its window (see the
+  SRAM budget) and on any input it cannot find or read. Logic use is printed but not
   judged, because the requirements limit block RAM use to under 74% and give logic only as estimates.
 - ``flow/ooc.sh UNIT FREQ`` times one unit out of context. It passes ``--timing-allow-fail`` so that nextpnr
   writes its report on a miss, and the report script then fails the run. I/O register requests are
@@ -3547,7 +3596,9 @@ yosys does not merge the 36 tristate registers of a data bus, which have
 equal inputs, into one register that cannot sit in 36 I/O cells. The read
 capture registers sit in the fabric beside the pads, because an I/O cell has
 one clock and the output and tristate registers of a data pin run on
-``mem_clk``. The packing faults that led to these rules are in the record of
+``mem_clk``. nextpnr-ecp5 packs an input register of a data pin into its I/O
+cell only on ``mem_clk``, and on ``sram_rd_clk`` it stops with "conflicting
+clocks". The packing faults that led to these rules are in the record of
 the full-design fit runs.
 
 Bit-exact model
@@ -4481,7 +4532,7 @@ and parameters, publishes the multiplier, the dividers and the phase steps of
 each instance, and takes its output clocks and ``LOCK`` from the harness. The
 harness derives every output from the 40 ns reference period exactly as the
 primitive does (VCO = CLKI x CLKFB_DIV x feedback divider / CLKI_DIV, a phase
-step of 1/8 VCO period), so ``sram_rd_clk`` lies 0.50 ns after ``mem_clk``
+step of 1/8 VCO period), so ``sram_rd_clk`` lies 2.17 ns after ``mem_clk``
 and ``pix_clk`` runs at 78.125 MHz. Lock is asserted at 1 us.
 
 We drive the outputs from the harness for two reasons. The behavioural model
@@ -4539,9 +4590,11 @@ start contents. It samples address and control at every rising edge of
 data at the FPGA pin from tCO after the next edge until tDOH after the edge
 after that, with random bits outside that window. The delays are those of the
 SRAM budget: the FPGA output delay plus flight (4.6 ns by default,
-``--board``), 0.4 ns back, tCO 3.4 ns and tDOH 1.3 ns. With these figures the
-capture on ``sram_rd_clk`` at 0.5 ns after ``mem_clk`` falls inside the
-window, and a capture a cycle off reads random bits.
+``--board``), 0.4 ns back, tCO 3.4 ns and tDOH 1.3 ns. The pins have no input
+delay in this bench. With these figures a word is at the pins from 1.60 ns
+before to 2.97 ns after the third ``mem_clk`` edge, so the capture on
+``sram_rd_clk`` at 2.17 ns falls inside the window, and a capture a cycle off
+reads random bits.
 
 The model counts a protocol violation when:
 

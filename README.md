@@ -42,8 +42,12 @@ Met:
 - On that run `dec_clk` meets 93.75 MHz on seeds 3 and 4 (99.3 and 96.1 MHz), `rgmii_b_rxc`, `tx_clk`
   and `pix_clk` meet on all four seeds, and no seed has a hold violation. `flow/crossings.py` lists
   every crossing of the netlist with its synchronizer, FIFO or handshake and its routed delay, and
-  finds none unsynchronized and no bus over its bound; `sram_rd_clk` into `mem_clk` is 1.30 to 1.71 ns
-  against 5.5 ns.
+  finds none unsynchronized and no bus over its bound; `sram_rd_clk` into `mem_clk` is 1.30 to 1.71 ns,
+  inside its present limit of 4.2 ns.
+- SRAM read capture: `sram_rd_clk` runs 2.17 ns after `mem_clk`, and `flow/capture_check.py` holds the
+  delay from every data pad of both SRAMs to its capture register, input buffer included, to 1.13 to
+  2.06 ns. With the capture registers held beside their pads, all 72 bits lie at 1.22 to 1.92 ns on the
+  four-decoder build (commit `4d9f7f6`, seed 1, `runs/2026-12-22-sram-read-capture.rst`).
 - The decoder cycle budget of 80% of the array is met at full size: with two SRAM A bridges, write
   answers outside the read credits and runs of eight in the SRAM A controller, the noisy scene takes
   37.5 to 37.6 M decoder cycles a frame (commits `3c15a18` and `ae7faab`), the nominal 33.5 to 33.6 M
@@ -111,6 +115,9 @@ Open (known issues):
 - The SRAM and RGMII budgets rest on assumed part and board figures; the write-to-read direction of the
   SRAM bus overlaps if the part's tCLZ is below 3.93 ns, which the budget does not give. No hardware
   has been run.
+- The read capture placement has not been placed and routed on the full design, so it is not known
+  whether its regions legalise at 97.8% fill, and its figures come from one seed of the four-decoder
+  build.
 - `make test` runs its stages side by side (at most four at once). It took 21.4 minutes on this machine
   with four place and route seeds running beside it and 14.5 to 16.2 minutes without; on two cores it
   took 27.8 minutes, over the 20-minute aim. Synthesis and the top-level bench are the longest stages.

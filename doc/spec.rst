@@ -2734,7 +2734,7 @@ input buffer.
 The capture registers are held within two tiles of their pads by ``constraints/capture_place.py``, which
 ``flow/pnr.sh`` applies before placement. Left free, the placer puts them beside the controllers, and on the
 four-decoder build of commit ffa52c2 p spread from 1.85 to 4.27 ns, wider than any phase allows. Held, the
-routes of that build were 0.40 to 1.04 ns and p was 1.22 to 1.92 ns over the 72 bits (commit 4d9f7f6, record
+routes of that build were 0.40 to 1.04 ns and p was 1.22 to 1.92 ns over the 72 bits (commit 142efc6, record
 of the SRAM read capture runs, ``runs/2026-12-22-sram-read-capture.rst``). A phase of 13 steps catches every
 bit with 0.09 ns to spare at the lower end and 0.14 ns at the upper end, and neither 12 nor 14 steps catches
 them all.

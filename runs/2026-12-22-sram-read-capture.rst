@@ -8,7 +8,7 @@ are fabric registers on ``sram_rd_clk``. The LVCMOS25 input buffer alone
 latest word to the fabric after that edge, and no check bounded the route
 from any of the 72 data pads to its register. The fix is in commits 0a0d9d4
 (phase 13 steps, 2.17 ns, and the platform benches), ffa52c2 (routed check),
-3c801f9 (capture registers held beside their pads) and 4d9f7f6 (summary line).
+3c801f9 (capture registers held beside their pads) and 142efc6 (summary line).
 
 I/O-cell capture
 ----------------
@@ -28,7 +28,7 @@ Routed check on the four-decoder build
 
 ``make synth-diag`` on commit 0a0d9d4 (about 5 minutes), then
 ``flow/pnr.sh 1`` on that netlist, once with the flow of ffa52c2 and once with
-the flow of 4d9f7f6 (9 and 8 minutes). Only seed 1 was run.
+the flow of 142efc6 (9 and 8 minutes). Only seed 1 was run.
 
 With free placement the registers sat beside the controllers (for example
 the pad of ``sram_b_dq[28]`` at column 121, row 0, and its register at column
@@ -58,7 +58,7 @@ delay 0.000 ns).
 
    * - Seed 1, four decoders
      - Free placement (ffa52c2)
-     - Held beside the pads (4d9f7f6)
+     - Held beside the pads (142efc6)
    * - pad to capture, SRAM A
      - 1.852 to 2.809 ns
      - 1.222 to 1.916 ns

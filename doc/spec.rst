@@ -60,9 +60,11 @@ nominal 2:1 stream unless a line says otherwise.
      - 31.95 ms, 1.38 ms a frame faster than the detector
 
 Every SRAM figure stays under the 105 M words/s that one SRAM gives at 150 MHz
-and 70% efficiency. A line-rate burst adds at most 31.25 M ring writes per
-second to SRAM B (one copy only, because duplicates are dropped before the
-write), which still fits next to the pixel and video traffic (92 M words/s).
+and 70% efficiency. A link at line rate brings a datagram every 12.3 us, which
+is 368 receive FIFO words (29.9 M words/s), and 362 of them are written to the
+ring (29.4 M words/s). Duplicates are dropped before the write, so a burst on
+both links still writes one copy. In a burst SRAM B carries 74.1 - 13.3 + 29.4
+= 90.2 M words/s.
 
 The SRAM B figure is the sum of the unrounded terms, 23.78 + 23.78 + 13.27 +
 13.27 = 74.10 M words/s. Summing the rounded terms gives 74.2 M, which is the
@@ -70,7 +72,70 @@ figure of the architecture plan, and we keep 74.1 M. The controller's own
 worst case is below 70% efficiency. It leaves one idle cycle between a read
 and a write that follows it, which happens at most once per two requests, so
 it carries at least 150 x 2/3 = 100 M words/s. That still covers 74.1 M,
-71.6 M and the 92.1 M of a line-rate burst.
+71.6 M and the 90.2 M of a line-rate burst.
+
+SRAM B shares
+~~~~~~~~~~~~~
+
+A total under the controller's capacity is not enough on its own, because the
+ring writer and the video reader lose data when they fall behind for long.
+Plain round robin gives each of the four ports one grant in six cycles when
+all request (two turnarounds a round), 25.0 M words/s, which is below the
+29.9 M of a burst. We therefore give every SRAM B port a fixed share of the
+grants while it requests. The controller visits an eight-slot wheel
+(section External SRAMs): two video reads around one bridge read, then three
+ring writes and two pixel writes. With every port requesting, a turn takes
+nine cycles, eight grants and one bus turnaround before the first write, so
+one slot is worth 150 / 9 = 16.7 M words/s. A port that requests less leaves
+its slots to the others, so these shares are floors and hold whatever the
+other clients do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and client
+     - Slots
+     - Share
+     - Needed
+     - Margin
+   * - 1, ring writes of ``path_merge``
+     - 3
+     - 50.0 M words/s
+     - 29.9 M (one link at line rate, FIFO words)
+     - 1.67
+   * - 0, video reads of ``frame_seq``
+     - 2
+     - 33.3 M
+     - 25.2 M during active lines (516 reads in 3,072 cycles)
+     - 1.32
+   * - 3, pixel writes of ``idwt53``
+     - 2
+     - 33.3 M
+     - 23.8 M average
+     - 1.40
+   * - 2, ring reads of the parser and decoders (bridge)
+     - 1
+     - 16.7 M
+     - 13.3 M average
+     - 1.26
+
+Each client also has a deadline, and each share meets it:
+
+- Ring writes. A slot of 362 words takes at most ceil(362 / 3) = 121 turns,
+  plus a wait of up to six cycles for the first grant and seven cycles for the
+  last answer, 1,102 cycles or 7.4 us, against the 12.3 us between two
+  datagrams of a link at line rate (section Receive FIFO words).
+- Video reads. The share brings pixels faster than the raster takes them,
+  even during DE, so the line FIFO does not drain (section Line FIFO depth).
+- Pixel writes. A tile of 22,016 words takes at most 0.66 ms at 33.3 M/s
+  against 0.445 ms of wavelet work, and a frame of 36 tiles at most 23.8 ms
+  against the 33.3 ms frame period. The last tile of a frame adds at most
+  0.66 ms to the latency, which the 2 ms allowed for the last tile's tier-1
+  and wavelet time covers.
+- Ring reads. The bridge passes 16.7 M/s at least, 1.26 times the average of
+  the parser and the sixteen decoders. Its port waits at most eight
+  ``mem_clk`` cycles for a grant (5 ``dec_clk`` cycles), which adds to the
+  bridge's 19 to 20 cycles of read latency.
 
 
 Unit interfaces
@@ -559,7 +624,7 @@ Every frame that ends is counted once, by the first rule that matches:
      - abort
    * - 2
      - EtherType 0x0800 and total length seen, and the frame is shorter than
-       the total length implies
+       max(total length, 46) + 18 bytes after the SFD
      - ``RX_TRUNCATED``
      - abort
    * - 3
@@ -615,12 +680,15 @@ set. It holds 2.8 datagrams of the largest size in two DP16KD. A depth of
 three block RAMs is not possible with the power-of-two depth of the FIFO,
 and 2,048 words would take four. At line rate a datagram arrives every
 12.3 us (1,538 bytes of wire time), while the merge takes 2.5 us (368 words
-at 150 MHz) plus its SRAM B waits to take one out. In line-rate bursts of the
-top-level bench a slot took 3.0 to 6.8 us, because the ring writer shares
-SRAM B with the video reads, the ring reads and the pixel writes (record of
-the receive FIFO overflow, RTL of commit 75da563). The FIFO
-therefore only fills while the merge stalls on the window or on an
-unreleased slot.
+at 150 MHz) plus its SRAM B waits to take one out. The ring writer holds three
+of the eight slots of the SRAM B wheel, so a slot write takes at most 7.4 us
+from the accept to the last answer whatever the other clients do (section
+SRAM B shares). In the line-rate bursts of ``burst_both_links_skew`` a slot
+took 2.4 to 4.8 us on average over each 0.1 ms (record of the SRAM B wheel,
+RTL of commit b2c0320). The FIFO therefore only fills while the merge stalls
+on the window, on an unreleased slot or on a pending stream switch. While a
+switch waits for the other link (up to the 100 us skew), the leading link's
+FIFO can fill and drop datagrams that the other link then delivers.
 
 Path merge and ring
 -------------------
@@ -1256,6 +1324,9 @@ The outcomes are:
   at byte 0 otherwise. A frame known only from its frame end token has no
   bytes and also counts one resync.
 
+A frame whose bytes end inside its main header counts no resync, and its
+tiles leave lost on the last valid grid. A missing byte is one in a lost slot.
+
 The grid before the first valid main header is 1536 x 1536 (6 x 6 tiles).
 
 Failures and the scan
@@ -1292,9 +1363,13 @@ and a 16-bit Nsop), the header bits, EPH (FF 92) and the body.
 
 - Nsop must equal the expected value, 0 after an SOT or the value accepted by
   the scan. A missing SOP fails with the scan at the same byte. An SOP with any
-  other Nsop fails with the scan one byte on, so that packet is skipped.
+  other Nsop fails with the scan one byte on, so that packet is skipped. Nsop
+  is checked at its second byte, and an erased Nsop byte fails without a
+  header error.
 - Header bits are read most significant first. After a byte of 0xFF the next
-  byte has seven bits, and its top bit must be 0. Each subband of the
+  byte has seven bits, and its top bit must be 0. The header begins with the
+  zero-length bit. A 0 there is an empty packet, whose code-blocks get records
+  with no pass. Each subband of the
   resolution (LL at resolution 0, else HL, LH, HH) lists its code-blocks in
   raster order. Tag trees are fresh in every packet, and in a 2 x 2 band the
   root is shared by the four blocks. A code-block is coded as inclusion
@@ -1333,7 +1408,9 @@ so the parser must seek back in the ring to the scan start.
   ``t < tiles``, ``t >= open``, ``n <= 3`` and either ``t > open`` or ``n`` is
   above the last Nsop accepted in ``t``. An accepted SOP opens ``t`` if it is
   not open and is parsed as a packet with ``n`` expected. A refused SOP adds
-  one header error, and the scan continues with the next byte.
+  one header error, and the scan continues with the next byte. A refused SOP
+  does not flag the open tile. An SOP counts as accepted in ``t`` only once
+  its packet has been parsed to its end.
 - While the frame has no valid main header and no tile has been opened, an
   SOC (FF 4F FF 51) found by the scan is read as a main header at that
   position, with the outcomes above. A lost one counts one more resync, and
@@ -1641,19 +1718,20 @@ reset).
      - main header mismatch
    * - 0x02
      - parser
-     - erased byte where a marker or header was due
+     - erased byte where a marker, a marker segment or header bits were due
    * - 0x03
      - parser
-     - tile-part header failure
+     - wrong Isot, TPsot, TNsot or SOD
    * - 0x04
      - parser
-     - packet header failure
+     - packet header bits failed
    * - 0x05
      - parser
-     - expected marker missing (SOP, SOT, EOC or EPH)
+     - wrong byte of FF 90 00 0A, FF 91 00 04, EPH or EOC where due, or of
+       FF 4F FF 51 at the start of a main header
    * - 0x06
      - parser
-     - Nsop out of order, or an SOP refused by the scan
+     - Nsop not the expected value, or an SOP refused by the scan
    * - 0x20
      - dispatcher
      - tile released damaged
@@ -2448,8 +2526,8 @@ The raster stays in blanking until it holds a frame header. The header is
 two FIFO words, marked by bit 12: {``tiles_wide``, ``tiles_high``, frame
 15:10} and {frame 9:0, 00}. Pixel and trailer words have bit 12 clear. In
 blanking, words without the mark are dropped. Once a header is held, line 0
-begins at the first line start that is at least one full line after the
-header was taken and after at least ``VID_VBLANK`` blanking lines.
+begins at the first line start that is more than one full line later and
+after at least ``VID_VBLANK`` blanking lines.
 ``raster_ready`` is high in blanking with no header held from blanking line
 ``VID_VBLANK`` - 2 on, so a swap at that point gives exactly ``VID_VBLANK``
 blanking lines.
@@ -2457,7 +2535,8 @@ blanking lines.
 Line 0 waits one full line after the header, so that the reader has put the
 whole of line 0 into the line FIFO before it is sent (section Line FIFO
 depth). The wait adds at most one line to the latency, 20.48 us at 1,600
-clocks, which ``GUARD_TICKS`` covers. The system model follows the same rule.
+clocks, which ``GUARD_TICKS`` covers. The system model counts the line from
+the swap.
 
 During DE the raster takes one word per clock. A missing word is sent as
 zero, the first per frame raises event 0x10, and the frame goes on. The words
@@ -2470,23 +2549,23 @@ Line FIFO depth
 The FIFO is 13 bits by 1,024 words, one DP16KD. The raster takes 78.125 M
 words/s during active clocks, 0.521 words per ``mem_clk`` cycle. The reader
 puts in one word per cycle through a two-entry queue while the FIFO has room,
-from at most 16 SRAM reads in flight. The SRAM B controller serves a waiting
-port within five cycles (round robin over four ports with bus turnarounds)
-and answers seven edges after it accepts a request (section External SRAMs).
+from at most 16 SRAM reads in flight. The SRAM B controller serves port 0
+within six cycles and answers seven edges after it accepts a request
+(section External SRAMs).
 
-- Supply. With every port busy and an idle cycle before every second grant,
-  port 0 gets one read in six cycles, 0.5 pixels per cycle. A line of 1,600
-  clocks lasts 3,072 cycles and takes 1,536 words, also 0.5 per cycle, so
-  even in this worst case the reader keeps pace over every line. The FIFO
-  covers the faster take during DE, 0.021 words per cycle over 2,949 cycles
-  or 62 words a line, which the reader gains back in blanking. The delay from
-  a read's issue to its pixels in the FIFO is at most 5 + 7 + 2 (queues) + 3
-  (unpacking) = 17 cycles, which at 0.521 is 9 words.
+- Supply. With every port busy, port 0 gets two reads in nine cycles
+  (section SRAM B shares). A read brings three pixels, or one for the last
+  word of a tile row, so 516 reads make a line of 1,536 pixels and the reader
+  brings 0.66 pixels per cycle.
+  That is more than the 0.521 that the raster takes during DE, so even in
+  this worst case the reader keeps pace within every line. The delay from a
+  read's issue to its pixels in the FIFO is at most 6 + 7 + 2 (queues) + 3
+  (unpacking) = 18 cycles, which at 0.521 is 10 words.
 - Start of a frame. Line 0 begins at least one line after the header is
   taken, 3,072 ``mem_clk`` cycles at 1,600 clocks per line, in which the
-  reader brings at least 0.5 * 3,072 = 1,536 pixels, the whole of line 0.
-  At the smallest legal line (W = 256, 320 clocks, 614 cycles) it brings at
-  least 307, more than the 256 of line 0.
+  reader issues at least 3,072 x 2 / 9 = 682 reads, more than the 516 of
+  line 0. At the smallest legal line (W = 256, 320 clocks, 614 cycles) it
+  issues at least 136, more than the 86 of line 0.
 - The trailer line. Words 0 to 31 go in over 96 cycles, during which the
   raster takes at most 50 words, and the rest go in one per cycle, faster than
   the raster takes them.
@@ -2615,7 +2694,7 @@ External SRAMs
 --------------
 
 The controller issues at most one request per ``mem_clk`` cycle. Each port has a two-entry buffer and a
-registered ready, and the round robin is decided a cycle ahead from the buffer counts alone, so no path
+registered ready, and the grant is decided a cycle ahead from the buffer counts alone, so no path
 runs from a client's ``req_valid`` into the arbiter or back into the client. Ready stays high when the
 entry granted for the next cycle makes room, so a port still takes one request per cycle. The request is registered in the fabric,
 then in the I/O cells, together with the byte enables and chip enable. Write data and its output enable
@@ -2626,28 +2705,60 @@ writes alike, so a port sees its responses in request order, and ``rsp_write`` t
 from a read's. Across ports, requests reach the SRAM in the order in which they are issued from the port
 buffers, not in the order of acceptance.
 
-Arbitration is round robin over the ports of a controller. A write is never issued in the cycle after a
-read, because its data would meet the read data that the SRAM is still releasing (see the read-to-write
-budget below). The controller then takes the write into its issue registers, holds it there for one
-idle cycle and issues it in the next, while the arbiter skips that cycle. The test uses registers only,
-so it adds nothing to the arbiter's path. A port keeps the grant for up to RUN requests in a row while
-its next request has the direction of the last one, and the round robin then goes on from the port
-that began the run. RUN is 8 on SRAM A and 1 on SRAM B. A run of writes after a read therefore pays one
-idle cycle and not one per write. Between two grants of one port lie at most PORTS - 1 runs of the
-others and an idle cycle before at most every second run, so a waiting port is served within
-(PORTS - 1) x RUN + ceil(PORTS / 2) cycles whatever the others do, 5 for SRAM B and 18 for SRAM A. The
-testbench checks that bound on every request and that no run grows beyond RUN while another port waits,
-and a simulation check in the controller stops on a write right behind a read.
+A write is never issued in the cycle after a read, because its data would meet the read data that the
+SRAM is still releasing (see the read-to-write budget below). The controller then takes the write into its
+issue registers, holds it there for one idle cycle and issues it in the next, while the arbiter skips that
+cycle. The test uses registers only, so it adds nothing to the arbiter's path. A simulation check in the
+controller stops on a write right behind a read.
+
+SRAM A arbitrates by round robin over its ports. A port keeps the grant for up to RUN (8) requests in a row
+while its next request has the direction of the last one, and the round robin then goes on from the port
+that began the run. A run of writes after a read therefore pays one idle cycle and not one per write.
+Between two grants of one port lie at most two runs of the others and an idle cycle before at most every
+second run, so a waiting port is served within 2 x 8 + 2 = 18 cycles whatever the others do.
+
+SRAM B arbitrates by a wheel of eight slots, each naming a port. Slots 0 to 7 hold ports 0, 2, 0, 1, 1, 1,
+3 and 3 (``WHEEL`` 0x33111020, slot 0 in the low nibble), and RUN is 1. The grant goes to the first slot,
+counted on from the slot after the last grant, whose port holds a request, so a slot of an idle port
+costs no cycle. The reads of ports 0 and 2 and the writes of ports 1 and 3 each sit together, so a turn
+pays one turnaround and takes at most nine cycles. Section SRAM B shares derives each port's rate from
+its slots. A waiting port is served within the slots of the others between two of its own, plus that
+turnaround:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Slots
+     - Served within
+   * - 0, video reads
+     - 0, 2
+     - 6 cycles
+   * - 1, ring writes
+     - 3, 4, 5
+     - 6 cycles
+   * - 2, bridge
+     - 1
+     - 8 cycles
+   * - 3, pixel writes
+     - 6, 7
+     - 7 cycles
+
+The controller testbench takes its bound for each port from the wheel. It checks every request against
+it, first with random directions, where at most every second grant pays a turnaround, and then with the
+directions of SRAM B. Under full load with those directions it checks each port's grants in 3,600 cycles
+against its share, at least 798, 1,197, 399 and 798 on ports 0 to 3. With the round robin (no wheel) the
+same test fails with 600 grants on every port. On SRAM A the testbench also checks that no run grows beyond
+RUN while another port waits.
 
 This covers the loads of section Rates and budgets. SRAM B carries 74.1 M words/s over four ports and
 SRAM A 71.6 M words/s over three, against 150 M request slots per second. An idle cycle needs a write
 after a read, so there are at most half as many as requests, 37.05 M/s for SRAM B and 35.8 M/s for
 SRAM A, which bounds the slots used at 111.2 M/s (74%) and 107.4 M/s (72%). Runs only lower the SRAM A
-figure. Round robin with turnarounds guarantees each port of SRAM B one slot in six cycles, 25.0 M
-slots/s, above the 23.8 M/s of the video reads and of every other port. A port of SRAM A that keeps
+figure, and the wheel lowers the SRAM B figure to one idle cycle a turn. A port of SRAM A that keeps
 requesting gets a run of 8 in every round of at most 3 x 8 + 2 = 26 cycles, 46.2 M slots/s, above the
-35.4 M/s coefficient reads of the wavelet and above the coefficient writes of either bridge. The video
-port therefore never starves, and the wavelet reads keep their rate while both bridges write.
+35.4 M/s coefficient reads of the wavelet and above the coefficient writes of either bridge, so the
+wavelet reads keep their rate while both bridges write.
 
 Budget figures:
 
@@ -2886,16 +2997,31 @@ cycles, because the port reset itself clears ``link_up``.
   ``PHY_CONTROL`` holds the PHY and until the clock watch has seen the clock
   again after the hold, because a PHY in reset can stop its clock;
 - a fall of ``link_up`` that ``link_down`` takes, if the clock watch still
-  sees the clock four cycles later.
+  sees the clock four cycles later and the fall is not excluded below.
 
 A stopped clock resets the port asynchronously, which clears ``link_up`` within
 a cycle of the fall of ``rx_clock_running``, so the four-cycle wait keeps a
-clock stop from counting twice. A port disabled in ``CONTROL``, a PHY held in
-``PHY_CONTROL`` and a soft reset of the port reach ``rx_port_in_reset`` through
-one ``mem_clk`` register and two ``dec_clk`` stages, while the clear of
-``link_up`` that follows takes three receive clock stages and two ``dec_clk``
-stages, so ``port_settled`` is already cleared and none of them counts. A
-clock stop of a disabled port counts.
+clock stop from counting twice. A clock stop of a disabled port counts.
+
+A fall of ``link_up`` is not counted while any of the following is active, or
+in the 1,024 ``dec_clk`` cycles (10.9 us) after the last of them ends:
+
+- ``rx_port_in_reset`` of the port,
+- ``CONTROL`` bit p clear,
+- ``PHY_CONTROL`` bit p set,
+- the one-cycle ``SOFT_RESET`` pulse of the port.
+
+Each of these clears ``link_up`` along a path through ``mem_clk`` and the
+receive clock, or through the PHY itself, and the fall can reach ``dec_clk``
+before, with or after the rise of ``rx_port_in_reset``. The PHY drops its
+link on its own as soon as its reset pin is asserted, keeps its receive
+clock running, and links again 5 us (469 cycles) after the release (assumed
+figure). We therefore take every cause in ``dec_clk`` where it starts, and
+not from the port reset that follows it. The wait starts when the last cause
+ends, which is never before the PHY's release, because the port leaves reset
+only after ``link_down`` has fallen. It leaves 5.9 us for a PHY that links
+later than assumed. A real link loss inside the wait still resets the port
+through ``link_down`` but is not counted.
 
 Error log
 ~~~~~~~~~
@@ -5421,9 +5547,16 @@ is reproducible from the seed and the file contents. Rows are appended to
 ``tests/mutations.tsv`` with the next free identifier, and a line that already
 has a row is not drawn again.
 
-A row can also be written by hand for a rule that a draw is unlikely to hit.
-Its note says "planted by hand", and it uses an operator of the list like any
-other row (M012, the SRAM bus turnaround).
+A draw reads only committed text, so it refuses to run while the table, the
+draw log or a named file has uncommitted changes. It appends one line to
+``tests/mutation_draws.tsv`` with its first and last row, the seed, the count,
+the commit and the expanded file list. The stage replays every logged draw on
+the files of its commit (``git show``), with the rows below its first row as
+the lines already taken, and fails any row that the replay does not give
+exactly. Rows M001 to M013 were drawn before draws were logged, and for them
+the stage can only test that the row's operator gives its mutated text from
+its original line. Every row must come from a draw. No row is written or
+moved by hand.
 
 The operators are fixed. Each applies only to the files of its kind.
 
@@ -5489,7 +5622,9 @@ elsewhere in the file. The rules are:
 
 - The table is committed before it is run, and later draws only add rows.
 - A row leaves the table only when its line is gone or its mutant does not
-  build, and only in a commit that also holds a new draw.
+  build, and only in a commit that also holds a new draw. It then keeps its
+  line with the status ``retired`` and the reason in its note, and the stage
+  lists it without running it.
 - A row whose mutant is not caught, and whose behaviour can be shown to be
   unchanged, stays in the table with the status ``equivalent`` and the
   argument in its note. Another row is then drawn for the same files.
@@ -5584,6 +5719,10 @@ failed.
      - failed for every row of that check
    * - time-out (240 s), or exit 126 or 127
      - failed
+   * - no logged draw gives the row, or its operator does not give its text
+     - failed
+   * - retired
+     - listed, not run
 
 The stage also fails when fewer than three live rows are caught, or when none
 of the caught rows is in the constraints or the flow settings.
@@ -5600,6 +5739,11 @@ stronger and showed M003 equivalent, are in the record of the planted faults
 Weaknesses
 ^^^^^^^^^^
 
+- Rows M001 to M013 are tested only against their operator. A row moved by
+  hand to another line that the same operator can change would pass that
+  test, and only the draw log closes this for later rows.
+- The replay needs the history of the repository. A shallow clone fails the
+  stage, because the logged commits cannot be read.
 - The stage copies the working tree. A copy taken while a file is being
   edited can fail its build. CI runs on a clean checkout, where this cannot
   happen.
@@ -5660,7 +5804,7 @@ Settled
   to 2,270 fewer, so with stalls it could finish a frame up to 36 x 2,270 =
   81,720 cycles (0.545 ms) early. Since commit c901ed6 it takes 72,270.
 - Start of line 0. The raster begins line 0 at the first line start that is
-  at least one full line after the frame header reached it and after at
+  more than one full line after it holds the frame header and after at
   least ``VID_VBLANK`` blanking lines. The interface note now states this
   rule, because the wait lets the reader fill line 0 before it is sent. It
   costs at most one line (20.48 us at 1,600 clocks), inside the 50 us of
@@ -5736,3 +5880,11 @@ Changes still open
   (section External SRAMs). An idle cycle in this direction too would cost
   up to one slot per request, 2 x 74.1 = 148.2 M slots/s on SRAM B, against
   the 148.4 M that section gives from the rounded 74.2 M.
+- RTL, start of a main header. A wrong byte among the first four of a main
+  header (FF 4F FF 51) fails in the parser as a marker (event 0x05) and
+  starts a scan, which counts a resync and can then place tiles. The rules
+  and the model reject such a frame as a mismatch. The parser must follow
+  the rules.
+- Model, main header cut by the end of the frame's bytes. The model reads
+  the cut header as lost and counts a resync, where the rules and the parser
+  count none. The model must follow the rules.

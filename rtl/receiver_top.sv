@@ -419,7 +419,7 @@ module receiver_top #(
   logic [15:0] dispatch_event_frame;
   logic        tj_fifo_ready;
 
-  cb_dispatch #(.DECODERS(DECODERS)) u_dispatch (
+  cb_dispatch #(.DECODERS(DECODERS), .BUILT(DECODER_COUNT)) u_dispatch (
     .clk(dec_clk), .rst_n(work_rst_n),
     .ev_valid, .ev_ready, .ev_tile_close, .ev_entry, .ev_block, .ev_sequence, .ev_frame,
     .ev_tile, .ev_tiles_wide, .ev_tiles_high, .ev_header_error, .ev_last_of_frame,
@@ -693,7 +693,10 @@ module receiver_top #(
     .sram_dq(sram_a_dq)
   );
 
-  sram_ctrl #(.PORTS(4), .ADDR_BITS(21)) u_sram_b (
+  // SRAM B wheel from slot 0: video, bridge, video, three ring writes, two
+  // pixel writes. Reads and writes are grouped, so a full turn pays one bus
+  // turnaround.
+  sram_ctrl #(.PORTS(4), .ADDR_BITS(21), .SLOTS(8), .WHEEL(64'h3311_1020)) u_sram_b (
     .mem_clk, .sram_rd_clk, .rst_n(sram_b_rst_n),
     .req_valid(b_req_valid), .req_ready(b_req_ready), .req_write(b_req_write),
     .req_addr(b_req_addr), .req_wdata(b_req_wdata), .req_byte_en(b_req_byte_en),
@@ -848,10 +851,10 @@ module receiver_top #(
 
     link_state u_link_state (
       .clk(dec_clk), .rst_n(dec_rst_n),
-      .port_enable(port_enable[p]), .phy_reset(phy_reset[p]), .link_up(link_up_dec[p]),
-      .port_in_reset(rx_port_in_reset[p]), .clock_running(rx_clock_running[p]),
-      .link_down(link_down[p]), .link_live(link_live[p]), .link_up_last(link_up_last[p]),
-      .link_drops(link_drops[p])
+      .port_enable(port_enable[p]), .phy_reset(phy_reset[p]), .soft_reset(soft_reset[p]),
+      .link_up(link_up_dec[p]), .port_in_reset(rx_port_in_reset[p]),
+      .clock_running(rx_clock_running[p]), .link_down(link_down[p]), .link_live(link_live[p]),
+      .link_up_last(link_up_last[p]), .link_drops(link_drops[p])
     );
   end
 

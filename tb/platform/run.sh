@@ -10,10 +10,13 @@ models=(tb/models/sram_model.sv tb/models/ecp5_models.sv)
 # Both benches run at the fastest and slowest assumed FPGA output delay, each
 # with the pad to capture delay at the end of its window that closes the
 # read capture margin (shortest with the fast board, longest with the slow).
+# The controller bench has the wheel of SRAM B and checks each port's share
+# under full load, in grants per nine cycles.
 for setting in "3.3 1.13" "5.9 2.06"; do
   read -r board input <<< "$setting"
   iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -DECP5_INPUT_DELAY="$input" -o "$out/sram_ctrl_$board" -s sram_ctrl_tb \
-    -P sram_ctrl_tb.BOARD_NS="$board" tb/platform/sram_ctrl_tb.sv "${models[@]}" \
+    -P sram_ctrl_tb.BOARD_NS="$board" -P sram_ctrl_tb.SLOTS=8 -P "sram_ctrl_tb.WHEEL=64'h33111020" \
+    -P "sram_ctrl_tb.SHARE=16'h2132" tb/platform/sram_ctrl_tb.sv "${models[@]}" \
     rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv
   vvp -n "$out/sram_ctrl_$board" > "$out/sram_ctrl_$board.log"
   tail -n 3 "$out/sram_ctrl_$board.log"

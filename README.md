@@ -44,10 +44,11 @@ Met:
   every crossing of the netlist with its synchronizer, FIFO or handshake and its routed delay, and
   finds none unsynchronized and no bus over its bound; `sram_rd_clk` into `mem_clk` is 1.30 to 1.71 ns,
   inside its present limit of 4.2 ns.
-- SRAM read capture: `sram_rd_clk` runs 2.17 ns after `mem_clk`, and `flow/capture_check.py` holds the
-  delay from every data pad of both SRAMs to its capture register, input buffer included, to 1.13 to
-  2.06 ns. With the capture registers held beside their pads, all 72 bits lie at 1.22 to 1.92 ns on the
-  four-decoder build (commit `142efc6`, seed 1, `runs/2026-12-22-sram-read-capture.rst`).
+- SRAM read capture: `sram_rd_clk` runs 2.17 ns after `mem_clk`, and `flow/capture_check.py` fails a
+  routed design in which the delay from any data pad of either SRAM to its capture register, input
+  buffer included, lies outside 1.13 to 2.06 ns. With the capture registers held beside their pads, all
+  72 bits lie at 1.22 to 1.92 ns on the four-decoder build (commit `142efc6`, seed 1,
+  `runs/2026-12-22-sram-read-capture.rst`).
 - The decoder cycle budget of 80% of the array is met at full size: with two SRAM A bridges, write
   answers outside the read credits and runs of eight in the SRAM A controller, the noisy scene takes
   37.5 to 37.6 M decoder cycles a frame (commits `3c15a18` and `ae7faab`), the nominal 33.5 to 33.6 M

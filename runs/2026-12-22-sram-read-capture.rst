@@ -93,7 +93,8 @@ board. As bad inputs, the ``sram_ctrl`` bench failed with 16,145 errors at
 3.3 ns with no pad delay and with 16,527 errors at 5.9 ns with 2.6 ns.
 ``make top-bench`` (seed 4242, RTL of 0a0d9d4) passed its five scenarios with
 the new phase.
-``make flow-test`` and ``make lint`` passed.
+``make flow-test``, ``make lint`` and ``make bench-xcheck`` passed, the last
+two on the sources merged with main at 43f5f8e.
 
 Not checked
 -----------

@@ -5906,8 +5906,10 @@ of the caught rows is in the constraints or the flow settings.
 Rows
 ^^^^
 
-The table holds rows M001 to M012. The argument of each equivalent row is in
-its note in the table. The first runs of the stage, which made three checks
+The table holds rows M001 to M022. M008, M009, M010 and M012 are retired,
+because they were moved or written by hand, and M014 to M022 were drawn in
+their place (draws of seeds 5 to 12). The argument of each equivalent row is
+in its note in the table. The first runs of the stage, which made three checks
 stronger and showed M003 equivalent, are in the record of the planted faults
 (``runs/2026-12-20-planted-faults.rst``).
 
@@ -5918,6 +5920,11 @@ Weaknesses
 - Rows M001 to M013 are tested only against their operator. A row moved by
   hand to another line that the same operator can change would pass that
   test, and only the draw log closes this for later rows.
+- ``change-frequency`` applies to any ``name=number`` of a flow script, so
+  it also takes the ``status=1`` lines of ``flow/pnr.sh``. Such a row is
+  equivalent (M019 to M021), because the script's last test fails on 0.8 as
+  on 1. The operator is kept as it is, because a change would break the
+  replay of the logged draws.
 - The replay needs the history of the repository. A shallow clone fails the
   stage, because the logged commits cannot be read.
 - The stage copies the working tree. A copy taken while a file is being

@@ -72,15 +72,15 @@ enum class SlotState { free, filled, held };
 
 struct RingSlot {
     SlotState state = SlotState::free;
-    uint32_t sequence = 0;
-    int epoch = 0;
+    uint32_t sequence = 0;  // ring sequence
     transport::Datagram datagram;
 };
 
 struct Release {
     int64_t time_ns;
     int epoch;
-    uint32_t below;
+    uint32_t below;       // transport sequence of the epoch's stream
+    uint32_t ring_below;  // the same in ring numbers
     bool operator>(const Release& other) const { return time_ns > other.time_ns; }
 };
 
@@ -97,6 +97,16 @@ struct Content {
     FrameOut out;
     int tiles = 0;
     int tiles_seen = 0;
+};
+
+// Where the reader leaves the old stream for a committed one
+struct Boundary {
+    uint32_t begin = 0;  // b, the first ring sequence of the new stream
+    uint16_t ended = 0;  // E for the new stream
+    uint32_t delta = 0;  // ring sequence less transport sequence
+    uint32_t base = 0;   // first transport sequence of the new stream at the heads
+    uint8_t stream = 0;
+    int epoch = 0;
 };
 
 struct Shown {
@@ -149,10 +159,10 @@ public:
         }
         if (flush_at_end) {
             decoder_->flush();
-            pop_tiles(now, epoch_);
+            pop_tiles(now, reader_epoch_);
             Token end;
             end.slot.stream_end = true;
-            advance_timing(end, now, epoch_);
+            advance_timing(end, now, reader_epoch_);
         }
         finalize();
         result_.decoder = decoder_->counters();
@@ -187,7 +197,7 @@ private:
             releases_.pop();
             result_.ring_releases.push_back({release.time_ns, release.epoch, release.below});
             for (RingSlot& slot : ring_) {
-                if (slot.state == SlotState::held && slot.epoch == release.epoch && ahead(release.below, slot.sequence)) {
+                if (slot.state == SlotState::held && ahead(release.ring_below, slot.sequence)) {
                     slot.state = SlotState::free;
                     slot.datagram.payload.clear();
                 }
@@ -212,14 +222,22 @@ private:
             return port_live ? Verdict::restart : Verdict::late;
         }
         if (message) return Verdict::message;
-        const uint32_t sequence = header.sequence;
-        if (ahead(read_, sequence)) return Verdict::late;
+        const uint32_t sequence = header.sequence + delta_;
+        if (ahead(read_, sequence) || below_boundary(sequence)) return Verdict::late;
         const RingSlot& slot = ring_[sequence % ring_.size()];
-        if (slot.state == SlotState::filled && slot.sequence == sequence && slot.epoch == epoch_) return Verdict::duplicate;
+        if (slot.state == SlotState::filled && slot.sequence == sequence) return Verdict::duplicate;
         if (sequence - read_ >= uint32_t(config_.ring_slots)) return Verdict::stall;
         if (slot.state != SlotState::free) return Verdict::stall;
         return Verdict::write;
     }
+
+    // A sequence the front end has left behind at a committed switch
+    bool below_boundary(uint32_t sequence) const {
+        return !boundaries_.empty() && ahead(boundaries_.back().begin, sequence);
+    }
+
+    // E as the front end sees it, the newest stream's when a boundary is queued
+    uint16_t front_ended() const { return boundaries_.empty() ? ended_frame_ : boundaries_.back().ended; }
 
     // No FIFO head of the current stream, and none taken for the absence time
     bool stream_absent(int64_t now) const {
@@ -265,10 +283,11 @@ private:
         }
 
         const bool message = header.flags & transport::flag_end_of_frame;
+        const uint32_t sequence = header.sequence + delta_;
         if (header.stream == stream_) {
             current_seen_ns_ = now;
-            port.show(message ? header.sequence : header.sequence + 1);
-            if (!message && ahead(header.sequence + 1, horizon_)) horizon_ = header.sequence + 1;
+            port.show(message ? sequence : sequence + 1);
+            if (!message && ahead(sequence + 1, horizon_)) horizon_ = sequence + 1;
         }
 
         switch (verdict) {
@@ -279,21 +298,19 @@ private:
             ++result_.merge.duplicates;
             break;
         case Verdict::message:
-            if (!at_or_after(header.sequence, read_)) break;
-            if (ahead(header.sequence, horizon_)) horizon_ = header.sequence;
+            if (!at_or_after(sequence, read_) || below_boundary(sequence)) break;
+            if (ahead(sequence, horizon_)) horizon_ = sequence;
             note_frame_time(header.frame, now);
-            if (newer_frame(header.frame, ended_frame_) &&
-                (!message_valid_ || at_or_after(header.sequence, message_next_))) {
+            if (newer_frame(header.frame, front_ended()) && (!message_valid_ || at_or_after(sequence, message_next_))) {
                 message_valid_ = true;
                 message_frame_ = header.frame;
-                message_next_ = header.sequence;
+                message_next_ = sequence;
             }
             break;
         case Verdict::write: {
-            RingSlot& slot = ring_[header.sequence % ring_.size()];
+            RingSlot& slot = ring_[sequence % ring_.size()];
             slot.state = SlotState::filled;
-            slot.sequence = header.sequence;
-            slot.epoch = epoch_;
+            slot.sequence = sequence;
             slot.datagram = std::move(entry.datagram);
             ++result_.merge.accepted;
             busy_until_ = now + config_.write_ns;
@@ -309,11 +326,16 @@ private:
     void lock(uint8_t stream, uint32_t sequence, int64_t now) {
         locked_ = true;
         current_seen_ns_ = now;
-        lock_sequence_ = sequence;
         stream_ = stream;
         read_ = sequence;
         horizon_ = sequence;
+        delta_ = 0;
         epoch_stream_[epoch_] = stream;
+        epoch_delta_[epoch_] = 0;
+        reader_epoch_ = epoch_;
+        reader_stream_ = stream;
+        reader_base_ = sequence;
+        reader_delta_ = 0;
     }
 
     void note_frame_time(uint16_t frame, int64_t now) {
@@ -324,13 +346,16 @@ private:
     // HEAD RESTART
     void note_restart(const transport::Datagram& datagram, int64_t now) {
         const transport::Header& header = datagram.header;
+        const uint16_t ended = header.flags & transport::flag_end_of_frame ? header.frame : uint16_t(header.frame - 1);
         if (!restart_pending_) {
             restart_pending_ = true;
             restart_since_ = now;
             restart_stream_ = header.stream;
             restart_lowest_ = header.sequence;
+            restart_ended_ = ended;
         } else if (header.stream == restart_stream_ && ahead(restart_lowest_, header.sequence)) {
             restart_lowest_ = header.sequence;
+            restart_ended_ = ended;
         }
     }
 
@@ -342,7 +367,6 @@ private:
         // A head of another stream newer than the current one counts as switched as well, and is
         // taken up as a newer stream after the switch.
         for (const Port& port : ports_) {
-            if (committing_) break;
             if (!port.live(now)) continue;
             if (port.fifo.empty()) {
                 if (!timer_out) return false;
@@ -352,45 +376,59 @@ private:
             const bool newer = head_stream != stream_ && uint8_t(head_stream - stream_) < 128;
             if (head_stream != restart_stream_ && !newer) return false;
         }
-        committing_ = true;
 
-        // Hand what the old stream still has, lost where empty, as fast as the parser takes it
-        bool progress = false;
-        while (ahead(horizon_, read_)) {
-            if (parser_blocks(now)) return progress;
-            RingSlot& slot = ring_[read_ % ring_.size()];
-            emit_frame_ends(now);
-            if (slot.state == SlotState::filled && slot.sequence == read_ && slot.epoch == epoch_) hand_data(slot, now);
-            else declare_lost(now);
-            progress = true;
-        }
-        committing_ = false;
-        emit_frame_ends(now);
-        Token end;
-        end.time_ns = now;
-        end.slot.stream_end = true;
-        hand(end, now, epoch_);
+        // The heads keep stalling while the reader still has every boundary entry to reach
+        if (boundaries_.size() >= config_.boundary_depth) return false;
 
-        // R moves to the lowest new-stream sequence at a FIFO head
-        uint32_t lowest = restart_lowest_;
-        uint16_t ended = 0;
+        // The new stream is numbered on from the old one's last possible ring sequence
+        uint32_t base = restart_lowest_;
+        uint16_t ended = restart_ended_;
         bool found = false;
         for (const Port& port : ports_) {
             if (port.fifo.empty()) continue;
             const transport::Header& head = port.fifo.front().datagram.header;
-            if (head.stream != restart_stream_ || (found && !ahead(lowest, head.sequence))) continue;
+            if (head.stream != restart_stream_ || (found && !ahead(base, head.sequence))) continue;
             found = true;
-            lowest = head.sequence;
+            base = head.sequence;
             ended = head.flags & transport::flag_end_of_frame ? head.frame : uint16_t(head.frame - 1);
         }
+        const uint32_t window_end = read_ + uint32_t(config_.ring_slots);
+        Boundary boundary;
+        boundary.begin = ahead(horizon_, window_end) ? window_end : horizon_;
+        boundary.ended = ended;
+        boundary.delta = boundary.begin - base;
+        boundary.base = base;
+        boundary.stream = restart_stream_;
+        boundary.epoch = ++epoch_;
+        boundaries_.push_back(boundary);
+
         ++result_.merge.restarts;
-        ++epoch_;
         message_valid_ = false;
         for (Port& port : ports_) port.has_past = false;
         restart_pending_ = false;
+        delta_ = boundary.delta;
+        epoch_delta_[epoch_] = delta_;
+        stream_ = restart_stream_;
+        current_seen_ns_ = now;
+        epoch_stream_[epoch_] = stream_;
+        return true;
+    }
+
+    // The reader hands the stream_end token at b and goes on in the new stream
+    bool take_boundary(int64_t now) {
+        if (boundaries_.empty() || read_ != boundaries_.front().begin) return false;
+        const Boundary boundary = boundaries_.front();
+        boundaries_.pop_front();
+        Token end;
+        end.slot.stream_end = true;
+        end.slot.sequence = boundary.begin;
+        hand(end, now, reader_epoch_);
+        ended_frame_ = boundary.ended;
+        reader_epoch_ = boundary.epoch;
+        reader_stream_ = boundary.stream;
+        reader_base_ = boundary.base;
+        reader_delta_ = boundary.delta;
         loss_armed_ = false;
-        lock(restart_stream_, lowest, now);
-        if (found) ended_frame_ = ended;
         return true;
     }
 
@@ -399,10 +437,14 @@ private:
         if (!locked_) return false;
         bool progress = false;
         for (;;) {
+            if (take_boundary(now)) {
+                progress = true;
+                continue;
+            }
             emit_frame_ends(now);
             RingSlot& slot = ring_[read_ % ring_.size()];
-            if (committing_ || parser_blocks(now)) break;
-            if (slot.state == SlotState::filled && slot.sequence == read_ && slot.epoch == epoch_) {
+            if (parser_blocks(now)) break;
+            if (slot.state == SlotState::filled && slot.sequence == read_) {
                 hand_data(slot, now);
                 progress = true;
                 continue;
@@ -412,8 +454,8 @@ private:
                 if (port.fifo.empty()) continue;
                 const transport::Header& head = port.fifo.front().datagram.header;
                 if (head.stream == stream_ && !(head.flags & transport::flag_end_of_frame) &&
-                    ahead(head.sequence + 1, horizon_))
-                    horizon_ = head.sequence + 1;
+                    ahead(head.sequence + delta_ + 1, horizon_) && !below_boundary(head.sequence + delta_))
+                    horizon_ = head.sequence + delta_ + 1;
             }
             if (!ahead(horizon_, read_)) break;
 
@@ -435,11 +477,13 @@ private:
                 if (!port.fifo.empty()) {
                     const transport::Header& head = port.fifo.front().datagram.header;
                     const bool newer = head.stream != stream_ && uint8_t(head.stream - stream_) < 128;
-                    past = past || newer || (head.stream == stream_ && ahead(head.sequence, read_));
+                    past = past || newer || (head.stream == stream_ && ahead(head.sequence + delta_, read_));
                 }
                 if (!past) every_live_link_past = false;
             }
-            if (!every_live_link_past && !timer_out) break;
+
+            // A slot below a committed boundary belongs to a stream the front end has left
+            if (!every_live_link_past && !timer_out && !below_boundary(read_)) break;
             declare_lost(now);
             progress = true;
         }
@@ -456,14 +500,14 @@ private:
         const auto free = buffer_free_.find(tiles_started_ % buffers);
         if (free == buffer_free_.end() || free->second <= now) return false;
         for (const FrameTiming& timing : timings_) {
-            if (timing.done || timing.epoch != epoch_) continue;
+            if (timing.done || timing.epoch != reader_epoch_) continue;
             const FrameLayout& layout = *timing.layout;
             if (previous_ && !previous_frames_->count({layout.stream, layout.frame})) continue;
             if (timing.next_tile >= layout.tile_start.size()) continue;
             const size_t packet = timing.next_tile * 4;
             const uint32_t offset =
                 packet < layout.packet_end.size() ? layout.packet_end[packet] - 1 : layout.tile_start[timing.next_tile];
-            if (!ahead(read_, sequence_of(layout, offset) + config_.parser_lookahead)) return false;
+            if (!ahead(read_ - reader_delta_, sequence_of(layout, offset) + config_.parser_lookahead)) return false;
             if (parser_wait_ns_ != free->second) ++result_.parser_waits;
             parser_wait_ns_ = free->second;
             return true;
@@ -471,8 +515,10 @@ private:
         return false;
     }
 
-    // Frame end at an end-of-frame message whose next sequence the reader has reached
+    // Frame end at an end-of-frame message whose next sequence the reader has reached.
+    // The message is of the front end's stream, so it waits until no boundary is queued.
     void emit_frame_ends(int64_t now) {
+        if (!boundaries_.empty()) return;
         if (message_valid_ && !newer_frame(message_frame_, ended_frame_)) message_valid_ = false;
         if (!message_valid_ || !at_or_after(read_, message_next_)) return;
         message_valid_ = false;
@@ -484,7 +530,7 @@ private:
         Token end;
         end.slot.frame_end = true;
         end.slot.frame_number = frame;
-        hand(end, now, epoch_);
+        hand(end, now, reader_epoch_);
     }
 
     void hand_data(RingSlot& slot, int64_t now) {
@@ -492,7 +538,7 @@ private:
 
         // Data of a frame beyond the next one ends every frame before it
         if (newer_frame(header.frame, uint16_t(ended_frame_ + 1))) end_frame(uint16_t(header.frame - 1), now);
-        if (message_valid_ && !newer_frame(message_frame_, ended_frame_)) message_valid_ = false;
+        if (boundaries_.empty() && message_valid_ && !newer_frame(message_frame_, ended_frame_)) message_valid_ = false;
         const bool last = header.flags & transport::flag_last;
         const uint16_t frame = header.frame;
 
@@ -512,23 +558,23 @@ private:
             ++result_.merge.parity;
         }
         slot.state = SlotState::held;
-        hand_time_[{epoch_, header.sequence}] = now;
+        hand_time_[{reader_epoch_, header.sequence}] = now;
         ++read_;
         loss_armed_ = false;
-        hand(token, now, epoch_);
+        hand(token, now, reader_epoch_);
         if (last) end_frame(frame, now);
     }
 
     void declare_lost(int64_t now) {
         Token token;
-        token.slot.sequence = read_;
+        token.slot.sequence = read_ - reader_delta_;
         token.slot.lost = true;
-        hand_time_[{epoch_, read_}] = now;
+        hand_time_[{reader_epoch_, token.slot.sequence}] = now;
         ++result_.merge.lost;
         loss_times_.push_back(now);
         ++read_;
         loss_armed_ = false;
-        hand(token, now, epoch_);
+        hand(token, now, reader_epoch_);
     }
 
     void hand(Token& token, int64_t now, int epoch) {
@@ -578,13 +624,15 @@ private:
         for (RingSlot& slot : ring_) slot = RingSlot{};
         locked_ = false;
         restart_pending_ = false;
-        committing_ = false;
+        boundaries_.clear();
+        delta_ = 0;
         parser_wait_ns_ = 0;
         loss_armed_ = false;
         message_valid_ = false;
         busy_until_ = now;
         while (!releases_.empty()) releases_.pop();
         ++epoch_;
+        reader_epoch_ = epoch_;
 
         // The parser, dispatcher and decoders restart with the mem_clk domain,
         // so their counters (0x44 to 0x47) count from zero again. Code-blocks
@@ -596,6 +644,7 @@ private:
         for (FrameTiming& timing : timings_) timing.done = true;
         std::fill(decoder_free_.begin(), decoder_free_.end(), now);
         last_dispatch_ = last_release_ = wavelet_free_ = back_free_ = now;
+        last_ring_release_ = 0;
         buffer_free_.clear();
         tiles_started_ = 0;
 
@@ -639,19 +688,19 @@ private:
 
     // Frames of the current stream that the reader has reached
     void register_frames(uint32_t sequence) {
-        const uint8_t stream = stream_;
+        const uint8_t stream = reader_stream_;
         for (const FrameLayout& layout : *all_layouts_) {
             if (layout.stream != stream || !at_or_after(sequence, layout.first_sequence)) continue;
             // A stream switch can lock in the middle of a frame whose first datagrams
             // overflowed, and the parser still decodes the rest of that frame.
-            if (!ahead(layout.first_sequence + layout.datagrams, lock_sequence_)) continue;
+            if (!ahead(layout.first_sequence + layout.datagrams, reader_base_)) continue;
             if (sequence - layout.first_sequence > 0x40000000u) continue;
-            const auto key = std::make_tuple(epoch_, layout.frame, layout.first_sequence);
+            const auto key = std::make_tuple(reader_epoch_, layout.frame, layout.first_sequence);
             if (registered_.count(key)) continue;
             registered_.insert(key);
             FrameTiming timing;
             timing.layout = &layout;
-            timing.epoch = epoch_;
+            timing.epoch = reader_epoch_;
             timings_.push_back(timing);
         }
         std::stable_sort(timings_.begin(), timings_.end(), [](const FrameTiming& a, const FrameTiming& b) {
@@ -757,11 +806,11 @@ private:
     // A release frees every held slot below it, so it must not come before the
     // release of any earlier slot. A tile with a lost block is done when the parser
     // passes it, and without this its release would free the slots of earlier tiles
-    // that the decoders still hold.
+    // that the decoders still hold. The order runs across streams, as F does.
     void release_ring(int64_t time, int epoch, uint32_t below) {
-        int64_t& last = ring_release_ns_[epoch];
-        last = std::max(last, time);
-        releases_.push({last, epoch, below});
+        last_ring_release_ = std::max(last_ring_release_, time);
+        const auto delta = epoch_delta_.find(epoch);
+        releases_.push({last_ring_release_, epoch, below, below + (delta == epoch_delta_.end() ? 0 : delta->second)});
     }
 
     // FRAME SEQUENCER
@@ -970,12 +1019,19 @@ private:
     uint32_t loss_sequence_ = 0;
     int64_t loss_since_ = 0;
     bool restart_pending_ = false;
-    bool committing_ = false;        // the switch is committed and the old stream drains
+    uint32_t delta_ = 0;             // ring sequence less transport sequence in stream S
+    std::map<int, uint32_t> epoch_delta_;
+    std::deque<Boundary> boundaries_;
+    int reader_epoch_ = 0;           // the reader's stream, behind S while a boundary is queued
+    uint8_t reader_stream_ = 0;
+    uint32_t reader_base_ = 0;
+    uint32_t reader_delta_ = 0;
     int64_t parser_wait_ns_ = 0;     // the reader waits for the parser until then
     int64_t current_seen_ns_ = 0;  // last header of the current stream taken or seen at a FIFO head
     int64_t restart_since_ = 0;
     uint8_t restart_stream_ = 0;
     uint32_t restart_lowest_ = 0;
+    uint16_t restart_ended_ = 0;
     uint16_t ended_frame_ = 0;       // E, the last frame ended to the parser
     bool message_valid_ = false;     // newest end-of-frame message of an open frame
     uint16_t message_frame_ = 0;
@@ -994,7 +1050,7 @@ private:
     std::vector<int64_t> decoder_free_;
     int64_t last_dispatch_ = 0;
     int64_t last_release_ = 0;
-    std::map<int, int64_t> ring_release_ns_;  // latest ring release per epoch
+    int64_t last_ring_release_ = 0;
     int64_t wavelet_free_ = 0;
     std::map<size_t, int64_t> buffer_free_;
     size_t tiles_started_ = 0;
@@ -1004,7 +1060,6 @@ private:
     int64_t grid_origin_ = 0;
     size_t next_raster_reset_ = 0;
     bool mem_reset_done_ = false;
-    uint32_t lock_sequence_ = 0;
     j2k::DecoderCounters decoder_base_;
     int profile_height_ = 1536;
     std::vector<Shown> shown_;

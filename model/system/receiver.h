@@ -25,6 +25,7 @@ struct Config {
     int64_t write_ns = 2500;  // 368 words at 150 MHz plus SRAM waits
     int64_t drop_ns = 100;    // header read of a copy that is dropped
     uint32_t parser_lookahead = 18;  // slots the token FIFO and the parser hold behind a stopped parser
+    size_t boundary_depth = 4;       // stream boundaries the reader has not reached yet
     std::vector<std::pair<uint32_t, int>> parity_errors;  // sequence and payload byte read as erased
 
     // TIER-1 AND WAVELET

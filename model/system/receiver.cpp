@@ -313,6 +313,8 @@ private:
             slot.sequence = sequence;
             slot.datagram = std::move(entry.datagram);
             ++result_.merge.accepted;
+            accepted_valid_ = true;
+            accepted_frame_ = slot.datagram.header.frame;
             busy_until_ = now + config_.write_ns;
             if (slot.datagram.header.flags & transport::flag_last) note_frame_time(slot.datagram.header.frame, now);
             break;
@@ -330,6 +332,7 @@ private:
         read_ = sequence;
         horizon_ = sequence;
         delta_ = 0;
+        accepted_valid_ = false;
         epoch_stream_[epoch_] = stream;
         epoch_delta_[epoch_] = 0;
         reader_epoch_ = epoch_;
@@ -346,16 +349,10 @@ private:
     // HEAD RESTART
     void note_restart(const transport::Datagram& datagram, int64_t now) {
         const transport::Header& header = datagram.header;
-        const uint16_t ended = header.flags & transport::flag_end_of_frame ? header.frame : uint16_t(header.frame - 1);
         if (!restart_pending_) {
             restart_pending_ = true;
             restart_since_ = now;
             restart_stream_ = header.stream;
-            restart_lowest_ = header.sequence;
-            restart_ended_ = ended;
-        } else if (header.stream == restart_stream_ && ahead(restart_lowest_, header.sequence)) {
-            restart_lowest_ = header.sequence;
-            restart_ended_ = ended;
         }
     }
 
@@ -380,9 +377,10 @@ private:
         // The heads keep stalling while the reader still has every boundary entry to reach
         if (boundaries_.size() >= config_.boundary_depth) return false;
 
-        // The new stream is numbered on from the old one's last possible ring sequence
-        uint32_t base = restart_lowest_;
-        uint16_t ended = restart_ended_;
+        // The new stream is numbered on from the old one's last possible ring sequence.
+        // Without a pending-stream head the commit is tried again later.
+        uint32_t base = 0;
+        uint16_t ended = 0;
         bool found = false;
         for (const Port& port : ports_) {
             if (port.fifo.empty()) continue;
@@ -392,6 +390,16 @@ private:
             base = head.sequence;
             ended = head.flags & transport::flag_end_of_frame ? head.frame : uint16_t(head.frame - 1);
         }
+        if (!found) return false;
+
+        // A frame cut by the restart is timed at the commit, unless it or a later one has its time
+        if (accepted_valid_) {
+            bool timed = false;
+            for (const auto& entry : frame_time_)
+                if (entry.first.first == epoch_ && !newer_frame(accepted_frame_, entry.first.second)) timed = true;
+            if (!timed) note_frame_time(accepted_frame_, now);
+        }
+
         const uint32_t window_end = read_ + uint32_t(config_.ring_slots);
         Boundary boundary;
         boundary.begin = ahead(horizon_, window_end) ? window_end : horizon_;
@@ -402,10 +410,13 @@ private:
         boundary.epoch = ++epoch_;
         boundaries_.push_back(boundary);
 
+        // K moves down to b, so that no timer can erase a new-stream slot that no link has passed
         ++result_.merge.restarts;
         message_valid_ = false;
+        accepted_valid_ = false;
         for (Port& port : ports_) port.has_past = false;
         restart_pending_ = false;
+        horizon_ = boundary.begin;
         delta_ = boundary.delta;
         epoch_delta_[epoch_] = delta_;
         stream_ = restart_stream_;
@@ -1030,8 +1041,8 @@ private:
     int64_t current_seen_ns_ = 0;  // last header of the current stream taken or seen at a FIFO head
     int64_t restart_since_ = 0;
     uint8_t restart_stream_ = 0;
-    uint32_t restart_lowest_ = 0;
-    uint16_t restart_ended_ = 0;
+    bool accepted_valid_ = false;  // frame of the last datagram accepted in S
+    uint16_t accepted_frame_ = 0;
     uint16_t ended_frame_ = 0;       // E, the last frame ended to the parser
     bool message_valid_ = false;     // newest end-of-frame message of an open frame
     uint16_t message_frame_ = 0;

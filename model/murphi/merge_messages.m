@@ -6,11 +6,14 @@ const
   HALF        : 4;   -- serial distances at or above this are behind
   QUEUE_DEPTH : 1;   -- committed datagrams per receive FIFO
   HEAD_LEAD   : 2;   -- sequence sent never more than this ahead of R
+  NEW_LEAD    : 1;   -- datagrams of a new stream sent before the merge switches to it
   LINK_LAG    : 1;   -- head never more than this past the oldest queued horizon
-  STREAM_MOD  : 4;   -- 256 in the design, newer when less than half ahead
+  STREAM_MOD  : 8;   -- 256 in the design, newer when less than half ahead
   FRAME_MOD   : 8;
   FRAME_LEAD  : 3;   -- frames open at once ahead of the last ended frame
   FRAME_LEN   : 1;   -- datagrams per frame at most
+  RESTARTS    : 2;   -- head restarts in one run
+  BOUNDARY_DEPTH : 2;   -- 4 in the design, two restarts need two entries
 
   -- scenario switches, set per run by the make fragment
   HEAD_RESTART : true;
@@ -27,6 +30,8 @@ type
   lap_t    : 0..1;
   count_t  : 0..QUEUE_DEPTH;
   index_t  : 0..QUEUE_DEPTH-1;
+  boundary_count_t : 0..BOUNDARY_DEPTH;
+  boundary_index_t : 0..BOUNDARY_DEPTH-1;
 
   kind_t : enum { DATA, EOFM };
 
@@ -48,6 +53,14 @@ type
   port_state_t : enum { UP, DRAIN, ACKED };
 
   slot_state_t : enum { FREE, WRITING, FULL, HELD };
+
+  -- stream is a ghost, the rest are design fields
+  boundary_t : record
+    b      : seq_t;      -- first ring sequence of the new stream
+    E_new  : frame_t;
+    delta  : seq_t;
+    stream : stream_t;
+  end;
 
   -- stream and lap are ghost payload, the rest are design fields
   tag_t : record
@@ -71,7 +84,7 @@ var
   head_position : 0..FRAME_LEN;
   head_in_frame : boolean;
   head_owes_eofm : boolean;
-  head_restarts : 0..1;
+  head_restarts : 0..RESTARTS;
 
   -- LINKS AND PORTS
   queue      : array [link_t] of queue_t;
@@ -81,8 +94,12 @@ var
   -- MERGE
   synced     : boolean;
   S          : stream_t;
-  R          : seq_t;
+  delta      : seq_t;               -- ring sequence less transport sequence in S
+  delta_lap  : lap_t;               -- ghost, carry of delta into the lap
+  R          : seq_t;               -- ring numbers from here on
   R_lap      : lap_t;               -- ghost
+  R_stream   : stream_t;            -- ghost, stream of the slot at R
+  R_delta    : seq_t;               -- delta of the reader's stream
   K          : seq_t;               -- known-sent horizon
   link_next  : array [link_t] of seq_t;
   E          : frame_t;             -- last frame ended to the parser
@@ -91,7 +108,8 @@ var
   eofm_N     : seq_t;
   pending        : boolean;
   pending_stream : stream_t;
-  committing     : boolean;
+  boundary_count : boundary_count_t;
+  boundary       : array [boundary_index_t] of boundary_t;
   busy       : boolean;
   busy_port  : link_t;
   busy_slot  : slot_t;
@@ -193,9 +211,10 @@ begin
 end;
 
 -- An EOFM is kept only while its frame is still open, so a later end by flag retires it.
+-- A recorded EOFM is of the front end's stream, so it is compared with E only once no boundary is queued.
 procedure retire_eofm();
 begin
-  if eofm_valid then
+  if eofm_valid & boundary_count = 0 then
     if !newer_frame(eofm_frame, E) then
       eofm_valid := false;
       undefine eofm_frame;
@@ -222,14 +241,112 @@ begin
   endif;
 end;
 
+-- RING NUMBERS
+
+function ring(m : message_t) : seq_t;
+begin
+  return (m.seq + delta) % SEQ_MOD;
+end;
+
+-- Ghost lap of a current-stream message in ring numbers
+function ring_lap(m : message_t) : lap_t;
+begin
+  return ((m.lap + delta_lap) * SEQ_MOD + m.seq + delta) % (2 * SEQ_MOD) / SEQ_MOD;
+end;
+
+function below_boundary(q : seq_t) : boolean;
+begin
+  if boundary_count = 0 then return false; endif;
+  return ahead(boundary[boundary_count - 1].b, q);
+end;
+
+function boundary_due() : boolean;
+begin
+  if boundary_count = 0 then return false; endif;
+  return boundary[0].b = R;
+end;
+
+-- E of the newest stream, which the front end compares EOFMs and the head's lead with
+function front_E() : frame_t;
+begin
+  if boundary_count = 0 then return E; endif;
+  return boundary[boundary_count - 1].E_new;
+end;
+
+-- Streams that still have ring numbers between R and the front end
+function ring_stream(t : stream_t) : boolean;
+begin
+  if t = S | t = R_stream then return true; endif;
+  for i : boundary_index_t do
+    if i < boundary_count then
+      if boundary[i].stream = t then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function stream_delta(t : stream_t) : seq_t;
+begin
+  if t = S then return delta; endif;
+  for i : boundary_index_t do
+    if i < boundary_count then
+      if boundary[i].stream = t then return boundary[i].delta; endif;
+    endif;
+  endfor;
+  return R_delta;
+end;
+
+function copy_of(m : message_t; q : seq_t) : boolean;
+begin
+  if m.kind != DATA | !ring_stream(m.stream) then return false; endif;
+  return (m.seq + stream_delta(m.stream)) % SEQ_MOD = q;
+end;
+
+-- The head commits a datagram to both FIFOs at once, so one that both links deliver is in both
+-- FIFOs until its first copy is taken, and no ghost flag is needed to tell.
+function queued_at(l : link_t; m : message_t) : boolean;
+begin
+  for i : index_t do
+    if i < queue[l].count then
+      if queue[l].entry[i].kind = DATA & queue[l].entry[i].stream = m.stream &
+         queue[l].entry[i].seq = m.seq & queue[l].entry[i].lap = m.lap then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- The first copy of a datagram that both links deliver is dropped while its ring sequence is
+-- ahead of R and not in the ring.
+function both_copy_dropped(l : link_t; m : message_t) : boolean;
+var q : seq_t;
+begin
+  if m.kind != DATA then return false; endif;
+  if !ring_stream(m.stream) | !queued_at(1 - l, m) then return false; endif;
+  q := (m.seq + stream_delta(m.stream)) % SEQ_MOD;
+  if dist(q, R) >= HALF then return false; endif;
+  if tag[q % SLOTS].state = WRITING | tag[q % SLOTS].state = FULL then
+    if tag[q % SLOTS].seq = q then return false; endif;
+  endif;
+  return true;
+end;
+
+function both_copies_queued(q : seq_t) : boolean;
+begin
+  for i : index_t do
+    if i < queue[0].count then
+      if copy_of(queue[0].entry[i], q) & queued_at(1, queue[0].entry[i]) then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function link_past_reader(l : link_t) : boolean;
 begin
   if queue[l].count > 0 then
     if newer_stream(queue[l].entry[0].stream, S) then return true; endif;
-    if queue[l].entry[0].stream = S then
-      if queue[l].entry[0].kind = DATA & ahead(queue[l].entry[0].seq, R) then return true; endif;
-      if queue[l].entry[0].kind = EOFM & ahead(queue[l].entry[0].seq, R) then return true; endif;
-    endif;
+    if queue[l].entry[0].stream = S & ahead(ring(queue[l].entry[0]), R) then return true; endif;
   endif;
   if isundefined(link_next[l]) then return false; endif;
   return ahead(link_next[l], R);
@@ -237,7 +354,7 @@ end;
 
 function frame_end_due() : boolean;
 begin
-  if !eofm_valid then return false; endif;
+  if !eofm_valid | boundary_count > 0 then return false; endif;
   return eofm_N = R & newer_frame(eofm_frame, E);
 end;
 
@@ -248,9 +365,7 @@ begin
     if waited_for(l) then
       for i : index_t do
         if i < queue[l].count then
-          if queue[l].entry[i].stream = S & queue[l].entry[i].seq = q then
-            return false;
-          endif;
+          if copy_of(queue[l].entry[i], q) then return false; endif;
         endif;
       endfor;
     endif;
@@ -258,17 +373,19 @@ begin
   return true;
 end;
 
-function lowest_new_head() : seq_t;
-var best : seq_t;
+function lowest_new_head() : message_t;
+var best : message_t;
 var found : boolean;
 begin
   found := false;
-  best := 0;
+  undefine best;
   for l : link_t do
     if queue[l].count > 0 then
       if queue[l].entry[0].stream = pending_stream then
-        if !found | ahead(best, queue[l].entry[0].seq) then
-          best := queue[l].entry[0].seq;
+        if !found then
+          best := queue[l].entry[0];
+        elsif ahead(best.seq, queue[l].entry[0].seq) then
+          best := queue[l].entry[0];
         endif;
         found := true;
       endif;
@@ -292,12 +409,13 @@ ruleset drop_a : boolean; drop_b : boolean; last : boolean do
 
     -- head lead and link lag
     if synced & head_stream = S & !pending then
-      if dist(head_seq, R) > HEAD_LEAD then ok := false; endif;
-      if (head_frame + FRAME_MOD - E) % FRAME_MOD > FRAME_LEAD then ok := false; endif;
+      if dist((head_seq + delta) % SEQ_MOD, R) > HEAD_LEAD then ok := false; endif;
+      if (head_frame + FRAME_MOD - front_E()) % FRAME_MOD > FRAME_LEAD then ok := false; endif;
     endif;
 
-    -- a new stream sends at most HEAD_LEAD datagrams before the merge switches to it
-    if synced & head_stream != S & head_seq >= HEAD_LEAD then ok := false; endif;
+    -- A new stream is numbered on from as far as R + SLOTS, so its datagrams before the switch
+    -- are limited to keep every ring number within half the range.
+    if head_restarts > 0 & (!synced | head_stream != S) & head_seq >= NEW_LEAD then ok := false; endif;
     for l : link_t do
       for i : index_t do
         if i < queue[l].count then
@@ -394,11 +512,13 @@ ruleset drop_a : boolean; drop_b : boolean do
   endrule;
 endruleset;
 
+-- A second restart comes only while the switch to the first is pending, which is the case
+-- of two streams on two links. Its datagrams still reach the ring between the two boundaries.
 rule "head restarts"
-  HEAD_RESTART & head_restarts = 0
+  HEAD_RESTART & head_restarts < RESTARTS & (head_restarts = 0 | pending)
 ==>
 begin
-  head_restarts := 1;
+  head_restarts := head_restarts + 1;
   head_stream := (head_stream + 1) % STREAM_MOD;
   head_seq := 0;
   head_lap := 0;
@@ -442,6 +562,7 @@ ruleset l : link_t do
     queue[l].count > 0 & !busy
   ==>
   var m : message_t;
+  var q : seq_t;
   var d : dist_t;
   var s : slot_t;
   begin
@@ -467,17 +588,22 @@ ruleset l : link_t do
       else
         pop(l);
       endif;
+      if synced then
+        delta := 0;
+        delta_lap := 0;
+        R_stream := S;
+        R_delta := 0;
+      endif;
 
     elsif m.stream != S then
       -- a newer stream stalls and an older one is dropped, and a port in reset cannot start a switch
       if !newer_stream(m.stream, S) then
+        if both_copy_dropped(l, m) then error "datagram both links deliver is lost"; endif;
         pop(l);
       elsif pending then
-        if m.stream != pending_stream then
-          error "second stream while a switch is pending";
-        endif;
+        -- a second newer stream waits behind the pending switch
       elsif live(l) then
-        assert m.stream = head_stream "unknown stream on a live port";
+        assert m.stream = head_stream | newer_stream(head_stream, m.stream) "unknown stream on a live port";
         pending := true;
         pending_stream := m.stream;
       else
@@ -485,38 +611,41 @@ ruleset l : link_t do
       endif;
 
     elsif m.kind = EOFM then
-      d := dist(m.seq, R);
-      if d < HALF then
-        note_horizon(l, m.seq, m.seq);
-        if newer_frame(m.frame, E) then
+      q := ring(m);
+      d := dist(q, R);
+      if d < HALF & !below_boundary(q) then
+        note_horizon(l, q, q);
+        if newer_frame(m.frame, front_E()) then
           if !eofm_valid then
             eofm_valid := true;
             eofm_frame := m.frame;
-            eofm_N := m.seq;
-          elsif !ahead(eofm_N, m.seq) then
+            eofm_N := q;
+          elsif !ahead(eofm_N, q) then
             eofm_frame := m.frame;
-            eofm_N := m.seq;
+            eofm_N := q;
           endif;
         endif;
       endif;
       pop(l);
 
     else
-      d := dist(m.seq, R);
-      s := m.seq % SLOTS;
-      if d >= HALF then
+      q := ring(m);
+      d := dist(q, R);
+      s := q % SLOTS;
+      if d >= HALF | below_boundary(q) then
         -- late
+        if both_copy_dropped(l, m) then error "datagram both links deliver is lost"; endif;
         pop(l);
       else
         -- a stalled head proves q was sent, but its link is not past q
-        note_horizon(l, next_seq(m.seq), m.seq);
+        note_horizon(l, next_seq(q), q);
         if d >= SLOTS then
           -- beyond the window, stall
         elsif (tag[s].state = WRITING | tag[s].state = FULL) then
-          if tag[s].seq = m.seq then
+          if tag[s].seq = q then
             -- duplicate
-            assert tag[s].lap = m.lap & tag[s].stream = m.stream "duplicate differs from the first copy";
-            note_horizon(l, next_seq(m.seq), next_seq(m.seq));
+            assert tag[s].lap = ring_lap(m) & tag[s].stream = m.stream "duplicate differs from the first copy";
+            note_horizon(l, next_seq(q), next_seq(q));
             pop(l);
           else
             error "window slot holds another sequence";
@@ -527,19 +656,19 @@ ruleset l : link_t do
           assert tag[s].state = FREE "slot state";
           for t : slot_t do
             if tag[t].state = WRITING | tag[t].state = FULL then
-              assert tag[t].seq != m.seq "second copy written";
+              assert tag[t].seq != q "second copy written";
             endif;
           endfor;
           tag[s].state := WRITING;
-          tag[s].seq := m.seq;
+          tag[s].seq := q;
           tag[s].frame := m.frame;
           tag[s].last := m.last;
           tag[s].stream := m.stream;
-          tag[s].lap := m.lap;
+          tag[s].lap := ring_lap(m);
           busy := true;
           busy_port := l;
           busy_slot := s;
-          note_horizon(l, next_seq(m.seq), next_seq(m.seq));
+          note_horizon(l, next_seq(q), next_seq(q));
           pop(l);
         endif;
       endif;
@@ -564,57 +693,66 @@ end;
 function switched(l : link_t) : boolean;
 begin
   if !live(l) | queue[l].count = 0 then return true; endif;
-  return queue[l].entry[0].stream = pending_stream;
+  return newer_stream(queue[l].entry[0].stream, S);
 end;
 
+-- The new stream is numbered on from b, the end of what the old stream can still hold.
 rule "merge commits stream switch"
-  synced & pending & !committing &
+  synced & pending & boundary_count < BOUNDARY_DEPTH &
   forall l : link_t do switched(l) endforall
 ==>
+var h : message_t;
+var b : seq_t;
+var offset : 0..2*SEQ_MOD-1;
 begin
-  committing := true;
-end;
+  h := lowest_new_head();
+  if dist(K, R) > SLOTS then b := (R + SLOTS) % SEQ_MOD; else b := K; endif;
+  offset := (R_lap * SEQ_MOD + R + dist(b, R) + 2 * SEQ_MOD - h.lap * SEQ_MOD - h.seq) % (2 * SEQ_MOD);
 
-rule "merge switches stream"
-  synced & committing & R = K & !frame_end_due()
-==>
-var low : seq_t;
-var found : boolean;
-begin
-  assert !busy "ring write in flight at stream switch";
-  for s : slot_t do
-    assert tag[s].state = FREE | tag[s].state = HELD "old-stream slot not handed at switch";
-  endfor;
+  boundary[boundary_count].b := b;
+  if h.kind = EOFM then
+    boundary[boundary_count].E_new := h.frame;
+  else
+    boundary[boundary_count].E_new := (h.frame + FRAME_MOD - 1) % FRAME_MOD;
+  endif;
+  boundary[boundary_count].delta := offset % SEQ_MOD;
+  boundary[boundary_count].stream := pending_stream;
+  boundary_count := boundary_count + 1;
 
-  -- stream_end token to the parser here
-  low := lowest_new_head();
-  found := false;
-  for l : link_t do
-    if queue[l].count > 0 & !found then
-      if queue[l].entry[0].stream = pending_stream & queue[l].entry[0].seq = low then
-        found := true;
-        R_lap := queue[l].entry[0].lap;
-        if queue[l].entry[0].kind = EOFM then
-          E := queue[l].entry[0].frame;
-        else
-          E := (queue[l].entry[0].frame + FRAME_MOD - 1) % FRAME_MOD;
-        endif;
-      endif;
-    endif;
-  endfor;
   S := pending_stream;
-  R := low;
-  K := low;
+  delta := offset % SEQ_MOD;
+  delta_lap := offset / SEQ_MOD;
+  K := b;
   undefine link_next;
   eofm_valid := false;
   undefine eofm_frame;
   undefine eofm_N;
   pending := false;
   undefine pending_stream;
-  committing := false;
 end;
 
 -- READER
+
+rule "reader passes stream boundary"
+  synced & boundary_due()
+==>
+begin
+  -- stream_end token to the parser here
+  for s : slot_t do
+    if tag[s].state = WRITING | tag[s].state = FULL then
+      assert tag[s].stream != R_stream "old-stream slot left at the boundary";
+    endif;
+  endfor;
+  E := boundary[0].E_new;
+  R_stream := boundary[0].stream;
+  R_delta := boundary[0].delta;
+  for i : boundary_index_t do
+    if i + 1 < boundary_count then boundary[i] := boundary[i + 1]; endif;
+  endfor;
+  boundary_count := boundary_count - 1;
+  undefine boundary[boundary_count];
+  retire_eofm();
+end;
 
 rule "reader ends frame at EOFM"
   synced & frame_end_due()
@@ -633,7 +771,7 @@ begin
 end;
 
 rule "reader hands datagram"
-  synced & !frame_end_due() & slot_holds_reader(true)
+  synced & !boundary_due() & !frame_end_due() & slot_holds_reader(true)
 ==>
 var s : slot_t;
 begin
@@ -645,7 +783,7 @@ begin
     retire_eofm();
   else
     assert tag[s].frame = next_frame(E) "data of an ended frame";
-    assert tag[s].stream = S & tag[s].lap = R_lap "stale or foreign data handed";
+    assert tag[s].stream = R_stream & tag[s].lap = R_lap "stale or foreign data handed";
     if tag[s].last then
       end_frame();
     endif;
@@ -654,15 +792,17 @@ begin
   endif;
 end;
 
+-- Below the newest boundary the slot belongs to a stream the front end has left.
 rule "reader declares loss"
-  synced & !frame_end_due() & ahead(K, R) &
+  synced & !boundary_due() & !frame_end_due() & ahead(K, R) &
   !slot_holds_reader(false) &
-  (committing |
+  (below_boundary(R) |
    (forall l : link_t do !waited_for(l) | link_past_reader(l) endforall) |
    (tag[R % SLOTS].state = FREE & live_links_quiet_at(R)))
 ==>
 begin
   assert lossless = NO_LOSSLESS "datagram lost with a lossless link";
+  if both_copies_queued(R) then error "datagram both links deliver is lost"; endif;
   advance_reader();
 end;
 
@@ -700,8 +840,12 @@ ruleset l : lossless_t do
 
     synced := false;
     undefine S;
+    undefine delta;
+    undefine delta_lap;
     undefine R;
     undefine R_lap;
+    undefine R_stream;
+    undefine R_delta;
     undefine K;
     undefine link_next;
     undefine E;
@@ -710,7 +854,8 @@ ruleset l : lossless_t do
     undefine eofm_N;
     pending := false;
     undefine pending_stream;
-    committing := false;
+    boundary_count := 0;
+    undefine boundary;
     busy := false;
     undefine busy_port;
     undefine busy_slot;
@@ -746,6 +891,22 @@ invariant "link horizon between reader and known-sent horizon"
 invariant "recorded EOFM not behind the reader"
   eofm_valid -> dist(eofm_N, R) < HALF;
 
+function boundaries_in_order() : boolean;
+begin
+  for i : boundary_index_t do
+    if i < boundary_count then
+      if dist(boundary[i].b, R) > dist(K, R) then return false; endif;
+      if i + 1 < boundary_count then
+        if dist(boundary[i + 1].b, R) < dist(boundary[i].b, R) then return false; endif;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+invariant "boundaries in order between reader and known-sent horizon"
+  synced -> boundaries_in_order();
+
 liveness "merge drains and catches up"
-  !PROGRESS | (!busy & !pending & queue[0].count = 0 & queue[1].count = 0 &
+  !PROGRESS | (!busy & !pending & boundary_count = 0 & queue[0].count = 0 & queue[1].count = 0 &
   (synced -> (R = K & !frame_end_due())));

@@ -6,9 +6,12 @@ const
   HALF          : 4;
   QUEUE_DEPTH   : 2;
   HEAD_LEAD     : 2;   -- sequence sent never more than this ahead of R
+  NEW_LEAD      : 1;   -- datagrams of a new stream sent before the merge switches to it
   LINK_LAG      : 1;   -- head never more than this past the oldest queued sequence
   RING_CYCLES   : 1;   -- shortest ring write, so the ring interlock hides no tag hazard
   FORWARD_DEPTH : 2;   -- tag writes forwarded to the decide stage
+  STREAMS       : 3;   -- the first stream and two head restarts
+  BOUNDARY_DEPTH : 2;  -- 4 in the design, two restarts need two entries
 
   -- scenario switches, set per run by the make fragment
   HEAD_RESTART  : true;
@@ -23,7 +26,9 @@ type
   count_t : 0..QUEUE_DEPTH;
   index_t : 0..QUEUE_DEPTH-1;
   stage_t : 1..3;
-  stream_t : 0..1;   -- 0 before the head restart, 1 after
+  stream_t : 0..STREAMS-1;   -- the head restarts with the next number
+  boundary_count_t : 0..BOUNDARY_DEPTH;
+  boundary_index_t : 0..BOUNDARY_DEPTH-1;
 
   header_t : record
     stream : stream_t;
@@ -47,8 +52,16 @@ type
     port   : port_t;
     stream : stream_t;
     seq    : seq_t;
+    ring   : seq_t;   -- seq + delta when selected, the tag read address
     lap    : lap_t;
     tag    : tag_t;   -- RAM read data, from stage 2 on
+  end;
+
+  -- stream is a ghost
+  boundary_t : record
+    b      : seq_t;
+    delta  : seq_t;
+    stream : stream_t;
   end;
 
   write_t : record
@@ -64,7 +77,7 @@ var
   head_stream : stream_t;
   head_seq    : seq_t;
   head_lap    : lap_t;
-  head_early  : 0..HEAD_LEAD;   -- new-stream datagrams sent before the switch
+  head_early  : 0..NEW_LEAD;   -- new-stream datagrams sent before the switch
   queue    : array [port_t] of queue_t;
   lossless : lossless_t;
 
@@ -76,28 +89,34 @@ var
   write_2   : write_t;   -- tag write two edges ago
 
   -- RING WRITER
-  busy       : boolean;
-  busy_seq   : seq_t;
-  busy_lap   : lap_t;
-  busy_count : 0..RING_CYCLES;
+  busy        : boolean;
+  busy_seq    : seq_t;   -- ring numbers from here on
+  busy_lap    : lap_t;
+  busy_stream : stream_t;
+  busy_count  : 0..RING_CYCLES;
 
   -- READER
-  ready     : array [slot_t] of boolean;   -- flops, set by the ring writer
-  ring_seq  : array [slot_t] of seq_t;     -- ghost payload
-  ring_lap  : array [slot_t] of lap_t;     -- ghost payload
+  ready       : array [slot_t] of boolean;    -- flops, set by the ring writer
+  ring_seq    : array [slot_t] of seq_t;      -- ghost payload
+  ring_lap    : array [slot_t] of lap_t;      -- ghost payload
+  ring_stream : array [slot_t] of stream_t;   -- ghost payload
   R         : seq_t;
   R_lap     : lap_t;
+  R_stream  : stream_t;   -- ghost, stream of the slot at R
+  R_delta   : seq_t;
   F         : seq_t;
   K         : seq_t;
   link_next : array [port_t] of seq_t;
   held      : array [slot_t] of boolean;   -- ghost, handed and not yet released by the decoders
 
   -- HEAD RESTART
-  S           : stream_t;
-  pending     : boolean;
-  committing  : boolean;
-  old_pending : boolean;   -- F still counts in the old stream's numbers
-  old_end     : seq_t;     -- R when the old stream ended
+  S              : stream_t;
+  delta          : seq_t;   -- ring sequence less transport sequence in S
+  delta_lap      : lap_t;   -- ghost
+  pending        : boolean;
+  pending_stream : stream_t;
+  boundary_count : boundary_count_t;
+  boundary       : array [boundary_index_t] of boundary_t;
 
 -- SERIAL ARITHMETIC
 
@@ -144,14 +163,37 @@ begin
   return false;
 end;
 
+-- Any stage whose ring number is q, whatever its stream, so that a header dropped later still holds R
 function in_pipe(q : seq_t) : boolean;
 begin
   for s : stage_t do
     if stage[s].valid then
-      if stage[s].stream = S & stage[s].seq = q then return true; endif;
+      if stage[s].ring = q then return true; endif;
     endif;
   endfor;
   return false;
+end;
+
+function ring_stream_known(t : stream_t) : boolean;
+begin
+  if t = S | t = R_stream then return true; endif;
+  for i : boundary_index_t do
+    if i < boundary_count then
+      if boundary[i].stream = t then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function stream_delta(t : stream_t) : seq_t;
+begin
+  if t = S then return delta; endif;
+  for i : boundary_index_t do
+    if i < boundary_count then
+      if boundary[i].stream = t then return boundary[i].delta; endif;
+    endif;
+  endfor;
+  return R_delta;
 end;
 
 function queued(q : seq_t) : boolean;
@@ -159,7 +201,9 @@ begin
   for p : port_t do
     for i : index_t do
       if i < queue[p].count then
-        if queue[p].entry[i].stream = S & queue[p].entry[i].seq = q then return true; endif;
+        if ring_stream_known(queue[p].entry[i].stream) then
+          if (queue[p].entry[i].seq + stream_delta(queue[p].entry[i].stream)) % SEQ_MOD = q then return true; endif;
+        endif;
       endif;
     endfor;
   endfor;
@@ -169,28 +213,25 @@ end;
 function link_past_reader(p : port_t) : boolean;
 begin
   if queue[p].count > 0 then
-    if queue[p].entry[0].stream != S then return true; endif;
-    if ahead(queue[p].entry[0].seq, R) then return true; endif;
+    if queue[p].entry[0].stream > S then return true; endif;
+    if queue[p].entry[0].stream = S & ahead((queue[p].entry[0].seq + delta) % SEQ_MOD, R) then return true; endif;
   endif;
   return ahead(link_next[p], R);
 end;
 
--- The old occupant of slot(q) is not yet released. F counts in the old
--- stream's numbers until the drain ends, and the old slots still held are
--- those from F up to the old end.
-function slot_unreleased(q : seq_t) : boolean;
+function below_boundary(q : seq_t) : boolean;
 begin
-  if !old_pending then return dist(q, F) >= SLOTS; endif;
-  return dist(old_end, F) >= SLOTS | dist(q, F) % SLOTS < dist(old_end, F);
+  if boundary_count = 0 then return false; endif;
+  return ahead(boundary[boundary_count - 1].b, q);
 end;
 
--- Every port shows the new stream at its head, or is empty once the 1 ms timer has run out
+-- Every port shows a newer stream at its head, or is empty once the 1 ms timer has run out
 function switched(timer : boolean) : boolean;
 begin
   for p : port_t do
     if queue[p].count = 0 then
       if !timer then return false; endif;
-    elsif queue[p].entry[0].stream = S then
+    elsif queue[p].entry[0].stream <= S then
       return false;
     endif;
   endfor;
@@ -205,26 +246,18 @@ begin
   undefine h;
   for p : port_t do
     if queue[p].count > 0 then
-      if queue[p].entry[0].stream != S then
-        if !found | ahead(h.seq, queue[p].entry[0].seq) then
+      if queue[p].entry[0].stream = pending_stream then
+        if !found then
           h := queue[p].entry[0];
-          found := true;
+        elsif ahead(h.seq, queue[p].entry[0].seq) then
+          h := queue[p].entry[0];
         endif;
+        found := true;
       endif;
     endif;
   endfor;
   assert found "stream switch without a new-stream head";
   return h;
-end;
-
-function old_in_flight() : boolean;
-begin
-  for s : stage_t do
-    if stage[s].valid then
-      if stage[s].stream = S then return true; endif;
-    endif;
-  endfor;
-  return busy;
 end;
 
 procedure note_horizon(p : port_t; known : seq_t; h : seq_t);
@@ -239,13 +272,13 @@ var t : tag_t;
 begin
   t := e.tag;
   if FORWARD_DEPTH >= 2 & write_2.valid then
-    if write_2.slot = e.seq % SLOTS then
+    if write_2.slot = e.ring % SLOTS then
       t.valid := true;
       t.seq := write_2.seq;
     endif;
   endif;
   if FORWARD_DEPTH >= 1 & write_1.valid then
-    if write_1.slot = e.seq % SLOTS then
+    if write_1.slot = e.ring % SLOTS then
       t.valid := true;
       t.seq := write_1.seq;
     endif;
@@ -253,13 +286,14 @@ begin
   return t;
 end;
 
+-- Below the newest boundary the slot belongs to a stream the front end has left.
 function loss_allowed(timer : boolean) : boolean;
 begin
   if !ahead(K, R) | ready[R % SLOTS] | in_pipe(R) then return false; endif;
   if busy then
     if busy_seq = R then return false; endif;
   endif;
-  if committing | forall p : port_t do link_past_reader(p) endforall then return true; endif;
+  if below_boundary(R) | forall p : port_t do link_past_reader(p) endforall then return true; endif;
   return timer & !queued(R);
 end;
 
@@ -267,8 +301,8 @@ end;
 
 ruleset drop_a : boolean; drop_b : boolean do
   rule "head sends datagram"
-    (head_stream = S -> dist(head_seq, R) <= HEAD_LEAD) &
-    (head_stream != S -> head_early < HEAD_LEAD) &
+    (head_stream = S -> dist((head_seq + delta) % SEQ_MOD, R) <= HEAD_LEAD) &
+    (head_stream != S -> head_early < NEW_LEAD) &
     !(lossless = LOSSLESS_A & (drop_a | queue[0].count = QUEUE_DEPTH))
   ==>
   var h : header_t;
@@ -303,15 +337,16 @@ ruleset drop_a : boolean; drop_b : boolean do
   endrule;
 endruleset;
 
--- The head restarts once, at any new sequence number.
-ruleset n : seq_t do
+-- The head restarts twice, each time at sequence 0 or just below the wrap.
+ruleset wrap : boolean do
   rule "head restarts"
-    HEAD_RESTART & head_stream = 0
+    HEAD_RESTART & head_stream < STREAMS - 1
   ==>
   begin
-    head_stream := 1;
-    head_seq := n;
+    head_stream := head_stream + 1;
+    if wrap then head_seq := SEQ_MOD - 1; else head_seq := 0; endif;
     head_lap := 0;
+    head_early := 0;
   end;
 endruleset;
 
@@ -324,6 +359,7 @@ ruleset release : boolean; timer : boolean do
   ==>
   var x : stage_entry_t;
   var t : tag_t;
+  var q : seq_t;
   var d : dist_t;
   var s : slot_t;
   var write_0 : write_t;
@@ -336,9 +372,9 @@ ruleset release : boolean; timer : boolean do
   var grant_valid : boolean;
   var grant : port_t;
   var h : header_t;
-  var switch_now : boolean;
+  var b : seq_t;
+  var offset : 0..2*SEQ_MOD-1;
   begin
-    switch_now := false;
     undefine write_0;
     write_0.valid := false;
     clear_valid := false;
@@ -351,56 +387,80 @@ ruleset release : boolean; timer : boolean do
     if x.valid & x.stream != S then
       -- a newer stream sets pending and stalls, an older one is dropped
       if x.stream > S then
-        pending := true;
+        if !pending then
+          pending := true;
+          pending_stream := x.stream;
+        endif;
       else
         pop(x.port);
       endif;
+    elsif x.valid & x.ring != (x.seq + delta) % SEQ_MOD then
+      -- a switch since the header was selected voids the tests, retry
     elsif x.valid then
       t := effective_tag(x);
-      d := dist(x.seq, R);
-      s := x.seq % SLOTS;
-      if d >= HALF then
+      q := x.ring;
+      d := dist(q, R);
+      s := q % SLOTS;
+      if d >= HALF | below_boundary(q) then
         -- late
         pop(x.port);
-      elsif d >= SLOTS | slot_unreleased(x.seq) then
+      elsif d >= SLOTS | dist(q, F) >= SLOTS then
         -- beyond the window or slot not released, retry
-        note_horizon(x.port, next_seq(x.seq), x.seq);
-      elsif t.valid & t.seq = x.seq then
+        note_horizon(x.port, next_seq(q), q);
+      elsif t.valid & t.seq = q then
         -- duplicate
-        note_horizon(x.port, next_seq(x.seq), next_seq(x.seq));
+        note_horizon(x.port, next_seq(q), next_seq(q));
         pop(x.port);
       elsif busy then
         -- ring writer busy, retry
-        note_horizon(x.port, next_seq(x.seq), x.seq);
+        note_horizon(x.port, next_seq(q), q);
       else
         assert !ready[s] "write into a slot the reader has not passed";
         assert !held[s] "write into a slot the decoders still hold";
         for u : slot_t do
           if ready[u] then
-            assert ring_seq[u] != x.seq "second copy written";
+            assert ring_seq[u] != q "second copy written";
           endif;
         endfor;
-        note_horizon(x.port, next_seq(x.seq), next_seq(x.seq));
+        note_horizon(x.port, next_seq(q), next_seq(q));
         pop(x.port);
         write_0.valid := true;
         write_0.slot := s;
-        write_0.seq := x.seq;
+        write_0.seq := q;
         busy := true;
-        busy_seq := x.seq;
-        busy_lap := x.lap;
+        busy_seq := q;
+        busy_lap := ((x.lap + delta_lap) * SEQ_MOD + x.seq + delta) % (2 * SEQ_MOD) / SEQ_MOD;
+        busy_stream := x.stream;
         busy_count := RING_CYCLES;
       endif;
     endif;
 
-    -- reader, idle while the old stream drains
-    if old_pending then
-      -- R stays on the new stream's first sequence
+    -- reader, the stream boundary first
+    if boundary_count > 0 & boundary[0].b = R then
+      -- stream_end token to the parser here
+      for u : slot_t do
+        if ready[u] then
+          assert ring_stream[u] != R_stream "old-stream slot left at the boundary";
+        endif;
+      endfor;
+      if busy then
+        assert busy_stream != R_stream "old-stream write in flight at the boundary";
+      endif;
+      R_stream := boundary[0].stream;
+      R_delta := boundary[0].delta;
+      for i : boundary_index_t do
+        if i + 1 < boundary_count then boundary[i] := boundary[i + 1]; endif;
+      endfor;
+      boundary_count := boundary_count - 1;
+      undefine boundary[boundary_count];
     elsif ready[R % SLOTS] then
-      assert ring_seq[R % SLOTS] = R & ring_lap[R % SLOTS] = R_lap "stale or foreign data handed";
+      assert ring_seq[R % SLOTS] = R & ring_lap[R % SLOTS] = R_lap & ring_stream[R % SLOTS] = R_stream
+        "stale or foreign data handed";
       ready[R % SLOTS] := false;
       held[R % SLOTS] := true;
       undefine ring_seq[R % SLOTS];
       undefine ring_lap[R % SLOTS];
+      undefine ring_stream[R % SLOTS];
       clear_valid := true;
       clear_slot := R % SLOTS;
       if R = SEQ_MOD - 1 then next_R_lap := 1 - R_lap; endif;
@@ -409,22 +469,6 @@ ruleset release : boolean; timer : boolean do
       assert lossless = NO_LOSSLESS "datagram lost with a lossless link";
       if R = SEQ_MOD - 1 then next_R_lap := 1 - R_lap; endif;
       next_R := next_seq(R);
-    elsif committing & R = K & !old_in_flight() then
-      -- stream_end token to the parser here
-      for u : slot_t do
-        assert !ready[u] "old-stream slot not handed at switch";
-      endfor;
-      old_end := R;
-      old_pending := true;
-      h := lowest_new_head();
-      next_R := h.seq;
-      next_R_lap := h.lap;
-      K := h.seq;
-      S := 1;
-      pending := false;
-      committing := false;
-      head_early := 0;
-      switch_now := true;
     endif;
 
     -- ring writer
@@ -439,15 +483,17 @@ ruleset release : boolean; timer : boolean do
       ready[s] := true;
       ring_seq[s] := busy_seq;
       ring_lap[s] := busy_lap;
+      ring_stream[s] := busy_stream;
       busy := false;
       undefine busy_seq;
       undefine busy_lap;
+      undefine busy_stream;
       undefine busy_count;
     endif;
 
     -- tag RAM, read before write on the same edge
     if stage[1].valid then
-      read_data := tag_ram[stage[1].seq % SLOTS];
+      read_data := tag_ram[stage[1].ring % SLOTS];
     endif;
     if write_0.valid & clear_valid then
       assert write_0.slot != clear_slot "tag write collision";
@@ -488,42 +534,42 @@ ruleset release : boolean; timer : boolean do
       stage[1].port := grant;
       stage[1].stream := queue[grant].entry[0].stream;
       stage[1].seq := queue[grant].entry[0].seq;
+      stage[1].ring := (queue[grant].entry[0].seq + delta) % SEQ_MOD;
       stage[1].lap := queue[grant].entry[0].lap;
       last_port := grant;
     endif;
 
-    -- switch commit
-    if pending & !committing & switched(timer) then committing := true; endif;
-
     -- reader registers
     for p : port_t do
-      if switch_now then
-        link_next[p] := next_R;
-      elsif link_next[p] = R & next_R != R then
+      if link_next[p] = R & next_R != R then
         link_next[p] := next_R;
       endif;
     endfor;
     R := next_R;
     R_lap := next_R_lap;
 
-    -- Erased sequences hold no decoder, so F is not left more than a window
-    -- behind. During the drain F follows the old stream's releases, and the
-    -- release of the old end moves it to the new R.
-    if old_pending then
-      if (release | dist(old_end, F) > SLOTS) then
-        if F != old_end then
-          held[F % SLOTS] := false;
-          F := next_seq(F);
-        endif;
-        if F = old_end then
-          for u : slot_t do
-            assert !held[u] "old-stream slot still held at the end of the drain";
-          endfor;
-          old_pending := false;
-          F := R;
-        endif;
-      endif;
-    elsif (release | dist(R, F) > SLOTS) & F != R then
+    -- Switch commit. The new stream is numbered on from b, the end of what
+    -- the old stream can still hold, and R goes on where it is.
+    if pending & switched(timer) & boundary_count < BOUNDARY_DEPTH then
+      h := lowest_new_head();
+      if dist(K, R) > SLOTS then b := (R + SLOTS) % SEQ_MOD; else b := K; endif;
+      offset := (R_lap * SEQ_MOD + R + dist(b, R) + 2 * SEQ_MOD - h.lap * SEQ_MOD - h.seq) % (2 * SEQ_MOD);
+      boundary[boundary_count].b := b;
+      boundary[boundary_count].delta := offset % SEQ_MOD;
+      boundary[boundary_count].stream := pending_stream;
+      boundary_count := boundary_count + 1;
+      S := pending_stream;
+      delta := offset % SEQ_MOD;
+      delta_lap := offset / SEQ_MOD;
+      K := b;
+      pending := false;
+      undefine pending_stream;
+      for p : port_t do link_next[p] := R; endfor;
+      if head_stream = S then head_early := 0; endif;
+    endif;
+
+    -- Erased sequences hold no decoder, so F is not left more than a window behind.
+    if (release | dist(R, F) > SLOTS) & F != R then
       held[F % SLOTS] := false;
       F := next_seq(F);
     endif;
@@ -558,6 +604,7 @@ ruleset l : lossless_t do
       held[s] := false;
       undefine ring_seq[s];
       undefine ring_lap[s];
+      undefine ring_stream[s];
     endfor;
     undefine write_1;
     write_1.valid := false;
@@ -567,17 +614,22 @@ ruleset l : lossless_t do
     busy := false;
     undefine busy_seq;
     undefine busy_lap;
+    undefine busy_stream;
     undefine busy_count;
 
     R := 0;
     R_lap := 0;
+    R_stream := 0;
+    R_delta := 0;
     F := 0;
     K := 0;
     S := 0;
+    delta := 0;
+    delta_lap := 0;
     pending := false;
-    committing := false;
-    old_pending := false;
-    undefine old_end;
+    undefine pending_stream;
+    boundary_count := 0;
+    undefine boundary;
   end;
 endruleset;
 
@@ -599,7 +651,6 @@ invariant "one copy of a sequence in the ring"
 function ready_in_window(s : slot_t) : boolean;
 begin
   if !ready[s] then return true; endif;
-  if old_pending then return dist(ring_seq[s], R) < SLOTS; endif;
   return dist(ring_seq[s], R) < SLOTS & dist(ring_seq[s], F) < SLOTS;
 end;
 
@@ -607,11 +658,27 @@ invariant "ring data lies in the window and in released slots"
   forall s : slot_t do ready_in_window(s) endforall;
 
 invariant "released sequence never passes the reader"
-  old_pending | dist(R, F) < HALF;
+  dist(R, F) < HALF;
 
-invariant "released sequence never passes the old end"
-  old_pending -> dist(old_end, F) <= SLOTS;
+function boundaries_in_order() : boolean;
+begin
+  for i : boundary_index_t do
+    if i < boundary_count then
+      if dist(boundary[i].b, R) > dist(K, R) then return false; endif;
+      if i + 1 < boundary_count then
+        if dist(boundary[i + 1].b, R) < dist(boundary[i].b, R) then return false; endif;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+invariant "boundaries in order between reader and known-sent horizon"
+  boundaries_in_order();
+
+invariant "reader within known-sent horizon"
+  dist(K, R) < HALF;
 
 liveness "merge drains and catches up"
-  !PROGRESS | (queue[0].count = 0 & queue[1].count = 0 & !busy & !pending & !old_pending &
+  !PROGRESS | (queue[0].count = 0 & queue[1].count = 0 & !busy & !pending & boundary_count = 0 &
   !stage[1].valid & !stage[2].valid & !stage[3].valid & R = K);

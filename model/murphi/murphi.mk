@@ -5,11 +5,13 @@ MURPHI_THREADS ?= 2
 
 # Each case is a model, its edits and the verdict expected from the verifier.
 MURPHI_PASS := messages_restart messages_reset messages_reset_deep pipeline pipeline_restart
-MURPHI_FAIL := messages_stalled_past pipeline_forward_one pipeline_release_whole
+MURPHI_FAIL := messages_stalled_past messages_data_before_boundary messages_base_off_by_one messages_one_boundary \
+               pipeline_forward_one pipeline_release_transport pipeline_one_boundary
 
+# Two restarts with the head at most two frames ahead of E, because three runs past the limit.
 messages_restart_model := merge_messages
-messages_restart_edit  := s/^  PORT_RESET   : true;/  PORT_RESET   : false;/;s/^  PROGRESS     : true;/  PROGRESS     : false;/
-messages_restart_check := PORT_RESET   : false;
+messages_restart_edit  := s/^  PORT_RESET   : true;/  PORT_RESET   : false;/;s/^  PROGRESS     : true;/  PROGRESS     : false;/;s/^  FRAME_LEAD  : 3;/  FRAME_LEAD  : 2;/
+messages_restart_check := FRAME_LEAD  : 2;
 
 messages_reset_model := merge_messages
 messages_reset_edit  := s/^  HEAD_RESTART : true;/  HEAD_RESTART : false;/
@@ -24,16 +26,34 @@ pipeline_model := merge_pipeline
 pipeline_edit  := s/^  HEAD_RESTART  : true;/  HEAD_RESTART  : false;/
 pipeline_check := HEAD_RESTART  : false;
 
-# One datagram per FIFO, because with two the restart runs past the limit.
+# One datagram per FIFO and no liveness proof, because either runs past the limit with two restarts.
 pipeline_restart_model := merge_pipeline
-pipeline_restart_edit  := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/
+pipeline_restart_edit  := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/^  PROGRESS      : true;/  PROGRESS      : false;/
 pipeline_restart_check := QUEUE_DEPTH   : 1;
 
 # The stalled head counts its own link as past it, which erases a datagram the lossless link holds.
 messages_stalled_past_model  := merge_messages
-messages_stalled_past_edit   := s/^  HEAD_RESTART : true;/  HEAD_RESTART : false;/;s/note_horizon(l, next_seq(m.seq), m.seq);/note_horizon(l, next_seq(m.seq), next_seq(m.seq));/
-messages_stalled_past_check  := note_horizon(l, next_seq(m.seq), next_seq(m.seq));
+messages_stalled_past_edit   := s/^  HEAD_RESTART : true;/  HEAD_RESTART : false;/;s/note_horizon(l, next_seq(q), q);/note_horizon(l, next_seq(q), next_seq(q));/
+messages_stalled_past_check  := note_horizon(l, next_seq(q), next_seq(q));
 messages_stalled_past_expect := datagram lost with a lossless link
+
+# The reader hands the new stream's first slot before it has passed the stream_end boundary.
+messages_data_before_boundary_model  := merge_messages
+messages_data_before_boundary_edit   := s/^  PORT_RESET   : true;/  PORT_RESET   : false;/;s/^  PROGRESS     : true;/  PROGRESS     : false;/;s/^  synced \& !boundary_due() \& !frame_end_due() \& slot_holds_reader(true)/  synced \& !frame_end_due() \& slot_holds_reader(true)/
+messages_data_before_boundary_check  := synced & !frame_end_due() & slot_holds_reader(true)
+messages_data_before_boundary_expect := stale or foreign data handed
+
+# The new stream numbered from b - 1, so its first datagram falls below the boundary and is dropped from both links.
+messages_base_off_by_one_model  := merge_messages
+messages_base_off_by_one_edit   := s/^  PORT_RESET   : true;/  PORT_RESET   : false;/;s/^  PROGRESS     : true;/  PROGRESS     : false;/;s/- h.lap \* SEQ_MOD - h.seq) %/- h.lap * SEQ_MOD - h.seq - 1) %/
+messages_base_off_by_one_check  := h.seq - 1) %
+messages_base_off_by_one_expect := datagram both links deliver is lost
+
+# A copy that forbids a second queued boundary must fail, which shows that two restarts within one drain are reached.
+messages_one_boundary_model  := merge_messages
+messages_one_boundary_edit   := s/^  PORT_RESET   : true;/  PORT_RESET   : false;/;s/^  PROGRESS     : true;/  PROGRESS     : false;/;$$a invariant "at most one boundary queued" boundary_count < 2;
+messages_one_boundary_check  := invariant "at most one boundary queued"
+messages_one_boundary_expect := at most one boundary queued
 
 # Without the second forwarding register a copy whose tag read met the first copy's write is written again.
 pipeline_forward_one_model  := merge_pipeline
@@ -41,11 +61,17 @@ pipeline_forward_one_edit   := s/^  FORWARD_DEPTH : 2;/  FORWARD_DEPTH : 1;/;s/^
 pipeline_forward_one_check  := FORWARD_DEPTH : 1;
 pipeline_forward_one_expect := write into a slot the reader has not passed
 
-# A new-stream datagram that waits only while every slot is still held by the old stream.
-pipeline_release_whole_model  := merge_pipeline
-pipeline_release_whole_edit   := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/  return dist(old_end, F) >= SLOTS | dist(q, F) % SLOTS < dist(old_end, F);/  return dist(old_end, F) >= SLOTS;/
-pipeline_release_whole_check  := return dist(old_end, F) >= SLOTS;
-pipeline_release_whole_expect := write into a slot the decoders still hold
+# The release test made with the transport sequence, which differs from the ring sequence after a restart.
+pipeline_release_transport_model  := merge_pipeline
+pipeline_release_transport_edit   := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/^  PROGRESS      : true;/  PROGRESS      : false;/;s/elsif d >= SLOTS | dist(q, F) >= SLOTS then/elsif d >= SLOTS | dist(x.seq, F) >= SLOTS then/
+pipeline_release_transport_check  := dist(x.seq, F) >= SLOTS then
+pipeline_release_transport_expect := write into a slot the decoders still hold
+
+# The same for the pipeline model.
+pipeline_one_boundary_model  := merge_pipeline
+pipeline_one_boundary_edit   := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/^  PROGRESS      : true;/  PROGRESS      : false;/;$$a invariant "at most one boundary queued" boundary_count < 2;
+pipeline_one_boundary_check  := invariant "at most one boundary queued"
+pipeline_one_boundary_expect := at most one boundary queued
 
 .PHONY: murphi murphi-force
 .SECONDARY: $(foreach c,$(MURPHI_PASS) $(MURPHI_FAIL),$(MURPHI_OUT)/$(c).m $(MURPHI_OUT)/$(c).bin)

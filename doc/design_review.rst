@@ -7,7 +7,9 @@ that broke the plan, the fix that went into the plan or the specification,
 and the test or run that covers it. Rows DR-14 to DR-17 come from a second
 reading of the plan and the requirements. Rows DR-18 and DR-24 to DR-28 record
 later changes to the architecture, and rows DR-19 to DR-23 come from the review
-of those changes, which worked cases through the changed rules and the RTL. The status of each test and run is in the README
+of those changes, which worked cases through the changed rules and the RTL.
+Row DR-29 is a fault seen at the pins of the whole receiver after those
+changes. The status of each test and run is in the README
 and in the run records.
 
 .. list-table::
@@ -249,7 +251,8 @@ and in the run records.
      - low
      - A new-stream datagram now stalls only while its own slot is still held
        by the old stream (DR-26), so data is lost only where those slots stay
-       held longer than the receive FIFO lasts.
+       held longer than the receive FIFO lasts. This did not cover the stall
+       between the commit and the end of the drain, which DR-29 removes.
      - ``dr05_head_restart``, merge unit case ``restart_backlog``
    * - DR-23
      - A commit in the last 70 ns before a receive clock stops is seen by the
@@ -278,7 +281,8 @@ and in the run records.
        new-stream slot until the ``dec_clk`` side returns the old stream's end
        sequence. Changed since: F follows the old stream's releases during the
        drain, and a new-stream datagram waits only while the old occupant of
-       its slot is not yet released.
+       its slot is not yet released. Replaced by the single ring numbering of
+       DR-29, under which F needs no drain rule.
      - change
      - See DR-19 for the return of the end sequence. The pipeline model now
        contains the per-slot release with F in the old numbers during the
@@ -308,3 +312,27 @@ and in the run records.
      - The whole design uses 138 DP16KD (16 x 7 in the decoders and 26
        elsewhere), inside the 153 allowed.
      - synthesis of the whole design (``make pack``)
+   * - DR-29
+     - A head restart stalls both receive FIFOs from the pending switch until
+       the old stream has gone through the parser. One 256 x 256 frame on both
+       links, then two restarts 300 us later: stream S+1 sends a flat frame and
+       its end-of-frame message on link B only, and stream S+2 a frame of 34
+       datagrams on both links with link A 60 us behind. The switch to S+2
+       commits at 600 us but completes more than 1 ms later, both FIFOs
+       overflow (``RX_OVERFLOW`` 34 on each port) and frame 20 comes out
+       degraded with ``MERGE_LOST`` 34. With four decoders a restart during
+       decode stalls 1.3 ms and the first frame of the new stream (35
+       datagrams) is lost on both links.
+     - high
+     - One ring numbering across streams. At the commit the new stream is
+       numbered on from b, which is K or R + 1,024 when K is further ahead,
+       through a delta register, the boundary {b, E, delta} is queued (four
+       entries) and S changes at once. The reader sends ``stream_end`` when R
+       reaches b and goes on into the new stream, and the ordinary release
+       test keeps new data out of slots the decoders still hold. A newer
+       stream now stalls only from pending to the commit (the link skew, or
+       1 ms when a live link is silent). A fifth commit within one drain still
+       waits.
+     - ``restart_twice_skewed``, ``restart_during_decode``, Murphi models
+       with two restarts in one drain (``messages_restart``,
+       ``pipeline_restart``)

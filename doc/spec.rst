@@ -3747,12 +3747,22 @@ whole datagrams. What it adds or leaves out is listed here.
   150 MHz plus SRAM waits), and a dropped copy or a message for 100 ns. The
   front-end pipeline, its forwarding and the arbitration by cycles are not
   modelled.
-- Sync, the classification of a FIFO head, the horizons, the reader's three
-  actions (frame end at an end-of-frame message, data with the frame ends
-  around it, loss) and the head restart follow the Murphi rules, including
-  the serial comparison of stream numbers, the ports that are waited for while
-  their FIFO holds data, and the 200 us timer that runs only while slot(R) is
-  released.
+- Sync, the classification of a FIFO head, the horizons, the reader's four
+  actions (stream boundary, frame end at an end-of-frame message, data with
+  the frame ends around it, loss) and the head restart follow the Murphi
+  rules, including the serial comparison of stream numbers, the ports that
+  are waited for while their FIFO holds data, and the 200 us timer that runs
+  only while slot(R) is released.
+- The head restart uses one ring numbering across streams, as the merge unit
+  does. At the commit the model numbers the new stream on from b, queues the
+  boundary (four entries, a commit waits while all four are taken), sets K to
+  b and switches S at once. A current-stream message whose ring sequence is
+  below the newest boundary is dropped as late. Such a message can only come
+  from a port that was not live at the commit.
+- The reader's tokens carry transport sequence numbers, because the decoder
+  timing below is laid out in the head's numbers. Only the merge's own tests
+  use ring numbers, and ``read_sequence`` is not modelled.
+- Ring slots are released in one order across streams, as F is.
 - ``link_next`` is kept as the highest sequence a link has shown and is not
   dragged along with R, because no modelled run comes near the wrap that the
   drag protects against.
@@ -3761,6 +3771,9 @@ whole datagrams. What it adds or leaves out is listed here.
 - A frame's time is when the merge handles its last datagram or its first
   end-of-frame message, whichever comes first. A frame with neither takes the
   time at which it is closed.
+- A frame cut by a head restart takes the time of the commit, when neither it
+  nor a later frame of its stream has a time yet. The reader can reach the
+  boundary much later, so the time at which it closes the frame would be late.
 
 Decoder and wavelet timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3794,9 +3807,9 @@ times at which the reader hands each slot on.
   the parser passes it, and a release frees every slot below it, so without
   this order such a tile would free slots that the decoders still read, which
   ``F`` of the merge rules never does.
-- A stream switch can lock R in the middle of a frame whose first datagrams
-  overflowed. That frame is timed from the first slot the reader hands, as the
-  parser decodes it.
+- The reader can enter a new stream in the middle of a frame whose first
+  datagrams overflowed. That frame is timed from the first slot the reader
+  hands, as the parser decodes it.
 - The parser stops at the first code-block of a tile until a tile buffer is
   free for it, because the dispatcher takes the buffer at the tile's first
   event. The reader then hands at most 18 slots past the one that holds the
@@ -4241,90 +4254,117 @@ skew between them, the two FIFOs with the reset handshake, the merge front end,
 the ring tags, the reader and the decoders. Its slot tag has four states (free,
 being written, full, held by the decoders), which the pipeline model refines
 into the tag RAM, the ready flops and F. Ring writes take two steps, so a copy
-can meet another one being written. It checks:
+can meet another one being written. The head may restart twice, and the
+second restart comes while the switch to the first is pending, so that one
+link shows the first new stream and the other the second. The merge numbers
+each new stream on from b with its own delta, queues the boundaries, and the
+reader passes each boundary as its own action before any other. It checks:
 
 * ownership: a write starts only on a free slot in the window, and no other slot
   holds the same sequence,
-* data: handed data has the sequence, stream and lap of R (lap is a ghost count
-  of sequence wraps),
+* data: handed data has the sequence, stream and lap of R (stream and lap are
+  ghosts of the reader's stream and of ring sequence wraps),
 * order: R only advances by one, a data token never belongs to an ended frame,
-  and ``frame_end`` tokens are in frame order,
+  ``frame_end`` tokens are in frame order, and no old-stream slot is full or
+  being written when the reader passes a boundary,
 * unexpected messages: a FIFO entry behind an acknowledged port, an unknown
-  stream on a live port, a second newer stream while one is pending, a slot of
-  the window holding another sequence, a switch with a write in flight or with a
-  slot not handed,
+  stream on a live port, a slot of the window holding another sequence,
 * with link A lossless and never reset, no sequence is ever erased,
+* a datagram that both links deliver is never erased while a copy is queued,
+  and no copy of it is dropped while its ring sequence is ahead of R and not in
+  the ring (the head commits both copies at once, so the test looks for the
+  same datagram in the other FIFO and needs no ghost),
 * the invariants that K and a recorded EOFM are less than half the range above
-  R, and that every valid ``link_next`` lies between R and K,
+  R, that every valid ``link_next`` lies between R and K, and that the queued
+  boundaries lie in order between R and K,
 * no stuck state, and, where the liveness check is on, that from every state the
   merge can drain both FIFOs and catch R up with K.
 
 The pipeline model (``merge_pipeline.m``) contains the head, two lossy FIFOs, the
 arbiter, stages 1 to 3, the tag RAM with the read timing above, the forwarding
 registers, a ring writer, the ready flops, the reader with the loss rule, and F.
-The head may restart once at any sequence number. The merge then sets
-``pending``, commits when each FIFO head is of the new stream or the FIFO is
-empty and the timer has run out, and switches with R = K. During the drain F
-counts in the old numbers up to the old end, a new-stream datagram stalls by
-the per-slot rule of section Release and the stream switch, and the reader
-waits. A ghost flag per slot marks data handed and not yet passed by F. The
-model checks the same ownership, data, lossless and progress properties, plus
-one copy of a sequence in the ring, no tag write collision, no write into a
-slot whose flag is set, and no flag left at the end of the drain.
+The head may restart twice, at sequence 0 or just below the wrap. The merge
+sets ``pending`` at the first newer stream, stalls a second one behind it,
+commits when each FIFO head is of a newer stream or the FIFO is empty and the
+timer has run out, and then queues the boundary, sets K to b and switches S on
+the same edge. Stage 1 takes the tag read address from the ring sequence, and
+a header whose ring sequence changed with a commit since it was selected is
+retried. F and the release test count in ring numbers with no drain rule. A
+ghost flag per slot marks data handed and not yet passed by F, and ghosts of
+stream and lap go with the ring data. The model checks the same ownership,
+data, lossless and progress properties, plus one copy of a sequence in the
+ring, no tag write collision, no write into a slot whose flag is set, and no
+old-stream data or ring write left when the reader passes a boundary.
 
 Model sizes
 ^^^^^^^^^^^
 
-================================ ============== ==============
-Constant                         Messages       Pipeline
-================================ ============== ==============
-ring slots and window            2              2
-sequence modulus                 8              8
-FIFO depth                       1 (2 in one)   2 (1 with restart)
-head lead over R                 2              2
-head lead over oldest queued     1 past horizon 1 past horizon
-stream modulus                   4              one restart
-frame modulus                    8              none
-datagrams per frame              1              none
-ring write                       2 steps        1 cycle
-================================ ============== ==============
+========================================= ============== ==================
+Constant                                  Messages       Pipeline
+========================================= ============== ==================
+ring slots and window                     2              2
+sequence modulus                          8              8
+FIFO depth                                1 (2 in one)   2 (1 with restart)
+head lead over R                          2              2
+new-stream datagrams before its switch    1              1
+head lead over oldest queued              1 past horizon 1 past horizon
+streams                                   modulus 8, 3   3
+boundary queue                            2              2
+frame modulus                             8              none
+frames open ahead of E                    3 (2 restart)  none
+datagrams per frame                       1              none
+ring write                                2 steps        1 cycle
+========================================= ============== ==================
 
 The head bounds are environment limits. They keep every number in flight within
 half the serial range, which the real 32-bit numbers also satisfy by a wide
-margin.
+margin. The limit of one new-stream datagram before its switch is needed at a
+sequence modulus of 8, because b can lie a window above R. With two, a
+restart put K half the range above R (the invariant failed on the head's
+numbers, not on a rule). A modulus of 16 ran past the limit.
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-* The message model runs in three configurations: one head restart without
+* The message model runs in three configurations: two head restarts without
   port resets, port resets without a head restart, and port resets with two
-  datagrams per FIFO. The combination of restart and resets was cut. At the
-  final sizes and with the liveness check off it had explored 21.2 million
-  states, with about 0.3 million still queued, when it was stopped at 290 s. The restart configuration has
-  the liveness check turned off, because rumur's liveness proof had 5.2 million
-  of its 7.4 million states left to prove when a 280 s run was stopped. The
-  two-datagram configuration has it off as well, because with it the run took
-  288 s, too close to the limit. Both still check for stuck states.
+  datagrams per FIFO. The combination of restart and resets was cut, as it
+  was with one restart (21.2 million states unfinished at 290 s). The restart
+  configuration lets the head run at most two frames ahead of E, because
+  with three it went past the limit, and it has the liveness check off, as
+  has the two-datagram one. Both still check for stuck states.
+* A current-stream message below the newest boundary is dropped as late. It
+  can only come from a port that was not live at the commit, so the restart
+  configuration, which has no port resets, does not reach the rule.
+* In the message model the second restart comes only while the first switch
+  is pending. A second restart after the first commit, while its boundary is
+  still queued, was cut because the run went past the limit (17.6 million
+  states explored and 1.1 million queued at 300 s, in a version that kept a
+  ghost flag per FIFO entry). The pipeline model has it.
+* With two restarts and two queue entries a commit never waits for a free
+  entry. The wait of a fifth commit in the design is not checked.
+* FIFO overflow is a loss on the link in both models, because the head does
+  not commit to a full FIFO. How long a head stalls is therefore not checked,
+  and a stall that overflows a FIFO in the design shows in the top-level
+  scenarios only.
 * Frames are one datagram long, so every datagram is first and last of its
   frame. Dropping non-first datagrams before sync and a frame whose last
   datagram is lost while its first arrived are not exercised. With two
   datagrams per frame the port-reset configuration ran past 200 s with 14.4
   million states unfinished.
 * FIFOs hold one committed datagram in the message model, except in the
-  two-datagram configuration, which has no head restart.
-* Only one head restart, so the message model treats a second newer stream
-  while a switch is pending as an error. A ``mem_clk`` reset is only the
-  initial state, with the head at a frame boundary.
+  two-datagram configuration, which has no head restart. A ``mem_clk`` reset
+  is only the initial state, with the head at a frame boundary.
 * The message model keeps a held state per slot, which stands for the
   design's release rule. The pipeline model has the rule itself, but its
-  restart case holds one datagram per FIFO. With two it had explored 14.0
-  million states in 444 s on one thread, and its liveness proof had 13.8
-  million constraints left at 600 s. The pipeline case without a restart
-  keeps two.
-* Neither model has the absence rule for an older stream (DR-21) or a second
-  newer stream while a switch is pending. Both are covered by the merge unit
-  bench (``lower_stream``, ``two_newer_streams``), and the first also by the
-  top-level scenario ``dr21_lower_stream``.
+  restart case holds one datagram per FIFO and has the liveness check off,
+  because either runs past the limit with two restarts (one datagram per FIFO
+  explored 6.0 million states in 162 s on one thread, and its liveness proof
+  then had 5.9 million constraints left at 300 s). The pipeline case without
+  a restart keeps two and the liveness check.
+* Neither model has the absence rule for an older stream (DR-21). It is
+  covered by the merge unit bench (``lower_stream``) and the top-level
+  scenario ``dr21_lower_stream``.
 * Only link A is ever the lossless one. The links are symmetric in the model.
 * EOFM repeats are sent only while no copy of the last one is queued, which is
   all that 1 ms of idle adds.
@@ -4334,8 +4374,9 @@ What the models leave out
 * Decoders release slots in any order in the message model. In the pipeline
   model F advances at will, but is forced on when it falls more than a window
   behind R, because erased sequences hold no decoder.
-* The pipeline model has no EOFMs, frames or port resets, its stream is one
-  bit that the head sets at the restart, and the merge starts synced at R = 0.
+* The pipeline model has no EOFMs, frames or port resets, its streams are
+  numbered 0 to 2 in order, and the merge starts synced at R = 0.
+* ``read_sequence`` (R less the reader's delta) is not modelled.
 * A tag that has not been written for 2^32 sequences (every datagram of one slot
   lost for about 33 hours) could equal a new sequence. The reader's clear of the
   valid bit removes this for every slot that is handed, so only a slot that is
@@ -4344,13 +4385,14 @@ What the models leave out
 Results
 ^^^^^^^
 
-Every case passes and both broken copies are caught, in 4 min 59 s for the
-whole target including generation and compilation (record of the model check,
-``runs/2026-12-20-murphi.rst``, models of commit f0298a9).
-
-The pipeline model was then given the head restart (commit 4ce1253). The
-runs of that model are in the record of the specification history, because
-no run record of them was kept.
+Every case passes and every broken copy is caught, in 8 min 20 s for the whole
+target including generation and compilation. The largest case is
+``messages_restart`` with 11.7 million states in 213 s on two threads, and
+``pipeline_restart`` takes 6.0 million states in 75 s. Two copies that forbid
+a second queued boundary fail, which shows that both models reach two restarts
+within one drain (record of the model check of the ring numbering,
+``runs/2026-12-22-murphi-ring-numbering.rst``, models of commit 6b09240). No
+counterexample of the rules was found at these sizes.
 
 
 Counterexamples and testbench cases

@@ -60,9 +60,11 @@ nominal 2:1 stream unless a line says otherwise.
      - 31.95 ms, 1.38 ms a frame faster than the detector
 
 Every SRAM figure stays under the 105 M words/s that one SRAM gives at 150 MHz
-and 70% efficiency. A line-rate burst adds at most 31.25 M ring writes per
-second to SRAM B (one copy only, because duplicates are dropped before the
-write), which still fits next to the pixel and video traffic (92 M words/s).
+and 70% efficiency. A link at line rate brings a datagram every 12.3 us, which
+is 368 receive FIFO words (29.9 M words/s), and 362 of them are written to the
+ring (29.4 M words/s). Duplicates are dropped before the write, so a burst on
+both links still writes one copy. In a burst SRAM B carries 74.1 - 13.3 + 29.4
+= 90.2 M words/s.
 
 The SRAM B figure is the sum of the unrounded terms, 23.78 + 23.78 + 13.27 +
 13.27 = 74.10 M words/s. Summing the rounded terms gives 74.2 M, which is the
@@ -70,7 +72,70 @@ figure of the architecture plan, and we keep 74.1 M. The controller's own
 worst case is below 70% efficiency. It leaves one idle cycle between a read
 and a write that follows it, which happens at most once per two requests, so
 it carries at least 150 x 2/3 = 100 M words/s. That still covers 74.1 M,
-71.6 M and the 92.1 M of a line-rate burst.
+71.6 M and the 90.2 M of a line-rate burst.
+
+SRAM B shares
+~~~~~~~~~~~~~
+
+A total under the controller's capacity is not enough on its own, because the
+ring writer and the video reader lose data when they fall behind for long.
+Plain round robin gives each of the four ports one grant in six cycles when
+all request (two turnarounds a round), 25.0 M words/s, which is below the
+29.9 M of a burst. We therefore give every SRAM B port a fixed share of the
+grants while it requests. The controller visits an eight-slot wheel
+(section External SRAMs): two video reads around one bridge read, then three
+ring writes and two pixel writes. With every port requesting, a turn takes
+nine cycles, eight grants and one bus turnaround before the first write, so
+one slot is worth 150 / 9 = 16.7 M words/s. A port that requests less leaves
+its slots to the others, so these shares are floors and hold whatever the
+other clients do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and client
+     - Slots
+     - Share
+     - Needed
+     - Margin
+   * - 1, ring writes of ``path_merge``
+     - 3
+     - 50.0 M words/s
+     - 29.9 M (one link at line rate, FIFO words)
+     - 1.67
+   * - 0, video reads of ``frame_seq``
+     - 2
+     - 33.3 M
+     - 25.2 M during active lines (516 reads in 3,072 cycles)
+     - 1.32
+   * - 3, pixel writes of ``idwt53``
+     - 2
+     - 33.3 M
+     - 23.8 M average
+     - 1.40
+   * - 2, ring reads of the parser and decoders (bridge)
+     - 1
+     - 16.7 M
+     - 13.3 M average
+     - 1.26
+
+Each client also has a deadline, and each share meets it:
+
+- Ring writes. A slot of 362 words takes at most ceil(362 / 3) = 121 turns,
+  plus a wait of up to six cycles for the first grant and seven cycles for the
+  last answer, 1,102 cycles or 7.4 us, against the 12.3 us between two
+  datagrams of a link at line rate (section Receive FIFO words).
+- Video reads. The share brings pixels faster than the raster takes them,
+  even during DE, so the line FIFO does not drain (section Line FIFO depth).
+- Pixel writes. A tile of 22,016 words takes at most 0.66 ms at 33.3 M/s
+  against 0.445 ms of wavelet work, and a frame of 36 tiles at most 23.8 ms
+  against the 33.3 ms frame period. The last tile of a frame adds at most
+  0.66 ms to the latency, which the 2 ms allowed for the last tile's tier-1
+  and wavelet time covers.
+- Ring reads. The bridge passes 16.7 M/s at least, 1.26 times the average of
+  the parser and the sixteen decoders. Its port waits at most eight
+  ``mem_clk`` cycles for a grant (5 ``dec_clk`` cycles), which adds to the
+  bridge's 19 to 20 cycles of read latency.
 
 
 Unit interfaces
@@ -363,9 +428,12 @@ Frame times
 ~~~~~~~~~~~
 
 ``path_merge`` reports once per frame, in ``mem_clk``, the frame number and the
-time of its last datagram, or of its first end-of-frame message where that came
-first. A frame cut by a head restart has neither, so it is reported with the
-time of the stream switch. Time is a free-running 24-bit count of 10 us ticks shared by the
+arrival of its last datagram, or of its first end-of-frame message where that
+arrived first. The arrival is the tick at which the receive FIFO made the
+datagram's commit readable (section Port readers). A copy on the other link
+that arrived earlier but is taken later reports the frame again with its
+earlier arrival. A frame cut by a head restart has neither, so it is reported
+with the time of the stream switch. Time is a free-running 24-bit count of 10 us ticks shared by the
 ``mem_clk`` units. ``frame_seq`` uses it for the 45 ms limit.
 
 Status and configuration
@@ -561,7 +629,7 @@ Every frame that ends is counted once, by the first rule that matches:
      - abort
    * - 2
      - EtherType 0x0800 and total length seen, and the frame is shorter than
-       the total length implies
+       max(total length, 46) + 18 bytes after the SFD
      - ``RX_TRUNCATED``
      - abort
    * - 3
@@ -617,14 +685,15 @@ set. It holds 2.8 datagrams of the largest size in two DP16KD. A depth of
 three block RAMs is not possible with the power-of-two depth of the FIFO,
 and 2,048 words would take four. At line rate a datagram arrives every
 12.3 us (1,538 bytes of wire time), while the merge takes 2.5 us (368 words
-at 150 MHz) plus its SRAM B waits to take one out. In line-rate bursts of the
-top-level bench a slot took 3.0 to 6.8 us, because the ring writer shares
-SRAM B with the video reads, the ring reads and the pixel writes (record of
-the receive FIFO overflow, RTL of commit 75da563). The FIFO
-therefore only fills while the merge stalls on the window, on an
-unreleased slot or on a pending stream switch. A pending switch stalls for
-at most the link skew, or 1 ms while a live link is silent, which is longer
-than a FIFO lasts at the nominal rate.
+at 150 MHz) plus its SRAM B waits to take one out. The ring writer holds three
+of the eight slots of the SRAM B wheel, so a slot write takes at most 7.4 us
+from the accept to the last answer whatever the other clients do (section
+SRAM B shares). In the line-rate bursts of ``burst_both_links_skew`` a slot
+took 2.4 to 4.8 us on average over each 0.1 ms (record of the SRAM B wheel,
+RTL of commit b2c0320). The FIFO therefore only fills while the merge stalls
+on the window, on an unreleased slot or on a pending stream switch. While a
+switch waits for the other link (up to the 100 us skew), the leading link's
+FIFO can fill and drop datagrams that the other link then delivers.
 
 Path merge and ring
 -------------------
@@ -1043,6 +1112,26 @@ at one word per cycle. An end-of-frame message has no payload words. The
 reader takes FIFO words only while the tables are cleared and the merge is out
 of reset.
 
+Each reader also keeps the arrival of every datagram in its FIFO. The FIFO
+gives one ``rd_commit`` pulse for each commit that becomes readable, and the
+reader writes ``tick_count`` into a queue of two DP16KD on each pulse. The
+queue holds 1,023 entries of 24 bits, addressed by a 10-bit LFSR. The reader
+reads the entry when it takes the first word of a datagram, at least three
+cycles after the entry was written, and the block RAM's output register holds
+the value as ``head_arrival`` until the next datagram starts. The FIFO holds
+at most 1,028 words (1,024 and the four of its output stage), so at most 171
+datagrams of six or more words wait. A ``mem_clk`` reset clears the queue
+together with the FIFO's read side, whose flush takes exactly the commits that
+gave no pulse. In simulation the reader stops on a datagram without an entry
+and on a queue overflow.
+
+A frame is timed from ``head_arrival`` of the datagrams that the front end
+accepts or drops as duplicates when they are last of their frame, and of the
+end-of-frame messages it takes. The first of these for a frame after the last
+timed one reports the frame. A later one of the same frame with an earlier
+arrival (the sign of the 24-bit difference) reports it again. Copies dropped
+as late are not timed, because the reader has passed their slot.
+
 Front-end pipeline as built
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1236,9 +1325,10 @@ sequence, E from its frame). During reset and the sweep ``fifo_ready``,
 Receive and merge resources
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The two receive FIFOs take two DP16KD each, and the merge takes eight (two
-for the tag table and six for the slot fields). That is 12 block RAMs against
-the 8 of the resource table, so the budget of this group is missed. The
+The two receive FIFOs take two DP16KD each, and the merge takes twelve (two
+for the tag table, six for the slot fields and two for each port reader's
+arrival queue). That is 16 block RAMs against the 8 of the resource table, so
+the budget of this group is missed. The
 out-of-context timing of ``rx_port``, ``path_merge`` and ``tx_status`` is in
 the records of the receive and merge timing runs
 (``runs/2026-12-20-receive-merge-timing.rst``) and of the out-of-context runs.
@@ -1337,6 +1427,9 @@ The outcomes are:
   at byte 0 otherwise. A frame known only from its frame end token has no
   bytes and also counts one resync.
 
+A frame whose bytes end inside its main header counts no resync, and its
+tiles leave lost on the last valid grid. A missing byte is one in a lost slot.
+
 The grid before the first valid main header is 1536 x 1536 (6 x 6 tiles).
 
 Failures and the scan
@@ -1373,9 +1466,13 @@ and a 16-bit Nsop), the header bits, EPH (FF 92) and the body.
 
 - Nsop must equal the expected value, 0 after an SOT or the value accepted by
   the scan. A missing SOP fails with the scan at the same byte. An SOP with any
-  other Nsop fails with the scan one byte on, so that packet is skipped.
+  other Nsop fails with the scan one byte on, so that packet is skipped. Nsop
+  is checked at its second byte, and an erased Nsop byte fails without a
+  header error.
 - Header bits are read most significant first. After a byte of 0xFF the next
-  byte has seven bits, and its top bit must be 0. Each subband of the
+  byte has seven bits, and its top bit must be 0. The header begins with the
+  zero-length bit. A 0 there is an empty packet, whose code-blocks get records
+  with no pass. Each subband of the
   resolution (LL at resolution 0, else HL, LH, HH) lists its code-blocks in
   raster order. Tag trees are fresh in every packet, and in a 2 x 2 band the
   root is shared by the four blocks. A code-block is coded as inclusion
@@ -1414,7 +1511,9 @@ so the parser must seek back in the ring to the scan start.
   ``t < tiles``, ``t >= open``, ``n <= 3`` and either ``t > open`` or ``n`` is
   above the last Nsop accepted in ``t``. An accepted SOP opens ``t`` if it is
   not open and is parsed as a packet with ``n`` expected. A refused SOP adds
-  one header error, and the scan continues with the next byte.
+  one header error, and the scan continues with the next byte. A refused SOP
+  does not flag the open tile. An SOP counts as accepted in ``t`` only once
+  its packet has been parsed to its end.
 - While the frame has no valid main header and no tile has been opened, an
   SOC (FF 4F FF 51) found by the scan is read as a main header at that
   position, with the outcomes above. A lost one counts one more resync, and
@@ -1722,19 +1821,20 @@ reset).
      - main header mismatch
    * - 0x02
      - parser
-     - erased byte where a marker or header was due
+     - erased byte where a marker, a marker segment or header bits were due
    * - 0x03
      - parser
-     - tile-part header failure
+     - wrong Isot, TPsot, TNsot or SOD
    * - 0x04
      - parser
-     - packet header failure
+     - packet header bits failed
    * - 0x05
      - parser
-     - expected marker missing (SOP, SOT, EOC or EPH)
+     - wrong byte of FF 90 00 0A, FF 91 00 04, EPH or EOC where due, or of
+       FF 4F FF 51 at the start of a main header
    * - 0x06
      - parser
-     - Nsop out of order, or an SOP refused by the scan
+     - Nsop not the expected value, or an SOP refused by the scan
    * - 0x20
      - dispatcher
      - tile released damaged
@@ -2413,22 +2513,52 @@ Frame times and the 45 ms limit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Reports from ``path_merge`` go into a 16-entry queue (one LUT-RAM word deep
-per bit), one entry for every frame whose last datagram has been seen and
-that has not been shown or skipped. The ring holds 1,024 datagrams, so the
+per bit), one entry for every report of a frame that has not been shown or
+skipped. A frame has a second entry only when a copy that arrived earlier was
+taken later, which needs both links. The ring holds 1,024 datagrams, so the
 queue fills only when frames of fewer than 64 datagrams wait. A 1,536-line
 frame has more than 300, and the bench's held-decoder cases queue at most 13. While the back frame has
 no time, reports older than it (serial 16-bit comparison) are dropped and a
-report with its number gives its time. A full queue drops its oldest report
+report with its number gives its time. A later report with its number
+replaces the time, because ``path_merge`` repeats a report only with an
+earlier arrival. A full queue drops its oldest report
 (event 0x03). A frame that completes without a report is timed from its
 completion (event 0x01), so its latency reads low.
 
 The age of the back frame is ``time_now`` minus its time in 10 us ticks. It
 is computed and compared in registers, so the test sees the age of up to four
-cycles before. The frame is skipped when its age reaches 4,495 ticks (``LIMIT_TICKS`` 4,500 less
-``GUARD_TICKS`` 5), while it fills or waits. The guard covers the wait from
-the swap to line 0, at most two lines (41 us at 1,600 clocks per line). A
+cycles before. The frame is skipped when its age reaches 4,494 ticks
+(``LIMIT_TICKS`` 4,500 less ``GUARD_TICKS`` 6), while it fills or waits. A
 skipped frame frees the back buffer at once. Its remaining tiles are
 discarded, counted in ``FRAMES_SKIPPED`` and listed for the next trailer.
+
+The guard is set by the longest time from a datagram's arrival to line 0 of
+a frame that is not skipped. The arrival tick is the count at the push into
+the port reader's queue, so the edge that started that tick lies before the
+push. The age reads below 4,494 until 4,494 ticks after that edge, and a
+swap can still be decided on the last value below. The parts add up as
+follows, with ``VID_HTOTAL`` at its largest value of 1,953.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Longest
+   * - commit to the push of its tick: two receive clocks after the FCS, up
+       to 8 ``rx_x_clk`` and 11 ``mem_clk`` cycles through the handshake, one
+       cycle to the push
+     - 0.25 us
+   * - age below 4,494 ticks, from the edge of the recorded tick
+     - 44,940 us
+   * - registered age (four cycles) and the swap register (one cycle)
+     - 0.033 us
+   * - swap to line 0, up to two lines of 1,953 clocks at 78.125 MHz
+     - 49.997 us
+   * - total
+     - 44,990.28 us
+
+That leaves 9.7 us of the 45 ms. With ``GUARD_TICKS`` 5 the same sum is
+45,000.28 us.
 
 The swap is decided when the back frame is ready and not being skipped, the
 front buffer is free, the raster reports ``raster_ready`` and ``pix_clk`` is
@@ -2529,8 +2659,8 @@ The raster stays in blanking until it holds a frame header. The header is
 two FIFO words, marked by bit 12: {``tiles_wide``, ``tiles_high``, frame
 15:10} and {frame 9:0, 00}. Pixel and trailer words have bit 12 clear. In
 blanking, words without the mark are dropped. Once a header is held, line 0
-begins at the first line start that is at least one full line after the
-header was taken and after at least ``VID_VBLANK`` blanking lines.
+begins at the first line start that is more than one full line later and
+after at least ``VID_VBLANK`` blanking lines.
 ``raster_ready`` is high in blanking with no header held from blanking line
 ``VID_VBLANK`` - 2 on, so a swap at that point gives exactly ``VID_VBLANK``
 blanking lines.
@@ -2538,7 +2668,8 @@ blanking lines.
 Line 0 waits one full line after the header, so that the reader has put the
 whole of line 0 into the line FIFO before it is sent (section Line FIFO
 depth). The wait adds at most one line to the latency, 20.48 us at 1,600
-clocks, which ``GUARD_TICKS`` covers. The system model follows the same rule.
+clocks, which ``GUARD_TICKS`` covers. The system model counts the line from
+the swap.
 
 During DE the raster takes one word per clock. A missing word is sent as
 zero, the first per frame raises event 0x10, and the frame goes on. The words
@@ -2551,23 +2682,23 @@ Line FIFO depth
 The FIFO is 13 bits by 1,024 words, one DP16KD. The raster takes 78.125 M
 words/s during active clocks, 0.521 words per ``mem_clk`` cycle. The reader
 puts in one word per cycle through a two-entry queue while the FIFO has room,
-from at most 16 SRAM reads in flight. The SRAM B controller serves a waiting
-port within five cycles (round robin over four ports with bus turnarounds)
-and answers seven edges after it accepts a request (section External SRAMs).
+from at most 16 SRAM reads in flight. The SRAM B controller serves port 0
+within six cycles and answers seven edges after it accepts a request
+(section External SRAMs).
 
-- Supply. With every port busy and an idle cycle before every second grant,
-  port 0 gets one read in six cycles, 0.5 pixels per cycle. A line of 1,600
-  clocks lasts 3,072 cycles and takes 1,536 words, also 0.5 per cycle, so
-  even in this worst case the reader keeps pace over every line. The FIFO
-  covers the faster take during DE, 0.021 words per cycle over 2,949 cycles
-  or 62 words a line, which the reader gains back in blanking. The delay from
-  a read's issue to its pixels in the FIFO is at most 5 + 7 + 2 (queues) + 3
-  (unpacking) = 17 cycles, which at 0.521 is 9 words.
+- Supply. With every port busy, port 0 gets two reads in nine cycles
+  (section SRAM B shares). A read brings three pixels, or one for the last
+  word of a tile row, so 516 reads make a line of 1,536 pixels and the reader
+  brings 0.66 pixels per cycle.
+  That is more than the 0.521 that the raster takes during DE, so even in
+  this worst case the reader keeps pace within every line. The delay from a
+  read's issue to its pixels in the FIFO is at most 6 + 7 + 2 (queues) + 3
+  (unpacking) = 18 cycles, which at 0.521 is 10 words.
 - Start of a frame. Line 0 begins at least one line after the header is
   taken, 3,072 ``mem_clk`` cycles at 1,600 clocks per line, in which the
-  reader brings at least 0.5 * 3,072 = 1,536 pixels, the whole of line 0.
-  At the smallest legal line (W = 256, 320 clocks, 614 cycles) it brings at
-  least 307, more than the 256 of line 0.
+  reader issues at least 3,072 x 2 / 9 = 682 reads, more than the 516 of
+  line 0. At the smallest legal line (W = 256, 320 clocks, 614 cycles) it
+  issues at least 136, more than the 86 of line 0.
 - The trailer line. Words 0 to 31 go in over 96 cycles, during which the
   raster takes at most 50 words, and the rest go in one per cycle, faster than
   the raster takes them.
@@ -2696,7 +2827,7 @@ External SRAMs
 --------------
 
 The controller issues at most one request per ``mem_clk`` cycle. Each port has a two-entry buffer and a
-registered ready, and the round robin is decided a cycle ahead from the buffer counts alone, so no path
+registered ready, and the grant is decided a cycle ahead from the buffer counts alone, so no path
 runs from a client's ``req_valid`` into the arbiter or back into the client. Ready stays high when the
 entry granted for the next cycle makes room, so a port still takes one request per cycle. The request is registered in the fabric,
 then in the I/O cells, together with the byte enables and chip enable. Write data and its output enable
@@ -2707,28 +2838,60 @@ writes alike, so a port sees its responses in request order, and ``rsp_write`` t
 from a read's. Across ports, requests reach the SRAM in the order in which they are issued from the port
 buffers, not in the order of acceptance.
 
-Arbitration is round robin over the ports of a controller. A write is never issued in the cycle after a
-read, because its data would meet the read data that the SRAM is still releasing (see the read-to-write
-budget below). The controller then takes the write into its issue registers, holds it there for one
-idle cycle and issues it in the next, while the arbiter skips that cycle. The test uses registers only,
-so it adds nothing to the arbiter's path. A port keeps the grant for up to RUN requests in a row while
-its next request has the direction of the last one, and the round robin then goes on from the port
-that began the run. RUN is 8 on SRAM A and 1 on SRAM B. A run of writes after a read therefore pays one
-idle cycle and not one per write. Between two grants of one port lie at most PORTS - 1 runs of the
-others and an idle cycle before at most every second run, so a waiting port is served within
-(PORTS - 1) x RUN + ceil(PORTS / 2) cycles whatever the others do, 5 for SRAM B and 18 for SRAM A. The
-testbench checks that bound on every request and that no run grows beyond RUN while another port waits,
-and a simulation check in the controller stops on a write right behind a read.
+A write is never issued in the cycle after a read, because its data would meet the read data that the
+SRAM is still releasing (see the read-to-write budget below). The controller then takes the write into its
+issue registers, holds it there for one idle cycle and issues it in the next, while the arbiter skips that
+cycle. The test uses registers only, so it adds nothing to the arbiter's path. A simulation check in the
+controller stops on a write right behind a read.
+
+SRAM A arbitrates by round robin over its ports. A port keeps the grant for up to RUN (8) requests in a row
+while its next request has the direction of the last one, and the round robin then goes on from the port
+that began the run. A run of writes after a read therefore pays one idle cycle and not one per write.
+Between two grants of one port lie at most two runs of the others and an idle cycle before at most every
+second run, so a waiting port is served within 2 x 8 + 2 = 18 cycles whatever the others do.
+
+SRAM B arbitrates by a wheel of eight slots, each naming a port. Slots 0 to 7 hold ports 0, 2, 0, 1, 1, 1,
+3 and 3 (``WHEEL`` 0x33111020, slot 0 in the low nibble), and RUN is 1. The grant goes to the first slot,
+counted on from the slot after the last grant, whose port holds a request, so a slot of an idle port
+costs no cycle. The reads of ports 0 and 2 and the writes of ports 1 and 3 each sit together, so a turn
+pays one turnaround and takes at most nine cycles. Section SRAM B shares derives each port's rate from
+its slots. A waiting port is served within the slots of the others between two of its own, plus that
+turnaround:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Slots
+     - Served within
+   * - 0, video reads
+     - 0, 2
+     - 6 cycles
+   * - 1, ring writes
+     - 3, 4, 5
+     - 6 cycles
+   * - 2, bridge
+     - 1
+     - 8 cycles
+   * - 3, pixel writes
+     - 6, 7
+     - 7 cycles
+
+The controller testbench takes its bound for each port from the wheel. It checks every request against
+it, first with random directions, where at most every second grant pays a turnaround, and then with the
+directions of SRAM B. Under full load with those directions it checks each port's grants in 3,600 cycles
+against its share, at least 798, 1,197, 399 and 798 on ports 0 to 3. With the round robin (no wheel) the
+same test fails with 600 grants on every port. On SRAM A the testbench also checks that no run grows beyond
+RUN while another port waits.
 
 This covers the loads of section Rates and budgets. SRAM B carries 74.1 M words/s over four ports and
 SRAM A 71.6 M words/s over three, against 150 M request slots per second. An idle cycle needs a write
 after a read, so there are at most half as many as requests, 37.05 M/s for SRAM B and 35.8 M/s for
 SRAM A, which bounds the slots used at 111.2 M/s (74%) and 107.4 M/s (72%). Runs only lower the SRAM A
-figure. Round robin with turnarounds guarantees each port of SRAM B one slot in six cycles, 25.0 M
-slots/s, above the 23.8 M/s of the video reads and of every other port. A port of SRAM A that keeps
+figure, and the wheel lowers the SRAM B figure to one idle cycle a turn. A port of SRAM A that keeps
 requesting gets a run of 8 in every round of at most 3 x 8 + 2 = 26 cycles, 46.2 M slots/s, above the
-35.4 M/s coefficient reads of the wavelet and above the coefficient writes of either bridge. The video
-port therefore never starves, and the wavelet reads keep their rate while both bridges write.
+35.4 M/s coefficient reads of the wavelet and above the coefficient writes of either bridge, so the
+wavelet reads keep their rate while both bridges write.
 
 Budget figures:
 
@@ -2771,29 +2934,72 @@ Budget figures:
      -
      - 3.4 ns
      - assumed part
-   * - FPGA input register setup and hold at the pad
-     - 0.3 ns, 0.9 ns
+   * - LVCMOS25 input buffer, PAD to PADDI
+     - 0.826 ns
+     - 0.876 ns
+     - Trellis database, speed grade 8, PIO timing
+   * - route from the input buffer to the capture register
+     - 0.30 ns
+     - 1.19 ns
+     - routed, checked per bit by the flow
+   * - fabric register setup and hold (M and DI inputs)
+     - 0 ns, 0.232 ns
      -
-     - assumed
+     - Trellis database, speed grade 8, slice timing
+   * - skew of ``sram_rd_clk`` at a capture register against ``mem_clk`` at the I/O cells
+     -
+     - 0.3 ns
+     - assumed, both PLL0 outputs on primary clock networks
 
 Writes, address and control. Clock and signals leave identical I/O cells on the same clock, so their delays
 cancel except for the skew. Setup slack is T/2 - 1.5 - 0.6 = 1.23 ns and hold slack T/2 - 0.5 - 0.6 =
 2.23 ns.
 
-Reads. Let E0 be the ``mem_clk`` edge that launches the address. The SRAM clock edge of that request then
-lies at E0 + T/2 + d, with d the FPGA output delay plus flight (3.3 to 5.9 ns). Read data is at the FPGA
-pins from the SRAM edge one cycle later plus tCO and flight, until the edge two cycles later plus tDOH and
-flight:
+Reads. Times are taken at the clock pins of the registers. Let E0 be the ``mem_clk`` edge that launches the
+address at the I/O cells. The SRAM clock edge of that request then lies at E0 + T/2 + d, with d the FPGA
+output delay plus flight (3.3 to 5.9 ns). Read data is at the FPGA pins from the SRAM edge one cycle later
+plus tCO and flight, until the edge two cycles later plus tDOH and flight:
 
 - window opens at the latest at E0 + 1.5 T + 5.9 + 3.4 + 0.5 = E0 + 19.80 ns = E3 - 0.20 ns
 - window closes at the earliest at E0 + 2.5 T + 3.3 + 1.3 + 0.3 = E0 + 21.57 ns = E3 + 1.57 ns
 
-The capture edge must lie in [E3 - 0.20 + 0.3, E3 + 1.57 - 0.9] = [E3 + 0.10, E3 + 0.67]. We place
-``sram_rd_clk`` 3 steps (0.50 ns) after ``mem_clk`` (``SRAM_READ_PHASE`` = 3), which leaves 0.40 ns of setup
-and 0.17 ns of hold margin. Almost all of the spread is the FPGA output delay, which counts twice, so the
-phase must be refined once the data sheet figures replace the assumed ones. The captured word moves into
-``mem_clk`` at E4, which leaves T - 0.50 ns, less an assumed 0.3 ns skew between the two PLL outputs and
-the setup time. The flow limits that routed path to 5.5 ns.
+The word then passes the input buffer and a fabric route to its capture register on ``sram_rd_clk``
+(the I/O cell cannot hold it, see Packing faults). Let p be the delay from pad to capture register (input
+buffer plus route) and C = E3 + phi the capture edge, with the 0.3 ns skew against either side:
+
+- setup: E3 - 0.20 + p_max <= E3 + phi - 0.3, so p_max <= phi - 0.10 ns
+- hold: E3 + 1.57 + p_min >= E3 + phi + 0.3 + 0.232, so p_min >= phi - 1.038 ns
+
+Every phase therefore allows 0.938 ns of spread in p over the 72 data bits, of which the input buffer takes
+0.05 ns. One FPHASE step is 0.167 ns. We place ``sram_rd_clk`` 13 steps (2.17 ns) after ``mem_clk``
+(``SRAM_READ_PHASE`` = 13), which gives p from 1.13 to 2.06 ns and a route of 0.30 to 1.19 ns behind the
+input buffer.
+
+The capture registers are held within two tiles of their pads by ``constraints/capture_place.py``, which
+``flow/pnr.sh`` applies before placement. Left free, the placer puts them beside the controllers, and on the
+four-decoder build of commit ffa52c2 p spread from 1.85 to 4.27 ns, wider than any phase allows. Held, the
+routes of that build were 0.40 to 1.04 ns and p was 1.22 to 1.92 ns over the 72 bits (commit 142efc6, record
+of the SRAM read capture runs, ``runs/2026-12-22-sram-read-capture.rst``). A phase of 13 steps catches every
+bit with 0.09 ns to spare at the lower end and 0.14 ns at the upper end, and neither 12 nor 14 steps catches
+them all.
+
+``flow/capture_check.py`` runs in ``flow/pnr.sh`` and fails a routed design in which any of the 72 bits has
+p outside 1.13 to 2.06 ns. It takes the input buffer of the pad's I/O type from the device database and
+corrects p by the difference between the routed clock delays into the capture register and into the I/O cell
+of the SRAM clock pin. nextpnr counts a primary clock route as zero, so a locally routed ``sram_rd_clk``
+shows as a large skew and fails.
+
+Almost all of the spread at the pins is the FPGA output delay, which counts twice, so the phase must be
+set again once the data sheet figures replace the assumed ones. The assumed minimum output delay of
+3.0 ns also relies on the board load. The database gives 2.48 ns from ``mem_clk`` to pad for the SRAM
+clock pin (ODDRX1F clock to output 0.739 ns and output buffer 1.736 ns) at its own load. Every 0.1 ns
+that the board figure falls below 3.0 ns closes the window 0.1 ns earlier, so the 0.09 ns spare of the
+held build covers a board figure down to 2.91 ns.
+
+The captured word moves into ``mem_clk`` at E4. That path has T - phi - 0.3 ns = 4.20 ns, less the setup
+of the ``mem_clk`` register (0 ns), and the flow limits its routed delay to 4.2 ns (2.15 to 2.62 ns on the
+held build). Its hold margin is phi - 0.3 - 0.232 ns = 1.63 ns plus the clock to output of the capture
+register, because the capture register takes the next word phi after E4.
 
 Read followed by write. The SRAM drives the data of a read issued at slot k until tCHZ after its clock
 edge of slot k + 2. The FPGA drives the data of a write issued at slot j from its I/O register launch,
@@ -2813,10 +3019,13 @@ cause. An idle cycle in this direction as well would cost up to one slot per req
 writes alternate, up to 148.4 M slots/s for SRAM B, so it is not taken without the part's figure.
 
 The testbenches run the controller against ``tb/models/sram_model.sv`` at the two ends of the assumed
-output delay (``BOARD_NS`` 3.3 and 5.9 ns) with the capture 0.5 ns after ``mem_clk``. The model drives X
-between the hold of one word and tCO of the next, so a capture outside the window fails. A capture at
-2.5 ns fails the 3.3 ns case with 18,787 errors. The two ends are simulated separately, so mixed cases,
-for example slow clock and fast data pins, are covered by the arithmetic only.
+output delay (``BOARD_NS`` 3.3 and 5.9 ns) with the capture 2.167 ns after ``mem_clk``. The pad model adds
+a transport delay from pad to capture register (``ECP5_INPUT_DELAY``) at the end of the window that is
+worse for each, 1.13 ns with 3.3 ns and 2.06 ns with 5.9 ns. The SRAM model drives X between the hold
+of one word and tCO of the next, so a capture outside the window fails. With no pad delay the 3.3 ns
+case fails with 16,145 errors, and with 2.6 ns the 5.9 ns case fails with 16,527 errors. The two ends are
+simulated separately, so mixed cases, for example slow clock and fast data pins, are covered by the
+arithmetic only.
 
 Register bus
 ------------
@@ -2921,16 +3130,31 @@ cycles, because the port reset itself clears ``link_up``.
   ``PHY_CONTROL`` holds the PHY and until the clock watch has seen the clock
   again after the hold, because a PHY in reset can stop its clock;
 - a fall of ``link_up`` that ``link_down`` takes, if the clock watch still
-  sees the clock four cycles later.
+  sees the clock four cycles later and the fall is not excluded below.
 
 A stopped clock resets the port asynchronously, which clears ``link_up`` within
 a cycle of the fall of ``rx_clock_running``, so the four-cycle wait keeps a
-clock stop from counting twice. A port disabled in ``CONTROL``, a PHY held in
-``PHY_CONTROL`` and a soft reset of the port reach ``rx_port_in_reset`` through
-one ``mem_clk`` register and two ``dec_clk`` stages, while the clear of
-``link_up`` that follows takes three receive clock stages and two ``dec_clk``
-stages, so ``port_settled`` is already cleared and none of them counts. A
-clock stop of a disabled port counts.
+clock stop from counting twice. A clock stop of a disabled port counts.
+
+A fall of ``link_up`` is not counted while any of the following is active, or
+in the 1,024 ``dec_clk`` cycles (10.9 us) after the last of them ends:
+
+- ``rx_port_in_reset`` of the port,
+- ``CONTROL`` bit p clear,
+- ``PHY_CONTROL`` bit p set,
+- the one-cycle ``SOFT_RESET`` pulse of the port.
+
+Each of these clears ``link_up`` along a path through ``mem_clk`` and the
+receive clock, or through the PHY itself, and the fall can reach ``dec_clk``
+before, with or after the rise of ``rx_port_in_reset``. The PHY drops its
+link on its own as soon as its reset pin is asserted, keeps its receive
+clock running, and links again 5 us (469 cycles) after the release (assumed
+figure). We therefore take every cause in ``dec_clk`` where it starts, and
+not from the port reset that follows it. The wait starts when the last cause
+ends, which is never before the PHY's release, because the port leaves reset
+only after ``link_down`` has fallen. It leaves 5.9 us for a PHY that links
+later than assumed. A real link loss inside the wait still resets the port
+through ``link_down`` but is not counted.
 
 Error log
 ~~~~~~~~~
@@ -3300,6 +3524,15 @@ pointer crosses as one value through a four-phase handshake (about 8 cycles), be
 a whole datagram at once. ``wr_free`` and ``wr_full`` lag the read side and err towards full, and
 ``wr_free`` can read one low. ``rd_drained`` is high when nothing committed is left to read.
 
+With ``COMMIT`` set, ``rd_commit`` is high for one cycle whenever the committed pointer seen on the read
+side moves outside the read hold. Commits seen during the hold give no pulse, because the flush discards
+them. One pulse stands for one commit only while commits are further apart than one handshake transfer,
+which takes at most 8 ``wr_clk`` and 6 ``rd_clk`` cycles from one load of the source register to the next
+(104 ns for a receive FIFO). The shortest datagram a receive port commits is an end-of-frame message of 70
+bytes, which with its preamble takes 78 byte times (624 ns), so every commit gets its own pulse. The
+library bench checks one pulse per datagram with datagrams at least 48 write cycles apart, and it fails
+with them two cycles apart.
+
 The timing of the FIFO shapes at 200 MHz out of context is in the record of
 the platform timing runs (``runs/2026-12-20-platform-timing.rst``).
 
@@ -3519,14 +3752,14 @@ Gray pointer moves one bit at a time and a single bit has no skew partner.
      - SRAM read data
      - fixed phase
      - none, proved from the SRAM budget
-     - 5.5 ns
+     - 4.2 ns
 
 The routed delay of each crossing's worst path is reported per clock pair
 by ``flow/timing_report.py``, and ``flow/crossings.py`` checks every crossing
 path of the netlist against its synchronizer and its bound. On the place and
 route of commit c514a3c it found no unsynchronized crossing and no bus over
 its bound on any of the four seeds, and ``sram_rd_clk`` to ``mem_clk`` was
-1.33 to 1.49 ns against its limit of 5.5 ns (record of the place and route
+1.33 to 1.49 ns, inside its present limit of 4.2 ns (record of the place and route
 of commit c514a3c, ``runs/2026-12-21-pnr-c514a3c.rst``). The worst routed
 delay of each clock pair is listed in the clock and reset plan.
 
@@ -3580,10 +3813,13 @@ the synthesis of another. One module per file, named after the module, is theref
   not finish routing in the time the modular one took, so ``make pnr`` places and routes the modular one.
 - ``make pack`` only packs the CI netlist and checks the fit with ``flow/fit_check.py``.
 - ``flow/pnr.sh SEED`` packs alone first and stops on an over-full resource, then runs nextpnr-ecp5 with the
-  constraint file, the static placer and no allow-fail options, then ``flow/timing_report.py``, then
-  ecppack. The report script matches a clock target also by the other public names of its net, and it
-  fails on a clock below its target, on a hold violation after routing, on the ``sram_rd_clk`` crossing
-  above 5.5 ns, on more than 153 DP16KD, and on a missing report section. Logic use is printed but not
+  constraint file, the read capture placement of ``constraints/capture_place.py``, the static placer and
+  no allow-fail options, then ``flow/timing_report.py``,
+  ``flow/crossings.py`` and ``flow/capture_check.py``, then ecppack. The report script matches a clock
+  target also by the other public names of its net, and it fails on a clock below its target, on a hold
+  violation after routing, on the ``sram_rd_clk`` crossing above 4.2 ns, on more than 153 DP16KD, and on
+  a missing report section. The capture check fails on an SRAM read data bit outside its window (see the
+  SRAM budget) and on any input it cannot find or read. Logic use is printed but not
   judged, because the requirements limit block RAM use to under 74% and give logic only as estimates.
 - ``flow/ooc.sh UNIT FREQ`` times one unit out of context. It passes ``--timing-allow-fail`` so that nextpnr
   writes its report on a miss, and the report script then fails the run. I/O register requests are
@@ -3628,7 +3864,9 @@ yosys does not merge the 36 tristate registers of a data bus, which have
 equal inputs, into one register that cannot sit in 36 I/O cells. The read
 capture registers sit in the fabric beside the pads, because an I/O cell has
 one clock and the output and tristate registers of a data pin run on
-``mem_clk``. The packing faults that led to these rules are in the record of
+``mem_clk``. nextpnr-ecp5 packs an input register of a data pin into its I/O
+cell only on ``mem_clk``, and on ``sram_rd_clk`` it stops with "conflicting
+clocks". The packing faults that led to these rules are in the record of
 the full-design fit runs.
 
 Bit-exact model
@@ -3828,20 +4066,34 @@ whole datagrams. What it adds or leaves out is listed here.
   150 MHz plus SRAM waits), and a dropped copy or a message for 100 ns. The
   front-end pipeline, its forwarding and the arbitration by cycles are not
   modelled.
-- Sync, the classification of a FIFO head, the horizons, the reader's three
-  actions (frame end at an end-of-frame message, data with the frame ends
-  around it, loss) and the head restart follow the Murphi rules, including
-  the serial comparison of stream numbers, the ports that are waited for while
-  their FIFO holds data, and the 200 us timer that runs only while slot(R) is
-  released.
+- Sync, the classification of a FIFO head, the horizons, the reader's four
+  actions (stream boundary, frame end at an end-of-frame message, data with
+  the frame ends around it, loss) and the head restart follow the Murphi
+  rules, including the serial comparison of stream numbers, the ports that
+  are waited for while their FIFO holds data, and the 200 us timer that runs
+  only while slot(R) is released.
+- The head restart uses one ring numbering across streams, as the merge unit
+  does. At the commit the model numbers the new stream on from b, queues the
+  boundary (four entries, a commit waits while all four are taken), sets K to
+  b and switches S at once. A current-stream message whose ring sequence is
+  below the newest boundary is dropped as late. Such a message can only come
+  from a port that was not live at the commit.
+- The reader's tokens carry transport sequence numbers, because the decoder
+  timing below is laid out in the head's numbers. Only the merge's own tests
+  use ring numbers, and ``read_sequence`` is not modelled.
+- Ring slots are released in one order across streams, as F is.
 - ``link_next`` is kept as the highest sequence a link has shown and is not
   dragged along with R, because no modelled run comes near the wrap that the
   drag protects against.
 - Late copies and duplicates are counted as the register map names them. An
   end-of-frame message below R is dropped without a count.
-- A frame's time is when the merge handles its last datagram or its first
-  end-of-frame message, whichever comes first. A frame with neither takes the
-  time at which it is closed.
+- A frame's time is the earliest commit among the copies of its last
+  datagram and its end-of-frame messages that the merge accepts, drops as
+  duplicates or takes. A frame with neither takes the time at which it is
+  closed.
+- A frame cut by a head restart takes the time of the commit, when neither it
+  nor a later frame of its stream has a time yet. The reader can reach the
+  boundary much later, so the time at which it closes the frame would be late.
 
 Decoder and wavelet timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3875,9 +4127,9 @@ times at which the reader hands each slot on.
   the parser passes it, and a release frees every slot below it, so without
   this order such a tile would free slots that the decoders still read, which
   ``F`` of the merge rules never does.
-- A stream switch can lock R in the middle of a frame whose first datagrams
-  overflowed. That frame is timed from the first slot the reader hands, as the
-  parser decodes it.
+- The reader can enter a new stream in the middle of a frame whose first
+  datagrams overflowed. That frame is timed from the first slot the reader
+  hands, as the parser decodes it.
 - The parser stops at the first code-block of a tile until a tile buffer is
   free for it, because the dispatcher takes the buffer at the tile's first
   event. The reader then hands at most 18 slots past the one that holds the
@@ -3905,7 +4157,7 @@ section Frame sequencer.
   ended, and the raster has reached blanking line 21 (``VID_VBLANK`` - 2).
 - Line 0 starts at the first line start at least one line after the swap and
   at least 23 lines after the previous trailer line.
-- A frame is skipped when it has not been swapped in 44.95 ms (4,495 ticks)
+- A frame is skipped when it has not been swapped in 44.94 ms (4,494 ticks)
   after its time. The back buffer is free at once, and its remaining tiles are
   discarded.
 - The latency is line 0 minus the frame time.
@@ -4073,8 +4325,9 @@ scenarios below), in which ``minimum 0`` marks a register that is read only
 so that the runner can judge the scenario's condition.
 
 ``scenario.txt`` has lines ``name``, ``size``, ``frames_sent``, ``match``,
-``end_ns``, ``summary``, optionally ``pins``, and the command that made the
-folder. With ``match exact`` the frames out must be exactly the expected
+``end_ns``, optionally ``decoders`` (the decoder count of the bench build,
+sixteen when the line is absent), ``summary``, optionally ``pins``, and the
+command that made the folder. With ``match exact`` the frames out must be exactly the expected
 frames in order. With ``match by_number`` each frame out must equal the
 expected frame with its number, because timing decides which frames are
 skipped.
@@ -4225,6 +4478,31 @@ made at 1536 x 1536 with ``--size``.
      - two frames at line rate, port A soft reset in the last datagram of
        frame 0, or in datagram 10 with eight more due in the next 100 us
      -
+   * - ``restart_twice_skewed``
+     - 256 x 256, frame 1 on both links, then 300 us later stream 0x22 sends
+       a flat frame 10 on link B only and stream 0x23 sends frame 20 on both
+       links with link A 60 us behind
+     -
+   * - ``restart_during_decode``
+     - 256 x 256, four decoders, frame 0 at line rate, frame 1 cut after 20
+       datagrams by a restart, then frames 5 and 6 of stream 0x22 from a new
+       sequence number while the decoders still work on stream 0x21, link B
+       20 us behind
+     - four-decoder bench
+   * - ``burst_both_links_skew``
+     - 768 x 512, frames 1 to 4 of uniform 12-bit noise at line rate, 100 to
+       500 us apart, link B 80 us behind, one datagram in eight missing or
+       with a bad FCS on one link, four datagrams of frames 1 to 3 missing
+       on both
+     -
+   * - ``restart_one_link_latency``
+     - 256 x 256, frame 0 on both links, then stream 0x22 sends frame 1 (one
+       datagram) and its end-of-frame message on link A only, while link B
+       stays up and silent until the message repeat 1 ms later
+     -
+   * - ``four_decoder_frame``
+     - 256 x 256, four decoders, one clean frame at line rate
+     - four-decoder bench
 
 ``make system-vectors-full`` makes four of them at 1536 x 1536
 (``clean_paced``, ``one_link_loss``, ``burst_ring_full`` and
@@ -4322,90 +4600,117 @@ skew between them, the two FIFOs with the reset handshake, the merge front end,
 the ring tags, the reader and the decoders. Its slot tag has four states (free,
 being written, full, held by the decoders), which the pipeline model refines
 into the tag RAM, the ready flops and F. Ring writes take two steps, so a copy
-can meet another one being written. It checks:
+can meet another one being written. The head may restart twice, and the
+second restart comes while the switch to the first is pending, so that one
+link shows the first new stream and the other the second. The merge numbers
+each new stream on from b with its own delta, queues the boundaries, and the
+reader passes each boundary as its own action before any other. It checks:
 
 * ownership: a write starts only on a free slot in the window, and no other slot
   holds the same sequence,
-* data: handed data has the sequence, stream and lap of R (lap is a ghost count
-  of sequence wraps),
+* data: handed data has the sequence, stream and lap of R (stream and lap are
+  ghosts of the reader's stream and of ring sequence wraps),
 * order: R only advances by one, a data token never belongs to an ended frame,
-  and ``frame_end`` tokens are in frame order,
+  ``frame_end`` tokens are in frame order, and no old-stream slot is full or
+  being written when the reader passes a boundary,
 * unexpected messages: a FIFO entry behind an acknowledged port, an unknown
-  stream on a live port, a second newer stream while one is pending, a slot of
-  the window holding another sequence, a switch with a write in flight or with a
-  slot not handed,
+  stream on a live port, a slot of the window holding another sequence,
 * with link A lossless and never reset, no sequence is ever erased,
+* a datagram that both links deliver is never erased while a copy is queued,
+  and no copy of it is dropped while its ring sequence is ahead of R and not in
+  the ring (the head commits both copies at once, so the test looks for the
+  same datagram in the other FIFO and needs no ghost),
 * the invariants that K and a recorded EOFM are less than half the range above
-  R, and that every valid ``link_next`` lies between R and K,
+  R, that every valid ``link_next`` lies between R and K, and that the queued
+  boundaries lie in order between R and K,
 * no stuck state, and, where the liveness check is on, that from every state the
   merge can drain both FIFOs and catch R up with K.
 
 The pipeline model (``merge_pipeline.m``) contains the head, two lossy FIFOs, the
 arbiter, stages 1 to 3, the tag RAM with the read timing above, the forwarding
 registers, a ring writer, the ready flops, the reader with the loss rule, and F.
-The head may restart once at any sequence number. The merge then sets
-``pending``, commits when each FIFO head is of the new stream or the FIFO is
-empty and the timer has run out, and switches with R = K. During the drain F
-counts in the old numbers up to the old end, a new-stream datagram stalls by
-the per-slot rule of section Release and the stream switch, and the reader
-waits. A ghost flag per slot marks data handed and not yet passed by F. The
-model checks the same ownership, data, lossless and progress properties, plus
-one copy of a sequence in the ring, no tag write collision, no write into a
-slot whose flag is set, and no flag left at the end of the drain.
+The head may restart twice, at sequence 0 or just below the wrap. The merge
+sets ``pending`` at the first newer stream, stalls a second one behind it,
+commits when each FIFO head is of a newer stream or the FIFO is empty and the
+timer has run out, and then queues the boundary, sets K to b and switches S on
+the same edge. Stage 1 takes the tag read address from the ring sequence, and
+a header whose ring sequence changed with a commit since it was selected is
+retried. F and the release test count in ring numbers with no drain rule. A
+ghost flag per slot marks data handed and not yet passed by F, and ghosts of
+stream and lap go with the ring data. The model checks the same ownership,
+data, lossless and progress properties, plus one copy of a sequence in the
+ring, no tag write collision, no write into a slot whose flag is set, and no
+old-stream data or ring write left when the reader passes a boundary.
 
 Model sizes
 ^^^^^^^^^^^
 
-================================ ============== ==============
-Constant                         Messages       Pipeline
-================================ ============== ==============
-ring slots and window            2              2
-sequence modulus                 8              8
-FIFO depth                       1 (2 in one)   2 (1 with restart)
-head lead over R                 2              2
-head lead over oldest queued     1 past horizon 1 past horizon
-stream modulus                   4              one restart
-frame modulus                    8              none
-datagrams per frame              1              none
-ring write                       2 steps        1 cycle
-================================ ============== ==============
+========================================= ============== ==================
+Constant                                  Messages       Pipeline
+========================================= ============== ==================
+ring slots and window                     2              2
+sequence modulus                          8              8
+FIFO depth                                1 (2 in one)   2 (1 with restart)
+head lead over R                          2              2
+new-stream datagrams before its switch    1              1
+head lead over oldest queued              1 past horizon 1 past horizon
+streams                                   modulus 8, 3   3
+boundary queue                            2              2
+frame modulus                             8              none
+frames open ahead of E                    3 (2 restart)  none
+datagrams per frame                       1              none
+ring write                                2 steps        1 cycle
+========================================= ============== ==================
 
 The head bounds are environment limits. They keep every number in flight within
 half the serial range, which the real 32-bit numbers also satisfy by a wide
-margin.
+margin. The limit of one new-stream datagram before its switch is needed at a
+sequence modulus of 8, because b can lie a window above R. With two, a
+restart put K half the range above R (the invariant failed on the head's
+numbers, not on a rule). A modulus of 16 ran past the limit.
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-* The message model runs in three configurations: one head restart without
+* The message model runs in three configurations: two head restarts without
   port resets, port resets without a head restart, and port resets with two
-  datagrams per FIFO. The combination of restart and resets was cut. At the
-  final sizes and with the liveness check off it had explored 21.2 million
-  states, with about 0.3 million still queued, when it was stopped at 290 s. The restart configuration has
-  the liveness check turned off, because rumur's liveness proof had 5.2 million
-  of its 7.4 million states left to prove when a 280 s run was stopped. The
-  two-datagram configuration has it off as well, because with it the run took
-  288 s, too close to the limit. Both still check for stuck states.
+  datagrams per FIFO. The combination of restart and resets was cut, as it
+  was with one restart (21.2 million states unfinished at 290 s). The restart
+  configuration lets the head run at most two frames ahead of E, because
+  with three it went past the limit, and it has the liveness check off, as
+  has the two-datagram one. Both still check for stuck states.
+* A current-stream message below the newest boundary is dropped as late. It
+  can only come from a port that was not live at the commit, so the restart
+  configuration, which has no port resets, does not reach the rule.
+* In the message model the second restart comes only while the first switch
+  is pending. A second restart after the first commit, while its boundary is
+  still queued, was cut because the run went past the limit (17.6 million
+  states explored and 1.1 million queued at 300 s, in a version that kept a
+  ghost flag per FIFO entry). The pipeline model has it.
+* With two restarts and two queue entries a commit never waits for a free
+  entry. The wait of a fifth commit in the design is not checked.
+* FIFO overflow is a loss on the link in both models, because the head does
+  not commit to a full FIFO. How long a head stalls is therefore not checked,
+  and a stall that overflows a FIFO in the design shows in the top-level
+  scenarios only.
 * Frames are one datagram long, so every datagram is first and last of its
   frame. Dropping non-first datagrams before sync and a frame whose last
   datagram is lost while its first arrived are not exercised. With two
   datagrams per frame the port-reset configuration ran past 200 s with 14.4
   million states unfinished.
 * FIFOs hold one committed datagram in the message model, except in the
-  two-datagram configuration, which has no head restart.
-* Only one head restart, so the message model treats a second newer stream
-  while a switch is pending as an error. A ``mem_clk`` reset is only the
-  initial state, with the head at a frame boundary.
+  two-datagram configuration, which has no head restart. A ``mem_clk`` reset
+  is only the initial state, with the head at a frame boundary.
 * The message model keeps a held state per slot, which stands for the
   design's release rule. The pipeline model has the rule itself, but its
-  restart case holds one datagram per FIFO. With two it had explored 14.0
-  million states in 444 s on one thread, and its liveness proof had 13.8
-  million constraints left at 600 s. The pipeline case without a restart
-  keeps two.
-* Neither model has the absence rule for an older stream (DR-21) or a second
-  newer stream while a switch is pending. Both are covered by the merge unit
-  bench (``lower_stream``, ``two_newer_streams``), and the first also by the
-  top-level scenario ``dr21_lower_stream``.
+  restart case holds one datagram per FIFO and has the liveness check off,
+  because either runs past the limit with two restarts (one datagram per FIFO
+  explored 6.0 million states in 162 s on one thread, and its liveness proof
+  then had 5.9 million constraints left at 300 s). The pipeline case without
+  a restart keeps two and the liveness check.
+* Neither model has the absence rule for an older stream (DR-21). It is
+  covered by the merge unit bench (``lower_stream``) and the top-level
+  scenario ``dr21_lower_stream``.
 * Only link A is ever the lossless one. The links are symmetric in the model.
 * EOFM repeats are sent only while no copy of the last one is queued, which is
   all that 1 ms of idle adds.
@@ -4415,8 +4720,9 @@ What the models leave out
 * Decoders release slots in any order in the message model. In the pipeline
   model F advances at will, but is forced on when it falls more than a window
   behind R, because erased sequences hold no decoder.
-* The pipeline model has no EOFMs, frames or port resets, its stream is one
-  bit that the head sets at the restart, and the merge starts synced at R = 0.
+* The pipeline model has no EOFMs, frames or port resets, its streams are
+  numbered 0 to 2 in order, and the merge starts synced at R = 0.
+* ``read_sequence`` (R less the reader's delta) is not modelled.
 * A tag that has not been written for 2^32 sequences (every datagram of one slot
   lost for about 33 hours) could equal a new sequence. The reader's clear of the
   valid bit removes this for every slot that is handed, so only a slot that is
@@ -4425,13 +4731,14 @@ What the models leave out
 Results
 ^^^^^^^
 
-Every case passes and both broken copies are caught, in 4 min 59 s for the
-whole target including generation and compilation (record of the model check,
-``runs/2026-12-20-murphi.rst``, models of commit f0298a9).
-
-The pipeline model was then given the head restart (commit 4ce1253). The
-runs of that model are in the record of the specification history, because
-no run record of them was kept.
+Every case passes and every broken copy is caught, in 8 min 20 s for the whole
+target including generation and compilation. The largest case is
+``messages_restart`` with 11.7 million states in 213 s on two threads, and
+``pipeline_restart`` takes 6.0 million states in 75 s. Two copies that forbid
+a second queued boundary fail, which shows that both models reach two restarts
+within one drain (record of the model check of the ring numbering,
+``runs/2026-12-22-murphi-ring-numbering.rst``, models of commit 6b09240). No
+counterexample of the rules was found at these sizes.
 
 
 Counterexamples and testbench cases
@@ -4562,7 +4869,7 @@ and parameters, publishes the multiplier, the dividers and the phase steps of
 each instance, and takes its output clocks and ``LOCK`` from the harness. The
 harness derives every output from the 40 ns reference period exactly as the
 primitive does (VCO = CLKI x CLKFB_DIV x feedback divider / CLKI_DIV, a phase
-step of 1/8 VCO period), so ``sram_rd_clk`` lies 0.50 ns after ``mem_clk``
+step of 1/8 VCO period), so ``sram_rd_clk`` lies 2.17 ns after ``mem_clk``
 and ``pix_clk`` runs at 78.125 MHz. Lock is asserted at 1 us.
 
 We drive the outputs from the harness for two reasons. The behavioural model
@@ -4620,9 +4927,11 @@ start contents. It samples address and control at every rising edge of
 data at the FPGA pin from tCO after the next edge until tDOH after the edge
 after that, with random bits outside that window. The delays are those of the
 SRAM budget: the FPGA output delay plus flight (4.6 ns by default,
-``--board``), 0.4 ns back, tCO 3.4 ns and tDOH 1.3 ns. With these figures the
-capture on ``sram_rd_clk`` at 0.5 ns after ``mem_clk`` falls inside the
-window, and a capture a cycle off reads random bits.
+``--board``), 0.4 ns back, tCO 3.4 ns and tDOH 1.3 ns. The pins have no input
+delay in this bench. With these figures a word is at the pins from 1.60 ns
+before to 2.97 ns after the third ``mem_clk`` edge, so the capture on
+``sram_rd_clk`` at 2.17 ns falls inside the window, and a capture a cycle off
+reads random bits.
 
 The model counts a protocol violation when:
 
@@ -4809,6 +5118,50 @@ runner cannot see that FIFO A held datagrams when link A went down in
 ``dr01_drop_fifo_busy``. The overflow of FIFO B, which fills behind the same
 ring, is the nearest figure it has.
 
+Expectations from the stimulus
+""""""""""""""""""""""""""""""
+
+The model's merge and frame times can be wrong in the same way as the RTL,
+so the restart and burst scenarios also carry expectations that follow from
+their traces alone. ``run_bench.py`` judges them like the conditions above.
+A missing figure fails the run, and so does a ``frame shown`` line or a
+register reading that it cannot parse.
+
+The bench reads ``RX_OVERFLOW`` of both ports, ``MERGE_LOST`` and
+``LATENCY_LAST`` at the end of every run, whether the model gives a rule for
+them or not. It also prints one line per frame shown, with the figures of
+its trailer and the whole 10 us units from the end of the frame's last
+datagram on the wire (the first copy of either link) to its line 0. The
+latency error of a frame is its trailer latency less that count. A receiver
+that times the frame from the tick in which the datagram ends gives an error
+of 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Expectation
+     - Figures
+   * - ``restart_twice_skewed``
+     - every datagram of frame 20 reaches both ports, so none is lost
+     - ``MERGE_LOST`` 0, ``RX_OVERFLOW`` 0 on both ports, frame 20 with no
+       damaged tile and no lost datagram in its trailer
+   * - ``restart_during_decode``
+     - every datagram of frames 5 and 6 reaches both ports
+     - ``MERGE_LOST`` 0, ``RX_OVERFLOW`` 0 on both ports, frames 5 and 6
+       with no damaged tile, frame 5 with no lost datagram in its trailer
+   * - ``burst_both_links_skew``
+     - only the four datagrams missing on both links are lost
+     - ``MERGE_LOST`` exactly 4, ``RX_OVERFLOW`` 0 on both ports, frame 4
+       with no damaged tile and no rolled-back code-block
+   * - ``restart_one_link_latency``
+     - frame 1 is timed from the end of its datagram on link A
+     - ``MERGE_LOST`` 0, latency error of frame 1 from -1 to 1, and
+       ``LATENCY_LAST`` less the count of the last frame shown from -1 to 1
+   * - ``four_decoder_frame``
+     - the frame is decoded on the four decoders
+     - frame 0 shown with no damaged tile
+
 Decoder cycle count
 """""""""""""""""""
 
@@ -4827,15 +5180,29 @@ The gate-level build prints no count.
 Scenarios
 ^^^^^^^^^
 
-The scenario list is ``tb/top/scenarios.txt``, the 39 names of the scenario
-table of the system model and one scenario of the bench's own,
-``reset_board``. The vectors are the short ones (512 x 256, or 768 x 512 where
-a frame needs more tiles). ``make bench-all`` runs the whole list. The CI
-stage (``make bench-test``) runs only ``tb/top/scenarios_ci.txt``, because
-the whole list takes hours on the integrated design (see Run time). It holds
-the three scenarios of the table that are shortest in simulated time and the
-two made for CI, ``short_corruption`` and ``short_reset_rx_a``, which end
-7 ms into the trace. ``make bench-full`` runs
+The scenario list is ``tb/top/scenarios.txt``, the 46 names of the scenario
+table of the system model that run on sixteen decoders and one scenario of
+the bench's own, ``reset_board``. The vectors are the short ones (512 x 256,
+or 768 x 512 where a frame needs more tiles, 256 x 256 for the restart
+cases). ``make bench-all`` runs the whole list. The CI stage (``make
+bench-test``) runs only ``tb/top/scenarios_ci.txt``, because the whole list
+takes hours on the integrated design (see Run time). It holds the three
+scenarios of the table that are shortest in simulated time, the two made for
+CI, ``short_corruption`` and ``short_reset_rx_a``, which end 7 ms into the
+trace, and ``restart_twice_skewed`` and ``restart_one_link_latency``, which
+take 90 to 120 s each. ``burst_both_links_skew`` takes about 5 minutes and
+runs only in ``make bench-all``.
+
+``four_decoder_frame`` and ``restart_during_decode`` are modelled with four
+decoders, and their scenario notes carry the line ``decoders 4``. ``make
+bench-four`` builds the bench a second time with ``-GDECODER_COUNT=4``, the
+build of the diagnostic place and route, and runs them from
+``tb/top/scenarios_four.txt`` against ``tb/top/known_misses_four.txt``. The
+harness binds only the decoders that are built, and each bench refuses a
+scenario whose decoder count is not its own. The four-decoder bench runs
+outside CI, because its build adds several minutes to the stage. Any bench
+fails a run in which ``cb_dispatch`` offers a job to a slot without a
+decoder. ``make bench-full`` runs
 ``clean_paced``, ``noisy_paced``, ``collimated_paced``, ``one_link_loss``,
 ``burst_ring_full`` and ``dr10_collimated_stall`` at 1536 x 1536 from
 ``build/vectors-full``, two at a time, and writes the model's decoder cycles
@@ -4893,6 +5260,13 @@ answered it must read 0x4A320001, and the read after it must.
      - exact
      - per file
      - link events and a ``SOFT_RESET`` write from the traces
+   * - ``restart_twice_skewed``, ``restart_during_decode``,
+       ``burst_both_links_skew``, ``restart_one_link_latency``,
+       ``four_decoder_frame``
+     - exact
+     - per file
+     - link events from the traces, and the expectations from the stimulus
+       below
 
 Every scenario also carries the SRAM protocol checks, the raster checks and
 the reset accesses.
@@ -4905,7 +5279,9 @@ its reason. The runner reports a listed failure with its reason and still
 counts it as failed. With ``--accept`` (``make bench-test``) it exits with 0
 only when the failures are exactly the listed ones, so an unlisted failure
 fails the stage, and so does a listed scenario that now passes, until it is
-taken off the list.
+taken off the list. The four-decoder bench has its own list,
+``tb/top/known_misses_four.txt``, and a name on either list must be a
+scenario of ``tb/top/scenarios.txt`` or of the list being run.
 
 Self-test
 ^^^^^^^^^
@@ -4945,7 +5321,9 @@ run first in ``make bench-test``.
      - an unlisted failure, a listed miss that passes, a listed name that is
        no scenario, a bench without a verdict line, with two verdict lines,
        with a PASS line but a failing exit code, a timed scenario that passes
-       without reaching its condition, and one whose output lacks the figures
+       without reaching its condition, one whose output lacks the figures,
+       a frame timed from the merge instead of its datagram, a frame line
+       that cannot be parsed, and an expectation whose frame line is missing
 
 Other runs
 ^^^^^^^^^^
@@ -5059,6 +5437,10 @@ Each runner fails when a check cannot run (missing tool, vector file or
 result line, a build error or a crash). Failures that are known and explained
 are listed in ``tb/unit/known_misses.txt``. A runner passes only when exactly
 those fail, so a listed miss that starts to pass must be taken off the list.
+The same list holds the ``+holds`` run of ``tb_link_state`` (``rx-test
+link_state holds``) and the ``limit`` run of the video pair bench
+(``video-test limit``), which ``tb/rx/run.sh`` and ``tb/video/run.sh``
+accept as failed only while they are listed.
 
 Tier-1 decoder bench
 ^^^^^^^^^^^^^^^^^^^^
@@ -5409,7 +5791,13 @@ bugs are in the record of the development benches
        and up to two cycles after the clock watch, disabled port, soft
        reset, held PHY with and without a clock stop, clock stop of a
        disabled port, a fall right after the port leaves reset), the
-       four-cycle ``link_down`` of a link loss, and saturation
+       four-cycle ``link_down`` of a link loss, and saturation. A second run
+       (``+holds``) drives ``port_in_reset`` and ``link_up`` itself and
+       judges each case alone: a 24 us ``PHY_CONTROL`` hold in which the PHY
+       drops its link from three cycles before to two cycles after
+       ``port_in_reset`` rises, keeps its clock and links again 5 us after
+       the release, and a ``SOFT_RESET`` of the port with ``link_up``
+       falling from two cycles before to two cycles after it. None may count
    * - ``tb_merge_datapath``
      - ring slot contents through ``rx_port``, the commit FIFO, the port
        reader and the ring writer
@@ -5436,7 +5824,14 @@ bugs are in the record of the development benches
        from the standard and against the model's inverse transform
    * - ``tb/video/run.sh``
      - ``frame_seq`` and ``video_out`` with their crossings: raster timing,
-       pixels, trailer fields and CRC, latency, skips, counters and events
+       pixels, trailer fields and CRC, latency, skips, counters and events.
+       The ``limit`` run keeps ticks and clocks at their real rates with
+       ``VID_HTOTAL`` 1,953. It finds by bisection the latest tile write that
+       still puts line 0 two line ends later, then writes frames there whose
+       datagram ended just after a tick edge 4,495 ticks before, from two
+       cycles before that edge to six after it, and some 4,491 ticks old.
+       Every frame shown must have line 0 within 45 ms of its datagram, and
+       the sweep must both show and skip frames
 
 
 Planted faults
@@ -5459,9 +5854,16 @@ is reproducible from the seed and the file contents. Rows are appended to
 ``tests/mutations.tsv`` with the next free identifier, and a line that already
 has a row is not drawn again.
 
-A row can also be written by hand for a rule that a draw is unlikely to hit.
-Its note says "planted by hand", and it uses an operator of the list like any
-other row (M012, the SRAM bus turnaround).
+A draw reads only committed text, so it refuses to run while the table, the
+draw log or a named file has uncommitted changes. It appends one line to
+``tests/mutation_draws.tsv`` with its first and last row, the seed, the count,
+the commit and the expanded file list. The stage replays every logged draw on
+the files of its commit (``git show``), with the rows below its first row as
+the lines already taken, and fails any row that the replay does not give
+exactly. Rows M001 to M013 were drawn before draws were logged, and for them
+the stage can only test that the row's operator gives its mutated text from
+its original line. Every row must come from a draw. No row is written or
+moved by hand.
 
 The operators are fixed. Each applies only to the files of its kind.
 
@@ -5527,7 +5929,9 @@ elsewhere in the file. The rules are:
 
 - The table is committed before it is run, and later draws only add rows.
 - A row leaves the table only when its line is gone or its mutant does not
-  build, and only in a commit that also holds a new draw.
+  build, and only in a commit that also holds a new draw. It then keeps its
+  line with the status ``retired`` and the reason in its note, and the stage
+  lists it without running it.
 - A row whose mutant is not caught, and whose behaviour can be shown to be
   unchanged, stays in the table with the status ``equivalent`` and the
   argument in its note. Another row is then drawn for the same files.
@@ -5622,6 +6026,10 @@ failed.
      - failed for every row of that check
    * - time-out (240 s), or exit 126 or 127
      - failed
+   * - no logged draw gives the row, or its operator does not give its text
+     - failed
+   * - retired
+     - listed, not run
 
 The stage also fails when fewer than three live rows are caught, or when none
 of the caught rows is in the constraints or the flow settings.
@@ -5629,8 +6037,10 @@ of the caught rows is in the constraints or the flow settings.
 Rows
 ^^^^
 
-The table holds rows M001 to M012. The argument of each equivalent row is in
-its note in the table. The first runs of the stage, which made three checks
+The table holds rows M001 to M022. M008, M009, M010 and M012 are retired,
+because they were moved or written by hand, and M014 to M022 were drawn in
+their place (draws of seeds 5 to 12). The argument of each equivalent row is
+in its note in the table. The first runs of the stage, which made three checks
 stronger and showed M003 equivalent, are in the record of the planted faults
 (``runs/2026-12-20-planted-faults.rst``).
 
@@ -5638,6 +6048,16 @@ stronger and showed M003 equivalent, are in the record of the planted faults
 Weaknesses
 ^^^^^^^^^^
 
+- Rows M001 to M013 are tested only against their operator. A row moved by
+  hand to another line that the same operator can change would pass that
+  test, and only the draw log closes this for later rows.
+- ``change-frequency`` applies to any ``name=number`` of a flow script, so
+  it also takes the ``status=1`` lines of ``flow/pnr.sh``. Such a row is
+  equivalent (M019 to M021), because the script's last test fails on 0.8 as
+  on 1. The operator is kept as it is, because a change would break the
+  replay of the logged draws.
+- The replay needs the history of the repository. A shallow clone fails the
+  stage, because the logged commits cannot be read.
 - The stage copies the working tree. A copy taken while a file is being
   edited can fail its build. CI runs on a clean checkout, where this cannot
   happen.
@@ -5698,7 +6118,7 @@ Settled
   to 2,270 fewer, so with stalls it could finish a frame up to 36 x 2,270 =
   81,720 cycles (0.545 ms) early. Since commit c901ed6 it takes 72,270.
 - Start of line 0. The raster begins line 0 at the first line start that is
-  at least one full line after the frame header reached it and after at
+  more than one full line after it holds the frame header and after at
   least ``VID_VBLANK`` blanking lines. The interface note now states this
   rule, because the wait lets the reader fill line 0 before it is sent. It
   costs at most one line (20.48 us at 1,600 clocks), inside the 50 us of
@@ -5774,3 +6194,11 @@ Changes still open
   (section External SRAMs). An idle cycle in this direction too would cost
   up to one slot per request, 2 x 74.1 = 148.2 M slots/s on SRAM B, against
   the 148.4 M that section gives from the rounded 74.2 M.
+- RTL, start of a main header. A wrong byte among the first four of a main
+  header (FF 4F FF 51) fails in the parser as a marker (event 0x05) and
+  starts a scan, which counts a resync and can then place tiles. The rules
+  and the model reject such a frame as a mismatch. The parser must follow
+  the rules.
+- Model, main header cut by the end of the frame's bytes. The model reads
+  the cut header as lost and counts a resync, where the rules and the parser
+  count none. The model must follow the rules.

@@ -25,6 +25,7 @@ struct Config {
     int64_t write_ns = 2500;  // 368 words at 150 MHz plus SRAM waits
     int64_t drop_ns = 100;    // header read of a copy that is dropped
     uint32_t parser_lookahead = 18;  // slots the token FIFO and the parser hold behind a stopped parser
+    size_t boundary_depth = 4;       // stream boundaries the reader has not reached yet
     std::vector<std::pair<uint32_t, int>> parity_errors;  // sequence and payload byte read as erased
 
     // TIER-1 AND WAVELET
@@ -41,7 +42,7 @@ struct Config {
     int blank_lines = 23;
     std::vector<int64_t> raster_resets;  // pix_clk soft resets, in time order
     int64_t mem_reset_ns = -1;           // mem_clk soft reset, none when negative
-    int64_t limit_ns = 44950000;  // 4,495 ticks of 10 us, the sequencer's limit less its guard
+    int64_t limit_ns = 44940000;  // 4,494 ticks of 10 us, the sequencer's limit less its guard
 };
 
 // What the head sent, which the timing model needs to place packet ends and

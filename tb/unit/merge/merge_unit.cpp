@@ -112,6 +112,11 @@ struct Bench {
   // Stimulus
   std::multimap<uint64_t, std::pair<int, Datagram>> arrivals;
   std::deque<uint64_t> fifo[2];
+  // The receive FIFO gives one commit pulse per datagram before its words
+  // can be read. Arrivals are taken two cycles early, so that the words
+  // still appear in their arrival cycle.
+  std::deque<std::pair<uint64_t, Datagram>> to_commit[2];
+  std::deque<std::pair<uint64_t, std::vector<uint64_t>>> landing[2];
   std::deque<std::pair<uint64_t, Datagram>> committed;   // commit cycle and datagram, both ports
   std::map<std::pair<int, uint32_t>, Datagram> sent;     // data datagrams committed, by stream and sequence
   bool port_in_reset[2] = {false, false};
@@ -166,6 +171,8 @@ struct Bench {
   uint64_t previous_token_cycle = 0;
   std::set<std::pair<int, uint32_t>> delivered, lost;
   std::map<std::pair<int, uint32_t>, uint64_t> first_commit;
+  std::map<uint16_t, std::set<uint32_t>> end_ticks;   // commit ticks of last datagrams and EOFMs, by frame
+  std::vector<std::pair<uint64_t, std::pair<uint16_t, uint32_t>>> frame_times;   // cycle, frame and tick
   int stream_ends = 0, frame_ends = 0;
 
   explicit Bench(const std::string& case_name, uint64_t seed) : random(seed), name(case_name) {
@@ -187,15 +194,31 @@ struct Bench {
   // Inputs settle with the clock low, outputs are sampled, then the edge.
   void step() {
     // ARRIVALS
-    while (!arrivals.empty() && arrivals.begin()->first <= cycle) {
+    while (!arrivals.empty() && arrivals.begin()->first <= cycle + 2) {
+      uint64_t at = arrivals.begin()->first;
       auto [port, d] = arrivals.begin()->second;
       arrivals.erase(arrivals.begin());
       if (port_in_reset[port]) continue;
-      for (uint64_t word : fifo_words(d)) fifo[port].push_back(word);
-      committed.push_back({cycle, d});
+      to_commit[port].push_back({at, d});
+      committed.push_back({at, d});
       auto key = std::make_pair(static_cast<int>(d.stream), d.sequence);
-      if (!first_commit.count(key)) first_commit[key] = cycle;
+      if (!first_commit.count(key)) first_commit[key] = at;
       if (!d.eofm) sent[key] = d;
+    }
+
+    top->fifo_commit = 0;
+    for (int p = 0; p < 2; p++) {
+      while (!landing[p].empty() && landing[p].front().first <= cycle) {
+        for (uint64_t word : landing[p].front().second) fifo[p].push_back(word);
+        landing[p].pop_front();
+      }
+      if (!in_reset && !to_commit[p].empty()) {
+        auto& [at, d] = to_commit[p].front();
+        landing[p].push_back({std::max(at, cycle + 1), fifo_words(d)});
+        if (d.last || d.eofm) end_ticks[d.frame].insert(static_cast<uint32_t>(cycle / kTickCycles) & 0xFFFFFF);
+        to_commit[p].pop_front();
+        top->fifo_commit |= 1u << p;
+      }
     }
 
     for (int p = 0; p < 2; p++) {
@@ -222,6 +245,19 @@ struct Bench {
       top->eval();
       cycle++;
       return;
+    }
+
+    // FRAME TIMES
+    // A frame is timed from the commit of one of its last datagrams or
+    // EOFMs. A frame cut by a restart has neither and is not checked here.
+    if (top->frame_time_valid) {
+      uint16_t frame = top->frame_time_frame;
+      uint32_t tick = top->frame_time_tick;
+      frame_times.push_back({cycle, {frame, tick}});
+      auto ticks = end_ticks.find(frame);
+      if (ticks != end_ticks.end() && !ticks->second.count(tick))
+        error("frame " + std::to_string(frame) + " timed at tick " + std::to_string(tick) +
+              ", which is no commit of its last datagram or EOFM");
     }
 
     // FIFO READS
@@ -471,7 +507,8 @@ struct Bench {
     while (cycle < end && quiet < 60 * kMicrosecond) {
       size_t before = tokens.size();
       step();
-      bool busy = !arrivals.empty() || !fifo[0].empty() || !fifo[1].empty() || !in_use.empty() ||
+      bool busy = !arrivals.empty() || !fifo[0].empty() || !fifo[1].empty() || !to_commit[0].empty() ||
+                  !to_commit[1].empty() || !landing[0].empty() || !landing[1].empty() || !in_use.empty() ||
                   tokens.size() != before || top->req_valid;
       quiet = busy ? 0 : quiet + 1;
     }
@@ -858,6 +895,74 @@ void restart_lower_copy(Bench& b) {
                                               std::to_string(b.top->merge_late - late) + ", expected 1");
 }
 
+void frame_time_after_switch(Bench& b) {
+  // After a restart the new stream's one-datagram frame and its EOFM come
+  // on A only, and B stays live and silent, so the datagram waits at its
+  // FIFO head for the 1 ms switch timer. Its frame is timed from its commit.
+  Head head;
+  head.sequence = 300;
+  uint64_t at = send_frames(b, head, 1, 100, 0, 0);
+  Head next;
+  next.stream = 2;
+  next.sequence = 60;
+  next.frame = 9;
+  next.per_frame = 1;
+  uint64_t start = at + 300 * kMicrosecond;
+  for (const Datagram& d : next.frame_datagrams()) b.send(0, start, d);
+  Datagram e = next.eofm();
+  b.send(0, start + 300 * kMicrosecond, e);
+  b.send(1, start + 1300 * kMicrosecond, e);
+  b.run_for(start + 1500 * kMicrosecond - b.cycle);
+  b.settle(4000 * kMicrosecond);
+  b.expect(all_data(b, 2, 60, 1), "frame time after switch: new datagram not handed");
+  uint64_t reported = 0;
+  uint32_t tick = 0;
+  for (const auto& [cycle, time] : b.frame_times)
+    if (time.first == 9 && reported == 0) {
+      reported = cycle;
+      tick = time.second;
+    }
+  uint32_t arrival = static_cast<uint32_t>((start + 1) / kTickCycles);
+  b.expect(reported != 0, "frame time after switch: frame 9 not timed");
+  b.expect(reported >= start + 900 * kMicrosecond, "frame time after switch: the datagram did not wait");
+  b.expect(tick >= arrival && tick <= arrival + 1, "frame time after switch: frame 9 timed at tick " +
+                                                       std::to_string(tick) + ", its datagram arrived at tick " +
+                                                       std::to_string(arrival));
+}
+
+void frame_time_earlier_copy(Bench& b) {
+  // The ring writer is held while A and then B receive one frame, so both
+  // FIFO heads wait on it. Once it runs, the ports take turns, and B's copy
+  // of the last datagram, which arrived 40 us after A's, is taken first. The
+  // frame is timed again from A's copy.
+  Head head;
+  head.sequence = 500;
+  head.frame = 3;
+  head.per_frame = 5;
+  auto frame = head.frame_datagrams();
+  b.ready_percent = 0;
+  uint64_t at = b.cycle + 100;
+  for (size_t i = 0; i < frame.size(); i++) b.send(0, at + i * 400, frame[i]);
+  uint64_t later = at + 40 * kMicrosecond;
+  for (size_t i = 0; i < frame.size(); i++) b.send(1, later + i * 400, frame[i]);
+  b.run_for(later + 30 * kMicrosecond - b.cycle);
+  b.ready_percent = 80;
+  Datagram e = head.eofm();
+  b.send(0, b.cycle + 100, e);
+  b.send(1, b.cycle + 100, e);
+  b.settle(2000 * kMicrosecond);
+  b.expect(all_data(b, 1, 500, 5), "earlier copy: frame not handed whole");
+  std::vector<uint32_t> ticks;
+  for (const auto& [cycle, time] : b.frame_times)
+    if (time.first == 3) ticks.push_back(time.second);
+  uint32_t arrival_a = static_cast<uint32_t>((at + 4 * 400) / kTickCycles);
+  b.expect(ticks.size() >= 2, "earlier copy: frame 3 reported " + std::to_string(ticks.size()) +
+                                  " times, so B's copy was not taken first");
+  b.expect(!ticks.empty() && ticks.back() >= arrival_a && ticks.back() <= arrival_a + 1,
+           "earlier copy: frame 3 last timed at tick " + std::to_string(ticks.empty() ? 0 : ticks.back()) +
+               ", A's copy arrived at tick " + std::to_string(arrival_a));
+}
+
 void two_newer_streams(Bench& b) {
   // The head restarts twice in quick succession. A carries stream 2 and
   // then stream 3, B misses stream 2 and shows stream 3 while the switch to
@@ -1167,6 +1272,8 @@ int main(int argc, char** argv) {
       {"restart_backlog", restart_backlog},
       {"sequence_wrap", sequence_wrap},
       {"switch_timer", switch_timer},
+      {"frame_time_after_switch", frame_time_after_switch},
+      {"frame_time_earlier_copy", frame_time_earlier_copy},
       {"two_newer_streams", two_newer_streams},
       {"lower_stream", lower_stream},
       {"c1_old_stream_after_sync", c1_old_stream_after_sync},

@@ -42,8 +42,13 @@ Met:
 - On that run `dec_clk` meets 93.75 MHz on seeds 3 and 4 (99.3 and 96.1 MHz), `rgmii_b_rxc`, `tx_clk`
   and `pix_clk` meet on all four seeds, and no seed has a hold violation. `flow/crossings.py` lists
   every crossing of the netlist with its synchronizer, FIFO or handshake and its routed delay, and
-  finds none unsynchronized and no bus over its bound; `sram_rd_clk` into `mem_clk` is 1.30 to 1.71 ns
-  against 5.5 ns.
+  finds none unsynchronized and no bus over its bound; `sram_rd_clk` into `mem_clk` is 1.30 to 1.71 ns,
+  inside its present limit of 4.2 ns.
+- SRAM read capture: `sram_rd_clk` runs 2.17 ns after `mem_clk`, and `flow/capture_check.py` fails a
+  routed design in which the delay from any data pad of either SRAM to its capture register, input
+  buffer included, lies outside 1.13 to 2.06 ns. With the capture registers held beside their pads, all
+  72 bits lie at 1.22 to 1.92 ns on the four-decoder build (commit `142efc6`, seed 1,
+  `runs/2026-12-22-sram-read-capture.rst`).
 - The decoder cycle budget of 80% of the array is met at full size: with two SRAM A bridges, write
   answers outside the read credits and runs of eight in the SRAM A controller, the noisy scene takes
   37.5 to 37.6 M decoder cycles a frame (commits `3c15a18` and `ae7faab`), the nominal 33.5 to 33.6 M
@@ -52,7 +57,8 @@ Met:
   exactly; the rest is readout waits on SRAM A (`runs/2026-12-21-decoder-cycle-budget.rst`).
 - Out of context: `t1_decoder` 125.7 MHz against 125 (DR-11, commit `438bc25`) and `idwt53` 208.2
   against 200 (commit `f756610`, `runs/2026-12-21-out-of-context-late.rst`); `sram_ctrl_core` 223.7
-  (SRAM A) and 219.8 (SRAM B) against 200, the bridges' `dec_clk` side 173.6, 171.1 (A0, A1) and 150.9
+  (SRAM A) and 225.4 (SRAM B with its wheel) against 200 (commit `b2c0320`,
+  `runs/2026-12-22-sram-b-wheel.rst`), the bridges' `dec_clk` side 173.6, 171.1 (A0, A1) and 150.9
   (B) against 125 with their `mem_clk` side above 200 (commit `ae7faab`,
   `runs/2026-12-21-sram-a-write-path.rst`); `j2k_parser` 138.5 against 125
   (`runs/2026-12-21-counters.rst`); `rx_port`, `tx_status`, the dispatcher, register bus and video
@@ -91,8 +97,9 @@ Open (known issues):
   routed.
 - Decoder regions (`constraints/floorplan.py`) could not be legalised at 96% fill, so the flow runs
   without region constraints (`runs/2026-12-21-pnr-b2475f1.rst`).
-- Out of context `path_merge` reaches 176.1 MHz and `frame_seq` 196.9 MHz against 200
-  (`runs/2026-12-21-out-of-context-late.rst`).
+- Out of context `path_merge` reaches 169.9 MHz with the arrival queues (176.1 before them, and 159.5
+  to 187.4 MHz across three seeds of either) and `frame_seq` 197.1 MHz against 200
+  (`runs/2026-12-22-frame-arrival-time.rst`, `runs/2026-12-21-out-of-context-late.rst`).
 - Listed misses of the top-level bench (`tb/top/known_misses.txt`): `dr01_drop_fifo_busy`,
   `skipped_frame_reuse` and `murphi_c3_always_second_link`. The first two were measured before the
   wider SRAM A path, when the decoders took 9 to 32% more cycles than the model and the ring drained
@@ -101,6 +108,12 @@ Open (known issues):
   frames 6 and 7 after its decoder hold with the decoders at the model's cycle counts, and its cause
   is not traced. `dr10_collimated_stall` did not finish in 1,800 s on seed 4242 either, so its pass
   rests on seed 44.
+- Tests of the head restarts, the burst, the latency start, the four-decoder dispatch, `RX_LINK_DROPS`
+  and the 45 ms limit at `VID_HTOTAL` 1,953 fail on the RTL of `d73edb4` and are listed misses until
+  their fixes land: `restart_twice_skewed`, `restart_one_link_latency` and `burst_both_links_skew`
+  in `tb/top/known_misses.txt`, `four_decoder_frame` and `restart_during_decode` of `make bench-four`
+  in `tb/top/known_misses_four.txt`, and the `link_state` holds and the video `limit` run in
+  `tb/unit/known_misses.txt` (`runs/2026-12-22-restart-and-limit-tests.rst`).
 - At full size, `collimated_paced` missed its latency check against the model and `burst_ring_full`
   overflowed the receive FIFOs more often than the model (`runs/2026-12-21-receive-fifo-overflow.rst`);
   neither was run again on the wider SRAM A path.
@@ -111,6 +124,9 @@ Open (known issues):
 - The SRAM and RGMII budgets rest on assumed part and board figures; the write-to-read direction of the
   SRAM bus overlaps if the part's tCLZ is below 3.93 ns, which the budget does not give. No hardware
   has been run.
+- The read capture placement has not been placed and routed on the full design, so it is not known
+  whether its regions legalise at 97.8% fill, and its figures come from one seed of the four-decoder
+  build.
 - `make test` runs its stages side by side (at most four at once). It took 21.4 minutes on this machine
   with four place and route seeds running beside it and 14.5 to 16.2 minutes without; on two cores it
   took 27.8 minutes, over the 20-minute aim. Synthesis and the top-level bench are the longest stages.

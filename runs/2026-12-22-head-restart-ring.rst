@@ -83,7 +83,7 @@ build, so it ran on a scratch copy whose dispatcher takes only slots 0 to 3
      - Result
      - Counters at the end
    * - ``dr05_head_restart``
-     - pass (1,000 s)
+     - pass with both builds (1,000 and 990 s)
      - MERGE_RESTARTS 1
    * - ``dr05_mem_reset``
      - pass (885 s)
@@ -92,8 +92,9 @@ build, so it ran on a scratch copy whose dispatcher takes only slots 0 to 3
      - pass (759 s)
      -
    * - ``murphi_c2_held_slot_restart``
-     - time-out after 1,800 s at 345.9 of 402.5 ms, three of four frames out,
-       every one pixel-exact
+     - pass with the later build and a 3,600 s limit (2,135 s). The first run
+       timed out at 1,800 s at 345.9 of 402.5 ms with three of four frames
+       out, every one pixel-exact
      -
    * - ``short_reset_rx_a``
      - pass (81 s)
@@ -114,6 +115,14 @@ link A shows a newer stream, which is the length of the 0x22 frame plus the
 dropped datagrams are 0x23 copies that link A delivers, so no datagram is
 lost and the model gives the same count. A stall from pending to the commit
 is part of the rules.
+
+After ``main`` was merged into the branch (commit ``9561d81``, with the
+arrival queues of the frame times), ``path_merge`` reaches 164.20 MHz out of
+context on the default seed, with 4,211 logic cells and 12 DP16KD. The record
+of the frame arrival time gives 169.9 MHz for ``main`` on that seed and 159.5
+to 187.4 MHz across three seeds. The worst path is the tag compare into the
+accept and the tag RAM write enable (6.090 ns), which the ring numbering does
+not touch. Other seeds were not run on the merged RTL.
 
 Not run or not checked
 ----------------------

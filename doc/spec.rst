@@ -5144,8 +5144,11 @@ of 0 or 1.
      - Figures
    * - ``restart_twice_skewed``
      - every datagram of frame 20 reaches both ports, so none is lost
-     - ``MERGE_LOST`` 0, ``RX_OVERFLOW`` 0 on both ports, frame 20 with no
-       damaged tile and no lost datagram in its trailer
+     - ``MERGE_LOST`` 0, ``RX_OVERFLOW`` 0 on port A and at most 34 on port B,
+       frame 20 with no damaged tile and no lost datagram in its trailer.
+       Port B leads with stream S+1 alone, so its FIFO fills while the switch
+       waits for link A (section Receive FIFO words), and link A delivers
+       every datagram that port B drops
    * - ``restart_during_decode``
      - every datagram of frames 5 and 6 reaches both ports
      - ``MERGE_LOST`` 0, ``RX_OVERFLOW`` 0 on both ports, frames 5 and 6

@@ -733,7 +733,7 @@ std::vector<Scenario> make_catalogue() {
                     "Frame 1 on both links, then two head restarts 300 us later: stream 0x22 sends a flat frame 10 "
                     "and its end-of-frame message on link B only, and stream 0x23 sends frame 20 on both links with "
                     "link A 60 us behind. Every datagram of frame 20 reaches both ports, so it must come out clean "
-                    "with no datagram lost and no receive FIFO overflow.",
+                    "with no datagram lost; port B may drop only datagrams that link A delivers.",
                     "", 256, 256, [](Context& c) {
                         c.frames = 1;
                         c.begin(0x21, 1000);

@@ -50,7 +50,7 @@ CONDITIONS.update({
     "restart_twice_skewed": [
         ("no datagram lost", 0x33, 0, 0),
         ("no receive FIFO overflow on port A", 0x15, 0, 0),
-        ("no receive FIFO overflow on port B", 0x25, 0, 0),
+        ("port B drops only stream S+2 datagrams that link A delivers", 0x25, 0, 34),
         ("frame 20 shown clean", "frame 20 damaged tiles", 0, 0),
         ("frame 20 reports no lost datagram", "frame 20 lost datagrams", 0, 0),
     ],

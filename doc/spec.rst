@@ -2975,11 +2975,15 @@ Every phase therefore allows 0.938 ns of spread in p over the 72 data bits, of w
 (``SRAM_READ_PHASE`` = 13), which gives p from 1.13 to 2.06 ns and a route of 0.30 to 1.19 ns behind the
 input buffer.
 
-The capture registers are held within two tiles of their pads by ``constraints/capture_place.py``, which
-``flow/pnr.sh`` applies before placement. Left free, the placer puts them beside the controllers, and on the
-four-decoder build of commit ffa52c2 p spread from 1.85 to 4.27 ns, wider than any phase allows. Held, the
-routes of that build were 0.40 to 1.04 ns and p was 1.22 to 1.92 ns over the 72 bits (commit 142efc6, record
-of the SRAM read capture runs, ``runs/2026-12-22-sram-read-capture.rst``). A phase of 13 steps catches every
+Each capture register is fixed to the free flip-flop nearest its pad by ``constraints/capture_place.py``,
+which ``flow/pnr.sh`` applies before placement. The two flip-flops of a slice take two capture registers only
+when they share clock, set-reset and enable. Left free, the placer puts them beside the controllers, and on
+the four-decoder build of commit ffa52c2 p spread from 1.85 to 4.27 ns, wider than any phase allows. Held
+within two tiles of their pads by region constraints, the routes of that build were 0.40 to 1.04 ns and p was
+1.22 to 1.92 ns over the 72 bits (commit 142efc6, record of the SRAM read capture runs,
+``runs/2026-12-22-sram-read-capture.rst``). On the whole design the 72 regions kept the strict legaliser
+busy for 28 minutes on every seed without a result, so the registers are now fixed to single flip-flops,
+which the placer takes as given. A phase of 13 steps catches every
 bit with 0.09 ns to spare at the lower end and 0.14 ns at the upper end, and neither 12 nor 14 steps catches
 them all.
 

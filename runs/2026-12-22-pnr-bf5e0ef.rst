@@ -89,12 +89,17 @@ Failing endpoints (``flow/path_report.py``):
   seed 4  mem_clk: 77 of 31684, worst slack -0.690 ns
           rgmii_a_rxc: 3 of 2626, worst slack -2.106 ns
 
-The worst ``mem_clk`` endpoints are again the frame sequencer's snapshot and
-line bookkeeping (every seed) and the wavelet reset copy on seed 2, where
-4.4 ns of routing reaches the wavelet's reset LUT. The ``rgmii_a_rxc``
-misses are the port filter's length compare fed by the port's registered
-configuration across 4.6 ns of routing. The head restart logic and the
-arrival queues are not among the 30 worst endpoints of any clock.
+The worst ``mem_clk`` groups are again the frame sequencer's snapshot and
+line bookkeeping (77 to 116 endpoints, -0.69 to -1.81 ns on every seed) and,
+on seed 2, the wavelet, whose reset copy reaches its LSR pins across 4.4 ns
+of routing (193 endpoints down to -2.324 ns, and 344 in its levels). The
+SRAM A core fails 12 endpoints on seeds 1 and 3 (down to -1.358 ns) and the
+receive FIFOs' read side 12 to 17. The merge fails 28 endpoints on seed 2
+(down to -0.949 ns) and 12 on seed 3 and 2 on seed 4 (down to -0.111 ns),
+against a worst of -1.47 ns on 438bc25. The ``dec_clk`` misses of seeds 2
+and 3 are in the decoders' stream and fetch units. The ``rgmii_a_rxc`` misses
+are the port filter's length compare fed by the port's registered
+configuration across 4.6 ns of routing.
 
 Read capture
 ------------

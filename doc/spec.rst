@@ -3837,25 +3837,25 @@ the records of the platform timing runs and of the out-of-context runs.
 Resources
 ---------
 
-The design fits the device. The place and route of commit 438bc25 packs to
-81,814 of the 83,640 logic cells (97.8%) with 126 of the 208 DP16KD (record of
-the place and route of commit 438bc25, ``runs/2026-12-21-pnr-438bc25.rst``).
+The design fits the device. The place and route of commit bf5e0ef packs to
+82,495 of the 83,640 logic cells (98.6%) with 126 of the 208 DP16KD (record of
+the place and route of commit bf5e0ef, ``runs/2026-12-22-pnr-bf5e0ef.rst``).
 Logic use is reported and not judged, because the requirements limit block
 RAM to under 74% of the device and give logic only as estimates. At this fill
-a seed takes 60 to 75 minutes to place and route.
+a seed takes 42 to 60 minutes to place and route.
 
 The block RAM count is derived as follows. Each decoder takes six DP16KD, so
-the sixteen take 96, and the rest of the design takes 30 on that commit, whose
-SRAM A bridges had 64-deep request FIFOs in block RAM. The 126 are 61% of the
-device, inside the limit of 153 (74% of 208 is 153.9). Since commit ae7faab
-the request FIFOs of the SRAM A bridges are 32 deep in LUT RAM, which by
-count leaves 122.
+the sixteen take 96, and the rest of the design takes 30: the request FIFOs
+of the SRAM A bridges are in LUT RAM, and the arrival queues of the two port
+readers take one DP16KD each. The 126 are 61% of the device, inside the limit
+of 153 (74% of 208 is 153.9).
 
-On that run ``dec_clk`` reached 83.6 to 99.3 MHz against 93.75 MHz (met on
-seeds 3 and 4) and ``mem_clk`` 118.6 to 135.8 MHz against 150 MHz on the four
-seeds. ``rgmii_a_rxc`` missed 125 MHz on every seed (87.7 to 123.2 MHz),
-``rgmii_b_rxc``, ``tx_clk`` and ``pix_clk`` were met on every seed, and no
-seed had a hold violation. The earlier runs are in their records, listed in
+On that run ``dec_clk`` reached 78.2 to 101.0 MHz against 93.75 MHz (met on
+seeds 1 and 4) and ``mem_clk`` 111.2 to 135.9 MHz against 150 MHz on the four
+seeds. ``rgmii_a_rxc`` missed 125 MHz on every seed (97.0 to 104.1 MHz),
+``rgmii_b_rxc``, ``tx_clk`` and ``pix_clk`` were met on every seed, no seed
+had a hold violation, and the read capture check found one or two of the 72
+bits late on every seed. The earlier runs are in their records, listed in
 the record of the specification history
 (``runs/2026-12-21-specification-history.rst``), and the share of each unit
 is in the record of the full-design fit runs.

@@ -3847,7 +3847,7 @@ a seed takes 42 to 60 minutes to place and route.
 The block RAM count is derived as follows. Each decoder takes six DP16KD, so
 the sixteen take 96, and the rest of the design takes 30: the request FIFOs
 of the SRAM A bridges are in LUT RAM, and the arrival queues of the two port
-readers take one DP16KD each. The 126 are 61% of the device, inside the limit
+readers take two DP16KD each. The 126 are 61% of the device, inside the limit
 of 153 (74% of 208 is 153.9).
 
 On that run ``dec_clk`` reached 78.2 to 101.0 MHz against 93.75 MHz (met on

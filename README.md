@@ -32,9 +32,8 @@ of 72 bits on every seed, three top-level scenarios are listed misses, and the g
 has not finished. Each figure below names its run in `runs/` and the commit it comes from. The place
 and route figures are of commit `bf5e0ef` (netlist of `5c2dfdf`; later commits change only tests,
 documents and run records). The last local clean-clone CI run (`.ci/run` with an empty HOME,
-`env -i`) checked commit `a76f4cc`, which holds every RTL change of this state: 19 stages passed, 0
-failed, in 13.4 minutes of wall time with place and route running beside it. Commit `bf5e0ef` after
-it changes only the capture placement script, which CI does not run.
+`env -i`) checked commit `d9c38b2`, which holds every RTL, flow and test change of this state: 19
+stages passed, 0 failed, in 12.9 minutes of wall time.
 
 Met:
 
@@ -149,5 +148,6 @@ Open (known issues):
   SRAM bus overlaps if the part's tCLZ is below 3.93 ns, which the budget does not give. No hardware
   has been run.
 - `make test` runs its stages side by side (at most four at once). It took 13.4 minutes on this
-  machine on commit `a76f4cc` and 21.4 minutes on `2383c80` with four place and route seeds beside it;
+  machine on commit `d9c38b2`, 13.4 minutes on `a76f4cc` with place and route beside it, and 21.4
+  minutes on `2383c80` with four place and route seeds beside it;
   on two cores it took 27.8 minutes, over the 20-minute aim.

@@ -2,7 +2,7 @@ Floorplan
 =========
 
 We constrain the placement of only the 72 SRAM read capture registers, each
-of which is fixed to the first flip-flop of the free slice nearest its data pad
+of which is fixed to the free flip-flop nearest its data pad
 (``constraints/capture_place.py``, applied by ``flow/pnr.sh`` on every run),
 because the read budget of the specification allows little spread in the
 route from pad to capture. The pin plan fixes where each interface enters

@@ -2975,10 +2975,9 @@ Every phase therefore allows 0.938 ns of spread in p over the 72 data bits, of w
 (``SRAM_READ_PHASE`` = 13), which gives p from 1.13 to 2.06 ns and a route of 0.30 to 1.19 ns behind the
 input buffer.
 
-Each capture register is fixed to the first flip-flop of the free slice nearest its pad by
-``constraints/capture_place.py``, which ``flow/pnr.sh`` applies before placement. The second flip-flop of a
-slice is not used, because on the run of commit bf5e0ef the routes into it were 0.22 to 0.33 ns longer on
-average and every late bit sat in one. Left free, the placer puts them beside the controllers, and on
+Each capture register is fixed to the free flip-flop nearest its pad by ``constraints/capture_place.py``,
+which ``flow/pnr.sh`` applies before placement. The two flip-flops of a slice take two capture registers only
+when they share clock, set-reset and enable. Left free, the placer puts them beside the controllers, and on
 the four-decoder build of commit ffa52c2 p spread from 1.85 to 4.27 ns, wider than any phase allows. Held
 within two tiles of their pads by region constraints, the routes of that build were 0.40 to 1.04 ns and p was
 1.22 to 1.92 ns over the 72 bits (commit 142efc6, record of the SRAM read capture runs,

@@ -15,6 +15,14 @@ BUS_BITS = 72
 pins = json.load(open(IODB))["packages"]["CABGA381"]
 
 
+def net_name(cell, port):
+    try:
+        net = cell.ports[port].net
+    except KeyError:
+        return None
+    return None if net is None else net.name
+
+
 # CAPTURE REGISTERS
 captures = []
 for name, cell in ctx.cells:
@@ -28,35 +36,41 @@ for name, cell in ctx.cells:
         if pad.type != "TRELLIS_IO" or not PADS.search(pad.name):
             continue
         site = pins[pad.attrs["LOC"]]
-        captures.append((pad.name, name, cell, site["col"], site["row"]))
+        control = tuple(net_name(cell, p) for p in ("CLK", "LSR", "CE"))
+        captures.append((pad.name, name, cell, site["col"], site["row"], control))
 
 if len(captures) != BUS_BITS:
     raise RuntimeError(f"capture_place: {len(captures)} capture registers found beside SRAM pads, "
                        f"expected {BUS_BITS}")
 
 # FLIP-FLOP SITES
-# Only the first flip-flop of a slice is used. On the four seeds of the
-# whole design the routes into the second flip-flop were 0.22 to 0.33 ns
-# longer on average, and every bit late for the read window sat in one.
+# The two flip-flops of a slice share clock, set-reset and enable, so a slice
+# takes a second capture register only with the same three nets.
 sites = []
 for bel in ctx.getBels():
-    if ctx.getBelType(bel) != "TRELLIS_FF" or not str(bel).endswith(".FF0"):
+    if ctx.getBelType(bel) != "TRELLIS_FF":
         continue
     location = ctx.getBelLocation(bel)
     sites.append((location.x, location.y, str(bel)))
 
+slice_control = {}
 taken = set()
-for pad, name, cell, col, row in sorted(captures, key=lambda entry: entry[:2]):
+for pad, name, cell, col, row, control in sorted(captures):
     best = None
     for x, y, bel in sites:
         if bel in taken:
             continue
+        slice_name = bel.rsplit(".", 1)[0]
+        if slice_name in slice_control and slice_control[slice_name] != control:
+            continue
         key = (abs(x - col) + abs(y - row), bel)
         if best is None or key < best[0]:
-            best = (key, bel)
+            best = (key, bel, slice_name)
     if best is None:
         raise RuntimeError(f"capture_place: no flip-flop left for {name}")
-    taken.add(best[1])
-    cell.setAttr("BEL", best[1])
+    _, bel, slice_name = best
+    taken.add(bel)
+    slice_control[slice_name] = control
+    cell.setAttr("BEL", bel)
 
-print(f"capture_place: {len(captures)} read capture registers fixed to the first flip-flops nearest their pads")
+print(f"capture_place: {len(captures)} read capture registers fixed to the flip-flops nearest their pads")

@@ -131,5 +131,25 @@ regions had been at 96% fill. Fixing each register to the nearest free
 flip-flop (commit bf5e0ef) removes the 72 cells from legalisation, and every
 seed then legalised in the usual time.
 
+On bf5e0ef the routes into the second flip-flop of a slice were 0.22 to
+0.33 ns longer on average than into the first, and every late bit sat in a
+second flip-flop. A third round (commit 6be2836, same netlist) therefore
+fixed every capture register to the first flip-flop of a slice. The SRAM B
+bits then came inside on seeds 1, 2 and 4, but SRAM A, whose pads lie on the
+left edge with fewer such slices near them, lost bits instead:
+
+::
+
+  seed 1  sram_a_dq[9]                          up to 2.063 ns  LATE
+  seed 2  sram_a_dq[9], [21]                    up to 2.121 ns  LATE
+  seed 3  sram_a_dq[11], [19], [23], sram_b_dq[9]  up to 2.329 ns  LATE
+  seed 4  sram_a_dq[19]                         up to 2.068 ns  LATE
+
+That is 1 to 5 late bits a seed against 1 to 2, so the placement of bf5e0ef
+was restored. The clocks of that round were within 1.5 MHz of bf5e0ef on
+every seed except ``dec_clk`` on seed 3 (94.0 MHz, met). A rule that takes the
+first flip-flop only where one lies as near as the nearest second one was not
+tried.
+
 Not run: the four-decoder diagnostic place and route, and any bitstream,
 because no seed meets every clock.

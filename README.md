@@ -30,8 +30,9 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 Release 1.0 is not reached: no seed meets every clock, the SRAM read capture check fails one or two
 of 72 bits on every seed, three top-level scenarios are listed misses, and the gate-level smoke test
 has not finished. Each figure below names its run in `runs/` and the commit it comes from. The place
-and route figures are of commit `bf5e0ef` (netlist of `5c2dfdf`; later commits change only tests,
-documents and run records). The last local clean-clone CI run (`.ci/run` with an empty HOME,
+and route figures are of commit `bf5e0ef` (netlist of `5c2dfdf`); later commits change tests,
+documents and run records, and the capture placement script, which was tried in another form and
+restored to that of `bf5e0ef`. The last local clean-clone CI run (`.ci/run` with an empty HOME,
 `env -i`) checked commit `d9c38b2`, which holds every RTL, flow and test change of this state: 19
 stages passed, 0 failed, in 12.9 minutes of wall time.
 
@@ -114,8 +115,9 @@ Open (known issues):
 - SRAM read capture. `flow/capture_check.py` finds one bit late on seeds 1 to 3 and two on seed 4, at
   most 2.173 ns against 2.06 ns, with every capture register beside its pad. The 72 routes spread
   0.95 ns, above the 0.938 ns that any phase allows, so the read path is not closed on the full design.
-  Capture in the I/O cell is refused by nextpnr on a second clock of the pin, and 72 region
-  constraints did not legalise at 98.6% fill (`runs/2026-12-22-pnr-bf5e0ef.rst`).
+  Capture in the I/O cell is refused by nextpnr on a second clock of the pin, 72 region
+  constraints did not legalise at 98.6% fill, and the first flip-flop of each slice alone (commit
+  `6be2836`, restored afterwards) gave 1 to 5 late bits a seed (`runs/2026-12-22-pnr-bf5e0ef.rst`).
 - Decoder regions (`constraints/floorplan.py`) could not be legalised at 96% fill, so the flow runs
   without unit regions (`runs/2026-12-21-pnr-b2475f1.rst`).
 - Out of context `path_merge` reaches 164.2 MHz with the boundary queue and the arrival queues

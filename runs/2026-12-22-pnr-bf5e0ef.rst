@@ -146,8 +146,10 @@ left edge with fewer such slices near them, lost bits instead:
   seed 4  sram_a_dq[19]                         up to 2.068 ns  LATE
 
 That is 1 to 5 late bits a seed against 1 to 2, so the placement of bf5e0ef
-was restored. The clocks of that round were within 1.5 MHz of bf5e0ef on
-every seed except ``dec_clk`` on seed 3 (94.0 MHz, met). A rule that takes the
+was restored. In that round ``mem_clk`` reached 121.8, 111.3, 123.6 and
+134.2 MHz, ``dec_clk`` 95.9, 79.1, 94.0 and 99.8 MHz (met on seeds 1, 3 and
+4) and ``rgmii_a_rxc`` 104.2, 98.5, 97.2 and 98.4 MHz on seeds 1 to 4, and
+the clocks met on bf5e0ef stayed met. A rule that takes the
 first flip-flop only where one lies as near as the nearest second one was not
 tried.
 

@@ -33,8 +33,8 @@ has not finished. Each figure below names its run in `runs/` and the commit it c
 and route figures are of commit `bf5e0ef` (netlist of `5c2dfdf`); later commits change tests,
 documents and run records, and the capture placement script, which was tried in another form and
 restored to that of `bf5e0ef`. The last local clean-clone CI run (`.ci/run` with an empty HOME,
-`env -i`) checked commit `d9c38b2`, which holds every RTL, flow and test change of this state: 19
-stages passed, 0 failed, in 12.9 minutes of wall time.
+`env -i`) checked commit `376832a`, the state of this README but for this sentence: 19 stages
+passed, 0 failed, in 11.8 minutes of wall time.
 
 Met:
 
@@ -150,6 +150,7 @@ Open (known issues):
   SRAM bus overlaps if the part's tCLZ is below 3.93 ns, which the budget does not give. No hardware
   has been run.
 - `make test` runs its stages side by side (at most four at once). It took 13.4 minutes on this
-  machine on commit `d9c38b2`, 13.4 minutes on `a76f4cc` with place and route beside it, and 21.4
+  machine on commit `376832a` (12.9 on `d9c38b2`), 13.4 minutes on `a76f4cc` with place and route
+  beside it, and 21.4
   minutes on `2383c80` with four place and route seeds beside it;
   on two cores it took 27.8 minutes, over the 20-minute aim.

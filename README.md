@@ -149,8 +149,7 @@ Open (known issues):
 - The SRAM and RGMII budgets rest on assumed part and board figures; the write-to-read direction of the
   SRAM bus overlaps if the part's tCLZ is below 3.93 ns, which the budget does not give. No hardware
   has been run.
-- `make test` runs its stages side by side (at most four at once). It took 13.4 minutes on this
-  machine on commit `376832a` (12.9 on `d9c38b2`), 13.4 minutes on `a76f4cc` with place and route
-  beside it, and 21.4
-  minutes on `2383c80` with four place and route seeds beside it;
-  on two cores it took 27.8 minutes, over the 20-minute aim.
+- `make test` runs its stages side by side (at most four at once). It took 11.8 minutes on this
+  machine on commit `376832a` and 12.9 on `d9c38b2`, 13.4 minutes on `a76f4cc` with place and route
+  beside it, and 21.4 minutes on `2383c80` with four place and route seeds beside it; on two cores it
+  took 27.8 minutes, over the 20-minute aim.

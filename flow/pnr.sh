@@ -27,10 +27,10 @@ python3 flow/fit_check.py "$out/pack.log" || exit 1
 
 # A timing miss makes nextpnr stop with an error after its report is
 # written, so the summary still runs and the seed fails afterwards.
-# The SRAM read capture registers are always held beside their pads.
-# FLOORPLAN names a further pre-place script with region constraints, for
-# example constraints/floorplan.py.
-floorplan=(--pre-place constraints/capture_place.py)
+# The SRAM read capture registers and their routes from the pads are fixed
+# before placement and routing. FLOORPLAN names a further pre-place script
+# with region constraints, for example constraints/floorplan.py.
+floorplan=(--pre-place constraints/capture_place.py --pre-route constraints/capture_route.py)
 [ -z "${FLOORPLAN:-}" ] || floorplan+=(--pre-place "$FLOORPLAN")
 
 status=0

@@ -13,7 +13,7 @@ PNR_JOBS ?= 4
 # FULL_STAGES and their model checks to MODEL_STAGES. A unit fragment in
 # rtl/NAME/unit.mk must also define the target NAME-test, which make test runs.
 # The CI stages start in the order of TEST_STAGES, the longest chains first.
-TEST_STAGES  := synth codec-test system-test top-bench lib-test platform-test mutation-test lint flow-test
+TEST_STAGES  := synth codec-test system-test top-bench capture-test lib-test platform-test mutation-test lint flow-test
 FULL_STAGES  := codec-full
 MODEL_STAGES := murphi
 
@@ -43,7 +43,7 @@ include tools/mutation.mk
 TEST_AFTER := system-test:codec-test parser-test:codec-test t1-test:codec-test unitbench-test:codec-test \
               top-bench:system-test pins:synth pack:synth mutation-test:lib-test,platform-test
 
-.PHONY: test full model lint flow-test lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
+.PHONY: test full model lint flow-test capture-test lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
         synth-diag pnr-diag \
         pnr-seeds ooc path-report
 
@@ -86,6 +86,14 @@ synth:
 
 flow-check:
 	python3 tools/check_flow.py
+
+# Both SRAM pin sets placed and routed with the read capture scripts of
+# pnr.sh, and their routes checked against the read window.
+capture-test:
+	flow/stamp.sh capture-test "flow/capture_test.sh $(BUILD)/capture-test" flow/capture_test.sh \
+	  tb/capture/capture_top.sv rtl/platform/sram_io.sv rtl/lib/ecp5_cells.sv constraints/receiver.lpf \
+	  constraints/capture_place.py constraints/capture_route.py constraints/capture_routes.py \
+	  flow/capture_check.py flow/net_delays.py flow/pnr.sh
 
 flow-test:
 	python3 flow/timing_report_test.py

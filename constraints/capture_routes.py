@@ -1,5 +1,11 @@
 import heapq
+import json
+import os
 import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from capture_check import input_buffer
 
 # READ CAPTURE NETS
 # Shared by the pre-place script, which picks each capture register's
@@ -10,11 +16,12 @@ import re
 PADS = re.compile(r"u_sram_[ab]\.u_io\.g_dq\[(\d+)\]\.u_pad$")
 BUS_BITS = 72
 
-# Read budget window from pad to capture register and the LVCMOS25 input
-# buffer of speed grade 8 (PAD to PADDI), both in ns. The route aims at the
-# middle of what the window leaves behind the buffer.
-WINDOW = (1.13, 2.06)
-INPUT_BUFFER = (0.826, 0.876)
+# flow/pnr.sh gives the read budget's window from pad to capture register
+# and the speed grade's cell timing, from which the input buffer (PAD to
+# PADDI) is taken. Each route aims at the middle of what the window leaves
+# behind the buffer.
+WINDOW = tuple(float(value) for value in os.environ["CAPTURE_WINDOW"].split(","))
+INPUT_BUFFER = input_buffer(json.load(open(os.environ["CAPTURE_TIMING"])), "LVCMOS25")
 ROUTE_TARGET = (WINDOW[0] + WINDOW[1] - INPUT_BUFFER[0] - INPUT_BUFFER[1]) / 2
 SEARCH_LIMIT = 1.0
 

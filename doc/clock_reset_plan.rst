@@ -36,7 +36,7 @@ Clocks
      - PLL0 CLKOS
      - VCO / 5, 13 FPHASE steps (2.17 ns) after ``mem_clk``
      - 150 MHz
-     - I/O registers only
+     - none, it clocks only the 72 read capture registers beside the SRAM data pads
    * - ``dec_clk``
      - PLL0 CLKOS2
      - VCO / 8
@@ -73,8 +73,9 @@ divider (/5, 125 MHz) with CLKFB_DIV 5, which keeps the phase detector at
 The ``sram_rd_clk`` phase comes from the SRAM read budget of the
 specification, which counts the input buffer and the route from each data
 pad to its capture register. At 13 steps every pad to capture delay must lie
-between 1.13 and 2.06 ns, and ``flow/pnr.sh`` checks that on the routed
-design. The phase is the ``SRAM_READ_PHASE`` parameter of ``clock_reset``,
+between 1.13 and 2.06 ns. The capture registers are fabric flip-flops, each
+placed and routed from its pad before the rest of the design (see the
+floorplan), and ``flow/pnr.sh`` checks the window on the routed design. The phase is the ``SRAM_READ_PHASE`` parameter of ``clock_reset``,
 set in ``receiver_top``, and must be set again once data sheet figures
 replace the assumed ones.
 

@@ -1,11 +1,14 @@
 Floorplan
 =========
 
-We constrain the placement of only the 72 SRAM read capture registers, each
-of which is fixed to the free flip-flop nearest its data pad
-(``constraints/capture_place.py``, applied by ``flow/pnr.sh`` on every run),
-because the read budget of the specification allows little spread in the
-route from pad to capture. The pin plan fixes where each interface enters
+We constrain the placement and routing of only the 72 SRAM read capture
+registers, because the read budget of the specification allows little
+spread in the route from pad to capture. Before placement each register is
+fixed to the free flip-flop whose fastest route from its pad comes nearest
+the middle of the window (``constraints/capture_place.py``), and before
+routing that route is bound and locked (``constraints/capture_route.py``).
+``flow/pnr.sh`` applies both on every run. The registers land two to seven
+columns or rows in from their pads. The pin plan fixes where each interface enters
 the device, and the placer is left to pull every other unit towards its pins
 and its block RAMs. This note gives where the units are expected to land and
 why, so that a routed result can be judged against it.

@@ -2941,7 +2941,7 @@ Budget figures:
    * - route from the input buffer to the capture register
      - 0.30 ns
      - 1.19 ns
-     - routed, checked per bit by the flow
+     - route fixed before routing, checked per bit by the flow
    * - fabric register setup and hold (M and DI inputs)
      - 0 ns, 0.232 ns
      -
@@ -2975,23 +2975,24 @@ Every phase therefore allows 0.938 ns of spread in p over the 72 data bits, of w
 (``SRAM_READ_PHASE`` = 13), which gives p from 1.13 to 2.06 ns and a route of 0.30 to 1.19 ns behind the
 input buffer.
 
-Each capture register is fixed to the free flip-flop nearest its pad by ``constraints/capture_place.py``,
-which ``flow/pnr.sh`` applies before placement. The two flip-flops of a slice take two capture registers only
-when they share clock, set-reset and enable. Left free, the placer puts them beside the controllers, and on
-the four-decoder build of commit ffa52c2 p spread from 1.85 to 4.27 ns, wider than any phase allows. Held
-within two tiles of their pads by region constraints, the routes of that build were 0.40 to 1.04 ns and p was
-1.22 to 1.92 ns over the 72 bits (commit 142efc6, record of the SRAM read capture runs,
-``runs/2026-12-22-sram-read-capture.rst``). On the whole design the 72 regions kept the strict legaliser
-busy for 28 minutes on every seed without a result, so the registers are now fixed to single flip-flops,
-which the placer takes as given. A phase of 13 steps catches every
-bit with 0.09 ns to spare at the lower end and 0.14 ns at the upper end, and neither 12 nor 14 steps catches
-them all.
+Each capture register is a fabric flip-flop whose placement and route are fixed before the rest of the
+design is placed and routed, because nextpnr has no delay constraint for a route from an input pad and
+would otherwise lengthen these routes round congestion. Before placement ``constraints/capture_place.py``
+searches the routing graph from each pad for the fastest route to every free flip-flop within 1.0 ns and
+fixes the register to the flip-flop whose route comes nearest the middle of the route window (0.744 ns).
+Before routing ``constraints/capture_route.py`` binds that same route and locks it, so the router leaves it.
+Both take the pads in the same order and never reuse a wire of an earlier capture route. The two flip-flops
+of a slice take two capture registers only when they share clock, set-reset and enable. The routes depend
+only on the pads and on the free flip-flops, not on the rest of the design, so every seed gets the same
+routes. They are 0.736 to 0.752 ns, and p is 1.56 to 1.64 ns over the 72 bits, which leaves 0.43 ns at
+each end of the window.
 
 ``flow/capture_check.py`` runs in ``flow/pnr.sh`` and fails a routed design in which any of the 72 bits has
-p outside 1.13 to 2.06 ns. It takes the input buffer of the pad's I/O type from the device database and
-corrects p by the difference between the routed clock delays into the capture register and into the I/O cell
-of the SRAM clock pin. nextpnr counts a primary clock route as zero, so a locally routed ``sram_rd_clk``
-shows as a large skew and fails.
+p outside 1.13 to 2.06 ns or a route wire that the router was free to move. It takes the input buffer of the
+pad's I/O type from the device database and corrects p by the difference between the routed clock delays
+into the capture register and into the I/O cell of the SRAM clock pin. nextpnr counts a primary clock route
+as zero, so a locally routed ``sram_rd_clk`` shows as a large skew and fails. ``make capture-test`` places
+and routes both SRAM pin sets alone with the same scripts and runs the same check in CI.
 
 Almost all of the spread at the pins is the FPGA output delay, which counts twice, so the phase must be
 set again once the data sheet figures replace the assumed ones. The assumed minimum output delay of
@@ -3817,13 +3818,13 @@ the synthesis of another. One module per file, named after the module, is theref
   not finish routing in the time the modular one took, so ``make pnr`` places and routes the modular one.
 - ``make pack`` only packs the CI netlist and checks the fit with ``flow/fit_check.py``.
 - ``flow/pnr.sh SEED`` packs alone first and stops on an over-full resource, then runs nextpnr-ecp5 with the
-  constraint file, the read capture placement of ``constraints/capture_place.py``, the static placer and
-  no allow-fail options, then ``flow/timing_report.py``,
+  constraint file, the read capture placement and routes of ``constraints/capture_place.py`` and
+  ``constraints/capture_route.py``, the static placer and no allow-fail options, then ``flow/timing_report.py``,
   ``flow/crossings.py`` and ``flow/capture_check.py``, then ecppack. The report script matches a clock
   target also by the other public names of its net, and it fails on a clock below its target, on a hold
   violation after routing, on the ``sram_rd_clk`` crossing above 4.2 ns, on more than 153 DP16KD, and on
-  a missing report section. The capture check fails on an SRAM read data bit outside its window (see the
-  SRAM budget) and on any input it cannot find or read. Logic use is printed but not
+  a missing report section. The capture check fails on an SRAM read data bit outside its window or off its
+  locked route (see the SRAM budget) and on any input it cannot find or read. Logic use is printed but not
   judged, because the requirements limit block RAM use to under 74% and give logic only as estimates.
 - ``flow/ooc.sh UNIT FREQ`` times one unit out of context. It passes ``--timing-allow-fail`` so that nextpnr
   writes its report on a miss, and the report script then fails the run. I/O register requests are

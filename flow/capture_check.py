@@ -5,6 +5,9 @@ import sys
 from collections import defaultdict
 
 DATA_PORTS = ("M", "DI")
+# nextpnr strengths STRENGTH_LOCKED and STRENGTH_USER, which the router
+# leaves in place
+LOCKED = 5
 
 
 def fail(message):
@@ -90,9 +93,29 @@ def main():
 
     # NETS
     names = defaultdict(set)
+    routing = {}
     for net, entry in top["netnames"].items():
         for bit in entry["bits"]:
             names[bit].add(net.split(".")[-1].replace("$glbnet$", ""))
+        text = entry.get("attributes", {}).get("ROUTING")
+        if text is not None and len(entry["bits"]) == 1:
+            routing[entry["bits"][0]] = text
+
+    # A capture route must be bound before routing, so that its delay does
+    # not depend on the congestion the router meets.
+    def route_fixed(bit):
+        text = routing.get(bit)
+        if not text:
+            return "route not in the routed netlist"
+        fields = text.split(";")
+        if len(fields) % 3 != 0:
+            fail(f"ROUTING attribute of {'/'.join(sorted(names[bit]))} not understood")
+        try:
+            strengths = [int(value) for value in fields[2::3]]
+        except ValueError:
+            fail(f"ROUTING attribute of {'/'.join(sorted(names[bit]))} not understood")
+        loose = sum(strength < LOCKED for strength in strengths)
+        return f"{loose} of {len(strengths)} route wires not locked" if loose else ""
     users = defaultdict(list)
     drivers = {}
     for cell_name, cell in cells.items():
@@ -167,6 +190,8 @@ def main():
                 problem = "EARLY"
             elif latest > high:
                 problem = "LATE"
+            else:
+                problem = route_fixed(output[0])
             rows.append((index, earliest, latest, pad_name, register, problem))
 
         timed = [row for row in rows if row[1] is not None]
@@ -176,14 +201,14 @@ def main():
         latest = max((row[2] for row in timed), default=None)
         low_text = f"{earliest:7.3f}" if earliest is not None else "      -"
         high_text = f"{latest:7.3f}" if latest is not None else "      -"
-        verdict = f"{len(bad)} OUTSIDE" if bad else "inside"
+        verdict = f"{len(bad)} FAILING" if bad else "inside, routes fixed"
         print(f"  {port:12s} {width:4d} {low_text} {high_text}  {verdict}, {clock_port} from {launch_cell}")
         for index, first, last, pad_name, register, problem in rows:
             if args.all or problem:
                 span = f"{first:.3f} to {last:.3f} ns" if first is not None else "-"
                 print(f"      {port}[{index}] {span} {pad_name} -> {register} {problem}")
 
-    print(f"\n{misses} read data bit(s) outside the capture window")
+    print(f"\n{misses} read data bit(s) outside the capture window or off a fixed route")
     return 1 if misses else 0
 
 

@@ -39,6 +39,9 @@ def design(case):
     ports = {"sram_dq": {"direction": "inout", "bits": [10 + index for index in range(WIDTH)]},
              "sram_clk": {"direction": "output", "bits": [4]}}
     netnames = {"u_clock_reset.sram_rd_clk": {"bits": [2]}, "$glbnet$mem_clk": {"bits": [3]}}
+    for index in range(WIDTH):
+        netnames[f"pin_in[{index}]"] = {"bits": [20 + index], "attributes": {
+            "ROUTING": f"X{index}/Y1/M0_SLICE;X{index}/Y1/0_0_M0->0_0_M0_SLICE;5;X0/Y1/JPADDIA_PIO;;5"}}
 
     if case == "late":
         delays[1] = delays[1][:3] + (1.25,)
@@ -61,6 +64,12 @@ def design(case):
     netlist = {"modules": {"top": {"attributes": {"top": "1"}, "ports": ports, "cells": cells,
                                    "netnames": netnames}}}
     lines = [f"{a}\t{b}\t{port}\t{value:.3f}\n" for a, b, port, value in delays]
+    if case == "router_route":
+        netnames["pin_in[1]"]["attributes"]["ROUTING"] = "X1/Y1/M0_SLICE;X1/Y1/0_0_M0->0_0_M0_SLICE;1;X0/Y1/JPADDIA_PIO;;1"
+    if case == "no_route":
+        del netnames["pin_in[2]"]["attributes"]["ROUTING"]
+    if case == "bad_route":
+        netnames["pin_in[0]"]["attributes"]["ROUTING"] = "X0/Y1/M0_SLICE;locked"
     if case == "garbled":
         lines.insert(1, "u_pad capture\n")
     return netlist, "".join(lines)
@@ -78,6 +87,9 @@ def main():
         ("short_bus", 2, "port sram_dq[2] is not in the routed netlist"),
         ("unknown_io", 2, "no PIO timing for IO_TYPE HSUL12"),
         ("garbled", 2, "line 2 not understood"),
+        ("router_route", 1, "capture_1 2 of 2 route wires not locked"),
+        ("no_route", 1, "capture_2 route not in the routed netlist"),
+        ("bad_route", 2, "ROUTING attribute of pin_in[0] not understood"),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as folder:

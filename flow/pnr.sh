@@ -34,7 +34,9 @@ floorplan=(--pre-place constraints/capture_place.py --pre-route constraints/capt
 [ -z "${FLOORPLAN:-}" ] || floorplan+=(--pre-place "$FLOORPLAN")
 
 status=0
-NET_DELAYS="$out/net_delays.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+capture_window=1.13,2.06
+timing_db=/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json
+CAPTURE_WINDOW=$capture_window CAPTURE_TIMING=$timing_db NET_DELAYS="$out/net_delays.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$synth/receiver_top.json" --lpf constraints/receiver.lpf \
   --placer static --seed "$seed" "${floorplan[@]}" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
@@ -57,9 +59,8 @@ python3 flow/crossings.py "$out/report.json" "$out/net_delays.tsv" "$synth/recei
 
 # Every read data bit of both SRAMs, from its pad through the input buffer
 # and its route to the capture register, against the read budget's window.
-timing_db=/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json
 python3 flow/capture_check.py "$out/routed.json" "$out/net_delays.tsv" --timing "$timing_db" \
-  --bus sram_a_dq:36:sram_a_clk --bus sram_b_dq:36:sram_b_clk --clock sram_rd_clk --window 1.13,2.06 \
+  --bus sram_a_dq:36:sram_a_clk --bus sram_b_dq:36:sram_b_clk --clock sram_rd_clk --window "$capture_window" \
   | tee -a "$out/summary.txt" || status=1
 
 python3 flow/path_report.py "$out/routed.json" "$out/net_delays.tsv" --targets "$targets" \

@@ -36,12 +36,13 @@ floorplan=(--pre-place constraints/capture_place.py --pre-route constraints/capt
 status=0
 capture_window=1.13,2.06
 timing_db=/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json
-CAPTURE_WINDOW=$capture_window CAPTURE_TIMING=$timing_db NET_DELAYS="$out/net_delays.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+export CAPTURE_WINDOW=$capture_window CAPTURE_TIMING=$timing_db
+NET_DELAYS="$out/net_delays.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$synth/receiver_top.json" --lpf constraints/receiver.lpf \
   --placer static --seed "$seed" "${floorplan[@]}" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --post-route flow/net_delays.py \
-  --textcfg "$out/receiver_top.config" -l "$out/pnr.log" >/dev/null 2>&1 || status=$?
+  --textcfg "$out/receiver_top.config" -l "$out/pnr.log" > "$out/scripts.log" 2>&1 || status=$?
 [ -s "$out/report.json" ] || { echo "pnr: nextpnr failed on seed $seed, see $out/pnr.log" >&2; tail -5 "$out/pnr.log" >&2; exit 1; }
 
 targets=mem_clk=150,sram_rd_clk=150,dec_clk=93.75,tx_clk=125,pix_clk=78.125,rgmii_a_rxc=125,rgmii_b_rxc=125

@@ -236,6 +236,7 @@ module path_merge #(
     logic at_window_edge;   // q - R exactly 1,024
     logic at_reader;        // q = R
     logic unreleased;       // q - F at or above 1,024
+    logic forward_oldest;   // the tag write in its register had this sequence
     logic forward_older;    // the tag write before last had this sequence
     logic forward_newer;    // the header deciding in stage 3 has this sequence
     logic stale;            // R jumped while the offsets were in flight
@@ -310,8 +311,16 @@ module path_merge #(
                          pop[p];
   end
 
+  // The read address takes its port from two kept terms of its own, so
+  // that each address bit is one LUT behind them and the wide header mux
+  // does not load them. The freeze terms only gate the read.
+  (* keep *) logic second_free;       // port 1 holds a head not yet taken
+  (* keep *) logic first_yields;      // port 0 holds none, or had the last turn
+
+  assign second_free   = head_valid[1] && !port_taken[1];
+  assign first_yields  = !(head_valid[0] && !port_taken[0]) || !last_port;
   assign tag_read      = select_valid;
-  assign tag_read_slot = head_ring[select_port][9:0];
+  assign tag_read_slot = second_free && first_yields ? head_ring[1][9:0] : head_ring[0][9:0];
 
   // HEAD OFFSETS
   // The ring sequence of each head is registered, and its distance from R,
@@ -337,16 +346,21 @@ module path_merge #(
   } offset_t;
 
   logic [31:0] head_distance [2];     // sequence - R
+  logic [1:0]  head_level;            // sequence = R, registered with the distance
   logic [1:0]  head_other_step;       // stream not S, registered with the rule tests
   logic [1:0]  head_newer_step;       // stream newer than S
   logic [1:0]  pending_head;          // of the pending stream
   logic [31:0] head_release [2];      // sequence - F
   logic [1:0]  head_early;            // sequence below the start of S
-  offset_t     port0_offset, port1_offset;
-  logic [1:0]  head_held;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] head_lead_start [2];   // only the sign is used
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // The tests of each port are kept as nets ahead of the port choice of
+  // stage 0, because the LUT mapper otherwise picks the difference first
+  // and puts the late choice in front of the compares.
+  (* keep *) offset_t    port0_offset, port1_offset;
+  (* keep *) logic [1:0] head_held;
 
   always_comb
     for (int p = 0; p < 2; p++)
@@ -359,11 +373,13 @@ module path_merge #(
         head_distance[p]   <= '0;
         head_release[p]    <= '0;
       end
+      head_level <= '0;
       head_early <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         head_ring[p]       <= head_sequence[p] + delta;
         head_distance[p]   <= head_ring[p] - reader;
+        head_level[p]      <= head_ring[p] == reader;
         head_release[p]    <= head_ring[p] - released;
         head_early[p]      <= boundary_any && head_lead_start[p][31];
       end
@@ -374,20 +390,22 @@ module path_merge #(
     for (int p = 0; p < 2; p++)
       head_held[p] = head_release[p][31:10] != '0;
 
-  function automatic offset_t offset_of(input logic [31:0] d);
+  // The zero test is registered beside the difference, which keeps its
+  // reduction off the reader's head tests.
+  function automatic offset_t offset_of(input logic [31:0] d, input logic level);
     offset_t o;
     o.negative  = d[31];
     o.minimum   = d == 32'h8000_0000;
     o.outside   = d[30:10] != '0;
-    o.zero      = d == 32'd0;
+    o.zero      = level;
     o.one       = d == 32'd1;
     o.at_edge   = d == 32'd1024;
     o.past_edge = d == 32'd1025;
     return o;
   endfunction
 
-  assign port0_offset = offset_of(head_distance[0]);
-  assign port1_offset = offset_of(head_distance[1]);
+  assign port0_offset = offset_of(head_distance[0], head_level[0]);
+  assign port1_offset = offset_of(head_distance[1], head_level[1]);
 
   // STAGE 1, TESTS
   offset_t     stage1_offset;
@@ -400,6 +418,8 @@ module path_merge #(
   logic        stage1_pending;        // the pending stream on that edge
   logic        shifted;               // R is one above the offset
   logic        accepted;              // tag write of an accept on the last edge
+  logic        written;               // the tag write register held an accept on the last edge
+  logic [1:0]  write_equal;           // head sequence equal to that write on the last edge
   logic [1:0]  newer_equal;           // head sequence equal to stage 1's on the last edge
   logic [1:0]  older_equal;           // head sequence equal to stage 2's on the last edge
   tests_t      tests_next;
@@ -428,6 +448,7 @@ module path_merge #(
     tests_next.unreleased     = stage1_held;
     // The forward compares are taken against both heads while this
     // header is selected, and the headers ahead move on by one stage.
+    tests_next.forward_oldest = written && write_equal[stage1.port];
     tests_next.forward_older  = accepted && older_equal[stage1.port];
     tests_next.forward_newer  = stage2_valid && newer_equal[stage1.port];
     tests_next.stale          = stage1_void || jumped;
@@ -473,7 +494,8 @@ module path_merge #(
     plan_next.pop_go_0    = stage1.port ? 2'b00 : plan_next.data_go;
     plan_next.pop_go_1    = stage1.port ? plan_next.data_go : 2'b00;
     plan_next.pop_switch  = {stage1.port, !stage1.port} & {2{plan_next.switch_live}};
-    plan_next.forward = tests_next.forward_older || tests_next.forward_newer && accept;
+    plan_next.forward = tests_next.forward_oldest || tests_next.forward_older ||
+                        tests_next.forward_newer && accept;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -496,11 +518,15 @@ module path_merge #(
       stage1_pending      <= 1'b0;
       newer_equal         <= '0;
       older_equal         <= '0;
+      write_equal         <= '0;
+      written             <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         newer_equal[p] <= head_ring[p] == stage1.sequence_number;
         older_equal[p] <= head_ring[p] == stage2.sequence_number;
+        write_equal[p] <= head_ring[p] == tag_write_data[31:0];
       end
+      written <= tag_write && tag_write_data[32];
       stage1_valid <= select_valid;
       stage2_valid <= stage1_valid;
       if (select_valid) begin
@@ -523,10 +549,10 @@ module path_merge #(
   end
 
   // STAGE 3, DECISION
-  // The tag RAM misses writes on the two edges around its read, so the two
-  // previous decisions are checked through the forward flags instead. A
-  // jump of R or S on the last edge voids the tests, and the header is
-  // selected again.
+  // The tag RAM misses writes on the two edges around its read, and a tag
+  // write lands an edge after its decision, so the three previous decisions
+  // are checked through the forward flags instead. A jump of R or S on the
+  // last edge voids the tests, and the header is selected again.
   logic [31:0] q;
   logic        duplicate;
   logic        writer_idle;
@@ -963,18 +989,22 @@ module path_merge #(
   logic [15:0]   commit_ended;        // E of the new stream
   logic [31:0]   commit_delta;
   logic          pipeline_empty;
+  logic          commit_acting;       // commit_state is COMMIT_ACT
+  logic          reader_acting;       // reader_state is ACT
 
   assign pipeline_empty = !stage1_valid && !stage2_valid && !stage4_valid;
 
   // The reader's actions never meet a commit, so that a token, its E and
   // the queue never change together. A dead-link drop on the same edge
   // overrides the commit's S, pending and delta, and the next sync
-  // empties the queue.
-  assign commit_now = commit_state == COMMIT_ACT && committing && reader_state != ACT;
+  // empties the queue. Both states are also kept as flags, because the
+  // commit enables a wide set of registers.
+  assign commit_now = commit_acting && committing && !reader_acting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_state  <= COMMIT_IDLE;
+      commit_acting <= 1'b0;
       commit_freeze <= 1'b0;
       commit_hold   <= 1'b0;
       commit_found  <= 1'b0;
@@ -1020,18 +1050,21 @@ module path_merge #(
         end
 
         COMMIT_DELTA: begin
-          commit_delta <= commit_start - commit_base;
-          commit_state <= COMMIT_ACT;
+          commit_delta  <= commit_start - commit_base;
+          commit_acting <= 1'b1;
+          commit_state  <= COMMIT_ACT;
         end
 
         COMMIT_ACT: begin
           if (commit_now || !committing) begin
+            commit_acting <= 1'b0;
             commit_freeze <= 1'b0;
             commit_state  <= COMMIT_IDLE;
           end
         end
 
         default: begin
+          commit_acting <= 1'b0;
           commit_freeze <= 1'b0;
           commit_state  <= COMMIT_IDLE;
         end
@@ -1104,10 +1137,20 @@ module path_merge #(
   // takes the same slot first. The tag address never waits for the
   // decision, only the write enable does, so a tag clear goes out only in
   // a cycle without a header in stage 3.
-  always_comb begin
-    tag_write_slot = stage2_valid ? q[9:0] : clear_slot;
-    tag_write_data = stage2_valid ? {3'd0, 1'b1, q} : '0;
-    tag_write      = accept || !stage2_valid && clear_tag_pending;
+  //
+  // The tag write is registered to keep the tag compare off the RAM's
+  // write enable. It lands an edge after the decision, and stage 1
+  // forwards it from the register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_write      <= 1'b0;
+      tag_write_slot <= '0;
+      tag_write_data <= '0;
+    end else begin
+      tag_write      <= accept || !stage2_valid && clear_tag_pending;
+      tag_write_slot <= stage2_valid ? q[9:0] : clear_slot;
+      tag_write_data <= stage2_valid ? {3'd0, 1'b1, q} : '0;
+    end
   end
 
   always_comb begin
@@ -1180,14 +1223,24 @@ module path_merge #(
   assign after_stage4      = frame_newer(stage2.frame, stage4.frame);
   assign after_timed       = frame_newer(stage2.frame, timed_frame);
 
-  // A copy of the last timed frame that arrived before its time
-  (* keep *) logic stage4_earlier;
+  // A copy of the last timed frame that arrived before its time. The test
+  // is taken in stage 3 against the last timed frame and against the header
+  // in stage 4, and the registered choice keeps the compares off the
+  // enables of the frame-time registers.
+  logic stage4_earlier;
+  (* keep *) logic time_taken;        // the header in stage 4 is being timed
+  (* keep *) logic earlier_stage4;    // same frame as stage 4, arrived before it
+  (* keep *) logic earlier_timed;     // same frame as the last timed one, arrived before it
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0] arrival_lead;          // only the sign is used
+  logic [23:0] arrival_lead_stage4;   // only the signs are used
+  logic [23:0] arrival_lead_timed;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign arrival_lead   = stage4.arrival - timed_arrival;
-  assign stage4_earlier = timed_valid && stage4.frame == timed_frame && arrival_lead[23];
+  assign arrival_lead_stage4 = stage2.arrival - stage4.arrival;
+  assign arrival_lead_timed  = stage2.arrival - timed_arrival;
+  assign time_taken          = stage4_valid && stage4_timed && (stage4_first_time || stage4_earlier);
+  assign earlier_stage4      = stage2.frame == stage4.frame && arrival_lead_stage4[23];
+  assign earlier_timed       = timed_valid && stage2.frame == timed_frame && arrival_lead_timed[23];
 
   // The next state of the recorded EOFM is written out flat and kept as
   // nets, so that its frame compare is one LUT from the register. The
@@ -1338,9 +1391,11 @@ module path_merge #(
       stage4_above        <= 1'b0;
       stage4_timed        <= 1'b0;
       stage4_first_time   <= 1'b0;
+      stage4_earlier      <= 1'b0;
       horizon             <= '0;
       stage4_stalled      <= 1'b0;
       reader_state        <= READ;
+      reader_acting       <= 1'b0;
       freeze              <= 1'b0;
       read_stale          <= 1'b0;
       field_ready_test    <= 1'b0;
@@ -1398,6 +1453,7 @@ module path_merge #(
       eofm_touched     <= 1'b0;
       ended_plus       <= ended + 1'b1;
       reader_next      <= reader + 1'b1;
+      reader_acting    <= reader_state == EVALUATE;
       jumped           <= jump;
       jumped_again     <= jumped;
       advanced         <= advance;
@@ -1447,6 +1503,7 @@ module path_merge #(
       stage4_timed   <= take_eofm || !jumped && go && (writer_idle || duplicate) && stage2.last;
       stage4_first_time <= time_first_anyway || time_by_stage4 && after_stage4 ||
                            !time_by_stage4 && after_timed;
+      stage4_earlier    <= !commit_now && (time_taken ? earlier_stage4 : earlier_timed);
       stage4         <= stage2;
       stage4_stalled <= stall_seen;
       horizon        <= stage2.eofm ? q : stage2_next;

@@ -21,6 +21,7 @@ module merge_window_check (
   input logic        same_stream,
   input logic        pending_stall,
   input logic        may_switch,
+  input logic        forward_oldest,
   input logic        forward_older,
   input logic        forward_newer,
   input logic        accept,
@@ -47,7 +48,10 @@ module merge_window_check (
   input logic        stage4_timed,
   input logic        first_time,
   input logic        timed_valid,
-  input logic [15:0] timed_frame
+  input logic [15:0] timed_frame,
+  input logic        earlier,
+  input logic [23:0] stage4_arrival,
+  input logic [23:0] timed_arrival
 );
 
   function automatic logic frame_newer(input logic [15:0] f, input logic [15:0] e);
@@ -78,10 +82,13 @@ module merge_window_check (
   // An F some edges old can only hold a slot longer, so the unreleased
   // test may be set where the full one is not, never the other way.
   int compares = 0;
-  logic [32:0] last_write = '0;        // {valid, sequence} of the tag write on the last edge
+  logic [32:0] last_write = '0;        // {valid, sequence} of the accept on the last edge
+  logic [32:0] write_before = '0;      // and on the edge before
 
-  always_ff @(posedge clk)
-    last_write <= {accept, stage2_sequence};
+  always_ff @(posedge clk) begin
+    last_write   <= {accept, stage2_sequence};
+    write_before <= last_write;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n && stage1_valid && !stale) begin
@@ -100,10 +107,12 @@ module merge_window_check (
                  current_stream, same_stream, pending_stall, may_switch);
         $fatal(1, "stream test differs from the full compare");
       end
-      if ({forward_older, forward_newer} != {last_write[32] && last_write[31:0] == sequence_number,
-                                             stage2_valid && stage2_sequence == sequence_number}) begin
-        $display("FAIL window check: sequence %0d: forward flags %b %b", sequence_number, forward_older,
-                 forward_newer);
+      if ({forward_oldest, forward_older, forward_newer} !=
+          {write_before[32] && write_before[31:0] == sequence_number,
+           last_write[32] && last_write[31:0] == sequence_number,
+           stage2_valid && stage2_sequence == sequence_number}) begin
+        $display("FAIL window check: sequence %0d: forward flags %b %b %b", sequence_number, forward_oldest,
+                 forward_older, forward_newer);
         $fatal(1, "forward test differs from the full compare");
       end
       if (unreleased_full && !unreleased) begin
@@ -136,11 +145,20 @@ module merge_window_check (
   end
 
   // FRAME TIME
+  logic [23:0] arrival_lead;
+
+  assign arrival_lead = stage4_arrival - timed_arrival;
+
   always_ff @(posedge clk) begin
     if (rst_n && stage4_valid && stage4_timed &&
         first_time != (!timed_valid || frame_newer(stage4_frame, timed_frame))) begin
       $display("FAIL window check: frame time of frame %0d: first %b", stage4_frame, first_time);
       $fatal(1, "frame time test differs from the full compare");
+    end
+    if (rst_n && stage4_valid && stage4_timed &&
+        earlier != (timed_valid && stage4_frame == timed_frame && arrival_lead[23])) begin
+      $display("FAIL window check: frame time of frame %0d: earlier %b", stage4_frame, earlier);
+      $fatal(1, "earlier-copy test differs from the full compare");
     end
   end
 
@@ -170,13 +188,15 @@ bind path_merge merge_window_check window_check (
   .unreleased(tests_next.unreleased),
   .stream(stage1.stream), .current_stream, .pending_stream, .absent_expired, .same_stream(tests_next.same_stream),
   .pending_stall(tests_next.pending_stall), .may_switch(tests_next.may_switch),
-  .forward_older(tests_next.forward_older), .forward_newer(tests_next.forward_newer), .accept, .stage2_valid,
+  .forward_oldest(tests_next.forward_oldest), .forward_older(tests_next.forward_older),
+  .forward_newer(tests_next.forward_newer), .accept, .stage2_valid,
   .stage2_sequence(stage2.sequence_number),
   .stage4_valid, .jumped, .stage4_eofm, .stage4_frame(stage4.frame), .stage4_sequence(stage4.sequence_number),
   .ended(front_ended),
   .eofm_valid, .eofm_frame, .eofm_next, .record(stage4_eofm && stage4_after_end && stage4_above),
   .advance, .link_next_valid, .link_next_0(link_next[0]), .link_next_1(link_next[1]), .drag,
-  .stage4_timed, .first_time(stage4_first_time), .timed_valid, .timed_frame
+  .stage4_timed, .first_time(stage4_first_time), .timed_valid, .timed_frame,
+  .earlier(stage4_earlier), .stage4_arrival(stage4.arrival), .timed_arrival
 );
 
 // Full-width check of the reader's rule tests, which path_merge takes in two registered steps.

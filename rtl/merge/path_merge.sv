@@ -248,6 +248,7 @@ module path_merge #(
   typedef struct packed {
     logic       sync_eofm;
     logic       sync_first;
+    logic       sync_any;           // either sync
     logic       drop_other;         // no S yet, neither EOFM nor first of a frame
     logic       stall_other;        // stalled behind the pending switch
     logic       drop_old;           // older stream, or a switch already pending
@@ -362,6 +363,15 @@ module path_merge #(
   (* keep *) offset_t    port0_offset, port1_offset;
   (* keep *) logic [1:0] head_held;
 
+  // The compare with R is taken as kept pairs of bits, so that synthesis
+  // does not build it from the subtractor's bit sums.
+  (* keep *) logic [15:0] level_pairs [2];
+
+  always_comb
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 16; i++)
+        level_pairs[p][i] = head_ring[p][2 * i +: 2] == reader[2 * i +: 2];
+
   always_comb
     for (int p = 0; p < 2; p++)
       head_lead_start[p] = head_ring[p] - stream_start;
@@ -379,7 +389,7 @@ module path_merge #(
       for (int p = 0; p < 2; p++) begin
         head_ring[p]       <= head_sequence[p] + delta;
         head_distance[p]   <= head_ring[p] - reader;
-        head_level[p]      <= head_ring[p] == reader;
+        head_level[p]      <= &level_pairs[p];
         head_release[p]    <= head_ring[p] - released;
         head_early[p]      <= boundary_any && head_lead_start[p][31];
       end
@@ -472,6 +482,7 @@ module path_merge #(
 
     plan_next.sync_eofm   = classify && !synced && stage1.eofm;
     plan_next.sync_first  = classify && !synced && !stage1.eofm && stage1.first;
+    plan_next.sync_any    = classify && !synced && (stage1.eofm || stage1.first);
     plan_next.drop_other  = classify && !synced && !stage1.eofm && !stage1.first;
     plan_next.stall_other = other_stream && pending && tests_next.pending_stall;
     // An older stream is taken up only once the current one has been
@@ -917,15 +928,17 @@ module path_merge #(
 
   // ACTION
   logic token_free;
-  logic act_clear;                    // no EOFM record and no jump on the edge into ACT
+  logic act_clear;                    // no EOFM record, no jump and no token held in ACT
   logic act_valid;
   logic end_of_stream, end_at_eofm, hand, declare, advance;
 
   // A token goes out only from an empty register, so token_ready never
-  // reaches the reader's decision. A token costs a cycle more that way.
+  // reaches the reader's decision. A token costs a cycle more that way. The
+  // register's state in ACT is taken into act_clear a cycle early, when
+  // only token_ready can empty it.
   assign token_free  = !token_valid;
 
-  assign act_valid     = act_clear && token_free;
+  assign act_valid     = act_clear;
   assign end_of_stream = act_valid && rule_boundary;
   assign end_at_eofm   = act_valid && rule_frame_end;
   assign hand          = act_valid && rule_ready;
@@ -969,7 +982,7 @@ module path_merge #(
   end
 
   assign dead_drop = tick && live == 2'b00 && dead_due;
-  assign jump      = sync_eofm || sync_first || set_pending || commit_now || dead_drop;
+  assign jump      = !jumped && (plan.sync_any || plan.switch_live && live_port) || commit_now || dead_drop;
 
   // STREAM SWITCH COMMIT
   // The pipeline is emptied first, so that K covers every accepted sequence
@@ -1825,8 +1838,8 @@ module path_merge #(
       rule_declare   <= 1'b0;
       act_clear      <= 1'b0;
     end else begin
-      // eofm_touched and jumped of ACT, taken a cycle early
-      act_clear      <= !eofm_record && !jump;
+      // eofm_touched, jumped and token_free of ACT, taken a cycle early
+      act_clear      <= !eofm_record && !jump && (!token_valid || token_ready);
       rule_boundary  <= armed && boundary_test;
       rule_frame_end <= armed && !boundary_test && frame_end_test;
       rule_ready     <= armed && !boundary_test && !frame_end_test && field_ready_test;

@@ -45,7 +45,7 @@ TEST_AFTER := system-test:codec-test parser-test:codec-test t1-test:codec-test u
 
 .PHONY: test full model lint flow-test lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
         synth-diag pnr-diag \
-        pnr-seeds ooc path-report
+        pnr-seeds ooc ooc-floor path-report
 
 test:
 	flow/run_stages.sh --after "$(TEST_AFTER)" $(TEST_STAGES)
@@ -137,6 +137,13 @@ synth-diag:
 pnr-diag: synth-diag
 	printf '%s\n' 1 2 | xargs -P 2 -I{} flow/pnr.sh {} $(BUILD)/synth-diag $(BUILD)/pnr-diag-{}
 
+# OOC_SEED runs nextpnr on another seed, into a folder of its own.
 ooc:
-	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "usage: make ooc UNIT=name FREQ=MHz"; exit 1; }
-	flow/ooc.sh $(UNIT) $(FREQ) $(BUILD)/ooc/$(UNIT)-$(FREQ)
+	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "usage: make ooc UNIT=name FREQ=MHz [OOC_SEED=n]"; exit 1; }
+	flow/ooc.sh $(UNIT) $(FREQ) $(BUILD)/ooc/$(UNIT)-$(FREQ)$(if $(OOC_SEED),-seed$(OOC_SEED)) $(OOC_SEED)
+
+# path_merge must not fall below the 176.09 MHz of d73edb4, before the ring numbering and the arrival queues.
+OOC_FLOOR := 176.1
+
+ooc-floor:
+	OOC_TARGETS=clk=$(OOC_FLOOR) flow/ooc.sh path_merge 200 $(BUILD)/ooc/path_merge-floor

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-unit=${1:?usage: flow/ooc.sh UNIT FREQ_MHZ [OUT_DIR]}
-freq=${2:?usage: flow/ooc.sh UNIT FREQ_MHZ [OUT_DIR]}
+unit=${1:?usage: flow/ooc.sh UNIT FREQ_MHZ [OUT_DIR [SEED]]}
+freq=${2:?usage: flow/ooc.sh UNIT FREQ_MHZ [OUT_DIR [SEED]]}
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${3:-$root/build/ooc/$unit-$freq}
+seed=${4:-}
 mkdir -p "$out"
 
 for tool in yosys nextpnr-ecp5 python3; do
@@ -27,10 +28,13 @@ yosys -q -l "$out/synth.log" -p "read_slang --empty-blackboxes --top $unit$param
   tee -q -o $out/utilisation.txt stat"
 
 # The miss is judged by timing_report.py, so nextpnr may finish on a failing
-# design and still write its report.
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq "$freq" \
+# design and still write its report. Without a SEED nextpnr keeps its own.
+seeding=${seed:+--seed $seed}
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq "$freq" $seeding \
   --placer static --json "$out/$unit.json" --report "$out/report.json" \
   --detailed-timing-report --timing-allow-fail -l "$out/pnr.log" >/dev/null 2>&1 \
   || { echo "ooc: nextpnr failed, see $out/pnr.log" >&2; tail -5 "$out/pnr.log" >&2; exit 1; }
 
-python3 flow/timing_report.py "$out/report.json" | tee "$out/summary.txt"
+# OOC_TARGETS judges the clock against another frequency than the one
+# nextpnr aims at, for example "clk=176.1" for a floor below FREQ_MHZ.
+python3 flow/timing_report.py "$out/report.json" ${OOC_TARGETS:+--targets "$OOC_TARGETS"} | tee "$out/summary.txt"

@@ -57,6 +57,24 @@ def run(folder, name, block_ram_used, log_text, netlist=True):
     return result.returncode, result.stdout
 
 
+# An out-of-context report, judged against a floor below the frequency
+# that nextpnr aimed at.
+def run_floor(folder, name, achieved):
+    step = {"type": "logic", "delay": 1.0, "to": {"cell": "x", "port": "D"}}
+    content = {
+        "fmax": {"clk": {"achieved": achieved, "constraint": 200}},
+        "critical_paths": [{"from": "posedge clk", "to": "posedge clk", "path": [step]}],
+        "utilization": {cell: {"used": 1, "available": 208}
+                        for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
+                                     "EHXPLLL", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA")},
+    }
+    path = os.path.join(folder, f"{name}_report.json")
+    json.dump(content, open(path, "w"))
+    command = [sys.executable, os.path.join(HERE, "timing_report.py"), path, "--targets", "clk=176.1"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
 def main():
     cases = [
         ("clean", 138, ROUTED_LOG, True, 0, "0 clock(s)"),
@@ -75,7 +93,19 @@ def main():
             print(f"timing_report_test: {name:14s} exit {code}, {'as expected' if good else 'WRONG'}")
             if not good:
                 print(output)
-    print(f"timing_report_test: {len(cases) - failures} of {len(cases)} cases as expected")
+        floors = [
+            ("floor_met", 180.18, 0, "180.18    176.10  met"),
+            ("floor_missed", 164.2, 1, "164.20    176.10  MISSED"),
+        ]
+        for name, achieved, expected, text in floors:
+            code, output = run_floor(folder, name, achieved)
+            good = (code == 0) == (expected == 0) and text in output
+            failures += not good
+            print(f"timing_report_test: {name:14s} exit {code}, {'as expected' if good else 'WRONG'}")
+            if not good:
+                print(output)
+    total = len(cases) + len(floors)
+    print(f"timing_report_test: {total - failures} of {total} cases as expected")
     return 1 if failures else 0
 
 

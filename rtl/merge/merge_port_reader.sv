@@ -110,8 +110,16 @@ module merge_port_reader (
 `endif
 `endif
 
+  // The payload length is registered, because head_length is loaded two
+  // words before the head is valid and a command comes later still.
   logic [8:0] payload_words;
-  assign payload_words = 9'((12'(head_length) + 12'd3) >> 2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      payload_words <= '0;
+    else
+      payload_words <= 9'((12'(head_length) + 12'd3) >> 2);
+  end
 
   always_comb begin
     unique case (state)

@@ -275,6 +275,7 @@ module path_merge #(
   /* verilator lint_on UNUSEDSIGNAL */
   plan_t      plan;
   logic [31:0] stage2_next;           // q + 1
+  logic [31:0] stage2_mark;           // q for an EOFM, else q + 1
   logic [15:0] stage2_sync_ended;     // E after a sync on this header
   logic       last_port;
   logic [1:0] eligible;
@@ -517,6 +518,7 @@ module path_merge #(
       stage2              <= '0;
       plan                <= '0;
       stage2_next         <= '0;
+      stage2_mark         <= '0;
       stage2_sync_ended   <= '0;
       last_port           <= 1'b1;
       stage1_offset       <= '0;
@@ -555,6 +557,7 @@ module path_merge #(
       stage2              <= stage1;
       plan                <= plan_next;
       stage2_next         <= stage1.sequence_number + 1'b1;
+      stage2_mark         <= stage1.eofm ? stage1.sequence_number : stage1.sequence_number + 1'b1;
       stage2_sync_ended   <= stage1.eofm ? stage1.frame : stage1.frame - 1'b1;
     end
   end
@@ -1224,36 +1227,32 @@ module path_merge #(
   assign link_horizon = stage4_stalled ? stage4.sequence_number : horizon;
   assign eofm_record  = stage4_valid && !jumped && stage4_eofm && stage4_after_end && stage4_above;
 
-  // The frame-time test takes its frame compares as kept nets, so that the
-  // choice between them is one LUT after the carry chains.
+  // FRAME-TIME TESTS
+  // A header is tested for its frame time in stage 1 already, against the
+  // header then in stage 2, which moves to stage 4 as it moves to stage 3,
+  // and against the last timed frame as the header then in stage 4 leaves
+  // it. Only the choice between the two waits for stage 4, one LUT from
+  // registers.
   (* keep *) logic time_by_stage4;    // the frame in stage 4 is being timed
   (* keep *) logic time_first_anyway; // a switch, or no frame timed yet
-  (* keep *) logic after_stage4;      // frame newer than the one in stage 4
-  (* keep *) logic after_timed;       // frame newer than the last timed one
+  (* keep *) logic time_taken;        // the header in stage 4 is being timed
+  logic after_stage4;                 // frame newer than the one in stage 4
+  logic after_timed;                  // frame newer than the last timed one
+  logic earlier_stage4;               // same frame as stage 4, arrived before it
+  logic earlier_timed;                // same frame as the last timed one, arrived before it
+  logic stage4_earlier;               // a copy of the last timed frame that arrived before its time
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] lead_stage2;           // arrival of stage 1 less that of stage 2, only the sign is used
+  logic [23:0] lead_stage4;
+  logic [23:0] lead_timed;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign time_by_stage4    = stage4_valid && stage4_timed && stage4_first_time;
   assign time_first_anyway = commit_now || !time_by_stage4 && !timed_valid;
-  assign after_stage4      = frame_newer(stage2.frame, stage4.frame);
-  assign after_timed       = frame_newer(stage2.frame, timed_frame);
-
-  // A copy of the last timed frame that arrived before its time. The test
-  // is taken in stage 3 against the last timed frame and against the header
-  // in stage 4, and the registered choice keeps the compares off the
-  // enables of the frame-time registers.
-  logic stage4_earlier;
-  (* keep *) logic time_taken;        // the header in stage 4 is being timed
-  (* keep *) logic earlier_stage4;    // same frame as stage 4, arrived before it
-  (* keep *) logic earlier_timed;     // same frame as the last timed one, arrived before it
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0] arrival_lead_stage4;   // only the signs are used
-  logic [23:0] arrival_lead_timed;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign arrival_lead_stage4 = stage2.arrival - stage4.arrival;
-  assign arrival_lead_timed  = stage2.arrival - timed_arrival;
-  assign time_taken          = stage4_valid && stage4_timed && (stage4_first_time || stage4_earlier);
-  assign earlier_stage4      = stage2.frame == stage4.frame && arrival_lead_stage4[23];
-  assign earlier_timed       = timed_valid && stage2.frame == timed_frame && arrival_lead_timed[23];
+  assign time_taken        = stage4_valid && stage4_timed && (stage4_first_time || stage4_earlier);
+  assign lead_stage2       = stage1.arrival - stage2.arrival;
+  assign lead_stage4       = stage1.arrival - stage4.arrival;
+  assign lead_timed        = stage1.arrival - timed_arrival;
 
   // The next state of the recorded EOFM is written out flat and kept as
   // nets, so that its frame compare is one LUT from the register. The
@@ -1323,8 +1322,8 @@ module path_merge #(
   logic known_taken;                  // stage 4 takes its horizon on this edge
   logic known_take;                   // the stage 4 horizon is not behind K
 
-  assign known_next_gap = (stage2.eofm ? q : stage2_next) - known;
-  assign horizon_gap    = (stage2.eofm ? q : stage2_next) - horizon;
+  assign known_next_gap = stage2_mark - known;
+  assign horizon_gap    = stage2_mark - horizon;
   assign known_update   = stage4_valid && !jumped;
   assign known_taken    = known_update && known_take;
   assign known_load     = commit_now || known_taken || (sync_eofm || sync_first) && !known_update;
@@ -1405,6 +1404,10 @@ module path_merge #(
       stage4_timed        <= 1'b0;
       stage4_first_time   <= 1'b0;
       stage4_earlier      <= 1'b0;
+      after_stage4        <= 1'b0;
+      after_timed         <= 1'b0;
+      earlier_stage4      <= 1'b0;
+      earlier_timed       <= 1'b0;
       horizon             <= '0;
       stage4_stalled      <= 1'b0;
       reader_state        <= READ;
@@ -1517,9 +1520,15 @@ module path_merge #(
       stage4_first_time <= time_first_anyway || time_by_stage4 && after_stage4 ||
                            !time_by_stage4 && after_timed;
       stage4_earlier    <= !commit_now && (time_taken ? earlier_stage4 : earlier_timed);
+      after_stage4      <= frame_newer(stage1.frame, stage2.frame);
+      earlier_stage4    <= stage1.frame == stage2.frame && lead_stage2[23];
+      after_timed       <= time_taken ? frame_newer(stage1.frame, stage4.frame) :
+                                        frame_newer(stage1.frame, timed_frame);
+      earlier_timed     <= !commit_now && (time_taken ? stage1.frame == stage4.frame && lead_stage4[23] :
+                                                        timed_valid && stage1.frame == timed_frame && lead_timed[23]);
       stage4         <= stage2;
       stage4_stalled <= stall_seen;
-      horizon        <= stage2.eofm ? q : stage2_next;
+      horizon        <= stage2_mark;
 
       if (known_load)
         known <= known_value;
@@ -1541,9 +1550,8 @@ module path_merge #(
       end
 
       // Frame times, from the arrival of the first last datagram or EOFM of
-      // a frame. The frame test is taken in stage 3, with the time being
-      // taken in stage 4 forwarded and a switch clearing the last timed
-      // frame. A later copy that arrived earlier reports the frame again.
+      // a frame. A switch clears the last timed frame, and a later copy that
+      // arrived earlier reports the frame again.
       if (stage4_valid && stage4_timed) begin
         if (stage4_first_time || stage4_earlier) begin
           timed_valid      <= 1'b1;

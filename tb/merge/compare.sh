@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the merge unit bench cases on path_merge and on the path_merge.sv of a given commit, and compares
+# Runs the merge unit bench cases on path_merge and on the merge RTL of a given commit, and compares
 # the counters and the order and content of every token, ring write, event and frame time.
 set -uo pipefail
 
@@ -13,22 +13,25 @@ cases=${*:-"clean_skew duplicates duplicates_held late_copies stall_unreleased l
   c1_old_stream_after_sync c2_stalled_head c3_second_link c4_both_ports_reset c4_draining_fifo c5_tag_forwarding
   port_reset_mid_stream"}
 
-git show "$reference:rtl/merge/path_merge.sv" > "$out/reference/path_merge.sv" ||
-  { echo "FAIL compare: no path_merge.sv at $reference"; exit 1; }
+rtl="rtl/lib/block_ram.sv rtl/merge/merge_port_reader.sv rtl/merge/merge_ring_writer.sv rtl/merge/merge_tables.sv
+     rtl/merge/path_merge.sv"
+for file in $rtl; do
+  git show "$reference:$file" > "$out/reference/$(basename "$file")" ||
+    { echo "FAIL compare: no $file at $reference"; exit 1; }
+done
 
 # BUILDS
-common="rtl/lib/block_ram.sv tb/models/ecp5_models.sv rtl/merge/merge_port_reader.sv rtl/merge/merge_ring_writer.sv
-        rtl/merge/merge_tables.sv tb/merge/merge_monitor.sv"
 build() {
   local dir=$1
   shift
   mkdir -p "$dir"
   verilator --cc --exe --build -O2 -j 2 --no-timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module path_merge -Mdir "$dir" -CFLAGS "-O2 -std=c++17" -o merge_unit $common "$@" \
-    "$PWD/tb/unit/merge/merge_unit.cpp" > "$dir.log" 2>&1 || { tail -20 "$dir.log"; return 1; }
+    --top-module path_merge -Mdir "$dir" -CFLAGS "-O2 -std=c++17" -o merge_unit tb/models/ecp5_models.sv \
+    tb/merge/merge_monitor.sv "$@" "$PWD/tb/unit/merge/merge_unit.cpp" > "$dir.log" 2>&1 || { tail -20 "$dir.log"; return 1; }
 }
-build "$out/obj" rtl/merge/path_merge.sv tb/merge/merge_window_check.sv || { echo "FAIL compare: build"; exit 1; }
-build "$out/reference/obj" "$out/reference/path_merge.sv" || { echo "FAIL compare: reference build"; exit 1; }
+build "$out/obj" $rtl tb/merge/merge_window_check.sv || { echo "FAIL compare: build"; exit 1; }
+build "$out/reference/obj" $(for file in $rtl; do echo "$out/reference/$(basename "$file")"; done) ||
+  { echo "FAIL compare: reference build"; exit 1; }
 
 # CASES
 status=0

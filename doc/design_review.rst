@@ -144,10 +144,10 @@ and in the run records.
      - Every block RAM on ``mem_clk`` uses its output register. The two
        DP16KD of ``reg_bus`` run on ``dec_clk`` without one, with 1.9 ns left
        at 125 MHz out of context.
-     - out-of-context runs at 200 MHz (record of 2026-12-21):
-       ``sram_ctrl_core`` 227.2 MHz and ``idwt53`` 208.3 MHz meet it,
-       ``path_merge`` still misses it (146.9 to 155.9 MHz on seven seeds
-       with the DR-21 rules, below its 150 MHz clock on three)
+     - out-of-context runs at 200 MHz: ``sram_ctrl_core`` 227.2 MHz and
+       ``idwt53`` 208.3 MHz meet it (record of 2026-12-21), ``path_merge``
+       still misses it (193.4 MHz on the default seed and 179.4 to 184.5 on
+       seeds 1 to 3, commit ed66f90, record of 2026-12-23)
    * - DR-14
      - Frame N is written whole but skipped at the 45 ms limit, so no swap
        happens. Frame N+1 reuses the buffer, loses tiles 10 to 35 after a

@@ -1152,15 +1152,16 @@ stages below see registered offsets and no 32-bit adder.
        present the tag read address
    * - 1
      - the tag RAM registers the address, and the header is tested against R,
-       F, S, the pending stream and the last tag write
+       F, S, the pending stream, the two decisions ahead of it and the tag
+       write register, and for its frame time
    * - 2
      - the tag RAM output register loads
    * - 3
-     - decide, write the tag on an accept, start the ring writer and update
-       S, R, K, F and E on a sync
+     - decide, load the tag write register on an accept, start the ring
+       writer and update S, R, K, F and E on a sync
    * - 4
-     - update K, ``link_next``, the recorded EOFM, the frame time and the
-       counters
+     - write the tag, update K, ``link_next``, the recorded EOFM, the frame
+       time and the counters
 
 Two timing measures change when a result becomes visible, and both are on the
 safe side of the rules:
@@ -1181,11 +1182,24 @@ safe side of the rules:
 The duplicate test compares the valid bit and tag bits 12 to 10 with q', not
 the whole sequence. A valid tag in the slot of an in-window q is either q or
 R - 1 with its clear still pending, and R - 1 + 1,024 = q differs in bit 10.
-The development testbench checks the full compare on every duplicate. The
-two forwarding flags of the modelled pipeline are kept. Note that here the
-ring writer stays busy for at least 362 cycles after an accept, so a second
-accept within two cycles cannot occur and the forwarding never changes a
-decision. A copy without it passes the testbench for that reason.
+The development testbench checks the full compare on every duplicate.
+
+The tag write, an accept or a reader's clear, is registered and reaches the
+RAM an edge after the decision, so that the tag compare does not drive the
+RAM's write enable. A read therefore misses the writes of the three decisions
+before its own, and a third forwarding flag, taken against the write
+register, joins the two of the modelled pipeline. A clear that lands an edge
+later is still harmless for the reason given with the model. Note that here
+the ring writer stays busy for at least 362 cycles after an accept, so a
+second accept within three cycles cannot occur and the forwarding never
+changes a decision. A copy without it passes the testbench for that reason.
+
+The frame-time tests of a header (first frame after the last timed one, and
+an earlier copy of that frame) are made in stage 1, against the header then
+in stage 2, which is in stage 4 when the header decides, and against the
+last timed frame as the header then in stage 4 leaves it. Stage 4 picks one
+of the two results. The outcome is that of the tests at stage 4, which the
+window check of the merge unit bench compares on every timed header.
 
 Ring writer
 ^^^^^^^^^^^
@@ -1213,7 +1227,7 @@ readers take nothing before the sweep ends.
    * - tag
      - 2
      - 32 valid, 31 to 0 sequence
-     - by an accept in stage 3
+     - by an accept, an edge after stage 3
      - valid bit, by the reader after it hands the slot
    * - slot fields
      - 6
@@ -1332,6 +1346,8 @@ the budget of this group is missed. The
 out-of-context timing of ``rx_port``, ``path_merge`` and ``tx_status`` is in
 the records of the receive and merge timing runs
 (``runs/2026-12-20-receive-merge-timing.rst``) and of the out-of-context runs.
+Those of ``path_merge`` after the ring numbering are in the record of the
+path merge run of 2026-12-23 (``runs/2026-12-23-path-merge-ooc.rst``).
 
 Parser and dispatcher
 ---------------------
@@ -3828,7 +3844,12 @@ the synthesis of another. One module per file, named after the module, is theref
 - ``flow/ooc.sh UNIT FREQ`` times one unit out of context. It passes ``--timing-allow-fail`` so that nextpnr
   writes its report on a miss, and the report script then fails the run. I/O register requests are
   dropped there, so units with I/O cells (``sram_ctrl``, the I/O wrappers) cannot be timed this way.
-  ``sram_ctrl_core`` holds everything of the controller except its pin cells.
+  ``sram_ctrl_core`` holds everything of the controller except its pin cells. A fourth argument
+  (``make ooc OOC_SEED=n``) runs nextpnr on that seed, and ``OOC_TARGETS`` judges the clock against
+  another frequency than the one nextpnr aims at.
+- ``make ooc-floor`` runs ``path_merge`` at 200 MHz and fails below 176.1 MHz, the 176.09 MHz of
+  commit d73edb4 before the ring numbering and the arrival queues. It takes about 45 s and is not a CI
+  stage.
 
 The out-of-context figures of ``sram_ctrl_core`` and ``mem_bridge`` are in
 the records of the platform timing runs and of the out-of-context runs.

@@ -18,7 +18,7 @@ units and their rules in `doc/spec.rst`, the review findings and their tests in
     make full        # full-size simulation, figures, synthesis, place and route on seeds 1 to 4,
                      # and the four-decoder diagnostic place and route
     make model       # Murphi models of the path merge (needs the rumur package)
-    make lint | synth | pins | pnr SEED=n | ooc UNIT=name FREQ=MHz
+    make lint | synth | pins | pnr SEED=n | ooc UNIT=name FREQ=MHz [OOC_SEED=n] | ooc-floor
 
 `.ci/run` installs the Debian packages it uses (make, g++, python3, libopenjp2-tools) and runs
 `make test` with an empty HOME. yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5 and
@@ -31,10 +31,11 @@ Release 1.0 is not reached: no seed meets every clock, the SRAM read capture che
 of 72 bits on every seed, three top-level scenarios are listed misses, and the gate-level smoke test
 has not finished. Each figure below names its run in `runs/` and the commit it comes from. The place
 and route figures are of commit `bf5e0ef` (netlist of `5c2dfdf`); later commits change tests,
-documents and run records, and the capture placement script, which was tried in another form and
-restored to that of `bf5e0ef`. The last local clean-clone CI run (`.ci/run` with an empty HOME,
-`env -i`) checked commit `376832a`, the state of this README but for this sentence: 19 stages
-passed, 0 failed, in 11.8 minutes of wall time.
+documents and run records, the capture placement script, which was tried in another form and
+restored to that of `bf5e0ef`, and the timing of `path_merge` (commit `ed66f90`), whose whole-design
+place and route has not been run. The last local clean-clone CI run (`.ci/run` with an empty HOME,
+`env -i`) checked commit `376832a`, before the `path_merge` timing changes: 19 stages passed, 0
+failed, in 11.8 minutes of wall time.
 
 Met:
 
@@ -120,10 +121,10 @@ Open (known issues):
   `6be2836`, restored afterwards) gave 1 to 5 late bits a seed (`runs/2026-12-22-pnr-bf5e0ef.rst`).
 - Decoder regions (`constraints/floorplan.py`) could not be legalised at 96% fill, so the flow runs
   without unit regions (`runs/2026-12-21-pnr-b2475f1.rst`).
-- Out of context `path_merge` reaches 164.2 MHz with the boundary queue and the arrival queues
-  (commit `5c2dfdf`; 179.95 with the queue alone and 169.9 with the arrival queues alone, on the
-  default seed) and `frame_seq` 197.1 MHz against 200 (`runs/2026-12-22-head-restart-ring.rst`,
-  `runs/2026-12-22-frame-arrival-time.rst`).
+- Out of context `path_merge` reaches 193.4 MHz on the default seed and 179.4 to 184.5 on seeds 1
+  to 3 against 200 (commit `ed66f90`, `runs/2026-12-23-path-merge-ooc.rst`), and `make ooc-floor`
+  fails it below 176.1, its figure before the ring numbering and the arrival queues; `frame_seq`
+  reaches 197.1 MHz against 200 (`runs/2026-12-22-frame-arrival-time.rst`).
 - Listed misses of the top-level bench (`tb/top/known_misses.txt`): `dr01_drop_fifo_busy`,
   `skipped_frame_reuse` and `murphi_c3_always_second_link`, each rerun on the RTL of `5c2dfdf` (seed
   1401) and failing as before: in `dr01_drop_fifo_busy` expected frame 14 never comes out, in

@@ -236,6 +236,7 @@ module path_merge #(
     logic at_window_edge;   // q - R exactly 1,024
     logic at_reader;        // q = R
     logic unreleased;       // q - F at or above 1,024
+    logic forward_oldest;   // the tag write in its register had this sequence
     logic forward_older;    // the tag write before last had this sequence
     logic forward_newer;    // the header deciding in stage 3 has this sequence
     logic stale;            // R jumped while the offsets were in flight
@@ -247,6 +248,7 @@ module path_merge #(
   typedef struct packed {
     logic       sync_eofm;
     logic       sync_first;
+    logic       sync_any;           // either sync
     logic       drop_other;         // no S yet, neither EOFM nor first of a frame
     logic       stall_other;        // stalled behind the pending switch
     logic       drop_old;           // older stream, or a switch already pending
@@ -273,6 +275,7 @@ module path_merge #(
   /* verilator lint_on UNUSEDSIGNAL */
   plan_t      plan;
   logic [31:0] stage2_next;           // q + 1
+  logic [31:0] stage2_mark;           // q for an EOFM, else q + 1
   logic [15:0] stage2_sync_ended;     // E after a sync on this header
   logic       last_port;
   logic [1:0] eligible;
@@ -310,8 +313,16 @@ module path_merge #(
                          pop[p];
   end
 
+  // The read address takes its port from two kept terms of its own, so
+  // that each address bit is one LUT behind them and the wide header mux
+  // does not load them. The freeze terms only gate the read.
+  (* keep *) logic second_free;       // port 1 holds a head not yet taken
+  (* keep *) logic first_yields;      // port 0 holds none, or had the last turn
+
+  assign second_free   = head_valid[1] && !port_taken[1];
+  assign first_yields  = !(head_valid[0] && !port_taken[0]) || !last_port;
   assign tag_read      = select_valid;
-  assign tag_read_slot = head_ring[select_port][9:0];
+  assign tag_read_slot = second_free && first_yields ? head_ring[1][9:0] : head_ring[0][9:0];
 
   // HEAD OFFSETS
   // The ring sequence of each head is registered, and its distance from R,
@@ -337,16 +348,30 @@ module path_merge #(
   } offset_t;
 
   logic [31:0] head_distance [2];     // sequence - R
+  logic [1:0]  head_level;            // sequence = R, registered with the distance
   logic [1:0]  head_other_step;       // stream not S, registered with the rule tests
   logic [1:0]  head_newer_step;       // stream newer than S
   logic [1:0]  pending_head;          // of the pending stream
   logic [31:0] head_release [2];      // sequence - F
   logic [1:0]  head_early;            // sequence below the start of S
-  offset_t     port0_offset, port1_offset;
-  logic [1:0]  head_held;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] head_lead_start [2];   // only the sign is used
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // The tests of each port are kept as nets ahead of the port choice of
+  // stage 0, because the LUT mapper otherwise picks the difference first
+  // and puts the late choice in front of the compares.
+  (* keep *) offset_t    port0_offset, port1_offset;
+  (* keep *) logic [1:0] head_held;
+
+  // The compare with R is taken as kept pairs of bits, so that synthesis
+  // does not build it from the subtractor's bit sums.
+  (* keep *) logic [15:0] level_pairs [2];
+
+  always_comb
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 16; i++)
+        level_pairs[p][i] = head_ring[p][2 * i +: 2] == reader[2 * i +: 2];
 
   always_comb
     for (int p = 0; p < 2; p++)
@@ -359,11 +384,13 @@ module path_merge #(
         head_distance[p]   <= '0;
         head_release[p]    <= '0;
       end
+      head_level <= '0;
       head_early <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         head_ring[p]       <= head_sequence[p] + delta;
         head_distance[p]   <= head_ring[p] - reader;
+        head_level[p]      <= &level_pairs[p];
         head_release[p]    <= head_ring[p] - released;
         head_early[p]      <= boundary_any && head_lead_start[p][31];
       end
@@ -374,20 +401,22 @@ module path_merge #(
     for (int p = 0; p < 2; p++)
       head_held[p] = head_release[p][31:10] != '0;
 
-  function automatic offset_t offset_of(input logic [31:0] d);
+  // The zero test is registered beside the difference, which keeps its
+  // reduction off the reader's head tests.
+  function automatic offset_t offset_of(input logic [31:0] d, input logic level);
     offset_t o;
     o.negative  = d[31];
     o.minimum   = d == 32'h8000_0000;
     o.outside   = d[30:10] != '0;
-    o.zero      = d == 32'd0;
+    o.zero      = level;
     o.one       = d == 32'd1;
     o.at_edge   = d == 32'd1024;
     o.past_edge = d == 32'd1025;
     return o;
   endfunction
 
-  assign port0_offset = offset_of(head_distance[0]);
-  assign port1_offset = offset_of(head_distance[1]);
+  assign port0_offset = offset_of(head_distance[0], head_level[0]);
+  assign port1_offset = offset_of(head_distance[1], head_level[1]);
 
   // STAGE 1, TESTS
   offset_t     stage1_offset;
@@ -400,6 +429,8 @@ module path_merge #(
   logic        stage1_pending;        // the pending stream on that edge
   logic        shifted;               // R is one above the offset
   logic        accepted;              // tag write of an accept on the last edge
+  logic        written;               // the tag write register held an accept on the last edge
+  logic [1:0]  write_equal;           // head sequence equal to that write on the last edge
   logic [1:0]  newer_equal;           // head sequence equal to stage 1's on the last edge
   logic [1:0]  older_equal;           // head sequence equal to stage 2's on the last edge
   tests_t      tests_next;
@@ -428,6 +459,7 @@ module path_merge #(
     tests_next.unreleased     = stage1_held;
     // The forward compares are taken against both heads while this
     // header is selected, and the headers ahead move on by one stage.
+    tests_next.forward_oldest = written && write_equal[stage1.port];
     tests_next.forward_older  = accepted && older_equal[stage1.port];
     tests_next.forward_newer  = stage2_valid && newer_equal[stage1.port];
     tests_next.stale          = stage1_void || jumped;
@@ -451,6 +483,7 @@ module path_merge #(
 
     plan_next.sync_eofm   = classify && !synced && stage1.eofm;
     plan_next.sync_first  = classify && !synced && !stage1.eofm && stage1.first;
+    plan_next.sync_any    = classify && !synced && (stage1.eofm || stage1.first);
     plan_next.drop_other  = classify && !synced && !stage1.eofm && !stage1.first;
     plan_next.stall_other = other_stream && pending && tests_next.pending_stall;
     // An older stream is taken up only once the current one has been
@@ -473,7 +506,8 @@ module path_merge #(
     plan_next.pop_go_0    = stage1.port ? 2'b00 : plan_next.data_go;
     plan_next.pop_go_1    = stage1.port ? plan_next.data_go : 2'b00;
     plan_next.pop_switch  = {stage1.port, !stage1.port} & {2{plan_next.switch_live}};
-    plan_next.forward = tests_next.forward_older || tests_next.forward_newer && accept;
+    plan_next.forward = tests_next.forward_oldest || tests_next.forward_older ||
+                        tests_next.forward_newer && accept;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -484,6 +518,7 @@ module path_merge #(
       stage2              <= '0;
       plan                <= '0;
       stage2_next         <= '0;
+      stage2_mark         <= '0;
       stage2_sync_ended   <= '0;
       last_port           <= 1'b1;
       stage1_offset       <= '0;
@@ -496,11 +531,15 @@ module path_merge #(
       stage1_pending      <= 1'b0;
       newer_equal         <= '0;
       older_equal         <= '0;
+      write_equal         <= '0;
+      written             <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         newer_equal[p] <= head_ring[p] == stage1.sequence_number;
         older_equal[p] <= head_ring[p] == stage2.sequence_number;
+        write_equal[p] <= head_ring[p] == tag_write_data[31:0];
       end
+      written <= tag_write && tag_write_data[32];
       stage1_valid <= select_valid;
       stage2_valid <= stage1_valid;
       if (select_valid) begin
@@ -518,15 +557,16 @@ module path_merge #(
       stage2              <= stage1;
       plan                <= plan_next;
       stage2_next         <= stage1.sequence_number + 1'b1;
+      stage2_mark         <= stage1.eofm ? stage1.sequence_number : stage1.sequence_number + 1'b1;
       stage2_sync_ended   <= stage1.eofm ? stage1.frame : stage1.frame - 1'b1;
     end
   end
 
   // STAGE 3, DECISION
-  // The tag RAM misses writes on the two edges around its read, so the two
-  // previous decisions are checked through the forward flags instead. A
-  // jump of R or S on the last edge voids the tests, and the header is
-  // selected again.
+  // The tag RAM misses writes on the two edges around its read, and a tag
+  // write lands an edge after its decision, so the three previous decisions
+  // are checked through the forward flags instead. A jump of R or S on the
+  // last edge voids the tests, and the header is selected again.
   logic [31:0] q;
   logic        duplicate;
   logic        writer_idle;
@@ -891,15 +931,17 @@ module path_merge #(
 
   // ACTION
   logic token_free;
-  logic act_clear;                    // no EOFM record and no jump on the edge into ACT
+  logic act_clear;                    // no EOFM record, no jump and no token held in ACT
   logic act_valid;
   logic end_of_stream, end_at_eofm, hand, declare, advance;
 
   // A token goes out only from an empty register, so token_ready never
-  // reaches the reader's decision. A token costs a cycle more that way.
+  // reaches the reader's decision. A token costs a cycle more that way. The
+  // register's state in ACT is taken into act_clear a cycle early, when
+  // only token_ready can empty it.
   assign token_free  = !token_valid;
 
-  assign act_valid     = act_clear && token_free;
+  assign act_valid     = act_clear;
   assign end_of_stream = act_valid && rule_boundary;
   assign end_at_eofm   = act_valid && rule_frame_end;
   assign hand          = act_valid && rule_ready;
@@ -943,7 +985,7 @@ module path_merge #(
   end
 
   assign dead_drop = tick && live == 2'b00 && dead_due;
-  assign jump      = sync_eofm || sync_first || set_pending || commit_now || dead_drop;
+  assign jump      = !jumped && (plan.sync_any || plan.switch_live && live_port) || commit_now || dead_drop;
 
   // STREAM SWITCH COMMIT
   // The pipeline is emptied first, so that K covers every accepted sequence
@@ -963,18 +1005,22 @@ module path_merge #(
   logic [15:0]   commit_ended;        // E of the new stream
   logic [31:0]   commit_delta;
   logic          pipeline_empty;
+  logic          commit_acting;       // commit_state is COMMIT_ACT
+  logic          reader_acting;       // reader_state is ACT
 
   assign pipeline_empty = !stage1_valid && !stage2_valid && !stage4_valid;
 
   // The reader's actions never meet a commit, so that a token, its E and
   // the queue never change together. A dead-link drop on the same edge
   // overrides the commit's S, pending and delta, and the next sync
-  // empties the queue.
-  assign commit_now = commit_state == COMMIT_ACT && committing && reader_state != ACT;
+  // empties the queue. Both states are also kept as flags, because the
+  // commit enables a wide set of registers.
+  assign commit_now = commit_acting && committing && !reader_acting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_state  <= COMMIT_IDLE;
+      commit_acting <= 1'b0;
       commit_freeze <= 1'b0;
       commit_hold   <= 1'b0;
       commit_found  <= 1'b0;
@@ -1020,18 +1066,21 @@ module path_merge #(
         end
 
         COMMIT_DELTA: begin
-          commit_delta <= commit_start - commit_base;
-          commit_state <= COMMIT_ACT;
+          commit_delta  <= commit_start - commit_base;
+          commit_acting <= 1'b1;
+          commit_state  <= COMMIT_ACT;
         end
 
         COMMIT_ACT: begin
           if (commit_now || !committing) begin
+            commit_acting <= 1'b0;
             commit_freeze <= 1'b0;
             commit_state  <= COMMIT_IDLE;
           end
         end
 
         default: begin
+          commit_acting <= 1'b0;
           commit_freeze <= 1'b0;
           commit_state  <= COMMIT_IDLE;
         end
@@ -1104,10 +1153,20 @@ module path_merge #(
   // takes the same slot first. The tag address never waits for the
   // decision, only the write enable does, so a tag clear goes out only in
   // a cycle without a header in stage 3.
-  always_comb begin
-    tag_write_slot = stage2_valid ? q[9:0] : clear_slot;
-    tag_write_data = stage2_valid ? {3'd0, 1'b1, q} : '0;
-    tag_write      = accept || !stage2_valid && clear_tag_pending;
+  //
+  // The tag write is registered to keep the tag compare off the RAM's
+  // write enable. It lands an edge after the decision, and stage 1
+  // forwards it from the register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_write      <= 1'b0;
+      tag_write_slot <= '0;
+      tag_write_data <= '0;
+    end else begin
+      tag_write      <= accept || !stage2_valid && clear_tag_pending;
+      tag_write_slot <= stage2_valid ? q[9:0] : clear_slot;
+      tag_write_data <= stage2_valid ? {3'd0, 1'b1, q} : '0;
+    end
   end
 
   always_comb begin
@@ -1168,26 +1227,32 @@ module path_merge #(
   assign link_horizon = stage4_stalled ? stage4.sequence_number : horizon;
   assign eofm_record  = stage4_valid && !jumped && stage4_eofm && stage4_after_end && stage4_above;
 
-  // The frame-time test takes its frame compares as kept nets, so that the
-  // choice between them is one LUT after the carry chains.
+  // FRAME-TIME TESTS
+  // A header is tested for its frame time in stage 1 already, against the
+  // header then in stage 2, which moves to stage 4 as it moves to stage 3,
+  // and against the last timed frame as the header then in stage 4 leaves
+  // it. Only the choice between the two waits for stage 4, one LUT from
+  // registers.
   (* keep *) logic time_by_stage4;    // the frame in stage 4 is being timed
   (* keep *) logic time_first_anyway; // a switch, or no frame timed yet
-  (* keep *) logic after_stage4;      // frame newer than the one in stage 4
-  (* keep *) logic after_timed;       // frame newer than the last timed one
+  (* keep *) logic time_taken;        // the header in stage 4 is being timed
+  logic after_stage4;                 // frame newer than the one in stage 4
+  logic after_timed;                  // frame newer than the last timed one
+  logic earlier_stage4;               // same frame as stage 4, arrived before it
+  logic earlier_timed;                // same frame as the last timed one, arrived before it
+  logic stage4_earlier;               // a copy of the last timed frame that arrived before its time
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] lead_stage2;           // arrival of stage 1 less that of stage 2, only the sign is used
+  logic [23:0] lead_stage4;
+  logic [23:0] lead_timed;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign time_by_stage4    = stage4_valid && stage4_timed && stage4_first_time;
   assign time_first_anyway = commit_now || !time_by_stage4 && !timed_valid;
-  assign after_stage4      = frame_newer(stage2.frame, stage4.frame);
-  assign after_timed       = frame_newer(stage2.frame, timed_frame);
-
-  // A copy of the last timed frame that arrived before its time
-  (* keep *) logic stage4_earlier;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0] arrival_lead;          // only the sign is used
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign arrival_lead   = stage4.arrival - timed_arrival;
-  assign stage4_earlier = timed_valid && stage4.frame == timed_frame && arrival_lead[23];
+  assign time_taken        = stage4_valid && stage4_timed && (stage4_first_time || stage4_earlier);
+  assign lead_stage2       = stage1.arrival - stage2.arrival;
+  assign lead_stage4       = stage1.arrival - stage4.arrival;
+  assign lead_timed        = stage1.arrival - timed_arrival;
 
   // The next state of the recorded EOFM is written out flat and kept as
   // nets, so that its frame compare is one LUT from the register. The
@@ -1257,8 +1322,8 @@ module path_merge #(
   logic known_taken;                  // stage 4 takes its horizon on this edge
   logic known_take;                   // the stage 4 horizon is not behind K
 
-  assign known_next_gap = (stage2.eofm ? q : stage2_next) - known;
-  assign horizon_gap    = (stage2.eofm ? q : stage2_next) - horizon;
+  assign known_next_gap = stage2_mark - known;
+  assign horizon_gap    = stage2_mark - horizon;
   assign known_update   = stage4_valid && !jumped;
   assign known_taken    = known_update && known_take;
   assign known_load     = commit_now || known_taken || (sync_eofm || sync_first) && !known_update;
@@ -1338,9 +1403,15 @@ module path_merge #(
       stage4_above        <= 1'b0;
       stage4_timed        <= 1'b0;
       stage4_first_time   <= 1'b0;
+      stage4_earlier      <= 1'b0;
+      after_stage4        <= 1'b0;
+      after_timed         <= 1'b0;
+      earlier_stage4      <= 1'b0;
+      earlier_timed       <= 1'b0;
       horizon             <= '0;
       stage4_stalled      <= 1'b0;
       reader_state        <= READ;
+      reader_acting       <= 1'b0;
       freeze              <= 1'b0;
       read_stale          <= 1'b0;
       field_ready_test    <= 1'b0;
@@ -1398,6 +1469,7 @@ module path_merge #(
       eofm_touched     <= 1'b0;
       ended_plus       <= ended + 1'b1;
       reader_next      <= reader + 1'b1;
+      reader_acting    <= reader_state == EVALUATE;
       jumped           <= jump;
       jumped_again     <= jumped;
       advanced         <= advance;
@@ -1447,9 +1519,16 @@ module path_merge #(
       stage4_timed   <= take_eofm || !jumped && go && (writer_idle || duplicate) && stage2.last;
       stage4_first_time <= time_first_anyway || time_by_stage4 && after_stage4 ||
                            !time_by_stage4 && after_timed;
+      stage4_earlier    <= !commit_now && (time_taken ? earlier_stage4 : earlier_timed);
+      after_stage4      <= frame_newer(stage1.frame, stage2.frame);
+      earlier_stage4    <= stage1.frame == stage2.frame && lead_stage2[23];
+      after_timed       <= time_taken ? frame_newer(stage1.frame, stage4.frame) :
+                                        frame_newer(stage1.frame, timed_frame);
+      earlier_timed     <= !commit_now && (time_taken ? stage1.frame == stage4.frame && lead_stage4[23] :
+                                                        timed_valid && stage1.frame == timed_frame && lead_timed[23]);
       stage4         <= stage2;
       stage4_stalled <= stall_seen;
-      horizon        <= stage2.eofm ? q : stage2_next;
+      horizon        <= stage2_mark;
 
       if (known_load)
         known <= known_value;
@@ -1471,9 +1550,8 @@ module path_merge #(
       end
 
       // Frame times, from the arrival of the first last datagram or EOFM of
-      // a frame. The frame test is taken in stage 3, with the time being
-      // taken in stage 4 forwarded and a switch clearing the last timed
-      // frame. A later copy that arrived earlier reports the frame again.
+      // a frame. A switch clears the last timed frame, and a later copy that
+      // arrived earlier reports the frame again.
       if (stage4_valid && stage4_timed) begin
         if (stage4_first_time || stage4_earlier) begin
           timed_valid      <= 1'b1;
@@ -1768,8 +1846,8 @@ module path_merge #(
       rule_declare   <= 1'b0;
       act_clear      <= 1'b0;
     end else begin
-      // eofm_touched and jumped of ACT, taken a cycle early
-      act_clear      <= !eofm_record && !jump;
+      // eofm_touched, jumped and token_free of ACT, taken a cycle early
+      act_clear      <= !eofm_record && !jump && (!token_valid || token_ready);
       rule_boundary  <= armed && boundary_test;
       rule_frame_end <= armed && !boundary_test && frame_end_test;
       rule_ready     <= armed && !boundary_test && !frame_end_test && field_ready_test;

@@ -13,7 +13,7 @@ PNR_JOBS ?= 4
 # FULL_STAGES and their model checks to MODEL_STAGES. A unit fragment in
 # rtl/NAME/unit.mk must also define the target NAME-test, which make test runs.
 # The CI stages start in the order of TEST_STAGES, the longest chains first.
-TEST_STAGES  := synth codec-test system-test top-bench capture-test lib-test platform-test mutation-test lint flow-test
+TEST_STAGES  := synth codec-test system-test top-bench capture-test ooc-floor lib-test platform-test mutation-test lint flow-test
 FULL_STAGES  := codec-full
 MODEL_STAGES := murphi
 

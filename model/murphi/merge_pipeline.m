@@ -9,9 +9,10 @@ const
   NEW_LEAD      : 1;   -- datagrams of a new stream sent before the merge switches to it
   LINK_LAG      : 1;   -- head never more than this past the oldest queued sequence
   RING_CYCLES   : 1;   -- shortest ring write, so the ring interlock hides no tag hazard
-  FORWARD_DEPTH : 2;   -- tag writes forwarded to the decide stage
+  FORWARD_DEPTH : 3;   -- tag writes forwarded to the decide stage
   STREAMS       : 3;   -- the first stream and two head restarts
   BOUNDARY_DEPTH : 2;  -- 4 in the design, two restarts need two entries
+  TOKEN_HOLD    : 1;   -- 1 lets the parser hold a token, 0 takes each on the next edge
 
   -- scenario switches, set per run by the make fragment
   HEAD_RESTART  : true;
@@ -85,8 +86,12 @@ var
   stage     : array [stage_t] of stage_entry_t;
   last_port : port_t;
   tag_ram   : array [slot_t] of tag_t;
-  write_1   : write_t;   -- tag write one edge ago
-  write_2   : write_t;   -- tag write two edges ago
+  tag_write : write_t;   -- accept or clear, reaches the tag RAM on the next edge
+  tag_clear : boolean;   -- tag_write is a clear, its seq a ghost
+  write_1   : write_t;   -- accept that reached the tag RAM on the last edge
+  write_2   : write_t;   -- accept that reached the tag RAM two edges ago
+  clear_pending : boolean;
+  clear_seq     : seq_t;   -- handed sequence, a ghost but for its slot
 
   -- RING WRITER
   busy        : boolean;
@@ -108,6 +113,7 @@ var
   K         : seq_t;
   link_next : array [port_t] of seq_t;
   held      : array [slot_t] of boolean;   -- ghost, handed and not yet released by the decoders
+  token     : boolean;   -- token register, not yet taken by the parser
 
   -- HEAD RESTART
   S              : stream_t;
@@ -266,23 +272,29 @@ begin
   link_next[p] := serial_max(link_next[p], h);
 end;
 
--- Tag RAM output with the writes it could not see: the one at its own read edge and the one after.
+function forwarded(t : tag_t; w : write_t; s : slot_t) : tag_t;
+var u : tag_t;
+begin
+  u := t;
+  if w.valid then
+    if w.slot = s then
+      u.valid := true;
+      u.seq := w.seq;
+    endif;
+  endif;
+  return u;
+end;
+
+-- Tag RAM output with the accepts it could not see: the one landing on its
+-- read edge, the one landing after it and the one in the write register. The
+-- newest wins. Clears are not forwarded.
 function effective_tag(e : stage_entry_t) : tag_t;
 var t : tag_t;
 begin
   t := e.tag;
-  if FORWARD_DEPTH >= 2 & write_2.valid then
-    if write_2.slot = e.ring % SLOTS then
-      t.valid := true;
-      t.seq := write_2.seq;
-    endif;
-  endif;
-  if FORWARD_DEPTH >= 1 & write_1.valid then
-    if write_1.slot = e.ring % SLOTS then
-      t.valid := true;
-      t.seq := write_1.seq;
-    endif;
-  endif;
+  if FORWARD_DEPTH >= 3 then t := forwarded(t, write_2, e.ring % SLOTS); endif;
+  if FORWARD_DEPTH >= 2 then t := forwarded(t, write_1, e.ring % SLOTS); endif;
+  if FORWARD_DEPTH >= 1 & !tag_clear then t := forwarded(t, tag_write, e.ring % SLOTS); endif;
   return t;
 end;
 
@@ -352,8 +364,9 @@ endruleset;
 
 -- CLOCK EDGE
 
--- Every register moves at once. Release and timer stand for what the decoders and the 200 us timer do this cycle.
-ruleset release : boolean; timer : boolean do
+-- Every register moves at once. Release and timer stand for what the decoders and the 200 us timer do this cycle,
+-- and hold for a parser that leaves the token where it is.
+ruleset release : boolean; timer : boolean; hold : 0..TOKEN_HOLD do
   rule "mem_clk edge"
     true
   ==>
@@ -363,8 +376,9 @@ ruleset release : boolean; timer : boolean do
   var d : dist_t;
   var s : slot_t;
   var write_0 : write_t;
-  var clear_valid : boolean;
-  var clear_slot : slot_t;
+  var hand : boolean;
+  var popped : boolean;
+  var token_was : boolean;
   var read_data : tag_t;
   var next_R : seq_t;
   var next_R_lap : lap_t;
@@ -377,8 +391,8 @@ ruleset release : boolean; timer : boolean do
   begin
     undefine write_0;
     write_0.valid := false;
-    clear_valid := false;
-    undefine clear_slot;
+    hand := false;
+    popped := false;
     next_R := R;
     next_R_lap := R_lap;
 
@@ -393,6 +407,7 @@ ruleset release : boolean; timer : boolean do
         endif;
       else
         pop(x.port);
+        popped := true;
       endif;
     elsif x.valid & x.ring != (x.seq + delta) % SEQ_MOD then
       -- a switch since the header was selected voids the tests, retry
@@ -404,6 +419,7 @@ ruleset release : boolean; timer : boolean do
       if d >= HALF | below_boundary(q) then
         -- late
         pop(x.port);
+        popped := true;
       elsif d >= SLOTS | dist(q, F) >= SLOTS then
         -- beyond the window or slot not released, retry
         note_horizon(x.port, next_seq(q), q);
@@ -411,6 +427,7 @@ ruleset release : boolean; timer : boolean do
         -- duplicate
         note_horizon(x.port, next_seq(q), next_seq(q));
         pop(x.port);
+        popped := true;
       elsif busy then
         -- ring writer busy, retry
         note_horizon(x.port, next_seq(q), q);
@@ -424,6 +441,7 @@ ruleset release : boolean; timer : boolean do
         endfor;
         note_horizon(x.port, next_seq(q), next_seq(q));
         pop(x.port);
+        popped := true;
         write_0.valid := true;
         write_0.slot := s;
         write_0.seq := q;
@@ -436,7 +454,10 @@ ruleset release : boolean; timer : boolean do
     endif;
 
     -- reader, the stream boundary first
-    if boundary_count > 0 & boundary[0].b = R then
+    token_was := token;
+    if clear_pending | token then
+      -- held by its last clear or token
+    elsif boundary_count > 0 & boundary[0].b = R then
       -- stream_end token to the parser here
       for u : slot_t do
         if ready[u] then
@@ -453,6 +474,7 @@ ruleset release : boolean; timer : boolean do
       endfor;
       boundary_count := boundary_count - 1;
       undefine boundary[boundary_count];
+      token := true;
     elsif ready[R % SLOTS] then
       assert ring_seq[R % SLOTS] = R & ring_lap[R % SLOTS] = R_lap & ring_stream[R % SLOTS] = R_stream
         "stale or foreign data handed";
@@ -461,15 +483,19 @@ ruleset release : boolean; timer : boolean do
       undefine ring_seq[R % SLOTS];
       undefine ring_lap[R % SLOTS];
       undefine ring_stream[R % SLOTS];
-      clear_valid := true;
-      clear_slot := R % SLOTS;
+      hand := true;
+      token := true;
       if R = SEQ_MOD - 1 then next_R_lap := 1 - R_lap; endif;
       next_R := next_seq(R);
     elsif loss_allowed(timer) then
       assert lossless = NO_LOSSLESS "datagram lost with a lossless link";
+      token := true;
       if R = SEQ_MOD - 1 then next_R_lap := 1 - R_lap; endif;
       next_R := next_seq(R);
     endif;
+
+    -- parser
+    if hold = 0 & token_was then token := false; endif;
 
     -- ring writer
     ring_done := false;
@@ -495,19 +521,48 @@ ruleset release : boolean; timer : boolean do
     if stage[1].valid then
       read_data := tag_ram[stage[1].ring % SLOTS];
     endif;
-    if write_0.valid & clear_valid then
-      assert write_0.slot != clear_slot "tag write collision";
-    endif;
-    if write_0.valid then
-      tag_ram[write_0.slot].valid := true;
-      tag_ram[write_0.slot].seq := write_0.seq;
-    endif;
-    if clear_valid then
-      tag_ram[clear_slot].valid := false;
-      undefine tag_ram[clear_slot].seq;
-    endif;
     write_2 := write_1;
-    write_1 := write_0;
+    undefine write_1;
+    write_1.valid := false;
+    if tag_write.valid & tag_clear then
+      s := tag_write.slot;
+      if tag_ram[s].valid then
+        assert tag_ram[s].seq = tag_write.seq "clear of another sequence's tag";
+      endif;
+      tag_ram[s].valid := false;
+      undefine tag_ram[s].seq;
+    elsif tag_write.valid then
+      tag_ram[tag_write.slot].valid := true;
+      tag_ram[tag_write.slot].seq := tag_write.seq;
+      write_1 := tag_write;
+    endif;
+
+    -- Tag write register. The accept owns it, and a clear goes only on an
+    -- edge without a header deciding, because the RAM address never waits
+    -- for the decision. An accept into the slot of a pending clear drops it.
+    undefine tag_write;
+    tag_write.valid := false;
+    tag_clear := false;
+    if write_0.valid then
+      tag_write := write_0;
+      if clear_pending then
+        if clear_seq % SLOTS = write_0.slot then
+          clear_pending := false;
+          undefine clear_seq;
+        endif;
+      endif;
+    elsif clear_pending & !x.valid then
+      tag_write.valid := true;
+      tag_write.slot := clear_seq % SLOTS;
+      tag_write.seq := clear_seq;
+      tag_clear := true;
+      clear_pending := false;
+      undefine clear_seq;
+    endif;
+    if hand then
+      clear_pending := true;
+      clear_seq := R;
+    endif;
 
     -- pipeline advance
     stage[3] := stage[2];
@@ -516,11 +571,12 @@ ruleset release : boolean; timer : boolean do
       stage[2].tag := read_data;
     endif;
 
-    -- arbitrate, alternating when both ports have a head
+    -- Arbitrate, alternating when both ports have a head. A port popped on
+    -- this edge waits an edge more, until the pop has reached its FIFO.
     grant_valid := false;
     undefine grant;
     for p : port_t do
-      if queue[p].count > 0 & !in_flight(p) then
+      if queue[p].count > 0 & !in_flight(p) & !(popped & x.port = p) then
         if !grant_valid | p != last_port then
           grant_valid := true;
           grant := p;
@@ -606,10 +662,16 @@ ruleset l : lossless_t do
       undefine ring_lap[s];
       undefine ring_stream[s];
     endfor;
+    undefine tag_write;
+    tag_write.valid := false;
+    tag_clear := false;
     undefine write_1;
     write_1.valid := false;
     undefine write_2;
     write_2.valid := false;
+    clear_pending := false;
+    undefine clear_seq;
+    token := false;
 
     busy := false;
     undefine busy_seq;

@@ -26,9 +26,9 @@ pipeline_model := merge_pipeline
 pipeline_edit  := s/^  HEAD_RESTART  : true;/  HEAD_RESTART  : false;/
 pipeline_check := HEAD_RESTART  : false;
 
-# One datagram per FIFO and no liveness proof, because either runs past the limit with two restarts.
+# One datagram per FIFO, no liveness proof and no parser hold, because each runs past the limit with two restarts.
 pipeline_restart_model := merge_pipeline
-pipeline_restart_edit  := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/^  PROGRESS      : true;/  PROGRESS      : false;/
+pipeline_restart_edit  := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/^  PROGRESS      : true;/  PROGRESS      : false;/;s/^  TOKEN_HOLD    : 1;/  TOKEN_HOLD    : 0;/
 pipeline_restart_check := QUEUE_DEPTH   : 1;
 
 # The stalled head counts its own link as past it, which erases a datagram the lossless link holds.
@@ -55,21 +55,21 @@ messages_one_boundary_edit   := s/^  PORT_RESET   : true;/  PORT_RESET   : false
 messages_one_boundary_check  := invariant "at most one boundary queued"
 messages_one_boundary_expect := at most one boundary queued
 
-# Without the second forwarding register a copy whose tag read met the first copy's write is written again.
+# With only the write register forwarded, a copy whose tag read met the first copy's write is written again.
 pipeline_forward_one_model  := merge_pipeline
-pipeline_forward_one_edit   := s/^  FORWARD_DEPTH : 2;/  FORWARD_DEPTH : 1;/;s/^  HEAD_RESTART  : true;/  HEAD_RESTART  : false;/
+pipeline_forward_one_edit   := s/^  FORWARD_DEPTH : 3;/  FORWARD_DEPTH : 1;/;s/^  HEAD_RESTART  : true;/  HEAD_RESTART  : false;/
 pipeline_forward_one_check  := FORWARD_DEPTH : 1;
 pipeline_forward_one_expect := write into a slot the reader has not passed
 
 # The release test made with the transport sequence, which differs from the ring sequence after a restart.
 pipeline_release_transport_model  := merge_pipeline
-pipeline_release_transport_edit   := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/^  PROGRESS      : true;/  PROGRESS      : false;/;s/elsif d >= SLOTS | dist(q, F) >= SLOTS then/elsif d >= SLOTS | dist(x.seq, F) >= SLOTS then/
+pipeline_release_transport_edit   := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/^  PROGRESS      : true;/  PROGRESS      : false;/;s/^  TOKEN_HOLD    : 1;/  TOKEN_HOLD    : 0;/;s/elsif d >= SLOTS | dist(q, F) >= SLOTS then/elsif d >= SLOTS | dist(x.seq, F) >= SLOTS then/
 pipeline_release_transport_check  := dist(x.seq, F) >= SLOTS then
 pipeline_release_transport_expect := write into a slot the decoders still hold
 
 # The same for the pipeline model.
 pipeline_one_boundary_model  := merge_pipeline
-pipeline_one_boundary_edit   := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/^  PROGRESS      : true;/  PROGRESS      : false;/;$$a invariant "at most one boundary queued" boundary_count < 2;
+pipeline_one_boundary_edit   := s/^  QUEUE_DEPTH   : 2;/  QUEUE_DEPTH   : 1;/;s/^  PROGRESS      : true;/  PROGRESS      : false;/;s/^  TOKEN_HOLD    : 1;/  TOKEN_HOLD    : 0;/;$$a invariant "at most one boundary queued" boundary_count < 2;
 pipeline_one_boundary_check  := invariant "at most one boundary queued"
 pipeline_one_boundary_expect := at most one boundary queued
 

@@ -6,7 +6,7 @@ MURPHI_THREADS ?= 2
 # Each case is a model, its edits and the verdict expected from the verifier.
 MURPHI_PASS := messages_restart messages_reset messages_reset_deep pipeline pipeline_restart
 MURPHI_FAIL := messages_stalled_past messages_data_before_boundary messages_base_off_by_one messages_one_boundary \
-               pipeline_forward_one pipeline_release_transport pipeline_one_boundary
+               pipeline_forward_one pipeline_forward_two pipeline_release_transport pipeline_one_boundary
 
 # Two restarts with the head at most two frames ahead of E, because three runs past the limit.
 messages_restart_model := merge_messages
@@ -60,6 +60,12 @@ pipeline_forward_one_model  := merge_pipeline
 pipeline_forward_one_edit   := s/^  FORWARD_DEPTH : 3;/  FORWARD_DEPTH : 1;/;s/^  HEAD_RESTART  : true;/  HEAD_RESTART  : false;/
 pipeline_forward_one_check  := FORWARD_DEPTH : 1;
 pipeline_forward_one_expect := write into a slot the reader has not passed
+
+# Without the oldest forward a copy deciding three edges after the first copy's accept misses its tag.
+pipeline_forward_two_model  := merge_pipeline
+pipeline_forward_two_edit   := s/^  FORWARD_DEPTH : 3;/  FORWARD_DEPTH : 2;/;s/^  HEAD_RESTART  : true;/  HEAD_RESTART  : false;/
+pipeline_forward_two_check  := FORWARD_DEPTH : 2;
+pipeline_forward_two_expect := write into a slot the reader has not passed
 
 # The release test made with the transport sequence, which differs from the ring sequence after a restart.
 pipeline_release_transport_model  := merge_pipeline

@@ -972,27 +972,36 @@ Stage Work
 0     arbitrate between the two FIFO heads, alternating when both are ready
 1     tag RAM read address registered
 2     tag RAM output register
-3     decide with the current R, F and ring writer, write the tag, pop the FIFO
+3     decide with the current R, F and ring writer, load the tag write register, pop the FIFO
+4     the tag write reaches the tag RAM
 ===== ====================================================================
 
-A port has at most one header in the pipeline, and it is not selected again in
-the cycle its header decides. A stall in stage 3 squashes the entry, and the
-header is selected again later. The pipeline itself never freezes.
+A port has at most one header in the pipeline. It is not selected in the cycle
+its header decides, and after a pop not in the next cycle either, because the
+pop reaches the port reader a cycle after the decision. A stall in stage 3
+squashes the entry, and the header is selected again later. The pipeline
+itself never freezes.
 
-A read that meets a write on the same edge returns the old data, and the write
-of the following edge is missed as well. Stage 3 therefore forwards the tag
-writes of the previous two edges, the newer taking priority, when their slot
-matches. The reader's clears of the valid bit are not forwarded. A missed clear
-is harmless, because the stale tag holds a sequence one lap lower than any q the
-window admits.
+The tag write, an accept or a reader's clear, is registered and reaches the RAM
+on the edge after the decision. A read that meets a write on the same edge
+returns the old data, and the writes of the two edges after it come too late,
+so a read misses the accepts of the three decisions before its own. Stage 3
+therefore forwards those three accepts, the newest taking priority, when their
+slot matches. The reader's clears of the valid bit are not forwarded. A missed
+clear is harmless, because the stale tag holds a sequence one lap lower than
+any q the window admits.
+
+An accept owns the tag write register. The reader's clear waits for a cycle
+without a header in stage 3, because the tag address does not wait for the
+decision, and it is dropped when an accept takes its slot first. The reader
+does not act while its clear is pending.
 
 An accept needs the ring writer idle. We model the ring write as one cycle, not
 362, so that the writer interlock does not hide a tag hazard. The forwarding must
 stay even though the real ring write is longer.
 
 The reader's loss rule compares R with the sequence in each of stages 1 to 3 and
-with the ring writer's sequence. The reader's clear and an accept never hit the
-same slot on one edge. The model asserts this.
+with the ring writer's sequence.
 
 Release sequence
 ~~~~~~~~~~~~~~~~
@@ -1176,21 +1185,16 @@ safe side of the rules:
   again. The offsets lag ``delta`` by two edges, which the longer void covers.
 - Horizons, the recorded EOFM and the frame times are updated in stage 4.
   They only ever let the reader give up on a sequence, so a late update can
-  only delay a loss. The pop reaches the port reader one cycle after the
-  decision, and the port is not selected again before it.
+  only delay a loss.
 
 The duplicate test compares the valid bit and tag bits 12 to 10 with q', not
 the whole sequence. A valid tag in the slot of an in-window q is either q or
 R - 1 with its clear still pending, and R - 1 + 1,024 = q differs in bit 10.
 The development testbench checks the full compare on every duplicate.
 
-The tag write, an accept or a reader's clear, is registered and reaches the
-RAM an edge after the decision, so that the tag compare does not drive the
-RAM's write enable. A read therefore misses the writes of the three decisions
-before its own, and a third forwarding flag, taken against the write
-register, joins the two of the modelled pipeline. A clear that lands an edge
-later is still harmless for the reason given with the model. Note that here
-the ring writer stays busy for at least 362 cycles after an accept, so a
+The tag write register keeps the tag compare off the RAM's write enable, and
+stage 1 compares the oldest of the three forwarded accepts there. Note that
+here the ring writer stays busy for at least 362 cycles after an accept, so a
 second accept within three cycles cannot occur and the forwarding never
 changes a decision. A copy without it passes the testbench for that reason.
 
@@ -4653,8 +4657,11 @@ reader passes each boundary as its own action before any other. It checks:
   merge can drain both FIFOs and catch R up with K.
 
 The pipeline model (``merge_pipeline.m``) contains the head, two lossy FIFOs, the
-arbiter, stages 1 to 3, the tag RAM with the read timing above, the forwarding
-registers, a ring writer, the ready flops, the reader with the loss rule, and F.
+arbiter, stages 1 to 3, the tag RAM with its write register and the read timing
+above, the three forwarded accepts, the pending clear, a ring writer, the ready
+flops, the reader with the loss rule and its token register, and F. The reader
+acts only while the token register is empty, and the parser may leave a token
+there for any number of edges.
 The head may restart twice, at sequence 0 or just below the wrap. The merge
 sets ``pending`` at the first newer stream, stalls a second one behind it,
 commits when each FIFO head is of a newer stream or the FIFO is empty and the
@@ -4665,8 +4672,9 @@ retried. F and the release test count in ring numbers with no drain rule. A
 ghost flag per slot marks data handed and not yet passed by F, and ghosts of
 stream and lap go with the ring data. The model checks the same ownership,
 data, lossless and progress properties, plus one copy of a sequence in the
-ring, no tag write collision, no write into a slot whose flag is set, and no
-old-stream data or ring write left when the reader passes a boundary.
+ring, no clear of another sequence's tag, no write into a slot whose flag is
+set, and no old-stream data or ring write left when the reader passes a
+boundary.
 
 Model sizes
 ^^^^^^^^^^^
@@ -4734,6 +4742,17 @@ What the models leave out
   explored 6.0 million states in 162 s on one thread, and its liveness proof
   then had 5.9 million constraints left at 300 s). The pipeline case without
   a restart keeps two and the liveness check.
+* The parser may hold a token for any number of edges in the pipeline case
+  without a restart. The restart case takes every token on the next edge,
+  because with the hold it ran past the limit (15.1 million states explored at
+  300 s on two threads, in the record of the model check of the registered tag
+  write). With one datagram per FIFO that case never brings a
+  second copy three decisions behind the first, and a copy without the oldest
+  forwarded accept passes it, so that forward is checked only in the case
+  without a restart.
+* The reader acts on one edge from the state of that edge. The five cycles of
+  the reader as built, and the freeze of stage 0 that keeps its tests true
+  until it acts, are not modelled.
 * Neither model has the absence rule for an older stream (DR-21). It is
   covered by the merge unit bench (``lower_stream``) and the top-level
   scenario ``dr21_lower_stream``.
@@ -4757,14 +4776,16 @@ What the models leave out
 Results
 ^^^^^^^
 
-Every case passes and every broken copy is caught, in 8 min 20 s for the whole
-target including generation and compilation. The largest case is
-``messages_restart`` with 11.7 million states in 213 s on two threads, and
-``pipeline_restart`` takes 6.0 million states in 75 s. Two copies that forbid
-a second queued boundary fail, which shows that both models reach two restarts
-within one drain (record of the model check of the ring numbering,
-``runs/2026-12-22-murphi-ring-numbering.rst``, models of commit 6b09240). No
-counterexample of the rules was found at these sizes.
+Every case passes and every broken copy is caught, in 12 min 11 s for the
+whole target including generation and compilation. The largest case is
+``pipeline_restart`` with 16.5 million states in 222 s on two threads, and
+``messages_restart`` takes 11.7 million states in 195 s. The copy
+``pipeline_forward_two``, which forwards only the two newest accepts, fails,
+which shows that the pipeline case reaches a second copy deciding three edges
+after the first copy's accept. Two copies that forbid a second queued boundary
+fail, which shows that both models reach two restarts within one drain
+(record of the model check of the registered tag write, models of commit
+fa060c9). No counterexample of the rules was found at these sizes.
 
 
 Counterexamples and testbench cases
@@ -4828,11 +4849,13 @@ C5. Tag read meets the other copy's write
   Both ports received datagram 2. Link B's copy decided and wrote the tag on the
   same edge that link A's copy registered its tag read, so A's copy read the old
   tag, and with only one forwarding register it was accepted a second time.
-  Fix: two forwarding registers.
+  Fix: stage 3 forwards every accept that the tag read cannot see, three of
+  them with the registered tag write.
   Testbench: deliver the same datagram to both ports so that B's header wins
   arbitration one cycle ahead of A's, with the ring writer idle, and repeat with
   a gap of two and three cycles. The SRAM B write burst for the datagram must
-  occur exactly once. The broken copy ``pipeline_forward_one`` must stay caught.
+  occur exactly once. The broken copies ``pipeline_forward_one`` and
+  ``pipeline_forward_two`` must stay caught.
 
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ reading of the plan and the requirements. Rows DR-18 and DR-24 to DR-28 record
 later changes to the architecture, and rows DR-19 to DR-23 come from the review
 of those changes, which worked cases through the changed rules and the RTL.
 Row DR-29 is a fault seen at the pins of the whole receiver after those
-changes. The status of each test and run is in the README
+changes, and row DR-30 one seen on its routed layout. The status of each test and run is in the README
 and in the run records.
 
 .. list-table::
@@ -336,3 +336,18 @@ and in the run records.
      - ``restart_twice_skewed``, ``restart_during_decode``, Murphi models
        with two restarts in one drain (``messages_restart``,
        ``pipeline_restart``)
+   * - DR-30
+     - The read capture registers sit beside their pads, but nextpnr has no
+       delay constraint for a route that starts at an input pad, so at 98.6%
+       fill the router bends these routes round congestion. On every seed of
+       the layout of bf5e0ef one or two of the 72 data bits reached their
+       register up to 2.173 ns after the pad against the 2.06 ns the read
+       budget allows, and the 72 routes spread 0.95 ns, more than any phase
+       of ``sram_rd_clk`` can catch.
+     - high
+     - Each capture register is fixed before placement to the flip-flop whose
+       fastest route comes nearest the middle of the window, and that route
+       is bound with locked strength before routing. The routes no longer
+       depend on the rest of the design or on the seed.
+     - ``make capture-test`` in CI, the routed check of ``flow/pnr.sh`` on
+       every seed (``flow/capture_check.py`` fails an unlocked route)

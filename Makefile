@@ -43,7 +43,7 @@ include tools/mutation.mk
 TEST_AFTER := system-test:codec-test parser-test:codec-test t1-test:codec-test unitbench-test:codec-test \
               top-bench:system-test pins:synth pack:synth mutation-test:lib-test,platform-test
 
-.PHONY: test full model lint flow-test capture-test lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
+.PHONY: test full model lint flow-test capture-test capture-scripts-test lib-test platform-test top-bench top-bench-full synth flow-check pins pnr pack \
         synth-diag pnr-diag \
         pnr-seeds ooc ooc-floor path-report
 
@@ -94,6 +94,14 @@ capture-test:
 	  tb/capture/capture_top.sv rtl/platform/sram_io.sv rtl/lib/ecp5_cells.sv constraints/receiver.lpf \
 	  constraints/capture_place.py constraints/capture_route.py constraints/capture_routes.py \
 	  flow/capture_check.py flow/net_delays.py flow/pnr.sh
+
+# The capture scripts against what the specification states of them, on
+# variants of the pin sets (about 8 minutes, three nextpnr runs at a time).
+capture-scripts-test:
+	flow/stamp.sh capture-scripts-test "python3 flow/capture_scripts_test.py $(BUILD)/capture-scripts-test" \
+	  flow/capture_scripts_test.py tb/capture/*.sv tb/capture/*.py rtl/platform/sram_io.sv rtl/lib/ecp5_cells.sv \
+	  constraints/receiver.lpf constraints/capture_place.py constraints/capture_route.py \
+	  constraints/capture_routes.py flow/capture_check.py flow/net_delays.py flow/pnr.sh
 
 flow-test:
 	python3 flow/timing_report_test.py

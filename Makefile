@@ -96,7 +96,7 @@ capture-test:
 	  flow/capture_check.py flow/net_delays.py flow/pnr.sh
 
 # The capture scripts against what the specification states of them, on
-# variants of the pin sets (about 8 minutes, three nextpnr runs at a time).
+# variants of the pin sets (about 9 minutes, three nextpnr runs at a time).
 capture-scripts-test:
 	flow/stamp.sh capture-scripts-test "python3 flow/capture_scripts_test.py $(BUILD)/capture-scripts-test" \
 	  flow/capture_scripts_test.py tb/capture/*.sv tb/capture/*.py rtl/platform/sram_io.sv rtl/lib/ecp5_cells.sv \

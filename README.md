@@ -19,6 +19,7 @@ units and their rules in `doc/spec.rst`, the review findings and their tests in
                      # and the four-decoder diagnostic place and route
     make model       # Murphi models of the path merge (needs the rumur package)
     make lint | synth | pins | pnr SEED=n | ooc UNIT=name FREQ=MHz [OOC_SEED=n] | ooc-floor
+    make capture-scripts-test   # the read capture scripts against the SRAM budget, about 9 minutes
 
 `.ci/run` installs the Debian packages it uses (make, g++, python3, libopenjp2-tools) and runs
 `make test` with an empty HOME. yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5 and
@@ -119,6 +120,13 @@ Open (known issues):
   Capture in the I/O cell is refused by nextpnr on a second clock of the pin, 72 region
   constraints did not legalise at 98.6% fill, and the first flip-flop of each slice alone (commit
   `6be2836`, restored afterwards) gave 1 to 5 late bits a seed (`runs/2026-12-22-pnr-bf5e0ef.rst`).
+- Read capture scripts. `make capture-scripts-test`, run on the scripts of `2ac281b`, fails 4 of
+  its 11 cases. 59 of the 72 capture nets are routed 0.006 to 0.016 ns above the delay that
+  `capture_route.py` prints, because the search leaves out the delay that nextpnr adds to a pip once
+  its source wire is bound. `capture_place.py` does not skip flip-flops that are already bound, so
+  with flip-flops bound near a group of pads nextpnr aborts in the placer instead of the script
+  stopping with its error. With bound flip-flops skipped, two capture registers on one enable net
+  of opposite polarity are fixed into one slice, because the control sets are compared by net name.
 - Decoder regions (`constraints/floorplan.py`) could not be legalised at 96% fill, so the flow runs
   without unit regions (`runs/2026-12-21-pnr-b2475f1.rst`).
 - Out of context `path_merge` reaches 193.4 MHz on the default seed and 179.4 to 184.5 on seeds 1

@@ -25,4 +25,13 @@ for pad, cell, port, control in capture_cells(ctx):
     for pip in pips:
         ctx.bindPip(pip, net, STRENGTH_LOCKED)
     used.update(wires)
-    print(f"capture_route: {pad.name} -> {cell.bel} {delay[sink]:.3f} ns, {len(pips)} pips")
+
+    # A bound pip adds the fanout delay of its source wire, so the delay is
+    # read back from the bound route.
+    routed = None
+    for user in net.users:
+        if user.cell.name == cell.name and str(user.port) == port:
+            routed = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+    if routed is None:
+        raise RuntimeError(f"capture_route: {cell.name} is not a sink of {net.name}")
+    print(f"capture_route: {pad.name} -> {cell.bel} {routed:.3f} ns, {len(pips)} pips, searched {delay[sink]:.3f} ns")

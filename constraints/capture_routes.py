@@ -25,6 +25,9 @@ INPUT_BUFFER = input_buffer(json.load(open(os.environ["CAPTURE_TIMING"])), "LVCM
 ROUTE_TARGET = (WINDOW[0] + WINDOW[1] - INPUT_BUFFER[0] - INPUT_BUFFER[1]) / 2
 SEARCH_LIMIT = 1.0
 
+# Settings that go with the clock, set-reset and enable nets of a slice
+SLICE_SETTINGS = ("CLKMUX", "LSRMUX", "CEMUX", "SRMODE", "GSR")
+
 # Bel pins are ends of a route, and the global clock wires are left to the
 # clock router, which runs after these routes are bound.
 LEAF = re.compile(r"_(SLICE|EBR|CIBTEST|IOLOGIC|PIO|DCU|PLL|DCC|DQS|ALU\d*|MULT\d*|PRADD\d*)$")
@@ -44,12 +47,17 @@ def capture_cells(ctx):
             pad = net.driver.cell
             if pad.type != "TRELLIS_IO" or not PADS.search(pad.name):
                 continue
-            control = tuple(net_name(cell, pin) for pin in ("CLK", "LSR", "CE"))
-            found.append((pad, cell, port, control))
+            found.append((pad, cell, port, control_of(cell)))
     if len(found) != BUS_BITS:
         raise RuntimeError(f"capture: {len(found)} capture registers found beside SRAM pads, "
                            f"expected {BUS_BITS}")
     return sorted(found, key=lambda item: item[0].name)
+
+
+def control_of(cell):
+    """Clock, set-reset and enable nets and the slice settings that go with them."""
+    nets = tuple(net_name(cell, pin) for pin in ("CLK", "LSR", "CE"))
+    return nets + tuple(str(cell.params[name]) if name in cell.params else None for name in SLICE_SETTINGS)
 
 
 def net_name(cell, port):

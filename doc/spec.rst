@@ -987,7 +987,11 @@ on the edge after the decision. A read that meets a write on the same edge
 returns the old data, and the writes of the two edges after it come too late,
 so a read misses the accepts of the three decisions before its own. Stage 3
 therefore forwards those three accepts, the newest taking priority, when their
-slot matches. The reader's clears of the valid bit are not forwarded. A missed
+slot matches. The RTL compares the head with the full sequence of each of the
+three instead, which decides the same, because two accepts to one slot within
+three decisions carry one sequence: a second lap of the slot needs R past the
+first accept, and R cannot pass it before its ring write ends, at least 362
+cycles later. The reader's clears of the valid bit are not forwarded. A missed
 clear is harmless, because the stale tag holds a sequence one lap lower than
 any q the window admits.
 
@@ -3001,11 +3005,14 @@ would otherwise lengthen these routes round congestion. Before placement ``const
 searches the routing graph from each pad for the fastest route to every free flip-flop within 1.0 ns and
 fixes the register to the flip-flop whose route comes nearest the middle of the route window (0.744 ns).
 Before routing ``constraints/capture_route.py`` binds that same route and locks it, so the router leaves it.
-Both take the pads in the same order and never reuse a wire of an earlier capture route. The two flip-flops
-of a slice take two capture registers only when they share clock, set-reset and enable. The routes depend
+Both take the pads in the same order and never reuse a wire of an earlier capture route. nextpnr-ecp5 takes
+one clock and one set-reset net for all flip-flops of a logic tile, so a tile takes capture registers only
+with equal clock, set-reset and enable nets and settings, and a tile that already holds a placed or fixed
+cell is not used. The routes depend
 only on the pads and on the free flip-flops, not on the rest of the design, so every seed gets the same
-routes. They are 0.736 to 0.752 ns, and p is 1.56 to 1.64 ns over the 72 bits, which leaves 0.43 ns at
-each end of the window.
+routes. They are 0.736 to 0.762 ns as routed (the search leaves out the fanout delay that nextpnr adds to
+a bound pip, up to 0.016 ns), and p is 1.56 to 1.64 ns over the 72 bits, which leaves 0.42 ns at each end
+of the window.
 
 ``flow/capture_check.py`` runs in ``flow/pnr.sh`` and fails a routed design in which any of the 72 bits has
 p outside 1.13 to 2.06 ns or a route wire that the router was free to move. It takes the input buffer of the
@@ -3863,12 +3870,12 @@ the records of the platform timing runs and of the out-of-context runs.
 Resources
 ---------
 
-The design fits the device. The place and route of commit bf5e0ef packs to
-82,495 of the 83,640 logic cells (98.6%) with 126 of the 208 DP16KD (record of
-the place and route of commit bf5e0ef, ``runs/2026-12-22-pnr-bf5e0ef.rst``).
+The design fits the device. The place and route of commit 2ac281b packs to
+83,053 of the 83,640 logic cells (99.3%) with 126 of the 208 DP16KD (record of
+the place and route of commit 2ac281b, ``runs/2026-12-23-pnr-2ac281b.rst``).
 Logic use is reported and not judged, because the requirements limit block
 RAM to under 74% of the device and give logic only as estimates. At this fill
-a seed takes 42 to 60 minutes to place and route.
+a seed takes 41 to 52 minutes to place and route.
 
 The block RAM count is derived as follows. Each decoder takes six DP16KD, so
 the sixteen take 96, and the rest of the design takes 30: the request FIFOs
@@ -3876,12 +3883,11 @@ of the SRAM A bridges are in LUT RAM, and the arrival queues of the two port
 readers take two DP16KD each. The 126 are 61% of the device, inside the limit
 of 153 (74% of 208 is 153.9).
 
-On that run ``dec_clk`` reached 78.2 to 101.0 MHz against 93.75 MHz (met on
-seeds 1 and 4) and ``mem_clk`` 111.2 to 135.9 MHz against 150 MHz on the four
-seeds. ``rgmii_a_rxc`` missed 125 MHz on every seed (97.0 to 104.1 MHz),
+On that run ``dec_clk`` reached 81.3 to 91.0 MHz against 93.75 MHz and
+``mem_clk`` 120.3 to 128.9 MHz against 150 MHz on the four seeds.
+``rgmii_a_rxc`` met 125 MHz on seed 1 only (113.3 to 133.2 MHz),
 ``rgmii_b_rxc``, ``tx_clk`` and ``pix_clk`` were met on every seed, no seed
-had a hold violation, and the read capture check found one or two of the 72
-bits late on every seed. The earlier runs are in their records, listed in
+had a hold violation, and the read capture check passed on every seed. The earlier runs are in their records, listed in
 the record of the specification history
 (``runs/2026-12-21-specification-history.rst``), and the share of each unit
 is in the record of the full-design fit runs.

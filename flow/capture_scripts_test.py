@@ -15,7 +15,7 @@ MIDDLE = 0.744
 LOCKED = "5"  # STRENGTH_LOCKED of nextpnr in the ROUTING attribute
 JOBS = 3
 PADS = re.compile(r"u_sram_[ab]\.u_io\.g_dq\[\d+\]\.u_pad$")
-REPORT = re.compile(r"capture_route: (\S+) -> (\S+) ([0-9.]+) ns, (\d+) pips$")
+REPORT = re.compile(r"capture_route: (\S+) -> (\S+) ([0-9.]+) ns, (\d+) pips, searched ([0-9.]+) ns$")
 
 # DESIGNS
 # Name, top, sources and top parameters. The variants keep the hierarchy
@@ -236,18 +236,19 @@ def routed_delays(layout):
     return faults
 
 
-def shared_slices(layout, exercised):
+def shared_tiles(layout, exercised):
+    # nextpnr-ecp5 takes one clock and one set-reset net, with their
+    # settings, for all flip-flops of a logic tile.
     if not layout.routed():
         return [f"{layout.name}: {layout.why_not()}"]
-    slices = {}
+    tiles = {}
     for pad, (register,) in layout.captures.items():
-        slices.setdefault(register["bel"].rsplit(".", 1)[0], []).append((pad, register["control"]))
-    pairs = [members for members in slices.values() if len(members) == 2]
-    faults = [f"{layout.name} {name}: {members[0][0]} {members[0][1]} with {members[1][0]} {members[1][1]}"
-              for name, members in sorted(slices.items())
-              if len(members) == 2 and members[0][1] != members[1][1]]
-    if exercised and not pairs:
-        faults.append(f"{layout.name}: no slice holds two capture registers, so the rule was not exercised")
+        tiles.setdefault(register["bel"].rsplit("/", 1)[0], []).append((pad, register["control"]))
+    faults = [f"{layout.name} {name}: {members[0][0]} {members[0][1]} with {pad} {control}"
+              for name, members in sorted(tiles.items())
+              for pad, control in members[1:] if control != members[0][1]]
+    if exercised and not any(len(members) > 1 for members in tiles.values()):
+        faults.append(f"{layout.name}: no tile holds two capture registers, so the rule was not exercised")
     return faults
 
 
@@ -328,12 +329,12 @@ def main():
          sum((locked(layouts[name]) for name in ("seed1", "seed2", "other", "mixed")), [])),
         ("delay", "the routed delay of every capture net is the reported delay",
          sum((routed_delays(layouts[name]) for name in ("seed1", "seed2", "other", "mixed")), [])),
-        ("mixed", "no slice holds two capture registers of different control sets",
-         shared_slices(layouts["mixed"], exercised=False)),
-        ("pair", "with one free slice, two registers of one set share it",
-         shared_slices(layouts["pair"], exercised=True)),
-        ("conflict", "with one free slice, registers of three sets do not share it",
-         shared_slices(layouts["conflict"], exercised=False)),
+        ("mixed", "no tile holds capture registers of different control sets",
+         shared_tiles(layouts["mixed"], exercised=True)),
+        ("pair", "with the nearest tiles taken by other logic, two registers of one set still place and route",
+         shared_tiles(layouts["pair"], exercised=False)),
+        ("conflict", "with the nearest tiles taken by other logic, registers of three sets place and route apart",
+         shared_tiles(layouts["conflict"], exercised=False)),
         ("short", "70 capture registers stop nextpnr",
          stopped(layouts["short"], r"\b70 capture registers")),
         ("twin", "74 capture registers stop nextpnr",

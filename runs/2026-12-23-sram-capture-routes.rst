@@ -70,7 +70,7 @@ the test build's figures:
      - 1.42, 1.71, 1.92, 1.57
 
 The registers now sit two to seven tiles in from their pads, which leaves
-0.43 ns of the window at each end. The clocks of the whole design, against
+0.43 ns of the window at the lower end and 0.42 ns at the upper end. The clocks of the whole design, against
 the same netlist on the layout of bf5e0ef:
 
 .. list-table::

@@ -12,9 +12,9 @@ module = next(iter(routed["modules"].values()))
 # The pre-route script prints its pads in the order both scripts take them.
 order = []
 for line in open(os.environ["CAPTURE_NEAREST_ORDER"]):
-    match = re.match(r"capture_route: (\S+) -> (\S+) ([0-9.]+) ns, (\d+) pips", line)
+    match = re.match(r"capture_route: (\S+) -> (\S+) ([0-9.]+) ns, (\d+) pips, searched ([0-9.]+) ns$", line.rstrip("\n"))
     if match:
-        order.append((match[1], match[2], float(match[3])))
+        order.append((match[1], match[2], float(match[5])))
 
 routes = {}
 for net in module["netnames"].values():

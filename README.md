@@ -28,34 +28,42 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 
 ## State
 
-Release 1.0 is not reached: no seed meets every clock, the SRAM read capture check fails one or two
-of 72 bits on every seed, three top-level scenarios are listed misses, and the gate-level smoke test
-has not finished. Each figure below names its run in `runs/` and the commit it comes from. The place
-and route figures are of commit `bf5e0ef` (netlist of `5c2dfdf`); later commits change tests,
-documents and run records, the capture placement script, which was tried in another form and
-restored to that of `bf5e0ef`, and the timing of `path_merge` (commit `ed66f90`), whose whole-design
-place and route has not been run. The last local clean-clone CI run (`.ci/run` with an empty HOME,
-`env -i`) checked commit `376832a`, before the `path_merge` timing changes: 19 stages passed, 0
-failed, in 11.8 minutes of wall time.
+Release 1.0 is not reached: no seed meets every clock, three top-level scenarios are listed misses,
+and the gate-level smoke test has not finished. Each figure below names its run in `runs/` and the
+commit it comes from. The place and route figures are of commit `2ac281b`, run from a clean clone
+(`runs/2026-12-23-pnr-2ac281b.rst`); later commits change tests, documents, run records, the Murphi
+pipeline model and the read capture scripts, whose changes leave the capture placement and routes of
+that run as they were (`runs/2026-12-23-sram-capture-routes.rst`). CI_SENTENCE
 
 Met:
 
-- The whole design fits the LFE5U-85F: 82,495 of 83,640 logic cells (98.6%) and 126 of 208 DP16KD,
-  inside the block RAM limit of 153 (place and route of commit `bf5e0ef`,
-  `runs/2026-12-22-pnr-bf5e0ef.rst`, placement of seed 1 in `runs/2026-12-22-pnr-bf5e0ef-placement.png`).
+- The whole design fits the LFE5U-85F: 83,053 of 83,640 logic cells (99.3%) and 126 of 208 DP16KD,
+  inside the block RAM limit of 153 (place and route of commit `2ac281b`,
+  `runs/2026-12-23-pnr-2ac281b.rst`, placement of seed 1 in `runs/2026-12-23-pnr-2ac281b-placement.png`).
   Logic has no limit of its own in the requirements and is reported as a figure.
-- On that run `dec_clk` meets 93.75 MHz on seeds 1 and 4 (97.2 and 101.0 MHz), `rgmii_b_rxc`, `tx_clk`
-  and `pix_clk` meet on all four seeds, and no seed has a hold violation. `flow/crossings.py` lists
-  every crossing of the netlist with its synchronizer, FIFO or handshake and its routed delay, and
-  finds none unsynchronized and no bus over its bound; `sram_rd_clk` into `mem_clk` is 1.66 to 2.04 ns
-  against the 4.2 ns that the read budget leaves.
+- On that run `rgmii_b_rxc`, `tx_clk` and `pix_clk` meet on all four seeds, `rgmii_a_rxc` meets on seed
+  1 (133.2 MHz), and no seed has a hold violation. `flow/crossings.py` lists every crossing of the
+  netlist with its synchronizer, FIFO or handshake and its routed delay, and finds none unsynchronized
+  and no bus over its bound; `sram_rd_clk` into `mem_clk` is 1.64 to 2.13 ns against the 4.2 ns that
+  the read budget leaves.
+- SRAM read capture: every read data bit of both SRAMs reaches its capture register 1.56 to 1.64 ns
+  after its pad, input buffer included, inside the read budget's window of 1.13 to 2.06 ns with
+  0.42 ns to spare at each end, on all four seeds of `2ac281b` and of `3e79873`. Each capture register
+  is fixed before placement to the flip-flop whose fastest route comes nearest the middle of the
+  window, and that route is locked before routing, so every seed gets the same 72 routes (DR-30).
+  `flow/capture_check.py` fails a bit outside the window or on a route the router could move; `make
+  capture-test` (CI) runs both pin sets alone through the same scripts and check, and `make
+  capture-scripts-test` tests the scripts against their rules, 11 cases
+  (`runs/2026-12-23-sram-capture-routes.rst`).
 - Head restarts no longer stall the links behind the old stream's decode: the ring numbering runs on
   across streams, a switch commits at once into a queue of four boundaries, and the reader goes on into
   the new stream after `stream_end` (DR-29). `restart_twice_skewed` (seed 1304) and, on the
   four-decoder bench, `restart_during_decode` (seed 1302) pass with `MERGE_LOST` 0 and their frames
   clean (`runs/2026-12-22-head-restart-ring.rst`). Both Murphi models follow the new rules with two
   restarts and a boundary queue of two, and `make model` passes with every broken copy caught
-  (`runs/2026-12-22-murphi-ring-numbering.rst`).
+  (`runs/2026-12-22-murphi-ring-numbering.rst`). The pipeline model also holds the registered tag write
+  of the faster `path_merge` with three forwarded accepts, the copy that forwards two fails, and the
+  whole target passes in 12 minutes (`runs/2026-12-23-murphi-tag-write.rst`, models of `fa060c9`).
 - SRAM B serves its ports from a wheel of eight slots, three of them the ring writer's, so one link at
   line rate is written whatever the other ports do; the controller bench fails the old round robin on
   the shares and passes the wheel (`runs/2026-12-22-sram-b-wheel.rst`). `burst_both_links_skew`
@@ -68,10 +76,6 @@ Met:
   1202), and `RX_LINK_DROPS` leaves out falls of the link during and 1,024 `dec_clk` cycles after a
   port reset, a CONTROL disable, a PHY hold or a SOFT_RESET of the port
   (`runs/2026-12-22-four-decoders-and-link-drops.rst`).
-- SRAM read capture: `sram_rd_clk` runs 2.17 ns after `mem_clk`, each capture register is fixed to the
-  flip-flop nearest its pad, and `flow/capture_check.py` fails a routed design in which the delay from
-  any data pad of either SRAM to its capture register, input buffer included, lies outside 1.13 to
-  2.06 ns (`runs/2026-12-22-sram-read-capture.rst`). On the run of `bf5e0ef` it fails, see below.
 - The decoder cycle budget of 80% of the array is met at full size: the noisy scene takes 37.5 to
   37.6 M decoder cycles a frame (commits `3c15a18` and `ae7faab`), the nominal 33.5 to 33.6 M and the
   collimated 23.6 to 23.9 M (commit `3c15a18`) against 40 M, one seed each
@@ -108,25 +112,17 @@ Met:
 
 Open (known issues):
 
-- Timing closure. On the run of `bf5e0ef` `mem_clk` reaches 111.2 to 135.9 MHz against 150, `dec_clk`
-  78.2 to 101.0 against 93.75 (met on seeds 1 and 4) and `rgmii_a_rxc` 97.0 to 104.1 against 125, so no
-  seed passes `make pnr` and no bitstream is packed. The worst `mem_clk` groups are the frame
-  sequencer's snapshot and line bookkeeping (every seed), the wavelet's reset copy on seed 2, the SRAM
-  A core and the merge; `rgmii_a_rxc` fails on the port filter's length compare, fed by the port's
-  configuration across 4.6 ns of routing (`runs/2026-12-22-pnr-bf5e0ef.rst`).
-- SRAM read capture. `flow/capture_check.py` finds one bit late on seeds 1 to 3 and two on seed 4, at
-  most 2.173 ns against 2.06 ns, with every capture register beside its pad. The 72 routes spread
-  0.95 ns, above the 0.938 ns that any phase allows, so the read path is not closed on the full design.
-  Capture in the I/O cell is refused by nextpnr on a second clock of the pin, 72 region
-  constraints did not legalise at 98.6% fill, and the first flip-flop of each slice alone (commit
-  `6be2836`, restored afterwards) gave 1 to 5 late bits a seed (`runs/2026-12-22-pnr-bf5e0ef.rst`).
-- Read capture scripts. `make capture-scripts-test`, run on the scripts of `2ac281b`, fails 4 of
-  its 11 cases. 59 of the 72 capture nets are routed 0.006 to 0.016 ns above the delay that
-  `capture_route.py` prints, because the search leaves out the delay that nextpnr adds to a pip once
-  its source wire is bound. `capture_place.py` does not skip flip-flops that are already bound, so
-  with flip-flops bound near a group of pads nextpnr aborts in the placer instead of the script
-  stopping with its error. With bound flip-flops skipped, two capture registers on one enable net
-  of opposite polarity are fixed into one slice, because the control sets are compared by net name.
+- Timing closure. On the run of `2ac281b` `mem_clk` reaches 120.3 to 128.9 MHz against 150, `dec_clk`
+  81.3 to 91.0 against 93.75 and `rgmii_a_rxc` 113.3 to 122.3 against 125 on seeds 2 to 4, so no seed
+  passes `make pnr` and no bitstream is packed. The worst `mem_clk` groups are the receive FIFOs' read
+  side, the frame sequencer, the SRAM A core and, on seeds 2 and 3, the merge's reset fan-out to
+  set-reset inputs; `dec_clk` misses in the decoders' MQ state lookup and `rgmii_a_rxc` in one port
+  filter compare (`runs/2026-12-23-pnr-2ac281b.rst`). The same netlist as `bf5e0ef` with only the
+  capture routes fixed (`3e79873`) gave `mem_clk` 121.5 to 131.8 and `dec_clk` 86.6 to 105.9, so the
+  clock figures move by seed noise of about 10 MHz between runs.
+- The pipeline model's restart case takes every token on the next edge, because with the parser's
+  hold it ran past the five-minute limit, so the oldest forwarded accept is checked only in the case
+  without a restart; the five cycles of the reader and its freeze of stage 0 are not modelled.
 - Decoder regions (`constraints/floorplan.py`) could not be legalised at 96% fill, so the flow runs
   without unit regions (`runs/2026-12-21-pnr-b2475f1.rst`).
 - Out of context `path_merge` reaches 193.4 MHz on the default seed and 179.4 to 184.5 on seeds 1

@@ -111,3 +111,27 @@ its bound. ``mem_clk`` and ``rgmii_a_rxc`` still miss on every seed and
 seed noise of the same netlist, not an effect of the capture routes. This
 run did not include the faster ``path_merge``; the release run that does is
 recorded separately.
+
+Script faults and their fix
+---------------------------
+
+``make capture-scripts-test`` (11 cases, written from the specification's
+rules) failed 4 cases on the scripts of 2ac281b:
+
+- 59 of 72 nets were routed 0.006 to 0.016 ns above the delay that
+  ``capture_route.py`` printed, because nextpnr adds the fanout delay of a
+  pip once it is bound. The script now prints the bound delay beside the
+  searched one.
+- With flip-flops near a group of pads already bound, ``capture_place.py``
+  fixed capture registers onto them and nextpnr aborted in the placer.
+- With that skipped, registers of different control sets shared a logic
+  tile with other registers, and nextpnr failed its post-placement validity
+  check, because it takes one clock and one set-reset net per tile. The
+  script now leaves alone every tile that holds a placed or fixed cell and
+  groups capture registers per tile by their control nets and settings.
+
+On commit 3e0289f all 11 cases pass (497 s). In the receiver no other cell is
+placed before these scripts run and all 72 capture registers share one
+control set, so the fix does not change the result: the capture bels and
+pips of the test's seed 1 layout are identical to those of seeds 1 and 3 of
+the place and route of 2ac281b (all 72 nets compared).

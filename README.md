@@ -55,7 +55,7 @@ Met:
   window, and that route is locked before routing, so every seed gets the same 72 routes (DR-30).
   `flow/capture_check.py` fails a bit outside the window or on a route the router could move; `make
   capture-test` (CI) runs both pin sets alone through the same scripts and check, and `make
-  capture-scripts-test` tests the scripts against their rules, 11 cases
+  capture-scripts-test` tests the scripts against their rules, 11 of 11 cases passing on `3e0289f` (497 s, outside CI)
   (`runs/2026-12-23-sram-capture-routes.rst`).
 - Head restarts no longer stall the links behind the old stream's decode: the ring numbering runs on
   across streams, a switch commits at once into a queue of four boundaries, and the reader goes on into

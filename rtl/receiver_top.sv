@@ -602,7 +602,7 @@ module receiver_top #(
     .mem_rsp_valid(a_rsp_valid[2]), .mem_rsp_write(a_rsp_write), .mem_rsp_rdata(a_rsp_rdata)
   );
 
-  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(21)) u_bridge_b (
+  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(21), .READ_ONLY(1'b1)) u_bridge_b (
     .dec_clk, .dec_rst_n, .flush(mem_in_reset),
     .req_valid(db_req_valid), .req_ready(db_req_ready), .req_write(db_req_write),
     .req_addr(db_req_addr), .req_wdata(db_req_wdata), .req_byte_en(db_req_byte_en),

@@ -6,7 +6,8 @@ module mem_bridge #(
   parameter bit WRITE_ACKS = 1'b0, // writes answered by a count, outside the credits
   parameter int ORDER     = 32,  // requests in flight with WRITE_ACKS
   parameter int GROUP     = 4,   // clients per request mux and response group
-  parameter int LEAD      = 1    // clients of the first response group
+  parameter int LEAD      = 1,   // clients of the first response group
+  parameter bit READ_ONLY = 1'b0 // no client writes, so write flag and data are not carried
 ) (
   input  logic                             dec_clk,
   /* verilator lint_off SYNCASYNCNET */
@@ -39,7 +40,7 @@ module mem_bridge #(
   localparam int CW      = CLIENTS > 1 ? $clog2(CLIENTS) : 1;
   localparam int LIMIT   = WRITE_ACKS ? ORDER : CREDITS;  // requests in flight
   localparam int QW      = $clog2(LIMIT);
-  localparam int REQUEST = 1 + ADDR_BITS + 36 + 4;
+  localparam int REQUEST = READ_ONLY ? ADDR_BITS + 4 : 1 + ADDR_BITS + 36 + 4;
   localparam int GROUPS  = (CLIENTS + GROUP - 1) / GROUP;
   localparam int ANSWER_GROUPS = 1 + (CLIENTS - LEAD + GROUP - 1) / GROUP;
   // The response FIFO is twice the credit count, because its write side
@@ -79,8 +80,21 @@ module mem_bridge #(
 
   always_ff @(posedge dec_clk) begin
     for (int c = 0; c < CLIENTS; c++)
-      if (accept[c]) slot_word[c][write_slot[c]] <= {req_write[c], req_addr[c], req_wdata[c], req_byte_en[c]};
+      if (accept[c]) slot_word[c][write_slot[c]] <= request_word(c);
   end
+
+  function automatic logic [REQUEST-1:0] request_word(int client);
+    if (READ_ONLY) return REQUEST'({req_addr[client], req_byte_en[client]});
+    return REQUEST'({req_write[client], req_addr[client], req_wdata[client], req_byte_en[client]});
+  endfunction
+
+`ifndef SYNTHESIS
+  always_ff @(posedge dec_clk) begin
+    for (int c = 0; c < CLIENTS; c++)
+      if (READ_ONLY && accept[c] && req_write[c])
+        $error("mem_bridge: write request from client %0d into a read-only bridge", c);
+  end
+`endif
 
   // ARBITRATION
   // Round robin over the clients that still hold a request after this
@@ -206,6 +220,7 @@ module mem_bridge #(
   logic [REQUEST-1:0]             send_word;
   logic [CW-1:0]                  send_client;
   logic                           send;
+  logic                           send_write;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -225,7 +240,8 @@ module mem_bridge #(
     end
   end
 
-  assign send = group_valid != '0;
+  assign send       = group_valid != '0;
+  assign send_write = !READ_ONLY && send_word[REQUEST-1];
 
   always_ff @(posedge dec_clk) begin
     group_word   <= group_next;
@@ -252,7 +268,7 @@ module mem_bridge #(
 
     always_ff @(posedge dec_clk or negedge dec_rst_n) begin
       if (!dec_rst_n) reads <= '0;
-      else            reads <= reads + $bits(reads)'(send && !send_word[REQUEST-1]) -
+      else            reads <= reads + $bits(reads)'(send && !send_write) -
                                $bits(reads)'(deliver && !answer_write);
     end
   end else begin : g_shared_credits
@@ -325,7 +341,7 @@ module mem_bridge #(
   end
 
   always_ff @(posedge dec_clk) begin
-    if (send) order[order_tail[QW-1:0]] <= {WRITE_ACKS && send_word[REQUEST-1], send_client};
+    if (send) order[order_tail[QW-1:0]] <= {WRITE_ACKS && send_write, send_client};
     for (int g = 0; g < ANSWER_GROUPS; g++)
       if (voiding || flush)     group_rdata[g] <= '0;
       else if (answer_group[g]) group_rdata[g] <= response_data;
@@ -356,7 +372,13 @@ module mem_bridge #(
     .rd_data(request_out), .rd_empty(unused_empty_a), .rd_drained(unused_drained_a), .rd_commit()
   );
 
-  assign {mem_req_write, mem_req_addr, mem_req_wdata, mem_req_byte_en} = request_out;
+  if (READ_ONLY) begin : g_read_request
+    assign mem_req_write = 1'b0;
+    assign mem_req_wdata = '0;
+    assign {mem_req_addr, mem_req_byte_en} = request_out;
+  end else begin : g_request
+    assign {mem_req_write, mem_req_addr, mem_req_wdata, mem_req_byte_en} = request_out;
+  end
 
   // While the mem_clk side is in reset its responses are discarded here.
   async_fifo #(.WIDTH(36), .DEPTH(DEPTH)) u_responses (

@@ -211,7 +211,24 @@ client numbers routes the responses, which come back in request order.
 A waiting request is passed by at most CLIENTS - 1 others.
 
 Bridge B sends every response through its response FIFO, and at most CREDITS
-(16) requests are in flight. The two SRAM A bridges answer writes without
+(16) requests are in flight. Its clients only read the ring, so it is built
+with READ_ONLY set:
+
+- Its client buffers, group registers and request FIFO carry only the address
+  and the byte enables, 25 bits instead of 62.
+- It presents ``mem_req_write`` low and ``mem_req_wdata`` zero at the
+  controller port, and passes each request's byte enables unchanged (the
+  parser sends 4'hF and the decoders 4'h0, so ``sram_b_bw_n`` shows the same
+  levels on a read as before).
+- A client's ``req_write`` and ``req_wdata`` are ignored. In simulation a write
+  request accepted by a READ_ONLY bridge is reported as an error.
+
+The decoders drive their ring write data as constant zero, but they are
+synthesized as modules of their own, so synthesis cannot see the constant in
+the bridge. Without READ_ONLY the 37 unused bits of every client buffer,
+their muxes and the request FIFO took 1,052 logic cells of the device.
+
+The two SRAM A bridges answer writes without
 data (WRITE_ACKS):
 
 - The ``mem_clk`` side counts the controller's write responses in a Gray

@@ -109,6 +109,7 @@ flow-test:
 	python3 flow/capture_check_test.py
 	python3 flow/path_report_test.py
 	python3 flow/pnr_inputs_test.py
+	python3 flow/fit_check_test.py
 
 pins: synth flow-check
 	python3 tools/check_pins.py --lpf constraints/receiver.lpf --json $(BUILD)/synth/receiver_top.json \

@@ -11,11 +11,13 @@ rows = re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%", section[-1], re.M)
 if not rows:
     sys.exit("fit_check: no utilisation rows in " + sys.argv[1])
 
-# Block RAM is held under 74% of the device, 153 of 208 DP16KD. Logic has
-# no limit of its own and is only reported.
-limits = {"DP16KD": 153}
-over = [(name, used, total) for name, used, total in rows if int(used) > int(total)]
-over += [(name, used, str(limits[name])) for name, used, total in rows
+# Block RAM is held under 74% of the device, 153 of 208 DP16KD. Logic is
+# held at or below 82,495 cells, the fullest netlist on which dec_clk met
+# its target on two seeds of four, because above it the placer has no room
+# left around the decoders' MQ lookup.
+limits = {"DP16KD": 153, "TRELLIS_COMB": 82495}
+over = [(name, used, f"the device's {total}") for name, used, total in rows if int(used) > int(total)]
+over += [(name, used, f"the limit of {limits[name]}") for name, used, total in rows
          if name in limits and int(used) > limits[name] and int(used) <= int(total)]
 for name, used, total in rows:
     if name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "TRELLIS_RAMW"):

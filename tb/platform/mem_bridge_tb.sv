@@ -6,7 +6,9 @@ module mem_bridge_tb #(
   parameter real BOARD_NS = 5.9,
   parameter int CYCLES    = 30000,
   parameter bit WRITE_ACKS = 1'b0,
-  parameter int ORDER     = 32
+  parameter int ORDER     = 32,
+  parameter bit READ_ONLY = 1'b0,
+  parameter bit STRAY_WRITE = 1'b0   // one write into the read-only bridge
 );
 
   localparam int LIMIT = WRITE_ACKS ? ORDER : 16;   // requests in flight
@@ -51,7 +53,8 @@ module mem_bridge_tb #(
   logic [35:0]          mem_req_wdata, mem_rsp_rdata;
   logic [3:0]           mem_req_byte_en;
 
-  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(ADDR_BITS), .WRITE_ACKS(WRITE_ACKS), .ORDER(ORDER)) dut (
+  mem_bridge #(.CLIENTS(CLIENTS), .ADDR_BITS(ADDR_BITS), .WRITE_ACKS(WRITE_ACKS), .ORDER(ORDER),
+               .READ_ONLY(READ_ONLY)) dut (
     .dec_clk, .dec_rst_n, .flush, .req_valid, .req_ready, .req_write, .req_addr, .req_wdata,
     .req_byte_en, .rsp_valid, .rsp_rdata,
     .mem_clk, .mem_rst_n, .mem_req_valid, .mem_req_ready, .mem_req_write, .mem_req_addr,
@@ -125,6 +128,52 @@ module mem_bridge_tb #(
 
   always @(posedge mem_clk) begin
     if (mem_rsp_valid && !(WRITE_ACKS && mem_rsp_write) && !dut.unused_response_ready) fail("response FIFO full");
+  end
+
+  // READ-ONLY BRIDGE
+  // Every request gets its own address, so the controller port shows which
+  // request it carries. The word is placed in the SRAM model when the
+  // address is chosen, because no write may pass the bridge.
+  localparam int MARKED = READ_ONLY ? 1 << ADDR_BITS : 1;
+
+  logic [3:0] sent_enables [MARKED];
+  bit         pending      [MARKED];
+  int         requests_made = 0;
+  int         writes_sent = 0;
+  int         presented = 0;
+  int         taken = 0;
+  int         taken_enables [3];   // 4'hF, 4'h0, other
+
+  function automatic logic [35:0] contents(input logic [ADDR_BITS-1:0] address);
+    return (36'(address) * 36'd2654435761) ^ 36'hA_5A5A_5A5A;
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] scattered(input int count);
+    return ADDR_BITS'(count * 32'h9E37_79B1);
+  endfunction
+
+  task automatic preload(input logic [ADDR_BITS-1:0] address);
+    memory.cells[address] = contents(address);
+    memory.written[address] = 1'b1;
+  endtask
+
+  always @(posedge mem_clk) begin
+    if (READ_ONLY && mem_rst_n && mem_req_valid) begin
+      presented++;
+      if (mem_req_write !== 1'b0) fail($sformatf("write flag %b at the controller port", mem_req_write));
+      if (mem_req_wdata !== '0) fail($sformatf("write data %h at the controller port", mem_req_wdata));
+      if ($isunknown(mem_req_addr) || !pending[mem_req_addr]) begin
+        fail($sformatf("address %h at the controller port was not sent by a client", mem_req_addr));
+      end else if (mem_req_byte_en !== sent_enables[mem_req_addr]) begin
+        fail($sformatf("byte enables %h at the controller port, sent as %h", mem_req_byte_en,
+                       sent_enables[mem_req_addr]));
+      end
+      if (mem_req_ready) begin
+        taken++;
+        taken_enables[mem_req_byte_en == 4'hF ? 0 : mem_req_byte_en == 4'h0 ? 1 : 2]++;
+        if (!$isunknown(mem_req_addr)) pending[mem_req_addr] = 1'b0;
+      end
+    end
   end
 
   // WRITES AT THE SRAM
@@ -232,21 +281,23 @@ module mem_bridge_tb #(
 
       if (dut.send) begin
         client = int'(dut.send_client);
-        word = dut.send_word;
-        a = int'(word[ADDR_BITS+39:40]) % SPAN;
-        expect_write[client][issued[client] % 32] = word[ADDR_BITS+40];
         at_memory[client][issued[client] % 32] = 1'b0;
         if (!voiding) begin
           sent_client.push_back(client);
           sent_index.push_back(issued[client] % 32);
         end
-        expect_data[client][issued[client] % 32]  = shadow[a];
-        expect_known[client][issued[client] % 32] = known[a];
-        issued[client]++;
-        if (word[ADDR_BITS+40] && !voiding) begin
-          shadow[a] = (shadow[a] & ~lane_mask(word[3:0])) | (word[39:4] & lane_mask(word[3:0]));
-          known[a] = known[a] | word[3:0];
+        if (!READ_ONLY) begin
+          word = dut.send_word;
+          a = int'(word[ADDR_BITS+39:40]) % SPAN;
+          expect_write[client][issued[client] % 32] = word[ADDR_BITS+40];
+          expect_data[client][issued[client] % 32]  = shadow[a];
+          expect_known[client][issued[client] % 32] = known[a];
+          if (word[ADDR_BITS+40] && !voiding) begin
+            shadow[a] = (shadow[a] & ~lane_mask(word[3:0])) | (word[39:4] & lane_mask(word[3:0]));
+            known[a] = known[a] | word[3:0];
+          end
         end
+        issued[client]++;
       end
 
       for (int c = 0; c < CLIENTS; c++) begin
@@ -273,7 +324,17 @@ module mem_bridge_tb #(
             head[c]++;
           end
         end
-        if (req_valid[c] && req_ready[c]) tail[c]++;
+        if (req_valid[c] && req_ready[c]) begin
+          if (READ_ONLY) begin
+            expect_write[c][tail[c] % 32] = 1'b0;
+            expect_data[c][tail[c] % 32]  = contents(req_addr[c]);
+            expect_known[c][tail[c] % 32] = 4'hF;
+            pending[req_addr[c]] = 1'b1;
+            sent_enables[req_addr[c]] = req_byte_en[c];
+            if (req_write[c]) writes_sent++;
+          end
+          tail[c]++;
+        end
       end
     end
     voiding_last <= voiding && dec_rst_n;
@@ -287,16 +348,29 @@ module mem_bridge_tb #(
   int limit = 15;                 // outstanding requests per client
   logic [CLIENTS-1:0] active = '1;
   bit reads_only = 0;
+  bit stray = 0;
 
+  // Read-only clients send the byte enables of the parser (4'hF) and of the
+  // decoders (4'h0), or random ones, and random write data that must be ignored.
   always @(posedge dec_clk) begin
     for (int c = 0; c < CLIENTS; c++) begin
       if (!req_valid[c] || req_ready[c]) begin
         if (traffic && active[c] && tail[c] - head[c] < limit && $urandom % 100 < load) begin
-          req_valid[c]   <= 1;
-          req_write[c]   <= reads_only ? 1'b0 : 1'($urandom % 2);
-          req_addr[c]    <= ADDR_BITS'($urandom % SPAN);
-          req_wdata[c]   <= {$urandom, 4'($urandom)};
-          req_byte_en[c] <= 4'($urandom % 15 + 1);
+          req_valid[c] <= 1;
+          if (READ_ONLY) begin
+            req_write[c]   <= stray && c == 1;
+            req_addr[c]    <= scattered(requests_made);
+            req_wdata[c]   <= {$urandom | 32'h1, 4'($urandom)};
+            req_byte_en[c] <= c % 3 == 0 ? 4'hF : c % 3 == 1 ? 4'h0 : 4'($urandom);
+            preload(scattered(requests_made));
+            requests_made++;
+            if (c == 1) stray = 0;
+          end else begin
+            req_write[c]   <= reads_only ? 1'b0 : 1'($urandom % 2);
+            req_addr[c]    <= ADDR_BITS'($urandom % SPAN);
+            req_wdata[c]   <= {$urandom, 4'($urandom)};
+            req_byte_en[c] <= 4'($urandom % 15 + 1);
+          end
         end else begin
           req_valid[c] <= 0;
         end
@@ -380,6 +454,7 @@ module mem_bridge_tb #(
     @(posedge dec_clk) #0.1 dec_rst_n = 1;
     for (int round = 0; round < 6; round++) begin
       load = $urandom % 101;
+      if (round == 1) stray = STRAY_WRITE;
       repeat (CYCLES / 6) @(posedge dec_clk);
       // mem_clk reset alone in mid-traffic, then both domains together
       @(posedge mem_clk) #0.1 mem_rst_n = 0;
@@ -424,11 +499,18 @@ module mem_bridge_tb #(
     traffic = 0;
     repeat (100) @(posedge dec_clk);
     if (latency_max == 0) fail("no read latency measured");
+    if (READ_ONLY && memory.writes != 0) fail($sformatf("%0d SRAM writes behind a read-only bridge", memory.writes));
+    if (READ_ONLY && writes_sent != STRAY_WRITE) fail($sformatf("%0d write requests taken, expected %0d", writes_sent, STRAY_WRITE));
+    if (READ_ONLY && (taken_enables[0] == 0 || taken_enables[1] == 0 || taken_enables[2] == 0))
+      fail("byte enables 4'hF, 4'h0 and others not all seen at the controller port");
     $display("mem_bridge_tb: requests per cycle over %0d cycles: %.3f one client, %.3f four, %.3f all %0d, read latency %0d to %0d cycles",
              WINDOW, accepted_one / real'(WINDOW), accepted_four / real'(WINDOW), accepted_all / real'(WINDOW),
              CLIENTS, latency_min, latency_max);
     $display("mem_bridge_tb: %0d clients, %0d responses, %0d answered in mem_clk resets (at most %0d cycles), %0d reads checked, longest wait %0d grants, SRAM %0d reads %0d writes, %0d protocol errors, %0d errors",
              CLIENTS, responses, voided, longest_answer, checked_reads, most_passed, memory.reads, memory.writes, memory.errors, errors);
+    if (READ_ONLY)
+      $display("mem_bridge_tb: read-only, %0d requests taken at the controller port in %0d cycles presented, byte enables F %0d, 0 %0d, others %0d, %0d write requests sent",
+               taken, presented, taken_enables[0], taken_enables[1], taken_enables[2], writes_sent);
     if (WRITE_ACKS)
       $display("mem_bridge_tb: write answers, %0d cycles with one counted behind an unanswered read, %0d of %0d mem_clk resets with writes in flight, %0d writes answered early",
                acks_behind_reads, resets_with_writes, flushes, early_writes);

@@ -62,6 +62,39 @@ for setting in "17 0 21" "9 1 19"; do
   grep -q '^PASS$' "$out/mem_bridge_${clients}_$acks.log"
 done
 
+# SRAM B as built, a read-only bridge whose clients read words placed in the
+# SRAM model beforehand. Icarus prints a $error and carries on, so the ERROR
+# lines are counted here.
+bridge=(tb/platform/mem_bridge_tb.sv "${models[@]}" rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv
+  rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}")
+iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -DECP5_INPUT_DELAY=2.06 -o "$out/mem_bridge_read" -s mem_bridge_tb \
+  -P mem_bridge_tb.BOARD_NS=5.9 -P mem_bridge_tb.CLIENTS=17 -P mem_bridge_tb.ADDR_BITS=21 \
+  -P mem_bridge_tb.WRITE_ACKS=0 -P mem_bridge_tb.READ_ONLY=1 "${bridge[@]}"
+vvp -n "$out/mem_bridge_read" > "$out/mem_bridge_read.log"
+tail -n 4 "$out/mem_bridge_read.log"
+grep -q '^PASS$' "$out/mem_bridge_read.log"
+if grep -q '^ERROR' "$out/mem_bridge_read.log"; then
+  echo "platform-test: read-only bridge reported an error" >&2
+  exit 1
+fi
+
+# One write request into the same bridge must be reported by the bridge
+# exactly once, and is otherwise answered as a read.
+iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -DECP5_INPUT_DELAY=2.06 -o "$out/mem_bridge_stray" -s mem_bridge_tb \
+  -P mem_bridge_tb.BOARD_NS=5.9 -P mem_bridge_tb.CLIENTS=17 -P mem_bridge_tb.ADDR_BITS=21 \
+  -P mem_bridge_tb.WRITE_ACKS=0 -P mem_bridge_tb.READ_ONLY=1 -P mem_bridge_tb.STRAY_WRITE=1 \
+  -P mem_bridge_tb.CYCLES=3000 "${bridge[@]}"
+vvp -n "$out/mem_bridge_stray" > "$out/mem_bridge_stray.log"
+grep '^ERROR' "$out/mem_bridge_stray.log" || true
+tail -n 3 "$out/mem_bridge_stray.log"
+grep -q '^PASS$' "$out/mem_bridge_stray.log"
+reports=$(grep -c '^ERROR: rtl/platform/mem_bridge.sv:' "$out/mem_bridge_stray.log" || true)
+errors=$(grep -c '^ERROR' "$out/mem_bridge_stray.log" || true)
+if [ "$reports" -ne 1 ] || [ "$errors" -ne 1 ]; then
+  echo "platform-test: write into the read-only bridge reported $reports times, expected once" >&2
+  exit 1
+fi
+
 iverilog -g2012 -o "$out/clock_reset" -s clock_reset_tb tb/platform/clock_reset_tb.sv \
   tb/models/ecp5_models.sv rtl/platform/clock_reset.sv rtl/platform/soft_stretch.sv \
   rtl/lib/sync_bit.sv rtl/lib/sync_reset.sv rtl/lib/pulse_sync.sv

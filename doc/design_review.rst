@@ -9,7 +9,7 @@ reading of the plan and the requirements. Rows DR-18 and DR-24 to DR-28 record
 later changes to the architecture, and rows DR-19 to DR-23 come from the review
 of those changes, which worked cases through the changed rules and the RTL.
 Row DR-29 is a fault seen at the pins of the whole receiver after those
-changes, and row DR-30 one seen on its routed layout. The status of each test and run is in the README
+changes, and rows DR-30 and DR-31 are seen on its routed layout. The status of each test and run is in the README
 and in the run records.
 
 .. list-table::
@@ -351,3 +351,18 @@ and in the run records.
        depend on the rest of the design or on the seed.
      - ``make capture-test`` in CI, the routed check of ``flow/pnr.sh`` on
        every seed (``flow/capture_check.py`` fails an unlocked route)
+   * - DR-31
+     - The decoders and bridge B are synthesized as modules of their own, so
+       the constant write flag and zero write data of all 17 ring readers
+       stay in bridge B's client buffers, group registers and request FIFO.
+       With the faster ``path_merge`` the packed design reached 83,053 of
+       83,640 logic cells (99.3%) and ``dec_clk`` missed on all four seeds
+       of 2ac281b, at 81.3 to 91.0 MHz against 93.75.
+     - high
+     - Bridge B is built READ_ONLY and carries only address and byte
+       enables, 1,052 logic cells fewer (82,001). ``flow/fit_check.py``
+       fails a netlist above 82,495 cells, the fullest on which ``dec_clk``
+       met on two seeds.
+     - the read-only runs of ``make platform-test``, ``make pack`` in CI with
+       ``flow/fit_check_test.py``, place and route of 95af1da (``dec_clk``
+       met on seeds 1 and 4)

@@ -154,16 +154,16 @@ the final legalisation in 15 to 20 minutes (record of the place and route of
 b2475f1). The flow therefore runs without decoder regions, and the decoders' long
 internal paths were shortened in the RTL instead.
 
-The run of commit 2ac281b (99.3% of the logic cells, seed 1 drawn in
-``runs/2026-12-23-pnr-2ac281b-placement.png``) keeps the decoder array over the
+The run of commit 95af1da (98.0% of the logic cells, seed 1 drawn in
+``runs/2026-12-23-pnr-95af1da-placement.png``) keeps the decoder array over the
 left two thirds of the die. The two SRAM A bridges and bridge B lie in a band
-across the top middle, the parser, merge and wavelet by banks 1 and 2, the
-frame sequencer and register bus in the lower right with the receive ports by
-bank 3, and the SRAM A controller on the left, inside the array near bank 7.
-The remaining ``mem_clk`` failures lie in the receive FIFOs' read side, the
-frame sequencer's bookkeeping, the SRAM A core and the reset fan-out of the
-merge, and the ``rgmii_a_rxc`` failure in one port filter compare fed by the
-port's configuration registers placed away from it.
+across the middle, the parser, merge and wavelet by banks 1 and 2, the frame
+sequencer and register bus in the lower right with the receive ports by bank
+3, and the SRAM A controller on the left, inside the array near bank 7. The
+remaining ``mem_clk`` failures lie in the receive FIFOs' read side, the frame
+sequencer, the SRAM cores and the merge. The ``rgmii_a_rxc`` failures of seeds
+1 and 3 start at a configuration register and a FIFO pointer synchronizer of
+port A placed 40 or more columns away from the logic they feed.
 
 The pictures are drawn from the routed netlist with:
 

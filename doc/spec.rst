@@ -225,8 +225,7 @@ with READ_ONLY set:
 
 The decoders drive their ring write data as constant zero, but they are
 synthesized as modules of their own, so synthesis cannot see the constant in
-the bridge. Without READ_ONLY the 37 unused bits of every client buffer,
-their muxes and the request FIFO took 1,052 logic cells of the device.
+the bridge. READ_ONLY saves 1,052 logic cells of the device (DR-31).
 
 The two SRAM A bridges answer writes without
 data (WRITE_ACKS):
@@ -3860,7 +3859,8 @@ the synthesis of another. One module per file, named after the module, is theref
   large units keep their hierarchy during synthesis and are flattened at the end, which takes about 15
   minutes instead of 21 to 33 and costs about 4% more logic cells. A flat netlist of the same design did
   not finish routing in the time the modular one took, so ``make pnr`` places and routes the modular one.
-- ``make pack`` only packs the CI netlist and checks the fit with ``flow/fit_check.py``.
+- ``make pack`` only packs the CI netlist and checks the fit with ``flow/fit_check.py``, which fails more
+  than 153 DP16KD or more than 82,495 logic cells (see Resources).
 - ``flow/pnr.sh SEED`` packs alone first and stops on an over-full resource, then runs nextpnr-ecp5 with the
   constraint file, the read capture placement and routes of ``constraints/capture_place.py`` and
   ``constraints/capture_route.py``, the static placer and no allow-fail options, then ``flow/timing_report.py``,
@@ -3868,8 +3868,7 @@ the synthesis of another. One module per file, named after the module, is theref
   target also by the other public names of its net, and it fails on a clock below its target, on a hold
   violation after routing, on the ``sram_rd_clk`` crossing above 4.2 ns, on more than 153 DP16KD, and on
   a missing report section. The capture check fails on an SRAM read data bit outside its window or off its
-  locked route (see the SRAM budget) and on any input it cannot find or read. Logic use is printed but not
-  judged, because the requirements limit block RAM use to under 74% and give logic only as estimates.
+  locked route (see the SRAM budget) and on any input it cannot find or read.
 - ``flow/ooc.sh UNIT FREQ`` times one unit out of context. It passes ``--timing-allow-fail`` so that nextpnr
   writes its report on a miss, and the report script then fails the run. I/O register requests are
   dropped there, so units with I/O cells (``sram_ctrl``, the I/O wrappers) cannot be timed this way.
@@ -3877,7 +3876,7 @@ the synthesis of another. One module per file, named after the module, is theref
   (``make ooc OOC_SEED=n``) runs nextpnr on that seed, and ``OOC_TARGETS`` judges the clock against
   another frequency than the one nextpnr aims at.
 - ``make ooc-floor`` runs ``path_merge`` at 200 MHz and fails below 176.1 MHz, the 176.09 MHz of
-  commit d73edb4 before the ring numbering and the arrival queues. It takes about 45 s and is not a CI
+  commit d73edb4 before the ring numbering and the arrival queues. It takes about 45 s and is a CI
   stage.
 
 The out-of-context figures of ``sram_ctrl_core`` and ``mem_bridge`` are in
@@ -3887,12 +3886,16 @@ the records of the platform timing runs and of the out-of-context runs.
 Resources
 ---------
 
-The design fits the device. The place and route of commit 2ac281b packs to
-83,053 of the 83,640 logic cells (99.3%) with 126 of the 208 DP16KD (record of
-the place and route of commit 2ac281b, ``runs/2026-12-23-pnr-2ac281b.rst``).
-Logic use is reported and not judged, because the requirements limit block
-RAM to under 74% of the device and give logic only as estimates. At this fill
-a seed takes 41 to 52 minutes to place and route.
+The design fits the device. Commit 95af1da packs to 82,001 of the 83,640
+logic cells (98.0%) with 126 of the 208 DP16KD (record of the read-only SRAM B
+bridge, ``runs/2026-12-23-pnr-95af1da.rst``). The requirements limit block
+RAM to under 74% of the device and give logic only as estimates. We hold logic
+at or below 82,495 cells, the fullest netlist on which ``dec_clk`` met its
+target on two seeds of four. At 83,053 cells (99.3%, commit 2ac281b) it met
+on none, because the legaliser then moves the decoders' registers away from
+the logic they feed. ``flow/fit_check.py`` fails a netlist above either
+limit. At 98% fill a seed takes 99 to 104 minutes to place and route on the
+present machine.
 
 The block RAM count is derived as follows. Each decoder takes six DP16KD, so
 the sixteen take 96, and the rest of the design takes 30: the request FIFOs

@@ -30,27 +30,29 @@ Icarus Verilog 13 are taken from the path and checked first. Results of long sta
 
 Release 1.0 is not reached: no seed meets every clock, three top-level scenarios are listed misses,
 and the gate-level smoke test has not finished. Each figure below names its run in `runs/` and the
-commit it comes from. The place and route figures are of commit `2ac281b`, run from a clean clone
-(`runs/2026-12-23-pnr-2ac281b.rst`); later commits change tests, documents, run records, the Murphi
-pipeline model and the read capture scripts, whose changes leave the capture placement and routes of
-that run as they were (`runs/2026-12-23-sram-capture-routes.rst`). The last local clean-clone CI run (`.ci/run` with an empty HOME,
+commit it comes from. The place and route figures are of commit `95af1da`, placed and routed in a clean
+clone of it (`runs/2026-12-23-pnr-95af1da.rst`); later commits change tests, documents, run records
+and the logic limit of `flow/fit_check.py`, none of them the netlist. The last local clean-clone CI run (`.ci/run` with an empty HOME,
 `env -i`) checked commit `3e0289f`, the state of this README but for the capture run record and this
 sentence: 21 stages passed, 0 failed, in 11.4 minutes of wall time.
 
 Met:
 
-- The whole design fits the LFE5U-85F: 83,053 of 83,640 logic cells (99.3%) and 126 of 208 DP16KD,
-  inside the block RAM limit of 153 (place and route of commit `2ac281b`,
-  `runs/2026-12-23-pnr-2ac281b.rst`, placement of seed 1 in `runs/2026-12-23-pnr-2ac281b-placement.png`).
-  Logic has no limit of its own in the requirements and is reported as a figure.
-- On that run `rgmii_b_rxc`, `tx_clk` and `pix_clk` meet on all four seeds, `rgmii_a_rxc` meets on seed
-  1 (133.2 MHz), and no seed has a hold violation. `flow/crossings.py` lists every crossing of the
-  netlist with its synchronizer, FIFO or handshake and its routed delay, and finds none unsynchronized
-  and no bus over its bound; `sram_rd_clk` into `mem_clk` is 1.64 to 2.13 ns against the 4.2 ns that
-  the read budget leaves.
+- The whole design fits the LFE5U-85F: 82,001 of 83,640 logic cells (98.0%) and 126 of 208 DP16KD,
+  inside the block RAM limit of 153 (place and route of commit `95af1da`,
+  `runs/2026-12-23-pnr-95af1da.rst`, placement of seed 1 in `runs/2026-12-23-pnr-95af1da-placement.png`).
+  Logic has no limit in the requirements. `flow/fit_check.py` (`make pack` in CI) holds it at or
+  below 82,495 cells, the fullest netlist on which `dec_clk` met on two seeds, and fails the 83,053 of
+  `2ac281b`. Bridge B, whose clients only read, carries neither write flag nor write data (DR-31),
+  1,052 logic cells fewer.
+- On that run `dec_clk` meets on seeds 1 and 4 (94.5 and 99.4 MHz), `rgmii_a_rxc` on seeds 2 and 4
+  (131.9 and 126.3), `rgmii_b_rxc`, `tx_clk` and `pix_clk` on all four seeds, and no seed has a hold
+  violation. `flow/crossings.py` lists every crossing of the netlist with its synchronizer, FIFO or
+  handshake and its routed delay, and finds none unsynchronized and no bus over its bound;
+  `sram_rd_clk` into `mem_clk` is 1.46 to 2.33 ns against the 4.2 ns that the read budget leaves.
 - SRAM read capture: every read data bit of both SRAMs reaches its capture register 1.56 to 1.64 ns
   after its pad, input buffer included, inside the read budget's window of 1.13 to 2.06 ns with
-  0.42 ns to spare at each end, on all four seeds of `2ac281b` and of `3e79873`. Each capture register
+  0.42 ns to spare at each end, on all four seeds of `95af1da`, `2ac281b` and `3e79873`. Each capture register
   is fixed before placement to the flip-flop whose fastest route comes nearest the middle of the
   window, and that route is locked before routing, so every seed gets the same 72 routes (DR-30).
   `flow/capture_check.py` fails a bit outside the window or on a route the router could move; `make
@@ -86,9 +88,11 @@ Met:
 - Out of context: `t1_decoder` 125.7 MHz against 125 (DR-11, commit `438bc25`) and `idwt53` 208.2
   against 200 (commit `f756610`, `runs/2026-12-21-out-of-context-late.rst`); `sram_ctrl_core` 223.7
   (SRAM A) and 225.4 (SRAM B with its wheel) against 200 (commit `b2c0320`,
-  `runs/2026-12-22-sram-b-wheel.rst`), the bridges' `dec_clk` side 173.6, 171.1 (A0, A1) and 150.9
-  (B) against 125 with their `mem_clk` side above 200 (commit `ae7faab`,
-  `runs/2026-12-21-sram-a-write-path.rst`); `j2k_parser` 138.5 against 125
+  `runs/2026-12-22-sram-b-wheel.rst`), the bridges' `dec_clk` side 173.6 and 171.1 (A0,
+  A1) against 125 with their `mem_clk` side above 200 (commit `ae7faab`,
+  `runs/2026-12-21-sram-a-write-path.rst`), read-only bridge B 144.1 / 278.2 MHz on the default seed and
+  150.1 to 152.8 on seeds 1 to 3 (commit `95af1da`; the bridge before it gave 136.4 to 151.0 on the
+  same seeds and machine, `runs/2026-12-23-pnr-95af1da.rst`); `j2k_parser` 138.5 against 125
   (`runs/2026-12-21-counters.rst`); `rx_port`, `tx_status`, the dispatcher, register bus and video
   output as in `runs/2026-12-21-out-of-context.rst`.
 - Top level: CI's bench list passed on seed 1303 (commit `5c2dfdf`) with the listed misses; on the
@@ -114,14 +118,16 @@ Met:
 
 Open (known issues):
 
-- Timing closure. On the run of `2ac281b` `mem_clk` reaches 120.3 to 128.9 MHz against 150, `dec_clk`
-  81.3 to 91.0 against 93.75 and `rgmii_a_rxc` 113.3 to 122.3 against 125 on seeds 2 to 4, so no seed
-  passes `make pnr` and no bitstream is packed. The worst `mem_clk` groups are the receive FIFOs' read
-  side, the frame sequencer, the SRAM A core and, on seeds 2 and 3, the merge's reset fan-out to
-  set-reset inputs; `dec_clk` misses in the decoders' MQ state lookup and `rgmii_a_rxc` in one port
-  filter compare (`runs/2026-12-23-pnr-2ac281b.rst`). The same netlist as `bf5e0ef` with only the
-  capture routes fixed (`3e79873`) gave `mem_clk` 121.5 to 131.8 and `dec_clk` 86.6 to 105.9, so the
-  clock figures move by seed noise of about 10 MHz between runs.
+- Timing closure. On the run of `95af1da` `mem_clk` reaches 125.5 to 141.6 MHz against 150 on every
+  seed, `dec_clk` 86.5 and 88.1 against 93.75 on seeds 2 and 3, and `rgmii_a_rxc` 94.5 and 112.7
+  against 125 on seeds 1 and 3, so no seed passes `make pnr` and no bitstream is packed. Against the
+  run of `2ac281b` (`runs/2026-12-23-pnr-2ac281b.rst`) `rgmii_a_rxc` is lower on seeds 1 and 3
+  (133.2 and 115.9 there) and `mem_clk` on seed 4 (128.9 there); both `rgmii_a_rxc` misses start at a
+  port A register placed 40 or more columns from the logic it feeds. The worst `mem_clk` groups are
+  the receive FIFOs' read side, the frame sequencer, the SRAM cores and the merge; `dec_clk` misses
+  inside one decoder on each failing seed (`runs/2026-12-23-pnr-95af1da.rst`). The same netlist as
+  `bf5e0ef` with only the capture routes fixed (`3e79873`) gave `mem_clk` 121.5 to 131.8 and
+  `dec_clk` 86.6 to 105.9, so the clock figures move by seed noise of about 10 MHz between runs.
 - The pipeline model's restart case takes every token on the next edge, because with the parser's
   hold it ran past the five-minute limit, so the oldest forwarded accept is checked only in the case
   without a restart; the five cycles of the reader and its freeze of stage 0 are not modelled.

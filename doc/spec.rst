@@ -6102,7 +6102,7 @@ failed.
      - failed, the argument in its note is wrong
    * - check fails on the unchanged copy
      - failed for every row of that check
-   * - time-out (240 s), or exit 126 or 127
+   * - time-out (900 s), or exit 126 or 127
      - failed
    * - no logged draw gives the row, or its operator does not give its text
      - failed

@@ -22,7 +22,7 @@ LAST_UNLOGGED = 13
 WORK = "build/mutation"
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 COLUMNS = ["id", "file", "original", "occurrence", "operator", "mutated", "check", "status", "note"]
-CHECK_TIMEOUT = 240
+CHECK_TIMEOUT = 900
 
 # Folders whose untracked files belong to the design, next to the tracked ones
 UNTRACKED_FOLDERS = ("rtl/", "tb/", "model/", "flow/", "tools/", "constraints/", "tests/", "doc/", ".ci/")

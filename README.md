@@ -33,8 +33,9 @@ and the gate-level smoke test has not finished. Each figure below names its run 
 commit it comes from. The place and route figures are of commit `95af1da`, placed and routed in a clean
 clone of it (`runs/2026-12-23-pnr-95af1da.rst`); later commits change tests, documents, run records
 and the logic limit of `flow/fit_check.py`, none of them the netlist. The last local clean-clone CI run (`.ci/run` with an empty HOME,
-`env -i`) checked commit `3e0289f`, the state of this README but for the capture run record and this
-sentence: 21 stages passed, 0 failed, in 11.4 minutes of wall time.
+`env -i`) checked commit `dc4e909`, the state of this README but for this sentence and the timing of
+`make test` below: 21 stages passed, 0 failed, in 20.6 minutes of wall time. `path_merge` reached
+193.42 MHz in its `make ooc-floor` stage.
 
 Met:
 
@@ -162,7 +163,8 @@ Open (known issues):
 - The SRAM and RGMII budgets rest on assumed part and board figures; the write-to-read direction of the
   SRAM bus overlaps if the part's tCLZ is below 3.93 ns, which the budget does not give. No hardware
   has been run.
-- `make test` runs its stages side by side (at most four at once). It took 11.4 minutes on this
-  machine on commit `3e0289f` (with `capture-test` and `ooc-floor`), 11.8 on `376832a` and 12.9 on `d9c38b2`, 13.4 minutes on `a76f4cc` with place and route
+- `make test` runs its stages side by side (at most four at once). It took 20.6 minutes on the
+  present machine on commit `dc4e909`, over the 20-minute aim, with synthesis at 719 s and `top-bench` at
+  1,027 s; on the machine before it, 11.4 minutes on commit `3e0289f` (with `capture-test` and `ooc-floor`), 11.8 on `376832a` and 12.9 on `d9c38b2`, 13.4 minutes on `a76f4cc` with place and route
   beside it, and 21.4 minutes on `2383c80` with four place and route seeds beside it; on two cores it
   took 27.8 minutes, over the 20-minute aim.

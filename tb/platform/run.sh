@@ -6,6 +6,8 @@ mkdir -p "$out"
 command -v iverilog >/dev/null || { echo "platform-test: iverilog not found" >&2; exit 1; }
 library=(rtl/lib/async_fifo.sv rtl/lib/sync_bit.sv rtl/lib/handshake_sync.sv rtl/lib/block_ram.sv)
 models=(tb/models/sram_model.sv tb/models/ecp5_models.sv)
+bridge=(tb/platform/mem_bridge_tb.sv "${models[@]}" rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv
+  rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}")
 
 # Both benches run at the fastest and slowest assumed FPGA output delay, each
 # with the pad to capture delay at the end of its window that closes the
@@ -23,8 +25,7 @@ for setting in "3.3 1.13" "5.9 2.06"; do
   grep -q '^PASS$' "$out/sram_ctrl_$board.log"
 
   iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -DECP5_INPUT_DELAY="$input" -o "$out/mem_bridge_$board" -s mem_bridge_tb \
-    -P mem_bridge_tb.BOARD_NS="$board" tb/platform/mem_bridge_tb.sv "${models[@]}" \
-    rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
+    -P mem_bridge_tb.BOARD_NS="$board" "${bridge[@]}"
   vvp -n "$out/mem_bridge_$board" > "$out/mem_bridge_$board.log"
   tail -n 3 "$out/mem_bridge_$board.log"
   grep -q '^PASS$' "$out/mem_bridge_$board.log"
@@ -42,21 +43,19 @@ for setting in "3.3 1.13" "5.9 2.06"; do
   grep -q '^PASS$' "$out/sram_ctrl_run_$board.log"
 
   iverilog -g2012 -DECP5_OUTPUT_DELAY="$board" -DECP5_INPUT_DELAY="$input" -o "$out/mem_bridge_acks_$board" -s mem_bridge_tb \
-    -P mem_bridge_tb.BOARD_NS="$board" -P mem_bridge_tb.WRITE_ACKS=1 \
-    tb/platform/mem_bridge_tb.sv "${models[@]}" \
-    rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
+    -P mem_bridge_tb.BOARD_NS="$board" -P mem_bridge_tb.WRITE_ACKS=1 "${bridge[@]}"
   vvp -n "$out/mem_bridge_acks_$board" > "$out/mem_bridge_acks_$board.log"
   tail -n 4 "$out/mem_bridge_acks_$board.log"
   grep -q '^PASS$' "$out/mem_bridge_acks_$board.log"
 done
 
-# The bridges with the clients of the receiver: 17 on SRAM B, 9 with write answers on SRAM A
+# The client counts of the receiver with both kinds of request: 17 as on SRAM B, 9 with write
+# answers as on SRAM A
 for setting in "17 0 21" "9 1 19"; do
   read -r clients acks bits <<< "$setting"
   iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -DECP5_INPUT_DELAY=2.06 -o "$out/mem_bridge_${clients}_$acks" -s mem_bridge_tb \
     -P mem_bridge_tb.BOARD_NS=5.9 -P mem_bridge_tb.CLIENTS="$clients" -P mem_bridge_tb.ADDR_BITS="$bits" \
-    -P mem_bridge_tb.WRITE_ACKS="$acks" -P mem_bridge_tb.ORDER=32 tb/platform/mem_bridge_tb.sv "${models[@]}" \
-    rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}"
+    -P mem_bridge_tb.WRITE_ACKS="$acks" -P mem_bridge_tb.ORDER=32 "${bridge[@]}"
   vvp -n "$out/mem_bridge_${clients}_$acks" > "$out/mem_bridge_${clients}_$acks.log"
   tail -n 3 "$out/mem_bridge_${clients}_$acks.log"
   grep -q '^PASS$' "$out/mem_bridge_${clients}_$acks.log"
@@ -65,8 +64,6 @@ done
 # SRAM B as built, a read-only bridge whose clients read words placed in the
 # SRAM model beforehand. Icarus prints a $error and carries on, so the ERROR
 # lines are counted here.
-bridge=(tb/platform/mem_bridge_tb.sv "${models[@]}" rtl/platform/sram_ctrl.sv rtl/platform/sram_ctrl_core.sv
-  rtl/platform/sram_io.sv rtl/platform/mem_bridge.sv "${library[@]}")
 iverilog -g2012 -DECP5_OUTPUT_DELAY=5.9 -DECP5_INPUT_DELAY=2.06 -o "$out/mem_bridge_read" -s mem_bridge_tb \
   -P mem_bridge_tb.BOARD_NS=5.9 -P mem_bridge_tb.CLIENTS=17 -P mem_bridge_tb.ADDR_BITS=21 \
   -P mem_bridge_tb.WRITE_ACKS=0 -P mem_bridge_tb.READ_ONLY=1 "${bridge[@]}"

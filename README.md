@@ -34,7 +34,9 @@ commit it comes from. The place and route figures are of commit `95af1da`, place
 clone of it (`runs/2026-12-23-pnr-95af1da.rst`); later commits change tests, documents, run records
 and the logic limit of `flow/fit_check.py`, none of them the netlist. The last local clean-clone CI run (`.ci/run` with an empty HOME,
 `env -i`) checked commit `dc4e909`, the state of this README but for this sentence and the timing of
-`make test` below: 21 stages passed, 0 failed, in 20.6 minutes of wall time. `path_merge` reached
+`make test` below: 21 stages passed, 0 failed, in 20.6 minutes of wall time. The later commit `c00ccce`
+only names the bridge bench sources once in `tb/platform/run.sh`, and `make platform-test` passed on it
+with the same counts. `path_merge` reached
 193.42 MHz in its `make ooc-floor` stage.
 
 Met:
